@@ -1,0 +1,101 @@
+ROOT := $(shell git rev-parse --show-toplevel)
+BUILD ?= $(ROOT)/build
+STAMPS := $(BUILD)/stamps
+UNITS := ingress lookup buffer merge egress timebase regbus
+SEEDS ?= 1 2 3 4
+SEED ?= 1
+
+export TMPDIR := /tmp
+
+RTL_FILES = $(sort $(wildcard rtl/common/*.v)) $(foreach u,$(UNITS),$(shell cat rtl/$(u)/files.f)) rtl/top/power_on_reset.v rtl/top/tap_top.v
+SYNTH_FILES = $(RTL_FILES) rtl/top/clocks.v
+SIM_MODELS = $(sort $(wildcard sim/ecp5_*.v)) sim/clocks_sim.v
+
+.PHONY: all ci lint unit top-test synth netcheck netcheck-bad pack pincheck pincheck-bad model full pnr gate coverage rates bitstream clean
+
+all: ci
+
+ci: lint unit synth netcheck netcheck-bad pincheck pincheck-bad pack top-test
+
+$(BUILD)/synth.f: FORCE
+	@mkdir -p $(BUILD)
+	@printf '%s\n' $(SYNTH_FILES) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl/common -DSIMULATION --top-module tap_top $(RTL_FILES) $(SIM_MODELS)
+	@echo "lint: PASS"
+
+unit:
+	@set -e; for u in common $(UNITS); do \
+	    if [ ! -f tests/unit/$$u/Makefile ]; then echo "unit $$u: FAIL: no tests"; exit 1; fi; \
+	    $(MAKE) --no-print-directory -C tests/unit/$$u test BUILD=$(BUILD); \
+	done
+
+top-test:
+	$(MAKE) --no-print-directory -C tests/top smoke BUILD=$(BUILD)
+
+synth: $(BUILD)/synth.f
+	scripts/stage.sh synth $(STAMPS) "$(SYNTH_FILES) syn/synth.sh $(BUILD)/synth.f" \
+	    syn/synth.sh tap_top $(BUILD)/syn $(BUILD)/synth.f
+	@grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|CCU2C|TRELLIS_DPR16X4|TRELLIS_IO" $(BUILD)/syn/stat.txt | tail -8
+
+netcheck: synth
+	python3 scripts/netlist_check.py $(BUILD)/syn/hierarchy.json $(BUILD)/syn/memories.json \
+	    $(BUILD)/syn/tap_top.json --report $(BUILD)/syn/netlist_check.txt
+
+# the check must fail on a unit synthesized without the voter cells and keep attributes
+netcheck-bad:
+	@mkdir -p $(BUILD)/netcheck-bad
+	@printf '%s\n' $(sort $(wildcard rtl/common/*.v)) $$(cat rtl/merge/files.f) > $(BUILD)/netcheck-bad/files.f
+	syn/synth.sh ordered_merge $(BUILD)/netcheck-bad $(BUILD)/netcheck-bad/files.f nokeep
+	@if python3 scripts/netlist_check.py $(BUILD)/netcheck-bad/hierarchy.json $(BUILD)/netcheck-bad/memories.json \
+	    $(BUILD)/netcheck-bad/ordered_merge.json --top ordered_merge > $(BUILD)/netcheck-bad/result.txt; then \
+	    echo "netcheck-bad: FAIL: the check passed a netlist without voters"; exit 1; \
+	else tail -1 $(BUILD)/netcheck-bad/result.txt; echo "netcheck-bad: PASS: the check rejected it"; fi
+
+pincheck: synth
+	python3 scripts/pincheck.py constr/tap.lpf $(BUILD)/syn/tap_top.json
+
+pincheck-bad: synth
+	@if python3 scripts/pincheck.py tests/cases/bad_pins.lpf $(BUILD)/syn/tap_top.json > $(BUILD)/pincheck-bad.txt; then \
+	    echo "pincheck-bad: FAIL: the check passed a bad LPF"; exit 1; \
+	else tail -4 $(BUILD)/pincheck-bad.txt; echo "pincheck-bad: PASS: the check rejected it"; fi
+
+pack: synth
+	scripts/stage.sh pack $(STAMPS) "$(BUILD)/syn/tap_top.json constr/tap.lpf" \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/syn/tap_top.json \
+	    --lpf constr/tap.lpf --pack-only -l $(BUILD)/syn/pack.log
+	@grep -E "Device utilisation" -A 30 $(BUILD)/syn/pack.log | grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|TRELLIS_IO|DCC" | head -8
+
+model:
+	$(MAKE) --no-print-directory -C model model BUILD=$(BUILD)
+
+# full-size runs, outside CI
+full: synth netcheck pincheck pnr gate coverage rates bitstream
+
+pnr: synth
+	@set -e; for s in $(SEEDS); do \
+	    scripts/stage.sh pnr-$$s $(STAMPS) "$(BUILD)/syn/tap_top.json constr/tap.lpf pnr/run.sh" \
+	        pnr/run.sh $(BUILD)/syn/tap_top.json $(BUILD)/pnr/seed$$s $$s & \
+	done; wait
+	python3 pnr/summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) > $(BUILD)/pnr/summary.txt
+	cat $(BUILD)/pnr/summary.txt
+
+gate:
+	$(MAKE) --no-print-directory -C tests/top gate BUILD=$(BUILD)
+
+coverage:
+	$(MAKE) --no-print-directory -C tests/top coverage BUILD=$(BUILD)
+
+rates:
+	$(MAKE) --no-print-directory -C tests/top rates BUILD=$(BUILD)
+
+bitstream:
+	pnr/bitstream.sh $(BUILD)
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

@@ -1,0 +1,141 @@
+module ecc_ram #(
+    parameter K = 64,
+    parameter NC = 1,
+    parameter AW = 10,
+    parameter DEPTH = 1 << AW,
+    parameter M = (K <= 4) ? 3 : (K <= 11) ? 4 : (K <= 26) ? 5 : (K <= 57) ? 6 : (K <= 120) ? 7 : 8,
+    parameter N = K + M + 1,
+    parameter W = NC * N
+) (
+    input  wire          clk,
+    input  wire [2:0]    rst,
+
+    input  wire          write_enable,
+    input  wire [AW-1:0] write_address,
+    input  wire [W-1:0]  write_code,
+
+    input  wire          read_enable,
+    input  wire [AW-1:0] read_address,
+    output reg           read_valid,
+    output reg  [W-1:0]  read_code,
+    output reg           read_uncorrectable,
+
+    output reg           corrected_event,
+    output reg           uncorrectable_event,
+    output wire          mismatch
+);
+
+    (* ram_style = "block" *) reg [W-1:0] mem [0:DEPTH-1];
+
+    // scrub state, voted: address, read in flight (2 stages), write-back pending
+    wire [3*AW-1:0] scrub_address_q;
+    wire [3*2-1:0]  scrub_stage_q;
+    wire [3-1:0]    pending_q;
+    wire [3*AW-1:0] pending_address_q;
+    reg  [3*AW-1:0] scrub_address_d;
+    reg  [3*2-1:0]  scrub_stage_d;
+    reg  [3-1:0]    pending_d;
+    reg  [3*AW-1:0] pending_address_d;
+    wire [3:0]      copy_mismatch;
+
+    wire scrub_write = pending_q[0] && !write_enable;
+
+    // port operations use copy 0 of the voted state; copies 1 and 2 only keep state
+    wire          ram_write = write_enable || scrub_write;
+    wire [AW-1:0] ram_write_address = write_enable ? write_address : pending_address_q[0 +: AW];
+    reg  [W-1:0]  pending_code;
+    wire [W-1:0]  ram_write_code = write_enable ? write_code : pending_code;
+    wire [AW-1:0] ram_read_address = read_enable ? read_address : scrub_address_q[0 +: AW];
+
+    reg [W-1:0] ram_out;
+    reg         user_stage1;
+
+    always @(posedge clk) begin
+        if (ram_write) mem[ram_write_address] <= ram_write_code;
+        ram_out <= mem[ram_read_address];
+    end
+
+    // decode
+    wire [W-1:0]  fixed;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [NC*K-1:0] unused_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [NC-1:0] single, double;
+    genvar g;
+    generate
+        for (g = 0; g < NC; g = g + 1) begin : code
+            secded_dec #(.K(K)) dec (
+                .code(ram_out[g*N +: N]), .corrected(fixed[g*N +: N]), .data(unused_data[g*K +: K]),
+                .single(single[g]), .double(double[g])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        user_stage1 <= read_enable && !rst[0];
+        read_valid <= user_stage1;
+        read_code <= fixed;
+        read_uncorrectable <= |double;
+        corrected_event <= (user_stage1 || scrub_stage_q[1]) && (|single) && !(|double);
+        uncorrectable_event <= (user_stage1 || scrub_stage_q[1]) && (|double);
+        if (scrub_stage_q[1] && (|single) && !(|double)) pending_code <= fixed;
+    end
+
+    // scrub control, one copy of next-state logic per voter
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : copy
+            wire [AW-1:0] address = scrub_address_q[c*AW +: AW];
+            wire [1:0]    stage = scrub_stage_q[c*2 +: 2];
+            wire          pending = pending_q[c];
+            wire [AW-1:0] pending_address = pending_address_q[c*AW +: AW];
+            wire          reading = !read_enable && !pending;
+            wire          writing = pending && !write_enable;
+            reg  [AW-1:0] address_in_flight1, address_in_flight2;
+
+            // a user write to the word between scrub read and write-back cancels it
+            wire hit0 = write_enable && (write_address == address);
+            wire hit1 = write_enable && (write_address == address_in_flight1);
+            wire hit2 = write_enable && (write_address == address_in_flight2);
+            wire hit_pending = write_enable && (write_address == pending_address);
+            wire found = stage[1] && (|single) && !(|double) && !hit2;
+
+            always @(posedge clk) begin
+                address_in_flight1 <= address;
+                address_in_flight2 <= address_in_flight1;
+            end
+
+            always @* begin
+                scrub_address_d[c*AW +: AW] = address;
+                if (reading) scrub_address_d[c*AW +: AW] = (address == DEPTH - 1) ? {AW{1'b0}} : address + 1'b1;
+                scrub_stage_d[c*2 +: 2] = {stage[0] && !hit1, reading && !hit0};
+                pending_d[c] = pending;
+                pending_address_d[c*AW +: AW] = pending_address;
+                if (writing || hit_pending) pending_d[c] = 1'b0;
+                if (found) begin
+                    pending_d[c] = 1'b1;
+                    pending_address_d[c*AW +: AW] = address_in_flight2;
+                end
+            end
+        end
+    endgenerate
+
+    tmr_reg #(.W(AW)) scrub_address_r (.clk(clk), .rst(rst), .d(scrub_address_d), .q(scrub_address_q), .mismatch(copy_mismatch[0]));
+    tmr_reg #(.W(2))  scrub_stage_r (.clk(clk), .rst(rst), .d(scrub_stage_d), .q(scrub_stage_q), .mismatch(copy_mismatch[1]));
+    tmr_reg #(.W(1))  pending_r (.clk(clk), .rst(rst), .d(pending_d), .q(pending_q), .mismatch(copy_mismatch[2]));
+    tmr_reg #(.W(AW)) pending_address_r (.clk(clk), .rst(rst), .d(pending_address_d), .q(pending_address_q), .mismatch(copy_mismatch[3]));
+    assign mismatch = |copy_mismatch;
+
+`ifdef TMR_FAULT
+    import "DPI-C" context function int ram_fault_register(input int depth, input int width);
+    export "DPI-C" function ram_fault_flip;
+
+    function void ram_fault_flip(input int address, input int index);
+        mem[address][index] = ~mem[address][index];
+    endfunction
+
+    int fault_id;
+    initial fault_id = ram_fault_register(DEPTH, W);
+`endif
+
+endmodule

@@ -1,0 +1,148 @@
+module ecc_ram_2c #(
+    parameter K = 64,
+    parameter NC = 1,
+    parameter AW = 10,
+    parameter DEPTH = 1 << AW,
+    parameter M = (K <= 4) ? 3 : (K <= 11) ? 4 : (K <= 26) ? 5 : (K <= 57) ? 6 : (K <= 120) ? 7 : 8,
+    parameter N = K + M + 1,
+    parameter W = NC * N
+) (
+    input  wire          write_clk,
+    input  wire          write_enable,
+    input  wire [AW-1:0] write_address,
+    input  wire [W-1:0]  write_code,
+
+    input  wire          read_clk,
+    input  wire [2:0]    read_rst,
+    input  wire          read_enable,
+    input  wire [AW-1:0] read_address,
+    output reg           read_valid,
+    output reg  [W-1:0]  read_code,
+    output reg           read_uncorrectable,
+
+    // words in [scrub_low, scrub_high) are committed and not written by the writer
+    input  wire [AW-1:0] scrub_low,
+    input  wire [AW-1:0] scrub_high,
+
+    output reg           corrected_event,
+    output reg           uncorrectable_event,
+    output wire          mismatch
+);
+
+    // written by the writer's port and by the scrub write-back on the reader's port
+    /* verilator lint_off MULTIDRIVEN */
+    (* ram_style = "block" *) reg [W-1:0] mem [0:DEPTH-1];
+    /* verilator lint_on MULTIDRIVEN */
+
+    always @(posedge write_clk)
+        if (write_enable) mem[write_address] <= write_code;
+
+    wire [3*AW-1:0] scrub_address_q;
+    wire [3*2-1:0]  scrub_stage_q;
+    wire [3-1:0]    pending_q;
+    wire [3*AW-1:0] pending_address_q;
+    reg  [3*AW-1:0] scrub_address_d;
+    reg  [3*2-1:0]  scrub_stage_d;
+    reg  [3-1:0]    pending_d;
+    reg  [3*AW-1:0] pending_address_d;
+    wire [3:0]      copy_mismatch;
+
+    wire [AW-1:0] window = scrub_high - scrub_low;
+    wire scrub_write = pending_q[0] && !read_enable;
+    reg  [W-1:0] pending_code;
+    wire [AW-1:0] port_address = scrub_write ? pending_address_q[0 +: AW] :
+                                 read_enable ? read_address : scrub_address_q[0 +: AW];
+
+    reg [W-1:0] ram_out;
+    reg         user_stage1;
+
+    always @(posedge read_clk) begin
+        if (scrub_write) mem[port_address] <= pending_code;
+        ram_out <= mem[port_address];
+    end
+
+    wire [W-1:0]  fixed;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [NC*K-1:0] unused_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [NC-1:0] single, double;
+    genvar g;
+    generate
+        for (g = 0; g < NC; g = g + 1) begin : code
+            secded_dec #(.K(K)) dec (
+                .code(ram_out[g*N +: N]), .corrected(fixed[g*N +: N]), .data(unused_data[g*K +: K]),
+                .single(single[g]), .double(double[g])
+            );
+        end
+    endgenerate
+
+    always @(posedge read_clk) begin
+        user_stage1 <= read_enable && !read_rst[0];
+        read_valid <= user_stage1;
+        read_code <= fixed;
+        read_uncorrectable <= |double;
+        corrected_event <= (user_stage1 || scrub_stage_q[1]) && (|single) && !(|double);
+        uncorrectable_event <= (user_stage1 || scrub_stage_q[1]) && (|double);
+        if (scrub_stage_q[1] && (|single) && !(|double)) pending_code <= fixed;
+    end
+
+    // a move of the window's low end (a frame released) cancels any write-back in flight,
+    // because the writer may reuse the word once the release has crossed
+    reg [AW-1:0] low_seen;
+    always @(posedge read_clk) low_seen <= scrub_low;
+    wire low_moved = low_seen != scrub_low;
+
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : copy
+            wire [AW-1:0] address = scrub_address_q[c*AW +: AW];
+            wire [1:0]    stage = scrub_stage_q[c*2 +: 2];
+            wire          pending = pending_q[c];
+            wire [AW-1:0] pending_address = pending_address_q[c*AW +: AW];
+            wire [AW-1:0] offset = address - scrub_low;
+            wire          in_window = offset < window;
+            wire          reading = !read_enable && !pending && in_window;
+            wire          writing = pending && !read_enable;
+            reg  [AW-1:0] address_in_flight1, address_in_flight2;
+            wire          found = stage[1] && (|single) && !(|double) && !low_moved;
+
+            always @(posedge read_clk) begin
+                address_in_flight1 <= address;
+                address_in_flight2 <= address_in_flight1;
+            end
+
+            always @* begin
+                scrub_address_d[c*AW +: AW] = address;
+                if (reading || (!in_window && !pending))
+                    scrub_address_d[c*AW +: AW] = in_window ? ((address == DEPTH - 1) ? {AW{1'b0}} : address + 1'b1) : scrub_low;
+                scrub_stage_d[c*2 +: 2] = {stage[0] && !low_moved, reading};
+                pending_d[c] = pending;
+                pending_address_d[c*AW +: AW] = pending_address;
+                if (writing || low_moved) pending_d[c] = 1'b0;
+                if (found) begin
+                    pending_d[c] = 1'b1;
+                    pending_address_d[c*AW +: AW] = address_in_flight2;
+                end
+            end
+        end
+    endgenerate
+
+    tmr_reg #(.W(AW)) scrub_address_r (.clk(read_clk), .rst(read_rst), .d(scrub_address_d), .q(scrub_address_q), .mismatch(copy_mismatch[0]));
+    tmr_reg #(.W(2))  scrub_stage_r (.clk(read_clk), .rst(read_rst), .d(scrub_stage_d), .q(scrub_stage_q), .mismatch(copy_mismatch[1]));
+    tmr_reg #(.W(1))  pending_r (.clk(read_clk), .rst(read_rst), .d(pending_d), .q(pending_q), .mismatch(copy_mismatch[2]));
+    tmr_reg #(.W(AW)) pending_address_r (.clk(read_clk), .rst(read_rst), .d(pending_address_d), .q(pending_address_q), .mismatch(copy_mismatch[3]));
+    assign mismatch = |copy_mismatch;
+
+`ifdef TMR_FAULT
+    import "DPI-C" context function int ram_fault_register(input int depth, input int width);
+    export "DPI-C" function ram_fault_flip;
+
+    function void ram_fault_flip(input int address, input int index);
+        mem[address][index] = ~mem[address][index];
+    endfunction
+
+    int fault_id;
+    initial fault_id = ram_fault_register(DEPTH, W);
+`endif
+
+endmodule

@@ -1,0 +1,41 @@
+module tmr_reg #(
+    parameter W = 1,
+    parameter [W-1:0] RESET = {W{1'b0}}
+) (
+    input  wire         clk,
+    input  wire [2:0]   rst,
+    input  wire [3*W-1:0] d,
+    output wire [3*W-1:0] q,
+    output wire         mismatch
+);
+
+    (* keep *) reg [W-1:0] r0;
+    (* keep *) reg [W-1:0] r1;
+    (* keep *) reg [W-1:0] r2;
+
+    always @(posedge clk) r0 <= rst[0] ? RESET : d[0*W +: W];
+    always @(posedge clk) r1 <= rst[1] ? RESET : d[1*W +: W];
+    always @(posedge clk) r2 <= rst[2] ? RESET : d[2*W +: W];
+
+    tmr_vote #(.W(W)) v0 (.a(r0), .b(r1), .c(r2), .y(q[0*W +: W]));
+    tmr_vote #(.W(W)) v1 (.a(r0), .b(r1), .c(r2), .y(q[1*W +: W]));
+    tmr_vote #(.W(W)) v2 (.a(r0), .b(r1), .c(r2), .y(q[2*W +: W]));
+
+    assign mismatch = |((r0 ^ r1) | (r1 ^ r2));
+
+`ifdef TMR_FAULT
+    // fault injection hook for the testbench, never synthesized
+    import "DPI-C" context function int tmr_fault_register(input int width);
+    export "DPI-C" function tmr_fault_flip;
+
+    function void tmr_fault_flip(input int copy, input int index);
+        if (copy == 0) r0[index] = ~r0[index];
+        else if (copy == 1) r1[index] = ~r1[index];
+        else r2[index] = ~r2[index];
+    endfunction
+
+    int fault_id;
+    initial fault_id = tmr_fault_register(W);
+`endif
+
+endmodule

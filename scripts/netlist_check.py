@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+"""Checks a synthesized netlist for the triplicated registers, their voters and the RAM check bits.
+
+Inputs are written by the synthesis script: the elaborated hierarchy before flattening,
+the memories just before they are mapped to block RAM, and the final netlist.
+"""
+import argparse
+import json
+import re
+import sys
+
+
+def fail(message):
+    print(f"netlist_check: FAIL: {message}")
+    sys.exit(1)
+
+
+def param(cell, name, default):
+    value = cell.get("parameters", {}).get(name)
+    if value is None:
+        # after hierarchy the parameters live in the derived module name
+        m = re.search(r"\\" + name + r"=s?\d*'?([01]+)", cell.get("type", ""))
+        if m is None:
+            return default
+        return int(m.group(1), 2)
+    if isinstance(value, int):
+        return value
+    if re.fullmatch(r"[01xz]+", value):
+        return int(value.replace("x", "0").replace("z", "0"), 2)
+    return int(value)
+
+
+def hamming_bits(k):
+    return 3 if k <= 4 else 4 if k <= 11 else 5 if k <= 26 else 6 if k <= 57 else 7 if k <= 120 else 8
+
+
+def base_name(module_type):
+    if module_type.startswith("$paramod"):
+        return module_type.split("\\")[1]
+    return module_type.lstrip("\\")
+
+
+def walk(hier, top):
+    """Yields (flattened path, base module name, cell) for every instance below top."""
+    modules = hier["modules"]
+    stack = [("", top)]
+    while stack:
+        path, module = stack.pop()
+        for name, cell in modules[module]["cells"].items():
+            child = cell["type"]
+            if child not in modules:
+                continue
+            child_path = f"{path}.{name}" if path else name
+            yield child_path, base_name(child), cell
+            stack.append((child_path, child))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("hierarchy")
+    parser.add_argument("memories")
+    parser.add_argument("netlist")
+    parser.add_argument("--top", default="tap_top")
+    parser.add_argument("--report", default=None)
+    args = parser.parse_args()
+
+    hier = json.load(open(args.hierarchy))
+    if args.top not in hier["modules"]:
+        fail(f"top {args.top} not in {args.hierarchy}")
+    registers, rams = [], []
+    for path, name, cell in walk(hier, args.top):
+        if name == "tmr_reg":
+            registers.append((path, param(cell, "W", 1)))
+        elif name in ("ecc_ram", "ecc_ram_2c"):
+            k = param(cell, "K", 64)
+            nc = param(cell, "NC", 1)
+            rams.append((path, nc * (k + hamming_bits(k) + 1)))
+    if not registers:
+        fail("no triplicated register found in the hierarchy")
+
+    netlist = json.load(open(args.netlist))
+    if args.top not in netlist["modules"]:
+        fail(f"top {args.top} not in {args.netlist}")
+    top = netlist["modules"][args.top]
+    nets = {name: net["bits"] for name, net in top["netnames"].items()}
+    drivers = {}
+    for name, cell in top["cells"].items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for bit in cell["connections"][port]:
+                    drivers[bit] = (name, cell["type"], port)
+    cells = top["cells"]
+
+    problems = []
+    checked_bits = constant_bits = 0
+    for path, width in registers:
+        copies = [nets.get(f"{path}.r{c}") for c in range(3)]
+        if any(bits is None for bits in copies):
+            problems.append(f"{path}: copy net missing")
+            continue
+        if any(len(bits) != width for bits in copies):
+            problems.append(f"{path}: copy width differs from {width}")
+            continue
+        for i in range(width):
+            bits = [copies[c][i] for c in range(3)]
+            constants = [isinstance(b, str) for b in bits]
+            if all(constants):
+                constant_bits += 1
+                continue
+            if any(constants) or len(set(bits)) != 3:
+                problems.append(f"{path} bit {i}: copies merged or tied")
+                continue
+            if any(drivers.get(b, (None, None, None))[1] != "TRELLIS_FF" for b in bits):
+                problems.append(f"{path} bit {i}: a copy is not a flip-flop")
+                continue
+            for v in range(3):
+                voter = cells.get(f"{path}.v{v}.bits[{i}].maj")
+                if voter is None or voter["type"] != "LUT4":
+                    problems.append(f"{path} bit {i}: voter {v} missing")
+                    break
+                inputs = {voter["connections"][p][0] for p in ("A", "B", "C")}
+                if inputs != set(bits):
+                    problems.append(f"{path} bit {i}: voter {v} does not read the three copies")
+                    break
+            checked_bits += 1
+
+    memories = json.load(open(args.memories))
+    widths = {}
+    for module in memories["modules"].values():
+        for name, cell in module["cells"].items():
+            if cell["type"].startswith("$mem"):
+                widths[name.rsplit(".mem", 1)[0]] = param(cell, "WIDTH", 0)
+    for path, width in rams:
+        found = widths.get(path)
+        if found is None:
+            problems.append(f"{path}: RAM missing before block RAM mapping")
+        elif found != width:
+            problems.append(f"{path}: RAM is {found} bits wide, {width} with check bits")
+
+    blocks = sum(1 for cell in cells.values() if cell["type"] in ("DP16KD", "PDPW16KD"))
+    summary = (f"{len(registers)} triplicated registers, {checked_bits} voted bits, "
+               f"{constant_bits} constant bits, {len(rams)} ECC RAMs, {blocks} block RAMs")
+    if args.report:
+        with open(args.report, "w") as f:
+            f.write(summary + "\n")
+            for p in problems:
+                f.write(p + "\n")
+    if problems:
+        for p in problems[:40]:
+            print(f"netlist_check: {p}")
+        if len(problems) > 40:
+            print(f"netlist_check: ... {len(problems) - 40} more")
+        fail(f"{len(problems)} problems; {summary}")
+    print(f"netlist_check: PASS: {summary}")
+
+
+if __name__ == "__main__":
+    main()
