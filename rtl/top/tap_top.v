@@ -43,7 +43,10 @@ module tap_top #(
 );
 
     // clocks and power-up reset
-    wire tx_clk, sram_core_clk, core_clk, locked;
+    wire tx_clk, sram_core_clk, core_clk;
+    /* verilator lint_off SYNCASYNCNET */
+    wire locked;
+    /* verilator lint_on SYNCASYNCNET */
     wire [2:0] por;
 
     clocks clocks (
@@ -264,8 +267,8 @@ module tap_top #(
     end
 
     pulse_sync timebase_voter_sync (
-        .source_clk(tx_clk), .source_pulse(timebase_voter_error_tx),
-        .target_clk(core_clk), .target_pulse(unit_voter_error[14])
+        .source_clk(tx_clk), .source_rst(tx_rst_por[0]), .source_pulse(timebase_voter_error_tx),
+        .target_clk(core_clk), .target_rst(core_rst_por[0]), .target_pulse(unit_voter_error[14])
     );
     assign unit_ecc_corrected[14] = 1'b0;
     assign unit_ecc_uncorrectable[14] = 1'b0;
@@ -302,9 +305,9 @@ module tap_top #(
     assign mdio = mdio_oe ? mdio_out : 1'bz;
 
     // board outputs
-    reg [1:0] phy_reset_q = 2'b00;
-    reg [3:0] led_q = 4'b0000;
-    always @(posedge tx_clk) phy_reset_q <= {2{~|por}};
+    reg [1:0] phy_reset_q;
+    reg [3:0] led_q;
+    always @(posedge tx_clk) phy_reset_q <= {2{~tx_rst_por[0]}};
     always @(posedge core_clk) led_q <= {~&clock_ok_sync[17:10], |link_up, table_ready, locked_sync[1]};
     assign phy_reset_n = phy_reset_q;
     assign led = led_q;
