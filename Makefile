@@ -1,4 +1,5 @@
-ROOT := $(shell git rev-parse --show-toplevel)
+ROOT ?= $(shell git rev-parse --show-toplevel)
+export ROOT
 BUILD ?= $(ROOT)/build
 STAMPS := $(BUILD)/stamps
 UNITS := ingress lookup buffer merge egress timebase regbus
@@ -11,7 +12,7 @@ RTL_FILES = $(sort $(wildcard rtl/common/*.v)) $(foreach u,$(UNITS),$(shell cat 
 SYNTH_FILES = $(RTL_FILES) rtl/top/clocks.v
 SIM_MODELS = $(sort $(wildcard sim/ecp5_*.v)) sim/clocks_sim.v
 
-.PHONY: all ci lint unit top-test synth netcheck netcheck-bad pack pincheck pincheck-bad model full pnr gate coverage rates bitstream clean
+.PHONY: all ci lint unit top-test synth netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad model full pnr gate coverage rates bitstream clean
 
 all: ci
 
@@ -24,7 +25,7 @@ $(BUILD)/synth.f: FORCE
 	@rm -f $@.new
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl/common -DSIMULATION --top-module tap_top $(RTL_FILES) $(SIM_MODELS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --timescale 1ns/1ps -Irtl/common -DSIMULATION --top-module tap_top $(RTL_FILES) $(SIM_MODELS)
 	@echo "lint: PASS"
 
 unit:
@@ -54,6 +55,17 @@ netcheck-bad:
 	    $(BUILD)/netcheck-bad/ordered_merge.json --top ordered_merge > $(BUILD)/netcheck-bad/result.txt; then \
 	    echo "netcheck-bad: FAIL: the check passed a netlist without voters"; exit 1; \
 	else tail -1 $(BUILD)/netcheck-bad/result.txt; echo "netcheck-bad: PASS: the check rejected it"; fi
+
+# the merge alone through the normal flow, for planted faults in the flow settings
+netcheck-unit:
+	@mkdir -p $(BUILD)/netcheck-unit
+	@printf '%s\n' $(sort $(wildcard rtl/common/*.v)) $$(cat rtl/merge/files.f) > $(BUILD)/netcheck-unit/files.f
+	syn/synth.sh ordered_merge $(BUILD)/netcheck-unit $(BUILD)/netcheck-unit/files.f
+	python3 scripts/netlist_check.py $(BUILD)/netcheck-unit/hierarchy.json $(BUILD)/netcheck-unit/memories.json \
+	    $(BUILD)/netcheck-unit/ordered_merge.json --top ordered_merge
+
+planted:
+	python3 scripts/plant.py run
 
 pincheck: synth
 	python3 scripts/pincheck.py constr/tap.lpf $(BUILD)/syn/tap_top.json

@@ -14,4 +14,6 @@ for name, cell in ctx.cells:
     cells.append({"name": name, "type": cell.type, "bel": ctx.getBelName(cell.bel),
                   "x": loc.x, "y": loc.y, "z": loc.z, "outputs": outputs})
 with open(os.environ["PLACEMENT_DUMP"], "w") as f:
-    json.dump({"width": ctx.getGridDimX(), "height": ctx.getGridDimY(), "cells": cells}, f)
+    width = max(ctx.getBelLocation(b).x for b in ctx.getBels()) + 1
+    height = max(ctx.getBelLocation(b).y for b in ctx.getBels()) + 1
+    json.dump({"width": width, "height": height, "cells": cells}, f)

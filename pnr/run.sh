@@ -3,9 +3,10 @@
 # extra nextpnr options come from PNR_OPTIONS
 set -eu
 netlist=$1; out=$2; seed=$3
-root=$(git rev-parse --show-toplevel)
+root=${ROOT:-$(git rev-parse --show-toplevel)}
 mkdir -p "$out"
 export PLACEMENT_DUMP="$out/placement.json"
+export FLOORPLAN_REGIONS="$out/regions.json"
 floorplan=""
 if [ -f "$root/pnr/floorplan.py" ] && [ -z "${NO_FLOORPLAN:-}" ]; then floorplan="--pre-place $root/pnr/floorplan.py"; fi
 start=$(date +%s)

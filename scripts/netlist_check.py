@@ -15,19 +15,22 @@ def fail(message):
     sys.exit(1)
 
 
-def param(cell, name, default):
-    value = cell.get("parameters", {}).get(name)
-    if value is None:
-        # after hierarchy the parameters live in the derived module name
-        m = re.search(r"\\" + name + r"=s?\d*'?([01]+)", cell.get("type", ""))
-        if m is None:
-            return default
-        return int(m.group(1), 2)
+def to_int(value):
     if isinstance(value, int):
         return value
     if re.fullmatch(r"[01xz]+", value):
         return int(value.replace("x", "0").replace("z", "0"), 2)
     return int(value)
+
+
+def param(cell, name, default, modules=None):
+    value = cell.get("parameters", {}).get(name)
+    if value is None and modules is not None and cell.get("type") in modules:
+        # after hierarchy the parameters live in the derived module
+        value = modules[cell["type"]].get("parameter_default_values", {}).get(name)
+    if value is None:
+        return default
+    return to_int(value)
 
 
 def hamming_bits(k):
@@ -70,10 +73,10 @@ def main():
     registers, rams = [], []
     for path, name, cell in walk(hier, args.top):
         if name == "tmr_reg":
-            registers.append((path, param(cell, "W", 1)))
+            registers.append((path, param(cell, "W", 1, hier["modules"])))
         elif name in ("ecc_ram", "ecc_ram_2c"):
-            k = param(cell, "K", 64)
-            nc = param(cell, "NC", 1)
+            k = param(cell, "K", 64, hier["modules"])
+            nc = param(cell, "NC", 1, hier["modules"])
             rams.append((path, nc * (k + hamming_bits(k) + 1)))
     if not registers:
         fail("no triplicated register found in the hierarchy")

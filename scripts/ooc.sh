@@ -4,7 +4,7 @@
 set -eu
 top=$1; out=$2; freq=$3; shift 3
 mkdir -p "$out"
-root=$(git rev-parse --show-toplevel)
+root=${ROOT:-$(git rev-parse --show-toplevel)}
 files=""
 for f in "$@"; do files="$files $(cd "$(dirname "$f")" && pwd)/$(basename "$f")"; done
 export TMPDIR=/tmp

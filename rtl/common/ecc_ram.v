@@ -5,7 +5,9 @@ module ecc_ram #(
     parameter DEPTH = 1 << AW,
     parameter M = (K <= 4) ? 3 : (K <= 11) ? 4 : (K <= 26) ? 5 : (K <= 57) ? 6 : (K <= 120) ? 7 : 8,
     parameter N = K + M + 1,
-    parameter W = NC * N
+    parameter W = NC * N,
+    // 1: a register between the memory output and the decoder; read latency 3
+    parameter OUTPUT_REGISTER = 0
 ) (
     input  wire          clk,
     input  wire [2:0]    rst,
@@ -27,13 +29,18 @@ module ecc_ram #(
 
     (* ram_style = "block" *) reg [W-1:0] mem [0:DEPTH-1];
 
-    // scrub state, voted: address, read in flight (2 stages), write-back pending
+    // a word read in cycle t is decoded in cycle t + S; the scrub acts on the
+    // registered result one cycle later, to keep the decoder off its control path
+    localparam S = OUTPUT_REGISTER ? 2 : 1;
+    localparam T = S + 1;
+
+    // scrub state, voted: address, reads in flight, write-back pending
     wire [3*AW-1:0] scrub_address_q;
-    wire [3*2-1:0]  scrub_stage_q;
+    wire [3*T-1:0]  scrub_stage_q;
     wire [3-1:0]    pending_q;
     wire [3*AW-1:0] pending_address_q;
     reg  [3*AW-1:0] scrub_address_d;
-    reg  [3*2-1:0]  scrub_stage_d;
+    reg  [3*T-1:0]  scrub_stage_d;
     reg  [3-1:0]    pending_d;
     reg  [3*AW-1:0] pending_address_d;
     wire [3:0]      copy_mismatch;
@@ -48,12 +55,31 @@ module ecc_ram #(
     wire [AW-1:0] ram_read_address = read_enable ? read_address : scrub_address_q[0 +: AW];
 
     reg [W-1:0] ram_out;
-    reg         user_stage1;
+    reg  [S-1:0] user_stage;
+    wire [S-1:0] user_next;
+    wire         user_decode = user_stage[S-1];
+    assign user_next[0] = read_enable && !rst[0];
+    generate
+        if (S > 1) begin : user_delay
+            assign user_next[S-1:1] = user_stage[S-2:0];
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (ram_write) mem[ram_write_address] <= ram_write_code;
         ram_out <= mem[ram_read_address];
     end
+
+    wire [W-1:0] ram_word;
+    generate
+        if (OUTPUT_REGISTER) begin : output_register
+            reg [W-1:0] ram_out_q;
+            always @(posedge clk) ram_out_q <= ram_out;
+            assign ram_word = ram_out_q;
+        end else begin : no_output_register
+            assign ram_word = ram_out;
+        end
+    endgenerate
 
     // decode
     wire [W-1:0]  fixed;
@@ -65,63 +91,74 @@ module ecc_ram #(
     generate
         for (g = 0; g < NC; g = g + 1) begin : code
             secded_dec #(.K(K)) dec (
-                .code(ram_out[g*N +: N]), .corrected(fixed[g*N +: N]), .data(unused_data[g*K +: K]),
+                .code(ram_word[g*N +: N]), .corrected(fixed[g*N +: N]), .data(unused_data[g*K +: K]),
                 .single(single[g]), .double(double[g])
             );
         end
     endgenerate
 
+    reg decoded_single;
+
     always @(posedge clk) begin
-        user_stage1 <= read_enable && !rst[0];
-        read_valid <= user_stage1;
+        user_stage <= user_next;
+        read_valid <= user_decode;
         read_code <= fixed;
         read_uncorrectable <= |double;
-        corrected_event <= (user_stage1 || scrub_stage_q[1]) && (|single) && !(|double);
-        uncorrectable_event <= (user_stage1 || scrub_stage_q[1]) && (|double);
-        if (scrub_stage_q[1] && (|single) && !(|double)) pending_code <= fixed;
+        corrected_event <= (user_decode || scrub_stage_q[S-1]) && (|single) && !(|double);
+        uncorrectable_event <= (user_decode || scrub_stage_q[S-1]) && (|double);
+        decoded_single <= (|single) && !(|double);
+        if (scrub_stage_q[T-1] && decoded_single) pending_code <= read_code;
     end
 
     // scrub control, one copy of next-state logic per voter
-    genvar c;
+    genvar c, k;
     generate
         for (c = 0; c < 3; c = c + 1) begin : copy
             wire [AW-1:0] address = scrub_address_q[c*AW +: AW];
-            wire [1:0]    stage = scrub_stage_q[c*2 +: 2];
+            wire [T-1:0]  stage = scrub_stage_q[c*T +: T];
             wire          pending = pending_q[c];
             wire [AW-1:0] pending_address = pending_address_q[c*AW +: AW];
             wire          reading = !read_enable && !pending;
             wire          writing = pending && !write_enable;
-            reg  [AW-1:0] address_in_flight1, address_in_flight2;
+            reg  [T*AW-1:0] address_in_flight;
+            wire [T*AW-1:0] address_in_flight_next;
+            wire [T-1:0]    hit_in_flight;
+            wire [T-1:0]    stage_next;
 
             // a user write to the word between scrub read and write-back cancels it
             wire hit0 = write_enable && (write_address == address);
-            wire hit1 = write_enable && (write_address == address_in_flight1);
-            wire hit2 = write_enable && (write_address == address_in_flight2);
-            wire hit_pending = write_enable && (write_address == pending_address);
-            wire found = stage[1] && (|single) && !(|double) && !hit2;
-
-            always @(posedge clk) begin
-                address_in_flight1 <= address;
-                address_in_flight2 <= address_in_flight1;
+            for (k = 0; k < T; k = k + 1) begin : flight
+                assign hit_in_flight[k] = write_enable && (write_address == address_in_flight[k*AW +: AW]);
+                if (k == 0) begin : first
+                    assign address_in_flight_next[0 +: AW] = address;
+                    assign stage_next[0] = reading && !hit0;
+                end else begin : later
+                    assign address_in_flight_next[k*AW +: AW] = address_in_flight[(k-1)*AW +: AW];
+                    assign stage_next[k] = stage[k-1] && !hit_in_flight[k-1];
+                end
             end
+            wire hit_pending = write_enable && (write_address == pending_address);
+            wire found = stage[T-1] && decoded_single && !hit_in_flight[T-1];
+
+            always @(posedge clk) address_in_flight <= address_in_flight_next;
 
             always @* begin
                 scrub_address_d[c*AW +: AW] = address;
                 if (reading) scrub_address_d[c*AW +: AW] = (address == DEPTH - 1) ? {AW{1'b0}} : address + 1'b1;
-                scrub_stage_d[c*2 +: 2] = {stage[0] && !hit1, reading && !hit0};
+                scrub_stage_d[c*T +: T] = stage_next;
                 pending_d[c] = pending;
                 pending_address_d[c*AW +: AW] = pending_address;
                 if (writing || hit_pending) pending_d[c] = 1'b0;
                 if (found) begin
                     pending_d[c] = 1'b1;
-                    pending_address_d[c*AW +: AW] = address_in_flight2;
+                    pending_address_d[c*AW +: AW] = address_in_flight[(T-1)*AW +: AW];
                 end
             end
         end
     endgenerate
 
     tmr_reg #(.W(AW)) scrub_address_r (.clk(clk), .rst(rst), .d(scrub_address_d), .q(scrub_address_q), .mismatch(copy_mismatch[0]));
-    tmr_reg #(.W(2))  scrub_stage_r (.clk(clk), .rst(rst), .d(scrub_stage_d), .q(scrub_stage_q), .mismatch(copy_mismatch[1]));
+    tmr_reg #(.W(T))  scrub_stage_r (.clk(clk), .rst(rst), .d(scrub_stage_d), .q(scrub_stage_q), .mismatch(copy_mismatch[1]));
     tmr_reg #(.W(1))  pending_r (.clk(clk), .rst(rst), .d(pending_d), .q(pending_q), .mismatch(copy_mismatch[2]));
     tmr_reg #(.W(AW)) pending_address_r (.clk(clk), .rst(rst), .d(pending_address_d), .q(pending_address_q), .mismatch(copy_mismatch[3]));
     assign mismatch = |copy_mismatch;

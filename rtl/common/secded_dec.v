@@ -57,7 +57,22 @@ module secded_dec #(
 
     assign corrected = code ^ flip;
     assign data = corrected[K-1:0];
-    assign single = parity && (|flip);
-    assign double = (syndrome != {M{1'b0}}) && !(parity && (|flip));
+
+    // With the default M every syndrome from 0 to K+M names one bit of the
+    // codeword, so a range check replaces the wide OR of the flip mask and
+    // keeps the error flags as shallow as the correction.
+    wire covered;
+    localparam integer LAST_INT = K + M;
+    generate
+        if ((1 << (M - 1)) <= K + M) begin : range
+            localparam [M-1:0] LAST = LAST_INT[M-1:0];
+            assign covered = parity && syndrome <= LAST;
+        end else begin : list
+            assign covered = |flip;
+        end
+    endgenerate
+
+    assign single = covered;
+    assign double = (syndrome != {M{1'b0}}) && !covered;
 
 endmodule

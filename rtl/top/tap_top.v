@@ -230,7 +230,11 @@ module tap_top #(
 
     generate
         for (n = 0; n < 2; n = n + 1) begin : egress
-            wire [2:0] erx_rst_por, erx_rst;
+            // the egress receive side keeps nothing across its own reset
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [2:0] erx_rst_por;
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire [2:0] erx_rst;
 
             reset_sync erx_reset (
                 .clk(egress_rxc[n]), .por(por),

@@ -1,0 +1,80 @@
+module egress_count_cross #(
+    // 1 gives a toggle for events that never come close together, otherwise at least 3
+    parameter W = 4
+) (
+    input  wire       source_clk,
+    input  wire [2:0] source_rst,
+    input  wire [5:0] source_step,
+    input  wire [2:0] source_hold,
+    input  wire       target_clk,
+    input  wire [2:0] target_rst,
+    output wire       target_pulse,
+    output wire       source_mismatch,
+    output wire       target_mismatch
+);
+
+    // source count, exported as gray flops
+    wire [3*W-1:0]     count_q;
+    wire [3*W-1:0]     count_d;
+    wire [3*(W+1)-1:0] flops;
+
+    genvar c, i;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : source
+            wire [W-1:0] next;
+            (* keep *) reg [W-1:0] gray;
+
+            if (W == 1) begin : toggle
+                assign next = count_q[c] ^ (source_step[c*2 +: 2] != 2'd0);
+            end else begin : counter
+                assign next = count_q[c*W +: W] + {{(W-2){1'b0}}, source_step[c*2 +: 2]};
+            end
+
+            always @(posedge source_clk)
+                gray <= source_rst[c] ? {W{1'b0}} : next ^ (next >> 1);
+
+            assign count_d[c*W +: W] = next;
+            assign flops[c*(W+1) +: W+1] = {source_hold[c], gray};
+        end
+    endgenerate
+
+    tmr_reg #(.W(W)) count_r (.clk(source_clk), .rst(source_rst), .d(count_d), .q(count_q), .mismatch(source_mismatch));
+
+    // target: the count takes one stage more than the hold bit, so a restart
+    // of the source count is never seen before its hold
+    wire [3*(W+1)-1:0] synced;
+    wire [3*W-1:0]     seen_q;
+    wire [3*W-1:0]     seen_d;
+    wire [2:0]         pulse;
+
+    tmr_sync #(.W(W+1)) sync (.clk(target_clk), .rst(target_rst), .d(flops), .q(synced));
+
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : target
+            wire [W-1:0] gray = synced[c*(W+1) +: W];
+            wire         hold = synced[c*(W+1) + W];
+            wire [W-1:0] seen = seen_q[c*W +: W];
+            wire [W-1:0] binary;
+            (* keep *) reg [W-1:0] value;
+
+            for (i = 0; i < W; i = i + 1) begin : bits
+                assign binary[i] = ^gray[W-1:i];
+            end
+
+            always @(posedge target_clk)
+                value <= target_rst[c] ? {W{1'b0}} : binary;
+
+            assign pulse[c] = !hold && seen != value;
+            if (W == 1) begin : toggle
+                assign seen_d[c] = hold ? value : seen ^ pulse[c];
+            end else begin : counter
+                assign seen_d[c*W +: W] = hold ? value : seen + {{(W-1){1'b0}}, pulse[c]};
+            end
+        end
+    endgenerate
+
+    tmr_reg #(.W(W)) seen_r (.clk(target_clk), .rst(target_rst), .d(seen_d), .q(seen_q), .mismatch(target_mismatch));
+
+    assign target_pulse = pulse[0];
+
+endmodule

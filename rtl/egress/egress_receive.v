@@ -1,0 +1,62 @@
+module egress_receive (
+    input  wire       erx_clk,
+    input  wire [2:0] erx_rst,
+    input  wire [3:0] rxd_rise,
+    input  wire [3:0] rxd_fall,
+    input  wire       ctl_rise,
+    input  wire       ctl_fall,
+    output wire       erx_toggle,
+    output wire [2:0] link,
+    output wire [2:0] frame_start,
+    output wire [2:0] hold,
+    output wire       mismatch
+);
+
+    // state {stretch, divider, link, dv_last}. The stretch holds the count
+    // crossings for three cycles after a reset, so that the restart of the
+    // counts is not taken for events.
+    localparam W = 8;
+    localparam [W-1:0] RESET = 8'b11_0000_0_0;
+
+    wire [3*W-1:0] state_q;
+    wire [3*W-1:0] state_d;
+
+    // in-band status is valid between frames, sent alike on both edges
+    wire status = !ctl_rise && !ctl_fall && rxd_rise == rxd_fall;
+
+    reg toggle;
+
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : copy
+            wire       dv_last = state_q[c*W];
+            wire       link_now = state_q[c*W + 1];
+            wire [3:0] divider = state_q[c*W + 2 +: 4];
+            wire [1:0] stretch = state_q[c*W + 6 +: 2];
+            wire       next_link = status ? rxd_rise[0] : link_now;
+            wire [3:0] next_divider = divider + 1'b1;
+            wire [1:0] next_stretch = stretch == 2'd0 ? 2'd0 : stretch - 1'b1;
+            (* keep *) reg link_flop;
+            (* keep *) reg hold_flop;
+
+            assign state_d[c*W +: W] = {next_stretch, next_divider, next_link, ctl_rise};
+            assign frame_start[c] = ctl_rise && !dv_last;
+
+            always @(posedge erx_clk) begin
+                link_flop <= !erx_rst[c] && next_link;
+                hold_flop <= erx_rst[c] || stretch != 2'd0;
+            end
+            assign link[c] = link_flop;
+            assign hold[c] = hold_flop;
+
+            if (c == 0) begin : divide
+                always @(posedge erx_clk) toggle <= !erx_rst[0] && next_divider[3];
+            end
+        end
+    endgenerate
+
+    tmr_reg #(.W(W), .RESET(RESET)) state_r (.clk(erx_clk), .rst(erx_rst), .d(state_d), .q(state_q), .mismatch(mismatch));
+
+    assign erx_toggle = toggle;
+
+endmodule

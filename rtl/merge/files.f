@@ -1,0 +1,1 @@
+rtl/merge/ordered_merge.v

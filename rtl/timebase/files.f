@@ -1,0 +1,3 @@
+rtl/timebase/timebase.v
+rtl/timebase/timebase_clock_check.v
+rtl/timebase/timebase_sync.v
