@@ -22,7 +22,7 @@ mon_tx_ctl          out    LVCMOS25     monitor RGMII transmit control
 mon_rxc             in     LVCMOS25     monitor PHY receive clock
 mon_rxd[3:0]        in     LVCMOS25     monitor PHY receive data
 mon_rx_ctl          in     LVCMOS25     monitor PHY receive control
-cap_*               ...    LVCMOS25     capture port, as the monitor port
+cap_*               both   LVCMOS25     capture port, as the monitor port
 sram_clk            out    LVCMOS33     ZBT SRAM clock
 sram_ce_n           out    LVCMOS33     chip enable
 sram_we_n           out    LVCMOS33     write enable
@@ -65,7 +65,8 @@ Byte        Content
 ==========  ====================================================================
 
 Further words in the same transaction go to or come from consecutive addresses.
-A read of a register is sampled when the first bit of its word is shifted out.
+A read of a register is sampled at the rising SCK edge that ends the byte or word
+before it.
 A write takes effect when the last bit of its word is received. A transaction
 cut short leaves a partly received word unwritten.
 
@@ -89,12 +90,13 @@ Address        Name                 Access  Reset        Meaning
                                                          [9:8] erx_clk, [10] tx_clk, [11] sram_clk, [12] core_clk
 0x004          TIMEBASE             RO                   the core's copy of the timebase
 0x005          TIMEBASE_LOAD        WO                   loads the timebase with the written value (test)
-0x010          RELEASE_DELAY        RW      2250         merge release delay in 8 ns counts
-0x011          CELL_RESERVE         RW      384          cells kept free for quarantined frames
-0x012          QUEUE_RESERVE        RW      256          monitor queue entries kept for quarantined frames
+0x010          RELEASE_DELAY        RW      2315         merge release delay in 8 ns counts, 16 to 2^30 - 1
+0x011          CELL_RESERVE         RW      448          cells kept free for quarantined frames
+0x012          QUEUE_RESERVE        RW      224          monitor queue entries kept for quarantined frames
 0x013          DEFAULT_ACTION       RW      2            action for a miss
 0x014          ERROR_ACTION         RW      3            action for an uncorrectable entry or a lost lookup
-0x020-0x02B    TRUNC_LENGTH0..11    RW      128          truncation length of actions 4 to 15, 64 to 1,536
+0x020-0x02B    TRUNC_LENGTH0..11    RW      128          truncation length of actions 4 to 15, 64 to 1,536,
+                                                         a value outside is clamped
 0x030          TABLE_INDEX          RW      0            [18:0] entry index {bucket, entry}
 0x031          TABLE_DATA_LOW       RW      0            entry data [31:0]
 0x032          TABLE_DATA_HIGH      RW      0            entry data [63:32], action in [31:28]
@@ -131,3 +133,123 @@ k    Tap port counter
 
 Unit numbers ``u``: 0-7 tap ports, 8 flow lookup, 9 shared buffer, 10 merge,
 11 monitor egress, 12 capture egress, 13 register bus, 14 timebase.
+
+Egress ports
+------------
+
+Both egress ports send RGMII frames at 1 Gb/s. Each frame begins with seven
+bytes of 0x55 and the SFD 0xD5. Frames are separated by at least 12 byte times
+(96 ns) with TX_EN low and TXD zero. The transmitter starts a frame only when the
+whole frame is in its egress FIFO, so a frame is never underrun. It sends whether
+or not link_up is set.
+
+=====================  ===================  ========================================  ====================
+Frame                  Port                 Bytes sent                                FCS
+=====================  ===================  ========================================  ====================
+mirrored               monitor              the received frame, L bytes               as received
+truncated, L <= T      monitor              the received frame                        as received
+truncated, L > T       monitor              the first T - 4 bytes, T bytes in all     new
+quarantined            monitor and capture  the received frame                        as received
+late                   neither
+=====================  ===================  ========================================  ====================
+
+L runs from the first destination MAC byte through the FCS, and T is the
+TRUNC_LENGTH of the entry's action. Quarantined frames are never truncated. A
+frame cut to T bytes is counted by egress event 1.
+
+A frame that met an uncorrectable data word anywhere on its path leaves with an
+inverted FCS, in which every bit of the four FCS bytes is complemented. For a
+whole frame these are the received FCS bytes, and for a cut frame the new FCS.
+Every forwarded frame arrived with a good FCS, so the recorder sees each such
+frame as bad, and a corrupted payload never leaves with a valid FCS. Egress event
+2 counts these frames. An egress header that is uncorrectable, or whose length
+disagrees with the beats stored for the frame, gives a frame of 32 bytes per
+stored beat with its last four bytes inverted.
+
+A tx_clk reset that arrives while a frame is on the wire sends one byte time
+with TX_EN and TX_ER both set (TX_CTL high on the rising and low on the falling
+edge of TXC). TX_EN then stays low for the rest of the reset and for at least 12
+byte times after it. The PHY turns the error byte into an error symbol, so the
+recorder sees a damaged frame. The cut frame is not resent and is not counted as
+sent. TXC keeps running through the reset. A reset between frames changes
+nothing on the pins except that the next frame starts at least 12 byte times
+after the reset ends.
+
+Egress event 0 counts frames whose last byte has left. Frames received from the
+monitor and capture PHYs are counted (egress event 3) and discarded. link_up
+follows RXD[0] of the in-band status sent between frames, taken when both
+nibbles agree.
+
+Output order and latency
+------------------------
+
+Each output carries frames in stamp order, and the frames of one tap port leave
+in the order in which they arrived. Frames with equal stamps on different ports
+leave lowest port first. Frames on different ports whose SFDs are less than 16 ns
+apart may leave in either order, because each domain's copy of the timebase can
+lag by up to two counts. The capture port carries the monitor port's sequence
+restricted to quarantined frames.
+
+A frame is uncongested when, at its release RELEASE_DELAY after its SFD, at most
+one frame is ahead of it on its output, counting frames in the output queue, in
+the egress FIFO and on the wire. An uncongested frame has sent its last byte
+within 50 us of its SFD on the tap port. A tap port whose clock stops is flagged
+in STATUS within 1 us and never holds back the frames of the other ports.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or states that their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - A data write and a scrub write-back to the same word of an on-chip RAM
+     - The data write wins. A write-back is dropped when its word was written
+       after the scrub read it, and it waits while the write port is busy.
+   * - The writer of a dual-clock FIFO and that FIFO's scrub
+     - The scrub visits only committed words, which the writer does not write.
+   * - The table sweep and a host write to the same entry
+     - The host write wins. A sweep write-back pending for that entry is dropped.
+   * - A lookup and a host write or cuckoo move of the same entry
+     - The lookup reads each entry as one pair of words, and its four entries in
+       one uninterrupted operation, so it sees every entry wholly old or wholly
+       new, never one word of each. A frame whose SFD follows the end of the
+       host write (TABLE_COMMAND busy clear) sees the new entry. For a frame
+       already in flight the order is free.
+   * - A cuckoo move between two buckets
+     - The host writes the entry into its new slot before it clears the old one.
+       A lookup between the two writes finds both copies with the same action.
+   * - The monitor and capture readers passing one cell of a quarantined frame
+     - Either may pass first. The cell is freed exactly once, by the second
+       reader to pass it, or by the capture reader when both pass it in the same
+       cycle.
+   * - A register read and a counter update in the same cycle
+     - The read returns the count before or after that update, never a mix of
+       bits of the two, and no event is lost. Counters read in one transaction
+       are each sampled at their own word.
+   * - A FLAGS write that clears a flag and an event that sets it
+     - The flag stays set.
+   * - A write to TABLE_INDEX, TABLE_DATA_LOW, TABLE_DATA_HIGH or TABLE_COMMAND
+       while TABLE_COMMAND is busy
+     - The write is ignored.
+   * - A write to MDIO_COMMAND while MDIO_STATUS is busy
+     - The write is ignored.
+   * - Two frames with equal stamps on different ports
+     - The lower port leaves first.
+   * - Frames on different ports whose SFDs are less than 16 ns apart
+     - The order is free.
+   * - A configuration write and the traffic that uses it
+     - The new value applies from the first decision after the write. A
+       RELEASE_DELAY below the specification's default can make frames late,
+       which are discarded and counted, never sent out of order.
+   * - A TIMEBASE_LOAD write and traffic
+     - The count jumps, and for two cycles each domain may read a mix of the old
+       and new values. Frames stamped across the load may be held or discarded
+       as late. The register is for tests with traffic stopped.
+   * - DOMAIN_RESET and a clock monitor holding the same receive domain
+     - The domain stays in reset while either holds it.

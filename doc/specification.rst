@@ -12,18 +12,18 @@ voter per copy, and every RAM word carries SECDED and is scrubbed.
 Units
 -----
 
-=====================  =====  ==============================  ======  =====
-Unit                   Count  Clocks                          LUTs    EBRs
-=====================  =====  ==============================  ======  =====
-Ingress port           8      rx_clk[n], core_clk             3,000   4
-Flow lookup            1      sram_clk, core_clk              5,500   8
-Shared buffer          1      core_clk                        6,000   94
-Ordered merge          1      core_clk                        4,000   4
-Egress port            2      core_clk, tx_clk, erx_clk[n]    2,000   4
-Scrub and voter errors 1      core_clk                        2,000   0
-Register bus           1      core_clk                        3,000   6
-Timebase               1      tx_clk                          1,200   0
-=====================  =====  ==============================  ======  =====
+========================  =====  ==============================  ======  =====
+Unit                      Count  Clocks                          LUTs    EBRs
+========================  =====  ==============================  ======  =====
+Ingress port              8      rx_clk[n], core_clk             3,000   4
+Flow lookup               1      sram_clk, core_clk              5,500   8
+Shared buffer             1      core_clk                        6,000   94
+Ordered merge             1      core_clk                        4,000   4
+Egress port               2      core_clk, tx_clk, erx_clk[n]    2,000   4
+Scrub and voter errors    1      core_clk                        2,000   0
+Register bus              1      core_clk                        3,000   6
+Timebase                  1      tx_clk                          1,200   0
+========================  =====  ==============================  ======  =====
 
 The LUT and EBR figures are estimates from the requirements. Measured figures
 replace them in the run records as units are built.
@@ -57,6 +57,17 @@ defined (synthesis). Simulation uses the behavioural majority function.
 ``tmr_reg`` reports ``mismatch`` when its copies differ. A unit ORs the
 mismatches of its registers into one voter error pulse per cycle. Voters
 directly behind a synchronizer (``tmr_sync``) have no mismatch output.
+
+Each copy takes its domain's reset through its own synchronizer in
+``reset_sync``, so an upset there resets one copy, which the other two repair.
+The power-up reset counters are triplicated the same way. Every copy register
+and voter cell carries the keep attribute, so synthesis neither merges the
+copies nor folds a voter into logic. A netlist check after synthesis confirms
+three copies and three voters for every triplicated register and the full check
+bits of every RAM. Each copy of a unit's control state is constrained to one of
+three column stripes in the unit's area. A placement check on the routed design
+confirms that every copy lies in its stripe and that no slice holds cells of two
+copies.
 
 Error correction
 ~~~~~~~~~~~~~~~~
@@ -136,8 +147,9 @@ Bytes    Field
 
 Ports are taken only for protocols 6 (TCP), 17 (UDP) and 132 (SCTP), and for IPv4
 only when the fragment offset is zero. IPv4 ports follow the header of ``IHL``
-words. IPv6 extension headers are not followed, so the next header field is used
-as the protocol and ports are taken only when it is 6, 17 or 132.
+words, and an IHL below 5 gives no ports. IPv6 extension headers are not
+followed, so the next header field is used as the protocol and ports are taken
+only when it is 6, 17 or 132.
 
 Three CRCs run over the 54 key bytes in order, each reflected with an initial
 value of all ones and a final XOR of all ones:
@@ -176,6 +188,13 @@ fingerprint matches, in the order bucket 0 entry 0, bucket 0 entry 1, bucket 1
 entry 0, bucket 1 entry 1, gives the verdict. When no entry matches, the verdict
 is DEFAULT_ACTION. When any of the four codewords is uncorrectable, the verdict
 is ERROR_ACTION and the lookup is counted as an error.
+
+A false match needs another flow's entry to agree in all 60 fingerprint bits,
+with probability 2^-60 = 8.7 x 10^-19 per comparison. At line rate with 64-byte
+frames on eight ports there are 11.9 M lookups/s of four comparisons each, 47.6 M
+comparisons/s. False matches then occur at 47.6 x 10^6 x 8.7 x 10^-19 =
+4.1 x 10^-11 per second, once in 2.4 x 10^10 s or about 770 years. At half load
+about half of the candidates are empty, which halves the rate.
 
 Ticket
 ~~~~~~
@@ -241,6 +260,177 @@ Link and free list words
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both are (18,12) codewords holding a cell number in bits [11:0].
+
+Ordering
+--------
+
+Release rule
+~~~~~~~~~~~~
+
+Stamps are 32-bit counts of the 125 MHz timebase (8 ns) and are compared modulo
+2^32. A port's stamps never decrease, so each merge queue is in stamp order. The
+merge makes one decision every four core cycles. For each port with a head it
+forms the age ``now - stamp``, where ``now`` is the core's copy of the timebase. A
+head is eligible when its age is at least RELEASE_DELAY and below 2^31. The
+decision releases the eligible head with the largest age, and ties are broken
+as the interface specification states. A quarantined frame is written to the
+monitor and capture queues in the same step.
+
+The rule needs nothing from the other ports, so a silent or stopped port never
+holds the merge back.
+
+Release delay
+~~~~~~~~~~~~~
+
+RELEASE_DELAY must cover the longest time from a frame's SFD until its
+descriptor is at the head of its merge queue. A frame that takes longer can be
+overtaken by a later frame of another port and is then late. The worst case is a
+longest frame (1,536 bytes) that commits in the same cycle as a longest frame on
+each of the other seven ports. The preamble and the inter-frame gap lie outside
+this interval, because the stamp is taken at the SFD and the port's previous
+frame committed at least 12.4 us earlier. Each stage has the allowance below,
+and the RTL must stay within it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 22 18
+
+   * - Stage
+     - Allowance
+     - ns
+   * - Reception from the SFD to the last FCS byte, 1,536 bytes at 125 MHz - 100 ppm
+     - 1,536 byte times
+     - 12,289.2
+   * - FCS check, key hash over the 54 key bytes, header words and commit
+     - 64 rx_clk cycles
+     - 512.0
+   * - Commit count into core_clk
+     - 3 core_clk cycles
+     - 35.3
+   * - Start ring and header read
+     - 8 core_clk cycles
+     - 94.1
+   * - Lookup: header take, request crossing, eight lookups of 8 words, one host
+       and one scrub word pair ahead (68 sram_clk cycles), request fetch, SRAM
+       pipeline (10), answer crossing, completion
+     - 84 sram_clk and 12 core_clk cycles
+     - 701.2
+   * - Admission
+     - 8 core_clk cycles
+     - 94.1
+   * - Copy: first beat, then 48 beats with one beat per port every 8 cycles
+     - 392 core_clk cycles
+     - 4,611.8
+   * - Descriptor write and merge queue to head
+     - 10 core_clk cycles
+     - 117.6
+   * - One merge decision period
+     - 4 core_clk cycles
+     - 47.1
+   * - Timebase uncertainty between domains
+     - 2 counts
+     - 16.0
+   * - Total
+     -
+     - 18,518.4
+
+The total is 2,314.8 counts of 8 ns, and the default RELEASE_DELAY is the next
+whole count, 2,315 (18.520 us). The copy stage dominates after reception. The
+copy engine grants one port per cycle in rotation, so a 48-beat frame takes 384
+core cycles whatever the load, which is also the time that eight longest frames
+take together at one beat per cycle.
+
+RELEASE_DELAY is valid from 16 to 2^30 - 1 counts. Below 16 counts the merge's
+own pipeline can depart from the rule. At 2^30 and above every frame reads as
+late against the clamp below, and at 2^31 and above no head is ever eligible.
+
+Late frames
+~~~~~~~~~~~
+
+The selected head is late when its age is greater than ``now - last_released``,
+that is, when its stamp is older than the last released stamp. A frame whose
+stamp equals the last released stamp is not late. A late frame is written to the
+monitor queue as kind 0 (discard) and leaves on neither port. The monitor reader
+walks its cells and frees them, and returns its monitor reservation and, for a
+quarantined frame, its capture reservation. A late frame leaves
+``last_released`` unchanged and is counted (merge event 1).
+
+Stamp clamp
+~~~~~~~~~~~
+
+Every core cycle, when ``now - last_released`` exceeds 2^30, ``last_released``
+is set to ``now - 2^30``. A quiet spell longer than 2^30 counts (8.6 s)
+therefore never lets the distance reach 2^31, where the modular comparison would
+turn every fresh frame into a late one. The merge counts the clamp once when it
+takes hold after a kept frame (merge event 2).
+
+A core_clk reset loads ``last_released`` with ``now - 2^30`` by the same rule. A
+fresh frame is released at an age of about RELEASE_DELAY, far below 2^30, so it
+is not late, whichever quarter of its range the timebase is in. The table shows
+one frame released at the default delay right after a reset, with ``now`` in
+each quarter.
+
+=========  ===========  =====================  ======================  =========  =====
+Quarter    now          last_released          now - last_released     Age        Late
+=========  ===========  =====================  ======================  =========  =====
+0          0x0000_1000  0xC000_1000            0x4000_0000             2,315      no
+1          0x4000_1000  0x0000_1000            0x4000_0000             2,315      no
+2          0x8000_1000  0x4000_1000            0x4000_0000             2,315      no
+3          0xC000_1000  0x8000_1000            0x4000_0000             2,315      no
+=========  ===========  =====================  ======================  =========  =====
+
+Admission
+---------
+
+Rule
+~~~~
+
+The copy engine decides each frame once, before any cell is taken. Let N be the
+number of 64-byte cells that the stored length needs, ``avail`` the free cells
+that no admitted frame has claimed, and ``mq`` the monitor queue entries in use
+or reserved. The capture queue and each port's merge queue are counted the same
+way.
+
+==================  ==========================================================
+Verdict             Admitted when
+==================  ==========================================================
+quarantine          N <= avail, mq < 2,048, capture queue < 2,048 and a free
+                    entry in the port's merge queue (128 entries)
+mirror, truncate    N + CELL_RESERVE <= avail, mq < 2,048 - QUEUE_RESERVE and a
+                    free entry in the port's merge queue
+drop, bad frame     never copied
+==================  ==========================================================
+
+A frame that is not admitted is a congestion drop of its port and takes nothing.
+An admitted frame claims N cells, one monitor entry, one capture entry if it is
+quarantined, and one merge queue entry. A decision sees every return made before
+its cycle, and a return in the same cycle is seen by the next decision.
+
+Reserves
+~~~~~~~~
+
+The reserves hold every quarantined frame that all eight ports can deliver at
+line rate during one release delay with no cell or entry returned. That covers a
+quarantined flow that starts on every port at once while mirrored traffic keeps
+the buffer and the monitor queue at their thresholds, because none of those
+frames can leave before one release delay has passed.
+
+A port delivers the most cells in a window of D = 18,520 ns with 65-byte frames,
+which take two cells and 85 byte times (680 ns) each. That is
+floor(18,520 / 680) + 1 = 28 frames and 56 cells, and eight ports give 448 cells.
+A search over
+every length from 64 to 1,536 bytes finds no worse case (frames of 1,089 to
+1,137 bytes come next with 54 cells). A port delivers the most frames with
+64-byte frames (672 ns), floor(18,520 / 672) + 1 = 28, and eight ports give 224
+monitor entries. The defaults are CELL_RESERVE = 448 and QUEUE_RESERVE = 224.
+The reserves scale with the release delay and must be rederived with it.
+
+After such a burst, quarantined frames keep being admitted as long as they take
+cells and monitor entries no faster than the monitor port returns them. Beyond
+that the guarantee does not hold. A quarantined flow of 65-byte frames at line
+rate (2.94 M cells/s) behind a monitor backlog of 64-byte mirrored frames, which
+return 1.49 M cells/s, spends the 448 reserved cells in 448 / 1.45 M/s = 0.31 ms
+and then loses about half of its frames as congestion drops.
 
 Unit interfaces
 ---------------
@@ -473,6 +663,7 @@ Egress port
        output wire [3:0]    rgmii_txd,
        output wire          rgmii_tx_ctl,
        input  wire          erx_clk,
+       input  wire [2:0]    erx_rst_por,
        input  wire [2:0]    erx_rst,
        input  wire [3:0]    rgmii_rxd,
        input  wire          rgmii_rx_ctl,
@@ -578,8 +769,170 @@ Reset request bits follow DOMAIN_RESET: 0-7 rx_clk[n], 8-9 erx_clk, 10 tx_clk,
 11 sram_clk, 12 core_clk. The top level ORs a missing receive clock into that
 domain's request.
 
-Clock and reset plan
---------------------
+Memories and scrubbing
+----------------------
+
+Every RAM word is one or more SECDED codewords. The scrub of each on-chip RAM
+reads one word in every cycle in which the read port is idle, corrects it, and
+writes it back only if nothing wrote that word between the read and the
+write-back. The scrub of a dual-clock FIFO visits only committed words, which
+the writer cannot write. The scrub period below is the depth divided by the idle
+read cycles per second at full load (65-byte frames for beat counts, 64-byte
+frames for frame counts). At lower load the period is shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 14 7 12 23
+
+   * - Memory
+     - Words x bits
+     - Code
+     - EBRs
+     - Read share
+     - Scrub period
+   * - Ingress FIFO, per port
+     - 1,024 x 72
+     - (72,64)
+     - 4
+     - 20.8 %
+     - 15.2 us
+   * - Buffer data
+     - 5,120 x 288
+     - 4 x (72,64)
+     - 80
+     - 10.4 %
+     - 67.2 us
+   * - Link RAM
+     - 2,560 x 18
+     - (18,12)
+     - 3
+     - 6.9 %
+     - 32.4 us
+   * - Free list
+     - 2,560 x 18
+     - (18,12)
+     - 3
+     - 27.7 %
+     - 41.6 us
+   * - Output queue, each of two
+     - 2,048 x 36
+     - (36,29)
+     - 4
+     - 1.8 %
+     - 24.5 us
+   * - Merge queues, 8 x 128
+     - 1,024 x 72
+     - (72,64)
+     - 4
+     - 14.0 %
+     - 14.0 us
+   * - Egress FIFO, per port (tx_clk read)
+     - 512 x 144
+     - 2 x (72,64)
+     - 4
+     - 6.3 %
+     - 4.4 us, check only
+   * - Lookup tickets
+     - 32 x 72
+     - (72,64)
+     - 2
+     - 28.0 %
+     - 0.5 us
+   * - Lookup answers
+     - 64 x 36
+     - (36,29)
+     - 1
+     - 14.0 %
+     - 0.9 us
+   * - Lookup requests, distributed RAM
+     - 32 x 72
+     - (72,64)
+     - 0
+     -
+     - none
+   * - Statistics, three banks
+     - 32 x 72 each
+     - (72,64)
+     - 6
+     - 25 of 26
+     - 9.8 us
+   * - Flow table, external SRAM
+     - 1M x 36
+     - (72,64) per entry
+     -
+     - 64.3 %
+     - 1 s sweep
+
+The statistics sequencer leaves one slot in each round of 26 core cycles to the
+scrub, so a bank of 32 words is visited every 832 cycles. The egress FIFO scrub
+checks and counts but does not write back, because a write-back port would
+double its blocks. Every egress FIFO word is read within about 65 us of its
+write, and lookup request words within about 1 us, so both are corrected on the
+read that uses them. The EBR counts follow from the 512 x 36, 1,024 x 18 and
+2,048 x 9 block shapes and come to 147 blocks.
+
+The lookup unit starts a sweep of all 524,288 flow entries every 150,000,000
+sram_clk cycles (1.000 s). A sweep reads each entry in SRAM slots that no request
+is waiting for and writes a corrected entry back unless the host wrote it in
+between. At full lookup load 35.7 % of the slots are idle, so the 1,048,576
+words take 1,048,576 / (150 M/s x 0.357) = 19.6 ms. A sweep that has not ended
+at the next tick runs on, and the next one starts when it ends. Lookup event 7
+counts completed sweeps.
+
+An uncorrectable word is handled where it is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Where
+     - Action
+   * - Ingress header
+     - frame dropped and counted, the reader takes the next frame's start from
+       the start ring
+   * - Frame data in the ingress FIFO, the buffer or the egress FIFO
+     - frame sent with an inverted FCS
+   * - Flow entry in a lookup
+     - ERROR_ACTION verdict, lookup error counted
+   * - Flow entry in a sweep
+     - counted (lookup event 6) and left in place
+   * - Lookup request or answer
+     - ERROR_ACTION verdict
+   * - Lookup ticket
+     - frame dropped
+   * - Link RAM, free list, output queue or merge queue
+     - buffer flushed and rebuilt, counted (buffer event 9) and flagged
+       (FLAGS[0])
+
+A buffer rebuild empties the queues, refills the free list with cells 0 to
+2,559, clears the reservations and the merge queues, and aborts the frames being
+copied. Every frame held in the buffer is lost. A damaged merge queue word
+triggers the rebuild like the other queues, because dropping it alone would leak
+the cells of its frame.
+
+Error counters
+--------------
+
+Each unit ``u`` has three error counters in the register map: ECC_CORRECTED,
+ECC_UNCORRECTABLE and VOTER_ERRORS. Each counts the core_clk cycles in which the
+unit reported at least one event, so two RAMs of one unit that correct a word in
+the same cycle add one. A corrected word is counted on every read, by a user or
+by the scrub, until the scrub writes it back. In the egress FIFO, which is never
+written back, a word with one upset is counted on each read. A flipped copy of a
+triplicated register disagrees for one cycle and adds one to VOTER_ERRORS.
+Voters directly behind a synchronizer are not counted, because skew between the
+copies makes them disagree for a cycle in normal operation.
+
+Events from rx_clk, sram_clk, tx_clk and erx_clk reach the counters in core_clk
+through 4-bit gray counts or toggles, a few cycles late. A burst is spread over
+the following cycles and never merged, except the timebase voter pulse, where
+two pulses closer than three core cycles count once. Flow table words count in
+the lookup unit. Lookup events 5 and 6 count separately the corrected entries
+that the sweep wrote back and the uncorrectable entries that it found. The
+timebase has no RAM, so its ECC counters stay at zero.
+
+Clocks
+------
 
 ============  =========  =================================  ===========================
 Clock         Frequency  Source                             Contents
@@ -590,6 +943,25 @@ tx_clk        125 MHz    PLL 0, 750 MHz VCO / 6             timebase, transmit M
 sram_clk      150 MHz    PLL 0, 750 MHz VCO / 5             ZBT controller, lookup
 core_clk      85 MHz     PLL 1 from tx_clk, 125 x 17 / 25   core
 ============  =========  =================================  ===========================
+
+The board's 125 MHz reference enters PLL 0 on its dedicated input
+(ULC_GPLL0T_IN). 85 MHz is not an integer division of 750 MHz, so PLL 1 makes it
+from tx_clk. Both VCOs lie inside the device's 400 to 800 MHz range.
+
+=====  =========  ========  =======  ===================  =======  ==========================
+PLL    Input      CLKI_DIV  PFD      Feedback             VCO      Outputs
+=====  =========  ========  =======  ===================  =======  ==========================
+0      ref_clk    1         125 MHz  CLKOP, CLKFB_DIV 1   750 MHz  CLKOP / 6 = 125 MHz,
+                                                                   CLKOS / 5 = 150 MHz
+1      tx_clk     25        5 MHz    CLKOP, CLKFB_DIV 17  680 MHz  CLKOP / 8 = 85 MHz
+=====  =========  ========  =======  ===================  =======  ==========================
+
+Each VCO runs at the PFD frequency times CLKFB_DIV times the divider of the
+feedback output, 125 x 1 x 6 = 750 MHz and 5 x 17 x 8 = 680 MHz. The design uses 2 of the 4 PLLs
+and 13 of the 16 primary clock nets (eight rx_clk, two erx_clk, tx_clk, core_clk
+and sram_clk). The reference needs no primary net. The SPI clock is sampled in
+core_clk and the 10 MHz reference in tx_clk, so neither is a clock domain. A new
+domain needs this count checked first.
 
 The clocks come from one module, replaced in simulation by a behavioural model
 with the same ports.
@@ -604,7 +976,499 @@ with the same ports.
        output wire locked          // both PLLs locked
    );
 
-The power-up reset is held until both PLLs report lock and then for a further
-count in tx_clk. A domain reset request is a register bit in core_clk that
-crosses to the domain through ``reset_sync``, which asserts that domain's reset on
-its own clock edge. Only the power-up reset asserts asynchronously.
+A clock monitor in tx_clk watches each receive clock through its clock divided by
+16. It expects 12 transitions in 92 to 100 tx_clk cycles (96 nominal). A clock
+that stops is flagged within about 0.8 us, and a returning clock is accepted
+about 1.6 us after it starts. A clock 3 % off passes and one 8 % off is flagged.
+The 10 MHz monitor expects 8 rising edges in 95 to 105 tx_clk cycles. A flagged
+receive clock holds its domain in reset. The divided clock keeps running during a
+domain reset and is cleared by the power-up reset only, so a domain held in reset
+by its monitor still shows its clock and leaves reset when the clock returns.
+
+Clock crossings
+---------------
+
+Every multi-bit crossing is either a gray count that steps by one or data that a
+count or toggle qualifies. A gray count sampled across the boundary is wrong by
+at most one step (Development of Multichannel Digital Pulse Processing Platform
+for Recording Time of Arrival, section 2.2), provided that a destination edge
+never sees two steps in part. The routed skew between the bits of a count must
+therefore stay below the shorter of the two clock periods. Data that a count
+exposes is written at least one source cycle before the count steps, and its
+routed delay may exceed the count's by no more than that lead. Triplicated
+signals cross per copy and are voted after the synchronizer. The routed design
+must meet these bounds on every reported seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 24 18
+
+   * - From
+     - To
+     - Signals
+     - Method
+     - Bound
+   * - rx_clk[n]
+     - core_clk
+     - ingress FIFO words, start ring entries
+     - read only after the commit count shows them, written two rx_clk cycles
+       ahead
+     - 16.0 ns beyond the count
+   * - rx_clk[n]
+     - core_clk
+     - commit frame count, receive error events
+     - gray counts, two flops per copy
+     - bit skew 8.0 ns
+   * - core_clk
+     - rx_clk[n]
+     - release frame count
+     - gray count, two flops per copy
+     - bit skew 8.0 ns
+   * - tx_clk
+     - rx_clk[n], core_clk
+     - timebase, three copies of 32 bits
+     - gray count, two flops per copy, voted after
+     - bit skew 8.0 ns within a copy
+   * - core_clk
+     - sram_clk
+     - lookup requests and host access
+     - distributed RAM read after the gray write pointer
+     - bit skew 6.67 ns, words 11.76 ns beyond the pointer
+   * - sram_clk
+     - core_clk
+     - answers, request read pointer, table events, reset status
+     - dual-clock RAM and gray pointers, 4-bit gray event counts
+     - bit skew 6.67 ns
+   * - core_clk
+     - sram_clk
+     - answer read pointer
+     - gray count
+     - bit skew 6.67 ns
+   * - core_clk
+     - tx_clk
+     - egress FIFO words, beat counts of the last four frames
+     - read only after the commit count shows them
+     - 11.76 ns beyond the count
+   * - core_clk
+     - tx_clk
+     - egress commit frame count
+     - gray count
+     - bit skew 8.0 ns
+   * - tx_clk
+     - core_clk
+     - egress release count, transmit events, error counts
+     - gray counts and toggles
+     - bit skew 8.0 ns
+   * - erx_clk[n]
+     - core_clk
+     - link status, received frames, voter disagreement
+     - level or toggle, two flops
+     - single bits
+   * - rx_clk[n], erx_clk[n]
+     - tx_clk
+     - clock presence, clock / 16
+     - toggle, two flops, transitions counted over a window
+     - delay below 64 ns
+   * - tx_clk
+     - core_clk
+     - clock_ok, 10 MHz present, timebase voter pulse
+     - levels through two flops, pulse as a toggle
+     - single bits
+   * - core_clk
+     - tx_clk
+     - timebase load value and toggle
+     - value held while the toggle crosses
+     - value 8.0 ns beyond the toggle
+   * - core_clk
+     - every domain
+     - domain reset requests, three copies
+     - two flops per copy in ``reset_sync``
+     - single bits
+   * - tx_clk
+     - every domain
+     - power-up reset
+     - asserted at once, released by three flops of the destination clock
+     - none
+   * - pins
+     - core_clk, tx_clk
+     - SPI, synth_lock, PLL lock, 10 MHz reference
+     - two flops
+     - none
+
+Resets
+------
+
+The power-up reset is held while either PLL is unlocked and for 1,024 tx_clk
+cycles (8.2 us) after both lock. It asserts at once in every domain and is
+released in each domain by three flops of that domain's clock. It clears all
+state, including the crossing pointers, the register bus with its configuration
+and counters, and the timebase, which restarts at zero. It holds phy_reset_n low.
+The lookup unit then writes an invalid entry into all 1,048,576 SRAM words, which
+takes 1,048,576 / 150 MHz = 7.0 ms, and sets STATUS[0]. Lookups wait for the
+clear, so frames that commit meanwhile wait in the ingress FIFOs, which may
+overflow (counted).
+
+A domain reset request is a DOMAIN_RESET bit in core_clk that crosses to the
+domain through ``reset_sync``, which asserts that domain's reset on its own
+clock edge. Only the power-up reset asserts asynchronously. A domain reset never
+clears crossing pointers, tag counters or the timebase, because the logic on the
+other side keeps running. The table gives what a reset of one domain alone does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Domain
+     - Cleared
+     - Kept, and what the rest of the design sees
+   * - rx_clk[n]
+     - Receive MAC, parser and key unit. The frame in reception is discarded and
+       the writer rewinds to its last commit. After the reset the MAC ignores the
+       rest of a frame in progress and starts at the next preamble.
+     - Commit count, start ring and committed frames are kept, and the core
+       copies them as usual. The merge does not wait for the port.
+   * - erx_clk[n]
+     - Link capture and frame detection. link_up reads 0 until the next in-band
+       status.
+     - The received-frame count is kept. Transmission is not affected.
+   * - core_clk
+     - Buffer, merge, readers, lookup client, ingress read side and egress write
+       side. Every buffered frame and every committed frame not yet copied is
+       discarded. The free list, queues and reservations return to their reset
+       values, and ``last_released`` is loaded with ``now - 2^30``.
+     - The register bus (configuration, counters, flags, DOMAIN_RESET), the
+       crossing pointers, the core's timebase copy and the frames already in the
+       egress FIFOs are kept. The ingress FIFOs keep filling and may overflow
+       (counted). Answers to lookups issued before the reset are discarded by
+       their tags.
+   * - tx_clk
+     - Transmit MACs. A frame on the wire is cut as the interface specification
+       states, and it is released and never resent.
+     - The timebase, the clock monitors, the egress read pointers and the frames
+       waiting in the egress FIFOs are kept. The output queues back up meanwhile
+       and admission applies its thresholds.
+   * - sram_clk
+     - Lookup engine and ZBT controller. A word pair already started is
+       completed, so no entry is left half written.
+     - Table contents, sweep position and timer, and queue pointers are kept.
+       Every outstanding lookup gets ERROR_ACTION and is counted as lost (lookup
+       event 3, FLAGS[3]). Headers wait in the ingress FIFOs. A lost table read
+       sets TABLE_COMMAND bit 1. A lost table write is not flagged, so the host
+       reads entries back after an sram_clk reset.
+
+No port accepts a transfer while the logic behind it is in reset. The tap and
+egress receive sides ignore their pins while their domain is in reset. During a
+core_clk reset the ingress ports, the lookup unit and the egress ports take
+nothing from the core side. During an sram_clk reset the lookup unit takes no
+header or host access and the SRAM sees no new command. During a tx_clk reset
+the transmitter keeps TX_EN low after the cut. The SPI target is reset by the
+power-up reset only and leaves spi_miso undriven while it lasts. A transfer
+offered in the first cycle after a reset ends is accepted normally.
+
+Budgets
+-------
+
+Rates
+~~~~~
+
+Line rate with 64-byte frames is one frame per 84 byte times (672 ns), 1.488 M
+frames/s per port and 11.9 M frames/s on eight ports. 65-byte frames need the
+most beats, three beats per 680 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 24 14
+
+   * - Budget
+     - Demand
+     - Capacity
+     - Load
+   * - Buffer writes
+     - 65-byte frames on eight ports, 8 x 3 / 680 ns = 35.3 M beats/s
+     - 85 M beats/s
+     - 41.5 %
+   * - Buffer reads
+     - both outputs, 2 x 3 / 680 ns = 8.8 M beats/s
+     - 85 M beats/s, second port
+     - 10.4 %
+   * - Buffer, both on one port
+     - 44.1 M beats/s
+     - 85 M beats/s
+     - 51.9 %, bar 70 %
+   * - Core clock sizing
+     - 8 Gb/s of writes and 2 Gb/s of reads, 39.1 M beats/s, 55.8 M at 70 %
+     - 85 M beats/s
+     - 65.6 %
+   * - Copy, per port
+     - 3 beats / 680 ns = 4.41 M beats/s
+     - one beat every 8 cycles, 10.6 M
+     - 41.5 %
+   * - Ingress FIFO read, per port
+     - 3 header and 9 data words per 680 ns
+     - one word per cycle
+     - 20.8 %
+   * - SRAM
+     - 11.9 M lookups x 8 words = 95.2 M, sweep 1.05 M, host 0.13 M words and
+       0.13 M turnaround cycles, 96.6 M cycles/s
+     - 150 M cycles/s
+     - 64.4 %, bar 70 %
+   * - Headers taken by the lookup unit
+     - 11.9 M/s
+     - one per 3 core cycles, 28.3 M/s
+     - 42.0 %
+   * - Lookup completions
+     - 11.9 M/s
+     - one per 4 core cycles, 21.25 M/s
+     - 56.0 %
+   * - Merge decisions
+     - 11.9 M/s
+     - one per 4 core cycles, 21.25 M/s
+     - 56.0 %
+
+A table write over SPI is one transaction of 19 bytes (command, address and four
+words), 15.2 us at 10 MHz, so the host writes at most 65.8 k entries/s. Each
+write costs two SRAM words and at most two idle turnaround cycles. The sweep
+reads 524,288 entries of two words each second.
+
+Latency
+~~~~~~~
+
+The interface specification defines an uncongested frame and its 50 us bound,
+measured from the frame's SFD on the tap port to its last byte on the output.
+The worst uncongested case is a longest frame behind a longest frame that was
+released one decision earlier.
+
+=========================================================  ==========
+Part                                                       ns
+=========================================================  ==========
+Release delay, 2,315 counts                                18,520.0
+Core timebase lag and merge output, 11 core cycles         129.4
+Frame ahead into the egress FIFO, 102 core cycles          1,200.0
+Egress commit crossing and transmit start, 8 tx cycles     64.0
+Frame ahead with preamble and gap, 1,556 bytes             12,448.0
+Own preamble and frame, 1,544 bytes                        12,352.0
+Total                                                      44,713.4
+=========================================================  ==========
+
+The total is 44.7 us against the 50 us bound, a margin of 5.3 us. The
+frame's own copy into the egress FIFO overlaps the transmission ahead. The later
+802.1Q tag adds 4 bytes to both frames, 64 ns in all.
+
+Depths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Store
+     - Size
+     - Need
+     - Derivation
+   * - Ingress FIFO, per port
+     - 1,024 words
+     - 390 words
+     - a longest frame in reception and one awaiting its copy, 2 x (3 + 192)
+       words
+   * - Start ring, per port
+     - 64 frames
+     - 9 frames
+     - 62 committed frames are 41.7 us of 64-byte frames, against 5.4 us from
+       commit to the end of the copy
+   * - Merge queue, per port
+     - 128 entries
+     - 28 entries
+     - 64-byte frames arriving in one release delay, floor(18,520 / 672) + 1
+   * - Egress FIFO, per port
+     - 512 words
+     - 198 words
+     - a 1,540-byte frame in transmission and one being written, 2 x (1 + 98)
+       words of 144 bits
+   * - Buffer
+     - 2,560 cells
+     -
+     - 2,560 64-byte frames or 106 longest frames
+   * - Output queue, each
+     - 2,048 entries
+     -
+     - 1.38 ms of 64-byte frames on one output
+   * - Lookups outstanding
+     - 8
+     - 8
+     - one per port when all eight ports commit together
+
+Resources
+~~~~~~~~~
+
+The LUT figure is the sum of the unit estimates and the EBR figure the sum of
+the memory table. Measured figures are kept in the run records.
+
+================  =======  =======  =======
+Resource          Used     Device   Share
+================  =======  =======  =======
+LUTs, estimate    49,700   83,640   59 %
+EBRs              147      208      71 %
+PLLs              2        4        50 %
+Primary clocks    13       16       81 %
+I/O pins          147      205      72 %
+================  =======  =======  =======
+
+Pins and banks
+--------------
+
+The pins and I/O standards are in ``constr/tap.lpf``. The SRAM takes all 60 pins
+of banks 0 and 1 at 3.3 V, so its byte writes, output enable, clock enable,
+sleep, burst mode and extra chip enables are strapped on the board. The other
+banks run at 2.5 V.
+
+=====  ===========  =====  ====  =========  ============================================
+Bank   Side         VCCIO  Used  Available  Ports
+=====  ===========  =====  ====  =========  ============================================
+0      top          3.3 V  27    27         sram_dq[26:0]
+1      top          3.3 V  33    33         sram_dq[35:27], sram_a, sram_clk, sram_ce_n,
+                                            sram_we_n, sram_adv_ld_n
+2      right upper  2.5 V  24    34         taps 4 and 5, monitor port
+3      right lower  2.5 V  24    33         taps 6 and 7, capture port
+6      left lower   2.5 V  19    33         taps 2 and 3, phy_reset_n, synth_lock, led
+7      left upper   2.5 V  20    32         taps 0 and 1, ref_clk, ref_10m, SPI, mdc,
+                                            mdio
+8      bottom       3.3 V  0     13         configuration flash
+=====  ===========  =====  ====  =========  ============================================
+
+The tap receive clocks use PCLKT pins (PCLKT7_0 to PCLKT3_1), ref_clk uses
+ULC_GPLL0T_IN, and the monitor and capture receive clocks use GR_PCLK2_0 and
+GR_PCLK3_0.
+
+Interface timing
+----------------
+
+The external interfaces are not timed by the place-and-route tool, so each has a
+budget here. Every figure marked (a) is assumed and must be checked against the
+data sheets of the parts and the board layout. The others follow from the
+clocks.
+
+RGMII receive
+~~~~~~~~~~~~~
+
+The PHYs add the receive clock delay (RGMII-ID), so RXC is centred in each data
+eye at the pins. RXD and RX_CTL go straight to IDDRX1F cells clocked by RXC from
+a PCLKT pin through a primary clock net.
+
+=====================================================  =======  =======
+Item                                                   Setup    Hold
+=====================================================  =======  =======
+PHY output, data valid around RXC at its pins (a)      1.20     1.20
+RXC to RXD trace mismatch (a)                          -0.05    -0.05
+IDDRX1F, centred data, clock on a PCLKT pin (a)        -0.52    -0.52
+Margin, ns                                             0.63     0.63
+=====================================================  =======  =======
+
+The monitor and capture receive clocks reach their primary nets from GR_PCLK
+pins through general routing, which adds clock delay that the centred figures do
+not include. Their budget is not settled. Only link status and the count of
+frames received there depend on it.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+TXC, TXD and TX_CTL all leave ODDRX1F cells clocked by tx_clk, so TXC is
+edge-aligned with the data, and the PHY adds the transmit clock delay.
+
+=====================================================  ===========
+Item                                                   ns
+=====================================================  ===========
+Skew between ODDRX1F outputs of one bank (a)           +-0.30
+TXC to TXD trace mismatch (a)                          +-0.05
+Data change against TXC at the PHY pins                +-0.35
+PHY tolerance with its internal delay on (a)           +-0.50
+Margin                                                 0.15
+=====================================================  ===========
+
+ZBT SRAM
+~~~~~~~~
+
+The SRAM runs at 150 MHz (6.667 ns). Address, controls and write data leave
+ODDRX1F cells on the rising edge of sram_clk. The SRAM clock must leave inverted
+(D0 = 0, D1 = clock enable), so that it rises half a period after the command
+it captures. With the clock edge-aligned instead, the command changes together
+with the clock edge and the hold margin is -0.8 ns. Read data is taken by the
+IDDRX1F rising-edge output three sram_clk cycles after the address leaves, with
+no phase-shifted clock and no input delay.
+
+=====================================================  =============
+Assumed figure (a)                                     ns
+=====================================================  =============
+ODDRX1F to pad, LVCMOS33                               1.5 to 2.5
+Skew between ODDRX1F outputs of banks 0 and 1          +-0.30
+Duty-cycle error of the forwarded clock                +-0.20
+Pad to IDDRX1F                                         0.5 to 1.0
+IDDRX1F setup and hold                                 0.5 and 0.3
+Clock skew between I/O cells                           +-0.10
+Board trace, each SRAM signal                          0.45 to 0.55
+SRAM setup and hold (tS, tH)                           1.4 and 0.4
+SRAM clock to data (tKQ) and data hold (tKQX)          3.0 and 1.3
+SRAM clock to low-Z and to high-Z (tKQLZ, tKQHZ)       1.3 and 3.0
+=====================================================  =============
+
+The command that leaves at time 0 meets the SRAM clock edge at 3.333 +- 0.2 ns,
+with +-0.3 ns of output skew and +-0.1 ns of board mismatch between the two.
+Read data of an address that leaves at time 0 is driven after the SRAM edge
+that follows the one capturing the address. It reaches the IDDRX1F by 6.667 + 3.333 + 0.2 + 3.05 + 3.0 + 0.55 + 1.0 =
+17.80 ns and stays until 13.333 + 3.333 - 0.2 + 1.95 + 1.3 + 0.45 + 0.5 =
+20.67 ns, around the capture edge at 20.00 ns. Here 1.95 to 3.05 ns is the
+forwarded clock's delay to the SRAM pins.
+
+==============================================  ==============================  =======
+Path                                            Arithmetic                      Margin
+==============================================  ==============================  =======
+Command and write data, setup                   3.333 - 0.2 - 0.3 - 0.1 - 1.4   1.33
+Command and write data, hold                    3.333 - 0.2 - 0.3 - 0.1 - 0.4   2.33
+Read data, setup                                20.00 - 17.80 - 0.1 - 0.5       1.60
+Read data, hold                                 20.67 - 20.00 - 0.1 - 0.3       0.27
+==============================================  ==============================  =======
+
+On these figures the drivers overlap at a change of direction, by up to 1.0 ns
+from read to write and 3.3 ns from write to read, because the inverted clock
+leaves write data on the bus for half a period after the SRAM edge. The
+controller therefore leaves one idle cycle at every change between reading and
+writing, which opens gaps of 5.7 ns and 3.3 ns. Writes are rare (host writes,
+sweep write-backs and the power-up clear), so the idle cycles cost at most
+0.13 M cycles/s, 0.09 % of the SRAM.
+
+SPI
+~~~
+
+SCK runs at up to 10 MHz in mode 0. SCK, CS_N and MOSI are sampled together in
+core_clk through two flops. Each SCK phase of at least 50 ns spans four core
+cycles, so every edge is seen. MOSI changes at the falling SCK edge and is taken
+with the rising edge, at least 50 - 11.8 = 38 ns after its change. spi_miso
+changes 2 to 4 core cycles (23.5 to 47.1 ns) after SCK rises. With 5 ns (a) for
+the output pad and the board, it settles 52 ns after the rising edge, 48 ns
+before the next one at which the controller samples it. It changes no earlier
+than 23.5 ns after the edge, which exceeds any hold time that the controller
+needs (a).
+
+Configuration flash
+-------------------
+
+The primary and golden bitstreams come from the same design, built with
+GOLDEN=0 and GOLDEN=1. They differ only in bit 0 of the ID register, which tells
+them apart. ecpmulti assembles both into one image for a 128 Mbit SPI flash (a).
+
+==========  ==============================================================
+Address     Contents
+==========  ==============================================================
+0x000000    primary bitstream, after 256 bytes of 0xFF
+0x200000    golden bitstream, after 256 bytes of 0xFF
+0x400000    second copy of the golden bitstream
+0xFFFF00    jump to 0x200000
+==========  ==============================================================
+
+An uncompressed LFE5U-85F bitstream is 1,927,936 bytes as ecpmulti writes it, so
+a 2 MiB slot holds it with its pad and 168,960 bytes to spare. At power-up the
+device loads the bitstream at address 0, and when that one fails its check it
+follows the jump at the top of the flash to the golden bitstream. The installed
+ecpmulti (Project Trellis 1.4-12) stops on a single input with a golden image,
+so the golden bitstream is also given as the second input, at 0x400000. The
+layout above is what ecpmulti wrote for these options on a trial pair of
+bitstreams. The fallback itself has not been run on a device.

@@ -16,6 +16,7 @@ module egress_fabric (
     output wire          tx_enable,
     output wire          tx_error,
     input  wire          erx_clk,
+    input  wire [2:0]    erx_rst_por,
     input  wire [2:0]    erx_rst,
     input  wire [3:0]    rxd_rise,
     input  wire [3:0]    rxd_fall,
@@ -85,7 +86,7 @@ module egress_fabric (
     wire       receive_mismatch;
 
     egress_receive receive (
-        .erx_clk(erx_clk), .erx_rst(erx_rst),
+        .erx_clk(erx_clk), .erx_rst_por(erx_rst_por), .erx_rst(erx_rst),
         .rxd_rise(rxd_rise), .rxd_fall(rxd_fall), .ctl_rise(ctl_rise), .ctl_fall(ctl_fall),
         .erx_toggle(erx_toggle), .link(link), .frame_start(frame_received), .hold(receive_hold),
         .mismatch(receive_mismatch)

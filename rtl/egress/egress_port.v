@@ -16,6 +16,7 @@ module egress_port (
     output wire [3:0]    rgmii_txd,
     output wire          rgmii_tx_ctl,
     input  wire          erx_clk,
+    input  wire [2:0]    erx_rst_por,
     input  wire [2:0]    erx_rst,
     input  wire [3:0]    rgmii_rxd,
     input  wire          rgmii_rx_ctl,
@@ -38,7 +39,7 @@ module egress_port (
         .beat_first(beat_first), .beat_last(beat_last), .beat_error(beat_error), .beat_ready(beat_ready),
         .tx_clk(tx_clk), .tx_rst_por(tx_rst_por), .tx_rst(tx_rst),
         .tx_data(tx_data), .tx_enable(tx_enable), .tx_error(tx_error),
-        .erx_clk(erx_clk), .erx_rst(erx_rst),
+        .erx_clk(erx_clk), .erx_rst_por(erx_rst_por), .erx_rst(erx_rst),
         .rxd_rise(rxd_rise), .rxd_fall(rxd_fall), .ctl_rise(ctl_rise), .ctl_fall(ctl_fall),
         .erx_toggle(erx_toggle), .link_up(link_up), .events(events),
         .voter_error(voter_error), .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable)

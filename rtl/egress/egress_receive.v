@@ -1,5 +1,6 @@
 module egress_receive (
     input  wire       erx_clk,
+    input  wire [2:0] erx_rst_por,
     input  wire [2:0] erx_rst,
     input  wire [3:0] rxd_rise,
     input  wire [3:0] rxd_fall,
@@ -12,11 +13,16 @@ module egress_receive (
     output wire       mismatch
 );
 
-    // state {stretch, divider, link, dv_last}. The stretch holds the count
-    // crossings for three cycles after a reset, so that the restart of the
-    // counts is not taken for events.
-    localparam W = 8;
-    localparam [W-1:0] RESET = 8'b11_0000_0_0;
+    // state {stretch, link, dv_last}. The stretch holds the count crossings
+    // for three cycles after a reset, so that the restart of the counts is not
+    // taken for events. The divider for the clock monitor runs through a
+    // domain reset, because the monitor is what holds this domain in reset.
+    localparam W = 4;
+    localparam [W-1:0] RESET = 4'b11_0_0;
+
+    wire [11:0] divider_q;
+    wire [11:0] divider_d;
+    wire        divider_mismatch;
 
     wire [3*W-1:0] state_q;
     wire [3*W-1:0] state_d;
@@ -31,15 +37,16 @@ module egress_receive (
         for (c = 0; c < 3; c = c + 1) begin : copy
             wire       dv_last = state_q[c*W];
             wire       link_now = state_q[c*W + 1];
-            wire [3:0] divider = state_q[c*W + 2 +: 4];
-            wire [1:0] stretch = state_q[c*W + 6 +: 2];
+            wire [3:0] divider = divider_q[c*4 +: 4];
+            wire [1:0] stretch = state_q[c*W + 2 +: 2];
             wire       next_link = status ? rxd_rise[0] : link_now;
             wire [3:0] next_divider = divider + 1'b1;
             wire [1:0] next_stretch = stretch == 2'd0 ? 2'd0 : stretch - 1'b1;
             (* keep *) reg link_flop;
             (* keep *) reg hold_flop;
 
-            assign state_d[c*W +: W] = {next_stretch, next_divider, next_link, ctl_rise};
+            assign state_d[c*W +: W] = {next_stretch, next_link, ctl_rise};
+            assign divider_d[c*4 +: 4] = next_divider;
             assign frame_start[c] = ctl_rise && !dv_last;
 
             always @(posedge erx_clk) begin
@@ -50,12 +57,15 @@ module egress_receive (
             assign hold[c] = hold_flop;
 
             if (c == 0) begin : divide
-                always @(posedge erx_clk) toggle <= !erx_rst[0] && next_divider[3];
+                always @(posedge erx_clk) toggle <= !erx_rst_por[0] && next_divider[3];
             end
         end
     endgenerate
 
-    tmr_reg #(.W(W), .RESET(RESET)) state_r (.clk(erx_clk), .rst(erx_rst), .d(state_d), .q(state_q), .mismatch(mismatch));
+    wire state_mismatch;
+    tmr_reg #(.W(W), .RESET(RESET)) state_r (.clk(erx_clk), .rst(erx_rst), .d(state_d), .q(state_q), .mismatch(state_mismatch));
+    tmr_reg #(.W(4)) divider_r (.clk(erx_clk), .rst(erx_rst_por), .d(divider_d), .q(divider_q), .mismatch(divider_mismatch));
+    assign mismatch = state_mismatch | divider_mismatch;
 
     assign erx_toggle = toggle;
 

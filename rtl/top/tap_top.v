@@ -230,11 +230,7 @@ module tap_top #(
 
     generate
         for (n = 0; n < 2; n = n + 1) begin : egress
-            // the egress receive side keeps nothing across its own reset
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [2:0] erx_rst_por;
-            /* verilator lint_on UNUSEDSIGNAL */
-            wire [2:0] erx_rst;
+            wire [2:0] erx_rst_por, erx_rst;
 
             reset_sync erx_reset (
                 .clk(egress_rxc[n]), .por(por),
@@ -249,7 +245,7 @@ module tap_top #(
                 .beat_error(egress_error[n]), .beat_ready(egress_ready[n]),
                 .tx_clk(tx_clk), .tx_rst_por(tx_rst_por), .tx_rst(tx_rst),
                 .rgmii_txc(egress_txc[n]), .rgmii_txd(egress_txd[4*n +: 4]), .rgmii_tx_ctl(egress_tx_ctl[n]),
-                .erx_clk(egress_rxc[n]), .erx_rst(erx_rst),
+                .erx_clk(egress_rxc[n]), .erx_rst_por(erx_rst_por), .erx_rst(erx_rst),
                 .rgmii_rxd(egress_rxd[4*n +: 4]), .rgmii_rx_ctl(egress_rx_ctl[n]),
                 .erx_toggle(erx_toggle[n]), .link_up(link_up[n]),
                 .events(egress_events[8*n +: 8]),

@@ -45,6 +45,7 @@ module egress_tb;
     // dut
     reg  [2:0]   core_rst_por = 3'b111, core_rst = 3'b111;
     reg  [2:0]   tx_rst_por = 3'b111, tx_rst = 3'b111;
+    reg  [2:0]   erx_rst_por = 3'b111;
     reg  [2:0]   erx_rst = 3'b111;
     reg          beat_valid = 1'b0;
     reg  [287:0] beat_code = 288'd0;
@@ -65,7 +66,7 @@ module egress_tb;
         .beat_first(beat_first), .beat_last(beat_last), .beat_error(beat_error), .beat_ready(beat_ready),
         .tx_clk(tx_clk), .tx_rst_por(tx_rst_por), .tx_rst(tx_rst),
         .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
-        .erx_clk(erx_clk), .erx_rst(erx_rst), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
+        .erx_clk(erx_clk), .erx_rst_por(erx_rst_por), .erx_rst(erx_rst), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
         .erx_toggle(erx_toggle), .link_up(link_up), .events(events),
         .voter_error(voter_error), .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable)
     );
@@ -372,6 +373,7 @@ module egress_tb;
         core_rst_por <= 3'b000;
         core_rst <= 3'b000;
         erx_edge();
+        erx_rst_por <= 3'b000;
         erx_rst <= 3'b000;
         repeat (10) @(posedge core_clk);
     endtask

@@ -4,7 +4,7 @@ module egress_xcheck;
 
     reg          core_clk = 1'b0, tx_clk = 1'b0, erx_clk = 1'b0;
     reg  [2:0]   core_rst_por = 3'b111, core_rst = 3'b111;
-    reg  [2:0]   tx_rst_por = 3'b111, tx_rst = 3'b111, erx_rst = 3'b111;
+    reg  [2:0]   tx_rst_por = 3'b111, tx_rst = 3'b111, erx_rst_por = 3'b111, erx_rst = 3'b111;
     reg          beat_valid = 1'b0, beat_first = 1'b0, beat_last = 1'b0;
     wire [35:0]  beat_info;
     wire         beat_ready;
@@ -30,7 +30,7 @@ module egress_xcheck;
         .beat_first(beat_first), .beat_last(beat_last), .beat_error(1'b0), .beat_ready(beat_ready),
         .tx_clk(tx_clk), .tx_rst_por(tx_rst_por), .tx_rst(tx_rst),
         .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
-        .erx_clk(erx_clk), .erx_rst(erx_rst), .rgmii_rxd(rxd), .rgmii_rx_ctl(1'b0),
+        .erx_clk(erx_clk), .erx_rst_por(erx_rst_por), .erx_rst(erx_rst), .rgmii_rxd(rxd), .rgmii_rx_ctl(1'b0),
         .erx_toggle(erx_toggle), .link_up(link_up), .events(events),
         .voter_error(voter_error), .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable)
     );
@@ -54,7 +54,7 @@ module egress_xcheck;
         if ($test$plusargs("fault")) rxd = 4'bxxxx;
         #100;
         @(posedge tx_clk) begin tx_rst_por <= 3'b000; tx_rst <= 3'b000; end
-        @(posedge erx_clk) erx_rst <= 3'b000;
+        @(posedge erx_clk) begin erx_rst_por <= 3'b000; erx_rst <= 3'b000; end
         @(posedge core_clk) begin core_rst_por <= 3'b000; core_rst <= 3'b000; end
         repeat (20) @(posedge core_clk);
         #1 beat_valid = 1'b1; beat_first = 1'b1;
