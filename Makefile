@@ -12,7 +12,7 @@ RTL_FILES = $(sort $(wildcard rtl/common/*.v)) $(foreach u,$(UNITS),$(shell cat 
 SYNTH_FILES = $(RTL_FILES) rtl/top/clocks.v
 SIM_MODELS = $(sort $(wildcard sim/ecp5_*.v)) sim/clocks_sim.v
 
-.PHONY: all ci lint unit top-test synth netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad model full pnr gate coverage rates bitstream clean
+.PHONY: all ci lint unit top-test synth netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad model full pnr placement golden gate coverage rates bitstream clean
 
 all: ci
 
@@ -85,7 +85,7 @@ model:
 	$(MAKE) --no-print-directory -C model model BUILD=$(BUILD)
 
 # full-size runs, outside CI
-full: synth netcheck pincheck pnr gate coverage rates bitstream
+full: synth netcheck pincheck pnr placement gate coverage rates bitstream
 
 pnr: synth
 	@set -e; for s in $(SEEDS); do \
@@ -94,6 +94,12 @@ pnr: synth
 	done; wait
 	python3 pnr/summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) > $(BUILD)/pnr/summary.txt
 	cat $(BUILD)/pnr/summary.txt
+
+placement: pnr
+	@set -e; for s in $(SEEDS); do \
+	    python3 scripts/placement_check.py $(BUILD)/pnr/seed$$s/placement.json --regions $(BUILD)/pnr/seed$$s/regions.json; \
+	    python3 scripts/placement_png.py $(BUILD)/pnr/seed$$s/placement.json $(BUILD)/pnr/seed$$s/placement.png; \
+	done
 
 gate:
 	$(MAKE) --no-print-directory -C tests/top gate BUILD=$(BUILD)
@@ -104,8 +110,15 @@ coverage:
 rates:
 	$(MAKE) --no-print-directory -C tests/top rates BUILD=$(BUILD)
 
-bitstream:
-	pnr/bitstream.sh $(BUILD)
+# the golden image is the same design with bit 0 of the ID register set
+golden: $(BUILD)/synth.f
+	scripts/stage.sh synth-golden $(STAMPS) "$(SYNTH_FILES) syn/synth.sh $(BUILD)/synth.f" \
+	    env SYNTH_DEFINES="-DGOLDEN_IMAGE" syn/synth.sh tap_top $(BUILD)/syn-golden $(BUILD)/synth.f
+	scripts/stage.sh pnr-golden $(STAMPS) "$(BUILD)/syn-golden/tap_top.json constr/tap.lpf pnr/run.sh" \
+	    pnr/run.sh $(BUILD)/syn-golden/tap_top.json $(BUILD)/pnr/golden $(SEED)
+
+bitstream: golden
+	SEED=$(SEED) pnr/bitstream.sh $(BUILD)
 
 clean:
 	rm -rf $(BUILD)/*

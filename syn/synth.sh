@@ -3,10 +3,10 @@
 # nokeep synthesizes without the voter cells and keep attributes, to show the netlist check failing
 set -eu
 top=$1; out=$2; list=$3; mode=${4:-}
-root=$(git rev-parse --show-toplevel)
+root=${ROOT:-$(git rev-parse --show-toplevel)}
 mkdir -p "$out"
 files=$(sed "s#^#$root/#" "$list" | tr '\n' ' ')
-defines="-DECP5_PRIMS -DSYNTHESIS"
+defines="-DECP5_PRIMS -DSYNTHESIS ${SYNTH_DEFINES:-}"
 strip=""
 if [ "$mode" = nokeep ]; then defines="-DSYNTHESIS"; strip="attrmap -remove keep"; fi
 export TMPDIR=/tmp

@@ -1,5 +1,9 @@
 module tap_top #(
+`ifdef GOLDEN_IMAGE
+    parameter GOLDEN = 1
+`else
     parameter GOLDEN = 0
+`endif
 ) (
     input  wire        ref_clk,
     input  wire        ref_10m,
