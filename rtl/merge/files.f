@@ -1,1 +1,2 @@
+rtl/merge/merge_lut.v
 rtl/merge/ordered_merge.v

@@ -2,7 +2,10 @@ module ordered_merge (
     input  wire          core_clk,
     input  wire [2:0]    core_rst,
     input  wire [95:0]   now,             // timebase, three copies
+    /* verilator lint_off UNUSEDSIGNAL */
+    // copies 1 and 2 of the release delay are not read
     input  wire [95:0]   cfg_release_delay,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire          flush,
     input  wire          descriptor_valid,
     input  wire [2:0]    descriptor_port,
@@ -18,36 +21,56 @@ module ordered_merge (
     output wire          ecc_uncorrectable
 );
 
-    // position of the pair (low, high), low < high, in the 28-bit order matrix
+    // position of the pair (low, high), low < high, in the 28-bit order table
     function integer pair;
         input integer low;
         input integer high;
         pair = low * 7 - low * (low - 1) / 2 + high - low - 1;
     endfunction
 
-    function [2:0] lowest;
+    function [2:0] encode;
         input [7:0] bits;
         integer i;
         begin
-            lowest = 3'd0;
-            for (i = 7; i >= 0; i = i - 1)
-                if (bits[i]) lowest = i[2:0];
+            encode = 3'd0;
+            for (i = 0; i < 8; i = i + 1)
+                encode = encode | ({3{bits[i]}} & i[2:0]);
         end
     endfunction
 
-    // per-copy input registers, placed next to the compare chains
-    (* keep *) reg [95:0] now_copy;
-    (* keep *) reg [95:0] delay_copy;
-    always @(posedge core_clk) begin
-        now_copy <= now;
-        delay_copy <= cfg_release_delay;
-    end
+    function [7:0] lowest;
+        input [7:0] bits;
+        integer i;
+        begin
+            lowest = 8'd0;
+            for (i = 7; i >= 0; i = i - 1)
+                if (bits[i]) lowest = 8'd1 << i;
+        end
+    endfunction
 
-    // merge queue RAM, port n at words 128n to 128n+127
+    // triplicated state
+    wire [14:0]  phase_q;          wire [14:0]  phase_d;
+    wire [23:0]  valid_q;          wire [23:0]  valid_d;
+    wire [23:0]  status_q;         wire [23:0]  status_d;
+    wire [767:0] stamp_q;          wire [767:0] stamp_d;
+    wire [83:0]  order_q;          wire [83:0]  order_d;
+    wire [167:0] read_pointer_q;   wire [167:0] read_pointer_d;
+    wire [167:0] write_pointer_q;  wire [167:0] write_pointer_d;
+    wire [23:0]  port_q;           wire [23:0]  port_d;
+    wire [2:0]   reloading_q;      wire [2:0]   reloading_d;
+    wire [95:0]  last_released_q;  wire [95:0]  last_released_d;
+    wire [2:0]   clamped_q;        wire [2:0]   clamped_d;
+    wire [11:0]  filling_q;        wire [11:0]  filling_d;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // loaded every cycle from the shared path; not every voter output is read
+    wire [11:0]  arrival_q;
+    wire [11:0]  verdict_q;
+    wire [2:0]   clamp_event_q;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // queue RAM, port n at words 128n to 128n+127
     wire        ram_write;
     wire [9:0]  ram_write_address;
-    wire        ram_read;
-    wire [9:0]  ram_read_address;
     wire        ram_read_valid;
     wire        ram_read_uncorrectable;
     wire        ram_corrected, ram_uncorrectable;
@@ -57,301 +80,301 @@ module ordered_merge (
     wire [71:0] ram_read_code;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    ecc_ram #(.K(64), .AW(10)) queue_ram (
+    // voted state read by the shared path
+    wire [7:0]   valid0 = valid_q[7:0];
+    wire [7:0]   status0 = status_q[7:0];
+    wire [255:0] stamp0 = stamp_q[255:0];
+    wire [27:0]  order0 = order_q[27:0];
+    wire [55:0]  read_pointer0 = read_pointer_q[55:0];
+    wire [55:0]  write_pointer0 = write_pointer_q[55:0];
+    wire [7:0]   port0 = port_q[7:0];
+    wire [7:0]   port1 = port_q[15:8];
+    wire [7:0]   port2 = port_q[23:16];
+    wire         reloading0 = reloading_q[0];
+    wire [3:0]   filling0 = filling_q[3:0];
+    wire [3:0]   arrival0 = arrival_q[3:0];
+    wire         arrival1 = arrival_q[7];
+    wire [3:0]   arrival2 = arrival_q[11:8];
+    wire [3:0]   verdict0 = verdict_q[3:0];
+    wire [31:0]  last_released0 = last_released_q[31:0];
+
+    // Decisions, wide compares and increments are made once, from the voted state
+    // and from voted inputs. Each copy takes their results or holds its own voted
+    // value. All voters of a register give the same value, so the wide loads of the
+    // port and arrival registers are spread over their three voters. The timebase
+    // copies come straight from registers and are voted here; copy 0 of the release
+    // delay is already a voter output.
+    wire [31:0] time_now;
+    tmr_vote #(.W(32)) now_vote (.a(now[31:0]), .b(now[63:32]), .c(now[95:64]), .y(time_now));
+    wire [31:0] delay = cfg_release_delay[31:0];
+
+    // decision phases, one-hot: RELOAD, VERDICT, RELEASE, RELOADED, CHOOSE
+    wire in_reload = phase_q[0];
+    wire in_verdict = phase_q[1];
+    wire in_release = phase_q[2];
+    wire in_reloaded = phase_q[3];
+    wire in_choose = phase_q[4];
+
+    // The port register holds the chosen head from CHOOSE to RELEASE, then the empty
+    // head to fill until CHOOSE. Both are read from the port register: the reload in
+    // RELOAD, landing in RELOADED, and the fill in RELOADED, landing in VERDICT.
+    wire [7:0] choice0 = port0;
+
+    // word landing from the queue RAM, announced a cycle ahead
+    wire        landing = arrival2[3];
+    wire [7:0]  landing_onehot = landing ? 8'd1 << arrival2[2:0] : 8'd0;
+    wire [7:0]  loaded = ram_read_uncorrectable ? 8'd0 : landing_onehot;
+    wire [31:0] load_stamp = ram_read_code[31:0];
+
+    // one compare per head: with the landing stamp when a word lands, else with now
+    wire [31:0] operand = arrival1 ? load_stamp : time_now;
+    wire [7:0]  later;
+    genvar p, q;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : compare
+            // tie: a word lands for a lower port, one LUT from the voters
+            localparam [7:0] BELOW = (8'd1 << p) - 8'd1;
+            wire tie;
+            if (p == 0) begin : first
+                assign tie = 1'b0;
+            end else begin : other
+                merge_lut #(.INIT({BELOW, 8'd0})) tie_bit (.a(arrival0[0]), .b(arrival0[1]), .c(arrival0[2]),
+                                                          .d(arrival0[3]), .z(tie));
+            end
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [32:0] difference = {stamp0[p*32 +: 32], tie} - {operand, 1'b1};
+            /* verilator lint_on UNUSEDSIGNAL */
+            // landing: the loaded head goes before head p; otherwise head p is out of range
+            assign later[p] = !difference[32];
+        end
+    endgenerate
+
+    // oldest head in range
+    wire [7:0] oldest;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : rank
+            wire [7:0] beaten;
+            for (q = 0; q < 8; q = q + 1) begin : rival
+                if (q == p) begin : self
+                    assign beaten[q] = 1'b1;
+                end else if (p < q) begin : above
+                    assign beaten[q] = !status0[q] || order0[pair(p, q)];
+                end else begin : below
+                    assign beaten[q] = !status0[q] || !order0[pair(q, p)];
+                end
+            end
+            assign oldest[p] = status0[p] && &beaten;
+        end
+    endgenerate
+
+    // queue state; an empty head is filled from its queue, lowest port first
+    wire [7:0] nonempty;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : queue
+            assign nonempty[p] = write_pointer0[p*7 +: 7] != read_pointer0[p*7 +: 7];
+        end
+    endgenerate
+    wire [7:0] fill_next = lowest(~valid0 & nonempty);
+
+    // read pointer of the port register's head, and write pointer of the descriptor
+    reg  [6:0] port_pointer, write_address;
+    integer i;
+    always @* begin
+        port_pointer = 7'd0;
+        write_address = 7'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            port_pointer = port_pointer | ({7{port1[i]}} & read_pointer0[i*7 +: 7]);
+            write_address = write_address | ({7{descriptor_port == i[2:0]}} & write_pointer0[i*7 +: 7]);
+        end
+    end
+
+    // queue reads; a reload whose queue was empty at the read is not taken
+    wire        ram_read = (in_reload || in_reloaded) && |port0;
+    wire        reload_issued = |(port0 & nonempty);
+
+    // entry of the chosen head, read in RELOAD; its kind is decoded, because it steers the capture copy
+    wire [28:0] load_data = {ram_read_code[62:59], ram_read_code[56:32]};
+    wire [35:0] load_entry;
+    secded_enc #(.K(29)) entry_encoder (.data(load_data), .code(load_entry));
+
+    reg [35:0] entries [0:7];
+    always @(posedge core_clk)
+        if (|loaded) entries[arrival2[2:0]] <= load_entry;
+
+    reg [35:0] chosen_entry;
+    always @(posedge core_clk)
+        if (in_reload) chosen_entry <= entries[encode(choice0)];
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] checked_entry;
+    wire [28:0] checked_data;
+    wire        entry_single, entry_double;
+    /* verilator lint_on UNUSEDSIGNAL */
+    secded_dec #(.K(29)) entry_decoder (.code(chosen_entry), .corrected(checked_entry), .data(checked_data),
+                                        .single(entry_single), .double(entry_double));
+
+    // VERDICT: release and late test of the chosen head. Its stamp is selected by four
+    // pair terms and an OR in mapped LUTs, so that the selection stays two levels deep
+    // in front of the compares.
+    wire [127:0] stamp_pairs;
+    wire [31:0]  chosen_stamp;
+    genvar b;
+    generate
+        for (b = 0; b < 32; b = b + 1) begin : stamp_bit
+            // spread the port register loads over its three voters
+            wire [7:0] select = (b < 11) ? port0 : (b < 22) ? port1 : port2;
+            for (p = 0; p < 4; p = p + 1) begin : pair_term
+                merge_lut #(.INIT(16'hF888)) term (.a(select[2*p]), .b(stamp0[2*p*32 + b]),
+                                                   .c(select[2*p+1]), .d(stamp0[(2*p+1)*32 + b]),
+                                                   .z(stamp_pairs[p*32 + b]));
+            end
+            merge_lut #(.INIT(16'hFFFE)) merge (.a(stamp_pairs[b]), .b(stamp_pairs[32 + b]),
+                                                .c(stamp_pairs[64 + b]), .d(stamp_pairs[96 + b]),
+                                                .z(chosen_stamp[b]));
+        end
+    endgenerate
+
+    // The cutoff is taken from a wider difference, so that synthesis does not merge the
+    // two subtractions into one three-operand sum with an extra LUT level in front.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] cutoff_wide = {time_now, 1'b1} - {delay, 1'b0};
+    wire [31:0] due_difference = cutoff_wide[32:1] - chosen_stamp;
+    wire [31:0] late_difference = chosen_stamp - last_released0;
+    wire [31:0] last_age = time_now - last_released0;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        verdict_gate = in_verdict && !flush;
+    wire        due_gate = verdict_gate && |choice0 && !delay[31];
+    wire        due, late;
+    merge_lut #(.INIT(16'h2222)) due_bit (.a(due_gate), .b(due_difference[31]), .c(1'b0), .d(1'b0), .z(due));
+    merge_lut #(.INIT(16'h8888)) late_bit (.a(verdict_gate), .b(late_difference[31]), .c(1'b0), .d(1'b0), .z(late));
+    wire [3:0]  verdict_next = {due, late, due_gate ? checked_data[24:23] : 2'd0};
+
+    // RELEASE
+    wire        releasing = verdict0[3] && !flush;
+    wire        kept = releasing && !verdict0[2];
+    wire [7:0]  popped = releasing ? choice0 : 8'd0;
+
+    // next landing: the reload of a released head, or the fill read in RELOADED
+    wire [3:0]  arrival_next = flush ? 4'd0 : in_release ? {reloading0 && releasing, encode(choice0)} :
+                               in_reload ? filling0 : 4'd0;
+
+    // clamp of the last released stamp
+    wire [31:0] clamp_stamp = {time_now[31:30] - 2'd1, time_now[29:0]};
+    // the low bits are compared beside the subtraction rather than tested after it
+    wire        clamp = last_age[31] || (last_age[30] && time_now[29:0] != last_released0[29:0]);
+    wire [31:0] released_value = (kept && !core_rst[0]) ? chosen_stamp : clamp_stamp;
+    wire        clamp_event = clamp && !clamped_q[0] && !kept;
+
+    // values and take signals for the copies
+    wire [7:0]  written = (descriptor_valid && !flush) ? 8'd1 << descriptor_port : 8'd0;
+    wire [6:0]  write_value = write_address + 7'd1;
+    wire [6:0]  read_value = port_pointer + 7'd1;
+    // the read pointer steps for a released head whose reload was read, and for a fill when it is read
+    wire [7:0]  stepped = ((in_release && releasing && reloading0) || in_reloaded) ? port0 : 8'd0;
+    wire [7:0]  status_take = {8{flush || !landing}} | popped | landing_onehot;
+    wire [7:0]  status_value = ~({8{flush}} | popped) & (loaded | (valid0 & ~later));
+    wire        port_take = flush || in_choose || in_release;
+    wire [7:0]  port_value = flush ? 8'd0 : in_choose ? oldest : fill_next;
+    wire        reloading_value = !flush && reload_issued;
+    wire [3:0]  filling_value = flush ? 4'd0 : {|port0, encode(port0)};
+    wire [27:0] order_value;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : order_pair
+            for (q = p + 1; q < 8; q = q + 1) begin : rival
+                assign order_value[pair(p, q)] = landing_onehot[p] ? later[q] : !later[p];
+            end
+        end
+    endgenerate
+
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : copy
+            wire [4:0]  phase = phase_q[c*5 +: 5];
+            wire        take_released = core_rst[c] || kept || clamp;
+
+            assign phase_d[c*5 +: 5] = {phase[3:0], phase[4]};
+            assign port_d[c*8 +: 8] = port_take ? port_value : port_q[c*8 +: 8];
+            assign reloading_d[c] = (flush || in_reload) ? reloading_value : reloading_q[c];
+            assign filling_d[c*4 +: 4] = (flush || in_reloaded) ? filling_value : filling_q[c*4 +: 4];
+
+            // heads; a loaded head counts as in range until the next refresh, which comes
+            // before the next choice for a fill, and a reload is never older than the range
+            for (p = 0; p < 8; p = p + 1) begin : head
+                assign valid_d[c*8 + p] = !flush && (loaded[p] || (valid_q[c*8 + p] && !popped[p]));
+                assign status_d[c*8 + p] = status_take[p] ? status_value[p] : status_q[c*8 + p];
+                assign stamp_d[c*256 + p*32 +: 32] = loaded[p] ? load_stamp : stamp_q[c*256 + p*32 +: 32];
+                // pointer bits: flush ? 0 : step ? value : own, one LUT each
+                for (b = 0; b < 7; b = b + 1) begin : pointer_bit
+                    merge_lut #(.INIT(16'h5140)) read_step (.a(flush), .b(stepped[p]), .c(read_value[b]),
+                                                            .d(read_pointer_q[c*56 + p*7 + b]),
+                                                            .z(read_pointer_d[c*56 + p*7 + b]));
+                    merge_lut #(.INIT(16'h5140)) write_step (.a(flush), .b(written[p]), .c(write_value[b]),
+                                                             .d(write_pointer_q[c*56 + p*7 + b]),
+                                                             .z(write_pointer_d[c*56 + p*7 + b]));
+                end
+                // order bits: either head loading ? new value : own, one LUT each
+                for (q = p + 1; q < 8; q = q + 1) begin : rival
+                    merge_lut #(.INIT(16'hF1E0)) update (.a(loaded[p]), .b(loaded[q]), .c(order_value[pair(p, q)]),
+                                                         .d(order_q[c*28 + pair(p, q)]), .z(order_d[c*28 + pair(p, q)]));
+                end
+            end
+
+            // last released stamp; the reset goes through here and loads the timebase minus 2^30
+            assign last_released_d[c*32 +: 32] = take_released ? released_value : last_released_q[c*32 +: 32];
+            assign clamped_d[c] = kept ? 1'b0 : clamp ? 1'b1 : clamped_q[c];
+        end
+    endgenerate
+
+    wire [15:0] mismatch;
+
+    tmr_reg #(.W(5), .RESET(5'b00001)) phase_r (.clk(core_clk), .rst(core_rst), .d(phase_d), .q(phase_q), .mismatch(mismatch[0]));
+    tmr_reg #(.W(8))   valid_r (.clk(core_clk), .rst(core_rst), .d(valid_d), .q(valid_q), .mismatch(mismatch[1]));
+    tmr_reg #(.W(8))   status_r (.clk(core_clk), .rst(core_rst), .d(status_d), .q(status_q), .mismatch(mismatch[2]));
+    tmr_reg #(.W(256)) stamp_r (.clk(core_clk), .rst(core_rst), .d(stamp_d), .q(stamp_q), .mismatch(mismatch[3]));
+    tmr_reg #(.W(28))  order_r (.clk(core_clk), .rst(core_rst), .d(order_d), .q(order_q), .mismatch(mismatch[4]));
+    tmr_reg #(.W(56))  read_pointer_r (.clk(core_clk), .rst(core_rst), .d(read_pointer_d), .q(read_pointer_q), .mismatch(mismatch[5]));
+    tmr_reg #(.W(56))  write_pointer_r (.clk(core_clk), .rst(core_rst), .d(write_pointer_d), .q(write_pointer_q), .mismatch(mismatch[6]));
+    tmr_reg #(.W(8))   port_r (.clk(core_clk), .rst(core_rst), .d(port_d), .q(port_q), .mismatch(mismatch[7]));
+    tmr_reg #(.W(1))   reloading_r (.clk(core_clk), .rst(core_rst), .d(reloading_d), .q(reloading_q), .mismatch(mismatch[8]));
+    tmr_reg #(.W(4))   filling_r (.clk(core_clk), .rst(core_rst), .d(filling_d), .q(filling_q), .mismatch(mismatch[9]));
+    tmr_reg #(.W(4))   arrival_r (.clk(core_clk), .rst(core_rst), .d({3{arrival_next}}), .q(arrival_q), .mismatch(mismatch[10]));
+    tmr_reg #(.W(4))   verdict_r (.clk(core_clk), .rst(core_rst), .d({3{verdict_next}}), .q(verdict_q), .mismatch(mismatch[11]));
+    tmr_reg #(.W(32))  last_released_r (.clk(core_clk), .rst(3'b000), .d(last_released_d), .q(last_released_q), .mismatch(mismatch[12]));
+    tmr_reg #(.W(1), .RESET(1'b1)) clamped_r (.clk(core_clk), .rst(core_rst), .d(clamped_d), .q(clamped_q), .mismatch(mismatch[13]));
+    tmr_reg #(.W(1))   clamp_event_r (.clk(core_clk), .rst(core_rst), .d({3{clamp_event}}), .q(clamp_event_q), .mismatch(mismatch[14]));
+
+    // queue RAM; both ports take the voted state
+    assign ram_write = descriptor_valid && !flush && !core_rst[0];
+    assign ram_write_address = {descriptor_port, write_address};
+
+    ecc_ram #(.K(64), .AW(10), .OUTPUT_REGISTER(1)) queue_ram (
         .clk(core_clk), .rst(core_rst),
         .write_enable(ram_write), .write_address(ram_write_address), .write_code(descriptor_code),
-        .read_enable(ram_read), .read_address(ram_read_address),
+        .read_enable(ram_read), .read_address({encode(port0), port_pointer}),
         .read_valid(ram_read_valid), .read_code(ram_read_code), .read_uncorrectable(ram_read_uncorrectable),
         .corrected_event(ram_corrected), .uncorrectable_event(ram_uncorrectable), .mismatch(ram_mismatch)
     );
+    assign mismatch[15] = ram_mismatch;
 
-    // triplicated state
-    wire [5:0]   phase_q;          wire [5:0]   phase_d;
-    wire [23:0]  valid_q;          wire [23:0]  valid_d;
-    wire [767:0] stamp_q;          wire [767:0] stamp_d;
-    wire [47:0]  kind_q;           wire [47:0]  kind_d;
-    wire [191:0] read_pointer_q;   wire [191:0] read_pointer_d;
-    wire [191:0] write_pointer_q;  wire [191:0] write_pointer_d;
-    wire [23:0]  queued_q;         wire [23:0]  queued_d;
-    wire [83:0]  order_q;          wire [83:0]  order_d;
-    wire [23:0]  status_q;         wire [23:0]  status_d;
-    wire [23:0]  very_old_q;       wire [23:0]  very_old_d;
-    wire [95:0]  cutoff_q;         wire [95:0]  cutoff_d;
-    wire [23:0]  choice_q;         wire [23:0]  choice_d;
-    wire [95:0]  choice_stamp_q;   wire [95:0]  choice_stamp_d;
-    wire [5:0]   verdict_q;        wire [5:0]   verdict_d;
-    wire [95:0]  last_released_q;  wire [95:0]  last_released_d;
-    wire [2:0]   clamped_q;        wire [2:0]   clamped_d;
-    wire [11:0]  stage1_q;         wire [11:0]  stage1_d;
-    wire [11:0]  stage2_q;         wire [11:0]  stage2_d;
-    wire [11:0]  fill_q;           wire [11:0]  fill_d;
-    wire [11:0]  drop_q;           wire [11:0]  drop_d;
-    wire [41:0]  out_d;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // copies 1 and 2 of the outputs only feed their voters
-    wire [41:0]  out_q;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    // copy 0 results used by the RAM and the entry path
-    wire         lead_release, lead_late, lead_load, lead_taken;
-
-    // head entries, ready-made output queue codewords
-    wire [28:0]  load_data = {ram_read_code[62:60], ram_read_code[59], ram_read_code[56:55],
-                              ram_read_code[54:44], ram_read_code[43:32]};
-    wire [35:0]  load_entry;
-    secded_enc #(.K(29)) entry_encoder (.data(load_data), .code(load_entry));
-
-    genvar c, p, q;
-    generate
-        for (c = 0; c < 3; c = c + 1) begin : copy
-            wire [1:0]   phase = phase_q[c*2 +: 2];
-            wire [7:0]   valid = valid_q[c*8 +: 8];
-            wire [255:0] stamp = stamp_q[c*256 +: 256];
-            wire [15:0]  kind = kind_q[c*16 +: 16];
-            wire [63:0]  read_pointer = read_pointer_q[c*64 +: 64];
-            wire [63:0]  write_pointer = write_pointer_q[c*64 +: 64];
-            wire [7:0]   queued = queued_q[c*8 +: 8];
-            wire [27:0]  order = order_q[c*28 +: 28];
-            wire [7:0]   status = status_q[c*8 +: 8];
-            wire [7:0]   very_old = very_old_q[c*8 +: 8];
-            wire [31:0]  cutoff = cutoff_q[c*32 +: 32];
-            wire [7:0]   choice = choice_q[c*8 +: 8];
-            wire [31:0]  choice_stamp = choice_stamp_q[c*32 +: 32];
-            wire [1:0]   verdict = verdict_q[c*2 +: 2];
-            wire [31:0]  last_released = last_released_q[c*32 +: 32];
-            wire         clamped = clamped_q[c];
-            wire [3:0]   stage1 = stage1_q[c*4 +: 4];
-            wire [3:0]   stage2 = stage2_q[c*4 +: 4];
-            wire [3:0]   fill = fill_q[c*4 +: 4];
-            wire [3:0]   drop = drop_q[c*4 +: 4];
-            wire [31:0]  time_now = now_copy[c*32 +: 32];
-            wire [31:0]  delay = delay_copy[c*32 +: 32];
-
-            // C3: the verdict taken in C2 is applied
-            wire         releasing = verdict[1] && !flush;
-            wire         late = verdict[0];
-            wire         kept = releasing && !late;
-            wire [7:0]   quarantine_head;
-            wire         quarantine = |(choice & quarantine_head);
-
-            // head load from the RAM; a reload whose head stays is dropped in C3
-            wire [2:0]   load_port = stage2[2:0];
-            wire         cancel = (phase == 2'd3) && !releasing;
-            wire         taken = stage2[3] && !cancel;
-            wire         load = taken && !ram_read_uncorrectable;
-            wire [31:0]  load_stamp = ram_read_code[31:0];
-
-            /* verilator lint_off UNUSEDSIGNAL */
-            // only the top bits of the differences are used
-            wire [31:0]  due_difference = cutoff - choice_stamp;
-            wire [31:0]  late_difference = last_released + ~choice_stamp;
-            wire [31:0]  last_age = time_now - last_released;
-            /* verilator lint_on UNUSEDSIGNAL */
-
-            // clamp
-            wire [31:0]  clamp_stamp = {time_now[31:30] - 2'd1, time_now[29:0]};
-            wire         clamp = last_age[31] || (last_age[30] && time_now[29:0] != last_released[29:0]);
-
-            wire [7:0]   age_in_range, age_very_old, nonempty, load_beaten, oldest, fill_candidate, pop;
-            wire [32*9-1:0] stamp_terms;
-            assign stamp_terms[31:0] = 32'd0;
-
-            for (p = 0; p < 8; p = p + 1) begin : port
-                localparam [2:0] PORT = p;
-                wire [31:0] head_stamp = stamp[p*32 +: 32];
-                wire [7:0]  head_read = read_pointer[p*8 +: 8];
-                wire [7:0]  head_write = write_pointer[p*8 +: 8];
-                wire [7:0]  read_next = head_read + 8'd1;
-                wire [7:0]  write_next = head_write + 8'd1;
-                wire        loading = load && load_port == PORT;
-                wire        popping = releasing && choice[p];
-                wire        writing = descriptor_valid && descriptor_port == PORT;
-                wire        filling = fill[3] && fill[2:0] == PORT;
-                wire        reloading = releasing && choice[p] && stage2[3];
-                wire [7:0]  beaten;
-
-                /* verilator lint_off UNUSEDSIGNAL */
-                wire [31:0] age = time_now - head_stamp;
-                // the port numbers below the stamps make the borrow settle ties, so bit 34 is set when
-                // this head is older than the loaded stamp, or as old and on a lower port
-                wire [34:0] load_difference = {head_stamp, PORT} - {load_stamp, load_port};
-                /* verilator lint_on UNUSEDSIGNAL */
-
-                assign age_in_range[p] = valid[p] && !age[31];
-                assign age_very_old[p] = age[30] && age[29];
-                assign nonempty[p] = head_write != head_read;
-                assign load_beaten[p] = load_difference[34];
-                assign quarantine_head[p] = &kind[p*2 +: 2];
-                assign fill_candidate[p] = !valid[p] && queued[p] && !filling
-                                           && !(stage1[3] && stage1[2:0] == PORT)
-                                           && !(stage2[3] && stage2[2:0] == PORT);
-
-                for (q = 0; q < 8; q = q + 1) begin : rival
-                    if (q == p) begin : self
-                        assign beaten[q] = 1'b1;
-                    end else if (p < q) begin : above
-                        assign beaten[q] = !status[q] || order[pair(p, q)];
-                    end else begin : below
-                        assign beaten[q] = !status[q] || !order[pair(q, p)];
-                    end
-
-                    if (p < q) begin : update
-                        localparam [2:0] RIVAL = q;
-                        localparam integer INDEX = pair(p, q);
-                        assign order_d[c*28 + INDEX] = (load && load_port == PORT) ? !load_beaten[q] :
-                                                       (load && load_port == RIVAL) ? load_beaten[p] : order[INDEX];
-                    end
-                end
-
-                assign oldest[p] = status[p] && &beaten;
-                assign stamp_terms[(p+1)*32 +: 32] = stamp_terms[p*32 +: 32] | ({32{choice[p]}} & head_stamp);
-                assign pop[p] = popping || (drop[3] && drop[2:0] == PORT);
-
-                assign valid_d[c*8 + p] = !flush && ((valid[p] && !popping) || loading);
-                assign status_d[c*8 + p] = !flush && (loading || (!popping && ((phase == 2'd0) ? age_in_range[p] : status[p])));
-                assign stamp_d[c*256 + p*32 +: 32] = loading ? load_stamp : head_stamp;
-                assign kind_d[c*16 + p*2 +: 2] = loading ? ram_read_code[56:55] : kind[p*2 +: 2];
-                assign read_pointer_d[c*64 + p*8 +: 8] = flush ? 8'd0 : (filling || reloading) ? read_next : head_read;
-                assign write_pointer_d[c*64 + p*8 +: 8] = flush ? 8'd0 : writing ? write_next : head_write;
-            end
-
-            wire [2:0] choice_port = {|(choice & 8'hF0), |(choice & 8'hCC), |(choice & 8'hAA)};
-            wire [2:0] fill_port = lowest(fill_candidate);
-
-            assign phase_d[c*2 +: 2] = phase + 2'd1;
-            assign queued_d[c*8 +: 8] = nonempty;
-
-            // C0: the oldest head among those in range at the last check is chosen from registers
-            // alone, which keeps the reload address in C1 short; this cycle's own range check of
-            // the chosen head is confirmed in C2, and a head that left the range costs one decision
-            assign choice_d[c*8 +: 8] = flush ? 8'd0 : (phase == 2'd0) ? oldest : (phase == 2'd3) ? 8'd0 : choice;
-            assign very_old_d[c*8 +: 8] = (phase == 2'd0) ? age_very_old : very_old;
-            assign cutoff_d[c*32 +: 32] = (phase == 2'd0) ? time_now - delay : cutoff;
-
-            // C1: stamp of the chosen head, and the read of its successor
-            assign choice_stamp_d[c*32 +: 32] = (phase == 2'd1) ? stamp_terms[8*32 +: 32] : choice_stamp;
-
-            // C2: the chosen head is released if its age was in range and at least the delay in C0
-            assign verdict_d[c*2 +: 2] = (phase == 2'd2 && !flush) ?
-                {|(choice & status) && !due_difference[31] && !delay[31],
-                 |(choice & very_old) || !late_difference[31]} : 2'b00;
-
-            // last released stamp, clamped every cycle
-            assign last_released_d[c*32 +: 32] = core_rst[c] ? clamp_stamp :
-                                                 kept ? choice_stamp :
-                                                 clamp ? clamp_stamp : last_released;
-            assign clamped_d[c] = kept ? 1'b0 : clamp ? 1'b1 : clamped;
-
-            // RAM reads: the reload in C1, fills for empty heads in the other cycles
-            assign stage1_d[c*4 +: 4] = flush ? 4'd0 :
-                                        (phase == 2'd1) ? {|(choice & queued), choice_port} : fill;
-            assign stage2_d[c*4 +: 4] = flush ? 4'd0 : stage1;
-            assign fill_d[c*4 +: 4] = {|fill_candidate && phase != 2'd0 && !flush, fill_port};
-            assign drop_d[c*4 +: 4] = {taken && ram_read_uncorrectable && !flush, load_port};
-
-            assign out_d[c*14 +: 14] = {clamp && !clamped && !kept, releasing && late, kept,
-                                        releasing && late && quarantine, kept && quarantine, releasing,
-                                        flush ? 8'd0 : pop};
-
-            if (c == 0) begin : lead
-                assign lead_release = releasing;
-                assign lead_late = late;
-                assign lead_load = load;
-                assign lead_taken = taken;
-            end
-        end
-    endgenerate
-
-    wire [21:0] mismatch;
-
-    tmr_reg #(.W(2))   phase_r (.clk(core_clk), .rst(core_rst), .d(phase_d), .q(phase_q), .mismatch(mismatch[0]));
-    tmr_reg #(.W(8))   valid_r (.clk(core_clk), .rst(core_rst), .d(valid_d), .q(valid_q), .mismatch(mismatch[1]));
-    tmr_reg #(.W(256)) stamp_r (.clk(core_clk), .rst(core_rst), .d(stamp_d), .q(stamp_q), .mismatch(mismatch[2]));
-    tmr_reg #(.W(16))  kind_r (.clk(core_clk), .rst(core_rst), .d(kind_d), .q(kind_q), .mismatch(mismatch[3]));
-    tmr_reg #(.W(64))  read_pointer_r (.clk(core_clk), .rst(core_rst), .d(read_pointer_d), .q(read_pointer_q), .mismatch(mismatch[4]));
-    tmr_reg #(.W(64))  write_pointer_r (.clk(core_clk), .rst(core_rst), .d(write_pointer_d), .q(write_pointer_q), .mismatch(mismatch[5]));
-    tmr_reg #(.W(8))   queued_r (.clk(core_clk), .rst(core_rst), .d(queued_d), .q(queued_q), .mismatch(mismatch[6]));
-    tmr_reg #(.W(28))  order_r (.clk(core_clk), .rst(core_rst), .d(order_d), .q(order_q), .mismatch(mismatch[7]));
-    tmr_reg #(.W(8))   status_r (.clk(core_clk), .rst(core_rst), .d(status_d), .q(status_q), .mismatch(mismatch[8]));
-    tmr_reg #(.W(8))   very_old_r (.clk(core_clk), .rst(core_rst), .d(very_old_d), .q(very_old_q), .mismatch(mismatch[9]));
-    tmr_reg #(.W(32))  cutoff_r (.clk(core_clk), .rst(core_rst), .d(cutoff_d), .q(cutoff_q), .mismatch(mismatch[10]));
-    tmr_reg #(.W(8))   choice_r (.clk(core_clk), .rst(core_rst), .d(choice_d), .q(choice_q), .mismatch(mismatch[11]));
-    tmr_reg #(.W(32))  choice_stamp_r (.clk(core_clk), .rst(core_rst), .d(choice_stamp_d), .q(choice_stamp_q), .mismatch(mismatch[12]));
-    tmr_reg #(.W(2))   verdict_r (.clk(core_clk), .rst(core_rst), .d(verdict_d), .q(verdict_q), .mismatch(mismatch[13]));
-    // reset goes through the next-state logic, which loads the timebase minus 2^30
-    tmr_reg #(.W(32))  last_released_r (.clk(core_clk), .rst(3'b000), .d(last_released_d), .q(last_released_q), .mismatch(mismatch[14]));
-    tmr_reg #(.W(1), .RESET(1'b1)) clamped_r (.clk(core_clk), .rst(core_rst), .d(clamped_d), .q(clamped_q), .mismatch(mismatch[15]));
-    tmr_reg #(.W(4))   stage1_r (.clk(core_clk), .rst(core_rst), .d(stage1_d), .q(stage1_q), .mismatch(mismatch[16]));
-    tmr_reg #(.W(4))   stage2_r (.clk(core_clk), .rst(core_rst), .d(stage2_d), .q(stage2_q), .mismatch(mismatch[17]));
-    tmr_reg #(.W(4))   fill_r (.clk(core_clk), .rst(core_rst), .d(fill_d), .q(fill_q), .mismatch(mismatch[18]));
-    tmr_reg #(.W(4))   drop_r (.clk(core_clk), .rst(core_rst), .d(drop_d), .q(drop_q), .mismatch(mismatch[19]));
-    tmr_reg #(.W(14))  out_r (.clk(core_clk), .rst(core_rst), .d(out_d), .q(out_q), .mismatch(mismatch[20]));
-    assign mismatch[21] = ram_mismatch;
-
-    // RAM ports from copy 0; the read in C1 is made even when no reload is due, which keeps
-    // its enable off the choice path, and its data and error flags are then not taken
-    wire [9:0] reload_address;
-    generate
-        for (p = 0; p < 10; p = p + 1) begin : address
-            wire [7:0] column;
-            for (q = 0; q < 8; q = q + 1) begin : port
-                localparam [2:0] PORT = q;
-                if (p < 7) begin : pointer
-                    assign column[q] = read_pointer_q[q*8 + p];
-                end else begin : number
-                    assign column[q] = PORT[p-7];
-                end
-            end
-            assign reload_address[p] = |(choice_q[7:0] & column);
-        end
-    endgenerate
-
-    wire [2:0] fill_port = fill_q[2:0];
-    wire [9:0] fill_address = {fill_port, read_pointer_q[{2'b00, fill_port, 3'b000} +: 7]};
-
-    assign ram_read = phase_q[1:0] == 2'd1 || fill_q[3];
-    assign ram_read_address = fill_q[3] ? fill_address : reload_address;
-    assign ram_write = descriptor_valid && !flush && !core_rst[0];
-    assign ram_write_address = {descriptor_port, write_pointer_q[{2'b00, descriptor_port, 3'b000} +: 7]};
-
-    // entries and release codeword
-    reg  [287:0] entry;
-    wire [36*9-1:0] chosen_entry;
-    wire [2*9-1:0]  chosen_kind;
-    assign chosen_entry[35:0] = 36'd0;
-    assign chosen_kind[1:0] = 2'd0;
-    generate
-        for (p = 0; p < 8; p = p + 1) begin : head
-            localparam [2:0] PORT = p;
-            always @(posedge core_clk)
-                if (lead_load && stage2_q[2:0] == PORT) entry[p*36 +: 36] <= load_entry;
-            assign chosen_entry[(p+1)*36 +: 36] = chosen_entry[p*36 +: 36] | ({36{choice_q[p]}} & entry[p*36 +: 36]);
-            assign chosen_kind[(p+1)*2 +: 2] = chosen_kind[p*2 +: 2] | ({2{choice_q[p]}} & kind_q[p*2 +: 2]);
-        end
-    endgenerate
-
-    // a late frame leaves with egress kind 0; the code is linear, so the kind's own
-    // codeword is added to the stored one instead of decoding and encoding again
+    // a late frame leaves with egress kind 0; the code is linear, so the codeword of
+    // the kind bits is added to the stored one instead of decoding and encoding again
     wire [35:0] kind_low_code, kind_high_code;
     secded_enc #(.K(29)) kind_low_encoder (.data(29'h0080_0000), .code(kind_low_code));
     secded_enc #(.K(29)) kind_high_encoder (.data(29'h0100_0000), .code(kind_high_code));
-    wire [1:0]  late_kind = chosen_kind[8*2 +: 2];
-    wire [35:0] discard_patch = ({36{late_kind[0]}} & kind_low_code) ^ ({36{late_kind[1]}} & kind_high_code);
-
-    reg [35:0] release_code_r;
-    always @(posedge core_clk)
-        if (lead_release) release_code_r <= chosen_entry[8*36 +: 36] ^ ({36{lead_late}} & discard_patch);
+    wire [35:0] discard_patch = ({36{verdict0[0]}} & kind_low_code) ^ ({36{verdict0[1]}} & kind_high_code);
 
     // outputs from copy 0
-    assign merge_pop = out_q[7:0];
-    assign release_valid = out_q[8];
-    assign release_capture = out_q[9];
-    assign release_unreserve_capture = out_q[10];
-    assign events = {1'b0, out_q[13], out_q[12], out_q[11]};
-    assign release_code = release_code_r;
+    wire       quarantine = verdict0[1:0] == 2'd3;
+    wire [7:0] dropped = ram_read_uncorrectable ? landing_onehot : 8'd0;
+    assign merge_pop = flush ? 8'd0 : popped | dropped;
+    assign release_valid = releasing;
+    assign release_code = chosen_entry ^ ({36{verdict0[2]}} & discard_patch);
+    assign release_capture = kept && quarantine;
+    assign release_unreserve_capture = releasing && verdict0[2] && quarantine;
+    assign events = {1'b0, clamp_event_q[0], releasing && verdict0[2], kept};
 
-    // a cancelled reload reports no error, because its word is read again later
-    wire read_taken = !ram_read_valid || lead_taken;
+    // reads that are not taken report no error, because their words are read again later
+    wire read_taken = !ram_read_valid || landing;
     assign ecc_corrected = ram_corrected && read_taken;
     assign ecc_uncorrectable = ram_uncorrectable && read_taken;
 
@@ -360,14 +383,32 @@ module ordered_merge (
     assign voter_error = voter_error_r;
 
 `ifndef SYNTHESIS
-    // the shared buffer reserves entries, so a write never finds its queue full
-    wire [7:0] write_fill = write_pointer_q[{2'b00, descriptor_port, 3'b000} +: 8]
-                            - read_pointer_q[{2'b00, descriptor_port, 3'b000} +: 8];
-    always @(posedge core_clk)
-        if (ram_write && write_fill == 8'd128) begin
-            $display("ordered_merge: merge queue %0d overflow", descriptor_port);
-            $fatal(1, "merge queue overflow");
+    // The shared buffer reserves entries, so a write never finds 128 descriptors of
+    // its port outstanding. The 7-bit pointers also need fewer than 128 words between
+    // the read and write pointers, which holds while an empty head is filled within
+    // 128 cycles of its first write.
+    reg [7:0] outstanding [0:7];
+    reg [7:0] queued [0:7];
+    integer n;
+    always @(posedge core_clk) begin
+        for (n = 0; n < 8; n = n + 1) begin
+            if (core_rst[0] || flush) begin
+                outstanding[n] <= 8'd0;
+                queued[n] <= 8'd0;
+            end else begin
+                outstanding[n] <= outstanding[n] + {7'd0, written[n]} - {7'd0, merge_pop[n]};
+                queued[n] <= queued[n] + {7'd0, written[n]} - {7'd0, stepped[n]};
+                if (written[n] && outstanding[n] >= 8'd128) begin
+                    $display("ordered_merge: merge queue %0d overflow", n);
+                    $fatal(1, "merge queue overflow");
+                end
+                if (queued[n] >= 8'd128) begin
+                    $display("ordered_merge: merge queue %0d holds %0d words beyond its read pointer", n, queued[n]);
+                    $fatal(1, "merge queue pointer range");
+                end
+            end
         end
+    end
 `endif
 
 endmodule

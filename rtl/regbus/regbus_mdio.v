@@ -1,11 +1,10 @@
-module regbus_mdio #(
-    parameter HALF = 18
-) (
+module regbus_mdio (
     input  wire        clk,
     input  wire [2:0]  rst,
 
     input  wire [2:0]  start,
-    input  wire [80:0] command,
+    input  wire [2:0]  reading,
+    input  wire [25:0] command,
     output wire [2:0]  busy,
     output wire [15:0] read_data,
 
@@ -17,88 +16,63 @@ module regbus_mdio #(
     output wire        mismatch
 );
 
-    // a command copy is {write data, read, register, PHY}. MDC is HALF cycles high and
-    // HALF low (2.36 MHz), and an idle bit with MDIO released follows each frame, so a
-    // PHY that holds its last read bit for 300 ns never meets the next preamble.
-    wire [2:0] line_q;
-    tmr_sync #(.W(1), .RESET(1'b1)) line (.clk(clk), .rst(rst), .d({3{mdio_in}}), .q(line_q));
-
+    // command is {write data, register, PHY}, and the read bit comes per copy because it
+    // decides who drives the line. a bit takes 64 cycles with MDC high in the second half
+    // (1.33 MHz), so bit and cycle count as one 13-bit counter. an idle bit with MDIO
+    // released follows each frame, so a PHY that holds its last read bit for 300 ns
+    // never meets the next preamble.
     wire [2:0]  busy_q, busy_d;
-    wire [20:0] bit_index_q, bit_index_d;
-    wire [17:0] divider_q, divider_d;
-    wire [47:0] shift_q, shift_d;
-    wire [8:0]  pins_d;
+    wire [38:0] count_q, count_d;
+    wire [5:0]  pins_d;
     // the pins follow copy 0
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [8:0]  pins_q;
+    wire [5:0]  pins_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
     genvar c;
     generate
         for (c = 0; c < 3; c = c + 1) begin : copy
             wire        active = busy_q[c];
-            wire [6:0]  bit_index = bit_index_q[7*c +: 7];
+            wire [12:0] count = count_q[13*c +: 13];
+            wire [6:0]  bit_index = count[12:6];
             wire        framing = !bit_index[6];
-            wire [5:0]  divider = divider_q[6*c +: 6];
-            wire [15:0] shift = shift_q[16*c +: 16];
-            wire [26:0] frame_command = command[27*c +: 27];
-            wire        reading = frame_command[10];
-            wire        bit_end = divider == 2*HALF - 1;
 
-            // preamble, start, opcode, PHY, register, turnaround, data
-            wire [63:0] frame = {32'hFFFF_FFFF, 2'b01, reading, !reading, frame_command[4:0],
-                                 frame_command[9:5], 2'b10, frame_command[26:11]};
-
-            reg        active_next;
-            reg [6:0]  bit_index_next;
-            reg [5:0]  divider_next;
-            reg [15:0] shift_next;
-
-            always @* begin
-                active_next = active;
-                bit_index_next = bit_index;
-                divider_next = divider;
-                shift_next = shift;
-                if (!active) begin
-                    if (start[c]) begin
-                        active_next = 1'b1;
-                        bit_index_next = 7'd0;
-                        divider_next = 6'd0;
-                    end
-                end else begin
-                    divider_next = bit_end ? 6'd0 : divider + 6'd1;
-                    if (bit_end) begin
-                        bit_index_next = bit_index + 7'd1;
-                        if (!framing) active_next = 1'b0;
-                    end
-
-                    // the PHY drives after a rising MDC edge, so sample just before the next one
-                    if (reading && framing && bit_index >= 7'd48 && divider == HALF) shift_next = {shift[14:0], line_q[c]};
-                end
-            end
-
-            assign busy_d[c] = active_next;
-            assign bit_index_d[7*c +: 7] = bit_index_next;
-            assign divider_d[6*c +: 6] = divider_next;
-            assign shift_d[16*c +: 16] = shift_next;
-            assign pins_d[3*c +: 3] = {active && framing && !(reading && bit_index >= 7'd46),
-                                       frame[6'd63 - bit_index[5:0]],
-                                       active && framing && divider >= HALF};
+            assign busy_d[c] = active ? !(bit_index[6] && &count[5:0]) : start[c];
+            assign count_d[13*c +: 13] = active ? count + 13'd1 : 13'd0;
+            assign pins_d[2*c +: 2] = {active && framing && !(reading[c] && bit_index >= 7'd46),
+                                       active && framing && count[5]};
             assign busy[c] = active;
         end
     endgenerate
 
-    wire [4:0] copy_mismatch;
-    tmr_reg #(.W(1))  busy_r      (.clk(clk), .rst(rst), .d(busy_d),      .q(busy_q),      .mismatch(copy_mismatch[0]));
-    tmr_reg #(.W(7))  bit_index_r (.clk(clk), .rst(rst), .d(bit_index_d), .q(bit_index_q), .mismatch(copy_mismatch[1]));
-    tmr_reg #(.W(6))  divider_r   (.clk(clk), .rst(rst), .d(divider_d),   .q(divider_q),   .mismatch(copy_mismatch[2]));
-    tmr_reg #(.W(16)) shift_r     (.clk(clk), .rst(rst), .d(shift_d),     .q(shift_q),     .mismatch(copy_mismatch[3]));
-    tmr_reg #(.W(3))  pins_r      (.clk(clk), .rst(rst), .d(pins_d),      .q(pins_q),      .mismatch(copy_mismatch[4]));
-    assign mismatch = |copy_mismatch;
+    wire [1:0] copy_mismatch;
+    tmr_reg #(.W(1))  busy_r  (.clk(clk), .rst(rst), .d(busy_d),  .q(busy_q),  .mismatch(copy_mismatch[0]));
+    tmr_reg #(.W(13)) count_r (.clk(clk), .rst(rst), .d(count_d), .q(count_q), .mismatch(copy_mismatch[1]));
+    wire pins_mismatch;
+    tmr_reg #(.W(2))  pins_r  (.clk(clk), .rst(rst), .d(pins_d),  .q(pins_q),  .mismatch(pins_mismatch));
+    assign mismatch = |copy_mismatch || pins_mismatch;
 
-    assign read_data = shift_q[15:0];
+    // frame bits and read data are data, handled by copy 0: preamble, start, opcode, PHY,
+    // register, turnaround, data
+    wire [12:0] count0 = count_q[12:0];
+    wire [63:0] frame = {32'hFFFF_FFFF, 2'b01, reading[0], !reading[0], command[4:0], command[9:5],
+                         2'b10, command[25:10]};
+    reg         data_out;
+    always @(posedge clk) data_out <= rst[0] ? 1'b1 : frame[6'd63 - count0[11:6]];
+
+    // the PHY drives after a rising MDC edge, so the line is sampled just before the next one
+    reg  [1:0]  line;
+    reg  [15:0] shift;
+    wire        sample = busy_q[0] && reading[0] && count0[12:6] >= 7'd48 && !count0[12] && count0[5:0] == 6'd32;
+    always @(posedge clk) begin
+        line <= rst[0] ? 2'b11 : {line[0], mdio_in};
+        if (rst[0]) shift <= 16'd0;
+        else if (sample) shift <= {shift[14:0], line[1]};
+    end
+
+    assign read_data = shift;
     assign mdc = pins_q[0];
-    assign mdio_out = pins_q[1];
-    assign mdio_oe = pins_q[2];
+    assign mdio_out = data_out;
+    assign mdio_oe = pins_q[1];
 
 endmodule

@@ -14,21 +14,20 @@ module regbus_stats (
 
     input  wire [15:0]   read_address,
     output reg           read_hit,
-    output reg  [31:0]   read_value,
+    output wire [31:0]   read_value,
 
     output reg           ecc_corrected,
     output reg           ecc_uncorrectable,
     output wire          mismatch
 );
 
-    // each counter keeps its low bits in a free-running triplicated count, and its RAM
-    // word holds the whole count as of the last fold. a fold adds the carry out of the
-    // low bits, which is exact while fewer than 32 events arrive between two folds of a
-    // word. a word is folded every 26 cycles.
+    // counter i sits in lane i / 47 of RAM word i % 47, three 32-bit counts to a (104,96)
+    // codeword. every cycle folds one word, so a counter is folded every 47 cycles and
+    // gathers at most 47 events in between, fewer than the 64 states of its pending count.
     localparam COUNTERS = 141;
-    localparam BITS = 5;
-    localparam SLOTS = 24;
-    localparam ROUND = 26;
+    localparam WORDS = 47;
+    localparam BITS = 6;
+    localparam LATENCY = 4;
 
     // counter order
     wire [COUNTERS-1:0] events;
@@ -57,23 +56,154 @@ module regbus_stats (
                                    merge_events[3], egress_events[15:12], egress_events[7:4]};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // low bits
-    wire [COUNTERS*BITS-1:0] low_bits;
-    wire [COUNTERS-1:0]      low_mismatch;
-    genvar i, c;
+    // position of each pending state in the sequence
+    function [64*BITS-1:0] positions;
+        input integer length;
+        integer step;
+        reg [BITS-1:0] state;
+        begin
+            positions = {64*BITS{1'b0}};
+            state = {BITS{1'b0}};
+            for (step = 0; step < length; step = step + 1) begin
+                positions[state*BITS +: BITS] = step[BITS-1:0];
+                state = {state[BITS-2:0], state[5] ^ state[4] ^ (state[4:0] == 5'd0)};
+            end
+        end
+    endfunction
+    localparam [64*BITS-1:0] POSITION = positions(64);
+
+    // pending counts: a six-bit LFSR with the all-zero state spliced in (a de Bruijn
+    // counter) steps on each event. it takes two LUTs where a binary count takes six, and no
+    // upset can lock it up. the clock enable carries the event.
+    wire [COUNTERS*BITS-1:0] pending;
+    genvar i;
     generate
         for (i = 0; i < COUNTERS; i = i + 1) begin : counter
-            wire [3*BITS-1:0] count_q;
-            wire [3*BITS-1:0] count_d;
-            for (c = 0; c < 3; c = c + 1) begin : copy
-                assign count_d[c*BITS +: BITS] = count_q[c*BITS +: BITS] + {{(BITS-1){1'b0}}, events[i]};
-            end
-            tmr_reg #(.W(BITS)) count_r (.clk(clk), .rst(rst), .d(count_d), .q(count_q), .mismatch(low_mismatch[i]));
-            assign low_bits[i*BITS +: BITS] = count_q[0 +: BITS];
+            reg  [BITS-1:0] state;
+            wire feedback = state[5] ^ state[4] ^ (state[4:0] == 5'd0);
+            always @(posedge clk)
+                if (rst[0]) state <= {BITS{1'b0}};
+                else if (events[i]) state <= {state[BITS-2:0], feedback};
+            assign pending[i*BITS +: BITS] = state;
         end
     endgenerate
 
-    // host address to counter and RAM location, refreshed every cycle
+    // sequencer: a clearing round after reset writes every word from zero, and the RAM is
+    // held in reset until the folds of that round are done, so that nothing looks at words
+    // that were never written
+    wire [17:0] slot_q, slot_d;
+    wire [2:0]  clearing_q, clearing_d;
+    wire [2:0]  zeroing_q, zeroing_d;
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : sequencer
+            wire [5:0] slot = slot_q[6*c +: 6];
+            wire       last = slot == WORDS - 1;
+            assign slot_d[6*c +: 6] = last ? 6'd0 : slot + 6'd1;
+            assign clearing_d[c] = clearing_q[c] && !last;
+            assign zeroing_d[c] = clearing_q[c] || (zeroing_q[c] && slot != LATENCY - 2);
+        end
+    endgenerate
+
+    wire [3:0] control_mismatch;
+    tmr_reg #(.W(6)) slot_r (.clk(clk), .rst(rst), .d(slot_d), .q(slot_q), .mismatch(control_mismatch[0]));
+    tmr_reg #(.W(1), .RESET(1'b1)) clearing_r (.clk(clk), .rst(rst), .d(clearing_d), .q(clearing_q), .mismatch(control_mismatch[1]));
+    tmr_reg #(.W(1), .RESET(1'b1)) zeroing_r (.clk(clk), .rst(rst), .d(zeroing_d), .q(zeroing_q), .mismatch(control_mismatch[2]));
+
+    // the RAM ports take copy 0. a word read in cycle t is written in cycle t + LATENCY,
+    // and the write address is derived from the slot rather than carried along.
+    wire [5:0] read_slot = slot_q[5:0];
+    wire [5:0] write_slot = read_slot >= LATENCY ? read_slot - LATENCY : read_slot + (WORDS - LATENCY);
+    wire       zero_word = zeroing_q[0];
+
+    // pending state of the three counters of the word, gathered in two registered steps.
+    // a flop with its synchronous reset on the unselected line is the AND of a wide AND-OR
+    // multiplexer, so only the OR trees take LUTs.
+    reg [COUNTERS*BITS-1:0] taken;
+    reg [1:0] group_select;
+    generate
+        for (i = 0; i < COUNTERS; i = i + 1) begin : take
+            localparam integer LINE = (i % WORDS) % 16;
+            always @(posedge clk)
+                if (read_slot[3:0] != LINE[3:0]) taken[i*BITS +: BITS] <= {BITS{1'b0}};
+                else taken[i*BITS +: BITS] <= pending[i*BITS +: BITS];
+        end
+    endgenerate
+    always @(posedge clk) group_select <= read_slot[5:4];
+
+    reg [9*BITS-1:0] group_state;
+    genvar h, j;
+    generate
+        for (j = 0; j < 3; j = j + 1) begin : lane
+            for (h = 0; h < 3; h = h + 1) begin : group
+                localparam FIRST = j * WORDS + 16 * h;
+                localparam SIZE = h < 2 ? 16 : WORDS - 32;
+                wire [SIZE*BITS-1:0] members = taken[FIRST*BITS +: SIZE*BITS];
+                reg  [BITS-1:0] merged;
+                integer m;
+                always @* begin
+                    merged = {BITS{1'b0}};
+                    for (m = 0; m < SIZE; m = m + 1) merged = merged | members[m*BITS +: BITS];
+                end
+                always @(posedge clk)
+                    if (group_select != h) group_state[(3*j + h)*BITS +: BITS] <= {BITS{1'b0}};
+                    else group_state[(3*j + h)*BITS +: BITS] <= merged;
+            end
+        end
+    endgenerate
+
+    // positions of the three pending states, three cycles after the word was read
+    reg [3*BITS-1:0] position;
+    generate
+        for (j = 0; j < 3; j = j + 1) begin : decode
+            wire [BITS-1:0] state = group_state[3*j*BITS +: BITS] | group_state[(3*j + 1)*BITS +: BITS] |
+                                    group_state[(3*j + 2)*BITS +: BITS];
+            always @(posedge clk) position[j*BITS +: BITS] <= POSITION[state*BITS +: BITS];
+        end
+    endgenerate
+
+    // RAM, one read and one write every cycle, in one clock. every word is read, corrected
+    // and rewritten once per round, which is its scrub, so the RAM's own scrub gets an empty
+    // window and never writes back.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [103:0] read_code;
+    wire         read_valid, read_uncorrectable;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [95:0]  count_word;
+    wire [103:0] write_code;
+    wire         corrected_event, uncorrectable_event;
+
+    secded_enc #(.K(96)) encoder (.data(count_word), .code(write_code));
+
+    ecc_ram_2c #(.K(96), .AW(6), .DEPTH(WORDS), .WRITE_BACK(0), .OUTPUT_REGISTER(1)) ram (
+        .write_clk(clk), .write_enable(1'b1), .write_address(write_slot), .write_code(write_code),
+        .read_clk(clk), .read_rst(rst | zeroing_q), .read_enable(1'b1), .read_address(read_slot),
+        .read_valid(read_valid), .read_code(read_code), .read_uncorrectable(read_uncorrectable),
+        .scrub_low(6'd0), .scrub_high(6'd0),
+        .corrected_event(corrected_event), .uncorrectable_event(uncorrectable_event),
+        .mismatch(control_mismatch[3])
+    );
+
+    // fold: the new count takes the pending position as its low bits and carries into the
+    // stored upper bits when the position has wrapped since the last fold. in the clearing
+    // round the synchronous reset of the upper bits stands for a zero word. the count word
+    // waits a cycle in a plain register ahead of the encoder, where an upset is not corrected.
+    generate
+        for (j = 0; j < 3; j = j + 1) begin : fold
+            wire [31:0]      stored = read_code[32*j +: 32];
+            wire [BITS-1:0]  low = position[j*BITS +: BITS];
+            wire             carry = low < stored[BITS-1:0];
+            always @(posedge clk) begin
+                if (zero_word) count_word[32*j + BITS +: 32 - BITS] <= {(32-BITS){1'b0}};
+                else count_word[32*j + BITS +: 32 - BITS] <= stored[31:BITS] + {{(31-BITS){1'b0}}, carry};
+                count_word[32*j +: BITS] <= low;
+            end
+        end
+    endgenerate
+
+    // host reads: the counter addressed by the SPI target is followed by a tracker that
+    // takes the folded count as it passes and adds the counter's own events after it.
+    // its value in cycle t is the count as of cycle t - 3.
     reg       index_hit;
     reg [7:0] index;
     always @(posedge clk) begin
@@ -109,204 +239,55 @@ module regbus_stats (
         end
     end
 
-    // low bits of the counter being read, selected in two registered steps
-    wire [144*BITS-1:0] low_padded_bits = {{(3*BITS){1'b0}}, low_bits};
-    reg  [9*BITS-1:0]   group_low;
-    generate
-        for (n = 0; n < 9; n = n + 1) begin : group
-            wire [16*BITS-1:0] members = low_padded_bits[16*n*BITS +: 16*BITS];
-            always @(posedge clk) group_low[n*BITS +: BITS] <= members[index[3:0]*BITS +: BITS];
-        end
-    endgenerate
-
-    wire [6:0] host_word = index[7:1];
-    reg  [1:0] host_bank;
-    reg  [4:0] host_slot;
-    reg        host_half;
-    reg  [BITS-1:0] host_low;
+    reg [1:0] target_lane;
+    reg [5:0] target_word;
     always @(posedge clk) begin
         read_hit <= index_hit;
-        host_half <= index[0];
-        host_low <= group_low[index[7:4]*BITS +: BITS];
-        if (host_word >= 7'd48) begin
-            host_bank <= 2'd2;
-            host_slot <= host_word[4:0] - 5'd16;
-        end else if (host_word >= 7'd24) begin
-            host_bank <= 2'd1;
-            host_slot <= host_word[4:0] - 5'd24;
-        end else begin
-            host_bank <= 2'd0;
-            host_slot <= host_word[4:0];
-        end
+        target_lane <= index >= 8'd94 ? 2'd2 : index >= 8'd47 ? 2'd1 : 2'd0;
+        target_word <= index >= 8'd94 ? index[5:0] - 6'd30 : index >= 8'd47 ? index[5:0] - 6'd47 : index[5:0];
     end
 
-    // round robin after a clearing pass over all 32 words. slot 24 rewrites one of the
-    // unused words 24 to 31 with zero, so that a double upset there is counted once and
-    // not on every scrub pass. slot 25 leaves the read port to the scrub.
-    wire [14:0] slot_q, slot_d;
-    wire [2:0]  clearing_q, clearing_d;
-    wire [8:0]  spare_q, spare_d;
-    wire [20:0] issue_d;
+    // the counter's events, three cycles late, selected like the pending states
+    reg [COUNTERS-1:0] event_taken;
+    reg [1:0]          event_late;
+    wire [8:0]         event_group;
     generate
-        for (c = 0; c < 3; c = c + 1) begin : sequencer
-            wire [4:0] slot = slot_q[5*c +: 5];
-            wire       clearing = clearing_q[c];
-            wire       last = clearing ? slot == 5'd31 : slot == ROUND - 1;
-            wire       spare = !clearing && slot == SLOTS;
-            assign slot_d[5*c +: 5] = last ? 5'd0 : slot + 5'd1;
-            assign clearing_d[c] = clearing && !last;
-            assign spare_d[3*c +: 3] = spare_q[3*c +: 3] + {2'b00, spare};
-            assign issue_d[7*c +: 7] = {clearing || spare, spare ? {2'b11, spare_q[3*c +: 3]} : slot,
-                                        clearing || slot <= SLOTS};
+        for (i = 0; i < COUNTERS; i = i + 1) begin : event_take
+            localparam integer LINE = i % 16;
+            always @(posedge clk)
+                if (index[3:0] != LINE[3:0]) event_taken[i] <= 1'b0;
+                else event_taken[i] <= events[i];
+        end
+        for (h = 0; h < 9; h = h + 1) begin : event_or
+            localparam integer FIRST = 16 * h;
+            localparam integer SIZE = h < 8 ? 16 : COUNTERS - 128;
+            localparam [3:0] GROUP = h;
+            assign event_group[h] = index[7:4] == GROUP && |event_taken[FIRST +: SIZE];
         end
     endgenerate
+    always @(posedge clk) event_late <= {event_late[0], |event_group};
+    wire event_now = event_late[1];
+    reg  event_before;
+    always @(posedge clk) event_before <= event_now;
 
-    // pipeline stages {clear, slot, valid}: issue, two RAM read stages in which the low
-    // bits are taken, count, encode, write
-    wire [20:0] first_q, second_q;
-    wire [98:0] low_d;
-    // the RAM ports and the adders take copy 0, the other copies only keep the state
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [20:0] count_stage_q, encode_stage_q, write_q;
-    wire [98:0] low_q;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [9:0]  control_mismatch;
-    tmr_reg #(.W(5)) slot_r (.clk(clk), .rst(rst), .d(slot_d), .q(slot_q), .mismatch(control_mismatch[0]));
-    tmr_reg #(.W(1), .RESET(1'b1)) clearing_r (.clk(clk), .rst(rst), .d(clearing_d), .q(clearing_q), .mismatch(control_mismatch[1]));
-    tmr_reg #(.W(3)) spare_r (.clk(clk), .rst(rst), .d(spare_d), .q(spare_q), .mismatch(control_mismatch[2]));
-    tmr_reg #(.W(7)) first_r (.clk(clk), .rst(rst), .d(issue_d), .q(first_q), .mismatch(control_mismatch[3]));
-    tmr_reg #(.W(7)) second_r (.clk(clk), .rst(rst), .d(first_q), .q(second_q), .mismatch(control_mismatch[4]));
-    tmr_reg #(.W(7)) count_stage_r (.clk(clk), .rst(rst), .d(second_q), .q(count_stage_q), .mismatch(control_mismatch[5]));
-    tmr_reg #(.W(7)) encode_stage_r (.clk(clk), .rst(rst), .d(count_stage_q), .q(encode_stage_q), .mismatch(control_mismatch[6]));
-    tmr_reg #(.W(7)) write_r (.clk(clk), .rst(rst), .d(encode_stage_q), .q(write_q), .mismatch(control_mismatch[7]));
-    tmr_reg #(.W(33)) low_r (.clk(clk), .rst(rst), .d(low_d), .q(low_q), .mismatch(control_mismatch[8]));
-
-    wire       issue_valid = issue_d[0];
-    wire       issue_clear = issue_d[6];
-    wire [4:0] issue_slot = issue_d[5:1];
-    wire [2:0] first_member = first_q[3:1];
-    wire [1:0] second_group = second_q[5:4];
-    wire [4:0] encode_slot = encode_stage_q[5:1];
-    wire       write_valid = write_q[0];
-    wire [4:0] write_slot = write_q[5:1];
-
-    wire [191:0] bank_word;
-    wire [2:0]   bank_corrected;
-    wire [2:0]   bank_uncorrectable;
-    wire [2:0]   ram_mismatch;
-    genvar b, s;
-    generate
-        for (b = 0; b < 3; b = b + 1) begin : bank
-            wire [32*BITS-1:0] even_bits;
-            wire [32*BITS-1:0] odd_bits;
-            for (s = 0; s < 32; s = s + 1) begin : word
-                if (s < SLOTS && 48*b + 2*s < COUNTERS) begin : even
-                    assign even_bits[s*BITS +: BITS] = low_bits[(48*b + 2*s)*BITS +: BITS];
-                end else begin : even_none
-                    assign even_bits[s*BITS +: BITS] = {BITS{1'b0}};
-                end
-                if (s < SLOTS && 48*b + 2*s + 1 < COUNTERS) begin : odd
-                    assign odd_bits[s*BITS +: BITS] = low_bits[(48*b + 2*s + 1)*BITS +: BITS];
-                end else begin : odd_none
-                    assign odd_bits[s*BITS +: BITS] = {BITS{1'b0}};
-                end
-            end
-
-            // low bits, taken in two steps of eight words and then four, the first of them
-            // in a plain register
-            reg [8*BITS-1:0] group_bits;
-            for (s = 0; s < 4; s = s + 1) begin : group
-                wire [8*BITS-1:0] even_group = even_bits[8*s*BITS +: 8*BITS];
-                wire [8*BITS-1:0] odd_group = odd_bits[8*s*BITS +: 8*BITS];
-                always @(posedge clk)
-                    group_bits[2*s*BITS +: 2*BITS] <= {odd_group[first_member*BITS +: BITS],
-                                                       even_group[first_member*BITS +: BITS]};
-            end
-            wire [2*BITS-1:0] taken = group_bits[second_group*2*BITS +: 2*BITS];
-            for (c = 0; c < 3; c = c + 1) begin : copy
-                assign low_d[33*c + 11*b +: 11] = {second_q[7*c + 6], taken};
-            end
-
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [71:0] read_code;
-            wire        read_valid, read_uncorrectable;
-            /* verilator lint_on UNUSEDSIGNAL */
-            reg  [71:0] write_code;
-            wire        corrected_event, uncorrectable_event;
-
-            // the RAM is held in reset through the clearing pass so that neither the scrub
-            // nor the event outputs look at words that were never written
-            ecc_ram #(.K(64), .AW(5), .OUTPUT_REGISTER(1)) ram (
-                .clk(clk), .rst(rst | clearing_q),
-                .write_enable(write_valid), .write_address(write_slot), .write_code(write_code),
-                .read_enable(issue_valid && !issue_clear), .read_address(issue_slot),
-                .read_valid(read_valid), .read_code(read_code), .read_uncorrectable(read_uncorrectable),
-                .corrected_event(corrected_event), .uncorrectable_event(uncorrectable_event),
-                .mismatch(ram_mismatch[b])
-            );
-
-            // the new count takes the live low bits and carries into the stored upper bits.
-            // the increment is formed from the RAM word alone to keep the carry off the chain.
-            wire [63:0]      stored = read_code[63:0];
-            wire             clear_word = low_q[11*b + 10];
-            wire [BITS-1:0]  even_low = low_q[11*b +: BITS];
-            wire [BITS-1:0]  odd_low = low_q[11*b + BITS +: BITS];
-            wire [31-BITS:0] even_upper = stored[31:BITS];
-            wire [31-BITS:0] odd_upper = stored[63:32+BITS];
-            wire [31-BITS:0] even_upper_next = even_upper + 1'b1;
-            wire [31-BITS:0] odd_upper_next = odd_upper + 1'b1;
-            wire even_carry = even_low < stored[BITS-1:0];
-            wire odd_carry = odd_low < stored[32 +: BITS];
-            wire [31:0] even_count = {clear_word ? {(32-BITS){1'b0}} : even_carry ? even_upper_next : even_upper, even_low};
-            wire [31:0] odd_count = {clear_word ? {(32-BITS){1'b0}} : odd_carry ? odd_upper_next : odd_upper, odd_low};
-            // the encoder has a stage of its own, so the count word waits a cycle in a plain
-            // register. an upset there or in read_code is not corrected.
-            reg  [63:0] count_word;
-            wire [71:0] code;
-            always @(posedge clk) count_word <= {odd_count, even_count};
-            secded_enc #(.K(64)) encoder (.data(count_word), .code(code));
-            always @(posedge clk) write_code <= code;
-
-            assign bank_word[64*b +: 64] = count_word;
-            assign bank_corrected[b] = corrected_event;
-            assign bank_uncorrectable[b] = uncorrectable_event;
-        end
-    endgenerate
-
-    // a host read takes the fold of its word as it passes, plus the low bits of the last
-    // cycle before the SCK edge that samples it, so the value is exact. the copy is at
-    // most one round old and follows a new address within 31 cycles, well inside a byte
-    // at 10 MHz.
-    wire [63:0] passing = bank_word[64*host_bank +: 64];
-    wire [31:0] passing_count = host_half ? passing[63:32] : passing[31:0];
-    wire [95:0] seen_q, seen_d;
-    generate
-        for (c = 0; c < 3; c = c + 1) begin : seen
-            wire take = encode_stage_q[7*c] && encode_slot == host_slot;
-            assign seen_d[32*c +: 32] = take ? passing_count : seen_q[32*c +: 32];
-        end
-    endgenerate
-    tmr_reg #(.W(32)) seen_r (.clk(clk), .rst(rst), .d(seen_d), .q(seen_q), .mismatch(control_mismatch[9]));
-
-    wire [31:0] seen_count = seen_q[31:0];
-    wire [31-BITS:0] seen_upper_next = seen_count[31:BITS] + 1'b1;
+    // a load takes the count as of the capture, four cycles back, and the two events since
+    wire load = read_hit && write_slot == target_word;
+    reg  [31:0] tracker;
+    wire [31:0] base = !load ? tracker : target_lane == 2'd2 ? count_word[95:64] :
+                       target_lane == 2'd1 ? count_word[63:32] : count_word[31:0];
+    wire [1:0]  step = load ? {1'b0, event_now} + {1'b0, event_before} : {1'b0, event_now};
     always @(posedge clk)
-        read_value <= {host_low < seen_count[BITS-1:0] ? seen_upper_next : seen_count[31:BITS], host_low};
+        if (rst[0]) tracker <= 32'd0;
+        else tracker <= base + {30'd0, step};
+    assign read_value = tracker;
 
     always @(posedge clk) begin
-        ecc_corrected <= |bank_corrected;
-        ecc_uncorrectable <= |bank_uncorrectable;
+        ecc_corrected <= corrected_event;
+        ecc_uncorrectable <= uncorrectable_event;
     end
 
-    // disagreements, gathered in registered groups to keep the tree short
-    wire [143:0] low_padded = {3'b000, low_mismatch};
-    reg  [8:0]   counter_disagree;
-    reg          control_disagree;
-    integer      g;
-    always @(posedge clk) begin
-        for (g = 0; g < 9; g = g + 1) counter_disagree[g] <= |low_padded[16*g +: 16];
-        control_disagree <= |control_mismatch || |ram_mismatch;
-    end
-    assign mismatch = |counter_disagree || control_disagree;
+    reg control_disagree;
+    always @(posedge clk) control_disagree <= |control_mismatch;
+    assign mismatch = control_disagree;
 
 endmodule

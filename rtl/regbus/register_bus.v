@@ -82,16 +82,16 @@ module register_bus #(parameter GOLDEN = 0) (
 
     // spi target
     wire [47:0] address;
-    wire [2:0]  write_strobe;
-    wire [95:0] write_data;
-    reg  [31:0] read_data;
+    wire [2:0]  write_next;
+    wire [31:0] write_data;
+    wire [31:0] read_data;
     wire        spi_mismatch;
 
     regbus_spi spi (
         .clk(core_clk), .rst(rst),
         .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
         .spi_miso(spi_miso), .spi_miso_oe(spi_miso_oe),
-        .address(address), .write_strobe(write_strobe), .write_data(write_data),
+        .address(address), .write_next(write_next), .write_data(write_data),
         .read_data(read_data),
         .mismatch(spi_mismatch)
     );
@@ -114,7 +114,7 @@ module register_bus #(parameter GOLDEN = 0) (
         .mismatch(stats_mismatch)
     );
 
-    // register file
+    // triplicated registers
     wire [38:0]  domain_reset_q, domain_reset_d;
     wire [95:0]  release_delay_q, release_delay_d;
     wire [35:0]  cell_reserve_q, cell_reserve_d;
@@ -122,24 +122,29 @@ module register_bus #(parameter GOLDEN = 0) (
     wire [11:0]  default_action_q, default_action_d;
     wire [11:0]  error_action_q, error_action_d;
     wire [395:0] trunc_length_q, trunc_length_d;
-    wire [95:0]  load_value_q, load_value_d;
     wire [2:0]   load_toggle_q, load_toggle_d;
-    wire [11:0]  flags_q, flags_d;
     wire [56:0]  table_index_q, table_index_d;
-    wire [95:0]  table_low_q, table_low_d;
-    wire [95:0]  table_high_q, table_high_d;
     wire [5:0]   table_state_q, table_state_d;
     wire [2:0]   table_write_q, table_write_d;
-    wire [2:0]   table_error_q, table_error_d;
-    wire [80:0]  mdio_command_q, mdio_command_d;
+    wire [2:0]   mdio_reading_q, mdio_reading_d;
     wire [2:0]   mdio_start;
     wire [2:0]   mdio_busy;
     wire [15:0]  mdio_read_data;
 
+    // copy 0 steers the plain data registers
+    wire [2:0]   table_load;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [2:0]   read_back;
+    wire [2:0]   load_low;
+    wire [2:0]   load_high;
+    wire [2:0]   load_timebase;
+    wire [2:0]   clear_flags;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     wire [3:0] flag_set = {lookup_events[3], |unit_voter_error, |unit_ecc_uncorrectable, buffer_events[9]};
 
-    // write targets, decoded a cycle ahead from each copy's address, which is stable
-    // for a whole word before its strobe
+    // write strobes per target, registered from each copy's address in the cycle ahead of
+    // the word's strobe. the address is stable for a whole word by then.
     localparam SELECT_DOMAIN_RESET = 0;
     localparam SELECT_RELEASE_DELAY = 1;
     localparam SELECT_CELL_RESERVE = 2;
@@ -153,89 +158,86 @@ module register_bus #(parameter GOLDEN = 0) (
     localparam SELECT_TABLE_DATA_HIGH = 10;
     localparam SELECT_TABLE_COMMAND = 11;
     localparam SELECT_MDIO_COMMAND = 12;
-    localparam SELECT_TRUNC_LENGTH = 13;
+
+    // truncation lengths are held within 64 to 1,536. the clamp is registered from the
+    // shift register and the lengths are written a cycle after the strobe, so the compare
+    // is off the path into the copies. the word stays in the shift register for several
+    // cycles after its strobe, and the address a cycle longer.
+    reg [10:0] length;
+    always @(posedge core_clk)
+        length <= write_data < 32'd64 ? 11'd64 : write_data > 32'd1536 ? 11'd1536 : write_data[10:0];
 
     genvar c, j;
     generate
         for (c = 0; c < 3; c = c + 1) begin : copy
             wire [15:0] at = address[16*c +: 16];
-            wire [31:0] value = write_data[32*c +: 32];
-            wire        strobe = write_strobe[c];
+            wire        next = write_next[c];
             wire [1:0]  table_state = table_state_q[2*c +: 2];
             wire        table_idle = table_state == TABLE_IDLE;
             wire        accepted = table_state == TABLE_REQUEST && host_ready;
             wire        finished = (accepted || table_state == TABLE_WAIT) && host_done;
-            wire        read_back = finished && !table_write_q[c];
-            wire        command_ok = value == 32'd1 || value == 32'd2;
+            wire        command_ok = write_data == 32'd1 || write_data == 32'd2;
 
-            reg  [24:0] select;
-            wire [15:0] trunc_at = at - TRUNC_LENGTH;
+            // the strobes are rebuilt every cycle, so they need no voter
+            reg  [12:0] write;
+            reg  [11:0] trunc_next;
+            reg  [11:0] trunc_write;
             always @(posedge core_clk) begin
-                select <= 25'd0;
-                select[SELECT_DOMAIN_RESET] <= at == DOMAIN_RESET;
-                select[SELECT_RELEASE_DELAY] <= at == RELEASE_DELAY;
-                select[SELECT_CELL_RESERVE] <= at == CELL_RESERVE;
-                select[SELECT_QUEUE_RESERVE] <= at == QUEUE_RESERVE;
-                select[SELECT_DEFAULT_ACTION] <= at == DEFAULT_ACTION;
-                select[SELECT_ERROR_ACTION] <= at == ERROR_ACTION;
-                select[SELECT_TIMEBASE_LOAD] <= at == TIMEBASE_LOAD;
-                select[SELECT_FLAGS] <= at == FLAGS;
-                select[SELECT_TABLE_INDEX] <= at == TABLE_INDEX;
-                select[SELECT_TABLE_DATA_LOW] <= at == TABLE_DATA_LOW;
-                select[SELECT_TABLE_DATA_HIGH] <= at == TABLE_DATA_HIGH;
-                select[SELECT_TABLE_COMMAND] <= at == TABLE_COMMAND;
-                select[SELECT_MDIO_COMMAND] <= at == MDIO_COMMAND;
-                if (trunc_at < 16'd12) select[SELECT_TRUNC_LENGTH + trunc_at[3:0]] <= 1'b1;
+                write[SELECT_DOMAIN_RESET] <= next && at == DOMAIN_RESET;
+                write[SELECT_RELEASE_DELAY] <= next && at == RELEASE_DELAY;
+                write[SELECT_CELL_RESERVE] <= next && at == CELL_RESERVE;
+                write[SELECT_QUEUE_RESERVE] <= next && at == QUEUE_RESERVE;
+                write[SELECT_DEFAULT_ACTION] <= next && at == DEFAULT_ACTION;
+                write[SELECT_ERROR_ACTION] <= next && at == ERROR_ACTION;
+                write[SELECT_TIMEBASE_LOAD] <= next && at == TIMEBASE_LOAD;
+                write[SELECT_FLAGS] <= next && at == FLAGS;
+                write[SELECT_TABLE_INDEX] <= next && at == TABLE_INDEX;
+                write[SELECT_TABLE_DATA_LOW] <= next && at == TABLE_DATA_LOW;
+                write[SELECT_TABLE_DATA_HIGH] <= next && at == TABLE_DATA_HIGH;
+                write[SELECT_TABLE_COMMAND] <= next && at == TABLE_COMMAND;
+                write[SELECT_MDIO_COMMAND] <= next && at == MDIO_COMMAND;
+                trunc_next <= 12'd0;
+                if (next && at[15:4] == TRUNC_LENGTH[15:4] && at[3:0] < 4'd12) trunc_next[at[3:0]] <= 1'b1;
+                trunc_write <= trunc_next;
             end
-            wire [24:0] write = strobe ? select : 25'd0;
 
-            // plain registers
-            assign domain_reset_d[13*c +: 13] = write[SELECT_DOMAIN_RESET] ? value[12:0] : domain_reset_q[13*c +: 13];
-            assign release_delay_d[32*c +: 32] = write[SELECT_RELEASE_DELAY] ? value : release_delay_q[32*c +: 32];
-            assign cell_reserve_d[12*c +: 12] = write[SELECT_CELL_RESERVE] ? value[11:0] : cell_reserve_q[12*c +: 12];
-            assign queue_reserve_d[12*c +: 12] = write[SELECT_QUEUE_RESERVE] ? value[11:0] : queue_reserve_q[12*c +: 12];
-            assign default_action_d[4*c +: 4] = write[SELECT_DEFAULT_ACTION] ? value[3:0] : default_action_q[4*c +: 4];
-            assign error_action_d[4*c +: 4] = write[SELECT_ERROR_ACTION] ? value[3:0] : error_action_q[4*c +: 4];
-
-            // truncation lengths are held within 64 to 1,536 bytes
-            wire [10:0] length = value < 32'd64 ? 11'd64 : value > 32'd1536 ? 11'd1536 : value[10:0];
+            // configuration
+            assign domain_reset_d[13*c +: 13] = write[SELECT_DOMAIN_RESET] ? write_data[12:0] : domain_reset_q[13*c +: 13];
+            assign release_delay_d[32*c +: 32] = write[SELECT_RELEASE_DELAY] ? write_data : release_delay_q[32*c +: 32];
+            assign cell_reserve_d[12*c +: 12] = write[SELECT_CELL_RESERVE] ? write_data[11:0] : cell_reserve_q[12*c +: 12];
+            assign queue_reserve_d[12*c +: 12] = write[SELECT_QUEUE_RESERVE] ? write_data[11:0] : queue_reserve_q[12*c +: 12];
+            assign default_action_d[4*c +: 4] = write[SELECT_DEFAULT_ACTION] ? write_data[3:0] : default_action_q[4*c +: 4];
+            assign error_action_d[4*c +: 4] = write[SELECT_ERROR_ACTION] ? write_data[3:0] : error_action_q[4*c +: 4];
             for (j = 0; j < 12; j = j + 1) begin : trunc
-                assign trunc_length_d[132*c + 11*j +: 11] = write[SELECT_TRUNC_LENGTH + j] ?
-                                                            length : trunc_length_q[132*c + 11*j +: 11];
+                assign trunc_length_d[132*c + 11*j +: 11] = trunc_write[j] ? length : trunc_length_q[132*c + 11*j +: 11];
             end
 
             // timebase load
-            wire load = write[SELECT_TIMEBASE_LOAD];
-            assign load_value_d[32*c +: 32] = load ? value : load_value_q[32*c +: 32];
-            assign load_toggle_d[c] = load_toggle_q[c] ^ load;
+            assign load_timebase[c] = write[SELECT_TIMEBASE_LOAD];
+            assign load_toggle_d[c] = load_toggle_q[c] ^ write[SELECT_TIMEBASE_LOAD];
 
-            // sticky flags, a new event wins over a clear in the same cycle
-            wire [3:0] clear = write[SELECT_FLAGS] ? value[3:0] : 4'd0;
-            assign flags_d[4*c +: 4] = (flags_q[4*c +: 4] & ~clear) | flag_set;
+            assign clear_flags[c] = write[SELECT_FLAGS];
 
             // table access, whose registers hold still while a command is outstanding
-            wire [24:0] table_write = table_idle ? write : 25'd0;
-            assign table_index_d[19*c +: 19] = table_write[SELECT_TABLE_INDEX] ? value[18:0] : table_index_q[19*c +: 19];
-            assign table_low_d[32*c +: 32] = read_back ? host_read_data[31:0] :
-                                             table_write[SELECT_TABLE_DATA_LOW] ? value : table_low_q[32*c +: 32];
-            assign table_high_d[32*c +: 32] = read_back ? host_read_data[63:32] :
-                                              table_write[SELECT_TABLE_DATA_HIGH] ? value : table_high_q[32*c +: 32];
-            assign table_error_d[c] = read_back ? host_read_error : table_error_q[c];
-
-            wire issue = table_write[SELECT_TABLE_COMMAND] && command_ok;
-            assign table_write_d[c] = issue ? value[0] : table_write_q[c];
+            wire [12:0] table_write = table_idle ? write : 13'd0;
+            wire        issue = table_write[SELECT_TABLE_COMMAND] && command_ok;
+            assign read_back[c] = finished && !table_write_q[c];
+            assign load_low[c] = table_write[SELECT_TABLE_DATA_LOW];
+            assign load_high[c] = table_write[SELECT_TABLE_DATA_HIGH];
+            assign table_load[c] = table_write[SELECT_TABLE_INDEX];
+            assign table_index_d[19*c +: 19] = table_load[c] ? write_data[18:0] : table_index_q[19*c +: 19];
+            assign table_write_d[c] = issue ? write_data[0] : table_write_q[c];
             assign table_state_d[2*c +: 2] = issue ? TABLE_REQUEST :
                                              finished ? TABLE_IDLE :
                                              accepted ? TABLE_WAIT : table_state;
 
             // mdio, a command written while busy is dropped
-            wire mdio_load = write[SELECT_MDIO_COMMAND] && !mdio_busy[c];
-            assign mdio_start[c] = mdio_load;
-            assign mdio_command_d[27*c +: 27] = mdio_load ? {value[31:16], value[10:0]} : mdio_command_q[27*c +: 27];
+            assign mdio_start[c] = write[SELECT_MDIO_COMMAND] && !mdio_busy[c];
+            assign mdio_reading_d[c] = mdio_start[c] ? write_data[10] : mdio_reading_q[c];
         end
     endgenerate
 
-    wire [15:0] register_mismatch;
+    wire [11:0] register_mismatch;
     tmr_reg #(.W(13)) domain_reset_r (.clk(core_clk), .rst(rst), .d(domain_reset_d), .q(domain_reset_q), .mismatch(register_mismatch[0]));
     tmr_reg #(.W(32), .RESET(32'd2315)) release_delay_r (.clk(core_clk), .rst(rst), .d(release_delay_d), .q(release_delay_q), .mismatch(register_mismatch[1]));
     tmr_reg #(.W(12), .RESET(12'd448)) cell_reserve_r (.clk(core_clk), .rst(rst), .d(cell_reserve_d), .q(cell_reserve_q), .mismatch(register_mismatch[2]));
@@ -243,26 +245,53 @@ module register_bus #(parameter GOLDEN = 0) (
     tmr_reg #(.W(4), .RESET(4'd2)) default_action_r (.clk(core_clk), .rst(rst), .d(default_action_d), .q(default_action_q), .mismatch(register_mismatch[4]));
     tmr_reg #(.W(4), .RESET(4'd3)) error_action_r (.clk(core_clk), .rst(rst), .d(error_action_d), .q(error_action_q), .mismatch(register_mismatch[5]));
     tmr_reg #(.W(132), .RESET({12{11'd128}})) trunc_length_r (.clk(core_clk), .rst(rst), .d(trunc_length_d), .q(trunc_length_q), .mismatch(register_mismatch[6]));
-    tmr_reg #(.W(32)) load_value_r (.clk(core_clk), .rst(rst), .d(load_value_d), .q(load_value_q), .mismatch(register_mismatch[7]));
-    tmr_reg #(.W(1)) load_toggle_r (.clk(core_clk), .rst(rst), .d(load_toggle_d), .q(load_toggle_q), .mismatch(register_mismatch[8]));
-    tmr_reg #(.W(4)) flags_r (.clk(core_clk), .rst(rst), .d(flags_d), .q(flags_q), .mismatch(register_mismatch[9]));
-    tmr_reg #(.W(19)) table_index_r (.clk(core_clk), .rst(rst), .d(table_index_d), .q(table_index_q), .mismatch(register_mismatch[10]));
-    tmr_reg #(.W(32)) table_low_r (.clk(core_clk), .rst(rst), .d(table_low_d), .q(table_low_q), .mismatch(register_mismatch[11]));
-    tmr_reg #(.W(32)) table_high_r (.clk(core_clk), .rst(rst), .d(table_high_d), .q(table_high_q), .mismatch(register_mismatch[12]));
-    tmr_reg #(.W(4)) table_control_r (.clk(core_clk), .rst(rst),
-        .d({table_state_d[4 +: 2], table_write_d[2], table_error_d[2], table_state_d[2 +: 2], table_write_d[1], table_error_d[1],
-            table_state_d[0 +: 2], table_write_d[0], table_error_d[0]}),
-        .q({table_state_q[4 +: 2], table_write_q[2], table_error_q[2], table_state_q[2 +: 2], table_write_q[1], table_error_q[1],
-            table_state_q[0 +: 2], table_write_q[0], table_error_q[0]}),
-        .mismatch(register_mismatch[13]));
-    tmr_reg #(.W(27)) mdio_command_r (.clk(core_clk), .rst(rst), .d(mdio_command_d), .q(mdio_command_q), .mismatch(register_mismatch[14]));
+    tmr_reg #(.W(1)) load_toggle_r (.clk(core_clk), .rst(rst), .d(load_toggle_d), .q(load_toggle_q), .mismatch(register_mismatch[7]));
+    tmr_reg #(.W(19)) table_index_r (.clk(core_clk), .rst(rst), .d(table_index_d), .q(table_index_q), .mismatch(register_mismatch[8]));
+    tmr_reg #(.W(3)) table_control_r (.clk(core_clk), .rst(rst),
+        .d({table_state_d[4 +: 2], table_write_d[2], table_state_d[2 +: 2], table_write_d[1], table_state_d[0 +: 2], table_write_d[0]}),
+        .q({table_state_q[4 +: 2], table_write_q[2], table_state_q[2 +: 2], table_write_q[1], table_state_q[0 +: 2], table_write_q[0]}),
+        .mismatch(register_mismatch[9]));
+    tmr_reg #(.W(1)) mdio_reading_r (.clk(core_clk), .rst(rst), .d(mdio_reading_d), .q(mdio_reading_q), .mismatch(register_mismatch[10]));
+
+    // plain registers: status flags, entry data, the timebase load value and the mdio frame
+    // fields. a new flag event wins over a clear in the same cycle.
+    reg [3:0]  flags;
+    always @(posedge core_clk)
+        if (rst[0]) flags <= 4'd0;
+        else flags <= (flags & ~(clear_flags[0] ? write_data[3:0] : 4'd0)) | flag_set;
+
+    reg [31:0] table_low, table_high;
+    reg        table_error;
+    reg [31:0] load_value;
+    reg [25:0] mdio_command;
+    always @(posedge core_clk) begin
+        if (rst[0]) begin
+            table_low <= 32'd0;
+            table_high <= 32'd0;
+            table_error <= 1'b0;
+            load_value <= 32'd0;
+            mdio_command <= 26'd0;
+        end else begin
+            if (read_back[0]) begin
+                table_low <= host_read_data[31:0];
+                table_high <= host_read_data[63:32];
+                table_error <= host_read_error;
+            end else begin
+                if (load_low[0]) table_low <= write_data;
+                if (load_high[0]) table_high <= write_data;
+            end
+            if (load_timebase[0]) load_value <= write_data;
+            if (mdio_start[0]) mdio_command <= {write_data[31:16], write_data[9:0]};
+        end
+    end
 
     // mdio master
     regbus_mdio mdio (
         .clk(core_clk), .rst(rst),
-        .start(mdio_start), .command(mdio_command_q), .busy(mdio_busy), .read_data(mdio_read_data),
+        .start(mdio_start), .reading(mdio_reading_q), .command(mdio_command),
+        .busy(mdio_busy), .read_data(mdio_read_data),
         .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in),
-        .mismatch(register_mismatch[15])
+        .mismatch(register_mismatch[11])
     );
 
     // outputs, copy 0 where a single wire leaves the unit
@@ -274,88 +303,61 @@ module register_bus #(parameter GOLDEN = 0) (
     assign cfg_trunc_length = trunc_length_q;
     assign reset_request = domain_reset_q;
     assign timebase_load_toggle = load_toggle_q[0];
-    assign timebase_load_value = load_value_q[31:0];
+    assign timebase_load_value = load_value;
     assign host_valid = table_state_q[1:0] == TABLE_REQUEST;
     assign host_write = table_write_q[0];
     assign host_index = table_index_q[18:0];
-    assign host_data = {table_high_q[31:0], table_low_q[31:0]};
+    assign host_data = {table_high, table_low};
 
     // read multiplexer in two registered steps, decode and select, both refreshed every
-    // cycle and taken in the cycle after the sample point
+    // cycle and taken in the cycle after the sample point. each source is taken by flops
+    // held in reset while it is not addressed, so the select is an OR of the sources.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0] now_other_copies = now[95:32];
     /* verilator lint_on UNUSEDSIGNAL */
-    localparam [4:0] READ_NONE = 5'd0;
-    localparam [4:0] READ_ID = 5'd1;
-    localparam [4:0] READ_STATUS = 5'd2;
-    localparam [4:0] READ_FLAGS = 5'd3;
-    localparam [4:0] READ_DOMAIN_RESET = 5'd4;
-    localparam [4:0] READ_TIMEBASE = 5'd5;
-    localparam [4:0] READ_RELEASE_DELAY = 5'd6;
-    localparam [4:0] READ_CELL_RESERVE = 5'd7;
-    localparam [4:0] READ_QUEUE_RESERVE = 5'd8;
-    localparam [4:0] READ_DEFAULT_ACTION = 5'd9;
-    localparam [4:0] READ_ERROR_ACTION = 5'd10;
-    localparam [4:0] READ_TABLE_INDEX = 5'd11;
-    localparam [4:0] READ_TABLE_DATA_LOW = 5'd12;
-    localparam [4:0] READ_TABLE_DATA_HIGH = 5'd13;
-    localparam [4:0] READ_TABLE_COMMAND = 5'd14;
-    localparam [4:0] READ_MDIO_COMMAND = 5'd15;
-    localparam [4:0] READ_MDIO_STATUS = 5'd16;
-    localparam [4:0] READ_TRUNC_LENGTH = 5'd17;
+    localparam SOURCES = 28;
+    wire [16*SOURCES-1:0] source_address = {
+        MDIO_STATUS, MDIO_COMMAND, TABLE_COMMAND, TABLE_DATA_HIGH, TABLE_DATA_LOW, TABLE_INDEX,
+        ERROR_ACTION, DEFAULT_ACTION, QUEUE_RESERVE, CELL_RESERVE, RELEASE_DELAY, TIMEBASE,
+        DOMAIN_RESET, FLAGS, STATUS, ID,
+        TRUNC_LENGTH + 16'd11, TRUNC_LENGTH + 16'd10, TRUNC_LENGTH + 16'd9, TRUNC_LENGTH + 16'd8,
+        TRUNC_LENGTH + 16'd7, TRUNC_LENGTH + 16'd6, TRUNC_LENGTH + 16'd5, TRUNC_LENGTH + 16'd4,
+        TRUNC_LENGTH + 16'd3, TRUNC_LENGTH + 16'd2, TRUNC_LENGTH + 16'd1, TRUNC_LENGTH};
+    wire [32*SOURCES-1:0] source_value;
+    assign source_value[32*12 +: 32*16] = {
+        {15'd0, mdio_busy[0], mdio_read_data},
+        {mdio_command[25:10], 5'd0, mdio_reading_q[0], mdio_command[9:0]},
+        {30'd0, table_error, table_state_q[1:0] != TABLE_IDLE},
+        table_high, table_low, {13'd0, table_index_q[18:0]},
+        {28'd0, error_action_q[3:0]}, {28'd0, default_action_q[3:0]},
+        {20'd0, queue_reserve_q[11:0]}, {20'd0, cell_reserve_q[11:0]}, release_delay_q[31:0], now[31:0],
+        {19'd0, domain_reset_q[12:0]}, {28'd0, flags},
+        {16'd0, link_up, clock_ok, ref_10m_present, synth_lock, plls_locked, table_ready}, ID_VALUE};
 
-    wire [15:0] read_address = address[15:0];
-    wire [15:0] trunc_offset = read_address - TRUNC_LENGTH;
-    reg  [4:0]  read_select;
-    always @(posedge core_clk) begin
-        case (read_address)
-            ID:              read_select <= READ_ID;
-            STATUS:          read_select <= READ_STATUS;
-            FLAGS:           read_select <= READ_FLAGS;
-            DOMAIN_RESET:    read_select <= READ_DOMAIN_RESET;
-            TIMEBASE:        read_select <= READ_TIMEBASE;
-            RELEASE_DELAY:   read_select <= READ_RELEASE_DELAY;
-            CELL_RESERVE:    read_select <= READ_CELL_RESERVE;
-            QUEUE_RESERVE:   read_select <= READ_QUEUE_RESERVE;
-            DEFAULT_ACTION:  read_select <= READ_DEFAULT_ACTION;
-            ERROR_ACTION:    read_select <= READ_ERROR_ACTION;
-            TABLE_INDEX:     read_select <= READ_TABLE_INDEX;
-            TABLE_DATA_LOW:  read_select <= READ_TABLE_DATA_LOW;
-            TABLE_DATA_HIGH: read_select <= READ_TABLE_DATA_HIGH;
-            TABLE_COMMAND:   read_select <= READ_TABLE_COMMAND;
-            MDIO_COMMAND:    read_select <= READ_MDIO_COMMAND;
-            MDIO_STATUS:     read_select <= READ_MDIO_STATUS;
-            default:         read_select <= trunc_offset < 16'd12 ? READ_TRUNC_LENGTH + trunc_offset[4:0] : READ_NONE;
-        endcase
+    reg [SOURCES-1:0]    read_is;
+    reg [32*SOURCES-1:0] taken;
+    reg [31:0]           register_value;
+    integer k;
+    always @* begin
+        register_value = 32'd0;
+        for (k = 0; k < SOURCES; k = k + 1) register_value = register_value | taken[32*k +: 32];
     end
 
-    wire [3:0] trunc_select = read_select[3:0] - READ_TRUNC_LENGTH[3:0];
-    reg [31:0] register_value;
-    always @(posedge core_clk) begin
-        case (read_select)
-            READ_ID:              register_value <= ID_VALUE;
-            READ_STATUS:          register_value <= {16'd0, link_up, clock_ok, ref_10m_present, synth_lock, plls_locked, table_ready};
-            READ_FLAGS:           register_value <= {28'd0, flags_q[3:0]};
-            READ_DOMAIN_RESET:    register_value <= {19'd0, domain_reset_q[12:0]};
-            READ_TIMEBASE:        register_value <= now[31:0];
-            READ_RELEASE_DELAY:   register_value <= release_delay_q[31:0];
-            READ_CELL_RESERVE:    register_value <= {20'd0, cell_reserve_q[11:0]};
-            READ_QUEUE_RESERVE:   register_value <= {20'd0, queue_reserve_q[11:0]};
-            READ_DEFAULT_ACTION:  register_value <= {28'd0, default_action_q[3:0]};
-            READ_ERROR_ACTION:    register_value <= {28'd0, error_action_q[3:0]};
-            READ_TABLE_INDEX:     register_value <= {13'd0, table_index_q[18:0]};
-            READ_TABLE_DATA_LOW:  register_value <= table_low_q[31:0];
-            READ_TABLE_DATA_HIGH: register_value <= table_high_q[31:0];
-            READ_TABLE_COMMAND:   register_value <= {30'd0, table_error_q[0], table_state_q[1:0] != TABLE_IDLE};
-            READ_MDIO_COMMAND:    register_value <= {mdio_command_q[26:11], 5'd0, mdio_command_q[10:0]};
-            READ_MDIO_STATUS:     register_value <= {15'd0, mdio_busy[0], mdio_read_data[15:0]};
-            default:
-                register_value <= read_select >= READ_TRUNC_LENGTH ?
-                                  {21'd0, trunc_length_q[11*trunc_select +: 11]} : 32'd0;
-        endcase
-    end
+    genvar s;
+    generate
+        for (s = 0; s < 12; s = s + 1) begin : trunc_source
+            assign source_value[32*s +: 32] = {21'd0, trunc_length_q[11*s +: 11]};
+        end
+        for (s = 0; s < SOURCES; s = s + 1) begin : source
+            always @(posedge core_clk) begin
+                read_is[s] <= address[15:0] == source_address[16*s +: 16];
+                if (!read_is[s]) taken[32*s +: 32] <= 32'd0;
+                else taken[32*s +: 32] <= source_value[32*s +: 32];
+            end
+        end
+    endgenerate
 
-    always @* read_data = counter_hit ? counter_value : register_value;
+    assign read_data = counter_hit ? counter_value : register_value;
 
     // voter disagreement, one pulse per cycle, two cycles late everywhere
     reg local_disagree;

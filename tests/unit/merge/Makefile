@@ -2,7 +2,7 @@ ROOT := $(shell git rev-parse --show-toplevel)
 BUILD ?= $(ROOT)/build
 OUT := $(BUILD)/unit/merge
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/merge/files.f)) $(sort $(wildcard $(ROOT)/rtl/common/*.v))
-TESTS := equal_stamps silent_port out_of_range delay late wrap core_reset quarantine flush ecc random upsets
+TESTS := equal_stamps silent_port out_of_range delay late wrap core_reset quarantine flush ecc random upsets cadence full_queue entry_upset
 VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -I$(ROOT)/rtl/common --top-module merge_tb -o merge_tb
 
 .PHONY: test mutants
@@ -24,4 +24,5 @@ $(OUT)/obj/merge_tb: merge_tb.v $(RTL)
 # each planted fault must make its test fail; about 40 s of build per fault
 mutants:
 	python3 mutants.py --out $(OUT)/mutants --rtl $(ROOT)/rtl/merge/ordered_merge.v \
-	    --common $(ROOT)/rtl/common --verilator "$(VERILATOR)" --testbench merge_tb.v
+	    --other $(ROOT)/rtl/merge/merge_lut.v --common $(ROOT)/rtl/common --verilator "$(VERILATOR)" \
+	    --testbench merge_tb.v

@@ -69,6 +69,36 @@ module merge_tb;
         end
     endfunction
 
+    // reference decode of a (36,29) codeword with at most one flipped bit
+    function [28:0] decode29;
+        input [35:0] code;
+        reg [35:0] fixed;
+        reg [5:0]  syndrome;
+        integer    i, position;
+        begin
+            fixed = code;
+            syndrome = code[34:29] ^ encode29(code[28:0]) >> 29;
+            if (syndrome != 6'd0) begin
+                position = 3;
+                for (i = 0; i < 29; i = i + 1) begin
+                    while ((position & (position - 1)) == 0) position = position + 1;
+                    if (position == syndrome) fixed[i] = ~fixed[i];
+                    position = position + 1;
+                end
+            end
+            decode29 = fixed[28:0];
+        end
+    endfunction
+
+    function integer bit_errors;
+        input [35:0] difference;
+        integer i;
+        begin
+            bit_errors = 0;
+            for (i = 0; i < 36; i = i + 1) bit_errors = bit_errors + difference[i];
+        end
+    endfunction
+
     // time: 0 held, 1 running at 125/85 counts per cycle, 2 stepping by time_step
     integer    time_mode = 1;
     reg [31:0] time_step = 32'd0;
@@ -103,6 +133,13 @@ module merge_tb;
     reg        faults_allowed = 1'b0;
     reg        contract = 1'b1;
     reg        double_upsets = 1'b0;
+    reg        entry_faults = 1'b0;
+    reg        corrupt_next = 1'b0;
+    reg        full_seen = 1'b0;
+    integer    entry_flips = 0;
+    reg [7:0]  valid_before = 8'd0;
+    integer    cycle_count = 0;
+    integer    release_cycle [0:4095];
     integer    cell_counter = 0;
     integer    log_count = 0;
     integer    log_port [0:4095];
@@ -136,10 +173,12 @@ module merge_tb;
         reg        late;
         integer    port, slot;
         begin
-            data = release_code[28:0];
+            // with upsets in the head entries, one flipped bit is allowed and corrected here
+            data = entry_faults ? decode29(release_code) : release_code[28:0];
             port = data[28:26];
             releases = releases + 1;
-            if (release_code !== encode29(data)) fail("release codeword is not a clean (36,29) codeword");
+            if (entry_faults ? bit_errors(release_code ^ encode29(data)) > 1 : release_code !== encode29(data))
+                fail("release codeword is not a (36,29) codeword of its fields");
             if (head[port] == tail[port]) begin
                 fail("release from a port with no descriptor outstanding");
             end else begin
@@ -178,6 +217,7 @@ module merge_tb;
                     late_count = late_count + 1;
                 end
                 if (log_count < 4096) begin
+                    release_cycle[log_count] = cycle_count;
                     log_port[log_count] = port;
                     log_stamp[log_count] = stamp;
                     log_late[log_count] = late;
@@ -190,6 +230,7 @@ module merge_tb;
 
     // monitor
     always @(posedge clk) begin
+        cycle_count = cycle_count + 1;
         if (rst[0]) begin
             model_last = time_now - QUARTER;
         end else begin
@@ -232,6 +273,20 @@ module merge_tb;
         end
     end
 
+    // with +test=entry_upset every head entry gets one flipped bit when its head is loaded
+    always @(posedge clk) begin : entry_flipper
+        integer n, index;
+        #1;
+        if (entry_faults && !rst[0])
+            for (n = 0; n < 8; n = n + 1)
+                if (dut.valid_q[n] && !valid_before[n]) begin
+                    index = (entry_flips * 5 + 23) % 36;
+                    dut.entries[n][index] = ~dut.entries[n][index];
+                    entry_flips = entry_flips + 1;
+                end
+        valid_before = dut.valid_q[7:0];
+    end
+
     // stimulus; drive_descriptor starts just after a falling edge
     task drive_descriptor;
         input [2:0]  port;
@@ -246,11 +301,12 @@ module merge_tb;
             cell_counter = (cell_counter + 1) % 2560;
             descriptor_valid = 1'b1;
             descriptor_port = port;
-            descriptor_code = encode64(data);
+            // corrupt_next writes the descriptor with two flipped bits, which no decoder corrects
+            descriptor_code = encode64(data) ^ (corrupt_next ? 72'h11 << 20 : 72'd0);
             @(posedge clk);
             if (!flush && !rst[0]) begin
                 queue[port * SLOTS + tail[port] % SLOTS] = data;
-                doomed[port * SLOTS + tail[port] % SLOTS] = 1'b0;
+                doomed[port * SLOTS + tail[port] % SLOTS] = corrupt_next;
                 tail[port] = tail[port] + 1;
                 outstanding[port] = outstanding[port] + 1;
             end
@@ -264,7 +320,10 @@ module merge_tb;
         input [1:0]  kind;
         input        error_bit;
         begin
-            while (contract && outstanding[port] >= 128) @(negedge clk);
+            while (contract && outstanding[port] >= 128) begin
+                full_seen = 1'b1;
+                @(negedge clk);
+            end
             @(negedge clk);
             drive_descriptor(port, stamp, kind, error_bit);
         end
@@ -341,19 +400,27 @@ module merge_tb;
     endtask
 
     // tests
+    // rounds 1 and 2 space the writes, so that heads load in write order and a lower
+    // port's head lands after a higher port's head with the same stamp
     task test_equal_stamps;
         reg [31:0] stamp;
-        integer round;
+        integer round, spacing;
         begin
             start(32'd1_000_000, 32'd2250);
-            for (round = 0; round < 3; round = round + 1) begin
+            for (round = 0; round < 4; round = round + 1) begin
                 log_count = 0;
+                spacing = (round == 1) ? 14 : (round == 2) ? 6 : 0;
                 stamp = time_now - 32'd10;
                 write_descriptor(3'd6, stamp, 2'd1, 1'b0);
+                idle(spacing);
                 write_descriptor(3'd2, stamp, 2'd1, 1'b0);
+                idle(spacing);
                 write_descriptor(3'd7, stamp, 2'd3, 1'b0);
+                idle(spacing);
                 write_descriptor(3'd0, stamp, 2'd2, 1'b0);
+                idle(spacing);
                 write_descriptor(3'd4, stamp, 2'd1, 1'b0);
+                idle(spacing);
                 write_descriptor(3'd5, stamp + 32'd5, 2'd1, 1'b0);
                 write_descriptor(3'd1, stamp + 32'd5, 2'd1, 1'b0);
                 write_descriptor(3'd3, stamp + 32'd5, 2'd3, 1'b0);
@@ -577,7 +644,7 @@ module merge_tb;
             if (kept_count != 12) fail("traffic after a flush not released");
 
             // flush while releases are under way, in each cycle of the decision
-            for (offset = 0; offset < 4; offset = offset + 1) begin
+            for (offset = 0; offset < 5; offset = offset + 1) begin
                 for (n = 0; n < 24; n = n + 1) write_descriptor(n % 8, time_now - 32'd2300 + n, 2'd1, 1'b0);
                 idle(40 + offset);
                 @(negedge clk) flush = 1'b1;
@@ -607,6 +674,14 @@ module merge_tb;
             drain(3000);
             if (kept_count != 5 || drop_count != 1) fail("ecc test: expected five releases and one drop");
             if (corrected_count == 0 || uncorrectable_count == 0) fail("ecc events not reported");
+            // an uncorrectable word that an empty head is filled from
+            corrupt_next = 1'b1;
+            write_descriptor(3'd5, time_now - 32'd10, 2'd3, 1'b0);
+            corrupt_next = 1'b0;
+            write_descriptor(3'd5, time_now - 32'd9, 2'd3, 1'b0);
+            write_descriptor(3'd5, time_now - 32'd8, 2'd1, 1'b0);
+            drain(3000);
+            if (kept_count != 7 || drop_count != 2) fail("ecc test: a filled head with an uncorrectable word not dropped");
             faults_allowed = 1'b0;
         end
     endtask
@@ -638,7 +713,7 @@ module merge_tb;
                     burst = burst - 1;
                 end
                 if (upsets && cycle % 3 == 0) begin
-                    choice = ($random & 32'h7fff_ffff) % 12;
+                    choice = ($random & 32'h7fff_ffff) % 15;
                     copy_index = ($random & 32'h7fff_ffff) % 3;
                     bit_index = $random & 32'h7fff_ffff;
                     flips = flips + 1;
@@ -649,20 +724,7 @@ module merge_tb;
                         copy_index = (copy_index + 1) % 3;
                         bit_index = (bit_index % 8) * 32 + 20 + bit_index % 12;
                     end
-                    case (choice)
-                        0: flip_register(0, copy_index, bit_index % 256);
-                        1: flip_register(1, copy_index, bit_index % 8);
-                        2: flip_register(2, copy_index, bit_index % 64);
-                        3: flip_register(3, copy_index, bit_index % 64);
-                        4: flip_register(4, copy_index, bit_index % 28);
-                        5: flip_register(5, copy_index, bit_index % 32);
-                        6: flip_register(6, copy_index, bit_index % 8);
-                        7: flip_register(7, copy_index, bit_index % 2);
-                        8: flip_register(8, copy_index, bit_index % 4);
-                        9: flip_register(9, copy_index, bit_index % 8);
-                        10: flip_register(10, copy_index, bit_index % 2);
-                        default: flip_register(11, copy_index, bit_index % 32);
-                    endcase
+                    flip_register(choice, copy_index, bit_index);
                 end
                 if (upsets && cycle % 200 == 100)
                     dut.queue_ram.mem[cycle % 1024][cycle % 72] = ~dut.queue_ram.mem[cycle % 1024][cycle % 72];
@@ -677,6 +739,13 @@ module merge_tb;
         end
     endtask
 
+    // flips one bit of one copy of a triplicated register; the index wraps at its width
+`define FLIP(register, width) \
+        begin \
+            if (copy_index == 0) dut.register.r0[index % width] = ~dut.register.r0[index % width]; \
+            else if (copy_index == 1) dut.register.r1[index % width] = ~dut.register.r1[index % width]; \
+            else dut.register.r2[index % width] = ~dut.register.r2[index % width]; \
+        end
     task flip_register;
         input integer which;
         input integer copy_index;
@@ -685,43 +754,59 @@ module merge_tb;
             if (!double_upsets) @(posedge clk);
             #2;
             case (which)
-                0: if (copy_index == 0) dut.stamp_r.r0[index] = ~dut.stamp_r.r0[index];
-                   else if (copy_index == 1) dut.stamp_r.r1[index] = ~dut.stamp_r.r1[index];
-                   else dut.stamp_r.r2[index] = ~dut.stamp_r.r2[index];
-                1: if (copy_index == 0) dut.valid_r.r0[index] = ~dut.valid_r.r0[index];
-                   else if (copy_index == 1) dut.valid_r.r1[index] = ~dut.valid_r.r1[index];
-                   else dut.valid_r.r2[index] = ~dut.valid_r.r2[index];
-                2: if (copy_index == 0) dut.read_pointer_r.r0[index] = ~dut.read_pointer_r.r0[index];
-                   else if (copy_index == 1) dut.read_pointer_r.r1[index] = ~dut.read_pointer_r.r1[index];
-                   else dut.read_pointer_r.r2[index] = ~dut.read_pointer_r.r2[index];
-                3: if (copy_index == 0) dut.write_pointer_r.r0[index] = ~dut.write_pointer_r.r0[index];
-                   else if (copy_index == 1) dut.write_pointer_r.r1[index] = ~dut.write_pointer_r.r1[index];
-                   else dut.write_pointer_r.r2[index] = ~dut.write_pointer_r.r2[index];
-                4: if (copy_index == 0) dut.order_r.r0[index] = ~dut.order_r.r0[index];
-                   else if (copy_index == 1) dut.order_r.r1[index] = ~dut.order_r.r1[index];
-                   else dut.order_r.r2[index] = ~dut.order_r.r2[index];
-                5: if (copy_index == 0) dut.last_released_r.r0[index] = ~dut.last_released_r.r0[index];
-                   else if (copy_index == 1) dut.last_released_r.r1[index] = ~dut.last_released_r.r1[index];
-                   else dut.last_released_r.r2[index] = ~dut.last_released_r.r2[index];
-                6: if (copy_index == 0) dut.choice_r.r0[index] = ~dut.choice_r.r0[index];
-                   else if (copy_index == 1) dut.choice_r.r1[index] = ~dut.choice_r.r1[index];
-                   else dut.choice_r.r2[index] = ~dut.choice_r.r2[index];
-                7: if (copy_index == 0) dut.phase_r.r0[index] = ~dut.phase_r.r0[index];
-                   else if (copy_index == 1) dut.phase_r.r1[index] = ~dut.phase_r.r1[index];
-                   else dut.phase_r.r2[index] = ~dut.phase_r.r2[index];
-                8: if (copy_index == 0) dut.stage2_r.r0[index] = ~dut.stage2_r.r0[index];
-                   else if (copy_index == 1) dut.stage2_r.r1[index] = ~dut.stage2_r.r1[index];
-                   else dut.stage2_r.r2[index] = ~dut.stage2_r.r2[index];
-                9: if (copy_index == 0) dut.status_r.r0[index] = ~dut.status_r.r0[index];
-                   else if (copy_index == 1) dut.status_r.r1[index] = ~dut.status_r.r1[index];
-                   else dut.status_r.r2[index] = ~dut.status_r.r2[index];
-                10: if (copy_index == 0) dut.verdict_r.r0[index] = ~dut.verdict_r.r0[index];
-                   else if (copy_index == 1) dut.verdict_r.r1[index] = ~dut.verdict_r.r1[index];
-                   else dut.verdict_r.r2[index] = ~dut.verdict_r.r2[index];
-                default: if (copy_index == 0) dut.choice_stamp_r.r0[index] = ~dut.choice_stamp_r.r0[index];
-                   else if (copy_index == 1) dut.choice_stamp_r.r1[index] = ~dut.choice_stamp_r.r1[index];
-                   else dut.choice_stamp_r.r2[index] = ~dut.choice_stamp_r.r2[index];
+                0:  `FLIP(stamp_r, 256)
+                1:  `FLIP(valid_r, 8)
+                2:  `FLIP(read_pointer_r, 56)
+                3:  `FLIP(write_pointer_r, 56)
+                4:  `FLIP(order_r, 28)
+                5:  `FLIP(last_released_r, 32)
+                6:  `FLIP(port_r, 8)
+                7:  `FLIP(phase_r, 5)
+                8:  `FLIP(arrival_r, 4)
+                9:  `FLIP(status_r, 8)
+                10: `FLIP(verdict_r, 4)
+                11: `FLIP(filling_r, 4)
+                12: `FLIP(reloading_r, 1)
+                13: `FLIP(clamped_r, 1)
+                default: `FLIP(clamp_event_r, 1)
             endcase
+        end
+    endtask
+`undef FLIP
+
+    // due frames on every port leave one per decision, five cycles apart
+    task test_cadence;
+        integer n, uneven;
+        reg [31:0] stamp;
+        begin
+            start(32'h0400_0000, 32'd2250);
+            log_count = 0;
+            stamp = time_now - 32'd10;
+            for (n = 0; n < 80; n = n + 1) write_descriptor(n % 8, stamp + n / 8, 2'd1 + n % 3, 1'b0);
+            drain(4000);
+            if (kept_count != 80 || late_count != 0) fail("cadence test lost or discarded frames");
+            uneven = 0;
+            for (n = 1; n < log_count; n = n + 1)
+                if (release_cycle[n] - release_cycle[n - 1] != 5) uneven = uneven + 1;
+            $display("cadence: %0d releases over %0d cycles", log_count, release_cycle[log_count - 1] - release_cycle[0]);
+            if (uneven != 0) fail("due frames not released one per five cycles");
+        end
+    endtask
+
+    // one port keeps 128 descriptors outstanding, its head and 127 queued words, while its
+    // pointers wrap twice
+    task test_full_queue;
+        integer n;
+        begin
+            start(32'h0500_0000, 32'd2250);
+            full_seen = 1'b0;
+            for (n = 0; n < 330; n = n + 1) begin
+                write_descriptor(3'd3, time_now - 32'd10, 2'd1 + n % 3, 1'b0);
+                if (n % 16 == 0) write_descriptor(3'd6, time_now - 32'd9, 2'd2, 1'b0);
+            end
+            drain(6000);
+            if (!full_seen) fail("queue 3 never reached 128 outstanding descriptors");
+            if (kept_count != 351 || late_count != 0) fail("full queue test lost or discarded frames");
         end
     endtask
 
@@ -760,6 +845,14 @@ module merge_tb;
             "ecc":          test_ecc;
             "random":       test_random(1'b0);
             "upsets":       test_random(1'b1);
+            "cadence":      test_cadence;
+            "full_queue":   test_full_queue;
+            "entry_upset":  begin
+                                entry_faults = 1'b1;
+                                test_random(1'b0);
+                                if (entry_flips < 2000) fail("too few head entries flipped");
+                                $display("entry_upset: %0d head entries flipped", entry_flips);
+                            end
             "overflow":     test_overflow;
             default: fail("unknown test");
         endcase

@@ -9,23 +9,26 @@ import sys
 
 # test, plusargs, text to replace (must occur exactly once), replacement
 MUTANTS = [
-    ("equal_stamps", "", "wire [34:0] load_difference = {head_stamp, PORT} - {load_stamp, load_port};",
-     "wire [34:0] load_difference = {head_stamp, ~PORT} - {load_stamp, ~load_port};"),
-    ("silent_port", "", "assign oldest[p] = status[p] && &beaten;", "assign oldest[p] = status[p] && &beaten && &valid;"),
-    ("out_of_range", "", "assign age_in_range[p] = valid[p] && !age[31];", "assign age_in_range[p] = valid[p];"),
-    ("delay", "", "{|(choice & status) && !due_difference[31] && !delay[31],", "{|(choice & status) && !delay[31],"),
-    ("late", "", "|(choice & very_old) || !late_difference[31]} : 2'b00;", "|(choice & very_old)} : 2'b00;"),
-    ("wrap", "", "wire         clamp = last_age[31] || (last_age[30] && time_now[29:0] != last_released[29:0]);",
-     "wire         clamp = 1'b0;"),
-    ("core_reset", "", "assign last_released_d[c*32 +: 32] = core_rst[c] ? clamp_stamp :",
-     "assign last_released_d[c*32 +: 32] = core_rst[c] ? 32'd0 :"),
-    ("quarantine", "", "kept && quarantine, releasing,", "kept, releasing,"),
+    ("equal_stamps", "", "merge_lut #(.INIT({BELOW, 8'd0})) tie_bit", "merge_lut #(.INIT(16'd0)) tie_bit"),
+    ("silent_port", "", "assign oldest[p] = status0[p] && &beaten;", "assign oldest[p] = status0[p] && &beaten && &valid0;"),
+    ("out_of_range", "", "(loaded | (valid0 & ~later))", "(loaded | valid0)"),
+    ("delay", "", ".b(due_difference[31])", ".b(1'b0)"),
+    ("late", "", ".b(late_difference[31])", ".b(1'b0)"),
+    ("wrap", "", "wire        clamp = last_age[31] || (last_age[30] && time_now[29:0] != last_released0[29:0]);",
+     "wire        clamp = 1'b0;"),
+    ("core_reset", "", "wire        take_released = core_rst[c] || kept || clamp;",
+     "wire        take_released = kept || clamp;"),
+    ("quarantine", "", "assign release_capture = kept && quarantine;", "assign release_capture = kept;"),
     ("flush", "", "assign valid_d[c*8 + p] = !flush && ", "assign valid_d[c*8 + p] = "),
-    ("ecc", "", "wire         load = taken && !ram_read_uncorrectable;", "wire         load = taken;"),
-    ("random", "", "(load && load_port == RIVAL) ? load_beaten[p] : order[INDEX];",
-     "(load && load_port == RIVAL) ? !load_beaten[p] : order[INDEX];"),
+    ("ecc", "", "wire [7:0]  loaded = ram_read_uncorrectable ? 8'd0 : landing_onehot;",
+     "wire [7:0]  loaded = landing_onehot;"),
+    ("random", "", "landing_onehot[p] ? later[q] : !later[p];", "landing_onehot[p] ? later[q] : later[p];"),
     # no RTL fault: two copies of one stamp bit flipped together must be seen at the outputs
     ("upsets", "+double", None, None),
+    ("cadence", "", "wire        reload_issued = |(port0 & nonempty);", "wire        reload_issued = 1'b0;"),
+    ("full_queue", "", "assign nonempty[p] = write_pointer0[p*7 +: 7] != read_pointer0[p*7 +: 7];",
+     "assign nonempty[p] = write_pointer0[p*7 +: 6] != read_pointer0[p*7 +: 6];"),
+    ("entry_upset", "", "due_gate ? checked_data[24:23] : 2'd0", "due_gate ? chosen_entry[24:23] : 2'd0"),
 ]
 
 
@@ -36,11 +39,12 @@ def main():
     parser.add_argument("--common", required=True)
     parser.add_argument("--verilator", required=True)
     parser.add_argument("--testbench", required=True)
+    parser.add_argument("--other", nargs="*", default=[], help="unit files that are not mutated")
     args = parser.parse_args()
 
     source = open(args.rtl).read()
     testbench = os.path.abspath(args.testbench)
-    common = sorted(glob.glob(os.path.join(args.common, "*.v")))
+    common = [os.path.abspath(f) for f in args.other] + sorted(glob.glob(os.path.join(args.common, "*.v")))
     survivors = 0
     for number, (test, plusargs, old, new) in enumerate(MUTANTS):
         folder = os.path.join(args.out, str(number))

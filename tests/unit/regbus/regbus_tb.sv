@@ -759,12 +759,12 @@ module regbus_tb;
         expect_read(RELEASE_DELAY, 'h1234);
         expect_read('h24D, 1);
 
-        // a low-bit counter copy and the SPI address in mid-transaction, under traffic
+        // a copy of the statistics slot and the SPI address in mid-transaction, under traffic
         own_quiet = 1'b1;
         traffic = 2;
         cycles(200);
         @(negedge core_clk);
-        dut.stats.counter[37].count_r.r2[3] = !dut.stats.counter[37].count_r.r2[3];
+        dut.stats.slot_r.r2[3] = !dut.stats.slot_r.r2[3];
         fork
             spi_write1(CELL_RESERVE, 'h155);
             begin
@@ -774,9 +774,9 @@ module regbus_tb;
             end
         join
 
-        // single bit in a counter word
-        @(negedge core_clk);
-        dut.stats.bank[1].ram.mem[5][17] = !dut.stats.bank[1].ram.mem[5][17];
+        // single bit in a counter word, flipped after the word's fold has written it
+        fold_passed(5);
+        dut.stats.ram.mem[5][17] = !dut.stats.ram.mem[5][17];
         cycles(500);
         quiet();
         cycles(50);
@@ -788,25 +788,21 @@ module regbus_tb;
         if (values[0] < 1) fail("corrected word not counted");
         expect_equal("uncorrectable count", values[1], 0);
 
-        // two bits in a word of the round are counted once, as the fold rewrites the word
-        @(negedge core_clk);
-        dut.stats.bank[2].ram.mem[23][3] = !dut.stats.bank[2].ram.mem[23][3];
-        dut.stats.bank[2].ram.mem[23][40] = !dut.stats.bank[2].ram.mem[23][40];
+        // two bits in a word are counted once, because the fold rewrites the word
+        fold_passed(23);
+        dut.stats.ram.mem[23][3] = !dut.stats.ram.mem[23][3];
+        dut.stats.ram.mem[23][40] = !dut.stats.ram.mem[23][40];
         cycles(200);
         spi_read('h21B, 1, values);
         counted = values[0];
         if (counted < 1) fail("uncorrectable word not counted");
-
-        // an unused word is rewritten by the spare slot
-        @(negedge core_clk);
-        dut.stats.bank[0].ram.mem[27][5] = !dut.stats.bank[0].ram.mem[27][5];
-        dut.stats.bank[0].ram.mem[27][60] = !dut.stats.bank[0].ram.mem[27][60];
-        cycles(3000);
-        expect_equal("corrupted unused word", dut.stats.bank[0].ram.mem[27], 72'd0);
-        spi_read('h21B, 1, values);
-        counted = values[0];
         cycles(3000);
         expect_read('h21B, counted);
+    endtask
+
+    // wait until the fold has rewritten a word and is some way from reading it again
+    task automatic fold_passed(input int word);
+        do @(negedge core_clk); while (dut.stats.read_slot != (word + 8) % 47);
     endtask
 
     // run one test per simulation

@@ -1,0 +1,315 @@
+Protocol models
+===============
+
+The release rule of the ordered merge and the ownership of buffer cells are
+checked in two Murphi models before the merge and allocator RTL is written.
+The message model (``model/release.m``) takes each unit's action as one atomic
+step and lets the units interleave in every order. The pipeline model
+(``model/pipeline.m``) steps the copy engine, free list, merge and readers
+together, one core cycle per step, with the stalls and register stages of the
+core decisions. Both are run by ``make model`` in ``model/``, outside CI. The
+target builds each model with rumur (one verifier thread), compiles the
+generated C with ``cc -O2 -mcx16 -lpthread`` into ``build/model/``, and runs
+it with a limit of 300 s. It fails when rumur or cc is missing, when a model
+reports an error, and when a model runs past the limit.
+
+Scaling
+-------
+
+The models keep the design's rules and shrink its numbers. Every rule of the
+merge reads a stamp only through its difference from ``now`` or from another
+stamp, so both models hold each stamp as its age (``now - stamp`` modulo the
+stamp range) and advance every stored age by one at a timebase tick. The
+stored values still wrap through zero, and the clamp must still catch
+``last_released`` before its age reaches half the range. Only the absolute
+value of ``now`` is lost, and no rule reads it. The quarantine cell counts are
+read only through their difference in the same way, so the lagging count is
+rebased to zero after each step and the leader's count wraps in the
+comparison.
+
+The real merge drains a frame within microseconds of its release delay, while
+the stamp range takes 34 s to turn. The models hold the timebase while a frame
+in the merge path (copy, merge queue, head load or head register) has reached
+the oldest modelled age, which keeps every stored age exact.
+
+==========================================  ==============  ===============  ==============
+Quantity                                    Design          Message model    Pipeline model
+==========================================  ==============  ===============  ==============
+Stamp range                                 2^32            8                16
+Eligibility limit (half range)              2^31            4                8
+Clamp distance                              2^30            2                4
+Release delay                               2,315           1                1
+Oldest age in the merge path                see below       2                4
+Timebase steps per core cycle               1.47            any              0 or 1
+Quarantine count modulus                    2^13            16               16
+==========================================  ==============  ===============  ==============
+
+In the design a frame in the merge path is never much older than
+RELEASE_DELAY, far below the clamp distance. In the message model the oldest
+age equals the clamp distance. The pipeline model needs a frame to
+age past the release delay plus the two cycles between C0 and C2, and a
+released frame younger than the clamp distance, so it uses 4-bit stamps.
+
+Message model
+-------------
+
+Two ports commit frames. A commit carries a kind (mirror or quarantine), a
+size of one or two cells and a stamp of any age from 0 to the oldest age,
+chosen independently per port, so stamps of different ports arrive in any
+order. A port's stamps never decrease, which the model enforces against the
+port's previous commit. Truncated frames follow the mirror rules and are not
+modelled apart.
+
+The copy engine admits or drops each frame at commit by the admission rule of
+the specification, with the cell reserve and the queue reserve, and takes the
+cell, monitor, capture and merge queue reservations. It then pops one cell per
+step, linking each new cell from the previous one, and writes the descriptor
+into the port's merge queue. The merge releases the eligible head with the
+largest age, ties to port 0, marks it discard when its age exceeds
+``now - last_released``, and writes it to the monitor queue and, for a kept
+quarantined frame, to the capture queue in the same step. The clamp acts at
+every tick. The monitor reader frees mirrored cells and the cells of discarded
+frames, and returns the capture reservation of a discarded quarantined frame
+when it takes the descriptor. Both readers pass quarantined cells, and the
+reader that passes cell number i frees it when the other reader's count is
+already above i.
+
+A message that its receiver does not expect is an error: a pop from an empty
+free list, a pop without a reserved cell, a push of a cell that the pushing
+frame does not own, a descriptor without a merge queue reservation or without
+room, a release without a monitor or capture reservation, a discarded or
+mirrored frame in the capture queue, and a reservation returned that was
+never taken.
+
+==================================  =====
+Size                                Value
+==================================  =====
+Ports                               2
+Cells                               4
+Cells per frame                     1 or 2
+Merge queue entries per port        1
+Monitor queue entries               3
+Capture queue entries               2
+Cell reserve, queue reserve         1, 1
+==================================  =====
+
+The free list is a set in this model, and a pop may return any free cell.
+Free cells are named nowhere else, so every order of reuse, the FIFO order
+included, gives the same states up to a renaming of cells, and the model pops
+the first free cell in its own order. The flush is left to the pipeline model.
+
+Pipeline model
+--------------
+
+The model is one rule, the core cycle, whose inputs are a header arriving at
+one idle port, a timebase step of 0 or 1, and the reader that the egress lets
+use the buffer read port (none, monitor or capture). Every register is read at
+the start of the cycle and written at its end. A flush is a second rule that
+may replace any cycle.
+
+The copy engine serves one beat of one busy port per cycle in rotation. A beat
+that starts a cell pops the head of the prefetch queue, or stalls the whole
+engine for that cycle when the prefetch queue is empty, without moving the
+rotation. Each cell is two beats. Admission is decided from the registered
+counters in the cycle that the header arrives, and the frame's first beat
+comes at the earliest in the next cycle. The descriptor is written into the
+merge queue in the cycle of the frame's last beat, and the stamp is the
+timebase at the header.
+
+The free list is a FIFO RAM with a registered read and a prefetch queue of two
+entries. A read is issued when the RAM holds a pointer that was not written in
+the same cycle and the prefetch queue plus the read in flight hold fewer than
+two, and its pointer enters the prefetch queue at the end of the next cycle.
+At most one push and one pop are made per cycle, and ``free_count`` counts
+the pointers in the RAM, in flight and in the prefetch queue.
+
+The merge queues share one registered read port. In C2 it reloads the selected
+port when that port's queue is not empty. In any other cycle it fills the
+lowest port whose head register is empty, whose queue is not empty and that
+has no load in flight. A word read in one cycle is in the head register at the
+end of the next, so a reload issued in C2 is in place for the next C0. C0
+latches the eligibility and age of every head, C1 selects from the latched
+ages, and C2 makes the late test from the head's stamp and ``last_released``,
+writes the output queues, pops the head and updates ``last_released``. The
+clamp acts at the end of every cycle.
+
+A reader takes a descriptor from its output queue in a cycle when it is idle.
+It reads one beat per cycle in which it holds the read port, reads the link
+word of a cell with the cell's first beat, and frees the cell after its second
+beat. The monitor and capture readers keep their quarantine counts as in the
+message model.
+
+==================================  ========================================
+Size                                Value
+==================================  ========================================
+Ports                               2
+Cells                               3
+Frame sizes                         port 0 two cells, port 1 one cell
+Beats per cell                      2
+Merge queue entries per port        1, plus the head register
+Monitor queue entries               2
+Capture queue entries               1
+Prefetch queue entries              2
+Cell reserve, queue reserve         1, 1
+Decision period                     4 cycles (C0 to C3)
+==================================  ========================================
+
+The model also asserts that the copy engine never stalls two cycles in a row,
+and that a descriptor written into an empty merge path is evaluated by a C0 at
+most 6 cycles after the cycle of its write.
+
+Checks
+------
+
+Both models check the same properties.
+
+* Ownership. Every cell is held by exactly one owner: the free list or one
+  frame. A pop must find the cell free, a push must come from the frame that
+  holds the cell, and a reader may read only cells of its own frame (a frame
+  is named by its first cell). ``free_count`` must equal the free cells, and
+  the reserved cells must never exceed ``free_count``.
+* No leak. Whenever no frame is anywhere in the buffer, every cell is free,
+  every reservation is zero and the two quarantine counts are equal. The
+  liveness property ``traffic drains`` requires that such an idle state stays
+  reachable from every state, which also rules out deadlock.
+* Order. Each output's frames leave in non-decreasing stamp order. A checker
+  age per output is compared with the real age of each frame that is kept.
+* Capture order. The cells of kept quarantined frames are passed by both
+  readers in one order. The leading reader's cells are queued in a checker
+  list, and the lagging reader must pass them in that order.
+* On-time frames. A frame that is first evaluated at C0 (at commit in the
+  message model) with an age at most the release delay is never discarded,
+  unless it is released older than the clamp distance.
+
+Results
+-------
+
+The figures are from the ``make model`` run recorded in the run record of
+this date. Both models found no error, and the whole target took 4 min 42 s
+with compilation.
+
+==============  ==========  ===============  ========  ===========
+Model           States      Rules fired      Time      Result
+==============  ==========  ===============  ========  ===========
+release.m       888,116     12,083,101       129 s     no error
+pipeline.m      198,011     3,936,214        92 s      no error
+==============  ==========  ===============  ========  ===========
+
+The bounds of the pipeline model are tight. With the stall bound at 0 cycles
+the model fails at the first pop after reset, because the prefetch queue
+starts empty, and with the visibility bound at 5 cycles it fails on a
+descriptor written in C2.
+In the message model the counts need a modulus of at least twice the cell
+count. With 4 cells a modulus of 8 passes and a modulus of 7 fails.
+
+Decisions
+---------
+
+The core decisions leave the points below open. The models fix them as
+follows, and the RTL must follow them.
+
+1. The late test compares the two stamps and needs no timebase. The selected
+   frame is late when ``(last_released - stamp) mod 2^32`` is at least 1 and
+   below 2^31. An age latched at C0 must never be compared with a distance
+   taken from ``now`` at C2.
+2. The clamp acts on the value written in the same cycle. The next
+   ``last_released`` is the selected stamp when C2 keeps a frame, else the
+   current value, and it is then set to ``now - 2^30`` if it is more than
+   2^30 behind ``now``. A release is never overwritten by the clamp.
+3. The release delay covers the time from a frame's SFD until its descriptor
+   is evaluated by a C0, not only until it is written. With two ports the
+   model gives at most 6 core cycles from the write to that C0. With eight
+   ports the fill of an empty head can also wait behind the fills of the
+   other seven ports and one read for each release in the meantime. Counting
+   those reads bounds the time at 16 core cycles (188 ns), and the same count
+   gives 8 for two ports, so the bound is not tight. The merge unit testbench
+   must measure it.
+4. An empty head register is filled through the merge queue read port in any
+   cycle that the C2 reload does not use, lowest port first. The read is
+   registered, and the word is in the head register at the end of the next
+   cycle. There is no bypass from the descriptor write to a head register.
+5. The monitor reader walks a discarded frame through the shared buffer read
+   port like any other frame, one beat per grant, with the egress write
+   suppressed. Cell pushes then stay at one per cycle.
+6. A buffer rebuild, besides the actions already specified, cancels the
+   merge decision in progress (the next cycle is a C0 and the selection is
+   dropped), drops a merge queue read in flight and clears every head
+   register, aborts both readers (the egress drops a frame that it has only
+   partly received), clears both quarantine counts, and empties the prefetch
+   queue and the free list read in flight. ``free_count`` counts only the
+   pointers refilled so far, and admission treats every frame as a
+   congestion drop until the refill has pushed all 2,560 pointers. The refill
+   holds the push port for 2,560 cycles, longer than a frame takes from
+   admission to its first freed cell, so a reader push could otherwise meet
+   it. The model's refill of 3 cycles is too short to show that meeting.
+7. The quarantine counts are 13 bits. The other reader has passed cell number
+   i when ``(other - i) mod 2^13`` is from 1 to 2^12. The modulus must be at
+   least twice the 2,560 cells, so 12 bits would not do.
+8. A reader reads a cell's link word with the cell's first beat, before it
+   frees the cell. Freed cells can be popped again at once, so a later read
+   could return the next frame's link.
+9. Each counter (``free_count``, ``reserved_cells``, queue occupancies and
+   reservations) takes all increments and decrements of a cycle in one update.
+10. Admission is decided from the registered counters at least one cycle
+    before the frame's first beat. With a registered free list read and a
+    prefetch queue of two entries, a pop then stalls the copy engine for at
+    most one cycle, as the core decisions state. A stalled cycle does not
+    advance the port rotation.
+11. The monitor reader returns the capture reservation of a discarded
+    quarantined frame when it takes the descriptor from the monitor queue.
+    Cells of discarded frames are not counted in either quarantine count.
+12. The two readers share the buffer read port, so they never pass a
+    quarantined cell in the same cycle. The rule that the capture reader frees
+    a cell passed by both in one cycle is kept but is never used.
+
+Counterexamples
+---------------
+
+The pipeline model was first written with the literal reading of the core
+decisions: the flush as listed, the age latched at C0 and compared at C2, the
+clamp written after C2 from the register's old value, the discard walk
+without the read port, and on-time frames judged at the descriptor write.
+The message model found no error in its first complete run. Each
+counterexample below was fixed in the model by the decision named, and the
+model was run again. With the final models, each fix reverted on its own makes
+the model fail again with the same property.
+
+===  ========================================  =================================  ========  =============================
+No.  Case                                      Failed check                       Decision  Test case
+===  ========================================  =================================  ========  =============================
+1    flush between C1 and C2                   selected head is empty             6         model_flush_decision.md
+2    flush with a head load in flight          release without a reservation      6         model_flush_head_load.md
+3    flush while a reader is inside a frame    reader reads another frame's cell  6         model_flush_reader.md
+4    flush with the quarantine counts apart    counts differ from the checker     6         model_flush_counts.md
+5    descriptor written at the deadline        on-time frame discarded            3, 4      model_merge_visibility.md
+6    discard walk beside a quarantine free     two pushes in one cycle            5         model_discard_walk_push.md
+7    timebase step between C0 and C2           monitor output out of order        1         model_late_age_latch.md
+8    clamp in the cycle of a release           monitor output out of order        2         model_clamp_release.md
+===  ========================================  =================================  ========  =============================
+
+Case 4 fails first on the checker invariant that ties the count difference
+to the list of cells that one reader is ahead. With that check removed, the same stimulus makes the capture reader free a
+cell that the monitor reader then reads. The test case files give the stimulus
+and outcome at the design's sizes, and the top-level testbench implements them.
+
+Left out
+--------
+
+Neither model contains data beats, ECC, the voters, the lookup, the egress
+FIFOs or any clock crossing. The pipeline model steps the timebase at most
+once per core cycle, where the design steps it 1.47 times per cycle on
+average, so a decision sees at most two steps between C0 and C2 in the model
+and up to three in the design. The order and ownership results do not depend
+on that rate, because the message model allows any interleaving of steps, but
+the cycle counts of decision 3 are core cycles and must be converted at the
+real rate.
+
+The pipeline model was cut down to stay within 300 s. With 4 cells it
+explored 1,037,860 states in about 335 s, and its liveness check had not
+finished at 600 s. With 3 cells and both frame sizes on both ports it explored
+577,428 states in 221 s before the liveness check. With 3 cells and one frame
+size per port it finishes in 92 s. It has no header older than its admission cycle,
+so late frames come only from copy times and timebase steps, and its refill
+after a flush takes 3 cycles instead of 2,560. The message model holds the
+timebase at zero and the counts rebased, as described under Scaling, and
+leaves out the flush.

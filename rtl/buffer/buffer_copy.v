@@ -1,0 +1,408 @@
+module buffer_copy (
+    input  wire          clk,
+    input  wire [2:0]    rst,
+    input  wire [2:0]    flush_next,
+    input  wire          flush_start,
+    input  wire [2:0]    phase,
+
+    // tickets
+    input  wire [7:0]    ticket_valid,
+    input  wire [575:0]  ticket_code,
+    output wire [7:0]    ticket_take,
+
+    // ingress data
+    output wire [7:0]    copy_valid,
+    output wire [47:0]   copy_beats,
+    input  wire [7:0]    copy_ready,
+    input  wire [7:0]    beat_valid,
+    input  wire [2303:0] beat_code,
+    input  wire [7:0]    beat_last,
+    input  wire [7:0]    beat_uncorrectable,
+    output wire [7:0]    beat_ready,
+
+    // descriptors
+    output wire          descriptor_valid,
+    output wire [2:0]    descriptor_port,
+    output wire [71:0]   descriptor_code,
+
+    input  wire [35:0]   cfg_cell_reserve,
+    input  wire [35:0]   cfg_queue_reserve,
+
+    // reservations
+    input  wire [35:0]   available,
+    input  wire [35:0]   monitor_total,
+    input  wire [2:0]    capture_full,
+    input  wire [23:0]   merge_full,
+    output wire [2:0]    commit,
+    output wire [8:0]    commit_port,
+    output wire [14:0]   commit_cells,
+    output wire [2:0]    commit_quarantine,
+
+    // free list
+    input  wire [8:0]    stock,
+    input  wire [35:0]   head,
+    output wire [2:0]    pop,
+
+    // buffer data and link writes
+    output wire          data_write,
+    output wire [12:0]   data_address,
+    output wire [287:0]  data_code,
+    output wire          link_write,
+    output wire [11:0]   link_address,
+    output wire [11:0]   link_cell,
+
+    output wire [7:0]    congestion,
+    output wire          admitted,
+    output wire          template_error,
+    output wire          corrected_event,
+    output wire          uncorrectable_event,
+    output wire          mismatch
+);
+
+    // own copy of the flush state, to keep its fanout local
+    wire [2:0] flushing;
+    wire       flushing_mismatch;
+    tmr_reg #(.W(1)) flushing_r (.clk(clk), .rst(rst), .d(flush_next), .q(flushing), .mismatch(flushing_mismatch));
+
+    localparam [2:0] IDLE = 3'd0, ADMIT = 3'd1, COMMAND = 3'd2, COPY = 3'd3, DONE = 3'd4;
+
+    // copy context: [2:0] state, [8:3] beats to go, [9] second beat of the cell,
+    // [10] first cell taken, [11] error, [23:12] cell, [35:24] first cell
+    localparam CW = 36;
+
+    wire [8*3*CW-1:0] context_q;
+    reg  [8*3*CW-1:0] context_d;
+
+    wire [23:0]  ticket_scan_q, beat_scan_q, stage3_port_q;
+    wire [11:0]  stage1_q, done_q, finish_q;
+    wire [14:0]  stage2_q;
+    wire [50:0]  size_q;
+    wire [116:0] stage3_q;
+    wire [26:0]  grant_q;
+    // registers behind ports and events, read through copy 0
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0]  take_q;
+    wire [11:0]  descriptor_q;
+    wire [53:0]  commit_q;
+    wire [41:0]  write_q;
+    wire [74:0]  link_q;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [23:0]  ticket_scan_d, beat_scan_d, stage3_port_d, take_d;
+    reg  [11:0]  stage1_d, done_d, finish_d, descriptor_d;
+    reg  [14:0]  stage2_d;
+    reg  [50:0]  size_d;
+    reg  [116:0] stage3_d;
+    reg  [26:0]  grant_d;
+    reg  [53:0]  commit_d;
+    reg  [41:0]  write_d;
+    reg  [74:0]  link_d;
+    reg  [2:0]   pop_c;
+
+    // the check bits and the lookup's status bits of a corrected ticket are not used
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [71:0]  ticket_fixed;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [71:0]  ticket_raw, descriptor_raw, descriptor_data;
+    reg  [287:0] beat_data;
+
+    // ticket fields, from the corrected codeword held in stage 2
+    wire [55:0] ticket = ticket_fixed[55:0];
+    wire [10:0] ticket_length = ticket[42:32];
+    wire [1:0]  ticket_kind = ticket[44:43];
+    wire [10:0] ticket_trunc = ticket[55:45];
+    wire        cut = (ticket_kind == 2'd2) && (ticket_length > ticket_trunc);
+    wire [10:0] stored = cut ? ticket_trunc - 11'd4 : ticket_length;
+    wire [5:0]  stored_beats = stored[10:5] + {5'd0, |stored[4:0]};
+    wire [4:0]  stored_cells = stored[10:6] + {4'd0, |stored[5:0]};
+    wire [1:0]  egress_kind = (ticket_kind == 2'd3) ? 2'd3 : cut ? 2'd2 : 2'd1;
+    wire        quarantine = ticket_kind == 2'd3;
+
+    wire [71:0] ticket_fixed_next;
+    wire        ticket_single, ticket_double;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] ticket_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
+    secded_dec #(.K(64)) ticket_dec (
+        .code(ticket_raw), .corrected(ticket_fixed_next), .data(ticket_unused),
+        .single(ticket_single), .double(ticket_double)
+    );
+
+    wire [71:0] descriptor_next;
+    wire        descriptor_single, descriptor_double;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] descriptor_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
+    secded_dec #(.K(64)) descriptor_dec (
+        .code(descriptor_raw), .corrected(descriptor_next), .data(descriptor_unused),
+        .single(descriptor_single), .double(descriptor_double)
+    );
+
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : copy
+            wire [7:0]  ticket_scan = ticket_scan_q[c*8 +: 8];
+            wire [7:0]  beat_scan = beat_scan_q[c*8 +: 8];
+            wire        stage1_valid = stage1_q[c*4];
+            wire [2:0]  stage1_port = stage1_q[c*4 + 1 +: 3];
+            wire        stage2_valid = stage2_q[c*5];
+            wire [2:0]  stage2_port = stage2_q[c*5 + 1 +: 3];
+            wire        stage2_bad = stage2_q[c*5 + 4];
+            wire        size_valid = size_q[c*17];
+            wire [2:0]  size_port = size_q[c*17 + 1 +: 3];
+            wire [5:0]  size_beats = size_q[c*17 + 4 +: 6];
+            wire [4:0]  size_cells = size_q[c*17 + 10 +: 5];
+            wire        size_quarantine = size_q[c*17 + 15];
+            wire        size_drop = size_q[c*17 + 16];
+            wire        stage3_valid = stage3_q[c*39];
+            wire [12:0] stage3_need = stage3_q[c*39 + 1 +: 13];
+            wire [11:0] stage3_limit = stage3_q[c*39 + 14 +: 12];
+            wire        stage3_quarantine = stage3_q[c*39 + 26];
+            wire [4:0]  stage3_cells = stage3_q[c*39 + 27 +: 5];
+            wire        stage3_drop = stage3_q[c*39 + 32];
+            wire [5:0]  stage3_beats = stage3_q[c*39 + 33 +: 6];
+            wire [7:0]  stage3_port = stage3_port_q[c*8 +: 8];
+            wire        commit_valid = commit_q[c*18];
+            wire        commit_admit = commit_q[c*18 + 1];
+            wire [2:0]  commit_index = commit_q[c*18 + 2 +: 3];
+            wire [5:0]  commit_beats = commit_q[c*18 + 12 +: 6];
+            wire [7:0]  grant = grant_q[c*9 +: 8];
+            wire        grant_needs = grant_q[c*9 + 8];
+            wire        done_valid = done_q[c*4];
+            wire [2:0]  done_port = done_q[c*4 + 1 +: 3];
+            wire        finish_valid = finish_q[c*4];
+            wire [2:0]  finish_port = finish_q[c*4 + 1 +: 3];
+            wire        flush = flushing[c];
+            wire        even = !phase[c];
+
+            wire [11:0] cell_reserve = cfg_cell_reserve[c*12 +: 12];
+            wire [11:0] queue_reserve = cfg_queue_reserve[c*12 +: 12];
+            wire [11:0] free_cells = available[c*12 +: 12];
+            wire [11:0] monitor = monitor_total[c*12 +: 12];
+            wire [7:0]  merge_busy = merge_full[c*8 +: 8];
+            wire [2:0]  stocked = stock[c*3 +: 3];
+            wire [11:0] next_cell = head[c*12 +: 12];
+
+            // per-port views of this copy's contexts
+            wire [7:0]  idle, copying, half, started, last;
+            wire [95:0] cell_all;
+            genvar v;
+            for (v = 0; v < 8; v = v + 1) begin : view
+                assign idle[v] = context_q[(v*3 + c)*CW +: 3] == IDLE;
+                assign copying[v] = context_q[(v*3 + c)*CW +: 3] == COPY;
+                assign last[v] = context_q[(v*3 + c)*CW + 3 +: 6] == 6'd1;
+                assign half[v] = context_q[(v*3 + c)*CW + 9];
+                assign started[v] = context_q[(v*3 + c)*CW + 10];
+                assign cell_all[v*12 +: 12] = context_q[(v*3 + c)*CW + 12 +: 12];
+            end
+
+            // admission: a ticket is selected in an even cycle and moves one stage
+            // per cycle (latch, correct, size, reserve, decide), so decisions are
+            // two cycles apart and each one sees the counters after the previous commit
+            wire [7:0] select = (even && !flush) ? (ticket_scan & ticket_valid & idle) : 8'd0;
+            wire       select_any = |select;
+            wire [2:0] select_port = {|select[7:4], |{select[7:6], select[3:2]}, |{select[7], select[5], select[3], select[1]}};
+            wire       decide = stage3_valid && !flush;
+
+            wire [12:0] need = size_quarantine ? {8'd0, size_cells} : {8'd0, size_cells} + {1'b0, cell_reserve};
+            wire [11:0] limit = size_quarantine ? 12'd2048 : queue_reserve[11] ? 12'd0 : 12'd2048 - queue_reserve;
+            wire admit = !stage3_drop && ({1'b0, free_cells} >= stage3_need) && (monitor < stage3_limit) &&
+                         (!stage3_quarantine || !capture_full[c]) && !(|(merge_busy & stage3_port));
+            wire [7:0] size_onehot = size_valid ? (8'd1 << size_port) : 8'd0;
+            wire [2:0] stage3_index = {|stage3_port[7:4], |{stage3_port[7:6], stage3_port[3:2]},
+                                       |{stage3_port[7], stage3_port[5], stage3_port[3], stage3_port[1]}};
+
+            // beats: one port per cycle in rotation, granted in one cycle and taken in the next
+            wire cell_ok = (stocked >= 3'd2) || ((stocked == 3'd1) && !(|grant && grant_needs));
+            wire [7:0] eligible = flush ? 8'd0 : (beat_scan & copying & beat_valid & (half | {8{cell_ok}}));
+            wire [7:0] take = flush ? 8'd0 : (grant & beat_valid);
+            wire       take_any = |take;
+            wire [2:0] take_port = {|grant[7:4], |{grant[7:6], grant[3:2]}, |{grant[7], grant[5], grant[3], grant[1]}};
+
+            reg  [11:0] granted_cell;
+            reg         granted_half, granted_started, granted_last;
+            reg  [CW-1:0] x;
+            reg  [2:0]  state;
+            reg  [5:0]  beats;
+            integer p;
+
+            always @* begin
+                granted_cell = 12'd0;
+                granted_half = 1'b0;
+                granted_started = 1'b0;
+                granted_last = 1'b0;
+                for (p = 0; p < 8; p = p + 1)
+                    if (grant[p]) begin
+                        granted_cell = granted_cell | cell_all[p*12 +: 12];
+                        granted_half = granted_half | half[p];
+                        granted_started = granted_started | started[p];
+                        granted_last = granted_last | last[p];
+                    end
+            end
+
+            always @* begin
+                pop_c[c] = !flush && (|grant) && grant_needs;
+
+                ticket_scan_d[c*8 +: 8] = even ? ticket_scan : {ticket_scan[6:0], ticket_scan[7]};
+                beat_scan_d[c*8 +: 8] = {beat_scan[6:0], beat_scan[7]};
+                take_d[c*8 +: 8] = select;
+                stage1_d[c*4 +: 4] = {select_port, select_any};
+                stage2_d[c*5 +: 5] = {ticket_double, stage1_port, stage1_valid && !flush};
+                size_d[c*17 +: 17] = {stage2_bad || (ticket_kind == 2'd0), quarantine, stored_cells, stored_beats, stage2_port,
+                                      stage2_valid && !flush};
+                stage3_d[c*39 +: 39] = {size_beats, size_drop, size_cells, size_quarantine, limit, need, size_valid && !flush};
+                stage3_port_d[c*8 +: 8] = size_onehot;
+                commit_d[c*18 +: 18] = {stage3_beats, stage3_drop, stage3_quarantine, stage3_cells, stage3_index, admit, decide};
+                grant_d[c*9 +: 9] = {|(beat_scan & ~half), eligible};
+                write_d[c*14 +: 14] = {grant_needs ? next_cell : granted_cell, granted_half, take_any};
+                link_d[c*25 +: 25] = {next_cell, granted_cell, take_any && grant_needs && granted_started};
+                done_d[c*4 +: 4] = {take_port, take_any && granted_last && !flush};
+                finish_d[c*4 +: 4] = {done_port, done_valid && !flush};
+                descriptor_d[c*4 +: 4] = {finish_port, finish_valid && !flush && !flush_start && !descriptor_double};
+
+                for (p = 0; p < 8; p = p + 1) begin
+                    x = context_q[(p*3 + c)*CW +: CW];
+                    state = x[2:0];
+                    beats = x[8:3];
+
+                    if (select[p]) x[2:0] = ADMIT;
+                    if (commit_valid && commit_index == p[2:0]) begin
+                        x[2:0] = COMMAND;
+                        x[8:3] = commit_admit ? commit_beats : 6'd0;
+                    end
+
+                    // copy command
+                    if (state == COMMAND && !flush && copy_ready[p]) begin
+                        x[2:0] = (beats == 6'd0) ? IDLE : COPY;
+                        x[11:9] = 3'b000;
+                    end
+
+                    // beat taken
+                    if (take[p]) begin
+                        x[8:3] = beats - 6'd1;
+                        x[9] = !half[p];
+                        if (grant_needs) x[23:12] = next_cell;
+                        if (grant_needs && !started[p]) x[35:24] = next_cell;
+                        x[10] = 1'b1;
+                        if (beat_uncorrectable[p] || (beat_last[p] != last[p])) x[11] = 1'b1;
+                        if (last[p]) x[2:0] = DONE;
+                    end
+
+                    if (done_valid && done_port == p[2:0]) x[2:0] = IDLE;
+
+                    // flush: a taken ticket still gets its command, as a skip
+                    if (flush) begin
+                        if (state == ADMIT || state == COMMAND) begin
+                            x[2:0] = COMMAND;
+                            x[8:3] = 6'd0;
+                        end
+                        if (state == COPY || state == DONE) x[2:0] = IDLE;
+                    end
+
+                    context_d[(p*3 + c)*CW +: CW] = x;
+                end
+            end
+
+            assign commit[c] = commit_valid && commit_admit;
+            assign commit_port[c*3 +: 3] = commit_index;
+            assign commit_cells[c*5 +: 5] = commit_q[c*18 + 5 +: 5];
+            assign commit_quarantine[c] = commit_q[c*18 + 10];
+        end
+    endgenerate
+
+    wire [7:0] copy_mismatch;
+    genvar n;
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : port
+            localparam [2:0] PORT = n;
+            tmr_reg #(.W(CW)) context_r (.clk(clk), .rst(rst), .d(context_d[n*3*CW +: 3*CW]), .q(context_q[n*3*CW +: 3*CW]),
+                                         .mismatch(copy_mismatch[n]));
+
+            assign ticket_take[n] = take_q[n];
+            assign copy_valid[n] = (context_q[n*3*CW +: 3] == COMMAND) && !flushing[0];
+            assign copy_beats[n*6 +: 6] = context_q[n*3*CW + 3 +: 6];
+            assign beat_ready[n] = grant_q[n] && !flushing[0];
+            assign congestion[n] = commit_q[0] && !commit_q[1] && !commit_q[11] && (commit_q[4:2] == PORT);
+        end
+    endgenerate
+
+    wire [14:0] control_mismatch;
+    tmr_reg #(.W(8), .RESET(8'd1)) ticket_scan_r (.clk(clk), .rst(rst), .d(ticket_scan_d), .q(ticket_scan_q), .mismatch(control_mismatch[0]));
+    tmr_reg #(.W(8), .RESET(8'd1)) beat_scan_r (.clk(clk), .rst(rst), .d(beat_scan_d), .q(beat_scan_q), .mismatch(control_mismatch[1]));
+    tmr_reg #(.W(8))  take_r (.clk(clk), .rst(rst), .d(take_d), .q(take_q), .mismatch(control_mismatch[2]));
+    tmr_reg #(.W(4))  stage1_r (.clk(clk), .rst(rst), .d(stage1_d), .q(stage1_q), .mismatch(control_mismatch[3]));
+    tmr_reg #(.W(5))  stage2_r (.clk(clk), .rst(rst), .d(stage2_d), .q(stage2_q), .mismatch(control_mismatch[4]));
+    tmr_reg #(.W(17)) size_r (.clk(clk), .rst(rst), .d(size_d), .q(size_q), .mismatch(control_mismatch[14]));
+    tmr_reg #(.W(39)) stage3_r (.clk(clk), .rst(rst), .d(stage3_d), .q(stage3_q), .mismatch(control_mismatch[5]));
+    tmr_reg #(.W(8))  stage3_port_r (.clk(clk), .rst(rst), .d(stage3_port_d), .q(stage3_port_q), .mismatch(control_mismatch[6]));
+    tmr_reg #(.W(18)) commit_r (.clk(clk), .rst(rst), .d(commit_d), .q(commit_q), .mismatch(control_mismatch[7]));
+    tmr_reg #(.W(9))  grant_r (.clk(clk), .rst(rst), .d(grant_d), .q(grant_q), .mismatch(control_mismatch[8]));
+    tmr_reg #(.W(14)) write_r (.clk(clk), .rst(rst), .d(write_d), .q(write_q), .mismatch(control_mismatch[9]));
+    tmr_reg #(.W(25)) link_r (.clk(clk), .rst(rst), .d(link_d), .q(link_q), .mismatch(control_mismatch[10]));
+    tmr_reg #(.W(4))  done_r (.clk(clk), .rst(rst), .d(done_d), .q(done_q), .mismatch(control_mismatch[11]));
+    tmr_reg #(.W(4))  finish_r (.clk(clk), .rst(rst), .d(finish_d), .q(finish_q), .mismatch(control_mismatch[12]));
+    tmr_reg #(.W(4))  descriptor_r (.clk(clk), .rst(rst), .d(descriptor_d), .q(descriptor_q), .mismatch(control_mismatch[13]));
+
+    // data path, one copy: ticket, beat and descriptor codewords
+    reg  [71:0]  ticket_next;
+    reg  [287:0] beat_next;
+    reg  [12:0]  late_fields;
+    integer k;
+    always @* begin
+        ticket_next = 72'd0;
+        beat_next = 288'd0;
+        late_fields = 13'd0;
+        for (k = 0; k < 8; k = k + 1) begin
+            if (ticket_scan_q[k]) ticket_next = ticket_next | ticket_code[k*72 +: 72];
+            if (grant_q[k]) beat_next = beat_next | beat_code[k*288 +: 288];
+            if (done_q[3:1] == k[2:0]) late_fields = late_fields | {context_q[k*3*CW + 11], context_q[k*3*CW + 24 +: 12]};
+        end
+    end
+
+    // the stamp, stored length and kinds wait in a descriptor template, one
+    // SECDED word per port, written with the first cell and error bit clear
+    wire [71:0] template_code;
+    secded_enc #(.K(64)) template_enc (
+        .data({1'b0, stage2_q[3:1], 1'b0, ticket_kind, egress_kind, stored, 12'd0, ticket[31:0]}),
+        .code(template_code)
+    );
+
+    reg [71:0] template_pending;
+    (* ram_style = "distributed" *) reg [71:0] templates [0:7];
+    always @(posedge clk) begin
+        template_pending <= template_code;
+        if (size_q[0]) templates[size_q[3:1]] <= template_pending;
+    end
+
+    // the check bits are linear, so the late fields are added by XOR with their own
+    // code; a single error in the template is then corrected with the whole word
+    wire [71:0] late_code;
+    secded_enc #(.K(64)) late_enc (.data({4'd0, late_fields[12], 15'd0, late_fields[11:0], 32'd0}), .code(late_code));
+
+    // each register is read only in the cycle after a valid stage, so all load every cycle
+    reg template_bad;
+    always @(posedge clk) begin
+        ticket_raw <= ticket_next;
+        ticket_fixed <= ticket_fixed_next;
+        beat_data <= beat_next;
+        descriptor_raw <= templates[done_q[3:1]] ^ late_code;
+        descriptor_data <= descriptor_next;
+        template_bad <= finish_q[0] && descriptor_double;
+    end
+
+    assign descriptor_valid = descriptor_q[0];
+    assign descriptor_port = descriptor_q[3:1];
+    assign descriptor_code = descriptor_data;
+    assign pop = pop_c;
+    assign data_write = write_q[0];
+    assign data_address = write_q[13:1];
+    assign data_code = beat_data;
+    assign link_write = link_q[0];
+    assign link_address = link_q[12:1];
+    assign link_cell = link_q[24:13];
+    assign admitted = commit_q[0] && commit_q[1];
+    assign template_error = template_bad;
+    assign corrected_event = (stage1_q[0] && ticket_single && !ticket_double) || (finish_q[0] && descriptor_single);
+    assign uncorrectable_event = (stage1_q[0] && ticket_double) || (finish_q[0] && descriptor_double);
+    assign mismatch = |{copy_mismatch, control_mismatch, flushing_mismatch};
+
+endmodule

@@ -1,0 +1,310 @@
+module ingress_key (
+    input  wire        clk,
+    input  wire [2:0]  rst,
+
+    // the parser follows the voted decisions of copy 0
+    input  wire [7:0]  rx_byte,
+    input  wire        start,
+    input  wire        take,
+    input  wire [10:0] count,
+    input  wire        accepted,
+    // the readout runs in every copy
+    input  wire [2:0]  accept,
+
+    output wire [2:0]  done,
+    output wire [17:0] bucket0,
+    output wire [17:0] bucket1,
+    output wire [59:0] fingerprint,
+    output wire        mismatch
+);
+
+    // the last key byte is read at 53 and is in the hashes three cycles later
+    localparam [5:0] LAST_KEY_BYTE = 6'd53;
+    localparam [5:0] HASHED = 6'd56;
+
+    // The parse state, the key record and its presence flags decide only the value of
+    // the key, as the hashes do, so they are held once like the hashes. The readout
+    // sequence is triplicated, because the commit waits for its end.
+
+    // parse state; the layer 3 offset comes from the byte count, which runs 16 ahead
+    reg  [1:0] tags;
+    reg        typed;
+    reg        ipv4;
+    reg        ipv6;
+    // start of layer 4 in words of the layer 3 header
+    reg  [3:0] l4;
+    reg        fragment_ok;
+    reg        protocol_ok;
+    reg        bank;
+    reg  [7:0] previous;
+
+    reg       write_take;
+    reg [7:0] write_byte;
+    reg [7:0] write_previous;
+    reg [4:0] write_at;
+    reg       write_early;
+    reg [5:0] write_layer;
+    reg       write_near;
+    reg [1:0] write_tags;
+    reg       write_typed, write_ipv4, write_ipv6;
+    reg       write_ports4, write_ports6;
+    reg [3:0] write_l4;
+    reg       write_bank;
+
+    wire [15:0] type_field = {previous, rx_byte};
+    wire        tpid = type_field == 16'h8100 || type_field == 16'h88A8;
+    wire        type_ipv4 = type_field == 16'h0800;
+    wire        type_ipv6 = type_field == 16'h86DD;
+    wire        port_protocol = rx_byte == 8'd6 || rx_byte == 8'd17 || rx_byte == 8'd132;
+
+    // the type field ends at byte 13, 17 or 21, and layer 3 starts after it
+    wire        early = count[10:6] == 5'd0 && count[5:4] != 2'b11;
+    wire [4:0]  index = {!count[4], count[3:0]};
+    wire [2:0]  type_group = {1'b0, tags} + 3'd3;
+    wire        at_type = take && !typed && early && index[4:2] == type_group && index[1:0] == 2'b01;
+    wire        is_tag = at_type && tpid && tags != 2'd2;
+    wire        at_ethertype = at_type && !is_tag;
+    wire [7:0]  offset = count[7:0] - {4'd0, tags, 2'b00} - 8'd30;
+    wire        far = count[10:8] != 3'd0 || offset[7:6] != 2'b00;
+    wire [5:0]  layer = offset[5:0];
+
+    always @(posedge clk) begin
+        if (take) previous <= rx_byte;
+
+        if (start || rst[0]) begin
+            tags <= 2'd0;
+            typed <= 1'b0;
+            ipv4 <= 1'b0;
+            ipv6 <= 1'b0;
+            l4 <= 4'd0;
+            fragment_ok <= 1'b0;
+            protocol_ok <= 1'b0;
+        end else begin
+            if (is_tag) tags <= tags + 2'd1;
+            if (at_ethertype) begin
+                typed <= 1'b1;
+                ipv4 <= type_ipv4;
+                ipv6 <= type_ipv6;
+                l4 <= 4'd10;
+            end
+            if (take && typed && !far) begin
+                if (ipv4) begin
+                    if (layer == 6'd0) l4 <= rx_byte[3:0];
+                    if (layer == 6'd6) fragment_ok <= rx_byte[4:0] == 5'd0;
+                    if (layer == 6'd7) fragment_ok <= fragment_ok && rx_byte == 8'd0;
+                    if (layer == 6'd9) protocol_ok <= port_protocol;
+                end
+                if (ipv6 && layer == 6'd6) protocol_ok <= port_protocol;
+            end
+        end
+
+        if (rst[0]) bank <= 1'b0;
+        else if (accepted) bank <= !bank;
+    end
+
+    // the frame waiting for its hashes: its vlan, ip, ipv6 and port bytes; its record
+    // sits in the bank that the parser left at its acceptance, and a frame starting in
+    // that cycle clears the parse state only after it
+    reg        held_vlan;
+    reg        held_ip;
+    reg        held_ipv6;
+    reg  [2:0] held_ports;
+    reg        accepted_last;
+
+    always @(posedge clk)
+        if (accepted) begin
+            held_vlan <= tags != 2'd0;
+            held_ip <= ipv4 || ipv6;
+            held_ipv6 <= ipv6;
+        end
+
+    // Port bytes that arrived before the frame ended, the FCS counting as frame bytes as
+    // in the host computation; the ports start on a four-byte boundary. They are counted
+    // from the layer offset of the key writes, a cycle late, and held a cycle after the
+    // acceptance, long before the readout reaches them.
+    wire       ports_allowed = protocol_ok && (ipv6 || (ipv4 && fragment_ok && l4 > 4'd4));
+    reg  [2:0] port_bytes;
+
+    always @(posedge clk) begin
+        port_bytes <= !ports_allowed ? 3'd0 :
+                      (!write_near || write_layer[5:2] > l4) ? 3'd4 :
+                      write_layer[5:2] == l4 ? {1'b0, write_layer[1:0]} : 3'd0;
+        accepted_last <= accepted;
+        if (accepted_last) held_ports <= port_bytes;
+    end
+
+    // readout, from the cycle after a frame is accepted
+    wire [2:0]  reading_q;
+    reg  [2:0]  reading_d;
+    wire [17:0] position_q;
+    reg  [17:0] position_d;
+    wire [1:0]  copy_mismatch;
+
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : copy
+            wire       reading = reading_q[c];
+            wire [5:0] position = position_q[c*6 +: 6];
+
+            always @* begin
+                reading_d[c] = accept[c] || (reading && position != HASHED);
+                position_d[c*6 +: 6] = accept[c] ? 6'd0 : reading ? position + 6'd1 : position;
+            end
+
+            assign done[c] = reading && position == HASHED;
+        end
+    endgenerate
+
+    tmr_reg #(.W(1)) reading_r (.clk(clk), .rst(rst), .d(reading_d), .q(reading_q), .mismatch(copy_mismatch[0]));
+    tmr_reg #(.W(6)) position_r (.clk(clk), .rst(rst), .d(position_d), .q(position_q), .mismatch(copy_mismatch[1]));
+
+    assign mismatch = |copy_mismatch;
+
+    // key record writes follow the parser a cycle later, from registered copies of its
+    // state; the last write still lands before the readout reaches it
+    always @(posedge clk) begin
+        write_take <= take;
+        write_byte <= rx_byte;
+        write_previous <= previous;
+        write_at <= index;
+        write_early <= early;
+        write_layer <= layer;
+        write_near <= !far;
+        write_tags <= tags;
+        write_typed <= typed;
+        write_ipv4 <= ipv4;
+        write_ipv6 <= ipv6;
+        write_ports4 <= protocol_ok && fragment_ok && l4 > 4'd4;
+        write_ports6 <= protocol_ok;
+        write_l4 <= l4;
+        write_bank <= bank;
+    end
+
+    wire [15:0] write_type = {write_previous, write_byte};
+    wire        write_tpid = write_type == 16'h8100 || write_type == 16'h88A8;
+    wire        write_ethertype = !write_typed && write_early && write_at == {{1'b0, write_tags} + 3'd3, 2'b01} &&
+                                  !(write_tpid && write_tags != 2'd2);
+    // the first layer 3 byte carries the second type byte in from the previous cycle
+    wire        write_second = write_typed && write_near && write_layer == 6'd0;
+    wire [1:0]  lane = write_layer[1:0];
+
+    reg        key_write;
+    reg  [5:0] key_address;
+    reg  [7:0] key_data;
+
+    always @* begin
+        key_write = 1'b0;
+        key_address = 6'd0;
+        key_data = write_byte;
+        if (write_take) begin
+            if (write_early && write_at[4] == 1'b0 && write_at[3:2] != 2'b11) begin
+                key_write = 1'b1;
+                key_address = {2'b00, write_at[3:0]};
+            end else if (write_tags == 2'd1 && !write_typed && write_early && write_at[4:1] == 4'd7) begin
+                key_write = 1'b1;
+                key_address = write_at[0] ? 6'd13 : 6'd12;
+                key_data = write_at[0] ? write_byte : {4'd0, write_byte[3:0]};
+            end else if (write_ethertype) begin
+                key_write = 1'b1;
+                key_address = 6'd14;
+                key_data = write_previous;
+            end else if (write_second) begin
+                key_write = 1'b1;
+                key_address = 6'd15;
+                key_data = write_previous;
+            end else if (write_typed && write_near && write_ipv4) begin
+                if (write_layer == 6'd9) begin
+                    key_write = 1'b1;
+                    key_address = 6'd16;
+                end else if (write_layer[5:2] == 4'd3) begin
+                    key_write = 1'b1;
+                    key_address = 6'd30 + {4'd0, lane};
+                end else if (write_layer[5:2] == 4'd4) begin
+                    key_write = 1'b1;
+                    key_address = 6'd46 + {4'd0, lane};
+                end else if (write_ports4 && write_layer[5:2] == write_l4) begin
+                    key_write = 1'b1;
+                    key_address = 6'd50 + {4'd0, lane};
+                end
+            end else if (write_typed && write_near && write_ipv6) begin
+                // next header, both addresses and the ports all sit ten bytes up in the key
+                if (write_layer == 6'd6 || (write_layer[5:3] != 3'd0 && write_layer[5:3] < 3'd5) ||
+                    (write_ports6 && write_layer[5:2] == 4'd10)) begin
+                    key_write = 1'b1;
+                    key_address = write_layer + 6'd10;
+                end
+            end
+        end
+    end
+
+    // the write is registered once more; the last byte of a frame still lands by its
+    // acceptance, a cycle before the readout starts
+    reg [7:0] key_mem [0:127];
+    reg       store;
+    reg [6:0] store_address;
+    reg [7:0] store_data;
+
+    always @(posedge clk) begin
+        store <= key_write;
+        store_address <= {write_bank, key_address};
+        store_data <= key_data;
+        if (store) key_mem[store_address] <= store_data;
+    end
+
+    // readout with absent fields forced to zero, a cycle after the read
+    wire [5:0] k = position_q[5:0];
+    reg        present;
+
+    always @* begin
+        case (k)
+            6'd12, 6'd13: present = held_vlan;
+            6'd16, 6'd30, 6'd31, 6'd32, 6'd33, 6'd46, 6'd47, 6'd48, 6'd49: present = held_ip;
+            6'd17: present = 1'b0;
+            6'd50, 6'd51, 6'd52, 6'd53: present = {1'b0, k[1:0] - 2'd2} < held_ports;
+            default: present = (k >= 6'd18 && k < 6'd46) ? held_ipv6 : 1'b1;
+        endcase
+    end
+
+    reg [7:0] record_byte;
+    reg       record_present;
+    reg       record_feed;
+    reg [7:0] key_byte;
+    reg       feed;
+
+    always @(posedge clk) begin
+        record_byte <= key_mem[{!bank, k}];
+        record_present <= present;
+        record_feed <= reading_q[0] && k <= LAST_KEY_BYTE;
+        key_byte <= record_present ? record_byte : 8'd0;
+        feed <= record_feed;
+    end
+
+    // hashes
+    reg  [31:0] crc32;
+    reg  [31:0] crc32c;
+    reg  [63:0] crc64;
+    wire [31:0] crc32_next;
+    wire [31:0] crc32c_next;
+    wire [63:0] crc64_next;
+
+    ingress_crc #(.W(32), .POLY(32'hEDB88320)) crc32_step (.crc(crc32), .data(key_byte), .next(crc32_next));
+    ingress_crc #(.W(32), .POLY(32'h82F63B78)) crc32c_step (.crc(crc32c), .data(key_byte), .next(crc32c_next));
+    ingress_crc #(.W(64), .POLY(64'hC96C5795D7870F42)) crc64_step (.crc(crc64), .data(key_byte), .next(crc64_next));
+
+    always @(posedge clk) begin
+        if (accepted) begin
+            crc32 <= 32'hFFFFFFFF;
+            crc32c <= 32'hFFFFFFFF;
+            crc64 <= 64'hFFFFFFFFFFFFFFFF;
+        end else if (feed) begin
+            crc32 <= crc32_next;
+            crc32c <= crc32c_next;
+            crc64 <= crc64_next;
+        end
+    end
+
+    assign bucket0 = ~crc32[17:0];
+    assign bucket1 = ~crc32c[17:0];
+    assign fingerprint = ~crc64[59:0];
+
+endmodule

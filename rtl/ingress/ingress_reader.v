@@ -1,0 +1,350 @@
+module ingress_reader #(
+    parameter RING_AW = 4,
+    parameter CW = RING_AW + 1
+) (
+    input  wire                 clk,
+    input  wire [2:0]           rst_por,
+    input  wire [2:0]           rst,
+
+    input  wire [3*CW-1:0]      commit_gray,
+    output wire [3*CW-1:0]      release_gray,
+    // per copy: the oldest frame's start, its end and the start of the next header
+    output wire [9*RING_AW-1:0] ring_address,
+    input  wire [89:0]          ring_data,
+
+    output wire                 read_enable,
+    output wire [9:0]           read_address,
+    input  wire [71:0]          read_code,
+    input  wire                 read_uncorrectable,
+    output wire [9:0]           scrub_low,
+    output wire [9:0]           scrub_high,
+
+    output wire                 header_valid,
+    output wire [215:0]         header_code,
+    input  wire                 header_take,
+
+    input  wire                 copy_valid,
+    input  wire [5:0]           copy_beats,
+    output wire                 copy_ready,
+    output wire                 beat_valid,
+    output wire [287:0]         beat_code,
+    output wire                 beat_last,
+    output wire                 beat_uncorrectable,
+    input  wire                 beat_ready,
+    input  wire                 flush,
+
+    output reg                  commit_event,
+    output reg                  drop_event,
+    output reg                  release_event,
+    output reg                  mismatch
+);
+
+    localparam [2:0] H_IDLE = 3'd0, H_READ = 3'd1, H_WAIT = 3'd2, H_PRESENT = 3'd3, H_DROP = 3'd4;
+    localparam [1:0] D_IDLE = 2'd0, D_COPY = 2'd1, D_DRAIN = 2'd2, D_RELEASE = 2'd3;
+    localparam [1:0] TAG_NONE = 2'd0, TAG_HEADER = 2'd1, TAG_DATA = 2'd2, TAG_PAD = 2'd3;
+
+    // Registers that only pipeline a function of voted state are held once per copy
+    // and rewritten every cycle, so an upset lasts a cycle in one copy; single logic
+    // reads them through a vote.
+
+    // frame counts, kept through a core reset
+    wire [3*CW-1:0] commit_sync;
+    wire [3*CW-1:0] released_q;
+    reg  [3*CW-1:0] released_d;
+    wire [3*CW-1:0] taken_q;
+    reg  [3*CW-1:0] taken_d;
+    wire [2:0]      skipping_q;
+    reg  [2:0]      skipping_d;
+
+    // header engine
+    wire [8:0]  header_state_q;
+    reg  [8:0]  header_state_d;
+    wire [2:0]  header_bad_q;
+    reg  [2:0]  header_bad_d;
+
+    // data engine
+    wire [5:0]  data_state_q;
+    reg  [5:0]  data_state_d;
+    wire [23:0] words_left_q;
+    reg  [23:0] words_left_d;
+    wire [29:0] data_address_q;
+    reg  [29:0] data_address_d;
+    wire [8:0]  assembled_q;
+    reg  [8:0]  assembled_d;
+    wire [2:0]  out_valid_q;
+    reg  [2:0]  out_valid_d;
+    wire [2:0]  out_last_q;
+    reg  [2:0]  out_last_d;
+    wire [2:0]  real_q;
+    reg  [2:0]  real_d;
+
+    reg  [9*RING_AW-1:0] ring_read;
+    wire [29:0]          held_low;
+    wire [29:0]          held_base;
+    wire [3*CW-1:0]      release_code;
+    wire [17:0]          tags;
+    wire [5:0]           turn_flags;
+    wire [5:0]           tag;
+    wire [1:0]           turn;
+    wire [9:0]           base;
+    wire [11:0]          copy_mismatch;
+
+    // copy 0 decisions that steer the single data path
+    wire       header_issue;
+    wire [9:0] data_address0;
+    wire       real_word0;
+    wire       word_arrival;
+    wire       transfer;
+    wire       entering_copy;
+    wire       releasing;
+    wire       dropping;
+
+    function [CW-1:0] gray_to_binary;
+        input [CW-1:0] gray;
+        integer i;
+        begin
+            gray_to_binary[CW-1] = gray[CW-1];
+            for (i = CW - 2; i >= 0; i = i - 1)
+                gray_to_binary[i] = gray_to_binary[i+1] ^ gray[i];
+        end
+    endfunction
+
+    tmr_sync #(.W(CW)) commit_sync_r (.clk(clk), .rst(rst_por), .d(commit_gray), .q(commit_sync));
+
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : copy
+            wire          reset = rst[c];
+            wire [CW-1:0] top = gray_to_binary(commit_sync[c*CW +: CW]);
+            wire [CW-1:0] released = released_q[c*CW +: CW];
+            wire [CW-1:0] taken = taken_q[c*CW +: CW];
+            wire          skipping = skipping_q[c];
+            wire [2:0]    header_state = header_state_q[c*3 +: 3];
+            wire [1:0]    data_state = data_state_q[c*2 +: 2];
+            wire [7:0]    words_left = words_left_q[c*8 +: 8];
+            wire [9:0]    data_address = data_address_q[c*10 +: 10];
+            wire [2:0]    assembled = assembled_q[c*3 +: 3];
+            wire          out_valid = out_valid_q[c];
+
+            // this copy's ring entries at this copy's counts
+            wire [9:0] low = ring_data[c*30 +: 10];
+            wire [9:0] frame_end = ring_data[c*30 + 10 +: 10];
+
+            // pipeline registers of this copy; the data turn flags are worked out a cycle
+            // ahead from the next state, so that the read enable does not wait for them
+            reg  [9:0]    low_held;
+            reg  [9:0]    base_held;
+            reg  [CW-1:0] release_gray_next;
+            reg  [1:0]    tag1, tag2, tag3;
+            reg           go;
+            reg           credit_free;
+
+            wire released_at_top = released == top;
+            wire released_at_taken = released == taken;
+            wire taken_at_top = taken == top;
+
+            // the three header reads run in consecutive cycles, so the tags count them
+            wire       header_read = !reset && header_state == H_READ;
+            wire [1:0] issued = {tag1 == TAG_HEADER && tag2 == TAG_HEADER, tag1 == TAG_HEADER && tag2 != TAG_HEADER};
+            wire       header_arrival = tag3 == TAG_HEADER;
+            wire       header_last = header_arrival && tag2 != TAG_HEADER;
+
+            // a word for the next beat may be asked for only while the output is free or
+            // is being taken, because it lands in the slot that the current beat leaves;
+            // no more than seven words are ever pending, so that is the whole condition
+            wire data_turn = !reset && go && (credit_free || beat_ready) && !flush && !header_read;
+            // past the next frame's start the words are padding; a frame has at least
+            // eight data words, so its first word is always real
+            wire       real_word = real_q[c];
+            wire [9:0] next_address = data_address + 10'd1;
+            wire       in_flight = tag1[1] || tag2[1] || tag3[1];
+            // words asked for and not yet moved out of assembly, now and in the next cycle
+            wire [3:0] pending = {1'b0, assembled} + {3'd0, tag1[1]} + {3'd0, tag2[1]} + {3'd0, tag3[1]};
+            wire [3:0] pending_next = {1'b0, assembled_d[c*3 +: 3]} + {3'd0, data_turn} + {3'd0, tag1[1]} +
+                                      {3'd0, tag2[1]};
+            // a copy asks for its first word a cycle after it starts
+            wire       copy_stays = data_state == D_COPY && !(beat_taken && out_last_q[c]) && !draining;
+
+            wire arrival = data_state == D_COPY && tag3[1];
+            wire move = data_state == D_COPY && assembled == 3'd4 && (!out_valid || beat_ready);
+            wire beat_taken = out_valid && beat_ready;
+            wire accept_copy = !reset && data_state == D_IDLE && copy_valid && !skipping && !released_at_taken;
+            wire draining = flush && data_state == D_COPY;
+
+            // one release per cycle: a copied frame, a dropped header, or the skip after a reset
+            wire drop_ready = header_state == H_DROP && released_at_taken && data_state == D_IDLE;
+            wire release_now = !released_at_top && (data_state == D_RELEASE || drop_ready || skipping);
+
+            // the scrub window and the header address take the ring a cycle late; the
+            // header engine waits a cycle in H_IDLE after every change of the taken count
+            always @(posedge clk) begin
+                low_held <= low;
+                base_held <= ring_data[c*30 + 20 +: 10];
+                release_gray_next <= rst_por[c] ? {CW{1'b0}} : released ^ (released >> 1);
+                tag1 <= reset ? TAG_NONE : header_read ? TAG_HEADER : data_turn ? (real_word ? TAG_DATA : TAG_PAD) : TAG_NONE;
+                tag2 <= reset ? TAG_NONE : tag1;
+                tag3 <= reset ? TAG_NONE : tag2;
+                go <= !reset && copy_stays && words_left_d[c*8 +: 8] != 8'd0;
+                credit_free <= pending_next < 4'd4 || !out_valid_d[c];
+            end
+
+            assign held_low[c*10 +: 10] = low_held;
+            assign held_base[c*10 +: 10] = base_held;
+            assign release_code[c*CW +: CW] = release_gray_next;
+            assign tags[c*6 +: 6] = {tag3, tag2, tag1};
+            assign turn_flags[c*2 +: 2] = {credit_free, go};
+
+            if (c == 0) begin : lead
+                assign header_issue = header_read;
+                assign data_address0 = data_address;
+                assign real_word0 = real_word;
+                assign word_arrival = data_state == D_COPY && tag[5];
+                assign transfer = move;
+                assign entering_copy = accept_copy;
+                assign releasing = release_now;
+                assign dropping = release_now && drop_ready;
+            end
+
+            always @* begin
+                ring_read[c*3*RING_AW +: RING_AW] = released[RING_AW-1:0];
+                ring_read[c*3*RING_AW + RING_AW +: RING_AW] = released[RING_AW-1:0] + 1'b1;
+                ring_read[c*3*RING_AW + 2*RING_AW +: RING_AW] = taken[RING_AW-1:0];
+
+                released_d[c*CW +: CW] = release_now ? released + 1'b1 : released;
+
+                // a header drop or a skip releases a frame whose header was never taken
+                taken_d[c*CW +: CW] = taken;
+                if (release_now && released_at_taken) taken_d[c*CW +: CW] = taken + 1'b1;
+                else if (!reset && header_state == H_PRESENT && header_take) taken_d[c*CW +: CW] = taken + 1'b1;
+
+                // a core reset skips to the last commit seen, one frame at a time
+                skipping_d[c] = reset || (skipping && !released_at_top);
+
+                header_state_d[c*3 +: 3] = header_state;
+                header_bad_d[c] = header_state != H_IDLE && (header_bad_q[c] || (header_arrival && read_uncorrectable));
+                case (header_state)
+                    H_IDLE: if (!skipping && !taken_at_top) header_state_d[c*3 +: 3] = H_READ;
+                    H_READ: if (issued == 2'd2) header_state_d[c*3 +: 3] = H_WAIT;
+                    H_WAIT:
+                        if (header_last)
+                            header_state_d[c*3 +: 3] = (header_bad_q[c] || read_uncorrectable) ? H_DROP : H_PRESENT;
+                    H_PRESENT: if (header_take) header_state_d[c*3 +: 3] = H_IDLE;
+                    H_DROP: if (release_now && released_at_taken) header_state_d[c*3 +: 3] = H_IDLE;
+                    default: header_state_d[c*3 +: 3] = H_IDLE;
+                endcase
+
+                data_state_d[c*2 +: 2] = data_state;
+                words_left_d[c*8 +: 8] = data_turn ? words_left - 8'd1 : words_left;
+                data_address_d[c*10 +: 10] = data_turn && real_word ? next_address : data_address;
+                real_d[c] = data_turn && real_word ? next_address != frame_end : real_word;
+                assembled_d[c*3 +: 3] = move ? {2'd0, arrival} : assembled + {2'd0, arrival};
+                out_valid_d[c] = move || (out_valid && !beat_ready);
+                // the beat is the last when nothing is left to ask for beyond it
+                out_last_d[c] = move ? words_left == 8'd0 && pending == 4'd4 : out_last_q[c];
+                case (data_state)
+                    D_IDLE:
+                        if (accept_copy) begin
+                            words_left_d[c*8 +: 8] = {copy_beats, 2'b00};
+                            data_address_d[c*10 +: 10] = low + 10'd3;
+                            real_d[c] = 1'b1;
+                            assembled_d[c*3 +: 3] = 3'd0;
+                            data_state_d[c*2 +: 2] = copy_beats == 6'd0 ? D_RELEASE : D_COPY;
+                        end
+                    D_COPY:
+                        if (beat_taken && out_last_q[c]) data_state_d[c*2 +: 2] = D_RELEASE;
+                    D_DRAIN:
+                        if (!in_flight) data_state_d[c*2 +: 2] = D_RELEASE;
+                    default:
+                        if (release_now) data_state_d[c*2 +: 2] = D_IDLE;
+                endcase
+                if (draining) begin
+                    data_state_d[c*2 +: 2] = D_DRAIN;
+                    out_valid_d[c] = 1'b0;
+                    assembled_d[c*3 +: 3] = 3'd0;
+                end
+            end
+        end
+    endgenerate
+
+    tmr_reg #(.W(CW)) released_r (.clk(clk), .rst(rst_por), .d(released_d), .q(released_q), .mismatch(copy_mismatch[0]));
+    tmr_reg #(.W(CW)) taken_r (.clk(clk), .rst(rst_por), .d(taken_d), .q(taken_q), .mismatch(copy_mismatch[1]));
+    tmr_reg #(.W(1), .RESET(1'b1)) skipping_r (.clk(clk), .rst(rst_por), .d(skipping_d), .q(skipping_q), .mismatch(copy_mismatch[2]));
+    tmr_reg #(.W(3)) header_state_r (.clk(clk), .rst(rst), .d(header_state_d), .q(header_state_q), .mismatch(copy_mismatch[3]));
+    tmr_reg #(.W(1)) header_bad_r (.clk(clk), .rst(rst), .d(header_bad_d), .q(header_bad_q), .mismatch(copy_mismatch[4]));
+    tmr_reg #(.W(2)) data_state_r (.clk(clk), .rst(rst), .d(data_state_d), .q(data_state_q), .mismatch(copy_mismatch[5]));
+    tmr_reg #(.W(8)) words_left_r (.clk(clk), .rst(rst), .d(words_left_d), .q(words_left_q), .mismatch(copy_mismatch[6]));
+    tmr_reg #(.W(10)) data_address_r (.clk(clk), .rst(rst), .d(data_address_d), .q(data_address_q), .mismatch(copy_mismatch[7]));
+    tmr_reg #(.W(3)) assembled_r (.clk(clk), .rst(rst), .d(assembled_d), .q(assembled_q), .mismatch(copy_mismatch[8]));
+    tmr_reg #(.W(1)) out_valid_r (.clk(clk), .rst(rst), .d(out_valid_d), .q(out_valid_q), .mismatch(copy_mismatch[9]));
+    tmr_reg #(.W(1)) out_last_r (.clk(clk), .rst(rst), .d(out_last_d), .q(out_last_q), .mismatch(copy_mismatch[10]));
+    tmr_reg #(.W(1)) real_r (.clk(clk), .rst(rst), .d(real_d), .q(real_q), .mismatch(copy_mismatch[11]));
+
+    assign scrub_high = base;
+    assign ring_address = ring_read;
+    assign release_gray = release_code;
+
+    // the scrub window and the header address feed single logic, so the three held ring
+    // reads are voted for them; the window ends at the next header to read, which is
+    // committed and not yet read
+    tmr_vote #(.W(10)) low_vote (.a(held_low[9:0]), .b(held_low[19:10]), .c(held_low[29:20]), .y(scrub_low));
+    tmr_vote #(.W(10)) high_vote (.a(held_base[9:0]), .b(held_base[19:10]), .c(held_base[29:20]), .y(base));
+
+    // the read port follows copy 0 and the votes of the copies' pipeline registers
+    tmr_vote #(.W(6)) tag_vote (.a(tags[5:0]), .b(tags[11:6]), .c(tags[17:12]), .y(tag));
+    tmr_vote #(.W(2)) turn_vote (.a(turn_flags[1:0]), .b(turn_flags[3:2]), .c(turn_flags[5:4]), .y(turn));
+
+    wire [1:0] header_issued = {tag[1:0] == TAG_HEADER && tag[3:2] == TAG_HEADER,
+                                tag[1:0] == TAG_HEADER && tag[3:2] != TAG_HEADER};
+    wire       data_issue = !rst[0] && turn[0] && (turn[1] || beat_ready) && !flush && !header_issue && real_word0;
+
+    assign read_enable = header_issue || data_issue;
+    assign read_address = header_issue ? base + {8'd0, header_issued} : data_address0;
+
+    // header words shift in as they arrive
+    reg [71:0] header_word [0:2];
+    always @(posedge clk)
+        if (tag[5:4] == TAG_HEADER) begin
+            header_word[2] <= read_code;
+            header_word[1] <= header_word[2];
+            header_word[0] <= header_word[1];
+        end
+
+    assign header_valid = header_state_q[2:0] == H_PRESENT && !rst[0];
+    assign header_code = {header_word[2], header_word[1], header_word[0]};
+
+    // beat assembly; a pad word is the codeword of zero, which is all zeros
+    reg [71:0]  assembly [0:3];
+    reg         assembly_bad;
+    reg [287:0] out_code;
+    reg         out_bad;
+    wire        arriving_pad = tag[5:4] == TAG_PAD;
+    wire        arriving_bad = !arriving_pad && read_uncorrectable;
+
+    always @(posedge clk) begin
+        if (word_arrival) assembly[assembled_q[1:0]] <= arriving_pad ? 72'd0 : read_code;
+        if (entering_copy) assembly_bad <= 1'b0;
+        else if (transfer) assembly_bad <= word_arrival && arriving_bad;
+        else if (word_arrival && arriving_bad) assembly_bad <= 1'b1;
+        if (transfer) begin
+            out_code <= {assembly[3], assembly[2], assembly[1], assembly[0]};
+            out_bad <= assembly_bad;
+        end
+    end
+
+    assign copy_ready = data_state_q[1:0] == D_IDLE && !skipping_q[0] && released_q[CW-1:0] != taken_q[CW-1:0] && !rst[0];
+    assign beat_valid = out_valid_q[0] && data_state_q[1:0] == D_COPY && !rst[0];
+    assign beat_code = out_code;
+    assign beat_last = out_last_q[0];
+    assign beat_uncorrectable = out_bad && beat_valid;
+
+    // a commit is counted when the count seen steps
+    reg [CW-1:0] commit_seen;
+    always @(posedge clk) begin
+        commit_seen <= rst_por[0] ? {CW{1'b0}} : commit_sync[CW-1:0];
+        commit_event <= !rst_por[0] && commit_seen != commit_sync[CW-1:0];
+        release_event <= releasing;
+        drop_event <= dropping;
+        mismatch <= |copy_mismatch;
+    end
+
+endmodule

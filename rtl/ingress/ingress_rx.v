@@ -1,0 +1,398 @@
+module ingress_rx #(
+    parameter [2:0] PORT = 3'd0,
+    parameter RING_AW = 4,
+    parameter CW = RING_AW + 1
+) (
+    input  wire                 clk,
+    input  wire [2:0]           rst_por,
+    input  wire [2:0]           rst,
+
+    input  wire [7:0]           rx_byte,
+    input  wire                 rx_dv,
+    input  wire                 rx_er,
+    input  wire [95:0]          timebase_gray,
+
+    output wire                 write_enable,
+    output wire [9:0]           write_address,
+    output wire [71:0]          write_code,
+
+    output wire [2:0]           ring_write_enable,
+    output wire [3*RING_AW-1:0] ring_write_address,
+    output wire [29:0]          ring_write_data,
+    // per copy, in alternate cycles: the oldest live frame's start and the pending frame's start
+    output wire [3*RING_AW-1:0] ring_read_address,
+    input  wire [29:0]          ring_read_data,
+
+    output wire [3*CW-1:0]      commit_gray,
+    input  wire [3*CW-1:0]      release_gray,
+
+    output reg  [3:0]           frame_events,
+    output wire                 rx_toggle,
+    output reg                  mismatch
+);
+
+    localparam [1:0] MAC_IDLE = 2'd0, MAC_FRAME = 2'd1, MAC_WAIT = 2'd2;
+    localparam [2:0] COMMIT_IDLE = 3'd0, COMMIT_HEAD = 3'd1, COMMIT_HASH = 3'd2, COMMIT_H1 = 3'd3,
+                     COMMIT_H2 = 3'd4, COMMIT_RING = 3'd5;
+    // three header words and 192 data words
+    localparam [9:0] FRAME_WORDS = 10'd195;
+    localparam [CW-1:0] RING_LIMIT = (1 << RING_AW) - 2;
+    localparam [31:0] FCS_RESIDUE = 32'hDEBB20E3;
+
+    // Registers that only pipeline a function of voted state are held once per copy
+    // and rewritten every cycle, so an upset lasts a cycle in one copy; single logic
+    // reads them through a vote.
+
+    // receive MAC; the byte count runs 16 ahead, so that bits 10:3 are the word offset
+    // past the header
+    wire [5:0]  mac_state_q;
+    reg  [5:0]  mac_state_d;
+    wire [32:0] count_q;
+    reg  [32:0] count_d;
+    wire [2:0]  error_q;
+    reg  [2:0]  error_d;
+    wire [2:0]  overflow_q;
+    reg  [2:0]  overflow_d;
+    wire [2:0]  word_full_q;
+    reg  [2:0]  word_full_d;
+
+    // stamp, held in gray from the SFD until the next SFD; each copy takes the timebase
+    // through its own two flops, and the stamp register behind them is the voter
+    (* keep *) reg [95:0] timebase_meta;
+    (* keep *) reg [95:0] timebase_sync;
+    wire [95:0] stamp_q;
+    reg  [95:0] stamp_d;
+    reg         stamp_fresh;
+
+    // commit; the frame count is held in gray only
+    wire [8:0]      commit_state_q;
+    reg  [8:0]      commit_state_d;
+    wire [29:0]     tail_q;
+    reg  [29:0]     tail_d;
+    wire [3*CW-1:0] committed_q;
+    reg  [3*CW-1:0] committed_d;
+    wire [3*CW-1:0] release_sync;
+
+    wire [11:0] toggle_q;
+    reg  [11:0] toggle_d;
+
+    reg  [2:0]           ring_write;
+    reg  [3*RING_AW-1:0] ring_address;
+    reg  [3*RING_AW-1:0] ring_read;
+    wire [29:0]          store_address;
+    wire [2:0]           store;
+
+    // per-copy decisions that the data path and the key unit follow
+    wire        start0;
+    wire        take0;
+    wire [2:0]  accept;
+    wire [2:0]  hash_done;
+    wire        word0;
+    wire        ending0;
+    wire        error0;
+    wire        length_ok0;
+
+    wire [17:0] bucket0;
+    wire [17:0] bucket1;
+    wire [59:0] fingerprint;
+    wire        key_mismatch;
+    wire [9:0]  copy_mismatch;
+
+    reg  [31:0] fcs;
+    wire [31:0] fcs_next;
+    reg         fcs_ok;
+
+    function [CW-1:0] gray_to_binary;
+        input [CW-1:0] gray;
+        integer i;
+        begin
+            gray_to_binary[CW-1] = gray[CW-1];
+            for (i = CW - 2; i >= 0; i = i - 1)
+                gray_to_binary[i] = gray_to_binary[i+1] ^ gray[i];
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        timebase_meta <= timebase_gray;
+        timebase_sync <= timebase_meta;
+    end
+
+    tmr_sync #(.W(CW)) release_sync_r (.clk(clk), .rst(rst_por), .d(release_gray), .q(release_sync));
+
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : copy
+            wire [1:0]    state = mac_state_q[c*2 +: 2];
+            wire [10:0]   count = count_q[c*11 +: 11];
+            wire [2:0]    commit_state = commit_state_q[c*3 +: 3];
+            wire [9:0]    tail = tail_q[c*10 +: 10];
+            wire [CW-1:0] committed = committed_q[c*CW +: CW];
+            wire [CW-1:0] released = release_sync[c*CW +: CW];
+            wire [CW-1:0] committed_binary = gray_to_binary(committed);
+            wire [CW-1:0] released_binary = gray_to_binary(released);
+            wire          reset = rst[c];
+
+            // pipeline registers of this copy
+            reg           passed;
+            reg           room;
+            reg           ring_ok;
+            reg           store_next;
+            reg  [9:0]    address;
+            reg  [9:0]    limit;
+            reg  [9:0]    pending_start;
+            reg  [RING_AW-1:0] ring_next;
+            reg  [CW-1:0] committed_held;
+            reg  [CW-1:0] released_held;
+            reg  [CW-1:0] committed_step;
+            reg           ring_phase;
+            wire [CW-1:0] committed_next = committed_held + 1'b1;
+
+            wire sfd = !reset && state == MAC_IDLE && rx_dv && rx_byte == 8'hD5;
+            wire byte_in = !reset && state == MAC_FRAME && rx_dv;
+            wire ends = !reset && state == MAC_FRAME && !rx_dv;
+
+            // a word is complete in the cycle after its eighth byte, or at the end of the frame
+            wire last_word = ends && count[2:0] != 3'd0;
+            wire word = word_full_q[c] || last_word;
+
+            // 64 to 1,536 bytes with the FCS, a count of 80 to 1,552; words beyond 1,536 bytes
+            // are never written
+            wire short = count[10:7] == 4'd0 && !(count[6] && count[5:4] != 2'b00);
+            wire long = count[10:9] == 2'b11 && count[8:0] > 9'h010;
+            wire stored = word && room && !long;
+
+            // frame checks a cycle after the end, counted by the first failing reason in this
+            // order; all but the FCS are settled at the end, the ring check keeps a frame of
+            // margin for a commit in flight, and a frame starting in the same cycle clears the
+            // flags only after it
+            wire pending = commit_state != COMMIT_IDLE;
+            wire error = error_q[c];
+            wire length_ok = !short && !long;
+            wire overflow = overflow_q[c] || !ring_ok;
+            wire good = !reset && passed && fcs_ok && !pending;
+
+            // header words take the write port in cycles without a data word
+            wire header = !reset && !word && (commit_state == COMMIT_HEAD || commit_state == COMMIT_H1 ||
+                                              commit_state == COMMIT_H2);
+
+            // the oldest live frame starts at the ring entry of the release count, and the
+            // frame waiting for its commit at the entry of the frame count; with no live
+            // frame the FIFO is empty
+            wire       live = committed != released || pending;
+            wire [9:0] free = limit - tail;
+            wire [7:0] word_end = count[10:3] + 8'd1;
+            wire [9:0] frame_end = tail + {2'b00, word_end} + {9'd0, count[2:0] != 3'd0};
+
+            // The ring is read in alternate cycles for the limit and the pending start, and each
+            // is held until its next read. A late limit only leaves less room, and the tail moves
+            // at least nine cycles before the first word of the next frame. The pending start is
+            // read within two cycles of the count step, long before the next acceptance.
+            always @(posedge clk) begin
+                passed <= ends && !error && length_ok && !overflow && !(word && !stored);
+                // a frame is written only while a longest frame fits from its start
+                room <= !live || free >= FRAME_WORDS;
+                // the ring check is two cycles old, while commits are many cycles apart
+                committed_held <= committed_binary;
+                released_held <= released_binary;
+                ring_ok <= committed_held - released_held < RING_LIMIT;
+                store_next <= stored || header;
+                address <= header ? pending_start + {8'd0, commit_state == COMMIT_H2, commit_state == COMMIT_H1} :
+                                    tail + {2'b00, count[10:3]} + {9'd0, count[2:0] != 3'd0};
+                ring_phase <= !rst_por[c] && !ring_phase;
+                if (ring_phase) pending_start <= ring_read_data[c*10 +: 10];
+                else limit <= ring_read_data[c*10 +: 10];
+                // the count steps only at the end of a commit, many cycles after the last step,
+                // so the step and the next ring entry come from its held binary value
+                ring_next <= committed_next[RING_AW-1:0];
+                committed_step <= committed_next ^ (committed_next >> 1);
+            end
+
+            assign accept[c] = good;
+            assign store[c] = store_next;
+            assign store_address[c*10 +: 10] = address;
+
+            // the end flag only feeds the event counts
+            if (c == 0) begin : lead
+                reg ending;
+
+                always @(posedge clk)
+                    ending <= ends;
+
+                assign word0 = word;
+                assign start0 = sfd;
+                assign take0 = byte_in;
+                assign ending0 = !reset && ending;
+                assign error0 = error;
+                assign length_ok0 = length_ok;
+            end
+
+            always @* begin
+                mac_state_d[c*2 +: 2] = state;
+                if (sfd) mac_state_d[c*2 +: 2] = MAC_FRAME;
+                else if (state == MAC_IDLE && rx_dv && rx_byte != 8'h55) mac_state_d[c*2 +: 2] = MAC_WAIT;
+                else if (state != MAC_IDLE && !rx_dv) mac_state_d[c*2 +: 2] = MAC_IDLE;
+                // a reset that ends inside a frame must not take its bytes for a preamble
+                if (reset) mac_state_d[c*2 +: 2] = rx_dv ? MAC_WAIT : MAC_IDLE;
+
+                count_d[c*11 +: 11] = count;
+                stamp_d[c*32 +: 32] = stamp_q[c*32 +: 32];
+                error_d[c] = error;
+                overflow_d[c] = overflow_q[c] || (word && !stored);
+                word_full_d[c] = byte_in && count[2:0] == 3'd7;
+                if (byte_in) begin
+                    if (count != 11'h7FF) count_d[c*11 +: 11] = count + 11'd1;
+                    if (rx_er) error_d[c] = 1'b1;
+                end
+                if (sfd) begin
+                    count_d[c*11 +: 11] = 11'd16;
+                    stamp_d[c*32 +: 32] = timebase_sync[c*32 +: 32];
+                    error_d[c] = 1'b0;
+                    overflow_d[c] = 1'b0;
+                end
+
+                commit_state_d[c*3 +: 3] = commit_state;
+                case (commit_state)
+                    COMMIT_IDLE: if (good) commit_state_d[c*3 +: 3] = COMMIT_HEAD;
+                    COMMIT_HEAD: if (!word) commit_state_d[c*3 +: 3] = COMMIT_HASH;
+                    COMMIT_HASH: if (hash_done[c]) commit_state_d[c*3 +: 3] = COMMIT_H1;
+                    COMMIT_H1: if (!word) commit_state_d[c*3 +: 3] = COMMIT_H2;
+                    COMMIT_H2: if (!word) commit_state_d[c*3 +: 3] = COMMIT_RING;
+                    default: commit_state_d[c*3 +: 3] = COMMIT_IDLE;
+                endcase
+
+                // the tail is the start of the frame in reception until that frame is
+                // accepted; the writer rewinds to its last commit on its own reset
+                tail_d[c*10 +: 10] = good ? frame_end : tail;
+                if (reset && pending) tail_d[c*10 +: 10] = pending_start;
+
+                // the ring entry is written in the cycle the count steps, and the count
+                // reaches the reader two synchronizer cycles later
+                committed_d[c*CW +: CW] = (!reset && commit_state == COMMIT_RING) ? committed_step : committed;
+
+                toggle_d[c*4 +: 4] = toggle_q[c*4 +: 4] + 4'd1;
+
+                // the power-up reset writes the start of frame 0 from the tail, which is zero
+                // from its second cycle on
+                ring_write[c] = rst_por[c] || (!reset && commit_state == COMMIT_RING);
+                ring_address[c*RING_AW +: RING_AW] = rst_por[c] ? {RING_AW{1'b0}} : ring_next;
+                ring_read[c*RING_AW +: RING_AW] = ring_phase ? committed_binary[RING_AW-1:0] : released_binary[RING_AW-1:0];
+            end
+        end
+    endgenerate
+
+    tmr_reg #(.W(2), .RESET(MAC_WAIT)) mac_state_r (.clk(clk), .rst(rst_por), .d(mac_state_d), .q(mac_state_q), .mismatch(copy_mismatch[0]));
+    tmr_reg #(.W(11)) count_r (.clk(clk), .rst(rst), .d(count_d), .q(count_q), .mismatch(copy_mismatch[1]));
+    tmr_reg #(.W(32)) stamp_r (.clk(clk), .rst(rst), .d(stamp_d), .q(stamp_q), .mismatch(copy_mismatch[2]));
+    tmr_reg #(.W(1)) error_r (.clk(clk), .rst(rst), .d(error_d), .q(error_q), .mismatch(copy_mismatch[3]));
+    tmr_reg #(.W(1)) overflow_r (.clk(clk), .rst(rst), .d(overflow_d), .q(overflow_q), .mismatch(copy_mismatch[4]));
+    tmr_reg #(.W(1)) word_full_r (.clk(clk), .rst(rst), .d(word_full_d), .q(word_full_q), .mismatch(copy_mismatch[9]));
+    tmr_reg #(.W(3)) commit_state_r (.clk(clk), .rst(rst), .d(commit_state_d), .q(commit_state_q), .mismatch(copy_mismatch[5]));
+    tmr_reg #(.W(10)) tail_r (.clk(clk), .rst(rst_por), .d(tail_d), .q(tail_q), .mismatch(copy_mismatch[6]));
+    tmr_reg #(.W(CW)) committed_r (.clk(clk), .rst(rst_por), .d(committed_d), .q(committed_q), .mismatch(copy_mismatch[7]));
+    tmr_reg #(.W(4)) toggle_r (.clk(clk), .rst(rst_por), .d(toggle_d), .q(toggle_q), .mismatch(copy_mismatch[8]));
+
+    assign ring_write_enable = ring_write;
+    assign ring_write_address = ring_address;
+    assign ring_write_data = tail_q;
+    assign ring_read_address = ring_read;
+    assign commit_gray = committed_q;
+    assign rx_toggle = toggle_q[3];
+
+    // the single data path follows the vote of the copies' decisions
+    wire accepted;
+
+    tmr_vote #(.W(1)) accept_vote (.a(accept[0]), .b(accept[1]), .c(accept[2]), .y(accepted));
+
+    ingress_key key (
+        .clk(clk), .rst(rst),
+        .rx_byte(rx_byte), .start(start0), .take(take0), .count(count_q[10:0]), .accepted(accepted),
+        .accept(accept), .done(hash_done), .bucket0(bucket0), .bucket1(bucket1), .fingerprint(fingerprint),
+        .mismatch(key_mismatch)
+    );
+
+    // events from copy 0; an overflow is a frame that passes the other checks but is not
+    // accepted
+    always @(posedge clk) begin
+        frame_events[0] <= ending0 && !error0 && length_ok0 && !fcs_ok;
+        frame_events[1] <= ending0 && !error0 && !length_ok0;
+        frame_events[2] <= ending0 && error0;
+        frame_events[3] <= ending0 && !error0 && length_ok0 && fcs_ok && !accepted;
+        // the stamp copies may differ for a cycle after a capture, as voters behind a
+        // synchronizer do, so that cycle is not counted
+        stamp_fresh <= start0;
+        mismatch <= (|copy_mismatch[9:3]) || (|copy_mismatch[1:0]) || (copy_mismatch[2] && !stamp_fresh) ||
+                    key_mismatch;
+    end
+
+    // frame check sequence, compared a cycle behind the bytes in time for the checks
+    ingress_crc #(.W(32), .POLY(32'hEDB88320)) fcs_step (.crc(fcs), .data(rx_byte), .next(fcs_next));
+
+    always @(posedge clk) begin
+        if (start0) fcs <= 32'hFFFFFFFF;
+        else if (take0) fcs <= fcs_next;
+        fcs_ok <= fcs == FCS_RESIDUE;
+    end
+
+    // word assembly; the first byte of a word clears the others, so bytes above the last
+    // one of a frame stay zero
+    reg [63:0] assembly;
+    wire [2:0] lane = count_q[2:0];
+
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : lanes
+            always @(posedge clk)
+                if (take0 && lane == b) assembly[b*8 +: 8] <= rx_byte;
+                else if (start0 || (take0 && lane == 3'd0)) assembly[b*8 +: 8] <= 8'd0;
+        end
+    endgenerate
+
+    // The stamp is converted from gray once per frame, over two cycles, because it holds
+    // from the cycle after the SFD until the next SFD: first each bit's XOR up to the top
+    // of its byte, then the parities of the bytes above it.
+    reg [31:0] stamp_partial;
+    reg [31:0] stamp_binary;
+
+    integer i;
+    always @(posedge clk)
+        for (i = 0; i < 32; i = i + 1) begin
+            stamp_partial[i] <= ^(stamp_q[8 * (i / 8) +: 8] >> (i % 8));
+            stamp_binary[i] <= stamp_partial[i] ^ ^(parities(stamp_partial) >> (i / 8 + 1));
+        end
+
+    function [3:0] parities;
+        input [31:0] partial;
+        integer n;
+        begin
+            for (n = 0; n < 4; n = n + 1)
+                parities[n] = partial[8 * n];
+        end
+    endfunction
+
+    // the H0 word waits in a register that is zero except until its write, and H1 and H2
+    // come straight from the hashes, which hold until the next acceptance
+    wire [2:0]  commit0 = commit_state_q[2:0];
+    reg  [63:0] head_word;
+
+    always @(posedge clk)
+        if (rst[0] || commit0 == COMMIT_HASH) head_word <= 64'd0;
+        else if (accepted) head_word <= {18'd0, PORT, count_q[10:4] - 7'd1, count_q[3:0], stamp_binary};
+
+    wire [63:0] h1 = {fingerprint[27:0], bucket1, bucket0};
+    wire [63:0] h2 = {32'd0, fingerprint[59:28]};
+    wire [63:0] hash_word = (commit0 == COMMIT_H1 ? h1 : 64'd0) | (commit0 == COMMIT_H2 ? h2 : 64'd0);
+
+    // FIFO write a cycle after the decision, so the encoder starts from a register and
+    // the address and enable from votes of the copies' registers
+    reg [63:0] store_data;
+
+    always @(posedge clk)
+        store_data <= word0 ? assembly : head_word | hash_word;
+
+    secded_enc #(.K(64)) store_encode (.data(store_data), .code(write_code));
+
+    tmr_vote #(.W(10)) address_vote (.a(store_address[9:0]), .b(store_address[19:10]), .c(store_address[29:20]),
+                                     .y(write_address));
+    tmr_vote #(.W(1)) store_vote (.a(store[0]), .b(store[1]), .c(store[2]), .y(write_enable));
+
+endmodule

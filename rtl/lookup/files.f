@@ -1,0 +1,7 @@
+rtl/lookup/flow_lookup.v
+rtl/lookup/lookup_client.v
+rtl/lookup/lookup_engine.v
+rtl/lookup/lookup_decoder.v
+rtl/lookup/lookup_request_ram.v
+rtl/lookup/lookup_event_cross.v
+rtl/lookup/zbt_io.v

@@ -1,0 +1,540 @@
+module lookup_client (
+    input  wire          core_clk,
+    input  wire [2:0]    core_rst_por,
+    input  wire [2:0]    core_rst,
+
+    input  wire [7:0]    header_valid,
+    // the zero fields of H0 and H2, and the port field of H0, are fixed by the format
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [1727:0] header_code,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire [7:0]    header_take,
+
+    output wire [7:0]    ticket_valid,
+    output wire [575:0]  ticket_code,
+    input  wire [7:0]    ticket_take,
+
+    // the ticket is data and is built once, from copy 0 of the configuration
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [11:0]   cfg_default_action,
+    input  wire [11:0]   cfg_error_action,
+    input  wire [395:0]  cfg_trunc_length,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    input  wire          host_valid,
+    input  wire          host_write,
+    input  wire [18:0]   host_index,
+    input  wire [63:0]   host_data,
+    output wire          host_ready,
+    output reg           host_done,
+    output reg  [63:0]   host_read_data,
+    output reg           host_read_error,
+    output wire          table_ready,
+
+    // request queue, write side
+    output wire          request_write_enable,
+    output wire [4:0]    request_write_address,
+    output wire [71:0]   request_write_code,
+    output wire [14:0]   request_write_pointer,
+    input  wire [14:0]   request_read_pointer,
+
+    // answer queue, read side
+    output wire          answer_read_enable,
+    output wire [5:0]    answer_read_address,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [35:0]   answer_read_code,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire          answer_read_uncorrectable,
+    output wire [5:0]    answer_scrub_low,
+    output wire [5:0]    answer_scrub_high,
+    output wire [20:0]   answer_read_pointer,
+    input  wire [20:0]   answer_write_pointer,
+
+    input  wire [2:0]    sram_table_ready,
+    input  wire [8:0]    sram_reset_status,
+    input  wire [71:0]   host_read_code,
+
+    output reg  [4:0]    events,
+    output wire          ecc_corrected,
+    output wire          ecc_uncorrectable,
+    output wire          mismatch
+);
+
+    localparam [1:0] ISSUE_IDLE = 2'd0, ISSUE_TAKE = 2'd1, ISSUE_SECOND = 2'd2;
+    localparam [1:0] DONE_IDLE = 2'd0, DONE_WAIT = 2'd1, DONE_DECIDE = 2'd2, DONE_APPLY = 2'd3;
+    // both RAMs hold their output one cycle before the decoder
+    localparam RAM_LATENCY = 3;
+    localparam RW = 4 * RAM_LATENCY;
+    localparam [3:0] LIST_DEPTH = 4'd8;
+
+    function [4:0] gray5;
+        input [4:0] value;
+        gray5 = value ^ (value >> 1);
+    endfunction
+
+    function [4:0] binary5;
+        input [4:0] gray;
+        integer i;
+        begin
+            binary5[4] = gray[4];
+            for (i = 3; i >= 0; i = i - 1) binary5[i] = binary5[i + 1] ^ gray[i];
+        end
+    endfunction
+
+    function [6:0] gray7;
+        input [6:0] value;
+        gray7 = value ^ (value >> 1);
+    endfunction
+
+    function [6:0] binary7;
+        input [6:0] gray;
+        integer i;
+        begin
+            binary7[6] = gray[6];
+            for (i = 5; i >= 0; i = i - 1) binary7[i] = binary7[i + 1] ^ gray[i];
+        end
+    endfunction
+
+    function [2:0] round_robin;
+        input [7:0] eligible;
+        input [2:0] start;
+        integer i;
+        reg [2:0] k;
+        reg found;
+        begin
+            round_robin = start;
+            found = 1'b0;
+            for (i = 0; i < 8; i = i + 1) begin
+                k = start + i[2:0];
+                if (!found && eligible[k]) begin
+                    round_robin = k;
+                    found = 1'b1;
+                end
+            end
+        end
+    endfunction
+
+    function [2:0] lowest;
+        input [7:0] candidates;
+        integer i;
+        begin
+            lowest = 3'd0;
+            for (i = 7; i >= 0; i = i - 1)
+                if (candidates[i]) lowest = i[2:0];
+        end
+    endfunction
+
+    // triplicated state
+    wire [29:0]  request_pointer_q;   // write pointer, its gray code
+    wire [41:0]  answer_pointer_q;    // read pointer, its gray code
+    wire [23:0]  tag_q;
+    wire [5:0]   epoch_q;
+    wire [26:0]  issue_q;             // state, host, port, round robin
+    wire [116:0] list_q;              // entries, head, count
+    wire [215:0] ring_q;              // per port: tail, done, head
+    wire [23:0]  held_q;
+    wire [14:0]  pick_q;              // answer waiting, refill chosen a cycle ahead: port, valid
+    wire [23:0]  head_tag_q;
+    wire [35:0]  seen_q;              // crossed pointers in binary: answer write, request read
+    wire [23:0]  credit_q;
+    wire [3*RW-1:0] refill_q;         // per read in flight: port, valid
+    wire [26:0]  done_q;              // state, wait, lost, nonempty, host, port
+    // only copy 0 steers the ticket write and host_done
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [20:0]  apply_q;             // lookup, host, ticket slot
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [2:0]   busy_q;
+    reg  [29:0]  request_pointer_d;
+    reg  [41:0]  answer_pointer_d;
+    reg  [23:0]  tag_d;
+    reg  [5:0]   epoch_d;
+    reg  [26:0]  issue_d;
+    reg  [116:0] list_d;
+    reg  [215:0] ring_d;
+    reg  [23:0]  held_d;
+    reg  [14:0]  pick_d;
+    reg  [23:0]  head_tag_d;
+    reg  [35:0]  seen_d;
+    reg  [23:0]  credit_d;
+    reg  [3*RW-1:0] refill_d;
+    reg  [26:0]  done_d;
+    reg  [20:0]  apply_d;
+    reg  [2:0]   busy_d;
+
+    wire [14:0] request_read_synced;
+    wire [20:0] answer_write_synced;
+    wire [11:0] status_synced;
+    tmr_sync #(.W(5)) request_read_sync (.clk(core_clk), .rst(core_rst_por), .d(request_read_pointer), .q(request_read_synced));
+    tmr_sync #(.W(7)) answer_write_sync (.clk(core_clk), .rst(core_rst_por), .d(answer_write_pointer), .q(answer_write_synced));
+    tmr_sync #(.W(4)) status_sync (.clk(core_clk), .rst(core_rst_por),
+        .d({sram_table_ready[2], sram_reset_status[6 +: 3], sram_table_ready[1], sram_reset_status[3 +: 3],
+            sram_table_ready[0], sram_reset_status[0 +: 3]}),
+        .q(status_synced));
+
+    // ticket length and kind of an action; an action of 0 cannot come from an entry, only
+    // from a register, and is taken as quarantine
+    function [12:0] verdict_of;
+        input [3:0] action;
+        reg [3:0] offset;
+        begin
+            offset = action - 4'd4;
+            verdict_of = action == 4'd1 ? 13'd0 :
+                         action == 4'd2 ? 13'd1 :
+                         action == 4'd0 || action == 4'd3 ? 13'd3 :
+                         {cfg_trunc_length[11*offset +: 11], 2'd2};
+        end
+    endfunction
+
+    // the miss and error verdicts are prepared ahead from the configuration
+    reg [12:0] default_verdict, error_verdict;
+    always @(posedge core_clk) begin
+        default_verdict <= verdict_of(cfg_default_action[3:0]);
+        error_verdict <= verdict_of(cfg_error_action[3:0]);
+    end
+
+    // ticket store: the frame's H0 codeword waits in its slot and becomes the ticket
+    wire         ticket_write_enable, ticket_read_enable;
+    wire [4:0]   ticket_write_address, ticket_read_address;
+    wire [71:0]  ticket_write_code;
+    wire [71:0]  ticket_read_code;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire         ticket_read_valid, ticket_read_uncorrectable;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire         ticket_mismatch;
+
+    ecc_ram #(.K(64), .AW(5), .OUTPUT_REGISTER(1)) tickets (
+        .clk(core_clk), .rst(core_rst),
+        .write_enable(ticket_write_enable), .write_address(ticket_write_address), .write_code(ticket_write_code),
+        .read_enable(ticket_read_enable), .read_address(ticket_read_address),
+        .read_valid(ticket_read_valid), .read_code(ticket_read_code), .read_uncorrectable(ticket_read_uncorrectable),
+        .corrected_event(ecc_corrected), .uncorrectable_event(ecc_uncorrectable), .mismatch(ticket_mismatch)
+    );
+
+    // data registers
+    reg  [71:0] second_word;
+    reg  [71:0] ticket_head [0:7];
+    reg  [71:0] decided_h0;
+    reg  [14:0] decided_fields;       // miss, error, length, kind
+    reg  [63:0] decided_host_data;
+    reg         decided_host_error;
+    reg  [4:0]  decided_events;
+
+    // copy 0 decisions that steer the data path
+    wire        take_host, take_header, second_step, refill_load, apply_step;
+    wire [2:0]  take_port, refill_port, apply_port;
+    wire [4:0]  take_slot, apply_slot;
+    wire [7:0]  take_tag;
+    wire        decide_step;
+    wire [14:0] decide_fields;
+    wire        decide_host_error;
+    wire [4:0]  decide_events;
+    wire [4:0]  request_address;
+
+    wire [7:0]  answer_tag = answer_read_code[7:0];
+    wire [1:0]  answer_kind = answer_read_code[9:8];
+    wire [3:0]  answer_action = answer_read_code[13:10];
+    wire        answer_miss = answer_read_code[14];
+    wire        answer_error = answer_read_code[15];
+    wire        answer_bad = answer_read_uncorrectable || answer_kind == 2'd3;
+
+    genvar c, p;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : copy
+            wire [4:0]   write_pointer = request_pointer_q[c*10 +: 5];
+            wire [6:0]   read_pointer = answer_pointer_q[c*14 +: 7];
+            wire [7:0]   tag = tag_q[c*8 +: 8];
+            wire [1:0]   epoch_seen = epoch_q[c*2 +: 2];
+            wire [1:0]   issue_state = issue_q[c*9 + 7 +: 2];
+            wire         grant_host = issue_q[c*9 + 6];
+            wire [2:0]   grant_port = issue_q[c*9 + 3 +: 3];
+            wire [2:0]   rotation = issue_q[c*9 +: 3];
+            wire [31:0]  entries = list_q[c*39 + 7 +: 32];
+            wire [2:0]   list_head = list_q[c*39 + 4 +: 3];
+            wire [3:0]   list_count = list_q[c*39 +: 4];
+            wire [71:0]  rings = ring_q[c*72 +: 72];
+            wire [7:0]   held = held_q[c*8 +: 8];
+            wire         picked = pick_q[c*5];
+            wire [2:0]   picked_port = pick_q[c*5 + 1 +: 3];
+            wire         answer_waiting = pick_q[c*5 + 4];
+            wire [7:0]   head_tag = head_tag_q[c*8 +: 8];
+            wire [RW-1:0] refill = refill_q[c*RW +: RW];
+            wire [1:0]   done_state = done_q[c*9 + 7 +: 2];
+            wire         done_wait = done_q[c*9 + 6];
+            wire         done_lost = done_q[c*9 + 5];
+            wire         done_nonempty = done_q[c*9 + 4];
+            wire         done_host = done_q[c*9 + 3];
+            wire [2:0]   done_port = done_q[c*9 +: 3];
+            wire         host_busy = busy_q[c];
+
+            wire         sram_ready = status_synced[c*4 + 3];
+            wire         sram_in_reset = status_synced[c*4 + 2];
+            wire [1:0]   sram_epoch = status_synced[c*4 +: 2];
+            // lookups outstanding at an sram_clk reset are answered here as lost
+            wire         sram_down = sram_in_reset || sram_epoch != epoch_seen;
+
+            wire [4:0]   queued = write_pointer - seen_q[c*12 +: 5];
+            wire [6:0]   answer_pointer = seen_q[c*12 + 5 +: 7];
+
+            wire [7:0] in_flight, ring_done_equal, credit;
+            wire [7:0] credit_held = credit_q[c*8 +: 8];
+            integer q;
+            wire [2:0] ring_done [0:7];
+            wire [2:0] ring_tail [0:7];
+            wire [2:0] ring_first [0:7];
+            for (p = 0; p < 8; p = p + 1) begin : port
+                assign ring_first[p] = rings[9*p +: 3];
+                assign ring_done[p] = rings[9*p + 3 +: 3];
+                assign ring_tail[p] = rings[9*p + 6 +: 3];
+                assign ring_done_equal[p] = ring_first[p] == ring_done[p];
+                assign credit[p] = ring_tail[p] - ring_first[p] != 3'd4;
+                reg busy;
+                integer r;
+                always @* begin
+                    busy = 1'b0;
+                    for (r = 0; r < RAM_LATENCY; r = r + 1)
+                        if (refill[4*r] && refill[4*r + 1 +: 3] == p) busy = 1'b1;
+                end
+                assign in_flight[p] = busy;
+            end
+
+            // request issue: choose, take the header or the host access, write the second word
+            wire       open = issue_state == ISSUE_IDLE && list_count != LIST_DEPTH && queued != 5'd16 &&
+                              sram_ready && !sram_down;
+            wire       pick_host = open && host_valid && !host_busy;
+            wire [7:0] eligible = header_valid & credit_held;
+            // the header's H0 write must not meet the ticket write of a completion
+            wire       pick_header = open && !pick_host && |eligible && !(done_state == DONE_WAIT && !done_wait);
+            wire [2:0] chosen = round_robin(eligible, rotation);
+            wire       taking = issue_state == ISSUE_TAKE;
+            wire       took = taking && (grant_host ? host_valid : header_valid[grant_port]);
+            wire       took_header = took && !grant_host;
+            wire       second = issue_state == ISSUE_SECOND;
+
+            // completion: answer or lost lookup, read, wait, decide, write the ticket;
+            // the list and the ring move at the decision, so the next read overlaps the write
+            wire [3:0] head_entry = entries[4*list_head +: 4];
+            wire       ready_to_start = done_state == DONE_IDLE || done_state == DONE_APPLY;
+            // a refill chosen a cycle ahead has the ticket read port first
+            wire       lost_start = ready_to_start && !picked && sram_down && list_count != 4'd0;
+            wire       pop_start = ready_to_start && !picked && !sram_down && answer_waiting;
+            wire       start = lost_start || pop_start;
+            wire       deciding = done_state == DONE_DECIDE;
+
+            wire       tag_hit = answer_tag == head_tag;
+            wire       kind_ok = done_host ? answer_kind == 2'd1 || answer_kind == 2'd2 : answer_kind == 2'd0;
+            wire       match = !done_lost && done_nonempty && !answer_bad && tag_hit && kind_ok;
+            wire       error_apply = !done_lost && done_nonempty && (answer_bad || (tag_hit && !kind_ok));
+            wire       apply = done_lost || match || error_apply;
+            wire       pop = deciding && apply;
+            wire       push = took;
+            wire [2:0] slot_free = list_head + list_count[2:0];
+
+            // ticket heads, the port chosen a cycle ahead; a slot written in the cycle of
+            // the choice is read only in the next one, so it reads back the new ticket
+            wire       refill_go = picked;
+            wire [2:0] refill_next = picked_port;
+            wire [7:0] candidates = ~held & ~ring_done_equal & ~in_flight & ~(picked ? 8'd1 << picked_port : 8'd0);
+            wire       refill_arrives = refill[RW - 4];
+            wire [2:0] refill_arriving = refill[RW - 3 +: 3];
+            wire [7:0] taken = ticket_take & held;
+
+            always @* begin
+                request_pointer_d[c*10 +: 10] = {gray5(write_pointer + {4'd0, second}), write_pointer + {4'd0, second}};
+                answer_pointer_d[c*14 +: 14] = {gray7(read_pointer + {6'd0, pop_start}), read_pointer + {6'd0, pop_start}};
+                tag_d[c*8 +: 8] = tag + {7'd0, took};
+                epoch_d[c*2 +: 2] = !sram_in_reset && list_count == 4'd0 && done_state == DONE_IDLE ? sram_epoch : epoch_seen;
+
+                issue_d[c*9 +: 9] = {issue_state, grant_host, grant_port, rotation};
+                if (pick_host || pick_header)
+                    issue_d[c*9 +: 9] = {ISSUE_TAKE, pick_host, pick_host ? grant_port : chosen,
+                                         pick_host ? rotation : chosen + 3'd1};
+                else if (taking)
+                    issue_d[c*9 + 7 +: 2] = took ? ISSUE_SECOND : ISSUE_IDLE;
+                else if (second)
+                    issue_d[c*9 + 7 +: 2] = ISSUE_IDLE;
+
+                list_d[c*39 +: 39] = {entries, list_head + {2'd0, pop}, list_count + {3'd0, push} - {3'd0, pop}};
+                for (q = 0; q < 8; q = q + 1)
+                    if (push && slot_free == q[2:0])
+                        list_d[c*39 + 7 + 4*q +: 4] = {grant_host, grant_port};
+
+                done_d[c*9 +: 9] = {done_state, done_wait, done_lost, done_nonempty, done_host, done_port};
+                if (start)
+                    done_d[c*9 +: 9] = {DONE_WAIT, RAM_LATENCY > 2, lost_start, list_count != 4'd0, head_entry};
+                else if (done_state == DONE_WAIT)
+                    done_d[c*9 + 6 +: 3] = done_wait ? {DONE_WAIT, 1'b0} : {DONE_DECIDE, 1'b0};
+                else if (deciding)
+                    done_d[c*9 + 7 +: 2] = DONE_APPLY;
+                else
+                    done_d[c*9 + 7 +: 2] = DONE_IDLE;
+                apply_d[c*7 +: 7] = deciding ? {apply && !done_host, apply && done_host, done_port, ring_done[done_port][1:0]} :
+                                               7'd0;
+                busy_d[c] = (took && grant_host) || (host_busy && !(pop && done_host));
+
+                held_d[c*8 +: 8] = (held & ~taken) | (refill_arrives ? 8'd1 << refill_arriving : 8'd0);
+                refill_d[c*RW +: RW] = {refill[0 +: RW - 4], refill_next, refill_go};
+                // a start is never followed by another in the next cycle, so the flag may
+                // lag a pop by a cycle
+                pick_d[c*5 +: 5] = {read_pointer != answer_pointer, lowest(candidates), |candidates};
+                // the answer's tag is compared with a copy of the head tag taken while the
+                // read is under way; pushes move the tag and the count together
+                head_tag_d[c*8 +: 8] = tag - {4'd0, list_count};
+                // a take is never chosen in the two cycles after the previous one, and ticket
+                // takes only add credit, so credit may lag the ring by a cycle
+                credit_d[c*8 +: 8] = credit;
+                seen_d[c*12 +: 12] = {binary7(answer_write_synced[c*7 +: 7]), binary5(request_read_synced[c*5 +: 5])};
+
+                ring_d[c*72 +: 72] = rings;
+                for (q = 0; q < 8; q = q + 1) begin
+                    ring_d[c*72 + 9*q +: 3] = ring_first[q] + {2'd0, taken[q]};
+                    ring_d[c*72 + 9*q + 3 +: 3] = ring_done[q] + {2'd0, pop && !done_host && done_port == q[2:0]};
+                    ring_d[c*72 + 9*q + 6 +: 3] = ring_tail[q] + {2'd0, took_header && grant_port == q[2:0]};
+                end
+            end
+
+            if (c == 0) begin : steer
+                wire       error_bit = done_lost || error_apply || (match && answer_error);
+                wire       miss_bit = match && !answer_error && answer_miss;
+                wire [12:0] verdict = error_bit ? error_verdict : miss_bit ? default_verdict : verdict_of(answer_action);
+
+                assign take_host = took && grant_host;
+                assign take_header = took_header;
+                assign take_port = grant_port;
+                assign take_slot = {grant_port, ring_tail[grant_port][1:0]};
+                assign take_tag = tag;
+                assign second_step = second;
+                assign request_address = {write_pointer[3:0], second};
+                assign refill_load = refill_arrives;
+                assign refill_port = refill_arriving;
+                assign apply_step = apply_q[6];
+                assign apply_port = apply_q[4:2];
+                assign apply_slot = apply_q[4:0];
+                assign decide_step = deciding;
+                assign decide_fields = {miss_bit, error_bit, verdict};
+                assign decide_host_error = done_lost || error_apply || (match && answer_error) ||
+                                           (match && answer_kind == 2'd1 && ^host_read_code);
+                assign decide_events = {!done_lost && !apply,
+                                        !done_host && done_lost,
+                                        !done_host && ((match && answer_error) || error_apply),
+                                        !done_host && miss_bit,
+                                        !done_host && (match || error_apply)};
+
+                // quiet from the first cycle of a reset, before the state has been cleared
+                assign header_take = took_header && !core_rst[0] ? 8'd1 << grant_port : 8'd0;
+                assign host_ready = taking && grant_host && !core_rst[0];
+                assign table_ready = sram_ready;
+                wire read_h0 = start && list_count != 4'd0 && !head_entry[3];
+                assign ticket_read_enable = read_h0 || refill_go;
+                assign ticket_read_address = refill_go ? {refill_next, ring_first[refill_next][1:0]} :
+                                                         {head_entry[2:0], ring_done[head_entry[2:0]][1:0]};
+                assign answer_read_enable = pop_start;
+                assign answer_read_address = read_pointer[5:0];
+                assign answer_scrub_low = read_pointer[5:0];
+                assign answer_scrub_high = answer_pointer[5:0];
+                assign ticket_valid = core_rst[0] ? 8'd0 : held;
+            end
+        end
+    endgenerate
+
+    // header select as an and-or over a one-hot grant; the bits that the header format
+    // fixes (zero fields, and H0's port field) are not carried through it
+    wire [7:0] take_onehot = 8'd1 << take_port;
+    reg  [71:0] chosen_h0, chosen_h1, chosen_h2;
+    integer h;
+    always @* begin
+        chosen_h0 = 72'd0;
+        chosen_h1 = 72'd0;
+        chosen_h2 = 72'd0;
+        for (h = 0; h < 8; h = h + 1) begin
+            chosen_h0 = chosen_h0 | ({header_code[216*h + 64 +: 8], 21'd0, header_code[216*h +: 43]} & {72{take_onehot[h]}});
+            chosen_h1 = chosen_h1 | (header_code[216*h + 72 +: 72] & {72{take_onehot[h]}});
+            chosen_h2 = chosen_h2 | ({header_code[216*h + 208 +: 8], 32'd0, header_code[216*h + 144 +: 32]} & {72{take_onehot[h]}});
+        end
+        chosen_h0[45:43] = take_port;
+    end
+
+    // request words: w0 at even addresses, w1 with tag and kind at odd ones
+    wire [71:0]  host_code, index_code, tag_code;
+    secded_enc #(.K(64)) host_encode (.data(host_data), .code(host_code));
+    secded_enc #(.K(64)) index_encode (.data({45'd0, host_index}), .code(index_code));
+    secded_enc #(.K(64)) tag_encode (.data({22'd0, take_host ? (host_write ? 2'd2 : 2'd1) : 2'd0, take_tag, 32'd0}),
+                                     .code(tag_code));
+
+    always @(posedge core_clk)
+        if (take_host || take_header)
+            second_word <= (take_host ? index_code : chosen_h2) ^ tag_code;
+
+    assign request_write_enable = take_host || take_header || second_step;
+    assign request_write_address = request_address;
+    assign request_write_code = second_step ? second_word : take_host ? host_code : chosen_h1;
+    assign request_write_pointer = {request_pointer_q[20 + 5 +: 5], request_pointer_q[10 + 5 +: 5], request_pointer_q[5 +: 5]};
+    assign answer_read_pointer = {answer_pointer_q[28 + 7 +: 7], answer_pointer_q[14 + 7 +: 7], answer_pointer_q[7 +: 7]};
+
+    // the ticket is H0 with port bits swapped for the verdict, applied to the codeword directly
+    wire [71:0] delta_code;
+    secded_enc #(.K(64)) delta_encode (.data({6'd0, decided_fields, 43'd0} ^ {18'd0, apply_port, 43'd0}), .code(delta_code));
+
+    // H0 is written one cycle after the take, in the cycle of the second request word;
+    // a header is not chosen when that cycle would carry a ticket write
+    reg         h0_pending;
+    reg  [4:0]  h0_slot;
+    reg  [71:0] h0_code;
+    always @(posedge core_clk) begin
+        h0_pending <= take_header && !core_rst[0];
+        h0_slot <= take_slot;
+        h0_code <= chosen_h0;
+    end
+
+    assign ticket_write_enable = h0_pending || apply_step;
+    assign ticket_write_address = h0_pending ? h0_slot : apply_slot;
+    assign ticket_write_code = h0_pending ? h0_code : decided_h0 ^ delta_code;
+
+    always @(posedge core_clk) begin
+        if (decide_step) begin
+            decided_h0 <= ticket_read_code;
+            decided_fields <= decide_fields;
+            decided_host_data <= host_read_code[63:0];
+            decided_host_error <= decide_host_error;
+        end
+        if (refill_load) ticket_head[refill_port] <= ticket_read_code;
+    end
+
+    always @(posedge core_clk) begin
+        host_done <= apply_q[5] && !core_rst[0];
+        host_read_data <= decided_host_data;
+        host_read_error <= decided_host_error;
+        decided_events <= decide_step ? decide_events : 5'd0;
+        events <= core_rst[0] ? 5'd0 : decided_events;
+    end
+
+    genvar t;
+    generate
+        for (t = 0; t < 8; t = t + 1) begin : ticket_out
+            assign ticket_code[72*t +: 72] = ticket_head[t];
+        end
+    endgenerate
+
+    wire [16:0] copy_mismatch;
+    tmr_reg #(.W(10)) request_pointer_r (.clk(core_clk), .rst(core_rst_por), .d(request_pointer_d), .q(request_pointer_q), .mismatch(copy_mismatch[0]));
+    tmr_reg #(.W(14)) answer_pointer_r (.clk(core_clk), .rst(core_rst_por), .d(answer_pointer_d), .q(answer_pointer_q), .mismatch(copy_mismatch[1]));
+    tmr_reg #(.W(8)) tag_r (.clk(core_clk), .rst(core_rst_por), .d(tag_d), .q(tag_q), .mismatch(copy_mismatch[2]));
+    tmr_reg #(.W(2)) epoch_r (.clk(core_clk), .rst(core_rst_por), .d(epoch_d), .q(epoch_q), .mismatch(copy_mismatch[3]));
+    tmr_reg #(.W(9)) issue_r (.clk(core_clk), .rst(core_rst), .d(issue_d), .q(issue_q), .mismatch(copy_mismatch[4]));
+    tmr_reg #(.W(39)) list_r (.clk(core_clk), .rst(core_rst), .d(list_d), .q(list_q), .mismatch(copy_mismatch[5]));
+    tmr_reg #(.W(72)) ring_r (.clk(core_clk), .rst(core_rst), .d(ring_d), .q(ring_q), .mismatch(copy_mismatch[6]));
+    tmr_reg #(.W(12)) seen_r (.clk(core_clk), .rst(core_rst_por), .d(seen_d), .q(seen_q), .mismatch(copy_mismatch[15]));
+    tmr_reg #(.W(8)) credit_r (.clk(core_clk), .rst(core_rst), .d(credit_d), .q(credit_q), .mismatch(copy_mismatch[16]));
+    tmr_reg #(.W(5)) pick_r (.clk(core_clk), .rst(core_rst), .d(pick_d), .q(pick_q), .mismatch(copy_mismatch[13]));
+    tmr_reg #(.W(8)) head_tag_r (.clk(core_clk), .rst(core_rst), .d(head_tag_d), .q(head_tag_q), .mismatch(copy_mismatch[14]));
+    tmr_reg #(.W(8)) held_r (.clk(core_clk), .rst(core_rst), .d(held_d), .q(held_q), .mismatch(copy_mismatch[7]));
+    tmr_reg #(.W(RW)) refill_r (.clk(core_clk), .rst(core_rst), .d(refill_d), .q(refill_q), .mismatch(copy_mismatch[8]));
+    tmr_reg #(.W(9)) done_r (.clk(core_clk), .rst(core_rst), .d(done_d), .q(done_q), .mismatch(copy_mismatch[9]));
+    tmr_reg #(.W(7)) apply_r (.clk(core_clk), .rst(core_rst), .d(apply_d), .q(apply_q), .mismatch(copy_mismatch[10]));
+    tmr_reg #(.W(1)) busy_r (.clk(core_clk), .rst(core_rst), .d(busy_d), .q(busy_q), .mismatch(copy_mismatch[11]));
+    assign copy_mismatch[12] = ticket_mismatch;
+    // each register's disagreement is held a cycle before the unit's or
+    reg [16:0] mismatch_held;
+    always @(posedge core_clk) mismatch_held <= copy_mismatch;
+    assign mismatch = |mismatch_held;
+
+endmodule

@@ -1,0 +1,56 @@
+#!/bin/sh
+# Builds the testbench against altered copies of the buffer RTL. Each line of
+# the table names a file, a line fragment, its replacement and the test that
+# must fail on it, separated by @. The run fails if a fragment is missing or a test passes.
+set -u
+root=$(git rev-parse --show-toplevel)
+out=${BUILD:-$root/build}/unit/buffer/mutants
+mkdir -p "$out"
+status=0
+number=0
+
+while IFS='@' read -r file fragment replacement test; do
+    [ -z "$file" ] && continue
+    number=$((number + 1))
+    dir=$out/$number
+    rm -rf "$dir"
+    mkdir -p "$dir/rtl"
+    cp "$root"/rtl/buffer/*.v "$dir/rtl/"
+    if ! grep -qF -- "$fragment" "$dir/rtl/$file"; then
+        echo "MISSING mutant $number: $fragment"
+        status=1
+        continue
+    fi
+    FRAGMENT=$fragment REPLACEMENT=$replacement python3 -c '
+import os, sys
+path = sys.argv[1]
+text = open(path).read()
+open(path, "w").write(text.replace(os.environ["FRAGMENT"], os.environ["REPLACEMENT"], 1))
+' "$dir/rtl/$file"
+    rtl=$(sed "s|^rtl/buffer/|$dir/rtl/|" "$root/rtl/buffer/files.f")
+    if ! verilator --binary --timing -j "${JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style -I"$root/rtl/common" \
+            --top-module buffer_tb -Mdir "$dir/obj" -o "$dir/Vbuffer_tb" \
+            "$root/tests/unit/buffer/buffer_tb.sv" $rtl "$root"/rtl/common/*.v > "$dir/build.log" 2>&1; then
+        echo "BUILD FAILED mutant $number"
+        status=1
+        continue
+    fi
+    timeout 300 "$dir/Vbuffer_tb" +test="$test" > "$dir/run.log" 2>&1
+    if grep -qx "PASS $test" "$dir/run.log"; then
+        echo "MISSED mutant $number ($file): $test passed"
+        status=1
+    else
+        echo "CAUGHT mutant $number ($file) by $test: $(grep -m1 ERROR "$dir/run.log")"
+    fi
+    rm -rf "$dir/obj"
+done <<'EOF'
+buffer_reader.v@free_c[c] = pass && (!quarantine || trailing);@free_c[c] = pass;@quarantine
+buffer_copy.v@(monitor < stage3_limit)@(monitor < 12'd2048)@reserve_queue
+buffer_copy.v@{8'd0, stored_cells} + {1'b0, cell_reserve}@{8'd0, stored_cells}@reserve_cells
+buffer_copy.v@ticket_trunc - 11'd4@ticket_trunc@truncate
+buffer_reader.v@!CAPTURE && (entry_kind == 2'd0), entry_beats@1'b0, entry_beats@late
+buffer_reserve.v@available_d[c*12 +: 12] = CELLS;@available_d[c*12 +: 12] = free_cells;@flush
+buffer_copy.v@beat_scan_d[c*8 +: 8] = {beat_scan[6:0], beat_scan[7]};@beat_scan_d[c*8 +: 8] = even ? beat_scan : {beat_scan[6:0], beat_scan[7]};@line_rate_65
+buffer_copy.v@(beat_last[p] != last[p])) x[11] = 1'b1;@(beat_last[p] != last[p])) x[11] = 1'b0;@kinds
+EOF
+exit $status

@@ -1,0 +1,52 @@
+ROOT := $(shell git rev-parse --show-toplevel)
+BUILD ?= $(ROOT)/build
+OUT := $(BUILD)/unit/ingress
+HERE := $(ROOT)/tests/unit/ingress
+
+SCENARIOS := frames overflow drain reset rate
+RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/ingress/files.f)) $(wildcard $(ROOT)/rtl/common/*.v)
+SIM := $(ROOT)/sim/ecp5_iddrx1f.v
+BENCH := $(OUT)/obj/Vingress_tb
+
+.PHONY: test reference lint break ooc
+
+test: reference $(BENCH) $(addprefix $(OUT)/,$(addsuffix .meta,$(SCENARIOS)))
+	@status=0; for s in $(SCENARIOS); do \
+	    timeout 300 $(BENCH) +scenario=$$s +vectors=$(OUT)/$$s > $(OUT)/$$s.log 2>&1; \
+	    grep -E "^(rate|$$s):" $(OUT)/$$s.log; \
+	    if grep -qx "PASS $$s" $(OUT)/$$s.log; then echo "PASS $$s"; \
+	    else echo "FAIL $$s, see $(OUT)/$$s.log"; grep -m5 ERROR $(OUT)/$$s.log; status=1; fi; \
+	done; exit $$status
+
+reference:
+	@python3 $(HERE)/ingress_vectors.py --check
+
+$(OUT)/%.meta: $(HERE)/ingress_vectors.py
+	@mkdir -p $(OUT)
+	python3 $(HERE)/ingress_vectors.py $(OUT) $*
+
+$(BENCH): $(HERE)/ingress_tb.sv $(RTL) $(SIM)
+	@mkdir -p $(OUT)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -O2 \
+	    -I$(ROOT)/rtl/common --top-module ingress_tb -Mdir $(OUT)/obj \
+	    $(HERE)/ingress_tb.sv $(RTL) $(SIM) > $(OUT)/build.log 2>&1 || { tail -30 $(OUT)/build.log; exit 1; }
+
+# every scenario must fail when its first expected header is corrupted
+break: $(BENCH) $(addprefix $(OUT)/,$(addsuffix .meta,$(SCENARIOS)))
+	@status=0; for s in $(SCENARIOS); do \
+	    timeout 300 $(BENCH) +scenario=$$s +vectors=$(OUT)/$$s +break > $(OUT)/$$s.break.log 2>&1; \
+	    if grep -qx "PASS $$s" $(OUT)/$$s.break.log; then echo "broken $$s passed"; status=1; \
+	    else echo "broken $$s failed as it must"; fi; \
+	done; exit $$status
+
+lint:
+	cd $(ROOT) && verilator --lint-only -Wall -Irtl/common $$(cat rtl/ingress/files.f) sim/ecp5_iddrx1f.v \
+	    rtl/common/*.v --top-module ingress_port
+
+# out of context, with fabric flops in place of the capture cells
+FREQ ?= 166
+ooc:
+	@mkdir -p $(BUILD)/ingress/ooc
+	echo '`define INGRESS_FABRIC_CAPTURE' > $(BUILD)/ingress/ooc/fabric_capture.vh
+	cd $(ROOT) && scripts/ooc.sh ingress_port $(BUILD)/ingress/ooc $(FREQ) $(BUILD)/ingress/ooc/fabric_capture.vh \
+	    rtl/common/*.v $$(cat rtl/ingress/files.f)

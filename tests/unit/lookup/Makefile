@@ -1,0 +1,47 @@
+ROOT := $(shell git rev-parse --show-toplevel)
+BUILD ?= $(ROOT)/build
+OUT := $(BUILD)/unit/lookup
+
+RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/lookup/files.f)) $(wildcard $(ROOT)/rtl/common/*.v)
+PRIMITIVES := $(ROOT)/sim/ecp5_oddrx1f.v $(ROOT)/sim/ecp5_iddrx1f.v
+BENCH := $(ROOT)/tests/unit/lookup/flow_lookup_tb.v $(ROOT)/tests/unit/lookup/zbt_model.v \
+         $(ROOT)/tests/unit/lookup/secded_reference.c
+TESTS := table_clear slots_and_host_write actions_and_miss uncorrectable_entry decoder_every_bit header_errors \
+         lookup_against_host_write scrub_correction \
+         scrub_against_host_write sweep_period ticket_backpressure maximum_rate paced_rate sram_reset core_reset bus_ownership
+
+.PHONY: test lint ooc mutants clean
+
+test: $(OUT)/tb
+	cd $(OUT) && ./tb > run.log 2>&1; echo "exit $$?" >> $(OUT)/run.log
+	@cat $(OUT)/run.log
+	@grep -q "^exit 0$$" $(OUT)/run.log
+	@grep -q "^RESULT errors=0 " $(OUT)/run.log
+	@! grep -q "^FAIL" $(OUT)/run.log
+	@for name in $(TESTS); do grep -q "^PASS $$name$$" $(OUT)/run.log || { echo "missing PASS $$name"; exit 1; }; done
+
+$(OUT)/tb: $(RTL) $(PRIMITIVES) $(BENCH)
+	mkdir -p $(OUT)
+	verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module flow_lookup_tb -I$(ROOT)/rtl/common --Mdir $(OUT)/obj -o $(OUT)/tb \
+	    $(BENCH) $(RTL) $(PRIMITIVES) > $(OUT)/build.log 2>&1 || { tail -30 $(OUT)/build.log; exit 1; }
+
+lint:
+	cd $(ROOT) && verilator --lint-only -Wall --timescale 1ns/1ps -Irtl/common $(shell cat $(ROOT)/rtl/lookup/files.f) \
+	    rtl/common/*.v sim/ecp5_oddrx1f.v sim/ecp5_iddrx1f.v --top-module flow_lookup
+
+# each broken copy of the RTL must fail its named test; about 15 minutes, outside CI
+mutants:
+	BUILD=$(BUILD) python3 $(ROOT)/tests/unit/lookup/mutants.py
+
+# out of context, with fabric flops in place of the DDR cells; sram_clk aims at 200 MHz,
+# and core_clk (113 MHz) is read from the same report
+FREQ ?= 200
+ooc:
+	@mkdir -p $(BUILD)/lookup/ooc
+	echo '`define LOOKUP_FABRIC_IO' > $(BUILD)/lookup/ooc/fabric_io.vh
+	cd $(ROOT) && scripts/ooc.sh flow_lookup $(BUILD)/lookup/ooc $(FREQ) $(BUILD)/lookup/ooc/fabric_io.vh \
+	    rtl/common/*.v $$(cat rtl/lookup/files.f)
+
+clean:
+	rm -rf $(OUT)

@@ -1,0 +1,104 @@
+`timescale 1ps / 1ps
+module zbt_model #(
+    parameter TCO = 3000
+) (
+    input  wire        clk,
+    input  wire        ce_n,
+    input  wire        we_n,
+    input  wire        adv_ld_n,
+    input  wire [19:0] a,
+    inout  wire [35:0] dq,
+    input  wire        fpga_drive
+);
+
+    reg [35:0] mem [0:(1 << 20) - 1];
+
+    integer reads, writes, edges, busy;
+    integer contention, partial_drive, idle_drive, burst_loads, unknown_pins;
+
+    // pins as they were just before the rising edge
+    reg        pin_ce_n, pin_we_n, pin_adv_ld_n, pin_drive;
+    reg [19:0] pin_a;
+    reg [35:0] pin_dq;
+
+    reg        loaded_valid, loaded_write, previous_valid, previous_write;
+    reg [19:0] loaded_address, previous_address;
+
+    reg        driving;
+    reg [35:0] value;
+    assign dq = driving ? value : 36'bz;
+
+    integer i;
+    initial begin
+        for (i = 0; i < (1 << 20); i = i + 1)
+            mem[i] = {$random, $random} & 36'hFFFFFFFFF;
+        reads = 0; writes = 0; edges = 0; busy = 0;
+        contention = 0; partial_drive = 0; idle_drive = 0; burst_loads = 0; unknown_pins = 0;
+        loaded_valid = 0; previous_valid = 0; loaded_write = 0; previous_write = 0;
+        loaded_address = 0; previous_address = 0;
+        driving = 0; value = 0;
+        // no sample exists before the first falling edge: deselected
+        pin_ce_n = 1; pin_we_n = 1; pin_adv_ld_n = 0; pin_a = 0; pin_dq = 0; pin_drive = 0;
+    end
+
+    always @(negedge clk) begin
+        pin_ce_n <= ce_n;
+        pin_we_n <= we_n;
+        pin_adv_ld_n <= adv_ld_n;
+        pin_a <= a;
+        pin_dq <= dq;
+        pin_drive <= fpga_drive;
+    end
+
+    always @(posedge clk) begin
+        edges = edges + 1;
+
+        // an access loaded two edges ago ends its data phase here; the FPGA must drive
+        // write data and must not drive during read data
+        if (previous_valid && previous_write) begin
+            if (pin_drive !== 1'b1 || ^pin_dq === 1'bx) begin
+                partial_drive = partial_drive + 1;
+                if (partial_drive <= 5) $display("SRAM %0t: write data to %h not driven", $time, previous_address);
+            end
+            mem[previous_address] = pin_dq;
+            writes = writes + 1;
+        end else if (previous_valid) begin
+            reads = reads + 1;
+            if (pin_drive !== 1'b0) begin
+                contention = contention + 1;
+                if (contention <= 5) $display("SRAM %0t: FPGA drives DQ during a read data cycle", $time);
+            end
+        end else if (pin_drive === 1'b1) begin
+            idle_drive = idle_drive + 1;
+            if (idle_drive <= 5) $display("SRAM %0t: FPGA drives DQ in a cycle with no write", $time);
+        end
+
+        previous_valid = loaded_valid;
+        previous_write = loaded_write;
+        previous_address = loaded_address;
+        loaded_valid = 0;
+        loaded_write = 0;
+        if (pin_ce_n === 1'bx || pin_we_n === 1'bx || (pin_ce_n === 1'b0 && ^pin_a === 1'bx)) begin
+            unknown_pins = unknown_pins + 1;
+            if (unknown_pins <= 5) $display("SRAM %0t: unknown level on a control or address pin", $time);
+        end else if (pin_ce_n === 1'b0) begin
+            if (pin_adv_ld_n !== 1'b0) begin
+                burst_loads = burst_loads + 1;
+            end else begin
+                loaded_valid = 1;
+                loaded_write = !pin_we_n;
+                loaded_address = pin_a;
+                busy = busy + 1;
+            end
+        end
+
+        // drive the read data of the access loaded at the last edge
+        if (previous_valid && !previous_write) begin
+            driving <= #TCO 1'b1;
+            value <= #TCO mem[previous_address];
+        end else begin
+            driving <= #TCO 1'b0;
+        end
+    end
+
+endmodule
