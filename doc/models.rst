@@ -6,8 +6,8 @@ checked in two Murphi models before the merge and allocator RTL is written.
 The message model (``model/release.m``) takes each unit's action as one atomic
 step and lets the units interleave in every order. The pipeline model
 (``model/pipeline.m``) steps the copy engine, free list, merge and readers
-together, one core cycle per step, with the stalls and register stages of the
-core decisions. Both are run by ``make model`` in ``model/``, outside CI. The
+together, one core cycle per step, with the stalls and register stages that
+the specification states. Both are run by ``make model`` in ``model/``, outside CI. The
 target builds each model with rumur (one verifier thread), compiles the
 generated C with ``cc -O2 -mcx16 -lpthread`` into ``build/model/``, and runs
 it with a limit of 300 s. It fails when rumur or cc is missing, when a model
@@ -46,9 +46,9 @@ Quarantine count modulus                    2^13            16               16
 
 In the design a frame in the merge path is never much older than
 RELEASE_DELAY, far below the clamp distance. In the message model the oldest
-age equals the clamp distance. The pipeline model needs a frame to
-age past the release delay plus the two cycles between C0 and C2, and a
-released frame younger than the clamp distance, so it uses 4-bit stamps.
+age equals the clamp distance. The pipeline model needs a frame to age past
+the release delay plus the two cycles between C0 and C2, and a released frame
+younger than the clamp distance, so it uses 4-bit stamps.
 
 Message model
 -------------
@@ -177,36 +177,39 @@ Both models check the same properties.
 * Capture order. The cells of kept quarantined frames are passed by both
   readers in one order. The leading reader's cells are queued in a checker
   list, and the lagging reader must pass them in that order.
-* On-time frames. A frame that is first evaluated at C0 (at commit in the
-  message model) with an age at most the release delay is never discarded,
-  unless it is released older than the clamp distance.
+* On-time frames. A frame that is first evaluated at C0 with an age at most
+  the release delay is never discarded, unless it is released older than the
+  clamp distance. In the message model the merge sees a descriptor as soon as
+  it is written, so the age is taken at the write.
 
 Results
 -------
 
-The figures are from the ``make model`` run recorded in the run record of
-this date. Both models found no error, and the whole target took 4 min 42 s
+The figures are from the ``make model`` run kept in the model run record.
+Both models found no error, and the whole target took 4 min 29 s
 with compilation.
 
 ==============  ==========  ===============  ========  ===========
 Model           States      Rules fired      Time      Result
 ==============  ==========  ===============  ========  ===========
-release.m       888,116     12,083,101       129 s     no error
-pipeline.m      198,011     3,936,214        92 s      no error
+release.m       888,116     12,083,101       137 s     no error
+pipeline.m      198,011     3,936,214        86 s      no error
 ==============  ==========  ===============  ========  ===========
 
 The bounds of the pipeline model are tight. With the stall bound at 0 cycles
 the model fails at the first pop after reset, because the prefetch queue
 starts empty, and with the visibility bound at 5 cycles it fails on a
 descriptor written in C2.
+
 In the message model the counts need a modulus of at least twice the cell
 count. With 4 cells a modulus of 8 passes and a modulus of 7 fails.
 
 Decisions
 ---------
 
-The core decisions leave the points below open. The models fix them as
-follows, and the RTL must follow them.
+The specification's rules for the merge, the allocator and the readers leave
+the points below open. The models fix them as follows, and the RTL must follow
+them.
 
 1. The late test compares the two stamps and needs no timebase. The selected
    frame is late when ``(last_released - stamp) mod 2^32`` is at least 1 and
@@ -240,8 +243,8 @@ follows, and the RTL must follow them.
    pointers refilled so far, and admission treats every frame as a
    congestion drop until the refill has pushed all 2,560 pointers. The refill
    holds the push port for 2,560 cycles, longer than a frame takes from
-   admission to its first freed cell, so a reader push could otherwise meet
-   it. The model's refill of 3 cycles is too short to show that meeting.
+   admission to its first freed cell at the default release delay, so a
+   reader push could otherwise meet it. The model's refill of 3 cycles is too short to show that meeting.
 7. The quarantine counts are 13 bits. The other reader has passed cell number
    i when ``(other - i) mod 2^13`` is from 1 to 2^12. The modulus must be at
    least twice the 2,560 cells, so 12 bits would not do.
@@ -253,7 +256,7 @@ follows, and the RTL must follow them.
 10. Admission is decided from the registered counters at least one cycle
     before the frame's first beat. With a registered free list read and a
     prefetch queue of two entries, a pop then stalls the copy engine for at
-    most one cycle, as the core decisions state. A stalled cycle does not
+    most one cycle, as the specification states. A stalled cycle does not
     advance the port rotation.
 11. The monitor reader returns the capture reservation of a discarded
     quarantined frame when it takes the descriptor from the monitor queue.
@@ -265,8 +268,8 @@ follows, and the RTL must follow them.
 Counterexamples
 ---------------
 
-The pipeline model was first written with the literal reading of the core
-decisions: the flush as listed, the age latched at C0 and compared at C2, the
+The pipeline model was first written with the literal reading of the
+specification's rules: the flush as listed, the age latched at C0 and compared at C2, the
 clamp written after C2 from the register's old value, the discard walk
 without the read port, and on-time frames judged at the descriptor write.
 The message model found no error in its first complete run. Each
@@ -288,9 +291,10 @@ No.  Case                                      Failed check                     
 ===  ========================================  =================================  ========  =============================
 
 Case 4 fails first on the checker invariant that ties the count difference
-to the list of cells that one reader is ahead. With that check removed, the same stimulus makes the capture reader free a
-cell that the monitor reader then reads. The test case files give the stimulus
-and outcome at the design's sizes, and the top-level testbench implements them.
+to the list of cells that one reader is ahead. With that check removed, the
+same stimulus makes the capture reader free a cell that the monitor reader
+then reads. The test case files give the stimulus and outcome at the design's
+sizes, and the top-level testbench implements them.
 
 Left out
 --------
@@ -304,12 +308,12 @@ on that rate, because the message model allows any interleaving of steps, but
 the cycle counts of decision 3 are core cycles and must be converted at the
 real rate.
 
-The pipeline model was cut down to stay within 300 s. With 4 cells it
-explored 1,037,860 states in about 335 s, and its liveness check had not
-finished at 600 s. With 3 cells and both frame sizes on both ports it explored
-577,428 states in 221 s before the liveness check. With 3 cells and one frame
-size per port it finishes in 92 s. It has no header older than its admission cycle,
-so late frames come only from copy times and timebase steps, and its refill
-after a flush takes 3 cycles instead of 2,560. The message model holds the
+The pipeline model was cut down to stay within 300 s. With 4 cells and one
+frame size per port it explored 1,037,860 states in about 335 s, and its
+liveness check had not finished at 600 s. With 3 cells and both frame sizes on
+both ports it explored 577,428 states in 221 s before the liveness check. With
+3 cells and one frame size per port it finishes in 86 s. It has no header
+older than its admission cycle, so late frames come only from copy times and
+timebase steps, and its refill after a flush takes 3 cycles instead of 2,560. The message model holds the
 timebase at zero and the counts rebased, as described under Scaling, and
 leaves out the flush.

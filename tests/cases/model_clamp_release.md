@@ -1,6 +1,6 @@
 # Clamp in the cycle of a release
 
-Found by the pipeline model: after a quiet spell the clamp acts in every cycle that follows a timebase step. When it overwrote the stamp that C2 wrote in the same cycle, the last released stamp fell behind the released frame, and an older frame committed afterwards was released out of order.
+The pipeline model showed that a clamp which overwrites the stamp that C2 writes in the same cycle leaves the last released stamp behind the released frame, so that an older frame committed afterwards is released out of order. After a quiet spell the clamp acts in every cycle that follows a timebase step, so such a cycle is common.
 
 **Initial state.** Reset done, buffer empty. The timebase is advanced by the test hook by more than 2^30 ticks with no traffic, so that the clamp holds the last released stamp at now - 2^30.
 

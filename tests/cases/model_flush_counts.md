@@ -1,6 +1,6 @@
 # Flush with the quarantine counts apart
 
-Found by the pipeline model: a flush that kept the readers' quarantine cell counts let them stay unequal, so that after the flush the capture reader freed a cell that the monitor reader had not yet passed.
+The pipeline model showed that a flush that keeps the readers' quarantine cell counts leaves them unequal, so that after the flush the capture reader frees a cell that the monitor reader has not yet passed.
 
 **Initial state.** Reset done, buffer empty, default configuration, capture egress held not ready.
 

@@ -1,6 +1,6 @@
 # Flush between selection and release
 
-Found by the pipeline model: a flush that left the merge decision running let C2 release from a head register that the flush had just cleared.
+The pipeline model showed that a flush that leaves the merge decision running lets C2 release from a head register that the flush has just cleared.
 
 **Initial state.** Reset done, buffer empty, default configuration.
 

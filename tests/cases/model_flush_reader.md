@@ -1,6 +1,6 @@
 # Flush while a reader is inside a frame
 
-Found by the pipeline model: a flush that left the readers running let the monitor reader go on walking a frame whose cells had been put back in the free list, and later push them a second time.
+The pipeline model showed that a flush that leaves the readers running lets the monitor reader go on reading a frame whose cells have been put back in the free list.
 
 **Initial state.** Reset done, buffer empty, default configuration.
 

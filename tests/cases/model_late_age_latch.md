@@ -1,6 +1,6 @@
 # Late test across a timebase step
 
-Found by the pipeline model: with the age latched at C0 and the last released age taken at C2, a frame one tick older than the last released stamp was released instead of discarded whenever the timebase stepped between C0 and C2.
+The pipeline model showed that with the age latched at C0 and the last released age taken at C2, a frame one tick older than the last released stamp is released instead of discarded when the timebase steps between C0 and C2.
 
 **Initial state.** Reset done, buffer empty, release delay set short.
 
