@@ -9,7 +9,7 @@ for name, cell in ctx.cells:
     loc = ctx.getBelLocation(cell.bel)
     outputs = []
     for port_name, port in cell.ports:
-        if port.type == PortType.OUT and port.net is not None:
+        if port.type == PortType.PORT_OUT and port.net is not None:
             outputs.append(port.net.name)
     cells.append({"name": name, "type": cell.type, "bel": ctx.getBelName(cell.bel),
                   "x": loc.x, "y": loc.y, "z": loc.z, "outputs": outputs})

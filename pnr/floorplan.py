@@ -40,7 +40,7 @@ def copy_of(name, cell):
         return int(m.group(1))
     if cell.type == "TRELLIS_FF":
         for port_name, port in cell.ports:
-            if port.type == PortType.OUT and port.net is not None:
+            if port.type == PortType.PORT_OUT and port.net is not None:
                 m = COPY_NET.search(port.net.name)
                 if m:
                     return int(m.group(1))
