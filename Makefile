@@ -16,7 +16,7 @@ SIM_MODELS = $(sort $(wildcard sim/ecp5_*.v)) sim/clocks_sim.v
 
 all: ci
 
-ci: lint unit synth netcheck netcheck-bad pincheck pincheck-bad pack top-test
+ci: lint unit synth netcheck netcheck-bad pincheck pincheck-bad pack planted top-test
 
 $(BUILD)/synth.f: FORCE
 	@mkdir -p $(BUILD)
