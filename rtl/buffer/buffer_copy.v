@@ -81,13 +81,13 @@ module buffer_copy (
     wire [26:0]  grant_q;
     // registers behind ports and events, read through copy 0
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [23:0]  take_q;
+    wire [23:0]  take_q, ticket_select_q, beat_select_q;
     wire [11:0]  descriptor_q;
     wire [53:0]  commit_q;
     wire [41:0]  write_q;
     wire [74:0]  link_q;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [23:0]  ticket_scan_d, beat_scan_d, stage3_port_d, take_d;
+    reg  [23:0]  ticket_scan_d, beat_scan_d, stage3_port_d, take_d, ticket_select_d, beat_select_d;
     reg  [11:0]  stage1_d, done_d, finish_d, descriptor_d;
     reg  [14:0]  stage2_d;
     reg  [50:0]  size_d;
@@ -243,7 +243,9 @@ module buffer_copy (
                 pop_c[c] = !flush && (|grant) && grant_needs;
 
                 ticket_scan_d[c*8 +: 8] = even ? ticket_scan : {ticket_scan[6:0], ticket_scan[7]};
+                ticket_select_d[c*8 +: 8] = ticket_scan_d[c*8 +: 8];
                 beat_scan_d[c*8 +: 8] = {beat_scan[6:0], beat_scan[7]};
+                beat_select_d[c*8 +: 8] = eligible;
                 take_d[c*8 +: 8] = select;
                 stage1_d[c*4 +: 4] = {select_port, select_any};
                 stage2_d[c*5 +: 5] = {ticket_double, stage1_port, stage1_valid && !flush};
@@ -325,12 +327,16 @@ module buffer_copy (
         end
     endgenerate
 
-    wire [14:0] control_mismatch;
+    wire [16:0] control_mismatch;
     tmr_reg #(.W(8), .RESET(8'd1)) ticket_scan_r (.clk(clk), .rst(rst), .d(ticket_scan_d), .q(ticket_scan_q), .mismatch(control_mismatch[0]));
     tmr_reg #(.W(8), .RESET(8'd1)) beat_scan_r (.clk(clk), .rst(rst), .d(beat_scan_d), .q(beat_scan_q), .mismatch(control_mismatch[1]));
     tmr_reg #(.W(8))  take_r (.clk(clk), .rst(rst), .d(take_d), .q(take_q), .mismatch(control_mismatch[2]));
     tmr_reg #(.W(4))  stage1_r (.clk(clk), .rst(rst), .d(stage1_d), .q(stage1_q), .mismatch(control_mismatch[3]));
     tmr_reg #(.W(5))  stage2_r (.clk(clk), .rst(rst), .d(stage2_d), .q(stage2_q), .mismatch(control_mismatch[4]));
+    // the wide data multiplexers have their own copies of the scan and grant
+    tmr_reg #(.W(8), .RESET(8'd1)) ticket_select_r (.clk(clk), .rst(rst), .d(ticket_select_d), .q(ticket_select_q),
+                                                    .mismatch(control_mismatch[15]));
+    tmr_reg #(.W(8)) beat_select_r (.clk(clk), .rst(rst), .d(beat_select_d), .q(beat_select_q), .mismatch(control_mismatch[16]));
     tmr_reg #(.W(17)) size_r (.clk(clk), .rst(rst), .d(size_d), .q(size_q), .mismatch(control_mismatch[14]));
     tmr_reg #(.W(39)) stage3_r (.clk(clk), .rst(rst), .d(stage3_d), .q(stage3_q), .mismatch(control_mismatch[5]));
     tmr_reg #(.W(8))  stage3_port_r (.clk(clk), .rst(rst), .d(stage3_port_d), .q(stage3_port_q), .mismatch(control_mismatch[6]));
@@ -352,8 +358,8 @@ module buffer_copy (
         beat_next = 288'd0;
         late_fields = 13'd0;
         for (k = 0; k < 8; k = k + 1) begin
-            if (ticket_scan_q[k]) ticket_next = ticket_next | ticket_code[k*72 +: 72];
-            if (grant_q[k]) beat_next = beat_next | beat_code[k*288 +: 288];
+            if (ticket_select_q[k]) ticket_next = ticket_next | ticket_code[k*72 +: 72];
+            if (beat_select_q[k]) beat_next = beat_next | beat_code[k*288 +: 288];
             if (done_q[3:1] == k[2:0]) late_fields = late_fields | {context_q[k*3*CW + 11], context_q[k*3*CW + 24 +: 12]};
         end
     end
@@ -379,8 +385,10 @@ module buffer_copy (
     secded_enc #(.K(64)) late_enc (.data({4'd0, late_fields[12], 15'd0, late_fields[11:0], 32'd0}), .code(late_code));
 
     // each register is read only in the cycle after a valid stage, so all load every cycle
-    reg template_bad;
+    reg template_bad, fixed_event, bad_event;
     always @(posedge clk) begin
+        fixed_event <= (stage1_q[0] && ticket_single && !ticket_double) || (finish_q[0] && descriptor_single);
+        bad_event <= (stage1_q[0] && ticket_double) || (finish_q[0] && descriptor_double);
         ticket_raw <= ticket_next;
         ticket_fixed <= ticket_fixed_next;
         beat_data <= beat_next;
@@ -401,8 +409,8 @@ module buffer_copy (
     assign link_cell = link_q[24:13];
     assign admitted = commit_q[0] && commit_q[1];
     assign template_error = template_bad;
-    assign corrected_event = (stage1_q[0] && ticket_single && !ticket_double) || (finish_q[0] && descriptor_single);
-    assign uncorrectable_event = (stage1_q[0] && ticket_double) || (finish_q[0] && descriptor_double);
+    assign corrected_event = fixed_event;
+    assign uncorrectable_event = bad_event;
     assign mismatch = |{copy_mismatch, control_mismatch, flushing_mismatch};
 
 endmodule

@@ -29,13 +29,11 @@ module buffer_free_list (
 
     wire [35:0]  fresh_q, write_q, read_q, count_q;
     wire [8:0]   inflight_q, queued_q;
-    wire [5:0]   first_q;
     wire [38:0]  front_q;
     wire [2:0]   push_q, fetch_q;
 
     reg  [35:0]  fresh_d, write_d, read_d, count_d;
     reg  [8:0]   inflight_d, queued_d;
-    reg  [5:0]   first_d;
     reg  [38:0]  front_d;
     reg  [2:0]   push_d, fetch_d;
     reg  [35:0]  push_cell_d;
@@ -50,8 +48,9 @@ module buffer_free_list (
     wire         ram_corrected, ram_uncorrectable_event;
 
     // prefetched pointers wait as codewords behind a triplicated front register,
-    // so a pop is a register read and the decoder sits on the refill path
-    reg  [17:0]  slots [0:3];
+    // so a pop is a register read and the decoder sits on the refill path; the
+    // queue shifts, so its head is always the first slot
+    reg  [71:0]  slots;
     wire [11:0]  queue_cell;
     wire         queue_single, queue_double;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -69,7 +68,6 @@ module buffer_free_list (
             wire [11:0] count = count_q[c*12 +: 12];
             wire [2:0]  inflight = inflight_q[c*3 +: 3];
             wire [2:0]  queued = queued_q[c*3 +: 3];
-            wire [1:0]  first = first_q[c*2 +: 2];
             wire        front_valid = front_q[c*13];
 
             wire        refill = ({1'b0, queued} + {1'b0, inflight}) < 4'd4;
@@ -94,7 +92,6 @@ module buffer_free_list (
                 count_d[c*12 +: 12] = count + {11'd0, push_q[c]} - {11'd0, from_ram};
                 inflight_d[c*3 +: 3] = inflight + {2'd0, from_ram} - {2'd0, ram_valid};
                 queued_d[c*3 +: 3] = queued + {2'd0, enter} - {2'd0, advance};
-                first_d[c*2 +: 2] = first + {1'b0, advance};
                 front_d[c*13 +: 13] = front_q[c*13 +: 13];
                 if (pop[c]) front_d[c*13] = 1'b0;
                 if (advance) front_d[c*13 +: 13] = {queue_cell, 1'b1};
@@ -108,7 +105,6 @@ module buffer_free_list (
                     count_d[c*12 +: 12] = 12'd0;
                     inflight_d[c*3 +: 3] = 3'd0;
                     queued_d[c*3 +: 3] = 3'd0;
-                    first_d[c*2 +: 2] = 2'd0;
                     front_d[c*13] = 1'b0;
                     push_d[c] = 1'b0;
                 end
@@ -116,18 +112,17 @@ module buffer_free_list (
         end
     endgenerate
 
-    wire [11:0] copy_mismatch;
+    wire [10:0] copy_mismatch;
     tmr_reg #(.W(12)) fresh_r (.clk(clk), .rst(rst), .d(fresh_d), .q(fresh_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(12)) write_r (.clk(clk), .rst(rst), .d(write_d), .q(write_q), .mismatch(copy_mismatch[1]));
     tmr_reg #(.W(12)) read_r (.clk(clk), .rst(rst), .d(read_d), .q(read_q), .mismatch(copy_mismatch[2]));
     tmr_reg #(.W(12)) count_r (.clk(clk), .rst(rst), .d(count_d), .q(count_q), .mismatch(copy_mismatch[3]));
     tmr_reg #(.W(3))  inflight_r (.clk(clk), .rst(rst), .d(inflight_d), .q(inflight_q), .mismatch(copy_mismatch[4]));
     tmr_reg #(.W(3))  queued_r (.clk(clk), .rst(rst), .d(queued_d), .q(queued_q), .mismatch(copy_mismatch[5]));
-    tmr_reg #(.W(13)) front_r (.clk(clk), .rst(rst), .d(front_d), .q(front_q), .mismatch(copy_mismatch[10]));
-    tmr_reg #(.W(1))  fetch_r (.clk(clk), .rst(rst), .d(fetch_d), .q(fetch_q), .mismatch(copy_mismatch[11]));
-    tmr_reg #(.W(2))  first_r (.clk(clk), .rst(rst), .d(first_d), .q(first_q), .mismatch(copy_mismatch[6]));
-    tmr_reg #(.W(1))  push_r (.clk(clk), .rst(rst), .d(push_d), .q(push_q), .mismatch(copy_mismatch[7]));
-    tmr_reg #(.W(12)) push_cell_r (.clk(clk), .rst(rst), .d(push_cell_d), .q(push_cell_q), .mismatch(copy_mismatch[8]));
+    tmr_reg #(.W(13)) front_r (.clk(clk), .rst(rst), .d(front_d), .q(front_q), .mismatch(copy_mismatch[6]));
+    tmr_reg #(.W(1))  fetch_r (.clk(clk), .rst(rst), .d(fetch_d), .q(fetch_q), .mismatch(copy_mismatch[7]));
+    tmr_reg #(.W(1))  push_r (.clk(clk), .rst(rst), .d(push_d), .q(push_q), .mismatch(copy_mismatch[8]));
+    tmr_reg #(.W(12)) push_cell_r (.clk(clk), .rst(rst), .d(push_cell_d), .q(push_cell_q), .mismatch(copy_mismatch[9]));
 
     // pointer FIFO, read one cycle after the fetch is decided
     wire [17:0] push_code;
@@ -139,31 +134,41 @@ module buffer_free_list (
         .read_enable(fetch_q[0]), .read_address(read_q[11:0]),
         .read_valid(ram_valid), .read_code(ram_code), .read_uncorrectable(ram_uncorrectable),
         .corrected_event(ram_corrected), .uncorrectable_event(ram_uncorrectable_event),
-        .mismatch(copy_mismatch[9])
+        .mismatch(copy_mismatch[10])
     );
 
     // prefetch queue
     wire [17:0] fresh_code;
     secded_enc #(.K(12)) fresh_enc (.data(fresh_q[11:0]), .code(fresh_code));
 
-    wire [1:0] tail = first_q[1:0] + queued_q[1:0];
-    always @(posedge clk)
-        if (enter_c[0]) slots[tail] <= (fresh_q[11:0] != CELLS) ? fresh_code : ram_code;
+    wire [17:0] incoming = (fresh_q[11:0] != CELLS) ? fresh_code : ram_code;
+    wire [2:0]  fill = queued_q[2:0] - {2'd0, advance_c[0]};
+    reg  [71:0] slots_next;
+    integer i;
+    always @* begin
+        slots_next = advance_c[0] ? {18'd0, slots[71:18]} : slots;
+        for (i = 0; i < 4; i = i + 1)
+            if (enter_c[0] && fill == i[2:0]) slots_next[i*18 +: 18] = incoming;
+    end
+    always @(posedge clk) slots <= slots_next;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [17:0] queue_corrected;
     /* verilator lint_on UNUSEDSIGNAL */
     secded_dec #(.K(12)) queue_dec (
-        .code(slots[first_q[1:0]]), .corrected(queue_corrected), .data(queue_cell),
+        .code(slots[17:0]), .corrected(queue_corrected), .data(queue_cell),
         .single(queue_single), .double(queue_double)
     );
 
-    reg queue_bad;
-    always @(posedge clk) queue_bad <= advance_c[0] && queue_double;
+    reg queue_fixed, queue_bad;
+    always @(posedge clk) begin
+        queue_fixed <= advance_c[0] && queue_single;
+        queue_bad <= advance_c[0] && queue_double;
+    end
 
     assign read_error = (ram_valid && ram_uncorrectable) || queue_bad;
-    assign corrected_event = ram_corrected || (advance_c[0] && queue_single);
-    assign uncorrectable_event = ram_uncorrectable_event || (advance_c[0] && queue_double);
+    assign corrected_event = ram_corrected || queue_fixed;
+    assign uncorrectable_event = ram_uncorrectable_event || queue_bad;
     assign mismatch = |{copy_mismatch, flushing_mismatch};
 
 endmodule

@@ -50,7 +50,6 @@ module buffer_reader #(
     localparam [1:0] IDLE = 2'd0, WALK = 2'd1, DRAIN = 2'd2;
     localparam [1:0] EMPTY = 2'd0, FETCH = 2'd1, READY = 2'd2;
 
-    // beat flags per output slot: [3:0] first, [7:4] last, [11:8] error
     // frame walk: [1:0] mode, [13:2] cell, [25:14] next cell, [26] second beat,
     // [27] next cell due, [28] next cell known, [29] no beat read yet,
     // [35:30] beats to go, [36] discard, [37] quarantine, [38] frame parity
@@ -59,6 +58,7 @@ module buffer_reader #(
     localparam AW = 22;
     // read tag: [0] valid, [1] first, [2] last, [3] filler beat, [4] frame parity
     localparam TW = 5;
+    // beat flags per output slot: [3:0] first, [7:4] last, [11:8] error
 
     wire [3*WW-1:0]       walk_q;
     wire [3*AW-1:0]       ahead_q;

@@ -1,3 +1,4 @@
+rtl/ingress/ingress_stage.v
 rtl/ingress/ingress_crc.v
 rtl/ingress/ingress_capture.v
 rtl/ingress/ingress_key.v

@@ -29,16 +29,9 @@ module ingress_events #(
         end
     endfunction
 
-    integer k;
     always @(posedge rx_clk)
-        if (rx_rst_por) begin
-            rx_count <= {4*N{1'b0}};
-            rx_toggle <= 1'b0;
-        end else begin
-            for (k = 0; k < N; k = k + 1)
-                if (rx_strobe[k]) rx_count[4*k +: 4] <= gray_step(rx_count[4*k +: 4]);
-            rx_toggle <= rx_toggle ^ rx_flag;
-        end
+        if (rx_rst_por) rx_toggle <= 1'b0;
+        else rx_toggle <= rx_toggle ^ rx_flag;
 
     always @(posedge core_clk)
         if (core_rst_por) begin
@@ -48,7 +41,6 @@ module ingress_events #(
             meta_toggle <= 1'b0;
             synced_toggle <= 1'b0;
             seen_toggle <= 1'b0;
-            core_pulse <= {N{1'b0}};
             core_flag <= 1'b0;
         end else begin
             meta_count <= rx_count;
@@ -57,9 +49,19 @@ module ingress_events #(
             meta_toggle <= rx_toggle;
             synced_toggle <= meta_toggle;
             seen_toggle <= synced_toggle;
-            for (k = 0; k < N; k = k + 1)
-                core_pulse[k] <= seen_count[4*k +: 4] != synced_count[4*k +: 4];
             core_flag <= seen_toggle != synced_toggle;
         end
+
+    genvar k;
+    generate
+        for (k = 0; k < N; k = k + 1) begin : kind
+            always @(posedge rx_clk)
+                if (rx_rst_por) rx_count[4*k +: 4] <= 4'd0;
+                else if (rx_strobe[k]) rx_count[4*k +: 4] <= gray_step(rx_count[4*k +: 4]);
+
+            always @(posedge core_clk)
+                core_pulse[k] <= !core_rst_por && seen_count[4*k +: 4] != synced_count[4*k +: 4];
+        end
+    endgenerate
 
 endmodule

@@ -2,11 +2,11 @@ module ingress_key (
     input  wire        clk,
     input  wire [2:0]  rst,
 
-    // the parser follows the voted decisions of copy 0
-    input  wire [7:0]  rx_byte,
-    input  wire        start,
-    input  wire        take,
-    input  wire [10:0] count,
+    // the parser follows the voted decisions of copy 0, a cycle behind
+    input  wire [7:0]  frame_byte,
+    input  wire        frame_start,
+    input  wire        frame_take,
+    input  wire [10:0] frame_count,
     input  wire        accepted,
     // the readout runs in every copy
     input  wire [2:0]  accept,
@@ -26,7 +26,19 @@ module ingress_key (
     // the key, as the hashes do, so they are held once like the hashes. The readout
     // sequence is triplicated, because the commit waits for its end.
 
-    // parse state; the layer 3 offset comes from the byte count, which runs 16 ahead
+    reg  [7:0]  rx_byte;
+    reg         start;
+    reg         take;
+    reg  [10:0] count;
+
+    always @(posedge clk) begin
+        rx_byte <= frame_byte;
+        start <= frame_start;
+        take <= frame_take;
+        count <= frame_count;
+    end
+
+    // parse state; the byte count runs 16 ahead of the byte index
     reg  [1:0] tags;
     reg        typed;
     reg        ipv4;
@@ -35,6 +47,9 @@ module ingress_key (
     reg  [3:0] l4;
     reg        fragment_ok;
     reg        protocol_ok;
+    // offset of the byte in the layer 3 header, and whether it is past 63
+    reg  [5:0] layer;
+    reg        far;
     reg        bank;
     reg  [7:0] previous;
 
@@ -64,9 +79,6 @@ module ingress_key (
     wire        at_type = take && !typed && early && index[4:2] == type_group && index[1:0] == 2'b01;
     wire        is_tag = at_type && tpid && tags != 2'd2;
     wire        at_ethertype = at_type && !is_tag;
-    wire [7:0]  offset = count[7:0] - {4'd0, tags, 2'b00} - 8'd30;
-    wire        far = count[10:8] != 3'd0 || offset[7:6] != 2'b00;
-    wire [5:0]  layer = offset[5:0];
 
     always @(posedge clk) begin
         if (take) previous <= rx_byte;
@@ -86,6 +98,12 @@ module ingress_key (
                 ipv4 <= type_ipv4;
                 ipv6 <= type_ipv6;
                 l4 <= 4'd10;
+                layer <= 6'd0;
+                far <= 1'b0;
+            end
+            if (take && typed) begin
+                layer <= layer + 6'd1;
+                if (layer == 6'd63) far <= 1'b1;
             end
             if (take && typed && !far) begin
                 if (ipv4) begin
@@ -109,7 +127,7 @@ module ingress_key (
     reg        held_ip;
     reg        held_ipv6;
     reg  [2:0] held_ports;
-    reg        accepted_last;
+    reg  [1:0] accepted_late;
 
     always @(posedge clk)
         if (accepted) begin
@@ -120,7 +138,7 @@ module ingress_key (
 
     // Port bytes that arrived before the frame ended, the FCS counting as frame bytes as
     // in the host computation; the ports start on a four-byte boundary. They are counted
-    // from the layer offset of the key writes, a cycle late, and held a cycle after the
+    // from the layer offset of the key writes, a cycle late, and held two cycles after the
     // acceptance, long before the readout reaches them.
     wire       ports_allowed = protocol_ok && (ipv6 || (ipv4 && fragment_ok && l4 > 4'd4));
     reg  [2:0] port_bytes;
@@ -129,8 +147,8 @@ module ingress_key (
         port_bytes <= !ports_allowed ? 3'd0 :
                       (!write_near || write_layer[5:2] > l4) ? 3'd4 :
                       write_layer[5:2] == l4 ? {1'b0, write_layer[1:0]} : 3'd0;
-        accepted_last <= accepted;
-        if (accepted_last) held_ports <= port_bytes;
+        accepted_late <= {accepted_late[0], accepted};
+        if (accepted_late[1]) held_ports <= port_bytes;
     end
 
     // readout, from the cycle after a frame is accepted
@@ -237,8 +255,8 @@ module ingress_key (
         end
     end
 
-    // the write is registered once more; the last byte of a frame still lands by its
-    // acceptance, a cycle before the readout starts
+    // the write is registered once more; the last byte of a frame lands in the cycle after
+    // its acceptance, before the readout passes key byte 0, which is never the last
     reg [7:0] key_mem [0:127];
     reg       store;
     reg [6:0] store_address;

@@ -78,19 +78,22 @@ module ingress_reader #(
     wire [2:0]  real_q;
     reg  [2:0]  real_d;
 
+    // per copy: the turn flags, the tags, the held ring reads and the release count in gray
+    localparam PW = 29 + CW;
+    wire [3*PW-1:0]      pipe_d;
+    wire [3*PW-1:0]      pipe_q;
     reg  [9*RING_AW-1:0] ring_read;
     wire [29:0]          held_low;
     wire [29:0]          held_base;
     wire [3*CW-1:0]      release_code;
     wire [17:0]          tags;
-    wire [5:0]           turn_flags;
+    wire [8:0]           turn_flags;
     wire [5:0]           tag;
-    wire [1:0]           turn;
+    wire [2:0]           turn;
     wire [9:0]           base;
     wire [11:0]          copy_mismatch;
 
     // copy 0 decisions that steer the single data path
-    wire       header_issue;
     wire [9:0] data_address0;
     wire       real_word0;
     wire       word_arrival;
@@ -132,19 +135,20 @@ module ingress_reader #(
 
             // pipeline registers of this copy; the data turn flags are worked out a cycle
             // ahead from the next state, so that the read enable does not wait for them
-            reg  [9:0]    low_held;
-            reg  [9:0]    base_held;
-            reg  [CW-1:0] release_gray_next;
-            reg  [1:0]    tag1, tag2, tag3;
-            reg           go;
-            reg           credit_free;
+            wire [PW-1:0] pipe = pipe_q[c*PW +: PW];
+            wire          go = pipe[0];
+            wire          credit_free = pipe[1];
+            wire          header_next = pipe[2];
+            wire [1:0]    tag1 = pipe[3 +: 2];
+            wire [1:0]    tag2 = pipe[5 +: 2];
+            wire [1:0]    tag3 = pipe[7 +: 2];
 
             wire released_at_top = released == top;
             wire released_at_taken = released == taken;
             wire taken_at_top = taken == top;
 
             // the three header reads run in consecutive cycles, so the tags count them
-            wire       header_read = !reset && header_state == H_READ;
+            wire       header_read = !reset && header_next;
             wire [1:0] issued = {tag1 == TAG_HEADER && tag2 == TAG_HEADER, tag1 == TAG_HEADER && tag2 != TAG_HEADER};
             wire       header_arrival = tag3 == TAG_HEADER;
             wire       header_last = header_arrival && tag2 != TAG_HEADER;
@@ -162,14 +166,14 @@ module ingress_reader #(
             wire [3:0] pending = {1'b0, assembled} + {3'd0, tag1[1]} + {3'd0, tag2[1]} + {3'd0, tag3[1]};
             wire [3:0] pending_next = {1'b0, assembled_d[c*3 +: 3]} + {3'd0, data_turn} + {3'd0, tag1[1]} +
                                       {3'd0, tag2[1]};
-            // a copy asks for its first word a cycle after it starts
-            wire       copy_stays = data_state == D_COPY && !(beat_taken && out_last_q[c]) && !draining;
 
             wire arrival = data_state == D_COPY && tag3[1];
             wire move = data_state == D_COPY && assembled == 3'd4 && (!out_valid || beat_ready);
             wire beat_taken = out_valid && beat_ready;
             wire accept_copy = !reset && data_state == D_IDLE && copy_valid && !skipping && !released_at_taken;
             wire draining = flush && data_state == D_COPY;
+            // a copy asks for its first word a cycle after it starts
+            wire copy_stays = data_state == D_COPY && !(beat_taken && out_last_q[c]) && !draining;
 
             // one release per cycle: a copied frame, a dropped header, or the skip after a reset
             wire drop_ready = header_state == H_DROP && released_at_taken && data_state == D_IDLE;
@@ -177,25 +181,25 @@ module ingress_reader #(
 
             // the scrub window and the header address take the ring a cycle late; the
             // header engine waits a cycle in H_IDLE after every change of the taken count
-            always @(posedge clk) begin
-                low_held <= low;
-                base_held <= ring_data[c*30 + 20 +: 10];
-                release_gray_next <= rst_por[c] ? {CW{1'b0}} : released ^ (released >> 1);
-                tag1 <= reset ? TAG_NONE : header_read ? TAG_HEADER : data_turn ? (real_word ? TAG_DATA : TAG_PAD) : TAG_NONE;
-                tag2 <= reset ? TAG_NONE : tag1;
-                tag3 <= reset ? TAG_NONE : tag2;
-                go <= !reset && copy_stays && words_left_d[c*8 +: 8] != 8'd0;
-                credit_free <= pending_next < 4'd4 || !out_valid_d[c];
-            end
+            assign pipe_d[c*PW +: PW] = {
+                rst_por[c] ? {CW{1'b0}} : released ^ (released >> 1),
+                ring_data[c*30 + 20 +: 10],
+                low,
+                reset ? TAG_NONE : tag2,
+                reset ? TAG_NONE : tag1,
+                reset ? TAG_NONE : header_read ? TAG_HEADER : data_turn ? (real_word ? TAG_DATA : TAG_PAD) : TAG_NONE,
+                !reset && header_state_d[c*3 +: 3] == H_READ,
+                pending_next < 4'd4 || !out_valid_d[c],
+                !reset && copy_stays && words_left_d[c*8 +: 8] != 8'd0
+            };
 
-            assign held_low[c*10 +: 10] = low_held;
-            assign held_base[c*10 +: 10] = base_held;
-            assign release_code[c*CW +: CW] = release_gray_next;
+            assign held_low[c*10 +: 10] = pipe[9 +: 10];
+            assign held_base[c*10 +: 10] = pipe[19 +: 10];
+            assign release_code[c*CW +: CW] = pipe[29 +: CW];
             assign tags[c*6 +: 6] = {tag3, tag2, tag1};
-            assign turn_flags[c*2 +: 2] = {credit_free, go};
+            assign turn_flags[c*3 +: 3] = {header_next, credit_free, go};
 
             if (c == 0) begin : lead
-                assign header_issue = header_read;
                 assign data_address0 = data_address;
                 assign real_word0 = real_word;
                 assign word_arrival = data_state == D_COPY && tag[5];
@@ -266,6 +270,8 @@ module ingress_reader #(
         end
     endgenerate
 
+    ingress_stage #(.W(PW)) pipe_r (.clk(clk), .en(3'b111), .d(pipe_d), .q(pipe_q));
+
     tmr_reg #(.W(CW)) released_r (.clk(clk), .rst(rst_por), .d(released_d), .q(released_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(CW)) taken_r (.clk(clk), .rst(rst_por), .d(taken_d), .q(taken_q), .mismatch(copy_mismatch[1]));
     tmr_reg #(.W(1), .RESET(1'b1)) skipping_r (.clk(clk), .rst(rst_por), .d(skipping_d), .q(skipping_q), .mismatch(copy_mismatch[2]));
@@ -291,42 +297,50 @@ module ingress_reader #(
 
     // the read port follows copy 0 and the votes of the copies' pipeline registers
     tmr_vote #(.W(6)) tag_vote (.a(tags[5:0]), .b(tags[11:6]), .c(tags[17:12]), .y(tag));
-    tmr_vote #(.W(2)) turn_vote (.a(turn_flags[1:0]), .b(turn_flags[3:2]), .c(turn_flags[5:4]), .y(turn));
+    tmr_vote #(.W(3)) turn_vote (.a(turn_flags[2:0]), .b(turn_flags[5:3]), .c(turn_flags[8:6]), .y(turn));
 
     wire [1:0] header_issued = {tag[1:0] == TAG_HEADER && tag[3:2] == TAG_HEADER,
                                 tag[1:0] == TAG_HEADER && tag[3:2] != TAG_HEADER};
-    wire       data_issue = !rst[0] && turn[0] && (turn[1] || beat_ready) && !flush && !header_issue && real_word0;
+    wire       header_issue = !rst[0] && turn[2];
+    wire       data_issue = !rst[0] && turn[0] && (turn[1] || beat_ready) && !flush && !turn[2] && real_word0;
 
     assign read_enable = header_issue || data_issue;
     assign read_address = header_issue ? base + {8'd0, header_issued} : data_address0;
 
-    // header words shift in as they arrive
-    reg [71:0] header_word [0:2];
+    // header words shift in as they arrive, H0 first
+    reg [215:0] header_words;
     always @(posedge clk)
-        if (tag[5:4] == TAG_HEADER) begin
-            header_word[2] <= read_code;
-            header_word[1] <= header_word[2];
-            header_word[0] <= header_word[1];
-        end
+        if (tag[5:4] == TAG_HEADER) header_words <= {read_code, header_words[215:72]};
 
     assign header_valid = header_state_q[2:0] == H_PRESENT && !rst[0];
-    assign header_code = {header_word[2], header_word[1], header_word[0]};
+    assign header_code = header_words;
 
-    // beat assembly; a pad word is the codeword of zero, which is all zeros
-    reg [71:0]  assembly [0:3];
+    // beat assembly; every slot is cleared when its beat moves on or is flushed, so a copy
+    // finds it clear, and a pad word leaves its slot so, because the codeword of zero is
+    // all zeros
+    reg [287:0] assembly;
     reg         assembly_bad;
     reg [287:0] out_code;
     reg         out_bad;
     wire        arriving_pad = tag[5:4] == TAG_PAD;
     wire        arriving_bad = !arriving_pad && read_uncorrectable;
+    wire        flushing = flush && data_state_q[1:0] == D_COPY;
+
+    genvar s;
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : slot
+            always @(posedge clk)
+                if (word_arrival && !arriving_pad && assembled_q[1:0] == s) assembly[72*s +: 72] <= read_code;
+                else if (transfer || flushing || rst[0]) assembly[72*s +: 72] <= 72'd0;
+        end
+    endgenerate
 
     always @(posedge clk) begin
-        if (word_arrival) assembly[assembled_q[1:0]] <= arriving_pad ? 72'd0 : read_code;
         if (entering_copy) assembly_bad <= 1'b0;
         else if (transfer) assembly_bad <= word_arrival && arriving_bad;
         else if (word_arrival && arriving_bad) assembly_bad <= 1'b1;
         if (transfer) begin
-            out_code <= {assembly[3], assembly[2], assembly[1], assembly[0]};
+            out_code <= assembly;
             out_bad <= assembly_bad;
         end
     end

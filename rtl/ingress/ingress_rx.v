@@ -33,7 +33,7 @@ module ingress_rx #(
 
     localparam [1:0] MAC_IDLE = 2'd0, MAC_FRAME = 2'd1, MAC_WAIT = 2'd2;
     localparam [2:0] COMMIT_IDLE = 3'd0, COMMIT_HEAD = 3'd1, COMMIT_HASH = 3'd2, COMMIT_H1 = 3'd3,
-                     COMMIT_H2 = 3'd4, COMMIT_RING = 3'd5;
+                     COMMIT_H2 = 3'd4, COMMIT_LAND = 3'd5, COMMIT_RING = 3'd6;
     // three header words and 192 data words
     localparam [9:0] FRAME_WORDS = 10'd195;
     localparam [CW-1:0] RING_LIMIT = (1 << RING_AW) - 2;
@@ -75,6 +75,15 @@ module ingress_rx #(
 
     wire [11:0] toggle_q;
     reg  [11:0] toggle_d;
+
+    // per copy: ring phase, count step, held counts, next ring entry, write address and
+    // enable over two cycles, and the frame checks
+    localparam PW = 26 + RING_AW + 3*CW;
+    wire [3*PW-1:0]      pipe_d;
+    wire [3*PW-1:0]      pipe_q;
+    wire [29:0]          limit_q;
+    wire [29:0]          pending_start_q;
+    wire [2:0]           ring_phases;
 
     reg  [2:0]           ring_write;
     reg  [3*RING_AW-1:0] ring_address;
@@ -133,18 +142,21 @@ module ingress_rx #(
             wire          reset = rst[c];
 
             // pipeline registers of this copy
-            reg           passed;
-            reg           room;
-            reg           ring_ok;
-            reg           store_next;
-            reg  [9:0]    address;
-            reg  [9:0]    limit;
-            reg  [9:0]    pending_start;
-            reg  [RING_AW-1:0] ring_next;
-            reg  [CW-1:0] committed_held;
-            reg  [CW-1:0] released_held;
-            reg  [CW-1:0] committed_step;
-            reg           ring_phase;
+            wire [PW-1:0] pipe = pipe_q[c*PW +: PW];
+            wire          passed = pipe[0];
+            wire          room = pipe[1];
+            wire          ring_ok = pipe[2];
+            wire          store_next = pipe[3];
+            wire          store_last = pipe[4];
+            wire [9:0]    address = pipe[5 +: 10];
+            wire [9:0]    address_last = pipe[15 +: 10];
+            wire [RING_AW-1:0] ring_next = pipe[25 +: RING_AW];
+            wire [CW-1:0] committed_held = pipe[25 + RING_AW +: CW];
+            wire [CW-1:0] released_held = pipe[25 + RING_AW + CW +: CW];
+            wire [CW-1:0] committed_step = pipe[25 + RING_AW + 2*CW +: CW];
+            wire          ring_phase = pipe[PW-1];
+            wire [9:0]    limit = limit_q[c*10 +: 10];
+            wire [9:0]    pending_start = pending_start_q[c*10 +: 10];
             wire [CW-1:0] committed_next = committed_held + 1'b1;
 
             wire sfd = !reset && state == MAC_IDLE && rx_dv && rx_byte == 8'hD5;
@@ -183,33 +195,30 @@ module ingress_rx #(
             wire [7:0] word_end = count[10:3] + 8'd1;
             wire [9:0] frame_end = tail + {2'b00, word_end} + {9'd0, count[2:0] != 3'd0};
 
-            // The ring is read in alternate cycles for the limit and the pending start, and each
-            // is held until its next read. A late limit only leaves less room, and the tail moves
-            // at least nine cycles before the first word of the next frame. The pending start is
-            // read within two cycles of the count step, long before the next acceptance.
-            always @(posedge clk) begin
-                passed <= ends && !error && length_ok && !overflow && !(word && !stored);
-                // a frame is written only while a longest frame fits from its start
-                room <= !live || free >= FRAME_WORDS;
-                // the ring check is two cycles old, while commits are many cycles apart
-                committed_held <= committed_binary;
-                released_held <= released_binary;
-                ring_ok <= committed_held - released_held < RING_LIMIT;
-                store_next <= stored || header;
-                address <= header ? pending_start + {8'd0, commit_state == COMMIT_H2, commit_state == COMMIT_H1} :
-                                    tail + {2'b00, count[10:3]} + {9'd0, count[2:0] != 3'd0};
-                ring_phase <= !rst_por[c] && !ring_phase;
-                if (ring_phase) pending_start <= ring_read_data[c*10 +: 10];
-                else limit <= ring_read_data[c*10 +: 10];
+            assign pipe_d[c*PW +: PW] = {
+                !rst_por[c] && !ring_phase,
                 // the count steps only at the end of a commit, many cycles after the last step,
                 // so the step and the next ring entry come from its held binary value
-                ring_next <= committed_next[RING_AW-1:0];
-                committed_step <= committed_next ^ (committed_next >> 1);
-            end
+                committed_next ^ (committed_next >> 1),
+                // the ring check is two cycles old, while commits are many cycles apart
+                released_binary,
+                committed_binary,
+                committed_next[RING_AW-1:0],
+                address,
+                header ? pending_start + {8'd0, commit_state == COMMIT_H2, commit_state == COMMIT_H1} :
+                         tail + {2'b00, count[10:3]} + {9'd0, count[2:0] != 3'd0},
+                store_next,
+                stored || header,
+                committed_held - released_held < RING_LIMIT,
+                // a frame is written only while a longest frame fits from its start
+                !live || free >= FRAME_WORDS,
+                ends && !error && length_ok && !overflow && !(word && !stored)
+            };
+            assign ring_phases[c] = ring_phase;
 
             assign accept[c] = good;
-            assign store[c] = store_next;
-            assign store_address[c*10 +: 10] = address;
+            assign store[c] = store_last;
+            assign store_address[c*10 +: 10] = address_last;
 
             // the end flag only feeds the event counts
             if (c == 0) begin : lead
@@ -256,7 +265,8 @@ module ingress_rx #(
                     COMMIT_HEAD: if (!word) commit_state_d[c*3 +: 3] = COMMIT_HASH;
                     COMMIT_HASH: if (hash_done[c]) commit_state_d[c*3 +: 3] = COMMIT_H1;
                     COMMIT_H1: if (!word) commit_state_d[c*3 +: 3] = COMMIT_H2;
-                    COMMIT_H2: if (!word) commit_state_d[c*3 +: 3] = COMMIT_RING;
+                    COMMIT_H2: if (!word) commit_state_d[c*3 +: 3] = COMMIT_LAND;
+                    COMMIT_LAND: commit_state_d[c*3 +: 3] = COMMIT_RING;
                     default: commit_state_d[c*3 +: 3] = COMMIT_IDLE;
                 endcase
 
@@ -265,8 +275,9 @@ module ingress_rx #(
                 tail_d[c*10 +: 10] = good ? frame_end : tail;
                 if (reset && pending) tail_d[c*10 +: 10] = pending_start;
 
-                // the ring entry is written in the cycle the count steps, and the count
-                // reaches the reader two synchronizer cycles later
+                // the ring entry is written in the cycle the count steps, which is also the
+                // cycle H2 lands in the FIFO, and the count reaches the reader two synchronizer
+                // cycles later
                 committed_d[c*CW +: CW] = (!reset && commit_state == COMMIT_RING) ? committed_step : committed;
 
                 toggle_d[c*4 +: 4] = toggle_q[c*4 +: 4] + 4'd1;
@@ -279,6 +290,14 @@ module ingress_rx #(
             end
         end
     endgenerate
+
+    // The ring is read in alternate cycles for the limit and the pending start, and each
+    // is held until its next read. A late limit only leaves less room, and the tail moves
+    // at least nine cycles before the first word of the next frame. The pending start is
+    // read within two cycles of the count step, long before the next acceptance.
+    ingress_stage #(.W(PW)) pipe_r (.clk(clk), .en(3'b111), .d(pipe_d), .q(pipe_q));
+    ingress_stage #(.W(10)) limit_r (.clk(clk), .en(~ring_phases), .d(ring_read_data), .q(limit_q));
+    ingress_stage #(.W(10)) pending_start_r (.clk(clk), .en(ring_phases), .d(ring_read_data), .q(pending_start_q));
 
     tmr_reg #(.W(2), .RESET(MAC_WAIT)) mac_state_r (.clk(clk), .rst(rst_por), .d(mac_state_d), .q(mac_state_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(11)) count_r (.clk(clk), .rst(rst), .d(count_d), .q(count_q), .mismatch(copy_mismatch[1]));
@@ -305,7 +324,8 @@ module ingress_rx #(
 
     ingress_key key (
         .clk(clk), .rst(rst),
-        .rx_byte(rx_byte), .start(start0), .take(take0), .count(count_q[10:0]), .accepted(accepted),
+        .frame_byte(rx_byte), .frame_start(start0), .frame_take(take0), .frame_count(count_q[10:0]),
+        .accepted(accepted),
         .accept(accept), .done(hash_done), .bucket0(bucket0), .bucket1(bucket1), .fingerprint(fingerprint),
         .mismatch(key_mismatch)
     );
@@ -334,7 +354,7 @@ module ingress_rx #(
     end
 
     // word assembly; the first byte of a word clears the others, so bytes above the last
-    // one of a frame stay zero
+    // one of a frame stay zero, and the first byte of a frame always lands in lane 0
     reg [63:0] assembly;
     wire [2:0] lane = count_q[2:0];
 
@@ -343,7 +363,7 @@ module ingress_rx #(
         for (b = 0; b < 8; b = b + 1) begin : lanes
             always @(posedge clk)
                 if (take0 && lane == b) assembly[b*8 +: 8] <= rx_byte;
-                else if (start0 || (take0 && lane == 3'd0)) assembly[b*8 +: 8] <= 8'd0;
+                else if (take0 && lane == 3'd0) assembly[b*8 +: 8] <= 8'd0;
         end
     endgenerate
 
@@ -382,14 +402,20 @@ module ingress_rx #(
     wire [63:0] h2 = {32'd0, fingerprint[59:28]};
     wire [63:0] hash_word = (commit0 == COMMIT_H1 ? h1 : 64'd0) | (commit0 == COMMIT_H2 ? h2 : 64'd0);
 
-    // FIFO write a cycle after the decision, so the encoder starts from a register and
-    // the address and enable from votes of the copies' registers
+    // FIFO write two cycles after the decision, so that the encoder runs between two
+    // registers; the address and enable come from votes of the copies' registers
     reg [63:0] store_data;
+    reg [71:0] store_code;
+    wire [71:0] code;
 
-    always @(posedge clk)
+    secded_enc #(.K(64)) store_encode (.data(store_data), .code(code));
+
+    always @(posedge clk) begin
         store_data <= word0 ? assembly : head_word | hash_word;
+        store_code <= code;
+    end
 
-    secded_enc #(.K(64)) store_encode (.data(store_data), .code(write_code));
+    assign write_code = store_code;
 
     tmr_vote #(.W(10)) address_vote (.a(store_address[9:0]), .b(store_address[19:10]), .c(store_address[29:20]),
                                      .y(write_address));

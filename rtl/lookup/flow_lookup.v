@@ -73,7 +73,6 @@ module flow_lookup #(
     wire [4:0]   client_events;
     wire         client_corrected, client_uncorrectable, client_mismatch;
     wire [6:0]   crossed;
-    wire         cross_source_mismatch, cross_target_mismatch;
 
     lookup_client client (
         .core_clk(core_clk), .core_rst_por(core_rst_por), .core_rst(core_rst),
@@ -134,18 +133,17 @@ module flow_lookup #(
 
     // sram_clk events and voter disagreements reach core_clk as counts
     reg engine_voter;
-    always @(posedge sram_clk) engine_voter <= engine_mismatch || cross_source_mismatch;
+    always @(posedge sram_clk) engine_voter <= engine_mismatch;
 
     lookup_event_cross #(.N(7)) crossing (
-        .source_clk(sram_clk), .source_rst_por(sram_rst_por), .source_event({engine_voter, engine_events}),
-        .target_clk(core_clk), .target_rst_por(core_rst_por), .target_event(crossed),
-        .source_mismatch(cross_source_mismatch), .target_mismatch(cross_target_mismatch)
+        .source_clk(sram_clk), .source_rst(sram_rst_por[0]), .source_event({engine_voter, engine_events}),
+        .target_clk(core_clk), .target_rst(core_rst_por[0]), .target_event(crossed)
     );
 
     assign events = {crossed[3:0], client_events};
 
     always @(posedge core_clk) begin
-        voter_error <= client_mismatch || answer_mismatch || cross_target_mismatch || crossed[6];
+        voter_error <= client_mismatch || answer_mismatch || crossed[6];
         ecc_corrected <= client_corrected || answer_corrected || crossed[4];
         ecc_uncorrectable <= client_uncorrectable || answer_uncorrectable || crossed[5];
     end

@@ -65,20 +65,14 @@ module lookup_client (
     // both RAMs hold their output one cycle before the decoder
     localparam RAM_LATENCY = 3;
     localparam RW = 4 * RAM_LATENCY;
-    localparam [3:0] LIST_DEPTH = 4'd8;
+    localparam LIST_DEPTH = 8;
+    // list entry: host, port, ticket slot
+    localparam EW = 6;
+    localparam LW = 8 * EW + 8;
 
     function [4:0] gray5;
         input [4:0] value;
         gray5 = value ^ (value >> 1);
-    endfunction
-
-    function [4:0] binary5;
-        input [4:0] gray;
-        integer i;
-        begin
-            binary5[4] = gray[4];
-            for (i = 3; i >= 0; i = i - 1) binary5[i] = binary5[i + 1] ^ gray[i];
-        end
     endfunction
 
     function [6:0] gray7;
@@ -86,13 +80,11 @@ module lookup_client (
         gray7 = value ^ (value >> 1);
     endfunction
 
+    // each bit as its own reduction, so that none waits for the bit above
     function [6:0] binary7;
         input [6:0] gray;
         integer i;
-        begin
-            binary7[6] = gray[6];
-            for (i = 5; i >= 0; i = i - 1) binary7[i] = binary7[i + 1] ^ gray[i];
-        end
+        for (i = 0; i < 7; i = i + 1) binary7[i] = ^(gray >> i);
     endfunction
 
     function [2:0] round_robin;
@@ -130,18 +122,17 @@ module lookup_client (
     wire [23:0]  tag_q;
     wire [5:0]   epoch_q;
     wire [26:0]  issue_q;             // state, host, port, round robin
-    wire [116:0] list_q;              // entries, head, count
-    wire [215:0] ring_q;              // per port: tail, done, head
+    wire [3*LW-1:0] list_q;           // entries from the head, occupancy
+    wire [215:0] ring_q;              // per port: tail, done, first
     wire [23:0]  held_q;
     wire [14:0]  pick_q;              // answer waiting, refill chosen a cycle ahead: port, valid
     wire [23:0]  head_tag_q;
-    wire [35:0]  seen_q;              // crossed pointers in binary: answer write, request read
-    wire [23:0]  credit_q;
+    wire [20:0]  seen_q;              // crossed answer write pointer in binary
     wire [3*RW-1:0] refill_q;         // per read in flight: port, valid
-    wire [26:0]  done_q;              // state, wait, lost, nonempty, host, port
-    // only copy 0 steers the ticket write and host_done
+    wire [32:0]  done_q;              // state, wait, lost, nonempty, entry
+    // only copy 0 steers the ticket write address
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [20:0]  apply_q;             // lookup, host, ticket slot
+    wire [23:0]  apply_q;             // pop, lookup, host, port, ticket slot
     /* verilator lint_on UNUSEDSIGNAL */
     wire [2:0]   busy_q;
     reg  [29:0]  request_pointer_d;
@@ -149,16 +140,15 @@ module lookup_client (
     reg  [23:0]  tag_d;
     reg  [5:0]   epoch_d;
     reg  [26:0]  issue_d;
-    reg  [116:0] list_d;
+    reg  [3*LW-1:0] list_d;
     reg  [215:0] ring_d;
     reg  [23:0]  held_d;
     reg  [14:0]  pick_d;
     reg  [23:0]  head_tag_d;
-    reg  [35:0]  seen_d;
-    reg  [23:0]  credit_d;
+    reg  [20:0]  seen_d;
     reg  [3*RW-1:0] refill_d;
-    reg  [26:0]  done_d;
-    reg  [20:0]  apply_d;
+    reg  [32:0]  done_d;
+    reg  [23:0]  apply_d;
     reg  [2:0]   busy_d;
 
     wire [14:0] request_read_synced;
@@ -185,11 +175,14 @@ module lookup_client (
         end
     endfunction
 
-    // the miss and error verdicts are prepared ahead from the configuration
+    // the miss and error verdicts are prepared ahead from the configuration, in turns
+    reg        verdict_turn;
     reg [12:0] default_verdict, error_verdict;
+    wire [12:0] config_verdict = verdict_of(verdict_turn ? cfg_error_action[3:0] : cfg_default_action[3:0]);
     always @(posedge core_clk) begin
-        default_verdict <= verdict_of(cfg_default_action[3:0]);
-        error_verdict <= verdict_of(cfg_error_action[3:0]);
+        verdict_turn <= !core_rst[0] && !verdict_turn;
+        if (verdict_turn) error_verdict <= config_verdict;
+        else default_verdict <= config_verdict;
     end
 
     // ticket store: the frame's H0 codeword waits in its slot and becomes the ticket
@@ -218,10 +211,15 @@ module lookup_client (
     reg  [63:0] decided_host_data;
     reg         decided_host_error;
     reg  [4:0]  decided_events;
+    // header chosen two cycles ahead; the take checks the voted grant against
+    // header_valid, so an upset here only changes the order of service
+    reg  [7:0]  candidate_eligible;
+    reg         candidate_valid;
+    reg  [2:0]  candidate_port;
 
     // copy 0 decisions that steer the data path
     wire        take_host, take_header, second_step, refill_load, apply_step;
-    wire [2:0]  take_port, refill_port, apply_port;
+    wire [2:0]  refill_port, apply_port;
     wire [4:0]  take_slot, apply_slot;
     wire [7:0]  take_tag;
     wire        decide_step;
@@ -229,6 +227,8 @@ module lookup_client (
     wire        decide_host_error;
     wire [4:0]  decide_events;
     wire [4:0]  request_address;
+    wire [7:0]  eligible;
+    wire [2:0]  candidate_start;
 
     wire [7:0]  answer_tag = answer_read_code[7:0];
     wire [1:0]  answer_kind = answer_read_code[9:8];
@@ -241,6 +241,7 @@ module lookup_client (
     generate
         for (c = 0; c < 3; c = c + 1) begin : copy
             wire [4:0]   write_pointer = request_pointer_q[c*10 +: 5];
+            wire [4:0]   write_gray = request_pointer_q[c*10 + 5 +: 5];
             wire [6:0]   read_pointer = answer_pointer_q[c*14 +: 7];
             wire [7:0]   tag = tag_q[c*8 +: 8];
             wire [1:0]   epoch_seen = epoch_q[c*2 +: 2];
@@ -248,9 +249,8 @@ module lookup_client (
             wire         grant_host = issue_q[c*9 + 6];
             wire [2:0]   grant_port = issue_q[c*9 + 3 +: 3];
             wire [2:0]   rotation = issue_q[c*9 +: 3];
-            wire [31:0]  entries = list_q[c*39 + 7 +: 32];
-            wire [2:0]   list_head = list_q[c*39 + 4 +: 3];
-            wire [3:0]   list_count = list_q[c*39 +: 4];
+            wire [8*EW-1:0] entries = list_q[c*LW + 8 +: 8*EW];
+            wire [7:0]   occupied = list_q[c*LW +: 8];
             wire [71:0]  rings = ring_q[c*72 +: 72];
             wire [7:0]   held = held_q[c*8 +: 8];
             wire         picked = pick_q[c*5];
@@ -258,12 +258,17 @@ module lookup_client (
             wire         answer_waiting = pick_q[c*5 + 4];
             wire [7:0]   head_tag = head_tag_q[c*8 +: 8];
             wire [RW-1:0] refill = refill_q[c*RW +: RW];
-            wire [1:0]   done_state = done_q[c*9 + 7 +: 2];
-            wire         done_wait = done_q[c*9 + 6];
-            wire         done_lost = done_q[c*9 + 5];
-            wire         done_nonempty = done_q[c*9 + 4];
-            wire         done_host = done_q[c*9 + 3];
-            wire [2:0]   done_port = done_q[c*9 +: 3];
+            wire [1:0]   done_state = done_q[c*11 + 9 +: 2];
+            wire         done_wait = done_q[c*11 + 8];
+            wire         done_lost = done_q[c*11 + 7];
+            wire         done_nonempty = done_q[c*11 + 6];
+            wire         done_host = done_q[c*11 + 5];
+            wire [2:0]   done_port = done_q[c*11 + 2 +: 3];
+            wire [1:0]   done_slot = done_q[c*11 +: 2];
+            wire         pop = apply_q[c*8 + 7];
+            wire         apply_lookup = apply_q[c*8 + 6];
+            wire         apply_host = apply_q[c*8 + 5];
+            wire [2:0]   applied_port = apply_q[c*8 + 2 +: 3];
             wire         host_busy = busy_q[c];
 
             wire         sram_ready = status_synced[c*4 + 3];
@@ -272,11 +277,12 @@ module lookup_client (
             // lookups outstanding at an sram_clk reset are answered here as lost
             wire         sram_down = sram_in_reset || sram_epoch != epoch_seen;
 
-            wire [4:0]   queued = write_pointer - seen_q[c*12 +: 5];
-            wire [6:0]   answer_pointer = seen_q[c*12 + 5 +: 7];
+            // the request queue is full when the write pointer is 16 ahead of the crossed
+            // read pointer, which in gray code flips the two top bits
+            wire         queue_full = write_gray == (request_read_synced[c*5 +: 5] ^ 5'b11000);
+            wire [6:0]   answer_pointer = seen_q[c*7 +: 7];
 
-            wire [7:0] in_flight, ring_done_equal, credit;
-            wire [7:0] credit_held = credit_q[c*8 +: 8];
+            wire [7:0] in_flight, ring_done_equal;
             integer q;
             wire [2:0] ring_done [0:7];
             wire [2:0] ring_tail [0:7];
@@ -286,7 +292,6 @@ module lookup_client (
                 assign ring_done[p] = rings[9*p + 3 +: 3];
                 assign ring_tail[p] = rings[9*p + 6 +: 3];
                 assign ring_done_equal[p] = ring_first[p] == ring_done[p];
-                assign credit[p] = ring_tail[p] - ring_first[p] != 3'd4;
                 reg busy;
                 integer r;
                 always @* begin
@@ -297,136 +302,149 @@ module lookup_client (
                 assign in_flight[p] = busy;
             end
 
-            // request issue: choose, take the header or the host access, write the second word
-            wire       open = issue_state == ISSUE_IDLE && list_count != LIST_DEPTH && queued != 5'd16 &&
+            // request issue: choose, take the header or the host access, then write the
+            // second word, push the list and step the ring, the tag and the pointer
+            wire       open = issue_state == ISSUE_IDLE && !occupied[LIST_DEPTH - 1] && !queue_full &&
                               sram_ready && !sram_down;
             wire       pick_host = open && host_valid && !host_busy;
-            wire [7:0] eligible = header_valid & credit_held;
-            // the header's H0 write must not meet the ticket write of a completion
-            wire       pick_header = open && !pick_host && |eligible && !(done_state == DONE_WAIT && !done_wait);
-            wire [2:0] chosen = round_robin(eligible, rotation);
+            // the header's H0 write must not meet the ticket write of a completion; the
+            // header must be valid in the cycle of the choice, when its words are captured
+            wire       pick_header = open && !pick_host && candidate_valid && header_valid[candidate_port] &&
+                                     !(done_state == DONE_WAIT && !done_wait);
             wire       taking = issue_state == ISSUE_TAKE;
             wire       took = taking && (grant_host ? host_valid : header_valid[grant_port]);
-            wire       took_header = took && !grant_host;
             wire       second = issue_state == ISSUE_SECOND;
+            wire [EW-1:0] pushed = {grant_host, grant_port, ring_tail[grant_port][1:0]};
 
-            // completion: answer or lost lookup, read, wait, decide, write the ticket;
-            // the list and the ring move at the decision, so the next read overlaps the write
-            wire [3:0] head_entry = entries[4*list_head +: 4];
+            // completion: answer or lost lookup, read, wait, decide, then pop and write the
+            // ticket; a start in the cycle of a pop takes the entry behind the head
+            wire [EW-1:0] head_entry = pop ? entries[EW +: EW] : entries[0 +: EW];
+            wire       head_present = pop ? occupied[1] : occupied[0];
             wire       ready_to_start = done_state == DONE_IDLE || done_state == DONE_APPLY;
             // a refill chosen a cycle ahead has the ticket read port first
-            wire       lost_start = ready_to_start && !picked && sram_down && list_count != 4'd0;
+            wire       lost_start = ready_to_start && !picked && sram_down && head_present;
             wire       pop_start = ready_to_start && !picked && !sram_down && answer_waiting;
             wire       start = lost_start || pop_start;
             wire       deciding = done_state == DONE_DECIDE;
 
+            // an answer that is not the head's (a stale one after a core_clk reset) is
+            // dropped; the verdict fields matter only when the answer is applied
             wire       tag_hit = answer_tag == head_tag;
-            wire       kind_ok = done_host ? answer_kind == 2'd1 || answer_kind == 2'd2 : answer_kind == 2'd0;
-            wire       match = !done_lost && done_nonempty && !answer_bad && tag_hit && kind_ok;
-            wire       error_apply = !done_lost && done_nonempty && (answer_bad || (tag_hit && !kind_ok));
-            wire       apply = done_lost || match || error_apply;
-            wire       pop = deciding && apply;
-            wire       push = took;
-            wire [2:0] slot_free = list_head + list_count[2:0];
+            wire       apply = done_lost || (done_nonempty && (answer_bad || tag_hit));
 
-            // ticket heads, the port chosen a cycle ahead; a slot written in the cycle of
-            // the choice is read only in the next one, so it reads back the new ticket
-            wire       refill_go = picked;
-            wire [2:0] refill_next = picked_port;
+            // ticket heads, the port chosen a cycle ahead; a slot is written before the
+            // ring shows it complete, so a refill reads back the new ticket
             wire [7:0] candidates = ~held & ~ring_done_equal & ~in_flight & ~(picked ? 8'd1 << picked_port : 8'd0);
             wire       refill_arrives = refill[RW - 4];
             wire [2:0] refill_arriving = refill[RW - 3 +: 3];
             wire [7:0] taken = ticket_take & held;
 
+            // list from the head: a pop shifts it by one, a push lands behind the last entry
+            wire [9*EW-1:0] entries_beyond = {{EW{1'b0}}, entries};
+            wire [8:0]      occupied_beyond = {1'b0, occupied};
+            wire [8:0]      occupied_before = {occupied, 1'b1};
+            reg  [8*EW-1:0] entries_next;
+            reg  [7:0]      occupied_next;
+            integer i;
+            always @* begin
+                for (i = 0; i < 8; i = i + 1) begin
+                    entries_next[EW*i +: EW] = pop ? entries_beyond[EW*(i+1) +: EW] : entries_beyond[EW*i +: EW];
+                    if (second && (pop ? occupied[i] && !occupied_beyond[i+1] : !occupied[i] && occupied_before[i]))
+                        entries_next[EW*i +: EW] = pushed;
+                    occupied_next[i] = second && !pop ? occupied_before[i] :
+                                       pop && !second ? occupied_beyond[i+1] : occupied[i];
+                end
+            end
+
             always @* begin
                 request_pointer_d[c*10 +: 10] = {gray5(write_pointer + {4'd0, second}), write_pointer + {4'd0, second}};
                 answer_pointer_d[c*14 +: 14] = {gray7(read_pointer + {6'd0, pop_start}), read_pointer + {6'd0, pop_start}};
-                tag_d[c*8 +: 8] = tag + {7'd0, took};
-                epoch_d[c*2 +: 2] = !sram_in_reset && list_count == 4'd0 && done_state == DONE_IDLE ? sram_epoch : epoch_seen;
+                tag_d[c*8 +: 8] = tag + {7'd0, second};
+                epoch_d[c*2 +: 2] = !sram_in_reset && !occupied[0] && done_state == DONE_IDLE ? sram_epoch : epoch_seen;
 
                 issue_d[c*9 +: 9] = {issue_state, grant_host, grant_port, rotation};
                 if (pick_host || pick_header)
-                    issue_d[c*9 +: 9] = {ISSUE_TAKE, pick_host, pick_host ? grant_port : chosen,
-                                         pick_host ? rotation : chosen + 3'd1};
+                    issue_d[c*9 +: 9] = {ISSUE_TAKE, pick_host, pick_host ? grant_port : candidate_port,
+                                         pick_host ? rotation : candidate_port + 3'd1};
                 else if (taking)
                     issue_d[c*9 + 7 +: 2] = took ? ISSUE_SECOND : ISSUE_IDLE;
                 else if (second)
                     issue_d[c*9 + 7 +: 2] = ISSUE_IDLE;
 
-                list_d[c*39 +: 39] = {entries, list_head + {2'd0, pop}, list_count + {3'd0, push} - {3'd0, pop}};
-                for (q = 0; q < 8; q = q + 1)
-                    if (push && slot_free == q[2:0])
-                        list_d[c*39 + 7 + 4*q +: 4] = {grant_host, grant_port};
+                list_d[c*LW +: LW] = {entries_next, occupied_next};
+                // the answer's tag is compared with the head tag, which moves with a pop,
+                // and follows the tag while the list is empty
+                head_tag_d[c*8 +: 8] = !occupied[0] ? tag : head_tag + {7'd0, pop};
 
-                done_d[c*9 +: 9] = {done_state, done_wait, done_lost, done_nonempty, done_host, done_port};
+                done_d[c*11 +: 11] = {done_state, done_wait, done_lost, done_nonempty, done_host, done_port, done_slot};
                 if (start)
-                    done_d[c*9 +: 9] = {DONE_WAIT, RAM_LATENCY > 2, lost_start, list_count != 4'd0, head_entry};
+                    done_d[c*11 +: 11] = {DONE_WAIT, RAM_LATENCY > 2, lost_start, head_present, head_entry};
                 else if (done_state == DONE_WAIT)
-                    done_d[c*9 + 6 +: 3] = done_wait ? {DONE_WAIT, 1'b0} : {DONE_DECIDE, 1'b0};
+                    done_d[c*11 + 8 +: 3] = done_wait ? {DONE_WAIT, 1'b0} : {DONE_DECIDE, 1'b0};
                 else if (deciding)
-                    done_d[c*9 + 7 +: 2] = DONE_APPLY;
+                    done_d[c*11 + 9 +: 2] = DONE_APPLY;
                 else
-                    done_d[c*9 + 7 +: 2] = DONE_IDLE;
-                apply_d[c*7 +: 7] = deciding ? {apply && !done_host, apply && done_host, done_port, ring_done[done_port][1:0]} :
-                                               7'd0;
-                busy_d[c] = (took && grant_host) || (host_busy && !(pop && done_host));
+                    done_d[c*11 + 9 +: 2] = DONE_IDLE;
+                apply_d[c*8 +: 8] = deciding ? {apply, apply && !done_host, apply && done_host, done_port, done_slot} : 8'd0;
+                busy_d[c] = (second && grant_host) || (host_busy && !apply_host);
 
                 held_d[c*8 +: 8] = (held & ~taken) | (refill_arrives ? 8'd1 << refill_arriving : 8'd0);
-                refill_d[c*RW +: RW] = {refill[0 +: RW - 4], refill_next, refill_go};
+                refill_d[c*RW +: RW] = {refill[0 +: RW - 4], picked_port, picked};
                 // a start is never followed by another in the next cycle, so the flag may
                 // lag a pop by a cycle
                 pick_d[c*5 +: 5] = {read_pointer != answer_pointer, lowest(candidates), |candidates};
-                // the answer's tag is compared with a copy of the head tag taken while the
-                // read is under way; pushes move the tag and the count together
-                head_tag_d[c*8 +: 8] = tag - {4'd0, list_count};
-                // a take is never chosen in the two cycles after the previous one, and ticket
-                // takes only add credit, so credit may lag the ring by a cycle
-                credit_d[c*8 +: 8] = credit;
-                seen_d[c*12 +: 12] = {binary7(answer_write_synced[c*7 +: 7]), binary5(request_read_synced[c*5 +: 5])};
+                seen_d[c*7 +: 7] = binary7(answer_write_synced[c*7 +: 7]);
 
                 ring_d[c*72 +: 72] = rings;
                 for (q = 0; q < 8; q = q + 1) begin
                     ring_d[c*72 + 9*q +: 3] = ring_first[q] + {2'd0, taken[q]};
-                    ring_d[c*72 + 9*q + 3 +: 3] = ring_done[q] + {2'd0, pop && !done_host && done_port == q[2:0]};
-                    ring_d[c*72 + 9*q + 6 +: 3] = ring_tail[q] + {2'd0, took_header && grant_port == q[2:0]};
+                    ring_d[c*72 + 9*q + 3 +: 3] = ring_done[q] + {2'd0, apply_lookup && applied_port == q[2:0]};
+                    ring_d[c*72 + 9*q + 6 +: 3] = ring_tail[q] + {2'd0, second && !grant_host && grant_port == q[2:0]};
                 end
             end
 
             if (c == 0) begin : steer
-                wire       error_bit = done_lost || error_apply || (match && answer_error);
-                wire       miss_bit = match && !answer_error && answer_miss;
+                wire        kind_ok = done_host ? answer_kind == 2'd1 || answer_kind == 2'd2 : answer_kind == 2'd0;
+                wire        error_bit = done_lost || answer_bad || !kind_ok || answer_error;
+                wire        miss_bit = !error_bit && answer_miss;
                 wire [12:0] verdict = error_bit ? error_verdict : miss_bit ? default_verdict : verdict_of(answer_action);
+                wire        read_h0 = start && head_present && !head_entry[EW-1];
 
                 assign take_host = took && grant_host;
-                assign take_header = took_header;
-                assign take_port = grant_port;
+                assign take_header = took && !grant_host;
                 assign take_slot = {grant_port, ring_tail[grant_port][1:0]};
                 assign take_tag = tag;
                 assign second_step = second;
                 assign request_address = {write_pointer[3:0], second};
                 assign refill_load = refill_arrives;
                 assign refill_port = refill_arriving;
-                assign apply_step = apply_q[6];
-                assign apply_port = apply_q[4:2];
-                assign apply_slot = apply_q[4:0];
+                assign apply_step = apply_lookup;
+                assign apply_port = applied_port;
+                assign apply_slot = {applied_port, apply_q[1:0]};
                 assign decide_step = deciding;
                 assign decide_fields = {miss_bit, error_bit, verdict};
-                assign decide_host_error = done_lost || error_apply || (match && answer_error) ||
-                                           (match && answer_kind == 2'd1 && ^host_read_code);
+                assign decide_host_error = error_bit || (answer_kind == 2'd1 && ^host_read_code);
                 assign decide_events = {!done_lost && !apply,
                                         !done_host && done_lost,
-                                        !done_host && ((match && answer_error) || error_apply),
-                                        !done_host && miss_bit,
-                                        !done_host && (match || error_apply)};
+                                        !done_host && apply && !done_lost && error_bit,
+                                        !done_host && apply && miss_bit,
+                                        !done_host && apply && !done_lost};
+
+                // the port of a take in progress is left out, because its credit is only
+                // stepped in the second cycle
+                wire [7:0] credit;
+                for (p = 0; p < 8; p = p + 1) begin : port_credit
+                    assign credit[p] = ring_tail[p] - ring_first[p] != 3'd4;
+                end
+                assign eligible = header_valid & credit & ~(issue_state == ISSUE_IDLE ? 8'd0 : 8'd1 << grant_port);
+                assign candidate_start = rotation;
 
                 // quiet from the first cycle of a reset, before the state has been cleared
-                assign header_take = took_header && !core_rst[0] ? 8'd1 << grant_port : 8'd0;
+                assign header_take = take_header && !core_rst[0] ? 8'd1 << grant_port : 8'd0;
                 assign host_ready = taking && grant_host && !core_rst[0];
                 assign table_ready = sram_ready;
-                wire read_h0 = start && list_count != 4'd0 && !head_entry[3];
-                assign ticket_read_enable = read_h0 || refill_go;
-                assign ticket_read_address = refill_go ? {refill_next, ring_first[refill_next][1:0]} :
-                                                         {head_entry[2:0], ring_done[head_entry[2:0]][1:0]};
+                assign ticket_read_enable = read_h0 || picked;
+                assign ticket_read_address = picked ? {picked_port, ring_first[picked_port][1:0]} : head_entry[4:0];
                 assign answer_read_enable = pop_start;
                 assign answer_read_address = read_pointer[5:0];
                 assign answer_scrub_low = read_pointer[5:0];
@@ -436,21 +454,36 @@ module lookup_client (
         end
     endgenerate
 
-    // header select as an and-or over a one-hot grant; the bits that the header format
-    // fixes (zero fields, and H0's port field) are not carried through it
-    wire [7:0] take_onehot = 8'd1 << take_port;
+    always @(posedge core_clk) begin
+        candidate_eligible <= core_rst[0] ? 8'd0 : eligible;
+        candidate_port <= round_robin(candidate_eligible, candidate_start);
+        candidate_valid <= |candidate_eligible && !core_rst[0];
+    end
+
+    // the candidate's header is selected in the cycle of the choice, as an and-or over
+    // a one-hot port, and the take uses the registered words; the grant is loaded from
+    // the same candidate register, so the two agree. The bits that the header format
+    // fixes (zero fields, and H0's port field) are not carried through the select.
+    wire [7:0] candidate_onehot = 8'd1 << candidate_port;
+    reg  [71:0] select_h0, select_h1, select_h2;
     reg  [71:0] chosen_h0, chosen_h1, chosen_h2;
     integer h;
     always @* begin
-        chosen_h0 = 72'd0;
-        chosen_h1 = 72'd0;
-        chosen_h2 = 72'd0;
+        select_h0 = 72'd0;
+        select_h1 = 72'd0;
+        select_h2 = 72'd0;
         for (h = 0; h < 8; h = h + 1) begin
-            chosen_h0 = chosen_h0 | ({header_code[216*h + 64 +: 8], 21'd0, header_code[216*h +: 43]} & {72{take_onehot[h]}});
-            chosen_h1 = chosen_h1 | (header_code[216*h + 72 +: 72] & {72{take_onehot[h]}});
-            chosen_h2 = chosen_h2 | ({header_code[216*h + 208 +: 8], 32'd0, header_code[216*h + 144 +: 32]} & {72{take_onehot[h]}});
+            select_h0 = select_h0 | ({header_code[216*h + 64 +: 8], 21'd0, header_code[216*h +: 43]} & {72{candidate_onehot[h]}});
+            select_h1 = select_h1 | (header_code[216*h + 72 +: 72] & {72{candidate_onehot[h]}});
+            select_h2 = select_h2 | ({header_code[216*h + 208 +: 8], 32'd0, header_code[216*h + 144 +: 32]} & {72{candidate_onehot[h]}});
         end
-        chosen_h0[45:43] = take_port;
+        select_h0[45:43] = candidate_port;
+    end
+
+    always @(posedge core_clk) begin
+        chosen_h0 <= select_h0;
+        chosen_h1 <= select_h1;
+        chosen_h2 <= select_h2;
     end
 
     // request words: w0 at even addresses, w1 with tag and kind at odd ones
@@ -499,13 +532,15 @@ module lookup_client (
         if (refill_load) ticket_head[refill_port] <= ticket_read_code;
     end
 
+    wire apply_host_done;
     always @(posedge core_clk) begin
-        host_done <= apply_q[5] && !core_rst[0];
+        host_done <= apply_host_done && !core_rst[0];
         host_read_data <= decided_host_data;
         host_read_error <= decided_host_error;
         decided_events <= decide_step ? decide_events : 5'd0;
         events <= core_rst[0] ? 5'd0 : decided_events;
     end
+    assign apply_host_done = apply_q[5];
 
     genvar t;
     generate
@@ -514,26 +549,25 @@ module lookup_client (
         end
     endgenerate
 
-    wire [16:0] copy_mismatch;
+    wire [15:0] copy_mismatch;
     tmr_reg #(.W(10)) request_pointer_r (.clk(core_clk), .rst(core_rst_por), .d(request_pointer_d), .q(request_pointer_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(14)) answer_pointer_r (.clk(core_clk), .rst(core_rst_por), .d(answer_pointer_d), .q(answer_pointer_q), .mismatch(copy_mismatch[1]));
     tmr_reg #(.W(8)) tag_r (.clk(core_clk), .rst(core_rst_por), .d(tag_d), .q(tag_q), .mismatch(copy_mismatch[2]));
     tmr_reg #(.W(2)) epoch_r (.clk(core_clk), .rst(core_rst_por), .d(epoch_d), .q(epoch_q), .mismatch(copy_mismatch[3]));
     tmr_reg #(.W(9)) issue_r (.clk(core_clk), .rst(core_rst), .d(issue_d), .q(issue_q), .mismatch(copy_mismatch[4]));
-    tmr_reg #(.W(39)) list_r (.clk(core_clk), .rst(core_rst), .d(list_d), .q(list_q), .mismatch(copy_mismatch[5]));
+    tmr_reg #(.W(LW)) list_r (.clk(core_clk), .rst(core_rst), .d(list_d), .q(list_q), .mismatch(copy_mismatch[5]));
     tmr_reg #(.W(72)) ring_r (.clk(core_clk), .rst(core_rst), .d(ring_d), .q(ring_q), .mismatch(copy_mismatch[6]));
-    tmr_reg #(.W(12)) seen_r (.clk(core_clk), .rst(core_rst_por), .d(seen_d), .q(seen_q), .mismatch(copy_mismatch[15]));
-    tmr_reg #(.W(8)) credit_r (.clk(core_clk), .rst(core_rst), .d(credit_d), .q(credit_q), .mismatch(copy_mismatch[16]));
-    tmr_reg #(.W(5)) pick_r (.clk(core_clk), .rst(core_rst), .d(pick_d), .q(pick_q), .mismatch(copy_mismatch[13]));
-    tmr_reg #(.W(8)) head_tag_r (.clk(core_clk), .rst(core_rst), .d(head_tag_d), .q(head_tag_q), .mismatch(copy_mismatch[14]));
-    tmr_reg #(.W(8)) held_r (.clk(core_clk), .rst(core_rst), .d(held_d), .q(held_q), .mismatch(copy_mismatch[7]));
-    tmr_reg #(.W(RW)) refill_r (.clk(core_clk), .rst(core_rst), .d(refill_d), .q(refill_q), .mismatch(copy_mismatch[8]));
-    tmr_reg #(.W(9)) done_r (.clk(core_clk), .rst(core_rst), .d(done_d), .q(done_q), .mismatch(copy_mismatch[9]));
-    tmr_reg #(.W(7)) apply_r (.clk(core_clk), .rst(core_rst), .d(apply_d), .q(apply_q), .mismatch(copy_mismatch[10]));
-    tmr_reg #(.W(1)) busy_r (.clk(core_clk), .rst(core_rst), .d(busy_d), .q(busy_q), .mismatch(copy_mismatch[11]));
-    assign copy_mismatch[12] = ticket_mismatch;
+    tmr_reg #(.W(7)) seen_r (.clk(core_clk), .rst(core_rst_por), .d(seen_d), .q(seen_q), .mismatch(copy_mismatch[7]));
+    tmr_reg #(.W(5)) pick_r (.clk(core_clk), .rst(core_rst), .d(pick_d), .q(pick_q), .mismatch(copy_mismatch[8]));
+    tmr_reg #(.W(8)) head_tag_r (.clk(core_clk), .rst(core_rst), .d(head_tag_d), .q(head_tag_q), .mismatch(copy_mismatch[9]));
+    tmr_reg #(.W(8)) held_r (.clk(core_clk), .rst(core_rst), .d(held_d), .q(held_q), .mismatch(copy_mismatch[10]));
+    tmr_reg #(.W(RW)) refill_r (.clk(core_clk), .rst(core_rst), .d(refill_d), .q(refill_q), .mismatch(copy_mismatch[11]));
+    tmr_reg #(.W(11)) done_r (.clk(core_clk), .rst(core_rst), .d(done_d), .q(done_q), .mismatch(copy_mismatch[12]));
+    tmr_reg #(.W(8)) apply_r (.clk(core_clk), .rst(core_rst), .d(apply_d), .q(apply_q), .mismatch(copy_mismatch[13]));
+    tmr_reg #(.W(1)) busy_r (.clk(core_clk), .rst(core_rst), .d(busy_d), .q(busy_q), .mismatch(copy_mismatch[14]));
+    assign copy_mismatch[15] = ticket_mismatch;
     // each register's disagreement is held a cycle before the unit's or
-    reg [16:0] mismatch_held;
+    reg [15:0] mismatch_held;
     always @(posedge core_clk) mismatch_held <= copy_mismatch;
     assign mismatch = |mismatch_held;
 

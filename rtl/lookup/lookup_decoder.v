@@ -7,24 +7,30 @@ module lookup_decoder (
 );
 
     // split over three cycles to reach sram_clk: because the code is linear, the check
-    // bits of the data are those of its two halves xored, and code ^ encode(data) is a
+    // bits of the data are those of its four quarters xored, and code ^ encode(data) is a
     // word of zero data that carries the syndrome and the overall parity, which the
     // shared decoder turns into the flip mask
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [71:0] low_code, high_code;
+    wire [4*72-1:0] quarter_code;
     /* verilator lint_on UNUSEDSIGNAL */
-    secded_enc #(.K(64)) encode_low (.data({32'd0, code[31:0]}), .code(low_code));
-    secded_enc #(.K(64)) encode_high (.data({code[63:32], 32'd0}), .code(high_code));
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : quarter
+            secded_enc #(.K(64)) encode (.data({48'd0, code[16*k +: 16]} << (16*k)), .code(quarter_code[72*k +: 72]));
+        end
+    endgenerate
 
     reg [71:0] code1, code2;
-    reg [7:0]  low_check, high_check, stage_check;
+    reg [31:0] quarter_check;
+    reg [7:0]  stage_check;
 
     always @(posedge clk) begin
         code1 <= code;
-        low_check <= low_code[71:64];
-        high_check <= high_code[71:64];
+        quarter_check <= {quarter_code[3*72 + 64 +: 8], quarter_code[2*72 + 64 +: 8],
+                          quarter_code[72 + 64 +: 8], quarter_code[64 +: 8]};
         code2 <= code1;
-        stage_check <= code1[71:64] ^ low_check ^ high_check;
+        stage_check <= code1[71:64] ^ quarter_check[0 +: 8] ^ quarter_check[8 +: 8] ^
+                       quarter_check[16 +: 8] ^ quarter_check[24 +: 8];
     end
 
     wire [71:0] fixed;

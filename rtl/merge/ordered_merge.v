@@ -57,12 +57,12 @@ module ordered_merge (
     wire [167:0] read_pointer_q;   wire [167:0] read_pointer_d;
     wire [167:0] write_pointer_q;  wire [167:0] write_pointer_d;
     wire [23:0]  port_q;           wire [23:0]  port_d;
-    wire [2:0]   reloading_q;      wire [2:0]   reloading_d;
     wire [95:0]  last_released_q;  wire [95:0]  last_released_d;
     wire [2:0]   clamped_q;        wire [2:0]   clamped_d;
-    wire [11:0]  filling_q;        wire [11:0]  filling_d;
     /* verilator lint_off UNUSEDSIGNAL */
     // loaded every cycle from the shared path; not every voter output is read
+    wire [23:0]  request_q;
+    wire [23:0]  flight_q;
     wire [11:0]  arrival_q;
     wire [11:0]  verdict_q;
     wire [2:0]   clamp_event_q;
@@ -90,10 +90,11 @@ module ordered_merge (
     wire [7:0]   port0 = port_q[7:0];
     wire [7:0]   port1 = port_q[15:8];
     wire [7:0]   port2 = port_q[23:16];
-    wire         reloading0 = reloading_q[0];
-    wire [3:0]   filling0 = filling_q[3:0];
+    wire [7:0]   request0 = request_q[7:0];
+    wire [7:0]   request1 = request_q[15:8];
+    wire [7:0]   flight0 = flight_q[7:0];
     wire [3:0]   arrival0 = arrival_q[3:0];
-    wire         arrival1 = arrival_q[7];
+    wire [3:0]   arrival1 = arrival_q[7:4];
     wire [3:0]   arrival2 = arrival_q[11:8];
     wire [3:0]   verdict0 = verdict_q[3:0];
     wire [31:0]  last_released0 = last_released_q[31:0];
@@ -112,22 +113,27 @@ module ordered_merge (
     wire in_reload = phase_q[0];
     wire in_verdict = phase_q[1];
     wire in_release = phase_q[2];
-    wire in_reloaded = phase_q[3];
     wire in_choose = phase_q[4];
 
-    // The port register holds the chosen head from CHOOSE to RELEASE, then the empty
-    // head to fill until CHOOSE. Both are read from the port register: the reload in
-    // RELOAD, landing in RELOADED, and the fill in RELOADED, landing in VERDICT.
+    // The port register holds the chosen head from CHOOSE to the next CHOOSE. The
+    // request register names the queue read in the next cycle: the reload of the
+    // chosen head in RELOAD, landing in RELOADED, or else the fill of an empty head.
+    // A word lands three cycles after its read, and its read pointer steps then.
     wire [7:0] choice0 = port0;
 
-    // word landing from the queue RAM, announced a cycle ahead
+    // word landing from the queue RAM, announced a cycle ahead; its range is taken here,
+    // because refreshes wait for a cycle in which no word lands
     wire        landing = arrival2[3];
     wire [7:0]  landing_onehot = landing ? 8'd1 << arrival2[2:0] : 8'd0;
     wire [7:0]  loaded = ram_read_uncorrectable ? 8'd0 : landing_onehot;
     wire [31:0] load_stamp = ram_read_code[31:0];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] load_age = time_now - load_stamp;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        load_in_range = !load_age[31];
 
     // one compare per head: with the landing stamp when a word lands, else with now
-    wire [31:0] operand = arrival1 ? load_stamp : time_now;
+    wire [31:0] operand = arrival1[3] ? load_stamp : time_now;
     wire [7:0]  later;
     genvar p, q;
     generate
@@ -167,30 +173,41 @@ module ordered_merge (
         end
     endgenerate
 
-    // queue state; an empty head is filled from its queue, lowest port first
+    // queue state; an empty head is filled from its queue, lowest port first, unless
+    // a read for it is already in flight
     wire [7:0] nonempty;
+    wire [7:0] in_flight = request0 | (flight0[3] ? 8'd1 << flight0[2:0] : 8'd0)
+                           | (flight0[7] ? 8'd1 << flight0[6:4] : 8'd0) | landing_onehot;
     generate
         for (p = 0; p < 8; p = p + 1) begin : queue
             assign nonempty[p] = write_pointer0[p*7 +: 7] != read_pointer0[p*7 +: 7];
         end
     endgenerate
-    wire [7:0] fill_next = lowest(~valid0 & nonempty);
+    wire [7:0] fill_next = lowest(~valid0 & nonempty & ~in_flight);
 
-    // read pointer of the port register's head, and write pointer of the descriptor
-    reg  [6:0] port_pointer, write_address;
+    // the pointer step decodes the landing port from its own voter, apart from the wide loads
+    wire [7:0] landing_step = arrival1[3] ? 8'd1 << arrival1[2:0] : 8'd0;
+
+    // read pointer of the requested queue, and write pointer of the descriptor
+    reg  [6:0] request_pointer, landing_pointer, write_address;
     integer i;
     always @* begin
-        port_pointer = 7'd0;
+        request_pointer = 7'd0;
+        landing_pointer = 7'd0;
         write_address = 7'd0;
         for (i = 0; i < 8; i = i + 1) begin
-            port_pointer = port_pointer | ({7{port1[i]}} & read_pointer0[i*7 +: 7]);
+            request_pointer = request_pointer | ({7{request1[i]}} & read_pointer0[i*7 +: 7]);
+            landing_pointer = landing_pointer | ({7{landing_step[i]}} & read_pointer0[i*7 +: 7]);
             write_address = write_address | ({7{descriptor_port == i[2:0]}} & write_pointer0[i*7 +: 7]);
         end
     end
 
-    // queue reads; a reload whose queue was empty at the read is not taken
-    wire        ram_read = (in_reload || in_reloaded) && |port0;
-    wire        reload_issued = |(port0 & nonempty);
+    // queue reads; a read is taken when its queue held a word at the read
+    wire       ram_read = |request0;
+    // the reload read goes to a fill when the chosen head has nothing queued behind it
+    wire       reload_due = |(oldest & nonempty);
+    wire [7:0] request_next = flush ? 8'd0 : (in_choose && reload_due) ? oldest : fill_next;
+    wire [3:0] issued = {ram_read && |(request0 & nonempty) && !flush, encode(request0)};
 
     // entry of the chosen head, read in RELOAD; its kind is decoded, because it steers the capture copy
     wire [28:0] load_data = {ram_read_code[62:59], ram_read_code[56:32]};
@@ -254,9 +271,10 @@ module ordered_merge (
     wire        kept = releasing && !verdict0[2];
     wire [7:0]  popped = releasing ? choice0 : 8'd0;
 
-    // next landing: the reload of a released head, or the fill read in RELOADED
-    wire [3:0]  arrival_next = flush ? 4'd0 : in_release ? {reloading0 && releasing, encode(choice0)} :
-                               in_reload ? filling0 : 4'd0;
+    // reads in flight; the reload is dropped in RELEASE when its head stays
+    wire [7:0]  flight_next = flush ? 8'd0 : {flight0[3:0], issued};
+    wire        reload_in_flight = flight0[7] && |(choice0 & (8'd1 << flight0[6:4]));
+    wire [3:0]  arrival_next = {flight0[7] && !flush && !(in_release && !releasing && reload_in_flight), flight0[6:4]};
 
     // clamp of the last released stamp
     wire [31:0] clamp_stamp = {time_now[31:30] - 2'd1, time_now[29:0]};
@@ -268,15 +286,13 @@ module ordered_merge (
     // values and take signals for the copies
     wire [7:0]  written = (descriptor_valid && !flush) ? 8'd1 << descriptor_port : 8'd0;
     wire [6:0]  write_value = write_address + 7'd1;
-    wire [6:0]  read_value = port_pointer + 7'd1;
-    // the read pointer steps for a released head whose reload was read, and for a fill when it is read
-    wire [7:0]  stepped = ((in_release && releasing && reloading0) || in_reloaded) ? port0 : 8'd0;
+    wire [6:0]  read_value = landing_pointer + 7'd1;
+    // the read pointer steps when a taken word lands
+    wire [7:0]  stepped = landing_step;
     wire [7:0]  status_take = {8{flush || !landing}} | popped | landing_onehot;
-    wire [7:0]  status_value = ~({8{flush}} | popped) & (loaded | (valid0 & ~later));
-    wire        port_take = flush || in_choose || in_release;
-    wire [7:0]  port_value = flush ? 8'd0 : in_choose ? oldest : fill_next;
-    wire        reloading_value = !flush && reload_issued;
-    wire [3:0]  filling_value = flush ? 4'd0 : {|port0, encode(port0)};
+    wire [7:0]  status_value = ~({8{flush}} | popped) & ((loaded & {8{load_in_range}}) | (valid0 & ~later));
+    wire        port_take = flush || in_choose;
+    wire [7:0]  port_value = flush ? 8'd0 : oldest;
     wire [27:0] order_value;
     generate
         for (p = 0; p < 8; p = p + 1) begin : order_pair
@@ -294,11 +310,8 @@ module ordered_merge (
 
             assign phase_d[c*5 +: 5] = {phase[3:0], phase[4]};
             assign port_d[c*8 +: 8] = port_take ? port_value : port_q[c*8 +: 8];
-            assign reloading_d[c] = (flush || in_reload) ? reloading_value : reloading_q[c];
-            assign filling_d[c*4 +: 4] = (flush || in_reloaded) ? filling_value : filling_q[c*4 +: 4];
 
-            // heads; a loaded head counts as in range until the next refresh, which comes
-            // before the next choice for a fill, and a reload is never older than the range
+            // heads
             for (p = 0; p < 8; p = p + 1) begin : head
                 assign valid_d[c*8 + p] = !flush && (loaded[p] || (valid_q[c*8 + p] && !popped[p]));
                 assign status_d[c*8 + p] = status_take[p] ? status_value[p] : status_q[c*8 + p];
@@ -335,8 +348,8 @@ module ordered_merge (
     tmr_reg #(.W(56))  read_pointer_r (.clk(core_clk), .rst(core_rst), .d(read_pointer_d), .q(read_pointer_q), .mismatch(mismatch[5]));
     tmr_reg #(.W(56))  write_pointer_r (.clk(core_clk), .rst(core_rst), .d(write_pointer_d), .q(write_pointer_q), .mismatch(mismatch[6]));
     tmr_reg #(.W(8))   port_r (.clk(core_clk), .rst(core_rst), .d(port_d), .q(port_q), .mismatch(mismatch[7]));
-    tmr_reg #(.W(1))   reloading_r (.clk(core_clk), .rst(core_rst), .d(reloading_d), .q(reloading_q), .mismatch(mismatch[8]));
-    tmr_reg #(.W(4))   filling_r (.clk(core_clk), .rst(core_rst), .d(filling_d), .q(filling_q), .mismatch(mismatch[9]));
+    tmr_reg #(.W(8))   request_r (.clk(core_clk), .rst(core_rst), .d({3{request_next}}), .q(request_q), .mismatch(mismatch[8]));
+    tmr_reg #(.W(8))   flight_r (.clk(core_clk), .rst(core_rst), .d({3{flight_next}}), .q(flight_q), .mismatch(mismatch[9]));
     tmr_reg #(.W(4))   arrival_r (.clk(core_clk), .rst(core_rst), .d({3{arrival_next}}), .q(arrival_q), .mismatch(mismatch[10]));
     tmr_reg #(.W(4))   verdict_r (.clk(core_clk), .rst(core_rst), .d({3{verdict_next}}), .q(verdict_q), .mismatch(mismatch[11]));
     tmr_reg #(.W(32))  last_released_r (.clk(core_clk), .rst(3'b000), .d(last_released_d), .q(last_released_q), .mismatch(mismatch[12]));
@@ -350,7 +363,7 @@ module ordered_merge (
     ecc_ram #(.K(64), .AW(10), .OUTPUT_REGISTER(1)) queue_ram (
         .clk(core_clk), .rst(core_rst),
         .write_enable(ram_write), .write_address(ram_write_address), .write_code(descriptor_code),
-        .read_enable(ram_read), .read_address({encode(port0), port_pointer}),
+        .read_enable(ram_read), .read_address({encode(request0), request_pointer}),
         .read_valid(ram_read_valid), .read_code(ram_read_code), .read_uncorrectable(ram_read_uncorrectable),
         .corrected_event(ram_corrected), .uncorrectable_event(ram_uncorrectable), .mismatch(ram_mismatch)
     );

@@ -34,12 +34,13 @@ module regbus_mdio (
         for (c = 0; c < 3; c = c + 1) begin : copy
             wire        active = busy_q[c];
             wire [12:0] count = count_q[13*c +: 13];
-            wire [6:0]  bit_index = count[12:6];
-            wire        framing = !bit_index[6];
+            wire        framing = !count[12];
+            // from bit 46 on, the turnaround and data of a read
+            wire        released = count[11] && (count[10] || &count[9:7]);
 
-            assign busy_d[c] = active ? !(bit_index[6] && &count[5:0]) : start[c];
+            assign busy_d[c] = active ? !(count[12] && &count[5:0]) : start[c];
             assign count_d[13*c +: 13] = active ? count + 13'd1 : 13'd0;
-            assign pins_d[2*c +: 2] = {active && framing && !(reading[c] && bit_index >= 7'd46),
+            assign pins_d[2*c +: 2] = {active && framing && !(reading[c] && released),
                                        active && framing && count[5]};
             assign busy[c] = active;
         end
@@ -63,7 +64,7 @@ module regbus_mdio (
     // the PHY drives after a rising MDC edge, so the line is sampled just before the next one
     reg  [1:0]  line;
     reg  [15:0] shift;
-    wire        sample = busy_q[0] && reading[0] && count0[12:6] >= 7'd48 && !count0[12] && count0[5:0] == 6'd32;
+    wire        sample = busy_q[0] && reading[0] && !count0[12] && &count0[11:10] && count0[5:0] == 6'd32;
     always @(posedge clk) begin
         line <= rst[0] ? 2'b11 : {line[0], mdio_in};
         if (rst[0]) shift <= 16'd0;

@@ -21,16 +21,34 @@ module regbus_stats (
     output wire          mismatch
 );
 
-    // counter i sits in lane i / 47 of RAM word i % 47, three 32-bit counts to a (104,96)
-    // codeword. every cycle folds one word, so a counter is folded every 47 cycles and
-    // gathers at most 47 events in between, fewer than the 64 states of its pending count.
-    localparam COUNTERS = 141;
-    localparam WORDS = 47;
+    // three 32-bit counts share a (104,96) RAM word. counter slot 48 * lane + word holds
+    // lane's count in that word. one word is folded every cycle, so a counter is folded
+    // every 48 cycles and gathers at most 48 events in between, fewer than the 64 states
+    // of its pending count.
+    localparam WORDS = 48;
+    localparam SLOTS = 3 * WORDS;
     localparam BITS = 6;
     localparam LATENCY = 4;
 
-    // counter order
-    wire [COUNTERS-1:0] events;
+    // a < b, spelled out so that it maps to LUTs rather than a short carry chain
+    function below;
+        input [5:0] a, b;
+        integer bit_index;
+        reg equal;
+        begin
+            below = 1'b0;
+            equal = 1'b1;
+            for (bit_index = 5; bit_index >= 0; bit_index = bit_index - 1) begin
+                below = below | (equal & !a[bit_index] & b[bit_index]);
+                equal = equal & (a[bit_index] ~^ b[bit_index]);
+            end
+        end
+    endfunction
+
+    // slot order: lane 0 holds tap ports 0 to 5, lane 1 ports 6 and 7 and then the
+    // lookup, buffer, merge and egress events, lane 2 the ECC counts and from word 32 the
+    // voter counts. slots 126, 127 and 143 are idle.
+    wire [SLOTS-1:0] events;
     genvar n;
     generate
         for (n = 0; n < 8; n = n + 1) begin : port
@@ -46,7 +64,9 @@ module regbus_stats (
     assign events[85 +: 3] = merge_events[2:0];
     assign events[88 +: 4] = egress_events[3:0];
     assign events[92 +: 4] = egress_events[11:8];
-    assign events[126 +: 15] = unit_voter_error;
+    assign events[126 +: 2] = 2'b00;
+    assign events[128 +: 15] = unit_voter_error;
+    assign events[143] = 1'b0;
 
     // reserved event bits carry nothing and have no counter
     /* verilator lint_off UNUSEDSIGNAL */
@@ -56,41 +76,54 @@ module regbus_stats (
                                    merge_events[3], egress_events[15:12], egress_events[7:4]};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // position of each pending state in the sequence
+    // pending counts: a six-bit LFSR with the all-zero state spliced in (a de Bruijn
+    // counter) steps on each event. it takes two LUTs where a binary count takes six, and no
+    // upset can lock it up. the clock enable carries the event. the polynomial and the
+    // start state were chosen for the smallest position decoder among the two-LUT forms.
+    localparam [BITS-1:0] START = 6'b010000;
+
+    function [BITS-1:0] advance;
+        input [BITS-1:0] state;
+        advance = {state[BITS-2:0], state[5] ^ state[0] ^ (state[4:0] == 5'd0)};
+    endfunction
+
     function [64*BITS-1:0] positions;
         input integer length;
         integer step;
         reg [BITS-1:0] state;
         begin
             positions = {64*BITS{1'b0}};
-            state = {BITS{1'b0}};
+            state = START;
             for (step = 0; step < length; step = step + 1) begin
                 positions[state*BITS +: BITS] = step[BITS-1:0];
-                state = {state[BITS-2:0], state[5] ^ state[4] ^ (state[4:0] == 5'd0)};
+                state = advance(state);
             end
         end
     endfunction
     localparam [64*BITS-1:0] POSITION = positions(64);
 
-    // pending counts: a six-bit LFSR with the all-zero state spliced in (a de Bruijn
-    // counter) steps on each event. it takes two LUTs where a binary count takes six, and no
-    // upset can lock it up. the clock enable carries the event.
-    wire [COUNTERS*BITS-1:0] pending;
+    wire [SLOTS*BITS-1:0] pending;
     genvar i;
     generate
-        for (i = 0; i < COUNTERS; i = i + 1) begin : counter
-            reg  [BITS-1:0] state;
-            wire feedback = state[5] ^ state[4] ^ (state[4:0] == 5'd0);
+        for (i = 0; i < SLOTS; i = i + 1) begin : counter
+            reg [BITS-1:0] state;
             always @(posedge clk)
-                if (rst[0]) state <= {BITS{1'b0}};
-                else if (events[i]) state <= {state[BITS-2:0], feedback};
+                if (rst[0]) state <= START;
+                else if (events[i]) state <= advance(state);
             assign pending[i*BITS +: BITS] = state;
         end
     endgenerate
 
-    // sequencer: a clearing round after reset writes every word from zero, and the RAM is
-    // held in reset until the folds of that round are done, so that nothing looks at words
-    // that were never written
+    // sequencer: the slot counts 0 to 47 as a digit 0 to 2 over a digit 0 to 15, whose
+    // steps map to a few LUTs. a clearing round after reset writes every word from zero, and
+    // the RAM is held in reset until the folds of that round are done, so that nothing looks
+    // at words that were never written.
+    function [5:0] next_slot;
+        input [5:0] slot;
+        next_slot = {&slot[3:0] ? {slot[4] && !slot[5], !slot[4] && !slot[5]} : slot[5:4],
+                     slot[3] ^ &slot[2:0], slot[2] ^ &slot[1:0], slot[1] ^ slot[0], !slot[0]};
+    endfunction
+
     wire [17:0] slot_q, slot_d;
     wire [2:0]  clearing_q, clearing_d;
     wire [2:0]  zeroing_q, zeroing_d;
@@ -99,7 +132,7 @@ module regbus_stats (
         for (c = 0; c < 3; c = c + 1) begin : sequencer
             wire [5:0] slot = slot_q[6*c +: 6];
             wire       last = slot == WORDS - 1;
-            assign slot_d[6*c +: 6] = last ? 6'd0 : slot + 6'd1;
+            assign slot_d[6*c +: 6] = next_slot(slot);
             assign clearing_d[c] = clearing_q[c] && !last;
             assign zeroing_d[c] = clearing_q[c] || (zeroing_q[c] && slot != LATENCY - 2);
         end
@@ -111,19 +144,21 @@ module regbus_stats (
     tmr_reg #(.W(1), .RESET(1'b1)) zeroing_r (.clk(clk), .rst(rst), .d(zeroing_d), .q(zeroing_q), .mismatch(control_mismatch[2]));
 
     // the RAM ports take copy 0. a word read in cycle t is written in cycle t + LATENCY,
-    // and the write address is derived from the slot rather than carried along.
+    // and the write address, the slot four steps back, is derived rather than carried along.
     wire [5:0] read_slot = slot_q[5:0];
-    wire [5:0] write_slot = read_slot >= LATENCY ? read_slot - LATENCY : read_slot + (WORDS - LATENCY);
+    wire       borrow = !read_slot[3] && !read_slot[2];
+    wire [5:0] write_slot = {borrow ? {!read_slot[5] && !read_slot[4], read_slot[5]} : read_slot[5:4],
+                             read_slot[3] ^ !read_slot[2], !read_slot[2], read_slot[1:0]};
     wire       zero_word = zeroing_q[0];
 
-    // pending state of the three counters of the word, gathered in two registered steps.
-    // a flop with its synchronous reset on the unselected line is the AND of a wide AND-OR
+    // pending states of the word's three counters, gathered in two registered steps. a
+    // flop held in reset while its line is not selected is the AND of a wide AND-OR
     // multiplexer, so only the OR trees take LUTs.
-    reg [COUNTERS*BITS-1:0] taken;
+    reg [SLOTS*BITS-1:0] taken;
     reg [1:0] group_select;
     generate
-        for (i = 0; i < COUNTERS; i = i + 1) begin : take
-            localparam integer LINE = (i % WORDS) % 16;
+        for (i = 0; i < SLOTS; i = i + 1) begin : take
+            localparam integer LINE = i % 16;
             always @(posedge clk)
                 if (read_slot[3:0] != LINE[3:0]) taken[i*BITS +: BITS] <= {BITS{1'b0}};
                 else taken[i*BITS +: BITS] <= pending[i*BITS +: BITS];
@@ -136,14 +171,13 @@ module regbus_stats (
     generate
         for (j = 0; j < 3; j = j + 1) begin : lane
             for (h = 0; h < 3; h = h + 1) begin : group
-                localparam FIRST = j * WORDS + 16 * h;
-                localparam SIZE = h < 2 ? 16 : WORDS - 32;
-                wire [SIZE*BITS-1:0] members = taken[FIRST*BITS +: SIZE*BITS];
+                localparam integer FIRST = j * WORDS + 16 * h;
+                wire [16*BITS-1:0] members = taken[FIRST*BITS +: 16*BITS];
                 reg  [BITS-1:0] merged;
                 integer m;
                 always @* begin
                     merged = {BITS{1'b0}};
-                    for (m = 0; m < SIZE; m = m + 1) merged = merged | members[m*BITS +: BITS];
+                    for (m = 0; m < 16; m = m + 1) merged = merged | members[m*BITS +: BITS];
                 end
                 always @(posedge clk)
                     if (group_select != h) group_state[(3*j + h)*BITS +: BITS] <= {BITS{1'b0}};
@@ -192,7 +226,7 @@ module regbus_stats (
         for (j = 0; j < 3; j = j + 1) begin : fold
             wire [31:0]      stored = read_code[32*j +: 32];
             wire [BITS-1:0]  low = position[j*BITS +: BITS];
-            wire             carry = low < stored[BITS-1:0];
+            wire             carry = below(low, stored[BITS-1:0]);
             always @(posedge clk) begin
                 if (zero_word) count_word[32*j + BITS +: 32 - BITS] <= {(32-BITS){1'b0}};
                 else count_word[32*j + BITS +: 32 - BITS] <= stored[31:BITS] + {{(31-BITS){1'b0}}, carry};
@@ -204,65 +238,81 @@ module regbus_stats (
     // host reads: the counter addressed by the SPI target is followed by a tracker that
     // takes the folded count as it passes and adds the counter's own events after it.
     // its value in cycle t is the count as of cycle t - 3.
-    reg       index_hit;
-    reg [7:0] index;
+    wire [15:0] at = read_address;
+    wire [3:0]  k = at[3:0];
+    reg         hit;
+    reg  [1:0]  lane_of;
+    reg  [5:0]  word_of;
     always @(posedge clk) begin
-        index_hit <= 1'b0;
-        index <= 8'd0;
-        if (read_address[15:7] == 9'h002 && (read_address[3:0] <= 4'd6 || read_address[3:0] == 4'd8)) begin
-            index_hit <= 1'b1;
-            index <= {2'b00, read_address[6:4], read_address[3] ? 3'd7 : read_address[2:0]};
+        hit <= 1'b0;
+        lane_of <= 2'd0;
+        word_of <= 6'd0;
+        if (at[15:7] == 9'h002 && at[6:4] <= 3'd5 && (k <= 4'd6 || k == 4'd8)) begin
+            hit <= 1'b1;
+            word_of <= {at[6:4], k[3] ? 3'd7 : k[2:0]};
         end
-        if (read_address[15:3] == 13'h0030) begin
-            index_hit <= 1'b1;
-            index <= {5'b01000, read_address[2:0]};
+        if (at[15:5] == 11'h00B && (k <= 4'd6 || k == 4'd8)) begin
+            hit <= 1'b1;
+            lane_of <= 2'd1;
+            word_of <= {2'b00, at[4], k[3] ? 3'd7 : k[2:0]};
         end
-        if (read_address[15:4] == 12'h019 && read_address[3:0] <= 4'd12) begin
-            index_hit <= 1'b1;
-            index <= 8'd72 + {4'd0, read_address[3:0]};
+        if (at[15:3] == 13'h0030) begin
+            hit <= 1'b1;
+            lane_of <= 2'd1;
+            word_of <= {3'b010, k[2:0]};
         end
-        if (read_address[15:4] == 12'h01A && read_address[3:0] <= 4'd2) begin
-            index_hit <= 1'b1;
-            index <= 8'd85 + {6'd0, read_address[1:0]};
+        if (at[15:4] == 12'h019 && k <= 4'd12) begin
+            hit <= 1'b1;
+            lane_of <= 2'd1;
+            word_of <= k[3] ? {3'b100, k[2:0]} : {3'b011, k[2:0]};
         end
-        if (read_address[15:4] == 12'h01B && !read_address[2]) begin
-            index_hit <= 1'b1;
-            index <= {5'b01011, read_address[3], read_address[1:0]};
+        if (at[15:4] == 12'h01A && k <= 4'd2) begin
+            hit <= 1'b1;
+            lane_of <= 2'd1;
+            word_of <= {4'b1001, k[1] || k[0], k[1] || !k[0]};
         end
-        if (read_address[15:5] == 11'h010 && read_address[4:0] <= 5'd29) begin
-            index_hit <= 1'b1;
-            index <= 8'd96 + {3'd0, read_address[4:0]};
+        if (at[15:4] == 12'h01B && !k[2]) begin
+            hit <= 1'b1;
+            lane_of <= 2'd1;
+            word_of <= {3'b101, k[3], k[1:0]};
         end
-        if (read_address[15:4] == 12'h024 && read_address[3:0] <= 4'd14) begin
-            index_hit <= 1'b1;
-            index <= 8'd126 + {4'd0, read_address[3:0]};
+        if (at[15:5] == 11'h010 && at[4:0] <= 5'd29) begin
+            hit <= 1'b1;
+            lane_of <= 2'd2;
+            word_of <= {1'b0, at[4:0]};
+        end
+        if (at[15:4] == 12'h024 && k <= 4'd14) begin
+            hit <= 1'b1;
+            lane_of <= 2'd2;
+            word_of <= {2'b10, k};
         end
     end
 
+    reg       target_hit;
     reg [1:0] target_lane;
     reg [5:0] target_word;
     always @(posedge clk) begin
-        read_hit <= index_hit;
-        target_lane <= index >= 8'd94 ? 2'd2 : index >= 8'd47 ? 2'd1 : 2'd0;
-        target_word <= index >= 8'd94 ? index[5:0] - 6'd30 : index >= 8'd47 ? index[5:0] - 6'd47 : index[5:0];
+        read_hit <= hit;
+        target_hit <= hit;
+        target_lane <= lane_of;
+        target_word <= word_of;
     end
 
     // the counter's events, three cycles late, selected like the pending states
-    reg [COUNTERS-1:0] event_taken;
-    reg [1:0]          event_late;
-    wire [8:0]         event_group;
+    reg [SLOTS-1:0] event_taken;
+    reg [1:0]       event_late;
+    wire [8:0]      event_group;
     generate
-        for (i = 0; i < COUNTERS; i = i + 1) begin : event_take
+        for (i = 0; i < SLOTS; i = i + 1) begin : event_take
             localparam integer LINE = i % 16;
             always @(posedge clk)
-                if (index[3:0] != LINE[3:0]) event_taken[i] <= 1'b0;
+                if (word_of[3:0] != LINE[3:0]) event_taken[i] <= 1'b0;
                 else event_taken[i] <= events[i];
         end
         for (h = 0; h < 9; h = h + 1) begin : event_or
-            localparam integer FIRST = 16 * h;
-            localparam integer SIZE = h < 8 ? 16 : COUNTERS - 128;
-            localparam [3:0] GROUP = h;
-            assign event_group[h] = index[7:4] == GROUP && |event_taken[FIRST +: SIZE];
+            localparam integer LANE = h / 3;
+            localparam integer PART = h % 3;
+            assign event_group[h] = lane_of == LANE[1:0] && word_of[5:4] == PART[1:0] && |event_taken[16*h +: 16];
         end
     endgenerate
     always @(posedge clk) event_late <= {event_late[0], |event_group};
@@ -270,16 +320,33 @@ module regbus_stats (
     reg  event_before;
     always @(posedge clk) event_before <= event_now;
 
-    // a load takes the count as of the capture, four cycles back, and the two events since
-    wire load = read_hit && write_slot == target_word;
-    reg  [31:0] tracker;
-    wire [31:0] base = !load ? tracker : target_lane == 2'd2 ? count_word[95:64] :
-                       target_lane == 2'd1 ? count_word[63:32] : count_word[31:0];
-    wire [1:0]  step = load ? {1'b0, event_now} + {1'b0, event_before} : {1'b0, event_now};
+    // a load takes the count of the word read four cycles back, as of that read, and the
+    // two events since. the count is held per lane in flops that are cleared on a load
+    // unless they take the target, so the lane select is an OR, and the events after the
+    // load are counted apart and added on the way out.
+    reg  [3:0] match;
+    always @(posedge clk) match <= {match[2:0], target_hit && read_slot == target_word};
+    wire load = match[3];
+
+    reg  [95:0] held;
+    generate
+        for (j = 0; j < 3; j = j + 1) begin : hold
+            always @(posedge clk)
+                if (rst[0] || (load && target_lane != j)) held[32*j +: 32] <= 32'd0;
+                else if (load) held[32*j +: 32] <= count_word[32*j +: 32];
+        end
+    endgenerate
+
+    // at most 48 folds' worth of events and the two catch-up events arrive between loads
+    reg  [5:0] since;
+    wire [5:0] since_step = {since[5] ^ &since[4:0], since[4] ^ &since[3:0], since[3] ^ &since[2:0],
+                             since[2] ^ &since[1:0], since[1] ^ since[0], !since[0]};
     always @(posedge clk)
-        if (rst[0]) tracker <= 32'd0;
-        else tracker <= base + {30'd0, step};
-    assign read_value = tracker;
+        if (rst[0]) since <= 6'd0;
+        else if (load) since <= {4'd0, event_now && event_before, event_now ^ event_before};
+        else if (event_now) since <= since_step;
+
+    assign read_value = (held[31:0] | held[63:32] | held[95:64]) + {26'd0, since};
 
     always @(posedge clk) begin
         ecc_corrected <= corrected_event;

@@ -123,7 +123,6 @@ module register_bus #(parameter GOLDEN = 0) (
     wire [11:0]  error_action_q, error_action_d;
     wire [395:0] trunc_length_q, trunc_length_d;
     wire [2:0]   load_toggle_q, load_toggle_d;
-    wire [56:0]  table_index_q, table_index_d;
     wire [5:0]   table_state_q, table_state_d;
     wire [2:0]   table_write_q, table_write_d;
     wire [2:0]   mdio_reading_q, mdio_reading_d;
@@ -131,14 +130,16 @@ module register_bus #(parameter GOLDEN = 0) (
     wire [2:0]   mdio_busy;
     wire [15:0]  mdio_read_data;
 
-    // copy 0 steers the plain data registers
-    wire [2:0]   table_load;
+    // copy 0 steers the plain data registers and gives the read decode
     /* verilator lint_off UNUSEDSIGNAL */
+    wire [2:0]   load_index;
     wire [2:0]   read_back;
     wire [2:0]   load_low;
     wire [2:0]   load_high;
     wire [2:0]   load_timebase;
     wire [2:0]   clear_flags;
+    wire [14:0]  address_block;
+    wire [35:0]  address_low;
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [3:0] flag_set = {lookup_events[3], |unit_voter_error, |unit_ecc_uncorrectable, buffer_events[9]};
@@ -158,14 +159,20 @@ module register_bus #(parameter GOLDEN = 0) (
     localparam SELECT_TABLE_DATA_HIGH = 10;
     localparam SELECT_TABLE_COMMAND = 11;
     localparam SELECT_MDIO_COMMAND = 12;
+    localparam [16*13-1:0] TARGET = {
+        MDIO_COMMAND, TABLE_COMMAND, TABLE_DATA_HIGH, TABLE_DATA_LOW, TABLE_INDEX, FLAGS,
+        TIMEBASE_LOAD, ERROR_ACTION, DEFAULT_ACTION, QUEUE_RESERVE, CELL_RESERVE, RELEASE_DELAY,
+        DOMAIN_RESET};
 
     // truncation lengths are held within 64 to 1,536. the clamp is registered from the
     // shift register and the lengths are written a cycle after the strobe, so the compare
     // is off the path into the copies. the word stays in the shift register for several
     // cycles after its strobe, and the address a cycle longer.
+    wire below = ~|write_data[31:6];
+    wire above = |write_data[31:11] || (&write_data[10:9] && |write_data[8:0]);
     reg [10:0] length;
     always @(posedge core_clk)
-        length <= write_data < 32'd64 ? 11'd64 : write_data > 32'd1536 ? 11'd1536 : write_data[10:0];
+        length <= below ? 11'd64 : above ? 11'd1536 : write_data[10:0];
 
     genvar c, j;
     generate
@@ -178,26 +185,35 @@ module register_bus #(parameter GOLDEN = 0) (
             wire        finished = (accepted || table_state == TABLE_WAIT) && host_done;
             wire        command_ok = write_data == 32'd1 || write_data == 32'd2;
 
-            // the strobes are rebuilt every cycle, so they need no voter
+            // the strobes are rebuilt every cycle, so they need no voter. each is a flop that
+            // takes the match of the low address bits and is held in reset unless the upper
+            // bits match, which leaves only the two decoders in LUTs.
+            wire        upper = at[15:7] == 9'd0;
+            wire [4:0]  block;
+            wire [11:0] low;
+            for (j = 0; j < 5; j = j + 1) begin : block_match
+                localparam [2:0] BLOCK = j;
+                assign address_block[5*c + j] = upper && at[6:4] == BLOCK;
+                assign block[j] = next && address_block[5*c + j];
+            end
+            for (j = 0; j < 12; j = j + 1) begin : low_match
+                localparam [3:0] LOW = j;
+                assign low[j] = at[3:0] == LOW;
+            end
+            assign address_low[12*c +: 12] = low;
+
             reg  [12:0] write;
             reg  [11:0] trunc_next;
             reg  [11:0] trunc_write;
+            for (j = 0; j < 13; j = j + 1) begin : target
+                localparam [15:0] AT = TARGET[16*j +: 16];
+                always @(posedge core_clk)
+                    if (!block[AT[6:4]]) write[j] <= 1'b0;
+                    else write[j] <= low[AT[3:0]];
+            end
             always @(posedge core_clk) begin
-                write[SELECT_DOMAIN_RESET] <= next && at == DOMAIN_RESET;
-                write[SELECT_RELEASE_DELAY] <= next && at == RELEASE_DELAY;
-                write[SELECT_CELL_RESERVE] <= next && at == CELL_RESERVE;
-                write[SELECT_QUEUE_RESERVE] <= next && at == QUEUE_RESERVE;
-                write[SELECT_DEFAULT_ACTION] <= next && at == DEFAULT_ACTION;
-                write[SELECT_ERROR_ACTION] <= next && at == ERROR_ACTION;
-                write[SELECT_TIMEBASE_LOAD] <= next && at == TIMEBASE_LOAD;
-                write[SELECT_FLAGS] <= next && at == FLAGS;
-                write[SELECT_TABLE_INDEX] <= next && at == TABLE_INDEX;
-                write[SELECT_TABLE_DATA_LOW] <= next && at == TABLE_DATA_LOW;
-                write[SELECT_TABLE_DATA_HIGH] <= next && at == TABLE_DATA_HIGH;
-                write[SELECT_TABLE_COMMAND] <= next && at == TABLE_COMMAND;
-                write[SELECT_MDIO_COMMAND] <= next && at == MDIO_COMMAND;
-                trunc_next <= 12'd0;
-                if (next && at[15:4] == TRUNC_LENGTH[15:4] && at[3:0] < 4'd12) trunc_next[at[3:0]] <= 1'b1;
+                if (!block[TRUNC_LENGTH[6:4]]) trunc_next <= 12'd0;
+                else trunc_next <= low;
                 trunc_write <= trunc_next;
             end
 
@@ -224,8 +240,7 @@ module register_bus #(parameter GOLDEN = 0) (
             assign read_back[c] = finished && !table_write_q[c];
             assign load_low[c] = table_write[SELECT_TABLE_DATA_LOW];
             assign load_high[c] = table_write[SELECT_TABLE_DATA_HIGH];
-            assign table_load[c] = table_write[SELECT_TABLE_INDEX];
-            assign table_index_d[19*c +: 19] = table_load[c] ? write_data[18:0] : table_index_q[19*c +: 19];
+            assign load_index[c] = table_write[SELECT_TABLE_INDEX];
             assign table_write_d[c] = issue ? write_data[0] : table_write_q[c];
             assign table_state_d[2*c +: 2] = issue ? TABLE_REQUEST :
                                              finished ? TABLE_IDLE :
@@ -237,7 +252,7 @@ module register_bus #(parameter GOLDEN = 0) (
         end
     endgenerate
 
-    wire [11:0] register_mismatch;
+    wire [10:0] register_mismatch;
     tmr_reg #(.W(13)) domain_reset_r (.clk(core_clk), .rst(rst), .d(domain_reset_d), .q(domain_reset_q), .mismatch(register_mismatch[0]));
     tmr_reg #(.W(32), .RESET(32'd2315)) release_delay_r (.clk(core_clk), .rst(rst), .d(release_delay_d), .q(release_delay_q), .mismatch(register_mismatch[1]));
     tmr_reg #(.W(12), .RESET(12'd448)) cell_reserve_r (.clk(core_clk), .rst(rst), .d(cell_reserve_d), .q(cell_reserve_q), .mismatch(register_mismatch[2]));
@@ -246,26 +261,28 @@ module register_bus #(parameter GOLDEN = 0) (
     tmr_reg #(.W(4), .RESET(4'd3)) error_action_r (.clk(core_clk), .rst(rst), .d(error_action_d), .q(error_action_q), .mismatch(register_mismatch[5]));
     tmr_reg #(.W(132), .RESET({12{11'd128}})) trunc_length_r (.clk(core_clk), .rst(rst), .d(trunc_length_d), .q(trunc_length_q), .mismatch(register_mismatch[6]));
     tmr_reg #(.W(1)) load_toggle_r (.clk(core_clk), .rst(rst), .d(load_toggle_d), .q(load_toggle_q), .mismatch(register_mismatch[7]));
-    tmr_reg #(.W(19)) table_index_r (.clk(core_clk), .rst(rst), .d(table_index_d), .q(table_index_q), .mismatch(register_mismatch[8]));
     tmr_reg #(.W(3)) table_control_r (.clk(core_clk), .rst(rst),
         .d({table_state_d[4 +: 2], table_write_d[2], table_state_d[2 +: 2], table_write_d[1], table_state_d[0 +: 2], table_write_d[0]}),
         .q({table_state_q[4 +: 2], table_write_q[2], table_state_q[2 +: 2], table_write_q[1], table_state_q[0 +: 2], table_write_q[0]}),
-        .mismatch(register_mismatch[9]));
-    tmr_reg #(.W(1)) mdio_reading_r (.clk(core_clk), .rst(rst), .d(mdio_reading_d), .q(mdio_reading_q), .mismatch(register_mismatch[10]));
+        .mismatch(register_mismatch[8]));
+    tmr_reg #(.W(1)) mdio_reading_r (.clk(core_clk), .rst(rst), .d(mdio_reading_d), .q(mdio_reading_q), .mismatch(register_mismatch[9]));
 
-    // plain registers: status flags, entry data, the timebase load value and the mdio frame
-    // fields. a new flag event wins over a clear in the same cycle.
+    // plain registers: status flags, the table request (index and entry data, like any
+    // descriptor in flight), the timebase load value and the mdio frame fields. a new flag
+    // event wins over a clear in the same cycle.
     reg [3:0]  flags;
     always @(posedge core_clk)
         if (rst[0]) flags <= 4'd0;
         else flags <= (flags & ~(clear_flags[0] ? write_data[3:0] : 4'd0)) | flag_set;
 
+    reg [18:0] table_index;
     reg [31:0] table_low, table_high;
     reg        table_error;
     reg [31:0] load_value;
     reg [25:0] mdio_command;
     always @(posedge core_clk) begin
         if (rst[0]) begin
+            table_index <= 19'd0;
             table_low <= 32'd0;
             table_high <= 32'd0;
             table_error <= 1'b0;
@@ -280,6 +297,7 @@ module register_bus #(parameter GOLDEN = 0) (
                 if (load_low[0]) table_low <= write_data;
                 if (load_high[0]) table_high <= write_data;
             end
+            if (load_index[0]) table_index <= write_data[18:0];
             if (load_timebase[0]) load_value <= write_data;
             if (mdio_start[0]) mdio_command <= {write_data[31:16], write_data[9:0]};
         end
@@ -291,7 +309,7 @@ module register_bus #(parameter GOLDEN = 0) (
         .start(mdio_start), .reading(mdio_reading_q), .command(mdio_command),
         .busy(mdio_busy), .read_data(mdio_read_data),
         .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in),
-        .mismatch(register_mismatch[11])
+        .mismatch(register_mismatch[10])
     );
 
     // outputs, copy 0 where a single wire leaves the unit
@@ -306,7 +324,7 @@ module register_bus #(parameter GOLDEN = 0) (
     assign timebase_load_value = load_value;
     assign host_valid = table_state_q[1:0] == TABLE_REQUEST;
     assign host_write = table_write_q[0];
-    assign host_index = table_index_q[18:0];
+    assign host_index = table_index;
     assign host_data = {table_high, table_low};
 
     // read multiplexer in two registered steps, decode and select, both refreshed every
@@ -316,7 +334,7 @@ module register_bus #(parameter GOLDEN = 0) (
     wire [63:0] now_other_copies = now[95:32];
     /* verilator lint_on UNUSEDSIGNAL */
     localparam SOURCES = 28;
-    wire [16*SOURCES-1:0] source_address = {
+    localparam [16*SOURCES-1:0] SOURCE_ADDRESS = {
         MDIO_STATUS, MDIO_COMMAND, TABLE_COMMAND, TABLE_DATA_HIGH, TABLE_DATA_LOW, TABLE_INDEX,
         ERROR_ACTION, DEFAULT_ACTION, QUEUE_RESERVE, CELL_RESERVE, RELEASE_DELAY, TIMEBASE,
         DOMAIN_RESET, FLAGS, STATUS, ID,
@@ -328,7 +346,7 @@ module register_bus #(parameter GOLDEN = 0) (
         {15'd0, mdio_busy[0], mdio_read_data},
         {mdio_command[25:10], 5'd0, mdio_reading_q[0], mdio_command[9:0]},
         {30'd0, table_error, table_state_q[1:0] != TABLE_IDLE},
-        table_high, table_low, {13'd0, table_index_q[18:0]},
+        table_high, table_low, {13'd0, table_index},
         {28'd0, error_action_q[3:0]}, {28'd0, default_action_q[3:0]},
         {20'd0, queue_reserve_q[11:0]}, {20'd0, cell_reserve_q[11:0]}, release_delay_q[31:0], now[31:0],
         {19'd0, domain_reset_q[12:0]}, {28'd0, flags},
@@ -343,21 +361,27 @@ module register_bus #(parameter GOLDEN = 0) (
         for (k = 0; k < SOURCES; k = k + 1) register_value = register_value | taken[32*k +: 32];
     end
 
+    // the read decode takes copy 0's address matches
+    wire [4:0]  read_block = address_block[4:0];
+    wire [11:0] read_low = address_low[11:0];
     genvar s;
     generate
         for (s = 0; s < 12; s = s + 1) begin : trunc_source
             assign source_value[32*s +: 32] = {21'd0, trunc_length_q[11*s +: 11]};
         end
         for (s = 0; s < SOURCES; s = s + 1) begin : source
+            localparam [15:0] AT = SOURCE_ADDRESS[16*s +: 16];
             always @(posedge core_clk) begin
-                read_is[s] <= address[15:0] == source_address[16*s +: 16];
+                if (!read_block[AT[6:4]]) read_is[s] <= 1'b0;
+                else read_is[s] <= read_low[AT[3:0]];
                 if (!read_is[s]) taken[32*s +: 32] <= 32'd0;
                 else taken[32*s +: 32] <= source_value[32*s +: 32];
             end
         end
     endgenerate
 
-    assign read_data = counter_hit ? counter_value : register_value;
+    // no register source is selected at a counter address, so the two can be ORed
+    assign read_data = register_value | (counter_hit ? counter_value : 32'd0);
 
     // voter disagreement, one pulse per cycle, two cycles late everywhere
     reg local_disagree;

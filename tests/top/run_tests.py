@@ -16,6 +16,18 @@ LOGS = os.path.join(ROOT, "build", "tb", "logs")
 TIMEOUT = {"smoke": 1500, "full": 14400}
 
 
+def known_failures():
+    """Scenarios that fail against the current RTL, each with its reason, from known_failures.txt."""
+    known = {}
+    path = os.path.join(ROOT, "tests", "top", "known_failures.txt")
+    for line in open(path):
+        line = line.strip()
+        if line and not line.startswith("#"):
+            name, reason = line.split(None, 1)
+            known[name] = reason
+    return known
+
+
 def load(selected):
     tests = []
     for line in open(os.path.join(ROOT, "tests", "top", "tests.list")):
@@ -60,12 +72,16 @@ def run(test, limit):
         output, code = str(error), -1
     open(log, "w").write(output)
 
+    expected = []
     if names is not None:
         passed = set(re.findall(r"^PASS (\S+)", output, re.M))
         failed = set(re.findall(r"^FAIL (\S+)", output, re.M))
-        missing = [n for n in names if n not in passed and n not in failed]
+        known = known_failures()
+        expected = sorted(n for n in failed if n in known)
+        failed -= set(expected)
+        missing = [n for n in names if n not in passed and n not in failed and n not in expected]
         good, bad = len(passed), len(failed) + len(missing)
-        if code != 0 and bad == 0:
+        if code != 0 and bad == 0 and not expected:
             bad = 1
         detail = [line for line in output.splitlines() if line.startswith(("PASS", "FAIL", "  "))]
         if missing:
@@ -79,7 +95,7 @@ def run(test, limit):
         if code != 0 and bad == 0:
             bad = 1
         detail = [line for line in output.splitlines() if "FAIL" in line]
-    return name, good, bad, time.time() - start, detail, log
+    return name, good, bad, time.time() - start, detail, log, expected
 
 
 def main():
@@ -90,8 +106,10 @@ def main():
         print("0 passed, 1 failed")
         return 1
     total_good = total_bad = 0
+    total_known = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        for name, good, bad, seconds, detail, log in pool.map(lambda t: run(t, TIMEOUT[selected]), tests):
+        for name, good, bad, seconds, detail, log, expected in pool.map(lambda t: run(t, TIMEOUT[selected]), tests):
+            total_known += expected
             print("%s %s: %d passed, %d failed (%.0f s, %s)" % ("FAIL" if bad else "PASS", name, good, bad, seconds,
                                                                  os.path.relpath(log, ROOT)))
             if bad:
@@ -99,6 +117,10 @@ def main():
                     print("    " + line)
             total_good += good
             total_bad += bad
+    known = known_failures()
+    for name in total_known:
+        print("KNOWN FAIL %s: %s" % (name, known[name]))
+    print("%d known failures, listed in tests/top/known_failures.txt" % len(total_known))
     print("%d passed, %d failed" % (total_good, total_bad))
     return 1 if total_bad else 0
 

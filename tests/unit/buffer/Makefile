@@ -5,7 +5,7 @@ JOBS ?= 2
 TESTS := kinds truncate reserve_queue reserve_cells late quarantine line_rate line_rate_65 flush
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/buffer/files.f)) $(wildcard $(ROOT)/rtl/common/*.v)
 
-.PHONY: test
+.PHONY: test mutants
 
 test: $(OUT)/Vbuffer_tb
 	@status=0; for t in $(TESTS); do \
@@ -21,3 +21,6 @@ $(OUT)/Vbuffer_tb: $(ROOT)/tests/unit/buffer/buffer_tb.sv $(RTL)
 	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/rtl/common \
 		--top-module buffer_tb -Mdir $(OUT)/obj -o $(OUT)/Vbuffer_tb $(ROOT)/tests/unit/buffer/buffer_tb.sv $(RTL) > $(OUT)/build.log 2>&1 \
 		|| { tail -n 30 $(OUT)/build.log; exit 1; }
+
+mutants:
+	JOBS=$(JOBS) BUILD=$(BUILD) sh $(ROOT)/tests/unit/buffer/mutants.sh

@@ -1,7 +1,5 @@
 #!/bin/sh
-# Builds the testbench against altered copies of the buffer RTL. Each line of
-# the table names a file, a line fragment, its replacement and the test that
-# must fail on it, separated by @. The run fails if a fragment is missing or a test passes.
+# table lines: file, fragment of one line, replacement, test that must fail; split at @
 set -u
 root=$(git rev-parse --show-toplevel)
 out=${BUILD:-$root/build}/unit/buffer/mutants

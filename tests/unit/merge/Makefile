@@ -2,7 +2,7 @@ ROOT := $(shell git rev-parse --show-toplevel)
 BUILD ?= $(ROOT)/build
 OUT := $(BUILD)/unit/merge
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/merge/files.f)) $(sort $(wildcard $(ROOT)/rtl/common/*.v))
-TESTS := equal_stamps silent_port out_of_range delay late wrap core_reset quarantine flush ecc random upsets cadence full_queue entry_upset
+TESTS := equal_stamps silent_port out_of_range delay late wrap core_reset quarantine flush ecc random upsets cadence full_queue entry_upset visibility
 VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -I$(ROOT)/rtl/common --top-module merge_tb -o merge_tb
 
 .PHONY: test mutants

@@ -136,6 +136,11 @@ module merge_tb;
     reg        entry_faults = 1'b0;
     reg        corrupt_next = 1'b0;
     reg        full_seen = 1'b0;
+    integer    released_port;
+    reg        visible_probe = 1'b0;
+    reg        visible_wait [0:7];
+    integer    visible_written [0:7];
+    integer    visible_worst = 0;
     integer    entry_flips = 0;
     reg [7:0]  valid_before = 8'd0;
     integer    cycle_count = 0;
@@ -200,7 +205,8 @@ module merge_tb;
                 if (release_capture !== (!late && kind == 2'd3)) fail("release_capture wrong");
                 if (release_unreserve_capture !== (late && kind == 2'd3)) fail("release_unreserve_capture wrong");
                 if (events[0] !== !late || events[1] !== late) fail("release events wrong");
-                if (merge_pop !== (8'd1 << port)) fail("merge_pop does not match the release");
+                if (merge_pop[port] !== 1'b1) fail("merge_pop does not match the release");
+                released_port = port;
                 if (age < delay) fail("released before the release delay");
                 if (prompt && !late && age > delay + prompt_slack) begin
                     $display("%0t port %0d age %0d delay %0d", $time, port, age, delay);
@@ -237,22 +243,32 @@ module merge_tb;
             if (^{merge_pop, release_valid, release_capture, release_unreserve_capture, events,
                   voter_error, ecc_corrected, ecc_uncorrectable} === 1'bx)
                 fail("unknown value on a control output");
+            // a word with an uncorrectable error is dropped with a pop of its port, which can
+            // come in the same cycle as the release of another port
+            released_port = -1;
             if (release_valid) begin
                 check_release;
-            end else begin
-                if (release_capture || release_unreserve_capture || events[1:0] != 2'd0)
-                    fail("release flags without release_valid");
-                for (p = 0; p < 8; p = p + 1) begin
-                    if (merge_pop[p]) begin
-                        if (head[p] != tail[p] && doomed[p * SLOTS + head[p] % SLOTS]) begin
-                            head[p] = head[p] + 1;
-                            drop_count = drop_count + 1;
-                        end else begin
-                            fail("merge_pop without a release");
-                        end
+            end else if (release_capture || release_unreserve_capture || events[1:0] != 2'd0) begin
+                fail("release flags without release_valid");
+            end
+            for (p = 0; p < 8; p = p + 1) begin
+                if (merge_pop[p] && p != released_port) begin
+                    if (head[p] != tail[p] && doomed[p * SLOTS + head[p] % SLOTS]) begin
+                        head[p] = head[p] + 1;
+                        drop_count = drop_count + 1;
+                    end else begin
+                        fail("merge_pop without a release");
                     end
                 end
             end
+            // visibility: cycles from a write into an empty merge path to the first choice
+            // that has the new head among its candidates
+            for (p = 0; p < 8; p = p + 1)
+                if (visible_wait[p] && dut.phase_q[4] && dut.status_q[p]) begin
+                    visible_wait[p] = 1'b0;
+                    if (cycle_count - visible_written[p] > visible_worst)
+                        visible_worst = cycle_count - visible_written[p];
+                end
             for (p = 0; p < 8; p = p + 1)
                 if (merge_pop[p]) outstanding[p] = outstanding[p] - 1;
             if (release_capture) capture_count = capture_count + 1;
@@ -304,6 +320,11 @@ module merge_tb;
             // corrupt_next writes the descriptor with two flipped bits, which no decoder corrects
             descriptor_code = encode64(data) ^ (corrupt_next ? 72'h11 << 20 : 72'd0);
             @(posedge clk);
+            #0;
+            if (visible_probe && head[port] == tail[port]) begin
+                visible_wait[port] = 1'b1;
+                visible_written[port] = cycle_count;
+            end
             if (!flush && !rst[0]) begin
                 queue[port * SLOTS + tail[port] % SLOTS] = data;
                 doomed[port * SLOTS + tail[port] % SLOTS] = corrupt_next;
@@ -765,8 +786,8 @@ module merge_tb;
                 8:  `FLIP(arrival_r, 4)
                 9:  `FLIP(status_r, 8)
                 10: `FLIP(verdict_r, 4)
-                11: `FLIP(filling_r, 4)
-                12: `FLIP(reloading_r, 1)
+                11: `FLIP(request_r, 8)
+                12: `FLIP(flight_r, 8)
                 13: `FLIP(clamped_r, 1)
                 default: `FLIP(clamp_event_r, 1)
             endcase
@@ -774,21 +795,28 @@ module merge_tb;
     endtask
 `undef FLIP
 
-    // due frames on every port leave one per decision, five cycles apart
+    // due frames leave one per decision, five cycles apart: first spread over every
+    // port, then all on one port, where each release needs the reload of its successor
     task test_cadence;
-        integer n, uneven;
+        integer n, phase, count, uneven;
         reg [31:0] stamp;
         begin
             start(32'h0400_0000, 32'd2250);
-            log_count = 0;
-            stamp = time_now - 32'd10;
-            for (n = 0; n < 80; n = n + 1) write_descriptor(n % 8, stamp + n / 8, 2'd1 + n % 3, 1'b0);
-            drain(4000);
-            if (kept_count != 80 || late_count != 0) fail("cadence test lost or discarded frames");
             uneven = 0;
-            for (n = 1; n < log_count; n = n + 1)
-                if (release_cycle[n] - release_cycle[n - 1] != 5) uneven = uneven + 1;
-            $display("cadence: %0d releases over %0d cycles", log_count, release_cycle[log_count - 1] - release_cycle[0]);
+            for (phase = 0; phase < 2; phase = phase + 1) begin
+                log_count = 0;
+                stamp = time_now - 32'd10;
+                count = (phase == 0) ? 80 : 30;
+                for (n = 0; n < count; n = n + 1)
+                    if (phase == 0) write_descriptor(n % 8, stamp + n / 8, 2'd1 + n % 3, 1'b0);
+                    else write_descriptor(3'd5, stamp + n / 4, 2'd1 + n % 3, 1'b0);
+                drain(4000);
+                for (n = 1; n < log_count; n = n + 1)
+                    if (release_cycle[n] - release_cycle[n - 1] != 5) uneven = uneven + 1;
+                $display("cadence: %0d releases over %0d cycles", log_count,
+                         release_cycle[log_count - 1] - release_cycle[0]);
+            end
+            if (kept_count != 110 || late_count != 0) fail("cadence test lost or discarded frames");
             if (uneven != 0) fail("due frames not released one per five cycles");
         end
     endtask
@@ -810,6 +838,33 @@ module merge_tb;
         end
     endtask
 
+    // descriptors of every port written in consecutive cycles into empty merge paths, in
+    // both port orders and at every phase of the decision; each must be among the
+    // candidates of a choice within 14 core cycles, the specification's allowance of 10
+    // cycles from the write to the head and one decision period of 4
+    task test_visibility;
+        integer round, n, port;
+        begin
+            start(32'h0700_0000, 32'd300);
+            visible_probe = 1'b1;
+            visible_worst = 0;
+            for (round = 0; round < 20; round = round + 1) begin
+                idle(round % 5);
+                for (n = 0; n < 8; n = n + 1) begin
+                    port = (round % 2 == 0) ? n : 7 - n;
+                    write_descriptor(port[2:0], time_now - 32'd10, 2'd1 + n % 3, 1'b0);
+                end
+                drain(2000);
+                for (n = 0; n < 8; n = n + 1)
+                    if (visible_wait[n]) fail("a written head never became a candidate");
+            end
+            visible_probe = 1'b0;
+            $display("visibility: worst %0d cycles from the write to a choice", visible_worst);
+            if (visible_worst > 14) fail("a head became a candidate later than 14 cycles after its write");
+            if (kept_count != 160) fail("visibility test lost frames");
+        end
+    endtask
+
     task test_overflow;
         integer n;
         begin
@@ -827,6 +882,7 @@ module merge_tb;
         double_upsets = $test$plusargs("double");
         for (i = 0; i < 1024; i = i + 1) dut.queue_ram.mem[i] = 72'd0;
         for (i = 0; i < 8; i = i + 1) begin
+            visible_wait[i] = 1'b0;
             head[i] = 0;
             tail[i] = 0;
             outstanding[i] = 0;
@@ -846,6 +902,7 @@ module merge_tb;
             "random":       test_random(1'b0);
             "upsets":       test_random(1'b1);
             "cadence":      test_cadence;
+            "visibility":   test_visibility;
             "full_queue":   test_full_queue;
             "entry_upset":  begin
                                 entry_faults = 1'b1;

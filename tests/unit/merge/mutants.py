@@ -11,7 +11,7 @@ import sys
 MUTANTS = [
     ("equal_stamps", "", "merge_lut #(.INIT({BELOW, 8'd0})) tie_bit", "merge_lut #(.INIT(16'd0)) tie_bit"),
     ("silent_port", "", "assign oldest[p] = status0[p] && &beaten;", "assign oldest[p] = status0[p] && &beaten && &valid0;"),
-    ("out_of_range", "", "(loaded | (valid0 & ~later))", "(loaded | valid0)"),
+    ("out_of_range", "", "| (valid0 & ~later))", "| valid0)"),
     ("delay", "", ".b(due_difference[31])", ".b(1'b0)"),
     ("late", "", ".b(late_difference[31])", ".b(1'b0)"),
     ("wrap", "", "wire        clamp = last_age[31] || (last_age[30] && time_now[29:0] != last_released0[29:0]);",
@@ -25,10 +25,12 @@ MUTANTS = [
     ("random", "", "landing_onehot[p] ? later[q] : !later[p];", "landing_onehot[p] ? later[q] : later[p];"),
     # no RTL fault: two copies of one stamp bit flipped together must be seen at the outputs
     ("upsets", "+double", None, None),
-    ("cadence", "", "wire        reload_issued = |(port0 & nonempty);", "wire        reload_issued = 1'b0;"),
+    ("cadence", "", "wire       reload_due = |(oldest & nonempty);", "wire       reload_due = 1'b0;"),
     ("full_queue", "", "assign nonempty[p] = write_pointer0[p*7 +: 7] != read_pointer0[p*7 +: 7];",
      "assign nonempty[p] = write_pointer0[p*7 +: 6] != read_pointer0[p*7 +: 6];"),
     ("entry_upset", "", "due_gate ? checked_data[24:23] : 2'd0", "due_gate ? chosen_entry[24:23] : 2'd0"),
+    ("visibility", "", "(in_choose && reload_due) ? oldest : fill_next;",
+     "(in_choose && reload_due) ? oldest : in_release ? fill_next : 8'd0;"),
 ]
 
 

@@ -119,7 +119,8 @@ module regbus_tb;
     initial foreach (model[a]) model[a] = 0;
 
     always @(posedge core_clk) begin
-        if (!core_rst_por[0]) begin
+        if (core_rst_por[0]) foreach (model[a]) model[a] = 0;
+        else begin
             for (int n = 0; n < 8; n++) begin
                 for (int k = 0; k < 7; k++) if (ingress_events[8*n + k]) model['h100 + 16*n + k]++;
                 if (congestion_drop[n]) model['h108 + 16*n]++;
@@ -134,6 +135,27 @@ module regbus_tb;
                 if (unit_ecc_uncorrectable[u]) model['h201 + 2*u]++;
                 if (unit_voter_error[u]) model['h240 + u]++;
             end
+        end
+    end
+
+    // a counter read must find the tracker loaded from a fold that began after its counter
+    // was addressed; the smallest margin is reported
+    int  cycle = 0;
+    int  target_changed = 0;
+    int  first_load = -1;
+    int  read_slack = 1 << 30;
+    bit [8:0] target = 9'd0;
+    always @(posedge core_clk) begin
+        cycle++;
+        if ({dut.stats.target_hit, dut.stats.target_lane, dut.stats.target_word} != target) begin
+            target = {dut.stats.target_hit, dut.stats.target_lane, dut.stats.target_word};
+            target_changed = cycle;
+            first_load = -1;
+        end
+        if (dut.stats.load && first_load < 0 && cycle >= target_changed + 4) first_load = cycle;
+        if (!core_rst_por[0] && dut.spi.read_stage[0] && dut.stats.read_hit) begin
+            if (first_load < 0 || first_load + 1 > cycle) fail("counter read before its tracker was loaded");
+            else if (cycle - first_load - 1 < read_slack) read_slack = cycle - first_load - 1;
         end
     end
 
@@ -553,6 +575,25 @@ module regbus_tb;
         cycles(50);
         read_counters_exact();
         if (model['h100] < 5000) fail("burst did not run");
+        $display("  smallest tracker margin at a counter read: %0d cycles", read_slack);
+    endtask
+
+    // power-up reset under full traffic, a counter read from the first cycle after it
+    task automatic test_restart;
+        spi_write(RELEASE_DELAY, '{'h1234, 'h77});
+        traffic = 1;
+        cycles(700);
+        core_rst_por = 3'b111;
+        cycles(5);
+        core_rst_por = 3'b000;
+        if (plant) model['h240] += 1;
+        read_counters_sampled('h100, 8);
+        read_counters_sampled('h240, 15);
+        cycles(1500);
+        quiet();
+        cycles(50);
+        read_counters_exact();
+        expect_block(RELEASE_DELAY, '{2315, 448});
     endtask
 
     task automatic test_flags;
@@ -802,7 +843,7 @@ module regbus_tb;
 
     // wait until the fold has rewritten a word and is some way from reading it again
     task automatic fold_passed(input int word);
-        do @(negedge core_clk); while (dut.stats.read_slot != (word + 8) % 47);
+        do @(negedge core_clk); while (dut.stats.read_slot != (word + 8) % 48);
     endtask
 
     // run one test per simulation
@@ -822,6 +863,7 @@ module regbus_tb;
             "mdio":      test_mdio();
             "examples":  test_examples();
             "upset":     test_upset();
+            "restart":   test_restart();
             default:     fail($sformatf("unknown test %s", test));
         endcase
         cycles(10);
