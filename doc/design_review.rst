@@ -4,7 +4,13 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, and
 again after a second reading. Each row is a fault shown with a worked case, the fix
 made to the plan, and the test or run that must show the fix. Status is one of
-open (no test yet), passing or failing, as of the run named in the README.
+open (no test yet), passing or failing. The top-level statuses come from the
+full scenario sets run on the RTL of the hour before commit 201e592 and from the
+smoke set on that commit; unit-level statuses from the unit tests on that commit.
+Rows 1, 2, 4, 6, 10, 12, 13, 14 and 18 fail in the top-level testbench mostly
+through one data-corruption bug (README, known issue 1), not through the fix
+named in the row. Row 15 passes in the ingress unit test, and row 16 in the merge
+unit test, but neither has a top-level test yet.
 
 First review
 ------------
@@ -12,35 +18,35 @@ First review
 == ============================================================ ======== ================================================================ ============================================================ =======
 #  Failing case                                                 Severity Fix                                                              Test or run                                                  Status
 == ============================================================ ======== ================================================================ ============================================================ =======
-1  A longest frame moves the ingress commit pointer from word    high     Commits cross as a gray frame count stepping by one. Word         Crossing test with drifting clocks, longest and shortest     open
+1  A longest frame moves the ingress commit pointer from word    high     Commits cross as a gray frame count stepping by one. Word         Crossing test with drifting clocks, longest and shortest     failing
    100 to 295 in one cycle. The two gray codes differ in five             addresses come from the start ring and header lengths.            frames mixed; synchronizer model with random bit mixes.
    bits, so the core can decode 411 or 27 and copy stale words.
-2  Ports 0 to 6 mirror at line rate and port 7 carries a         high     Mirrored and truncated frames are admitted only below cell and     Top-level test, monitor oversubscribed 7:1, a quarantined     open
+2  Ports 0 to 6 mirror at line rate and port 7 carries a         high     Mirrored and truncated frames are admitted only below cell and     Top-level test, monitor oversubscribed 7:1, a quarantined     failing
    quarantined flow. The monitor queue fills and six in seven             monitor-queue thresholds that keep a reserve for quarantine.      flow on another port; every quarantined frame on capture.
    quarantined frames are dropped while capture idles.
-3  A late descriptor dropped at the merge leaks its cells and    high     A late descriptor goes to the monitor reader marked discard,      Late discard with a short release delay; free count back     open
+3  A late descriptor dropped at the merge leaks its cells and    high     A late descriptor goes to the monitor reader marked discard,      Late discard with a short release delay; free count back     passing
    reservations, and after about 2,560 leaks every frame is a             which frees its cells and returns its reservations.               at its reset value when traffic stops.
    congestion drop.
-4  The next kept frame arrives 20 s after the last release. Its  high     The last released stamp is pulled up to no less than the          Stamp wrap with quiet gaps of 0.3, 0.6 and 0.9 of the         open
+4  The next kept frame arrives 20 s after the last release. Its  high     The last released stamp is pulled up to no less than the          Stamp wrap with quiet gaps of 0.3, 0.6 and 0.9 of the         failing
    stamp reads as older modulo 2^32 and it, and every kept                timebase minus 2^30 every cycle.                                   stamp range, using TIMEBASE_LOAD.
    frame for 17 s, is dropped as late.
-5  A tx_clk reset alone restarts the timebase, so heads wait up  high     Only the power-up reset restarts the timebase. Triplication        tx_clk reset alone in mid-traffic; order and latency hold.    open
+5  A tx_clk reset alone restarts the timebase, so heads wait up  high     Only the power-up reset restarts the timebase. Triplication        tx_clk reset alone in mid-traffic; order and latency hold.    passing
    to 17 s and the gray count jumps in many bits at once.                 repairs an upset in it.
-6  A core_clk reset clears the ingress FIFO pointers mid-frame,  high     A domain reset never resets crossing pointers. The writer          Reset of each domain alone in mid-traffic, and a transfer     open
+6  A core_clk reset clears the ingress FIFO pointers mid-frame,  high     A domain reset never resets crossing pointers. The writer          Reset of each domain alone in mid-traffic, and a transfer     failing
    so the core reads a data word as a header. rx_clk and                  rewinds to its last commit, the reader skips to the last           in the first cycle after each reset ends.
    sram_clk resets have matching faults.                                  commit seen, outstanding lookups get the error verdict.
-7  A runt stream at line rate on one port needs 88 % of the      high     Frames that fail a check are discarded in the MAC and never       Runts at line rate on one and on all eight ports with good    open
+7  A runt stream at line rate on one port needs 88 % of the      high     Frames that fail a check are discarded in the MAC and never       Runts at line rate on one and on all eight ports with good    passing
    SRAM with lookups, and eight such ports need 254 %.                    commit or look up.                                                frames on the others.
-8  Two-entry buckets under one hash leave 10.4 % of 131,072      medium   One (72,64) entry of two words with a fingerprint, two candidate  Host insertion test of 256K random flows reporting the       open
+8  Two-entry buckets under one hash leave 10.4 % of 131,072      medium   One (72,64) entry of two words with a fingerprint, two candidate  Host insertion test of 256K random flows reporting the       passing
    flows without a slot.                                                  buckets, cuckoo placement by the host.                            install failure count; entry move during traffic.
 9  An uncorrectable ingress header misframes the port, and an    medium   An uncorrectable header drops its frame, and the next start comes Double-bit injection in a header, in buffer data of a         open
    uncorrectable word in a truncated frame leaves with a valid            from the start ring. An uncorrectable flag travels with the       truncated frame and in an egress FIFO word.
    FCS.                                                                   frame and the egress inverts the FCS it sends.
-10 Timebase copies reach a port with 0.5 ns skew, so voters      medium   Voters directly behind a synchronizer are not counted.           Fault injection with voter counts equal to the flips;         open
+10 Timebase copies reach a port with 0.5 ns skew, so voters      medium   Voters directly behind a synchronizer are not counted.           Fault injection with voter counts equal to the flips;         failing
    behind the synchronizers disagree about one cycle in 16.                                                                                  skewed copies show no count.
 11 A 1,024 x 72 egress FIFO takes 2.26 us for a longest frame,   low      The egress FIFO is written 144 bits wide. A frame is uncongested  Full-length rate run reporting the latency of uncongested     open
    and latency with two frames ahead reaches 57.5 us.                     with at most one frame ahead of it at release.                    frames against 50 us.
-12 The release delay left 0.5 us for crossings and header        low      The specification derives the delay from its terms. Two PLLs,     Eight longest frames committing together with no late         open
+12 The release delay left 0.5 us for crossings and header        low      The specification derives the delay from its terms. Two PLLs,     Eight longest frames committing together with no late         failing
    reads, and one PLL cannot make 85 MHz.                                 the second making 85 MHz as 125 x 17 / 25.                        drop at the default delay.
 == ============================================================ ======== ================================================================ ============================================================ =======
 
@@ -50,23 +56,23 @@ Second review
 == ============================================================ ======== ================================================================ ============================================================ =======
 #  Failing case                                                 Severity Fix                                                              Test or run                                                  Status
 == ============================================================ ======== ================================================================ ============================================================ =======
-13 One upset in the release delay register clears bit 11 and     high     Configuration registers and every reset synchronizer are          Netlist check covers configuration registers; fault           open
+13 One upset in the release delay register clears bit 11 and     high     Configuration registers and every reset synchronizer are          Netlist check covers configuration registers; fault           failing
    leaves 1.6 us, so long frames are discarded as late until the          triplicated. Each copy has its own reset synchronizer, so one     injection in configuration and reset synchronizer flops.
    host rewrites it. One flipped reset synchronizer flop resets           upset resets only one copy.
    all three copies of a domain.
-14 After an sram_clk or core_clk reset the lookup side answers   high     Each request carries a tag from a counter that only the power-up  sram_clk and core_clk resets with lookups outstanding; no     open
+14 After an sram_clk or core_clk reset the lookup side answers   high     Each request carries a tag from a counter that only the power-up  sram_clk and core_clk resets with lookups outstanding; no     failing
    a request the core already gave the error verdict, and every           reset clears. The core discards an answer whose tag is not the    stale answer taken.
    later frame takes its predecessor's answer.                            head of its outstanding list.
-15 Two flipped bits in a header's length lose the start of the   high     The writer stores each frame's start address in a triplicated     Double-bit flip in a stored header; only that frame lost.     open
+15 Two flipped bits in a header's length lose the start of the   high     The writer stores each frame's start address in a triplicated     Double-bit flip in a stored header; only that frame lost.     passing
    next frame, and the port reads payload as headers for good.            ring indexed by the frame count. The reader takes every start
                                                                           from the ring.
-16 A core-only reset clears the last released stamp to 0. With   high     When the last released stamp is more than 2^30 behind the core's  Core reset with the timebase in each quarter of its range;    open
+16 A core-only reset clears the last released stamp to 0. With   high     When the last released stamp is more than 2^30 behind the core's  Core reset with the timebase in each quarter of its range;    passing
    the timebase above 0xC0000000 every fresh frame reads as late          timebase, or ahead of it, it is loaded with the timebase minus    traffic resumes at once.
    for up to 8.6 s.                                                       2^30. A reset takes this path.
-17 A 50-bit fingerprint against four candidates at 47.6 M        medium   The entry holds a 4-bit action code (invalid, drop, mirror,       Arithmetic in the specification; host insertion test.         open
+17 A 50-bit fingerprint against four candidates at 47.6 M        medium   The entry holds a 4-bit action code (invalid, drop, mirror,       Arithmetic in the specification; host insertion test.         passing
    comparisons/s gives a false match about every 274 days, not            quarantine or one of 12 truncation lengths) and a 60-bit
    every 700 years.                                                       fingerprint.
-18 An asynchronous domain reset clears the length and step       high     Single-domain resets assert synchronously on the domain's own     Reset of each domain alone in mid-traffic, with the pointer   open
+18 An asynchronous domain reset clears the length and step       high     Single-domain resets assert synchronously on the domain's own     Reset of each domain alone in mid-traffic, with the pointer   failing
    enable just before an edge while the read address adds a               clock through the reset synchronizer, and every register uses a   checked to step fully or hold.
    length, so the copies capture different mixes.                         synchronous reset. Only the power-up reset asserts at once.
 == ============================================================ ======== ================================================================ ============================================================ =======

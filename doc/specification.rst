@@ -269,7 +269,7 @@ Release rule
 
 Stamps are 32-bit counts of the 125 MHz timebase (8 ns) and are compared modulo
 2^32. A port's stamps never decrease, so each merge queue is in stamp order. The
-merge makes one decision every four core cycles. For each port with a head it
+merge makes one decision every five core cycles. For each port with a head it
 forms the age ``now - stamp``, where ``now`` is the core's copy of the timebase. A
 head is eligible when its age is at least RELEASE_DELAY and below 2^31. The
 decision releases the eligible head with the largest age, and ties are broken
@@ -850,12 +850,12 @@ frames for frame counts). At lower load the period is shorter.
      - 0
      -
      - none
-   * - Statistics, three banks
-     - 32 x 72 each
-     - (72,64)
-     - 6
-     - 25 of 26
-     - 9.8 us
+   * - Statistics
+     - 48 x 104
+     - (104,96)
+     - 3
+     - every cycle
+     - 0.56 us
    * - Flow table, external SRAM
      - 1M x 36
      - (72,64) per entry
@@ -863,13 +863,14 @@ frames for frame counts). At lower load the period is shorter.
      - 64.3 %
      - 1 s sweep
 
-The statistics sequencer leaves one slot in each round of 26 core cycles to the
-scrub, so a bank of 32 words is visited every 832 cycles. The egress FIFO scrub
+The statistics RAM holds three 32-bit counts per word. One word is read,
+corrected, added to and rewritten every core cycle, so every word is rewritten,
+and scrubbed, every 48 cycles. The egress FIFO scrub
 checks and counts but does not write back, because a write-back port would
 double its blocks. Every egress FIFO word is read within about 65 us of its
 write, and lookup request words within about 1 us, so both are corrected on the
 read that uses them. The EBR counts follow from the 512 x 36, 1,024 x 18 and
-2,048 x 9 block shapes and come to 147 blocks.
+2,048 x 9 block shapes and come to 144 blocks.
 
 The lookup unit starts a sweep of all 524,288 flow entries every 150,000,000
 sram_clk cycles (1.000 s). A sweep reads each entry in SRAM slots that no request
@@ -1222,8 +1223,8 @@ most beats, three beats per 680 ns.
      - 56.0 %
    * - Merge decisions
      - 11.9 M/s
-     - one per 4 core cycles, 21.25 M/s
-     - 56.0 %
+     - one per 5 core cycles, 17.0 M/s
+     - 70.0 %, bar 70 %
 
 A table write over SPI is one transaction of 19 bytes (command, address and four
 words), 15.2 us at 10 MHz, so the host writes at most 65.8 k entries/s. Each
@@ -1307,7 +1308,7 @@ the memory table. Measured figures are kept in the run records.
 Resource          Used     Device   Share
 ================  =======  =======  =======
 LUTs, estimate    49,700   83,640   59 %
-EBRs              147      208      71 %
+EBRs              144      208      69 %
 PLLs              2        4        50 %
 Primary clocks    13       16       81 %
 I/O pins          147      205      72 %

@@ -47,6 +47,78 @@ redone when the content of its inputs changes.
 
 ## Status
 
-See the known-issues list below. Figures name the run that made them.
+The figures below come from commit 201e592 unless a run record says otherwise.
+`make ci` passed on that commit from a clean clone with an empty HOME in 36 min
+40 s: lint, 8 unit suites, synthesis (62,880 LUT4, 4,196 carry cells, 45,643
+flip-flops, 145 EBRs; 78,942 logic cells after packing, 94 % of the device),
+the netlist check (489 triplicated registers, 4,218 voted bits), the pin check,
+the pack, the four planted faults, and the top-level smoke set (81 passed, 0
+failed, 4 known failures).
+Every unit is built at full size and passes its unit tests. The top-level
+testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
+model and the SPI host, and checks both outputs against the reference model
+frame by frame. Four of its smoke scenarios fail on a data-corruption bug that is
+not yet found, and they are listed below. The image does not yet meet timing, and
+no place and route has finished.
+
+| Requirement | State | Evidence |
+|---|---|---|
+| Eight tap ports, lookup, shared buffer, ordered merge, two egress ports, register bus, timebase at full size | built, unit tests pass | `make unit` |
+| Self-checking top-level testbench, short frames, errors, drift, resets | runs; 4 scenarios fail | `tests/top/known_failures.txt` |
+| Triplicated control state with a voter per copy, kept through synthesis | met | `make netcheck`, rejects a netlist without keep (`make netcheck-bad`) |
+| SECDED on every RAM word | met, with the exceptions listed below | netlist check of every ECC RAM's width |
+| Scrubbing of every RAM | the egress FIFOs check but do not write back | known issue 6 |
+| Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
+| Packs for LFE5U-85F-8BG381C | met | `make pack` |
+| Every clock meets timing on the committed seed and one other | open | known issue 2 |
+| Copies kept apart in placement | floorplan written, not yet shown on a routed design | known issue 3 |
+| Murphi models of ordering and cell ownership | met, no error | `make model`, `runs/model-2026-12-21.md` |
+| Planted faults caught by the checks | 4 rows, each caught | `tests/planted.tsv`, `make planted` |
+
+Unit sizes out of context are in `runs/2026-12-21-units.md`.
 
 ## Known issues
+
+1. The top-level scenarios errors, reset_rx3, reset_core and fault_sample fail.
+   After about 1 ms of traffic an 8-byte data word of a kept frame is replaced by
+   a header word of another port's frame, and the flow lookup counts
+   uncorrectable words under traffic with none injected. The cause is not yet
+   found. The scenarios run in CI and are reported as known failures.
+2. Timing is not met. Out of context, the shared buffer reaches 108.7 MHz, the
+   flow lookup's sram_clk 136 to 161 MHz over three seeds (150 MHz needed), the
+   ingress rx_clk 145.7 MHz and the egress tx_clk 133.6 MHz against the
+   one-third margins. The first full place and route, of an earlier snapshot at
+   96 % of the device's logic cells, had not finished when this landed
+   (`runs/2026-12-21-pnr-first.md`).
+3. The placement check (copies in their own column stripes, no slice holding two
+   copies) has not run on a routed design, because no routing has finished.
+4. The image needs about 79,000 logic cells by the unit figures, 94 % of the
+   device, against the requirements' estimate of 49,700 LUTs. The shared buffer
+   (19,999, with no area pass yet) and the eight ingress ports (3,831 each) are
+   the largest.
+5. nextpnr has no hold analysis for the ECP5, and no project check replaces it
+   yet. Hold is not reported.
+6. The egress FIFOs are checked and counted by the scrub but never written back,
+   because a write-back port doubles their EBRs. Every word is read within about
+   65 us of being written. The flow lookup's request queue is a SECDED
+   distributed RAM that is corrected on read but not scrubbed, since each word
+   lives under a microsecond.
+7. The gate-level smoke test, line coverage, the rate runs, the four-state reset
+   run of the whole image and the bitstream pack have not been run. `make full`
+   names them; the gate, coverage and rates targets are not written yet.
+8. The SRAM clock leaves edge-aligned with the address and data, so hold at the
+   SRAM rests on the board (the specification's budget shows -0.8 ns); the
+   controller has no idle cycle at a change of bus direction.
+9. The table sweep overrun event (lookup event 8) has no counter in the register
+   map.
+10. An uncorrectable merge-queue word drops its descriptor without the buffer
+    rebuild that the specification requires, so that frame's cells leak.
+11. The review table's tests for findings 1 (synchronizer model with random bit
+    mixes), 9 (double-bit injection in an ingress header, buffer data and the
+    egress FIFO at top level) and 11 (latency distribution) are not written.
+12. CI takes 37 minutes against its twenty-minute aim, mainly synthesis of the
+    whole design (about 15 minutes) and the top-level build and smoke set
+    (about 10 minutes).
+13. The installed ecpmulti stops on one input with a golden image, so the flash
+    layout carries the golden bitstream twice. The fallback has not been run on
+    a device.
