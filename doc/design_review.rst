@@ -8,7 +8,7 @@ open (no test yet), passing or failing. The top-level statuses come from the
 full scenario sets run on the RTL of the hour before commit 201e592 and from the
 smoke set on that commit; unit-level statuses from the unit tests on that commit.
 Rows 1, 2, 4, 6, 10, 12, 13, 14 and 18 fail in the top-level testbench mostly
-through one data-corruption bug (README, known issue 1), not through the fix
+through one data-corruption bug (README, known issues, item 1), not through the fix
 named in the row. Row 15 passes in the ingress unit test, and row 16 in the merge
 unit test, but neither has a top-level test yet.
 

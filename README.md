@@ -67,11 +67,11 @@ no place and route has finished.
 | Self-checking top-level testbench, short frames, errors, drift, resets | runs; 4 scenarios fail | `tests/top/known_failures.txt` |
 | Triplicated control state with a voter per copy, kept through synthesis | met | `make netcheck`, rejects a netlist without keep (`make netcheck-bad`) |
 | SECDED on every RAM word | met, with the exceptions listed below | netlist check of every ECC RAM's width |
-| Scrubbing of every RAM | the egress FIFOs check but do not write back | known issue 6 |
+| Scrubbing of every RAM | the egress FIFOs check but do not write back | known issues, item 6 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Packs for LFE5U-85F-8BG381C | met | `make pack` |
-| Every clock meets timing on the committed seed and one other | open | known issue 2 |
-| Copies kept apart in placement | floorplan written, not yet shown on a routed design | known issue 3 |
+| Every clock meets timing on the committed seed and one other | open | known issues, item 2 |
+| Copies kept apart in placement | floorplan written, not yet shown on a routed design | known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error | `make model`, `runs/model-2026-12-21.md` |
 | Planted faults caught by the checks | 4 rows, each caught | `tests/planted.tsv`, `make planted` |
 
