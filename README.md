@@ -122,3 +122,15 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
 13. The installed ecpmulti stops on one input with a golden image, so the flash
     layout carries the golden bitstream twice. The fallback has not been run on
     a device.
+14. The shared buffer keeps each port's stamp, stored length and kinds as a
+    SECDED descriptor template in distributed RAM rather than in triplicated
+    registers, because they only ride along to the descriptor; the architecture
+    counts stamps and lengths as control state. Triplicating them measured 19,639
+    LUTs against 16,663.
+15. After a buffer rebuild the free list hands out cells 0 to 2,559 from a
+    counter instead of refilling its RAM, which departs from the model's rebuild
+    decision; the model has not been rerun with this rule.
+16. The shared buffer does not finish placement with `scripts/ooc.sh`
+    (the static placer stays at 36 % EBR overlap with 94 EBRs); with the
+    heap placer it reaches 99.2 and 104.2 MHz on two seeds, limited by the EBR
+    clock-to-output and the multiplexer across the data RAM banks.
