@@ -74,13 +74,14 @@ module buffer_copy (
     reg  [8*3*CW-1:0] context_d;
 
     wire [23:0]  ticket_scan_q, beat_scan_q, stage3_port_q;
-    wire [11:0]  stage1_q, done_q, finish_q;
+    wire [11:0]  stage1_q, finish_q;
     wire [14:0]  stage2_q;
     wire [50:0]  size_q;
     wire [116:0] stage3_q;
     wire [26:0]  grant_q;
-    // registers behind ports and events, read through copy 0
+    // registers whose fields reach ports, events or data paths through copy 0 only
     /* verilator lint_off UNUSEDSIGNAL */
+    wire [50:0]  done_q;
     wire [23:0]  take_q, ticket_select_q, beat_select_q;
     wire [11:0]  descriptor_q;
     wire [53:0]  commit_q;
@@ -88,7 +89,8 @@ module buffer_copy (
     wire [74:0]  link_q;
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [23:0]  ticket_scan_d, beat_scan_d, stage3_port_d, take_d, ticket_select_d, beat_select_d;
-    reg  [11:0]  stage1_d, done_d, finish_d, descriptor_d;
+    reg  [11:0]  stage1_d, finish_d, descriptor_d;
+    reg  [50:0]  done_d;
     reg  [14:0]  stage2_d;
     reg  [50:0]  size_d;
     reg  [116:0] stage3_d;
@@ -167,8 +169,8 @@ module buffer_copy (
             wire [5:0]  commit_beats = commit_q[c*18 + 12 +: 6];
             wire [7:0]  grant = grant_q[c*9 +: 8];
             wire        grant_needs = grant_q[c*9 + 8];
-            wire        done_valid = done_q[c*4];
-            wire [2:0]  done_port = done_q[c*4 + 1 +: 3];
+            wire        done_valid = done_q[c*17];
+            wire [2:0]  done_port = done_q[c*17 + 1 +: 3];
             wire        finish_valid = finish_q[c*4];
             wire [2:0]  finish_port = finish_q[c*4 + 1 +: 3];
             wire        flush = flushing[c];
@@ -183,8 +185,8 @@ module buffer_copy (
             wire [11:0] next_cell = head[c*12 +: 12];
 
             // per-port views of this copy's contexts
-            wire [7:0]  idle, copying, half, started, last;
-            wire [95:0] cell_all;
+            wire [7:0]  idle, copying, half, started, last, error;
+            wire [95:0] cell_all, first_all;
             genvar v;
             for (v = 0; v < 8; v = v + 1) begin : view
                 assign idle[v] = context_q[(v*3 + c)*CW +: 3] == IDLE;
@@ -192,6 +194,8 @@ module buffer_copy (
                 assign last[v] = context_q[(v*3 + c)*CW + 3 +: 6] == 6'd1;
                 assign half[v] = context_q[(v*3 + c)*CW + 9];
                 assign started[v] = context_q[(v*3 + c)*CW + 10];
+                assign error[v] = context_q[(v*3 + c)*CW + 11];
+                assign first_all[v*12 +: 12] = context_q[(v*3 + c)*CW + 24 +: 12];
                 assign cell_all[v*12 +: 12] = context_q[(v*3 + c)*CW + 12 +: 12];
             end
 
@@ -218,8 +222,8 @@ module buffer_copy (
             wire       take_any = |take;
             wire [2:0] take_port = {|grant[7:4], |{grant[7:6], grant[3:2]}, |{grant[7], grant[5], grant[3], grant[1]}};
 
-            reg  [11:0] granted_cell;
-            reg         granted_half, granted_started, granted_last;
+            reg  [11:0] granted_cell, granted_first;
+            reg         granted_half, granted_started, granted_last, granted_error;
             reg  [CW-1:0] x;
             reg  [2:0]  state;
             reg  [5:0]  beats;
@@ -227,15 +231,19 @@ module buffer_copy (
 
             always @* begin
                 granted_cell = 12'd0;
+                granted_first = 12'd0;
                 granted_half = 1'b0;
                 granted_started = 1'b0;
                 granted_last = 1'b0;
+                granted_error = 1'b0;
                 for (p = 0; p < 8; p = p + 1)
                     if (grant[p]) begin
                         granted_cell = granted_cell | cell_all[p*12 +: 12];
+                        granted_first = granted_first | first_all[p*12 +: 12];
                         granted_half = granted_half | half[p];
                         granted_started = granted_started | started[p];
                         granted_last = granted_last | last[p];
+                        granted_error = granted_error | error[p] | beat_uncorrectable[p] | (beat_last[p] != last[p]);
                     end
             end
 
@@ -257,7 +265,8 @@ module buffer_copy (
                 grant_d[c*9 +: 9] = {|(beat_scan & ~half), eligible};
                 write_d[c*14 +: 14] = {grant_needs ? next_cell : granted_cell, granted_half, take_any};
                 link_d[c*25 +: 25] = {next_cell, granted_cell, take_any && grant_needs && granted_started};
-                done_d[c*4 +: 4] = {take_port, take_any && granted_last && !flush};
+                // the first cell and error bit of a finished frame travel with it
+                done_d[c*17 +: 17] = {granted_error, granted_first, take_port, take_any && granted_last && !flush};
                 finish_d[c*4 +: 4] = {done_port, done_valid && !flush};
                 descriptor_d[c*4 +: 4] = {finish_port, finish_valid && !flush && !flush_start && !descriptor_double};
 
@@ -344,23 +353,20 @@ module buffer_copy (
     tmr_reg #(.W(9))  grant_r (.clk(clk), .rst(rst), .d(grant_d), .q(grant_q), .mismatch(control_mismatch[8]));
     tmr_reg #(.W(14)) write_r (.clk(clk), .rst(rst), .d(write_d), .q(write_q), .mismatch(control_mismatch[9]));
     tmr_reg #(.W(25)) link_r (.clk(clk), .rst(rst), .d(link_d), .q(link_q), .mismatch(control_mismatch[10]));
-    tmr_reg #(.W(4))  done_r (.clk(clk), .rst(rst), .d(done_d), .q(done_q), .mismatch(control_mismatch[11]));
+    tmr_reg #(.W(17)) done_r (.clk(clk), .rst(rst), .d(done_d), .q(done_q), .mismatch(control_mismatch[11]));
     tmr_reg #(.W(4))  finish_r (.clk(clk), .rst(rst), .d(finish_d), .q(finish_q), .mismatch(control_mismatch[12]));
     tmr_reg #(.W(4))  descriptor_r (.clk(clk), .rst(rst), .d(descriptor_d), .q(descriptor_q), .mismatch(control_mismatch[13]));
 
     // data path, one copy: ticket, beat and descriptor codewords
     reg  [71:0]  ticket_next;
     reg  [287:0] beat_next;
-    reg  [12:0]  late_fields;
     integer k;
     always @* begin
         ticket_next = 72'd0;
         beat_next = 288'd0;
-        late_fields = 13'd0;
         for (k = 0; k < 8; k = k + 1) begin
             if (ticket_select_q[k]) ticket_next = ticket_next | ticket_code[k*72 +: 72];
             if (beat_select_q[k]) beat_next = beat_next | beat_code[k*288 +: 288];
-            if (done_q[3:1] == k[2:0]) late_fields = late_fields | {context_q[k*3*CW + 11], context_q[k*3*CW + 24 +: 12]};
         end
     end
 
@@ -382,7 +388,7 @@ module buffer_copy (
     // the check bits are linear, so the late fields are added by XOR with their own
     // code; a single error in the template is then corrected with the whole word
     wire [71:0] late_code;
-    secded_enc #(.K(64)) late_enc (.data({4'd0, late_fields[12], 15'd0, late_fields[11:0], 32'd0}), .code(late_code));
+    secded_enc #(.K(64)) late_enc (.data({4'd0, done_q[16], 15'd0, done_q[15:4], 32'd0}), .code(late_code));
 
     // each register is read only in the cycle after a valid stage, so all load every cycle
     reg template_bad, fixed_event, bad_event;

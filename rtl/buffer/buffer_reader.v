@@ -47,7 +47,7 @@ module buffer_reader #(
     output wire          mismatch
 );
 
-    localparam [1:0] IDLE = 2'd0, WALK = 2'd1, DRAIN = 2'd2;
+    localparam [1:0] IDLE = 2'd0, WALK = 2'd1;
     localparam [1:0] EMPTY = 2'd0, FETCH = 2'd1, READY = 2'd2;
 
     // frame walk: [1:0] mode, [13:2] cell, [25:14] next cell, [26] second beat,
@@ -56,8 +56,8 @@ module buffer_reader #(
     localparam WW = 39;
     // next entry: [1:0] state, [13:2] first cell, [19:14] beats, [20] discard, [21] quarantine
     localparam AW = 22;
-    // read tag: [0] valid, [1] first, [2] last, [3] filler beat, [4] frame parity
-    localparam TW = 5;
+    // read tag: [0] valid, [1] first, [2] last, [3] frame parity
+    localparam TW = 4;
     // beat flags per output slot: [3:0] first, [7:4] last, [11:8] error
 
     wire [3*WW-1:0]       walk_q;
@@ -113,7 +113,7 @@ module buffer_reader #(
             wire [12:0] count_passed = passed_q[c*13 +: 13];
             wire [12:0] count_other = other_passed[c*13 +: 13];
             wire [TW*DELAY-1:0] tags = tag_q[c*TW*DELAY +: TW*DELAY];
-            wire [3:0]  arrival = tags[TW*(DELAY-1) +: 4];
+            wire [2:0]  arrival = tags[TW*(DELAY-1) +: 3];
             wire [DELAY-1:0] link_tags = link_tag_q[c*DELAY +: DELAY];
             wire        link_arrival = link_tags[DELAY-1] && !link_uncorrectable;
             wire [2:0]  stored = out_q[c*7 +: 3];
@@ -130,7 +130,7 @@ module buffer_reader #(
                 old_frame = 1'b0;
                 for (i = 0; i < DELAY; i = i + 1) begin
                     inflight = inflight + {2'd0, tags[TW*i]};
-                    if (tags[TW*i] && tags[TW*i + 4] != parity) old_frame = 1'b1;
+                    if (tags[TW*i] && tags[TW*i + 3] != parity) old_frame = 1'b1;
                 end
             end
 
@@ -152,7 +152,6 @@ module buffer_reader #(
             wire load = !flushing[c] && (mode == IDLE) && (ahead == READY);
             wire walk_discard = own && (mode == WALK) && linked && discard;
             wire walk_beat = own && (mode == WALK) && linked && !discard && credit;
-            wire drain_beat = slot[c] && (mode == DRAIN) && credit;
             wire pass = walk_discard || (walk_beat && (half || last));
 
             // the read slots alternate between the readers, so the two never pass a
@@ -242,19 +241,14 @@ module buffer_reader #(
                     if (advance) next_valid_n = 1'b0;
                     opening_n = 1'b0;
                     beats_n = beats - 6'd1;
-                    tag_n = {parity, 1'b0, last, opening, 1'b1};
+                    tag_n = {parity, last, opening, 1'b1};
                     if (last) mode_n = IDLE;
                 end
 
-                // filler beats close a frame cut by a flush
-                if (drain_beat) begin
-                    beats_n = beats - 6'd1;
-                    tag_n = {parity, 1'b1, last, 1'b0, 1'b1};
-                    if (last) mode_n = IDLE;
-                end
-
+                // a rebuild abandons the frame; reads in flight still reach the
+                // egress, which drops a frame that the next first beat cuts short
                 if (flushing[c]) begin
-                    if (mode == WALK) mode_n = (!discard && !opening) ? DRAIN : IDLE;
+                    mode_n = IDLE;
                     next_valid_n = 1'b0;
                     ahead_n[1:0] = EMPTY;
                 end
@@ -278,7 +272,7 @@ module buffer_reader #(
                 if (arrival[0]) begin
                     first_n[out_write] = arrival[1];
                     last_n[out_write] = arrival[2];
-                    error_n[out_write] = arrival[3] || beat_uncorrectable;
+                    error_n[out_write] = beat_uncorrectable;
                 end
                 flag_d[c*12 +: 12] = {error_n, last_n, first_n};
             end
@@ -301,11 +295,10 @@ module buffer_reader #(
     // frame data, held as codewords
     wire parity0 = walk_q[38];
     wire arrival_valid = tag_q[TW*(DELAY-1)];
-    wire arrival_filler = tag_q[TW*(DELAY-1) + 3];
-    wire arrival_parity = tag_q[TW*(DELAY-1) + 4];
+    wire arrival_parity = tag_q[TW*(DELAY-1) + 3];
     always @(posedge clk) begin
         if (ahead_q[1:0] == FETCH && entry_valid && !flushing[0]) entry[!parity0] <= entry_code;
-        if (arrival_valid) beats_out[out_q[6:5]] <= {entry[arrival_parity], arrival_filler ? 288'd0 : beat_code};
+        if (arrival_valid) beats_out[out_q[6:5]] <= {entry[arrival_parity], beat_code};
     end
 
     wire [323:0] head = beats_out[out_q[4:3]];

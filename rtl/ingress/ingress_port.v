@@ -32,7 +32,7 @@ module ingress_port #(parameter [2:0] PORT = 0) (
     output wire          ecc_uncorrectable
 );
 
-    // 14 frames in flight hold 9.4 us of minimum frames, twice the admission path
+    // a ring of 16 starts allows 14 frames in flight, 9.4 us of minimum frames at line rate
     localparam RING_AW = 4;
     localparam CW = RING_AW + 1;
 

@@ -43,9 +43,9 @@ module ingress_reader #(
     localparam [1:0] D_IDLE = 2'd0, D_COPY = 2'd1, D_DRAIN = 2'd2, D_RELEASE = 2'd3;
     localparam [1:0] TAG_NONE = 2'd0, TAG_HEADER = 2'd1, TAG_DATA = 2'd2, TAG_PAD = 2'd3;
 
-    // Registers that only pipeline a function of voted state are held once per copy
-    // and rewritten every cycle, so an upset lasts a cycle in one copy; single logic
-    // reads them through a vote.
+    // Registers that only pipeline a function of voted state are held once per copy in
+    // ingress_stage and rewritten every cycle, so an upset lasts a cycle in one copy;
+    // single logic reads them through a vote.
 
     // frame counts, kept through a core reset
     wire [3*CW-1:0] commit_sync;

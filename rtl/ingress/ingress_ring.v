@@ -11,8 +11,8 @@ module ingress_ring #(
     output wire [3*NR*DW-1:0] read_data
 );
 
-    // copy c is written by writer copy c and read only by logic of copy c;
-    // port p of copy c sits at index c*NR + p of the read buses
+    // copy c is written by writer copy c, and each of its reads feeds copy c's logic or
+    // one input of a vote; port p of copy c sits at index c*NR + p of the read buses
     genvar c;
     generate
         for (c = 0; c < 3; c = c + 1) begin : copy

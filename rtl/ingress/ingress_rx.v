@@ -39,9 +39,9 @@ module ingress_rx #(
     localparam [CW-1:0] RING_LIMIT = (1 << RING_AW) - 2;
     localparam [31:0] FCS_RESIDUE = 32'hDEBB20E3;
 
-    // Registers that only pipeline a function of voted state are held once per copy
-    // and rewritten every cycle, so an upset lasts a cycle in one copy; single logic
-    // reads them through a vote.
+    // Registers that only pipeline a function of voted state are held once per copy in
+    // ingress_stage and rewritten every cycle or two, so an upset lasts at most two cycles
+    // in one copy; single logic reads them through a vote.
 
     // receive MAC; the byte count runs 16 ahead, so that bits 10:3 are the word offset
     // past the header
@@ -56,13 +56,14 @@ module ingress_rx #(
     wire [2:0]  word_full_q;
     reg  [2:0]  word_full_d;
 
-    // stamp, held in gray from the SFD until the next SFD; each copy takes the timebase
-    // through its own two flops, and the stamp register behind them is the voter
+    // stamp, held in gray from the SFD until the next SFD; each copy of the timebase goes
+    // through its own two flops and one vote, which every stamp copy captures, so the
+    // copies agree even when their synchronizers resolve a changing bit differently
     (* keep *) reg [95:0] timebase_meta;
     (* keep *) reg [95:0] timebase_sync;
+    wire [31:0] timebase;
     wire [95:0] stamp_q;
     reg  [95:0] stamp_d;
-    reg         stamp_fresh;
 
     // commit; the frame count is held in gray only
     wire [8:0]      commit_state_q;
@@ -125,6 +126,9 @@ module ingress_rx #(
         timebase_meta <= timebase_gray;
         timebase_sync <= timebase_meta;
     end
+
+    tmr_vote #(.W(32)) timebase_vote (.a(timebase_sync[31:0]), .b(timebase_sync[63:32]), .c(timebase_sync[95:64]),
+                                      .y(timebase));
 
     tmr_sync #(.W(CW)) release_sync_r (.clk(clk), .rst(rst_por), .d(release_gray), .q(release_sync));
 
@@ -254,7 +258,7 @@ module ingress_rx #(
                 end
                 if (sfd) begin
                     count_d[c*11 +: 11] = 11'd16;
-                    stamp_d[c*32 +: 32] = timebase_sync[c*32 +: 32];
+                    stamp_d[c*32 +: 32] = timebase;
                     error_d[c] = 1'b0;
                     overflow_d[c] = 1'b0;
                 end
@@ -330,18 +334,17 @@ module ingress_rx #(
         .mismatch(key_mismatch)
     );
 
-    // events from copy 0; an overflow is a frame that passes the other checks but is not
-    // accepted
+    // events from copy 0, a cycle late because they only feed counters; an overflow is a
+    // frame that passes the other checks but is not accepted
+    reg [4:0] outcome;
+
     always @(posedge clk) begin
-        frame_events[0] <= ending0 && !error0 && length_ok0 && !fcs_ok;
-        frame_events[1] <= ending0 && !error0 && !length_ok0;
-        frame_events[2] <= ending0 && error0;
-        frame_events[3] <= ending0 && !error0 && length_ok0 && fcs_ok && !accepted;
-        // the stamp copies may differ for a cycle after a capture, as voters behind a
-        // synchronizer do, so that cycle is not counted
-        stamp_fresh <= start0;
-        mismatch <= (|copy_mismatch[9:3]) || (|copy_mismatch[1:0]) || (copy_mismatch[2] && !stamp_fresh) ||
-                    key_mismatch;
+        outcome <= {ending0, error0, length_ok0, fcs_ok, accepted};
+        frame_events[0] <= outcome[4] && !outcome[3] && outcome[2] && !outcome[1];
+        frame_events[1] <= outcome[4] && !outcome[3] && !outcome[2];
+        frame_events[2] <= outcome[4] && outcome[3];
+        frame_events[3] <= outcome[4] && !outcome[3] && outcome[2] && outcome[1] && !outcome[0];
+        mismatch <= (|copy_mismatch) || key_mismatch;
     end
 
     // frame check sequence, compared a cycle behind the bytes in time for the checks

@@ -45,15 +45,16 @@ module flow_lookup #(
 );
 
     wire         request_write_enable;
-    wire [4:0]   request_write_address, request_read_address;
+    wire [3:0]   request_write_address, request_read_address;
     wire [71:0]  request_write_code, request_read_code;
-    wire [14:0]  request_write_pointer, request_read_pointer;
+    wire [11:0]  request_write_pointer, request_read_pointer;
 
     wire         answer_write_enable, answer_read_enable;
     wire [5:0]   answer_write_address, answer_read_address;
     wire [35:0]  answer_write_code, answer_read_code;
     wire [5:0]   answer_scrub_low, answer_scrub_high;
-    wire [20:0]  answer_write_pointer, answer_read_pointer;
+    wire [20:0]  answer_write_pointer;
+    wire [11:0]  answer_read_pointer;
     wire         answer_read_uncorrectable;
     /* verilator lint_off UNUSEDSIGNAL */
     wire         answer_read_valid;

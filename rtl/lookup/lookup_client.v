@@ -33,10 +33,10 @@ module lookup_client (
 
     // request queue, write side
     output wire          request_write_enable,
-    output wire [4:0]    request_write_address,
+    output wire [3:0]    request_write_address,
     output wire [71:0]   request_write_code,
-    output wire [14:0]   request_write_pointer,
-    input  wire [14:0]   request_read_pointer,
+    output wire [11:0]   request_write_pointer,
+    input  wire [11:0]   request_read_pointer,
 
     // answer queue, read side
     output wire          answer_read_enable,
@@ -47,7 +47,7 @@ module lookup_client (
     input  wire          answer_read_uncorrectable,
     output wire [5:0]    answer_scrub_low,
     output wire [5:0]    answer_scrub_high,
-    output wire [20:0]   answer_read_pointer,
+    output wire [11:0]   answer_read_pointer,
     input  wire [20:0]   answer_write_pointer,
 
     input  wire [2:0]    sram_table_ready,
@@ -70,14 +70,10 @@ module lookup_client (
     localparam EW = 6;
     localparam LW = 8 * EW + 8;
 
-    function [4:0] gray5;
-        input [4:0] value;
-        gray5 = value ^ (value >> 1);
-    endfunction
 
-    function [6:0] gray7;
-        input [6:0] value;
-        gray7 = value ^ (value >> 1);
+    function [3:0] gray4;
+        input [3:0] value;
+        gray4 = value ^ (value >> 1);
     endfunction
 
     // each bit as its own reduction, so that none waits for the bit above
@@ -117,8 +113,8 @@ module lookup_client (
     endfunction
 
     // triplicated state
-    wire [29:0]  request_pointer_q;   // write pointer, its gray code
-    wire [41:0]  answer_pointer_q;    // read pointer, its gray code
+    wire [23:0]  request_pointer_q;   // write pointer, its gray code
+    wire [32:0]  answer_pointer_q;    // read pointer, the gray code of its eights
     wire [23:0]  tag_q;
     wire [5:0]   epoch_q;
     wire [26:0]  issue_q;             // state, host, port, round robin
@@ -135,8 +131,9 @@ module lookup_client (
     wire [23:0]  apply_q;             // pop, lookup, host, port, ticket slot
     /* verilator lint_on UNUSEDSIGNAL */
     wire [2:0]   busy_q;
-    reg  [29:0]  request_pointer_d;
-    reg  [41:0]  answer_pointer_d;
+    wire [2:0]   down_q;
+    reg  [23:0]  request_pointer_d;
+    reg  [32:0]  answer_pointer_d;
     reg  [23:0]  tag_d;
     reg  [5:0]   epoch_d;
     reg  [26:0]  issue_d;
@@ -150,11 +147,12 @@ module lookup_client (
     reg  [32:0]  done_d;
     reg  [23:0]  apply_d;
     reg  [2:0]   busy_d;
+    reg  [2:0]   down_d;
 
-    wire [14:0] request_read_synced;
+    wire [11:0] request_read_synced;
     wire [20:0] answer_write_synced;
     wire [11:0] status_synced;
-    tmr_sync #(.W(5)) request_read_sync (.clk(core_clk), .rst(core_rst_por), .d(request_read_pointer), .q(request_read_synced));
+    tmr_sync #(.W(4)) request_read_sync (.clk(core_clk), .rst(core_rst_por), .d(request_read_pointer), .q(request_read_synced));
     tmr_sync #(.W(7)) answer_write_sync (.clk(core_clk), .rst(core_rst_por), .d(answer_write_pointer), .q(answer_write_synced));
     tmr_sync #(.W(4)) status_sync (.clk(core_clk), .rst(core_rst_por),
         .d({sram_table_ready[2], sram_reset_status[6 +: 3], sram_table_ready[1], sram_reset_status[3 +: 3],
@@ -218,7 +216,7 @@ module lookup_client (
     reg  [2:0]  candidate_port;
 
     // copy 0 decisions that steer the data path
-    wire        take_host, take_header, second_step, refill_load, apply_step;
+    wire        take_step, take_host, take_header, second_step, refill_load, apply_step;
     wire [2:0]  refill_port, apply_port;
     wire [4:0]  take_slot, apply_slot;
     wire [7:0]  take_tag;
@@ -226,7 +224,7 @@ module lookup_client (
     wire [14:0] decide_fields;
     wire        decide_host_error;
     wire [4:0]  decide_events;
-    wire [4:0]  request_address;
+    wire [3:0]  request_address;
     wire [7:0]  eligible;
     wire [2:0]  candidate_start;
 
@@ -240,9 +238,9 @@ module lookup_client (
     genvar c, p;
     generate
         for (c = 0; c < 3; c = c + 1) begin : copy
-            wire [4:0]   write_pointer = request_pointer_q[c*10 +: 5];
-            wire [4:0]   write_gray = request_pointer_q[c*10 + 5 +: 5];
-            wire [6:0]   read_pointer = answer_pointer_q[c*14 +: 7];
+            wire [3:0]   write_pointer = request_pointer_q[c*8 +: 4];
+            wire [3:0]   write_gray = request_pointer_q[c*8 + 4 +: 4];
+            wire [6:0]   read_pointer = answer_pointer_q[c*11 +: 7];
             wire [7:0]   tag = tag_q[c*8 +: 8];
             wire [1:0]   epoch_seen = epoch_q[c*2 +: 2];
             wire [1:0]   issue_state = issue_q[c*9 + 7 +: 2];
@@ -274,12 +272,14 @@ module lookup_client (
             wire         sram_ready = status_synced[c*4 + 3];
             wire         sram_in_reset = status_synced[c*4 + 2];
             wire [1:0]   sram_epoch = status_synced[c*4 +: 2];
-            // lookups outstanding at an sram_clk reset are answered here as lost
-            wire         sram_down = sram_in_reset || sram_epoch != epoch_seen;
+            // lookups outstanding at an sram_clk reset are answered here as lost; the flag
+            // is registered, which is safe because it only falls with the list empty
+            wire         sram_down = down_q[c];
 
-            // the request queue is full when the write pointer is 16 ahead of the crossed
-            // read pointer, which in gray code flips the two top bits
-            wire         queue_full = write_gray == (request_read_synced[c*5 +: 5] ^ 5'b11000);
+            // the request queue holds eight requests, as many as the list; it is full when
+            // the write pointer is 8 ahead of the crossed read pointer, which in gray code
+            // flips the two top bits, and that only happens behind a core_clk reset
+            wire         queue_full = write_gray == (request_read_synced[c*4 +: 4] ^ 4'b1100);
             wire [6:0]   answer_pointer = seen_q[c*7 +: 7];
 
             wire [7:0] in_flight, ring_done_equal;
@@ -325,6 +325,7 @@ module lookup_client (
             wire       lost_start = ready_to_start && !picked && sram_down && head_present;
             wire       pop_start = ready_to_start && !picked && !sram_down && answer_waiting;
             wire       start = lost_start || pop_start;
+            wire [6:0] read_pointer_next = read_pointer + {6'd0, pop_start};
             wire       deciding = done_state == DONE_DECIDE;
 
             // an answer that is not the head's (a stale one after a core_clk reset) is
@@ -357,8 +358,8 @@ module lookup_client (
             end
 
             always @* begin
-                request_pointer_d[c*10 +: 10] = {gray5(write_pointer + {4'd0, second}), write_pointer + {4'd0, second}};
-                answer_pointer_d[c*14 +: 14] = {gray7(read_pointer + {6'd0, pop_start}), read_pointer + {6'd0, pop_start}};
+                request_pointer_d[c*8 +: 8] = {gray4(write_pointer + {3'd0, second}), write_pointer + {3'd0, second}};
+                answer_pointer_d[c*11 +: 11] = {gray4(read_pointer_next[6:3]), read_pointer_next};
                 tag_d[c*8 +: 8] = tag + {7'd0, second};
                 epoch_d[c*2 +: 2] = !sram_in_reset && !occupied[0] && done_state == DONE_IDLE ? sram_epoch : epoch_seen;
 
@@ -387,6 +388,7 @@ module lookup_client (
                     done_d[c*11 + 9 +: 2] = DONE_IDLE;
                 apply_d[c*8 +: 8] = deciding ? {apply, apply && !done_host, apply && done_host, done_port, done_slot} : 8'd0;
                 busy_d[c] = (second && grant_host) || (host_busy && !apply_host);
+                down_d[c] = sram_in_reset || sram_epoch != epoch_seen;
 
                 held_d[c*8 +: 8] = (held & ~taken) | (refill_arrives ? 8'd1 << refill_arriving : 8'd0);
                 refill_d[c*RW +: RW] = {refill[0 +: RW - 4], picked_port, picked};
@@ -410,12 +412,13 @@ module lookup_client (
                 wire [12:0] verdict = error_bit ? error_verdict : miss_bit ? default_verdict : verdict_of(answer_action);
                 wire        read_h0 = start && head_present && !head_entry[EW-1];
 
-                assign take_host = took && grant_host;
+                assign take_step = taking;
+                assign take_host = taking && grant_host;
                 assign take_header = took && !grant_host;
                 assign take_slot = {grant_port, ring_tail[grant_port][1:0]};
                 assign take_tag = tag;
                 assign second_step = second;
-                assign request_address = {write_pointer[3:0], second};
+                assign request_address = {write_pointer[2:0], second};
                 assign refill_load = refill_arrives;
                 assign refill_port = refill_arriving;
                 assign apply_step = apply_lookup;
@@ -460,25 +463,26 @@ module lookup_client (
         candidate_valid <= |candidate_eligible && !core_rst[0];
     end
 
-    // the candidate's header is selected in the cycle of the choice, as an and-or over
-    // a one-hot port, and the take uses the registered words; the grant is loaded from
-    // the same candidate register, so the two agree. The bits that the header format
-    // fixes (zero fields, and H0's port field) are not carried through the select.
-    wire [7:0] candidate_onehot = 8'd1 << candidate_port;
-    reg  [71:0] select_h0, select_h1, select_h2;
-    reg  [71:0] chosen_h0, chosen_h1, chosen_h2;
-    integer h;
-    always @* begin
-        select_h0 = 72'd0;
-        select_h1 = 72'd0;
-        select_h2 = 72'd0;
-        for (h = 0; h < 8; h = h + 1) begin
-            select_h0 = select_h0 | ({header_code[216*h + 64 +: 8], 21'd0, header_code[216*h +: 43]} & {72{candidate_onehot[h]}});
-            select_h1 = select_h1 | (header_code[216*h + 72 +: 72] & {72{candidate_onehot[h]}});
-            select_h2 = select_h2 | ({header_code[216*h + 208 +: 8], 32'd0, header_code[216*h + 144 +: 32]} & {72{candidate_onehot[h]}});
+    // the candidate's header is selected in the cycle of the choice and the take uses the
+    // registered words; the grant is loaded from the same candidate register, so the two
+    // agree, and the bits that the header format fixes (zero fields, and H0's port field)
+    // do not go through the select
+    localparam HW = 51 + 72 + 40;
+    wire [8*HW-1:0] header_fields;
+    wire [HW-1:0]   selected;
+    genvar f;
+    generate
+        for (f = 0; f < 8; f = f + 1) begin : field
+            assign header_fields[HW*f +: HW] = {header_code[216*f + 208 +: 8], header_code[216*f + 144 +: 32],
+                                                header_code[216*f + 72 +: 72],
+                                                header_code[216*f + 64 +: 8], header_code[216*f +: 43]};
         end
-        select_h0[45:43] = candidate_port;
-    end
+    endgenerate
+    lookup_select #(.W(HW)) header_select (.d(header_fields), .s(candidate_port), .y(selected));
+    wire [71:0] select_h0 = {selected[43 +: 8], 18'd0, candidate_port, selected[0 +: 43]};
+    wire [71:0] select_h1 = selected[51 +: 72];
+    wire [71:0] select_h2 = {selected[123 + 32 +: 8], 32'd0, selected[123 +: 32]};
+    reg  [71:0] chosen_h0, chosen_h1, chosen_h2;
 
     always @(posedge core_clk) begin
         chosen_h0 <= select_h0;
@@ -494,14 +498,17 @@ module lookup_client (
                                      .code(tag_code));
 
     always @(posedge core_clk)
-        if (take_host || take_header)
+        if (take_step)
             second_word <= (take_host ? index_code : chosen_h2) ^ tag_code;
 
-    assign request_write_enable = take_host || take_header || second_step;
+    // the words of a take are written whether or not it goes through, because the slot
+    // is only committed when the pointer moves in the second cycle
+    assign request_write_enable = take_step || second_step;
     assign request_write_address = request_address;
     assign request_write_code = second_step ? second_word : take_host ? host_code : chosen_h1;
-    assign request_write_pointer = {request_pointer_q[20 + 5 +: 5], request_pointer_q[10 + 5 +: 5], request_pointer_q[5 +: 5]};
-    assign answer_read_pointer = {answer_pointer_q[28 + 7 +: 7], answer_pointer_q[14 + 7 +: 7], answer_pointer_q[7 +: 7]};
+    assign request_write_pointer = {request_pointer_q[16 + 4 +: 4], request_pointer_q[8 + 4 +: 4], request_pointer_q[4 +: 4]};
+    // the engine only needs the read pointer in eights for its space check
+    assign answer_read_pointer = {answer_pointer_q[22 + 7 +: 4], answer_pointer_q[11 + 7 +: 4], answer_pointer_q[7 +: 4]};
 
     // the ticket is H0 with port bits swapped for the verdict, applied to the codeword directly
     wire [71:0] delta_code;
@@ -549,9 +556,9 @@ module lookup_client (
         end
     endgenerate
 
-    wire [15:0] copy_mismatch;
-    tmr_reg #(.W(10)) request_pointer_r (.clk(core_clk), .rst(core_rst_por), .d(request_pointer_d), .q(request_pointer_q), .mismatch(copy_mismatch[0]));
-    tmr_reg #(.W(14)) answer_pointer_r (.clk(core_clk), .rst(core_rst_por), .d(answer_pointer_d), .q(answer_pointer_q), .mismatch(copy_mismatch[1]));
+    wire [16:0] copy_mismatch;
+    tmr_reg #(.W(8)) request_pointer_r (.clk(core_clk), .rst(core_rst_por), .d(request_pointer_d), .q(request_pointer_q), .mismatch(copy_mismatch[0]));
+    tmr_reg #(.W(11)) answer_pointer_r (.clk(core_clk), .rst(core_rst_por), .d(answer_pointer_d), .q(answer_pointer_q), .mismatch(copy_mismatch[1]));
     tmr_reg #(.W(8)) tag_r (.clk(core_clk), .rst(core_rst_por), .d(tag_d), .q(tag_q), .mismatch(copy_mismatch[2]));
     tmr_reg #(.W(2)) epoch_r (.clk(core_clk), .rst(core_rst_por), .d(epoch_d), .q(epoch_q), .mismatch(copy_mismatch[3]));
     tmr_reg #(.W(9)) issue_r (.clk(core_clk), .rst(core_rst), .d(issue_d), .q(issue_q), .mismatch(copy_mismatch[4]));
@@ -565,9 +572,10 @@ module lookup_client (
     tmr_reg #(.W(11)) done_r (.clk(core_clk), .rst(core_rst), .d(done_d), .q(done_q), .mismatch(copy_mismatch[12]));
     tmr_reg #(.W(8)) apply_r (.clk(core_clk), .rst(core_rst), .d(apply_d), .q(apply_q), .mismatch(copy_mismatch[13]));
     tmr_reg #(.W(1)) busy_r (.clk(core_clk), .rst(core_rst), .d(busy_d), .q(busy_q), .mismatch(copy_mismatch[14]));
+    tmr_reg #(.W(1)) down_r (.clk(core_clk), .rst(core_rst_por), .d(down_d), .q(down_q), .mismatch(copy_mismatch[16]));
     assign copy_mismatch[15] = ticket_mismatch;
     // each register's disagreement is held a cycle before the unit's or
-    reg [15:0] mismatch_held;
+    reg [16:0] mismatch_held;
     always @(posedge core_clk) mismatch_held <= copy_mismatch;
     assign mismatch = |mismatch_held;
 

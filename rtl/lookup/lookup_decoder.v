@@ -1,7 +1,7 @@
 module lookup_decoder (
     input  wire        clk,
     input  wire [71:0] code,
-    output reg  [71:0] corrected,
+    output wire [71:0] corrected,
     output reg         single,
     output reg         double
 );
@@ -34,8 +34,8 @@ module lookup_decoder (
     end
 
     wire [71:0] fixed;
-    wire        fixed_single, fixed_double;
     /* verilator lint_off UNUSEDSIGNAL */
+    wire        fixed_single, fixed_double;
     wire [63:0] fixed_data;
     /* verilator lint_on UNUSEDSIGNAL */
     secded_dec #(.K(64)) decode (
@@ -43,10 +43,21 @@ module lookup_decoder (
         .single(fixed_single), .double(fixed_double)
     );
 
+    // the word and its flip mask are registered and the correction is an xor in front of
+    // the user; the error flags follow a cycle later and are taken from the correction,
+    // because the decoder's own flags compare the syndrome through a carry chain that is
+    // too slow here, and every syndrome that it corrects names exactly one bit, so a
+    // single error is a nonzero flip mask and a double one a nonzero syndrome that flips
+    // nothing
+    reg  [71:0] code3, flip3;
+    reg         syndrome_set;
     always @(posedge clk) begin
-        corrected <= code2 ^ fixed ^ {stage_check, 64'd0};
-        single <= fixed_single;
-        double <= fixed_double;
+        code3 <= code2;
+        flip3 <= fixed ^ {stage_check, 64'd0};
+        syndrome_set <= |stage_check[6:0];
+        single <= |flip3;
+        double <= syndrome_set && !(|flip3);
     end
+    assign corrected = code3 ^ flip3;
 
 endmodule

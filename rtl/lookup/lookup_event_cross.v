@@ -9,10 +9,10 @@ module lookup_event_cross #(
     output reg  [N-1:0] target_event
 );
 
-    // every event steps its own 4-bit gray count; the target follows the synchronized
-    // count by one step per cycle, so a burst is spread out rather than merged.
-    // the counts only feed statistics and steer nothing, so they are not triplicated,
-    // and an upset in one costs a few miscounted events
+    // every event steps its own 4-bit gray count, and the target follows the synchronized
+    // count by one step per cycle, so a burst is spread out rather than merged; the counts
+    // only feed statistics and steer nothing, so they are single registers, and an upset
+    // in one costs a few miscounted events
     function [3:0] gray_to_binary;
         input [3:0] gray;
         begin

@@ -1,6 +1,6 @@
 ROOT := $(abspath ../..)
 # own folder, whatever BUILD a parent make passes down
-TB_BUILD := $(ROOT)/build/tb
+TB_BUILD ?= $(ROOT)/build/tb
 OBJ := $(TB_BUILD)/obj
 
 UNITS := ingress lookup buffer merge egress timebase regbus

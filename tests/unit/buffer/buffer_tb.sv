@@ -25,8 +25,10 @@ module buffer_tb;
     logic [35:0]   release_code = '0;
     logic          release_capture = 1'b0;
     logic          release_unreserve_capture = 1'b0;
-    logic [35:0]   cfg_cell_reserve = {3{12'd384}};
-    logic [35:0]   cfg_queue_reserve = {3{12'd256}};
+    localparam [11:0] CELL_RESERVE = 12'd448;
+    localparam [11:0] QUEUE_RESERVE = 12'd224;
+    logic [35:0]   cfg_cell_reserve = {3{CELL_RESERVE}};
+    logic [35:0]   cfg_queue_reserve = {3{QUEUE_RESERVE}};
     wire  [1:0]    egress_valid;
     wire  [575:0]  egress_beat;
     wire  [71:0]   egress_info;
@@ -281,7 +283,7 @@ module buffer_tb;
         end
     end
 
-    // egress checkers; frames that a flush cut are closed with filler beats
+    // egress checkers, against the release order of the merge stand-in
     int ready_percent[2] = '{100, 100};
     bit in_frame[2];
     int frame_id[2], frame_beat[2];
@@ -289,7 +291,7 @@ module buffer_tb;
     bit frame_old[2];
     int old_expect[2][$];
     logic [35:0] old_code[2][$];
-    int sent[2], fillers[2];
+    int sent[2], cut[2];
     longint frame_start[2];
     int longest_copy[2];
     bit flush_seen = 0;
@@ -319,6 +321,11 @@ module buffer_tb;
                 if (egress_valid[s] && egress_ready[s]) begin
                     automatic logic [35:0] info = egress_info[36*s +: 36];
                     automatic logic [287:0] beat = egress_beat[288*s +: 288];
+                    // a frame in progress at a rebuild may stop short; the next first beat drops it
+                    if (in_frame[s] && egress_first[s] && frame_old[s]) begin
+                        in_frame[s] = 0;
+                        cut[s]++;
+                    end
                     if (!in_frame[s]) begin
                         if (!egress_first[s]) fail($sformatf("stream %0d frame starts without first", s));
                         frame_old[s] = 0;
@@ -346,11 +353,8 @@ module buffer_tb;
                         frame_start[s] = cycle;
                     end else if (egress_first[s]) fail($sformatf("stream %0d first flag inside a frame", s));
                     if (info != frame_code[s]) fail($sformatf("stream %0d frame %0d info", s, frame_id[s]));
-                    if (egress_error[s]) begin
-                        fillers[s]++;
-                        if (!frame_old[s]) fail($sformatf("stream %0d frame %0d error beat", s, frame_id[s]));
-                        if (beat != '0) fail($sformatf("stream %0d filler beat not zero", s));
-                    end else if (beat != beat_of(frame_id[s], frame_beat[s]))
+                    if (egress_error[s]) fail($sformatf("stream %0d frame %0d error beat", s, frame_id[s]));
+                    if (beat != beat_of(frame_id[s], frame_beat[s]))
                         fail($sformatf("stream %0d frame %0d beat %0d data", s, frame_id[s], frame_beat[s]));
                     if (egress_last[s] != (frame_beat[s] == frame_beats(frame_id[s]) - 1))
                         fail($sformatf("stream %0d frame %0d last flag at beat %0d", s, frame_id[s], frame_beat[s]));
@@ -428,7 +432,8 @@ module buffer_tb;
         for (int p = 0; p < 8; p++)
             if (tickets[p].size() != 0 || commands[p].size() != 0 || active[p] || admitted[p].size() != 0 ||
                 merge_queue[p].size() != 0) return 0;
-        return monitor_expect.size() == 0 && capture_expect.size() == 0 && !in_frame[0] && !in_frame[1] && !flush;
+        return monitor_expect.size() == 0 && capture_expect.size() == 0 && !flush &&
+               (!in_frame[0] || frame_old[0]) && (!in_frame[1] || frame_old[1]);
     endfunction
 
     task automatic reset_dut();
@@ -446,14 +451,14 @@ module buffer_tb;
         discards = 0;
         ready_percent = '{100, 100};
         sent = '{0, 0};
-        fillers = '{0, 0};
+        cut = '{0, 0};
         longest_copy = '{0, 0};
         pops = 0;
         pushes = 0;
         voter_errors = 0;
         uncorrectable_events = 0;
-        cfg_cell_reserve = {3{12'd384}};
-        cfg_queue_reserve = {3{12'd256}};
+        cfg_cell_reserve = {3{CELL_RESERVE}};
+        cfg_queue_reserve = {3{QUEUE_RESERVE}};
         monitor_expect.delete();
         monitor_expect_code.delete();
         capture_expect.delete();
@@ -502,8 +507,8 @@ module buffer_tb;
         for (int i = 0; i < frames; i++) if (frame_copy[i] > 0) kept++;
         $display("%s: %0d frames, %0d admitted, %0d congestion drops, %0d discards, %0d flushes, %0d copies aborted",
                  name, frames, kept, drops, event_count[10], event_count[9], aborted);
-        $display("%s: sent %0d monitor, %0d capture, %0d filler beats, %0d cells allocated, %0d freed, %0d cycles",
-                 name, sent[0], sent[1], fillers[0] + fillers[1], pops, pushes, cycle);
+        $display("%s: sent %0d monitor, %0d capture, %0d cut by a flush, %0d cells allocated, %0d freed, %0d cycles",
+                 name, sent[0], sent[1], cut[0] + cut[1], pops, pushes, cycle);
         if (errors == 0) $display("PASS %s", name);
         else $display("FAIL %s (%0d errors)", name, errors);
     endtask
@@ -573,8 +578,10 @@ module buffer_tb;
         end
         wait_tickets(40000);
         for (int i = 0; i < frames; i++) if (frame_copy[i] > 0) admitted_mirror++;
-        if (admitted_mirror > 2048 - 256 + 4 || admitted_mirror < 2048 - 256)
-            fail($sformatf("%0d mirrored frames admitted against a limit of 1792", admitted_mirror));
+        // the blocked monitor reader holds up to four popped entries: two frames in
+        // its output slots, the frame being read and the next one
+        if (admitted_mirror > 2048 - QUEUE_RESERVE + 4 || admitted_mirror < 2048 - QUEUE_RESERVE)
+            fail($sformatf("%0d mirrored frames admitted against a limit of %0d", admitted_mirror, 2048 - QUEUE_RESERVE));
         for (int n = 0; n < 200; n++) begin
             void'(add_frame(7, 64, 3));
             quarantined++;
@@ -605,7 +612,7 @@ module buffer_tb;
         for (int n = 0; n < 20; n++) for (int p = 0; p < 7; p++) void'(add_frame(p, 1536, 1));
         wait_tickets(40000);
         for (int i = 0; i < frames; i++) if (frame_copy[i] > 0) admitted_mirror++;
-        if (dut.reserve.available_q[11:0] >= 12'd384 + 12'd24)
+        if (dut.reserve.available_q[11:0] >= CELL_RESERVE + 12'd24)
             fail($sformatf("cell reserve not reached, %0d available", dut.reserve.available_q[11:0]));
         for (int n = 0; n < 12; n++) begin
             void'(add_frame(7, 1536, 3));

@@ -44,7 +44,7 @@ open(path, "w").write(text.replace(os.environ["FRAGMENT"], os.environ["REPLACEME
 done <<'EOF'
 buffer_reader.v@free_c[c] = pass && (!quarantine || trailing);@free_c[c] = pass;@quarantine
 buffer_copy.v@(monitor < stage3_limit)@(monitor < 12'd2048)@reserve_queue
-buffer_copy.v@{8'd0, stored_cells} + {1'b0, cell_reserve}@{8'd0, stored_cells}@reserve_cells
+buffer_copy.v@{8'd0, size_cells} + {1'b0, cell_reserve}@{8'd0, size_cells}@reserve_cells
 buffer_copy.v@ticket_trunc - 11'd4@ticket_trunc@truncate
 buffer_reader.v@!CAPTURE && (entry_kind == 2'd0), entry_beats@1'b0, entry_beats@late
 buffer_reserve.v@available_d[c*12 +: 12] = CELLS;@available_d[c*12 +: 12] = free_cells;@flush

@@ -8,7 +8,7 @@ RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/ingress/files.f)) $(wildcard
 SIM := $(ROOT)/sim/ecp5_iddrx1f.v
 BENCH := $(OUT)/obj/Vingress_tb
 
-.PHONY: test reference lint break ooc
+.PHONY: test reference lint break fourstate ooc
 
 test: reference $(BENCH) $(addprefix $(OUT)/,$(addsuffix .meta,$(SCENARIOS)))
 	@status=0; for s in $(SCENARIOS); do \
@@ -38,6 +38,19 @@ break: $(BENCH) $(addprefix $(OUT)/,$(addsuffix .meta,$(SCENARIOS)))
 	    if grep -qx "PASS $$s" $(OUT)/$$s.break.log; then echo "broken $$s passed"; status=1; \
 	    else echo "broken $$s failed as it must"; fi; \
 	done; exit $$status
+
+# the same scenarios with four-state values in Icarus, outside the quick test
+FOURSTATE := $(OUT)/icarus/ingress_tb
+fourstate: $(FOURSTATE) $(addprefix $(OUT)/,$(addsuffix .meta,$(SCENARIOS)))
+	@status=0; for s in $(SCENARIOS); do \
+	    timeout 900 vvp -n $(FOURSTATE) +scenario=$$s +vectors=$(OUT)/$$s > $(OUT)/$$s.fourstate.log 2>&1; \
+	    if grep -qx "PASS $$s" $(OUT)/$$s.fourstate.log; then echo "PASS $$s (four-state)"; \
+	    else echo "FAIL $$s (four-state), see $(OUT)/$$s.fourstate.log"; status=1; fi; \
+	done; exit $$status
+
+$(FOURSTATE): $(HERE)/ingress_tb.sv $(RTL) $(SIM)
+	@mkdir -p $(OUT)/icarus
+	iverilog -g2012 -I$(ROOT)/rtl/common -s ingress_tb -o $@ $(HERE)/ingress_tb.sv $(RTL) $(SIM)
 
 lint:
 	cd $(ROOT) && verilator --lint-only -Wall -Irtl/common $$(cat rtl/ingress/files.f) sim/ecp5_iddrx1f.v \

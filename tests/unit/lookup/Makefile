@@ -8,7 +8,8 @@ BENCH := $(ROOT)/tests/unit/lookup/flow_lookup_tb.v $(ROOT)/tests/unit/lookup/zb
          $(ROOT)/tests/unit/lookup/secded_reference.c
 TESTS := table_clear slots_and_host_write actions_and_miss uncorrectable_entry decoder_every_bit header_errors \
          lookup_against_host_write scrub_correction \
-         scrub_against_host_write sweep_period ticket_backpressure maximum_rate paced_rate sram_reset core_reset bus_ownership
+         scrub_against_host_write sweep_period ticket_backpressure maximum_rate paced_rate host_mix take_rotation \
+         sram_reset core_reset bus_ownership
 
 .PHONY: test lint ooc mutants clean
 
@@ -30,7 +31,7 @@ lint:
 	cd $(ROOT) && verilator --lint-only -Wall --timescale 1ns/1ps -Irtl/common $(shell cat $(ROOT)/rtl/lookup/files.f) \
 	    rtl/common/*.v sim/ecp5_oddrx1f.v sim/ecp5_iddrx1f.v --top-module flow_lookup
 
-# each broken copy of the RTL must fail its named test; about 15 minutes, outside CI
+# each broken copy of the RTL must fail its named test; about 30 minutes, outside CI
 mutants:
 	BUILD=$(BUILD) python3 $(ROOT)/tests/unit/lookup/mutants.py
 

@@ -198,6 +198,17 @@ module flow_lookup_tb;
         end
     endtask
 
+    // order of takes, for the round robin test
+    integer take_count = 0;
+    integer take_order [0:255];
+    integer t_i;
+    always @(posedge core_clk)
+        for (t_i = 0; t_i < 8; t_i = t_i + 1)
+            if (header_take[t_i] && take_count < 256) begin
+                take_order[take_count] = t_i;
+                take_count = take_count + 1;
+            end
+
     // takes and tickets
     integer tickets = 0;
     integer lost_tickets = 0;
@@ -595,12 +606,12 @@ module flow_lookup_tb;
             @(negedge sram_clk);
             guard = guard + 1;
         end
-        word = dut.engine.scrub_r.r0;
-        word[18:0] = 19'h7FFF0;
-        word[46:19] = 28'd150000000 - 28'd50;
-        dut.engine.scrub_r.r0 = word[48:0];
-        dut.engine.scrub_r.r1 = word[48:0];
-        dut.engine.scrub_r.r2 = word[48:0];
+        dut.engine.scrub_entry_r.r0 = 19'h7FFF0;
+        dut.engine.scrub_entry_r.r1 = 19'h7FFF0;
+        dut.engine.scrub_entry_r.r2 = 19'h7FFF0;
+        dut.engine.scrub_timer_r.r0 = 28'd150000000 - 28'd50;
+        dut.engine.scrub_timer_r.r1 = 28'd150000000 - 28'd50;
+        dut.engine.scrub_timer_r.r2 = 28'd150000000 - 28'd50;
         guard = 0;
         while (event_count[7] == count_before[7] && guard < 100000) begin
             @(posedge core_clk);
@@ -646,6 +657,8 @@ module flow_lookup_tb;
         $display("maximum rate: %0d lookups in %0d ns, %0.2f M lookups/s, SRAM busy %0.1f %%",
                  tickets - lookups_before, $time / 1000 - time_before, rate, load);
         if (rate < 11.9) fail("maximum lookup rate below 11.9 M/s");
+        // back-to-back lookups leave no SRAM cycle idle, which the 70 % load bar assumes
+        if (load < 95.0) fail("SRAM idle between lookups at the maximum rate");
         pass("maximum_rate");
 
         // lookups paced at 11.9 M/s with the scrub sweeping and host writes
@@ -668,6 +681,49 @@ module flow_lookup_tb;
                  rate, sram.edges - edges_before, load, (tickets - lookups_before) * 800.0 / (sram.edges - edges_before),
                  sram.reads - reads_before - (tickets - lookups_before) * 8, sram.writes - writes_before);
         pass("paced_rate");
+
+        // host reads and writes between lookups at full rate: each host access must see
+        // the entry as the host left it, while the lookups keep their verdicts
+        header_enable = 8'h00;
+        for (n = 0; n < 80; n = n + 1)
+            for (p = 0; p < 8; p = p + 1)
+                push_header(p, b0[n % 5], b1[n % 5], fp[n % 5], 1'b0);
+        header_enable = 8'hFF;
+        seen = 0;
+        for (k = 0; k < 24; k = k + 1) begin
+            entry = {b0[24 + k % 4], 1'b1};
+            data = {k % 2 ? 4'd9 : 4'd5, fp[24 + k % 4]};
+            lookups_before = tickets;
+            host_access(1'b1, entry, data);
+            if (host_error) fail("host write between lookups reported an error");
+            host_access(1'b0, entry, 64'd0);
+            if (host_error || host_result !== data) fail("host read between lookups");
+            host_access(1'b0, {b1[3], 1'b1}, 64'd0);
+            if (host_error || host_result !== {4'd15, fp[3]}) fail("host read of a looked-up bucket");
+            if (tickets != lookups_before) seen = seen + 1;
+        end
+        wait_tickets;
+        for (k = 20; k < 24; k = k + 1)
+            if (table_entry({b0[24 + k % 4], 1'b1}) !== encode({k % 2 ? 4'd9 : 4'd5, fp[24 + k % 4]}))
+                fail("host write between lookups did not reach the table");
+        $display("host accesses overlapping lookups: %0d of 24", seen);
+        if (seen < 20) fail("host accesses did not meet the lookup traffic");
+        pass("host_mix");
+
+        // with every port holding headers the takes go round the ports in turn
+        header_enable = 8'h00;
+        for (n = 0; n < 16; n = n + 1)
+            for (p = 0; p < 8; p = p + 1)
+                push_header(p, b0[(n + p) % 5], b1[(n + p) % 5], fp[(n + p) % 5], 1'b0);
+        take_count = 0;
+        header_enable = 8'hFF;
+        wait_tickets;
+        n = 0;
+        for (i = 1; i < 120; i = i + 1)
+            if (take_order[i] != ((take_order[i - 1] + 1) % 8)) n = n + 1;
+        $display("take order: %0d takes, %0d out of turn", take_count, n);
+        if (take_count < 120 || n != 0) fail("takes not in round robin order");
+        pass("take_rotation");
 
         // sram_clk reset with lookups outstanding
         for (i = 0; i < 9; i = i + 1) count_before[i] = event_count[i];
@@ -699,6 +755,22 @@ module flow_lookup_tb;
         // nothing is lost once the reset is over, and the table was not cleared
         for (p = 0; p < 8; p = p + 1) push_header(p, b0[p % 5], b1[p % 5], fp[p % 5], 1'b0);
         wait_tickets;
+        // a reset of one or two sram_clk cycles, which the core's synchronizer may miss:
+        // the reset count still marks every lookup outstanding at it lost
+        for (i = 0; i < 9; i = i + 1) count_before[i] = event_count[i];
+        lost_tickets = 0;
+        header_enable = 8'h00;
+        for (n = 0; n < 20; n = n + 1)
+            for (p = 0; p < 8; p = p + 1)
+                push_header(p, b0[n % 5], b1[n % 5], fp[n % 5], 1'b1);
+        header_enable = 8'hFF;
+        wait_core(60);
+        @(negedge core_clk) sram_request = 1'b1;
+        @(negedge core_clk) sram_request = 1'b0;
+        wait_tickets;
+        $display("short sram_clk reset: %0d lost", lost_tickets);
+        if (lost_tickets == 0) fail("no lookup was outstanding at the short reset");
+        if (event_count[3] - count_before[3] != lost_tickets) fail("lost count at the short reset");
         pass("sram_reset");
 
         // core_clk reset with lookups outstanding, twice: the first time headers wait at
