@@ -12,11 +12,16 @@ RTL_FILES = $(sort $(wildcard rtl/common/*.v)) $(foreach u,$(UNITS),$(shell cat 
 SYNTH_FILES = $(RTL_FILES) rtl/top/clocks.v
 SIM_MODELS = $(sort $(wildcard sim/ecp5_*.v)) sim/clocks_sim.v
 
-.PHONY: all ci lint unit top-test synth netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad model full pnr placement golden gate coverage rates bitstream clean
+.PHONY: all ci ci-steps lint unit top-test synth netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad model full pnr placement golden gate coverage rates bitstream clean
 
 all: ci
 
-ci: lint unit synth netcheck netcheck-bad pincheck pincheck-bad pack planted top-test
+# synthesis, the unit suites, the planted faults and the top-level bench are
+# independent, so they run side by side
+ci:
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-steps
+
+ci-steps: lint unit synth netcheck netcheck-bad pincheck pincheck-bad pack planted top-test
 
 $(BUILD)/synth.f: FORCE
 	@mkdir -p $(BUILD)
@@ -64,8 +69,9 @@ netcheck-unit:
 	python3 scripts/netlist_check.py $(BUILD)/netcheck-unit/hierarchy.json $(BUILD)/netcheck-unit/memories.json \
 	    $(BUILD)/netcheck-unit/ordered_merge.json --top ordered_merge
 
-planted:
-	python3 scripts/plant.py run
+# the pin check rows read the synthesized netlist
+planted: synth
+	BUILD=$(BUILD) python3 scripts/plant.py run
 
 pincheck: synth
 	python3 scripts/pincheck.py constr/tap.lpf $(BUILD)/syn/tap_top.json

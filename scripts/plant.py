@@ -119,7 +119,7 @@ def copy_tree(target):
 def run_check(check, tree, build):
     env = dict(os.environ, TMPDIR="/tmp")
     if check == "pincheck":
-        netlist = os.path.join(ROOT, "build", "syn", "tap_top.json")
+        netlist = os.path.join(os.environ.get("BUILD", os.path.join(ROOT, "build")), "syn", "tap_top.json")
         if not os.path.exists(netlist):
             return None, "no synthesized netlist to check the pins against"
         cmd = ["python3", "scripts/pincheck.py", "constr/tap.lpf", netlist]
