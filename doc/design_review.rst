@@ -15,64 +15,198 @@ unit test, but neither has a top-level test yet.
 First review
 ------------
 
-== ============================================================ ======== ================================================================ ============================================================ =======
-#  Failing case                                                 Severity Fix                                                              Test or run                                                  Status
-== ============================================================ ======== ================================================================ ============================================================ =======
-1  A longest frame moves the ingress commit pointer from word    high     Commits cross as a gray frame count stepping by one. Word         Crossing test with drifting clocks, longest and shortest     failing
-   100 to 295 in one cycle. The two gray codes differ in five             addresses come from the start ring and header lengths.            frames mixed; synchronizer model with random bit mixes.
-   bits, so the core can decode 411 or 27 and copy stale words.
-2  Ports 0 to 6 mirror at line rate and port 7 carries a         high     Mirrored and truncated frames are admitted only below cell and     Top-level test, monitor oversubscribed 7:1, a quarantined     failing
-   quarantined flow. The monitor queue fills and six in seven             monitor-queue thresholds that keep a reserve for quarantine.      flow on another port; every quarantined frame on capture.
-   quarantined frames are dropped while capture idles.
-3  A late descriptor dropped at the merge leaks its cells and    high     A late descriptor goes to the monitor reader marked discard,      Late discard with a short release delay; free count back     passing
-   reservations, and after about 2,560 leaks every frame is a             which frees its cells and returns its reservations.               at its reset value when traffic stops.
-   congestion drop.
-4  The next kept frame arrives 20 s after the last release. Its  high     The last released stamp is pulled up to no less than the          Stamp wrap with quiet gaps of 0.3, 0.6 and 0.9 of the         failing
-   stamp reads as older modulo 2^32 and it, and every kept                timebase minus 2^30 every cycle.                                   stamp range, using TIMEBASE_LOAD.
-   frame for 17 s, is dropped as late.
-5  A tx_clk reset alone restarts the timebase, so heads wait up  high     Only the power-up reset restarts the timebase. Triplication        tx_clk reset alone in mid-traffic; order and latency hold.    passing
-   to 17 s and the gray count jumps in many bits at once.                 repairs an upset in it.
-6  A core_clk reset clears the ingress FIFO pointers mid-frame,  high     A domain reset never resets crossing pointers. The writer          Reset of each domain alone in mid-traffic, and a transfer     failing
-   so the core reads a data word as a header. rx_clk and                  rewinds to its last commit, the reader skips to the last           in the first cycle after each reset ends.
-   sram_clk resets have matching faults.                                  commit seen, outstanding lookups get the error verdict.
-7  A runt stream at line rate on one port needs 88 % of the      high     Frames that fail a check are discarded in the MAC and never       Runts at line rate on one and on all eight ports with good    passing
-   SRAM with lookups, and eight such ports need 254 %.                    commit or look up.                                                frames on the others.
-8  Two-entry buckets under one hash leave 10.4 % of 131,072      medium   One (72,64) entry of two words with a fingerprint, two candidate  Host insertion test of 256K random flows reporting the       passing
-   flows without a slot.                                                  buckets, cuckoo placement by the host.                            install failure count; entry move during traffic.
-9  An uncorrectable ingress header misframes the port, and an    medium   An uncorrectable header drops its frame, and the next start comes Double-bit injection in a header, in buffer data of a         open
-   uncorrectable word in a truncated frame leaves with a valid            from the start ring. An uncorrectable flag travels with the       truncated frame and in an egress FIFO word.
-   FCS.                                                                   frame and the egress inverts the FCS it sends.
-10 Timebase copies reach a port with 0.5 ns skew, so voters      medium   Voters directly behind a synchronizer are not counted.           Fault injection with voter counts equal to the flips;         failing
-   behind the synchronizers disagree about one cycle in 16.                                                                                  skewed copies show no count.
-11 A 1,024 x 72 egress FIFO takes 2.26 us for a longest frame,   low      The egress FIFO is written 144 bits wide. A frame is uncongested  Full-length rate run reporting the latency of uncongested     open
-   and latency with two frames ahead reaches 57.5 us.                     with at most one frame ahead of it at release.                    frames against 50 us.
-12 The release delay left 0.5 us for crossings and header        low      The specification derives the delay from its terms. Two PLLs,     Eight longest frames committing together with no late         failing
-   reads, and one PLL cannot make 85 MHz.                                 the second making 85 MHz as 125 x 17 / 25.                        drop at the default delay.
-== ============================================================ ======== ================================================================ ============================================================ =======
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - A longest frame moves the ingress commit pointer from word 100 to 295 in
+       one cycle. The two gray codes differ in five bits, so the core can decode
+       411 or 27 and copy stale words.
+     - high
+     - Commits cross as a gray frame count stepping by one. Word addresses come
+       from the start ring and header lengths.
+     - Crossing test with drifting clocks, longest and shortest frames mixed;
+       synchronizer model with random bit mixes.
+     - failing
+   * - 2
+     - Ports 0 to 6 mirror at line rate and port 7 carries a quarantined flow.
+       The monitor queue fills and six in seven quarantined frames are dropped
+       while capture idles.
+     - high
+     - Mirrored and truncated frames are admitted only below cell and
+       monitor-queue thresholds that keep a reserve for quarantine.
+     - Top-level test, monitor oversubscribed 7:1, a quarantined flow on another
+       port; every quarantined frame on capture.
+     - failing
+   * - 3
+     - A late descriptor dropped at the merge leaks its cells and reservations,
+       and after about 2,560 leaks every frame is a congestion drop.
+     - high
+     - A late descriptor goes to the monitor reader marked discard, which frees
+       its cells and returns its reservations.
+     - Late discard with a short release delay; free count back at its reset
+       value when traffic stops.
+     - passing
+   * - 4
+     - The next kept frame arrives 20 s after the last release. Its stamp reads
+       as older modulo 2^32 and it, and every kept frame for 17 s, is dropped as
+       late.
+     - high
+     - The last released stamp is pulled up to no less than the timebase minus
+       2^30 every cycle.
+     - Stamp wrap with quiet gaps of 0.3, 0.6 and 0.9 of the stamp range, using
+       TIMEBASE_LOAD.
+     - failing
+   * - 5
+     - A tx_clk reset alone restarts the timebase, so heads wait up to 17 s and
+       the gray count jumps in many bits at once.
+     - high
+     - Only the power-up reset restarts the timebase. Triplication repairs an
+       upset in it.
+     - tx_clk reset alone in mid-traffic; order and latency hold.
+     - passing
+   * - 6
+     - A core_clk reset clears the ingress FIFO pointers mid-frame, so the core
+       reads a data word as a header. rx_clk and sram_clk resets have matching
+       faults.
+     - high
+     - A domain reset never resets crossing pointers. The writer rewinds to its
+       last commit, the reader skips to the last commit seen, outstanding
+       lookups get the error verdict.
+     - Reset of each domain alone in mid-traffic, and a transfer in the first
+       cycle after each reset ends.
+     - failing
+   * - 7
+     - A runt stream at line rate on one port needs 88 % of the SRAM with
+       lookups, and eight such ports need 254 %.
+     - high
+     - Frames that fail a check are discarded in the MAC and never commit or
+       look up.
+     - Runts at line rate on one and on all eight ports with good frames on the
+       others.
+     - passing
+   * - 8
+     - Two-entry buckets under one hash leave 10.4 % of 131,072 flows without a
+       slot.
+     - medium
+     - One (72,64) entry of two words with a fingerprint, two candidate buckets,
+       cuckoo placement by the host.
+     - Host insertion test of 256K random flows reporting the install failure
+       count; entry move during traffic.
+     - passing
+   * - 9
+     - An uncorrectable ingress header misframes the port, and an uncorrectable
+       word in a truncated frame leaves with a valid FCS.
+     - medium
+     - An uncorrectable header drops its frame, and the next start comes from
+       the start ring. An uncorrectable flag travels with the frame and the
+       egress inverts the FCS it sends.
+     - Double-bit injection in a header, in buffer data of a truncated frame and
+       in an egress FIFO word.
+     - open
+   * - 10
+     - Timebase copies reach a port with 0.5 ns skew, so voters behind the
+       synchronizers disagree about one cycle in 16.
+     - medium
+     - Voters directly behind a synchronizer are not counted.
+     - Fault injection with voter counts equal to the flips; skewed copies show
+       no count.
+     - failing
+   * - 11
+     - A 1,024 x 72 egress FIFO takes 2.26 us for a longest frame, and latency
+       with two frames ahead reaches 57.5 us.
+     - low
+     - The egress FIFO is written 144 bits wide. A frame is uncongested with at
+       most one frame ahead of it at release.
+     - Full-length rate run reporting the latency of uncongested frames against
+       50 us.
+     - open
+   * - 12
+     - The release delay left 0.5 us for crossings and header reads, and one PLL
+       cannot make 85 MHz.
+     - low
+     - The specification derives the delay from its terms. Two PLLs, the second
+       making 85 MHz as 125 x 17 / 25.
+     - Eight longest frames committing together with no late drop at the default
+       delay.
+     - failing
 
 Second review
 -------------
 
-== ============================================================ ======== ================================================================ ============================================================ =======
-#  Failing case                                                 Severity Fix                                                              Test or run                                                  Status
-== ============================================================ ======== ================================================================ ============================================================ =======
-13 One upset in the release delay register clears bit 11 and     high     Configuration registers and every reset synchronizer are          Netlist check covers configuration registers; fault           failing
-   leaves 1.6 us, so long frames are discarded as late until the          triplicated. Each copy has its own reset synchronizer, so one     injection in configuration and reset synchronizer flops.
-   host rewrites it. One flipped reset synchronizer flop resets           upset resets only one copy.
-   all three copies of a domain.
-14 After an sram_clk or core_clk reset the lookup side answers   high     Each request carries a tag from a counter that only the power-up  sram_clk and core_clk resets with lookups outstanding; no     failing
-   a request the core already gave the error verdict, and every           reset clears. The core discards an answer whose tag is not the    stale answer taken.
-   later frame takes its predecessor's answer.                            head of its outstanding list.
-15 Two flipped bits in a header's length lose the start of the   high     The writer stores each frame's start address in a triplicated     Double-bit flip in a stored header; only that frame lost.     passing
-   next frame, and the port reads payload as headers for good.            ring indexed by the frame count. The reader takes every start
-                                                                          from the ring.
-16 A core-only reset clears the last released stamp to 0. With   high     When the last released stamp is more than 2^30 behind the core's  Core reset with the timebase in each quarter of its range;    passing
-   the timebase above 0xC0000000 every fresh frame reads as late          timebase, or ahead of it, it is loaded with the timebase minus    traffic resumes at once.
-   for up to 8.6 s.                                                       2^30. A reset takes this path.
-17 A 50-bit fingerprint against four candidates at 47.6 M        medium   The entry holds a 4-bit action code (invalid, drop, mirror,       Arithmetic in the specification; host insertion test.         passing
-   comparisons/s gives a false match about every 274 days, not            quarantine or one of 12 truncation lengths) and a 60-bit
-   every 700 years.                                                       fingerprint.
-18 An asynchronous domain reset clears the length and step       high     Single-domain resets assert synchronously on the domain's own     Reset of each domain alone in mid-traffic, with the pointer   failing
-   enable just before an edge while the read address adds a               clock through the reset synchronizer, and every register uses a   checked to step fully or hold.
-   length, so the copies capture different mixes.                         synchronous reset. Only the power-up reset asserts at once.
-== ============================================================ ======== ================================================================ ============================================================ =======
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 13
+     - One upset in the release delay register clears bit 11 and leaves 1.6 us,
+       so long frames are discarded as late until the host rewrites it. One
+       flipped reset synchronizer flop resets all three copies of a domain.
+     - high
+     - Configuration registers and every reset synchronizer are triplicated.
+       Each copy has its own reset synchronizer, so one upset resets only one
+       copy.
+     - Netlist check covers configuration registers; fault injection in
+       configuration and reset synchronizer flops.
+     - failing
+   * - 14
+     - After an sram_clk or core_clk reset the lookup side answers a request the
+       core already gave the error verdict, and every later frame takes its
+       predecessor's answer.
+     - high
+     - Each request carries a tag from a counter that only the power-up reset
+       clears. The core discards an answer whose tag is not the head of its
+       outstanding list.
+     - sram_clk and core_clk resets with lookups outstanding; no stale answer
+       taken.
+     - failing
+   * - 15
+     - Two flipped bits in a header's length lose the start of the next frame,
+       and the port reads payload as headers for good.
+     - high
+     - The writer stores each frame's start address in a triplicated ring
+       indexed by the frame count. The reader takes every start from the ring.
+     - Double-bit flip in a stored header; only that frame lost.
+     - passing
+   * - 16
+     - A core-only reset clears the last released stamp to 0. With the timebase
+       above 0xC0000000 every fresh frame reads as late for up to 8.6 s.
+     - high
+     - When the last released stamp is more than 2^30 behind the core's
+       timebase, or ahead of it, it is loaded with the timebase minus 2^30. A
+       reset takes this path.
+     - Core reset with the timebase in each quarter of its range; traffic
+       resumes at once.
+     - passing
+   * - 17
+     - A 50-bit fingerprint against four candidates at 47.6 M comparisons/s
+       gives a false match about every 274 days, not every 700 years.
+     - medium
+     - The entry holds a 4-bit action code (invalid, drop, mirror, quarantine or
+       one of 12 truncation lengths) and a 60-bit fingerprint.
+     - Arithmetic in the specification; host insertion test.
+     - passing
+   * - 18
+     - An asynchronous domain reset clears the length and step enable just
+       before an edge while the read address adds a length, so the copies
+       capture different mixes.
+     - high
+     - Single-domain resets assert synchronously on the domain's own clock
+       through the reset synchronizer, and every register uses a synchronous
+       reset. Only the power-up reset asserts at once.
+     - Reset of each domain alone in mid-traffic, with the pointer checked to
+       step fully or hold.
+     - failing

@@ -4,40 +4,50 @@ Tap aggregator interface
 Top-level ports
 ---------------
 
-The pin and bank of each port are given in ``constr/tap.lpf`` and checked against
-the device database by ``scripts/pincheck.py``.
+The pin of each port is given in ``constr/tap.lpf`` and checked against the
+device database by ``scripts/pincheck.py``. Banks 0 and 1 run at 3.3 V and banks
+2, 3, 6 and 7 at 2.5 V.
 
-==================  =====  ===========  ==========================================
-Port                Dir    Standard     Use
-==================  =====  ===========  ==========================================
-ref_clk             in     LVCMOS25     125 MHz board reference, PLL 0 input
-ref_10m             in     LVCMOS25     facility 10 MHz, presence monitor only
-synth_lock          in     LVCMOS25     reference synthesizer lock
-tap_rxc[7:0]        in     LVCMOS25     tap RGMII receive clocks
-tap_rxd[31:0]       in     LVCMOS25     tap RGMII receive data, port n at [4n+3:4n]
-tap_rx_ctl[7:0]     in     LVCMOS25     tap RGMII receive control
-mon_txc             out    LVCMOS25     monitor RGMII transmit clock
-mon_txd[3:0]        out    LVCMOS25     monitor RGMII transmit data
-mon_tx_ctl          out    LVCMOS25     monitor RGMII transmit control
-mon_rxc             in     LVCMOS25     monitor PHY receive clock
-mon_rxd[3:0]        in     LVCMOS25     monitor PHY receive data
-mon_rx_ctl          in     LVCMOS25     monitor PHY receive control
-cap_*               both   LVCMOS25     capture port, as the monitor port
-sram_clk            out    LVCMOS33     ZBT SRAM clock
-sram_ce_n           out    LVCMOS33     chip enable
-sram_we_n           out    LVCMOS33     write enable
-sram_adv_ld_n       out    LVCMOS33     advance or load, held low
-sram_a[19:0]        out    LVCMOS33     word address
-sram_dq[35:0]       inout  LVCMOS33     data
-spi_sck             in     LVCMOS25     SPI clock from the management controller
-spi_cs_n            in     LVCMOS25     SPI chip select
-spi_mosi            in     LVCMOS25     SPI data in
-spi_miso            out    LVCMOS25     SPI data out, driven while spi_cs_n is low
-mdc                 out    LVCMOS25     MDIO clock
-mdio                inout  LVCMOS25     MDIO data
-phy_reset_n[1:0]    out    LVCMOS25     PHY resets, left and right
-led[3:0]            out    LVCMOS25     status
-==================  =====  ===========  ==========================================
+==================  =====  =====  ===========  ==========================================
+Port                Dir    Bank   Standard     Use
+==================  =====  =====  ===========  ==========================================
+ref_clk             in     7      LVCMOS25     125 MHz board reference, PLL 0 input on
+                                               ULC_GPLL0T_IN
+ref_10m             in     7      LVCMOS25     facility 10 MHz, presence monitor only
+synth_lock          in     6      LVCMOS25     reference synthesizer lock
+tap_rxc[7:0]        in     (a)    LVCMOS25     tap RGMII receive clocks, on PCLKT7_0 to
+                                               PCLKT3_1
+tap_rxd[31:0]       in     (a)    LVCMOS25     tap RGMII receive data, port n at [4n+3:4n]
+tap_rx_ctl[7:0]     in     (a)    LVCMOS25     tap RGMII receive control
+mon_txc             out    2      LVCMOS25     monitor RGMII transmit clock
+mon_txd[3:0]        out    2      LVCMOS25     monitor RGMII transmit data
+mon_tx_ctl          out    2      LVCMOS25     monitor RGMII transmit control
+mon_rxc             in     2      LVCMOS25     monitor PHY receive clock, on GR_PCLK2_0
+mon_rxd[3:0]        in     2      LVCMOS25     monitor PHY receive data
+mon_rx_ctl          in     2      LVCMOS25     monitor PHY receive control
+cap_*               both   3      LVCMOS25     capture port, as the monitor port, receive
+                                               clock on GR_PCLK3_0
+sram_clk            out    1      LVCMOS33     ZBT SRAM clock
+sram_ce_n           out    1      LVCMOS33     chip enable
+sram_we_n           out    1      LVCMOS33     write enable
+sram_adv_ld_n       out    1      LVCMOS33     advance or load, held low
+sram_a[19:0]        out    1      LVCMOS33     word address
+sram_dq[35:0]       inout  0, 1   LVCMOS33     data, [26:0] in bank 0 and [35:27] in bank 1
+spi_sck             in     7      LVCMOS25     SPI clock from the management controller
+spi_cs_n            in     7      LVCMOS25     SPI chip select
+spi_mosi            in     7      LVCMOS25     SPI data in
+spi_miso            out    7      LVCMOS25     SPI data out, driven while spi_cs_n is low
+mdc                 out    7      LVCMOS25     MDIO clock
+mdio                inout  7      LVCMOS25     MDIO data
+phy_reset_n[1:0]    out    6      LVCMOS25     PHY resets, left and right, both low during
+                                               the power-up reset
+led[3:0]            out    6      LVCMOS25     [0] both PLLs locked, [1] flow table ready,
+                                               [2] a link up, [3] a tap receive clock
+                                               missing
+==================  =====  =====  ===========  ==========================================
+
+(a) Taps 0 and 1 are in bank 7, taps 2 and 3 in bank 6, taps 4 and 5 in bank 2
+and taps 6 and 7 in bank 3, each port's RXC, RXD and RX_CTL together.
 
 The PHYs add the RGMII clock delays internally in both directions (RGMII-ID).
 RXD and RX_CTL are sampled on both edges of RXC without an added delay, and the
@@ -73,8 +83,12 @@ cut short leaves a partly received word unwritten.
 Register map
 ------------
 
-Registers are 32 bits wide. Unused bits read as zero. Every configuration
-register is triplicated, and so is every register bit that steers data.
+Registers are 32 bits wide, and unused bits and unused addresses read as zero.
+Only the power-up reset clears the register bus. DOMAIN_RESET, the configuration
+registers from 0x010 to 0x02B and the state of a table or MDIO command are
+triplicated. FLAGS, TABLE_INDEX, TABLE_DATA_LOW, TABLE_DATA_HIGH, the
+TIMEBASE_LOAD value and the MDIO command fields are plain registers, because
+each holds data of one host operation, like a descriptor in flight.
 
 =============  ===================  ======  ===========  ================================================
 Address        Name                 Access  Reset        Meaning
@@ -89,33 +103,42 @@ Address        Name                 Access  Reset        Meaning
 0x003          DOMAIN_RESET         RW      0            holds a domain in reset while set: [7:0] rx_clk[n],
                                                          [9:8] erx_clk, [10] tx_clk, [11] sram_clk, [12] core_clk
 0x004          TIMEBASE             RO                   the core's copy of the timebase
-0x005          TIMEBASE_LOAD        WO                   loads the timebase with the written value (test)
-0x010          RELEASE_DELAY        RW      2315         merge release delay in 8 ns counts, 16 to 2^30 - 1
-0x011          CELL_RESERVE         RW      448          cells kept free for quarantined frames
-0x012          QUEUE_RESERVE        RW      224          monitor queue entries kept for quarantined frames
-0x013          DEFAULT_ACTION       RW      2            action for a miss
-0x014          ERROR_ACTION         RW      3            action for an uncorrectable entry or a lost lookup
-0x020-0x02B    TRUNC_LENGTH0..11    RW      128          truncation length of actions 4 to 15, 64 to 1,536,
-                                                         a value outside is clamped
+0x005          TIMEBASE_LOAD        WO                   loads the timebase with the written value (test),
+                                                         reads as zero
+0x010          RELEASE_DELAY        RW      2315         merge release delay in 8 ns counts, 16 to 2^30 - 1.
+                                                         The specification derives a default of 2,337.
+0x011          CELL_RESERVE         RW      448          [11:0] cells kept free for quarantined frames
+0x012          QUEUE_RESERVE        RW      224          [11:0] monitor queue entries kept for quarantined
+                                                         frames. 2,048 or more admits no mirrored or
+                                                         truncated frame.
+0x013          DEFAULT_ACTION       RW      2            [3:0] action for a miss, 0 acts as 3
+0x014          ERROR_ACTION         RW      3            [3:0] action for an uncorrectable entry or a lost
+                                                         lookup, 0 acts as 3
+0x020-0x02B    TRUNC_LENGTH0..11    RW      128          [10:0] truncation length of actions 4 to 15, 64 to
+                                                         1,536. A value outside is clamped.
 0x030          TABLE_INDEX          RW      0            [18:0] entry index {bucket, entry}
-0x031          TABLE_DATA_LOW       RW      0            entry data [31:0]
-0x032          TABLE_DATA_HIGH      RW      0            entry data [63:32], action in [31:28]
-0x033          TABLE_COMMAND        WO/RO   0            write 1: write entry, 2: read entry.
-                                                         read: [0] busy, [1] last read uncorrectable
+0x031          TABLE_DATA_LOW       RW      0            entry data [31:0], the entry read after a read
+0x032          TABLE_DATA_HIGH      RW      0            entry data [63:32], action in [31:28], as LOW
+0x033          TABLE_COMMAND        WO/RO   0            write 1: write entry, 2: read entry, other values
+                                                         are ignored. read: [0] busy, [1] last read
+                                                         uncorrectable or lost to an sram_clk reset
 0x040          MDIO_COMMAND         RW      0            [4:0] PHY, [9:5] register, [10] read,
                                                          [31:16] write data. A write starts the cycle.
 0x041          MDIO_STATUS          RO      0            [15:0] read data, [16] busy
 0x100+16n+k    PORT_COUNTER         RO      0            tap port n, counter k (table below)
-0x180+k        LOOKUP_COUNTER       RO      0            flow lookup event k
-0x190+k        BUFFER_COUNTER       RO      0            shared buffer event k
-0x1A0+k        MERGE_COUNTER        RO      0            merge event k
-0x1B0+8s+k     EGRESS_COUNTER       RO      0            egress s (0 monitor, 1 capture), event k
+0x180+k        LOOKUP_COUNTER       RO      0            flow lookup event k, k from 0 to 7
+0x190+k        BUFFER_COUNTER       RO      0            shared buffer event k, k from 0 to 12
+0x1A0+k        MERGE_COUNTER        RO      0            merge event k, k from 0 to 2
+0x1B0+8s+k     EGRESS_COUNTER       RO      0            egress s (0 monitor, 1 capture), event k, k from
+                                                         0 to 3
 0x200+2u       ECC_CORRECTED        RO      0            corrected words in unit u
 0x201+2u       ECC_UNCORRECTABLE    RO      0            uncorrectable words in unit u
 0x240+u        VOTER_ERRORS         RO      0            cycles with a voter disagreement in unit u
 =============  ===================  ======  ===========  ================================================
 
-Counters are 32 bits and wrap. They are cleared by the power-up reset only.
+Counters are 32 bits and wrap. They are cleared by the power-up reset only. The
+events are those of the unit interfaces in the specification. Lookup event 8, a
+table sweep still running at the next one-second tick, has no counter.
 
 ===  =================================================
 k    Tap port counter
@@ -215,6 +238,9 @@ resource, or states that their order is free.
      - The scrub visits only committed words, which the writer does not write.
    * - The table sweep and a host write to the same entry
      - The host write wins. A sweep write-back pending for that entry is dropped.
+       Only the low eight index bits are compared, so a host write to another
+       entry with the same low bits drops it too, and the next sweep corrects
+       that word.
    * - A lookup and a host write or cuckoo move of the same entry
      - The lookup reads each entry as one pair of words, and its four entries in
        one uninterrupted operation, so it sees every entry wholly old or wholly
@@ -225,9 +251,9 @@ resource, or states that their order is free.
      - The host writes the entry into its new slot before it clears the old one.
        A lookup between the two writes finds both copies with the same action.
    * - The monitor and capture readers passing one cell of a quarantined frame
-     - Either may pass first. The cell is freed exactly once, by the second
-       reader to pass it, or by the capture reader when both pass it in the same
-       cycle.
+     - The two readers use the buffer's read port in alternate cycles, so they
+       never pass a cell in the same cycle. Either may pass first, and the cell
+       is freed exactly once, by the second reader to pass it.
    * - A register read and a counter update in the same cycle
      - The read returns the count before or after that update, never a mix of
        bits of the two, and no event is lost. Counters read in one transaction

@@ -12,21 +12,93 @@ voter per copy, and every RAM word carries SECDED and is scrubbed.
 Units
 -----
 
-========================  =====  ==============================  ======  =====
-Unit                      Count  Clocks                          LUTs    EBRs
-========================  =====  ==============================  ======  =====
-Ingress port              8      rx_clk[n], core_clk             3,000   4
-Flow lookup               1      sram_clk, core_clk              5,500   8
-Shared buffer             1      core_clk                        6,000   94
-Ordered merge             1      core_clk                        4,000   4
-Egress port               2      core_clk, tx_clk, erx_clk[n]    2,000   4
-Scrub and voter errors    1      core_clk                        2,000   0
-Register bus              1      core_clk                        3,000   6
-Timebase                  1      tx_clk                          1,200   0
-========================  =====  ==============================  ======  =====
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 27 11 13 10 10
 
-The LUT and EBR figures are estimates from the requirements. Measured figures
-replace them in the run records as units are built.
+   * - Unit
+     - Count
+     - Clocks
+     - LUTs, estimate
+     - Logic cells, measured
+     - EBRs, estimate
+     - EBRs, measured
+   * - Ingress port
+     - 8
+     - rx_clk[n], core_clk
+     - 3,000
+     - 3,831
+     - 4
+     - 4
+   * - Flow lookup
+     - 1
+     - sram_clk, core_clk
+     - 5,500
+     - about 7,600
+     - 8
+     - 4
+   * - Shared buffer
+     - 1
+     - core_clk
+     - 6,000
+     - 19,999
+     - 94
+     - 94
+   * - Ordered merge
+     - 1
+     - core_clk
+     - 4,000
+     - 5,574
+     - 4
+     - 4
+   * - Egress port
+     - 2
+     - core_clk, tx_clk, erx_clk[n]
+     - 2,000
+     - 4,292
+     - 4
+     - 4
+   * - Scrub and voter errors
+     - 1
+     - core_clk
+     - 2,000
+     - in the units
+     - 0
+     - 0
+   * - Register bus
+     - 1
+     - core_clk
+     - 3,000
+     - 3,987
+     - 6
+     - 3
+   * - Timebase
+     - 1
+     - tx_clk
+     - 1,200
+     - 2,336
+     - 0
+     - 0
+   * - Total
+     -
+     -
+     - 49,700
+     - about 78,700
+     - 152
+     - 145
+
+The estimates are the requirements'. The measured figures are those of the
+out-of-context runs in ``runs/2026-12-21-units.md``, which synthesized, placed
+and routed each unit alone. Logic cells are counted as nextpnr-ecp5 reports
+them (LUT4 cells, two per carry cell, and the LUTs of distributed RAM). The
+flow lookup's figure is from synthesis.
+
+Scrubbing and error collection have no unit of their own. Each ECC RAM
+(``ecc_ram``, ``ecc_ram_2c``) carries its own scrub, because the scrub works in
+that RAM's idle read cycles and through its write port, and each unit gathers
+its own error pulses for the register bus. Their logic is counted in the units
+above. By the measured figures the image needs about 78,700 logic cells, 94 % of
+the device, against the requirements' estimate of 49,700 LUTs.
 
 Conventions
 -----------
@@ -46,10 +118,29 @@ cell pointer, a reader position, a configuration value, a reset synchronizer or
 the timebase. Data registers (frame bytes, keys, descriptors in flight) are not
 triplicated. They carry their check bits, and the next decoder corrects them.
 
+A few registers depart from this rule. Registers that only pipeline a value
+that each copy works out afresh from its own voted state every cycle or two
+(``ingress_stage``, and the edge and strobe flops of the register bus) are held
+once per copy without a voter, so an upset lasts at most two cycles in one
+copy. The ordered merge makes its decisions, wide stamp compares and pointer
+increments once from the voted state, and each copy loads the result or holds
+its own voted value, because those compare chains are the merge's timing limit
+at 85 MHz. The shared buffer keeps each port's stamp, stored length and kinds,
+which only ride along into the descriptor, as a SECDED descriptor template in
+distributed RAM rather than in triplicated registers, which saves about 3,000
+LUTs. Statistics counts, flow keys, hash and CRC state and data shift registers
+are single registers. The area passes that made them single took the ingress
+port from 6,655 to 3,831 logic cells and the register bus from 16,706 to 3,987.
+The register bus holds FLAGS, TABLE_INDEX, TABLE_DATA_LOW, TABLE_DATA_HIGH, the
+TIMEBASE_LOAD value and the MDIO command fields in plain registers, because each
+is data of one host operation, like a descriptor in flight.
+
 A signal between two units is a single wire taken from copy 0 of the driving
 unit's voted state. Each copy of the receiving unit's next-state logic reads the
 same wire. Configuration values and the timebase are passed with all three
-copies, so that each copy of the consumer reads its own.
+copies, so that each copy of the consumer reads its own. The merge and the
+lookup client take copy 0 of the configuration, because they use it only in
+their shared decision logic and in ticket data.
 
 Voters are mapped to LUT4 cells with the keep attribute when ``ECP5_PRIMS`` is
 defined (synthesis). Simulation uses the behavioural majority function.
@@ -268,13 +359,41 @@ Release rule
 ~~~~~~~~~~~~
 
 Stamps are 32-bit counts of the 125 MHz timebase (8 ns) and are compared modulo
-2^32. A port's stamps never decrease, so each merge queue is in stamp order. The
-merge makes one decision every five core cycles. For each port with a head it
-forms the age ``now - stamp``, where ``now`` is the core's copy of the timebase. A
-head is eligible when its age is at least RELEASE_DELAY and below 2^31. The
-decision releases the eligible head with the largest age, and ties are broken
-as the interface specification states. A quarantined frame is written to the
-monitor and capture queues in the same step.
+2^32. A port's stamps never decrease, so each merge queue is in stamp order.
+Each port's oldest descriptor waits in a head register. The merge keeps a range
+flag for every head, set when its age ``now - stamp`` is below 2^31, that is,
+when its stamp is not ahead of ``now``, the core's copy of the timebase. It also
+keeps, for every pair of heads, which one is older, and of two equal stamps the
+lower port counts as older. A word that lands in a head register is ordered
+against the other heads as it lands, and the range flags are checked again in
+every cycle in which no word lands.
+
+The merge makes one decision every five core cycles, C0 to C4.
+
+=====  ========================================================================
+Cycle  Action
+=====  ========================================================================
+C0     Choose the oldest head among those in range at the previous check, and
+       request the read of the chosen port's next merge queue word, if any.
+C1     Take the chosen head's output queue entry.
+C2     Register the verdict: due when the age is at least RELEASE_DELAY, late
+       when the stamp is older than ``last_released``.
+C3     Release a due head. Its entry is written to the monitor queue and, for a
+       kept quarantined frame, to the capture queue, the head is popped and
+       ``last_released`` is updated. A head that is not due stays, and the read
+       issued in C0 is dropped.
+C4     The chosen port's next word lands in its head register, in time for the
+       next C0.
+=====  ========================================================================
+
+The written rule releases, at each decision, the head with the largest age among
+those whose age is at least RELEASE_DELAY and below 2^31. The merge gives the
+same order, because whenever any head is due, the oldest head in range is due
+too. The range flags are those of the last check before C0, while the due test
+takes ``now`` at C2, so a head whose stamp was just ahead of ``now`` at the
+check can become due at C2 without having been a candidate. It then leaves one
+decision later than the written rule gives, which can happen only with a release
+delay below about 9 counts. Ties go to the lower port.
 
 The rule needs nothing from the other ports, so a silent or stopped port never
 holds the merge back.
@@ -282,9 +401,9 @@ holds the merge back.
 Release delay
 ~~~~~~~~~~~~~
 
-RELEASE_DELAY must cover the longest time from a frame's SFD until its
-descriptor is at the head of its merge queue. A frame that takes longer can be
-overtaken by a later frame of another port and is then late. The worst case is a
+RELEASE_DELAY must cover the longest time from a frame's SFD until its head is
+a candidate at a C0 of the merge. A frame that takes longer can be overtaken by
+a later frame of another port and is then late. The worst case is a
 longest frame (1,536 bytes) that commits in the same cycle as a longest frame on
 each of the other seven ports. The preamble and the inter-frame gap lie outside
 this interval, because the stamp is taken at the SFD and the port's previous
@@ -315,54 +434,63 @@ and the RTL must stay within it.
        pipeline (10), answer crossing, completion
      - 84 sram_clk and 12 core_clk cycles
      - 701.2
-   * - Admission
-     - 8 core_clk cycles
-     - 94.1
-   * - Copy: first beat, then 48 beats with one beat per port every 8 cycles
-     - 392 core_clk cycles
-     - 4,611.8
-   * - Descriptor write and merge queue to head
-     - 10 core_clk cycles
-     - 117.6
-   * - One merge decision period
-     - 4 core_clk cycles
-     - 47.1
+   * - Admission: wait for the port's turn in the ticket scan (up to 16
+       cycles), five register stages to the decision, copy command
+     - 21 core_clk cycles
+     - 247.1
+   * - Copy: first beat taken within 19 cycles of the command (10 for the
+       ingress reader to assemble it, up to 9 for the port's beat slot), then 47
+       beats with one beat per port every 8 cycles
+     - 395 core_clk cycles
+     - 4,647.1
+   * - Descriptor write, 3 cycles after the last beat, and merge queue to a
+       choice at C0 (10 cycles)
+     - 13 core_clk cycles
+     - 152.9
    * - Timebase uncertainty between domains
      - 2 counts
      - 16.0
    * - Total
      -
-     - 18,518.4
+     - 18,694.9
 
-The total is 2,314.8 counts of 8 ns, and the default RELEASE_DELAY is the next
-whole count, 2,315 (18.520 us). The copy stage dominates after reception. The
-copy engine grants one port per cycle in rotation, so a 48-beat frame takes 384
-core cycles whatever the load, which is also the time that eight longest frames
-take together at one beat per cycle.
+The total is 2,336.9 counts of 8 ns, so the default RELEASE_DELAY is the next
+whole count, 2,337 (18.696 us). The register resets to 2,315 counts, 22 counts
+(176 ns) short of this figure, and the shortfall is listed among the known
+issues. The copy stage dominates after reception. The copy engine gives each
+port one beat slot in every 8 cycles, so a 48-beat frame takes 384 core cycles
+from its first beat whatever the load, which is also the time that eight longest
+frames take together at one beat per cycle. The admission, copy and descriptor
+figures are those of the RTL. The merge's 10 cycles from the descriptor write to
+a choice are the worst case of the merge unit testbench, whose limit is 14.
 
-RELEASE_DELAY is valid from 16 to 2^30 - 1 counts. Below 16 counts the merge's
-own pipeline can depart from the rule. At 2^30 and above every frame reads as
-late against the clamp below, and at 2^31 and above no head is ever eligible.
+RELEASE_DELAY is valid from 16 to 2^30 - 1 counts. At 2^30 and above every frame
+reads as late against the clamp below, and at 2^31 and above no head is ever
+due.
 
 Late frames
 ~~~~~~~~~~~
 
-The selected head is late when its age is greater than ``now - last_released``,
-that is, when its stamp is older than the last released stamp. A frame whose
-stamp equals the last released stamp is not late. A late frame is written to the
-monitor queue as kind 0 (discard) and leaves on neither port. The monitor reader
-walks its cells and frees them, and returns its monitor reservation and, for a
-quarantined frame, its capture reservation. A late frame leaves
-``last_released`` unchanged and is counted (merge event 1).
+The chosen head is late when ``stamp - last_released``, taken modulo 2^32, is
+2^31 or more, that is, when its stamp is older than the last released stamp. The
+test compares the two stamps and reads no timebase. A frame whose stamp equals
+the last released stamp is not late. A late head leaves only once it is due,
+like any other, and is then written to the monitor queue as kind 0 (discard). It
+leaves on neither port. The monitor reader walks its cells and frees them, and
+returns its monitor reservation and, for a quarantined frame, its capture
+reservation. A late frame leaves ``last_released`` unchanged and is counted
+(merge event 1).
 
 Stamp clamp
 ~~~~~~~~~~~
 
-Every core cycle, when ``now - last_released`` exceeds 2^30, ``last_released``
-is set to ``now - 2^30``. A quiet spell longer than 2^30 counts (8.6 s)
-therefore never lets the distance reach 2^31, where the modular comparison would
-turn every fresh frame into a late one. The merge counts the clamp once when it
-takes hold after a kept frame (merge event 2).
+In every core cycle that keeps no frame, ``last_released`` is set to ``now -
+2^30`` when ``now - last_released`` exceeds 2^30 or ``last_released`` is ahead
+of ``now``. A kept frame's stamp is written as it is, and the clamp acts on it
+from the next cycle. A quiet spell longer than 2^30 counts (8.6 s) therefore
+never lets the distance reach 2^31, where the modular comparison would turn
+every fresh frame into a late one. The merge counts the clamp once when it takes
+hold after a kept frame (merge event 2).
 
 A core_clk reset loads ``last_released`` with ``now - 2^30`` by the same rule. A
 fresh frame is released at an age of about RELEASE_DELAY, far below 2^30, so it
@@ -373,10 +501,10 @@ each quarter.
 =========  ===========  =====================  ======================  =========  =====
 Quarter    now          last_released          now - last_released     Age        Late
 =========  ===========  =====================  ======================  =========  =====
-0          0x0000_1000  0xC000_1000            0x4000_0000             2,315      no
-1          0x4000_1000  0x0000_1000            0x4000_0000             2,315      no
-2          0x8000_1000  0x4000_1000            0x4000_0000             2,315      no
-3          0xC000_1000  0x8000_1000            0x4000_0000             2,315      no
+0          0x0000_1000  0xC000_1000            0x4000_0000             2,337      no
+1          0x4000_1000  0x0000_1000            0x4000_0000             2,337      no
+2          0x8000_1000  0x4000_1000            0x4000_0000             2,337      no
+3          0xC000_1000  0x8000_1000            0x4000_0000             2,337      no
 =========  ===========  =====================  ======================  =========  =====
 
 Admission
@@ -415,14 +543,14 @@ quarantined flow that starts on every port at once while mirrored traffic keeps
 the buffer and the monitor queue at their thresholds, because none of those
 frames can leave before one release delay has passed.
 
-A port delivers the most cells in a window of D = 18,520 ns with 65-byte frames,
+A port delivers the most cells in a window of D = 18,696 ns with 65-byte frames,
 which take two cells and 85 byte times (680 ns) each. That is
-floor(18,520 / 680) + 1 = 28 frames and 56 cells, and eight ports give 448 cells.
-A search over
-every length from 64 to 1,536 bytes finds no worse case (frames of 1,089 to
-1,137 bytes come next with 54 cells). A port delivers the most frames with
-64-byte frames (672 ns), floor(18,520 / 672) + 1 = 28, and eight ports give 224
-monitor entries. The defaults are CELL_RESERVE = 448 and QUEUE_RESERVE = 224.
+floor(18,696 / 680) + 1 = 28 frames and 56 cells, and eight ports give 448 cells.
+A search over every length from 64 to 1,536 bytes finds no worse case (66-byte
+frames give the same 56 cells, and frames of 67 to 69 and of 1,089 to 1,148
+bytes come next with 54). A port delivers the most frames with 64-byte frames
+(672 ns), floor(18,696 / 672) + 1 = 28, and eight ports give 224 monitor
+entries. The defaults are CELL_RESERVE = 448 and QUEUE_RESERVE = 224.
 The reserves scale with the release delay and must be rederived with it.
 
 After such a burst, quarantined frames keep being admitted as long as they take
@@ -502,7 +630,14 @@ Ingress port
 ``events`` bits: 0 good frame committed, 1 FCS error, 2 length error (runt or
 giant), 3 RX_ER, 4 FIFO overflow drop, 5 uncorrectable header drop, 6 frame
 released, 7 reserved. The rx_clk events cross as 4-bit gray counts and are
-turned back into core_clk pulses.
+turned back into core_clk pulses. A frame that fails several checks is counted
+once, under the first of RX_ER, length and FCS. An overflow drop is a frame that
+passes all three but finds no room.
+
+The writer keeps each frame's start address in a start ring of 16 entries,
+three copies in distributed RAM, indexed by the frame count. It writes a frame
+only while fewer than 14 frames are committed and not yet released, and while a
+longest frame (195 words) fits in the FIFO from the frame's start.
 
 The header engine and the data engine walk the same committed frames. The
 header engine may run ahead. ``copy_valid`` applies to the oldest frame whose
@@ -514,7 +649,10 @@ Flow lookup
 
 .. code-block:: verilog
 
-   module flow_lookup (
+   module flow_lookup #(
+       parameter READ_LATENCY = 6,            // sram_clk cycles from command to read data
+       parameter SWEEP_PERIOD = 150000000     // sram_clk cycles between sweep starts
+   ) (
        input  wire          core_clk,
        input  wire [2:0]    core_rst_por,
        input  wire [2:0]    core_rst,
@@ -551,7 +689,7 @@ Flow lookup
        output wire [19:0]   sram_a,
        inout  wire [35:0]   sram_dq,
        // core_clk event pulses
-       output wire [7:0]    events,
+       output wire [8:0]    events,
        output wire          voter_error,
        output wire          ecc_corrected,
        output wire          ecc_uncorrectable
@@ -559,7 +697,15 @@ Flow lookup
 
 ``events`` bits: 0 lookup done, 1 miss, 2 lookup error, 3 lost lookup (sram_clk
 reset), 4 stale answer discarded, 5 table corrected word written back, 6 table
-uncorrectable word seen by the scrub, 7 table sweep completed.
+uncorrectable word seen by the scrub, 7 table sweep completed, 8 table sweep
+still running at the next one-second tick. Bit 0 counts every answered lookup,
+misses (bit 1) and errors (bit 2) included, and a lost lookup (bit 3) is counted
+in none of them. The register map counts bits 0 to 7.
+
+The unit keeps up to eight lookups outstanding in one list, whose answers come
+back in order and carry a tag. A port can have at most four headers taken whose
+tickets the shared buffer has not yet taken. The request queue holds the eight
+requests as 16 words of distributed RAM.
 
 Shared buffer
 ~~~~~~~~~~~~~
@@ -772,13 +918,16 @@ domain's request.
 Memories and scrubbing
 ----------------------
 
-Every RAM word is one or more SECDED codewords. The scrub of each on-chip RAM
-reads one word in every cycle in which the read port is idle, corrects it, and
-writes it back only if nothing wrote that word between the read and the
-write-back. The scrub of a dual-clock FIFO visits only committed words, which
-the writer cannot write. The scrub period below is the depth divided by the idle
-read cycles per second at full load (65-byte frames for beat counts, 64-byte
-frames for frame counts). At lower load the period is shorter.
+Every RAM word is one or more SECDED codewords, except in the start rings, which
+are triplicated instead. The scrub of each on-chip RAM reads one word in every
+cycle in which the read port is idle, corrects it, and writes it back only if
+nothing wrote that word between the read and the write-back. The scrub of a
+dual-clock FIFO visits only words that the writer cannot write: in an ingress
+FIFO the frames whose header has been read and that are not yet released, in the
+lookup answer queue the answers not yet read. The scrub period below is the
+depth divided by the idle read cycles per second at full load (65-byte frames
+for beat counts, 64-byte frames for frame counts). At lower load the period is
+shorter.
 
 .. list-table::
    :header-rows: 1
@@ -831,7 +980,7 @@ frames for frame counts). At lower load the period is shorter.
      - 2 x (72,64)
      - 4
      - 6.3 %
-     - 4.4 us, check only
+     - none
    * - Lookup tickets
      - 32 x 72
      - (72,64)
@@ -841,12 +990,24 @@ frames for frame counts). At lower load the period is shorter.
    * - Lookup answers
      - 64 x 36
      - (36,29)
-     - 1
+     - 2
      - 14.0 %
      - 0.9 us
    * - Lookup requests, distributed RAM
-     - 32 x 72
+     - 16 x 72
      - (72,64)
+     - 0
+     -
+     - none
+   * - Descriptor templates, distributed RAM
+     - 8 x 72
+     - (72,64)
+     - 0
+     -
+     - none
+   * - Start ring, per port, distributed RAM
+     - 16 x 10, three copies
+     - triplicated
      - 0
      -
      - none
@@ -865,12 +1026,23 @@ frames for frame counts). At lower load the period is shorter.
 
 The statistics RAM holds three 32-bit counts per word. One word is read,
 corrected, added to and rewritten every core cycle, so every word is rewritten,
-and scrubbed, every 48 cycles. The egress FIFO scrub
-checks and counts but does not write back, because a write-back port would
-double its blocks. Every egress FIFO word is read within about 65 us of its
-write, and lookup request words within about 1 us, so both are corrected on the
-read that uses them. The EBR counts follow from the 512 x 36, 1,024 x 18 and
-2,048 x 9 block shapes and come to 144 blocks.
+and scrubbed, every 48 cycles.
+
+The egress FIFOs, the lookup request queue, the descriptor templates and the
+start rings are not scrubbed. An egress FIFO word is checked and corrected only
+by the read that sends it, within about 65 us of its write, because a scrub
+write-back port would double the FIFO's blocks. A lookup request word is read
+within about 1 us of its write and a descriptor template is rewritten with every
+admitted frame, so both are corrected on the read that uses them. Each copy of a
+start ring entry is read only by its own copy of the logic or through a vote,
+and an entry is rewritten every 16 frames. The requirements ask for background
+scrubbing of every FIFO, so the unscrubbed egress FIFOs and request queue are
+listed among the known issues.
+
+The EBR counts follow from the 512 x 36, 1,024 x 18 and 2,048 x 9 block shapes
+and come to 145 blocks. A RAM whose scrub writes back from the read side (the
+ingress FIFOs and the lookup answer queue) needs the true dual-port mode, at
+most 18 bits wide per port, so the 36-bit answer queue takes two blocks.
 
 The lookup unit starts a sweep of all 524,288 flow entries every 150,000,000
 sram_clk cycles (1.000 s). A sweep reads each entry in SRAM slots that no request
@@ -901,15 +1073,28 @@ An uncorrectable word is handled where it is read.
      - ERROR_ACTION verdict
    * - Lookup ticket
      - frame dropped
-   * - Link RAM, free list, output queue or merge queue
+   * - Link RAM, free list and its prefetch queue, output queue or descriptor
+       template
      - buffer flushed and rebuilt, counted (buffer event 9) and flagged
        (FLAGS[0])
+   * - Merge queue
+     - descriptor dropped, its merge queue entry returned and its head left
+       empty. The buffer is not rebuilt, so the frame's cells and its monitor
+       and capture reservations stay claimed until the next rebuild or core_clk
+       reset.
 
-A buffer rebuild empties the queues, refills the free list with cells 0 to
-2,559, clears the reservations and the merge queues, and aborts the frames being
-copied. Every frame held in the buffer is lost. A damaged merge queue word
-triggers the rebuild like the other queues, because dropping it alone would leak
-the cells of its frame.
+A buffer rebuild lasts 16 core cycles, long enough for every RAM read and merge
+step in flight to finish. It empties the output queues, clears the
+reservations, the merge queues and their head registers, stops both readers,
+aborts the frames being copied and empties the free list. The free list then
+hands out cells 0 to 2,559 from a counter before it takes any pointer from its
+RAM, so a rebuild needs no RAM writes and admission resumes as soon as it ends.
+Every frame held in the buffer is lost.
+
+The architecture rebuilds the buffer on a damaged merge queue word as well,
+because dropping the word alone leaks the cells of its frame. The merge has no
+path to the rebuild, so it only drops the word. The leak is listed among the
+known issues.
 
 Error counters
 --------------
@@ -918,17 +1103,18 @@ Each unit ``u`` has three error counters in the register map: ECC_CORRECTED,
 ECC_UNCORRECTABLE and VOTER_ERRORS. Each counts the core_clk cycles in which the
 unit reported at least one event, so two RAMs of one unit that correct a word in
 the same cycle add one. A corrected word is counted on every read, by a user or
-by the scrub, until the scrub writes it back. In the egress FIFO, which is never
-written back, a word with one upset is counted on each read. A flipped copy of a
-triplicated register disagrees for one cycle and adds one to VOTER_ERRORS.
+by the scrub, until the scrub writes it back. In the egress FIFO, which is not
+scrubbed, a word is checked only when the transmitter reads it. A flipped copy
+of a triplicated register disagrees for one cycle and adds one to VOTER_ERRORS.
 Voters directly behind a synchronizer are not counted, because skew between the
 copies makes them disagree for a cycle in normal operation.
 
 Events from rx_clk, sram_clk, tx_clk and erx_clk reach the counters in core_clk
 through 4-bit gray counts or toggles, a few cycles late. A burst is spread over
-the following cycles and never merged, except the timebase voter pulse, where
-two pulses closer than three core cycles count once. Flow table words count in
-the lookup unit. Lookup events 5 and 6 count separately the corrected entries
+the following cycles and never merged, except the timebase voter pulse and an
+ingress port's rx_clk voter disagreement, which cross as toggles, so that two
+closer than three core cycles count once. Flow table words count in the lookup
+unit. Lookup events 5 and 6 count separately the corrected entries
 that the sweep wrote back and the uncorrectable entries that it found. The
 timebase has no RAM, so its ECC counters stay at zero.
 
@@ -977,14 +1163,15 @@ with the same ports.
        output wire locked          // both PLLs locked
    );
 
-A clock monitor in tx_clk watches each receive clock through its clock divided by
-16. It expects 12 transitions in 92 to 100 tx_clk cycles (96 nominal). A clock
-that stops is flagged within about 0.8 us, and a returning clock is accepted
-about 1.6 us after it starts. A clock 3 % off passes and one 8 % off is flagged.
-The 10 MHz monitor expects 8 rising edges in 95 to 105 tx_clk cycles. A flagged
-receive clock holds its domain in reset. The divided clock keeps running during a
-domain reset and is cleared by the power-up reset only, so a domain held in reset
-by its monitor still shows its clock and leaves reset when the clock returns.
+A clock monitor in tx_clk watches each receive clock through its clock divided
+by 16. It expects 12 transitions in 92 to 100 tx_clk cycles (96 nominal). A
+clock that stops is flagged within about 0.8 us. A returning clock is accepted
+after its first transition and the 12 after it, about 0.8 us after it starts. A
+clock 3 % off passes and one 8 % off is flagged. The 10 MHz monitor expects 8
+rising edges in 95 to 105 tx_clk cycles. A flagged receive clock holds its
+domain in reset. The divided clock keeps running during a domain reset and is
+cleared by the power-up reset only, so a domain held in reset by its monitor
+still shows its clock and leaves reset when the clock returns.
 
 Clock crossings
 ---------------
@@ -995,10 +1182,12 @@ at most one step (Development of Multichannel Digital Pulse Processing Platform
 for Recording Time of Arrival, section 2.2), provided that a destination edge
 never sees two steps in part. The routed skew between the bits of a count must
 therefore stay below the shorter of the two clock periods. Data that a count
-exposes is written at least one source cycle before the count steps, and its
-routed delay may exceed the count's by no more than that lead. Triplicated
-signals cross per copy and are voted after the synchronizer. The routed design
-must meet these bounds on every reported seed.
+exposes is written no later than the source edge that steps the count, and it is
+read at least two destination cycles after the count is first sampled. Its
+routed delay may therefore exceed the count's by less than two destination
+periods, and each bound below stays within that. Triplicated signals cross per
+copy and are voted after the synchronizer. The routed design must meet these
+bounds on every reported seed.
 
 .. list-table::
    :header-rows: 1
@@ -1012,8 +1201,8 @@ must meet these bounds on every reported seed.
    * - rx_clk[n]
      - core_clk
      - ingress FIFO words, start ring entries
-     - read only after the commit count shows them, written two rx_clk cycles
-       ahead
+     - written at the latest with the commit count step, read only after the
+       count shows them
      - 16.0 ns beyond the count
    * - rx_clk[n]
      - core_clk
@@ -1080,9 +1269,10 @@ must meet these bounds on every reported seed.
      - timebase load value and toggle
      - value held while the toggle crosses
      - value 8.0 ns beyond the toggle
-   * - core_clk
+   * - core_clk, tx_clk
      - every domain
-     - domain reset requests, three copies
+     - domain reset requests, three copies, ORed with the clock monitors'
+       flags for the receive domains
      - two flops per copy in ``reset_sync``
      - single bits
    * - tx_clk
@@ -1204,6 +1394,10 @@ most beats, three beats per 680 ns.
      - 3 beats / 680 ns = 4.41 M beats/s
      - one beat every 8 cycles, 10.6 M
      - 41.5 %
+   * - Copy frames, per port
+     - 64-byte frames, 1.488 M/s
+     - one frame of up to three beats per 48 core cycles, 1.77 M/s
+     - 84.0 %
    * - Ingress FIFO read, per port
      - 3 header and 9 data words per 680 ns
      - one word per cycle
@@ -1226,6 +1420,11 @@ most beats, three beats per 680 ns.
      - one per 5 core cycles, 17.0 M/s
      - 70.0 %, bar 70 %
 
+A port's copy context takes a ticket only at its turn of the ticket scan, once
+in 16 cycles, and a frame of up to three beats holds it for three turns. A port
+therefore copies at most one short frame per 48 core cycles (564.7 ns), which
+the 672 ns of a 64-byte frame leave at 84 % load.
+
 A table write over SPI is one transaction of 19 bytes (command, address and four
 words), 15.2 us at 10 MHz, so the host writes at most 65.8 k entries/s. Each
 write costs two SRAM words and at most two idle turnaround cycles. The sweep
@@ -1242,16 +1441,16 @@ released one decision earlier.
 =========================================================  ==========
 Part                                                       ns
 =========================================================  ==========
-Release delay, 2,315 counts                                18,520.0
+Release delay, 2,337 counts                                18,696.0
 Core timebase lag and merge output, 11 core cycles         129.4
 Frame ahead into the egress FIFO, 102 core cycles          1,200.0
 Egress commit crossing and transmit start, 8 tx cycles     64.0
 Frame ahead with preamble and gap, 1,556 bytes             12,448.0
 Own preamble and frame, 1,544 bytes                        12,352.0
-Total                                                      44,713.4
+Total                                                      44,889.4
 =========================================================  ==========
 
-The total is 44.7 us against the 50 us bound, a margin of 5.3 us. The
+The total is 44.9 us against the 50 us bound, a margin of 5.1 us. The
 frame's own copy into the egress FIFO overlaps the transmission ahead. The later
 802.1Q tag adds 4 bytes to both frames, 64 ns in all.
 
@@ -1272,19 +1471,21 @@ Depths
      - a longest frame in reception and one awaiting its copy, 2 x (3 + 192)
        words
    * - Start ring, per port
-     - 64 frames
+     - 16 frames
      - 9 frames
-     - 62 committed frames are 41.7 us of 64-byte frames, against 5.4 us from
-       commit to the end of the copy
+     - the writer keeps two entries in hand, and 14 committed frames are 9.4 us
+       of 64-byte frames, against at most 5.7 us from a commit to the end of its
+       copy
    * - Merge queue, per port
      - 128 entries
      - 28 entries
-     - 64-byte frames arriving in one release delay, floor(18,520 / 672) + 1
+     - 64-byte frames arriving in one release delay, floor(18,696 / 672) + 1
    * - Egress FIFO, per port
      - 512 words
      - 198 words
      - a 1,540-byte frame in transmission and one being written, 2 x (1 + 98)
-       words of 144 bits
+       words of 144 bits. The writer starts a frame only while at most 413 words
+       are in use and at most three frames wait, so a longest frame always fits.
    * - Buffer
      - 2,560 cells
      -
@@ -1301,18 +1502,21 @@ Depths
 Resources
 ~~~~~~~~~
 
-The LUT figure is the sum of the unit estimates and the EBR figure the sum of
-the memory table. Measured figures are kept in the run records.
+The estimated LUT figure is the sum of the requirements' unit estimates, and the
+measured logic cell figure the sum of the out-of-context unit runs in
+``runs/2026-12-21-units.md``. The EBR figure is the sum of the memory table and
+equals the measured one.
 
-================  =======  =======  =======
-Resource          Used     Device   Share
-================  =======  =======  =======
-LUTs, estimate    49,700   83,640   59 %
-EBRs              144      208      69 %
-PLLs              2        4        50 %
-Primary clocks    13       16       81 %
-I/O pins          147      205      72 %
-================  =======  =======  =======
+==========================  =======  =======  =======
+Resource                    Used     Device   Share
+==========================  =======  =======  =======
+LUTs, estimate              49,700   83,640   59 %
+Logic cells, measured       78,700   83,640   94 %
+EBRs                        145      208      70 %
+PLLs                        2        4        50 %
+Primary clocks              13       16       81 %
+I/O pins                    147      205      72 %
+==========================  =======  =======  =======
 
 Pins and banks
 --------------
