@@ -455,9 +455,7 @@ and the RTL must stay within it.
      - 18,694.9
 
 The total is 2,336.9 counts of 8 ns, so the default RELEASE_DELAY is the next
-whole count, 2,337 (18.696 us). The register resets to 2,315 counts, 22 counts
-(176 ns) short of this figure, and the shortfall is listed among the known
-issues. The copy stage dominates after reception. The copy engine gives each
+whole count, 2,337 (18.696 us), which is the register's reset value. The copy stage dominates after reception. The copy engine gives each
 port one beat slot in every 8 cycles, so a 48-beat frame takes 384 core cycles
 from its first beat whatever the load, which is also the time that eight longest
 frames take together at one beat per cycle. The admission, copy and descriptor

@@ -20,7 +20,7 @@ struct Config {
     int default_action = 2;
     int error_action = 3;
     std::array<int, 12> trunc_length{};
-    uint32_t release_delay = 2250;
+    uint32_t release_delay = 2337;
 
     Config() { trunc_length.fill(128); }
 };

@@ -605,7 +605,7 @@ void late_discard(Bench& bench) {
     bench.finish_checks();
     bench.close_window(window, bench.now());
 
-    config.release_delay = 2250;
+    config.release_delay = 2337;
     bench.set_config(config);
     Allow allow;
     allow.losses = true;

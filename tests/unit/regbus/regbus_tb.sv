@@ -381,7 +381,7 @@ module regbus_tb;
         int unsigned values [$];
         int unsigned want [$];
         expect_block(ID, '{32'h5441_0100, 0, 0, 0, 0, 0});
-        expect_block(RELEASE_DELAY, '{plant ? 2316 : 2315, 448, 224, 2, 3});
+        expect_block(RELEASE_DELAY, '{plant ? 2338 : 2337, 448, 224, 2, 3});
         want = {};
         repeat (12) want.push_back(128);
         expect_block(TRUNC_LENGTH, want);
@@ -394,7 +394,7 @@ module regbus_tb;
         spi_read('h240, 16, values);
         foreach (values[w]) expect_equal($sformatf("counter %03h", 'h240 + w), values[w], 0);
         for (int c = 0; c < 3; c++) begin
-            expect_equal("cfg_release_delay", cfg_release_delay[32*c +: 32], 2315);
+            expect_equal("cfg_release_delay", cfg_release_delay[32*c +: 32], 2337);
             expect_equal("cfg_cell_reserve", cfg_cell_reserve[12*c +: 12], 448);
             expect_equal("cfg_queue_reserve", cfg_queue_reserve[12*c +: 12], 224);
             expect_equal("cfg_default_action", cfg_default_action[4*c +: 4], 2);
@@ -593,7 +593,7 @@ module regbus_tb;
         quiet();
         cycles(50);
         read_counters_exact();
-        expect_block(RELEASE_DELAY, '{2315, 448});
+        expect_block(RELEASE_DELAY, '{2337, 448});
     endtask
 
     task automatic test_flags;
