@@ -22,7 +22,7 @@ MODEL_OPT := -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOB
 # export, next to the registers' nonblocking updates. Verilator reports that
 # as BLKANDNBLK, and the flip is still applied between clock edges.
 VERILATOR_FLAGS := --cc --exe --build -j 2 --timing --top-module tap_top --pins-inout-enables \
-	-DTMR_FAULT -Wno-BLKANDNBLK -Wno-fatal -O3 -I$(ROOT)/rtl/common \
+	-DTMR_FAULT -DSYNC_MIX -Wno-BLKANDNBLK -Wno-fatal -O3 -I$(ROOT)/rtl/common \
 	-CFLAGS "$(CXXFLAGS)" -LDFLAGS -pthread $(MODEL_OPT)
 
 .PHONY: all build lint selftest flowhash smoke full clean
