@@ -39,8 +39,14 @@ module ecc_ram_2c #(
     (* ram_style = "block" *) reg [W-1:0] mem [0:DEPTH-1];
     /* verilator lint_on MULTIDRIVEN */
 
+    // Both ports write with blocking assignments, because Verilator drops a pending
+    // nonblocking write to a memory written from two processes when the other process
+    // runs later in the same time step (a read_clk edge a delta after a write_clk edge).
+    // The read port reads before it writes, so it returns the old word.
+    /* verilator lint_off BLKSEQ */
     always @(posedge write_clk)
-        if (write_enable) mem[write_address] <= write_code;
+        if (write_enable) mem[write_address] = write_code;
+    /* verilator lint_on BLKSEQ */
 
     localparam SW = 1 + OUTPUT_REGISTER;
     localparam [SW-1:0] FIRST = 1;
@@ -64,10 +70,12 @@ module ecc_ram_2c #(
     reg [W-1:0] ram_out;
     reg         user_stage1;
 
+    /* verilator lint_off BLKSEQ */
     always @(posedge read_clk) begin
-        if (scrub_write) mem[port_address] <= pending_code;
         ram_out <= mem[port_address];
+        if (scrub_write) mem[port_address] = pending_code;
     end
+    /* verilator lint_on BLKSEQ */
 
     // the decoder reads the memory output directly, or one register later
     wire [W-1:0] decode_in;

@@ -39,7 +39,20 @@ module ingress_tb;
     integer rx_ppm = 0, core_ppm = 0;
     integer rx_fraction = 0, core_fraction = 0;
 
+    // The coincide scenario locks the clocks at 8 and 12 ns, so that every second
+    // core_clk rising edge falls in the time step of an rx_clk rising edge, and a zero
+    // delay puts that core_clk edge after the rx_clk edge, as the top-level clock model
+    // does when its output meets a receive clock from the testbench.
     initial begin
+        if ($test$plusargs("scenario=coincide")) begin
+            #8000;
+            forever begin
+                rx_clk = 1'b1;
+                #4000;
+                rx_clk = 1'b0;
+                #4000;
+            end
+        end
         #(1000 + $urandom % 8000);
         forever begin
             integer extra;
@@ -54,6 +67,15 @@ module ingress_tb;
     end
 
     initial begin
+        if ($test$plusargs("scenario=coincide")) begin
+            #8000;
+            forever begin
+                #0 core_clk = 1'b1;
+                #6000;
+                core_clk = 1'b0;
+                #6000;
+            end
+        end
         #(1000 + $urandom % 11765);
         forever begin
             integer extra;

@@ -290,6 +290,14 @@ def scenario_reset(builder, vectors):
         vectors.add(frame, expect, gap=r.choice([12, 12, 30]), action=action, action_at=at, action_length=length)
 
 
+def scenario_coincide(builder, vectors):
+    # a steady stream of good frames, so that many words are written in the time
+    # steps of core_clk edges
+    for _ in range(120):
+        vectors.add(builder.frame(builder.random.choice([64, 65, 100, 129, 300, 777, 1536])),
+                    gap=builder.random.choice([12, 12, 20]))
+
+
 def scenario_rate(builder, vectors):
     for _ in range(4):
         vectors.add(builder.frame(1536))
@@ -304,6 +312,7 @@ SCENARIOS = {
     "drain": (scenario_drain, 3),
     "reset": (scenario_reset, 4),
     "rate": (scenario_rate, 5),
+    "coincide": (scenario_coincide, 6),
 }
 
 
