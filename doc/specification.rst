@@ -732,6 +732,7 @@ Shared buffer
        output wire [2:0]    descriptor_port,
        output wire [71:0]   descriptor_code,
        input  wire [7:0]    merge_pop,       // a head left port n's merge queue
+       input  wire          merge_error,     // uncorrectable merge queue word, rebuild
        // releases from the merge
        input  wire          release_valid,
        input  wire [35:0]   release_code,    // output queue entry
@@ -774,6 +775,7 @@ Ordered merge
        input  wire [2:0]    descriptor_port,
        input  wire [71:0]   descriptor_code,
        output wire [7:0]    merge_pop,
+       output wire          queue_error,     // a head read was uncorrectable and dropped
        output wire          release_valid,
        output wire [35:0]   release_code,
        output wire          release_capture,
@@ -1071,15 +1073,10 @@ An uncorrectable word is handled where it is read.
      - ERROR_ACTION verdict
    * - Lookup ticket
      - frame dropped
-   * - Link RAM, free list and its prefetch queue, output queue or descriptor
-       template
+   * - Link RAM, free list and its prefetch queue, output queue, descriptor
+       template or merge queue
      - buffer flushed and rebuilt, counted (buffer event 9) and flagged
        (FLAGS[0])
-   * - Merge queue
-     - descriptor dropped, its merge queue entry returned and its head left
-       empty. The buffer is not rebuilt, so the frame's cells and its monitor
-       and capture reservations stay claimed until the next rebuild or core_clk
-       reset.
 
 A buffer rebuild lasts 16 core cycles, long enough for every RAM read and merge
 step in flight to finish. It empties the output queues, clears the
@@ -1089,10 +1086,10 @@ hands out cells 0 to 2,559 from a counter before it takes any pointer from its
 RAM, so a rebuild needs no RAM writes and admission resumes as soon as it ends.
 Every frame held in the buffer is lost.
 
-The architecture rebuilds the buffer on a damaged merge queue word as well,
-because dropping the word alone leaks the cells of its frame. The merge has no
-path to the rebuild, so it only drops the word. The leak is listed among the
-known issues.
+A damaged merge queue word is dropped by the merge and counted there, and the
+drop (queue_error) starts the rebuild, because dropping the word alone would leak
+the cells of its frame. A damaged word that the scrub finds in an unused slot is
+counted but starts no rebuild.
 
 Error counters
 --------------

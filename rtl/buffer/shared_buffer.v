@@ -20,6 +20,7 @@ module shared_buffer (
     output wire [2:0]    descriptor_port,
     output wire [71:0]   descriptor_code,
     input  wire [7:0]    merge_pop,       // a head left port n's merge queue
+    input  wire          merge_error,     // uncorrectable merge queue word, rebuild
     // releases from the merge
     input  wire          release_valid,
     input  wire [35:0]   release_code,    // output queue entry
@@ -112,7 +113,7 @@ module shared_buffer (
     wire [5:0]  corrected, uncorrectable;
 
     assign flush_start = (link_valid && link_uncorrectable) || free_list_error || monitor_queue_error || capture_queue_error ||
-                         template_error;
+                         template_error || merge_error;
 
     genvar c;
     generate

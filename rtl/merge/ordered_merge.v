@@ -11,6 +11,7 @@ module ordered_merge (
     input  wire [2:0]    descriptor_port,
     input  wire [71:0]   descriptor_code,
     output wire [7:0]    merge_pop,
+    output wire          queue_error,     // a head read was uncorrectable and dropped
     output wire          release_valid,
     output wire [35:0]   release_code,
     output wire          release_capture,
@@ -380,6 +381,7 @@ module ordered_merge (
     wire       quarantine = verdict0[1:0] == 2'd3;
     wire [7:0] dropped = ram_read_uncorrectable ? landing_onehot : 8'd0;
     assign merge_pop = flush ? 8'd0 : popped | dropped;
+    assign queue_error = |dropped;
     assign release_valid = releasing;
     assign release_code = chosen_entry ^ ({36{verdict0[2]}} & discard_patch);
     assign release_capture = kept && quarantine;

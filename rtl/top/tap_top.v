@@ -181,6 +181,7 @@ module tap_top #(
     wire [2:0]   descriptor_port;
     wire [71:0]  descriptor_code;
     wire [7:0]   merge_pop;
+    wire         merge_error;
     wire         release_valid, release_capture, release_unreserve_capture;
     wire [35:0]  release_code;
     wire [1:0]   egress_valid, egress_first, egress_last, egress_error, egress_ready;
@@ -197,7 +198,7 @@ module tap_top #(
         .beat_uncorrectable(beat_uncorrectable), .beat_ready(beat_ready),
         .flush(flush),
         .descriptor_valid(descriptor_valid), .descriptor_port(descriptor_port), .descriptor_code(descriptor_code),
-        .merge_pop(merge_pop),
+        .merge_pop(merge_pop), .merge_error(merge_error),
         .release_valid(release_valid), .release_code(release_code), .release_capture(release_capture),
         .release_unreserve_capture(release_unreserve_capture),
         .cfg_cell_reserve(cfg_cell_reserve), .cfg_queue_reserve(cfg_queue_reserve),
@@ -214,7 +215,7 @@ module tap_top #(
         .core_clk(core_clk), .core_rst(core_rst), .now(now), .cfg_release_delay(cfg_release_delay),
         .flush(flush),
         .descriptor_valid(descriptor_valid), .descriptor_port(descriptor_port), .descriptor_code(descriptor_code),
-        .merge_pop(merge_pop),
+        .merge_pop(merge_pop), .queue_error(merge_error),
         .release_valid(release_valid), .release_code(release_code), .release_capture(release_capture),
         .release_unreserve_capture(release_unreserve_capture),
         .events(merge_events),

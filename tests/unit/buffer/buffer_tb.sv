@@ -44,7 +44,7 @@ module buffer_tb;
         .beat_valid(beat_valid), .beat_code(beat_code), .beat_last(beat_last),
         .beat_uncorrectable(beat_uncorrectable), .beat_ready(beat_ready), .flush(flush),
         .descriptor_valid(descriptor_valid), .descriptor_port(descriptor_port), .descriptor_code(descriptor_code),
-        .merge_pop(merge_pop),
+        .merge_pop(merge_pop), .merge_error(1'b0),
         .release_valid(release_valid), .release_code(release_code), .release_capture(release_capture),
         .release_unreserve_capture(release_unreserve_capture),
         .cfg_cell_reserve(cfg_cell_reserve), .cfg_queue_reserve(cfg_queue_reserve),

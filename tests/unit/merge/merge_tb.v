@@ -20,12 +20,14 @@ module merge_tb;
     wire [35:0] release_code;
     wire [3:0]  events;
     wire        voter_error, ecc_corrected, ecc_uncorrectable;
+    wire        queue_error;
+    reg         dropped_now;
 
     ordered_merge dut (
         .core_clk(clk), .core_rst(rst), .now({3{time_now}}), .cfg_release_delay({3{delay}}),
         .flush(flush),
         .descriptor_valid(descriptor_valid), .descriptor_port(descriptor_port), .descriptor_code(descriptor_code),
-        .merge_pop(merge_pop),
+        .merge_pop(merge_pop), .queue_error(queue_error),
         .release_valid(release_valid), .release_code(release_code), .release_capture(release_capture),
         .release_unreserve_capture(release_unreserve_capture),
         .events(events), .voter_error(voter_error),
@@ -240,12 +242,13 @@ module merge_tb;
         if (rst[0]) begin
             model_last = time_now - QUARTER;
         end else begin
-            if (^{merge_pop, release_valid, release_capture, release_unreserve_capture, events,
+            if (^{merge_pop, queue_error, release_valid, release_capture, release_unreserve_capture, events,
                   voter_error, ecc_corrected, ecc_uncorrectable} === 1'bx)
                 fail("unknown value on a control output");
             // a word with an uncorrectable error is dropped with a pop of its port, which can
             // come in the same cycle as the release of another port
             released_port = -1;
+            dropped_now = 1'b0;
             if (release_valid) begin
                 check_release;
             end else if (release_capture || release_unreserve_capture || events[1:0] != 2'd0) begin
@@ -256,11 +259,14 @@ module merge_tb;
                     if (head[p] != tail[p] && doomed[p * SLOTS + head[p] % SLOTS]) begin
                         head[p] = head[p] + 1;
                         drop_count = drop_count + 1;
+                        dropped_now = 1'b1;
                     end else begin
                         fail("merge_pop without a release");
                     end
                 end
             end
+            // the buffer rebuilds on exactly the dropped words
+            if (queue_error !== dropped_now) fail("queue_error does not match the dropped words");
             // visibility: cycles from a write into an empty merge path to the first choice
             // that has the new head among its candidates
             for (p = 0; p < 8; p = p + 1)
