@@ -13,26 +13,11 @@ module tmr_sync #(
     (* keep *) reg [W-1:0] meta0, meta1, meta2;
     (* keep *) reg [W-1:0] sync0, sync1, sync2;
 
-`ifdef SYNC_MIX
-    // simulation only: a bit that changed since the last edge may resolve a cycle
-    // late, independently in each copy, as it can when it changes inside the
-    // sampling window; it is never late twice in a row
-    reg  [W-1:0] mix0, mix1, mix2, held0, held1, held2;
-    wire [W-1:0] late0 = (d[0*W +: W] ^ meta0) & mix0 & ~held0;
-    wire [W-1:0] late1 = (d[1*W +: W] ^ meta1) & mix1 & ~held1;
-    wire [W-1:0] late2 = (d[2*W +: W] ^ meta2) & mix2 & ~held2;
-
-    always @(posedge clk) begin
-        mix0 <= W'({$urandom, $urandom, $urandom});
-        mix1 <= W'({$urandom, $urandom, $urandom});
-        mix2 <= W'({$urandom, $urandom, $urandom});
-        held0 <= late0;
-        held1 <= late1;
-        held2 <= late2;
-    end
-`else
-    wire [W-1:0] late0 = {W{1'b0}}, late1 = {W{1'b0}}, late2 = {W{1'b0}};
-`endif
+    // each copy's first flop may sample a changing bit late in simulation
+    wire [W-1:0] late0, late1, late2;
+    sync_late #(.W(W)) mix0 (.clk(clk), .d(d[0*W +: W]), .meta(meta0), .late(late0));
+    sync_late #(.W(W)) mix1 (.clk(clk), .d(d[1*W +: W]), .meta(meta1), .late(late1));
+    sync_late #(.W(W)) mix2 (.clk(clk), .d(d[2*W +: W]), .meta(meta2), .late(late2));
 
     always @(posedge clk) begin
         meta0 <= rst[0] ? RESET : d[0*W +: W] ^ late0;

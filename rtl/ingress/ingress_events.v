@@ -29,6 +29,11 @@ module ingress_events #(
         end
     endfunction
 
+    wire [4*N-1:0] count_late;
+    wire           toggle_late;
+    sync_late #(.W(4*N)) count_mix (.clk(core_clk), .d(rx_count), .meta(meta_count), .late(count_late));
+    sync_late #(.W(1)) toggle_mix (.clk(core_clk), .d(rx_toggle), .meta(meta_toggle), .late(toggle_late));
+
     always @(posedge rx_clk)
         if (rx_rst_por) rx_toggle <= 1'b0;
         else rx_toggle <= rx_toggle ^ rx_flag;
@@ -43,10 +48,10 @@ module ingress_events #(
             seen_toggle <= 1'b0;
             core_flag <= 1'b0;
         end else begin
-            meta_count <= rx_count;
+            meta_count <= rx_count ^ count_late;
             synced_count <= meta_count;
             seen_count <= synced_count;
-            meta_toggle <= rx_toggle;
+            meta_toggle <= rx_toggle ^ toggle_late;
             synced_toggle <= meta_toggle;
             seen_toggle <= synced_toggle;
             core_flag <= seen_toggle != synced_toggle;

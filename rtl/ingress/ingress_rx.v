@@ -122,8 +122,11 @@ module ingress_rx #(
         end
     endfunction
 
+    wire [95:0] timebase_late;
+    sync_late #(.W(96)) timebase_mix (.clk(clk), .d(timebase_gray), .meta(timebase_meta), .late(timebase_late));
+
     always @(posedge clk) begin
-        timebase_meta <= timebase_gray;
+        timebase_meta <= timebase_gray ^ timebase_late;
         timebase_sync <= timebase_meta;
     end
 
