@@ -78,6 +78,7 @@ def run(test, limit):
         failed = set(re.findall(r"^FAIL (\S+)", output, re.M))
         known = known_failures()
         expected = sorted(n for n in failed if n in known)
+        stale = sorted(n for n in passed if n in known)
         failed -= set(expected)
         missing = [n for n in names if n not in passed and n not in failed and n not in expected]
         good, bad = len(passed), len(failed) + len(missing)
@@ -86,6 +87,8 @@ def run(test, limit):
         detail = [line for line in output.splitlines() if line.startswith(("PASS", "FAIL", "  "))]
         if missing:
             detail.append("not run or no verdict: " + ", ".join(missing))
+        for n in stale:
+            print("listed as a known failure but passed: %s" % n)
     else:
         closing = re.findall(r"^(\d+) passed, (\d+) failed", output, re.M)
         if closing:
