@@ -296,6 +296,80 @@ same stimulus makes the capture reader free a cell that the monitor reader
 then reads. The test case files give the stimulus and outcome at the design's
 sizes, and the top-level testbench implements them.
 
+Executable tests
+----------------
+
+Each counterexample runs as a scenario of the top-level testbench, named after
+its test case file, and the eight make up the set ``model`` of
+``tests/top/tests.list``. After ``make -C tests/top build flowhash`` the set is
+run by ``python3 tests/top/run_tests.py model``, one simulation of seed 7 that
+took 220 s, of which the power-up took 123 s.
+
+The RTL's merge decision runs CHOOSE, RELOAD, VERDICT, RELEASE and RELOADED, so
+the models' C1 is CHOOSE and their C2 is VERDICT with RELEASE. Where a case
+needs one particular cycle, the testbench follows the design through probes of
+internal signals (``tb/probes.vlt``) and acts after a core clock edge. A RAM
+word is damaged through the RAM hook in the cycle of its read and repaired in
+the next, so the scrubber does not count it again. Three hooks go beyond the
+pins and the fault-injection sites. The monitor and capture readers' queue-ready
+inputs and the capture stream's handshake can be forced low, and the free
+list's prefetch register can be written. The release delay is loaded at one
+cycle through the triplicated-register site, all three copies together. Each
+test case file says how its case is driven and lists its checks.
+
+Case 5 takes the merge visibility time as 14 core cycles, 164.7 ns or 21
+counts, which is the limit that the merge unit testbench holds for a descriptor
+write to reach a choice. The specification's release-delay table counts 13
+cycles for the descriptor write and the merge queue to a choice, inside that
+limit.
+
+Every check of these scenarios can be inverted by naming it in the environment
+variable ``TB_NEGATE`` (``all``, a scenario, a check, or ``scenario.check``),
+which shows that each of them fails on a wrong expectation. The check
+``counters`` expects one uncorrectable word more or fewer than was injected.
+
+===  ===========================  ========  ==============================================
+No.  Scenario                     Status    Result with seed 7
+===  ===========================  ========  ==============================================
+1    model_flush_decision         passing   flush in RELOAD, VERDICT and RELEASE of the
+                                            releasing decision (3 of 7 attempts), each
+                                            decision cancelled
+2    model_flush_head_load        passing   flush one cycle before the head load lands,
+                                            head stays empty, census whole
+3    model_flush_reader           passing   flush at the next pop, 15 cycles after the
+                                            damaged word, reader 38 beats from the end
+4    model_flush_counts           passing   counts 2 and 1 at the flush, 0 and 0 after,
+                                            next cell freed once after both reads
+5    model_merge_visibility       passing   53 runs, A discarded at margins 1 to 8 except
+                                            5, released first from 9 counts on
+6    model_discard_walk_push      passing   6 capture frees inside the 93-cycle walk of
+                                            24 cells, none in a walk free's cycle
+7    model_late_age_latch         passing   A discarded with stamps one count apart
+8    model_clamp_release          passing   B released in a clamp cycle with stamps one
+                                            apart, last released stamp is B's
+===  ===========================  ========  ==============================================
+
+The RTL walks a discarded frame one cell per monitor read slot, with a link
+read and no beat read, where decision 5 reads one beat per grant. The slots of
+the two readers alternate, so cell pushes still stay at one per cycle, which
+case 6 checks.
+
+Four changed copies of the RTL put back literal readings that the models had
+rejected, and were run against the matching scenarios. Each scenario failed.
+With the merge's flush gating removed and the clamp written over a release,
+cases 1 and 8 failed on a release after the flush and on A leaving after B. With the quarantine counts kept over a flush, case 4 failed on the
+counts. With the readers running on after a flush, case 3 failed on the reader
+state, a cell held twice and a free count of 2,561. With the discard walk moved
+to the capture reader's slots, case 6 failed on the read slot, the census and
+Q's capture copy.
+
+With an earlier timing of the same scenarios, cases 1 and 5 each failed once on
+an unexpected frame, a longest frame with one 8-byte word replaced by another
+frame's word. That was the lost ingress FIFO write of the simulation
+(``runs/2026-12-21-top-bench.md``), since fixed, and no check of these
+scenarios was involved. The frame that carries case 1's link reads had been
+shortened to 512 bytes before the fix and was left so.
+
 Left out
 --------
 

@@ -8,3 +8,63 @@ public_flat_rd -module "tap_top" -var "rx_rst"
 public_flat_rd -module "buffer_reserve" -var "available_q"
 public_flat_rd -module "tap_top" -var "header_valid"
 public_flat_rd -module "tap_top" -var "header_take"
+
+// merge decision, buffer readers, free list and reservations, read by the model cases
+public_flat_rd -module "tap_top" -var "core_clk"
+public_flat_rd -module "tap_top" -var "now"
+public_flat_rd -module "tap_top" -var "descriptor_valid"
+public_flat_rd -module "tap_top" -var "descriptor_port"
+public_flat_rd -module "tap_top" -var "descriptor_code"
+public_flat_rd -module "tap_top" -var "release_valid"
+public_flat_rd -module "tap_top" -var "release_capture"
+public_flat_rd -module "tap_top" -var "flush"
+public_flat_rd -module "ordered_merge" -var "phase_q"
+public_flat_rd -module "ordered_merge" -var "port_q"
+public_flat_rd -module "ordered_merge" -var "valid_q"
+public_flat_rd -module "ordered_merge" -var "status_q"
+public_flat_rd -module "ordered_merge" -var "stamp_q"
+public_flat_rd -module "ordered_merge" -var "request_q"
+public_flat_rd -module "ordered_merge" -var "flight_q"
+public_flat_rd -module "ordered_merge" -var "arrival_q"
+public_flat_rd -module "ordered_merge" -var "verdict_q"
+public_flat_rd -module "ordered_merge" -var "last_released_q"
+public_flat_rd -module "ordered_merge" -var "clamp"
+public_flat_rd -module "ordered_merge" -var "kept"
+public_flat_rd -module "shared_buffer" -var "release_q"
+public_flat_rd -module "shared_buffer" -var "phase_q"
+public_flat_rd -module "shared_buffer" -var "link_request_q"
+public_flat_rd -module "shared_buffer" -var "monitor_free"
+public_flat_rd -module "shared_buffer" -var "capture_free"
+public_flat_rd -module "shared_buffer" -var "monitor_free_cell"
+public_flat_rd -module "shared_buffer" -var "capture_free_cell"
+public_flat_rd -module "shared_buffer" -var "monitor_beat_read"
+public_flat_rd -module "shared_buffer" -var "capture_beat_read"
+public_flat_rd -module "shared_buffer" -var "monitor_beat_address"
+public_flat_rd -module "shared_buffer" -var "capture_beat_address"
+public_flat_rd -module "buffer_reader" -var "walk_q"
+public_flat_rd -module "buffer_reader" -var "passed_q"
+public_flat_rd -module "buffer_queue" -var "request_q"
+public_flat_rd -module "buffer_queue" -var "read_q"
+public_flat_rd -module "buffer_reserve" -var "monitor_q"
+public_flat_rd -module "buffer_reserve" -var "capture_q"
+public_flat_rd -module "buffer_reserve" -var "merge_q"
+public_flat_rd -module "buffer_free_list" -var "fresh_q"
+public_flat_rd -module "buffer_free_list" -var "read_q"
+public_flat_rd -module "buffer_free_list" -var "count_q"
+public_flat_rd -module "buffer_free_list" -var "inflight_q"
+public_flat_rd -module "buffer_free_list" -var "queued_q"
+public_flat_rd -module "buffer_free_list" -var "front_q"
+public_flat_rd -module "buffer_free_list" -var "push_q"
+public_flat_rd -module "buffer_copy" -var "done_q"
+public_flat_rd -module "ecc_ram" -var "mem"
+
+// hooks: a damaged prefetched free list word, and held reader handshakes
+public_flat_rw -module "buffer_free_list" -var "slots"
+public_flat_rd -module "tap_top" -var "egress_valid"
+public_flat_rd -module "tap_top" -var "egress_ready"
+public_flat_rd -module "shared_buffer" -var "monitor_queue_ready"
+public_flat_rd -module "shared_buffer" -var "capture_queue_ready"
+forceable -module "tap_top" -var "egress_valid"
+forceable -module "tap_top" -var "egress_ready"
+forceable -module "shared_buffer" -var "monitor_queue_ready"
+forceable -module "shared_buffer" -var "capture_queue_ready"

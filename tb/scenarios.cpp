@@ -2,12 +2,18 @@
 
 #include "traffic.h"
 
+#include "Vtap_top.h"
+#include "verilated.h"
+#include "verilated_syms.h"
+
 #include <algorithm>
+#include <cstdlib>
 #include <cstdarg>
 #include <cstdio>
 #include <cstring>
 #include <functional>
 #include <map>
+#include <optional>
 #include <set>
 
 namespace tb {
@@ -80,6 +86,7 @@ struct Allow {
     bool lookup_errors = false;
     bool cut_frames = false;
     uint32_t congestion = 0;      // ports whose frames may meet congestion
+    std::array<uint32_t, 15> uncorrectable{};  // words each unit must count, all injected
 };
 
 // compares the counters gained since `start` with what the model expects
@@ -134,8 +141,9 @@ Counters check_counters(Bench& bench, const Checkpoint& start, const Allow& allo
              (unsigned long long)(bench.capture_sink.frames - start.capture_wire), delta.buffer[11], delta.buffer[12],
              delta.merge[1], delta.buffer[10]);
     for (int u = 0; u < 15; u++)
-        if (delta.uncorrectable[size_t(u)])
-            fail(bench, "unit %d counted %u uncorrectable words", u, delta.uncorrectable[size_t(u)]);
+        if (delta.uncorrectable[size_t(u)] != allow.uncorrectable[size_t(u)])
+            fail(bench, "unit %d counted %u uncorrectable words, %u were injected", u, delta.uncorrectable[size_t(u)],
+                 allow.uncorrectable[size_t(u)]);
     return delta;
 }
 
@@ -772,7 +780,7 @@ void table_ecc(Bench& bench) {
 bool swept(const FaultSite& site) {
     static const char* const names[] = {".buffer.data_ram", ".buffer.link_ram", ".buffer.free_list.ram",
                                         ".buffer.monitor_queue.ram", ".buffer.capture_queue.ram",
-                                        ".merge.queue_ram", ".registers.stats.bank["};
+                                        ".merge.queue_ram", ".registers.stats.ram"};
     for (const char* name : names)
         if (site.name.find(name) != std::string::npos)
             return true;
@@ -957,6 +965,1207 @@ void checker_check(Bench& bench) {
              (caught.front() == reason ? caught[1] : caught.front()).c_str());
 }
 
+// model cases
+
+constexpr int cells = 2560;
+
+// a variable of the design, found by its hierarchical name; bits run
+// little-endian through the bytes that Verilator stores, whatever the width
+struct Signal {
+    uint8_t* data = nullptr;
+    size_t element = 0;
+
+    uint64_t bits(size_t low, int width, size_t index = 0) const {
+        if (!data)
+            return 0;
+        const uint8_t* base = data + index * element;
+        unsigned __int128 window = 0;
+        size_t first = low / 8;
+        for (size_t k = 0; k < 9 && first + k < element; k++)
+            window |= static_cast<unsigned __int128>(base[first + k]) << (8 * k);
+        uint64_t value = uint64_t(window >> (low % 8));
+        return width >= 64 ? value : value & ((uint64_t(1) << width) - 1);
+    }
+    bool bit(size_t index) const { return bits(index, 1) != 0; }
+    void set(size_t low, int width, uint64_t value) {
+        for (int i = 0; data && i < width; i++) {
+            size_t at = low + size_t(i);
+            uint8_t mask = uint8_t(1u << (at % 8));
+            data[at / 8] = uint8_t(((value >> i) & 1) ? data[at / 8] | mask : data[at / 8] & ~mask);
+        }
+    }
+};
+
+// a forceable net: its enable and value beside it
+struct Force {
+    Signal enable, value;
+    int width = 0;
+
+    void hold(Bench& bench, uint64_t mask, uint64_t level) {
+        value.set(0, width, level);
+        enable.set(0, width, mask);
+        bench.top->eval();
+    }
+    void release(Bench& bench) {
+        enable.set(0, width, 0);
+        bench.top->eval();
+    }
+};
+
+struct Design {
+    std::vector<std::string> missing;
+
+    Signal core_clk, now, descriptor_valid, descriptor_port, descriptor_code, release_valid, release_capture, flush;
+    Signal phase, port, valid, status, stamp, request, flight, arrival, verdict, last_released, clamp, kept;
+    Signal release_entry, read_slot, link_request;
+    Signal monitor_free, capture_free, monitor_free_cell, capture_free_cell;
+    Signal monitor_beat_read, capture_beat_read, monitor_beat_address, capture_beat_address;
+    Signal monitor_walk, capture_walk, monitor_passed, capture_passed;
+    Signal monitor_queue_request, monitor_queue_read;
+    Signal available, monitor_reserved, capture_reserved, merge_reserved;
+    Signal fresh, list_read, list_count, inflight, queued, front, push, slots, list_ram;
+    Signal done;
+    Force egress_valid, egress_ready, monitor_queue_ready, capture_queue_ready;
+    const FaultSite* link_ram = nullptr;
+    const FaultSite* monitor_queue_ram = nullptr;
+
+    Signal get(Bench& bench, const std::string& name) {
+        Signal signal;
+        size_t dot = name.rfind('.');
+        const VerilatedScope* scope = bench.context->scopeFind(name.substr(0, dot).c_str());
+        const VerilatedVar* var = scope ? scope->varFind(name.substr(dot + 1).c_str()) : nullptr;
+        if (!var) {
+            missing.push_back(name);
+            return signal;
+        }
+        signal.data = static_cast<uint8_t*>(var->datap());
+        signal.element = var->entSize();
+        return signal;
+    }
+
+    Force force(Bench& bench, const std::string& name, int width) {
+        Force out;
+        out.enable = get(bench, name + "__VforceEn");
+        out.value = get(bench, name + "__VforceVal");
+        out.width = width;
+        return out;
+    }
+
+    void find(Bench& bench) {
+        const std::string top = "TOP.tap_top.", merge = top + "merge.", buffer = top + "buffer.";
+        core_clk = get(bench, top + "core_clk");
+        now = get(bench, top + "now");
+        descriptor_valid = get(bench, top + "descriptor_valid");
+        descriptor_port = get(bench, top + "descriptor_port");
+        descriptor_code = get(bench, top + "descriptor_code");
+        release_valid = get(bench, top + "release_valid");
+        release_capture = get(bench, top + "release_capture");
+        flush = get(bench, top + "flush");
+        phase = get(bench, merge + "phase_q");
+        port = get(bench, merge + "port_q");
+        valid = get(bench, merge + "valid_q");
+        status = get(bench, merge + "status_q");
+        stamp = get(bench, merge + "stamp_q");
+        request = get(bench, merge + "request_q");
+        flight = get(bench, merge + "flight_q");
+        arrival = get(bench, merge + "arrival_q");
+        verdict = get(bench, merge + "verdict_q");
+        last_released = get(bench, merge + "last_released_q");
+        clamp = get(bench, merge + "clamp");
+        kept = get(bench, merge + "kept");
+        release_entry = get(bench, buffer + "release_q");
+        read_slot = get(bench, buffer + "phase_q");
+        link_request = get(bench, buffer + "link_request_q");
+        monitor_free = get(bench, buffer + "monitor_free");
+        capture_free = get(bench, buffer + "capture_free");
+        monitor_free_cell = get(bench, buffer + "monitor_free_cell");
+        capture_free_cell = get(bench, buffer + "capture_free_cell");
+        monitor_beat_read = get(bench, buffer + "monitor_beat_read");
+        capture_beat_read = get(bench, buffer + "capture_beat_read");
+        monitor_beat_address = get(bench, buffer + "monitor_beat_address");
+        capture_beat_address = get(bench, buffer + "capture_beat_address");
+        monitor_walk = get(bench, buffer + "monitor_reader.walk_q");
+        capture_walk = get(bench, buffer + "capture_reader.walk_q");
+        monitor_passed = get(bench, buffer + "monitor_reader.passed_q");
+        capture_passed = get(bench, buffer + "capture_reader.passed_q");
+        monitor_queue_request = get(bench, buffer + "monitor_queue.request_q");
+        monitor_queue_read = get(bench, buffer + "monitor_queue.read_q");
+        available = get(bench, buffer + "reserve.available_q");
+        monitor_reserved = get(bench, buffer + "reserve.monitor_q");
+        capture_reserved = get(bench, buffer + "reserve.capture_q");
+        merge_reserved = get(bench, buffer + "reserve.merge_q");
+        fresh = get(bench, buffer + "free_list.fresh_q");
+        list_read = get(bench, buffer + "free_list.read_q");
+        list_count = get(bench, buffer + "free_list.count_q");
+        inflight = get(bench, buffer + "free_list.inflight_q");
+        queued = get(bench, buffer + "free_list.queued_q");
+        front = get(bench, buffer + "free_list.front_q");
+        push = get(bench, buffer + "free_list.push_q");
+        slots = get(bench, buffer + "free_list.slots");
+        list_ram = get(bench, buffer + "free_list.ram.mem");
+        done = get(bench, buffer + "copy_engine.done_q");
+        egress_valid = force(bench, top + "egress_valid", 2);
+        egress_ready = force(bench, top + "egress_ready", 2);
+        monitor_queue_ready = force(bench, buffer + "monitor_queue_ready", 3);
+        capture_queue_ready = force(bench, buffer + "capture_queue_ready", 3);
+        for (const FaultSite& site : fault_sites().rams) {
+            if (site.name == buffer + "link_ram")
+                link_ram = &site;
+            if (site.name == buffer + "monitor_queue.ram")
+                monitor_queue_ram = &site;
+        }
+        if (!link_ram)
+            missing.push_back(buffer + "link_ram (fault site)");
+        if (!monitor_queue_ram)
+            missing.push_back(buffer + "monitor_queue.ram (fault site)");
+    }
+
+    void release_all(Bench& bench) {
+        for (Force* each : {&egress_valid, &egress_ready, &monitor_queue_ready, &capture_queue_ready})
+            if (each->enable.data)
+                each->release(bench);
+    }
+
+    // copy 0 of the voted state
+    int merge_phase() const {
+        uint64_t bits = phase.bits(0, 5);
+        for (int i = 0; i < 5; i++)
+            if (bits == (uint64_t(1) << i))
+                return i;
+        return -1;
+    }
+    uint32_t timebase() const { return uint32_t(now.bits(0, 32)); }
+    uint32_t head_stamp(int port_number) const { return uint32_t(stamp.bits(size_t(32 * port_number), 32)); }
+    uint32_t free_cells() const { return uint32_t(available.bits(0, 12)); }
+    bool reservations_clear() const {
+        return monitor_reserved.bits(0, 12) == 0 && capture_reserved.bits(0, 12) == 0 && merge_reserved.bits(0, 64) == 0;
+    }
+    int reader_mode(bool capture) const { return int((capture ? capture_walk : monitor_walk).bits(0, 2)); }
+    uint32_t passed(bool capture) const { return uint32_t((capture ? capture_passed : monitor_passed).bits(0, 13)); }
+
+    // cells the free list holds; more than 2,560 is an overflow
+    int list_occupancy() const {
+        int front_valid = int(front.bits(0, 1));
+        return cells - int(fresh.bits(0, 12)) + int(list_count.bits(0, 12)) + int(inflight.bits(0, 3)) +
+               int(queued.bits(0, 3)) + front_valid;
+    }
+};
+
+// merge phases, in the order of the one-hot register
+enum Phase { reload = 0, verdict_phase = 1, release_phase = 2, reloaded = 3, choose = 4 };
+const char* const phase_names[] = {"RELOAD", "VERDICT", "RELEASE", "RELOADED", "CHOOSE"};
+
+Design& design(Bench& bench) {
+    static Design d;
+    static bool found = false;
+    if (!found) {
+        d.find(bench);
+        found = true;
+    }
+    return d;
+}
+
+int one_hot_port(uint64_t bits) {
+    for (int p = 0; p < 8; p++)
+        if (bits == (uint64_t(1) << p))
+            return p;
+    return -1;
+}
+
+// every check of a model case goes through here; TB_NEGATE names checks to
+// invert ("all", a scenario, a check, or scenario.check), to show that each can fail
+std::string current_case;
+
+bool negated(const char* check) {
+    static const char* list = std::getenv("TB_NEGATE");
+    if (!list)
+        return false;
+    std::string names = std::string(",") + list + ",";
+    return names.find(",all,") != std::string::npos || names.find("," + current_case + ",") != std::string::npos ||
+           names.find("," + std::string(check) + ",") != std::string::npos ||
+           names.find("," + current_case + "." + check + ",") != std::string::npos;
+}
+
+// a check that fails in every run of a loop reports its first three failures
+void expect(Bench& bench, const char* check, bool ok, const char* format, ...) __attribute__((format(printf, 4, 5)));
+void expect(Bench& bench, const char* check, bool ok, const char* format, ...) {
+    bool invert = negated(check);
+    if (ok != invert)
+        return;
+    static std::map<std::string, int> reported;
+    int& count = reported[current_case + "." + check];
+    if (count++ >= 3)
+        return;
+    char text[400];
+    va_list args;
+    va_start(args, format);
+    std::vsnprintf(text, sizeof text, format, args);
+    va_end(args);
+    fail(bench, "%scheck %s: %s", invert ? "negated " : "", check, text);
+}
+
+// the core clock, the timebase at each of its cycles, and what the merge did
+struct Trace {
+    struct Descriptor {
+        uint64_t cycle;
+        int port;
+        uint32_t stamp;
+        int cell;
+        uint32_t now;
+    };
+    struct Release {
+        uint64_t cycle;
+        int port;
+        uint32_t stamp;
+        bool late;
+        bool capture;
+    };
+
+    bool level = false;
+    std::vector<uint32_t> times;
+    std::vector<Descriptor> descriptors;
+    std::vector<Release> releases;
+    std::vector<uint64_t> flushes;  // first cycle of each flush seen by the merge
+    bool flushing = false;
+    int overflow = 0;
+    uint64_t cycle() const { return times.size() - 1; }
+
+    // The core clock makes 17 cycles in 25 timebase counts, so the core's copy of
+    // the timebase repeats its steps every 17 cycles, and a later value follows
+    // from the values seen.
+    uint32_t time_at(uint64_t at) const {
+        if (at < times.size())
+            return times[at];
+        return time_at(at - 17) + 25;
+    }
+};
+
+// runs `each` after every rising core_clk edge, once the cycle is recorded
+void clocked(Bench& bench, Design& d, Trace& trace, std::function<void()> each) {
+    bench.watcher = [&bench, &d, &trace, each] {
+        bool level = d.core_clk.bit(0);
+        if (level && !trace.level) {
+            trace.times.push_back(d.timebase());
+            uint64_t cycle = trace.cycle();
+            if (d.descriptor_valid.bit(0)) {
+                uint64_t data = d.descriptor_code.bits(0, 64);
+                trace.descriptors.push_back({cycle, int(d.descriptor_port.bits(0, 3)), uint32_t(data),
+                                             int((data >> 32) & 0xFFF), trace.times.back()});
+            }
+            if (d.release_valid.bit(0)) {
+                int port = one_hot_port(d.port.bits(0, 8));
+                trace.releases.push_back({cycle, port, port >= 0 ? d.head_stamp(port) : 0, d.verdict.bit(2),
+                                          d.release_capture.bit(0)});
+            }
+            bool flush = d.flush.bit(0);
+            if (flush && !trace.flushing)
+                trace.flushes.push_back(cycle);
+            trace.flushing = flush;
+            trace.overflow += d.list_occupancy() > cells;
+            if (each)
+                each();
+        }
+        trace.level = level;
+    };
+}
+
+std::optional<Trace::Descriptor> descriptor_of(const Trace& trace, int port, size_t from) {
+    for (size_t i = from; i < trace.descriptors.size(); i++)
+        if (trace.descriptors[i].port == port)
+            return trace.descriptors[i];
+    return std::nullopt;
+}
+
+std::optional<Trace::Release> release_of(const Trace& trace, int port, uint32_t stamp, size_t from) {
+    for (size_t i = from; i < trace.releases.size(); i++)
+        if (trace.releases[i].port == port && trace.releases[i].stamp == stamp)
+            return trace.releases[i];
+    return std::nullopt;
+}
+
+// Each cell number in the free list, counted from the counter, the front
+// register, the prefetch slots and the words of the pointer RAM. It needs a
+// quiet list, with no RAM read or push in flight.
+bool free_list_census(const Design& d, std::string& result) {
+    if (d.inflight.bits(0, 3) || d.push.bit(0) || d.monitor_free.bit(0) || d.capture_free.bit(0)) {
+        result = "free list not quiet";
+        return false;
+    }
+    std::vector<int> seen(cells, 0);
+    int outside = 0;
+    auto count = [&](uint64_t cell) { cell < uint64_t(cells) ? seen[cell]++ : outside++; };
+    for (uint64_t cell = d.fresh.bits(0, 12); cell < uint64_t(cells); cell++)
+        count(cell);
+    if (d.front.bit(0))
+        count(d.front.bits(1, 12));
+    for (uint64_t slot = 0; slot < d.queued.bits(0, 3); slot++)
+        count(d.slots.bits(size_t(18 * slot), 12));
+    uint64_t read = d.list_read.bits(0, 12);
+    for (uint64_t k = 0; k < d.list_count.bits(0, 12); k++)
+        count(d.list_ram.bits(0, 12, size_t((read + k) % uint64_t(cells))));
+    int missing = 0, twice = 0, first_missing = -1, first_twice = -1;
+    for (int cell = 0; cell < cells; cell++) {
+        if (seen[size_t(cell)] == 0 && missing++ == 0)
+            first_missing = cell;
+        if (seen[size_t(cell)] > 1 && twice++ == 0)
+            first_twice = cell;
+    }
+    char text[200];
+    std::snprintf(text, sizeof text, "%d cells missing (first %d), %d held more than once (first %d), %d out of range",
+                  missing, first_missing, twice, first_twice, outside);
+    result = text;
+    return missing == 0 && twice == 0 && outside == 0;
+}
+
+Flow model_mirror, model_quarantine;
+
+Design& begin_case(Bench& bench, const char* name) {
+    current_case = name;
+    Design& d = design(bench);
+    for (const std::string& missing : d.missing)
+        fail(bench, "no probe or hook %s", missing.c_str());
+
+    // flows whose frames can be 64 bytes long
+    if (model_mirror.action == 0) {
+        for (Flow* flow : {&model_mirror, &model_quarantine}) {
+            do
+                *flow = random_flow(bench.random);
+            while (flow->min_length() > 64);
+            flow->action = flow == &model_mirror ? flowhash::action_mirror : flowhash::action_quarantine;
+            if (!bench.install(*flow, flow->action))
+                fail(bench, "flow install failed");
+        }
+    }
+    return d;
+}
+
+// the state every model case starts from and returns to
+void expect_idle(Bench& bench, Design& d, const char* when) {
+    expect(bench, "free_count", d.free_cells() == uint32_t(cells), "free count %u %s", d.free_cells(), when);
+    expect(bench, "reservations", d.reservations_clear(),
+           "reservations %s: monitor %u, capture %u, merge queues %016llX", when, uint32_t(d.monitor_reserved.bits(0, 12)),
+           uint32_t(d.capture_reserved.bits(0, 12)), (unsigned long long)d.merge_reserved.bits(0, 64));
+    std::string census;
+    bool whole = free_list_census(d, census);
+    expect(bench, "free_list", whole, "free list %s: %s", when, census.c_str());
+}
+
+// the model's counts, with the uncorrectable words that the case injected
+Counters check_case_counters(Bench& bench, const Checkpoint& start, Allow allow) {
+    if (negated("counters"))
+        allow.uncorrectable[9] ^= 1;
+    return check_counters(bench, start, allow);
+}
+
+// everything sent has left or been resolved, and the buffer holds nothing
+bool wait_idle(Bench& bench, Design& d, uint64_t timeout_ps) {
+    bool idle = bench.wait_for(
+        [&] {
+            return bench.ports_idle() && bench.monitor.waiting() == 0 && bench.capture.waiting() == 0 &&
+                   d.free_cells() == uint32_t(cells) && d.reservations_clear() && !d.flush.bit(0) &&
+                   d.reader_mode(false) == 0 && d.reader_mode(true) == 0;
+        },
+        timeout_ps);
+    bench.run_for(2 * us);
+    return idle;
+}
+
+struct CaseScope {
+    Bench& bench;
+    Design& d;
+    ~CaseScope() {
+        bench.watcher = nullptr;
+        d.release_all(bench);
+        for (auto& port : bench.tap)
+            port->gate = nullptr;
+    }
+};
+
+void set_release_delay(Bench& bench, uint32_t delay) {
+    bench.write(reg::release_delay, {delay});
+    bench.config.release_delay = delay;
+}
+
+// a frame that waits at the start of its preamble until `open_ps`
+std::shared_ptr<Sent> launch(Bench& bench, int port, const Flow& flow, int length, uint64_t open_ps,
+                             const char* note) {
+    auto frame = bench.send(port, build_frame(flow, length, next_serial(), bench.random), 12, -1, note);
+    bench.tap[size_t(port)]->gate = [&bench, open_ps] { return bench.now() >= open_ps; };
+    return frame;
+}
+
+void flip_word(const FaultSite& site, int address) {
+    flip_ram(site, address, 0);
+    flip_ram(site, address, 1);
+}
+
+// the counters that the flush cases read before and after
+struct Flushed {
+    uint32_t uncorrectable = 0, flushes = 0;
+};
+
+Flushed flush_counts(Bench& bench) {
+    Flushed out;
+    out.uncorrectable = bench.read(uint16_t(reg::ecc_uncorrectable + 2 * 9));
+    out.flushes = bench.read(uint16_t(reg::buffer_counter + 9));
+    return out;
+}
+
+void expect_one_flush(Bench& bench, const Flushed& before, int injected) {
+    Flushed after = flush_counts(bench);
+    uint32_t flags = bench.read(reg::flags);
+    expect(bench, "uncorrectable_count", after.uncorrectable - before.uncorrectable == uint32_t(injected),
+           "the shared buffer counted %u uncorrectable words for %d injected", after.uncorrectable - before.uncorrectable,
+           injected);
+    expect(bench, "flush_count", after.flushes - before.flushes == uint32_t(injected),
+           "%u buffer flushes counted for %d injected errors", after.flushes - before.flushes, injected);
+    expect(bench, "flush_flag", (flags & 1) != 0, "FLAGS %X, bit 0 (buffer flushed) clear after a flush", flags);
+    bench.write(reg::flags, {0xF});
+}
+
+// Flush between selection and release. A longest mirror frame F on port 0 is
+// released just ahead of the 64-byte frame G on port 1, and the monitor reader
+// reads a link word of F every fourth cycle while G waits. A link read is
+// picked whose uncorrectable result reaches the merge in RELOAD, VERDICT or
+// RELEASE of the decision that releases G, and the word is damaged in the
+// cycle of the read.
+void model_flush_decision(Bench& bench) {
+    Design& d = begin_case(bench, "model_flush_decision");
+    CaseScope scope{bench, d};
+    Checkpoint start = checkpoint(bench);
+    uint32_t delay = bench.config.release_delay;
+    Trace trace;
+    Allow allow;
+    std::set<int> positions;
+    int attempts = 0;
+
+    for (; attempts < 12 && positions.size() < 3; attempts++) {
+        if (!wait_idle(bench, d, 200 * us))
+            fail(bench, "buffer not idle before attempt %d", attempts);
+        Flushed before = flush_counts(bench);
+        bench.write(reg::flags, {0xF});
+        size_t first_descriptor = trace.descriptors.size(), first_release = trace.releases.size();
+        uint64_t open = bench.now() + 200 * ns;
+        auto older = launch(bench, 0, model_mirror, 512, open, "frame read during the flush");
+        // the offset moves G's deadline against F's link reads from one attempt to the next
+        auto target = launch(bench, 1, model_mirror, 64, open + uint64_t(100 + 30 * (attempts % 8)) * ns,
+                             "frame selected at the flush");
+        older->losable = target->losable = true;
+
+        // the link read to damage, and the cycle its result reaches the merge
+        std::optional<Trace::Descriptor> f, g;
+        uint64_t flip_cycle = 0, arrival = 0, restore = 0, flush_seen = 0, release_after = 0;
+        int flipped_address = -1, position = -1;
+        bool selected = false, cancelled = true, cleared = false;
+        clocked(bench, d, trace, [&] {
+            uint64_t cycle = trace.cycle();
+            if (flipped_address >= 0 && cycle == restore) {
+                flip_word(*d.link_ram, flipped_address);
+                flipped_address = -flipped_address - 2;
+            }
+
+            // at the flush and in the cycles after it
+            if (flip_cycle && d.flush.bit(0) && !flush_seen) {
+                flush_seen = cycle;
+                selected = (d.port.bits(0, 8) & 2) != 0;
+            }
+            if (flush_seen && cycle == flush_seen + 1)
+                cleared = d.port.bits(0, 8) == 0 && d.valid.bits(0, 8) == 0;
+            if (flush_seen && (d.release_valid.bit(0) || (cycle > flush_seen && (d.release_entry.bits(0, 3) & 3)))) {
+                cancelled = false;
+                release_after = release_after ? release_after : cycle;
+            }
+
+            if (!f)
+                f = descriptor_of(trace, 0, first_descriptor);
+            if (!g)
+                g = descriptor_of(trace, 1, first_descriptor);
+            if (flip_cycle || !f || !g || !d.link_request.bit(0))
+                return;
+            if (!release_of(trace, 0, f->stamp, first_release) || release_of(trace, 1, g->stamp, first_release))
+                return;
+            if (!(d.valid.bits(0, 8) & 2) || !(d.status.bits(0, 8) & 2) || d.merge_phase() < 0)
+                return;
+            uint64_t x = cycle + 4;
+            int at = (d.merge_phase() + 4) % 5;
+            if (at > release_phase || positions.count(at))
+                return;
+            uint64_t choice = x - uint64_t(at + 1);
+            uint64_t verdict = choice + 2;
+            auto due = [&](uint64_t when) { return int32_t(trace.time_at(when) - delay - g->stamp) >= 0; };
+            if (!due(verdict) || due(verdict - 5))
+                return;
+            flipped_address = int(d.link_request.bits(1, 12));
+            flip_word(*d.link_ram, flipped_address);
+            flip_cycle = cycle;
+            arrival = x;
+            restore = cycle + 1;
+            position = at;
+        });
+        bench.wait_for([&] { return (flip_cycle && trace.cycle() > arrival + 80) ||
+                                    (g && release_of(trace, 1, g->stamp, first_release)); },
+                       60 * us);
+        if (!flip_cycle) {
+            note("attempt %d: no link read fell on the decision that releases G", attempts);
+            bench.drain(40 * us);
+            bench.watcher = nullptr;
+            continue;
+        }
+
+        uint32_t verdict_time = trace.time_at(arrival - uint64_t(position + 1) + 2);
+        bool would_release = int32_t(verdict_time - delay - g->stamp) >= 0;
+        bench.watcher = nullptr;
+        note("attempt %d: link word %d read in cycle %llu, flush reaches the merge in its %s, G stamp %08X due at "
+             "VERDICT (timebase %08X), merge saw the flush in cycle %llu",
+             attempts, -flipped_address - 2, (unsigned long long)flip_cycle, phase_names[position], g->stamp,
+             verdict_time, (unsigned long long)flush_seen);
+        expect(bench, "flush_timing", flush_seen == arrival, "flush reached the merge in cycle %llu, expected %llu",
+               (unsigned long long)flush_seen, (unsigned long long)arrival);
+        expect(bench, "selected", selected, "G (port 1) was not the selected head when the flush arrived");
+        expect(bench, "would_release", would_release, "the cancelled decision would not have released G");
+        expect(bench, "cancelled", cancelled, "a release or output queue write in cycle %llu, after the flush in cycle %llu",
+               (unsigned long long)release_after, (unsigned long long)flush_seen);
+        expect(bench, "heads_cleared", cleared, "selection or head registers not cleared after the flush");
+        positions.insert(position);
+
+        bench.run_for(2 * us);
+        expect_idle(bench, d, "after the refill");
+        expect_one_flush(bench, before, 1);
+        allow.uncorrectable[9]++;
+
+        // a frame after the refill leaves as usual
+        clocked(bench, d, trace, nullptr);
+        auto after = launch(bench, 0, model_mirror, 64, bench.now(), "first frame after the refill");
+        bench.drain(40 * us);
+        expect(bench, "selected_never_left", target->monitor_index < 0, "G left on the monitor port after its decision "
+               "was cancelled");
+        expect(bench, "next_frame", after->monitor_index >= 0, "the frame sent after the refill did not leave");
+        bench.watcher = nullptr;
+    }
+    expect(bench, "exercised", !positions.empty(), "no attempt in %d placed the flush inside the releasing decision",
+           attempts);
+    std::string covered;
+    for (int at : positions)
+        covered += std::string(covered.empty() ? "" : ", ") + phase_names[at];
+    note("flush placed in %s over %d attempts", covered.c_str(), attempts);
+    settle(bench);
+    check_case_counters(bench, start, allow);
+    expect_idle(bench, d, "at the end");
+    expect(bench, "list_overflow", trace.overflow == 0, "the free list held more than %d cells in %d cycles", cells,
+           trace.overflow);
+}
+
+// Flush with a head load in flight. The monitor reader is held off its queue
+// while a 64-byte frame F is released into it. When the copy engine finishes the
+// 64-byte frame G on port 1 (done stage, two cycles before the descriptor write),
+// the hold is dropped, so the reader fetches F's entry within two cycles. That
+// entry is damaged in the cycle of its read, and the flush reaches the merge
+// while the read that fills port 1's empty head is in flight.
+void model_flush_head_load(Bench& bench) {
+    Design& d = begin_case(bench, "model_flush_head_load");
+    CaseScope scope{bench, d};
+    Checkpoint start = checkpoint(bench);
+    Allow allow;
+    Trace trace;
+    int done = 0;
+
+    for (int attempt = 0; attempt < 4 && done == 0; attempt++) {
+        if (!wait_idle(bench, d, 200 * us))
+            fail(bench, "buffer not idle before attempt %d", attempt);
+        Flushed before = flush_counts(bench);
+        bench.write(reg::flags, {0xF});
+        size_t first_release = trace.releases.size();
+        clocked(bench, d, trace, nullptr);
+        d.monitor_queue_ready.hold(bench, 7, 0);
+        auto held = launch(bench, 0, model_mirror, 64, bench.now(), "entry damaged in the monitor queue");
+        held->losable = true;
+        bench.wait_for([&] { return !trace.releases.empty() && trace.releases.size() > first_release; }, 60 * us);
+
+        auto target = launch(bench, 1, model_mirror, 64, bench.now(), "head load in flight at the flush");
+        target->losable = true;
+        uint64_t unheld = 0, read_cycle = 0, landing = 0;
+        int address = -1;
+        bool restored = false, in_flight = false, reader_read = false;
+        uint64_t flush_seen = 0;
+        bool valid_after = false, released_after = false;
+        clocked(bench, d, trace, [&] {
+            uint64_t cycle = trace.cycle();
+            if (!unheld && d.done.bit(0) && d.done.bits(1, 3) == 1) {
+                unheld = cycle;
+                d.monitor_queue_ready.release(bench);
+            }
+            if (unheld && !read_cycle && d.monitor_queue_request.bit(0)) {
+                read_cycle = cycle;
+                address = int(d.monitor_queue_read.bits(0, 11));
+                flip_word(*d.monitor_queue_ram, address);
+            } else if (read_cycle && !restored) {
+                flip_word(*d.monitor_queue_ram, address);
+                restored = true;
+            }
+            uint64_t flight = d.flight.bits(0, 8), arrival = d.arrival.bits(8, 4);
+            bool loading = (d.request.bits(0, 8) & 2) || (flight & 0xF) == 0x9 || ((flight >> 4) & 0xF) == 0x9 ||
+                           arrival == 0x9;
+            if (d.flush.bit(0) && !flush_seen) {
+                flush_seen = cycle;
+                in_flight = loading;
+            }
+            if ((d.request.bits(0, 8) & 2) && !landing)
+                landing = cycle + 3;
+            if (flush_seen && cycle > flush_seen) {
+                valid_after |= (d.valid.bits(0, 8) & 2) != 0;
+                released_after |= d.release_valid.bit(0);
+            }
+            reader_read |= d.monitor_beat_read.bit(0);
+        });
+        bench.wait_for([&] { return flush_seen && trace.cycle() > flush_seen + 40; }, 60 * us);
+        if (!flush_seen) {
+            fail(bench, "attempt %d: no flush followed the damaged monitor queue entry", attempt);
+            d.monitor_queue_ready.release(bench);
+            bench.drain(40 * us);
+            bench.watcher = nullptr;
+            continue;
+        }
+        note("attempt %d: hold dropped in cycle %llu, entry %d read in cycle %llu, head load lands in cycle %llu, "
+             "merge saw the flush in cycle %llu",
+             attempt, (unsigned long long)unheld, address, (unsigned long long)read_cycle, (unsigned long long)landing,
+             (unsigned long long)flush_seen);
+        if (!in_flight) {
+            note("attempt %d: the head load was not in flight at the flush, trying again", attempt);
+            bench.drain(40 * us);
+            bench.watcher = nullptr;
+            allow.uncorrectable[9]++;
+            bench.write(reg::flags, {0xF});
+            continue;
+        }
+        done++;
+        bench.run_for(5 * us);
+        expect(bench, "head_empty", !valid_after, "port 1's head register was loaded after the flush");
+        expect(bench, "no_release", !released_after, "a descriptor was released after the flush with no new frame");
+        expect(bench, "reader_idle", !reader_read, "the monitor reader read a cell");
+        expect_idle(bench, d, "after the refill");
+        expect_one_flush(bench, before, 1);
+        allow.uncorrectable[9]++;
+
+        // a new frame after the refill
+        auto after = launch(bench, 1, model_mirror, 64, bench.now(), "first frame after the refill");
+        bench.drain(40 * us);
+        bench.watcher = nullptr;
+        expect(bench, "dropped_frames", held->monitor_index < 0 && target->monitor_index < 0,
+               "a frame from before the flush left (held %d, in flight %d)", held->monitor_index, target->monitor_index);
+        expect(bench, "next_frame", after->monitor_index >= 0, "the frame sent after the refill did not leave");
+    }
+    expect(bench, "exercised", done > 0, "no attempt caught the head load in flight");
+    settle(bench);
+    check_case_counters(bench, start, allow);
+    expect_idle(bench, d, "at the end");
+    expect(bench, "list_overflow", trace.overflow == 0, "the free list held more than %d cells in %d cycles", cells,
+           trace.overflow);
+}
+
+// Flush while the monitor reader is inside a frame. G is a longest mirror frame
+// on port 1 and H a longest frame on port 2 whose copy overlaps G's read, so
+// the copy engine pops a cell every 16 cycles. When the monitor reader has read
+// the first beat of G's second cell, the prefetched free list word at the head
+// of the queue is damaged, and the flush follows at the next pop.
+void model_flush_reader(Bench& bench) {
+    Design& d = begin_case(bench, "model_flush_reader");
+    CaseScope scope{bench, d};
+    Checkpoint start = checkpoint(bench);
+    Allow allow;
+    Trace trace;
+    if (!wait_idle(bench, d, 200 * us))
+        fail(bench, "buffer not idle at the start");
+    Flushed before = flush_counts(bench);
+    bench.write(reg::flags, {0xF});
+    clocked(bench, d, trace, nullptr);
+    uint64_t open = bench.now() + 200 * ns;
+    auto frame = launch(bench, 1, model_mirror, 1536, open, "read at the flush");
+    auto copying = launch(bench, 2, model_mirror, 1536, open + 3500 * ns, "copied at the flush");
+    frame->losable = copying->losable = true;
+
+    std::optional<Trace::Descriptor> g;
+    int beats = 0;
+    uint64_t injected = 0, flush_seen = 0;
+    int walk_mode = -1, beats_left = -1, reads_after = 0, mode_after = -1;
+    clocked(bench, d, trace, [&] {
+        uint64_t cycle = trace.cycle();
+        if (!g)
+            g = descriptor_of(trace, 1, 0);
+        if (g && d.monitor_beat_read.bit(0)) {
+            uint64_t address = d.monitor_beat_address.bits(0, 13);
+            if (beats > 0 || address == uint64_t(g->cell) << 1)
+                beats++;
+        }
+        if (beats >= 3 && !injected && d.queued.bits(0, 3) > 0) {
+            uint64_t word = d.slots.bits(0, 18);
+            d.slots.set(0, 18, word ^ 3);
+            bench.top->eval();
+            injected = cycle;
+        }
+        if (d.flush.bit(0) && !flush_seen) {
+            flush_seen = cycle;
+            walk_mode = d.reader_mode(false);
+            beats_left = int(d.monitor_walk.bits(30, 6));
+        } else if (flush_seen && cycle == flush_seen + 1) {
+            mode_after = d.reader_mode(false) | d.reader_mode(true);
+        }
+        if (flush_seen && cycle > flush_seen)
+            reads_after += d.monitor_beat_read.bit(0) + d.capture_beat_read.bit(0);
+    });
+    bench.wait_for([&] { return flush_seen && trace.cycle() > flush_seen + 40; }, 80 * us);
+    note("G first cell %d, damaged prefetch word at its third beat read (cycle %llu), merge saw the flush in cycle "
+         "%llu with the reader in mode %d and %d beats to go",
+         g ? g->cell : -1, (unsigned long long)injected, (unsigned long long)flush_seen, walk_mode, beats_left);
+    expect(bench, "injected", injected != 0, "the monitor reader never reached G's second cell");
+    expect(bench, "flushed", flush_seen != 0 && flush_seen < injected + 40,
+           "no flush within 40 cycles of the damaged free list word");
+    expect(bench, "inside_frame", walk_mode == 1 && beats_left > 0, "reader not inside G at the flush (mode %d, %d beats "
+           "to go)", walk_mode, beats_left);
+    expect(bench, "abandoned", mode_after == 0 && reads_after == 0,
+           "readers not idle after the flush (mode %d, %d beat reads after)", mode_after, reads_after);
+    bench.run_for(5 * us);
+    expect_idle(bench, d, "after the refill");
+    expect_one_flush(bench, before, 1);
+    allow.uncorrectable[9]++;
+
+    auto after = launch(bench, 1, model_mirror, 64, bench.now(), "first frame after the refill");
+    settle(bench);
+    bench.watcher = nullptr;
+    expect(bench, "nothing_of_frame", frame->monitor_index < 0, "G left the monitor port");
+    expect(bench, "next_frame", after->monitor_index >= 0, "the frame sent after the refill did not leave whole");
+    check_case_counters(bench, start, allow);
+    expect_idle(bench, d, "at the end");
+    expect(bench, "list_overflow", trace.overflow == 0, "the free list held more than %d cells in %d cycles", cells,
+           trace.overflow);
+}
+
+// Flush with the quarantine counts apart. The capture reader is held off its
+// queue while the monitor reader passes both cells of a quarantined frame Q.
+// When the hold is dropped, the capture reader reads Q's first link word, which
+// is damaged in the cycle of its read, so the flush comes with the counts two
+// and one.
+void model_flush_counts(Bench& bench) {
+    Design& d = begin_case(bench, "model_flush_counts");
+    CaseScope scope{bench, d};
+    Checkpoint start = checkpoint(bench);
+    Allow allow;
+    Trace trace;
+    if (!wait_idle(bench, d, 200 * us))
+        fail(bench, "buffer not idle at the start");
+    Flushed before = flush_counts(bench);
+    bench.write(reg::flags, {0xF});
+    clocked(bench, d, trace, nullptr);
+    d.capture_queue_ready.hold(bench, 7, 0);
+    auto first = launch(bench, 0, model_quarantine, 128, bench.now(), "quarantined frame at the flush");
+    first->losable = true;
+    bool ahead = bench.wait_for([&] { return d.passed(false) - d.passed(true) == 2 && d.reader_mode(false) == 0; },
+                                60 * us);
+    uint32_t monitor_before = d.passed(false), capture_before = d.passed(true);
+    expect(bench, "counts_apart", ahead, "monitor count %u, capture count %u before the flush", monitor_before,
+           capture_before);
+
+    std::optional<Trace::Descriptor> q = descriptor_of(trace, 0, 0);
+    uint64_t read_cycle = 0, flush_seen = 0;
+    int address = -1;
+    bool restored = false;
+    uint32_t monitor_at = 0, capture_at = 0, monitor_after = 99, capture_after = 99;
+    clocked(bench, d, trace, [&] {
+        uint64_t cycle = trace.cycle();
+        if (!read_cycle && q && d.link_request.bit(0) && int(d.link_request.bits(1, 12)) == q->cell) {
+            read_cycle = cycle;
+            address = q->cell;
+            flip_word(*d.link_ram, address);
+        } else if (read_cycle && !restored) {
+            flip_word(*d.link_ram, address);
+            restored = true;
+        }
+        if (d.flush.bit(0) && !flush_seen) {
+            flush_seen = cycle;
+            monitor_at = d.passed(false);
+            capture_at = d.passed(true);
+        } else if (flush_seen && cycle == flush_seen + 1) {
+            monitor_after = d.passed(false);
+            capture_after = d.passed(true);
+        }
+    });
+    d.capture_queue_ready.release(bench);
+    bench.wait_for([&] { return flush_seen && trace.cycle() > flush_seen + 40; }, 20 * us);
+    note("Q first cell %d, link word read in cycle %llu, merge saw the flush in cycle %llu with counts %u and %u, "
+         "then %u and %u",
+         q ? q->cell : -1, (unsigned long long)read_cycle, (unsigned long long)flush_seen, monitor_at, capture_at,
+         monitor_after, capture_after);
+    expect(bench, "flushed", flush_seen != 0, "no flush followed the damaged link word");
+    expect(bench, "apart_at_flush", monitor_at != capture_at, "counts equal at the flush (%u)", monitor_at);
+    expect(bench, "counts_cleared", monitor_after == 0 && capture_after == 0,
+           "quarantine counts %u and %u after the flush", monitor_after, capture_after);
+    bench.run_for(5 * us);
+    expect_idle(bench, d, "after the refill");
+    expect_one_flush(bench, before, 1);
+    allow.uncorrectable[9]++;
+
+    // the next quarantined frame: its one cell is freed once, after both readers read it
+    size_t from = trace.descriptors.size();
+    int frees = 0;
+    bool early = false;
+    std::array<int, 2> reads{};
+    std::optional<Trace::Descriptor> next;
+    clocked(bench, d, trace, [&] {
+        if (!next)
+            next = descriptor_of(trace, 1, from);
+        if (!next)
+            return;
+        uint64_t cell = uint64_t(next->cell);
+        if (d.monitor_beat_read.bit(0) && d.monitor_beat_address.bits(1, 12) == cell)
+            reads[0]++;
+        if (d.capture_beat_read.bit(0) && d.capture_beat_address.bits(1, 12) == cell)
+            reads[1]++;
+        for (bool capture : {false, true}) {
+            const Signal& free = capture ? d.capture_free : d.monitor_free;
+            const Signal& which = capture ? d.capture_free_cell : d.monitor_free_cell;
+            if (free.bit(0) && which.bits(0, 12) == cell) {
+                frees++;
+                early |= reads[0] < 2 || reads[1] < 2;
+            }
+        }
+    });
+    auto second = launch(bench, 1, model_quarantine, 64, bench.now(), "quarantined frame after the refill");
+    settle(bench);
+    bench.watcher = nullptr;
+    note("second frame cell %d: %d and %d beat reads, %d frees", next ? next->cell : -1, reads[0], reads[1], frees);
+    expect(bench, "freed_once", frees == 1, "the second frame's cell was freed %d times", frees);
+    expect(bench, "freed_after_both", !early, "the cell was freed before both readers had read it");
+    expect(bench, "both_outputs", second->monitor_index >= 0 && second->capture_index >= 0,
+           "the second frame left on monitor %d and capture %d", second->monitor_index >= 0,
+           second->capture_index >= 0);
+    check_case_counters(bench, start, allow);
+    expect_idle(bench, d, "at the end");
+    expect(bench, "list_overflow", trace.overflow == 0, "the free list held more than %d cells in %d cycles", cells,
+           trace.overflow);
+}
+
+// two frames launched a set time apart: A, the longest, on port 0 and B, 64
+// bytes, on port 1; the offset is tuned between attempts so that B's stamp is
+// one count above A's
+struct Pair {
+    std::shared_ptr<Sent> older, newer;
+    size_t first_descriptor = 0, first_release = 0;
+    std::optional<Trace::Descriptor> a, b;
+};
+
+Pair launch_pair(Bench& bench, Trace& trace, double offset_ns, const char* note) {
+    Pair pair;
+    pair.first_descriptor = trace.descriptors.size();
+    pair.first_release = trace.releases.size();
+    uint64_t open = bench.now() + 200 * ns;
+    pair.older = launch(bench, 0, model_mirror, 1536, open, note);
+    pair.newer = launch(bench, 1, model_mirror, 64, open + uint64_t(offset_ns * 1000.0), "newer frame");
+    pair.older->losable = true;
+    return pair;
+}
+
+// waits until both frames have been decided, and returns whether they were
+bool resolve(Bench& bench, Trace& trace, Pair& pair, uint64_t timeout_ps) {
+    return bench.wait_for(
+        [&] {
+            if (!pair.a)
+                pair.a = descriptor_of(trace, 0, pair.first_descriptor);
+            if (!pair.b)
+                pair.b = descriptor_of(trace, 1, pair.first_descriptor);
+            return pair.a && pair.b && release_of(trace, 0, pair.a->stamp, pair.first_release) &&
+                   release_of(trace, 1, pair.b->stamp, pair.first_release);
+        },
+        timeout_ps);
+}
+
+double tune(double offset_ns, int32_t difference) {
+    return std::clamp(offset_ns + 3.0 * double(1 - difference), 0.0, 40.0);
+}
+
+// Late test across a timebase step: B (stamp s + 1) is released and A (stamp
+// s) reaches the merge after it, with a short release delay.
+void late_pair_case(Bench& bench, bool clamp_case) {
+    Design& d = begin_case(bench, clamp_case ? "model_clamp_release" : "model_late_age_latch");
+    CaseScope scope{bench, d};
+    Checkpoint start = checkpoint(bench);
+    Trace trace;
+    uint32_t saved_delay = bench.config.release_delay;
+    set_release_delay(bench, 100);
+    double offset = 8.0;
+    int older = 0, exact = 0, attempts = 0;
+    std::vector<std::shared_ptr<Sent>> discarded, kept, released;
+
+    for (; attempts < 12 && exact == 0; attempts++) {
+        if (!wait_idle(bench, d, 200 * us))
+            fail(bench, "buffer not idle before attempt %d", attempts);
+        clocked(bench, d, trace, nullptr);
+        if (clamp_case) {
+            // a quiet spell of more than 2^30 counts, so the clamp acts after every step
+            bench.write(reg::timebase_load, {d.timebase() + 0x50000000u});
+            bench.run_for(3 * us);
+            uint32_t distance = d.timebase() - uint32_t(d.last_released.bits(0, 32));
+            expect(bench, "clamp_holds", distance >= 0x40000000u && distance <= 0x40000002u,
+                   "after the timebase step the last released stamp is %08X behind the timebase", distance);
+        }
+
+        // B's release cycle: the clamp, and the last released stamp one cycle later
+        Pair pair = launch_pair(bench, trace, offset, "older frame, reaches the merge after the newer one");
+        uint64_t b_release = 0;
+        bool clamp_at_release = false;
+        uint32_t released_after = 0;
+        clocked(bench, d, trace, [&] {
+            uint64_t cycle = trace.cycle();
+            if (!pair.b)
+                pair.b = descriptor_of(trace, 1, pair.first_descriptor);
+            if (!b_release && pair.b && d.kept.bit(0) && d.port.bits(0, 8) == 2) {
+                b_release = cycle;
+                clamp_at_release = d.clamp.bit(0);
+            } else if (b_release && cycle == b_release + 1) {
+                released_after = uint32_t(d.last_released.bits(0, 32));
+            }
+        });
+        bool resolved = resolve(bench, trace, pair, 80 * us);
+        expect(bench, "resolved", resolved, "attempt %d: the pair was not released or discarded within 80 us", attempts);
+        if (!resolved)
+            break;
+        int32_t difference = int32_t(pair.b->stamp - pair.a->stamp);
+        std::optional<Trace::Release> a = release_of(trace, 0, pair.a->stamp, pair.first_release);
+        std::optional<Trace::Release> b = release_of(trace, 1, pair.b->stamp, pair.first_release);
+        uint32_t choose_time = trace.time_at(a->cycle - 4), verdict_time = trace.time_at(a->cycle - 1);
+        note("attempt %d: stamps A %08X B %08X (B - A = %d), B released in cycle %llu%s, A %s in cycle %llu with the "
+             "timebase %08X one cycle before CHOOSE and %08X at VERDICT",
+             attempts, pair.a->stamp, pair.b->stamp, difference, (unsigned long long)b->cycle,
+             clamp_case ? (clamp_at_release ? " with the clamp" : " without the clamp") : "",
+             a->late ? "discarded" : "released", (unsigned long long)a->cycle, choose_time, verdict_time);
+        expect(bench, "order_of_decisions", b->cycle < a->cycle, "A was decided before B");
+        if (difference >= 1) {
+            older++;
+            discarded.push_back(pair.older);
+            expect(bench, "late", a->late, "A (stamp %08X) released after B (stamp %08X)", pair.a->stamp, pair.b->stamp);
+            expect(bench, "last_released", released_after == pair.b->stamp,
+                   "last released stamp %08X after B's release, B's stamp %08X", released_after, pair.b->stamp);
+        }
+        kept.push_back(pair.newer);
+        if (!a->late)
+            released.push_back(pair.older);
+        bool counts = difference == 1 && (!clamp_case || clamp_at_release);
+        if (counts) {
+            exact++;
+            expect(bench, "timebase_step", verdict_time != choose_time,
+                   "the timebase did not step between the latch before CHOOSE and VERDICT");
+        }
+        offset = tune(offset, difference);
+        bench.drain(20 * us);
+    }
+    expect(bench, "exercised", exact > 0, "no attempt in %d gave stamps one count apart%s", attempts,
+           clamp_case ? " with B released in a clamp cycle" : "");
+    settle(bench);
+    bench.watcher = nullptr;
+    set_release_delay(bench, saved_delay);
+    for (const auto& frame : discarded)
+        expect(bench, "not_sent", frame->monitor_index < 0, "frame %d, older than a released frame, left the monitor "
+               "port", frame->id);
+    for (const auto& frame : kept)
+        expect(bench, "newer_sent", frame->monitor_index >= 0, "frame %d never left", frame->id);
+    for (const auto& frame : released)
+        expect(bench, "released_sent", frame->monitor_index >= 0, "frame %d was released and never left", frame->id);
+    Counters delta = check_case_counters(bench, start, Allow());
+    expect(bench, "late_count", delta.merge[1] == uint32_t(older), "%u late discards counted, %d frames were older",
+           delta.merge[1], older);
+    expect(bench, "discards_freed", delta.buffer[10] == uint32_t(older), "%u discarded frames freed, %d late",
+           delta.buffer[10], older);
+    expect_idle(bench, d, "at the end");
+    expect(bench, "list_overflow", trace.overflow == 0, "the free list held more than %d cells in %d cycles", cells,
+           trace.overflow);
+}
+
+// loads a triplicated register with a new value between two core clock edges,
+// all three copies together, so that no voter disagrees
+void load_register(Bench& bench, const FaultSite& site, uint32_t from, uint32_t to) {
+    for (int bit = 0; bit < site.width && bit < 32; bit++)
+        if (((from ^ to) >> bit) & 1)
+            for (int copy = 0; copy < 3; copy++)
+                flip_register(site, copy, bit);
+    bench.top->eval();
+}
+
+// Descriptor written near the release deadline. The release delay is held at
+// 4,000 counts until A's descriptor is written, and is loaded in that cycle
+// through the triplicated-register hook with the value that puts A's deadline
+// exactly `margin` counts later. B's deadline, one count after A's, is then also
+// in the future, so the run behaves as if the delay had been set from the start.
+void model_merge_visibility(Bench& bench) {
+    Design& d = begin_case(bench, "model_merge_visibility");
+    CaseScope scope{bench, d};
+    Checkpoint start = checkpoint(bench);
+    Trace trace;
+    uint32_t saved_delay = bench.config.release_delay;
+    const FaultSite* delay_register = nullptr;
+    for (const FaultSite& site : fault_sites().registers)
+        if (site.name == "TOP.tap_top.registers.release_delay_r")
+            delay_register = &site;
+    if (!delay_register) {
+        fail(bench, "no fault site TOP.tap_top.registers.release_delay_r");
+        return;
+    }
+    // descriptor write and merge queue to head, and one decision period, in the
+    // specification's release delay: 14 core cycles, 20.6 counts
+    const int32_t visibility = 21;
+    const uint32_t holding = 4000;
+    if (!wait_idle(bench, d, 200 * us))
+        fail(bench, "buffer not idle at the start");
+    set_release_delay(bench, holding);
+
+    struct Run {
+        int32_t margin, difference;
+        Pair pair;
+        bool late, a_first;
+    };
+    std::vector<Run> runs;
+    double offset = 8.0;
+    int32_t margin = 1;
+    uint32_t current = holding;
+    while (margin <= 40 && runs.size() < 90) {
+        clocked(bench, d, trace, nullptr);
+        Pair pair = launch_pair(bench, trace, offset, "older frame written near its deadline");
+        int32_t written = 0;
+        clocked(bench, d, trace, [&] {
+            if (written || trace.descriptors.size() <= pair.first_descriptor)
+                return;
+            const Trace::Descriptor& last = trace.descriptors.back();
+            if (last.cycle != trace.cycle() || last.port != 0)
+                return;
+            written = int32_t(last.now - last.stamp);
+            uint32_t delay = uint32_t(written + margin);
+            load_register(bench, *delay_register, current, delay);
+            current = delay;
+        });
+        bool resolved = resolve(bench, trace, pair, 100 * us);
+        expect(bench, "resolved", resolved, "run %zu: the pair was not decided within 100 us", runs.size());
+        bench.watcher = nullptr;
+        load_register(bench, *delay_register, current, holding);
+        current = holding;
+        if (!resolved)
+            break;
+        Run run{margin, int32_t(pair.b->stamp - pair.a->stamp), pair, false, false};
+        std::optional<Trace::Release> a = release_of(trace, 0, pair.a->stamp, pair.first_release);
+        std::optional<Trace::Release> b = release_of(trace, 1, pair.b->stamp, pair.first_release);
+        run.late = a->late;
+        run.a_first = !a->late && a->cycle < b->cycle;
+        note("run %zu: A written %d counts after its SFD, delay %d, margin %d, B - A = %d: %s", runs.size(), written,
+             written + margin, margin, run.difference,
+             run.late ? "A discarded" : run.a_first ? "A then B" : "B then A");
+        runs.push_back(run);
+        offset = tune(offset, run.difference);
+        if (run.difference == 1)
+            margin++;
+    }
+    set_release_delay(bench, saved_delay);
+    settle(bench);
+    bench.watcher = nullptr;
+
+    int late = 0, on_time = 0;
+    for (size_t i = 0; i < runs.size(); i++) {
+        const Run& run = runs[i];
+        const Sent& a = *run.pair.older;
+        const Sent& b = *run.pair.newer;
+        late += run.late;
+        expect(bench, "newer_sent", b.monitor_index >= 0, "run %zu: B never left", i);
+        if (run.difference < 0)
+            continue;
+        if (run.margin >= visibility) {
+            on_time++;
+            expect(bench, "on_time", !run.late && run.a_first, "run %zu: A written %d counts before its deadline was %s",
+                   i, run.margin, run.late ? "discarded" : "released after B");
+            expect(bench, "on_time_order", a.monitor_index >= 0 && a.monitor_index < b.monitor_index,
+                   "run %zu: monitor order A %d, B %d", i, a.monitor_index, b.monitor_index);
+        } else if (run.difference >= 1) {
+            bool ordered = run.late ? a.monitor_index < 0
+                                    : run.a_first && a.monitor_index >= 0 && a.monitor_index < b.monitor_index;
+            expect(bench, "stamp_order", ordered, "run %zu, margin %d: A %s, monitor order A %d, B %d", i, run.margin,
+                   run.late ? "discarded" : "released", a.monitor_index, b.monitor_index);
+        }
+    }
+    note("%zu runs, margin 1 to %d reached, %d with A on time by the specification, %d with A discarded", runs.size(),
+         margin - 1, on_time, late);
+    expect(bench, "covered", margin > 40, "margins covered only up to %d", margin - 1);
+    Counters delta = check_case_counters(bench, start, Allow());
+    expect(bench, "late_count", delta.merge[1] == uint32_t(late), "%u late discards counted, %d seen", delta.merge[1],
+           late);
+    expect_idle(bench, d, "at the end");
+    expect(bench, "list_overflow", trace.overflow == 0, "the free list held more than %d cells in %d cycles", cells,
+           trace.overflow);
+}
+
+// Discard walk beside a quarantine free. The capture egress handshake is held
+// (valid toward the egress and ready toward the buffer) until the monitor
+// reader starts walking the late frame M, and then let go, so that the capture
+// reader frees Q's cells while M's cells are freed by the walk.
+void model_discard_walk_push(Bench& bench) {
+    Design& d = begin_case(bench, "model_discard_walk_push");
+    CaseScope scope{bench, d};
+    Checkpoint start = checkpoint(bench);
+    Trace trace;
+    if (!wait_idle(bench, d, 200 * us))
+        fail(bench, "buffer not idle at the start");
+    uint32_t saved_delay = bench.config.release_delay;
+    uint32_t passed_before = d.passed(false);
+    set_release_delay(bench, 100);
+    clocked(bench, d, trace, nullptr);
+    d.egress_valid.hold(bench, 2, 0);
+    d.egress_ready.hold(bench, 2, 0);
+    uint64_t open = bench.now() + 200 * ns;
+    auto late_frame = launch(bench, 0, model_mirror, 1536, open, "late, walked as a discard");
+    auto quarantined = launch(bench, 1, model_quarantine, 512, open + 100 * ns, "quarantined, freed during the walk");
+    late_frame->losable = true;
+
+    int walk_frees = 0, capture_frees = 0, capture_during = 0, both = 0, walk_cycles = 0, off_slot = 0;
+    uint64_t walk_start = 0, walk_end = 0;
+    uint32_t passed_at_walk = 0;
+    clocked(bench, d, trace, [&] {
+        uint64_t cycle = trace.cycle();
+        bool walking = d.reader_mode(false) == 1 && d.monitor_walk.bit(36);
+        bool monitor = d.monitor_free.bit(0), capture = d.capture_free.bit(0);
+        both += monitor && capture;
+        if (walking) {
+            if (!walk_start) {
+                walk_start = cycle;
+                passed_at_walk = d.passed(false) - passed_before;
+                d.egress_valid.release(bench);
+                d.egress_ready.release(bench);
+            }
+            walk_cycles++;
+            off_slot += monitor && d.read_slot.bit(0);
+            walk_frees += monitor;
+            walk_end = cycle;
+        }
+        capture_frees += capture;
+        capture_during += capture && walking;
+    });
+    bench.wait_for([&] { return walk_start && trace.cycle() > walk_end + 100; }, 80 * us);
+    settle(bench);
+    bench.watcher = nullptr;
+    set_release_delay(bench, saved_delay);
+    note("walk from cycle %llu over %d cycles, %d walk frees, %d capture frees (%d during the walk), %d cycles with "
+         "two frees",
+         (unsigned long long)walk_start, walk_cycles, walk_frees, capture_frees, capture_during, both);
+    expect(bench, "walked", walk_start != 0 && passed_at_walk == 8,
+           "the monitor reader had passed %u of Q's 8 cells when it %s", passed_at_walk,
+           walk_start ? "started the walk" : "stopped, and never walked a discard");
+    expect(bench, "one_push", both == 0, "%d cycles carried two free list pushes", both);
+    expect(bench, "overlap", capture_during > 0, "no capture free fell inside the walk");
+    expect(bench, "walk_frees", walk_frees == 24, "the walk freed %d cells of 24", walk_frees);
+    expect(bench, "read_slot", off_slot == 0, "%d walk frees outside the monitor reader's read slot", off_slot);
+    expect(bench, "not_sent", late_frame->monitor_index < 0, "the late frame left the monitor port");
+    expect(bench, "quarantine_whole", quarantined->monitor_index >= 0 && quarantined->capture_index >= 0,
+           "Q left on monitor %d and capture %d", quarantined->monitor_index >= 0, quarantined->capture_index >= 0);
+    Counters delta = check_case_counters(bench, start, Allow());
+    expect(bench, "late_count", delta.merge[1] == 1, "%u late discards counted", delta.merge[1]);
+    expect(bench, "discard_freed", delta.buffer[10] == 1, "%u discarded frames freed", delta.buffer[10]);
+    expect_idle(bench, d, "at the end");
+    expect(bench, "list_overflow", trace.overflow == 0, "the free list held more than %d cells in %d cycles", cells,
+           trace.overflow);
+}
+
 }
 
 std::vector<Scenario> scenarios() {
@@ -987,6 +2196,14 @@ std::vector<Scenario> scenarios() {
         {"table_ecc", false, table_ecc},
         {"idle", false, idle},
         {"faults_every_register", false, [](Bench& bench) { faults(bench, true); }},
+        {"model_flush_decision", false, model_flush_decision},
+        {"model_flush_head_load", false, model_flush_head_load},
+        {"model_flush_reader", false, model_flush_reader},
+        {"model_flush_counts", false, model_flush_counts},
+        {"model_merge_visibility", false, model_merge_visibility},
+        {"model_discard_walk_push", false, model_discard_walk_push},
+        {"model_late_age_latch", false, [](Bench& bench) { late_pair_case(bench, false); }},
+        {"model_clamp_release", false, [](Bench& bench) { late_pair_case(bench, true); }},
     };
     for (int n = 0; n < taps; n++)
         if (n != 3)
