@@ -53,7 +53,7 @@ flowhash:
 	$(MAKE) -C $(ROOT)/sw/flowhash all BUILD=$(TB_BUILD)/flowhash
 
 smoke: build flowhash
-	cd $(ROOT) && python3 tests/top/run_tests.py smoke
+	cd $(ROOT) && python3 tests/top/run_tests.py smoke model
 
 full: build flowhash
 	cd $(ROOT) && python3 tests/top/run_tests.py full

@@ -35,7 +35,7 @@ def load(selected):
         if not line:
             continue
         kind, name, command = line.split(None, 2)
-        if kind == selected or (selected == "full" and kind == "smoke"):
+        if kind == selected or (selected == "full" and kind in ("smoke", "model")):
             tests.append((name, command))
     return tests
 
@@ -102,16 +102,23 @@ def run(test, limit):
 
 
 def main():
-    selected = sys.argv[1] if len(sys.argv) > 1 else "smoke"
-    tests = load(selected)
+    sets = sys.argv[1:] or ["smoke"]
+    tests = []
+    for selected in sets:
+        found = load(selected)
+        if not found or selected not in TIMEOUT:
+            print("no tests in set", selected)
+            print("0 passed, 1 failed")
+            return 1
+        tests += [(name, command, TIMEOUT[selected]) for name, command in found]
     if not tests:
-        print("no tests in set", selected)
+        print("no tests in set", " ".join(sets))
         print("0 passed, 1 failed")
         return 1
     total_good = total_bad = 0
     total_known = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        for name, good, bad, seconds, detail, log, expected in pool.map(lambda t: run(t, TIMEOUT[selected]), tests):
+        for name, good, bad, seconds, detail, log, expected in pool.map(lambda t: run(t[:2], t[2]), tests):
             total_known += expected
             print("%s %s: %d passed, %d failed (%.0f s, %s)" % ("FAIL" if bad else "PASS", name, good, bad, seconds,
                                                                  os.path.relpath(log, ROOT)))
