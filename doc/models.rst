@@ -38,7 +38,7 @@ Quantity                                    Design          Message model    Pip
 Stamp range                                 2^32            8                16
 Eligibility limit (half range)              2^31            4                8
 Clamp distance                              2^30            2                4
-Release delay                               2,315           1                1
+Release delay                               2,337           1                1
 Oldest age in the merge path                see below       2                4
 Timebase steps per core cycle               1.47            any              0 or 1
 Quarantine count modulus                    2^13            16               16
@@ -303,7 +303,7 @@ Each counterexample runs as a scenario of the top-level testbench, named after
 its test case file, and the eight make up the set ``model`` of
 ``tests/top/tests.list``. After ``make -C tests/top build flowhash`` the set is
 run by ``python3 tests/top/run_tests.py model``, one simulation of seed 7 that
-took 220 s, of which the power-up took 123 s.
+took 260 s, of which the power-up took 135 s.
 
 The RTL's merge decision runs CHOOSE, RELOAD, VERDICT, RELEASE and RELOADED, so
 the models' C1 is CHOOSE and their C2 is VERDICT with RELEASE. Where a case
@@ -323,6 +323,21 @@ write to reach a choice. The specification's release-delay table counts 13
 cycles for the descriptor write and the merge queue to a choice, inside that
 limit.
 
+The top-level bench defines ``SYNC_MIX``, under which the first flop of every
+synchronizer takes a changing bit one cycle late at random, in each copy on its
+own. In one run, stamps of two ports whose SFDs were less than 4 ns apart
+differed by -1 to 2 counts, and the core's copy of the timebase moved by -1 to
+4 counts in one core cycle, where it moves by 1 or 2 without the model. A real
+synchronizer never moves it backwards, because only a bit that changes inside
+the sampling window can resolve late, while the model lets any bit that changed
+since the last edge do so. The design is therefore checked against a superset
+of the mixes it can meet. Cases
+5, 7 and 8 therefore repeat a run until the two stamps are exactly one count
+apart, with up to 240 runs in case 5 and 30 attempts in cases 7 and 8. Case 8
+checks the clamp in every cycle against the timebase that the core read, and
+picks its TIMEBASE_LOAD value so that a mix of old and new bits read after the
+load cannot hold the clamp off for more than 31 counts.
+
 Every check of these scenarios can be inverted by naming it in the environment
 variable ``TB_NEGATE`` (``all``, a scenario, a check, or ``scenario.check``),
 which shows that each of them fails on a wrong expectation. The check
@@ -332,7 +347,7 @@ which shows that each of them fails on a wrong expectation. The check
 No.  Scenario                     Status    Result with seed 7
 ===  ===========================  ========  ==============================================
 1    model_flush_decision         passing   flush in RELOAD, VERDICT and RELEASE of the
-                                            releasing decision (3 of 7 attempts), each
+                                            releasing decision (3 of 11 attempts), each
                                             decision cancelled
 2    model_flush_head_load        passing   flush one cycle before the head load lands,
                                             head stays empty, census whole
@@ -340,13 +355,16 @@ No.  Scenario                     Status    Result with seed 7
                                             damaged word, reader 38 beats from the end
 4    model_flush_counts           passing   counts 2 and 1 at the flush, 0 and 0 after,
                                             next cell freed once after both reads
-5    model_merge_visibility       passing   53 runs, A discarded at margins 1 to 8 except
-                                            5, released first from 9 counts on
+5    model_merge_visibility       passing   101 runs, 40 with stamps one apart, A
+                                            discarded at margins 1 to 5, released first
+                                            from 6 counts on
 6    model_discard_walk_push      passing   6 capture frees inside the 93-cycle walk of
                                             24 cells, none in a walk free's cycle
-7    model_late_age_latch         passing   A discarded with stamps one count apart
+7    model_late_age_latch         passing   A discarded with stamps one count apart, in
+                                            the second attempt
 8    model_clamp_release          passing   B released in a clamp cycle with stamps one
-                                            apart, last released stamp is B's
+                                            apart in the third attempt, last released
+                                            stamp is B's, clamp rule kept in every cycle
 ===  ===========================  ========  ==============================================
 
 The RTL walks a discarded frame one cell per monitor read slot, with a link
@@ -369,6 +387,18 @@ frame's word. That was the lost ingress FIFO write of the simulation
 (``runs/2026-12-21-top-bench.md``), since fixed, and no check of these
 scenarios was involved. The frame that carries case 1's link reads had been
 shortened to 512 bytes before the fix and was left so.
+
+When the synchronizer model was added, case 5 reached only margin 36 in its 90
+runs, and case 8 failed its clamp check in both of its attempts, each of which
+had checked a fixed distance of 2^30 to 2^30 + 2 counts 3 us after a load of the
+timebase plus 0x50000000. After the first load the core read 701D4ED3 for one
+cycle, between the old count 001D4ED3 and the new 501D4C14. The clamp set the
+last released stamp to 301D4ED3 from it, which left it 1FFFFD41 behind the next
+timebase, where the rule keeps the clamp off. After the second load the
+timebase moved by three counts in the cycle after the clamp had acted, which
+left the last released stamp 40000003 behind it. The RTL followed the clamp rule
+in both. With the old load value and the present checks, seed 7 kept the rule
+in every cycle of 11 attempts, and ``clamp_holds`` failed in 3 of them.
 
 Left out
 --------

@@ -1881,6 +1881,41 @@ double tune(double offset_ns, int32_t difference) {
     return std::clamp(offset_ns + 3.0 * double(1 - difference), 0.0, 40.0);
 }
 
+uint32_t to_gray(uint32_t value) { return value ^ (value >> 1); }
+
+uint32_t from_gray(uint32_t gray) {
+    for (int shift = 1; shift < 32; shift <<= 1)
+        gray ^= gray >> shift;
+    return gray;
+}
+
+// A TIMEBASE_LOAD value 2^30 to 3 x 2^30 ahead of `from`. The core may read a
+// mix of old and new gray bits for two cycles after a load, and a mix ahead of
+// the new count holds the clamp off until the count passes it. The value
+// therefore differs from the count in one or two gray bits above bit 15, every
+// partial mix of those lies over 2^30 behind, and its low half sits 32 below
+// the top, so no mix runs more than 31 counts ahead. Near a quarter boundary
+// there is no such value.
+uint32_t quiet_load(uint32_t from) {
+    const uint32_t high = 0xFFFF0000u;
+    uint32_t gray = to_gray(from);
+    for (int first = 31; first >= 16; first--)
+        for (int second = first; second >= 16; second--) {
+            uint32_t flips = (1u << first) | (1u << second);
+            uint32_t target = (from_gray(gray ^ flips) & high) | 0xFFE0u;
+            uint32_t jump = target - from;
+            if (jump < 0x40100000u || jump > 0xBFF00000u)
+                continue;
+            bool behind = true;
+            for (uint32_t part : {0u, 1u << first, 1u << second})
+                if (part != flips)
+                    behind = behind && (from_gray(gray ^ part) & high) - (target & high) >= 0x40020000u;
+            if (behind)
+                return target;
+        }
+    return 0;
+}
+
 // Late test across a timebase step: B (stamp s + 1) is released and A (stamp
 // s) reaches the merge after it, with a short release delay.
 void late_pair_case(Bench& bench, bool clamp_case) {
@@ -1894,17 +1929,70 @@ void late_pair_case(Bench& bench, bool clamp_case) {
     int older = 0, exact = 0, attempts = 0;
     std::vector<std::shared_ptr<Sent>> discarded, kept, released;
 
-    for (; attempts < 12 && exact == 0; attempts++) {
+    // stamps one apart and a clamp in B's release cycle meet in about one attempt in three
+    for (; attempts < 30 && exact == 0; attempts++) {
         if (!wait_idle(bench, d, 200 * us))
             fail(bench, "buffer not idle before attempt %d", attempts);
         clocked(bench, d, trace, nullptr);
         if (clamp_case) {
             // a quiet spell of more than 2^30 counts, so the clamp acts after every step
-            bench.write(reg::timebase_load, {d.timebase() + 0x50000000u});
+            auto block_turn = [&] {
+                uint32_t low = d.timebase() & 0xFFFFu;
+                if (low > 0xE000u)
+                    bench.run_for(uint64_t(0x10000u - low + 64) * 8 * ns);
+            };
+            block_turn();
+            uint32_t load = quiet_load(d.timebase());
+            if (!load) {
+                // off the quarter boundary first
+                bench.write(reg::timebase_load, {from_gray(to_gray(d.timebase()) ^ (1u << 28))});
+                bench.run_for(1 * us);
+                block_turn();
+                load = quiet_load(d.timebase());
+            }
+            if (!load) {
+                fail(bench, "attempt %d: no timebase load value for the count %08X", attempts, d.timebase());
+                break;
+            }
+
+            struct Sample {
+                uint32_t now, last;
+            };
+            std::vector<Sample> samples;
+            clocked(bench, d, trace,
+                    [&] { samples.push_back({d.timebase(), uint32_t(d.last_released.bits(0, 32))}); });
+            bench.write(reg::timebase_load, {load});
             bench.run_for(3 * us);
-            uint32_t distance = d.timebase() - uint32_t(d.last_released.bits(0, 32));
-            expect(bench, "clamp_holds", distance >= 0x40000000u && distance <= 0x40000002u,
-                   "after the timebase step the last released stamp is %08X behind the timebase", distance);
+            clocked(bench, d, trace, nullptr);
+
+            // the rule in every cycle, on the timebase that the core read
+            int broken = 0;
+            char first[120] = "";
+            for (size_t k = 1; k < samples.size(); k++) {
+                const Sample& before = samples[k - 1];
+                uint32_t rule = before.now - before.last > 0x40000000u ? before.now - 0x40000000u : before.last;
+                if (samples[k].last != rule && broken++ == 0)
+                    std::snprintf(first, sizeof first, ", first %08X where the rule gives %08X (timebase %08X)",
+                                  samples[k].last, rule, before.now);
+            }
+            expect(bench, "clamp_rule", broken == 0,
+                   "attempt %d: the last released stamp left the clamp rule in %d of %zu cycles%s", attempts, broken,
+                   samples.size(), first);
+
+            // held at the newest timebase read since the load, two cycles of mixes aside
+            size_t arrived = samples.size();
+            for (size_t k = 0; k < samples.size() && arrived == samples.size(); k++)
+                if (samples[k].now - load < 0x100000u)
+                    arrived = k;
+            uint32_t newest = load;
+            for (size_t k = arrived + 2; k + 1 < samples.size(); k++)
+                if (int32_t(samples[k].now - newest) > 0)
+                    newest = samples[k].now;
+            uint32_t held = samples.empty() ? 0 : samples.back().last;
+            expect(bench, "clamp_holds", arrived + 3 < samples.size() && held == newest - 0x40000000u,
+                   "attempt %d: 3 us after the timebase load of %08X the last released stamp is %08X, %08X behind "
+                   "the newest timebase %08X read since the load",
+                   attempts, load, held, newest - held, newest);
         }
 
         // B's release cycle: the clamp, and the last released stamp one cycle later
@@ -2024,7 +2112,9 @@ void model_merge_visibility(Bench& bench) {
     double offset = 8.0;
     int32_t margin = 1;
     uint32_t current = holding;
-    while (margin <= 40 && runs.size() < 90) {
+    // each port's timebase copy can lag by two counts, so only about half of
+    // the runs give stamps one apart, and six runs per margin are allowed
+    while (margin <= 40 && runs.size() < 240) {
         clocked(bench, d, trace, nullptr);
         Pair pair = launch_pair(bench, trace, offset, "older frame written near its deadline");
         int32_t written = 0;

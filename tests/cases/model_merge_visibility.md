@@ -10,8 +10,8 @@ The pipeline model showed that a frame whose descriptor reaches its merge queue 
 
 **Test.** Set `model`, scenario `model_merge_visibility` of the top-level testbench (`tests/top/tests.list`).
 
-**How it is driven.** The time from A's SFD to its descriptor write varied from 2,246 to 2,269 counts over 160 runs with a fixed delay, too much to place the write by the SFD alone. RELEASE_DELAY is therefore held at 4,000 counts and is loaded in the cycle of A's descriptor write through the triplicated-register hook, with all three copies flipped together between two clock edges, to the value that puts A's deadline exactly the margin after the write. B's deadline is one count later, so each run behaves as if the delay had been written beforehand. A and B are launched a few nanoseconds apart, and the offset is tuned from the stamps of their descriptors. Margins 1 to 40 are run in turn, and a run whose stamps are not exactly one count apart is repeated.
+**How it is driven.** The time from A's SFD to its descriptor write varied from 2,246 to 2,269 counts over 160 runs with a fixed delay, too much to place the write by the SFD alone. RELEASE_DELAY is therefore held at 4,000 counts and is loaded in the cycle of A's descriptor write through the triplicated-register hook, with all three copies flipped together between two clock edges, to the value that puts A's deadline exactly the margin after the write. B's deadline is one count later, so each run behaves as if the delay had been written beforehand. A and B are launched a few nanoseconds apart, and the offset is tuned from the stamps of their descriptors. Margins 1 to 40 are run in turn, and a run whose stamps are not exactly one count apart is repeated. Each tap port's copy of the timebase can lag by up to two counts, and in one run of seed 7 SFDs less than 4 ns apart gave stamp differences from -1 to 2 counts. The stamps are exactly one apart in about half of the runs, so up to 240 runs are allowed for the 40 margins.
 
-The merge visibility time is taken from the specification's release delay allowances for the descriptor write and merge queue to head (10 core cycles) and for one merge decision period (4 core cycles), 164.7 ns or 21 counts.
+The merge visibility time is taken as 14 core cycles, 164.7 ns or 21 counts, the limit that the merge unit testbench holds for a descriptor write to reach a choice at C0.
 
 **Checks.** In every run with a margin of at least 21 counts, A is released before B, is not discarded, and leaves the monitor port before B. In the other runs with stamps one or more apart, A is either discarded and never sent or released and sent before B. Every B leaves, the late count equals the discards seen, margins 1 to 40 are all covered, and the free count and free list census are whole at the end.
