@@ -186,6 +186,7 @@ module lookup_engine #(
     wire [3:0]  result_action;
     wire [1:0]  result_kind;
     wire        event_writeback, event_scrub_uncorrectable, event_sweep, event_overrun;
+    wire        table_read;
 
     genvar c;
     generate
@@ -432,6 +433,7 @@ module lookup_engine #(
                 assign event_scrub_uncorrectable = scrub_result && decoded_double;
                 assign event_sweep = sweep_done;
                 assign event_overrun = tick && sweep_active && !sweep_done;
+                assign table_read = lookup_entry || host_capture || scrub_result;
             end
         end
     endgenerate
@@ -556,10 +558,12 @@ module lookup_engine #(
     assign clock_enable = clear_q[4];
     assign reset_status = status_q;
 
+    // a table word's flags stand in its compare cycle and a request word's in its flag
+    // step, so the two never meet
     always @(posedge sram_clk)
         events <= sram_rst_por[0] ? 6'd0 : {
-            fetch_flag_step && decoded_double,
-            fetch_flag_step && decoded_single && !decoded_double,
+            (fetch_flag_step || table_read) && decoded_double,
+            (fetch_flag_step || table_read) && decoded_single && !decoded_double,
             event_overrun, event_sweep, event_scrub_uncorrectable, event_writeback
         };
 

@@ -6,7 +6,8 @@ RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/lookup/files.f)) $(wildcard 
 PRIMITIVES := $(ROOT)/sim/ecp5_oddrx1f.v $(ROOT)/sim/ecp5_iddrx1f.v
 BENCH := $(ROOT)/tests/unit/lookup/flow_lookup_tb.v $(ROOT)/tests/unit/lookup/zbt_model.v \
          $(ROOT)/tests/unit/lookup/secded_reference.c
-TESTS := table_clear slots_and_host_write actions_and_miss uncorrectable_entry decoder_every_bit header_errors \
+TESTS := table_clear slots_and_host_write actions_and_miss uncorrectable_entry decoder_every_bit table_ecc_counts \
+         header_errors \
          lookup_against_host_write scrub_correction \
          scrub_against_host_write sweep_period ticket_backpressure maximum_rate paced_rate host_mix take_rotation \
          sram_reset core_reset bus_ownership

@@ -253,11 +253,15 @@ module flow_lookup_tb;
     integer event_count [0:8];
     integer e_i;
     integer voter_errors = 0;
+    integer corrected_count = 0;
+    integer uncorrectable_count = 0;
     initial for (e_i = 0; e_i < 9; e_i = e_i + 1) event_count[e_i] = 0;
     always @(posedge core_clk) begin
         for (e_i = 0; e_i < 9; e_i = e_i + 1)
             if (events[e_i] === 1'b1) event_count[e_i] = event_count[e_i] + 1;
         if (voter_error === 1'b1) voter_errors = voter_errors + 1;
+        if (ecc_corrected === 1'b1) corrected_count = corrected_count + 1;
+        if (ecc_uncorrectable === 1'b1) uncorrectable_count = uncorrectable_count + 1;
     end
 
     // host writes of one entry, logged by the cycle in which they were accepted
@@ -502,6 +506,33 @@ module flow_lookup_tb;
         end
         if (table_entry(entry) !== word) fail("entry not restored");
         pass("decoder_every_bit");
+
+        // a flipped table word counts once per lookup that reads it, as corrected or as
+        // uncorrectable; the entry sits behind the sweep, which does not reach it meanwhile
+        entry = scrub_entry - 19'd4000;
+        entry[0] = 1'b0;
+        write_entry(entry, 4'd1, fp[12]);
+        sram.mem[{entry, 1'b1}][7] = !sram.mem[{entry, 1'b1}][7];
+        wait_core(20);
+        for (i = 0; i < 9; i = i + 1) count_before[i] = event_count[i];
+        n = corrected_count;
+        k = uncorrectable_count;
+        for (p = 0; p < 6; p = p + 1) push_header(p, entry[18:1], b1[12], fp[12], 1'b0);
+        wait_tickets;
+        wait_core(40);
+        $display("single flip: %0d corrected, %0d uncorrectable for 6 lookups", corrected_count - n, uncorrectable_count - k);
+        if (corrected_count - n != 6 || uncorrectable_count != k) fail("corrected table words miscounted");
+        sram.mem[{entry, 1'b0}][20] = !sram.mem[{entry, 1'b0}][20];
+        n = corrected_count;
+        for (p = 0; p < 4; p = p + 1) push_header(p, entry[18:1], b1[12], fp[12], 1'b0);
+        wait_tickets;
+        wait_core(40);
+        $display("double flip: %0d corrected, %0d uncorrectable, %0d lookup errors for 4 lookups",
+                 corrected_count - n, uncorrectable_count - k, event_count[2] - count_before[2]);
+        if (uncorrectable_count - k != 4 || corrected_count != n || event_count[2] - count_before[2] != 4)
+            fail("uncorrectable table words miscounted");
+        write_entry(entry, 4'd0, 60'd0);
+        pass("table_ecc_counts");
 
         // single flips in the header words are corrected on the way; a double flip in a
         // request word gives the error verdict to that frame alone
