@@ -1,4 +1,5 @@
 rtl/ingress/ingress_stage.v
+rtl/ingress/ingress_add.v
 rtl/ingress/ingress_crc.v
 rtl/ingress/ingress_capture.v
 rtl/ingress/ingress_key.v

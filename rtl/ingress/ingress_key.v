@@ -19,7 +19,6 @@ module ingress_key (
 );
 
     // the last key byte is read at 53 and is in the hashes three cycles later
-    localparam [5:0] LAST_KEY_BYTE = 6'd53;
     localparam [5:0] HASHED = 6'd56;
 
     // The parse state, the key record and its presence flags decide only the value of
@@ -66,6 +65,10 @@ module ingress_key (
     reg [3:0] write_l4;
     reg       write_bank;
 
+    wire [5:0]  layer_next;
+
+    ingress_add #(.W(6)) layer_add (.a(layer), .b(6'd0), .carry(1'b1), .sum(layer_next));
+
     wire [15:0] type_field = {previous, rx_byte};
     wire        tpid = type_field == 16'h8100 || type_field == 16'h88A8;
     wire        type_ipv4 = type_field == 16'h0800;
@@ -102,7 +105,7 @@ module ingress_key (
                 far <= 1'b0;
             end
             if (take && typed) begin
-                layer <= layer + 6'd1;
+                layer <= layer_next;
                 if (layer == 6'd63) far <= 1'b1;
             end
             if (take && typed && !far) begin
@@ -163,10 +166,13 @@ module ingress_key (
         for (c = 0; c < 3; c = c + 1) begin : copy
             wire       reading = reading_q[c];
             wire [5:0] position = position_q[c*6 +: 6];
+            wire [5:0] position_next;
+
+            ingress_add #(.W(6)) position_add (.a(position), .b(6'd0), .carry(1'b1), .sum(position_next));
 
             always @* begin
                 reading_d[c] = accept[c] || (reading && position != HASHED);
-                position_d[c*6 +: 6] = accept[c] ? 6'd0 : reading ? position + 6'd1 : position;
+                position_d[c*6 +: 6] = accept[c] ? 6'd0 : reading ? position_next : position;
             end
 
             assign done[c] = reading && position == HASHED;
@@ -205,6 +211,9 @@ module ingress_key (
     // the first layer 3 byte carries the second type byte in from the previous cycle
     wire        write_second = write_typed && write_near && write_layer == 6'd0;
     wire [1:0]  lane = write_layer[1:0];
+    wire [5:0]  ipv6_address;
+
+    ingress_add #(.W(6)) ipv6_add (.a(write_layer), .b(6'd10), .carry(1'b0), .sum(ipv6_address));
 
     reg        key_write;
     reg  [5:0] key_address;
@@ -236,28 +245,30 @@ module ingress_key (
                     key_address = 6'd16;
                 end else if (write_layer[5:2] == 4'd3) begin
                     key_write = 1'b1;
-                    key_address = 6'd30 + {4'd0, lane};
+                    key_address = lane[1] ? {5'b10000, lane[0]} : {5'b01111, lane[0]};
                 end else if (write_layer[5:2] == 4'd4) begin
                     key_write = 1'b1;
-                    key_address = 6'd46 + {4'd0, lane};
+                    key_address = lane[1] ? {5'b11000, lane[0]} : {5'b10111, lane[0]};
                 end else if (write_ports4 && write_layer[5:2] == write_l4) begin
                     key_write = 1'b1;
-                    key_address = 6'd50 + {4'd0, lane};
+                    key_address = lane[1] ? {5'b11010, lane[0]} : {5'b11001, lane[0]};
                 end
             end else if (write_typed && write_near && write_ipv6) begin
                 // next header, both addresses and the ports all sit ten bytes up in the key
                 if (write_layer == 6'd6 || (write_layer[5:3] != 3'd0 && write_layer[5:3] < 3'd5) ||
                     (write_ports6 && write_layer[5:2] == 4'd10)) begin
                     key_write = 1'b1;
-                    key_address = write_layer + 6'd10;
+                    key_address = ipv6_address;
                 end
             end
         end
     end
 
-    // the write is registered once more; the last byte of a frame lands in the cycle after
-    // its acceptance, before the readout passes key byte 0, which is never the last
-    reg [7:0] key_mem [0:127];
+    // The write is registered once more. The last byte of a frame lands in the cycle after
+    // its acceptance, before the readout passes key byte 0, which is never the last, so a
+    // read never meets a write to its own address. The key record takes a block RAM,
+    // because the 128 bytes in LUT RAM with their read multiplexer cost about 150 LUTs.
+    (* ram_style = "block" *) reg [7:0] key_mem [0:127];
     reg       store;
     reg [6:0] store_address;
     reg [7:0] store_data;
@@ -279,7 +290,9 @@ module ingress_key (
             6'd16, 6'd30, 6'd31, 6'd32, 6'd33, 6'd46, 6'd47, 6'd48, 6'd49: present = held_ip;
             6'd17: present = 1'b0;
             6'd50, 6'd51, 6'd52, 6'd53: present = {1'b0, k[1:0] - 2'd2} < held_ports;
-            default: present = (k >= 6'd18 && k < 6'd46) ? held_ipv6 : 1'b1;
+            // bytes 18 to 45
+            default: present = (k[5:4] == 2'b01 ? k[3:1] != 3'b000 : k[5:4] == 2'b10 && k[3:1] != 3'b111) ?
+                               held_ipv6 : 1'b1;
         endcase
     end
 
@@ -292,7 +305,8 @@ module ingress_key (
     always @(posedge clk) begin
         record_byte <= key_mem[{!bank, k}];
         record_present <= present;
-        record_feed <= reading_q[0] && k <= LAST_KEY_BYTE;
+        // key bytes 0 to 53
+        record_feed <= reading_q[0] && !(k[5:4] == 2'b11 && (k[3] || k[2:1] == 2'b11));
         key_byte <= record_present ? record_byte : 8'd0;
         feed <= record_feed;
     end

@@ -160,7 +160,18 @@ module ingress_reader #(
             // past the next frame's start the words are padding; a frame has at least
             // eight data words, so its first word is always real
             wire       real_word = real_q[c];
-            wire [9:0] next_address = data_address + 10'd1;
+            wire [9:0]    next_address;
+            wire [9:0]    first_address;
+            wire [CW-1:0] released_next;
+            wire [CW-1:0] taken_next;
+            wire [7:0]    words_next;
+
+            // short sums in LUTs
+            ingress_add #(.W(10)) next_address_add (.a(data_address), .b(10'd0), .carry(1'b1), .sum(next_address));
+            ingress_add #(.W(10)) first_address_add (.a(low), .b(10'd3), .carry(1'b0), .sum(first_address));
+            ingress_add #(.W(CW)) released_add (.a(released), .b({CW{1'b0}}), .carry(1'b1), .sum(released_next));
+            ingress_add #(.W(CW)) taken_add (.a(taken), .b({CW{1'b0}}), .carry(1'b1), .sum(taken_next));
+            ingress_add #(.W(8)) words_add (.a(words_left), .b(8'hFF), .carry(1'b0), .sum(words_next));
             wire       in_flight = tag1[1] || tag2[1] || tag3[1];
             // words asked for and not yet moved out of assembly, now and in the next cycle
             wire [3:0] pending = {1'b0, assembled} + {3'd0, tag1[1]} + {3'd0, tag2[1]} + {3'd0, tag3[1]};
@@ -190,7 +201,7 @@ module ingress_reader #(
                 reset ? TAG_NONE : header_read ? TAG_HEADER : data_turn ? (real_word ? TAG_DATA : TAG_PAD) : TAG_NONE,
                 !reset && header_state_d[c*3 +: 3] == H_READ,
                 pending_next < 4'd4 || !out_valid_d[c],
-                !reset && copy_stays && words_left_d[c*8 +: 8] != 8'd0
+                !reset && copy_stays && (data_turn ? words_left != 8'd1 : words_left != 8'd0)
             };
 
             assign held_low[c*10 +: 10] = pipe[9 +: 10];
@@ -214,12 +225,12 @@ module ingress_reader #(
                 ring_read[c*3*RING_AW + RING_AW +: RING_AW] = released[RING_AW-1:0] + 1'b1;
                 ring_read[c*3*RING_AW + 2*RING_AW +: RING_AW] = taken[RING_AW-1:0];
 
-                released_d[c*CW +: CW] = release_now ? released + 1'b1 : released;
+                released_d[c*CW +: CW] = release_now ? released_next : released;
 
                 // a header drop or a skip releases a frame whose header was never taken
                 taken_d[c*CW +: CW] = taken;
-                if (release_now && released_at_taken) taken_d[c*CW +: CW] = taken + 1'b1;
-                else if (!reset && header_state == H_PRESENT && header_take) taken_d[c*CW +: CW] = taken + 1'b1;
+                if (release_now && released_at_taken) taken_d[c*CW +: CW] = taken_next;
+                else if (!reset && header_state == H_PRESENT && header_take) taken_d[c*CW +: CW] = taken_next;
 
                 // a core reset skips to the last commit seen, one frame at a time
                 skipping_d[c] = reset || (skipping && !released_at_top);
@@ -238,7 +249,7 @@ module ingress_reader #(
                 endcase
 
                 data_state_d[c*2 +: 2] = data_state;
-                words_left_d[c*8 +: 8] = data_turn ? words_left - 8'd1 : words_left;
+                words_left_d[c*8 +: 8] = data_turn ? words_next : words_left;
                 data_address_d[c*10 +: 10] = data_turn && real_word ? next_address : data_address;
                 real_d[c] = data_turn && real_word ? next_address != frame_end : real_word;
                 assembled_d[c*3 +: 3] = move ? {2'd0, arrival} : assembled + {2'd0, arrival};
@@ -249,7 +260,7 @@ module ingress_reader #(
                     D_IDLE:
                         if (accept_copy) begin
                             words_left_d[c*8 +: 8] = {copy_beats, 2'b00};
-                            data_address_d[c*10 +: 10] = low + 10'd3;
+                            data_address_d[c*10 +: 10] = first_address;
                             real_d[c] = 1'b1;
                             assembled_d[c*3 +: 3] = 3'd0;
                             data_state_d[c*2 +: 2] = copy_beats == 6'd0 ? D_RELEASE : D_COPY;

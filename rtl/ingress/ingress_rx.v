@@ -34,9 +34,6 @@ module ingress_rx #(
     localparam [1:0] MAC_IDLE = 2'd0, MAC_FRAME = 2'd1, MAC_WAIT = 2'd2;
     localparam [2:0] COMMIT_IDLE = 3'd0, COMMIT_HEAD = 3'd1, COMMIT_HASH = 3'd2, COMMIT_H1 = 3'd3,
                      COMMIT_H2 = 3'd4, COMMIT_LAND = 3'd5, COMMIT_RING = 3'd6;
-    // three header words and 192 data words
-    localparam [9:0] FRAME_WORDS = 10'd195;
-    localparam [CW-1:0] RING_LIMIT = (1 << RING_AW) - 2;
     localparam [31:0] FCS_RESIDUE = 32'hDEBB20E3;
 
     // Registers that only pipeline a function of voted state are held once per copy in
@@ -56,14 +53,10 @@ module ingress_rx #(
     wire [2:0]  word_full_q;
     reg  [2:0]  word_full_d;
 
-    // stamp, held in gray from the SFD until the next SFD; each copy of the timebase goes
-    // through its own two flops and one vote, which every stamp copy captures, so the
-    // copies agree even when their synchronizers resolve a changing bit differently
+    // timebase; each copy goes through its own two flops and one vote
     (* keep *) reg [95:0] timebase_meta;
     (* keep *) reg [95:0] timebase_sync;
     wire [31:0] timebase;
-    wire [95:0] stamp_q;
-    reg  [95:0] stamp_d;
 
     // commit; the frame count is held in gray only
     wire [8:0]      commit_state_q;
@@ -74,12 +67,9 @@ module ingress_rx #(
     reg  [3*CW-1:0] committed_d;
     wire [3*CW-1:0] release_sync;
 
-    wire [11:0] toggle_q;
-    reg  [11:0] toggle_d;
-
-    // per copy: ring phase, count step, held counts, next ring entry, write address and
-    // enable over two cycles, and the frame checks
-    localparam PW = 26 + RING_AW + 3*CW;
+    // per copy: ring phase, the end checks, free space, count step, held counts, next ring
+    // entry, write address and enable over two cycles, and the frame checks
+    localparam PW = 39 + RING_AW + 3*CW;
     wire [3*PW-1:0]      pipe_d;
     wire [3*PW-1:0]      pipe_q;
     wire [29:0]          limit_q;
@@ -106,7 +96,10 @@ module ingress_rx #(
     wire [17:0] bucket1;
     wire [59:0] fingerprint;
     wire        key_mismatch;
-    wire [9:0]  copy_mismatch;
+    wire [7:0]  copy_mismatch;
+    wire [8:0]  capture_q;
+    wire [8:0]  capture_d;
+    wire [2:0]  captures;
 
     reg  [31:0] fcs;
     wire [31:0] fcs_next;
@@ -162,9 +155,24 @@ module ingress_rx #(
             wire [CW-1:0] released_held = pipe[25 + RING_AW + CW +: CW];
             wire [CW-1:0] committed_step = pipe[25 + RING_AW + 2*CW +: CW];
             wire          ring_phase = pipe[PW-1];
+            wire          short_end = pipe[PW-2];
+            wire          long_end = pipe[PW-3];
+            wire          partial_end = pipe[PW-4];
+            wire [9:0]    free = pipe[PW-14 +: 10];
             wire [9:0]    limit = limit_q[c*10 +: 10];
             wire [9:0]    pending_start = pending_start_q[c*10 +: 10];
-            wire [CW-1:0] committed_next = committed_held + 1'b1;
+            wire [2:0]    capture = capture_q[c*3 +: 3];
+
+            // short sums in LUTs
+            wire [CW-1:0] committed_next;
+            wire [CW-1:0] ring_used;
+            wire [9:0]    frame_end;
+
+            ingress_add #(.W(CW)) committed_step_add (.a(committed_held), .b({CW{1'b0}}), .carry(1'b1),
+                                                      .sum(committed_next));
+            ingress_add #(.W(CW)) ring_used_add (.a(committed_held), .b(~released_held), .carry(1'b1), .sum(ring_used));
+            // the last word's address, held from the end of the frame, is one below its end
+            ingress_add #(.W(10)) frame_end_add (.a(address), .b(10'd0), .carry(1'b1), .sum(frame_end));
 
             wire sfd = !reset && state == MAC_IDLE && rx_dv && rx_byte == 8'hD5;
             wire byte_in = !reset && state == MAC_FRAME && rx_dv;
@@ -176,9 +184,14 @@ module ingress_rx #(
 
             // 64 to 1,536 bytes with the FCS, a count of 80 to 1,552; words beyond 1,536 bytes
             // are never written
-            wire short = count[10:7] == 4'd0 && !(count[6] && count[5:4] != 2'b00);
-            wire long = count[10:9] == 2'b11 && count[8:0] > 9'h010;
+            wire long = count[10:9] == 2'b11 && (count[8:5] != 4'd0 || (count[4] && count[3:0] != 4'd0));
             wire stored = word && room && !long;
+
+            // the same checks for a frame that ends now, from the count a cycle before its
+            // last byte was counted, so that they do not wait for the count
+            wire short_next = sfd || (count[10:7] == 4'd0 && !(count[6] && (count[5:4] != 2'b00 || count[3:0] == 4'hF)));
+            wire long_next = !sfd && count[10:9] == 2'b11 && count[8:4] != 5'd0;
+            wire partial_next = !sfd && count[2:0] != 3'd7;
 
             // frame checks a cycle after the end, counted by the first failing reason in this
             // order; all but the FCS are settled at the end, the ring check keeps a frame of
@@ -186,8 +199,6 @@ module ingress_rx #(
             // flags only after it
             wire pending = commit_state != COMMIT_IDLE;
             wire error = error_q[c];
-            wire length_ok = !short && !long;
-            wire overflow = overflow_q[c] || !ring_ok;
             wire good = !reset && passed && fcs_ok && !pending;
 
             // header words take the write port in cycles without a data word
@@ -198,12 +209,15 @@ module ingress_rx #(
             // frame waiting for its commit at the entry of the frame count; with no live
             // frame the FIFO is empty
             wire       live = committed != released || pending;
-            wire [9:0] free = limit - tail;
-            wire [7:0] word_end = count[10:3] + 8'd1;
-            wire [9:0] frame_end = tail + {2'b00, word_end} + {9'd0, count[2:0] != 3'd0};
 
             assign pipe_d[c*PW +: PW] = {
                 !rst_por[c] && !ring_phase,
+                short_next,
+                long_next,
+                partial_next,
+                // the free space is a cycle older than the check, which only leaves less room,
+                // and the next frame's first word comes at least nine cycles after a commit
+                limit - tail,
                 // the count steps only at the end of a commit, many cycles after the last step,
                 // so the step and the next ring entry come from its held binary value
                 committed_next ^ (committed_next >> 1),
@@ -216,12 +230,16 @@ module ingress_rx #(
                          tail + {2'b00, count[10:3]} + {9'd0, count[2:0] != 3'd0},
                 store_next,
                 stored || header,
-                committed_held - released_held < RING_LIMIT,
-                // a frame is written only while a longest frame fits from its start
-                !live || free >= FRAME_WORDS,
-                ends && !error && length_ok && !overflow && !(word && !stored)
+                // fewer than 14 frames in the ring
+                !ring_used[CW-1] && !(&ring_used[CW-2:1]),
+                // a frame is written only while a longest frame fits from its start (195 words)
+                !live || free[9:8] != 2'b00 || (free[7:6] == 2'b11 && (free[5:2] != 4'd0 || free[1:0] == 2'b11)),
+                ends && !error && !short_end && !long_end && !overflow_q[c] && ring_ok &&
+                    (room || (!word_full_q[c] && !partial_end))
             };
             assign ring_phases[c] = ring_phase;
+            assign capture_d[c*3 +: 3] = {capture[1:0], sfd};
+            assign captures[c] = capture[2];
 
             assign accept[c] = good;
             assign store[c] = store_last;
@@ -239,7 +257,7 @@ module ingress_rx #(
                 assign take0 = byte_in;
                 assign ending0 = !reset && ending;
                 assign error0 = error;
-                assign length_ok0 = length_ok;
+                assign length_ok0 = !long && !(count[10:7] == 4'd0 && !(count[6] && count[5:4] != 2'b00));
             end
 
             always @* begin
@@ -251,7 +269,6 @@ module ingress_rx #(
                 if (reset) mac_state_d[c*2 +: 2] = rx_dv ? MAC_WAIT : MAC_IDLE;
 
                 count_d[c*11 +: 11] = count;
-                stamp_d[c*32 +: 32] = stamp_q[c*32 +: 32];
                 error_d[c] = error;
                 overflow_d[c] = overflow_q[c] || (word && !stored);
                 word_full_d[c] = byte_in && count[2:0] == 3'd7;
@@ -261,7 +278,6 @@ module ingress_rx #(
                 end
                 if (sfd) begin
                     count_d[c*11 +: 11] = 11'd16;
-                    stamp_d[c*32 +: 32] = timebase;
                     error_d[c] = 1'b0;
                     overflow_d[c] = 1'b0;
                 end
@@ -287,8 +303,6 @@ module ingress_rx #(
                 // cycles later
                 committed_d[c*CW +: CW] = (!reset && commit_state == COMMIT_RING) ? committed_step : committed;
 
-                toggle_d[c*4 +: 4] = toggle_q[c*4 +: 4] + 4'd1;
-
                 // the power-up reset writes the start of frame 0 from the tail, which is zero
                 // from its second cycle on
                 ring_write[c] = rst_por[c] || (!reset && commit_state == COMMIT_RING);
@@ -308,21 +322,26 @@ module ingress_rx #(
 
     tmr_reg #(.W(2), .RESET(MAC_WAIT)) mac_state_r (.clk(clk), .rst(rst_por), .d(mac_state_d), .q(mac_state_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(11)) count_r (.clk(clk), .rst(rst), .d(count_d), .q(count_q), .mismatch(copy_mismatch[1]));
-    tmr_reg #(.W(32)) stamp_r (.clk(clk), .rst(rst), .d(stamp_d), .q(stamp_q), .mismatch(copy_mismatch[2]));
-    tmr_reg #(.W(1)) error_r (.clk(clk), .rst(rst), .d(error_d), .q(error_q), .mismatch(copy_mismatch[3]));
-    tmr_reg #(.W(1)) overflow_r (.clk(clk), .rst(rst), .d(overflow_d), .q(overflow_q), .mismatch(copy_mismatch[4]));
-    tmr_reg #(.W(1)) word_full_r (.clk(clk), .rst(rst), .d(word_full_d), .q(word_full_q), .mismatch(copy_mismatch[9]));
+    tmr_reg #(.W(1)) error_r (.clk(clk), .rst(rst), .d(error_d), .q(error_q), .mismatch(copy_mismatch[2]));
+    tmr_reg #(.W(1)) overflow_r (.clk(clk), .rst(rst), .d(overflow_d), .q(overflow_q), .mismatch(copy_mismatch[3]));
+    tmr_reg #(.W(1)) word_full_r (.clk(clk), .rst(rst), .d(word_full_d), .q(word_full_q), .mismatch(copy_mismatch[4]));
     tmr_reg #(.W(3)) commit_state_r (.clk(clk), .rst(rst), .d(commit_state_d), .q(commit_state_q), .mismatch(copy_mismatch[5]));
     tmr_reg #(.W(10)) tail_r (.clk(clk), .rst(rst_por), .d(tail_d), .q(tail_q), .mismatch(copy_mismatch[6]));
     tmr_reg #(.W(CW)) committed_r (.clk(clk), .rst(rst_por), .d(committed_d), .q(committed_q), .mismatch(copy_mismatch[7]));
-    tmr_reg #(.W(4)) toggle_r (.clk(clk), .rst(rst_por), .d(toggle_d), .q(toggle_q), .mismatch(copy_mismatch[8]));
+    ingress_stage #(.W(3)) capture_r (.clk(clk), .en(3'b111), .d(capture_d), .q(capture_q));
+
+    // the clock monitor only looks for edges, so a flipped divider bit does no harm
+    reg [3:0] toggle;
+    always @(posedge clk)
+        if (rst_por[0]) toggle <= 4'd0;
+        else toggle <= toggle + 4'd1;
 
     assign ring_write_enable = ring_write;
     assign ring_write_address = ring_address;
     assign ring_write_data = tail_q;
     assign ring_read_address = ring_read;
     assign commit_gray = committed_q;
-    assign rx_toggle = toggle_q[3];
+    assign rx_toggle = toggle[3];
 
     // the single data path follows the vote of the copies' decisions
     wire accepted;
@@ -373,17 +392,25 @@ module ingress_rx #(
         end
     endgenerate
 
-    // The stamp is converted from gray once per frame, over two cycles, because it holds
-    // from the cycle after the SFD until the next SFD: first each bit's XOR up to the top
-    // of its byte, then the parities of the bytes above it.
-    reg [31:0] stamp_partial;
-    reg [31:0] stamp_binary;
+    // The timebase is converted to binary over two cycles, first each bit's XOR up to the
+    // top of its byte, then the parities of the bytes above it, and its share of the H0
+    // check bits is worked out a cycle later. Both are captured three cycles after the SFD,
+    // so the stamp is the count at the SFD as before.
+    reg  [31:0] timebase_partial;
+    reg  [31:0] timebase_binary;
+    reg  [31:0] timebase_held;
+    // only the check bits of the encoder are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [71:0] timebase_code;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [7:0]  timebase_check;
+    wire        capture_now;
 
     integer i;
     always @(posedge clk)
         for (i = 0; i < 32; i = i + 1) begin
-            stamp_partial[i] <= ^(stamp_q[8 * (i / 8) +: 8] >> (i % 8));
-            stamp_binary[i] <= stamp_partial[i] ^ ^(parities(stamp_partial) >> (i / 8 + 1));
+            timebase_partial[i] <= ^(timebase[8 * (i / 8) +: 8] >> (i % 8));
+            timebase_binary[i] <= timebase_partial[i] ^ ^(parities(timebase_partial) >> (i / 8 + 1));
         end
 
     function [3:0] parities;
@@ -395,34 +422,61 @@ module ingress_rx #(
         end
     endfunction
 
-    // the H0 word waits in a register that is zero except until its write, and H1 and H2
-    // come straight from the hashes, which hold until the next acceptance
-    wire [2:0]  commit0 = commit_state_q[2:0];
-    reg  [63:0] head_word;
+    secded_enc #(.K(64)) stamp_encode (.data({32'd0, timebase_binary}), .code(timebase_code));
+
+    always @(posedge clk) begin
+        timebase_held <= timebase_binary;
+        timebase_check <= timebase_code[71:64];
+    end
+
+    tmr_vote #(.W(1)) capture_vote (.a(captures[0]), .b(captures[1]), .c(captures[2]), .y(capture_now));
+
+    // The stamp rides along into H0 as data with its own check bits, and is never encoded
+    // again, so a flip while it waits is corrected by the FIFO decoder.
+    reg [31:0] stamp;
+    reg [7:0]  stamp_check;
 
     always @(posedge clk)
-        if (rst[0] || commit0 == COMMIT_HASH) head_word <= 64'd0;
-        else if (accepted) head_word <= {18'd0, PORT, count_q[10:4] - 7'd1, count_q[3:0], stamp_binary};
+        if (capture_now) begin
+            stamp <= timebase_held;
+            stamp_check <= timebase_check;
+        end
+
+    // H0 waits without the stamp in a register that is zero except until its write, and
+    // H1 and H2 come straight from the hashes, which hold until the next acceptance
+    wire [2:0]  commit0 = commit_state_q[2:0];
+    reg  [45:32] head_word;
+    wire [6:0]  length_high;
+
+    // the count runs 16 ahead of the length
+    ingress_add #(.W(7)) length_add (.a(count_q[10:4]), .b(7'h7F), .carry(1'b0), .sum(length_high));
+
+    always @(posedge clk)
+        if (rst[0] || commit0 == COMMIT_HASH) head_word <= 14'd0;
+        else if (accepted) head_word <= {PORT, length_high, count_q[3:0]};
 
     wire [63:0] h1 = {fingerprint[27:0], bucket1, bucket0};
     wire [63:0] h2 = {32'd0, fingerprint[59:28]};
     wire [63:0] hash_word = (commit0 == COMMIT_H1 ? h1 : 64'd0) | (commit0 == COMMIT_H2 ? h2 : 64'd0);
 
     // FIFO write two cycles after the decision, so that the encoder runs between two
-    // registers; the address and enable come from votes of the copies' registers
-    reg [63:0] store_data;
-    reg [71:0] store_code;
+    // registers; the stamp and its check bits join the H0 codeword after the encoder
+    reg  [63:0] store_data;
+    reg         store_head;
+    reg  [71:0] store_code;
     wire [71:0] code;
 
     secded_enc #(.K(64)) store_encode (.data(store_data), .code(code));
 
     always @(posedge clk) begin
-        store_data <= word0 ? assembly : head_word | hash_word;
-        store_code <= code;
+        store_data <= word0 ? assembly : {hash_word[63:46], hash_word[45:32] | head_word, hash_word[31:0]};
+        store_head <= !word0 && commit0 == COMMIT_HEAD;
+        store_code <= code ^ {store_head ? stamp_check : 8'd0, 32'd0, store_head ? stamp : 32'd0};
     end
 
     assign write_code = store_code;
 
+    // the address and enable come from votes of the copies' registers
     tmr_vote #(.W(10)) address_vote (.a(store_address[9:0]), .b(store_address[19:10]), .c(store_address[29:20]),
                                      .y(write_address));
     tmr_vote #(.W(1)) store_vote (.a(store[0]), .b(store[1]), .c(store[2]), .y(write_enable));
