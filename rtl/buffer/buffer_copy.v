@@ -49,7 +49,7 @@ module buffer_copy (
     output wire [287:0]  data_code,
     output wire          link_write,
     output wire [11:0]   link_address,
-    output wire [11:0]   link_cell,
+    output wire [17:0]   link_code,
 
     output wire [7:0]    congestion,
     output wire          admitted,
@@ -67,38 +67,50 @@ module buffer_copy (
     localparam [2:0] IDLE = 3'd0, ADMIT = 3'd1, COMMAND = 3'd2, COPY = 3'd3, DONE = 3'd4;
 
     // copy context: [2:0] state, [8:3] beats to go, [9] second beat of the cell,
-    // [10] first cell taken, [11] error, [23:12] cell, [35:24] first cell
-    localparam CW = 36;
+    // [10] first cell taken, [11] error; the cells are in buffer_cells
+    localparam CW = 12;
 
     wire [8*3*CW-1:0] context_q;
     reg  [8*3*CW-1:0] context_d;
 
-    wire [23:0]  ticket_scan_q, beat_scan_q, stage3_port_q;
+    wire [23:0]  ticket_scan_q, beat_scan_q;
+    wire [8:0]   stage3_port_q;
     wire [11:0]  stage1_q, finish_q;
     wire [14:0]  stage2_q;
     wire [50:0]  size_q;
-    wire [116:0] stage3_q;
+    wire [41:0]  stage3_q;
     wire [26:0]  grant_q;
     // registers whose fields reach ports, events or data paths through copy 0 only
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [50:0]  done_q;
-    wire [23:0]  take_q, ticket_select_q, beat_select_q;
+    wire [11:0]  done_q;
+    wire [23:0]  take_q;
+    wire [8:0]   ticket_select_q;
+    wire [35:0]  beat_select_q;
     wire [11:0]  descriptor_q;
     wire [53:0]  commit_q;
     wire [41:0]  write_q;
-    wire [74:0]  link_q;
+    wire [38:0]  link_q;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [23:0]  ticket_scan_d, beat_scan_d, stage3_port_d, take_d, ticket_select_d, beat_select_d;
+    reg  [23:0]  ticket_scan_d, beat_scan_d, take_d;
+    reg  [8:0]   stage3_port_d;
+    reg  [8:0]   ticket_select_d;
+    reg  [35:0]  beat_select_d;
     reg  [11:0]  stage1_d, finish_d, descriptor_d;
+    // the first cell and error bit of copies 1 and 2 are not used
+    /* verilator lint_off UNUSEDSIGNAL */
     reg  [50:0]  done_d;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg  [14:0]  stage2_d;
     reg  [50:0]  size_d;
-    reg  [116:0] stage3_d;
+    reg  [41:0]  stage3_d;
     reg  [26:0]  grant_d;
     reg  [53:0]  commit_d;
     reg  [41:0]  write_d;
-    reg  [74:0]  link_d;
+    reg  [38:0]  link_d;
     reg  [2:0]   pop_c;
+    reg  [71:0]  cells_write;
+    wire [71:0]  cells_read;
+    wire [8:0]   cells_address;
 
     // the check bits and the lookup's status bits of a corrected ticket are not used
     /* verilator lint_off UNUSEDSIGNAL */
@@ -155,22 +167,21 @@ module buffer_copy (
             wire [4:0]  size_cells = size_q[c*17 + 10 +: 5];
             wire        size_quarantine = size_q[c*17 + 15];
             wire        size_drop = size_q[c*17 + 16];
-            wire        stage3_valid = stage3_q[c*39];
-            wire [12:0] stage3_need = stage3_q[c*39 + 1 +: 13];
-            wire [11:0] stage3_limit = stage3_q[c*39 + 14 +: 12];
-            wire        stage3_quarantine = stage3_q[c*39 + 26];
-            wire [4:0]  stage3_cells = stage3_q[c*39 + 27 +: 5];
-            wire        stage3_drop = stage3_q[c*39 + 32];
-            wire [5:0]  stage3_beats = stage3_q[c*39 + 33 +: 6];
-            wire [7:0]  stage3_port = stage3_port_q[c*8 +: 8];
+            wire        stage3_valid = stage3_q[c*14];
+            wire        stage3_quarantine = stage3_q[c*14 + 1];
+            wire [4:0]  stage3_cells = stage3_q[c*14 + 2 +: 5];
+            wire        stage3_drop = stage3_q[c*14 + 7];
+            wire [5:0]  stage3_beats = stage3_q[c*14 + 8 +: 6];
+            wire [2:0]  stage3_port = stage3_port_q[c*3 +: 3];
             wire        commit_valid = commit_q[c*18];
             wire        commit_admit = commit_q[c*18 + 1];
             wire [2:0]  commit_index = commit_q[c*18 + 2 +: 3];
             wire [5:0]  commit_beats = commit_q[c*18 + 12 +: 6];
             wire [7:0]  grant = grant_q[c*9 +: 8];
             wire        grant_needs = grant_q[c*9 + 8];
-            wire        done_valid = done_q[c*17];
-            wire [2:0]  done_port = done_q[c*17 + 1 +: 3];
+            wire        granted = |grant;
+            wire        done_valid = done_q[c*4];
+            wire [2:0]  done_port = done_q[c*4 + 1 +: 3];
             wire        finish_valid = finish_q[c*4];
             wire [2:0]  finish_port = finish_q[c*4 + 1 +: 3];
             wire        flush = flushing[c];
@@ -184,89 +195,108 @@ module buffer_copy (
             wire [2:0]  stocked = stock[c*3 +: 3];
             wire [11:0] next_cell = head[c*12 +: 12];
 
+            // the port scanned in the previous cycle
+            assign cells_address[c*3 +: 3] = {|{beat_scan[0], beat_scan[7:5]}, |{beat_scan[0], beat_scan[7], beat_scan[4:3]},
+                                              |{beat_scan[0], beat_scan[6], beat_scan[4], beat_scan[2]}};
+
             // per-port views of this copy's contexts
-            wire [7:0]  idle, copying, half, started, last, error;
-            wire [95:0] cell_all, first_all;
+            wire [7:0]  idle, copying, half, started, error;
+            wire [47:0] beats_all;
             genvar v;
             for (v = 0; v < 8; v = v + 1) begin : view
                 assign idle[v] = context_q[(v*3 + c)*CW +: 3] == IDLE;
                 assign copying[v] = context_q[(v*3 + c)*CW +: 3] == COPY;
-                assign last[v] = context_q[(v*3 + c)*CW + 3 +: 6] == 6'd1;
+                assign beats_all[v*6 +: 6] = context_q[(v*3 + c)*CW + 3 +: 6];
                 assign half[v] = context_q[(v*3 + c)*CW + 9];
                 assign started[v] = context_q[(v*3 + c)*CW + 10];
                 assign error[v] = context_q[(v*3 + c)*CW + 11];
-                assign first_all[v*12 +: 12] = context_q[(v*3 + c)*CW + 24 +: 12];
-                assign cell_all[v*12 +: 12] = context_q[(v*3 + c)*CW + 12 +: 12];
             end
+
+            // the cell and first cell of the port scanned in the previous cycle,
+            // which is the only port that can be granted
+            wire [11:0] granted_cell = cells_read[c*24 +: 12];
+            wire [11:0] granted_first = cells_read[c*24 + 12 +: 12];
 
             // admission: a ticket is selected in an even cycle and moves one stage
             // per cycle (latch, correct, size, reserve, decide), so decisions are
-            // two cycles apart and each one sees the counters after the previous commit
-            wire [7:0] select = (even && !flush) ? (ticket_scan & ticket_valid & idle) : 8'd0;
-            wire       select_any = |select;
-            wire [2:0] select_port = {|select[7:4], |{select[7:6], select[3:2]}, |{select[7], select[5], select[3], select[1]}};
+            // two cycles apart and each one sees the counters after the previous commit;
+            // the ticket scan is one-hot, so a port is chosen by one test of the scanned port
+            wire [2:0] scan_index = {|ticket_scan[7:4], |{ticket_scan[7:6], ticket_scan[3:2]},
+                                     |{ticket_scan[7], ticket_scan[5], ticket_scan[3], ticket_scan[1]}};
+            wire [2:0] beat_index = {|beat_scan[7:4], |{beat_scan[7:6], beat_scan[3:2]},
+                                     |{beat_scan[7], beat_scan[5], beat_scan[3], beat_scan[1]}};
+            wire       select_any = even && !flush && |(ticket_scan & ticket_valid & idle);
+            wire [7:0] select = select_any ? ticket_scan : 8'd0;
+            wire [2:0] select_port = scan_index;
             wire       decide = stage3_valid && !flush;
 
-            wire [12:0] need = size_quarantine ? {8'd0, size_cells} : {8'd0, size_cells} + {1'b0, cell_reserve};
-            wire [11:0] limit = size_quarantine ? 12'd2048 : queue_reserve[11] ? 12'd0 : 12'd2048 - queue_reserve;
-            wire admit = !stage3_drop && ({1'b0, free_cells} >= stage3_need) && (monitor < stage3_limit) &&
-                         (!stage3_quarantine || !capture_full[c]) && !(|(merge_busy & stage3_port));
-            wire [7:0] size_onehot = size_valid ? (8'd1 << size_port) : 8'd0;
-            wire [2:0] stage3_index = {|stage3_port[7:4], |{stage3_port[7:6], stage3_port[3:2]},
-                                       |{stage3_port[7], stage3_port[5], stage3_port[3], stage3_port[1]}};
+            wire [12:0] need = stage3_quarantine ? {8'd0, stage3_cells} : {8'd0, stage3_cells} + {1'b0, cell_reserve};
+            wire [11:0] limit = stage3_quarantine ? 12'd2048 : queue_reserve[11] ? 12'd0 : 12'd2048 - queue_reserve;
+            wire admit = !stage3_drop && ({1'b0, free_cells} >= need) && (monitor < limit) &&
+                         (!stage3_quarantine || !capture_full[c]) && !merge_busy[stage3_port];
 
             // beats: one port per cycle in rotation, granted in one cycle and taken in the next
-            wire cell_ok = (stocked >= 3'd2) || ((stocked == 3'd1) && !(|grant && grant_needs));
+            wire cell_ok = (stocked >= 3'd2) || ((stocked == 3'd1) && !(granted && grant_needs));
             wire [7:0] eligible = flush ? 8'd0 : (beat_scan & copying & beat_valid & (half | {8{cell_ok}}));
             wire [7:0] take = flush ? 8'd0 : (grant & beat_valid);
             wire       take_any = |take;
             wire [2:0] take_port = {|grant[7:4], |{grant[7:6], grant[3:2]}, |{grant[7], grant[5], grant[3], grant[1]}};
 
-            reg  [11:0] granted_cell, granted_first;
-            reg         granted_half, granted_started, granted_last, granted_error;
+            reg  [5:0]  granted_beats;
+            reg         granted_half, granted_started, granted_error, granted_end, granted_bad;
             reg  [CW-1:0] x;
             reg  [2:0]  state;
             reg  [5:0]  beats;
             integer p;
 
             always @* begin
-                granted_cell = 12'd0;
-                granted_first = 12'd0;
+                granted_beats = 6'd0;
                 granted_half = 1'b0;
                 granted_started = 1'b0;
-                granted_last = 1'b0;
                 granted_error = 1'b0;
+                granted_end = 1'b0;
+                granted_bad = 1'b0;
                 for (p = 0; p < 8; p = p + 1)
                     if (grant[p]) begin
-                        granted_cell = granted_cell | cell_all[p*12 +: 12];
-                        granted_first = granted_first | first_all[p*12 +: 12];
+                        granted_beats = granted_beats | beats_all[p*6 +: 6];
                         granted_half = granted_half | half[p];
                         granted_started = granted_started | started[p];
-                        granted_last = granted_last | last[p];
-                        granted_error = granted_error | error[p] | beat_uncorrectable[p] | (beat_last[p] != last[p]);
+                        granted_error = granted_error | error[p];
+                        granted_end = granted_end | beat_last[p];
+                        granted_bad = granted_bad | beat_uncorrectable[p];
                     end
             end
 
+            wire       granted_last = granted_beats == 6'd1;
+            wire       beat_wrong = granted_bad || (granted_end != granted_last);
+            wire [5:0] beats_left = granted_beats - 6'd1;
+
             always @* begin
-                pop_c[c] = !flush && (|grant) && grant_needs;
+                pop_c[c] = !flush && granted && grant_needs;
 
                 ticket_scan_d[c*8 +: 8] = even ? ticket_scan : {ticket_scan[6:0], ticket_scan[7]};
-                ticket_select_d[c*8 +: 8] = ticket_scan_d[c*8 +: 8];
+                ticket_select_d[c*3 +: 3] = even ? scan_index : scan_index + 3'd1;
                 beat_scan_d[c*8 +: 8] = {beat_scan[6:0], beat_scan[7]};
-                beat_select_d[c*8 +: 8] = eligible;
+                beat_select_d[c*12 +: 12] = {4{beat_index}};
                 take_d[c*8 +: 8] = select;
                 stage1_d[c*4 +: 4] = {select_port, select_any};
                 stage2_d[c*5 +: 5] = {ticket_double, stage1_port, stage1_valid && !flush};
                 size_d[c*17 +: 17] = {stage2_bad || (ticket_kind == 2'd0), quarantine, stored_cells, stored_beats, stage2_port,
                                       stage2_valid && !flush};
-                stage3_d[c*39 +: 39] = {size_beats, size_drop, size_cells, size_quarantine, limit, need, size_valid && !flush};
-                stage3_port_d[c*8 +: 8] = size_onehot;
-                commit_d[c*18 +: 18] = {stage3_beats, stage3_drop, stage3_quarantine, stage3_cells, stage3_index, admit, decide};
+                stage3_d[c*14 +: 14] = {size_beats, size_drop, size_cells, size_quarantine, size_valid && !flush};
+                stage3_port_d[c*3 +: 3] = size_port;
+                commit_d[c*18 +: 18] = {stage3_beats, stage3_drop, stage3_quarantine, stage3_cells, stage3_port, admit, decide};
                 grant_d[c*9 +: 9] = {|(beat_scan & ~half), eligible};
                 write_d[c*14 +: 14] = {grant_needs ? next_cell : granted_cell, granted_half, take_any};
-                link_d[c*25 +: 25] = {next_cell, granted_cell, take_any && grant_needs && granted_started};
+                link_d[c*13 +: 13] = {granted_cell, take_any && grant_needs && granted_started};
                 // the first cell and error bit of a finished frame travel with it
-                done_d[c*17 +: 17] = {granted_error, granted_first, take_port, take_any && granted_last && !flush};
+                done_d[c*17 +: 17] = {granted_error || beat_wrong, granted_first, take_port, take_any && granted_last && !flush};
+
+                // a granted beat that needs a cell moves the port's cells, in step
+                // with the pop; otherwise the scanned port's entry is rewritten
+                // with its voted value
+                cells_write[c*24 +: 24] = {granted_first, granted_cell};
+                if (granted && grant_needs) cells_write[c*24 +: 24] = {granted_started ? granted_first : next_cell, next_cell};
                 finish_d[c*4 +: 4] = {done_port, done_valid && !flush};
                 descriptor_d[c*4 +: 4] = {finish_port, finish_valid && !flush && !flush_start && !descriptor_double};
 
@@ -289,13 +319,11 @@ module buffer_copy (
 
                     // beat taken
                     if (take[p]) begin
-                        x[8:3] = beats - 6'd1;
+                        x[8:3] = beats_left;
                         x[9] = !half[p];
-                        if (grant_needs) x[23:12] = next_cell;
-                        if (grant_needs && !started[p]) x[35:24] = next_cell;
                         x[10] = 1'b1;
-                        if (beat_uncorrectable[p] || (beat_last[p] != last[p])) x[11] = 1'b1;
-                        if (last[p]) x[2:0] = DONE;
+                        if (beat_wrong) x[11] = 1'b1;
+                        if (granted_last) x[2:0] = DONE;
                     end
 
                     if (done_valid && done_port == p[2:0]) x[2:0] = IDLE;
@@ -317,6 +345,29 @@ module buffer_copy (
             assign commit_port[c*3 +: 3] = commit_index;
             assign commit_cells[c*5 +: 5] = commit_q[c*18 + 5 +: 5];
             assign commit_quarantine[c] = commit_q[c*18 + 10];
+        end
+    endgenerate
+
+    // cells and first cells of the ports, one distributed RAM per copy, read
+    // through a vote so that a flipped entry is masked and rewritten; the write
+    // lands a cycle late to keep the beat handshake off the RAM's write data, and
+    // a port's entry is next read seven cycles after that
+    reg  [71:0] cells_pending;
+    reg  [8:0]  cells_pending_address;
+    always @(posedge clk) begin
+        cells_pending <= cells_write;
+        cells_pending_address <= cells_address;
+    end
+
+    wire [71:0] cells_stored;
+    genvar r;
+    generate
+        for (r = 0; r < 3; r = r + 1) begin : cells
+            buffer_cells ram (.clk(clk), .write_address(cells_pending_address[r*3 +: 3]),
+                              .write_data(cells_pending[r*24 +: 24]), .read_address(cells_address[r*3 +: 3]),
+                              .read_data(cells_stored[r*24 +: 24]));
+            tmr_vote #(.W(24)) vote (.a(cells_stored[23:0]), .b(cells_stored[47:24]), .c(cells_stored[71:48]),
+                                     .y(cells_read[r*24 +: 24]));
         end
     endgenerate
 
@@ -342,33 +393,38 @@ module buffer_copy (
     tmr_reg #(.W(8))  take_r (.clk(clk), .rst(rst), .d(take_d), .q(take_q), .mismatch(control_mismatch[2]));
     tmr_reg #(.W(4))  stage1_r (.clk(clk), .rst(rst), .d(stage1_d), .q(stage1_q), .mismatch(control_mismatch[3]));
     tmr_reg #(.W(5))  stage2_r (.clk(clk), .rst(rst), .d(stage2_d), .q(stage2_q), .mismatch(control_mismatch[4]));
-    // the wide data multiplexers have their own copies of the scan and grant
-    tmr_reg #(.W(8), .RESET(8'd1)) ticket_select_r (.clk(clk), .rst(rst), .d(ticket_select_d), .q(ticket_select_q),
-                                                    .mismatch(control_mismatch[15]));
-    tmr_reg #(.W(8)) beat_select_r (.clk(clk), .rst(rst), .d(beat_select_d), .q(beat_select_q), .mismatch(control_mismatch[16]));
+    // the wide data multiplexers take their own copies of the scan and grant as port
+    // numbers, the beat one in four copies to share out the fanout
+    tmr_reg #(.W(3)) ticket_select_r (.clk(clk), .rst(rst), .d(ticket_select_d), .q(ticket_select_q),
+                                      .mismatch(control_mismatch[15]));
+    tmr_reg #(.W(12)) beat_select_r (.clk(clk), .rst(rst), .d(beat_select_d), .q(beat_select_q), .mismatch(control_mismatch[16]));
     tmr_reg #(.W(17)) size_r (.clk(clk), .rst(rst), .d(size_d), .q(size_q), .mismatch(control_mismatch[14]));
-    tmr_reg #(.W(39)) stage3_r (.clk(clk), .rst(rst), .d(stage3_d), .q(stage3_q), .mismatch(control_mismatch[5]));
-    tmr_reg #(.W(8))  stage3_port_r (.clk(clk), .rst(rst), .d(stage3_port_d), .q(stage3_port_q), .mismatch(control_mismatch[6]));
+    tmr_reg #(.W(14)) stage3_r (.clk(clk), .rst(rst), .d(stage3_d), .q(stage3_q), .mismatch(control_mismatch[5]));
+    tmr_reg #(.W(3))  stage3_port_r (.clk(clk), .rst(rst), .d(stage3_port_d), .q(stage3_port_q), .mismatch(control_mismatch[6]));
     tmr_reg #(.W(18)) commit_r (.clk(clk), .rst(rst), .d(commit_d), .q(commit_q), .mismatch(control_mismatch[7]));
     tmr_reg #(.W(9))  grant_r (.clk(clk), .rst(rst), .d(grant_d), .q(grant_q), .mismatch(control_mismatch[8]));
     tmr_reg #(.W(14)) write_r (.clk(clk), .rst(rst), .d(write_d), .q(write_q), .mismatch(control_mismatch[9]));
-    tmr_reg #(.W(25)) link_r (.clk(clk), .rst(rst), .d(link_d), .q(link_q), .mismatch(control_mismatch[10]));
-    tmr_reg #(.W(17)) done_r (.clk(clk), .rst(rst), .d(done_d), .q(done_q), .mismatch(control_mismatch[11]));
+    tmr_reg #(.W(13)) link_r (.clk(clk), .rst(rst), .d(link_d), .q(link_q), .mismatch(control_mismatch[10]));
+    tmr_reg #(.W(4))  done_r (.clk(clk), .rst(rst), .d({done_d[34 +: 4], done_d[17 +: 4], done_d[0 +: 4]}), .q(done_q),
+                              .mismatch(control_mismatch[11]));
     tmr_reg #(.W(4))  finish_r (.clk(clk), .rst(rst), .d(finish_d), .q(finish_q), .mismatch(control_mismatch[12]));
     tmr_reg #(.W(4))  descriptor_r (.clk(clk), .rst(rst), .d(descriptor_d), .q(descriptor_q), .mismatch(control_mismatch[13]));
 
     // data path, one copy: ticket, beat and descriptor codewords
-    reg  [71:0]  ticket_next;
-    reg  [287:0] beat_next;
-    integer k;
-    always @* begin
-        ticket_next = 72'd0;
-        beat_next = 288'd0;
-        for (k = 0; k < 8; k = k + 1) begin
-            if (ticket_select_q[k]) ticket_next = ticket_next | ticket_code[k*72 +: 72];
-            if (beat_select_q[k]) beat_next = beat_next | beat_code[k*288 +: 288];
+    wire [71:0]  ticket_next;
+    wire [287:0] beat_next;
+    buffer_mux8 #(.W(72)) ticket_mux (.data(ticket_code), .select(ticket_select_q[2:0]), .y(ticket_next));
+
+    genvar g, k;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : beat_group
+            wire [575:0] group_code;
+            for (k = 0; k < 8; k = k + 1) begin : port_words
+                assign group_code[k*72 +: 72] = beat_code[k*288 + g*72 +: 72];
+            end
+            buffer_mux8 #(.W(72)) beat_mux (.data(group_code), .select(beat_select_q[g*3 +: 3]), .y(beat_next[g*72 +: 72]));
         end
-    end
+    endgenerate
 
     // the stamp, stored length and kinds wait in a descriptor template, one
     // SECDED word per port, written with the first cell and error bit clear
@@ -386,9 +442,23 @@ module buffer_copy (
     end
 
     // the check bits are linear, so the late fields are added by XOR with their own
-    // code; a single error in the template is then corrected with the whole word
-    wire [71:0] late_code;
-    secded_enc #(.K(64)) late_enc (.data({4'd0, done_q[16], 15'd0, done_q[15:4], 32'd0}), .code(late_code));
+    // code, and a single error in the template is then corrected with the whole word;
+    // the error bit arrives late in the cycle, so its share is a constant mask applied last
+    wire [71:0] first_code, error_code;
+    secded_enc #(.K(64)) first_enc (.data({20'd0, done_d[15:4], 32'd0}), .code(first_code));
+    secded_enc #(.K(64)) error_enc (.data({4'd0, 1'b1, 59'd0}), .code(error_code));
+    wire [71:0] late_code = done_d[16] ? first_code ^ error_code : first_code;
+
+    // the first cell and error bit ride to the descriptor as part of a codeword,
+    // and the new cell to the link RAM as its own codeword
+    reg  [71:0] late_pending;
+    reg  [17:0] link_pending;
+    wire [17:0] link_next;
+    secded_enc #(.K(12)) link_enc (.data(head[11:0]), .code(link_next));
+    always @(posedge clk) begin
+        late_pending <= late_code;
+        link_pending <= link_next;
+    end
 
     // each register is read only in the cycle after a valid stage, so all load every cycle
     reg template_bad, fixed_event, bad_event;
@@ -398,7 +468,7 @@ module buffer_copy (
         ticket_raw <= ticket_next;
         ticket_fixed <= ticket_fixed_next;
         beat_data <= beat_next;
-        descriptor_raw <= templates[done_q[3:1]] ^ late_code;
+        descriptor_raw <= templates[done_q[3:1]] ^ late_pending;
         descriptor_data <= descriptor_next;
         template_bad <= finish_q[0] && descriptor_double;
     end
@@ -412,7 +482,7 @@ module buffer_copy (
     assign data_code = beat_data;
     assign link_write = link_q[0];
     assign link_address = link_q[12:1];
-    assign link_cell = link_q[24:13];
+    assign link_code = link_pending;
     assign admitted = commit_q[0] && commit_q[1];
     assign template_error = template_bad;
     assign corrected_event = fixed_event;

@@ -82,14 +82,14 @@ module buffer_free_list (
             assign returned[c] = push_q[c] && !flushing[c];
 
             always @* begin
-                fetch_d[c] = from_ram && !flushing[c];
+                fetch_d[c] = from_ram;
                 enter_c[c] = enter;
                 advance_c[c] = advance;
 
                 fresh_d[c*12 +: 12] = fresh + {11'd0, from_fresh};
                 read_d[c*12 +: 12] = !fetch_q[c] ? read_pointer : (read_pointer == LAST) ? 12'd0 : read_pointer + 12'd1;
                 write_d[c*12 +: 12] = !push_q[c] ? write_pointer : (write_pointer == LAST) ? 12'd0 : write_pointer + 12'd1;
-                count_d[c*12 +: 12] = count + {11'd0, push_q[c]} - {11'd0, from_ram};
+                count_d[c*12 +: 12] = count + {{11{from_ram && !push_q[c]}}, from_ram != push_q[c]};
                 inflight_d[c*3 +: 3] = inflight + {2'd0, from_ram} - {2'd0, ram_valid};
                 queued_d[c*3 +: 3] = queued + {2'd0, enter} - {2'd0, advance};
                 front_d[c*13 +: 13] = front_q[c*13 +: 13];
@@ -97,31 +97,22 @@ module buffer_free_list (
                 if (advance) front_d[c*13 +: 13] = {queue_cell, 1'b1};
                 push_d[c] = push[c];
                 push_cell_d[c*12 +: 12] = push_cell[c*12 +: 12];
-
-                if (flushing[c]) begin
-                    fresh_d[c*12 +: 12] = 12'd0;
-                    read_d[c*12 +: 12] = 12'd0;
-                    write_d[c*12 +: 12] = 12'd0;
-                    count_d[c*12 +: 12] = 12'd0;
-                    inflight_d[c*3 +: 3] = 3'd0;
-                    queued_d[c*3 +: 3] = 3'd0;
-                    front_d[c*13] = 1'b0;
-                    push_d[c] = 1'b0;
-                end
             end
         end
     endgenerate
 
+    // a flush empties the list through the register resets
+    wire [2:0] clear = rst | flushing;
     wire [10:0] copy_mismatch;
-    tmr_reg #(.W(12)) fresh_r (.clk(clk), .rst(rst), .d(fresh_d), .q(fresh_q), .mismatch(copy_mismatch[0]));
-    tmr_reg #(.W(12)) write_r (.clk(clk), .rst(rst), .d(write_d), .q(write_q), .mismatch(copy_mismatch[1]));
-    tmr_reg #(.W(12)) read_r (.clk(clk), .rst(rst), .d(read_d), .q(read_q), .mismatch(copy_mismatch[2]));
-    tmr_reg #(.W(12)) count_r (.clk(clk), .rst(rst), .d(count_d), .q(count_q), .mismatch(copy_mismatch[3]));
-    tmr_reg #(.W(3))  inflight_r (.clk(clk), .rst(rst), .d(inflight_d), .q(inflight_q), .mismatch(copy_mismatch[4]));
-    tmr_reg #(.W(3))  queued_r (.clk(clk), .rst(rst), .d(queued_d), .q(queued_q), .mismatch(copy_mismatch[5]));
-    tmr_reg #(.W(13)) front_r (.clk(clk), .rst(rst), .d(front_d), .q(front_q), .mismatch(copy_mismatch[6]));
-    tmr_reg #(.W(1))  fetch_r (.clk(clk), .rst(rst), .d(fetch_d), .q(fetch_q), .mismatch(copy_mismatch[7]));
-    tmr_reg #(.W(1))  push_r (.clk(clk), .rst(rst), .d(push_d), .q(push_q), .mismatch(copy_mismatch[8]));
+    tmr_reg #(.W(12)) fresh_r (.clk(clk), .rst(clear), .d(fresh_d), .q(fresh_q), .mismatch(copy_mismatch[0]));
+    tmr_reg #(.W(12)) write_r (.clk(clk), .rst(clear), .d(write_d), .q(write_q), .mismatch(copy_mismatch[1]));
+    tmr_reg #(.W(12)) read_r (.clk(clk), .rst(clear), .d(read_d), .q(read_q), .mismatch(copy_mismatch[2]));
+    tmr_reg #(.W(12)) count_r (.clk(clk), .rst(clear), .d(count_d), .q(count_q), .mismatch(copy_mismatch[3]));
+    tmr_reg #(.W(3))  inflight_r (.clk(clk), .rst(clear), .d(inflight_d), .q(inflight_q), .mismatch(copy_mismatch[4]));
+    tmr_reg #(.W(3))  queued_r (.clk(clk), .rst(clear), .d(queued_d), .q(queued_q), .mismatch(copy_mismatch[5]));
+    tmr_reg #(.W(13)) front_r (.clk(clk), .rst(clear), .d(front_d), .q(front_q), .mismatch(copy_mismatch[6]));
+    tmr_reg #(.W(1))  fetch_r (.clk(clk), .rst(clear), .d(fetch_d), .q(fetch_q), .mismatch(copy_mismatch[7]));
+    tmr_reg #(.W(1))  push_r (.clk(clk), .rst(clear), .d(push_d), .q(push_q), .mismatch(copy_mismatch[8]));
     tmr_reg #(.W(12)) push_cell_r (.clk(clk), .rst(rst), .d(push_cell_d), .q(push_cell_q), .mismatch(copy_mismatch[9]));
 
     // pointer FIFO, read one cycle after the fetch is decided

@@ -45,19 +45,16 @@ module buffer_queue (
                 write_d[c*12 +: 12] = write_pointer + {11'd0, write[c]};
                 read_d[c*12 +: 12] = read_pointer + {11'd0, request_q[c]};
                 request_d[c] = read[c];
-                if (flushing[c]) begin
-                    write_d[c*12 +: 12] = 12'd0;
-                    read_d[c*12 +: 12] = 12'd0;
-                    request_d[c] = 1'b0;
-                end
             end
         end
     endgenerate
 
+    // a flush empties the queue through the register resets
+    wire [2:0] clear = rst | flushing;
     wire [3:0] copy_mismatch;
-    tmr_reg #(.W(12)) write_r (.clk(clk), .rst(rst), .d(write_d), .q(write_q), .mismatch(copy_mismatch[0]));
-    tmr_reg #(.W(12)) read_r (.clk(clk), .rst(rst), .d(read_d), .q(read_q), .mismatch(copy_mismatch[1]));
-    tmr_reg #(.W(1))  request_r (.clk(clk), .rst(rst), .d(request_d), .q(request_q), .mismatch(copy_mismatch[3]));
+    tmr_reg #(.W(12)) write_r (.clk(clk), .rst(clear), .d(write_d), .q(write_q), .mismatch(copy_mismatch[0]));
+    tmr_reg #(.W(12)) read_r (.clk(clk), .rst(clear), .d(read_d), .q(read_q), .mismatch(copy_mismatch[1]));
+    tmr_reg #(.W(1))  request_r (.clk(clk), .rst(clear), .d(request_d), .q(request_q), .mismatch(copy_mismatch[3]));
 
     ecc_ram #(.K(29), .AW(11), .OUTPUT_REGISTER(1)) ram (
         .clk(clk), .rst(rst),

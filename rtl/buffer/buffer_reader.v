@@ -62,7 +62,7 @@ module buffer_reader #(
 
     wire [3*WW-1:0]       walk_q;
     wire [3*AW-1:0]       ahead_q;
-    wire [38:0]           passed_q, passed_next_q;
+    wire [38:0]           passed_q;
     wire [5:0]            trail_q;
     wire [2:0]            advanced_q, flushing;
     wire [3*TW*DELAY-1:0] tag_q;
@@ -71,7 +71,7 @@ module buffer_reader #(
     wire [35:0]           flag_q;
     reg  [3*WW-1:0]       walk_d;
     reg  [3*AW-1:0]       ahead_d;
-    reg  [38:0]           passed_d, passed_next_d;
+    reg  [38:0]           passed_d;
     reg  [5:0]            trail_d;
     reg  [2:0]            advanced_d;
     reg  [3*TW*DELAY-1:0] tag_d;
@@ -88,7 +88,7 @@ module buffer_reader #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     // entry codewords of the frame being read and of the one before it
-    reg  [35:0] entry [0:1];
+    (* ram_style = "logic" *) reg [35:0] entry [0:1];
     (* ram_style = "distributed" *) reg [323:0] beats_out [0:3];
 
     wire [10:0] entry_length = entry_code[22:12];
@@ -256,12 +256,11 @@ module buffer_reader #(
                 walk_d[c*WW +: WW] = {parity_n, quarantine_n, discard_n, beats_n, opening_n, next_valid_n, advance_n, half_n,
                                       next_cell_n, at_cell_n, mode_n};
                 ahead_d[c*AW +: AW] = ahead_n;
-                passed_d[c*13 +: 13] = flushing[c] ? 13'd0 : (pass && quarantine) ? passed_next_q[c*13 +: 13] : count_passed;
-                passed_next_d[c*13 +: 13] = count_passed + 13'd1;
+                passed_d[c*13 +: 13] = count_passed + {12'd0, pass && quarantine};
                 trail_d[c*2 +: 2] = {(lead_up != 13'd0) && !lead_up[12], (lead != 13'd0) && !lead[12]};
-                advanced_d[c] = !flushing[c] && pass && quarantine;
+                advanced_d[c] = pass && quarantine;
                 tag_d[c*TW*DELAY +: TW*DELAY] = {tags[0 +: TW*(DELAY-1)], tag_n};
-                link_tag_d[c*DELAY +: DELAY] = flushing[c] ? {DELAY{1'b0}} : {link_tags[0 +: DELAY-1], link_read_c[c]};
+                link_tag_d[c*DELAY +: DELAY] = {link_tags[0 +: DELAY-1], link_read_c[c]};
 
                 // beats waiting for the egress
                 out_d[c*7 +: 7] = {out_write + {1'b0, arrival[0]}, out_read + {1'b0, take},
@@ -279,16 +278,17 @@ module buffer_reader #(
         end
     endgenerate
 
-    wire [10:0] copy_mismatch;
+    // a rebuild clears the pass counts and the link reads through the register resets
+    wire [2:0] clear = rst | flushing;
+    wire [9:0] copy_mismatch;
     tmr_reg #(.W(WW))       walk_r (.clk(clk), .rst(rst), .d(walk_d), .q(walk_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(AW))       ahead_r (.clk(clk), .rst(rst), .d(ahead_d), .q(ahead_q), .mismatch(copy_mismatch[1]));
-    tmr_reg #(.W(13))       passed_r (.clk(clk), .rst(rst), .d(passed_d), .q(passed_q), .mismatch(copy_mismatch[2]));
-    tmr_reg #(.W(13))       passed_next_r (.clk(clk), .rst(rst), .d(passed_next_d), .q(passed_next_q), .mismatch(copy_mismatch[7]));
-    tmr_reg #(.W(2))        trail_r (.clk(clk), .rst(rst), .d(trail_d), .q(trail_q), .mismatch(copy_mismatch[8]));
-    tmr_reg #(.W(1))        advanced_r (.clk(clk), .rst(rst), .d(advanced_d), .q(advanced_q), .mismatch(copy_mismatch[9]));
-    tmr_reg #(.W(1))        flushing_r (.clk(clk), .rst(rst), .d(flush_next), .q(flushing), .mismatch(copy_mismatch[10]));
+    tmr_reg #(.W(13))       passed_r (.clk(clk), .rst(clear), .d(passed_d), .q(passed_q), .mismatch(copy_mismatch[2]));
+    tmr_reg #(.W(2))        trail_r (.clk(clk), .rst(rst), .d(trail_d), .q(trail_q), .mismatch(copy_mismatch[7]));
+    tmr_reg #(.W(1))        advanced_r (.clk(clk), .rst(clear), .d(advanced_d), .q(advanced_q), .mismatch(copy_mismatch[8]));
+    tmr_reg #(.W(1))        flushing_r (.clk(clk), .rst(rst), .d(flush_next), .q(flushing), .mismatch(copy_mismatch[9]));
     tmr_reg #(.W(TW*DELAY)) tag_r (.clk(clk), .rst(rst), .d(tag_d), .q(tag_q), .mismatch(copy_mismatch[3]));
-    tmr_reg #(.W(DELAY))    link_tag_r (.clk(clk), .rst(rst), .d(link_tag_d), .q(link_tag_q), .mismatch(copy_mismatch[4]));
+    tmr_reg #(.W(DELAY))    link_tag_r (.clk(clk), .rst(clear), .d(link_tag_d), .q(link_tag_q), .mismatch(copy_mismatch[4]));
     tmr_reg #(.W(7))        out_r (.clk(clk), .rst(rst), .d(out_d), .q(out_q), .mismatch(copy_mismatch[5]));
     tmr_reg #(.W(12))       flag_r (.clk(clk), .rst(rst), .d(flag_d), .q(flag_q), .mismatch(copy_mismatch[6]));
 

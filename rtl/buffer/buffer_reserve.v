@@ -50,27 +50,25 @@ module buffer_reserve (
             wire [7:0]  popped = pop_q[c*8 +: 8];
             wire [2:0]  port = commit_port[c*3 +: 3];
             wire        quarantine = commit[c] && commit_quarantine[c];
-            wire [11:0] cells = commit[c] ? {7'd0, commit_cells[c*5 +: 5]} : 12'd0;
+            wire [5:0]  cells = commit[c] ? {1'b0, commit_cells[c*5 +: 5]} : 6'd0;
+            wire [5:0]  cell_change = {5'd0, returned[c]} - cells;
+            wire        monitor_up = commit[c] && !monitor_return[c];
+            wire        monitor_down = !commit[c] && monitor_return[c];
+            wire [1:0]  capture_change = {1'b0, quarantine} - {1'b0, capture_return[c]} - {1'b0, unreserve[c]};
 
             assign available[c*12 +: 12] = free_cells;
             assign monitor_total[c*12 +: 12] = monitor;
             assign capture_full[c] = capture[11];
 
+            // each count moves by one signed step; the flush acts through the register resets
             always @* begin
-                available_d[c*12 +: 12] = free_cells + {11'd0, returned[c]} - cells;
-                monitor_d[c*12 +: 12] = monitor + {11'd0, commit[c]} - {11'd0, monitor_return[c]};
-                capture_d[c*12 +: 12] = capture + {11'd0, quarantine} - {11'd0, capture_return[c]} - {11'd0, unreserve[c]};
+                available_d[c*12 +: 12] = free_cells + {{6{cell_change[5]}}, cell_change};
+                monitor_d[c*12 +: 12] = monitor + {{11{monitor_down}}, monitor_up || monitor_down};
+                capture_d[c*12 +: 12] = capture + {{10{capture_change[1]}}, capture_change};
                 for (p = 0; p < 8; p = p + 1)
-                    merge_d[c*64 + p*8 +: 8] = merge[p*8 +: 8] + {7'd0, commit[c] && (port == p[2:0])} - {7'd0, popped[p]};
+                    merge_d[c*64 + p*8 +: 8] = merge[p*8 +: 8] + {{7{popped[p] && !(commit[c] && (port == p[2:0]))}},
+                                                                 popped[p] != (commit[c] && (port == p[2:0]))};
                 pop_d[c*8 +: 8] = merge_pop;
-
-                if (flushing[c]) begin
-                    available_d[c*12 +: 12] = CELLS;
-                    monitor_d[c*12 +: 12] = 12'd0;
-                    capture_d[c*12 +: 12] = 12'd0;
-                    merge_d[c*64 +: 64] = 64'd0;
-                    pop_d[c*8 +: 8] = 8'd0;
-                end
             end
 
             genvar n;
@@ -80,12 +78,13 @@ module buffer_reserve (
         end
     endgenerate
 
+    wire [2:0] clear = rst | flushing;
     wire [4:0] copy_mismatch;
-    tmr_reg #(.W(12), .RESET(CELLS)) available_r (.clk(clk), .rst(rst), .d(available_d), .q(available_q), .mismatch(copy_mismatch[0]));
-    tmr_reg #(.W(12)) monitor_r (.clk(clk), .rst(rst), .d(monitor_d), .q(monitor_q), .mismatch(copy_mismatch[1]));
-    tmr_reg #(.W(12)) capture_r (.clk(clk), .rst(rst), .d(capture_d), .q(capture_q), .mismatch(copy_mismatch[2]));
-    tmr_reg #(.W(64)) merge_r (.clk(clk), .rst(rst), .d(merge_d), .q(merge_q), .mismatch(copy_mismatch[3]));
-    tmr_reg #(.W(8))  pop_r (.clk(clk), .rst(rst), .d(pop_d), .q(pop_q), .mismatch(copy_mismatch[4]));
+    tmr_reg #(.W(12), .RESET(CELLS)) available_r (.clk(clk), .rst(clear), .d(available_d), .q(available_q), .mismatch(copy_mismatch[0]));
+    tmr_reg #(.W(12)) monitor_r (.clk(clk), .rst(clear), .d(monitor_d), .q(monitor_q), .mismatch(copy_mismatch[1]));
+    tmr_reg #(.W(12)) capture_r (.clk(clk), .rst(clear), .d(capture_d), .q(capture_q), .mismatch(copy_mismatch[2]));
+    tmr_reg #(.W(64)) merge_r (.clk(clk), .rst(clear), .d(merge_d), .q(merge_q), .mismatch(copy_mismatch[3]));
+    tmr_reg #(.W(8))  pop_r (.clk(clk), .rst(clear), .d(pop_d), .q(pop_q), .mismatch(copy_mismatch[4]));
     assign mismatch = |{copy_mismatch, flushing_mismatch};
 
 endmodule

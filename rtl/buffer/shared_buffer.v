@@ -84,7 +84,8 @@ module shared_buffer (
     wire        data_write, link_write;
     wire [12:0] data_address;
     wire [287:0] data_code;
-    wire [11:0] link_address, link_cell;
+    wire [11:0] link_address;
+    wire [17:0] link_code;
     wire [7:0]  congestion;
     wire        admitted;
 
@@ -162,7 +163,7 @@ module shared_buffer (
         .commit(commit), .commit_port(commit_port), .commit_cells(commit_cells), .commit_quarantine(commit_quarantine),
         .stock(stock), .head(head), .pop(pop),
         .data_write(data_write), .data_address(data_address), .data_code(data_code),
-        .link_write(link_write), .link_address(link_address), .link_cell(link_cell),
+        .link_write(link_write), .link_address(link_address), .link_code(link_code),
         .congestion(congestion), .admitted(admitted),
         .template_error(template_error), .corrected_event(corrected[5]), .uncorrectable_event(uncorrectable[5]),
         .mismatch(mismatch[0])
@@ -196,9 +197,6 @@ module shared_buffer (
     );
 
     // cell links, one read port shared by the readers on their own slots
-    wire [17:0] link_code;
-    secded_enc #(.K(12)) link_enc (.data(link_cell), .code(link_code));
-
     ecc_ram #(.K(12), .AW(12), .DEPTH(2560), .OUTPUT_REGISTER(1)) link_ram (
         .clk(clk), .rst(rst),
         .write_enable(link_write), .write_address(link_address), .write_code(link_code),

@@ -43,12 +43,12 @@ open(path, "w").write(text.replace(os.environ["FRAGMENT"], os.environ["REPLACEME
     rm -rf "$dir/obj"
 done <<'EOF'
 buffer_reader.v@free_c[c] = pass && (!quarantine || trailing);@free_c[c] = pass;@quarantine
-buffer_copy.v@(monitor < stage3_limit)@(monitor < 12'd2048)@reserve_queue
-buffer_copy.v@{8'd0, size_cells} + {1'b0, cell_reserve}@{8'd0, size_cells}@reserve_cells
+buffer_copy.v@(monitor < limit)@(monitor < 12'd2048)@reserve_queue
+buffer_copy.v@{8'd0, stage3_cells} + {1'b0, cell_reserve}@{8'd0, stage3_cells}@reserve_cells
 buffer_copy.v@ticket_trunc - 11'd4@ticket_trunc@truncate
 buffer_reader.v@!CAPTURE && (entry_kind == 2'd0), entry_beats@1'b0, entry_beats@late
-buffer_reserve.v@available_d[c*12 +: 12] = CELLS;@available_d[c*12 +: 12] = free_cells;@flush
+buffer_reserve.v@available_r (.clk(clk), .rst(clear),@available_r (.clk(clk), .rst(rst),@flush
 buffer_copy.v@beat_scan_d[c*8 +: 8] = {beat_scan[6:0], beat_scan[7]};@beat_scan_d[c*8 +: 8] = even ? beat_scan : {beat_scan[6:0], beat_scan[7]};@line_rate_65
-buffer_copy.v@(beat_last[p] != last[p])) x[11] = 1'b1;@(beat_last[p] != last[p])) x[11] = 1'b0;@kinds
+buffer_copy.v@if (beat_wrong) x[11] = 1'b1;@if (beat_wrong) x[11] = 1'b0;@kinds
 EOF
 exit $status
