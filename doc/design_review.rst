@@ -4,13 +4,16 @@ Design review
 The plan was reviewed against the requirements before the RTL was written, and
 again after a second reading. Each row is a fault shown with a worked case, the fix
 made to the plan, and the test or run that must show the fix. Status is one of
-open (no test yet), passing or failing. The top-level statuses come from the
-full scenario sets run on the RTL of the hour before commit 201e592 and from the
-smoke set on that commit; unit-level statuses from the unit tests on that commit.
-Rows 1, 2, 4, 6, 10, 12, 13, 14 and 18 fail in the top-level testbench mostly
-through one data-corruption bug (README, known issues, item 1), not through the fix
-named in the row. Row 15 passes in the ingress unit test, and row 16 in the merge
-unit test, but neither has a top-level test yet.
+open (the named test is not written, or only in part), unit (it passes in a unit
+test and has no top-level test), passing or failing. A row is passing when its
+named test belongs to the top-level smoke set or to the full sets top_findings,
+top_resets and top_faults and passed there at commit 262b2fe. Every top-level
+scenario runs under the synchronizer model of the specification's clock
+crossings section. At that commit every scenario of those sets passed except
+table_ecc, whose single-bit flip in a flow entry was not counted as corrected.
+The flow lookup counts table words from commit 91d609a, where table_ecc passes.
+The later area passes of the ingress port and the shared buffer (commits
+9b64b8a and 29b9b45) were run with the smoke set only.
 
 First review
 ------------
@@ -32,9 +35,10 @@ First review
      - high
      - Commits cross as a gray frame count stepping by one. Word addresses come
        from the start ring and header lengths.
-     - Crossing test with drifting clocks, longest and shortest frames mixed;
-       synchronizer model with random bit mixes.
-     - failing
+     - Crossing scenario with drifting clocks, longest and shortest frames
+       mixed (crossing). It and every other scenario run under the synchronizer
+       model with random late bits in each copy (SYNC_MIX).
+     - passing
    * - 2
      - Ports 0 to 6 mirror at line rate and port 7 carries a quarantined flow.
        The monitor queue fills and six in seven quarantined frames are dropped
@@ -43,8 +47,8 @@ First review
      - Mirrored and truncated frames are admitted only below cell and
        monitor-queue thresholds that keep a reserve for quarantine.
      - Top-level test, monitor oversubscribed 7:1, a quarantined flow on another
-       port; every quarantined frame on capture.
-     - failing
+       port; every quarantined frame on capture (oversubscribed).
+     - passing
    * - 3
      - A late descriptor dropped at the merge leaks its cells and reservations,
        and after about 2,560 leaks every frame is a congestion drop.
@@ -52,7 +56,7 @@ First review
      - A late descriptor goes to the monitor reader marked discard, which frees
        its cells and returns its reservations.
      - Late discard with a short release delay; free count back at its reset
-       value when traffic stops.
+       value when traffic stops (late_discard).
      - passing
    * - 4
      - The next kept frame arrives 20 s after the last release. Its stamp reads
@@ -62,15 +66,15 @@ First review
      - The last released stamp is pulled up to no less than the timebase minus
        2^30 every cycle.
      - Stamp wrap with quiet gaps of 0.3, 0.6 and 0.9 of the stamp range, using
-       TIMEBASE_LOAD.
-     - failing
+       TIMEBASE_LOAD (stamp_wrap).
+     - passing
    * - 5
      - A tx_clk reset alone restarts the timebase, so heads wait up to 17 s and
        the gray count jumps in many bits at once.
      - high
      - Only the power-up reset restarts the timebase. Triplication repairs an
        upset in it.
-     - tx_clk reset alone in mid-traffic; order and latency hold.
+     - tx_clk reset alone in mid-traffic; order and latency hold (reset_tx).
      - passing
    * - 6
      - A core_clk reset clears the ingress FIFO pointers mid-frame, so the core
@@ -81,8 +85,9 @@ First review
        last commit, the reader skips to the last commit seen, outstanding
        lookups get the error verdict.
      - Reset of each domain alone in mid-traffic, and a transfer in the first
-       cycle after each reset ends.
-     - failing
+       cycle after each reset ends (reset_rx0 to reset_rx7, reset_core,
+       reset_tx, reset_sram).
+     - passing
    * - 7
      - A runt stream at line rate on one port needs 88 % of the SRAM with
        lookups, and eight such ports need 254 %.
@@ -90,7 +95,7 @@ First review
      - Frames that fail a check are discarded in the MAC and never commit or
        look up.
      - Runts at line rate on one and on all eight ports with good frames on the
-       others.
+       others (runts_one_port, runts_all_ports).
      - passing
    * - 8
      - Two-entry buckets under one hash leave 10.4 % of 131,072 flows without a
@@ -99,7 +104,7 @@ First review
      - One (72,64) entry of two words with a fingerprint, two candidate buckets,
        cuckoo placement by the host.
      - Host insertion test of 256K random flows reporting the install failure
-       count; entry move during traffic.
+       count (flowhash_cuckoo); entry move during traffic (entry_move).
      - passing
    * - 9
      - An uncorrectable ingress header misframes the port, and an uncorrectable
@@ -109,16 +114,18 @@ First review
        the start ring. An uncorrectable flag travels with the frame and the
        egress inverts the FCS it sends.
      - Double-bit injection in a header, in buffer data of a truncated frame and
-       in an egress FIFO word.
+       in an egress FIFO word. The top-level testbench injects no double-bit
+       error into an on-chip RAM.
      - open
    * - 10
      - Timebase copies reach a port with 0.5 ns skew, so voters behind the
        synchronizers disagree about one cycle in 16.
      - medium
      - Voters directly behind a synchronizer are not counted.
-     - Fault injection with voter counts equal to the flips; skewed copies show
-       no count.
-     - failing
+     - Fault injection with voter counts equal to the flips
+       (faults_every_register); copies skewed by the synchronizer model show no
+       count in 3 ms without traffic (idle).
+     - passing
    * - 11
      - A 1,024 x 72 egress FIFO takes 2.26 us for a longest frame, and latency
        with two frames ahead reaches 57.5 us.
@@ -135,8 +142,9 @@ First review
      - The specification derives the delay from its terms. Two PLLs, the second
        making 85 MHz as 125 x 17 / 25.
      - Eight longest frames committing together with no late drop at the default
-       delay.
-     - failing
+       delay. The crossing scenario mixes longest frames on all eight ports at
+       the default delay, but does not make them commit together.
+     - open
 
 Second review
 -------------
@@ -160,8 +168,10 @@ Second review
        Each copy has its own reset synchronizer, so one upset resets only one
        copy.
      - Netlist check covers configuration registers; fault injection in
-       configuration and reset synchronizer flops.
-     - failing
+       configuration and reset synchronizer flops. faults_every_register flips
+       the configuration registers, but the reset synchronizer flops are not
+       fault injection sites.
+     - open
    * - 14
      - After an sram_clk or core_clk reset the lookup side answers a request the
        core already gave the error verdict, and every later frame takes its
@@ -171,16 +181,17 @@ Second review
        clears. The core discards an answer whose tag is not the head of its
        outstanding list.
      - sram_clk and core_clk resets with lookups outstanding; no stale answer
-       taken.
-     - failing
+       taken (reset_sram, reset_core).
+     - passing
    * - 15
      - Two flipped bits in a header's length lose the start of the next frame,
        and the port reads payload as headers for good.
      - high
      - The writer stores each frame's start address in a triplicated ring
        indexed by the frame count. The reader takes every start from the ring.
-     - Double-bit flip in a stored header; only that frame lost.
-     - passing
+     - Double-bit flip in a stored header; only that frame lost. Ingress unit
+       test.
+     - unit
    * - 16
      - A core-only reset clears the last released stamp to 0. With the timebase
        above 0xC0000000 every fresh frame reads as late for up to 8.6 s.
@@ -189,15 +200,15 @@ Second review
        timebase, or ahead of it, it is loaded with the timebase minus 2^30. A
        reset takes this path.
      - Core reset with the timebase in each quarter of its range; traffic
-       resumes at once.
-     - passing
+       resumes at once. Merge unit test.
+     - unit
    * - 17
      - A 50-bit fingerprint against four candidates at 47.6 M comparisons/s
        gives a false match about every 274 days, not every 700 years.
      - medium
      - The entry holds a 4-bit action code (invalid, drop, mirror, quarantine or
        one of 12 truncation lengths) and a 60-bit fingerprint.
-     - Arithmetic in the specification; host insertion test.
+     - Arithmetic in the specification; host insertion test (flowhash_cuckoo).
      - passing
    * - 18
      - An asynchronous domain reset clears the length and step enable just
@@ -207,6 +218,7 @@ Second review
      - Single-domain resets assert synchronously on the domain's own clock
        through the reset synchronizer, and every register uses a synchronous
        reset. Only the power-up reset asserts at once.
-     - Reset of each domain alone in mid-traffic, with the pointer checked to
-       step fully or hold.
-     - failing
+     - Reset of each domain alone in mid-traffic (the reset scenarios of row 6).
+       The pointer is checked through the frames that follow it, which must
+       leave whole and in order, not read directly.
+     - passing

@@ -157,6 +157,15 @@ k    Tap port counter
 Unit numbers ``u``: 0-7 tap ports, 8 flow lookup, 9 shared buffer, 10 merge,
 11 monitor egress, 12 capture egress, 13 register bus, 14 timebase.
 
+Unit 8 counts the flow table besides its on-chip RAMs. Every entry that a
+lookup, a host read or the table sweep reads with a single error adds one to
+its ECC_CORRECTED, and every entry read with a double error one to its
+ECC_UNCORRECTABLE. VOTER_ERRORS counts disagreements between the copies of
+triplicated registers. A flip in a copy of an ingress start ring or of the
+shared buffer's cell RAM is masked by a vote and not counted. A flip in an
+ingress port's key record is neither corrected nor counted, and can change the
+verdict of the frame whose key it holds.
+
 Egress ports
 ------------
 

@@ -27,21 +27,21 @@ Units
      - 8
      - rx_clk[n], core_clk
      - 3,000
-     - 3,831
+     - 3,196
      - 4
-     - 4
+     - 5
    * - Flow lookup
      - 1
      - sram_clk, core_clk
      - 5,500
-     - about 7,600
+     - 7,476
      - 8
      - 4
    * - Shared buffer
      - 1
      - core_clk
      - 6,000
-     - 19,999
+     - 16,534
      - 94
      - 94
    * - Ordered merge
@@ -83,21 +83,69 @@ Units
      -
      -
      - 49,700
-     - about 78,700
+     - about 70,100
      - 152
-     - 145
+     - 153
 
-The estimates are the requirements'. The measured figures are those of the
-out-of-context runs in ``runs/2026-12-21-units.md``, which synthesized, placed
-and routed each unit alone. Logic cells are counted as nextpnr-ecp5 reports
-them (LUT4 cells, two per carry cell, and the LUTs of distributed RAM). The
-flow lookup's figure is from synthesis.
+The estimates are the requirements'. The measured figures are out-of-context
+runs of 2026-12-21, which synthesized, placed and routed each unit alone. Those
+of the ordered merge, the egress port, the register bus and the timebase are
+recorded in ``runs/2026-12-21-units.md``. Those of the ingress port, the flow
+lookup and the shared buffer come from runs of the same date after their area
+passes. Logic cells are counted as nextpnr-ecp5 reports them (LUT4 cells, two
+per carry cell, and the LUTs of distributed RAM). The shared buffer's figure is
+taken after packing. The same runs gave the flip-flop counts and maximum
+frequencies below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 18 50
+
+   * - Unit
+     - FFs
+     - Clock
+     - Maximum frequency out of context, MHz
+   * - Ingress port
+     - 2,800
+     - rx_clk, core_clk
+     - 149.5 to 153.9 and 127.5 to 128.8, four runs
+   * - Flow lookup
+     - 5,252
+     - sram_clk, core_clk
+     - 192.7 to 198.6 and 120.6 to 134.2, three seeds
+   * - Shared buffer
+     - 6,386
+     - core_clk
+     - 94.1 to 107.2 with the heap placer. The static placer reached 99.8 on
+       one seed and did not finish placement on two others.
+   * - Ordered merge
+     - 2,027
+     - core_clk
+     - 117.0
+   * - Egress port
+     - 2,179
+     - tx_clk, core_clk
+     - 133.6 and 143.9
+   * - Register bus
+     - 3,926
+     - core_clk
+     - 139.0
+   * - Timebase
+     - 725
+     - tx_clk
+     - 171.3
+
+The unit runs aim a third above the required frequency, at 166 MHz for the
+125 MHz clocks, 200 MHz for sram_clk and 113 MHz for core_clk. Every unit
+reaches its required frequency out of context. The ingress rx_clk, the flow
+lookup's sram_clk, the shared buffer and the egress tx_clk fall short of the
+aim.
 
 Scrubbing and error collection have no unit of their own. Each ECC RAM
 (``ecc_ram``, ``ecc_ram_2c``) carries its own scrub, because the scrub works in
 that RAM's idle read cycles and through its write port, and each unit gathers
 its own error pulses for the register bus. Their logic is counted in the units
-above. By the measured figures the image needs about 78,700 logic cells, 94 % of
+above. By the measured figures the image needs about 70,100 logic cells, 84 % of
 the device, against the requirements' estimate of 49,700 LUTs.
 
 Conventions
@@ -115,7 +163,7 @@ repaired at the next edge without a reset.
 Control state is every register that holds a state machine, a FIFO or queue
 pointer, a free-list pointer, a cell, byte or beat counter, a stamp, a length, a
 cell pointer, a reader position, a configuration value, a reset synchronizer or
-the timebase. Data registers (frame bytes, keys, descriptors in flight) are not
+the timebase. Data registers (frame bytes, descriptors in flight) are not
 triplicated. They carry their check bits, and the next decoder corrects them.
 
 A few registers depart from this rule. Registers that only pipeline a value
@@ -125,15 +173,35 @@ once per copy without a voter, so an upset lasts at most two cycles in one
 copy. The ordered merge makes its decisions, wide stamp compares and pointer
 increments once from the voted state, and each copy loads the result or holds
 its own voted value, because those compare chains are the merge's timing limit
-at 85 MHz. The shared buffer keeps each port's stamp, stored length and kinds,
-which only ride along into the descriptor, as a SECDED descriptor template in
-distributed RAM rather than in triplicated registers, which saves about 3,000
-LUTs. Statistics counts, flow keys, hash and CRC state and data shift registers
-are single registers. The area passes that made them single took the ingress
-port from 6,655 to 3,831 logic cells and the register bus from 16,706 to 3,987.
-The register bus holds FLAGS, TABLE_INDEX, TABLE_DATA_LOW, TABLE_DATA_HIGH, the
-TIMEBASE_LOAD value and the MDIO command fields in plain registers, because each
-is data of one host operation, like a descriptor in flight.
+at 85 MHz.
+
+Some values that only ride along with a frame are held as data with their check
+bits. The ingress port holds a frame's stamp in a plain register with its share
+of the H0 check bits, as the ingress port section describes. The shared buffer
+keeps each port's stamp, stored length and kinds as a SECDED descriptor template
+in distributed RAM rather than in triplicated registers, which saves about 3,000
+LUTs. The first cell and error bit of a finished frame, on their way into the
+descriptor, and a new cell on its way to the link RAM travel as codewords in
+plain registers. A flip in any of them is corrected by the next decoder.
+
+The copy engine keeps only each port's state, beat count and flags in
+triplicated registers. Each port's current cell and first cell sit in an 8 x 24
+distributed RAM per copy (``buffer_cells``). The three RAMs are read through a
+vote, and the entry of the port that the beat scan passes is rewritten with the
+voted value, so every entry is rewritten once in eight cycles. The start rings
+of the ingress ports are triplicated in the same way. These voters have no
+mismatch output, so a flip in a RAM copy is masked but never counted in
+VOTER_ERRORS.
+
+Statistics counts, flow keys, the key record, hash and CRC state and data shift
+registers are held once. Flow keys and the key record carry no check bits, as
+the memory table states. The rx_clk divider that feeds the clock monitor is a
+single register, because the monitor only counts its edges. The area passes took
+the ingress port from 6,655 to 3,196 logic cells, the shared buffer from 19,999
+to 16,534 and the register bus from 16,706 to 3,987. The register bus holds
+FLAGS, TABLE_INDEX, TABLE_DATA_LOW, TABLE_DATA_HIGH, the TIMEBASE_LOAD value and
+the MDIO command fields in plain registers, because each is data of one host
+operation, like a descriptor in flight.
 
 A signal between two units is a single wire taken from copy 0 of the driving
 unit's voted state. Each copy of the receiving unit's next-state logic reads the
@@ -154,11 +222,15 @@ Each copy takes its domain's reset through its own synchronizer in
 The power-up reset counters are triplicated the same way. Every copy register
 and voter cell carries the keep attribute, so synthesis neither merges the
 copies nor folds a voter into logic. A netlist check after synthesis confirms
-three copies and three voters for every triplicated register and the full check
-bits of every RAM. Each copy of a unit's control state is constrained to one of
-three column stripes in the unit's area. A placement check on the routed design
-confirms that every copy lies in its stripe and that no slice holds cells of two
-copies.
+three copies and three voters for every ``tmr_reg`` and the full check bits of
+every ``ecc_ram`` and ``ecc_ram_2c``. Each copy of a unit's control state is
+constrained to one of three column stripes in the unit's area. A placement check
+on the routed design confirms that every copy lies in its stripe and that no
+slice holds cells of two copies. The netlist check, the stripe constraints and
+the placement check find copies by the register and voter names of
+``tmr_reg``. The RAM copies of the start rings and of the copy engine's cells,
+with their voters, are therefore neither checked nor constrained to stripes, and
+a RAM that is not an ECC RAM (the key record) is not checked for check bits.
 
 Error correction
 ~~~~~~~~~~~~~~~~
@@ -455,12 +527,13 @@ and the RTL must stay within it.
      - 18,694.9
 
 The total is 2,336.9 counts of 8 ns, so the default RELEASE_DELAY is the next
-whole count, 2,337 (18.696 us), which is the register's reset value. The copy stage dominates after reception. The copy engine gives each
-port one beat slot in every 8 cycles, so a 48-beat frame takes 384 core cycles
-from its first beat whatever the load, which is also the time that eight longest
-frames take together at one beat per cycle. The admission, copy and descriptor
-figures are those of the RTL. The merge's 10 cycles from the descriptor write to
-a choice are the worst case of the merge unit testbench, whose limit is 14.
+whole count, 2,337 (18.696 us), which is the register's reset value. The copy
+stage dominates after reception. The copy engine gives each port one beat slot
+in every 8 cycles, so a 48-beat frame takes 384 core cycles from its first beat
+whatever the load, which is also the time that eight longest frames take
+together at one beat per cycle. The admission, copy and descriptor figures are
+those of the RTL. The merge's 10 cycles from the descriptor write to a choice
+are the worst case of the merge unit testbench, whose limit is 14.
 
 RELEASE_DELAY is valid from 16 to 2^30 - 1 counts. At 2^30 and above every frame
 reads as late against the clamp below, and at 2^31 and above no head is ever
@@ -573,9 +646,11 @@ Timebase distribution
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``timebase`` runs in tx_clk and drives ``timebase_gray[95:0]``, three gray-coded
-copies of the 32-bit count. Each consumer instantiates ``timebase_sync``, which
-synchronizes each copy with its own two flops, votes, and converts to binary. Its
-output ``count[95:0]`` gives each copy of the consumer its own binary value.
+copies of the 32-bit count. The core_clk side instantiates ``timebase_sync``,
+which synchronizes each copy with its own two flops, votes, and converts to
+binary. Its output ``count[95:0]`` gives each copy of the consumer its own binary
+value. Each ingress port synchronizes the three copies in rx_clk with two flops
+each, votes them once and converts the voted count to binary for the stamp.
 
 .. code-block:: verilog
 
@@ -624,6 +699,19 @@ Ingress port
        output wire          ecc_corrected,
        output wire          ecc_uncorrectable
    );
+
+The stamp is the voted timebase at the SFD. Its binary value and its share of
+the H0 check bits are captured three cycles after the SFD and held in a plain
+register until the H0 word is written. They are added into the H0 codeword after
+the encoder, because the check bits are linear, so the stamp is never encoded
+again and a flip while it is held reaches the FIFO as a single error, which the
+FIFO decoder corrects.
+
+The parser writes the key bytes into the key record, a 128 x 8 block RAM of two
+64-byte banks (``ingress_key``). One bank fills while the key of the frame
+before is read from the other and hashed. Short sums and compares of the
+ingress port are written as gates (``ingress_add``), which costs fewer logic
+cells than a short carry chain.
 
 ``events`` bits: 0 good frame committed, 1 FCS error, 2 length error (runt or
 giant), 3 RX_ER, 4 FIFO overflow drop, 5 uncorrectable header drop, 6 frame
@@ -759,6 +847,11 @@ Shared buffer
 ``events`` bits: 0-7 congestion drop on port n, 8 frame admitted, 9 buffer
 flushed, 10 discard frame freed, 11 frame sent to monitor, 12 frame sent to
 capture, 13-15 reserved. The discard kind is never sent, only walked and freed.
+
+The copy engine takes a port's ticket and beat through 8:1 multiplexers selected
+by 3-bit port numbers (``buffer_mux8``). When ``ECP5_PRIMS`` is defined they are
+built from LUT4, PFUMX and L6MUX21 cells, because synthesis runs without wide
+LUTs and would spend five LUTs per bit on them.
 
 Ordered merge
 ~~~~~~~~~~~~~
@@ -918,8 +1011,9 @@ domain's request.
 Memories and scrubbing
 ----------------------
 
-Every RAM word is one or more SECDED codewords, except in the start rings, which
-are triplicated instead. The scrub of each on-chip RAM reads one word in every
+Every RAM word is one or more SECDED codewords, except in the start rings and the
+copy engine's cell RAMs, which are triplicated instead, and in the key records,
+which are not protected. The scrub of each on-chip RAM reads one word in every
 cycle in which the read port is idle, corrects it, and writes it back only if
 nothing wrote that word between the read and the write-back. The scrub of a
 dual-clock FIFO visits only words that the writer cannot write: in an ingress
@@ -1011,6 +1105,18 @@ shorter.
      - 0
      -
      - none
+   * - Copy engine cells, distributed RAM
+     - 8 x 24, three copies
+     - triplicated
+     - 0
+     -
+     - none
+   * - Key record, per port
+     - 128 x 8
+     - none, a gap
+     - 1
+     -
+     - none
    * - Statistics
      - 48 x 104
      - (104,96)
@@ -1028,19 +1134,28 @@ The statistics RAM holds three 32-bit counts per word. One word is read,
 corrected, added to and rewritten every core cycle, so every word is rewritten,
 and scrubbed, every 48 cycles.
 
-The egress FIFOs, the lookup request queue, the descriptor templates and the
-start rings are not scrubbed. An egress FIFO word is checked and corrected only
-by the read that sends it, within about 65 us of its write, because a scrub
-write-back port would double the FIFO's blocks. A lookup request word is read
-within about 1 us of its write and a descriptor template is rewritten with every
-admitted frame, so both are corrected on the read that uses them. Each copy of a
-start ring entry is read only by its own copy of the logic or through a vote,
-and an entry is rewritten every 16 frames. The requirements ask for background
+The egress FIFOs, the lookup request queue, the descriptor templates, the start
+rings, the copy engine's cell RAMs and the key records are not scrubbed. An
+egress FIFO word is checked and corrected only by the read that sends it, within
+about 65 us of its write, because a scrub write-back port would double the
+FIFO's blocks. A lookup request word is read within about 1 us of its write and
+a descriptor template is rewritten with every admitted frame, so both are
+corrected on the read that uses them. Each copy of a start ring entry is read
+only by its own copy of the logic or through a vote, and an entry is rewritten
+every 16 frames. A copy engine cell entry is read through a vote and rewritten
+with the voted value every eight cycles. The requirements ask for background
 scrubbing of every FIFO, so the unscrubbed egress FIFOs and request queue are
 listed among the known issues.
 
+The key record breaks the rule that every RAM word carries SECDED. It holds the
+key bytes of a frame from their arrival until the key is hashed, 56 rx_clk
+cycles after the frame is accepted, which is up to about 13 us for a longest
+frame. A flip in a key byte that the key uses changes that frame's hashes, so
+the frame almost always misses and takes DEFAULT_ACTION instead of its own
+verdict. Nothing counts or flags it, and the netlist check does not see it.
+
 The EBR counts follow from the 512 x 36, 1,024 x 18 and 2,048 x 9 block shapes
-and come to 145 blocks. A RAM whose scrub writes back from the read side (the
+and come to 153 blocks. A RAM whose scrub writes back from the read side (the
 ingress FIFOs and the lookup answer queue) needs the true dual-port mode, at
 most 18 bits wide per port, so the 36-bit answer queue takes two blocks.
 
@@ -1079,12 +1194,14 @@ An uncorrectable word is handled where it is read.
        (FLAGS[0])
 
 A buffer rebuild lasts 16 core cycles, long enough for every RAM read and merge
-step in flight to finish. It empties the output queues, clears the
-reservations, the merge queues and their head registers, stops both readers,
-aborts the frames being copied and empties the free list. The free list then
-hands out cells 0 to 2,559 from a counter before it takes any pointer from its
-RAM, so a rebuild needs no RAM writes and admission resumes as soon as it ends.
-Every frame held in the buffer is lost.
+step in flight to finish. It empties the output queues, clears the reservations,
+the merge queues and their head registers, stops both readers, aborts the frames
+being copied and empties the free list. The registers of the reservations, the
+output queue pointers, the free list and the readers' pass counts and link reads
+are cleared through their synchronous resets, which the rebuild holds for its 16
+cycles. The free list then hands out cells 0 to 2,559 from a counter before it
+takes any pointer from its RAM, so a rebuild needs no RAM writes and admission
+resumes as soon as it ends. Every frame held in the buffer is lost.
 
 A damaged merge queue word is dropped by the merge and counted there, and the
 drop (queue_error) starts the rebuild, because dropping the word alone would leak
@@ -1102,16 +1219,21 @@ by the scrub, until the scrub writes it back. In the egress FIFO, which is not
 scrubbed, a word is checked only when the transmitter reads it. A flipped copy
 of a triplicated register disagrees for one cycle and adds one to VOTER_ERRORS.
 Voters directly behind a synchronizer are not counted, because skew between the
-copies makes them disagree for a cycle in normal operation.
+copies makes them disagree for a cycle in normal operation. A flip in a copy of
+a start ring or of the copy engine's cell RAM is masked by the vote on its read
+and is not counted either.
 
 Events from rx_clk, sram_clk, tx_clk and erx_clk reach the counters in core_clk
 through 4-bit gray counts or toggles, a few cycles late. A burst is spread over
 the following cycles and never merged, except the timebase voter pulse and an
 ingress port's rx_clk voter disagreement, which cross as toggles, so that two
-closer than three core cycles count once. Flow table words count in the lookup
-unit. Lookup events 5 and 6 count separately the corrected entries
-that the sweep wrote back and the uncorrectable entries that it found. The
-timebase has no RAM, so its ECC counters stay at zero.
+closer than three core cycles count once. Flow table entries count in the lookup
+unit. Every entry that a lookup, a host read or the sweep reads with a single
+error adds to its ECC_CORRECTED, and one with a double error to its
+ECC_UNCORRECTABLE, so an entry with a flipped bit is counted at each lookup
+until the sweep writes it back. Lookup events 5 and 6 count separately the
+corrected entries that the sweep wrote back and the uncorrectable entries that
+it found. The timebase has no RAM, so its ECC counters stay at zero.
 
 Clocks
 ------
@@ -1183,6 +1305,19 @@ routed delay may therefore exceed the count's by less than two destination
 periods, and each bound below stays within that. Triplicated signals cross per
 copy and are voted after the synchronizer. The routed design must meet these
 bounds on every reported seed.
+
+In simulation the first flop of every ``tmr_sync`` and of the ingress port's
+timebase and event-count synchronizers goes through ``sync_late``. Under
+``SYNC_MIX``, which the top-level testbench defines, it takes a bit that changed
+since the last edge one cycle late at random, in each copy on its own and never
+twice in a row, and every top-level scenario runs under it. The model also
+produces values that a real synchronizer cannot, because it may delay any bit
+that changed and not only one that changed inside the sampling window. The
+core's copy of the timebase can then step back one count, so the design is
+checked against a superset of the mixes that it can meet. The lookup event
+counts, the reset synchronizers, the timebase voter toggle and the status
+levels sampled in ``tap_top`` are not modelled. Without ``SYNC_MIX``
+``sync_late`` is a constant zero.
 
 .. list-table::
    :header-rows: 1
@@ -1498,16 +1633,16 @@ Resources
 ~~~~~~~~~
 
 The estimated LUT figure is the sum of the requirements' unit estimates, and the
-measured logic cell figure the sum of the out-of-context unit runs in
-``runs/2026-12-21-units.md``. The EBR figure is the sum of the memory table and
-equals the measured one.
+measured logic cell figure the sum of the out-of-context unit figures of the
+units table. The EBR figure is the sum of the memory table and equals the
+measured one.
 
 ==========================  =======  =======  =======
 Resource                    Used     Device   Share
 ==========================  =======  =======  =======
 LUTs, estimate              49,700   83,640   59 %
-Logic cells, measured       78,700   83,640   94 %
-EBRs                        145      208      70 %
+Logic cells, measured       70,100   83,640   84 %
+EBRs                        153      208      74 %
 PLLs                        2        4        50 %
 Primary clocks              13       16       81 %
 I/O pins                    147      205      72 %
