@@ -43,7 +43,7 @@ top-test:
 	$(MAKE) --no-print-directory -C tests/top smoke BUILD=$(BUILD)
 
 synth: $(BUILD)/synth.f
-	scripts/stage.sh synth $(STAMPS) "$(SYNTH_FILES) syn/synth.sh $(BUILD)/synth.f" \
+	scripts/stage.sh synth $(STAMPS) "$(SYNTH_FILES) syn/synth.sh syn/small_resets.py $(BUILD)/synth.f" \
 	    syn/synth.sh tap_top $(BUILD)/syn $(BUILD)/synth.f
 	@grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL|CCU2C|TRELLIS_DPR16X4|TRELLIS_IO" $(BUILD)/syn/stat.txt | tail -8
 
@@ -118,7 +118,7 @@ rates:
 
 # the golden image is the same design with bit 0 of the ID register set
 golden: $(BUILD)/synth.f
-	scripts/stage.sh synth-golden $(STAMPS) "$(SYNTH_FILES) syn/synth.sh $(BUILD)/synth.f" \
+	scripts/stage.sh synth-golden $(STAMPS) "$(SYNTH_FILES) syn/synth.sh syn/small_resets.py $(BUILD)/synth.f" \
 	    env SYNTH_DEFINES="-DGOLDEN_IMAGE" syn/synth.sh tap_top $(BUILD)/syn-golden $(BUILD)/synth.f
 	scripts/stage.sh pnr-golden $(STAMPS) "$(BUILD)/syn-golden/tap_top.json constr/tap.lpf pnr/run.sh" \
 	    pnr/run.sh $(BUILD)/syn-golden/tap_top.json $(BUILD)/pnr/golden $(SEED)

@@ -20,6 +20,25 @@ synth_ecp5 -top $top -nowidelut -run begin:map_ram
 select t:\$mem_v2
 write_json -selected $out/memories.json
 select -clear
-synth_ecp5 -top $top -nowidelut -run map_ram: -json $out/$top.json
+synth_ecp5 -top $top -nowidelut -run map_ram:map_ffs
+select $top/t:\$_SDFF_* $top/t:\$_SDFFE_* $top/t:\$_SDFFCE_*
+write_json -selected $out/gates.json
+select -clear
+write_rtlil $out/gates.il
+"
+
+# nextpnr gives the eight flip-flops of a logic tile one LSR net, so a synchronous
+# clear shared by only a few flip-flops is folded into their logic instead
+python3 "$root/syn/small_resets.py" "$out/gates.json" "$top" "$out/small_resets.sel" > "$out/small_resets.txt"
+
+yosys -q -l "$out/synth_map.log" -p "
+read_rtlil $out/gates.il
+delete =A:blackbox
+read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v
+select -read $out/small_resets.sel
+dffunmap -srst-only
+select -clear
+synth_ecp5 -top $top -nowidelut -run map_ffs: -json $out/$top.json
 tee -q -o $out/stat.txt stat
 "
+rm -f "$out/gates.json" "$out/gates.il"
