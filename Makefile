@@ -12,7 +12,7 @@ RTL_FILES = $(sort $(wildcard rtl/common/*.v)) $(foreach u,$(UNITS),$(shell cat 
 SYNTH_FILES = $(RTL_FILES) rtl/top/clocks.v
 SIM_MODELS = $(sort $(wildcard sim/ecp5_*.v)) sim/clocks_sim.v
 
-.PHONY: all ci ci-steps lint unit top-test synth netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad model full pnr placement golden gate coverage rates bitstream clean
+.PHONY: all ci ci-steps lint unit top-test synth netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad model full pnr placement golden gate coverage fourstate rates bitstream clean
 
 all: ci
 
@@ -91,7 +91,7 @@ model:
 	$(MAKE) --no-print-directory -C model model BUILD=$(BUILD)
 
 # full-size runs, outside CI
-full: synth netcheck pincheck pnr placement gate coverage rates bitstream
+full: synth netcheck pincheck pnr placement gate coverage fourstate rates bitstream
 
 pnr: synth
 	@set -e; for s in $(SEEDS); do \
@@ -107,11 +107,14 @@ placement: pnr
 	    python3 scripts/placement_png.py $(BUILD)/pnr/seed$$s/placement.json $(BUILD)/pnr/seed$$s/placement.png; \
 	done
 
-gate:
+gate: synth
 	$(MAKE) --no-print-directory -C tests/top gate BUILD=$(BUILD)
 
 coverage:
 	$(MAKE) --no-print-directory -C tests/top coverage BUILD=$(BUILD)
+
+fourstate:
+	$(MAKE) --no-print-directory -C tests/fourstate fourstate
 
 rates:
 	$(MAKE) --no-print-directory -C tests/top rates BUILD=$(BUILD)

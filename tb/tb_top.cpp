@@ -3,6 +3,9 @@
 #include "scenarios.h"
 
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 #include <chrono>
 #include <cstdio>
@@ -138,6 +141,10 @@ int main(int argc, char** argv) {
                          hex(frame->bytes.data(), frame->bytes.size(), 4096).c_str());
         std::fclose(file);
     }
+#if VM_COVERAGE
+    // coverage build only, into coverage.dat of the working folder
+    bench.context->coveragep()->write();
+#endif
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }
