@@ -13,7 +13,7 @@ start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$netlist" --lpf "$root/constr/tap.lpf" \
     --seed "$seed" --placer static $floorplan ${PNR_OPTIONS:-} \
-    --post-route "$root/pnr/dump_placement.py" \
+    --pre-route "$root/pnr/dump_placement.py" --post-route "$root/pnr/dump_placement.py" \
     --report "$out/report.json" --textcfg "$out/tap_top.config" -l "$out/pnr.log" > "$out/stdout.txt" 2>&1 || status=$?
 echo "seed $seed: nextpnr exit $status after $(( $(date +%s) - start )) s" | tee "$out/status.txt"
 exit $status

@@ -24,7 +24,10 @@ Full-size runs are outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make full` | synthesis, place and route on four seeds, gate-level smoke test, coverage, rates, bitstreams |
+| `make full` | synthesis, place and route on four seeds, placement check, gate-level smoke test, coverage, four-state reset run, rates, bitstreams |
+| `make gate` | the smoke scenarios power_up and short_frames on the synthesized netlist |
+| `make coverage` | the smoke and full sets with Verilator line coverage, against 90 % |
+| `make fourstate` | the whole image in Icarus through the power-up reset, no unknown control output |
 | `make pnr SEEDS="1 2 3 4"` | place and route only |
 | `make model` | the Murphi models of the ordering and cell-ownership rules |
 
@@ -47,90 +50,120 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit 201e592 unless a run record says otherwise.
-`make ci` passed on that commit from a clean clone with an empty HOME in 36 min
-40 s: lint, 8 unit suites, synthesis (62,880 LUT4, 4,196 carry cells, 45,643
-flip-flops, 145 EBRs; 78,942 logic cells after packing, 94 % of the device),
-the netlist check (489 triplicated registers, 4,218 voted bits), the pin check,
-the pack, the four planted faults, and the top-level smoke set (81 passed, 0
-failed, 4 known failures).
+The figures below come from commit 37cfe01 unless a run record says otherwise.
+`make ci` passed on that commit from a clean clone with an empty HOME in 14 min
+31 s: lint, 8 unit suites, synthesis (72,856 logic cells after packing, 87 % of
+the device, 45,058 flip-flops, 153 EBRs), the netlist check (477 triplicated
+registers, 3,661 voted bits, 19 ECC RAMs) and its rejection of a netlist without
+keep attributes, the pin check and its rejection of a bad LPF, the pack, the
+four planted faults, and the top-level smoke and model sets (19 scenarios, none
+failed).
+
 Every unit is built at full size and passes its unit tests. The top-level
 testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
-model and the SPI host, and checks both outputs against the reference model
-frame by frame. Four of its smoke scenarios fail on a data-corruption bug that is
-not yet found, and they are listed below. The image does not yet meet timing, and
-no place and route has finished.
+model, the SPI host and a synchronizer model that resolves changing bits late at
+random, and checks both outputs against the reference model frame by frame. At
+29b9b45, whose RTL and bench are those of 37cfe01, every scenario of the smoke,
+model and full sets passed: 124 tests, 0 failed, no known failures
+(`runs/2026-12-21-top-bench.md` has the failure that was found and fixed on the
+way). No place and route of the whole image has finished
+(`runs/2026-12-21-pnr-second.md`), so timing is open.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Eight tap ports, lookup, shared buffer, ordered merge, two egress ports, register bus, timebase at full size | built, unit tests pass | `make unit` |
-| Self-checking top-level testbench, short frames, errors, drift, resets | runs; 4 scenarios fail | `tests/top/known_failures.txt` |
-| Triplicated control state with a voter per copy, kept through synthesis | met | `make netcheck`, rejects a netlist without keep (`make netcheck-bad`) |
-| SECDED on every RAM word | met, with the exceptions listed below | netlist check of every ECC RAM's width |
-| Scrubbing of every RAM | the egress FIFOs check but do not write back | known issues, item 6 |
+| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 124 passed, 0 failed | `make top-test`, `python3 tests/top/run_tests.py full` |
+| Model counterexamples as executable tests | met, 8 scenarios pass | set `model`, `doc/models.rst` |
+| Triplicated control state with a voter per copy, kept through synthesis | met for every `tmr_reg`; the start rings and the copy engine's cell RAMs are voted copies the check does not see | `make netcheck`, `make netcheck-bad`; known issues, item 6 |
+| SECDED on every RAM word | not met for the ingress key record | known issues, item 5 |
+| Scrubbing of every RAM | not met for the egress FIFOs and several small RAMs | known issues, item 7 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
-| Packs for LFE5U-85F-8BG381C | met | `make pack` |
-| Every clock meets timing on the committed seed and one other | open | known issues, item 2 |
-| Copies kept apart in placement | floorplan written, not yet shown on a routed design | known issues, item 3 |
+| Packs for LFE5U-85F-8BG381C | met, 87 % of the logic cells | `make pack` |
+| Every clock meets timing on the committed seed and one other, hold too | not met | known issues, items 1 and 2 |
+| Copies kept apart in placement | floorplan written, not shown on a routed design | known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error | `make model`, `runs/model-2026-12-21.md` |
 | Planted faults caught by the checks | 4 rows, each caught | `tests/planted.tsv`, `make planted` |
+| Four-state reset run of the whole image | met | `make fourstate` |
+| Gate-level smoke, 90 % line coverage | run on an earlier commit, passing | known issues, item 9 |
+| Rates, bitstream | not run | known issues, item 9 |
 
 Unit sizes out of context are in `runs/2026-12-21-units.md`.
 
 ## Known issues
 
-1. The top-level scenarios errors, reset_rx3, reset_core and fault_sample fail.
-   After about 1 ms of traffic an 8-byte data word of a kept frame is replaced by
-   a header word of another port's frame, and the flow lookup counts
-   uncorrectable words under traffic with none injected. The cause is not yet
-   found. The scenarios run in CI and are reported as known failures.
-2. Timing is not met. Out of context, the shared buffer reaches 108.7 MHz, the
-   flow lookup's sram_clk 136 to 161 MHz over three seeds (150 MHz needed), the
-   ingress rx_clk 145.7 MHz and the egress tx_clk 133.6 MHz against the
-   one-third margins. The first full place and route, of an earlier snapshot at
-   96 % of the device's logic cells, had not finished when this landed
-   (`runs/2026-12-21-pnr-first.md`).
+1. Timing is not met. Out of context the shared buffer reaches 94.1 to 107.2
+   MHz against the 113 MHz aim (85 MHz needed), limited by the EBR
+   clock-to-output into the data RAM's row multiplexer and by the free-list
+   allocator loop; the ingress rx_clk 149.5 to 153.9 MHz and the egress tx_clk
+   133.6 MHz against 166 (125 needed). No place and route of the whole image
+   has finished. The static and heap placers stayed in strict legalisation for
+   over an hour at 93 % and at 84 % of the logic cells. After the reset folding
+   of 288afc2 one seed left legalisation after about 25 minutes but had not
+   reached routing when this landed (`runs/2026-12-21-pnr-second.md`). No routed
+   timing exists.
+2. nextpnr has no hold analysis for the ECP5, and no project check replaces it
+   yet. Hold is not reported.
 3. The placement check (copies in their own column stripes, no slice holding two
    copies) has not run on a routed design, because no routing has finished.
-4. The image needs about 79,000 logic cells by the unit figures, 94 % of the
-   device, against the requirements' estimate of 49,700 LUTs. The shared buffer
-   (19,999, with no area pass yet) and the eight ingress ports (3,831 each) are
-   the largest.
-5. nextpnr has no hold analysis for the ECP5, and no project check replaces it
-   yet. Hold is not reported.
-6. The egress FIFOs are checked and counted by the scrub but never written back,
-   because a write-back port doubles their EBRs. Every word is read within about
-   65 us of being written. The flow lookup's request queue is a SECDED
-   distributed RAM that is corrected on read but not scrubbed, since each word
-   lives under a microsecond.
-7. The gate-level smoke test, line coverage, the rate runs, the four-state reset
-   run of the whole image and the bitstream pack have not been run. `make full`
-   names them; the gate, coverage and rates targets are not written yet.
-8. The SRAM clock leaves edge-aligned with the address and data, so hold at the
-   SRAM rests on the board (the specification's budget shows -0.8 ns); the
-   controller has no idle cycle at a change of bus direction.
-9. The table sweep overrun event (lookup event 8) has no counter in the register
-   map.
-10. An uncorrectable merge-queue word drops its descriptor without the buffer
-    rebuild that the specification requires, so that frame's cells leak.
-11. The review table's tests for findings 1 (synchronizer model with random bit
-    mixes), 9 (double-bit injection in an ingress header, buffer data and the
-    egress FIFO at top level) and 11 (latency distribution) are not written.
-12. CI takes 37 minutes against its twenty-minute aim, mainly synthesis of the
-    whole design (about 15 minutes) and the top-level build and smoke set
-    (about 10 minutes).
+4. The image packs to 72,856 logic cells, 87 % of the device, against the
+   requirements' estimate of 49,700 LUTs. The eight ingress ports (3,196 each)
+   and the shared buffer (16,534) are the largest. Voters and their mismatch
+   detection cost about 4.3 LUTs per triplicated bit, and the netlist has 3,661
+   voted bits. A further 2,530 cells come from folding the synchronous clears of
+   small reset nets into logic, which nextpnr needs because the eight
+   flip-flops of a logic tile share one LSR net
+   (`runs/2026-12-21-pnr-second.md`).
+5. The ingress key record (a 128 x 8 block RAM per port) has no SECDED, no scrub
+   and no count, so a flipped key byte changes one frame's verdict, nearly
+   always to DEFAULT_ACTION. The netlist check only checks the ECC RAM
+   primitives and did not flag it.
+6. The start rings and the copy engine's per-copy cell RAMs are voted copies in
+   distributed RAM. Their flips are masked but not counted in VOTER_ERRORS, and
+   the netlist check, the stripe constraints and the placement check do not see
+   their copies.
+7. The egress FIFOs have no scrub; a word is checked only when the transmitter
+   reads it, within about 65 us of its write, because a write-back port doubles
+   their EBRs. The lookup request queue, the descriptor templates, the start
+   rings, the cell RAMs and the key records are not scrubbed either.
+8. The ingress stamp, the shared buffer's descriptor template (stamp, stored
+   length, kinds), the descriptor's first cell and error bit and the cell on its
+   way to the link RAM are held as SECDED data in plain registers, where the
+   architecture counts stamps, lengths and cell pointers as control state.
+   Triplicating the template alone measured 19,639 LUTs against 16,663.
+9. The rate runs and the bitstream pack have not been run, and `make full`
+   stops at `rates`, which has no target yet. Line coverage (`make coverage`)
+   measured 97.48 % of the 913 coverage points that Verilator places in rtl/,
+   over the smoke and full sets, and the gate-level run (`make gate`) passed
+   power_up and short_frames on the synthesized netlist in 44 minutes; both ran
+   on commit 625f2d9, before the later fixes and area passes, and Verilator's
+   points are not every source line. The netlist run uses the project's own
+   models of the block RAM and PLL, which follow Yosys's mapping rather than the
+   silicon. The four-state reset run (`make fourstate`) passes on 37cfe01 in
+   31 s.
+10. The SRAM clock leaves edge-aligned with the address and data, so hold at the
+    SRAM rests on the board (the specification's budget shows -0.8 ns); the
+    controller has no idle cycle at a change of bus direction.
+11. The table sweep overrun event (lookup event 8) has no counter in the register
+    map.
+12. The review table's tests for findings 9 (double-bit injection in an ingress
+    header, buffer data of a truncated frame and the egress FIFO at top level),
+    11 (latency distribution of uncongested frames), 12 (eight longest frames
+    committing together) and 13 (upsets in the reset synchronizers) are not
+    written; findings 15 and 16 have unit tests only.
 13. The installed ecpmulti stops on one input with a golden image, so the flash
     layout carries the golden bitstream twice. The fallback has not been run on
     a device.
-14. The shared buffer keeps each port's stamp, stored length and kinds as a
-    SECDED descriptor template in distributed RAM rather than in triplicated
-    registers, because they only ride along to the descriptor; the architecture
-    counts stamps and lengths as control state. Triplicating them measured 19,639
-    LUTs against 16,663.
-15. After a buffer rebuild the free list hands out cells 0 to 2,559 from a
-    counter instead of refilling its RAM, which departs from the model's rebuild
-    decision; the model has not been rerun with this rule.
-16. The shared buffer does not finish placement with `scripts/ooc.sh`
-    (the static placer stays at 36 % EBR overlap with 94 EBRs); with the
-    heap placer it reaches 99.2 and 104.2 MHz on two seeds, limited by the EBR
-    clock-to-output and the multiplexer across the data RAM banks.
+14. After a buffer rebuild the free list hands out cells 0 to 2,559 from a
+    counter and reports 2,560 free at once, where the model's rebuild decision
+    refills the RAM and counts only refilled cells; the model has not been rerun
+    with this rule.
+15. The top-level bench's synchronizer model lets any bit that changed since the
+    last edge resolve late, so it also makes values a real synchronizer cannot
+    (the core's timebase steps back one count in about 7 % of core cycles). The
+    design is checked against this superset. The model scenario
+    model_flush_decision predicts the core timebase by assuming it repeats its
+    steps every 17 cycles, which the model breaks; one seed came within one count
+    of a false failure.
+16. A damaged word that the scrub finds in an unused slot of the lookup ticket
+    RAM or a merge queue is counted again on every scrub pass until the slot is
+    rewritten, which inflates ECC_UNCORRECTABLE.

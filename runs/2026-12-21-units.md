@@ -43,6 +43,40 @@ By these figures the image needs about 79,000 logic cells, 94 % of the device's
 - The egress tx_clk path runs through the (72,64) decoder of the egress FIFO into
   its event register.
 
+## Second round
+
+A second round of timing and area passes followed on the three units that
+most limited the image. Figures are from `scripts/ooc.sh` and nextpnr seeds run
+side by side on the same netlist.
+
+| Unit | Logic cells before | after | FFs | EBRs | Fmax after | Commit |
+|---|---|---|---|---|---|---|
+| Ingress port (one of eight) | 3,873 | 3,196 | 2,800 | 5 | rx_clk 149.5 to 153.9, core_clk 127.5 to 128.8 over four runs | 9b64b8a |
+| Shared buffer | 19,999 | 16,534 | 6,386 | 94 | heap placer 94.1, 96.7, 107.2; static placer 99.8 on one seed, two seeds stay at EBR overlap | 29b9b45 |
+| Flow lookup | 7,451 | 7,476 | 5,252 | 4 | sram_clk 192.7 to 198.6, core_clk 120.6 to 134.2 over three seeds | 91d609a |
+
+In the ingress port most of the saving came from short sums. A carry chain
+costs about five logic cells more than its LUTs once packed, and the port had
+about 50 short increments, constant additions and compares on chains; written
+as gates they map to LUTs. The stamp is held as data with its share of the H0
+check bits instead of as a triplicated register, and the key record moved into
+a block RAM. In the shared buffer the copy engine's per-port contexts went from
+288 voted bits to 96, with each port's cell pointers in a per-copy distributed
+RAM, and the 8:1 beat multiplexer is built from wide-function primitives.
+
+The buffer still misses 113 MHz. Two of the three heap seeds are limited by the
+EBR clock-to-output (4.26 ns) and the route to the data RAM's 5:1 row
+multiplexer inside `ecc_ram`, the third by the free-list allocator loop (grant,
+pop, free-list advance, prefetch enable). The ingress rx_clk paths (6.5 to 6.7
+ns) run from a count voter through the word and store logic to the overflow
+register, and from the committed gray count through the ring read to the limit
+register.
+
+With both passes the image packs to 70,326 logic cells at 29b9b45, 84 % of the
+device against 93 % before, and to 72,856 (87 %) once synthesis folds the
+synchronous clears of small reset nets into logic (288afc2,
+`runs/2026-12-21-pnr-second.md`).
+
 ## Not run
 
 Hold was not analysed, because nextpnr has no hold analysis for the ECP5.

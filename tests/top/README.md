@@ -8,10 +8,12 @@ The testbench runs `tap_top` in Verilator with the behavioural clock module `sim
 |---|---|
 | `make -C tests/top build` | Verilates the design and builds `build/tb/tb_top` and `build/tb/selftest` |
 | `make -C tests/top lint` | Lints the simulation models alone and with the design under `-Wall`, and fails on any warning in the testbench C++ |
-| `make -C tests/top smoke` | The CI set: host hash tests, harness self-test and the smoke scenarios in one simulation |
-| `make -C tests/top full` | The smoke set and every other scenario, in three more simulations run two at a time |
+| `make -C tests/top smoke` | The CI set: host hash tests, harness self-test, the smoke scenarios in one simulation and the model set in another |
+| `make -C tests/top full` | The smoke and model sets and every other scenario, in three more simulations run two at a time |
+| `make -C tests/top coverage` | The smoke and full sets with Verilator line coverage, against 90 % of the rtl/ points |
+| `make -C tests/top gate` | power_up and short_frames on the synthesized netlist |
 
-`tests/top/tests.list` holds the commands of both sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`.
+`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set; the list is empty.
 
 A single simulation takes `--smoke`, `--full` or `--run a,b,c`, with `--seed N`. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
 
@@ -70,6 +72,7 @@ Register flips run one at a time during traffic, each followed by a read of the 
 | table_ecc | full | single and double bit errors in a flow entry |
 | idle | full | 3 ms without traffic, in which no unit counts an error |
 | faults_every_register | full | every triplicated register and 300 RAM words flipped |
+| model_flush_decision to model_clamp_release | model | the eight counterexamples of the Murphi models, one scenario each (`doc/models.rst`) |
 
 ## Limits
 
