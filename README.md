@@ -98,9 +98,9 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    133.6 MHz against 166 (125 needed). No place and route of the whole image
    has finished. The static and heap placers stayed in strict legalisation for
    over an hour at 93 % and at 84 % of the logic cells. After the reset folding
-   of 288afc2 one seed left legalisation after about 25 minutes but had not
-   reached routing when this landed (`runs/2026-12-21-pnr-second.md`). No routed
-   timing exists.
+   of 288afc2 one seed placed and was routing when this landed; the placer's
+   estimate was core_clk 55.1, sram_clk 60.8 and tx_clk 63.0 MHz
+   (`runs/2026-12-21-pnr-second.md`). No routed timing exists.
 2. nextpnr has no hold analysis for the ECP5, and no project check replaces it
    yet. Hold is not reported.
 3. The placement check (copies in their own column stripes, no slice holding two

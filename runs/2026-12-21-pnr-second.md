@@ -56,21 +56,38 @@ without a floorplan and seeds 2 and 3 with the stripes.
 
 | Seed | Floorplan | State when this record was written |
 |---|---|---|
-| 1 | none | left strict legalisation after about 25 minutes, in the annealing refinement |
-| 2 | stripes | in strict legalisation after 35 minutes |
-| 3 | stripes | in strict legalisation after 35 minutes |
+| 1 | none | placed (legalisation about 25 min, refinement 33 iterations), in router2's main loop |
+| 2 | stripes | in strict legalisation after 45 minutes |
+| 3 | stripes | in strict legalisation after 45 minutes |
 
 ```
 Info: Strict legalising 81605 cells...
 Info: HPWL after legalise: 902566.000000 (delta: 406336.593750)
-Info: Running simulated annealing placer for refinement.
-Info:   at iteration #1: temp = 0.000000, timing cost = 5294, wirelen = 900978
-Info:   at iteration #15: temp = 0.000000, timing cost = 5899, wirelen = 755282
+Info:   at iteration #33: temp = 0.000000, timing cost = 5621, wirelen = 747749
+Info: Running main router loop...
+Info:     iter=1 wires=1273334 overused=114602 overuse=134524 archfail=NA
+Info:     iter=2 wires=1318605 overused=71663 overuse=77074 archfail=NA
 ```
+
+The placer's estimate for seed 1 before routing, which routing only lowers:
+
+| Clock | Estimate | Target |
+|---|---|---|
+| core_clk | 55.14 MHz | 85 |
+| sram_clk | 60.80 MHz | 150 |
+| tx_clk | 63.03 MHz | 125 |
+| tap rx_clk 0 to 7 | 111.40 to 146.78 MHz (4, 5 and 6 below 125) | 125 |
+| monitor and capture receive clocks | 173.85 and 163.29 MHz | 125 |
+
+Against the first attempt's estimate on the 96 % netlist (core_clk 43.42,
+sram_clk 51.68, tx_clk 65.07 MHz, `runs/2026-12-21-pnr-first.md`) core_clk and
+sram_clk gained about a quarter and tx_clk lost 3 %. Without the floorplan the
+placer spreads each unit over the device, and the unit figures out of context
+(113 MHz and more for core_clk) are far away.
 
 This is the first whole-image placement of the project that left legalisation
 within the hour, so the reset folding removed the main obstacle for the
-unconstrained placement. No run had reached routing when the session's work
+unconstrained placement. No run had finished routing when the session's work
 landed, so there is no routed timing, no utilization after routing, no hold
 figure (nextpnr has none for the ECP5), no placement check and no placement
 picture: the placement dump ran only after routing. `pnr/run.sh` now dumps the
