@@ -130,8 +130,8 @@ First review
      - The egress FIFO is written 144 bits wide. A frame is uncongested with at
        most one frame ahead of it at release.
      - Full-length rate run reporting the latency of uncongested frames against
-       50 us.
-     - open
+       50 us (latency, rate set).
+     - passing
    * - 12
      - The release delay left 0.5 us for crossings and header reads, and one PLL
        cannot make 85 MHz.

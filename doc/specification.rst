@@ -1165,10 +1165,11 @@ most 18 bits wide per port, so the 36-bit answer queue takes two blocks.
 The lookup unit starts a sweep of all 524,288 flow entries every 150,000,000
 sram_clk cycles (1.000 s). A sweep reads each entry in SRAM slots that no request
 is waiting for and writes a corrected entry back unless the host wrote it in
-between. At full lookup load 35.7 % of the slots are idle, so the 1,048,576
-words take 1,048,576 / (150 M/s x 0.357) = 19.6 ms. A sweep that has not ended
-at the next tick runs on, and the next one starts when it ends. Lookup event 7
-counts completed sweeps.
+between. A slot counts as free only when no lookup is near, so at full lookup
+load the sweep gets about 5.9 % of the cycles, not all of the 35.7 % that are
+idle, and the 1,048,576 words take about 118 ms (rate scenario line_rate_64). A
+sweep that has not ended at the next tick runs on, and the next one starts when
+it ends. Lookup event 7 counts completed sweeps.
 
 An uncorrectable word is handled where it is read.
 

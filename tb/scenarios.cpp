@@ -27,6 +27,8 @@ bool have_free_probe = false;
 
 const char* const free_probe = "TOP.tap_top.buffer.reserve.available_q";
 
+}
+
 void fail(Bench& bench, const char* format, ...) __attribute__((format(printf, 2, 3)));
 void fail(Bench& bench, const char* format, ...) {
     char text[400];
@@ -57,14 +59,6 @@ std::string reset_probe(int domain) {
     return "TOP.tap_top.core_rst";
 }
 
-// counters that every scenario checks against the model
-struct Checkpoint {
-    Counters counters;
-    Expected expected;
-    int monitor = 0, capture = 0, cut = 0, monitor_lost = 0, capture_lost = 0;
-    uint64_t monitor_wire = 0, capture_wire = 0;
-};
-
 Checkpoint checkpoint(Bench& bench) {
     Checkpoint point;
     point.counters = bench.cached_counters();
@@ -79,15 +73,6 @@ Checkpoint checkpoint(Bench& bench) {
     point.capture_wire = bench.capture_sink.frames;
     return point;
 }
-
-struct Allow {
-    bool losses = false;          // frames may be lost somewhere after the MAC
-    uint32_t loose_ports = 0;     // ports whose counts a reset leaves open
-    bool lookup_errors = false;
-    bool cut_frames = false;
-    uint32_t congestion = 0;      // ports whose frames may meet congestion
-    std::array<uint32_t, 15> uncorrectable{};  // words each unit must count, all injected
-};
 
 // compares the counters gained since `start` with what the model expects
 Counters check_counters(Bench& bench, const Checkpoint& start, const Allow& allow) {
@@ -151,6 +136,8 @@ void settle(Bench& bench) {
     bench.drain();
     bench.finish_checks();
 }
+
+namespace {
 
 const std::vector<int> trunc_lengths = {64, 65, 68, 96, 128, 200, 256, 511, 1000, 1500, 1535, 1536};
 
@@ -1172,6 +1159,8 @@ int one_hot_port(uint64_t bits) {
     return -1;
 }
 
+}
+
 // every check of a model case goes through here; TB_NEGATE names checks to
 // invert ("all", a scenario, a check, or scenario.check), to show that each can fail
 std::string current_case;
@@ -1203,6 +1192,8 @@ void expect(Bench& bench, const char* check, bool ok, const char* format, ...) {
     va_end(args);
     fail(bench, "%scheck %s: %s", invert ? "negated " : "", check, text);
 }
+
+namespace {
 
 // the core clock, the timebase at each of its cycles, and what the merge did
 struct Trace {
@@ -2298,6 +2289,8 @@ std::vector<Scenario> scenarios() {
     for (int n = 0; n < taps; n++)
         if (n != 3)
             list.push_back({"reset_rx" + std::to_string(n), false, [n](Bench& bench) { domain_reset(bench, n); }});
+    for (const Scenario& scenario : rate_scenarios())
+        list.push_back(scenario);
     return list;
 }
 

@@ -11,7 +11,7 @@ MODELS := $(ROOT)/sim/clocks_sim.v $(sort $(wildcard $(ROOT)/sim/ecp5_*.v))
 CONFIG := $(ROOT)/tb/probes.vlt
 FLOWHASH := $(ROOT)/sw/flowhash/flowhash.cpp $(ROOT)/sw/flowhash/cuckoo.cpp
 HARNESS := $(addprefix $(ROOT)/tb/,frames.cpp model.cpp rgmii.cpp spi.cpp zbt_sram.cpp)
-TOP_CPP := $(HARNESS) $(FLOWHASH) $(addprefix $(ROOT)/tb/,bench.cpp fault.cpp traffic.cpp scenarios.cpp tb_top.cpp)
+TOP_CPP := $(HARNESS) $(FLOWHASH) $(addprefix $(ROOT)/tb/,bench.cpp fault.cpp traffic.cpp scenarios.cpp rates.cpp tb_top.cpp)
 HEADERS := $(wildcard $(ROOT)/tb/*.h) $(wildcard $(ROOT)/sw/flowhash/*.h)
 CXXFLAGS := -std=c++20 -Wall -Wextra -I$(ROOT)/tb -I$(ROOT)/sw/flowhash
 
@@ -25,7 +25,7 @@ VERILATOR_FLAGS := --cc --exe --build -j 2 --timing --top-module tap_top --pins-
 	-DTMR_FAULT -DSYNC_MIX -Wno-BLKANDNBLK -Wno-fatal -O3 -I$(ROOT)/rtl/common \
 	-CFLAGS "$(CXXFLAGS)" -LDFLAGS -pthread $(MODEL_OPT)
 
-.PHONY: all build lint selftest flowhash smoke full clean coverage coverage-build coverage-bad gate gate-build gate-netlist
+.PHONY: all build lint selftest flowhash smoke full rates clean coverage coverage-build coverage-bad gate gate-build gate-netlist
 all: build
 
 $(TB_BUILD)/tb_top: $(RTL) $(MODELS) $(CONFIG) $(TOP_CPP) $(HEADERS)
@@ -58,6 +58,10 @@ smoke: build flowhash
 full: build flowhash
 	cd $(ROOT) && python3 tests/top/run_tests.py full
 
+# full-length rate runs, outside CI
+rates: build
+	cd $(ROOT) && python3 tests/top/run_tests.py rates
+
 # line coverage of rtl/, in its own build with its own runs
 COVERAGE_BUILD ?= $(ROOT)/build/tb-coverage
 COVERAGE_SETS ?= smoke full
@@ -88,7 +92,7 @@ GATE_THREADS ?= 2
 YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
 CELLS := $(YOSYS_SHARE)/ecp5
 GATE_MODELS := $(ROOT)/tests/gate/ecp5_dp16kd.v $(ROOT)/tests/gate/ecp5_ehxplll.v $(sort $(wildcard $(ROOT)/sim/ecp5_*.v))
-GATE_CPP := $(HARNESS) $(FLOWHASH) $(addprefix $(ROOT)/tb/,bench.cpp gate_fault.cpp traffic.cpp scenarios.cpp tb_top.cpp)
+GATE_CPP := $(HARNESS) $(FLOWHASH) $(addprefix $(ROOT)/tb/,bench.cpp gate_fault.cpp traffic.cpp scenarios.cpp rates.cpp tb_top.cpp)
 
 # The project's block RAM and PLL models come first, because the installed
 # library declares DP16KD as an empty black box and Verilator keeps the first

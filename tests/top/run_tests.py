@@ -13,7 +13,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 LOGS = os.path.join(ROOT, "build", "tb", "logs")
-TIMEOUT = {"smoke": 1500, "full": 14400, "model": 900}
+TIMEOUT = {"smoke": 1500, "full": 14400, "model": 900, "rates": 3600}
 
 
 def known_failures():

@@ -10,12 +10,13 @@ The testbench runs `tap_top` in Verilator with the behavioural clock module `sim
 | `make -C tests/top lint` | Lints the simulation models alone and with the design under `-Wall`, and fails on any warning in the testbench C++ |
 | `make -C tests/top smoke` | The CI set: host hash tests, harness self-test, the smoke scenarios in one simulation and the model set in another |
 | `make -C tests/top full` | The smoke and model sets and every other scenario, in three more simulations run two at a time |
+| `make -C tests/top rates` | The rate set outside CI, in two simulations side by side (see Rates) |
 | `make -C tests/top coverage` | The smoke and full sets with Verilator line coverage, against 90 % of the rtl/ points |
 | `make -C tests/top gate` | power_up and short_frames on the synthesized netlist |
 
 `tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set; the list is empty.
 
-A single simulation takes `--smoke`, `--full` or `--run a,b,c`, with `--seed N`. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
+A single simulation takes `--smoke`, `--full` (every scenario, the rate scenarios too) or `--run a,b,c`, with `--seed N`. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
 
 The model is about 50 MB of generated C++. Its one-time code is compiled at `-O0` and the rest at `-O1`, which builds in about five minutes on two cores and runs as fast as `-O2`. The power-up clear of the flow table takes 7.3 ms of simulated time, about two minutes, so every simulation runs its scenarios one after another after a single power-up.
 
@@ -73,7 +74,39 @@ Register flips run one at a time during traffic, each followed by a read of the 
 | idle | full | 3 ms without traffic, in which no unit counts an error |
 | faults_every_register | full | every triplicated register and 300 RAM words flipped |
 | model_flush_decision to model_clamp_release | model | the eight counterexamples of the Murphi models, one scenario each (`doc/models.rst`) |
+| line_rate_64, line_rate_65 | rates | eight ports at line rate with minimum frames, every stage keeping up |
+| output_rate | rates | both outputs at line rate while backlogged, with 64 and 1,536-byte frames |
+| latency | rates | latency distribution of uncongested frames against 50 us |
+| silent_port | rates | a tap clock stopping mid-frame is flagged and holds nothing back |
+
+## Rates
+
+The rate scenarios (`tb/rates.cpp`) measure the specification's rates on the whole design and check each figure against a bar. A watcher records at every rising core_clk edge the lookup unit's header takes, the descriptors that the copy engine writes (stamp and stored length) and the merge's releases with their port. Header takes and descriptors are matched to the frames in each port's order, and releases to the frames in each output's order. The lag of a release is `now` minus the frame's stamp minus RELEASE_DELAY. The SRAM model's accesses are split into the words of the scenario's flow buckets, which only lookups read, and the rest, which is the table sweep. Each bar is a named check that `TB_NEGATE` inverts, and each scenario prints its figures on one or two lines.
+
+In the line-rate scenarios every port sends back-to-back frames of one size with 12-byte gaps, 8 ms at one kept frame in 16 and then a burst of kept frames. The steady phase loads the monitor to half its line rate and the capture port to about 7 %, so the outputs never limit the input path, and every frame is stamped, parsed and looked up. The outputs carry at most one port's worth of minimum frames, so the copy engine and the merge see the full eight-port rate only in the burst. Its length (200 frames per port of 64 bytes, 120 of 65) keeps the monitor queue and the buffer below the admission thresholds of 1,824 entries and 2,112 cells while the monitor drains them. Frames are 64 bytes, or 65 bytes, which need three beats each.
+
+The bar on the merge follows from one decision per five core cycles. Eight heads that fall due together leave within the decision under way and eight more, 45 core cycles or 67 counts. The header take must fall within the release delay's allowance from the last FCS byte through the lookup (512.0 + 35.3 + 94.1 + 701.2 ns). A stamp may lag the timebase at the SFD by up to two counts, so the stamps of all kept frames, set against their SFD times, must spread over less than three counts. A descriptor must be written 10 core cycles before its frame falls due.
+
+The output scenario offers quarantined frames on all eight ports at line rate, which fills both output queues, with congestion drops. A frame counts as backlogged when it was released at least 2 us before the frame ahead of it ended. Its share of line rate is its bytes plus 8 of preamble and 12 of gap, over the TXC cycles since the frame ahead ended.
+
+Latency runs from a frame's SFD on the tap port to the end of its last byte on the output. A frame is uncongested when at most one frame released before it is still queued or leaving at its release. The latency scenario runs 100 rounds of 110 us, each with 60 us of mixed traffic (64 to 1,536 bytes, one frame in four kept) on every port and then two 1,536-byte frames on two ports with SFDs within one clock period. The second of these is the specification's worst uncongested case. This is the full-length run that the design review names for its finding 11.
+
+In the silent-port scenario the clock of port 5 stops 150 ns into a frame and returns 100 us later, while the other ports carry mixed traffic. The LED of a missing tap clock follows the STATUS bits one core cycle later and times the flag. Frames of the other ports that are released while the port is silent must leave the merge within the same 67 counts of their due time as with every port running.
+
+| Scenario | Drives | Bars | Measured |
+|---|---|---|---|
+| line_rate_64 | eight ports, 64-byte frames at line rate | no frame lost or dropped, header taken within 1,342.6 ns of the last byte, lookups and the budget's sweep and host terms at most 70 % of SRAM cycles, a whole table sweep within 1 s, stamp spread below 3 counts, descriptor 10 cycles before due, release at most 67 counts past due | 11.90 M frames/s in and 11.90 M headers/s taken over 7.9 ms, 96,832 frames committed and looked up, none dropped. Header taken 654 to 945 ns after the last byte. Lookups 63.49 % of SRAM cycles, 64.37 % with the other terms. Sweep 5.94 %, a whole table in 118 ms. Burst of 1,600 frames at 11.91 M/s, descriptors 1.39 to 2.04 us after the last byte, merge 11.91 M releases/s (70.1 % of its decisions), at most 53 counts past due. Stamp spread 2.00 counts |
+| line_rate_65 | eight ports, 65-byte frames at line rate | as line_rate_64 | 11.76 M frames/s over 7.9 ms, header taken 651 to 937 ns after the last byte. Lookups 62.75 %, 63.62 % with the other terms. Sweep 5.87 %, a whole table in 119 ms. Burst of 960 frames at 11.78 M/s, descriptors 1.49 to 2.13 us after the last byte, merge 11.78 M releases/s (69.3 %), at most 54 counts past due. Stamp spread 2.00 counts |
+| output_rate | quarantined frames of 64 and 1,536 bytes on eight ports, both outputs backlogged | 100 % of line rate on both outputs, every backlogged gap 12 bytes, at least 1,000 and 60 frames measured | 64 bytes: 100.0000 % on both outputs over 2,476 backlogged frames, 1,121 congestion drops. 1,536 bytes: 100.0000 % on both over 95 frames |
+| latency | mixed traffic and longest frames in pairs, 11 ms | uncongested frames within 50 us, at least 800 of them and 50 worst-case pairs | 1,490 uncongested frames: median 21.36 us, 99th percentile 45.01 us, maximum 45.03 us. 144 worst-case pairs, at most 45.03 us. 335 congested frames, at most 57.62 us |
+| silent_port | tap 5 silent for 100 us mid-frame | flagged within 1 us, other ports released at most 67 counts past due, uncongested frames within 50 us | flagged 0.19 us after the clock stopped, cleared 0.86 us after it returned. 15 frames of other ports released while it was silent, at most 9 counts past due. 84 uncongested frames, at most 42.11 us |
+
+The figures come from `make -C tests/top rates` on commit f61c8e9 with the rate set added, which passed 7 of 7 in 9 minutes 20 seconds on two cores. The simulations were `build/tb/tb_top --seed 11 --run line_rate_64,line_rate_65,silent_port` (423 s) and `build/tb/tb_top --seed 12 --run output_rate,latency` (560 s). The scenarios are deterministic for a seed.
+
+Two figures differ from the specification's derivations without missing a bar. The table sweep reads only in SRAM cycles with no lookup near, so at full lookup load it takes about 5.9 % of the cycles (8.9 M words/s) and leaves about 30 % idle. A whole sweep then takes about 118 ms, where the specification's memories and scrubbing section estimates 19.6 ms from every idle slot. The bar is one sweep per second. The slowest uncongested frame took 45.03 us, 0.14 us more than the specification's latency total of 44.89 us. The measured figure ends with the TXC edge after the last byte, 8 ns later than the byte itself.
+
+Every check was seen to fail. `TB_NEGATE=all make -C tests/top rates` inverts every named check, and the set then fails with each check reported. A scratch build with bad inputs failed as follows: 0.1 % of the steady frames with a bad FCS (accepted), CELL_RESERVE raised to 2,000 during the burst, which turns 845 kept frames into congestion drops (stamped, copied, merged), the monitor's egress_ready forced low for 3 us in every 10 us and for 50 us in every 80 us (monitor_64 at 96.20 %, monitor_1536 at 94.39 %, the capture checks passing), RELEASE_DELAY raised to 4,500 counts (uncongested, 62.33 us), and a tap clock left running (flagged). In the same build the bars of looked_up, sram_load, sweep, stamped, copied, merged and passed were moved so that the measured figures missed them, and each failed.
 
 ## Limits
 
-The testbench does not exercise MDIO, the golden image, the LEDs, the 10 MHz loss, a tap clock that stops, or double-bit errors in on-chip RAMs. Stamps are not compared with the timebase, only the order they produce. Rates and the latency distribution of the specification's full-length runs are not measured here.
+The testbench does not exercise MDIO, the golden image, the LEDs other than the missing-clock LED, the 10 MHz loss, or double-bit errors in on-chip RAMs. Outside the line-rate scenarios stamps are not compared with the timebase, only the order they produce. The copy engine and the merge carry the eight-port rate of minimum frames only for a burst of about 100 us, because the outputs drain one port's worth.
