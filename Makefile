@@ -12,7 +12,7 @@ RTL_FILES = $(sort $(wildcard rtl/common/*.v)) $(foreach u,$(UNITS),$(shell cat 
 SYNTH_FILES = $(RTL_FILES) rtl/top/clocks.v
 SIM_MODELS = $(sort $(wildcard sim/ecp5_*.v)) sim/clocks_sim.v
 
-.PHONY: all ci ci-steps lint unit top-test synth netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad model full pnr placement golden gate coverage fourstate rates bitstream clean
+.PHONY: all ci ci-steps lint unit top-test synth netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad holdcheck-bad model full pnr placement golden gate coverage fourstate rates bitstream clean
 
 all: ci
 
@@ -21,7 +21,7 @@ all: ci
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=target ci-steps
 
-ci-steps: lint unit synth netcheck netcheck-bad pincheck pincheck-bad pack planted top-test
+ci-steps: lint unit synth netcheck netcheck-bad pincheck pincheck-bad holdcheck-bad pack planted top-test
 
 $(BUILD)/synth.f: FORCE
 	@mkdir -p $(BUILD)
@@ -81,6 +81,13 @@ pincheck-bad: synth
 	    echo "pincheck-bad: FAIL: the check passed a bad LPF"; exit 1; \
 	else tail -4 $(BUILD)/pincheck-bad.txt; echo "pincheck-bad: PASS: the check rejected it"; fi
 
+# the hold check must pass a clean report and fail one with a short path
+holdcheck-bad:
+	python3 scripts/hold_check.py tests/cases/hold_report_good.json > /dev/null
+	@if python3 scripts/hold_check.py tests/cases/hold_report_bad.json > $(BUILD)/holdcheck-bad.txt; then \
+	    echo "holdcheck-bad: FAIL: the check passed a hold violation"; exit 1; \
+	else tail -2 $(BUILD)/holdcheck-bad.txt; echo "holdcheck-bad: PASS: the check rejected it"; fi
+
 pack: synth
 	scripts/stage.sh pack $(STAMPS) "$(BUILD)/syn/tap_top.json constr/tap.lpf" \
 	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/syn/tap_top.json \
@@ -101,11 +108,13 @@ pnr: synth
 	python3 pnr/summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) > $(BUILD)/pnr/summary.txt
 	cat $(BUILD)/pnr/summary.txt
 
+# every seed is checked and drawn before the target fails
 placement: pnr
-	@set -e; for s in $(SEEDS); do \
-	    python3 scripts/placement_check.py $(BUILD)/pnr/seed$$s/placement.json --regions $(BUILD)/pnr/seed$$s/regions.json; \
-	    python3 scripts/placement_png.py $(BUILD)/pnr/seed$$s/placement.json $(BUILD)/pnr/seed$$s/placement.png; \
-	done
+	@status=0; for s in $(SEEDS); do \
+	    python3 scripts/hold_check.py $(BUILD)/pnr/seed$$s/report.json || status=1; \
+	    python3 scripts/placement_check.py $(BUILD)/pnr/seed$$s/placement.json --regions $(BUILD)/pnr/seed$$s/regions.json || status=1; \
+	    python3 scripts/placement_png.py $(BUILD)/pnr/seed$$s/placement.json $(BUILD)/pnr/seed$$s/placement.png || status=1; \
+	done; exit $$status
 
 gate: synth
 	$(MAKE) --no-print-directory -C tests/top gate BUILD=$(BUILD)

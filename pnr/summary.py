@@ -8,6 +8,27 @@ import sys
 UTILIZATION = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "EHXPLLL", "DCCA", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC"]
 
 
+def worst_paths(report):
+    # one line per clock: logic and routing shares, levels, span and both ends
+    if not os.path.exists(report):
+        return ["  no report.json, so no worst paths"]
+    lines = []
+    for path in json.load(open(report)).get("critical_paths", []):
+        segments = path["path"]
+        if not segments:
+            continue
+        routing = sum(x["delay"] for x in segments if x["type"] == "routing")
+        total = sum(x["delay"] for x in segments)
+        levels = sum(1 for x in segments if x["type"] == "logic")
+        xs = [x["to"]["loc"][0] for x in segments]
+        ys = [x["to"]["loc"][1] for x in segments]
+        start, end = segments[0]["from"], segments[-1]["to"]
+        lines.append(f"  {path['from']} -> {path['to']}: {total:.2f} ns, routing {routing:.2f} ns, "
+                     f"{levels} cells, span {max(xs) - min(xs)} x {max(ys) - min(ys)} tiles, "
+                     f"{start['cell']} -> {end['cell']}.{end['port']}")
+    return lines
+
+
 def seed_summary(folder):
     log = os.path.join(folder, "pnr.log")
     status = open(os.path.join(folder, "status.txt")).read().strip() if os.path.exists(os.path.join(folder, "status.txt")) else "no status"
@@ -26,6 +47,7 @@ def seed_summary(folder):
     for clock, (achieved, target, verdict) in sorted(clocks.items()):
         lines.append(f"  {clock:40s} {achieved:8.2f} MHz  target {target:7.2f}  {verdict}")
     lines.append("  " + ", ".join(f"{k} {used[k][0]}/{used[k][1]}" for k in UTILIZATION if k in used))
+    lines += worst_paths(os.path.join(folder, "report.json"))
     met = bool(clocks) and all(v[2] == "PASS" for v in clocks.values()) and "exit 0 " in status
     return met, lines
 
