@@ -48,7 +48,7 @@ def seed_summary(folder):
         lines.append(f"  {clock:40s} {achieved:8.2f} MHz  target {target:7.2f}  {verdict}")
     lines.append("  " + ", ".join(f"{k} {used[k][0]}/{used[k][1]}" for k in UTILIZATION if k in used))
     lines += worst_paths(os.path.join(folder, "report.json"))
-    met = bool(clocks) and all(v[2] == "PASS" for v in clocks.values()) and "exit 0 " in status
+    met = bool(clocks) and all(v[2] == "PASS" for v in clocks.values()) and "routing exit 0 " in status
     return met, lines
 
 

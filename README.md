@@ -24,11 +24,12 @@ Full-size runs are outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make full` | synthesis, place and route on four seeds, placement check, gate-level smoke test, coverage, four-state reset run, rates, bitstreams |
+| `make full` | synthesis, place and route on four seeds, hold and placement checks, gate-level smoke test, coverage, four-state reset run, rates, bitstreams |
 | `make gate` | the smoke scenarios power_up and short_frames on the synthesized netlist |
 | `make coverage` | the smoke and full sets with Verilator line coverage, against 90 % |
 | `make fourstate` | the whole image in Icarus through the power-up reset, no unknown control output |
-| `make pnr SEEDS="1 2 3 4"` | place and route only |
+| `make rates` | full-length rate scenarios: line rate on eight ports, backlogged outputs, latency, a silent tap port |
+| `make pnr SEEDS="1 2 3 4"` | placement, then routing of the placed design (`pnr/run.sh`, router1 unless `ROUTER` names another) |
 | `make model` | the Murphi models of the ordering and cell-ownership rules |
 
 Build products go to `build/`, which may be a link to a cache folder. A stage is
@@ -50,14 +51,14 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit 37cfe01 unless a run record says otherwise.
-`make ci` passed on that commit from a clean clone with an empty HOME in 14 min
-31 s: lint, 8 unit suites, synthesis (72,856 logic cells after packing, 87 % of
+The figures below come from commit c17ef19 unless a run record says otherwise.
+`make ci` passed on that commit from a clean clone with an empty HOME in 11 min
+18 s: lint, 8 unit suites, synthesis (72,856 logic cells after packing, 87 % of
 the device, 45,058 flip-flops, 153 EBRs), the netlist check (477 triplicated
 registers, 3,661 voted bits, 19 ECC RAMs) and its rejection of a netlist without
-keep attributes, the pin check and its rejection of a bad LPF, the pack, the
-four planted faults, and the top-level smoke and model sets (19 scenarios, none
-failed).
+keep attributes, the pin check and its rejection of a bad LPF, the hold check's
+rejection of a report with a short path, the pack, the four planted faults, and
+the top-level smoke and model sets (19 scenarios, none failed).
 
 Every unit is built at full size and passes its unit tests. The top-level
 testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
@@ -66,8 +67,11 @@ random, and checks both outputs against the reference model frame by frame. At
 29b9b45, whose RTL and bench are those of 37cfe01, every scenario of the smoke,
 model and full sets passed: 124 tests, 0 failed, no known failures
 (`runs/2026-12-21-top-bench.md` has the failure that was found and fixed on the
-way). No place and route of the whole image has finished
-(`runs/2026-12-21-pnr-second.md`), so timing is open.
+way). The rate set (`make rates`) passed 7 of 7 on c17ef19's RTL and bench:
+eight ports at line rate with 64 and 65-byte frames, both outputs at line rate
+while backlogged, the latency of uncongested frames (maximum 45.03 us, bar 50 us)
+and a silent tap port (`tests/top/README.md`, Rates). No place and route of the
+whole image has finished (`runs/2026-12-21-pnr-third.md`), so timing is open.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -79,13 +83,14 @@ way). No place and route of the whole image has finished
 | Scrubbing of every RAM | not met for the egress FIFOs and several small RAMs | known issues, item 7 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Packs for LFE5U-85F-8BG381C | met, 87 % of the logic cells | `make pack` |
-| Every clock meets timing on the committed seed and one other, hold too | not met | known issues, items 1 and 2 |
-| Copies kept apart in placement | floorplan written, not shown on a routed design | known issues, item 3 |
+| Every clock meets timing on the committed seed and one other, hold too | not met, no routing finished | known issues, items 1 and 2 |
+| Copies kept apart in placement | not met, the floorplanned placement does not legalise | known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error | `make model`, `runs/model-2026-12-21.md` |
 | Planted faults caught by the checks | 4 rows, each caught | `tests/planted.tsv`, `make planted` |
 | Four-state reset run of the whole image | met | `make fourstate` |
 | Gate-level smoke, 90 % line coverage | run on an earlier commit, passing | known issues, item 9 |
-| Rates, bitstream | not run | known issues, item 9 |
+| Rates | met, 7 of 7 | `make rates`, `tests/top/README.md` |
+| Bitstream | not run, no routed design | known issues, item 9 |
 
 Unit sizes out of context are in `runs/2026-12-21-units.md`.
 
@@ -96,15 +101,23 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    clock-to-output into the data RAM's row multiplexer and by the free-list
    allocator loop; the ingress rx_clk 149.5 to 153.9 MHz and the egress tx_clk
    133.6 MHz against 166 (125 needed). No place and route of the whole image
-   has finished. The static and heap placers stayed in strict legalisation for
-   over an hour at 93 % and at 84 % of the logic cells. After the reset folding
-   of 288afc2 one seed placed and was routing when this landed; the placer's
-   estimate was core_clk 55.1, sram_clk 60.8 and tx_clk 63.0 MHz
-   (`runs/2026-12-21-pnr-second.md`). No routed timing exists.
-2. nextpnr has no hold analysis for the ECP5, and no project check replaces it
-   yet. Hold is not reported.
-3. The placement check (copies in their own column stripes, no slice holding two
-   copies) has not run on a routed design, because no routing has finished.
+   has finished. Since the reset folding of 288afc2 the static placer places
+   the image without a floorplan in 30 to 40 minutes, but at 87 % of the logic
+   cells router2 stops converging after seven to nine iterations on every
+   placement, and router1 still had 72,555 of 306,762 arcs to route after
+   1 h 30 min, slowing to 10 arcs per second, when the work had to land. The
+   placer's estimate is core_clk 56.1, sram_clk 66.3 to 101.9 and tx_clk 71.7
+   to 73.7 MHz (`runs/2026-12-21-pnr-third.md`). No routed timing exists.
+2. nextpnr computes no hold figure for the ECP5. `scripts/hold_check.py`
+   compares the least arrival of every clocked endpoint in the detailed timing
+   report with the database hold time plus an assumed 0.3 ns clock skew
+   allowance. It passed two units out of context with 0.107 ns to spare and
+   fails one of them at a 0.5 ns allowance, so the verdict rests on the assumed
+   skew. It has not run on the whole image, because no routing finished.
+3. Copies are not kept apart in placement. With the column stripes of
+   `pnr/floorplan.py` the static placer stays in strict legalisation (about
+   55 minutes before it was stopped), and without them 2,507 slices hold cells
+   of two copies (`scripts/placement_check.py` on seed 5).
 4. The image packs to 72,856 logic cells, 87 % of the device, against the
    requirements' estimate of 49,700 LUTs. The eight ingress ports (3,196 each)
    and the shared buffer (16,534) are the largest. Voters and their mismatch
@@ -130,8 +143,7 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    way to the link RAM are held as SECDED data in plain registers, where the
    architecture counts stamps, lengths and cell pointers as control state.
    Triplicating the template alone measured 19,639 LUTs against 16,663.
-9. The rate runs and the bitstream pack have not been run, and `make full`
-   stops at `rates`, which has no target yet. Line coverage (`make coverage`)
+9. The bitstream pack has not run, because no routing finished. Line coverage (`make coverage`)
    measured 97.48 % of the 913 coverage points that Verilator places in rtl/,
    over the smoke and full sets, and the gate-level run (`make gate`) passed
    power_up and short_frames on the synthesized netlist in 44 minutes; both ran
@@ -147,8 +159,7 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
     map.
 12. The review table's tests for findings 9 (double-bit injection in an ingress
     header, buffer data of a truncated frame and the egress FIFO at top level),
-    11 (latency distribution of uncongested frames), 12 (eight longest frames
-    committing together) and 13 (upsets in the reset synchronizers) are not
+    12 (eight longest frames committing together) and 13 (upsets in the reset synchronizers) are not
     written; findings 15 and 16 have unit tests only.
 13. The installed ecpmulti stops on one input with a golden image, so the flash
     layout carries the golden bitstream twice. The fallback has not been run on
