@@ -104,8 +104,8 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    has finished. Since the reset folding of 288afc2 the static placer places
    the image without a floorplan in 30 to 40 minutes, but at 87 % of the logic
    cells router2 stops converging after seven to nine iterations on every
-   placement, and router1 still had 72,555 of 306,762 arcs to route after
-   1 h 30 min, slowing to 10 arcs per second, when the work had to land. The
+   placement, and router1 still had 45,071 of 306,762 arcs to route after
+   2 h 31 min, slowing to 4 arcs per second, when the work had to land. The
    placer's estimate is core_clk 56.1, sram_clk 66.3 to 101.9 and tx_clk 71.7
    to 73.7 MHz (`runs/2026-12-21-pnr-third.md`). No routed timing exists.
 2. nextpnr computes no hold figure for the ECP5. `scripts/hold_check.py`

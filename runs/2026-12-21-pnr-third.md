@@ -16,9 +16,9 @@ estimates and router progress, and no routed timing.
 | seeds 1 to 4 | static | none | 12 to 20 min legalising, about 30 min in all | router2, 3 threads | overuse rose again after iteration 7 to 9, stopped |
 | seeds 5, 6 | static | stripes | no | | strict legalisation for about 55 min, stopped |
 | seed 6 (t6) | static | none | 31 min | router2 with heat map | overuse rose again after iteration 7, stopped |
-| seed 6 (t6) | static | none | 31 min | router1 | 81,650 of 306,762 arcs left after 1 h 45 min, still routing at the stop |
-| seed 5 (t5) | static | none | 39 min | router1 | 72,555 arcs left after 1 h 30 min, still routing at the stop |
-| seed 5 (t5) | static | none | 39 min | router2, alternate weights, 4 threads | overuse 26,042 at iteration 29, falling slowly, still routing at the stop |
+| seed 6 (t6) | static | none | 31 min | router1 | 49,829 of 306,762 arcs left after 2 h 53 min, still routing when the work landed |
+| seed 5 (t5) | static | none | 39 min | router1 | 45,071 arcs left after 2 h 31 min, still routing when the work landed |
+| seed 5 (t5) | static | none | 39 min | router2, alternate weights, 4 threads | overuse 26,042 at iteration 29, falling slowly, stopped |
 | seed 1 | heap, beta 0.8 | none | no | | 15 heap iterations in 2 h 15 min, stopped |
 | seed 2 | heap, beta 0.7 | none | no | | no progress line in 60 min, stopped |
 
@@ -71,11 +71,16 @@ from its progress lines:
 | 60 min | 97,590 | 124,030 |
 | 75 min | 81,938 | 112,484 |
 | 90 min | 72,555 | 90,963 |
-| 105 min | | 81,650 |
+| 105 min | 63,429 | 81,650 |
+| 120 min | 54,464 | 70,867 |
+| 135 min | 48,574 | 63,354 |
+| 150 min | 45,073 | 56,644 |
+| 165 min | | 51,492 |
+| 173 min | | 49,829 |
 
 On t5 the rate fell from 56 arcs per second in the second quarter hour to 10
-in the sixth, as more arcs were ripped up, so at the last rate t5 needed about
-two more hours. nextpnr keeps
+in the sixth and 4 in the tenth, as more arcs were ripped up, so at the last
+rate t5 needed about three more hours. nextpnr keeps
 no state between runs, so a later run starts the routing again from the placed
 design.
 
@@ -136,8 +141,9 @@ the whole image because no routing finished.
 
 ## Next
 
-Route t5 or t6 with router1 from the start of a session (`placed.json` is in
-the build folder and takes two to three hours to route at this fill), or lower
-the fill: at 87 % router2 cannot settle the middle of the device. The stripes
-need sizing from the copies' flip-flop tiles per clock and LSR group before a
-floorplanned placement can legalise.
+Routing at this fill takes router1 more than five hours, if it ends at all, and
+router2 cannot settle the middle of the device at 87 %. The fill must come down,
+or the routing demand in the middle: the three core reset copies, each with
+about 1,800 reset inputs over the whole device, could be replicated per unit.
+The stripes need sizing from the copies' flip-flop tiles per clock and LSR
+group before a floorplanned placement can legalise.
