@@ -221,7 +221,8 @@ mismatches of its registers into one voter error pulse per cycle. Voters
 directly behind a synchronizer (``tmr_sync``) have no mismatch output.
 
 Each copy takes its domain's reset through its own synchronizer in
-``reset_sync``, so an upset there resets one copy, which the other two repair.
+``reset_sync`` and its own ``reset_copy`` flop, so an upset there resets one
+copy, which the other two repair.
 The power-up reset counters are triplicated the same way. Every copy register
 and voter cell carries the keep attribute, so synthesis neither merges the
 copies nor folds a voter into logic. A netlist check after synthesis confirms
@@ -644,6 +645,12 @@ asserted only by the power-up reset, and ``*_rst[2:0]`` asserted by the power-up
 reset or by that domain's own reset request. Crossing pointers and anything else
 that survives a domain reset use ``*_rst_por``. All other state uses ``*_rst``.
 Both resets are sampled synchronously by the logic.
+
+In core_clk and tx_clk every unit takes its resets through its own
+``reset_copy`` in ``tap_top``, one flop per copy placed beside the unit, so no
+reset net spans the device. Every unit of those domains therefore enters and
+leaves reset one cycle after the synchronizer, all of them in the same cycle.
+The power-up reset sets these flops at once.
 
 Timebase distribution
 ~~~~~~~~~~~~~~~~~~~~~

@@ -94,14 +94,19 @@ module tap_top #(
     wire        ref_10m_present_tx;
     wire        timebase_voter_error_tx;
 
+    wire [2:0] timebase_rst_por;
+    reset_copy timebase_reset (.clk(tx_clk), .por(por), .rst_in(tx_rst_por), .rst(timebase_rst_por));
+
     timebase timebase (
-        .tx_clk(tx_clk), .tx_rst_por(tx_rst_por), .timebase_gray(timebase_gray),
+        .tx_clk(tx_clk), .tx_rst_por(timebase_rst_por), .timebase_gray(timebase_gray),
         .load_toggle(timebase_load_toggle), .load_value(timebase_load_value),
         .clock_toggle({erx_toggle, rx_toggle}), .clock_ok(clock_ok_tx),
         .ref_10m(ref_10m), .ref_10m_present(ref_10m_present_tx), .voter_error(timebase_voter_error_tx)
     );
 
-    timebase_sync core_timebase (.clk(core_clk), .rst_por(core_rst_por), .timebase_gray(timebase_gray), .count(now));
+    wire [2:0] core_timebase_rst_por;
+    reset_copy core_timebase_reset (.clk(core_clk), .por(por), .rst_in(core_rst_por), .rst(core_timebase_rst_por));
+    timebase_sync core_timebase (.clk(core_clk), .rst_por(core_timebase_rst_por), .timebase_gray(timebase_gray), .count(now));
 
     // ingress ports
     wire [7:0]    header_valid, header_take;
@@ -116,18 +121,20 @@ module tap_top #(
 
     generate
         for (n = 0; n < 8; n = n + 1) begin : tap
-            wire [2:0] rx_rst_por, rx_rst;
+            wire [2:0] rx_rst_por, rx_rst, port_rst_por, port_rst;
 
             reset_sync rx_reset (
                 .clk(tap_rxc[n]), .por(por), .request({request[2][n], request[1][n], request[0][n]}),
                 .rst_por(rx_rst_por), .rst(rx_rst)
             );
+            reset_copy port_reset_por (.clk(core_clk), .por(por), .rst_in(core_rst_por), .rst(port_rst_por));
+            reset_copy port_reset (.clk(core_clk), .por(por), .rst_in(core_rst), .rst(port_rst));
 
             ingress_port #(.PORT(n)) port (
                 .rx_clk(tap_rxc[n]), .rx_rst_por(rx_rst_por), .rx_rst(rx_rst),
                 .rgmii_rxd(tap_rxd[4*n +: 4]), .rgmii_rx_ctl(tap_rx_ctl[n]),
                 .timebase_gray(timebase_gray), .rx_toggle(rx_toggle[n]),
-                .core_clk(core_clk), .core_rst_por(core_rst_por), .core_rst(core_rst),
+                .core_clk(core_clk), .core_rst_por(port_rst_por), .core_rst(port_rst),
                 .header_valid(header_valid[n]), .header_code(header_code[216*n +: 216]), .header_take(header_take[n]),
                 .copy_valid(copy_valid[n]), .copy_beats(copy_beats[6*n +: 6]), .copy_ready(copy_ready[n]),
                 .beat_valid(beat_valid[n]), .beat_code(beat_code[288*n +: 288]), .beat_last(beat_last[n]),
@@ -158,8 +165,12 @@ module tap_top #(
     wire [8:0]   lookup_events;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    wire [2:0] lookup_rst_por, lookup_rst;
+    reset_copy lookup_reset_por (.clk(core_clk), .por(por), .rst_in(core_rst_por), .rst(lookup_rst_por));
+    reset_copy lookup_reset (.clk(core_clk), .por(por), .rst_in(core_rst), .rst(lookup_rst));
+
     flow_lookup lookup (
-        .core_clk(core_clk), .core_rst_por(core_rst_por), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst_por(lookup_rst_por), .core_rst(lookup_rst),
         .sram_clk(sram_core_clk), .sram_rst_por(sram_rst_por), .sram_rst(sram_rst),
         .header_valid(header_valid), .header_code(header_code), .header_take(header_take),
         .ticket_valid(ticket_valid), .ticket_code(ticket_code), .ticket_take(ticket_take),
@@ -190,8 +201,12 @@ module tap_top #(
     wire [15:0]  buffer_events;
     wire [3:0]   merge_events;
 
+    wire [2:0] buffer_rst, merge_rst;
+    reset_copy buffer_reset (.clk(core_clk), .por(por), .rst_in(core_rst), .rst(buffer_rst));
+    reset_copy merge_reset (.clk(core_clk), .por(por), .rst_in(core_rst), .rst(merge_rst));
+
     shared_buffer buffer (
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(buffer_rst),
         .ticket_valid(ticket_valid), .ticket_code(ticket_code), .ticket_take(ticket_take),
         .copy_valid(copy_valid), .copy_beats(copy_beats), .copy_ready(copy_ready),
         .beat_valid(beat_valid), .beat_code(beat_code), .beat_last(beat_last),
@@ -212,7 +227,7 @@ module tap_top #(
     );
 
     ordered_merge merge (
-        .core_clk(core_clk), .core_rst(core_rst), .now(now), .cfg_release_delay(cfg_release_delay),
+        .core_clk(core_clk), .core_rst(merge_rst), .now(now), .cfg_release_delay(cfg_release_delay),
         .flush(flush),
         .descriptor_valid(descriptor_valid), .descriptor_port(descriptor_port), .descriptor_code(descriptor_code),
         .merge_pop(merge_pop), .queue_error(merge_error),
@@ -238,20 +253,24 @@ module tap_top #(
 
     generate
         for (n = 0; n < 2; n = n + 1) begin : egress
-            wire [2:0] erx_rst_por, erx_rst;
+            wire [2:0] erx_rst_por, erx_rst, port_rst_por, port_rst, port_tx_rst_por, port_tx_rst;
 
             reset_sync erx_reset (
                 .clk(egress_rxc[n]), .por(por),
                 .request({request[2][8 + n], request[1][8 + n], request[0][8 + n]}),
                 .rst_por(erx_rst_por), .rst(erx_rst)
             );
+            reset_copy port_reset_por (.clk(core_clk), .por(por), .rst_in(core_rst_por), .rst(port_rst_por));
+            reset_copy port_reset (.clk(core_clk), .por(por), .rst_in(core_rst), .rst(port_rst));
+            reset_copy port_tx_reset_por (.clk(tx_clk), .por(por), .rst_in(tx_rst_por), .rst(port_tx_rst_por));
+            reset_copy port_tx_reset (.clk(tx_clk), .por(por), .rst_in(tx_rst), .rst(port_tx_rst));
 
             egress_port port (
-                .core_clk(core_clk), .core_rst_por(core_rst_por), .core_rst(core_rst),
+                .core_clk(core_clk), .core_rst_por(port_rst_por), .core_rst(port_rst),
                 .beat_valid(egress_valid[n]), .beat_code(egress_beat[288*n +: 288]),
                 .beat_info(egress_info[36*n +: 36]), .beat_first(egress_first[n]), .beat_last(egress_last[n]),
                 .beat_error(egress_error[n]), .beat_ready(egress_ready[n]),
-                .tx_clk(tx_clk), .tx_rst_por(tx_rst_por), .tx_rst(tx_rst),
+                .tx_clk(tx_clk), .tx_rst_por(port_tx_rst_por), .tx_rst(port_tx_rst),
                 .rgmii_txc(egress_txc[n]), .rgmii_txd(egress_txd[4*n +: 4]), .rgmii_tx_ctl(egress_tx_ctl[n]),
                 .erx_clk(egress_rxc[n]), .erx_rst_por(erx_rst_por), .erx_rst(erx_rst),
                 .rgmii_rxd(egress_rxd[4*n +: 4]), .rgmii_rx_ctl(egress_rx_ctl[n]),
@@ -284,8 +303,11 @@ module tap_top #(
     // register bus
     wire spi_miso_out, spi_miso_oe, mdio_out, mdio_oe;
 
+    wire [2:0] registers_rst_por;
+    reset_copy registers_reset (.clk(core_clk), .por(por), .rst_in(core_rst_por), .rst(registers_rst_por));
+
     register_bus #(.GOLDEN(GOLDEN)) registers (
-        .core_clk(core_clk), .core_rst_por(core_rst_por),
+        .core_clk(core_clk), .core_rst_por(registers_rst_por),
         .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
         .spi_miso(spi_miso_out), .spi_miso_oe(spi_miso_oe),
         .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio),

@@ -1,0 +1,23 @@
+module reset_copy (
+    input  wire       clk,
+    input  wire [2:0] por,
+    input  wire [2:0] rst_in,
+    output wire [2:0] rst
+);
+
+    // one register per copy beside the unit it resets, so that no reset net
+    // spans the device; the unit enters and leaves reset a cycle after the
+    // domain's synchronizer, and power-up sets it at once
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : copy
+            (* keep *) reg rst_q;
+            always @(posedge clk or posedge por[c]) begin
+                if (por[c]) rst_q <= 1'b1;
+                else rst_q <= rst_in[c];
+            end
+            assign rst[c] = rst_q;
+        end
+    endgenerate
+
+endmodule

@@ -43,7 +43,7 @@ When a frame's SFD goes out on a tap port, the model classifies it (FCS error, R
 
 The capture port is also checked against the monitor port: frames that leave on both must leave in the same order. After each scenario the harness reads the counters of the register map and compares them with the model: per-port good, FCS, length and RX_ER counts, lookups and misses, frames sent on each egress port, and no uncorrectable word in any unit. Runts of 1 to 4 bytes cannot carry an FCS, so the split of those between the FCS and length counters is left open, while their sum is checked.
 
-Two hierarchical probes are read through `tb/probes.vlt`. The reset outputs of `reset_sync` in `tap_top` time the frame that starts on the first rx_clk edge after a receive reset ends and measure the first transfer after the other resets. `TOP.tap_top.buffer.reserve.available_q` gives the count of unclaimed buffer cells, because no register exposes the free cell count.
+Two hierarchical probes are read through `tb/probes.vlt`. The reset outputs of `reset_sync` in `tap_top` time the frame that starts on the first rx_clk edge after a receive reset ends and measure the first transfer after the other resets. The core_clk and tx_clk units leave reset one cycle after these outputs, through their `reset_copy` flops, so the measured times include that cycle. `TOP.tap_top.buffer.reserve.available_q` gives the count of unclaimed buffer cells, because no register exposes the free cell count.
 
 ## Fault injection
 
