@@ -112,7 +112,8 @@ pnr: synth
 placement: pnr
 	@status=0; for s in $(SEEDS); do \
 	    python3 scripts/hold_check.py $(BUILD)/pnr/seed$$s/report.json || status=1; \
-	    python3 scripts/placement_check.py $(BUILD)/pnr/seed$$s/placement.json --regions $(BUILD)/pnr/seed$$s/regions.json || status=1; \
+	    regions=$(BUILD)/pnr/seed$$s/regions.json; \
+	    python3 scripts/placement_check.py $(BUILD)/pnr/seed$$s/placement.json $$([ -f $$regions ] && echo --regions $$regions) || status=1; \
 	    python3 scripts/placement_png.py $(BUILD)/pnr/seed$$s/placement.json $(BUILD)/pnr/seed$$s/placement.png || status=1; \
 	done; exit $$status
 

@@ -7,23 +7,27 @@ root=${ROOT:-$(git rev-parse --show-toplevel)}
 mkdir -p "$out"
 export PLACEMENT_DUMP="$out/placement.json"
 export FLOORPLAN_REGIONS="$out/regions.json"
+# the column stripes of pnr/floorplan.py do not legalise yet, so they are opt-in
 floorplan=""
-if [ -f "$root/pnr/floorplan.py" ] && [ -z "${NO_FLOORPLAN:-}" ]; then floorplan="--pre-place $root/pnr/floorplan.py"; fi
+if [ -n "${FLOORPLAN:-}" ]; then floorplan="--pre-place $root/pnr/floorplan.py"; fi
 device="--85k --package CABGA381 --speed 8"
 
-# The placed design carries the router setting into the second stage, which
-# ignores a --router option of its own, so the router is named here.
-router=${ROUTER:-router1}
 start=$(date +%s)
 status=0
 nextpnr-ecp5 $device --json "$netlist" --lpf "$root/constr/tap.lpf" --seed "$seed" \
-    --placer static --router "$router" $floorplan ${PLACE_OPTIONS:-} \
+    --placer static $floorplan --timing-allow-fail ${PLACE_OPTIONS:-} \
     --no-route --write "$out/placed.json" -l "$out/place.log" > "$out/place.out" 2>&1 || status=$?
 echo "seed $seed: placement exit $status after $(( $(date +%s) - start )) s" | tee "$out/status.txt"
 [ $status = 0 ] || exit $status
 
+# The routing stage takes the router and its timing drive from the placed
+# design, not from its own options. At this fill router1 without timing drive
+# clears its rip-ups fastest; the timing report is made after routing either way.
+# Timing failures are left to pnr/summary.py, so that a failing run still writes
+# its report.
+python3 "$root/pnr/route_settings.py" "$out/placed.json" "${ROUTER:-router1}" "${ROUTE_TIMING:-0}"
 start=$(date +%s)
-nextpnr-ecp5 $device --json "$out/placed.json" --lpf "$root/constr/tap.lpf" --no-pack --no-place ${ROUTE_OPTIONS:-} \
+nextpnr-ecp5 $device --json "$out/placed.json" --lpf "$root/constr/tap.lpf" --no-pack --no-place --timing-allow-fail ${ROUTE_OPTIONS:-} \
     --pre-route "$root/pnr/dump_placement.py" --post-route "$root/pnr/dump_placement.py" \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
     --textcfg "$out/tap_top.config" -l "$out/pnr.log" > "$out/stdout.txt" 2>&1 || status=$?
