@@ -8,9 +8,11 @@ open (the named test is not written, or only in part), unit (it passes in a unit
 test and has no top-level test), passing or failing. A row is passing when its
 named test belongs to the top-level smoke set, the model set or the full sets
 top_findings, top_resets and top_faults and passed there at commit 29b9b45,
-where all of them passed (124 tests, none failed). Every top-level scenario
-runs under the synchronizer model of the specification's clock crossings
-section.
+where all of them passed (124 tests, none failed). Rows 9, 12 and 13 name
+scenarios of the full sets top_findings2 and top_upsets, whose results on top
+of commits 1c0f77e and 1a6177d are given in the top-level testbench README. Every top-level
+scenario runs under the synchronizer model of the specification's clock
+crossings section.
 
 First review
 ------------
@@ -110,10 +112,11 @@ First review
      - An uncorrectable header drops its frame, and the next start comes from
        the start ring. An uncorrectable flag travels with the frame and the
        egress inverts the FCS it sends.
-     - Double-bit injection in a header, in buffer data of a truncated frame and
-       in an egress FIFO word. The top-level testbench injects no double-bit
-       error into an on-chip RAM.
-     - open
+     - Double-bit injection during traffic into the H0 word of a frame on two
+       ports (ecc_header), into buffer data of a cut and of a whole truncated
+       frame (ecc_buffer) and into a monitor and a capture egress FIFO word
+       (ecc_egress), with the header drop, ECC and inverted FCS counts.
+     - passing
    * - 10
      - Timebase copies reach a port with 0.5 ns skew, so voters behind the
        synchronizers disagree about one cycle in 16.
@@ -138,10 +141,13 @@ First review
      - low
      - The specification derives the delay from its terms. Two PLLs, the second
        making 85 MHz as 125 x 17 / 25.
-     - Eight longest frames committing together with no late drop at the default
-       delay. The crossing scenario mixes longest frames on all eight ports at
-       the default delay, but does not make them commit together.
-     - open
+     - Sixteen rounds of eight longest frames with their SFDs within one
+       rx_clk period, at the default delay. No frame was late and every frame
+       left in order (admission_worst). The descriptor came up to 6,341.9 ns
+       after the last byte, 69.8 ns beyond the specification's allowances, and
+       less than 10 merge cycles before the frame fell due
+       (admission_allowance, a known failure).
+     - failing
 
 Second review
 -------------
@@ -164,11 +170,14 @@ Second review
      - Configuration registers and every reset synchronizer are triplicated.
        Each copy has its own reset synchronizer, so one upset resets only one
        copy.
-     - Netlist check covers configuration registers; fault injection in
-       configuration and reset synchronizer flops. faults_every_register flips
-       the configuration registers, but the reset synchronizer flops are not
-       fault injection sites.
-     - open
+     - Netlist check covers configuration registers. faults_every_register
+       flips the configuration registers. Every reset synchronizer flop of every
+       domain and bit 10 of each power-up counter is flipped during traffic
+       (reset_upset_rx, reset_upset_erx, reset_upset_tx, reset_upset_sram,
+       reset_upset_core, reset_upset_power). Flips in copies 1 and 2 pass in
+       every domain. Flips in copy 0 pass only in sram_clk, because single
+       logic reads copy 0 of the reset (known failures).
+     - failing
    * - 14
      - After an sram_clk or core_clk reset the lookup side answers a request the
        core already gave the error verdict, and every later frame takes its

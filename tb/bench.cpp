@@ -39,6 +39,8 @@ Bench::Bench(const Options& options)
       spi(uint64_t(500000.0 / options.spi_mhz)),
       sram(random) {
     context->randSeed(int(options.seed));
+    // a $stop fails the scenario under way instead of aborting the run
+    context->fatalOnError(false);
     top.reset(new Vtap_top(context.get(), "TOP"));
 
     for (int n = 0; n < taps; n++) {
@@ -90,6 +92,9 @@ void Bench::settle_bus() {
 }
 
 void Bench::step() {
+    // the scheduler cannot go on after a $stop, so nothing more is evaluated
+    if (stopped)
+        return;
     uint64_t t = UINT64_MAX;
     auto consider = [&t](uint64_t time) {
         if (time < t)
@@ -165,6 +170,12 @@ void Bench::step() {
 
     top->eval();
     evaluations++;
+    if (context->gotFinish() && !stopped) {
+        char text[120];
+        std::snprintf(text, sizeof text, "an assertion in the design stopped the simulation at %.3f us", t * 1e-6);
+        failures.push_back(text);
+        stopped = fatal = true;
+    }
 
     bool sram_clock = top->sram_clk;
     if (sram_clock && !last_sram_clock)
@@ -192,7 +203,7 @@ void Bench::step() {
 }
 
 void Bench::run_until(uint64_t time_ps) {
-    while (now() < time_ps) {
+    while (now() < time_ps && !stopped) {
         if (timers.empty() || timers.begin()->first > time_ps)
             timers.emplace(time_ps, [] {});
         step();
@@ -202,7 +213,7 @@ void Bench::run_until(uint64_t time_ps) {
 bool Bench::wait_for(const std::function<bool()>& done, uint64_t timeout_ps) {
     uint64_t limit = now() + timeout_ps;
     while (!done()) {
-        if (now() >= limit)
+        if (now() >= limit || stopped)
             return false;
         step();
     }
@@ -224,7 +235,7 @@ void Bench::write_async(uint16_t address, const std::vector<uint32_t>& words, st
 void Bench::write(uint16_t address, const std::vector<uint32_t>& words) {
     bool finished = false;
     write_async(address, words, [&finished](uint64_t) { finished = true; });
-    if (!wait_for([&finished] { return finished; }, 10 * us * (1 + words.size())))
+    if (!wait_for([&finished] { return finished; }, 10 * us * (1 + words.size())) && !stopped)
         failures.push_back("SPI write did not finish");
 }
 
@@ -239,7 +250,8 @@ std::vector<uint32_t> Bench::read(uint16_t address, int count) {
     };
     spi.submit(transaction, now());
     if (!wait_for([&finished] { return finished; }, 10 * us * (1 + uint64_t(count)))) {
-        failures.push_back("SPI read did not finish");
+        if (!stopped)
+            failures.push_back("SPI read did not finish");
         return std::vector<uint32_t>(size_t(count), 0);
     }
     return spi_read_words(miso, count);
@@ -431,7 +443,7 @@ void Bench::register_frame(const std::shared_ptr<Sent>& frame) {
 }
 
 void Bench::drain(uint64_t quiet_ps) {
-    if (!wait_for([this] { return ports_idle(); }, 100000 * us))
+    if (!wait_for([this] { return ports_idle(); }, 100000 * us) && !stopped)
         failures.push_back("tap ports never went idle");
     if (quiet_ps == 0)
         quiet_ps = uint64_t(config.release_delay) * 8 * ns + 60 * us;

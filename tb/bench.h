@@ -137,6 +137,7 @@ public:
     Expected expected;
     std::vector<std::string> failures;
     bool fatal = false;  // nothing after this can run
+    bool stopped = false;  // an assertion in the design ended the simulation
     uint64_t last_output_ps = 0;
     uint64_t flips = 0;
     uint64_t evaluations = 0;

@@ -86,7 +86,32 @@ bool OutputChecker::must_precede(const Sent& earlier, const Sent& later) const {
     return later.sfd_ps > earlier.sfd_ps + tie_ps;
 }
 
+static bool damaged_match(const Bytes& want, const Bytes& got, const Damage& damage, bool cut) {
+    if (got.size() != want.size() || got.size() < 8)
+        return false;
+    size_t body = got.size() - 4;
+    for (size_t i = 0; i < body; i++)
+        if ((i < damage.from || i >= damage.to) && got[i] != want[i])
+            return false;
+    Bytes good = want;
+    if (cut) {
+        good.assign(got.begin(), got.begin() + long(body));
+        append_fcs(good);
+    }
+    for (size_t i = body; i < got.size(); i++)
+        if (got[i] != uint8_t(~good[i]))
+            return false;
+    return true;
+}
+
 int OutputChecker::wants(const Sent& frame, const Bytes& bytes) const {
+    const Damage& damage = frame.damage[capture ? 1 : 0];
+    if (damage.set && !frame.alternatives.empty()) {
+        const Outputs& out = frame.alternatives.front();
+        if (!(capture ? out.capture : out.monitor))
+            return -1;
+        return damaged_match(capture ? frame.bytes : out.monitor_bytes, bytes, damage, !capture && out.cut) ? 0 : -1;
+    }
     for (size_t i = 0; i < frame.alternatives.size(); i++) {
         const Outputs& out = frame.alternatives[i];
         if (capture ? out.capture && frame.bytes == bytes : out.monitor && out.monitor_bytes == bytes)

@@ -50,6 +50,14 @@ Reason classify(const Bytes& frame, bool rx_error);
 Verdict look_up(const TableImage& table, const Config& config, const flowhash::Hash& hash);
 Outputs outputs_for(const Bytes& frame, int action, const Config& config);
 
+// An uncorrectable word met on the way to one output. Bytes [from, to) may
+// differ from the expected frame, and the FCS sent is the complement of the
+// good one (the received FCS, or for a cut frame the FCS of the bytes sent).
+struct Damage {
+    bool set = false;
+    size_t from = 0, to = 0;
+};
+
 // a frame sent into a tap port and what may come out of it; alternatives after
 // the first are outcomes the specification allows besides the normal one, such
 // as the error verdict for a lookup lost to an SRAM reset
@@ -67,6 +75,7 @@ struct Sent {
     std::vector<Outputs> alternatives;
     bool losable = false;
     std::string note;
+    Damage damage[2];  // monitor, capture
 
     // results
     int monitor_index = -1;

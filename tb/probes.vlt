@@ -68,3 +68,22 @@ forceable -module "tap_top" -var "egress_valid"
 forceable -module "tap_top" -var "egress_ready"
 forceable -module "shared_buffer" -var "monitor_queue_ready"
 forceable -module "shared_buffer" -var "capture_queue_ready"
+
+// double-bit injection: write ports of the ECC RAMs, the ingress and egress fifo
+// words, and the buffer data scrub position
+public_flat_rd -module "ecc_ram" -var "write_enable"
+public_flat_rd -module "ecc_ram" -var "write_address"
+public_flat_rd -module "ecc_ram" -var "write_code"
+public_flat_rd -module "ecc_ram" -var "scrub_address_q"
+public_flat_rd -module "ecc_ram_2c" -var "write_enable"
+public_flat_rd -module "ecc_ram_2c" -var "write_address"
+public_flat_rd -module "ecc_ram_2c" -var "write_code"
+public_flat_rd -module "ecc_ram_2c" -var "mem"
+
+// upsets in the reset synchronizers and the power-up counters
+public_flat_rw -module "reset_sync" -var "por_chain"
+public_flat_rw -module "reset_sync" -var "request_sync"
+public_flat_rw -module "reset_sync" -var "domain_reset"
+public_flat_rd -module "reset_sync" -var "rst"
+public_flat_rd -module "reset_sync" -var "rst_por"
+public_flat_rw -module "power_on_reset" -var "count"

@@ -7,6 +7,7 @@
 #include "verilated_syms.h"
 
 #include <algorithm>
+#include <cmath>
 #include <cstdlib>
 #include <cstdarg>
 #include <cstdio>
@@ -76,6 +77,9 @@ Checkpoint checkpoint(Bench& bench) {
 
 // compares the counters gained since `start` with what the model expects
 Counters check_counters(Bench& bench, const Checkpoint& start, const Allow& allow) {
+    // after a stop nothing is read, and the stop is the failure
+    if (bench.stopped)
+        return Counters();
     Counters delta = bench.counters() - start.counters;
     const Expected& now = bench.expected;
     const Expected& then = start.expected;
@@ -101,8 +105,9 @@ Counters check_counters(Bench& bench, const Checkpoint& start, const Allow& allo
                  "port %d counters: good %u (model %u), FCS %u (%u), length %u (%u), RX_ER %u (%u), %u runts "
                  "too short for an FCS",
                  n, got[0], good, got[1], fcs, got[2], length, got[3], rx_error, ambiguous);
-        if (got[4] || got[5])
-            fail(bench, "port %d: %u FIFO overflow drops and %u header drops", n, got[4], got[5]);
+        if (got[4] || got[5] != allow.header_drops[size_t(n)])
+            fail(bench, "port %d: %u FIFO overflow drops and %u header drops (%u expected)", n, got[4], got[5],
+                 allow.header_drops[size_t(n)]);
         if (!allow.losses && got[6] != good)
             fail(bench, "port %d released %u frames from its FIFO, %u were good", n, got[6], good);
         if (!((allow.congestion >> n) & 1) && got[8])
@@ -125,6 +130,10 @@ Counters check_counters(Bench& bench, const Checkpoint& start, const Allow& allo
              (unsigned long long)(bench.monitor_sink.frames - start.monitor_wire),
              (unsigned long long)(bench.capture_sink.frames - start.capture_wire), delta.buffer[11], delta.buffer[12],
              delta.merge[1], delta.buffer[10]);
+    for (int s = 0; s < 2; s++)
+        if (allow.inverted[size_t(s)] >= 0 && delta.egress[size_t(s)][2] != uint32_t(allow.inverted[size_t(s)]))
+            fail(bench, "egress %d counted %u frames sent with an inverted FCS, %d expected", s, delta.egress[size_t(s)][2],
+                 allow.inverted[size_t(s)]);
     for (int u = 0; u < 15; u++)
         if (delta.uncorrectable[size_t(u)] != allow.uncorrectable[size_t(u)])
             fail(bench, "unit %d counted %u uncorrectable words, %u were injected", u, delta.uncorrectable[size_t(u)],
@@ -134,7 +143,8 @@ Counters check_counters(Bench& bench, const Checkpoint& start, const Allow& allo
 
 void settle(Bench& bench) {
     bench.drain();
-    bench.finish_checks();
+    if (!bench.stopped)
+        bench.finish_checks();
 }
 
 namespace {
@@ -2247,6 +2257,673 @@ void model_discard_walk_push(Bench& bench) {
            trace.overflow);
 }
 
+
+// design review findings 9, 12 and 13
+
+const FaultSite* ram_site(const std::string& name) {
+    for (const FaultSite& site : fault_sites().rams)
+        if (site.name == name)
+            return &site;
+    return nullptr;
+}
+
+// A word on its way through a RAM. The first word written that `match`
+// accepts gets two bits flipped once the RAM holds it and the write port has
+// moved on, which is always before the reader can take it.
+struct WordTrap {
+    std::string ram;
+    const FaultSite* site = nullptr;
+    Signal write_enable, write_address, write_code, mem;
+    std::function<bool(const Signal&)> match;
+    std::function<void()> on_flip;
+    std::array<int, 2> bits{};
+    int address = -1;
+    std::vector<uint64_t> code;
+    uint64_t flipped_ps = 0;
+    bool restored = false;
+
+    void attach(Bench& bench, Design& d, const std::string& name) {
+        ram = name;
+        site = ram_site(name);
+        if (!site)
+            d.missing.push_back(name + " (fault site)");
+        write_enable = d.get(bench, name + ".write_enable");
+        write_address = d.get(bench, name + ".write_address");
+        write_code = d.get(bench, name + ".write_code");
+        mem = d.get(bench, name + ".mem");
+    }
+    bool ready() const { return site && write_enable.data && write_address.data && write_code.data && mem.data; }
+
+    std::vector<uint64_t> read(const Signal& from, size_t index) const {
+        std::vector<uint64_t> out;
+        for (int k = 0; 64 * k < site->width; k++)
+            out.push_back(from.bits(size_t(64 * k), std::min(64, site->width - 64 * k), index));
+        return out;
+    }
+
+    void poll(Bench& bench) {
+        if (!ready() || flipped_ps)
+            return;
+        if (address < 0) {
+            if (write_enable.bit(0) && match(write_code)) {
+                address = int(write_address.bits(0, 16));
+                code = read(write_code, 0);
+            }
+            return;
+        }
+        bool port_moved = !write_enable.bit(0) || int(write_address.bits(0, 16)) != address;
+        if (port_moved && read(mem, size_t(address)) == code) {
+            for (int bit : bits)
+                flip_ram(*site, address, bit);
+            bench.flips++;
+            flipped_ps = bench.now();
+            if (on_flip)
+                on_flip();
+        }
+    }
+
+    void restore(Bench& bench) {
+        for (int bit : bits)
+            flip_ram(*site, address, bit);
+        bench.flips++;
+        restored = true;
+    }
+};
+
+uint64_t little_endian(const Bytes& bytes, size_t at) {
+    uint64_t value = 0;
+    for (size_t k = 0; k < 8; k++)
+        value |= uint64_t(at + k < bytes.size() ? bytes[at + k] : 0) << (8 * k);
+    return value;
+}
+
+// the counters of an injection case, which TB_NEGATE can turn wrong
+Counters check_injection(Bench& bench, const Checkpoint& start, Allow allow, int unit) {
+    if (negated("counters")) {
+        allow.uncorrectable[size_t(unit)] ^= 1;
+        allow.inverted[0] ^= 1;
+    }
+    Counters delta = check_counters(bench, start, allow);
+    expect(bench, "flag", (delta.flags & 2) != 0, "FLAGS %X, bit 1 (uncorrectable error seen) clear", delta.flags);
+    bench.write(reg::flags, {0xF});
+    return delta;
+}
+
+// An ingress header word damaged between its write and the header read: the
+// frame is dropped and counted, and the port goes on with its next frame.
+void ecc_header(Bench& bench) {
+    current_case = "ecc_header";
+    Design& d = design(bench);
+    CaseScope scope{bench, d};
+    Checkpoint start = checkpoint(bench);
+    Traffic traffic = mixed_traffic();
+    traffic.stall = 0.0;
+    const std::array<int, 2> ports = {2, 5};
+    std::array<WordTrap, 2> traps;
+    std::array<std::shared_ptr<Sent>, 2> targets;
+    std::array<uint32_t, 2> sfd_count{};
+    std::array<size_t, 2> after{};
+    for (int n = 0; n < taps; n++) {
+        offer(bench, n, 15, traffic);
+        for (size_t k = 0; k < ports.size(); k++) {
+            if (ports[k] != n)
+                continue;
+            int length = 100;
+            targets[k] = bench.send(n, build_frame(catalogue.mirror[k], length, next_serial(), bench.random), 12, -1,
+                                    "header word damaged");
+            after[k] = bench.sent.size();
+            offer(bench, n, 15, traffic);
+
+            WordTrap& trap = traps[k];
+            trap.attach(bench, d, "TOP.tap_top.tap[" + std::to_string(n) + "].port.fifo");
+            trap.bits = {33, 40};
+            auto frame = targets[k];
+            uint32_t* seen = &sfd_count[k];
+            // H0 holds the stamp, the length and the port; the stamp is matched
+            // against the core's timebase at the SFD, to tell the frame from an
+            // earlier one of the same length
+            trap.match = [&d, frame, seen, n, length](const Signal& code) {
+                if (!frame->sfd_ps)
+                    return false;
+                uint64_t data = code.bits(0, 64);
+                int32_t distance = int32_t(uint32_t(data) - *seen);
+                return (data >> 32) == ((uint64_t(n) << 11) | uint64_t(length)) && distance > -16 && distance < 16;
+            };
+            trap.on_flip = [&bench, frame] {
+                frame->losable = true;
+                bench.expected.lookups--;
+                bench.expected.misses -= frame->verdict.miss;
+                const Outputs& out = frame->alternatives.front();
+                bench.expected.monitor -= out.monitor;
+                bench.expected.capture -= out.capture;
+            };
+        }
+    }
+    for (const WordTrap& trap : traps)
+        if (!trap.ready())
+            fail(bench, "no write port or fault site for %s", trap.ram.c_str());
+    bench.watcher = [&] {
+        for (size_t k = 0; k < traps.size(); k++) {
+            if (targets[k]->sfd_ps && !sfd_count[k])
+                sfd_count[k] = d.timebase() | 1u;
+            traps[k].poll(bench);
+        }
+    };
+    settle(bench);
+    bench.watcher = nullptr;
+
+    Allow allow;
+    allow.inverted = {0, 0};
+    for (size_t k = 0; k < ports.size(); k++) {
+        const Sent& frame = *targets[k];
+        int later = 0, left = 0;
+        for (size_t i = after[k]; i < bench.sent.size(); i++) {
+            const Sent& next = *bench.sent[i];
+            if (next.port != ports[k] || next.reason != Reason::good || next.alternatives.empty() ||
+                !next.alternatives.front().monitor)
+                continue;
+            later++;
+            left += next.monitor_index >= 0;
+        }
+        expect(bench, "injected", traps[k].flipped_ps != 0, "the header of frame %d on port %d was never seen written",
+               frame.id, ports[k]);
+        expect(bench, "dropped", frame.monitor_index < 0 && frame.capture_index < 0,
+               "frame %d with a damaged header left on monitor %d and capture %d", frame.id, frame.monitor_index >= 0,
+               frame.capture_index >= 0);
+        note("port %d: H0 of frame %d at word %d damaged %.3f us after its SFD; %d of the %d kept frames after it "
+             "left", ports[k], frame.id, traps[k].address, (traps[k].flipped_ps - frame.sfd_ps) * 1e-6, left, later);
+        allow.header_drops[size_t(ports[k])] = 1;
+        allow.uncorrectable[size_t(ports[k])] = 1;
+    }
+    Counters delta = check_injection(bench, start, allow, ports[0]);
+    note("header drops %u and %u, uncorrectable words %u and %u", delta.port[size_t(ports[0])][5],
+         delta.port[size_t(ports[1])][5], delta.uncorrectable[size_t(ports[0])], delta.uncorrectable[size_t(ports[1])]);
+}
+
+// The damaged word of each frame is restored once the monitor reader has read
+// it, so that later scrub passes over a freed cell do not add to the count.
+void ecc_buffer(Bench& bench) {
+    current_case = "ecc_buffer";
+    Design& d = design(bench);
+    CaseScope scope{bench, d};
+    Checkpoint start = checkpoint(bench);
+    Traffic traffic = mixed_traffic();
+    traffic.stall = 0.0;
+
+    // one frame cut to 200 bytes and one kept whole under a 1,500-byte truncation
+    struct Target {
+        int port, action, length;
+        std::shared_ptr<Sent> frame;
+        WordTrap trap;
+        uint64_t read_cycle = 0;
+        int passes = 0;
+        bool tracking = false;
+        uint32_t scrub = 0;
+    };
+    std::array<Target, 2> targets;
+    targets[0].port = 3, targets[0].action = 4 + 5, targets[0].length = 300;
+    targets[1].port = 6, targets[1].action = 4 + 9, targets[1].length = 300;
+    const std::string ram = "TOP.tap_top.buffer.data_ram";
+    Signal scrub = d.get(bench, ram + ".scrub_address_q");
+    if (!scrub.data)
+        fail(bench, "no probe %s.scrub_address_q", ram.c_str());
+    for (int n = 0; n < taps; n++) {
+        offer(bench, n, 15, traffic);
+        for (Target& target : targets) {
+            if (target.port != n)
+                continue;
+            const Flow& flow = catalogue.truncate[size_t(target.action - 4)];
+            target.frame = bench.send(n, build_frame(flow, target.length, next_serial(), bench.random), 12, -1,
+                                      "buffer word damaged");
+            offer(bench, n, 15, traffic);
+
+            // word 1 of the first beat past the headers, which holds the serial and
+            // payload and so belongs to this frame alone
+            size_t beat = size_t(flow.header_length() + 31) / 32;
+            WordTrap& trap = target.trap;
+            trap.attach(bench, d, ram);
+            trap.bits = {72 + 3, 72 + 17};
+            const Bytes bytes = target.frame->bytes;
+            trap.match = [bytes, beat](const Signal& code) {
+                for (size_t w = 0; w < 4; w++)
+                    if (code.bits(72 * w, 64) != little_endian(bytes, 32 * beat + 8 * w))
+                        return false;
+                return true;
+            };
+            auto frame = target.frame;
+            trap.on_flip = [frame, beat] {
+                if (!negated("damage"))
+                    frame->damage[0] = Damage{true, 32 * beat + 8, 32 * beat + 16};
+            };
+        }
+    }
+    if (!targets[0].trap.ready())
+        fail(bench, "no write port or fault site for %s", ram.c_str());
+
+    bool level = false;
+    uint64_t cycle = 0;
+    bench.watcher = [&] {
+        for (Target& target : targets)
+            target.trap.poll(bench);
+        bool clock = d.core_clk.bit(0);
+        if (clock && !level) {
+            cycle++;
+            uint32_t position = uint32_t(scrub.bits(0, 13));
+            for (Target& target : targets) {
+                WordTrap& trap = target.trap;
+                if (!trap.flipped_ps || trap.restored)
+                    continue;
+                if (target.tracking && target.scrub == uint32_t(trap.address) && position != target.scrub)
+                    target.passes++;
+                target.scrub = position;
+                target.tracking = true;
+                if (!target.read_cycle && d.monitor_beat_read.bit(0) &&
+                    d.monitor_beat_address.bits(0, 13) == uint64_t(trap.address))
+                    target.read_cycle = cycle;
+                if (target.read_cycle && cycle >= target.read_cycle + 4)
+                    trap.restore(bench);
+            }
+        }
+        level = clock;
+    };
+    settle(bench);
+    bench.watcher = nullptr;
+
+    // the damaged codeword is copied on into the monitor egress FIFO as it is,
+    // so its read there counts it again
+    Allow allow;
+    allow.inverted = {2, 0};
+    allow.uncorrectable[11] = 2;
+    for (Target& target : targets) {
+        const Sent& frame = *target.frame;
+        bool cut = !frame.alternatives.empty() && frame.alternatives.front().cut;
+        expect(bench, "injected", target.trap.flipped_ps != 0 && target.read_cycle != 0,
+               "frame %d: beat written %d, damaged word read %d", frame.id, target.trap.address >= 0,
+               target.read_cycle != 0);
+        expect(bench, "left_damaged", frame.monitor_index >= 0,
+               "frame %d (%s) did not leave with the damaged word and an inverted FCS", frame.id,
+               cut ? "cut" : "whole");
+        allow.uncorrectable[9] += uint32_t(1 + target.passes);
+        note("frame %d on port %d, %s, action %d: buffer beat %d damaged, read by the monitor reader, %d scrub passes "
+             "over it meanwhile", frame.id, target.port, cut ? "cut to 200 bytes" : "whole", target.action,
+             target.trap.address, target.passes);
+    }
+    Counters delta = check_injection(bench, start, allow, 9);
+    note("uncorrectable words: shared buffer %u, monitor egress %u; monitor frames with an inverted FCS %u",
+         delta.uncorrectable[9], delta.uncorrectable[11], delta.egress[0][2]);
+}
+
+// an egress FIFO word of a mirrored frame on the monitor and of a quarantined
+// frame on the capture port, whose monitor copy must leave untouched
+void ecc_egress(Bench& bench) {
+    current_case = "ecc_egress";
+    Design& d = design(bench);
+    CaseScope scope{bench, d};
+    Checkpoint start = checkpoint(bench);
+    Traffic traffic = mixed_traffic();
+    traffic.stall = 0.0;
+    struct Target {
+        int port, stream;
+        const Flow* flow;
+        std::shared_ptr<Sent> frame;
+        WordTrap trap;
+    };
+    std::array<Target, 2> targets;
+    targets[0].port = 1, targets[0].stream = 0, targets[0].flow = &catalogue.mirror[2];
+    targets[1].port = 7, targets[1].stream = 1, targets[1].flow = &catalogue.quarantine[1];
+    for (int n = 0; n < taps; n++) {
+        offer(bench, n, 15, traffic);
+        for (Target& target : targets) {
+            if (target.port != n)
+                continue;
+            target.frame =
+                bench.send(n, build_frame(*target.flow, 200, next_serial(), bench.random), 12, -1, "egress word damaged");
+            offer(bench, n, 15, traffic);
+
+            // the first 16-byte FIFO word past the headers; its low 8 bytes are damaged
+            size_t at = size_t(target.flow->header_length() + 15) / 16 * 16;
+            WordTrap& trap = target.trap;
+            trap.attach(bench, d, "TOP.tap_top.egress[" + std::to_string(target.stream) + "].port.fabric.fifo");
+            trap.bits = {3, 17};
+            const Bytes bytes = target.frame->bytes;
+            trap.match = [bytes, at](const Signal& code) {
+                return code.bits(0, 64) == little_endian(bytes, at) && code.bits(72, 64) == little_endian(bytes, at + 8);
+            };
+            auto frame = target.frame;
+            int stream = target.stream;
+            trap.on_flip = [frame, stream, at] {
+                if (!negated("damage"))
+                    frame->damage[stream] = Damage{true, at, at + 8};
+            };
+        }
+    }
+    for (const Target& target : targets)
+        if (!target.trap.ready())
+            fail(bench, "no write port or fault site for %s", target.trap.ram.c_str());
+    bench.watcher = [&] {
+        for (Target& target : targets)
+            target.trap.poll(bench);
+    };
+    settle(bench);
+    bench.watcher = nullptr;
+
+    Allow allow;
+    allow.inverted = {1, 1};
+    allow.uncorrectable[11] = allow.uncorrectable[12] = 1;
+    for (const Target& target : targets) {
+        const Sent& frame = *target.frame;
+        expect(bench, "injected", target.trap.flipped_ps != 0, "frame %d never reached the %s egress FIFO", frame.id,
+               target.stream ? "capture" : "monitor");
+        bool left = target.stream ? frame.capture_index >= 0 : frame.monitor_index >= 0;
+        expect(bench, "left_damaged", left, "frame %d did not leave the %s port with an inverted FCS", frame.id,
+               target.stream ? "capture" : "monitor");
+        note("frame %d on port %d: egress %d FIFO word %d damaged, left on monitor %d and capture %d", frame.id,
+             target.port, target.stream, target.trap.address, frame.monitor_index >= 0, frame.capture_index >= 0);
+    }
+    expect(bench, "monitor_copy_whole", targets[1].frame->monitor_index >= 0,
+           "the monitor copy of quarantined frame %d did not leave unchanged", targets[1].frame->id);
+    Counters delta = check_injection(bench, start, allow, 11);
+    note("uncorrectable words: monitor egress %u, capture egress %u; inverted FCS %u and %u",
+         delta.uncorrectable[11], delta.uncorrectable[12], delta.egress[0][2], delta.egress[1][2]);
+}
+
+// Eight longest frames whose SFDs fall within one rx_clk period commit in the
+// same cycles and compete for the lookup and the copy engine, at the default
+// release delay. The stage times go to admission_allowance, which runs next.
+struct AdmissionFigures {
+    bool measured = false;
+    double take_max = 0.0, descriptor_max = 0.0, copy_max = 0.0;
+    int worst_port = -1, worst_round = -1;
+};
+AdmissionFigures admission_figures;
+
+void admission_worst(Bench& bench) {
+    current_case = "admission_worst";
+    Design& d = design(bench);
+    CaseScope scope{bench, d};
+    Checkpoint start = checkpoint(bench);
+    uint32_t delay = bench.config.release_delay;
+    expect(bench, "default_delay", delay == 2337, "RELEASE_DELAY %u, the default is 2337", delay);
+
+    const int rounds = 16;
+    const uint64_t period = 110 * us;
+    uint64_t first_open = bench.now() + 2 * us;
+    std::array<int, taps> started{};
+    std::vector<std::array<std::shared_ptr<Sent>, taps>> frames(rounds);
+    for (int n = 0; n < taps; n++) {
+        for (int r = 0; r < rounds; r++) {
+            bool quarantine = (n + r) % 4 == 0;
+            const Flow& flow = quarantine ? catalogue.quarantine[size_t(n % 3)] : catalogue.mirror[size_t(n % 3)];
+            frames[size_t(r)][size_t(n)] =
+                bench.send(n, build_frame(flow, max_frame, next_serial(), bench.random), 12, -1, "round " + std::to_string(r));
+        }
+        int* count = &started[size_t(n)];
+        bench.tap[size_t(n)]->gate = [&bench, count, first_open, period] {
+            if (bench.now() < first_open + uint64_t(*count) * period)
+                return false;
+            (*count)++;
+            return true;
+        };
+    }
+
+    // header takes and descriptor writes, each port's in its frame order
+    Trace trace;
+    std::vector<uint64_t> written;
+    std::array<std::vector<uint64_t>, taps> takes;
+    if (!bench.have_probe("TOP.tap_top.header_take"))
+        fail(bench, "no probe TOP.tap_top.header_take");
+    clocked(bench, d, trace, [&] {
+        while (written.size() < trace.descriptors.size())
+            written.push_back(bench.now());
+        uint32_t take = bench.probe("TOP.tap_top.header_take");
+        for (int n = 0; n < taps; n++)
+            if ((take >> n) & 1)
+                takes[size_t(n)].push_back(bench.now());
+    });
+    settle(bench);
+    bench.watcher = nullptr;
+
+    uint64_t spread = 0;
+    for (const auto& round : frames) {
+        uint64_t low = UINT64_MAX, high = 0;
+        for (const auto& frame : round) {
+            low = std::min(low, frame->sfd_ps);
+            high = std::max(high, frame->sfd_ps);
+        }
+        spread = std::max(spread, high - low);
+    }
+
+    AdmissionFigures figures;
+    std::array<size_t, taps> described{};
+    for (size_t i = 0; i < trace.descriptors.size() && i < written.size(); i++) {
+        int port = trace.descriptors[i].port;
+        size_t round = described[size_t(port)]++;
+        if (round >= frames.size() || round >= takes[size_t(port)].size())
+            continue;
+        const Sent& frame = *frames[round][size_t(port)];
+        double copy = (double(written[i]) - double(frame.end_ps)) * 1e-3;
+        figures.descriptor_max = std::max(figures.descriptor_max, (double(written[i]) - double(frame.sfd_ps)) * 1e-3);
+        figures.take_max = std::max(figures.take_max, (double(takes[size_t(port)][round]) - double(frame.end_ps)) * 1e-3);
+        if (copy > figures.copy_max)
+            figures.copy_max = copy, figures.worst_port = port, figures.worst_round = int(round);
+    }
+    figures.measured = trace.descriptors.size() == size_t(rounds * taps);
+    admission_figures = figures;
+
+    const double core_cycle = 1000.0 / 85.0;
+    const int32_t lag_bar = int32_t(std::ceil(45 * core_cycle / 8.0));
+    int32_t lag_max = INT32_MIN;
+    int late = 0;
+    for (const auto& release : trace.releases) {
+        late += release.late;
+        lag_max = std::max(lag_max, int32_t(trace.time_at(release.cycle) - release.stamp) - int32_t(delay));
+    }
+
+    Counters delta = check_counters(bench, start, Allow());
+    int kept = rounds * taps;
+    expect(bench, "together", spread <= OutputChecker::tie_ps, "the SFDs of one round spread over %.1f ns",
+           spread * 1e-3);
+    expect(bench, "admitted", int(trace.descriptors.size()) == kept && delta.buffer[8] == uint32_t(kept),
+           "%zu descriptors and %u admissions for %d frames", trace.descriptors.size(), delta.buffer[8], kept);
+    expect(bench, "no_late", late == 0 && delta.merge[1] == 0, "%d late releases seen, merge counted %u", late,
+           delta.merge[1]);
+    expect(bench, "release_lag", int(trace.releases.size()) == kept && lag_max <= lag_bar,
+           "%zu releases, at most %d counts past due (bar %d)", trace.releases.size(), lag_max, lag_bar);
+    note("%d rounds of eight 1,536-byte frames, SFDs within %.1f ns; %d late; releases at most %d counts past due; "
+         "monitor %d, capture %d frames", rounds, spread * 1e-3, late, lag_max, bench.monitor.matched - start.monitor,
+         bench.capture.matched - start.capture);
+}
+
+// The stage times of admission_worst against the release delay's allowances:
+// every descriptor written 10 merge cycles before it falls due, and no later
+// after the frame's last byte than the allowances from the FCS check through
+// the descriptor write.
+void admission_allowance(Bench& bench) {
+    current_case = "admission_allowance";
+    const AdmissionFigures& figures = admission_figures;
+    const double core_cycle = 1000.0 / 85.0;
+    const double lookup_end = 512.0 + 35.3 + 94.1 + 701.2;
+    const double after_reception = lookup_end + 247.1 + 4647.1 + 3 * core_cycle;
+    double due = bench.config.release_delay * 8.0;
+    expect(bench, "measured", figures.measured, "admission_worst did not run or did not describe every frame");
+    expect(bench, "header_take", figures.take_max <= lookup_end,
+           "a header was taken %.1f ns after its frame's last byte (allowance %.1f ns)", figures.take_max, lookup_end);
+    expect(bench, "descriptor_due", figures.descriptor_max + 10 * core_cycle <= due,
+           "a descriptor was written %.1f ns after its SFD, %.1f ns with the merge's 10 cycles (bar %.0f ns)",
+           figures.descriptor_max, figures.descriptor_max + 10 * core_cycle, due);
+    expect(bench, "descriptor_allowance", figures.copy_max <= after_reception,
+           "the descriptor of port %d in round %d was written %.1f ns after its frame's last byte, the allowances "
+           "from the last byte to the descriptor write add up to %.1f ns", figures.worst_port, figures.worst_round,
+           figures.copy_max, after_reception);
+    note("headers taken at most %.1f ns after the last byte (allowance %.1f ns); descriptors at most %.1f ns after "
+         "the last byte (allowance %.1f ns) and %.1f ns after the SFD (%.1f ns with the merge's 10 cycles, due at "
+         "%.0f ns)", figures.take_max, lookup_end, figures.copy_max, after_reception, figures.descriptor_max,
+         figures.descriptor_max + 10 * core_cycle, due);
+}
+
+// One flip in a flop of a reset synchronizer, or in bit 10 of a power-up
+// counter, must assert the reset of one copy only, and the other two copies
+// repair it without any change at the outputs.
+struct ResetCopy {
+    std::string name;
+    Signal rst, rst_por;
+    std::array<std::array<Signal, 3>, 3> flops;  // copy, register: por_chain, request_sync, domain_reset
+};
+
+std::vector<ResetCopy> reset_instances(Bench& bench, Design& d) {
+    std::vector<std::string> names;
+    for (int n = 0; n < taps; n++)
+        names.push_back("TOP.tap_top.tap[" + std::to_string(n) + "].rx_reset");
+    for (int s = 0; s < 2; s++)
+        names.push_back("TOP.tap_top.egress[" + std::to_string(s) + "].erx_reset");
+    for (const char* name : {"tx_reset", "sram_reset", "core_reset"})
+        names.push_back(std::string("TOP.tap_top.") + name);
+    std::vector<ResetCopy> out;
+    for (const std::string& name : names) {
+        ResetCopy instance;
+        instance.name = name;
+        instance.rst = d.get(bench, name + ".rst");
+        instance.rst_por = d.get(bench, name + ".rst_por");
+        for (int c = 0; c < 3; c++) {
+            std::string copy = name + ".copy[" + std::to_string(c) + "].";
+            instance.flops[size_t(c)] = {d.get(bench, copy + "por_chain"), d.get(bench, copy + "request_sync"),
+                                         d.get(bench, copy + "domain_reset")};
+        }
+        out.push_back(instance);
+    }
+    return out;
+}
+
+void reset_upsets(Bench& bench, const char* name, const std::string& domain) {
+    current_case = name;
+    Design& d = design(bench);
+    CaseScope scope{bench, d};
+    size_t missing = d.missing.size();
+    std::vector<ResetCopy> instances = reset_instances(bench, d);
+    std::array<Signal, 3> power_counts;
+    for (int c = 0; c < 3; c++)
+        power_counts[size_t(c)] = d.get(bench, "TOP.tap_top.power_on_reset.copy[" + std::to_string(c) + "].count");
+    for (size_t i = missing; i < d.missing.size(); i++)
+        fail(bench, "no probe %s", d.missing[i].c_str());
+    if (d.missing.size() > missing)
+        return;
+
+    struct Flip {
+        size_t instance;
+        int copy, flop, bit;
+    };
+    const int widths[] = {3, 2, 1};
+    const char* const flop_names[] = {"por_chain", "request_sync", "domain_reset"};
+    bool power = domain == "power";
+    std::vector<size_t> chosen;
+    for (size_t i = 0; i < instances.size(); i++)
+        if (!power && instances[i].name.find(domain) != std::string::npos)
+            chosen.push_back(i);
+
+    // Copies 1 and 2 first, then copy 0, whose reset some single logic reads.
+    // A domain with fewer than eight synchronizers has each flop flipped more
+    // than once, because the effect of a flip can depend on when it lands.
+    int repeats = power ? 1 : std::max(1, 8 / std::max(1, int(chosen.size())));
+    for (int phase = 0; phase < 2; phase++) {
+        std::vector<Flip> flips;
+        for (int c : phase == 0 ? std::vector<int>{1, 2} : std::vector<int>{0}) {
+            if (power)
+                flips.push_back({0, c, -1, 10});
+            for (int k = 0; k < repeats; k++)
+                for (size_t i : chosen)
+                    for (int flop = 0; flop < 3; flop++)
+                        for (int bit = 0; bit < widths[flop]; bit++)
+                            flips.push_back({i, c, flop, bit});
+        }
+        std::shuffle(flips.begin(), flips.end(), bench.random);
+
+        Checkpoint start = checkpoint(bench);
+        bench.monitor.first_error_ps = bench.capture.first_error_ps = UINT64_MAX;
+        uint64_t spacing = power ? 20 * us : 2 * us;
+        uint64_t duration = spacing * flips.size() + 20 * us;
+        Traffic traffic = mixed_traffic();
+        traffic.stall = 0.0;
+        traffic.max_gap = 600;
+        int per_port = int(duration / (3 * us)) + 4;
+        for (int n = 0; n < taps; n++)
+            offer(bench, n, per_port, traffic);
+        bench.run_for(10 * us);
+
+        int wrong = 0, silent = 0;
+        std::vector<std::pair<uint64_t, std::string>> log;
+        std::vector<uint32_t> asserted(instances.size(), 0);
+        bench.watcher = [&] {
+            for (size_t i = 0; i < instances.size(); i++)
+                asserted[i] |= uint32_t(instances[i].rst.bits(0, 3) | instances[i].rst_por.bits(0, 3));
+        };
+        for (const Flip& flip : flips) {
+            if (bench.stopped)
+                break;
+            std::fill(asserted.begin(), asserted.end(), 0);
+            uint64_t when = bench.now() + 50 * ns + bench.random() % uint64_t(spacing / 2);
+            Signal& target = flip.flop < 0 ? power_counts[size_t(flip.copy)] : instances[flip.instance].flops[size_t(flip.copy)][size_t(flip.flop)];
+            bench.at(when, [&bench, &target, flip] {
+                target.set(size_t(flip.bit), 1, target.bits(size_t(flip.bit), 1) ^ 1);
+                bench.flips++;
+            });
+            std::string what = flip.flop < 0 ? "power_on_reset copy " + std::to_string(flip.copy) + " count bit 10"
+                                             : instances[flip.instance].name + " copy " + std::to_string(flip.copy) +
+                                                   " " + flop_names[flip.flop] + " bit " + std::to_string(flip.bit);
+            log.push_back({when, what});
+            bench.run_until(when + spacing);
+
+            // the instances that must see the copy in reset
+            uint32_t copy = 1u << flip.copy;
+            bool one_copy = true, reached = true;
+            std::string seen;
+            for (size_t i = 0; i < instances.size(); i++) {
+                bool target_instance = power || i == flip.instance;
+                one_copy &= (asserted[i] & ~copy) == 0;
+                if (target_instance)
+                    reached &= (asserted[i] & copy) != 0;
+                if (asserted[i] & ~copy)
+                    seen += " " + instances[i].name.substr(12) + " copies " + std::to_string(asserted[i]);
+            }
+            wrong += !one_copy;
+            silent += !reached;
+            expect(bench, "one_copy", one_copy, "%s asserted other copies (in binary):%s", what.c_str(), seen.c_str());
+            expect(bench, "asserted", reached, "%s did not assert the reset of copy %d", what.c_str(), flip.copy);
+            if (bench.stopped) {
+                note("the simulation stopped after %s at %.3f us", what.c_str(), when * 1e-6);
+                break;
+            }
+        }
+        bench.watcher = nullptr;
+        settle(bench);
+        if (bench.stopped)
+            return;
+
+        uint64_t first_error = std::min(bench.monitor.first_error_ps, bench.capture.first_error_ps);
+        if (first_error != UINT64_MAX) {
+            note("phase %d: first output error at %.3f us, after these flips:", phase, first_error * 1e-6);
+            for (const auto& [when, what] : log)
+                if (when + 120 * us > first_error && when < first_error)
+                    note("  %.3f us %s", when * 1e-6, what.c_str());
+        }
+        size_t before = bench.failures.size();
+        Allow allow;
+        if (negated("counters"))
+            allow.header_drops[0] ^= 1;
+        Counters delta = check_counters(bench, start, allow);
+        for (size_t i = before; i < bench.failures.size(); i++)
+            bench.failures[i] = (phase ? "copy 0: " : "copies 1 and 2: ") + bench.failures[i];
+        std::string units;
+        for (int u = 0; u < 15; u++) {
+            if (delta.voter[size_t(u)])
+                units += " " + std::to_string(u) + ":" + std::to_string(delta.voter[size_t(u)]);
+        }
+        note("%s: %zu flips, %d asserted another copy, %d did not assert their own; monitor %d, capture %d frames; "
+             "voter counts%s", phase ? "copy 0" : "copies 1 and 2", flips.size(), wrong, silent,
+             bench.monitor.matched - start.monitor, bench.capture.matched - start.capture,
+             units.empty() ? " none" : units.c_str());
+        bench.write(reg::flags, {0xF});
+    }
+}
 }
 
 std::vector<Scenario> scenarios() {
@@ -2285,6 +2962,17 @@ std::vector<Scenario> scenarios() {
         {"model_discard_walk_push", false, model_discard_walk_push},
         {"model_late_age_latch", false, [](Bench& bench) { late_pair_case(bench, false); }},
         {"model_clamp_release", false, [](Bench& bench) { late_pair_case(bench, true); }},
+        {"ecc_header", false, ecc_header},
+        {"ecc_buffer", false, ecc_buffer},
+        {"ecc_egress", false, ecc_egress},
+        {"admission_worst", false, admission_worst},
+        {"admission_allowance", false, admission_allowance},
+        {"reset_upset_rx", false, [](Bench& bench) { reset_upsets(bench, "reset_upset_rx", ".rx_reset"); }},
+        {"reset_upset_erx", false, [](Bench& bench) { reset_upsets(bench, "reset_upset_erx", ".erx_reset"); }},
+        {"reset_upset_tx", false, [](Bench& bench) { reset_upsets(bench, "reset_upset_tx", ".tx_reset"); }},
+        {"reset_upset_sram", false, [](Bench& bench) { reset_upsets(bench, "reset_upset_sram", ".sram_reset"); }},
+        {"reset_upset_core", false, [](Bench& bench) { reset_upsets(bench, "reset_upset_core", ".core_reset"); }},
+        {"reset_upset_power", false, [](Bench& bench) { reset_upsets(bench, "reset_upset_power", "power"); }},
     };
     for (int n = 0; n < taps; n++)
         if (n != 3)

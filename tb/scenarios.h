@@ -33,6 +33,8 @@ struct Allow {
     bool cut_frames = false;
     uint32_t congestion = 0;      // ports whose frames may meet congestion
     std::array<uint32_t, 15> uncorrectable{};  // words each unit must count, all injected
+    std::array<uint32_t, 8> header_drops{};    // uncorrectable header drops each port must count
+    std::array<int, 2> inverted{-1, -1};       // frames sent with an inverted FCS, when checked
 };
 
 Checkpoint checkpoint(Bench& bench);

@@ -95,7 +95,9 @@ int main(int argc, char** argv) {
         bench.failures.clear();
         std::printf("RUN %s at %.3f ms\n", scenario.name.c_str(), start_ps * 1e-9);
         std::fflush(stdout);
-        if (bench.fatal)
+        if (bench.stopped)
+            bench.failures.push_back("not run, an assertion stopped the simulation in an earlier scenario");
+        else if (bench.fatal)
             bench.failures.push_back("not run, the power-up sequence did not complete");
         else
             scenario.run(bench);

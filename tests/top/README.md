@@ -9,12 +9,12 @@ The testbench runs `tap_top` in Verilator with the behavioural clock module `sim
 | `make -C tests/top build` | Verilates the design and builds `build/tb/tb_top` and `build/tb/selftest` |
 | `make -C tests/top lint` | Lints the simulation models alone and with the design under `-Wall`, and fails on any warning in the testbench C++ |
 | `make -C tests/top smoke` | The CI set: host hash tests, harness self-test, the smoke scenarios in one simulation and the model set in another |
-| `make -C tests/top full` | The smoke and model sets and every other scenario, in three more simulations run two at a time |
+| `make -C tests/top full` | The smoke and model sets and every other scenario, in five more simulations run two at a time |
 | `make -C tests/top rates` | The rate set outside CI, in two simulations side by side (see Rates) |
 | `make -C tests/top coverage` | The smoke and full sets with Verilator line coverage, against 90 % of the rtl/ points |
 | `make -C tests/top gate` | power_up and short_frames on the synthesized netlist |
 
-`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set; the list is empty.
+`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. The list holds six scenarios of the review-finding sets (see Review findings). An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
 
 A single simulation takes `--smoke`, `--full` (every scenario, the rate scenarios too) or `--run a,b,c`, with `--seed N`. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
 
@@ -43,7 +43,7 @@ When a frame's SFD goes out on a tap port, the model classifies it (FCS error, R
 
 The capture port is also checked against the monitor port: frames that leave on both must leave in the same order. After each scenario the harness reads the counters of the register map and compares them with the model: per-port good, FCS, length and RX_ER counts, lookups and misses, frames sent on each egress port, and no uncorrectable word in any unit. Runts of 1 to 4 bytes cannot carry an FCS, so the split of those between the FCS and length counters is left open, while their sum is checked.
 
-Two hierarchical probes are read through `tb/probes.vlt`. The reset outputs of `reset_sync` in `tap_top` time the frame that starts on the first rx_clk edge after a receive reset ends and measure the first transfer after the other resets. The core_clk and tx_clk units leave reset one cycle after these outputs, through their `reset_copy` flops, so the measured times include that cycle. `TOP.tap_top.buffer.reserve.available_q` gives the count of unclaimed buffer cells, because no register exposes the free cell count.
+Two hierarchical probes are read through `tb/probes.vlt`. The reset outputs of `reset_sync` in `tap_top` time the frame that starts on the first rx_clk edge after a receive reset ends and measure the first transfer after the other resets. The core_clk and tx_clk units leave reset one cycle after these outputs, through their `reset_copy` flops, so the measured times include that cycle. `TOP.tap_top.buffer.reserve.available_q` gives the count of unclaimed buffer cells, because no register exposes the free cell count. The same file makes the signals of the model cases and the review-finding scenarios readable, and the flops of the reset synchronizers and power-up counters writable.
 
 ## Fault injection
 
@@ -73,11 +73,74 @@ Register flips run one at a time during traffic, each followed by a read of the 
 | table_ecc | full | single and double bit errors in a flow entry |
 | idle | full | 3 ms without traffic, in which no unit counts an error |
 | faults_every_register | full | every triplicated register and 300 RAM words flipped |
+| ecc_header | full | a double-bit error in the H0 word of one frame on ports 2 and 5, between its write and the header read |
+| ecc_buffer | full | a double-bit error in buffer data of a frame cut to 200 bytes and of a truncated frame kept whole |
+| ecc_egress | full | a double-bit error in a monitor egress FIFO word of a mirrored frame and in a capture egress FIFO word of a quarantined one |
+| admission_worst | full | 16 rounds of eight 1,536-byte frames with their SFDs within one rx_clk period, at the default release delay |
+| admission_allowance | full | the stage times of admission_worst against the release delay's allowances |
+| reset_upset_rx, reset_upset_erx, reset_upset_tx, reset_upset_sram, reset_upset_core | full | every flop of every copy of the domain's reset synchronizers flipped once during traffic |
+| reset_upset_power | full | bit 10 of each copy of the power-up counter cleared during traffic |
 | model_flush_decision to model_clamp_release | model | the eight counterexamples of the Murphi models, one scenario each (`doc/models.rst`) |
 | line_rate_64, line_rate_65 | rates | eight ports at line rate with minimum frames, every stage keeping up |
 | output_rate | rates | both outputs at line rate while backlogged, with 64 and 1,536-byte frames |
 | latency | rates | latency distribution of uncongested frames against 50 us |
 | silent_port | rates | a tap clock stopping mid-frame is flagged and holds nothing back |
+
+## Review findings
+
+The full sets top_findings2 and top_upsets run the scenarios of findings 9, 12 and 13 of the design review. reset_upset_power has a simulation of its own, because it stops at an assertion in the design (see Results).
+
+### Double-bit errors
+
+A double-bit error is placed in one word of a chosen frame while all eight ports carry the mixed traffic of short_frames. The testbench watches the write port of the RAM (`write_enable`, `write_address`, `write_code`) for that frame's word. Once the RAM holds the word and the port has moved on, two data bits of one codeword are flipped through the fault hook, which is always before any read can take the word. In an ingress FIFO the word is H0, recognized by its length, its port and a stamp within 16 counts of the core's timebase at the SFD. In the buffer data and in an egress FIFO it is the first beat or 16-byte word past the flow's headers, which holds the frame's serial number and so belongs to that frame alone.
+
+A frame with a damaged header must never leave, while every other frame leaves as usual. A frame with damaged data must leave with every byte as expected except the eight bytes of the damaged codeword, which are not checked, and the four FCS bytes, every bit of which must be complemented. For a whole frame that is the received FCS, and for a cut frame the FCS of the bytes sent. The counters must then match the model with the counts below, and FLAGS[1] must be set.
+
+| Scenario | Damaged word | ECC_UNCORRECTABLE | Other counts |
+|---|---|---|---|
+| ecc_header | H0 of a 100-byte mirrored frame on ports 2 and 5 | 1 in each of units 2 and 5 | header drop counter 1 on each of the two ports, two lookups fewer, no frame with an inverted FCS |
+| ecc_buffer | one codeword in a 300-byte frame cut to 200 bytes (port 3) and in a 300-byte frame kept whole under a 1,500-byte truncation (port 6) | 2 in the shared buffer and 2 in the monitor egress, plus any scrub pass over a damaged word | 2 frames with an inverted FCS on the monitor |
+| ecc_egress | the low codeword of a monitor FIFO word of a mirrored frame (port 1) and of a capture FIFO word of a quarantined frame (port 7) | 1 in each egress unit | 1 frame with an inverted FCS on each output, the quarantined frame's monitor copy unchanged |
+
+A damaged buffer word is counted in two units, because the codeword is copied into the monitor egress FIFO as it is and the egress read flags it again. The buffer word is flipped back four core cycles after the monitor reader has asked for it, because the scrubber would otherwise count it again on every pass over the freed cell. The testbench counts the scrub passes over the word while it is damaged, from the scrub address of copy 0, and adds them to the expected count. The ingress FIFO scrub never reaches a header that has not been read, and the egress FIFOs are not scrubbed, so their counts are exact.
+
+### Worst-case admission
+
+admission_worst sends 16 rounds, 110 us apart, of one 1,536-byte frame on each port. Each frame waits at its preamble until the round's start, so the eight SFDs fall within one rx_clk period and the frames commit within a few cycles of each other. The frames are mirrored, and one port in four is quarantined in each round. Every frame must be admitted and leave in order, no release may be late (merge event 1 and the late bit of each release), and no release may come more than 67 counts after its frame fell due, the bar of the rate scenarios. admission_allowance takes the times measured in that run and compares them with the stage allowances of the specification's release delay derivation:
+
+| Interval | Bar |
+|---|---|
+| last byte to header take | 1,342.6 ns, the allowances from the FCS check through the lookup |
+| last byte to descriptor write | 6,272.1 ns, the allowances from the FCS check through the descriptor write |
+| SFD to descriptor write, plus the merge's 10 cycles | RELEASE_DELAY, 18,696 ns |
+
+### Reset synchronizer upsets
+
+The reset_upset scenarios write the flops of `reset_sync` (por_chain, request_sync and domain_reset of each copy) and the power-up counters of `power_on_reset` directly, through `public_flat_rw` in `tb/probes.vlt`. Every flop of every copy of the domain's synchronizers is flipped, one at a time during traffic and 2 us apart, first in copies 1 and 2 and then in copy 0. A domain with fewer than eight synchronizers has each flop flipped more than once (four times for erx_clk, eight for tx_clk, sram_clk and core_clk), because the effect of a flip can depend on when it lands. In reset_upset_power bit 10 of one power-up counter is cleared, which holds that copy of every domain in reset for 1,024 tx_clk cycles (8.2 us), with flips 20 us apart.
+
+A flip from 0 to 1 asserts `rst` of its copy for one or two cycles, and a flip in por_chain also asserts `rst_por` for one cycle. After each flip the `rst` and `rst_por` outputs of every synchronizer are watched. The flipped copy must assert, and no other copy of any domain may. Each group of flips is followed by a drain, the output checks and the counter comparison, none of which allows a lost or changed frame. VOTER_ERRORS is reported but not checked, because the specification gives no count for a copy held in reset.
+
+### Results
+
+The sets were run twice on top of commit 1c0f77e, with the same results, and once with the reset_copy flops of commit 1a6177d, with the same verdicts (the latest descriptor 6,361.4 ns after the last byte instead of 6,341.9 ns). `build/tb/tb_top --seed 5` with the scenarios of top_findings2 took 737 and 892 s on a shared machine, 262 and 335 s of them for the power-up, and `--seed 6 --run reset_upset_power` took 283 and 366 s. Both sets pass with their failing scenarios listed in `tests/top/known_failures.txt`.
+
+| Scenario | Result | Figures |
+|---|---|---|
+| ecc_header | pass | H0 damaged 0.864 us after the SFD on both ports. Both frames dropped, and the 12 and 14 kept frames after them left. Header drops 1 and 1, ECC_UNCORRECTABLE 1 and 1 |
+| ecc_buffer | pass | the cut and the whole frame left with an inverted FCS. No scrub pass met either word. ECC_UNCORRECTABLE 2 in the shared buffer and 2 in the monitor egress, 2 frames with an inverted FCS |
+| ecc_egress | pass | both frames left with an inverted FCS, and the quarantined frame's monitor copy left unchanged. ECC_UNCORRECTABLE 1 and 1, one frame with an inverted FCS on each output |
+| admission_worst | pass | 128 frames admitted and sent in order, the SFDs of a round within 7.6 ns, no late release, releases at most 58 counts past due |
+| admission_allowance | known failure | header take at most 907.6 ns after the last byte. Descriptor write at most 6,341.9 ns after the last byte (bar 6,272.1 ns) and 18,638.2 ns after the SFD, 18,755.9 ns with the merge's 10 cycles (bar 18,696 ns) |
+| reset_upset_rx | known failure | copies 1 and 2: 96 flips, each resetting its own copy only, with no change at the outputs. Copy 0: 48 flips, of which 7 in por_chain reset all three copies of the port. Ten frames of six ports lost, 9 FCS errors counted, and 52 uncorrectable words counted in the flow lookup |
+| reset_upset_erx | known failure | copies 1 and 2: 96 flips pass. Copy 0: 48 flips, of which 5 in por_chain reset all three copies of the domain. No frame lost |
+| reset_upset_tx | known failure | copies 1 and 2: 96 flips pass. Copy 0: 48 flips, each resetting copy 0 only, and 39 monitor and 19 capture frames cut with TX_ER |
+| reset_upset_sram | pass | 144 flips, each resetting its own copy only, outputs and counters as the model. VOTER_ERRORS of the flow lookup 144 and 386 |
+| reset_upset_core | known failure | copies 1 and 2: 96 flips pass. Copy 0: the ordered_merge.v check on its merge queue counts stopped the simulation 1.4 us after a request_sync flip |
+| reset_upset_power | known failure | copies 1 and 2: each flip held one copy of every domain in reset for 8.2 us, with no change at the outputs, and VOTER_ERRORS rose by about 1,400 in each unit but the timebase (740). Copy 0: the flip reset all three copies of the ten receive domains through the clock monitor, and the ordered_merge.v check stopped the simulation 8.3 us later |
+
+The failures of copy 0 point to single logic that takes copy 0 of a reset directly instead of a vote. Some of it clears a register that carries data or feeds a monitor: the transmit output register (TX_ER and a zero byte), the rx_clk and erx_clk dividers that feed the clock monitor, and registers of the receive path. A one-cycle clear of a divider can put its edge count outside the monitor's window, which then holds the whole domain in reset. The merge queue check in ordered_merge.v clears its own counts on core_rst[0] while the voted pointers keep theirs, so it fires on the next pop. The RTL is unchanged, and these scenarios stay in their sets until it is fixed.
+
+Every check was seen to fail. `TB_NEGATE=all` on ecc_header, ecc_buffer, ecc_egress, admission_worst, admission_allowance and reset_upset_sram inverted each named check, the counter expectations and the damage expectation, so a damaged frame then had to leave unchanged, and all six scenarios failed with each check reported. `TB_NEGATE=counters` failed the three ECC scenarios on their uncorrectable and inverted FCS counts. The descriptor checks of admission_allowance and the copy, output and counter checks of the other reset scenarios fail in the normal run.
 
 ## Rates
 
@@ -109,4 +172,4 @@ Every check was seen to fail. `TB_NEGATE=all make -C tests/top rates` inverts ev
 
 ## Limits
 
-The testbench does not exercise MDIO, the golden image, the LEDs other than the missing-clock LED, the 10 MHz loss, or double-bit errors in on-chip RAMs. Outside the line-rate scenarios stamps are not compared with the timebase, only the order they produce. The copy engine and the merge carry the eight-port rate of minimum frames only for a burst of about 100 us, because the outputs drain one port's worth.
+The testbench does not exercise MDIO, the golden image, the LEDs other than the missing-clock LED or the 10 MHz loss. Double-bit errors are injected only into an ingress FIFO header word, buffer data and egress FIFO words, and in the model set into the link RAM, the monitor queue and a prefetched free list word. Outside the line-rate scenarios stamps are not compared with the timebase, only the order they produce. The copy engine and the merge carry the eight-port rate of minimum frames only for a burst of about 100 us, because the outputs drain one port's worth.
