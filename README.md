@@ -29,7 +29,7 @@ Full-size runs are outside CI:
 | `make coverage` | the smoke and full sets with Verilator line coverage, against 90 % |
 | `make fourstate` | the whole image in Icarus through the power-up reset, no unknown control output |
 | `make rates` | full-length rate scenarios: line rate on eight ports, backlogged outputs, latency, a silent tap port |
-| `make pnr SEEDS="1 2 3 4"` | placement, then routing of the placed design (`pnr/run.sh`, router1 unless `ROUTER` names another) |
+| `make pnr SEEDS="1 2 3 4"` | placement, then routing of the placed design (`pnr/run.sh`: router1 without timing drive unless `ROUTER` or `ROUTE_TIMING=1` say otherwise, the stripes floorplan with `FLOORPLAN=1`) |
 | `make model` | the Murphi models of the ordering and cell-ownership rules |
 
 Build products go to `build/`, which may be a link to a cache folder. A stage is
@@ -51,10 +51,10 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit c17ef19 unless a run record says otherwise.
-`make ci` passed on that commit from a clean clone with an empty HOME in 11 min
-18 s: lint, 8 unit suites, synthesis (72,856 logic cells after packing, 87 % of
-the device, 45,058 flip-flops, 153 EBRs), the netlist check (477 triplicated
+The figures below come from commit 4d0d5ec unless a run record says otherwise.
+`make ci` passed on that commit from a clean clone with an empty HOME in 13 min
+1 s: lint, 8 unit suites, synthesis (72,841 logic cells after packing, 87 % of
+the device, 45,070 flip-flops, 153 EBRs), the netlist check (477 triplicated
 registers, 3,661 voted bits, 19 ECC RAMs) and its rejection of a netlist without
 keep attributes, the pin check and its rejection of a bad LPF, the hold check's
 rejection of a report with a short path, the pack, the four planted faults, and
@@ -63,69 +63,82 @@ the top-level smoke and model sets (19 scenarios, none failed).
 Every unit is built at full size and passes its unit tests. The top-level
 testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
 model, the SPI host and a synchronizer model that resolves changing bits late at
-random, and checks both outputs against the reference model frame by frame. At
-29b9b45, whose RTL and bench are those of 37cfe01, every scenario of the smoke,
-model and full sets passed: 124 tests, 0 failed, no known failures
-(`runs/2026-12-21-top-bench.md` has the failure that was found and fixed on the
-way). The rate set (`make rates`) passed 7 of 7 on c17ef19's RTL and bench:
-eight ports at line rate with 64 and 65-byte frames, both outputs at line rate
-while backlogged, the latency of uncongested frames (maximum 45.03 us, bar 50 us)
-and a silent tap port (`tests/top/README.md`, Rates). No place and route of the
-whole image has finished (`runs/2026-12-21-pnr-third.md`), so timing is open.
+random, and checks both outputs against the reference model frame by frame. With
+the RTL of 1a6177d (the RTL of 4d0d5ec) the smoke, model and first three full
+sets ran 124 scenarios with one failure, reset_sram, which also fails alone on
+seeds 2 and 3 with the RTL before it (known issues, item 17). The sets
+top_findings2 and top_upsets for review findings 9, 12 and 13 ran 11 scenarios:
+the three double-bit injections, the worst-case admission and the sram_clk
+reset upsets pass, and six fail (known issues, items 12 and 18). Line coverage
+over the smoke and full sets was 97.52 % of 928 points and the gate-level smoke
+test passed, both on the RTL of 1a6177d. The rate set (`make rates`) passed 7 of
+7 on c17ef19's RTL and bench: eight ports at line rate with 64 and 65-byte
+frames, both outputs at line rate while backlogged, the latency of uncongested
+frames (maximum 45.03 us, bar 50 us) and a silent tap port (`tests/top/README.md`,
+Rates). The whole image of 1a6177d's RTL has been placed and routed once
+(seed 23, `runs/2026-12-22-pnr-fourth.md`): core_clk 52.85 MHz against 85,
+sram_clk 99.51 against 150, tx_clk 113.82 against 125, tap clocks 96.24 to
+141.24 against 125, so timing is not met; hold passed by the project's check.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Eight tap ports, lookup, shared buffer, ordered merge, two egress ports, register bus, timebase at full size | built, unit tests pass | `make unit` |
-| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 124 passed, 0 failed | `make top-test`, `python3 tests/top/run_tests.py full` |
+| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | 123 of 124 pass, reset_sram fails | `make top-test`, `python3 tests/top/run_tests.py full`; known issues, item 17 |
 | Model counterexamples as executable tests | met, 8 scenarios pass | set `model`, `doc/models.rst` |
 | Triplicated control state with a voter per copy, kept through synthesis | met for every `tmr_reg`; the start rings and the copy engine's cell RAMs are voted copies the check does not see | `make netcheck`, `make netcheck-bad`; known issues, item 6 |
 | SECDED on every RAM word | not met for the ingress key record | known issues, item 5 |
 | Scrubbing of every RAM | not met for the egress FIFOs and several small RAMs | known issues, item 7 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Packs for LFE5U-85F-8BG381C | met, 87 % of the logic cells | `make pack` |
-| Every clock meets timing on the committed seed and one other, hold too | not met, no routing finished | known issues, items 1 and 2 |
+| Every clock meets timing on the committed seed and one other, hold too | not met: one seed routed, core_clk 52.85 of 85 MHz; hold passes with an assumed skew | known issues, items 1 and 2 |
 | Copies kept apart in placement | not met, the floorplanned placement does not legalise | known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error | `make model`, `runs/model-2026-12-21.md` |
 | Planted faults caught by the checks | 4 rows, each caught | `tests/planted.tsv`, `make planted` |
+| Review findings 9, 12 and 13 at top level | 9 met; 12 and 13 fail, 6 of 11 scenarios | sets top_findings2, top_upsets; known issues, items 12 and 18 |
 | Four-state reset run of the whole image | met | `make fourstate` |
-| Gate-level smoke, 90 % line coverage | run on an earlier commit, passing | known issues, item 9 |
-| Rates | met, 7 of 7 | `make rates`, `tests/top/README.md` |
-| Bitstream | not run, no routed design | known issues, item 9 |
+| Gate-level smoke, 90 % line coverage | met, 97.52 % | `make gate`, `make coverage` |
+| Rates | met, 7 of 7 on c17ef19's RTL | `make rates`, `tests/top/README.md` |
+| Bitstream | packed from the routed seed 23, not loaded into a device | `runs/2026-12-22-pnr-fourth.md` |
 
 Unit sizes out of context are in `runs/2026-12-21-units.md`.
 
 ## Known issues
 
-1. Timing is not met. Out of context the shared buffer reaches 94.1 to 107.2
-   MHz against the 113 MHz aim (85 MHz needed), limited by the EBR
-   clock-to-output into the data RAM's row multiplexer and by the free-list
-   allocator loop; the ingress rx_clk 149.5 to 153.9 MHz and the egress tx_clk
-   133.6 MHz against 166 (125 needed). No place and route of the whole image
-   has finished. Since the reset folding of 288afc2 the static placer places
-   the image without a floorplan in 30 to 40 minutes, but at 87 % of the logic
-   cells router2 stops converging after seven to nine iterations on every
-   placement, and router1 still had 45,071 of 306,762 arcs to route after
-   2 h 31 min, slowing to 4 arcs per second, when the work had to land. The
-   placer's estimate is core_clk 56.1, sram_clk 66.3 to 101.9 and tx_clk 71.7
-   to 73.7 MHz (`runs/2026-12-21-pnr-third.md`). No routed timing exists.
+1. Timing is not met. The one complete place and route (seed 23, router1
+   without timing drive, 4 h 8 min of routing) reaches core_clk 52.85 MHz
+   against 85, sram_clk 99.51 against 150, tx_clk 113.82 against 125, and
+   tap rx_clk 96.24 to 141.24 against 125 (five of eight short). Routing is 80
+   to 90 % of every worst path: the core_clk path runs from the shared
+   buffer's reset copy through its ready logic into an ingress reader 52 x 62
+   tiles away, and several rx_clk paths start at copy 0 of the port's reset
+   (`runs/2026-12-22-pnr-fourth.md`). Router2 does not converge at this fill,
+   and router1 on seeds 21 and 22 had not finished after more than four hours.
+   The routing stage applied nextpnr's 12 MHz default instead of the LPF
+   frequencies, because the constraints stay on the nets before the global
+   buffers of the placed design, so nextpnr's verdicts and `pnr/summary.py`'s
+   targets for that run are wrong; the achieved figures are not affected.
 2. nextpnr computes no hold figure for the ECP5. `scripts/hold_check.py`
    compares the least arrival of every clocked endpoint in the detailed timing
    report with the database hold time plus an assumed 0.3 ns clock skew
-   allowance. It passed two units out of context with 0.107 ns to spare and
-   fails one of them at a 0.5 ns allowance, so the verdict rests on the assumed
-   skew. It has not run on the whole image, because no routing finished.
+   allowance. On the routed seed 23 it passed all 93,268 endpoints with
+   0.107 ns to spare and left 1,769 crossing endpoints unchecked. Out of
+   context one unit fails at a 0.5 ns allowance, so the verdict rests on the
+   assumed skew.
 3. Copies are not kept apart in placement. With the column stripes of
-   `pnr/floorplan.py` the static placer stays in strict legalisation (about
-   55 minutes before it was stopped), and without them 2,507 slices hold cells
-   of two copies (`scripts/placement_check.py` on seed 5).
-4. The image packs to 72,856 logic cells, 87 % of the device, against the
+   `pnr/floorplan.py` (now only with `FLOORPLAN=1`) the static placer stays in
+   strict legalisation (about 55 minutes before it was stopped), and without
+   them 2,474 slices hold cells of two copies (`scripts/placement_check.py` on
+   seed 23).
+4. The image packs to 72,841 logic cells, 87 % of the device, against the
    requirements' estimate of 49,700 LUTs. The eight ingress ports (3,196 each)
    and the shared buffer (16,534) are the largest. Voters and their mismatch
    detection cost about 4.3 LUTs per triplicated bit, and the netlist has 3,661
    voted bits. A further 2,530 cells come from folding the synchronous clears of
    small reset nets into logic, which nextpnr needs because the eight
    flip-flops of a logic tile share one LSR net
-   (`runs/2026-12-21-pnr-second.md`).
+   (`runs/2026-12-21-pnr-second.md`). At this fill router1 needs more than
+   four hours and router2 does not converge (`runs/2026-12-22-pnr-fourth.md`);
+   the fill must come down for routing to be quick and timing to close.
 5. The ingress key record (a 128 x 8 block RAM per port) has no SECDED, no scrub
    and no count, so a flipped key byte changes one frame's verdict, nearly
    always to DEFAULT_ACTION. The netlist check only checks the ECC RAM
@@ -143,24 +156,27 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    way to the link RAM are held as SECDED data in plain registers, where the
    architecture counts stamps, lengths and cell pointers as control state.
    Triplicating the template alone measured 19,639 LUTs against 16,663.
-9. The bitstream pack has not run, because no routing finished. Line coverage (`make coverage`)
-   measured 97.48 % of the 913 coverage points that Verilator places in rtl/,
-   over the smoke and full sets, and the gate-level run (`make gate`) passed
-   power_up and short_frames on the synthesized netlist in 44 minutes; both ran
-   on commit 625f2d9, before the later fixes and area passes, and Verilator's
+9. The bitstream of seed 23 was packed but not loaded into a device, and the
+   golden image was not placed and routed. Line coverage (`make coverage`) measured 97.52 % of the
+   928 coverage points that Verilator places in rtl/, over the smoke and full
+   sets, and the gate-level run (`make gate`) passed power_up and short_frames
+   on the synthesized netlist in 35 minutes, both on the RTL of 1a6177d (the
+   coverage run predates the sets top_findings2 and top_upsets). Verilator's
    points are not every source line. The netlist run uses the project's own
-   models of the block RAM and PLL, which follow Yosys's mapping rather than the
-   silicon. The four-state reset run (`make fourstate`) passes on 37cfe01 in
-   31 s.
+   models of the block RAM and PLL, which follow Yosys's mapping rather than
+   the silicon. The four-state reset run (`make fourstate`) passes on the RTL
+   of 1a6177d in 27 s.
 10. The SRAM clock leaves edge-aligned with the address and data, so hold at the
     SRAM rests on the board (the specification's budget shows -0.8 ns); the
     controller has no idle cycle at a change of bus direction.
 11. The table sweep overrun event (lookup event 8) has no counter in the register
     map.
-12. The review table's tests for findings 9 (double-bit injection in an ingress
-    header, buffer data of a truncated frame and the egress FIFO at top level),
-    12 (eight longest frames committing together) and 13 (upsets in the reset synchronizers) are not
-    written; findings 15 and 16 have unit tests only.
+12. Review finding 12: eight longest frames committing together in 16 rounds
+    leave in order and none is late (admission_worst), but a descriptor is
+    written up to 6,361.4 ns after its frame's last byte, 89.3 ns beyond the
+    specification's allowances of 6,272.1 ns, and less than the merge's 10
+    cycles before the frame falls due (admission_allowance fails). Findings 15
+    and 16 have unit tests only.
 13. The installed ecpmulti stops on one input with a golden image, so the flash
     layout carries the golden bitstream twice. The fallback has not been run on
     a device.
@@ -178,3 +194,18 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
 16. A damaged word that the scrub finds in an unused slot of the lookup ticket
     RAM or a merge queue is counted again on every scrub pass until the slot is
     rewritten, which inflates ECC_UNCORRECTABLE.
+17. reset_sram fails in top_resets with one ingress FIFO overflow drop. A 2 us
+    sram_clk reset stops header intake while 64-byte frames arrive at line
+    rate, and the start ring holds 14 frames, about 1.2 us of them, so a port
+    can overflow, which the model does not predict. Run alone the scenario
+    fails on seeds 2 and 3 with the RTL before the reset copies as well, and in
+    top_resets it has failed since they shifted the traffic by a cycle.
+18. Review finding 13: one upset in copy 0 of a reset synchronizer resets more
+    than one copy's worth of logic in rx_clk, erx_clk, tx_clk and core_clk,
+    because single (not triplicated) logic reads copy 0 of the reset: the
+    receive path's head word and key bank (frames lost, counted as FCS errors),
+    the single clock dividers of the clock monitors (a por_chain flip resets
+    all three copies of the domain), the transmit output register (frames cut
+    on the wire) and the simulation check of the merge queue counts, which
+    stops the run. Upsets in copies 1 and 2, and in sram_clk, pass
+    (reset_upset_* in top_findings2 and top_upsets).
