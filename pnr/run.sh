@@ -26,8 +26,11 @@ echo "seed $seed: placement exit $status after $(( $(date +%s) - start )) s" | t
 # Timing failures are left to pnr/summary.py, so that a failing run still writes
 # its report.
 python3 "$root/pnr/route_settings.py" "$out/placed.json" "${ROUTER:-router1}" "${ROUTE_TIMING:-0}"
+# The clocks of the placed design are the global-buffer nets, which the LPF's
+# FREQUENCY PORT lines do not reach; pnr/route_lpf.py adds them by name.
+python3 "$root/pnr/route_lpf.py" "$root/constr/tap.lpf" "$out/place.log" "$out/route.lpf"
 start=$(date +%s)
-nextpnr-ecp5 $device --json "$out/placed.json" --lpf "$root/constr/tap.lpf" --no-pack --no-place --timing-allow-fail ${ROUTE_OPTIONS:-} \
+nextpnr-ecp5 $device --json "$out/placed.json" --lpf "$out/route.lpf" --no-pack --no-place --timing-allow-fail ${ROUTE_OPTIONS:-} \
     --pre-route "$root/pnr/dump_placement.py" --post-route "$root/pnr/dump_placement.py" \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
     --textcfg "$out/tap_top.config" -l "$out/pnr.log" > "$out/stdout.txt" 2>&1 || status=$?

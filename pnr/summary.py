@@ -44,6 +44,17 @@ def seed_summary(folder):
     lines = [f"{folder}: {status}"]
     if not clocks:
         lines.append("  no timing figures in the log")
+    # the routing stage must time each clock against the target it was placed
+    # against; a clock at nextpnr's 12 MHz default means the constraints were lost
+    place_log = os.path.join(folder, "place.log")
+    placed = {}
+    if os.path.exists(place_log):
+        for m in re.finditer(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", open(place_log).read()):
+            placed[m.group(1)] = float(m.group(4))
+    lost = [c for c in clocks if placed.get(c) != clocks[c][1]]
+    if clocks and (not placed or lost):
+        lines.append(f"  routing targets differ from placement targets for: {', '.join(lost) or 'all (no placement figures)'}")
+        return None, lines
     for clock, (achieved, target, verdict) in sorted(clocks.items()):
         lines.append(f"  {clock:40s} {achieved:8.2f} MHz  target {target:7.2f}  {verdict}")
     lines.append("  " + ", ".join(f"{k} {used[k][0]}/{used[k][1]}" for k in UTILIZATION if k in used))
