@@ -75,10 +75,12 @@ test passed, both on the RTL of 1a6177d. The rate set (`make rates`) passed 7 of
 7 on c17ef19's RTL and bench: eight ports at line rate with 64 and 65-byte
 frames, both outputs at line rate while backlogged, the latency of uncongested
 frames (maximum 45.03 us, bar 50 us) and a silent tap port (`tests/top/README.md`,
-Rates). The whole image of 1a6177d's RTL has been placed and routed once
-(seed 23, `runs/2026-12-22-pnr-fourth.md`): core_clk 52.85 MHz against 85,
-sram_clk 99.51 against 150, tx_clk 113.82 against 125, tap clocks 96.24 to
-141.24 against 125, so timing is not met; hold passed by the project's check.
+Rates). The whole image of 1a6177d's RTL has been placed and routed on seeds
+23 and 26 with the flow of bb58fcb (`runs/2026-12-22-pnr-fifth.md`): the best
+core_clk is 58.16 MHz against 85 (seed 26), sram_clk 90.74 against 150 and
+tx_clk 104.85 against 125 (seed 23), so timing is not met; hold passed by the
+project's check on both. `.ci/run` passed on bb58fcb from a clean clone with
+an empty HOME in 5 min 57 s on the current machine.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -90,7 +92,7 @@ sram_clk 99.51 against 150, tx_clk 113.82 against 125, tap clocks 96.24 to
 | Scrubbing of every RAM | not met for the egress FIFOs and several small RAMs | known issues, item 7 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Packs for LFE5U-85F-8BG381C | met, 87 % of the logic cells | `make pack` |
-| Every clock meets timing on the committed seed and one other, hold too | not met: one seed routed, core_clk 52.85 of 85 MHz; hold passes with an assumed skew | known issues, items 1 and 2 |
+| Every clock meets timing on the committed seed and one other, hold too | not met: seeds 23 and 26 routed, core_clk at best 58.16 of 85 MHz; hold passes with an assumed skew | known issues, items 1 and 2 |
 | Copies kept apart in placement | not met, the floorplanned placement does not legalise | known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error | `make model`, `runs/model-2026-12-21.md` |
 | Planted faults caught by the checks | 4 rows, each caught | `tests/planted.tsv`, `make planted` |
@@ -98,29 +100,30 @@ sram_clk 99.51 against 150, tx_clk 113.82 against 125, tap clocks 96.24 to
 | Four-state reset run of the whole image | met | `make fourstate` |
 | Gate-level smoke, 90 % line coverage | met, 97.52 % | `make gate`, `make coverage` |
 | Rates | met, 7 of 7 on c17ef19's RTL | `make rates`, `tests/top/README.md` |
-| Bitstream | packed from the routed seed 23, not loaded into a device | `runs/2026-12-22-pnr-fourth.md` |
+| Bitstream | packed from the routed seeds 23 and 26, not loaded into a device | `runs/2026-12-22-pnr-fifth.md` |
 
 Unit sizes out of context are in `runs/2026-12-21-units.md`.
 
 ## Known issues
 
-1. Timing is not met. The one complete place and route (seed 23, router1
-   without timing drive, 4 h 8 min of routing) reaches core_clk 52.85 MHz
-   against 85, sram_clk 99.51 against 150, tx_clk 113.82 against 125, and
-   tap rx_clk 96.24 to 141.24 against 125 (five of eight short). Routing is 80
-   to 90 % of every worst path: the core_clk path runs from the shared
-   buffer's reset copy through its ready logic into an ingress reader 52 x 62
-   tiles away, and several rx_clk paths start at copy 0 of the port's reset
-   (`runs/2026-12-22-pnr-fourth.md`). Router2 does not converge at this fill,
-   and router1 on seeds 21 and 22 had not finished after more than four hours.
-   The routing stage applied nextpnr's 12 MHz default instead of the LPF
-   frequencies, because the constraints stay on the nets before the global
-   buffers of the placed design, so nextpnr's verdicts and `pnr/summary.py`'s
-   targets for that run are wrong; the achieved figures are not affected.
+1. Timing is not met. In the latest run (`runs/2026-12-22-pnr-fifth.md`,
+   router1 without timing drive, 81 minutes of routing) seed 23 reaches
+   core_clk 49.79 MHz against 85, sram_clk 90.74 against 150, tx_clk 104.85
+   against 125, and tap rx_clk 99.94 to 138.68 against 125 (five of eight
+   short); its first routing reached 52.85, 99.51 and 113.82 MHz
+   (`runs/2026-12-22-pnr-fourth.md`). Seed 26 of the same netlist routed in 132 minutes
+   with core_clk 58.16, sram_clk 82.98, tx_clk 101.25 and three tap clocks
+   short (107.69 to 119.35). Seeds 24, 25 and 27 were stopped unrouted.
+   Routing is 85 to 95 % of
+   every worst path: the core_clk path runs from the shared buffer's reset
+   copy through its ready logic into an ingress reader 52 x 62 tiles away, the
+   tx_clk path from one egress port's reset copy into the other port, and
+   several rx_clk paths start at copy 0 of the port's reset. Router2 does not
+   converge at this fill.
 2. nextpnr computes no hold figure for the ECP5. `scripts/hold_check.py`
    compares the least arrival of every clocked endpoint in the detailed timing
    report with the database hold time plus an assumed 0.3 ns clock skew
-   allowance. On the routed seed 23 it passed all 93,268 endpoints with
+   allowance. On the routed seeds 23 and 26 it passed all 93,268 endpoints with
    0.107 ns to spare and left 1,769 crossing endpoints unchecked. Out of
    context one unit fails at a 0.5 ns allowance, so the verdict rests on the
    assumed skew.
@@ -136,8 +139,9 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    voted bits. A further 2,530 cells come from folding the synchronous clears of
    small reset nets into logic, which nextpnr needs because the eight
    flip-flops of a logic tile share one LSR net
-   (`runs/2026-12-21-pnr-second.md`). At this fill router1 needs more than
-   four hours and router2 does not converge (`runs/2026-12-22-pnr-fourth.md`);
+   (`runs/2026-12-21-pnr-second.md`). At this fill router1 needs 81 minutes
+   to more than two and a half hours per seed and router2 does not converge
+   (`runs/2026-12-22-pnr-fifth.md`);
    the fill must come down for routing to be quick and timing to close.
 5. The ingress key record (a 128 x 8 block RAM per port) has no SECDED, no scrub
    and no count, so a flipped key byte changes one frame's verdict, nearly
@@ -156,8 +160,8 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    way to the link RAM are held as SECDED data in plain registers, where the
    architecture counts stamps, lengths and cell pointers as control state.
    Triplicating the template alone measured 19,639 LUTs against 16,663.
-9. The bitstream of seed 23 was packed but not loaded into a device, and the
-   golden image was not placed and routed. Line coverage (`make coverage`) measured 97.52 % of the
+9. The bitstreams of seeds 23 and 26 were packed but not loaded into a
+   device, and the golden image was placed but its routing was stopped. Line coverage (`make coverage`) measured 97.52 % of the
    928 coverage points that Verilator places in rtl/, over the smoke and full
    sets, and the gate-level run (`make gate`) passed power_up and short_frames
    on the synthesized netlist in 35 minutes, both on the RTL of 1a6177d (the
