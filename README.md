@@ -111,15 +111,14 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    core_clk 49.79 MHz against 85, sram_clk 90.74 against 150, tx_clk 104.85
    against 125, and tap rx_clk 99.94 to 138.68 against 125 (five of eight
    short); its first routing reached 52.85, 99.51 and 113.82 MHz
-   (`runs/2026-12-22-pnr-fourth.md`). Seed 26 of the same netlist routed in 132 minutes
-   with core_clk 58.16, sram_clk 82.98, tx_clk 101.25 and three tap clocks
-   short (107.69 to 119.35). Seeds 24, 25 and 27 were stopped unrouted.
-   Routing is 85 to 95 % of
-   every worst path: the core_clk path runs from the shared buffer's reset
-   copy through its ready logic into an ingress reader 52 x 62 tiles away, the
-   tx_clk path from one egress port's reset copy into the other port, and
-   several rx_clk paths start at copy 0 of the port's reset. Router2 does not
-   converge at this fill.
+   (`runs/2026-12-22-pnr-fourth.md`). Seed 26 of the same netlist routed in 132
+   minutes with core_clk 58.16, sram_clk 82.98, tx_clk 101.25 and three tap
+   clocks short (107.69 to 119.35). Seeds 24, 25 and 27 were stopped unrouted.
+   Routing is 85 to 95 % of every worst path: the core_clk path runs from the
+   shared buffer's reset copy through its ready logic into an ingress reader 52
+   x 62 tiles away, the tx_clk path from one egress port's reset copy into the
+   other port, and several rx_clk paths start at copy 0 of the port's reset.
+   Router2 does not converge at this fill.
 2. nextpnr computes no hold figure for the ECP5. `scripts/hold_check.py`
    compares the least arrival of every clocked endpoint in the detailed timing
    report with the database hold time plus an assumed 0.3 ns clock skew
