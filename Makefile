@@ -51,7 +51,8 @@ netcheck: synth
 	python3 scripts/netlist_check.py $(BUILD)/syn/hierarchy.json $(BUILD)/syn/memories.json \
 	    $(BUILD)/syn/tap_top.json --report $(BUILD)/syn/netlist_check.txt
 
-# the check must fail on a unit synthesized without the voter cells and keep attributes
+# the check must fail on a unit synthesized without the voter cells and keep attributes, and
+# on a key record cut to its eight data bits
 netcheck-bad:
 	@mkdir -p $(BUILD)/netcheck-bad
 	@printf '%s\n' $(sort $(wildcard rtl/common/*.v)) $$(cat rtl/merge/files.f) > $(BUILD)/netcheck-bad/files.f
@@ -60,6 +61,18 @@ netcheck-bad:
 	    $(BUILD)/netcheck-bad/ordered_merge.json --top ordered_merge > $(BUILD)/netcheck-bad/result.txt; then \
 	    echo "netcheck-bad: FAIL: the check passed a netlist without voters"; exit 1; \
 	else tail -1 $(BUILD)/netcheck-bad/result.txt; echo "netcheck-bad: PASS: the check rejected it"; fi
+	@mkdir -p $(BUILD)/netcheck-bad/key
+	@printf '%s\n' $(sort $(wildcard rtl/common/*.v)) $$(cat rtl/ingress/files.f) > $(BUILD)/netcheck-bad/key/files.f
+	syn/synth.sh ingress_rx $(BUILD)/netcheck-bad/key $(BUILD)/netcheck-bad/key/files.f
+	python3 scripts/netlist_check.py $(BUILD)/netcheck-bad/key/hierarchy.json $(BUILD)/netcheck-bad/key/memories.json \
+	    $(BUILD)/netcheck-bad/key/ingress_rx.json --top ingress_rx
+	python3 scripts/narrow_memory.py $(BUILD)/netcheck-bad/key/memories.json $(BUILD)/netcheck-bad/key/narrow.json key_mem 8
+	@if python3 scripts/netlist_check.py $(BUILD)/netcheck-bad/key/hierarchy.json $(BUILD)/netcheck-bad/key/narrow.json \
+	    $(BUILD)/netcheck-bad/key/ingress_rx.json --top ingress_rx > $(BUILD)/netcheck-bad/key/result.txt; then \
+	    echo "netcheck-bad: FAIL: the check passed a key record without check bits"; exit 1; \
+	elif ! grep -q "key_mem: key record is 8 bits wide" $(BUILD)/netcheck-bad/key/result.txt; then \
+	    cat $(BUILD)/netcheck-bad/key/result.txt; echo "netcheck-bad: FAIL: the check failed for another reason"; exit 1; \
+	else head -1 $(BUILD)/netcheck-bad/key/result.txt; echo "netcheck-bad: PASS: the check rejected the narrow key record"; fi
 
 # the merge alone through the normal flow, for planted faults in the flow settings
 netcheck-unit:

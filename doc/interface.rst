@@ -126,7 +126,7 @@ Address        Name                 Access  Reset        Meaning
                                                          [31:16] write data. A write starts the cycle.
 0x041          MDIO_STATUS          RO      0            [15:0] read data, [16] busy
 0x100+16n+k    PORT_COUNTER         RO      0            tap port n, counter k (table below)
-0x180+k        LOOKUP_COUNTER       RO      0            flow lookup event k, k from 0 to 7
+0x180+k        LOOKUP_COUNTER       RO      0            flow lookup event k, k from 0 to 8
 0x190+k        BUFFER_COUNTER       RO      0            shared buffer event k, k from 0 to 12
 0x1A0+k        MERGE_COUNTER        RO      0            merge event k, k from 0 to 2
 0x1B0+8s+k     EGRESS_COUNTER       RO      0            egress s (0 monitor, 1 capture), event k, k from
@@ -137,8 +137,8 @@ Address        Name                 Access  Reset        Meaning
 =============  ===================  ======  ===========  ================================================
 
 Counters are 32 bits and wrap. They are cleared by the power-up reset only. The
-events are those of the unit interfaces in the specification. Lookup event 8, a
-table sweep still running at the next one-second tick, has no counter.
+events are those of the unit interfaces in the specification. LOOKUP_COUNTER 8
+counts table sweeps still running at the next one-second tick.
 
 ===  =================================================
 k    Tap port counter
@@ -163,8 +163,11 @@ its ECC_CORRECTED, and every entry read with a double error one to its
 ECC_UNCORRECTABLE. VOTER_ERRORS counts disagreements between the copies of
 triplicated registers. A flip in a copy of an ingress start ring or of the
 shared buffer's cell RAM is masked by a vote and not counted. A flip in an
-ingress port's key record is neither corrected nor counted, and can change the
-verdict of the frame whose key it holds.
+ingress port's key record is corrected when the byte enters a frame's key, and it
+adds one to the port's ECC_CORRECTED without changing the verdict. Two flips in
+one such byte drop the frame, which adds one to the port's ECC_UNCORRECTABLE and
+one to its counter 5, as an uncorrectable header does. A key record word that no
+key uses is never read into a key and never counted.
 
 Egress ports
 ------------

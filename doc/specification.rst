@@ -197,14 +197,16 @@ mismatch output, so a flip in a RAM copy is masked but never counted in
 VOTER_ERRORS.
 
 Statistics counts, flow keys, the key record, hash and CRC state and data shift
-registers are held once. Flow keys and the key record carry no check bits, as
-the memory table states. The rx_clk divider that feeds the clock monitor is a
-single register, because the monitor only counts its edges. The area passes took
-the ingress port from 6,655 to 3,196 logic cells, the shared buffer from 19,999
-to 16,534 and the register bus from 16,706 to 3,987. The register bus holds
-FLAGS, TABLE_INDEX, TABLE_DATA_LOW, TABLE_DATA_HIGH, the TIMEBASE_LOAD value and
-the MDIO command fields in plain registers, because each is data of one host
-operation, like a descriptor in flight.
+registers are held once. Flow keys in registers carry no check bits. The key
+record holds each key byte as a (13,8) codeword, as the memory table states, and
+the flag that marks a frame with an uncorrectable key byte is held once like the
+hashes. The rx_clk divider that feeds the clock monitor is a single register,
+because the monitor only counts its edges. The area passes took the ingress port
+from 6,655 to 3,196 logic cells, the shared buffer from 19,999 to 16,534 and the
+register bus from 16,706 to 3,987. The register bus holds FLAGS, TABLE_INDEX,
+TABLE_DATA_LOW, TABLE_DATA_HIGH, the TIMEBASE_LOAD value and the MDIO command
+fields in plain registers, because each is data of one host operation, like a
+descriptor in flight.
 
 A signal between two units is a single wire taken from copy 0 of the driving
 unit's voted state. Each copy of the receiving unit's next-state logic reads the
@@ -226,15 +228,15 @@ copy, which the other two repair.
 The power-up reset counters are triplicated the same way. Every copy register
 and voter cell carries the keep attribute, so synthesis neither merges the
 copies nor folds a voter into logic. A netlist check after synthesis confirms
-three copies and three voters for every ``tmr_reg`` and the full check bits of
-every ``ecc_ram`` and ``ecc_ram_2c``. Each copy of a unit's control state is
+three copies and three voters for every ``tmr_reg``, the full check bits of
+every ``ecc_ram`` and ``ecc_ram_2c``, and a key record of 13 bits per word in
+every ingress port. Each copy of a unit's control state is
 constrained to one of three column stripes in the unit's area. A placement check
 on the routed design confirms that every copy lies in its stripe and that no
 slice holds cells of two copies. The netlist check, the stripe constraints and
 the placement check find copies by the register and voter names of
 ``tmr_reg``. The RAM copies of the start rings and of the copy engine's cells,
-with their voters, are therefore neither checked nor constrained to stripes, and
-a RAM that is not an ECC RAM (the key record) is not checked for check bits.
+with their voters, are therefore neither checked nor constrained to stripes.
 
 Error correction
 ~~~~~~~~~~~~~~~~
@@ -249,6 +251,7 @@ Code       K     M     Width
 (72,64)    64    7     72
 (36,29)    29    6     36
 (18,12)    12    5     18
+(13,8)     8     4     13
 =========  ====  ====  ======
 
 Data bit ``i`` sits at the ``i``-th Hamming position that is not a power of two
@@ -717,18 +720,29 @@ the encoder, because the check bits are linear, so the stamp is never encoded
 again and a flip while it is held reaches the FIFO as a single error, which the
 FIFO decoder corrects.
 
-The parser writes the key bytes into the key record, a 128 x 8 block RAM of two
-64-byte banks (``ingress_key``). One bank fills while the key of the frame
-before is read from the other and hashed. Short sums and compares of the
-ingress port are written as gates (``ingress_add``), which costs fewer logic
-cells than a short carry chain.
+The parser writes the key bytes into the key record (``key_mem`` in
+``ingress_key``), a 128 x 13 block RAM of two 64-word banks that holds each key
+byte as a (13,8) codeword. One bank fills while the key of the frame before is
+read from the other, decoded and hashed. A single error in a key byte that
+enters the hashes is corrected before the hashes see it and counted as a
+corrected word of the port. A double error in such a byte marks the frame, and
+the H1 word of its header is then written to the FIFO with data bits 0 and 1
+inverted. The reader finds H1 uncorrectable and drops the frame as it drops any
+frame with an uncorrectable header, so the frame is counted once in the port's
+ECC_UNCORRECTABLE and once as ingress event 5, and it never reaches a lookup.
+Key bytes of absent fields are forced to zero and not checked, because their
+words may hold an older frame's bytes or may never have been written. Short sums
+and compares of the ingress port are written as gates (``ingress_add``), which
+costs fewer logic cells than a short carry chain.
 
 ``events`` bits: 0 good frame committed, 1 FCS error, 2 length error (runt or
 giant), 3 RX_ER, 4 FIFO overflow drop, 5 uncorrectable header drop, 6 frame
-released, 7 reserved. The rx_clk events cross as 4-bit gray counts and are
-turned back into core_clk pulses. A frame that fails several checks is counted
-once, under the first of RX_ER, length and FCS. An overflow drop is a frame that
-passes all three but finds no room.
+released, 7 reserved. The rx_clk events and the corrected key bytes cross as
+4-bit gray counts and are turned back into core_clk pulses, one step per cycle.
+A corrected key byte waits a cycle whenever the FIFO reports a corrected word in
+the same cycle, so ``ecc_corrected`` carries both. A frame that fails several
+checks is counted once, under the first of RX_ER, length and FCS. An overflow
+drop is a frame that passes all three but finds no room.
 
 The writer keeps each frame's start address in a start ring of 16 entries,
 three copies in distributed RAM, indexed by the frame count. It writes a frame
@@ -796,7 +810,7 @@ reset), 4 stale answer discarded, 5 table corrected word written back, 6 table
 uncorrectable word seen by the scrub, 7 table sweep completed, 8 table sweep
 still running at the next one-second tick. Bit 0 counts every answered lookup,
 misses (bit 1) and errors (bit 2) included, and a lost lookup (bit 3) is counted
-in none of them. The register map counts bits 0 to 7.
+in none of them. The register map counts all nine bits.
 
 The unit keeps up to eight lookups outstanding in one list, whose answers come
 back in order and carry a tag. A port can have at most four headers taken whose
@@ -1021,17 +1035,16 @@ domain's request.
 Memories and scrubbing
 ----------------------
 
-Every RAM word is one or more SECDED codewords, except in the start rings and the
-copy engine's cell RAMs, which are triplicated instead, and in the key records,
-which are not protected. The scrub of each on-chip RAM reads one word in every
-cycle in which the read port is idle, corrects it, and writes it back only if
-nothing wrote that word between the read and the write-back. The scrub of a
-dual-clock FIFO visits only words that the writer cannot write: in an ingress
-FIFO the frames whose header has been read and that are not yet released, in the
-lookup answer queue the answers not yet read. The scrub period below is the
-depth divided by the idle read cycles per second at full load (65-byte frames
-for beat counts, 64-byte frames for frame counts). At lower load the period is
-shorter.
+Every RAM word is one or more SECDED codewords, except in the start rings and
+the copy engine's cell RAMs, which are triplicated instead. The scrub of each
+on-chip RAM reads one word in every cycle in which the read port is idle,
+corrects it, and writes it back only if nothing wrote that word between the read
+and the write-back. The scrub of a dual-clock FIFO visits only words that the
+writer cannot write: in an ingress FIFO the frames whose header has been read
+and that are not yet released, in the lookup answer queue the answers not yet
+read. The scrub period below is the depth divided by the idle read cycles per
+second at full load (65-byte frames for beat counts, 64-byte frames for frame
+counts). At lower load the period is shorter.
 
 .. list-table::
    :header-rows: 1
@@ -1122,8 +1135,8 @@ shorter.
      -
      - none
    * - Key record, per port
-     - 128 x 8
-     - none, a gap
+     - 128 x 13
+     - (13,8)
      - 1
      -
      - none
@@ -1157,12 +1170,13 @@ with the voted value every eight cycles. The requirements ask for background
 scrubbing of every FIFO, so the unscrubbed egress FIFOs and request queue are
 listed among the known issues.
 
-The key record breaks the rule that every RAM word carries SECDED. It holds the
-key bytes of a frame from their arrival until the key is hashed, 56 rx_clk
-cycles after the frame is accepted, which is up to about 13 us for a longest
-frame. A flip in a key byte that the key uses changes that frame's hashes, so
-the frame almost always misses and takes DEFAULT_ACTION instead of its own
-verdict. Nothing counts or flags it, and the netlist check does not see it.
+The key record is not scrubbed. A key record word holds a key byte from its
+arrival until the readout decodes it, 56 rx_clk cycles after the frame is
+accepted, which is up to about 13 us for a longest frame, and it is read into a
+key once. The next frame that uses the same bank rewrites every word of its own
+key before its readout. A flipped word is therefore either corrected on the one
+read that takes it into a key or never taken into a key again, and a scrub would
+find only words that no key reads.
 
 The EBR counts follow from the 512 x 36, 1,024 x 18 and 2,048 x 9 block shapes
 and come to 153 blocks. A RAM whose scrub writes back from the read side (the
@@ -1189,6 +1203,9 @@ An uncorrectable word is handled where it is read.
    * - Ingress header
      - frame dropped and counted, the reader takes the next frame's start from
        the start ring
+   * - Key byte in the key record
+     - H1 written uncorrectable, so the frame is dropped and counted as for an
+       ingress header
    * - Frame data in the ingress FIFO, the buffer or the egress FIFO
      - frame sent with an inverted FCS
    * - Flow entry in a lookup
@@ -1227,7 +1244,9 @@ ECC_UNCORRECTABLE and VOTER_ERRORS. Each counts the core_clk cycles in which the
 unit reported at least one event, so two RAMs of one unit that correct a word in
 the same cycle add one. A corrected word is counted on every read, by a user or
 by the scrub, until the scrub writes it back. In the egress FIFO, which is not
-scrubbed, a word is checked only when the transmitter reads it. A flipped copy
+scrubbed, a word is checked only when the transmitter reads it. In an ingress
+port's key record a word is checked only when the readout takes it into a key,
+once per frame, and a word that no key uses is never counted. A flipped copy
 of a triplicated register disagrees for one cycle and adds one to VOTER_ERRORS.
 Voters directly behind a synchronizer are not counted, because skew between the
 copies makes them disagree for a cycle in normal operation. A flip in a copy of

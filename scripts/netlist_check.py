@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Checks a synthesized netlist for the triplicated registers, their voters and the RAM check bits.
+"""Checks a synthesized netlist for the triplicated registers, their voters and the RAM check bits,
+the key record of every ingress port included.
 
 Inputs are written by the synthesis script: the elaborated hierarchy before flattening,
 the memories just before they are mapped to block RAM, and the final netlist.
@@ -70,7 +71,7 @@ def main():
     hier = json.load(open(args.hierarchy))
     if args.top not in hier["modules"]:
         fail(f"top {args.top} not in {args.hierarchy}")
-    registers, rams = [], []
+    registers, rams, ports, key_records = [], [], [], []
     for path, name, cell in walk(hier, args.top):
         if name == "tmr_reg":
             registers.append((path, param(cell, "W", 1, hier["modules"])))
@@ -78,6 +79,11 @@ def main():
             k = param(cell, "K", 64, hier["modules"])
             nc = param(cell, "NC", 1, hier["modules"])
             rams.append((path, nc * (k + hamming_bits(k) + 1)))
+        elif name == "ingress_port":
+            ports.append(path)
+        elif name == "ingress_key":
+            # one (13,8) codeword per key byte
+            key_records.append((f"{path}.key_mem", 8 + hamming_bits(8) + 1))
     if not registers:
         fail("no triplicated register found in the hierarchy")
 
@@ -128,21 +134,32 @@ def main():
             checked_bits += 1
 
     memories = json.load(open(args.memories))
-    widths = {}
+    widths, memory_widths = {}, {}
     for module in memories["modules"].values():
         for name, cell in module["cells"].items():
             if cell["type"].startswith("$mem"):
                 widths[name.rsplit(".mem", 1)[0]] = param(cell, "WIDTH", 0)
+                memory_widths[name] = param(cell, "WIDTH", 0)
     for path, width in rams:
         found = widths.get(path)
         if found is None:
             problems.append(f"{path}: RAM missing before block RAM mapping")
         elif found != width:
             problems.append(f"{path}: RAM is {found} bits wide, {width} with check bits")
+    for path in ports:
+        if not any(name.startswith(path + ".") for name, _ in key_records):
+            problems.append(f"{path}: no key record found")
+    for name, width in key_records:
+        found = memory_widths.get(name)
+        if found is None:
+            problems.append(f"{name}: key record missing before block RAM mapping")
+        elif found != width:
+            problems.append(f"{name}: key record is {found} bits wide, {width} with check bits")
 
     blocks = sum(1 for cell in cells.values() if cell["type"] in ("DP16KD", "PDPW16KD"))
     summary = (f"{len(registers)} triplicated registers, {checked_bits} voted bits, "
-               f"{constant_bits} constant bits, {len(rams)} ECC RAMs, {blocks} block RAMs")
+               f"{constant_bits} constant bits, {len(rams)} ECC RAMs, {len(key_records)} key records, "
+               f"{blocks} block RAMs")
     if args.report:
         with open(args.report, "w") as f:
             f.write(summary + "\n")

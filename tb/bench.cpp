@@ -267,7 +267,7 @@ Counters Bench::counters() {
         auto words = read(address, count);
         std::copy(words.begin(), words.end(), to);
     };
-    copy(reg::lookup_counter, out.lookup.data(), 8);
+    copy(reg::lookup_counter, out.lookup.data(), 9);
     copy(reg::buffer_counter, out.buffer.data(), 16);
     copy(reg::merge_counter, out.merge.data(), 4);
     copy(reg::egress_counter, out.egress[0].data(), 8);

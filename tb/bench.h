@@ -49,7 +49,7 @@ struct Options {
 // every counter of the register map, in one snapshot
 struct Counters {
     std::array<std::array<uint32_t, 9>, taps> port{};
-    std::array<uint32_t, 8> lookup{};
+    std::array<uint32_t, 9> lookup{};
     std::array<uint32_t, 16> buffer{};
     std::array<uint32_t, 4> merge{};
     std::array<std::array<uint32_t, 8>, 2> egress{};

@@ -119,6 +119,8 @@ Counters check_counters(Bench& bench, const Checkpoint& start, const Allow& allo
         fail(bench, "lookups %u (model %u), misses %u (model %u)", delta.lookup[0], lookups, delta.lookup[1], misses);
     if (!allow.lookup_errors && delta.lookup[2])
         fail(bench, "%u lookup errors", delta.lookup[2]);
+    if (delta.lookup[8])
+        fail(bench, "%u table sweeps still running at the one-second tick", delta.lookup[8]);
 
     uint32_t monitor = uint32_t(bench.monitor.matched - start.monitor);
     uint32_t capture = uint32_t(bench.capture.matched - start.capture);

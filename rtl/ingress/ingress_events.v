@@ -7,24 +7,31 @@ module ingress_events #(
     input  wire         rx_flag,
     input  wire         core_clk,
     input  wire         core_rst_por,
+    input  wire [N-1:0] core_hold,
     output reg  [N-1:0] core_pulse,
     output reg          core_flag
 );
 
-    // each event kind is a 4-bit gray count in rx_clk, and the core pulses once for
-    // every change it sees, because one kind never steps twice within a synchronizer
-    // delay; these only feed counters, so they are held once
+    // Each event kind is a 4-bit gray count in rx_clk. The core follows the synchronized
+    // count one step per cycle and pulses on each step, so a burst is spread out rather
+    // than merged, and a hold stops a kind for a cycle in which its counter takes another
+    // event. These only feed counters, so they are held once.
     reg [4*N-1:0] rx_count;
     reg           rx_toggle;
     reg [4*N-1:0] meta_count, synced_count, seen_count;
+    wire [N-1:0]  step;
     reg           meta_toggle, synced_toggle, seen_toggle;
+
+    function [3:0] gray_to_binary;
+        input [3:0] gray;
+        gray_to_binary = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
+    endfunction
 
     function [3:0] gray_step;
         input [3:0] gray;
         reg [3:0] binary;
         begin
-            binary = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
-            binary = binary + 4'd1;
+            binary = gray_to_binary(gray) + 4'd1;
             gray_step = binary ^ {1'b0, binary[3:1]};
         end
     endfunction
@@ -42,7 +49,6 @@ module ingress_events #(
         if (core_rst_por) begin
             meta_count <= {4*N{1'b0}};
             synced_count <= {4*N{1'b0}};
-            seen_count <= {4*N{1'b0}};
             meta_toggle <= 1'b0;
             synced_toggle <= 1'b0;
             seen_toggle <= 1'b0;
@@ -50,7 +56,6 @@ module ingress_events #(
         end else begin
             meta_count <= rx_count ^ count_late;
             synced_count <= meta_count;
-            seen_count <= synced_count;
             meta_toggle <= rx_toggle ^ toggle_late;
             synced_toggle <= meta_toggle;
             seen_toggle <= synced_toggle;
@@ -64,8 +69,13 @@ module ingress_events #(
                 if (rx_rst_por) rx_count[4*k +: 4] <= 4'd0;
                 else if (rx_strobe[k]) rx_count[4*k +: 4] <= gray_step(rx_count[4*k +: 4]);
 
-            always @(posedge core_clk)
-                core_pulse[k] <= !core_rst_por && seen_count[4*k +: 4] != synced_count[4*k +: 4];
+            assign step[k] = seen_count[4*k +: 4] != gray_to_binary(synced_count[4*k +: 4]) && !core_hold[k];
+
+            always @(posedge core_clk) begin
+                if (core_rst_por) seen_count[4*k +: 4] <= 4'd0;
+                else seen_count[4*k +: 4] <= seen_count[4*k +: 4] + {3'd0, step[k]};
+                core_pulse[k] <= !core_rst_por && step[k];
+            end
         end
     endgenerate
 

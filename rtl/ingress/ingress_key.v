@@ -15,10 +15,13 @@ module ingress_key (
     output wire [17:0] bucket0,
     output wire [17:0] bucket1,
     output wire [59:0] fingerprint,
+    output reg         corrected,
+    output reg         poisoned,
     output wire        mismatch
 );
 
-    // the last key byte is read at 53 and is in the hashes three cycles later
+    // The last key byte is read at 53 and is in the hashes four cycles later, which is
+    // the cycle in which the commit takes H1 after the readout ends.
     localparam [5:0] HASHED = 6'd56;
 
     // The parse state, the key record and its presence flags decide only the value of
@@ -77,9 +80,9 @@ module ingress_key (
 
     // the type field ends at byte 13, 17 or 21, and layer 3 starts after it
     wire        early = count[10:6] == 5'd0 && count[5:4] != 2'b11;
-    wire [4:0]  index = {!count[4], count[3:0]};
+    wire [4:0]  byte_index = {!count[4], count[3:0]};
     wire [2:0]  type_group = {1'b0, tags} + 3'd3;
-    wire        at_type = take && !typed && early && index[4:2] == type_group && index[1:0] == 2'b01;
+    wire        at_type = take && !typed && early && byte_index[4:2] == type_group && byte_index[1:0] == 2'b01;
     wire        is_tag = at_type && tpid && tags != 2'd2;
     wire        at_ethertype = at_type && !is_tag;
 
@@ -190,7 +193,7 @@ module ingress_key (
         write_take <= take;
         write_byte <= rx_byte;
         write_previous <= previous;
-        write_at <= index;
+        write_at <= byte_index;
         write_early <= early;
         write_layer <= layer;
         write_near <= !far;
@@ -264,23 +267,27 @@ module ingress_key (
         end
     end
 
-    // The write is registered once more. The last byte of a frame lands in the cycle after
-    // its acceptance, before the readout passes key byte 0, which is never the last, so a
-    // read never meets a write to its own address. The key record takes a block RAM,
-    // because the 128 bytes in LUT RAM with their read multiplexer cost about 150 LUTs.
-    (* ram_style = "block" *) reg [7:0] key_mem [0:127];
-    reg       store;
-    reg [6:0] store_address;
-    reg [7:0] store_data;
+    // The write is registered once more, as a codeword. The last byte of a frame lands in
+    // the cycle after its acceptance, before the readout passes key byte 0, which is never
+    // the last, so a read never meets a write to its own address. The key record takes a
+    // block RAM, because the 128 words in LUT RAM with their read multiplexer cost about
+    // 150 LUTs.
+    (* ram_style = "block" *) reg [12:0] key_mem [0:127];
+    reg        store;
+    reg [6:0]  store_address;
+    reg [12:0] store_code;
+    wire [12:0] key_code;
+
+    secded_enc #(.K(8)) key_encode (.data(key_data), .code(key_code));
 
     always @(posedge clk) begin
         store <= key_write;
         store_address <= {write_bank, key_address};
-        store_data <= key_data;
-        if (store) key_mem[store_address] <= store_data;
+        store_code <= key_code;
+        if (store) key_mem[store_address] <= store_code;
     end
 
-    // readout with absent fields forced to zero, a cycle after the read
+    // readout with absent fields forced to zero, two cycles after the read
     wire [5:0] k = position_q[5:0];
     reg        present;
 
@@ -296,20 +303,40 @@ module ingress_key (
         endcase
     end
 
-    reg [7:0] record_byte;
-    reg       record_present;
-    reg       record_feed;
-    reg [7:0] key_byte;
-    reg       feed;
+    reg  [12:0] record_code;
+    reg  [12:0] record_held;
+    reg  [1:0]  record_present;
+    reg  [1:0]  record_feed;
+    reg  [7:0]  key_byte;
+    reg         feed;
+    wire [7:0]  record_byte;
+    wire        record_single;
+    wire        record_double;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [12:0] record_fixed;
+    /* verilator lint_on UNUSEDSIGNAL */
 
+    secded_dec #(.K(8)) key_decode (.code(record_held), .corrected(record_fixed), .data(record_byte),
+                                    .single(record_single), .double(record_double));
+
+    // The register behind the block RAM output keeps its access time out of the decoder
+    // path. Only the bytes that enter the hashes are checked, because a word of an absent
+    // field may be stale or never written since power-up.
     always @(posedge clk) begin
-        record_byte <= key_mem[{!bank, k}];
-        record_present <= present;
+        record_code <= key_mem[{!bank, k}];
+        record_held <= record_code;
+        record_present <= {record_present[0], present};
         // key bytes 0 to 53
-        record_feed <= reading_q[0] && !(k[5:4] == 2'b11 && (k[3] || k[2:1] == 2'b11));
-        key_byte <= record_present ? record_byte : 8'd0;
-        feed <= record_feed;
+        record_feed <= {record_feed[0], reading_q[0] && !(k[5:4] == 2'b11 && (k[3] || k[2:1] == 2'b11))};
+        key_byte <= record_present[1] ? record_byte : 8'd0;
+        feed <= record_feed[1];
+        corrected <= record_feed[1] && record_present[1] && record_single;
     end
+
+    // an uncorrectable key byte poisons the frame's H1 word, so the reader drops the frame
+    always @(posedge clk)
+        if (accepted) poisoned <= 1'b0;
+        else if (record_feed[1] && record_present[1] && record_double) poisoned <= 1'b1;
 
     // hashes
     reg  [31:0] crc32;
@@ -338,5 +365,17 @@ module ingress_key (
     assign bucket0 = ~crc32[17:0];
     assign bucket1 = ~crc32c[17:0];
     assign fingerprint = ~crc64[59:0];
+
+`ifdef TMR_FAULT
+    import "DPI-C" context function int ram_fault_register(input int depth, input int width);
+    export "DPI-C" function ram_fault_flip;
+
+    function void ram_fault_flip(input int address, input int index);
+        key_mem[address][index] = ~key_mem[address][index];
+    endfunction
+
+    int fault_id;
+    initial fault_id = ram_fault_register(128, 13);
+`endif
 
 endmodule

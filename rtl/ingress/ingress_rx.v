@@ -27,6 +27,7 @@ module ingress_rx #(
     input  wire [3*CW-1:0]      release_gray,
 
     output reg  [3:0]           frame_events,
+    output wire                 key_corrected,
     output wire                 rx_toggle,
     output reg                  mismatch
 );
@@ -96,6 +97,7 @@ module ingress_rx #(
     wire [17:0] bucket1;
     wire [59:0] fingerprint;
     wire        key_mismatch;
+    wire        key_poisoned;
     wire [7:0]  copy_mismatch;
     wire [8:0]  capture_q;
     wire [8:0]  capture_d;
@@ -353,7 +355,7 @@ module ingress_rx #(
         .frame_byte(rx_byte), .frame_start(start0), .frame_take(take0), .frame_count(count_q[10:0]),
         .accepted(accepted),
         .accept(accept), .done(hash_done), .bucket0(bucket0), .bucket1(bucket1), .fingerprint(fingerprint),
-        .mismatch(key_mismatch)
+        .corrected(key_corrected), .poisoned(key_poisoned), .mismatch(key_mismatch)
     );
 
     // events from copy 0, a cycle late because they only feed counters; an overflow is a
@@ -460,9 +462,12 @@ module ingress_rx #(
     wire [63:0] hash_word = (commit0 == COMMIT_H1 ? h1 : 64'd0) | (commit0 == COMMIT_H2 ? h2 : 64'd0);
 
     // FIFO write two cycles after the decision, so that the encoder runs between two
-    // registers; the stamp and its check bits join the H0 codeword after the encoder
+    // registers; the stamp and its check bits join the H0 codeword after the encoder.
+    // A frame whose key record had an uncorrectable byte gets two bits of H1 inverted, so
+    // the reader drops it and counts it as an uncorrectable header.
     reg  [63:0] store_data;
     reg         store_head;
+    reg         store_poison;
     reg  [71:0] store_code;
     wire [71:0] code;
 
@@ -471,7 +476,9 @@ module ingress_rx #(
     always @(posedge clk) begin
         store_data <= word0 ? assembly : {hash_word[63:46], hash_word[45:32] | head_word, hash_word[31:0]};
         store_head <= !word0 && commit0 == COMMIT_HEAD;
-        store_code <= code ^ {store_head ? stamp_check : 8'd0, 32'd0, store_head ? stamp : 32'd0};
+        store_poison <= !word0 && commit0 == COMMIT_H1 && key_poisoned;
+        store_code <= code ^ {store_head ? stamp_check : 8'd0, 32'd0, store_head ? stamp : 32'd0} ^
+                      {70'd0, {2{store_poison}}};
     end
 
     assign write_code = store_code;

@@ -4,7 +4,7 @@ module regbus_stats (
 
     input  wire [63:0]   ingress_events,
     input  wire [7:0]    congestion_drop,
-    input  wire [7:0]    lookup_events,
+    input  wire [8:0]    lookup_events,
     input  wire [15:0]   buffer_events,
     input  wire [3:0]    merge_events,
     input  wire [15:0]   egress_events,
@@ -47,7 +47,7 @@ module regbus_stats (
 
     // slot order: lane 0 holds tap ports 0 to 5, lane 1 ports 6 and 7 and then the
     // lookup, buffer, merge and egress events, lane 2 the ECC counts and from word 32 the
-    // voter counts. slots 126, 127 and 143 are idle.
+    // voter counts, with lookup event 8 in slot 126. slots 127 and 143 are idle.
     wire [SLOTS-1:0] events;
     genvar n;
     generate
@@ -59,12 +59,13 @@ module regbus_stats (
             assign events[97 + 2*n] = unit_ecc_uncorrectable[n];
         end
     endgenerate
-    assign events[64 +: 8] = lookup_events;
+    assign events[64 +: 8] = lookup_events[7:0];
     assign events[72 +: 13] = buffer_events[12:0];
     assign events[85 +: 3] = merge_events[2:0];
     assign events[88 +: 4] = egress_events[3:0];
     assign events[92 +: 4] = egress_events[11:8];
-    assign events[126 +: 2] = 2'b00;
+    assign events[126] = lookup_events[8];
+    assign events[127] = 1'b0;
     assign events[128 +: 15] = unit_voter_error;
     assign events[143] = 1'b0;
 
@@ -260,6 +261,11 @@ module regbus_stats (
             hit <= 1'b1;
             lane_of <= 2'd1;
             word_of <= {3'b010, k[2:0]};
+        end
+        if (at == 16'h0188) begin
+            hit <= 1'b1;
+            lane_of <= 2'd2;
+            word_of <= 6'd30;
         end
         if (at[15:4] == 12'h019 && k <= 4'd12) begin
             hit <= 1'b1;

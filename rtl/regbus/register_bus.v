@@ -41,7 +41,7 @@ module register_bus #(parameter GOLDEN = 0) (
     // event pulses
     input  wire [63:0]   ingress_events,
     input  wire [7:0]    congestion_drop,
-    input  wire [7:0]    lookup_events,
+    input  wire [8:0]    lookup_events,
     input  wire [15:0]   buffer_events,
     input  wire [3:0]    merge_events,
     input  wire [15:0]   egress_events,

@@ -160,10 +160,7 @@ module tap_top #(
     wire         host_valid, host_write, host_ready, host_done, host_read_error, table_ready;
     wire [18:0]  host_index;
     wire [63:0]  host_data, host_read_data;
-    // bit 8, a table sweep overrun, has no counter in the register map yet
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [8:0]   lookup_events;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [2:0] lookup_rst_por, lookup_rst;
     reset_copy lookup_reset_por (.clk(core_clk), .por(por), .rst_in(core_rst_por), .rst(lookup_rst_por));
@@ -322,7 +319,7 @@ module tap_top #(
         .table_ready(table_ready), .plls_locked(locked_sync[1]), .synth_lock(synth_lock_sync[1]),
         .ref_10m_present(ref_10m_sync[1]), .clock_ok(clock_ok_sync[19:10]), .link_up(link_up),
         .ingress_events(ingress_events), .congestion_drop(buffer_events[7:0]),
-        .lookup_events(lookup_events[7:0]), .buffer_events(buffer_events), .merge_events(merge_events),
+        .lookup_events(lookup_events), .buffer_events(buffer_events), .merge_events(merge_events),
         .egress_events(egress_events),
         .unit_ecc_corrected(unit_ecc_corrected), .unit_ecc_uncorrectable(unit_ecc_uncorrectable),
         .unit_voter_error(unit_voter_error),

@@ -515,6 +515,48 @@ module ingress_tb;
         dropped_on_purpose[7] = 1'b1;
     endtask
 
+    // Key record damage after the frame's acceptance and before the readout reaches the
+    // word. Byte 11 is always in the key, byte 17 never, and byte 54 lies past it.
+    integer accepted_frames = 0;
+    integer key_singles = 0, key_doubles = 0;
+
+    task automatic damage_key(input integer n);
+        integer address;
+        repeat (3) @(posedge rx_clk);
+        #100;
+        address = {!dut.receive.key.bank, 6'd0};
+        case (n % 5)
+            1: begin
+                dut.receive.key.key_mem[address + 11] = dut.receive.key.key_mem[address + 11] ^ (13'd1 << (n % 13));
+                key_singles = key_singles + 1;
+            end
+            2: begin
+                dut.receive.key.key_mem[address + 11] = dut.receive.key.key_mem[address + 11] ^
+                                                        (13'd1 << (n % 13)) ^ (13'd1 << ((n + 5) % 13));
+                key_doubles = key_doubles + 1;
+                dropped_on_purpose[n] = 1'b1;
+            end
+            3: dut.receive.key.key_mem[address + 17] = dut.receive.key.key_mem[address + 17] ^ 13'h041;
+            4: dut.receive.key.key_mem[address + 54] = dut.receive.key.key_mem[address + 54] ^ 13'h004;
+            default: ;
+        endcase
+    endtask
+
+    event   key_accepted;
+    integer key_frame = 0;
+
+    always @(posedge rx_clk)
+        if (dut.receive.accepted && !rx_rst[0]) begin
+            key_frame = accepted_frames;
+            if (scenario == "key") -> key_accepted;
+            accepted_frames = accepted_frames + 1;
+        end
+
+    initial forever begin
+        @(key_accepted);
+        damage_key(key_frame);
+    end
+
     initial begin
         integer n, limit;
         if (!$value$plusargs("scenario=%s", scenario)) $fatal(1, "no +scenario");
@@ -615,6 +657,13 @@ module ingress_tb;
                 if (corrected_count < 2) fail("corrected words not reported");
                 if (uncorrectable_count < 4) fail("uncorrectable words not reported");
                 if (uncorrectable_beats != 1) fail($sformatf("%0d uncorrectable beats", uncorrectable_beats));
+            end else if (scenario == "key") begin
+                if (corrected_count != key_singles)
+                    fail($sformatf("%0d corrected words counted, %0d key bytes flipped once", corrected_count, key_singles));
+                if (uncorrectable_count != key_doubles)
+                    fail($sformatf("%0d uncorrectable words counted, %0d key bytes flipped twice", uncorrectable_count,
+                                   key_doubles));
+                if (key_singles < 5 || key_doubles < 5) fail("too few key record flips");
             end else if (uncorrectable_count != 0 || corrected_count != 0) fail("ECC events without damage");
             if (scenario == "rate") begin
                 if (measure_beats != 48) fail($sformatf("rate frame gave %0d beats", measure_beats));

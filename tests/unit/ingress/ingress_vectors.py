@@ -276,6 +276,12 @@ def scenario_drain(builder, vectors):
         vectors.add(builder.frame())
 
 
+def scenario_key(builder, vectors):
+    # good frames only, so that the n-th acceptance is frame n
+    for _ in range(40):
+        vectors.add(builder.frame(), gap=builder.random.choice([12, 40]))
+
+
 def scenario_reset(builder, vectors):
     r = builder.random
     for n in range(200):
@@ -313,6 +319,7 @@ SCENARIOS = {
     "reset": (scenario_reset, 4),
     "rate": (scenario_rate, 5),
     "coincide": (scenario_coincide, 6),
+    "key": (scenario_key, 7),
 }
 
 

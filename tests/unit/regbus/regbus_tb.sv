@@ -63,7 +63,7 @@ module regbus_tb;
     // events, with the unit's own error outputs fed back as unit 13
     reg  [63:0] ingress_events = 64'd0;
     reg  [7:0]  congestion_drop = 8'd0;
-    reg  [7:0]  lookup_events = 8'd0;
+    reg  [8:0]  lookup_events = 9'd0;
     reg  [15:0] buffer_events = 16'd0;
     reg  [3:0]  merge_events = 4'd0;
     reg  [15:0] egress_events = 16'd0;
@@ -125,7 +125,7 @@ module regbus_tb;
                 for (int k = 0; k < 7; k++) if (ingress_events[8*n + k]) model['h100 + 16*n + k]++;
                 if (congestion_drop[n]) model['h108 + 16*n]++;
             end
-            for (int k = 0; k < 8; k++) if (lookup_events[k]) model['h180 + k]++;
+            for (int k = 0; k < 9; k++) if (lookup_events[k]) model['h180 + k]++;
             for (int k = 0; k < 13; k++) if (buffer_events[k]) model['h190 + k]++;
             for (int k = 0; k < 3; k++) if (merge_events[k]) model['h1A0 + k]++;
             for (int s = 0; s < 2; s++)
@@ -171,7 +171,7 @@ module regbus_tb;
         end else if (traffic == 2) begin
             ingress_events <= {$urandom, $urandom} & {$urandom, $urandom};
             congestion_drop <= 8'($urandom);
-            lookup_events <= 8'($urandom);
+            lookup_events <= 9'($urandom);
             buffer_events <= 16'($urandom);
             merge_events <= 4'($urandom);
             egress_events <= 16'($urandom);
@@ -553,6 +553,7 @@ module regbus_tb;
         // the count at its sample point exactly
         traffic = 1;
         read_counters_sampled('h100, 16);
+        read_counters_sampled('h180, 16);
         read_counters_sampled('h1B0, 16);
         read_counters_sampled('h200, 32);
         read_counters_sampled('h240, 15);
@@ -622,8 +623,8 @@ module regbus_tb;
         expect_read(FLAGS, 'hB);
 
         // other event bits leave the flags alone
-        @(negedge core_clk) {buffer_events, lookup_events} = {16'hFDFF, 8'hF7};
-        @(negedge core_clk) {buffer_events, lookup_events} = 24'd0;
+        @(negedge core_clk) {buffer_events, lookup_events} = {16'hFDFF, 9'h1F7};
+        @(negedge core_clk) {buffer_events, lookup_events} = 25'd0;
         spi_write1(FLAGS, 'hFFFF_FFFF);
         expect_read(FLAGS, 0);
     endtask

@@ -39,7 +39,7 @@ module regbus_xcheck;
         .host_ready(1'b0), .host_done(1'b0), .host_read_data(64'd0), .host_read_error(1'b0),
         .table_ready(1'b1), .plls_locked(1'b1), .synth_lock(1'b1), .ref_10m_present(1'b1),
         .clock_ok(10'h3FF), .link_up(2'b11),
-        .ingress_events(ingress_events), .congestion_drop(8'd0), .lookup_events(8'd0),
+        .ingress_events(ingress_events), .congestion_drop(8'd0), .lookup_events(9'd0),
         .buffer_events(buffer_events), .merge_events(4'd0), .egress_events(16'd0),
         .unit_ecc_corrected({1'b0, ecc_corrected, unit_events[12:0]}),
         .unit_ecc_uncorrectable({1'b0, ecc_uncorrectable, 13'd0}),
