@@ -416,8 +416,13 @@ void Bench::register_frame(const std::shared_ptr<Sent>& frame) {
     if (frame->reason != Reason::good)
         return;
 
-    flowhash::Hash hash = flowhash::hash_key(flowhash::parse_key(frame->bytes.data(), frame->bytes.size()));
-    frame->verdict = look_up(image, config, hash);
+    frame->verdict = verdict_for(image, config, *frame);
+    if (frame->verdict.header_drop) {
+        expected.header_drops[size_t(frame->port)]++;
+        expected.uncorrectable[size_t(frame->port)]++;
+        frame->alternatives = {Outputs()};
+        return;
+    }
     expected.lookups++;
     expected.misses += frame->verdict.miss;
     if (frame->id == options.flip_verdict_of) {

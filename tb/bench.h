@@ -65,6 +65,8 @@ struct Expected {
     std::array<uint32_t, taps> ambiguous{};              // runts too short to carry an FCS
     uint32_t lookups = 0, misses = 0;
     uint32_t monitor = 0, capture = 0, cut = 0;
+    std::array<uint32_t, taps> header_drops{};
+    std::array<uint32_t, 15> uncorrectable{};
 };
 
 class Bench {

@@ -38,6 +38,19 @@ Verdict look_up(const TableImage& table, const Config& config, const flowhash::H
     return verdict;
 }
 
+// A key byte read with a double error leaves the hashes unknown, so the frame
+// takes no lookup and is dropped at the header read like a frame whose header
+// word is uncorrectable.
+Verdict verdict_for(const TableImage& table, const Config& config, const Sent& frame) {
+    if (frame.key_uncorrectable) {
+        Verdict verdict;
+        verdict.header_drop = true;
+        return verdict;
+    }
+    flowhash::Hash hash = flowhash::hash_key(flowhash::parse_key(frame.bytes.data(), frame.bytes.size()));
+    return look_up(table, config, hash);
+}
+
 Outputs outputs_for(const Bytes& frame, int action, const Config& config) {
     Outputs out;
     if (action == flowhash::action_mirror || action == flowhash::action_quarantine) {

@@ -37,6 +37,7 @@ struct Verdict {
     int action = 0;
     bool miss = false;
     bool error = false;
+    bool header_drop = false;  // dropped before its lookup, as for an uncorrectable header word
 };
 
 struct Outputs {
@@ -49,6 +50,10 @@ struct Outputs {
 Reason classify(const Bytes& frame, bool rx_error);
 Verdict look_up(const TableImage& table, const Config& config, const flowhash::Hash& hash);
 Outputs outputs_for(const Bytes& frame, int action, const Config& config);
+
+struct Sent;
+// the verdict of a frame at its SFD, from its key or from a damaged key record
+Verdict verdict_for(const TableImage& table, const Config& config, const Sent& frame);
 
 // An uncorrectable word met on the way to one output. Bytes [from, to) may
 // differ from the expected frame, and the FCS sent is the complement of the
@@ -74,6 +79,7 @@ struct Sent {
     Verdict verdict;
     std::vector<Outputs> alternatives;
     bool losable = false;
+    bool key_uncorrectable = false;  // a key byte will be read with a double error
     std::string note;
     Damage damage[2];  // monitor, capture
 

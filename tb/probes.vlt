@@ -87,3 +87,7 @@ public_flat_rw -module "reset_sync" -var "domain_reset"
 public_flat_rd -module "reset_sync" -var "rst"
 public_flat_rd -module "reset_sync" -var "rst_por"
 public_flat_rw -module "power_on_reset" -var "count"
+
+// key record words, read to find the bank a frame fills and written only where
+// no fault hook is registered
+public_flat_rw -module "ingress_key" -var "key_mem"

@@ -105,9 +105,10 @@ Counters check_counters(Bench& bench, const Checkpoint& start, const Allow& allo
                  "port %d counters: good %u (model %u), FCS %u (%u), length %u (%u), RX_ER %u (%u), %u runts "
                  "too short for an FCS",
                  n, got[0], good, got[1], fcs, got[2], length, got[3], rx_error, ambiguous);
-        if (got[4] || got[5] != allow.header_drops[size_t(n)])
+        uint32_t header_drops = allow.header_drops[size_t(n)] + now.header_drops[n] - then.header_drops[n];
+        if (got[4] || got[5] != header_drops)
             fail(bench, "port %d: %u FIFO overflow drops and %u header drops (%u expected)", n, got[4], got[5],
-                 allow.header_drops[size_t(n)]);
+                 header_drops);
         if (!allow.losses && got[6] != good)
             fail(bench, "port %d released %u frames from its FIFO, %u were good", n, got[6], good);
         if (!((allow.congestion >> n) & 1) && got[8])
@@ -136,10 +137,12 @@ Counters check_counters(Bench& bench, const Checkpoint& start, const Allow& allo
         if (allow.inverted[size_t(s)] >= 0 && delta.egress[size_t(s)][2] != uint32_t(allow.inverted[size_t(s)]))
             fail(bench, "egress %d counted %u frames sent with an inverted FCS, %d expected", s, delta.egress[size_t(s)][2],
                  allow.inverted[size_t(s)]);
-    for (int u = 0; u < 15; u++)
-        if (delta.uncorrectable[size_t(u)] != allow.uncorrectable[size_t(u)])
-            fail(bench, "unit %d counted %u uncorrectable words, %u were injected", u, delta.uncorrectable[size_t(u)],
-                 allow.uncorrectable[size_t(u)]);
+    for (size_t u = 0; u < 15; u++) {
+        uint32_t injected = allow.uncorrectable[u] + now.uncorrectable[u] - then.uncorrectable[u];
+        if (delta.uncorrectable[u] != injected)
+            fail(bench, "unit %zu counted %u uncorrectable words, %u were injected", u, delta.uncorrectable[u],
+                 injected);
+    }
     return delta;
 }
 
@@ -2926,6 +2929,314 @@ void reset_upsets(Bench& bench, const char* name, const std::string& domain) {
         bench.write(reg::flags, {0xF});
     }
 }
+
+// key record ECC
+
+std::vector<Flow> key_flows;
+
+bool takes_ports(const Flow& flow) {
+    bool l4 = flow.protocol == 6 || flow.protocol == 17 || flow.protocol == 132;
+    return l4 && (flow.layer == Layer::ipv6 || (flow.layer == Layer::ipv4 && (flow.fragment & 0x1FFF) == 0));
+}
+
+// key record positions that the flow's key carries, the rest being zero
+std::vector<int> used_key_bytes(const Flow& flow) {
+    std::vector<int> out;
+    auto range = [&out](int from, int to) {
+        for (int k = from; k <= to; k++)
+            out.push_back(k);
+    };
+    range(0, 11);
+    if (flow.tags)
+        range(12, 13);
+    range(14, 15);
+    if (flow.layer != Layer::ethernet)
+        out.push_back(16);
+    if (flow.layer == Layer::ipv4) {
+        range(30, 33);
+        range(46, 49);
+    }
+    if (flow.layer == Layer::ipv6)
+        range(18, 49);
+    if (takes_ports(flow))
+        range(50, 53);
+    return out;
+}
+
+std::vector<int> unused_key_bytes(const Flow& flow) {
+    std::vector<int> used = used_key_bytes(flow), out;
+    for (int k = 0; k < 64; k++)
+        if (std::find(used.begin(), used.end(), k) == used.end())
+            out.push_back(k);
+    return out;
+}
+
+// Flows of fixed shapes, each installed with an action that differs from
+// DEFAULT_ACTION (mirror), so a frame hashed from a wrong key leaves differently.
+void install_key_flows(Bench& bench) {
+    if (!key_flows.empty())
+        return;
+    struct Shape {
+        Layer layer;
+        int tags, action;
+    };
+    const Shape shapes[] = {
+        {Layer::ipv4, 0, flowhash::action_quarantine},
+        {Layer::ipv6, 1, flowhash::action_truncate0 + 4},
+        {Layer::ipv4, 1, flowhash::action_drop},
+        {Layer::ipv6, 0, flowhash::action_quarantine},
+        {Layer::ipv4, 2, flowhash::action_truncate0 + 3},
+    };
+    for (const Shape& shape : shapes) {
+        Flow flow;
+        do
+            flow = random_flow(bench.random);
+        while (flow.layer != shape.layer || flow.tags != shape.tags || flow.ihl != 5 || !takes_ports(flow));
+        flow.action = shape.action;
+        if (!bench.install(flow, flow.action))
+            fail(bench, "flow install failed");
+        key_flows.push_back(flow);
+    }
+}
+
+// The key record of one port: its fault hook and its words, {bank, key byte}.
+// Without a hook the words are flipped through the probe, so that the checks
+// still run against a record that has no check bits.
+struct KeyRecord {
+    const FaultSite* site = nullptr;
+    Signal words;
+    int width = 8;
+
+    uint64_t word(int address) const { return words.bits(0, width, size_t(address)); }
+    int key_byte(int address) const { return int(words.bits(0, 8, size_t(address))); }
+
+    void flip(int address, int bit) {
+        if (site) {
+            flip_ram(*site, address, bit);
+            return;
+        }
+        size_t low = size_t(bit % 8);
+        uint64_t old = words.bits(low, 1, size_t(address));
+        words.set(size_t(address) * words.element * 8 + low, 1, old ^ 1);
+    }
+};
+
+std::array<KeyRecord, taps> key_records(Bench& bench) {
+    std::array<KeyRecord, taps> records;
+    std::string missing;
+    for (int n = 0; n < taps; n++) {
+        KeyRecord& record = records[size_t(n)];
+        std::string tap = ".tap[" + std::to_string(n) + "].";
+        for (const FaultSite& site : fault_sites().rams)
+            if (site.name.find(tap) != std::string::npos && site.name.find("key") != std::string::npos)
+                record.site = &site;
+
+        Design scratch;
+        if (record.site)
+            record.words = scratch.get(bench, record.site->name + ".key_mem");
+        if (!record.words.data)
+            record.words = scratch.get(bench, "TOP.tap_top" + tap + "port.receive.key.key_mem");
+        if (!record.words.data)
+            fail(bench, "port %d: no probe of key_mem", n);
+
+        if (!record.site)
+            missing += (missing.empty() ? "" : ",") + std::to_string(n);
+        else if (record.site->depth != 128 || record.site->width != 13)
+            fail(bench, "%s is %d x %d, the key record must be 128 x 13", record.site->name.c_str(),
+                 record.site->depth, record.site->width);
+        else
+            record.width = 13;
+    }
+    if (!missing.empty())
+        fail(bench, "no key record fault site (a RAM site named .tap[N]. and key) on ports %s, among %zu RAM sites; "
+             "the words are flipped through key_mem instead", missing.c_str(), fault_sites().rams.size());
+    return records;
+}
+
+// Bits flipped in the bank that a frame fills, 100 byte times after its SFD.
+// By then every key byte of the frame is written, and its readout starts only
+// after the frame has ended. The bank is the one whose MAC bytes are the
+// frame's, and the flips must still be in place when the frame ends.
+struct KeyTrap {
+    int port = 0;
+    const Flow* flow = nullptr;
+    std::shared_ptr<Sent> frame;
+    std::vector<std::pair<int, int>> flips;  // key byte, code bit
+    int bank = -1;
+    uint64_t flipped_ps = 0;
+    bool held_checked = false;
+    std::string problem;
+    std::vector<std::pair<int, uint64_t>> damaged;  // address, word after the flips
+
+    static constexpr uint64_t delay_ps = 100 * 8 * ns;
+
+    int words() const {
+        std::set<int> distinct;
+        for (const auto& flip : flips)
+            distinct.insert(flip.first);
+        return int(distinct.size());
+    }
+
+    std::string describe() const {
+        std::string text;
+        for (const auto& [position, bit] : flips)
+            text += (text.empty() ? "" : " ") + std::to_string(position) + "." + std::to_string(bit);
+        return text;
+    }
+
+    void poll(Bench& bench, KeyRecord& record, bool used) {
+        if (!frame->sfd_ps || held_checked || !problem.empty())
+            return;
+        if (flipped_ps) {
+            if (!frame->end_ps)
+                return;
+            for (const auto& [address, code] : damaged)
+                if (record.word(address) != code)
+                    problem = "word " + std::to_string(address) + " was rewritten before the frame ended";
+            held_checked = true;
+            return;
+        }
+        if (bench.now() < frame->sfd_ps + delay_ps)
+            return;
+        if (frame->end_ps) {
+            problem = "the frame ended before the flip";
+            return;
+        }
+        if (!record.words.data) {
+            problem = "no key_mem probe";
+            return;
+        }
+
+        flowhash::Key key = flow->key();
+        int matches = 0;
+        for (int b = 0; b < 2; b++) {
+            bool same = true;
+            for (int k = 0; k < 12; k++)
+                same = same && record.key_byte(64 * b + k) == key.bytes[size_t(k)];
+            if (same) {
+                bank = b;
+                matches++;
+            }
+        }
+        if (matches != 1) {
+            problem = std::to_string(matches) + " banks hold the frame's MAC bytes";
+            return;
+        }
+        for (const auto& flip : flips)
+            if (used && record.key_byte(64 * bank + flip.first) != key.bytes[size_t(flip.first)])
+                problem = "key byte " + std::to_string(flip.first) + " not written";
+        if (!problem.empty())
+            return;
+
+        for (const auto& [position, bit] : flips)
+            record.flip(64 * bank + position, bit);
+        for (const auto& flip : flips)
+            damaged.push_back({64 * bank + flip.first, record.word(64 * bank + flip.first)});
+        bench.flips++;
+        flipped_ps = bench.now();
+    }
+};
+
+enum class KeyCase { single, twin, unused };
+
+// Bits of the key record flipped in the bank that a 200-byte target frame
+// fills, during mixed traffic on every port. single: one bit in each of one
+// or two words that the key uses, corrected and counted. twin: two bits of one
+// used word, the frame dropped at its header and counted uncorrectable.
+// unused: one and two bits in words that the frame's key does not use.
+void key_ecc(Bench& bench, KeyCase mode) {
+    const char* const names[] = {"key_ecc_single", "key_ecc_double", "key_ecc_unused"};
+    current_case = names[int(mode)];
+    std::array<KeyRecord, taps> records = key_records(bench);
+    install_key_flows(bench);
+    bench.write(reg::flags, {0xF});
+    Checkpoint start = checkpoint(bench);
+    Traffic traffic = mixed_traffic();
+    traffic.stall = 0.0;
+
+    const std::vector<int> ports = mode == KeyCase::single ? std::vector<int>{0, 3, 4, 7}
+                                   : mode == KeyCase::twin ? std::vector<int>{1, 6}
+                                                           : std::vector<int>{2, 5};
+    const int per_port = mode == KeyCase::twin ? 2 : 3;
+    std::vector<KeyTrap> traps;
+    auto pick = [&bench](const std::vector<int>& from) { return from[bench.random() % from.size()]; };
+    for (int n = 0; n < taps; n++) {
+        offer(bench, n, 6, traffic);
+        if (std::find(ports.begin(), ports.end(), n) == ports.end()) {
+            offer(bench, n, 5 * per_port, traffic);
+            continue;
+        }
+        for (int j = 0; j < per_port; j++) {
+            KeyTrap trap;
+            trap.port = n;
+            // the unused case needs IPv4 frames, whose IPv6 address bytes stay empty
+            trap.flow = mode == KeyCase::unused ? &key_flows[size_t(2 * j % 6)] : &key_flows[size_t(n + j) % 5];
+            std::vector<int> used = used_key_bytes(*trap.flow), unused = unused_key_bytes(*trap.flow);
+            int bit = int(bench.random() % 13), other = (bit + 1 + int(bench.random() % 12)) % 13;
+            if (mode == KeyCase::single) {
+                int first = pick(used);
+                trap.flips.push_back({first, bit});
+                int second = pick(used);
+                if (j == 1 && std::abs(second - first) > 1)
+                    trap.flips.push_back({second, int(bench.random() % 13)});
+            } else if (mode == KeyCase::twin) {
+                int position = pick(used);
+                trap.flips = {{position, bit}, {position, other}};
+            } else {
+                int single = pick(unused), twin = pick(unused);
+                while (twin == single)
+                    twin = pick(unused);
+                trap.flips = {{single, bit}, {twin, bit}, {twin, other}};
+            }
+            trap.frame = bench.send(n, build_frame(*trap.flow, 200, next_serial(), bench.random), 12, -1,
+                                    "key record flipped");
+            trap.frame->key_uncorrectable = mode == KeyCase::twin;
+            traps.push_back(trap);
+            offer(bench, n, 5, traffic);
+        }
+    }
+
+    bool used = mode != KeyCase::unused;
+    bench.watcher = [&] {
+        for (KeyTrap& trap : traps)
+            trap.poll(bench, records[size_t(trap.port)], used);
+    };
+    settle(bench);
+    bench.watcher = nullptr;
+
+    std::array<uint32_t, 15> flipped{};
+    for (const KeyTrap& trap : traps) {
+        const Sent& frame = *trap.frame;
+        expect(bench, "injected", trap.flipped_ps && trap.held_checked && trap.problem.empty(),
+               "frame %d on port %d, key bytes.bits %s: %s", frame.id, trap.port, trap.describe().c_str(),
+               !trap.problem.empty() ? trap.problem.c_str()
+               : trap.held_checked   ? "flipped and held until the frame ended"
+                                     : "never flipped");
+        if (mode == KeyCase::single)
+            flipped[size_t(trap.port)] += uint32_t(trap.words());
+        note("port %d: frame %d (action %d), key bytes.bits %s in bank %d, %.3f us after the SFD", trap.port, frame.id,
+             trap.flow->action, trap.describe().c_str(), trap.bank,
+             trap.flipped_ps ? (trap.flipped_ps - frame.sfd_ps) * 1e-6 : 0.0);
+    }
+
+    Allow allow;
+    if (negated("counters"))
+        allow.uncorrectable[size_t(ports[0])] ^= 1;
+    Counters delta = check_counters(bench, start, allow);
+    for (size_t u = 0; u < 15; u++)
+        expect(bench, "corrected", delta.corrected[u] == flipped[u],
+               "unit %zu counted %u corrected words, %u flipped words were read", u, delta.corrected[u], flipped[u]);
+    bool flagged = (delta.flags & 2) != 0;
+    expect(bench, "flag", flagged == (mode == KeyCase::twin), "FLAGS %X, bit 1 (uncorrectable error seen) %s",
+           delta.flags, flagged ? "set" : "clear");
+    std::string counts;
+    for (int port : ports)
+        counts += " port " + std::to_string(port) + ": corrected " + std::to_string(delta.corrected[size_t(port)]) +
+                  ", uncorrectable " + std::to_string(delta.uncorrectable[size_t(port)]) + ", header drops " +
+                  std::to_string(delta.port[size_t(port)][5]) + ";";
+    note("%s", counts.c_str());
+    bench.write(reg::flags, {0xF});
+}
 }
 
 std::vector<Scenario> scenarios() {
@@ -2975,6 +3286,9 @@ std::vector<Scenario> scenarios() {
         {"reset_upset_sram", false, [](Bench& bench) { reset_upsets(bench, "reset_upset_sram", ".sram_reset"); }},
         {"reset_upset_core", false, [](Bench& bench) { reset_upsets(bench, "reset_upset_core", ".core_reset"); }},
         {"reset_upset_power", false, [](Bench& bench) { reset_upsets(bench, "reset_upset_power", "power"); }},
+        {"key_ecc_single", false, [](Bench& bench) { key_ecc(bench, KeyCase::single); }},
+        {"key_ecc_double", false, [](Bench& bench) { key_ecc(bench, KeyCase::twin); }},
+        {"key_ecc_unused", false, [](Bench& bench) { key_ecc(bench, KeyCase::unused); }},
     };
     for (int n = 0; n < taps; n++)
         if (n != 3)

@@ -14,7 +14,7 @@ The testbench runs `tap_top` in Verilator with the behavioural clock module `sim
 | `make -C tests/top coverage` | The smoke and full sets with Verilator line coverage, against 90 % of the rtl/ points |
 | `make -C tests/top gate` | power_up and short_frames on the synthesized netlist |
 
-`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. The list holds six scenarios of the review-finding sets (see Review findings). An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
+`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. The list holds six scenarios of the review-finding sets (see Review findings). It also holds the three key record scenarios, which need check bits in the key record that the current RTL does not have (see Key record ECC). An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
 
 A single simulation takes `--smoke`, `--full` (every scenario, the rate scenarios too) or `--run a,b,c`, with `--seed N`. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
 
@@ -80,6 +80,7 @@ Register flips run one at a time during traffic, each followed by a read of the 
 | admission_allowance | full | the stage times of admission_worst against the release delay's allowances |
 | reset_upset_rx, reset_upset_erx, reset_upset_tx, reset_upset_sram, reset_upset_core | full | every flop of every copy of the domain's reset synchronizers flipped once during traffic |
 | reset_upset_power | full | bit 10 of each copy of the power-up counter cleared during traffic |
+| key_ecc_single, key_ecc_double, key_ecc_unused | full | single and double bit errors in the key record words of a frame between their write and the readout, and flips in words that the frame's key does not use |
 | model_flush_decision to model_clamp_release | model | the eight counterexamples of the Murphi models, one scenario each (`doc/models.rst`) |
 | line_rate_64, line_rate_65 | rates | eight ports at line rate with minimum frames, every stage keeping up |
 | output_rate | rates | both outputs at line rate while backlogged, with 64 and 1,536-byte frames |
@@ -142,6 +143,36 @@ The failures of copy 0 point to single logic that takes copy 0 of a reset direct
 
 Every check was seen to fail. `TB_NEGATE=all` on ecc_header, ecc_buffer, ecc_egress, admission_worst, admission_allowance and reset_upset_sram inverted each named check, the counter expectations and the damage expectation, so a damaged frame then had to leave unchanged, and all six scenarios failed with each check reported. `TB_NEGATE=counters` failed the three ECC scenarios on their uncorrectable and inverted FCS counts. The descriptor checks of admission_allowance and the copy, output and counter checks of the other reset scenarios fail in the normal run.
 
+## Key record ECC
+
+The key record of a tap port (`key_mem` in `ingress_key`) holds two banks of 64 key bytes at addresses {bank, key byte}. The parser writes the key bytes of a frame into one bank as they arrive, and once the frame is accepted the other bank is read in key byte order and hashed. The set top_keyecc expects every word to be the 13-bit `secded_enc` codeword of its key byte, with a fault hook registered as a RAM site whose name contains `.tap[N].` and `key`.
+
+Each scenario sends mixed traffic on all eight ports, with 200-byte target frames between the others on two to four ports. A target belongs to a flow of fixed shape (IPv4 or IPv6, zero to two VLAN tags, with L4 ports) that is installed with quarantine, drop or a truncation to 96 or 128 bytes. A frame hashed from a wrong key would miss and take DEFAULT_ACTION (mirror), so it would leave differently. 100 byte times after the SFD of a target, every key byte of the frame has been written and the readout has not begun. At that point the testbench reads `key_mem` through a probe and takes as the frame's bank the one whose words 0 to 11 hold the frame's MAC addresses in bits 7:0. It then flips the chosen bits through the hook. The scenario fails if no bank or both banks match, if a used word does not hold the frame's key byte before the flip, or if a damaged word has changed by the time the frame's last byte is sent.
+
+| Scenario | Target frames | Flips in each target | Expected |
+|---|---|---|---|
+| key_ecc_single | three on each of ports 0, 3, 4 and 7 | one bit (data or check) of one key byte that the key uses, or of two such bytes in the second target of a port | outputs as the model, ECC_CORRECTED of the port up by the number of flipped words, ECC_UNCORRECTABLE unchanged, FLAGS[1] clear |
+| key_ecc_double | two on each of ports 1 and 6 | two bits of one key byte that the key uses | the target never leaves and takes no lookup, one header drop and one ECC_UNCORRECTABLE of its port, every other frame as the model, FLAGS[1] set |
+| key_ecc_unused | three IPv4 frames on each of ports 2 and 5 | one bit of one unused position and two bits of another, from the VLAN bytes of an untagged frame, byte 17, the IPv6 address bytes and positions 54 to 63 | outputs and every count as if nothing was flipped, FLAGS[1] clear |
+
+A target of key_ecc_double is marked before its SFD, and the model gives it the header drop verdict: no lookup, no output, one header drop and one uncorrectable word of its port. The counter comparison adds these to the expected counts, so the header drops and ECC_UNCORRECTABLE of every port must match exactly, and the output checker fails the run if the frame leaves. The drop is expected to be counted as for an uncorrectable ingress header word (tap port counter 5), with the frame still counted as good and released from the FIFO. In all three scenarios ECC_CORRECTED of every unit must equal the number of flipped words that the readout uses, which is zero outside key_ecc_single.
+
+Positions 54 to 56 are addressed by the readout after key byte 53 without being hashed, and positions 57 to 63 are never addressed, so a flip there must not be counted either. The flipped words stay in the record until a later frame writes them, and words that no frame writes stay damaged, which is why key_ecc_unused runs last in its simulation.
+
+Without a key record fault site each scenario fails at its start and flips the words through the `key_mem` probe instead, bit b of the codeword becoming bit b mod 8 of the byte, so that the other checks still run.
+
+### Results
+
+Against the RTL without check bits in the key record, `build/tb/tb_top --seed 8 --run key_ecc_single,key_ecc_double,key_ecc_unused` failed every scenario at its start on the missing fault site, and the flips made through the probe gave the failures below. Against the RTL with the (13,8) key record the same command passed all three, with the counts below.
+
+| Scenario | Without check bits | With the (13,8) key record |
+|---|---|---|
+| key_ecc_single | 16 words flipped in 12 target frames, each frame found in one bank and every flip held until the frame ended. 35 misses against the model's 23, truncated and dropped targets left whole on the monitor, quarantined targets missing on the capture port, and ECC_CORRECTED of ports 0, 3, 4 and 7 at 0 for 4 flipped words each | pass, ECC_CORRECTED 4 on each of ports 0, 3, 4 and 7, nothing uncorrectable |
+| key_ecc_double | the four targets left on the monitor instead of being dropped. Header drops and ECC_UNCORRECTABLE of ports 1 and 6 at 0 where 2 each were expected, FLAGS[1] clear | pass, 2 uncorrectable words and 2 header drops on each of ports 1 and 6 |
+| key_ecc_unused | 18 bits flipped in 12 unused positions of six frames. No output or count changed, so only the missing fault site failed the scenario | pass, no count on ports 2 and 5 |
+
+The key_ecc_unused result also shows that the positions taken as unused carry nothing into the hashes, because a flipped key byte changes the verdict as in key_ecc_single. Every check was seen to fail. The corrected count, header drop, uncorrectable count and flag checks fail in the first run above. `TB_NEGATE=injected,key_ecc_unused` inverted the placement check of all three scenarios and every check of key_ecc_unused with its counter expectation, and each was reported.
+
 ## Rates
 
 The rate scenarios (`tb/rates.cpp`) measure the specification's rates on the whole design and check each figure against a bar. A watcher records at every rising core_clk edge the lookup unit's header takes, the descriptors that the copy engine writes (stamp and stored length) and the merge's releases with their port. Header takes and descriptors are matched to the frames in each port's order, and releases to the frames in each output's order. The lag of a release is `now` minus the frame's stamp minus RELEASE_DELAY. The SRAM model's accesses are split into the words of the scenario's flow buckets, which only lookups read, and the rest, which is the table sweep. Each bar is a named check that `TB_NEGATE` inverts, and each scenario prints its figures on one or two lines.
@@ -172,4 +203,4 @@ Every check was seen to fail. `TB_NEGATE=all make -C tests/top rates` inverts ev
 
 ## Limits
 
-The testbench does not exercise MDIO, the golden image, the LEDs other than the missing-clock LED or the 10 MHz loss. Double-bit errors are injected only into an ingress FIFO header word, buffer data and egress FIFO words, and in the model set into the link RAM, the monitor queue and a prefetched free list word. Outside the line-rate scenarios stamps are not compared with the timebase, only the order they produce. The copy engine and the merge carry the eight-port rate of minimum frames only for a burst of about 100 us, because the outputs drain one port's worth.
+The testbench does not exercise MDIO, the golden image, the LEDs other than the missing-clock LED or the 10 MHz loss. Double-bit errors are injected only into an ingress FIFO header word, a key record word, buffer data and egress FIFO words, and in the model set into the link RAM, the monitor queue and a prefetched free list word. Outside the line-rate scenarios stamps are not compared with the timebase, only the order they produce. The copy engine and the merge carry the eight-port rate of minimum frames only for a burst of about 100 us, because the outputs drain one port's worth.
