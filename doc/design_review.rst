@@ -9,8 +9,8 @@ test and has no top-level test), passing or failing. A row is passing when its
 named test belongs to the top-level smoke set, the model set or the full sets
 top_findings, top_resets and top_faults and passed there at commit 29b9b45,
 where all of them passed (124 tests, none failed). Rows 9, 12 and 13 name
-scenarios of the full sets top_findings2 and top_upsets, whose results on top
-of commits 1c0f77e and 1a6177d are given in the top-level testbench README. Every top-level
+scenarios of the full sets top_findings2 and top_upsets, whose results are
+given in the top-level testbench README. Every top-level
 scenario runs under the synchronizer model of the specification's clock
 crossings section.
 
@@ -169,15 +169,15 @@ Second review
      - high
      - Configuration registers and every reset synchronizer are triplicated.
        Each copy has its own reset synchronizer, so one upset resets only one
-       copy.
+       copy. Logic held once takes the majority of the three reset copies,
+       and so do the copy 0 signals and handshakes that steer it.
      - Netlist check covers configuration registers. faults_every_register
        flips the configuration registers. Every reset synchronizer flop of every
        domain and bit 10 of each power-up counter is flipped during traffic
        (reset_upset_rx, reset_upset_erx, reset_upset_tx, reset_upset_sram,
-       reset_upset_core, reset_upset_power). Flips in copies 1 and 2 pass in
-       every domain. Flips in copy 0 pass only in sram_clk, because single
-       logic reads copy 0 of the reset (known failures).
-     - failing
+       reset_upset_core, reset_upset_power). Every flip resets its own copy
+       only, and the outputs and counters match the model.
+     - passing
    * - 14
      - After an sram_clk or core_clk reset the lookup side answers a request the
        core already gave the error verdict, and every later frame takes its

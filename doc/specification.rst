@@ -647,7 +647,10 @@ has two triplicated synchronous resets from ``reset_sync``: ``*_rst_por[2:0]``
 asserted only by the power-up reset, and ``*_rst[2:0]`` asserted by the power-up
 reset or by that domain's own reset request. Crossing pointers and anything else
 that survives a domain reset use ``*_rst_por``. All other state uses ``*_rst``.
-Both resets are sampled synchronously by the logic.
+Both resets are sampled synchronously by the logic. Logic that is held once,
+and the copy 0 signals and handshakes that steer it, take the majority of the
+three copies of the reset, so an upset in one copy's synchronizer or
+``reset_copy`` flop never reaches them.
 
 In core_clk and tx_clk every unit takes its resets through its own
 ``reset_copy`` in ``tap_top``, one flop per copy placed beside the unit, so no

@@ -46,6 +46,7 @@ module shared_buffer (
 
     wire        clk = core_clk;
     wire [2:0]  rst = core_rst;
+    wire        rst_voted = (rst[0] & rst[1]) | (rst[0] & rst[2]) | (rst[1] & rst[2]);
 
     // flush and rebuild
     wire [14:0] flush_q;
@@ -263,7 +264,7 @@ module shared_buffer (
     reg [15:0] events_r;
     reg        voter_error_r, corrected_r, uncorrectable_r;
     always @(posedge clk) begin
-        if (rst[0]) begin
+        if (rst_voted) begin
             events_r <= 16'd0;
             voter_error_r <= 1'b0;
             corrected_r <= 1'b0;

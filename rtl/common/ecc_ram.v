@@ -58,7 +58,8 @@ module ecc_ram #(
     reg  [S-1:0] user_stage;
     wire [S-1:0] user_next;
     wire         user_decode = user_stage[S-1];
-    assign user_next[0] = read_enable && !rst[0];
+    wire rst_voted = (rst[0] & rst[1]) | (rst[0] & rst[2]) | (rst[1] & rst[2]);
+    assign user_next[0] = read_enable && !rst_voted;
     generate
         if (S > 1) begin : user_delay
             assign user_next[S-1:1] = user_stage[S-2:0];

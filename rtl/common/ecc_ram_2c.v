@@ -67,6 +67,7 @@ module ecc_ram_2c #(
     wire [AW-1:0] port_address = scrub_write ? pending_address_q[0 +: AW] :
                                  read_enable ? read_address : scrub_address_q[0 +: AW];
 
+    wire read_rst_voted = (read_rst[0] & read_rst[1]) | (read_rst[0] & read_rst[2]) | (read_rst[1] & read_rst[2]);
     reg [W-1:0] ram_out;
     reg         user_stage1;
 
@@ -86,7 +87,7 @@ module ecc_ram_2c #(
             reg         user_stage2;
             always @(posedge read_clk) begin
                 ram_held <= ram_out;
-                user_stage2 <= user_stage1 && !read_rst[0];
+                user_stage2 <= user_stage1 && !read_rst_voted;
             end
             assign decode_in = ram_held;
             assign user_decode = user_stage2;
@@ -112,7 +113,7 @@ module ecc_ram_2c #(
     endgenerate
 
     always @(posedge read_clk) begin
-        user_stage1 <= read_enable && !read_rst[0];
+        user_stage1 <= read_enable && !read_rst_voted;
         read_valid <= user_decode;
         read_code <= fixed;
         read_uncorrectable <= |double;

@@ -49,6 +49,9 @@ module egress_count_cross #(
 
     tmr_sync #(.W(W+1)) sync (.clk(target_clk), .rst(target_rst), .d(flops), .q(synced));
 
+    // the output pulse is copy 0's, so no copy's value clears on its own reset alone
+    wire target_rst_voted = (target_rst[0] & target_rst[1]) | (target_rst[0] & target_rst[2]) | (target_rst[1] & target_rst[2]);
+
     generate
         for (c = 0; c < 3; c = c + 1) begin : target
             wire [W-1:0] gray = synced[c*(W+1) +: W];
@@ -62,7 +65,7 @@ module egress_count_cross #(
             end
 
             always @(posedge target_clk)
-                value <= target_rst[c] ? {W{1'b0}} : binary;
+                value <= target_rst_voted ? {W{1'b0}} : binary;
 
             assign pulse[c] = !hold && seen != value;
             if (W == 1) begin : toggle

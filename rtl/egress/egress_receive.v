@@ -30,7 +30,9 @@ module egress_receive (
     // in-band status is valid between frames, sent alike on both edges
     wire status = !ctl_rise && !ctl_fall && rxd_rise == rxd_fall;
 
+    // clock monitor divider, cleared by the voted reset
     reg toggle;
+    wire erx_rst_por_voted = (erx_rst_por[0] & erx_rst_por[1]) | (erx_rst_por[0] & erx_rst_por[2]) | (erx_rst_por[1] & erx_rst_por[2]);
 
     genvar c;
     generate
@@ -57,7 +59,7 @@ module egress_receive (
             assign hold[c] = hold_flop;
 
             if (c == 0) begin : divide
-                always @(posedge erx_clk) toggle <= !erx_rst_por[0] && next_divider[3];
+                always @(posedge erx_clk) toggle <= !erx_rst_por_voted && next_divider[3];
             end
         end
     endgenerate

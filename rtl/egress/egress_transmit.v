@@ -315,9 +315,11 @@ module egress_transmit (
     tmr_reg #(.W(3)) committed_r (.clk(tx_clk), .rst(tx_rst_por), .d(committed_d), .q(committed_q), .mismatch(copy_mismatch[3]));
     assign mismatch = |copy_mismatch;
 
+    wire tx_rst_voted = (tx_rst[0] & tx_rst[1]) | (tx_rst[0] & tx_rst[2]) | (tx_rst[1] & tx_rst[2]);
+
     // read requests leave from a register so that the memory address is a flop
     always @(posedge tx_clk) begin
-        read_enable <= issue[0] && !tx_rst[0];
+        read_enable <= issue[0] && !tx_rst_voted;
         read_address <= position_q[13 +: 9];
     end
 
@@ -398,8 +400,8 @@ module egress_transmit (
     wire on_wire = state0 == PREAMBLE || state0 == DATA || state0 == FCS;
     always @(posedge tx_clk) begin
         tx_enable <= on_wire;
-        tx_error <= tx_rst[0] && on_wire;
-        tx_data <= tx_rst[0] ? 8'd0 : out_byte;
+        tx_error <= tx_rst_voted && on_wire;
+        tx_data <= tx_rst_voted ? 8'd0 : out_byte;
     end
 
 endmodule

@@ -66,6 +66,8 @@ module egress_write (
     wire [2:0] accept;
     wire [2:0] place;
 
+    wire core_rst_voted = (core_rst[0] & core_rst[1]) | (core_rst[0] & core_rst[2]) | (core_rst[1] & core_rst[2]);
+
     genvar c;
     generate
         for (c = 0; c < 3; c = c + 1) begin : copy
@@ -110,8 +112,9 @@ module egress_write (
             reg  [23:0] next_entries;
             (* keep *) reg [2:0] commit_flop;
 
-            // ready is registered, and a reset takes it down in its first cycle
-            assign ready[c] = ready_q && !core_rst[c];
+            // ready is registered, and a reset takes it down in its first cycle; every copy
+            // takes the voted reset, because all three must see the handshake of beat_ready
+            assign ready[c] = ready_q && !core_rst_voted;
             assign accept[c] = beat_valid && ready[c];
 
             // a first beat opens a frame, even over one that was left open

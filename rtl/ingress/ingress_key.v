@@ -86,10 +86,12 @@ module ingress_key (
     wire        is_tag = at_type && tpid && tags != 2'd2;
     wire        at_ethertype = at_type && !is_tag;
 
+    wire rst_voted = (rst[0] & rst[1]) | (rst[0] & rst[2]) | (rst[1] & rst[2]);
+
     always @(posedge clk) begin
         if (take) previous <= rx_byte;
 
-        if (start || rst[0]) begin
+        if (start || rst_voted) begin
             tags <= 2'd0;
             typed <= 1'b0;
             ipv4 <= 1'b0;
@@ -122,7 +124,7 @@ module ingress_key (
             end
         end
 
-        if (rst[0]) bank <= 1'b0;
+        if (rst_voted) bank <= 1'b0;
         else if (accepted) bank <= !bank;
     end
 

@@ -139,10 +139,13 @@ module ingress_port #(parameter [2:0] PORT = 0) (
     always @(posedge rx_clk)
         rx_disagree <= rx_mismatch;
 
+    wire rx_rst_por_voted = (rx_rst_por[0] & rx_rst_por[1]) | (rx_rst_por[0] & rx_rst_por[2]) | (rx_rst_por[1] & rx_rst_por[2]);
+    wire core_rst_por_voted = (core_rst_por[0] & core_rst_por[1]) | (core_rst_por[0] & core_rst_por[2]) | (core_rst_por[1] & core_rst_por[2]);
+
     ingress_events #(.N(5)) event_cross (
-        .rx_clk(rx_clk), .rx_rst_por(rx_rst_por[0]), .rx_strobe({key_corrected, frame_events}),
+        .rx_clk(rx_clk), .rx_rst_por(rx_rst_por_voted), .rx_strobe({key_corrected, frame_events}),
         .rx_flag(rx_mismatch && !rx_disagree),
-        .core_clk(core_clk), .core_rst_por(core_rst_por[0]), .core_hold({fifo_corrected, 4'd0}),
+        .core_clk(core_clk), .core_rst_por(core_rst_por_voted), .core_hold({fifo_corrected, 4'd0}),
         .core_pulse(crossed), .core_flag(rx_disagreed)
     );
 

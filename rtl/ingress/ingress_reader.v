@@ -114,6 +114,8 @@ module ingress_reader #(
 
     tmr_sync #(.W(CW)) commit_sync_r (.clk(clk), .rst(rst_por), .d(commit_gray), .q(commit_sync));
 
+    wire rst_voted = (rst[0] & rst[1]) | (rst[0] & rst[2]) | (rst[1] & rst[2]);
+
     genvar c;
     generate
         for (c = 0; c < 3; c = c + 1) begin : copy
@@ -215,7 +217,7 @@ module ingress_reader #(
                 assign real_word0 = real_word;
                 assign word_arrival = data_state == D_COPY && tag[5];
                 assign transfer = move;
-                assign entering_copy = accept_copy;
+                assign entering_copy = !rst_voted && data_state == D_IDLE && copy_valid && !skipping && !released_at_taken;
                 assign releasing = release_now;
                 assign dropping = release_now && drop_ready;
             end
@@ -312,8 +314,8 @@ module ingress_reader #(
 
     wire [1:0] header_issued = {tag[1:0] == TAG_HEADER && tag[3:2] == TAG_HEADER,
                                 tag[1:0] == TAG_HEADER && tag[3:2] != TAG_HEADER};
-    wire       header_issue = !rst[0] && turn[2];
-    wire       data_issue = !rst[0] && turn[0] && (turn[1] || beat_ready) && !flush && !turn[2] && real_word0;
+    wire       header_issue = !rst_voted && turn[2];
+    wire       data_issue = !rst_voted && turn[0] && (turn[1] || beat_ready) && !flush && !turn[2] && real_word0;
 
     assign read_enable = header_issue || data_issue;
     assign read_address = header_issue ? base + {8'd0, header_issued} : data_address0;
@@ -323,7 +325,7 @@ module ingress_reader #(
     always @(posedge clk)
         if (tag[5:4] == TAG_HEADER) header_words <= {read_code, header_words[215:72]};
 
-    assign header_valid = header_state_q[2:0] == H_PRESENT && !rst[0];
+    assign header_valid = header_state_q[2:0] == H_PRESENT && !rst_voted;
     assign header_code = header_words;
 
     // beat assembly; every slot is cleared when its beat moves on or is flushed, so a copy
@@ -342,7 +344,7 @@ module ingress_reader #(
         for (s = 0; s < 4; s = s + 1) begin : slot
             always @(posedge clk)
                 if (word_arrival && !arriving_pad && assembled_q[1:0] == s) assembly[72*s +: 72] <= read_code;
-                else if (transfer || flushing || rst[0]) assembly[72*s +: 72] <= 72'd0;
+                else if (transfer || flushing || rst_voted) assembly[72*s +: 72] <= 72'd0;
         end
     endgenerate
 
@@ -356,17 +358,18 @@ module ingress_reader #(
         end
     end
 
-    assign copy_ready = data_state_q[1:0] == D_IDLE && !skipping_q[0] && released_q[CW-1:0] != taken_q[CW-1:0] && !rst[0];
-    assign beat_valid = out_valid_q[0] && data_state_q[1:0] == D_COPY && !rst[0];
+    assign copy_ready = data_state_q[1:0] == D_IDLE && !skipping_q[0] && released_q[CW-1:0] != taken_q[CW-1:0] && !rst_voted;
+    assign beat_valid = out_valid_q[0] && data_state_q[1:0] == D_COPY && !rst_voted;
     assign beat_code = out_code;
     assign beat_last = out_last_q[0];
     assign beat_uncorrectable = out_bad && beat_valid;
 
     // a commit is counted when the count seen steps
+    wire rst_por_voted = (rst_por[0] & rst_por[1]) | (rst_por[0] & rst_por[2]) | (rst_por[1] & rst_por[2]);
     reg [CW-1:0] commit_seen;
     always @(posedge clk) begin
-        commit_seen <= rst_por[0] ? {CW{1'b0}} : commit_sync[CW-1:0];
-        commit_event <= !rst_por[0] && commit_seen != commit_sync[CW-1:0];
+        commit_seen <= rst_por_voted ? {CW{1'b0}} : commit_sync[CW-1:0];
+        commit_event <= !rst_por_voted && commit_seen != commit_sync[CW-1:0];
         release_event <= releasing;
         drop_event <= dropping;
         mismatch <= |copy_mismatch;

@@ -130,6 +130,9 @@ module ingress_rx #(
 
     tmr_sync #(.W(CW)) release_sync_r (.clk(clk), .rst(rst_por), .d(release_gray), .q(release_sync));
 
+    wire rst_por_voted = (rst_por[0] & rst_por[1]) | (rst_por[0] & rst_por[2]) | (rst_por[1] & rst_por[2]);
+    wire rst_voted = (rst[0] & rst[1]) | (rst[0] & rst[2]) | (rst[1] & rst[2]);
+
     genvar c;
     generate
         for (c = 0; c < 3; c = c + 1) begin : copy
@@ -247,17 +250,19 @@ module ingress_rx #(
             assign store[c] = store_last;
             assign store_address[c*10 +: 10] = address_last;
 
-            // the end flag only feeds the event counts
+            // the lead signals drive the single data path, so they take the voted reset
+            // and not this copy's own; the end flag only feeds the event counts
             if (c == 0) begin : lead
-                reg ending;
+                wire lead_ends = !rst_voted && state == MAC_FRAME && !rx_dv;
+                reg  ending;
 
                 always @(posedge clk)
-                    ending <= ends;
+                    ending <= lead_ends;
 
-                assign word0 = word;
-                assign start0 = sfd;
-                assign take0 = byte_in;
-                assign ending0 = !reset && ending;
+                assign word0 = word_full_q[c] || (lead_ends && count[2:0] != 3'd0);
+                assign start0 = !rst_voted && state == MAC_IDLE && rx_dv && rx_byte == 8'hD5;
+                assign take0 = !rst_voted && state == MAC_FRAME && rx_dv;
+                assign ending0 = !rst_voted && ending;
                 assign error0 = error;
                 assign length_ok0 = !long && !(count[10:7] == 4'd0 && !(count[6] && count[5:4] != 2'b00));
             end
@@ -332,10 +337,12 @@ module ingress_rx #(
     tmr_reg #(.W(CW)) committed_r (.clk(clk), .rst(rst_por), .d(committed_d), .q(committed_q), .mismatch(copy_mismatch[7]));
     ingress_stage #(.W(3)) capture_r (.clk(clk), .en(3'b111), .d(capture_d), .q(capture_q));
 
-    // the clock monitor only looks for edges, so a flipped divider bit does no harm
+    // the clock monitor only looks for edges, so a flipped divider bit does no harm; the
+    // divider clears on the vote of the reset copies, because a clear by one copy alone
+    // can shift its edges out of the monitor's window and reset the whole domain
     reg [3:0] toggle;
     always @(posedge clk)
-        if (rst_por[0]) toggle <= 4'd0;
+        if (rst_por_voted) toggle <= 4'd0;
         else toggle <= toggle + 4'd1;
 
     assign ring_write_enable = ring_write;
@@ -454,7 +461,7 @@ module ingress_rx #(
     ingress_add #(.W(7)) length_add (.a(count_q[10:4]), .b(7'h7F), .carry(1'b0), .sum(length_high));
 
     always @(posedge clk)
-        if (rst[0] || commit0 == COMMIT_HASH) head_word <= 14'd0;
+        if (rst_voted || commit0 == COMMIT_HASH) head_word <= 14'd0;
         else if (accepted) head_word <= {PORT, length_high, count_q[3:0]};
 
     wire [63:0] h1 = {fingerprint[27:0], bucket1, bucket0};

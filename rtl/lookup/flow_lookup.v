@@ -136,9 +136,12 @@ module flow_lookup #(
     reg engine_voter;
     always @(posedge sram_clk) engine_voter <= engine_mismatch;
 
+    wire sram_rst_por_voted = (sram_rst_por[0] & sram_rst_por[1]) | (sram_rst_por[0] & sram_rst_por[2]) | (sram_rst_por[1] & sram_rst_por[2]);
+    wire core_rst_por_voted = (core_rst_por[0] & core_rst_por[1]) | (core_rst_por[0] & core_rst_por[2]) | (core_rst_por[1] & core_rst_por[2]);
+
     lookup_event_cross #(.N(7)) crossing (
-        .source_clk(sram_clk), .source_rst(sram_rst_por[0]), .source_event({engine_voter, engine_events}),
-        .target_clk(core_clk), .target_rst(core_rst_por[0]), .target_event(crossed)
+        .source_clk(sram_clk), .source_rst(sram_rst_por_voted), .source_event({engine_voter, engine_events}),
+        .target_clk(core_clk), .target_rst(core_rst_por_voted), .target_event(crossed)
     );
 
     assign events = {crossed[3:0], client_events};

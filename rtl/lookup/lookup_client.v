@@ -173,12 +173,14 @@ module lookup_client (
         end
     endfunction
 
+    wire core_rst_voted = (core_rst[0] & core_rst[1]) | (core_rst[0] & core_rst[2]) | (core_rst[1] & core_rst[2]);
+
     // the miss and error verdicts are prepared ahead from the configuration, in turns
     reg        verdict_turn;
     reg [12:0] default_verdict, error_verdict;
     wire [12:0] config_verdict = verdict_of(verdict_turn ? cfg_error_action[3:0] : cfg_default_action[3:0]);
     always @(posedge core_clk) begin
-        verdict_turn <= !core_rst[0] && !verdict_turn;
+        verdict_turn <= !core_rst_voted && !verdict_turn;
         if (verdict_turn) error_verdict <= config_verdict;
         else default_verdict <= config_verdict;
     end
@@ -443,8 +445,8 @@ module lookup_client (
                 assign candidate_start = rotation;
 
                 // quiet from the first cycle of a reset, before the state has been cleared
-                assign header_take = take_header && !core_rst[0] ? 8'd1 << grant_port : 8'd0;
-                assign host_ready = taking && grant_host && !core_rst[0];
+                assign header_take = take_header && !core_rst_voted ? 8'd1 << grant_port : 8'd0;
+                assign host_ready = taking && grant_host && !core_rst_voted;
                 assign table_ready = sram_ready;
                 assign ticket_read_enable = read_h0 || picked;
                 assign ticket_read_address = picked ? {picked_port, ring_first[picked_port][1:0]} : head_entry[4:0];
@@ -452,15 +454,15 @@ module lookup_client (
                 assign answer_read_address = read_pointer[5:0];
                 assign answer_scrub_low = read_pointer[5:0];
                 assign answer_scrub_high = answer_pointer[5:0];
-                assign ticket_valid = core_rst[0] ? 8'd0 : held;
+                assign ticket_valid = core_rst_voted ? 8'd0 : held;
             end
         end
     endgenerate
 
     always @(posedge core_clk) begin
-        candidate_eligible <= core_rst[0] ? 8'd0 : eligible;
+        candidate_eligible <= core_rst_voted ? 8'd0 : eligible;
         candidate_port <= round_robin(candidate_eligible, candidate_start);
-        candidate_valid <= |candidate_eligible && !core_rst[0];
+        candidate_valid <= |candidate_eligible && !core_rst_voted;
     end
 
     // the candidate's header is selected in the cycle of the choice and the take uses the
@@ -520,7 +522,7 @@ module lookup_client (
     reg  [4:0]  h0_slot;
     reg  [71:0] h0_code;
     always @(posedge core_clk) begin
-        h0_pending <= take_header && !core_rst[0];
+        h0_pending <= take_header && !core_rst_voted;
         h0_slot <= take_slot;
         h0_code <= chosen_h0;
     end
@@ -541,11 +543,11 @@ module lookup_client (
 
     wire apply_host_done;
     always @(posedge core_clk) begin
-        host_done <= apply_host_done && !core_rst[0];
+        host_done <= apply_host_done && !core_rst_voted;
         host_read_data <= decided_host_data;
         host_read_error <= decided_host_error;
         decided_events <= decide_step ? decide_events : 5'd0;
-        events <= core_rst[0] ? 5'd0 : decided_events;
+        events <= core_rst_voted ? 5'd0 : decided_events;
     end
     assign apply_host_done = apply_q[5];
 

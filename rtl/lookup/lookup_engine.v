@@ -558,10 +558,12 @@ module lookup_engine #(
     assign clock_enable = clear_q[4];
     assign reset_status = status_q;
 
+    wire sram_rst_por_voted = (sram_rst_por[0] & sram_rst_por[1]) | (sram_rst_por[0] & sram_rst_por[2]) | (sram_rst_por[1] & sram_rst_por[2]);
+
     // a table word's flags stand in its compare cycle and a request word's in its flag
     // step, so the two never meet
     always @(posedge sram_clk)
-        events <= sram_rst_por[0] ? 6'd0 : {
+        events <= sram_rst_por_voted ? 6'd0 : {
             (fetch_flag_step || table_read) && decoded_double,
             (fetch_flag_step || table_read) && decoded_single && !decoded_double,
             event_overrun, event_sweep, event_scrub_uncorrectable, event_writeback

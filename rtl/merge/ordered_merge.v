@@ -281,7 +281,8 @@ module ordered_merge (
     wire [31:0] clamp_stamp = {time_now[31:30] - 2'd1, time_now[29:0]};
     // the low bits are compared beside the subtraction rather than tested after it
     wire        clamp = last_age[31] || (last_age[30] && time_now[29:0] != last_released0[29:0]);
-    wire [31:0] released_value = (kept && !core_rst[0]) ? chosen_stamp : clamp_stamp;
+    wire        core_rst_voted = (core_rst[0] & core_rst[1]) | (core_rst[0] & core_rst[2]) | (core_rst[1] & core_rst[2]);
+    wire [31:0] released_value = (kept && !core_rst_voted) ? chosen_stamp : clamp_stamp;
     wire        clamp_event = clamp && !clamped_q[0] && !kept;
 
     // values and take signals for the copies
@@ -358,7 +359,7 @@ module ordered_merge (
     tmr_reg #(.W(1))   clamp_event_r (.clk(core_clk), .rst(core_rst), .d({3{clamp_event}}), .q(clamp_event_q), .mismatch(mismatch[14]));
 
     // queue RAM; both ports take the voted state
-    assign ram_write = descriptor_valid && !flush && !core_rst[0];
+    assign ram_write = descriptor_valid && !flush && !core_rst_voted;
     assign ram_write_address = {descriptor_port, write_address};
 
     ecc_ram #(.K(64), .AW(10), .OUTPUT_REGISTER(1)) queue_ram (
@@ -407,7 +408,7 @@ module ordered_merge (
     integer n;
     always @(posedge core_clk) begin
         for (n = 0; n < 8; n = n + 1) begin
-            if (core_rst[0] || flush) begin
+            if (core_rst_voted || flush) begin
                 outstanding[n] <= 8'd0;
                 queued[n] <= 8'd0;
             end else begin

@@ -58,16 +58,17 @@ module regbus_mdio (
     wire [12:0] count0 = count_q[12:0];
     wire [63:0] frame = {32'hFFFF_FFFF, 2'b01, reading[0], !reading[0], command[4:0], command[9:5],
                          2'b10, command[25:10]};
+    wire rst_voted = (rst[0] & rst[1]) | (rst[0] & rst[2]) | (rst[1] & rst[2]);
     reg         data_out;
-    always @(posedge clk) data_out <= rst[0] ? 1'b1 : frame[6'd63 - count0[11:6]];
+    always @(posedge clk) data_out <= rst_voted ? 1'b1 : frame[6'd63 - count0[11:6]];
 
     // the PHY drives after a rising MDC edge, so the line is sampled just before the next one
     reg  [1:0]  line;
     reg  [15:0] shift;
     wire        sample = busy_q[0] && reading[0] && !count0[12] && &count0[11:10] && count0[5:0] == 6'd32;
     always @(posedge clk) begin
-        line <= rst[0] ? 2'b11 : {line[0], mdio_in};
-        if (rst[0]) shift <= 16'd0;
+        line <= rst_voted ? 2'b11 : {line[0], mdio_in};
+        if (rst_voted) shift <= 16'd0;
         else if (sample) shift <= {shift[14:0], line[1]};
     end
 

@@ -21,8 +21,9 @@ module regbus_spi (
     tmr_sync #(.W(2), .RESET(2'b10)) pins (
         .clk(clk), .rst(rst), .d({3{spi_cs_n, spi_sck}}), .q(pins_q)
     );
+    wire rst_voted = (rst[0] & rst[1]) | (rst[0] & rst[2]) | (rst[1] & rst[2]);
     reg [1:0] mosi_sync;
-    always @(posedge clk) mosi_sync <= rst[0] ? 2'b00 : {mosi_sync[0], spi_mosi};
+    always @(posedge clk) mosi_sync <= rst_voted ? 2'b00 : {mosi_sync[0], spi_mosi};
     wire mosi = mosi_sync[1];
 
     // position counts the bits of a transaction: command 0-7, address 8-23, turnaround
@@ -90,8 +91,9 @@ module regbus_spi (
             assign address_d[16*c +: 16] = address_end && !ignoring ? {shift[14:0], mosi} :
                                            word_address + {15'd0, step};
 
+            // copy 0 steers the shift register, so these clear on the voted reset
             always @(posedge clk) begin
-                if (rst[c]) begin
+                if (rst_voted) begin
                     sck_seen[c] <= 1'b0;
                     read_stage[c] <= 1'b0;
                     write_stage[c] <= 1'b0;
@@ -107,7 +109,7 @@ module regbus_spi (
     // the read word is loaded in the cycle after its sample point, from a value that
     // is registered every cycle
     always @(posedge clk) begin
-        if (rst[0]) shift <= 32'd0;
+        if (rst_voted) shift <= 32'd0;
         else if (!pins_q[1]) begin
             if (read_stage[0]) shift <= read_data;
             else if (shifting[0]) shift <= {shift[30:0], mosi};

@@ -103,13 +103,14 @@ module regbus_stats (
     endfunction
     localparam [64*BITS-1:0] POSITION = positions(64);
 
+    wire rst_voted = (rst[0] & rst[1]) | (rst[0] & rst[2]) | (rst[1] & rst[2]);
     wire [SLOTS*BITS-1:0] pending;
     genvar i;
     generate
         for (i = 0; i < SLOTS; i = i + 1) begin : counter
             reg [BITS-1:0] state;
             always @(posedge clk)
-                if (rst[0]) state <= START;
+                if (rst_voted) state <= START;
                 else if (events[i]) state <= advance(state);
             assign pending[i*BITS +: BITS] = state;
         end
@@ -338,7 +339,7 @@ module regbus_stats (
     generate
         for (j = 0; j < 3; j = j + 1) begin : hold
             always @(posedge clk)
-                if (rst[0] || (load && target_lane != j)) held[32*j +: 32] <= 32'd0;
+                if (rst_voted || (load && target_lane != j)) held[32*j +: 32] <= 32'd0;
                 else if (load) held[32*j +: 32] <= count_word[32*j +: 32];
         end
     endgenerate
@@ -348,7 +349,7 @@ module regbus_stats (
     wire [5:0] since_step = {since[5] ^ &since[4:0], since[4] ^ &since[3:0], since[3] ^ &since[2:0],
                              since[2] ^ &since[1:0], since[1] ^ since[0], !since[0]};
     always @(posedge clk)
-        if (rst[0]) since <= 6'd0;
+        if (rst_voted) since <= 6'd0;
         else if (load) since <= {4'd0, event_now && event_before, event_now ^ event_before};
         else if (event_now) since <= since_step;
 

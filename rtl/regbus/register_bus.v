@@ -79,6 +79,7 @@ module register_bus #(parameter GOLDEN = 0) (
     localparam [1:0] TABLE_WAIT = 2'd2;
 
     wire [2:0] rst = core_rst_por;
+    wire rst_voted = (rst[0] & rst[1]) | (rst[0] & rst[2]) | (rst[1] & rst[2]);
 
     // spi target
     wire [47:0] address;
@@ -272,7 +273,7 @@ module register_bus #(parameter GOLDEN = 0) (
     // event wins over a clear in the same cycle.
     reg [3:0]  flags;
     always @(posedge core_clk)
-        if (rst[0]) flags <= 4'd0;
+        if (rst_voted) flags <= 4'd0;
         else flags <= (flags & ~(clear_flags[0] ? write_data[3:0] : 4'd0)) | flag_set;
 
     reg [18:0] table_index;
@@ -281,7 +282,7 @@ module register_bus #(parameter GOLDEN = 0) (
     reg [31:0] load_value;
     reg [25:0] mdio_command;
     always @(posedge core_clk) begin
-        if (rst[0]) begin
+        if (rst_voted) begin
             table_index <= 19'd0;
             table_low <= 32'd0;
             table_high <= 32'd0;
@@ -387,7 +388,7 @@ module register_bus #(parameter GOLDEN = 0) (
     reg local_disagree;
     always @(posedge core_clk) begin
         local_disagree <= |register_mismatch || spi_mismatch;
-        voter_error <= !rst[0] && (local_disagree || stats_mismatch);
+        voter_error <= !rst_voted && (local_disagree || stats_mismatch);
     end
 
 endmodule

@@ -290,9 +290,11 @@ module tap_top #(
         clock_ok_sync <= {clock_ok_sync[9:0], clock_ok_tx};
     end
 
+    wire tx_rst_por_voted = (tx_rst_por[0] & tx_rst_por[1]) | (tx_rst_por[0] & tx_rst_por[2]) | (tx_rst_por[1] & tx_rst_por[2]);
+    wire core_rst_por_voted = (core_rst_por[0] & core_rst_por[1]) | (core_rst_por[0] & core_rst_por[2]) | (core_rst_por[1] & core_rst_por[2]);
     pulse_sync timebase_voter_sync (
-        .source_clk(tx_clk), .source_rst(tx_rst_por[0]), .source_pulse(timebase_voter_error_tx),
-        .target_clk(core_clk), .target_rst(core_rst_por[0]), .target_pulse(unit_voter_error[14])
+        .source_clk(tx_clk), .source_rst(tx_rst_por_voted), .source_pulse(timebase_voter_error_tx),
+        .target_clk(core_clk), .target_rst(core_rst_por_voted), .target_pulse(unit_voter_error[14])
     );
     assign unit_ecc_corrected[14] = 1'b0;
     assign unit_ecc_uncorrectable[14] = 1'b0;
@@ -334,7 +336,7 @@ module tap_top #(
     // board outputs
     reg [1:0] phy_reset_q;
     reg [3:0] led_q;
-    always @(posedge tx_clk) phy_reset_q <= {2{~tx_rst_por[0]}};
+    always @(posedge tx_clk) phy_reset_q <= {2{~tx_rst_por_voted}};
     always @(posedge core_clk) led_q <= {~&clock_ok_sync[17:10], |link_up, table_ready, locked_sync[1]};
     assign phy_reset_n = phy_reset_q;
     assign led = led_q;

@@ -14,7 +14,7 @@ The testbench runs `tap_top` in Verilator with the behavioural clock module `sim
 | `make -C tests/top coverage` | The smoke and full sets with Verilator line coverage, against 90 % of the rtl/ points |
 | `make -C tests/top gate` | power_up and short_frames on the synthesized netlist |
 
-`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. The list holds six scenarios of the review-finding sets (see Review findings). It also holds the three key record scenarios, which need check bits in the key record that the current RTL does not have (see Key record ECC). An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
+`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. The list holds one scenario of the review-finding sets, admission_allowance (see Review findings). An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
 
 A single simulation takes `--smoke`, `--full` (every scenario, the rate scenarios too) or `--run a,b,c`, with `--seed N`. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
 
@@ -89,7 +89,7 @@ Register flips run one at a time during traffic, each followed by a read of the 
 
 ## Review findings
 
-The full sets top_findings2 and top_upsets run the scenarios of findings 9, 12 and 13 of the design review. reset_upset_power has a simulation of its own, because it stops at an assertion in the design (see Results).
+The full sets top_findings2 and top_upsets run the scenarios of findings 9, 12 and 13 of the design review. reset_upset_power runs in a simulation of its own.
 
 ### Double-bit errors
 
@@ -123,7 +123,7 @@ A flip from 0 to 1 asserts `rst` of its copy for one or two cycles, and a flip i
 
 ### Results
 
-The sets were run twice on top of commit 1c0f77e, with the same results, and once with the reset_copy flops of commit 1a6177d, with the same verdicts (the latest descriptor 6,361.4 ns after the last byte instead of 6,341.9 ns). `build/tb/tb_top --seed 5` with the scenarios of top_findings2 took 737 and 892 s on a shared machine, 262 and 335 s of them for the power-up, and `--seed 6 --run reset_upset_power` took 283 and 366 s. Both sets pass with their failing scenarios listed in `tests/top/known_failures.txt`.
+The sets were run twice on top of commit 1c0f77e, with the same results, and once with the reset_copy flops of commit 1a6177d, with the same verdicts (the latest descriptor 6,361.4 ns after the last byte instead of 6,341.9 ns). `build/tb/tb_top --seed 5` with the scenarios of top_findings2 took 737 and 892 s on a shared machine, 262 and 335 s of them for the power-up, and `--seed 6 --run reset_upset_power` took 283 and 366 s. Both sets pass with their failing scenarios listed in `tests/top/known_failures.txt`. The reset_upset rows below come from a later run, after single logic was moved to the voted reset, in which the other scenarios kept their verdicts and admission_allowance its figures of 1a6177d (6,361.4 ns).
 
 | Scenario | Result | Figures |
 |---|---|---|
@@ -132,16 +132,16 @@ The sets were run twice on top of commit 1c0f77e, with the same results, and onc
 | ecc_egress | pass | both frames left with an inverted FCS, and the quarantined frame's monitor copy left unchanged. ECC_UNCORRECTABLE 1 and 1, one frame with an inverted FCS on each output |
 | admission_worst | pass | 128 frames admitted and sent in order, the SFDs of a round within 7.6 ns, no late release, releases at most 58 counts past due |
 | admission_allowance | known failure | header take at most 907.6 ns after the last byte. Descriptor write at most 6,341.9 ns after the last byte (bar 6,272.1 ns) and 18,638.2 ns after the SFD, 18,755.9 ns with the merge's 10 cycles (bar 18,696 ns) |
-| reset_upset_rx | known failure | copies 1 and 2: 96 flips, each resetting its own copy only, with no change at the outputs. Copy 0: 48 flips, of which 7 in por_chain reset all three copies of the port. Ten frames of six ports lost, 9 FCS errors counted, and 52 uncorrectable words counted in the flow lookup |
-| reset_upset_erx | known failure | copies 1 and 2: 96 flips pass. Copy 0: 48 flips, of which 5 in por_chain reset all three copies of the domain. No frame lost |
-| reset_upset_tx | known failure | copies 1 and 2: 96 flips pass. Copy 0: 48 flips, each resetting copy 0 only, and 39 monitor and 19 capture frames cut with TX_ER |
-| reset_upset_sram | pass | 144 flips, each resetting its own copy only, outputs and counters as the model. VOTER_ERRORS of the flow lookup 144 and 386 |
-| reset_upset_core | known failure | copies 1 and 2: 96 flips pass. Copy 0: the ordered_merge.v check on its merge queue counts stopped the simulation 1.4 us after a request_sync flip |
-| reset_upset_power | known failure | copies 1 and 2: each flip held one copy of every domain in reset for 8.2 us, with no change at the outputs, and VOTER_ERRORS rose by about 1,400 in each unit but the timebase (740). Copy 0: the flip reset all three copies of the ten receive domains through the clock monitor, and the ordered_merge.v check stopped the simulation 8.3 us later |
+| reset_upset_rx | pass | copies 1 and 2: 96 flips, each resetting its own copy only, with no change at the outputs. Copy 0: 48 flips, the same. Port counters, lookups and ECC counts as the model |
+| reset_upset_erx | pass | 144 flips, each resetting its own copy only. No clock flagged and no frame lost |
+| reset_upset_tx | pass | 144 flips, each resetting its own copy only. No frame cut |
+| reset_upset_sram | pass | 144 flips, each resetting its own copy only, outputs and counters as the model. VOTER_ERRORS of the flow lookup 144 for copies 1 and 2 and 72 for copy 0 |
+| reset_upset_core | pass | 144 flips, each resetting its own copy only, outputs, egress counts and ECC counts as the model |
+| reset_upset_power | pass | each flip held one copy of every domain in reset for 8.2 us, with no change at the outputs or the counters. VOTER_ERRORS rose by about 700 per flip in each unit but the timebase (about 370) |
 
-The failures of copy 0 point to single logic that takes copy 0 of a reset directly instead of a vote. Some of it clears a register that carries data or feeds a monitor: the transmit output register (TX_ER and a zero byte), the rx_clk and erx_clk dividers that feed the clock monitor, and registers of the receive path. A one-cycle clear of a divider can put its edge count outside the monitor's window, which then holds the whole domain in reset. The merge queue check in ordered_merge.v clears its own counts on core_rst[0] while the voted pointers keep theirs, so it fires on the next pop. The RTL is unchanged, and these scenarios stay in their sets until it is fixed.
+Before the fix, flips in copy 0 failed in every domain but sram_clk, because single logic took copy 0 of a reset directly instead of a vote. It cleared the transmit output register (TX_ER and a zero byte), the rx_clk and erx_clk dividers that feed the clock monitor, registers of the receive path and the merge queue check in ordered_merge.v. A one-cycle clear of a divider can put its edge count outside the monitor's window, which then holds the whole domain in reset. Single logic now takes the majority of the three copies of its reset. A first run with only that change still failed reset_upset_rx, reset_upset_core and reset_upset_power, because copy 0 signals that steer single logic were gated by copy 0's own reset: the receive MAC's byte, start and word strobes (FCS errors counted), the egress write port's beat_ready, whose copies then disagreed on a handshake (uncorrectable egress FIFO words), and the value register behind copy 0's pulse in `egress_count_cross` (egress counts too high). Those take the voted reset as well.
 
-Every check was seen to fail. `TB_NEGATE=all` on ecc_header, ecc_buffer, ecc_egress, admission_worst, admission_allowance and reset_upset_sram inverted each named check, the counter expectations and the damage expectation, so a damaged frame then had to leave unchanged, and all six scenarios failed with each check reported. `TB_NEGATE=counters` failed the three ECC scenarios on their uncorrectable and inverted FCS counts. The descriptor checks of admission_allowance and the copy, output and counter checks of the other reset scenarios fail in the normal run.
+Every check was seen to fail. `TB_NEGATE=all` on ecc_header, ecc_buffer, ecc_egress, admission_worst, admission_allowance and reset_upset_sram inverted each named check, the counter expectations and the damage expectation, so a damaged frame then had to leave unchanged, and all six scenarios failed with each check reported. `TB_NEGATE=counters` failed the three ECC scenarios on their uncorrectable and inverted FCS counts. The descriptor checks of admission_allowance fail in the normal run, and the copy, output and counter checks of the reset_upset scenarios failed on the RTL before the voted resets.
 
 ## Key record ECC
 
