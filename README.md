@@ -51,52 +51,52 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit 4d0d5ec unless a run record says otherwise.
-`make ci` passed on that commit from a clean clone with an empty HOME in 13 min
-1 s: lint, 8 unit suites, synthesis (72,841 logic cells after packing, 87 % of
-the device, 45,070 flip-flops, 153 EBRs), the netlist check (477 triplicated
-registers, 3,661 voted bits, 19 ECC RAMs) and its rejection of a netlist without
-keep attributes, the pin check and its rejection of a bad LPF, the hold check's
+The figures below come from commit ffe2ddd unless a run record says otherwise.
+`.ci/run` passed on that commit from a clean clone with an empty HOME in 6 min
+44 s: lint, 8 unit suites, synthesis (74,003 logic cells after packing, 88 % of
+the device, 45,516 flip-flops, 153 EBRs), the netlist check (477 triplicated
+registers, 3,661 voted bits, 19 ECC RAMs, 8 key records of 13 bits) and its
+rejection of a netlist without keep attributes and of one with 8-bit key
+records, the pin check and its rejection of a bad LPF, the hold check's
 rejection of a report with a short path, the pack, the four planted faults, and
 the top-level smoke and model sets (19 scenarios, none failed).
 
 Every unit is built at full size and passes its unit tests. The top-level
 testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
 model, the SPI host and a synchronizer model that resolves changing bits late at
-random, and checks both outputs against the reference model frame by frame. With
-the RTL of 1a6177d (the RTL of 4d0d5ec) the smoke, model and first three full
-sets ran 124 scenarios with one failure, reset_sram, which also fails alone on
-seeds 2 and 3 with the RTL before it (known issues, item 17). The sets
-top_findings2 and top_upsets for review findings 9, 12 and 13 ran 11 scenarios:
-the three double-bit injections, the worst-case admission and the sram_clk
-reset upsets pass, and six fail (known issues, items 12 and 18). Line coverage
-over the smoke and full sets was 97.52 % of 928 points and the gate-level smoke
-test passed, both on the RTL of 1a6177d. The rate set (`make rates`) passed 7 of
-7 on c17ef19's RTL and bench: eight ports at line rate with 64 and 65-byte
-frames, both outputs at line rate while backlogged, the latency of uncongested
-frames (maximum 45.03 us, bar 50 us) and a silent tap port (`tests/top/README.md`,
-Rates). The whole image of 1a6177d's RTL has been placed and routed on seeds
-23 and 26 with the flow of bb58fcb (`runs/2026-12-22-pnr-fifth.md`): the best
-core_clk is 58.16 MHz against 85 (seed 26), sram_clk 90.74 against 150 and
-tx_clk 104.85 against 125 (seed 23), so timing is not met; hold passed by the
-project's check on both. `.ci/run` passed on bb58fcb from a clean clone with
-an empty HOME in 5 min 57 s on the current machine.
+random, and checks both outputs against the reference model frame by frame.
+With the RTL of ffe2ddd, `make -C tests/top full` ran every set but the rates,
+140 scenarios with one failure, admission_allowance (known issues, item 11);
+reset_sram passed, although the overflow behind its earlier failures is still
+possible (item 16). Every reset_upset scenario of review finding 13 and the
+three key record ECC scenarios pass. Line coverage over the smoke and full sets
+was 97.52 % of 928 points and the gate-level smoke test passed, both on the RTL
+of 1a6177d. The rate set (`make rates`) passed 7 of 7 on c17ef19's RTL and
+bench: eight ports at line rate with 64 and 65-byte frames, both outputs at line
+rate while backlogged, the latency of uncongested frames (maximum 45.03 us, bar
+50 us) and a silent tap port (`tests/top/README.md`, Rates). The whole image of
+1a6177d's RTL has been placed and routed on seeds 23 and 26 with the flow of
+bb58fcb (`runs/2026-12-22-pnr-fifth.md`): the best core_clk is 58.16 MHz against
+85 (seed 26), sram_clk 90.74 against 150 and tx_clk 104.85 against 125 (seed
+23), so timing is not met; hold passed by the project's check on both. The RTL
+of ffe2ddd, with the key record check bits and the voted resets, has not been
+routed.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Eight tap ports, lookup, shared buffer, ordered merge, two egress ports, register bus, timebase at full size | built, unit tests pass | `make unit` |
-| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | 123 of 124 pass, reset_sram fails | `make top-test`, `python3 tests/top/run_tests.py full`; known issues, item 17 |
+| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | 140 of 141 pass, admission_allowance fails | `make -C tests/top full`; known issues, items 11 and 16 |
 | Model counterexamples as executable tests | met, 8 scenarios pass | set `model`, `doc/models.rst` |
 | Triplicated control state with a voter per copy, kept through synthesis | met for every `tmr_reg`; the start rings and the copy engine's cell RAMs are voted copies the check does not see | `make netcheck`, `make netcheck-bad`; known issues, item 6 |
-| SECDED on every RAM word | not met for the ingress key record | known issues, item 5 |
+| SECDED on every RAM word | met; the key record holds (13,8) codewords, and the netlist check requires 13 bits in every port | `make netcheck`, `make netcheck-bad`, ingress unit scenario key, set top_keyecc |
 | Scrubbing of every RAM | not met for the egress FIFOs and several small RAMs | known issues, item 7 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
-| Packs for LFE5U-85F-8BG381C | met, 87 % of the logic cells | `make pack` |
+| Packs for LFE5U-85F-8BG381C | met, 88 % of the logic cells | `make pack` |
 | Every clock meets timing on the committed seed and one other, hold too | not met: seeds 23 and 26 routed, core_clk at best 58.16 of 85 MHz; hold passes with an assumed skew | known issues, items 1 and 2 |
 | Copies kept apart in placement | not met, the floorplanned placement does not legalise | known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error | `make model`, `runs/model-2026-12-21.md` |
 | Planted faults caught by the checks | 4 rows, each caught | `tests/planted.tsv`, `make planted` |
-| Review findings 9, 12 and 13 at top level | 9 met; 12 and 13 fail, 6 of 11 scenarios | sets top_findings2, top_upsets; known issues, items 12 and 18 |
+| Review findings 9, 12 and 13 at top level | 9 and 13 met; 12 fails, 1 of 11 scenarios | sets top_findings2, top_upsets; known issues, item 11 |
 | Four-state reset run of the whole image | met | `make fourstate` |
 | Gate-level smoke, 90 % line coverage | met, 97.52 % | `make gate`, `make coverage` |
 | Rates | met, 7 of 7 on c17ef19's RTL | `make rates`, `tests/top/README.md` |
@@ -106,11 +106,11 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
 
 ## Known issues
 
-1. Timing is not met. In the latest run (`runs/2026-12-22-pnr-fifth.md`,
-   router1 without timing drive, 81 minutes of routing) seed 23 reaches
-   core_clk 49.79 MHz against 85, sram_clk 90.74 against 150, tx_clk 104.85
-   against 125, and tap rx_clk 99.94 to 138.68 against 125 (five of eight
-   short); its first routing reached 52.85, 99.51 and 113.82 MHz
+1. Timing is not met. In the latest run (`runs/2026-12-22-pnr-fifth.md`, router1
+   without timing drive, 81 minutes of routing) seed 23 reaches core_clk 49.79
+   MHz against 85, sram_clk 90.74 against 150, tx_clk 104.85 against 125, and
+   tap rx_clk 99.94 to 138.68 against 125 (five of eight short); its first
+   routing reached 52.85, 99.51 and 113.82 MHz
    (`runs/2026-12-22-pnr-fourth.md`). Seed 26 of the same netlist routed in 132
    minutes with core_clk 58.16, sram_clk 82.98, tx_clk 101.25 and three tap
    clocks short (107.69 to 119.35). Seeds 24, 25 and 27 were stopped unrouted.
@@ -123,29 +123,33 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    compares the least arrival of every clocked endpoint in the detailed timing
    report with the database hold time plus an assumed 0.3 ns clock skew
    allowance. On the routed seeds 23 and 26 it passed all 93,268 endpoints with
-   0.107 ns to spare and left 1,769 crossing endpoints unchecked. Out of
-   context one unit fails at a 0.5 ns allowance, so the verdict rests on the
-   assumed skew.
+   0.107 ns to spare and left 1,769 crossing endpoints unchecked. Out of context
+   one unit fails at a 0.5 ns allowance, so the verdict rests on the assumed
+   skew.
 3. Copies are not kept apart in placement. With the column stripes of
    `pnr/floorplan.py` (now only with `FLOORPLAN=1`) the static placer stays in
    strict legalisation (about 55 minutes before it was stopped), and without
    them 2,474 slices hold cells of two copies (`scripts/placement_check.py` on
    seed 23).
-4. The image packs to 72,841 logic cells, 87 % of the device, against the
-   requirements' estimate of 49,700 LUTs. The eight ingress ports (3,196 each)
-   and the shared buffer (16,534) are the largest. Voters and their mismatch
-   detection cost about 4.3 LUTs per triplicated bit, and the netlist has 3,661
-   voted bits. A further 2,530 cells come from folding the synchronous clears of
-   small reset nets into logic, which nextpnr needs because the eight
-   flip-flops of a logic tile share one LSR net
-   (`runs/2026-12-21-pnr-second.md`). At this fill router1 needs 81 minutes
-   to more than two and a half hours per seed and router2 does not converge
-   (`runs/2026-12-22-pnr-fifth.md`);
-   the fill must come down for routing to be quick and timing to close.
-5. The ingress key record (a 128 x 8 block RAM per port) has no SECDED, no scrub
-   and no count, so a flipped key byte changes one frame's verdict, nearly
-   always to DEFAULT_ACTION. The netlist check only checks the ECC RAM
-   primitives and did not flag it.
+4. The image packs to 74,003 logic cells, 88 % of the device, against the
+   requirements' estimate of 49,700 LUTs. The eight ingress ports (3,288 each
+   out of context) and the shared buffer (16,534) are the largest. Voters and
+   their mismatch detection cost about 4.3 LUTs per triplicated bit, and the
+   netlist has 3,661 voted bits. About 3,000 cells come from folding the
+   synchronous clears of small reset nets into logic, which nextpnr needs
+   because the eight flip-flops of a logic tile share one LSR net
+   (`runs/2026-12-21-pnr-second.md`); the voted resets of single logic added 453
+   of them. At this fill router1 needs 81 minutes to more than two and a half
+   hours per seed and router2 does not converge
+   (`runs/2026-12-22-pnr-fifth.md`); the fill must come down for routing to be
+   quick and timing to close.
+5. The key record holds (13,8) codewords but is not scrubbed. A word is read
+   into a key once, within 56 rx_clk cycles of the frame's acceptance, and a
+   flip in a word that no key reads is never counted. A double error drops the
+   frame as an uncorrectable header (H1 written with two bits inverted). The
+   drop flag and the key's corrected-count register are single registers, so an
+   upset in the flag drops a good frame, and a third flip in the poisoned H1
+   word before the header read could be miscorrected.
 6. The start rings and the copy engine's per-copy cell RAMs are voted copies in
    distributed RAM. Their flips are masked but not counted in VOTER_ERRORS, and
    the netlist check, the stripe constraints and the placement check do not see
@@ -159,56 +163,44 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    way to the link RAM are held as SECDED data in plain registers, where the
    architecture counts stamps, lengths and cell pointers as control state.
    Triplicating the template alone measured 19,639 LUTs against 16,663.
-9. The bitstreams of seeds 23 and 26 were packed but not loaded into a
-   device, and the golden image was placed but its routing was stopped. Line coverage (`make coverage`) measured 97.52 % of the
-   928 coverage points that Verilator places in rtl/, over the smoke and full
-   sets, and the gate-level run (`make gate`) passed power_up and short_frames
-   on the synthesized netlist in 35 minutes, both on the RTL of 1a6177d (the
-   coverage run predates the sets top_findings2 and top_upsets). Verilator's
-   points are not every source line. The netlist run uses the project's own
-   models of the block RAM and PLL, which follow Yosys's mapping rather than
-   the silicon. The four-state reset run (`make fourstate`) passes on the RTL
-   of 1a6177d in 27 s.
+9. The bitstreams of seeds 23 and 26 were packed but not loaded into a device,
+   and the golden image was placed but its routing was stopped. Line coverage
+   (`make coverage`) measured 97.52 % of the 928 coverage points that Verilator
+   places in rtl/, over the smoke and full sets, and the gate-level run (`make
+   gate`) passed power_up and short_frames on the synthesized netlist in 35
+   minutes, both on the RTL of 1a6177d (the coverage run predates the sets
+   top_findings2 and top_upsets). Verilator's points are not every source line.
+   The netlist run uses the project's own models of the block RAM and PLL, which
+   follow Yosys's mapping rather than the silicon. The four-state reset run
+   (`make fourstate`) passes on the RTL of 1a6177d in 27 s.
 10. The SRAM clock leaves edge-aligned with the address and data, so hold at the
     SRAM rests on the board (the specification's budget shows -0.8 ns); the
     controller has no idle cycle at a change of bus direction.
-11. The table sweep overrun event (lookup event 8) has no counter in the register
-    map.
-12. Review finding 12: eight longest frames committing together in 16 rounds
+11. Review finding 12: eight longest frames committing together in 16 rounds
     leave in order and none is late (admission_worst), but a descriptor is
-    written up to 6,361.4 ns after its frame's last byte, 89.3 ns beyond the
+    written up to 6,375.0 ns after its frame's last byte, 102.9 ns beyond the
     specification's allowances of 6,272.1 ns, and less than the merge's 10
     cycles before the frame falls due (admission_allowance fails). Findings 15
     and 16 have unit tests only.
-13. The installed ecpmulti stops on one input with a golden image, so the flash
+12. The installed ecpmulti stops on one input with a golden image, so the flash
     layout carries the golden bitstream twice. The fallback has not been run on
     a device.
-14. After a buffer rebuild the free list hands out cells 0 to 2,559 from a
+13. After a buffer rebuild the free list hands out cells 0 to 2,559 from a
     counter and reports 2,560 free at once, where the model's rebuild decision
     refills the RAM and counts only refilled cells; the model has not been rerun
     with this rule.
-15. The top-level bench's synchronizer model lets any bit that changed since the
+14. The top-level bench's synchronizer model lets any bit that changed since the
     last edge resolve late, so it also makes values a real synchronizer cannot
     (the core's timebase steps back one count in about 7 % of core cycles). The
     design is checked against this superset. The model scenario
     model_flush_decision predicts the core timebase by assuming it repeats its
-    steps every 17 cycles, which the model breaks; one seed came within one count
-    of a false failure.
-16. A damaged word that the scrub finds in an unused slot of the lookup ticket
+    steps every 17 cycles, which the model breaks; one seed came within one
+    count of a false failure.
+15. A damaged word that the scrub finds in an unused slot of the lookup ticket
     RAM or a merge queue is counted again on every scrub pass until the slot is
     rewritten, which inflates ECC_UNCORRECTABLE.
-17. reset_sram fails in top_resets with one ingress FIFO overflow drop. A 2 us
-    sram_clk reset stops header intake while 64-byte frames arrive at line
-    rate, and the start ring holds 14 frames, about 1.2 us of them, so a port
-    can overflow, which the model does not predict. Run alone the scenario
-    fails on seeds 2 and 3 with the RTL before the reset copies as well, and in
-    top_resets it has failed since they shifted the traffic by a cycle.
-18. Review finding 13: one upset in copy 0 of a reset synchronizer resets more
-    than one copy's worth of logic in rx_clk, erx_clk, tx_clk and core_clk,
-    because single (not triplicated) logic reads copy 0 of the reset: the
-    receive path's head word and key bank (frames lost, counted as FCS errors),
-    the single clock dividers of the clock monitors (a por_chain flip resets
-    all three copies of the domain), the transmit output register (frames cut
-    on the wire) and the simulation check of the merge queue counts, which
-    stops the run. Upsets in copies 1 and 2, and in sram_clk, pass
-    (reset_upset_* in top_findings2 and top_upsets).
+16. reset_sram failed in top_resets (seed 3) with one ingress FIFO overflow drop
+    before the voted resets and passes with them. A 2 us sram_clk reset stops
+    header intake while 64-byte frames arrive at line rate, and the start ring
+    holds 14 frames, about 1.2 us of them, so a port can still overflow, which
+    the model does not predict. The scenario stays a listed known failure.
