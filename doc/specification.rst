@@ -227,10 +227,14 @@ Each copy takes its domain's reset through its own synchronizer in
 copy, which the other two repair.
 The power-up reset counters are triplicated the same way. Every copy register
 and voter cell carries the keep attribute, so synthesis neither merges the
-copies nor folds a voter into logic. A netlist check after synthesis confirms
-three copies and three voters for every ``tmr_reg``, the full check bits of
-every ``ecc_ram`` and ``ecc_ram_2c``, and a key record of 13 bits per word in
-every ingress port. Each copy of a unit's control state is
+copies nor folds a voter into logic. On a register the attribute is set on the
+flop as well as on its wire, because a kept wire alone still lets synthesis
+merge the flops of two instances that load the same value, such as the reset
+copies of two units or a unit's own copy of another unit's flag.
+A netlist check after synthesis confirms three copies and three voters for
+every ``tmr_reg``, the full check bits of every ``ecc_ram`` and ``ecc_ram_2c``,
+and a key record of 13 bits per word in every ingress port. Each copy of a
+unit's control state is
 constrained to one of three column stripes in the unit's area. A placement check
 on the routed design confirms that every copy lies in its stripe and that no
 slice holds cells of two copies. The netlist check, the stripe constraints and
@@ -656,7 +660,10 @@ In core_clk and tx_clk every unit takes its resets through its own
 ``reset_copy`` in ``tap_top``, one flop per copy placed beside the unit, so no
 reset net spans the device. Every unit of those domains therefore enters and
 leaves reset one cycle after the synchronizer, all of them in the same cycle.
-The power-up reset sets these flops at once.
+The power-up reset sets these flops at once. ``rst`` of ``reset_sync`` is the
+``domain_reset`` flop itself, which holds through the power-up chain, so the
+reset copies across the device are fed from a flop with no gate in front of
+them.
 
 Timebase distribution
 ~~~~~~~~~~~~~~~~~~~~~
@@ -752,10 +759,14 @@ three copies in distributed RAM, indexed by the frame count. It writes a frame
 only while fewer than 14 frames are committed and not yet released, and while a
 longest frame (195 words) fits in the FIFO from the frame's start.
 
-The header engine and the data engine walk the same committed frames. The
-header engine may run ahead. ``copy_valid`` applies to the oldest frame whose
-header was taken and whose data was not yet copied. A frame is released, and its
-FIFO space returned, when its data command completes.
+The header engine and the data engine walk the same committed frames. The header
+engine may run ahead. Once ``header_valid`` is asserted it stays asserted until
+the cycle of ``header_take`` or a core_clk reset of the port. The lookup client
+relies on this. It tests ``header_valid`` when it chooses a header and takes the
+header in the next cycle without testing it again, so that the state of one port
+never reaches the take of another in one cycle. ``copy_valid`` applies to the
+oldest frame whose header was taken and whose data was not yet copied. A frame
+is released, and its FIFO space returned, when its data command completes.
 
 Flow lookup
 ~~~~~~~~~~~

@@ -139,12 +139,19 @@ module shared_buffer (
         end
     endgenerate
 
-    wire [4:0] control_mismatch;
+    wire [5:0] control_mismatch;
     tmr_reg #(.W(5))  flush_r (.clk(clk), .rst(rst), .d(flush_d), .q(flush_q), .mismatch(control_mismatch[0]));
     tmr_reg #(.W(1))  phase_r (.clk(clk), .rst(rst), .d(phase_d), .q(phase_q), .mismatch(control_mismatch[1]));
     tmr_reg #(.W(3))  release_r (.clk(clk), .rst(rst), .d(release_d), .q(release_q), .mismatch(control_mismatch[2]));
     tmr_reg #(.W(14)) beat_request_r (.clk(clk), .rst(rst), .d(beat_request_d), .q(beat_request_q), .mismatch(control_mismatch[3]));
     tmr_reg #(.W(13)) link_request_r (.clk(clk), .rst(rst), .d(link_request_d), .q(link_request_q), .mismatch(control_mismatch[4]));
+
+    // the flush leaves from its own register, so the ingress readers and the merge
+    // get a voter output instead of the timer test; only copy 0 leaves the unit
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [2:0] flush_out;
+    /* verilator lint_on UNUSEDSIGNAL */
+    tmr_reg #(.W(1))  flush_out_r (.clk(clk), .rst(rst), .d(flush_next), .q(flush_out), .mismatch(control_mismatch[5]));
 
     always @(posedge clk) release_entry <= release_code;
 
@@ -278,7 +285,7 @@ module shared_buffer (
         end
     end
 
-    assign flush = flushing[0];
+    assign flush = flush_out[0];
     assign events = events_r;
     assign voter_error = voter_error_r;
     assign ecc_corrected = corrected_r;

@@ -11,8 +11,11 @@ module reset_copy (
     genvar c;
     generate
         for (c = 0; c < 3; c = c + 1) begin : copy
+            // the keep goes on the flop as well as on its wire, because every
+            // instance has the same inputs and synthesis would merge the copies
+            // of all units of a domain into one flop per copy
             (* keep *) reg rst_q;
-            always @(posedge clk or posedge por[c]) begin
+            (* keep *) always @(posedge clk or posedge por[c]) begin
                 if (por[c]) rst_q <= 1'b1;
                 else rst_q <= rst_in[c];
             end

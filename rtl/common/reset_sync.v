@@ -31,8 +31,10 @@ module reset_sync (
                 end
             end
 
+            // domain_reset holds through the power-up chain and a cycle beyond, so
+            // it drives the reset copies across the device with no gate in front
             assign rst_por[c] = por_chain[2];
-            assign rst[c] = domain_reset | por_chain[2];
+            assign rst[c] = domain_reset;
         end
     endgenerate
 

@@ -13,9 +13,11 @@ module tmr_reg #(
     (* keep *) reg [W-1:0] r1;
     (* keep *) reg [W-1:0] r2;
 
-    always @(posedge clk) r0 <= rst[0] ? RESET : d[0*W +: W];
-    always @(posedge clk) r1 <= rst[1] ? RESET : d[1*W +: W];
-    always @(posedge clk) r2 <= rst[2] ? RESET : d[2*W +: W];
+    // keep on the flops too, so that two instances that load the same value are
+    // not merged into one set of copies
+    (* keep *) always @(posedge clk) r0 <= rst[0] ? RESET : d[0*W +: W];
+    (* keep *) always @(posedge clk) r1 <= rst[1] ? RESET : d[1*W +: W];
+    (* keep *) always @(posedge clk) r2 <= rst[2] ? RESET : d[2*W +: W];
 
     tmr_vote #(.W(W)) v0 (.a(r0), .b(r1), .c(r2), .y(q[0*W +: W]));
     tmr_vote #(.W(W)) v1 (.a(r0), .b(r1), .c(r2), .y(q[1*W +: W]));

@@ -197,14 +197,19 @@ module egress_write (
 
     assign beat_ready = ready[0];
 
+    // the data registers load through the voter of copy 1, which gives the value of
+    // copy 0; an enable on copy 0 is the same function as the buffer reader's take,
+    // and synthesis would share that LUT and place it here, on the reader's own loop
+    wire load = beat_valid && control_q[CW + 30] && !core_rst_voted;
+
     // beat, next word and frame information
     reg [287:0] hold;
     reg [143:0] word;
     reg [35:0]  info;
     wire [1:0]  port0 = control_q[1:0];
     always @(posedge core_clk) begin
-        if (accept[0]) hold <= beat_code;
-        if (accept[0] && beat_first) info <= beat_info;
+        if (load) hold <= beat_code;
+        if (load && beat_first) info <= beat_info;
         if (place[0]) word <= hold[143:0];
         else if (port0 == LOW_HALF) word <= hold[287:144];
     end

@@ -211,7 +211,7 @@ module lookup_client (
     reg  [63:0] decided_host_data;
     reg         decided_host_error;
     reg  [4:0]  decided_events;
-    // header chosen two cycles ahead; the take checks the voted grant against
+    // header chosen two cycles ahead; the choice checks the candidate against
     // header_valid, so an upset here only changes the order of service
     reg  [7:0]  candidate_eligible;
     reg         candidate_valid;
@@ -314,7 +314,10 @@ module lookup_client (
             wire       pick_header = open && !pick_host && candidate_valid && header_valid[candidate_port] &&
                                      !(done_state == DONE_WAIT && !done_wait);
             wire       taking = issue_state == ISSUE_TAKE;
-            wire       took = taking && (grant_host ? host_valid : header_valid[grant_port]);
+            // the header chosen in the previous cycle stays valid until it is taken or
+            // its port is reset, so the take does not test header_valid again and one
+            // port's header state never reaches the take of another
+            wire       took = taking && (!grant_host || host_valid);
             wire       second = issue_state == ISSUE_SECOND;
             wire [EW-1:0] pushed = {grant_host, grant_port, ring_tail[grant_port][1:0]};
 
