@@ -51,11 +51,11 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit ffe2ddd unless a run record says otherwise.
+The figures below come from commit 57e5638 unless a run record says otherwise.
 `.ci/run` passed on that commit from a clean clone with an empty HOME in 6 min
-44 s: lint, 8 unit suites, synthesis (74,003 logic cells after packing, 88 % of
-the device, 45,516 flip-flops, 153 EBRs), the netlist check (477 triplicated
-registers, 3,661 voted bits, 19 ECC RAMs, 8 key records of 13 bits) and its
+35 s: lint, 8 unit suites, synthesis (74,441 logic cells after packing, 89 % of
+the device, 45,663 flip-flops, 153 EBRs), the netlist check (478 triplicated
+registers, 3,662 voted bits, 19 ECC RAMs, 8 key records of 13 bits) and its
 rejection of a netlist without keep attributes and of one with 8-bit key
 records, the pin check and its rejection of a bad LPF, the hold check's
 rejection of a report with a short path, the pack, the four planted faults, and
@@ -65,7 +65,7 @@ Every unit is built at full size and passes its unit tests. The top-level
 testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
 model, the SPI host and a synchronizer model that resolves changing bits late at
 random, and checks both outputs against the reference model frame by frame.
-With the RTL of ffe2ddd, `make -C tests/top full` ran every set but the rates,
+With the RTL of 57e5638, `make -C tests/top full` ran every set but the rates,
 140 scenarios with one failure, admission_allowance (known issues, item 11);
 reset_sram passed, although the overflow behind its earlier failures is still
 possible (item 16). Every reset_upset scenario of review finding 13 and the
@@ -79,8 +79,9 @@ rate while backlogged, the latency of uncongested frames (maximum 45.03 us, bar
 bb58fcb (`runs/2026-12-22-pnr-fifth.md`): the best core_clk is 58.16 MHz against
 85 (seed 26), sram_clk 90.74 against 150 and tx_clk 104.85 against 125 (seed
 23), so timing is not met; hold passed by the project's check on both. The RTL
-of ffe2ddd, with the key record check bits and the voted resets, has not been
-routed.
+of 57e5638, with the key record check bits, the voted resets and the reset
+copies kept apart, has been placed but not yet routed
+(`runs/2026-12-22-placement-resets.md` for the cause of the last change).
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -91,7 +92,7 @@ routed.
 | SECDED on every RAM word | met; the key record holds (13,8) codewords, and the netlist check requires 13 bits in every port | `make netcheck`, `make netcheck-bad`, ingress unit scenario key, set top_keyecc |
 | Scrubbing of every RAM | not met for the egress FIFOs and several small RAMs | known issues, item 7 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
-| Packs for LFE5U-85F-8BG381C | met, 88 % of the logic cells | `make pack` |
+| Packs for LFE5U-85F-8BG381C | met, 89 % of the logic cells | `make pack` |
 | Every clock meets timing on the committed seed and one other, hold too | not met: seeds 23 and 26 routed, core_clk at best 58.16 of 85 MHz; hold passes with an assumed skew | known issues, items 1 and 2 |
 | Copies kept apart in placement | not met, the floorplanned placement does not legalise | known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error | `make model`, `runs/model-2026-12-21.md` |
@@ -131,7 +132,7 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    strict legalisation (about 55 minutes before it was stopped), and without
    them 2,474 slices hold cells of two copies (`scripts/placement_check.py` on
    seed 23).
-4. The image packs to 74,003 logic cells, 88 % of the device, against the
+4. The image packs to 74,441 logic cells, 89 % of the device, against the
    requirements' estimate of 49,700 LUTs. The eight ingress ports (3,288 each
    out of context) and the shared buffer (16,534) are the largest. Voters and
    their mismatch detection cost about 4.3 LUTs per triplicated bit, and the
@@ -172,7 +173,7 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    top_findings2 and top_upsets). Verilator's points are not every source line.
    The netlist run uses the project's own models of the block RAM and PLL, which
    follow Yosys's mapping rather than the silicon. The four-state reset run
-   (`make fourstate`) passes on the RTL of 1a6177d in 27 s.
+   (`make fourstate`) passes on the RTL of 57e5638 in 11 s.
 10. The SRAM clock leaves edge-aligned with the address and data, so hold at the
     SRAM rests on the board (the specification's budget shows -0.8 ns); the
     controller has no idle cycle at a change of bus direction.
