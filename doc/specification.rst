@@ -34,7 +34,7 @@ Units
      - 1
      - sram_clk, core_clk
      - 5,500
-     - 7,476
+     - 7,536
      - 8
      - 4
    * - Shared buffer
@@ -88,13 +88,14 @@ Units
      - 153
 
 The estimates are the requirements'. The measured figures are out-of-context
-runs of 2026-12-21, which synthesized, placed and routed each unit alone. Those
-of the ordered merge, the egress port, the register bus and the timebase are
-recorded in ``runs/2026-12-21-units.md``. Those of the ingress port, the flow
-lookup and the shared buffer come from runs of the same date after their area
-passes. Logic cells are counted as nextpnr-ecp5 reports them (LUT4 cells, two
-per carry cell, and the LUTs of distributed RAM). The shared buffer's figure is
-taken after packing. The same runs gave the flip-flop counts and maximum
+runs of 2026-12-21 (2026-12-22 for the flow lookup), which synthesized, placed
+and routed each unit alone. Those of the ordered merge, the egress port, the
+register bus and the timebase are recorded in ``runs/2026-12-21-units.md``.
+Those of the ingress port and the shared buffer come from runs after their area
+passes, and those of the flow lookup from runs after its sram_clk pass. Logic
+cells are counted as nextpnr-ecp5 reports them (LUT4 cells, two per carry cell,
+and the LUTs of distributed RAM). The shared buffer's figure is taken after
+packing. The same runs gave the flip-flop counts and maximum
 frequencies below.
 
 .. list-table::
@@ -110,9 +111,9 @@ frequencies below.
      - rx_clk, core_clk
      - 149.5 to 153.9 and 127.5 to 128.8, four runs
    * - Flow lookup
-     - 5,252
+     - 5,291
      - sram_clk, core_clk
-     - 192.7 to 198.6 and 120.6 to 134.2, three seeds
+     - 184.8 to 199.8 and 133.2 to 137.1, three seeds
    * - Shared buffer
      - 6,386
      - core_clk
@@ -664,6 +665,13 @@ The power-up reset sets these flops at once. ``rst`` of ``reset_sync`` is the
 ``domain_reset`` flop itself, which holds through the power-up chain, so the
 reset copies across the device are fed from a flop with no gate in front of
 them.
+
+sram_clk has one unit, the flow lookup, which holds both sram_clk resets in a
+``reset_copy`` of its own beside the lookup engine. Its sram_clk logic enters and
+leaves reset one cycle after the synchronizer. Because the unit has no port for
+the raw power-up reset, the copy flops are preset by their own copy of
+``sram_rst_por``, which the power-up reset sets at once and which is still
+asserted at the clock edge where the preset is released.
 
 Timebase distribution
 ~~~~~~~~~~~~~~~~~~~~~

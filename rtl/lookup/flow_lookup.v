@@ -45,7 +45,8 @@ module flow_lookup #(
 );
 
     wire         request_write_enable;
-    wire [3:0]   request_write_address, request_read_address;
+    wire [3:0]   request_write_address;
+    wire [7:0]   request_read_address;
     wire [71:0]  request_write_code, request_read_code;
     wire [11:0]  request_write_pointer, request_read_pointer;
 
@@ -112,8 +113,15 @@ module flow_lookup #(
         .corrected_event(answer_corrected), .uncorrectable_event(answer_uncorrectable), .mismatch(answer_mismatch)
     );
 
+    // sram_clk reset copies, one flop per copy beside the engine; the domain's power-up
+    // reset presets them, because the unit has no raw power-up reset, and it is still
+    // asserted at the edge where the preset lets go
+    wire [2:0] engine_rst_por, engine_rst;
+    reset_copy engine_reset_por (.clk(sram_clk), .por(sram_rst_por), .rst_in(sram_rst_por), .rst(engine_rst_por));
+    reset_copy engine_reset (.clk(sram_clk), .por(sram_rst_por), .rst_in(sram_rst), .rst(engine_rst));
+
     lookup_engine #(.READ_LATENCY(READ_LATENCY), .SWEEP_PERIOD(SWEEP_PERIOD)) engine (
-        .sram_clk(sram_clk), .sram_rst_por(sram_rst_por), .sram_rst(sram_rst),
+        .sram_clk(sram_clk), .sram_rst_por(engine_rst_por), .sram_rst(engine_rst),
         .request_write_pointer(request_write_pointer), .request_read_pointer(request_read_pointer),
         .request_read_address(request_read_address), .request_read_code(request_read_code),
         .answer_write_enable(answer_write_enable), .answer_write_address(answer_write_address),
@@ -132,15 +140,20 @@ module flow_lookup #(
         .sram_adv_ld_n(sram_adv_ld_n), .sram_a(sram_a), .sram_dq(sram_dq)
     );
 
-    // sram_clk events and voter disagreements reach core_clk as counts
-    reg engine_voter;
-    always @(posedge sram_clk) engine_voter <= engine_mismatch;
+    // sram_clk events and voter disagreements reach core_clk as counts; both are
+    // registered once more, because the counts sit apart from the engine
+    reg       engine_voter;
+    reg [5:0] engine_counted;
+    always @(posedge sram_clk) begin
+        engine_voter <= engine_mismatch;
+        engine_counted <= engine_events;
+    end
 
-    wire sram_rst_por_voted = (sram_rst_por[0] & sram_rst_por[1]) | (sram_rst_por[0] & sram_rst_por[2]) | (sram_rst_por[1] & sram_rst_por[2]);
+    wire sram_rst_por_voted = (engine_rst_por[0] & engine_rst_por[1]) | (engine_rst_por[0] & engine_rst_por[2]) | (engine_rst_por[1] & engine_rst_por[2]);
     wire core_rst_por_voted = (core_rst_por[0] & core_rst_por[1]) | (core_rst_por[0] & core_rst_por[2]) | (core_rst_por[1] & core_rst_por[2]);
 
     lookup_event_cross #(.N(7)) crossing (
-        .source_clk(sram_clk), .source_rst(sram_rst_por_voted), .source_event({engine_voter, engine_events}),
+        .source_clk(sram_clk), .source_rst(sram_rst_por_voted), .source_event({engine_voter, engine_counted}),
         .target_clk(core_clk), .target_rst(core_rst_por_voted), .target_event(crossed)
     );
 

@@ -9,7 +9,7 @@ module lookup_engine #(
     // request queue, read side
     input  wire [11:0]  request_write_pointer,
     output wire [11:0]  request_read_pointer,
-    output wire [3:0]   request_read_address,
+    output wire [7:0]   request_read_address,
     input  wire [71:0]  request_read_code,
 
     // answer queue, write side
@@ -86,6 +86,7 @@ module lookup_engine #(
     wire [14:0]       clear_q;               // clock on, settle, clearing
     wire [158:0]      scrub_q;               // steps, tick, last entry, active, owed, timer, entry
     wire [14:0]       ahead_q;               // request queued, crossed answer read pointer in eights
+    wire [11:0]       used_q;                // answer queue eights in use
     wire [2:0]        word_q;                // high word of the pair in this cycle
     wire [3*(2+MW)-1:0] pair_q;              // pending, write, marker
     wire [5:0]        command_q;             // valid, write
@@ -94,7 +95,8 @@ module lookup_engine #(
     wire [8:0]        phase_q;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [8:0]        fetch_q;
-    // only copy 0 addresses the request queue
+    wire [8:0]        step_q;                // kind, data and flag step in this cycle
+    // copies 0 and 1 address the halves of the request queue
     /* verilator lint_off UNUSEDSIGNAL */
     wire [11:0]       fetch_address_q;       // request queue address, set up a cycle ahead
     /* verilator lint_on UNUSEDSIGNAL */
@@ -107,6 +109,7 @@ module lookup_engine #(
     wire [5:0]        load_q;                // slot to load with the waiting request
     /* verilator lint_on UNUSEDSIGNAL */
     wire [17:0]       op_q;                  // idle, kind, entry
+    wire [2:0]        last_q;                // the op issues its last pair next
     wire [3*STAGES*MW-1:0] marker_q;
     wire [17:0]       result_q;              // found, error, action
     wire [5:0]        answer_q;              // answer written, answer data ready
@@ -122,17 +125,20 @@ module lookup_engine #(
     reg  [14:0]       clear_d;
     reg  [158:0]      scrub_d;
     reg  [14:0]       ahead_d;
+    reg  [11:0]       used_d;
     reg  [2:0]        word_d;
     reg  [3*(2+MW)-1:0] pair_d;
     reg  [5:0]        command_d;
     reg  [8:0]        phase_d;
     reg  [8:0]        fetch_d;
+    reg  [8:0]        step_d;
     reg  [11:0]       fetch_address_d;
     reg  [20:0]       window_d;
     reg  [17:0]       ready_d;
     reg  [2:0]        follow_d;
     reg  [5:0]        load_d;
     reg  [17:0]       op_d;
+    reg  [2:0]        last_d;
     reg  [3*STAGES*MW-1:0] marker_d;
     reg  [17:0]       result_d;
     reg  [5:0]        answer_d;
@@ -250,10 +256,10 @@ module lookup_engine #(
             // request fetch: high word first, for its kind and tag; the words are read in
             // the cycles before the decoder's free ones, so a fetch starts in the phase of
             // the table codewords, at the latest in the cycle that frees the waiting register
-            wire       kind_step = fetch_state == FETCH_KIND;
-            wire       data_step = fetch_state == FETCH_DATA;
+            wire       kind_step = step_q[c*3 + 2];
+            wire       data_step = step_q[c*3 + 1];
             // a word with an uncorrectable error makes the request bad, before any choice
-            wire       flag_step = fetch_state == FETCH_KIND_FLAGS || fetch_state == FETCH_DATA_FLAGS;
+            wire       flag_step = step_q[c*3];
             wire [2:0] flagged_kind = flag_step && decoded_double ? OP_BAD : next_kind;
             wire [2:0] request_kind = decoded[41:40] == 2'd0 ? OP_LOOKUP :
                                       decoded[41:40] == 2'd1 ? OP_HREAD :
@@ -271,8 +277,10 @@ module lookup_engine #(
             wire [1:0] slot_free = ~slot_valid | released;
 
             // answer space: at most a few ops are between selection and the answer queue, and
-            // the read pointer is taken in eights, which can only overstate the space used
-            wire [6:0] answers_used = answer_pointer - {answer_eights, 3'd0};
+            // the read pointer is taken in eights, which can only overstate the space used;
+            // the eights in use are registered before the compare, so the room lags the write
+            // pointer by two cycles, which lets at most one more op in under the margin of eight
+            wire [3:0] answer_eights_used = used_q[c*4 +: 4];
 
             // the low word of a pair goes out in even cycles and the high word in odd ones;
             // a started pair always finishes, even across a domain reset, because a write
@@ -281,7 +289,7 @@ module lookup_engine #(
             wire issue_clear = lo_slot && clearing && clock_on;
             wire issue_op = issue_now && !rst;
             wire op_slot = !next_slot;
-            wire op_last = op_kind != OP_LOOKUP || op_entry == 2'd3;
+            wire op_last = last_q[c];
             wire op_pair = issue_clear || (issue_op && op_kind != OP_BAD);
             wire op_write = issue_clear || op_kind == OP_HWRITE || op_kind == OP_SWRITE;
 
@@ -302,8 +310,9 @@ module lookup_engine #(
             // the op takes the kind that the data step leaves, which marks a bad data word
             wire request_ok = (next_valid || lookup_near) && slot_free[next_slot] && answer_room && !clearing;
 
+            // a choice falls in a high word, so it starts a fetch only when the table phase is odd
             wire       fetch_start = fetch_state == FETCH_IDLE && word == TABLE_WORD && queued && !rst &&
-                                     (!next_valid || pick_request);
+                                     (!next_valid || (TABLE_WORD == 1'b1 && pick_request));
             wire [2:0] fetch_next = fetch_start ? FETCH_HIGH : fetch_state == FETCH_IDLE ? FETCH_IDLE : fetch_state + 3'd1;
             // scrub work goes only into choices that no fetched request is waiting for, so
             // the three kinds of readiness exclude each other
@@ -362,6 +371,9 @@ module lookup_engine #(
                 phase_d[c*3 +: 3] = {phase[1:0], command_valid && command_write};
 
                 fetch_d[c*3 +: 3] = fetch_next;
+                // the steps after the first follow each other, so each is known a cycle ahead
+                step_d[c*3 +: 3] = {fetch_state == FETCH_KIND - 3'd1, fetch_state == FETCH_DATA - 3'd1,
+                                    fetch_state == FETCH_KIND_FLAGS - 3'd1 || fetch_state == FETCH_DATA_FLAGS - 3'd1};
 
                 window_d[c*7 + 6] = (next_valid && !pick_request) || data_step;
                 window_d[c*7 + 3 +: 3] = kind_step ? request_kind : flagged_kind;
@@ -382,14 +394,19 @@ module lookup_engine #(
                                      fetch_state == FETCH_KIND_FLAGS && next_kind == OP_LOOKUP && !decoded_double,
                                      request_ok, write_back_ok, scrub_ok};
 
-                if (word)
+                // the op's last pair is marked with the op, because it is tested in the op's own
+                // next-state logic, and every op but a lookup issues a single pair
+                if (word) begin
                     op_d[c*6 +: 6] = !choose ? {op_idle, op_kind, op_entry} :
                                      ready_request ? {1'b0, flagged_kind, 2'd0} :
                                      ready_write_back ? {1'b0, OP_SWRITE, 2'd0} :
                                      ready_scrub ? {1'b0, OP_SREAD, 2'd0} : {1'b1, OP_NONE, 2'd0};
-                else
+                    last_d[c] = !choose ? op_last : !ready_request || flagged_kind != OP_LOOKUP;
+                end else begin
                     op_d[c*6 +: 6] = !issue_op ? {op_idle, op_kind, op_entry} :
                                      op_last ? {1'b1, OP_NONE, 2'd0} : {1'b0, op_kind, op_entry + 2'd1};
+                    last_d[c] = !issue_op ? op_last : op_last || op_entry == 2'd2;
+                end
 
                 marker_d[c*STAGES*MW +: MW] = pending ? pair_marker : low_marker;
                 marker_d[c*STAGES*MW + MW +: (STAGES-1)*MW] = markers[0 +: (STAGES-1)*MW];
@@ -405,7 +422,8 @@ module lookup_engine #(
                 // next_high settles a cycle before next_valid rises, and the scrub entry a
                 // cycle before any read or write-back of it, so the compare is held
                 scrub_state_d[c*6 + 5] = next_high[7:0] == scrub_entry[7:0];
-                scrub_state_d[c*6 + 4] = answers_used < 7'd56;
+                used_d[c*4 +: 4] = answer_pointer[6:3] - answer_eights;
+                scrub_state_d[c*6 + 4] = answer_eights_used < 4'd7;
                 scrub_state_d[c*6 + 3] = host_picks_entry;
                 scrub_state_d[c*6 + 2] = scrub_result ? 1'b0 : scrub_cancel || (host_hit && scrub_state == SCRUB_READING);
                 scrub_state_d[c*6 +: 2] = pick_scrub ? SCRUB_READING :
@@ -438,30 +456,33 @@ module lookup_engine #(
         end
     endgenerate
 
-    // the data path takes its widest selects from a vote of its own, so that the voters
-    // of the next-state logic do not carry their fanout
+    // the data path takes its widest selects from votes of its own, one for each wide
+    // group of registers, so that the voters of the next-state logic do not carry their
+    // fanout
     localparam BACK = R0*MW + 5;
-    wire [4:0] steer;
-    tmr_vote #(.W(5)) steer_vote (
-        .a({word_q[0], window_q[6], clear_q[0], marker_q[BACK], outcome_q[2]}),
-        .b({word_q[1], window_q[13], clear_q[5], marker_q[STAGES*MW + BACK], outcome_q[7 + 2]}),
-        .c({word_q[2], window_q[20], clear_q[10], marker_q[2*STAGES*MW + BACK], outcome_q[14 + 2]}),
+    wire [8:0] steer;
+    tmr_vote #(.W(9)) steer_vote (
+        .a({{3{word_q[0]}}, {2{window_q[6]}}, {2{clear_q[0]}}, marker_q[BACK], outcome_q[2]}),
+        .b({{3{word_q[1]}}, {2{window_q[13]}}, {2{clear_q[5]}}, marker_q[STAGES*MW + BACK], outcome_q[7 + 2]}),
+        .c({{3{word_q[2]}}, {2{window_q[20]}}, {2{clear_q[10]}}, marker_q[2*STAGES*MW + BACK], outcome_q[14 + 2]}),
         .y(steer)
     );
-    wire       high_word = steer[4];
-    wire       next_waiting = steer[3];
-    wire       select_clear = steer[2];
+    wire       decode_high_word = steer[8];
+    wire       write_high_word = steer[7];
+    wire       high_word = steer[6];
+    wire [1:0] next_waiting = steer[5:4];
+    wire [1:0] select_clear = steer[3:2];
     wire       return_slot = steer[1];
     // every scrub read is held, and only a kept one is written back
     wire       scrub_capture = steer[0];
 
-    assign request_read_address = fetch_address_q[3:0];
+    assign request_read_address = fetch_address_q[7:0];
 
     // fetch
     always @(posedge sram_clk) begin
         // the decoder takes a table codeword in the cycles of its phase, a request word
         // in the others
-        decode_word <= high_word != TABLE_WORD ? {read_data, read_word} : request_read_code;
+        decode_word <= decode_high_word != TABLE_WORD ? {read_data, read_word} : request_read_code;
         if (fetch_kind_step) next_high <= decoded;
         if (fetch_data_step) begin
             next_low <= decoded;
@@ -497,7 +518,8 @@ module lookup_engine #(
         follow_address <= {pair_entry == 2'd1 ? second_bucket : pair_address[18:1], !pair_entry[0]};
         if (high_word)
             pair_address <= pair_follows ? follow_address : pair_request ? next_address : scrub_address;
-        pre_write <= next_waiting ? next_low : select_clear ? 72'd0 : scrub_code;
+        pre_write[35:0] <= next_waiting[0] ? next_low[35:0] : select_clear[0] ? 36'd0 : scrub_code[35:0];
+        pre_write[71:36] <= next_waiting[1] ? next_low[71:36] : select_clear[1] ? 36'd0 : scrub_code[71:36];
         write_word <= pre_write;
         write_high <= write_word[71:36];
         if (load_q[0] || load_q[1]) second_bucket <= next_low[35:18];
@@ -506,7 +528,7 @@ module lookup_engine #(
     // command, address and write data towards the I/O cells
     always @(posedge sram_clk) begin
         command_address <= {pair_address, high_word};
-        write_stage0 <= high_word ? write_high : write_word[35:0];
+        write_stage0 <= write_high_word ? write_high : write_word[35:0];
         write_stage1 <= write_stage0;
         write_data <= write_stage1;
     end
@@ -569,12 +591,13 @@ module lookup_engine #(
             event_overrun, event_sweep, event_scrub_uncorrectable, event_writeback
         };
 
-    wire [21:0] copy_mismatch;
+    wire [24:0] copy_mismatch;
     tmr_reg #(.W(8)) fetch_pointer_r (.clk(sram_clk), .rst(sram_rst_por), .d(fetch_pointer_d), .q(fetch_pointer_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(14)) answer_pointer_r (.clk(sram_clk), .rst(sram_rst_por), .d(answer_pointer_d), .q(answer_pointer_q), .mismatch(copy_mismatch[1]));
     tmr_reg #(.W(3), .RESET(3'b100)) status_r (.clk(sram_clk), .rst(sram_rst_por), .d(status_d), .q(status_q), .mismatch(copy_mismatch[2]));
     tmr_reg #(.W(5), .RESET(5'b00001)) clear_r (.clk(sram_clk), .rst(sram_rst_por), .d(clear_d), .q(clear_q), .mismatch(copy_mismatch[3]));
     tmr_reg #(.W(5)) ahead_r (.clk(sram_clk), .rst(sram_rst_por), .d(ahead_d), .q(ahead_q), .mismatch(copy_mismatch[15]));
+    tmr_reg #(.W(4)) used_r (.clk(sram_clk), .rst(sram_rst_por), .d(used_d), .q(used_q), .mismatch(copy_mismatch[23]));
     // the scrub state is held in three registers, to keep each disagreement tree small
     wire [56:0] scrub_entry_q;
     wire [83:0] scrub_timer_q;
@@ -599,7 +622,9 @@ module lookup_engine #(
     tmr_reg #(.W(6)) ready_r (.clk(sram_clk), .rst(sram_rst), .d(ready_d), .q(ready_q), .mismatch(copy_mismatch[17]));
     tmr_reg #(.W(1)) follow_r (.clk(sram_clk), .rst(sram_rst), .d(follow_d), .q(follow_q), .mismatch(copy_mismatch[20]));
     tmr_reg #(.W(2)) load_r (.clk(sram_clk), .rst(sram_rst), .d(load_d), .q(load_q), .mismatch(copy_mismatch[21]));
+    tmr_reg #(.W(3)) step_r (.clk(sram_clk), .rst(sram_rst), .d(step_d), .q(step_q), .mismatch(copy_mismatch[22]));
     tmr_reg #(.W(6), .RESET(6'b100000)) op_r (.clk(sram_clk), .rst(sram_rst), .d(op_d), .q(op_q), .mismatch(copy_mismatch[10]));
+    tmr_reg #(.W(1), .RESET(1'b1)) last_r (.clk(sram_clk), .rst(sram_rst), .d(last_d), .q(last_q), .mismatch(copy_mismatch[24]));
     // one register per marker stage keeps each disagreement tree small
     wire [STAGES-1:0] marker_mismatch;
     genvar m;
@@ -622,7 +647,7 @@ module lookup_engine #(
     tmr_reg #(.W(2)) release_r (.clk(sram_clk), .rst(sram_rst), .d(release_d), .q(release_q), .mismatch(copy_mismatch[18]));
     tmr_reg #(.W(6)) scrub_state_r (.clk(sram_clk), .rst(sram_rst), .d(scrub_state_d), .q(scrub_state_q), .mismatch(copy_mismatch[14]));
     // each register's disagreement is held a cycle before the unit's or
-    reg [24+STAGES-1:0] mismatch_held;
+    reg [27+STAGES-1:0] mismatch_held;
     always @(posedge sram_clk) mismatch_held <= {scrub_mismatch, marker_mismatch, copy_mismatch};
     assign mismatch = |mismatch_held;
 

@@ -12,7 +12,7 @@ TESTS := table_clear slots_and_host_write actions_and_miss uncorrectable_entry d
          scrub_against_host_write sweep_period ticket_backpressure maximum_rate paced_rate host_mix take_rotation \
          sram_reset core_reset bus_ownership
 
-.PHONY: test lint ooc mutants clean
+.PHONY: test lint ooc ooc-resets ooc-seeds ooc-resets-seeds mutants clean
 
 test: $(OUT)/tb
 	cd $(OUT) && ./tb > run.log 2>&1; echo "exit $$?" >> $(OUT)/run.log
@@ -44,6 +44,32 @@ ooc:
 	echo '`define LOOKUP_FABRIC_IO' > $(BUILD)/lookup/ooc/fabric_io.vh
 	cd $(ROOT) && scripts/ooc.sh flow_lookup $(BUILD)/lookup/ooc $(FREQ) $(BUILD)/lookup/ooc/fabric_io.vh \
 	    rtl/common/*.v $$(cat rtl/lookup/files.f)
+
+# the unit behind its reset synchronizers as tap_top builds them, so that the reset
+# nets are timed from their source flops
+ooc-resets:
+	@mkdir -p $(BUILD)/lookup/ooc-resets
+	echo '`define LOOKUP_FABRIC_IO' > $(BUILD)/lookup/ooc-resets/fabric_io.vh
+	cd $(ROOT) && scripts/ooc.sh flow_lookup_resets $(BUILD)/lookup/ooc-resets $(FREQ) \
+	    $(BUILD)/lookup/ooc-resets/fabric_io.vh rtl/common/*.v $$(cat rtl/lookup/files.f) \
+	    tests/unit/lookup/flow_lookup_resets.v
+
+# either netlist again on each seed, side by side; a seed without timing figures fails
+SEEDS ?= 1 2 3
+seeds = for s in $(SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --json $(1)/$(2).json \
+	        --freq $(FREQ) --timing-allow-fail --seed $$s --report $(1)/seed$$s.json -l $(1)/seed$$s.log > /dev/null 2>&1 & \
+	done; wait; \
+	for s in $(SEEDS); do \
+	    grep -q "Max frequency for clock 'sram_clk'" $(1)/seed$$s.log || { echo "seed $$s: FAIL: no timing, see $(1)/seed$$s.log"; exit 1; }; \
+	    echo "seed $$s:"; grep "Max frequency for clock" $(1)/seed$$s.log | tail -2; \
+	done
+
+ooc-seeds: ooc
+	@$(call seeds,$(BUILD)/lookup/ooc,flow_lookup)
+
+ooc-resets-seeds: ooc-resets
+	@$(call seeds,$(BUILD)/lookup/ooc-resets,flow_lookup_resets)
 
 clean:
 	rm -rf $(OUT)
