@@ -91,3 +91,4 @@ public_flat_rw -module "power_on_reset" -var "count"
 // key record words, read to find the bank a frame fills and written only where
 // no fault hook is registered
 public_flat_rw -module "ingress_key" -var "key_mem"
+public_flat_rd -module "regbus_stats" -var "slot_q"

@@ -777,6 +777,8 @@ void table_ecc(Bench& bench) {
     bench.write(reg::flags, {0xF});
 }
 
+void flip_stats_word(Bench& bench, const FaultSite& site, int address, int bit);
+
 // RAMs whose every word the scrubber sweeps in idle cycles, so one flip in a
 // quiet spell is corrected and counted exactly once
 bool swept(const FaultSite& site) {
@@ -919,7 +921,10 @@ void faults(Bench& bench, bool every) {
         int address = int(bench.random() % uint64_t(site.depth)), bit = int(bench.random() % uint64_t(site.width));
         if (!used.insert({which, address}).second)
             continue;
-        flip_ram(site, address, bit);
+        if (site.name.find(".registers.stats.ram") != std::string::npos)
+            flip_stats_word(bench, site, address, bit);
+        else
+            flip_ram(site, address, bit);
         bench.flips++;
         expected[size_t(site.unit)]++;
     }
@@ -1152,6 +1157,26 @@ struct Design {
                int(queued.bits(0, 3)) + front_valid;
     }
 };
+
+// The statistics RAM rewrites every word four cycles after reading it, so a flip
+// that lands in between is erased without being seen. The flip waits until its
+// word has just been rewritten, which leaves 40 cycles before the next read.
+void flip_stats_word(Bench& bench, const FaultSite& site, int address, int bit) {
+    Design probes;
+    Signal slot = probes.get(bench, "TOP.tap_top.registers.stats.slot_q");
+    if (!slot.data) {
+        fail(bench, "no probe of the statistics RAM's read slot");
+        flip_ram(site, address, bit);
+        return;
+    }
+    uint64_t limit = bench.now() + 2 * us;
+    while (int(slot.bits(0, 6)) != address && bench.now() < limit)
+        bench.run_for(2 * ns);
+    if (int(slot.bits(0, 6)) != address)
+        fail(bench, "the statistics RAM never read word %d in 2 us", address);
+    bench.run_for(72 * ns);
+    flip_ram(site, address, bit);
+}
 
 // merge phases, in the order of the one-hot register
 enum Phase { reload = 0, verdict_phase = 1, release_phase = 2, reloaded = 3, choose = 4 };

@@ -49,7 +49,7 @@ Two hierarchical probes are read through `tb/probes.vlt`. The reset outputs of `
 
 Built with `TMR_FAULT`, every `tmr_reg` and ECC RAM registers itself through DPI at start, and the harness maps its instance name to a unit of the register map. The build needs `-Wno-BLKANDNBLK`, because the hooks flip bits with blocking assignments from a DPI export beside the registers' nonblocking updates. A flip between clock edges is seen by the voters and repaired at the next edge.
 
-Register flips run one at a time during traffic, each followed by a read of the unit's VOTER_ERRORS, which must have stepped by exactly one. RAM flips run one at a time during traffic with the unit's ECC counts read after each, and none may raise an uncorrectable count. The ingress key records are among the RAM sites. A key word flipped after the parser wrote it and before the readout took it into a key is corrected and counted, while a word that no key uses is rewritten by a later frame or never read, so a flip there is counted only sometimes and is held only to the rules of no uncorrectable count and unchanged outputs. One word of every RAM that the scrubber sweeps in full is then flipped in a quiet spell, and each unit's ECC_CORRECTED must rise by exactly the number of its flipped words. The key records are left out of that step, because no scrub reads them. The outputs are checked throughout. The table ECC scenario flips one and then two bits of a flow entry in the SRAM model and checks the corrected count and the error verdict.
+Register flips run one at a time during traffic, each followed by a read of the unit's VOTER_ERRORS, which must have stepped by exactly one. RAM flips run one at a time during traffic with the unit's ECC counts read after each, and none may raise an uncorrectable count. The ingress key records are among the RAM sites. A key word flipped after the parser wrote it and before the readout took it into a key is corrected and counted, while a word that no key uses is rewritten by a later frame or never read, so a flip there is counted only sometimes and is held only to the rules of no uncorrectable count and unchanged outputs. One word of every RAM that the scrubber sweeps in full is then flipped in a quiet spell, and each unit's ECC_CORRECTED must rise by exactly the number of its flipped words. The statistics RAM reads and rewrites a word every cycle, and a flip that lands in the four cycles between a word's read and its rewrite is erased without being counted, so its flip waits until the word has just been rewritten. Without that wait fault_sample failed on seed 1 once the register count changed the random draws. The key records are left out of that step, because no scrub reads them. The outputs are checked throughout. The table ECC scenario flips one and then two bits of a flow entry in the SRAM model and checks the corrected count and the error verdict.
 
 ## Scenarios
 
