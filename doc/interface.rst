@@ -12,7 +12,7 @@ device database by ``scripts/pincheck.py``. Banks 0 and 1 run at 3.3 V and banks
 Port                Dir    Bank   Standard     Use
 ==================  =====  =====  ===========  ==========================================
 ref_clk             in     7      LVCMOS25     125 MHz board reference, PLL 0 input on
-                                               ULC_GPLL0T_IN
+                                               ULC_GPLL0T_IN, power-up reset counters
 ref_10m             in     7      LVCMOS25     facility 10 MHz, presence monitor only
 synth_lock          in     6      LVCMOS25     reference synthesizer lock
 tap_rxc[7:0]        in     (a)    LVCMOS25     tap RGMII receive clocks, on PCLKT7_0 to

@@ -661,17 +661,16 @@ In core_clk and tx_clk every unit takes its resets through its own
 ``reset_copy`` in ``tap_top``, one flop per copy placed beside the unit, so no
 reset net spans the device. Every unit of those domains therefore enters and
 leaves reset one cycle after the synchronizer, all of them in the same cycle.
-The power-up reset sets these flops at once. ``rst`` of ``reset_sync`` is the
-``domain_reset`` flop itself, which holds through the power-up chain, so the
-reset copies across the device are fed from a flop with no gate in front of
-them.
+These flops have no asynchronous set. They start at 1 on configuration, and the
+synchronizer holds the domain reset through every power-up reset. ``rst`` of
+``reset_sync`` is the ``domain_reset`` flop itself, which holds through the
+power-up chain, so the reset copies across the device are fed from a flop with
+no gate in front of them.
 
 sram_clk has one unit, the flow lookup, which holds both sram_clk resets in a
 ``reset_copy`` of its own beside the lookup engine. Its sram_clk logic enters and
-leaves reset one cycle after the synchronizer. Because the unit has no port for
-the raw power-up reset, the copy flops are preset by their own copy of
-``sram_rst_por``, which the power-up reset sets at once and which is still
-asserted at the clock edge where the preset is released.
+leaves reset one cycle after the synchronizer, like every other unit behind a
+``reset_copy``.
 
 Timebase distribution
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1314,10 +1313,12 @@ PLL    Input      CLKI_DIV  PFD      Feedback             VCO      Outputs
 
 Each VCO runs at the PFD frequency times CLKFB_DIV times the divider of the
 feedback output, 125 x 1 x 6 = 750 MHz and 5 x 17 x 8 = 680 MHz. The design uses 2 of the 4 PLLs
-and 13 of the 16 primary clock nets (eight rx_clk, two erx_clk, tx_clk, core_clk
-and sram_clk). The reference needs no primary net. The SPI clock is sampled in
-core_clk and the 10 MHz reference in tx_clk, so neither is a clock domain. A new
-domain needs this count checked first.
+and 14 of the 16 primary clock nets (eight rx_clk, two erx_clk, tx_clk, core_clk,
+sram_clk and reset_clk). The reset_clk net is ref_clk through a DCCA of its own
+and clocks only the power-up counters, so PLL 0 keeps its reference on the
+dedicated input. The SPI clock is sampled in core_clk and the 10 MHz reference
+in tx_clk, so neither is a clock domain. A new domain needs this count checked
+first.
 
 The clocks come from one module, replaced in simulation by a behavioural model
 with the same ports.
@@ -1329,6 +1330,7 @@ with the same ports.
        output wire tx_clk,         // 125 MHz
        output wire sram_clk,       // 150 MHz
        output wire core_clk,       // 85 MHz
+       output wire reset_clk,      // ref_clk on a primary clock net
        output wire locked          // both PLLs locked
    );
 
@@ -1457,7 +1459,7 @@ levels sampled in ``tap_top`` are not modelled. Without ``SYNC_MIX``
        flags for the receive domains
      - two flops per copy in ``reset_sync``
      - single bits
-   * - tx_clk
+   * - reset_clk
      - every domain
      - power-up reset
      - asserted at once, released by three flops of the destination clock
@@ -1471,11 +1473,13 @@ levels sampled in ``tap_top`` are not modelled. Without ``SYNC_MIX``
 Resets
 ------
 
-The power-up reset is held while either PLL is unlocked and for 1,024 tx_clk
-cycles (8.2 us) after both lock. It asserts at once in every domain and is
-released in each domain by three flops of that domain's clock. It clears all
-state, including the crossing pointers, the register bus with its configuration
-and counters, and the timebase, which restarts at zero. It holds phy_reset_n low.
+The power-up reset is held while either PLL is unlocked and for 1,024 reset_clk
+cycles (8.2 us) after both lock. Its counters run on the board reference rather
+than a PLL output, so its release is a crossing into every domain and not a
+tx_clk path. It asserts at once in every domain and is released in each domain
+by three flops of that domain's clock. It clears all state, including the
+crossing pointers, the register bus with its configuration and counters, and the
+timebase, which restarts at zero. It holds phy_reset_n low.
 The lookup unit then writes an invalid entry into all 1,048,576 SRAM words, which
 takes 1,048,576 / 150 MHz = 7.0 ms, and sets STATUS[0]. Lookups wait for the
 clear, so frames that commit meanwhile wait in the ingress FIFOs, which may
@@ -1696,7 +1700,7 @@ LUTs, estimate              49,700   83,640   59 %
 Logic cells, packed         74,441   83,640   89 %
 EBRs                        153      208      74 %
 PLLs                        2        4        50 %
-Primary clocks              13       16       81 %
+Primary clocks              14       16       88 %
 I/O pins                    147      205      72 %
 ==========================  =======  =======  =======
 

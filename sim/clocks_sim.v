@@ -7,6 +7,7 @@ module clocks (
     output reg  tx_clk,
     output reg  sram_clk,
     output reg  core_clk,
+    output wire reset_clk,
     output reg  locked
 );
 
@@ -22,6 +23,8 @@ module clocks (
     integer  sram_edges;
     integer  core_edges;
     event    tx_start, sram_start, core_start;
+
+    assign reset_clk = ref_clk;
 
     initial begin
         tx_clk = 1'b0;

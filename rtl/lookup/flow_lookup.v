@@ -113,12 +113,10 @@ module flow_lookup #(
         .corrected_event(answer_corrected), .uncorrectable_event(answer_uncorrectable), .mismatch(answer_mismatch)
     );
 
-    // sram_clk reset copies, one flop per copy beside the engine; the domain's power-up
-    // reset presets them, because the unit has no raw power-up reset, and it is still
-    // asserted at the edge where the preset lets go
+    // sram_clk reset copies, one flop per copy beside the engine
     wire [2:0] engine_rst_por, engine_rst;
-    reset_copy engine_reset_por (.clk(sram_clk), .por(sram_rst_por), .rst_in(sram_rst_por), .rst(engine_rst_por));
-    reset_copy engine_reset (.clk(sram_clk), .por(sram_rst_por), .rst_in(sram_rst), .rst(engine_rst));
+    reset_copy engine_reset_por (.clk(sram_clk), .rst_in(sram_rst_por), .rst(engine_rst_por));
+    reset_copy engine_reset (.clk(sram_clk), .rst_in(sram_rst), .rst(engine_rst));
 
     lookup_engine #(.READ_LATENCY(READ_LATENCY), .SWEEP_PERIOD(SWEEP_PERIOD)) engine (
         .sram_clk(sram_clk), .sram_rst_por(engine_rst_por), .sram_rst(engine_rst),

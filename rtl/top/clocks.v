@@ -3,6 +3,7 @@ module clocks (
     output wire tx_clk,
     output wire sram_clk,
     output wire core_clk,
+    output wire reset_clk,
     output wire locked
 );
 
@@ -89,5 +90,10 @@ module clocks (
     );
 
     assign locked = tx_locked & core_locked;
+
+    // The power-up counters take ref_clk through their own global buffer. If
+    // nextpnr promoted ref_clk itself, the PLL input would move off its
+    // dedicated pin route onto the global network.
+    DCCA reset_buffer (.CLKI(ref_clk), .CE(1'b1), .CLKO(reset_clk));
 
 endmodule

@@ -47,17 +47,20 @@ module tap_top #(
 );
 
     // clocks and power-up reset
-    wire tx_clk, sram_core_clk, core_clk;
+    wire tx_clk, sram_core_clk, core_clk, reset_clk;
     /* verilator lint_off SYNCASYNCNET */
     wire locked;
     /* verilator lint_on SYNCASYNCNET */
     wire [2:0] por;
 
     clocks clocks (
-        .ref_clk(ref_clk), .tx_clk(tx_clk), .sram_clk(sram_core_clk), .core_clk(core_clk), .locked(locked)
+        .ref_clk(ref_clk), .tx_clk(tx_clk), .sram_clk(sram_core_clk), .core_clk(core_clk), .reset_clk(reset_clk),
+        .locked(locked)
     );
 
-    power_on_reset power_on_reset (.clk(tx_clk), .locked(locked), .por(por));
+    // The power-up counters run on the board reference rather than a PLL output,
+    // so their release crosses into every domain and is not timed against tx_clk.
+    power_on_reset power_on_reset (.clk(reset_clk), .locked(locked), .por(por));
 
     // domain resets
     wire [38:0] reset_request;
@@ -95,7 +98,7 @@ module tap_top #(
     wire        timebase_voter_error_tx;
 
     wire [2:0] timebase_rst_por;
-    reset_copy timebase_reset (.clk(tx_clk), .por(por), .rst_in(tx_rst_por), .rst(timebase_rst_por));
+    reset_copy timebase_reset (.clk(tx_clk), .rst_in(tx_rst_por), .rst(timebase_rst_por));
 
     timebase timebase (
         .tx_clk(tx_clk), .tx_rst_por(timebase_rst_por), .timebase_gray(timebase_gray),
@@ -105,7 +108,7 @@ module tap_top #(
     );
 
     wire [2:0] core_timebase_rst_por;
-    reset_copy core_timebase_reset (.clk(core_clk), .por(por), .rst_in(core_rst_por), .rst(core_timebase_rst_por));
+    reset_copy core_timebase_reset (.clk(core_clk), .rst_in(core_rst_por), .rst(core_timebase_rst_por));
     timebase_sync core_timebase (.clk(core_clk), .rst_por(core_timebase_rst_por), .timebase_gray(timebase_gray), .count(now));
 
     // ingress ports
@@ -127,8 +130,8 @@ module tap_top #(
                 .clk(tap_rxc[n]), .por(por), .request({request[2][n], request[1][n], request[0][n]}),
                 .rst_por(rx_rst_por), .rst(rx_rst)
             );
-            reset_copy port_reset_por (.clk(core_clk), .por(por), .rst_in(core_rst_por), .rst(port_rst_por));
-            reset_copy port_reset (.clk(core_clk), .por(por), .rst_in(core_rst), .rst(port_rst));
+            reset_copy port_reset_por (.clk(core_clk), .rst_in(core_rst_por), .rst(port_rst_por));
+            reset_copy port_reset (.clk(core_clk), .rst_in(core_rst), .rst(port_rst));
 
             ingress_port #(.PORT(n)) port (
                 .rx_clk(tap_rxc[n]), .rx_rst_por(rx_rst_por), .rx_rst(rx_rst),
@@ -163,8 +166,8 @@ module tap_top #(
     wire [8:0]   lookup_events;
 
     wire [2:0] lookup_rst_por, lookup_rst;
-    reset_copy lookup_reset_por (.clk(core_clk), .por(por), .rst_in(core_rst_por), .rst(lookup_rst_por));
-    reset_copy lookup_reset (.clk(core_clk), .por(por), .rst_in(core_rst), .rst(lookup_rst));
+    reset_copy lookup_reset_por (.clk(core_clk), .rst_in(core_rst_por), .rst(lookup_rst_por));
+    reset_copy lookup_reset (.clk(core_clk), .rst_in(core_rst), .rst(lookup_rst));
 
     flow_lookup lookup (
         .core_clk(core_clk), .core_rst_por(lookup_rst_por), .core_rst(lookup_rst),
@@ -199,8 +202,8 @@ module tap_top #(
     wire [3:0]   merge_events;
 
     wire [2:0] buffer_rst, merge_rst;
-    reset_copy buffer_reset (.clk(core_clk), .por(por), .rst_in(core_rst), .rst(buffer_rst));
-    reset_copy merge_reset (.clk(core_clk), .por(por), .rst_in(core_rst), .rst(merge_rst));
+    reset_copy buffer_reset (.clk(core_clk), .rst_in(core_rst), .rst(buffer_rst));
+    reset_copy merge_reset (.clk(core_clk), .rst_in(core_rst), .rst(merge_rst));
 
     shared_buffer buffer (
         .core_clk(core_clk), .core_rst(buffer_rst),
@@ -257,10 +260,10 @@ module tap_top #(
                 .request({request[2][8 + n], request[1][8 + n], request[0][8 + n]}),
                 .rst_por(erx_rst_por), .rst(erx_rst)
             );
-            reset_copy port_reset_por (.clk(core_clk), .por(por), .rst_in(core_rst_por), .rst(port_rst_por));
-            reset_copy port_reset (.clk(core_clk), .por(por), .rst_in(core_rst), .rst(port_rst));
-            reset_copy port_tx_reset_por (.clk(tx_clk), .por(por), .rst_in(tx_rst_por), .rst(port_tx_rst_por));
-            reset_copy port_tx_reset (.clk(tx_clk), .por(por), .rst_in(tx_rst), .rst(port_tx_rst));
+            reset_copy port_reset_por (.clk(core_clk), .rst_in(core_rst_por), .rst(port_rst_por));
+            reset_copy port_reset (.clk(core_clk), .rst_in(core_rst), .rst(port_rst));
+            reset_copy port_tx_reset_por (.clk(tx_clk), .rst_in(tx_rst_por), .rst(port_tx_rst_por));
+            reset_copy port_tx_reset (.clk(tx_clk), .rst_in(tx_rst), .rst(port_tx_rst));
 
             egress_port port (
                 .core_clk(core_clk), .core_rst_por(port_rst_por), .core_rst(port_rst),
@@ -303,7 +306,7 @@ module tap_top #(
     wire spi_miso_out, spi_miso_oe, mdio_out, mdio_oe;
 
     wire [2:0] registers_rst_por;
-    reset_copy registers_reset (.clk(core_clk), .por(por), .rst_in(core_rst_por), .rst(registers_rst_por));
+    reset_copy registers_reset (.clk(core_clk), .rst_in(core_rst_por), .rst(registers_rst_por));
 
     register_bus #(.GOLDEN(GOLDEN)) registers (
         .core_clk(core_clk), .core_rst_por(registers_rst_por),

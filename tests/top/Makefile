@@ -91,7 +91,7 @@ GATE_JOBS ?= 2
 GATE_THREADS ?= 2
 YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
 CELLS := $(YOSYS_SHARE)/ecp5
-GATE_MODELS := $(ROOT)/tests/gate/ecp5_dp16kd.v $(ROOT)/tests/gate/ecp5_ehxplll.v $(sort $(wildcard $(ROOT)/sim/ecp5_*.v))
+GATE_MODELS := $(ROOT)/tests/gate/ecp5_dcca.v $(ROOT)/tests/gate/ecp5_dp16kd.v $(ROOT)/tests/gate/ecp5_ehxplll.v $(sort $(wildcard $(ROOT)/sim/ecp5_*.v))
 GATE_CPP := $(HARNESS) $(FLOWHASH) $(addprefix $(ROOT)/tb/,bench.cpp gate_fault.cpp traffic.cpp scenarios.cpp rates.cpp tb_top.cpp)
 
 # The project's block RAM and PLL models come first, because the installed

@@ -17,6 +17,7 @@ installed library, so the netlist run uses its own models.
 
 | Cell | Model | Modelled |
 |---|---|---|
+| DCCA | `tests/gate/ecp5_dcca.v` | clock enable |
 | DP16KD | `tests/gate/ecp5_dp16kd.v` | widths 9, 18 and 36, NOREG, no initial values |
 | EHXPLLL | `tests/gate/ecp5_ehxplll.v` | feedback from CLKOP, outputs CLKOP and CLKOS |
 | IDDRX1F, ODDRX1F | `sim/ecp5_iddrx1f.v`, `sim/ecp5_oddrx1f.v` | as in the RTL runs |
