@@ -150,7 +150,7 @@ above. By the measured figures the image needs about 70,100 logic cells, 84 % of
 the device, against the requirements' estimate of 49,700 LUTs. Synthesis of the
 whole image folds the synchronous clears of reset nets that drive fewer than 32
 flip-flops into logic, because nextpnr gives the eight flip-flops of a logic
-tile one LSR net; the image then packs to 74,441 logic cells (89 %).
+tile one LSR net; the image then packs to 74,465 logic cells (89 %).
 
 Conventions
 -----------
@@ -1690,14 +1690,14 @@ Resources
 
 The estimated LUT figure is the sum of the requirements' unit estimates, and the
 packed logic cell figure is nextpnr's count for the whole image of commit
-57e5638. The EBR figure is the sum of the memory table and equals the
+9bba8a6. The EBR figure is the sum of the memory table and equals the
 measured one.
 
 ==========================  =======  =======  =======
 Resource                    Used     Device   Share
 ==========================  =======  =======  =======
 LUTs, estimate              49,700   83,640   59 %
-Logic cells, packed         74,441   83,640   89 %
+Logic cells, packed         74,465   83,640   89 %
 EBRs                        153      208      74 %
 PLLs                        2        4        50 %
 Primary clocks              14       16       88 %

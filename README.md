@@ -51,49 +51,52 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit 57e5638 unless a run record says otherwise.
-`.ci/run` passed on that commit from a clean clone with an empty HOME in 6 min
-35 s: lint, 8 unit suites, synthesis (74,441 logic cells after packing, 89 % of
-the device, 45,663 flip-flops, 153 EBRs), the netlist check (478 triplicated
-registers, 3,662 voted bits, 19 ECC RAMs, 8 key records of 13 bits) and its
-rejection of a netlist without keep attributes and of one with 8-bit key
-records, the pin check and its rejection of a bad LPF, the hold check's
-rejection of a report with a short path, the pack, the four planted faults, and
-the top-level smoke and model sets (19 scenarios, none failed).
+The figures below come from commit 9bba8a6 unless a run record says otherwise.
+`.ci/run` passed on that commit from a clean clone with an empty HOME in 5 min
+54 s: lint, 8 unit suites, synthesis (74,465 logic cells after packing, 89 % of
+the device, 45,702 flip-flops, 153 EBRs, 14 global buffers), the netlist check
+(481 triplicated registers, 3,670 voted bits, 19 ECC RAMs, 8 key records of 13
+bits) and its rejection of a netlist without keep attributes and of one with
+8-bit key records, the pin check and its rejection of a bad LPF, the hold
+check's rejection of a report with a short path, the pack, the four planted
+faults, and the top-level smoke and model sets (19 scenarios, none failed).
 
 Every unit is built at full size and passes its unit tests. The top-level
 testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
 model, the SPI host and a synchronizer model that resolves changing bits late at
 random, and checks both outputs against the reference model frame by frame.
-With the RTL of 57e5638, `make -C tests/top full` ran every set but the rates,
-140 scenarios with one failure, admission_allowance (known issues, item 11);
+With the RTL of 9bba8a6, `make -C tests/top full` ran every set but the rates,
+141 scenarios with one failure, admission_allowance (known issues, item 11);
 reset_sram passed, although the overflow behind its earlier failures is still
 possible (item 16). Every reset_upset scenario of review finding 13 and the
-three key record ECC scenarios pass. Line coverage over the smoke and full sets
-was 97.52 % of 928 points and the gate-level smoke test passed, both on the RTL
-of 1a6177d. The rate set (`make rates`) passed 7 of 7 on c17ef19's RTL and
-bench: eight ports at line rate with 64 and 65-byte frames, both outputs at line
-rate while backlogged, the latency of uncongested frames (maximum 45.03 us, bar
-50 us) and a silent tap port (`tests/top/README.md`, Rates). The whole image of
-1a6177d's RTL has been placed and routed on seeds 23 and 26 with the flow of
-bb58fcb (`runs/2026-12-22-pnr-fifth.md`): the best core_clk is 58.16 MHz against
-85 (seed 26), sram_clk 90.74 against 150 and tx_clk 104.85 against 125 (seed
-23), so timing is not met; hold passed by the project's check on both. The RTL
-of 57e5638, with the key record check bits, the voted resets and the reset
-copies kept apart, has been placed but not yet routed
-(`runs/2026-12-22-placement-resets.md` for the cause of the last change).
+three key record ECC scenarios pass, and the four-state reset run passes. Line
+coverage over the smoke and full sets was 97.52 % of 928 points and the
+gate-level smoke test passed, both on the RTL of 1a6177d. The rate set (`make
+rates`) passed 7 of 7 on c17ef19's RTL and bench: eight ports at line rate with
+64 and 65-byte frames, both outputs at line rate while backlogged, the latency
+of uncongested frames (maximum 45.03 us, bar 50 us) and a silent tap port
+(`tests/top/README.md`, Rates).
+
+Timing is not met. The latest routed netlist is that of ffe2ddd, on seeds 23
+and 26 with the flow of bb58fcb (`runs/2026-12-23-pnr-sixth.md`): core_clk
+55.45 MHz at best against 85, sram_clk 92.39 against 150 and tx_clk 99.82
+against 125, with four of eight tap clocks short of 125 MHz on each seed. The
+best core_clk over every routed seed is 58.16 MHz (`runs/2026-12-22-pnr-fifth.md`).
+Hold passed by the project's check on all four seeds. The later RTL of
+57e5638 and 9bba8a6, which removes the worst paths of those runs, has only
+placement estimates and out-of-context figures (known issues, item 1).
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Eight tap ports, lookup, shared buffer, ordered merge, two egress ports, register bus, timebase at full size | built, unit tests pass | `make unit` |
-| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | 140 of 141 pass, admission_allowance fails | `make -C tests/top full`; known issues, items 11 and 16 |
+| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | 140 of 141 pass on 9bba8a6, admission_allowance fails | `make -C tests/top full`; known issues, items 11 and 16 |
 | Model counterexamples as executable tests | met, 8 scenarios pass | set `model`, `doc/models.rst` |
 | Triplicated control state with a voter per copy, kept through synthesis | met for every `tmr_reg`; the start rings and the copy engine's cell RAMs are voted copies the check does not see | `make netcheck`, `make netcheck-bad`; known issues, item 6 |
 | SECDED on every RAM word | met; the key record holds (13,8) codewords, and the netlist check requires 13 bits in every port | `make netcheck`, `make netcheck-bad`, ingress unit scenario key, set top_keyecc |
 | Scrubbing of every RAM | not met for the egress FIFOs and several small RAMs | known issues, item 7 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Packs for LFE5U-85F-8BG381C | met, 89 % of the logic cells | `make pack` |
-| Every clock meets timing on the committed seed and one other, hold too | not met: seeds 23 and 26 routed, core_clk at best 58.16 of 85 MHz; hold passes with an assumed skew | known issues, items 1 and 2 |
+| Every clock meets timing on the committed seed and one other, hold too | not met: four seeds of two netlists routed, core_clk at best 58.16 of 85 MHz; the RTL of 9bba8a6 not routed; hold passes with an assumed skew | known issues, items 1 and 2 |
 | Copies kept apart in placement | not met, the floorplanned placement does not legalise | known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error | `make model`, `runs/model-2026-12-21.md` |
 | Planted faults caught by the checks | 4 rows, each caught | `tests/planted.tsv`, `make planted` |
@@ -101,42 +104,48 @@ copies kept apart, has been placed but not yet routed
 | Four-state reset run of the whole image | met | `make fourstate` |
 | Gate-level smoke, 90 % line coverage | met, 97.52 % | `make gate`, `make coverage` |
 | Rates | met, 7 of 7 on c17ef19's RTL | `make rates`, `tests/top/README.md` |
-| Bitstream | packed from the routed seeds 23 and 26, not loaded into a device | `runs/2026-12-22-pnr-fifth.md` |
+| Bitstream | packed from the routed seeds 23 and 26 of ffe2ddd, not loaded into a device | `runs/2026-12-23-pnr-sixth.md` |
 
 Unit sizes out of context are in `runs/2026-12-21-units.md`.
 
 ## Known issues
 
-1. Timing is not met. In the latest run (`runs/2026-12-22-pnr-fifth.md`, router1
-   without timing drive, 81 minutes of routing) seed 23 reaches core_clk 49.79
-   MHz against 85, sram_clk 90.74 against 150, tx_clk 104.85 against 125, and
-   tap rx_clk 99.94 to 138.68 against 125 (five of eight short); its first
-   routing reached 52.85, 99.51 and 113.82 MHz
-   (`runs/2026-12-22-pnr-fourth.md`). Seed 26 of the same netlist routed in 132
-   minutes with core_clk 58.16, sram_clk 82.98, tx_clk 101.25 and three tap
-   clocks short (107.69 to 119.35). Seeds 24, 25 and 27 were stopped unrouted.
-   Routing is 85 to 95 % of every worst path: the core_clk path runs from the
-   shared buffer's reset copy through its ready logic into an ingress reader 52
-   x 62 tiles away, the tx_clk path from one egress port's reset copy into the
-   other port, and several rx_clk paths start at copy 0 of the port's reset.
-   Router2 does not converge at this fill.
+1. Timing is not met. The latest routed netlist, ffe2ddd's
+   (`runs/2026-12-23-pnr-sixth.md`, router1 without timing drive, 104 and 124
+   minutes of routing), reaches core_clk 55.45 and 49.90 MHz against 85,
+   sram_clk 92.39 and 78.27 against 150 and tx_clk 98.56 and 99.82 against 125
+   on seeds 23 and 26, with four of eight tap rx_clk short of 125 MHz on each
+   (101.92 to 124.39). Over the four routed seeds of the fifth and sixth
+   attempts core_clk spans 49.8 to 58.2 MHz, and routing is 85 to 95 % of every
+   worst path. In those netlists synthesis had merged the reset copies of all
+   units of a domain into one flop per copy, so the worst core_clk and tx_clk
+   paths ran from one unit's reset copy into another unit's handshake
+   (`runs/2026-12-22-placement-resets.md`). 57e5638 keeps the copies apart, and
+   9bba8a6 runs the power-up counters on the board reference, which took the
+   placer's tx_clk estimate from 59 to 65 MHz up to 111 to 116 MHz, and shortens
+   the lookup's sram_clk paths (196 to 202 MHz out of context with its reset
+   synchronizer, `runs/2026-12-22-lookup-sram.md`). That RTL has not been
+   routed. Its placer estimates of core_clk stay between 40 and 56 MHz and move
+   about 10 % with the seed alone, so the single hops across the device between
+   the ingress readers, the lookup client, the shared buffer and the merge still
+   need pipeline stages or a floorplan. Router2 does not converge at this fill.
 2. nextpnr computes no hold figure for the ECP5. `scripts/hold_check.py`
    compares the least arrival of every clocked endpoint in the detailed timing
    report with the database hold time plus an assumed 0.3 ns clock skew
-   allowance. On the routed seeds 23 and 26 it passed all 93,268 endpoints with
-   0.107 ns to spare and left 1,769 crossing endpoints unchecked. Out of context
-   one unit fails at a 0.5 ns allowance, so the verdict rests on the assumed
-   skew.
+   allowance. On the routed seeds 23 and 26 of the sixth attempt it passed all
+   93,415 endpoints with 0.107 ns to spare and left 1,765 crossing endpoints
+   unchecked. Out of context one unit fails at a 0.5 ns allowance, so the
+   verdict rests on the assumed skew.
 3. Copies are not kept apart in placement. With the column stripes of
    `pnr/floorplan.py` (now only with `FLOORPLAN=1`) the static placer stays in
    strict legalisation (about 55 minutes before it was stopped), and without
-   them 2,474 slices hold cells of two copies (`scripts/placement_check.py` on
-   seed 23).
-4. The image packs to 74,441 logic cells, 89 % of the device, against the
+   them 2,430 slices hold cells of two copies (`scripts/placement_check.py` on
+   seed 23 of the sixth attempt).
+4. The image packs to 74,465 logic cells, 89 % of the device, against the
    requirements' estimate of 49,700 LUTs. The eight ingress ports (3,288 each
    out of context) and the shared buffer (16,534) are the largest. Voters and
    their mismatch detection cost about 4.3 LUTs per triplicated bit, and the
-   netlist has 3,661 voted bits. About 3,000 cells come from folding the
+   netlist has 3,670 voted bits. About 3,000 cells come from folding the
    synchronous clears of small reset nets into logic, which nextpnr needs
    because the eight flip-flops of a logic tile share one LSR net
    (`runs/2026-12-21-pnr-second.md`); the voted resets of single logic added 453
@@ -164,22 +173,23 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    way to the link RAM are held as SECDED data in plain registers, where the
    architecture counts stamps, lengths and cell pointers as control state.
    Triplicating the template alone measured 19,639 LUTs against 16,663.
-9. The bitstreams of seeds 23 and 26 were packed but not loaded into a device,
-   and the golden image was placed but its routing was stopped. Line coverage
-   (`make coverage`) measured 97.52 % of the 928 coverage points that Verilator
-   places in rtl/, over the smoke and full sets, and the gate-level run (`make
-   gate`) passed power_up and short_frames on the synthesized netlist in 35
-   minutes, both on the RTL of 1a6177d (the coverage run predates the sets
-   top_findings2 and top_upsets). Verilator's points are not every source line.
-   The netlist run uses the project's own models of the block RAM and PLL, which
-   follow Yosys's mapping rather than the silicon. The four-state reset run
-   (`make fourstate`) passes on the RTL of 57e5638 in 11 s.
+9. The bitstreams of seeds 23 and 26 of the sixth attempt were packed but not
+   loaded into a device, and the golden image was last placed in the fifth
+   attempt, where its routing was stopped. Line coverage (`make coverage`)
+   measured 97.52 % of the 928 coverage points that Verilator places in rtl/,
+   over the smoke and full sets, and the gate-level run (`make gate`) passed
+   power_up and short_frames on the synthesized netlist in 35 minutes, both on
+   the RTL of 1a6177d (the coverage run predates the sets top_findings2 and
+   top_upsets). Verilator's points are not every source line. The netlist run
+   uses the project's own models of the block RAM and PLL, which follow Yosys's
+   mapping rather than the silicon. The four-state reset run (`make fourstate`)
+   passes on the RTL of 9bba8a6 in 17 s.
 10. The SRAM clock leaves edge-aligned with the address and data, so hold at the
     SRAM rests on the board (the specification's budget shows -0.8 ns); the
     controller has no idle cycle at a change of bus direction.
 11. Review finding 12: eight longest frames committing together in 16 rounds
     leave in order and none is late (admission_worst), but a descriptor is
-    written up to 6,375.0 ns after its frame's last byte, 102.9 ns beyond the
+    written up to 6,337.8 ns after its frame's last byte, 65.7 ns beyond the
     specification's allowances of 6,272.1 ns, and less than the merge's 10
     cycles before the frame falls due (admission_allowance fails). Findings 15
     and 16 have unit tests only.
@@ -205,3 +215,10 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
     header intake while 64-byte frames arrive at line rate, and the start ring
     holds 14 frames, about 1.2 us of them, so a port can still overflow, which
     the model does not predict. The scenario stays a listed known failure.
+17. reset_copy no longer takes the power-up reset as an asynchronous set: it
+    starts set from configuration and follows its domain's synchronizer. If a
+    clock stops while the PLLs are unlocked, the units behind its reset copies
+    run one cycle outside reset when it returns. The board reference reaches the
+    power-up counters through a global buffer of its own so that PLL 0 keeps its
+    dedicated input route; that route was seen in a small routed test, not in a
+    routed whole image.

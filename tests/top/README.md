@@ -131,7 +131,7 @@ The sets were run twice on top of commit 1c0f77e, with the same results, and onc
 | ecc_buffer | pass | the cut and the whole frame left with an inverted FCS. No scrub pass met either word. ECC_UNCORRECTABLE 2 in the shared buffer and 2 in the monitor egress, 2 frames with an inverted FCS |
 | ecc_egress | pass | both frames left with an inverted FCS, and the quarantined frame's monitor copy left unchanged. ECC_UNCORRECTABLE 1 and 1, one frame with an inverted FCS on each output |
 | admission_worst | pass | 128 frames admitted and sent in order, the SFDs of a round within 7.6 ns, no late release, releases at most 58 counts past due |
-| admission_allowance | known failure | header take at most 902.8 ns after the last byte. Descriptor write at most 6,375.0 ns after the last byte (bar 6,272.1 ns) and 18,671.7 ns after the SFD, 18,789.3 ns with the merge's 10 cycles (bar 18,696 ns) |
+| admission_allowance | known failure | header take at most 905.0 ns after the last byte. Descriptor write at most 6,337.8 ns after the last byte (bar 6,272.1 ns) and 18,634.3 ns after the SFD, 18,752.0 ns with the merge's 10 cycles (bar 18,696 ns) |
 | reset_upset_rx | pass | copies 1 and 2: 96 flips, each resetting its own copy only, with no change at the outputs. Copy 0: 48 flips, the same. Port counters, lookups and ECC counts as the model |
 | reset_upset_erx | pass | 144 flips, each resetting its own copy only. No clock flagged and no frame lost |
 | reset_upset_tx | pass | 144 flips, each resetting its own copy only. No frame cut |
