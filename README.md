@@ -82,9 +82,12 @@ and 26 with the flow of bb58fcb (`runs/2026-12-23-pnr-sixth.md`): core_clk
 55.45 MHz at best against 85, sram_clk 92.39 against 150 and tx_clk 99.82
 against 125, with four of eight tap clocks short of 125 MHz on each seed. The
 best core_clk over every routed seed is 58.16 MHz (`runs/2026-12-22-pnr-fifth.md`).
-Hold passed by the project's check on all four seeds. The later RTL of
-57e5638 and 9bba8a6, which removes the worst paths of those runs, has only
-placement estimates and out-of-context figures (known issues, item 1).
+Hold passed by the project's check on all four seeds. The RTL of 57e5638,
+with the reset copies kept apart, routed on seed 26 at core_clk 57.31 MHz,
+sram_clk 92.10 and tx_clk 85.24, one tap clock short
+(`runs/2026-12-23-pnr-seventh.md`); its tx_clk path is the power-up release
+that 9bba8a6 moves to the board reference. The RTL of 9bba8a6 has only placement
+estimates and out-of-context figures (known issues, item 1).
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -124,8 +127,9 @@ Unit sizes out of context are in `runs/2026-12-21-units.md`.
    9bba8a6 runs the power-up counters on the board reference, which took the
    placer's tx_clk estimate from 59 to 65 MHz up to 111 to 116 MHz, and shortens
    the lookup's sram_clk paths (196 to 202 MHz out of context with its reset
-   synchronizer, `runs/2026-12-22-lookup-sram.md`). That RTL has not been
-   routed. Its placer estimates of core_clk stay between 40 and 56 MHz and move
+   synchronizer, `runs/2026-12-22-lookup-sram.md`). 57e5638 routed on seed 26 at core_clk
+   57.31, sram_clk 92.10 and tx_clk 85.24 MHz (`runs/2026-12-23-pnr-seventh.md`);
+   9bba8a6 has not been routed. Its placer estimates of core_clk stay between 40 and 56 MHz and move
    about 10 % with the seed alone, so the single hops across the device between
    the ingress readers, the lookup client, the shared buffer and the merge still
    need pipeline stages or a floorplan. Router2 does not converge at this fill.
