@@ -156,6 +156,43 @@ holdcheck-bad:
 	    cat $(BUILD)/holdcheck-bad.txt; echo "holdcheck-bad: FAIL: the check failed for another reason"; exit 1; \
 	else tail -2 $(BUILD)/holdcheck-bad.txt; echo "holdcheck-bad: PASS: the check rejected the path between PLL outputs"; fi
 
+# The setup timing must agree with nextpnr on a small routed stand-in, and fail
+# its report with every fmax 5 % high, its report cut short, and its report
+# against an LPF with another frequency.
+SETUP_TEST := $(BUILD)/setup-slack
+
+.PHONY: setup-slack setup-slack-bad
+ci-steps: setup-slack-bad
+
+# a routed run named by RUN, e.g. RUN=build/pnr/seed23
+setup-slack:
+	python3 scripts/setup_slack.py $(RUN)/routed.json $(RUN)/report.json $(RUN)/route.lpf $(SETUP_OPTIONS)
+
+setup-slack-bad:
+	@mkdir -p $(SETUP_TEST)
+	yosys -q -p "synth_ecp5 -top sta_standin -json $(SETUP_TEST)/standin.json" tests/cases/sta_standin.v
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(SETUP_TEST)/standin.json --lpf tests/cases/sta_standin.lpf \
+	    --write $(SETUP_TEST)/routed.json --report $(SETUP_TEST)/report.json --detailed-timing-report -q -l $(SETUP_TEST)/nextpnr.log
+	@python3 scripts/setup_slack.py $(SETUP_TEST)/routed.json $(SETUP_TEST)/report.json tests/cases/sta_standin.lpf \
+	    > $(SETUP_TEST)/good.txt || { cat $(SETUP_TEST)/good.txt; echo "setup-slack-bad: FAIL: the check failed the stand-in"; exit 1; }
+	@tail -1 $(SETUP_TEST)/good.txt
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    [clock.update(achieved=1.05 * clock["achieved"]) for clock in report["fmax"].values()]; \
+	    json.dump(report, open(sys.argv[2], "w"))' $(SETUP_TEST)/report.json $(SETUP_TEST)/fast.json
+	head -c 4096 $(SETUP_TEST)/report.json > $(SETUP_TEST)/short.json
+	sed 's/"clk_a" 125 MHZ/"clk_a" 100 MHZ/' tests/cases/sta_standin.lpf > $(SETUP_TEST)/slow.lpf
+	@for case in "fast.json|tests/cases/sta_standin.lpf|differs from nextpnr's by more than 2 %" \
+	    "short.json|tests/cases/sta_standin.lpf|FAIL: timing report" \
+	    "report.json|$(SETUP_TEST)/slow.lpf|the report was timed at"; do \
+	    report=$${case%%|*}; rest=$${case#*|}; lpf=$${rest%%|*}; reason=$${rest#*|}; \
+	    if python3 scripts/setup_slack.py $(SETUP_TEST)/routed.json $(SETUP_TEST)/$$report $$lpf > $(SETUP_TEST)/bad.txt; then \
+	        echo "setup-slack-bad: FAIL: the check passed $$report with $$lpf"; exit 1; \
+	    elif ! grep -qF "$$reason" $(SETUP_TEST)/bad.txt; then \
+	        cat $(SETUP_TEST)/bad.txt; echo "setup-slack-bad: FAIL: the check failed $$report for another reason"; exit 1; \
+	    else grep -F "$$reason" $(SETUP_TEST)/bad.txt | head -1; \
+	        echo "setup-slack-bad: PASS: the check rejected $$report with $$(basename $$lpf)"; fi; \
+	done
+
 # Stand-in images for the flash checks: a counter, placed and packed like the
 # full-size images. The check must pass them and fail a golden image at the
 # wrong address, an erased golden slot and a jump to the wrong address.

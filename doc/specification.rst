@@ -702,11 +702,16 @@ Timebase distribution
 
 ``timebase`` runs in tx_clk and drives ``timebase_gray[95:0]``, three gray-coded
 copies of the 32-bit count. The core_clk side instantiates ``timebase_sync``,
-which synchronizes each copy with its own two flops, votes the three copies once
-and converts the voted count to binary once. The binary count is loaded into
-three output registers every cycle, and ``count[95:0]`` gives each copy of the
-consumer its own register. An upset in one output register lasts one cycle and
-is outvoted in the consumer. Each ingress port synchronizes the three copies in
+which synchronizes each copy with its own two flops, votes the three copies
+into one register per copy, votes those again and converts the voted count to
+binary once, so the vote and the conversion take a cycle each. The binary count
+is loaded into three output registers every cycle, and ``count[95:0]`` gives
+each copy of the consumer its own register. An upset in one output register
+lasts one cycle and is outvoted in the consumer. ``now`` reaches the merge and
+the register bus through two boundary stages per consumer, so the merge sees
+the count three core_clk cycles after the synchronizer's second flop. That
+delays every release by 35.3 ns and gives the admission stages as much more
+room, so it appears in the latency and not in the release delay derivation. Each ingress port synchronizes the three copies in
 rx_clk with two flops each, votes them once and converts the voted count to
 binary for the stamp.
 

@@ -32,7 +32,7 @@ REGIONS = [
     ("registers", ("registers.", "registers_reset.", "edge_registers_"), [(26, 23, 82, 33)], [(22, 26, 43)], 1),
     ("merge", ("merge.", "merge_reset.", "edge_merge_"), [(50, 35, 72, 69)], [(46, 55, 65)], 1),
     ("buffer", ("buffer.", "buffer_reset.", "edge_buffer_"), [(26, 35, 95, 81)], [(46, 2, 124), (70, 2, 124)], 2),
-    ("timebase", ("timebase.", "timebase_reset.", "core_timebase", "power_on_reset.",
+    ("timebase", ("timebase.", "timebase_reset.", "core_timebase", "edge_timebase_", "power_on_reset.",
                   "core_reset.", "tx_reset.", "sram_reset."), [(26, 83, 61, 93)], [], 2),
     ("cap_fifo", ("egress[1].", "edge_egress1_"), [(62, 83, 95, 93)], [(82, 62, 95)], 2),
 ]

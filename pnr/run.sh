@@ -13,6 +13,8 @@ rm -f "$FLOORPLAN_REGIONS" "$FLOORPLAN_REPORT"
 # FLOORPLAN_LOGIC_FILL to raise the bar). Its placement runs the placer twice.
 floorplan=""
 if [ -n "${FLOORPLAN:-}" ]; then floorplan="--pre-place $root/pnr/floorplan.py"; fi
+# BOUNDS=1 holds each unit inside an overlapping bounding box instead (pnr/bounds.py)
+if [ -n "${BOUNDS:-}" ]; then floorplan="--pre-place $root/pnr/bounds.py"; fi
 device="--85k --package CABGA381 --speed 8"
 
 start=$(date +%s)
@@ -24,11 +26,11 @@ echo "seed $seed: placement exit $status after $(( $(date +%s) - start )) s" | t
 [ $status = 0 ] || exit $status
 
 # The routing stage takes the router and its timing drive from the placed
-# design, not from its own options. At this fill router1 without timing drive
-# clears its rip-ups fastest; the timing report is made after routing either way.
+# design, not from its own options. Reported runs route with timing drive, which
+# at this fill also finished sooner than router1 without it.
 # Timing failures are left to pnr/summary.py, so that a failing run still writes
 # its report.
-python3 "$root/pnr/route_settings.py" "$out/placed.json" "${ROUTER:-router1}" "${ROUTE_TIMING:-0}"
+python3 "$root/pnr/route_settings.py" "$out/placed.json" "${ROUTER:-router1}" "${ROUTE_TIMING:-1}"
 # The clocks of the placed design are the global-buffer nets, which the LPF's
 # FREQUENCY PORT lines do not reach; pnr/route_lpf.py adds them by name.
 python3 "$root/pnr/route_lpf.py" "$root/constr/tap.lpf" "$out/place.log" "$out/route.lpf"

@@ -11,7 +11,7 @@ public_flat_rd -module "tap_top" -var "header_take"
 
 // merge decision, buffer readers, free list and reservations, read by the model cases
 public_flat_rd -module "tap_top" -var "core_clk"
-public_flat_rd -module "tap_top" -var "now"
+public_flat_rd -module "tap_top" -var "now_merge"
 public_flat_rd -module "tap_top" -var "descriptor_valid"
 public_flat_rd -module "tap_top" -var "descriptor_port"
 public_flat_rd -module "tap_top" -var "descriptor_code"

@@ -108,7 +108,7 @@ struct Recorder {
         descriptor_code = find_net(bench, top + "descriptor_code");
         release_valid = find_net(bench, top + "release_valid");
         release_capture = find_net(bench, top + "release_capture");
-        time = find_net(bench, top + "now");
+        time = find_net(bench, top + "now_merge");
         chosen = find_net(bench, top + "merge.port_q");
         verdict = find_net(bench, top + "merge.verdict_q");
         led.push_back({bench.now(), (bench.top->led >> 3) & 1});

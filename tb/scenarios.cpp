@@ -1061,7 +1061,7 @@ struct Design {
     void find(Bench& bench) {
         const std::string top = "TOP.tap_top.", merge = top + "merge.", buffer = top + "buffer.";
         core_clk = get(bench, top + "core_clk");
-        now = get(bench, top + "now");
+        now = get(bench, top + "now_merge");
         descriptor_valid = get(bench, top + "descriptor_valid");
         descriptor_port = get(bench, top + "descriptor_port");
         descriptor_code = get(bench, top + "descriptor_code");

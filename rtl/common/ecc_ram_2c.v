@@ -119,13 +119,19 @@ module ecc_ram_2c #(
         end
     endgenerate
 
+    // the events take one cycle more than the data, to keep the flags off the decoder's path
+    reg event_decode, event_single, event_double;
+
     always @(posedge read_clk) begin
         user_stage1 <= read_enable && !read_rst_voted;
         read_valid <= user_decode;
         read_code <= fixed;
         read_uncorrectable <= |double;
-        corrected_event <= (user_decode || scrub_decode) && (|single) && !(|double);
-        uncorrectable_event <= (user_decode || scrub_decode) && (|double);
+        event_decode <= user_decode || scrub_decode;
+        event_single <= |single;
+        event_double <= |double;
+        corrected_event <= event_decode && event_single && !event_double;
+        uncorrectable_event <= event_decode && event_double;
     end
 
     generate

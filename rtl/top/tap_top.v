@@ -111,6 +111,13 @@ module tap_top #(
     reset_copy core_timebase_reset (.clk(core_clk), .rst_in(core_rst_por), .rst(core_timebase_rst_por));
     timebase_sync core_timebase (.clk(core_clk), .rst_por(core_timebase_rst_por), .timebase_gray(timebase_gray), .count(now));
 
+    // now to the merge and the register bus, two stages each, per copy
+    wire [95:0] now_merge_cross, now_registers_cross, now_merge, now_registers;
+    boundary_stage #(.W(96)) edge_timebase_merge (.clk(core_clk), .d(now), .q(now_merge_cross));
+    boundary_stage #(.W(96)) edge_merge_now (.clk(core_clk), .d(now_merge_cross), .q(now_merge));
+    boundary_stage #(.W(96)) edge_timebase_registers (.clk(core_clk), .d(now), .q(now_registers_cross));
+    boundary_stage #(.W(96)) edge_registers_now (.clk(core_clk), .d(now_registers_cross), .q(now_registers));
+
     // ingress ports
     wire [7:0]    header_valid, header_take;
     wire [1727:0] header_code;
@@ -369,7 +376,7 @@ module tap_top #(
     );
 
     ordered_merge merge (
-        .core_clk(core_clk), .core_rst(merge_rst), .now(now), .cfg_release_delay(merge_release_delay),
+        .core_clk(core_clk), .core_rst(merge_rst), .now(now_merge), .cfg_release_delay(merge_release_delay),
         .flush(flush_merge),
         .descriptor_valid(descriptor_seen[75]), .descriptor_port(descriptor_seen[74:72]),
         .descriptor_code(descriptor_seen[71:0]),
@@ -488,7 +495,7 @@ module tap_top #(
         .cfg_queue_reserve(cfg_queue_reserve), .cfg_default_action(cfg_default_action),
         .cfg_error_action(cfg_error_action), .cfg_trunc_length(cfg_trunc_length),
         .reset_request(reset_request),
-        .now(now), .timebase_load_toggle(timebase_load_toggle), .timebase_load_value(timebase_load_value),
+        .now(now_registers), .timebase_load_toggle(timebase_load_toggle), .timebase_load_value(timebase_load_value),
         .host_valid(host_valid), .host_write(host_write), .host_index(host_index), .host_data(host_data),
         .host_ready(host_ready), .host_done(host_done), .host_read_data(host_read_data),
         .host_read_error(host_read_error),

@@ -31,8 +31,60 @@ these arcs of 308,344 still to route (router1's count of remaining arcs):
 | 31 | without timing drive | 50,589 | 7,438 |
 
 At the rate of the last half hour (about 500 arcs a minute on seed 23) the
-first seed needed more than another hour. The landing stops the runs, so they
-give no routed figures.
+first seed needed more than another hour. The landing stopped the work but not
+the runs: seed 23 finished routing after 13,396 s (3 h 43 min), while seeds 26,
+25 and 31 still had 20,289, 39,339 and 12,617 arcs in router1's queue after
+about 5 h and were ended by the next session.
+
+## Routed seed 23
+
+| Clock | Routed (MHz) | Placer estimate (MHz) | Best before (MHz) | Target (MHz) | Verdict |
+|---|---|---|---|---|---|
+| core_clk | 66.48 | 46.56 | 58.16 | 85 | fail |
+| sram_clk | 174.89 | 133.32 | 92.39 | 150 | pass |
+| tx_clk | 113.93 | 101.33 | 113.82 | 125 | fail |
+| tap rx_clk 0 to 7 | 149.57, 146.80, 129.28, 148.32, 119.30, 148.28, 136.97, 135.72 | | | 125 | port 4 fails |
+| monitor and capture receive | 230.31, 157.68 | | | 125 | pass |
+
+Timing-driven routing took the placer's estimates up by 10 to 40 MHz, and this
+is the first netlist with sram_clk met on a routed seed. Hold passed with the
+assumed allowance (`scripts/hold_check.py --skew 0.30 --pll tx_clk,sram_core_clk
+--phase-error 0.50`): 95,781 endpoints, worst slack 0.042 ns on the I/O registers
+and 0.107 ns in the fabric, 1,741 crossing endpoints not checked. The bitstream
+packed (2,282,379 bytes). The placement check fails as placed (5,596 shared
+slices).
+
+`scripts/setup_slack.py`, written after this run because nextpnr names only the
+worst path of each clock, timed every endpoint of the routed design and agrees
+with nextpnr's figure for all 14 clocks:
+
+```
+clock            target MHz worst slack ns  fmax MHz nextpnr MHz  diff % endpoints  failing     TNS ns
+core_clk              85.01         -3.280     66.48       66.48    0.00     64273     1487   -917.458
+tap_rxc[4]           125.00         -0.382    119.30      119.30    0.00      2772       32     -6.120
+tx_clk               125.00         -0.777    113.93      113.93    0.00      4765        7     -2.201
+```
+
+| core_clk failures by unit | Endpoints | Worst slack (ns) |
+|---|---|---|
+| core_timebase | 43 | -3.280 |
+| ingress readers, tap ports 0 to 3 | 1,164 | -2.989 |
+| ingress readers, tap ports 4 to 7 | 12 | -1.046 |
+| ordered merge (status, last released, order, clamp, verdict, queue) | 220 | -1.507 |
+| buffer copy engine and data RAM | 45 | -1.168 |
+| lookup client | 3 | -0.260 |
+
+The worst core_clk path is the core_clk copy of the timebase: the voted gray
+count and its conversion to binary (10 LUTs) feed copies of `now` that the
+placer drew 46 x 47 tiles apart, towards the merge and the register bus. The
+readers of tap ports 0 to 2 follow: their triplicated data state drives the
+clock enable and clear of the 288-bit beat assembly registers, which the placer
+spread 109 to 165 tiles (width plus height) towards the buffer's beat
+multiplexer. The tx_clk failures are the egress FIFO's error flags after its
+decoder (12 cells), and tap port 4's are its FCS register's clear from the
+received byte, whose register was placed 80 rows from the port.
+
+![Placement of seed 23, routed](2026-12-23-pnr-eighth-seed23.png)
 
 Against 9bba8a6's placement estimates (core_clk 45.33 and 45.52, sram_clk 79.85
 and 66.13, tx_clk 116.81 and 110.19 MHz on seeds 23 and 26) core_clk moved by
@@ -78,12 +130,11 @@ placement_check: FAIL: 52287 copy cells (17208 flip-flops, 34773 LUT cells, 306 
 placement_check: FAIL: 52287 copy cells (17208 flip-flops, 34773 LUT cells, 306 RAM write ports; 2142 of them distributed RAM) in 22715 slices, 5468 slices shared, 0 cells outside their stripes
 ```
 
-for seeds 23 and 26. No seed has a routed report, so the hold check did not
-run. The placement of seed 23 is
+for seeds 23 and 26. The routed seed 23 gives the same count. The placement of seed 23 is
 `runs/2026-12-23-pnr-eighth-seed23.png`.
 
 ## Not run
 
-No bitstream was packed and no golden image was built from this netlist. The
+Seeds 26, 25 and 31 did not finish routing. No golden image was built from this netlist. The
 RTL after af3c098 (bus turnaround, uncorrectable-word memory, key record sweep)
 was synthesized and packed but not placed.
