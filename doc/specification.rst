@@ -563,7 +563,11 @@ is 14.
 
 Every control signal between two core_clk units crosses two registers, one in
 each unit's region, so the ticket, the copy command, a beat's valid and take and
-the descriptor each take 2 cycles more than inside one unit. The ingress reader
+the descriptor each take 2 cycles more than inside one unit. A beat's words and
+its last and uncorrectable flags cross through two registers beside its valid,
+so the buffer sees the reader's output pair as it was two cycles before. These
+stages take no enable and no clear, because the reader holds its output
+register until it sees the take. The ingress reader
 hides the crossings of the copy. It reads the first two beats of its oldest
 waiting frame as soon as that frame's header is taken and offers the first one,
 and the buffer grants a port only once its command has left, so the first beat

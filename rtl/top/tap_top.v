@@ -125,13 +125,15 @@ module tap_top #(
     wire [47:0]   copy_beats;
     wire [7:0]    beat_valid, beat_last, beat_uncorrectable, beat_ready;
     wire [2303:0] beat_code;
+    wire [7:0]    beat_last_send, beat_uncorrectable_send;
+    wire [2303:0] beat_code_send;
+    wire [2319:0] beat_cross;
     wire          flush;
     wire [63:0]   ingress_events;
     wire [14:0]   unit_voter_error, unit_ecc_corrected, unit_ecc_uncorrectable;
 
-    // Port boundaries. Every control signal between the buffer and a tap port
-    // crosses two stages, one in each unit's region, and the wide beat words
-    // cross unregistered from the reader's output register, which holds them.
+    // Port boundaries. Every signal between the buffer and a tap port crosses two
+    // stages, one in each unit's region, the beat words beside their valid.
     // The buffer's copy handshake becomes a command pulse, sent when the buffer
     // sees the reader ready, because a ready that arrives two cycles late cannot
     // also be tested by the reader. Index n of each bus is port n.
@@ -160,14 +162,22 @@ module tap_top #(
                 .core_clk(core_clk), .core_rst_por(port_rst_por), .core_rst(port_rst),
                 .header_valid(header_valid[n]), .header_code(header_code[216*n +: 216]), .header_take(header_take[n]),
                 .copy_valid(to_tap[9*n + 7]), .copy_beats(to_tap[9*n + 1 +: 6]), .copy_ready(copy_ready[n]),
-                .beat_valid(beat_valid[n]), .beat_code(beat_code[288*n +: 288]), .beat_last(beat_last[n]),
-                .beat_uncorrectable(beat_uncorrectable[n]), .beat_ready(to_tap[9*n]),
+                .beat_valid(beat_valid[n]), .beat_code(beat_code_send[288*n +: 288]), .beat_last(beat_last_send[n]),
+                .beat_uncorrectable(beat_uncorrectable_send[n]), .beat_ready(to_tap[9*n]),
                 .flush(to_tap[9*n + 8]),
                 .events(ingress_events[8*n +: 8]),
                 .voter_error(tap_voter_error[n]),
                 .ecc_corrected(tap_ecc_corrected[n]),
                 .ecc_uncorrectable(tap_ecc_uncorrectable[n])
             );
+
+            // The beat words and their flags cross through the same two stages as the
+            // beat's valid, so the buffer sees the reader's output as it was two cycles
+            // before. These stages take no enable and no clear, so they can sit anywhere
+            // along the route.
+            boundary_stage #(.W(290)) edge_tap_beat (.clk(core_clk),
+                .d({beat_last_send[n], beat_uncorrectable_send[n], beat_code_send[288*n +: 288]}),
+                .q(beat_cross[290*n +: 290]));
 
             // buffer side: the command leaves when the buffer moves on, that is when
             // it offers a command and sees the reader ready
@@ -182,6 +192,13 @@ module tap_top #(
                                                    tap_ecc_uncorrectable[n]};
             assign {ingress_events_seen[8*n +: 8], unit_voter_error[n], unit_ecc_corrected[n],
                     unit_ecc_uncorrectable[n]} = port_events[11*n +: 11];
+        end
+    endgenerate
+
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : edge_buffer_beats
+            boundary_stage #(.W(290)) beat (.clk(core_clk), .d(beat_cross[290*n +: 290]),
+                .q({beat_last[n], beat_uncorrectable[n], beat_code[288*n +: 288]}));
         end
     endgenerate
 
