@@ -283,6 +283,9 @@ pnr: synth
 placement: pnr
 	@status=0; for s in $(SEEDS); do \
 	    python3 scripts/hold_check.py $(BUILD)/pnr/seed$$s/report.json $(HOLD_ALLOWANCE) || status=1; \
+	    python3 scripts/setup_slack.py $(BUILD)/pnr/seed$$s/routed.json $(BUILD)/pnr/seed$$s/report.json \
+	        $(BUILD)/pnr/seed$$s/route.lpf > $(BUILD)/pnr/seed$$s/setup_slack.txt || status=1; \
+	    head -20 $(BUILD)/pnr/seed$$s/setup_slack.txt; \
 	    regions=$(BUILD)/pnr/seed$$s/regions.json; \
 	    python3 scripts/placement_check.py $(BUILD)/pnr/seed$$s/routed.json $$([ -f $$regions ] && echo --regions $$regions) || status=1; \
 	    python3 scripts/placement_png.py $(BUILD)/pnr/seed$$s/placement.json $(BUILD)/pnr/seed$$s/placement.png $$([ -f $$regions ] && echo --regions $$regions) || status=1; \

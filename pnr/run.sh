@@ -13,14 +13,15 @@ rm -f "$FLOORPLAN_REGIONS" "$FLOORPLAN_REPORT"
 # FLOORPLAN_LOGIC_FILL to raise the bar). Its placement runs the placer twice.
 floorplan=""
 if [ -n "${FLOORPLAN:-}" ]; then floorplan="--pre-place $root/pnr/floorplan.py"; fi
-# BOUNDS=1 holds each unit inside an overlapping bounding box instead (pnr/bounds.py)
+# BOUNDS=1 holds each unit inside an overlapping bounding box instead (pnr/bounds.py);
+# PLACER names another placer than the static one
 if [ -n "${BOUNDS:-}" ]; then floorplan="--pre-place $root/pnr/bounds.py"; fi
 device="--85k --package CABGA381 --speed 8"
 
 start=$(date +%s)
 status=0
 nextpnr-ecp5 $device --json "$netlist" --lpf "$root/constr/tap.lpf" --seed "$seed" \
-    --placer static $floorplan --timing-allow-fail ${PLACE_OPTIONS:-} \
+    --placer "${PLACER:-static}" $floorplan --timing-allow-fail ${PLACE_OPTIONS:-} \
     --no-route --write "$out/placed.json" -l "$out/place.log" > "$out/place.out" 2>&1 || status=$?
 echo "seed $seed: placement exit $status after $(( $(date +%s) - start )) s" | tee "$out/status.txt"
 [ $status = 0 ] || exit $status
