@@ -143,11 +143,10 @@ First review
        making 85 MHz as 125 x 17 / 25.
      - Sixteen rounds of eight longest frames with their SFDs within one
        rx_clk period, at the default delay. No frame was late and every frame
-       left in order (admission_worst). The descriptor came up to 6,341.9 ns
-       after the last byte, 69.8 ns beyond the specification's allowances, and
-       less than 10 merge cycles before the frame fell due
-       (admission_allowance, a known failure).
-     - failing
+       left in order (admission_worst). Every stage of every frame stayed
+       within its allowance, and a descriptor reached a choice of the merge at
+       most 18,722.0 ns after its SFD, against 18,968 ns (admission_allowance).
+     - passing
 
 Second review
 -------------

@@ -38,7 +38,7 @@ Quantity                                    Design          Message model    Pip
 Stamp range                                 2^32            8                16
 Eligibility limit (half range)              2^31            4                8
 Clamp distance                              2^30            2                4
-Release delay                               2,337           1                1
+Release delay                               2,373           1                1
 Oldest age in the merge path                see below       2                4
 Timebase steps per core cycle               1.47            any              0 or 1
 Quarantine count modulus                    2^13            16               16

@@ -511,21 +511,26 @@ and the RTL must stay within it.
    * - Reception from the SFD to the last FCS byte, 1,536 bytes at 125 MHz - 100 ppm
      - 1,536 byte times
      - 12,289.2
-   * - FCS check, key hash over the 54 key bytes, header words and commit
-     - 64 rx_clk cycles
-     - 512.0
+   * - Input capture of the end of frame (the idle byte after the FCS, the two
+       stages of IDDRX1F and the byte register, 4 cycles), frame checks (1), key
+       hash over the 54 key bytes, header words and commit (61)
+     - 66 rx_clk cycles
+     - 528.1
    * - Commit count into core_clk
      - 3 core_clk cycles
      - 35.3
    * - Start ring and header read
      - 8 core_clk cycles
      - 94.1
-   * - Lookup: header take, request crossing, eight lookups of 8 words, one host
-       and one scrub word pair ahead (68 sram_clk cycles), the deselected cycles
-       of the bus turnarounds around those two writes (8), request fetch, SRAM
-       pipeline (10), answer crossing, completion
-     - 92 sram_clk and 12 core_clk cycles
-     - 754.5
+   * - Lookup: header choice (3 core_clk cycles), take and the two request words
+       (2), request crossing and fetch to the first lookup read (13 sram_clk
+       cycles, with the synchronizer and pair phases), one host and one scrub
+       word pair ahead (4), the deselected cycles of the bus turnarounds around
+       those two writes (8), eight lookups of 8 words (64), SRAM pipeline to the
+       answer write (11), answer crossing, completion and ticket refill behind
+       the seven completions ahead (18 core_clk cycles)
+     - 100 sram_clk and 23 core_clk cycles
+     - 937.3
    * - Admission: ticket into the buffer (2 boundary stages), wait for the
        port's turn in the ticket scan (up to 16 cycles), five register stages to
        the decision, copy command
@@ -533,9 +538,10 @@ and the RTL must stay within it.
      - 270.6
    * - Copy: first beat taken within 10 cycles of the command (the reader
        offers it ahead, so the port's beat slot is the wait, up to 9 cycles after
-       the command), then 47 beats with one beat per port every 8 cycles
-     - 386 core_clk cycles
-     - 4,541.2
+       the command), then 47 beats with one beat per port every 8 cycles, and one
+       beat slot lost to the free list (8)
+     - 394 core_clk cycles
+     - 4,635.3
    * - Descriptor write, 3 cycles after the last beat, 2 boundary stages to the
        merge, and merge queue to a choice at C0 (10 cycles)
      - 15 core_clk cycles
@@ -545,21 +551,41 @@ and the RTL must stay within it.
      - 16.0
    * - Total
      -
-     - 18,689.4
+     - 18,982.4
 
-The total is 2,336.2 counts of 8 ns. The default RELEASE_DELAY, the register's
-reset value, is 2,337 (18.696 us), the next whole count above the total. It is
-also kept because the admission_worst scenario of the top-level testbench measures
-more than the allowances add up to (see the known failure admission_allowance),
-a descriptor arriving at the merge up to 18,623.0 ns after its SFD, 18,740.7 ns
-with the merge's 10 cycles, so the measured admission does not stay within the
-stages. The copy stage dominates after reception. The copy engine gives each
-port one beat slot in every 8 cycles, so a 48-beat frame takes 384 core cycles
-from its first beat whatever the load, which is also the time that eight longest
-frames take together at one beat per cycle. The admission, copy and descriptor
-figures are those of the RTL. The merge's 10 cycles from the descriptor's
-arrival to a choice are the worst case of the merge unit testbench, whose limit
-is 14.
+The total is 2,372.8 counts of 8 ns. The default RELEASE_DELAY, the register's
+reset value, is 2,373 (18.984 us), the next whole count above the total. The
+receive clock is taken at its slowest, 125 MHz - 100 ppm, in both receive rows.
+The copy stage dominates after reception. The cycle counts are those of the
+RTL. The merge's 10 cycles from the descriptor's arrival to a choice are the
+worst case of the merge unit testbench, whose limit is 14.
+
+The eighth lookup waits for the seven ahead of it in the SRAM and again in the
+completion. A completion takes 4 core cycles, or 5 when a ticket refill holds
+the ticket RAM's read port in its first cycle, while the answers come 8 sram_clk
+cycles (4.5 core cycles) apart, so the eighth completion can start up to 4
+cycles after its answer has crossed. The testbench measured 13.6 to 16.6 core
+cycles from an answer write to its ticket.
+
+The copy engine gives each port one beat slot in every 8 cycles, so the 48 beats
+of a longest frame take 376 core cycles from the first to the last when no slot
+is lost. A beat that starts a cell is granted only while the free list holds at
+least two prefetched cells. The prefetch queue takes at most four cells in five
+cycles from the pointer RAM, so when eight frames start together more than four
+ports can need a cell in consecutive cycles. A port that finds too few cells
+loses its slot and takes the beat 8 cycles later, and its later cells then fall
+in the other half of the rotation. The allowance holds one lost slot per frame.
+That bound is measured and not proven. The admission_worst scenario of the
+top-level testbench never lost more than one slot in a frame, in 512 frames on
+four seeds.
+
+The admission_allowance scenario holds every stage of the 128 frames of
+admission_worst to its allowance, and the descriptor at a choice of the merge to
+RELEASE_DELAY less the timebase uncertainty. Over seeds 5, 21, 22 and 31 the FCS
+check to the commit took 66 rx_clk cycles, the lookup at most 835.3 ns, the
+admission 23 core cycles and the copy at most 392, and a descriptor reached a
+choice of the merge at most 18,722.0 ns after its SFD. Those runs have no host
+write, scrub write-back or bus turnaround ahead of the lookups.
 
 Every control signal between two core_clk units crosses two registers, one in
 each unit's region, so the ticket, the copy command, a beat's valid and take and
@@ -571,7 +597,8 @@ register until it sees the take. The ingress reader
 hides the crossings of the copy. It reads the first two beats of its oldest
 waiting frame as soon as that frame's header is taken and offers the first one,
 and the buffer grants a port only once its command has left, so the first beat
-is taken at the port's first slot after the command. The command cannot leave
+is taken at the port's first slot after the command, or a slot later when the
+free list is short. The command cannot leave
 before the lookup has answered, which takes far longer than the eight reads, and
 for the longest frame the port's previous frame was copied well before (it
 committed at least 12.4 us earlier), so the beat is always offered in time.
@@ -613,10 +640,10 @@ each quarter.
 =========  ===========  =====================  ======================  =========  =====
 Quarter    now          last_released          now - last_released     Age        Late
 =========  ===========  =====================  ======================  =========  =====
-0          0x0000_1000  0xC000_1000            0x4000_0000             2,337      no
-1          0x4000_1000  0x0000_1000            0x4000_0000             2,337      no
-2          0x8000_1000  0x4000_1000            0x4000_0000             2,337      no
-3          0xC000_1000  0x8000_1000            0x4000_0000             2,337      no
+0          0x0000_1000  0xC000_1000            0x4000_0000             2,373      no
+1          0x4000_1000  0x0000_1000            0x4000_0000             2,373      no
+2          0x8000_1000  0x4000_1000            0x4000_0000             2,373      no
+3          0xC000_1000  0x8000_1000            0x4000_0000             2,373      no
 =========  ===========  =====================  ======================  =========  =====
 
 Admission
@@ -655,21 +682,21 @@ quarantined flow that starts on every port at once while mirrored traffic keeps
 the buffer and the monitor queue at their thresholds, because none of those
 frames can leave before one release delay has passed.
 
-A port delivers the most cells in a window of D = 18,696 ns with 65-byte frames,
-which take two cells and 85 byte times (680 ns) each. That is
-floor(18,696 / 680) + 1 = 28 frames and 56 cells, and eight ports give 448 cells.
-A search over every length from 64 to 1,536 bytes finds no worse case (66-byte
-frames give the same 56 cells, and frames of 67 to 69 and of 1,089 to 1,148
-bytes come next with 54). A port delivers the most frames with 64-byte frames
-(672 ns), floor(18,696 / 672) + 1 = 28, and eight ports give 224 monitor
-entries. The defaults are CELL_RESERVE = 448 and QUEUE_RESERVE = 224.
+A port delivers the most cells in a window of D = 18,984 ns with frames of 1,153
+to 1,166 bytes, which take 19 cells and 1,173 to 1,186 byte times (9,384 to
+9,488 ns) each. That is floor(18,984 / 9,384) + 1 = 3 frames and 57 cells, and
+eight ports give 456 cells. A search over every length from 64 to 1,536 bytes
+finds no worse case (frames of 65 to 67 bytes come next with 56 cells, 28 frames
+of two cells). A port delivers the most frames with 64-byte frames (672 ns),
+floor(18,984 / 672) + 1 = 29, and eight ports give 232 monitor entries. The
+defaults are CELL_RESERVE = 456 and QUEUE_RESERVE = 232.
 The reserves scale with the release delay and must be rederived with it.
 
 After such a burst, quarantined frames keep being admitted as long as they take
 cells and monitor entries no faster than the monitor port returns them. Beyond
 that the guarantee does not hold. A quarantined flow of 65-byte frames at line
 rate (2.94 M cells/s) behind a monitor backlog of 64-byte mirrored frames, which
-return 1.49 M cells/s, spends the 448 reserved cells in 448 / 1.45 M/s = 0.31 ms
+return 1.49 M cells/s, spends the 456 reserved cells in 456 / 1.45 M/s = 0.31 ms
 and then loses about half of its frames as congestion drops.
 
 Unit interfaces
@@ -1945,16 +1972,16 @@ released one decision earlier.
 =========================================================  ==========
 Part                                                       ns
 =========================================================  ==========
-Release delay, 2,337 counts                                18,696.0
+Release delay, 2,373 counts                                18,984.0
 Timebase lag, merge and release crossing, 13 core cycles   152.9
 Frame ahead into the egress FIFO, 102 core cycles          1,200.0
 Egress commit crossing and transmit start, 8 tx cycles     64.0
 Frame ahead with preamble and gap, 1,556 bytes             12,448.0
 Own preamble and frame, 1,544 bytes                        12,352.0
-Total                                                      44,912.9
+Total                                                      45,200.9
 =========================================================  ==========
 
-The total is 44.9 us against the 50 us bound, a margin of 5.1 us. The release
+The total is 45.2 us against the 50 us bound, a margin of 4.8 us. The release
 crosses 2 boundary stages from the merge into the buffer's output queues. The
 frame's own copy into the egress FIFO overlaps the transmission ahead. The later
 802.1Q tag adds 4 bytes to both frames, 64 ns in all.
@@ -1983,8 +2010,8 @@ Depths
        copy
    * - Merge queue, per port
      - 128 entries
-     - 28 entries
-     - 64-byte frames arriving in one release delay, floor(18,696 / 672) + 1
+     - 29 entries
+     - 64-byte frames arriving in one release delay, floor(18,984 / 672) + 1
    * - Egress FIFO, per port
      - 512 words
      - 198 words

@@ -2,6 +2,7 @@
 
 #include "cuckoo.h"
 #include "frames.h"
+#include "release_delay.h"
 
 #include <array>
 #include <cstdint>
@@ -20,7 +21,7 @@ struct Config {
     int default_action = 2;
     int error_action = 3;
     std::array<int, 12> trunc_length{};
-    uint32_t release_delay = 2337;
+    uint32_t release_delay = release::default_delay;
 
     Config() { trunc_length.fill(128); }
 };

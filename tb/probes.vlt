@@ -93,3 +93,11 @@ public_flat_rw -module "power_on_reset" -var "count"
 // no fault hook is registered
 public_flat_rw -module "ingress_key" -var "key_mem"
 public_flat_rd -module "regbus_stats" -var "slot_q"
+
+// stage boundaries timed by admission_worst
+public_flat_rd -module "tap_top" -var "ticket_valid"
+public_flat_rd -module "tap_top" -var "copy_command"
+public_flat_rd -module "tap_top" -var "beat_valid_seen"
+public_flat_rd -module "tap_top" -var "beat_ready"
+public_flat_rd -module "tap_top" -var "beat_last"
+public_flat_rd -module "ingress_port" -var "commit_gray"

@@ -733,8 +733,8 @@ void silent_port(Bench& bench) {
 
 }
 
-// The bursts stay below the admission thresholds of 1,824 monitor entries and
-// 2,112 cells while the monitor drains them.
+// The bursts stay below the admission thresholds of 1,816 monitor entries and
+// 2,104 cells while the monitor drains them.
 std::vector<Scenario> rate_scenarios() {
     return {
         {"line_rate_64", false, [](Bench& bench) { line_rate(bench, 64, 200); }},

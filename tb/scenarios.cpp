@@ -615,7 +615,7 @@ void late_discard(Bench& bench) {
     bench.finish_checks();
     bench.close_window(window, bench.now());
 
-    config.release_delay = 2337;
+    config.release_delay = release::default_delay;
     bench.set_config(config);
     Allow allow;
     allow.losses = true;
@@ -2663,11 +2663,23 @@ void ecc_egress(Bench& bench) {
 
 // Eight longest frames whose SFDs fall within one rx_clk period commit in the
 // same cycles and compete for the lookup and the copy engine, at the default
-// release delay. The stage times go to admission_allowance, which runs next.
+// release delay. The stage times of every frame go to admission_allowance,
+// which runs next.
+enum AdmissionStage { stage_fcs, stage_header, stage_lookup, stage_admission, stage_copy, stage_descriptor, stages };
+
+const char* const stage_names[stages] = {"FCS check to commit", "commit to header valid", "lookup", "admission", "copy",
+                                         "descriptor write"};
+
+struct StageTimes {
+    int port = -1, round = -1;
+    std::array<double, stages> ns{};
+    double fcs_cycles = 0;  // in the port's own rx_clk cycles
+    double after_reception = 0, from_sfd = 0;
+};
+
 struct AdmissionFigures {
     bool measured = false;
-    double take_max = 0.0, descriptor_max = 0.0, copy_max = 0.0;
-    int worst_port = -1, worst_round = -1;
+    std::vector<StageTimes> frames;
 };
 AdmissionFigures admission_figures;
 
@@ -2677,7 +2689,8 @@ void admission_worst(Bench& bench) {
     CaseScope scope{bench, d};
     Checkpoint start = checkpoint(bench);
     uint32_t delay = bench.config.release_delay;
-    expect(bench, "default_delay", delay == 2337, "RELEASE_DELAY %u, the default is 2337", delay);
+    expect(bench, "default_delay", delay == release::default_delay, "RELEASE_DELAY %u, the default is %u", delay,
+           release::default_delay);
 
     const int rounds = 16;
     const uint64_t period = 110 * us;
@@ -2700,20 +2713,59 @@ void admission_worst(Bench& bench) {
         };
     }
 
-    // header takes and descriptor writes, each port's in its frame order
+    // stage boundaries of every port: the commit count steps in rx_clk, then the
+    // header, the ticket, the copy command and the last beat taken, at core_clk edges
+    size_t missing = d.missing.size();
+    std::array<Signal, taps> commit_count;
+    for (int n = 0; n < taps; n++)
+        commit_count[size_t(n)] = d.get(bench, "TOP.tap_top.tap[" + std::to_string(n) + "].port.commit_gray");
+    Signal header_valid = d.get(bench, "TOP.tap_top.header_valid");
+    Signal ticket_valid = d.get(bench, "TOP.tap_top.ticket_valid");
+    Signal command = d.get(bench, "TOP.tap_top.copy_command");
+    Signal beat_valid = d.get(bench, "TOP.tap_top.beat_valid_seen");
+    Signal beat_ready = d.get(bench, "TOP.tap_top.beat_ready");
+    Signal beat_last = d.get(bench, "TOP.tap_top.beat_last");
+    for (size_t i = missing; i < d.missing.size(); i++)
+        fail(bench, "no probe %s", d.missing[i].c_str());
+
+    enum { commit_event, header_event, ticket_event, command_event, last_beat_event, events };
+    std::array<std::array<std::vector<uint64_t>, events>, taps> seen;
+    std::array<uint64_t, taps> last_count{};
+    for (int n = 0; n < taps; n++)
+        last_count[size_t(n)] = commit_count[size_t(n)].bits(0, 15);
+    uint32_t headers_before = uint32_t(header_valid.bits(0, 8)), tickets_before = uint32_t(ticket_valid.bits(0, 8));
+
     Trace trace;
     std::vector<uint64_t> written;
-    std::array<std::vector<uint64_t>, taps> takes;
-    if (!bench.have_probe("TOP.tap_top.header_take"))
-        fail(bench, "no probe TOP.tap_top.header_take");
     clocked(bench, d, trace, [&] {
         while (written.size() < trace.descriptors.size())
             written.push_back(bench.now());
-        uint32_t take = bench.probe("TOP.tap_top.header_take");
-        for (int n = 0; n < taps; n++)
-            if ((take >> n) & 1)
-                takes[size_t(n)].push_back(bench.now());
+        uint32_t headers = uint32_t(header_valid.bits(0, 8)), tickets = uint32_t(ticket_valid.bits(0, 8));
+        uint32_t commands = uint32_t(command.bits(0, 8));
+        uint32_t last_beats = uint32_t(beat_valid.bits(0, 8) & beat_ready.bits(0, 8) & beat_last.bits(0, 8));
+        for (int n = 0; n < taps; n++) {
+            auto& port = seen[size_t(n)];
+            if ((headers >> n & 1) && !(headers_before >> n & 1))
+                port[header_event].push_back(bench.now());
+            if ((tickets >> n & 1) && !(tickets_before >> n & 1))
+                port[ticket_event].push_back(bench.now());
+            if (commands >> n & 1)
+                port[command_event].push_back(bench.now());
+            if (last_beats >> n & 1)
+                port[last_beat_event].push_back(bench.now());
+        }
+        headers_before = headers, tickets_before = tickets;
     });
+    auto on_core = bench.watcher;
+    bench.watcher = [&] {
+        on_core();
+        for (int n = 0; n < taps; n++) {
+            uint64_t count = commit_count[size_t(n)].bits(0, 15);
+            if (count != last_count[size_t(n)])
+                seen[size_t(n)][commit_event].push_back(bench.now());
+            last_count[size_t(n)] = count;
+        }
+    };
     settle(bench);
     bench.watcher = nullptr;
 
@@ -2727,21 +2779,36 @@ void admission_worst(Bench& bench) {
         spread = std::max(spread, high - low);
     }
 
+    // each port's events and descriptors in its frame order
     AdmissionFigures figures;
     std::array<size_t, taps> described{};
     for (size_t i = 0; i < trace.descriptors.size() && i < written.size(); i++) {
         int port = trace.descriptors[i].port;
         size_t round = described[size_t(port)]++;
-        if (round >= frames.size() || round >= takes[size_t(port)].size())
+        const auto& times = seen[size_t(port)];
+        bool complete = round < frames.size();
+        for (const auto& list : times)
+            complete = complete && round < list.size();
+        if (!complete)
             continue;
         const Sent& frame = *frames[round][size_t(port)];
-        double copy = (double(written[i]) - double(frame.end_ps)) * 1e-3;
-        figures.descriptor_max = std::max(figures.descriptor_max, (double(written[i]) - double(frame.sfd_ps)) * 1e-3);
-        figures.take_max = std::max(figures.take_max, (double(takes[size_t(port)][round]) - double(frame.end_ps)) * 1e-3);
-        if (copy > figures.copy_max)
-            figures.copy_max = copy, figures.worst_port = port, figures.worst_round = int(round);
+        double byte_ps = double(frame.end_ps - frame.sfd_ps) / double(frame.bytes.size() + 1);
+        double last_byte = double(frame.end_ps) - byte_ps;
+        std::array<double, events + 1> at;
+        for (int k = 0; k < events; k++)
+            at[size_t(k)] = double(times[size_t(k)][round]);
+        at[events] = double(written[i]);
+        StageTimes stage;
+        stage.port = port, stage.round = int(round);
+        stage.ns[stage_fcs] = (at[commit_event] - last_byte) * 1e-3;
+        for (int k = 1; k < stages; k++)
+            stage.ns[size_t(k)] = (at[size_t(k)] - at[size_t(k - 1)]) * 1e-3;
+        stage.fcs_cycles = (at[commit_event] - last_byte) / byte_ps;
+        stage.after_reception = (at[events] - last_byte) * 1e-3;
+        stage.from_sfd = (at[events] - double(frame.sfd_ps)) * 1e-3;
+        figures.frames.push_back(stage);
     }
-    figures.measured = trace.descriptors.size() == size_t(rounds * taps);
+    figures.measured = figures.frames.size() == size_t(rounds * taps);
     admission_figures = figures;
 
     const double core_cycle = 1000.0 / 85.0;
@@ -2768,31 +2835,78 @@ void admission_worst(Bench& bench) {
          bench.capture.matched - start.capture);
 }
 
-// The stage times of admission_worst against the release delay's allowances:
-// every descriptor written 10 merge cycles before it falls due, and no later
-// after the frame's last byte than the allowances from the FCS check through
-// the descriptor write.
+// The stage times of admission_worst against the allowances of the release
+// delay derivation: every stage of every frame within its own allowance, the
+// stages from the last FCS byte to the descriptor write within their sum, and
+// the descriptor at a choice of the merge, past its boundary stages, before the
+// frame falls due.
 void admission_allowance(Bench& bench) {
     current_case = "admission_allowance";
     const AdmissionFigures& figures = admission_figures;
-    const double core_cycle = 1000.0 / 85.0;
-    const double lookup_end = 512.0 + 35.3 + 94.1 + 701.2;
-    const double after_reception = lookup_end + 247.1 + 4647.1 + 3 * core_cycle;
-    double due = bench.config.release_delay * 8.0;
-    expect(bench, "measured", figures.measured, "admission_worst did not run or did not describe every frame");
-    expect(bench, "header_take", figures.take_max <= lookup_end,
-           "a header was taken %.1f ns after its frame's last byte (allowance %.1f ns)", figures.take_max, lookup_end);
-    expect(bench, "descriptor_due", figures.descriptor_max + 10 * core_cycle <= due,
-           "a descriptor was written %.1f ns after its SFD, %.1f ns with the merge's 10 cycles (bar %.0f ns)",
-           figures.descriptor_max, figures.descriptor_max + 10 * core_cycle, due);
-    expect(bench, "descriptor_allowance", figures.copy_max <= after_reception,
-           "the descriptor of port %d in round %d was written %.1f ns after its frame's last byte, the allowances "
-           "from the last byte to the descriptor write add up to %.1f ns", figures.worst_port, figures.worst_round,
-           figures.copy_max, after_reception);
-    note("headers taken at most %.1f ns after the last byte (allowance %.1f ns); descriptors at most %.1f ns after "
-         "the last byte (allowance %.1f ns) and %.1f ns after the SFD (%.1f ns with the merge's 10 cycles, due at "
-         "%.0f ns)", figures.take_max, lookup_end, figures.copy_max, after_reception, figures.descriptor_max,
-         figures.descriptor_max + 10 * core_cycle, due);
+    expect(bench, "measured", figures.measured, "admission_worst did not run or did not time every frame (%zu of 128)",
+           figures.frames.size());
+    if (figures.frames.empty())
+        return;
+
+    // a bar in ns, and a little slack for the sums of clock periods
+    const double slack = 0.01;
+    const std::array<double, stages> bars = {release::fcs_commit.ns(),
+                                             release::commit_crossing.ns() + release::header_read.ns(),
+                                             release::lookup.ns(),
+                                             release::admission.ns(),
+                                             release::copy.ns(),
+                                             release::descriptor_write_cycles * release::core_ns};
+    const char* const checks[stages] = {"fcs_commit", "header", "lookup", "admission", "copy", "descriptor_write"};
+
+    std::array<const StageTimes*, stages> worst{};
+    const StageTimes* latest = &figures.frames.front();
+    const StageTimes* oldest = latest;
+    int missed_slot = 0;
+    for (const StageTimes& frame : figures.frames) {
+        if (!worst[stage_fcs] || frame.fcs_cycles > worst[stage_fcs]->fcs_cycles)
+            worst[stage_fcs] = &frame;
+        for (int k = 1; k < stages; k++)
+            if (!worst[size_t(k)] || frame.ns[size_t(k)] > worst[size_t(k)]->ns[size_t(k)])
+                worst[size_t(k)] = &frame;
+        if (frame.after_reception > latest->after_reception)
+            latest = &frame;
+        if (frame.from_sfd > oldest->from_sfd)
+            oldest = &frame;
+        missed_slot += frame.ns[stage_copy] > (release::copy_first_beat + release::copy_beats + 0.5) * release::core_ns;
+    }
+
+    const StageTimes& fcs = *worst[stage_fcs];
+    expect(bench, checks[stage_fcs], fcs.fcs_cycles <= release::fcs_commit.rx + slack,
+           "port %d, round %d: %s took %.2f rx_clk cycles (%.1f ns), allowance %.0f cycles", fcs.port, fcs.round,
+           stage_names[stage_fcs], fcs.fcs_cycles, fcs.ns[stage_fcs], release::fcs_commit.rx);
+    for (int k = 1; k < stages; k++) {
+        const StageTimes& frame = *worst[size_t(k)];
+        expect(bench, checks[k], frame.ns[size_t(k)] <= bars[size_t(k)] + slack,
+               "port %d, round %d: %s took %.1f ns (%.2f core_clk cycles), allowance %.1f ns", frame.port, frame.round,
+               stage_names[k], frame.ns[size_t(k)], frame.ns[size_t(k)] / release::core_ns, bars[size_t(k)]);
+    }
+    expect(bench, "after_reception", latest->after_reception <= release::after_reception_ns() + slack,
+           "port %d, round %d: descriptor written %.1f ns after the last FCS byte, the allowances from the FCS check "
+           "to the descriptor write add up to %.1f ns",
+           latest->port, latest->round, latest->after_reception, release::after_reception_ns());
+
+    // the boundary stages into the merge and its choice, then the due time less the timebase uncertainty
+    const double to_choice = (release::descriptor.core - release::descriptor_write_cycles) * release::core_ns;
+    const double due = bench.config.release_delay * release::count_ns - release::timebase.ns();
+    expect(bench, "descriptor_due", oldest->from_sfd + to_choice <= due,
+           "port %d, round %d: descriptor written %.1f ns after the SFD, %.1f ns at a choice of the merge, against "
+           "RELEASE_DELAY less the timebase uncertainty, %.1f ns",
+           oldest->port, oldest->round, oldest->from_sfd, oldest->from_sfd + to_choice, due);
+
+    for (int k = 0; k < stages; k++) {
+        const StageTimes& frame = *worst[size_t(k)];
+        note("%-24s at most %7.1f ns (port %d, round %2d), allowance %7.1f ns", stage_names[k], frame.ns[size_t(k)],
+             frame.port, frame.round, bars[size_t(k)]);
+    }
+    note("descriptor at most %.1f ns after the last FCS byte (allowances %.1f ns), %.1f ns after the SFD and %.1f ns "
+         "at a choice of the merge (RELEASE_DELAY %u, %.1f ns with the timebase uncertainty); %d frames lost a beat slot",
+         latest->after_reception, release::after_reception_ns(), oldest->from_sfd, oldest->from_sfd + to_choice,
+         bench.config.release_delay, due, missed_slot);
 }
 
 // One flip in a flop of a reset synchronizer, or in bit 10 of a power-up

@@ -1,11 +1,15 @@
 #include "frames.h"
 #include "model.h"
+#include "release_delay.h"
 #include "rgmii.h"
 #include "spi.h"
 #include "zbt_sram.h"
 
+#include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <fstream>
+#include <regex>
 #include <sstream>
 
 using namespace tb;
@@ -397,10 +401,101 @@ static void zbt_cases(Random& random) {
     check(clash.contention == 1, "ZBT model flags the FPGA driving DQ in a read data cycle");
 }
 
+// The release delay table of the specification against the stage allowances
+// that the testbench holds admission_worst to. Each row gives its cycles and its
+// ns rounded to 0.1, and the total is the sum of the rounded rows.
+static double number(std::string text) {
+    text.erase(std::remove(text.begin(), text.end(), ','), text.end());
+    return text.empty() ? -1.0 : std::atof(text.c_str());
+}
+
+static void release_delay_table(const char* path) {
+    std::ifstream file(path);
+    std::vector<std::string> lines;
+    for (std::string line; std::getline(file, line);)
+        lines.push_back(line);
+    check(!lines.empty(), std::string("specification read from ") + path);
+
+    size_t at = 0;
+    while (at + 1 < lines.size() && !(lines[at] == "Release delay" && lines[at + 1].rfind("~~~", 0) == 0))
+        at++;
+    while (at < lines.size() && lines[at].rfind(".. list-table::", 0) != 0)
+        at++;
+
+    // cells of each row, continuation lines joined
+    std::vector<std::vector<std::string>> rows;
+    for (at++; at < lines.size(); at++) {
+        const std::string& line = lines[at];
+        if (line.rfind("   * - ", 0) == 0)
+            rows.push_back({line.substr(7)});
+        else if (line == "     -" && !rows.empty())
+            rows.back().push_back("");
+        else if (line.rfind("     - ", 0) == 0 && !rows.empty())
+            rows.back().push_back(line.substr(7));
+        else if (line.rfind("       ", 0) == 0 && !rows.empty())
+            rows.back().back() += " " + line.substr(7);
+        else if (!line.empty() && line[0] != ' ')
+            break;
+    }
+    std::string after;
+    for (size_t k = at; k < lines.size() && k < at + 8; k++)
+        after += lines[k] + " ";
+
+    const auto& stages = release::stages;
+    bool shaped = rows.size() == stages.size() + 2;
+    for (const auto& row : rows)
+        shaped = shaped && row.size() == 3;
+    check(shaped, "release delay table found with " + std::to_string(stages.size()) + " stages and a total");
+    if (!shaped)
+        return;
+
+    const std::regex term("([0-9][0-9,]*) (byte times|rx_clk|core_clk|sram_clk|counts)");
+    double rounded_sum = 0;
+    for (size_t i = 0; i < stages.size(); i++) {
+        const auto& row = rows[i + 1];
+        release::Stage cycles;
+        for (std::sregex_iterator it(row[1].begin(), row[1].end(), term), end; it != end; ++it) {
+            double value = number((*it)[1]);
+            std::string unit = (*it)[2];
+            if (unit == "byte times" || unit == "rx_clk")
+                cycles.rx += value;
+            else if (unit == "core_clk")
+                cycles.core += value;
+            else if (unit == "sram_clk")
+                cycles.sram += value;
+            else
+                cycles.counts += value;
+        }
+        const release::Stage& stage = stages[i];
+        double ns = std::round(stage.ns() * 10) / 10;
+        rounded_sum += ns;
+        char text[200];
+        std::snprintf(text, sizeof text, "release delay row %zu: %s, %.1f ns (testbench %g/%g/%g/%g cycles, %.1f ns)",
+                      i + 1, row[1].c_str(), number(row[2]), stage.rx, stage.core, stage.sram, stage.counts, ns);
+        check(cycles.rx == stage.rx && cycles.core == stage.core && cycles.sram == stage.sram &&
+                  cycles.counts == stage.counts && std::fabs(number(row[2]) - ns) < 0.01,
+              text);
+    }
+    char text[200];
+    std::snprintf(text, sizeof text, "release delay total %s ns (rows add up to %.1f)", rows.back()[2].c_str(), rounded_sum);
+    check(std::fabs(number(rows.back()[2]) - rounded_sum) < 0.01, text);
+
+    std::smatch found;
+    bool counted = std::regex_search(after, found, std::regex("total is ([0-9,.]+) counts"));
+    double counts = counted ? number(found[1]) : -1.0;
+    std::snprintf(text, sizeof text, "release delay total of %.1f counts in the text", counts);
+    check(counted && std::fabs(counts - std::round(rounded_sum / release::count_ns * 10) / 10) < 0.01, text);
+    bool stated = std::regex_search(after, found, std::regex("reset value, is ([0-9,]+)"));
+    double delay = stated ? number(found[1]) : -1.0;
+    std::snprintf(text, sizeof text, "default RELEASE_DELAY %.0f in the text, %u derived", delay, release::default_delay);
+    check(stated && delay == double(release::default_delay), text);
+}
+
 int main(int argc, char** argv) {
     Random random(11);
     const char* spi_examples = argc > 1 ? argv[1] : "tests/cases/spi_frames.txt";
     const char* spi_waves = argc > 2 ? argv[2] : "tests/cases/spi_examples.txt";
+    const char* specification = argc > 3 ? argv[3] : "doc/specification.rst";
     key_cases(random);
     model_cases(random);
     checker_cases(random);
@@ -408,6 +503,7 @@ int main(int argc, char** argv) {
     spi_cases(spi_examples);
     spi_waveforms(spi_waves);
     zbt_cases(random);
+    release_delay_table(specification);
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }

@@ -255,9 +255,9 @@ module register_bus #(parameter GOLDEN = 0) (
 
     wire [10:0] register_mismatch;
     tmr_reg #(.W(13)) domain_reset_r (.clk(core_clk), .rst(rst), .d(domain_reset_d), .q(domain_reset_q), .mismatch(register_mismatch[0]));
-    tmr_reg #(.W(32), .RESET(32'd2337)) release_delay_r (.clk(core_clk), .rst(rst), .d(release_delay_d), .q(release_delay_q), .mismatch(register_mismatch[1]));
-    tmr_reg #(.W(12), .RESET(12'd448)) cell_reserve_r (.clk(core_clk), .rst(rst), .d(cell_reserve_d), .q(cell_reserve_q), .mismatch(register_mismatch[2]));
-    tmr_reg #(.W(12), .RESET(12'd224)) queue_reserve_r (.clk(core_clk), .rst(rst), .d(queue_reserve_d), .q(queue_reserve_q), .mismatch(register_mismatch[3]));
+    tmr_reg #(.W(32), .RESET(32'd2373)) release_delay_r (.clk(core_clk), .rst(rst), .d(release_delay_d), .q(release_delay_q), .mismatch(register_mismatch[1]));
+    tmr_reg #(.W(12), .RESET(12'd456)) cell_reserve_r (.clk(core_clk), .rst(rst), .d(cell_reserve_d), .q(cell_reserve_q), .mismatch(register_mismatch[2]));
+    tmr_reg #(.W(12), .RESET(12'd232)) queue_reserve_r (.clk(core_clk), .rst(rst), .d(queue_reserve_d), .q(queue_reserve_q), .mismatch(register_mismatch[3]));
     tmr_reg #(.W(4), .RESET(4'd2)) default_action_r (.clk(core_clk), .rst(rst), .d(default_action_d), .q(default_action_q), .mismatch(register_mismatch[4]));
     tmr_reg #(.W(4), .RESET(4'd3)) error_action_r (.clk(core_clk), .rst(rst), .d(error_action_d), .q(error_action_q), .mismatch(register_mismatch[5]));
     tmr_reg #(.W(132), .RESET({12{11'd128}})) trunc_length_r (.clk(core_clk), .rst(rst), .d(trunc_length_d), .q(trunc_length_q), .mismatch(register_mismatch[6]));

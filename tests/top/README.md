@@ -14,7 +14,7 @@ The testbench runs `tap_top` in Verilator with the behavioural clock module `sim
 | `make -C tests/top coverage` | The smoke and full sets with Verilator line coverage, against 90 % of the rtl/ points |
 | `make -C tests/top gate` | power_up and short_frames on the synthesized netlist |
 
-`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. The list holds admission_allowance of the review-finding sets (see Review findings), reset_sram and key_ecc_unused. An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
+`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. The list holds reset_sram and key_ecc_unused. An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
 
 A single simulation takes `--smoke`, `--full` (every scenario, the rate scenarios too) or `--run a,b,c`, with `--seed N`. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
 
@@ -107,13 +107,20 @@ A damaged buffer word is counted in two units, because the codeword is copied in
 
 ### Worst-case admission
 
-admission_worst sends 16 rounds, 110 us apart, of one 1,536-byte frame on each port. Each frame waits at its preamble until the round's start, so the eight SFDs fall within one rx_clk period and the frames commit within a few cycles of each other. The frames are mirrored, and one port in four is quarantined in each round. Every frame must be admitted and leave in order, no release may be late (merge event 1 and the late bit of each release), and no release may come more than 67 counts after its frame fell due, the bar of the rate scenarios. admission_allowance takes the times measured in that run and compares them with the stage allowances of the specification's release delay derivation:
+admission_worst sends 16 rounds, 110 us apart, of one 1,536-byte frame on each port. Each frame waits at its preamble until the round's start, so the eight SFDs fall within one rx_clk period and the frames commit within a few cycles of each other. The frames are mirrored, and one port in four is quarantined in each round. Every frame must be admitted and leave in order, no release may be late (merge event 1 and the late bit of each release), and no release may come more than 67 counts after its frame fell due, the bar of the rate scenarios. The run also times the stage boundaries of every frame: the step of the port's commit count in rx_clk, and at core_clk edges `header_valid`, `ticket_valid` at the lookup's output, the copy command leaving the buffer, the last beat taken and the descriptor write. admission_allowance holds each stage of every frame to its allowance in the specification's release delay derivation:
 
 | Interval | Bar |
 |---|---|
-| last byte to header take | 1,342.6 ns, the allowances from the FCS check through the lookup |
-| last byte to descriptor write | 6,272.1 ns, the allowances from the FCS check through the descriptor write |
-| SFD to descriptor write, plus the merge's 10 cycles | RELEASE_DELAY, 18,696 ns |
+| last FCS byte to the commit count's step | 66 cycles of the port's own rx_clk |
+| commit count to `header_valid` | 129.4 ns, the commit crossing and header read |
+| `header_valid` to `ticket_valid` | 937.3 ns, the lookup |
+| `ticket_valid` to the copy command | 270.6 ns, the admission |
+| copy command to the last beat taken | 4,635.3 ns, the copy |
+| last beat to the descriptor write | 35.3 ns, 3 core cycles |
+| last FCS byte to the descriptor write | 6,535.9 ns, the allowances from the FCS check through the descriptor write |
+| SFD to a choice of the merge (the descriptor write, 2 boundary stages and 10 merge cycles) | RELEASE_DELAY less the timebase uncertainty, 18,968 ns |
+
+The last FCS byte is taken one byte time before the frame's end, in the port's own byte time. The bars come from `tb/release_delay.h`, which holds each stage in cycles of its clocks and derives the default RELEASE_DELAY. The harness self-test reads the specification's table and fails when a row's cycles or ns, the total, or the default stated in the text differ from that header. It failed on the table before the allowances were corrected (rows 2, 5 and 7, the total and the default) and on a copy of the specification with one cycle count changed.
 
 ### Reset synchronizer upsets
 
@@ -123,7 +130,7 @@ A flip from 0 to 1 asserts `rst` of its copy for one or two cycles, and a flip i
 
 ### Results
 
-The sets were run twice on top of commit 1c0f77e, with the same results, and once with the reset_copy flops of commit 1a6177d, with the same verdicts (the latest descriptor 6,361.4 ns after the last byte instead of 6,341.9 ns). `build/tb/tb_top --seed 5` with the scenarios of top_findings2 took 737 and 892 s on a shared machine, 262 and 335 s of them for the power-up, and `--seed 6 --run reset_upset_power` took 283 and 366 s. Both sets pass with their failing scenarios listed in `tests/top/known_failures.txt`. The reset_upset rows below come from a later run, after single logic was moved to the voted reset, in which the other scenarios kept their verdicts and admission_allowance its figures of 1a6177d (6,361.4 ns).
+The sets were run twice on top of commit 1c0f77e, with the same results, and once with the reset_copy flops of commit 1a6177d, with the same verdicts (the latest descriptor 6,361.4 ns after the last byte instead of 6,341.9 ns). `build/tb/tb_top --seed 5` with the scenarios of top_findings2 took 737 and 892 s on a shared machine, 262 and 335 s of them for the power-up, and `--seed 6 --run reset_upset_power` took 283 and 366 s. Both sets pass with their failing scenarios listed in `tests/top/known_failures.txt`. The admission_allowance row comes from runs with the allowances corrected from the RTL, in which top_findings2 on seed 5 passed 11 of 11. The reset_upset rows below come from a later run, after single logic was moved to the voted reset, in which the other scenarios kept their verdicts.
 
 | Scenario | Result | Figures |
 |---|---|---|
@@ -131,7 +138,7 @@ The sets were run twice on top of commit 1c0f77e, with the same results, and onc
 | ecc_buffer | pass | the cut and the whole frame left with an inverted FCS. No scrub pass met either word. ECC_UNCORRECTABLE 2 in the shared buffer and 2 in the monitor egress, 2 frames with an inverted FCS |
 | ecc_egress | pass | both frames left with an inverted FCS, and the quarantined frame's monitor copy left unchanged. ECC_UNCORRECTABLE 1 and 1, one frame with an inverted FCS on each output |
 | admission_worst | pass | 128 frames admitted and sent in order, the SFDs of a round within 7.6 ns, no late release, releases at most 58 counts past due |
-| admission_allowance | known failure | on 4ad40f9: header take at most 905.3 ns after the last byte. Descriptor write at most 6,303.0 ns after the last byte (bar 6,272.1 ns) and 18,599.5 ns after the SFD, 18,717.2 ns with the merge's 10 cycles (bar 18,696 ns); the bars predate the boundary stages |
+| admission_allowance | pass | with the corrected allowances, on seeds 5, 21, 22 and 31: FCS check to commit 66 rx_clk cycles, lookup at most 835.3 ns (allowance 937.3 ns), admission 23 core cycles (the allowance), copy at most 392 core cycles (allowance 394), 8 or 9 frames in 128 losing one beat slot. A descriptor reached a choice of the merge at most 18,722.0 ns after its SFD (bar 18,968 ns) |
 | reset_upset_rx | pass | copies 1 and 2: 96 flips, each resetting its own copy only, with no change at the outputs. Copy 0: 48 flips, the same. Port counters, lookups and ECC counts as the model |
 | reset_upset_erx | pass | 144 flips, each resetting its own copy only. No clock flagged and no frame lost |
 | reset_upset_tx | pass | 144 flips, each resetting its own copy only. No frame cut |
@@ -141,7 +148,7 @@ The sets were run twice on top of commit 1c0f77e, with the same results, and onc
 
 Before the fix, flips in copy 0 failed in every domain but sram_clk, because single logic took copy 0 of a reset directly instead of a vote. It cleared the transmit output register (TX_ER and a zero byte), the rx_clk and erx_clk dividers that feed the clock monitor, registers of the receive path and the merge queue check in ordered_merge.v. A one-cycle clear of a divider can put its edge count outside the monitor's window, which then holds the whole domain in reset. Single logic now takes the majority of the three copies of its reset. A first run with only that change still failed reset_upset_rx, reset_upset_core and reset_upset_power, because copy 0 signals that steer single logic were gated by copy 0's own reset: the receive MAC's byte, start and word strobes (FCS errors counted), the egress write port's beat_ready, whose copies then disagreed on a handshake (uncorrectable egress FIFO words), and the value register behind copy 0's pulse in `egress_count_cross` (egress counts too high). Those take the voted reset as well.
 
-Every check was seen to fail. `TB_NEGATE=all` on ecc_header, ecc_buffer, ecc_egress, admission_worst, admission_allowance and reset_upset_sram inverted each named check, the counter expectations and the damage expectation, so a damaged frame then had to leave unchanged, and all six scenarios failed with each check reported. `TB_NEGATE=counters` failed the three ECC scenarios on their uncorrectable and inverted FCS counts. The descriptor checks of admission_allowance fail in the normal run, and the copy, output and counter checks of the reset_upset scenarios failed on the RTL before the voted resets.
+Every check was seen to fail. `TB_NEGATE=all` on ecc_header, ecc_buffer, ecc_egress, admission_worst, admission_allowance and reset_upset_sram inverted each named check, the counter expectations and the damage expectation, so a damaged frame then had to leave unchanged, and all six scenarios failed with each check reported. `TB_NEGATE=counters` failed the three ECC scenarios on their uncorrectable and inverted FCS counts. The stage checks of admission_allowance failed on the allowances before their correction (fcs_commit, lookup, copy, after_reception and descriptor_due on seeds 5, 21 and 22), and the copy, output and counter checks of the reset_upset scenarios failed on the RTL before the voted resets.
 
 ## Key record ECC
 
@@ -177,7 +184,7 @@ The key_ecc_unused result also shows that the positions taken as unused carry no
 
 The rate scenarios (`tb/rates.cpp`) measure the specification's rates on the whole design and check each figure against a bar. A watcher records at every rising core_clk edge the lookup unit's header takes, the descriptors that the copy engine writes (stamp and stored length) and the merge's releases with their port. Header takes and descriptors are matched to the frames in each port's order, and releases to the frames in each output's order. The lag of a release is `now` minus the frame's stamp minus RELEASE_DELAY. The SRAM model's accesses are split into the words of the scenario's flow buckets, which only lookups read, and the rest, which is the table sweep. Each bar is a named check that `TB_NEGATE` inverts, and each scenario prints its figures on one or two lines.
 
-In the line-rate scenarios every port sends back-to-back frames of one size with 12-byte gaps, 8 ms at one kept frame in 16 and then a burst of kept frames. The steady phase loads the monitor to half its line rate and the capture port to about 7 %, so the outputs never limit the input path, and every frame is stamped, parsed and looked up. The outputs carry at most one port's worth of minimum frames, so the copy engine and the merge see the full eight-port rate only in the burst. Its length (200 frames per port of 64 bytes, 120 of 65) keeps the monitor queue and the buffer below the admission thresholds of 1,824 entries and 2,112 cells while the monitor drains them. Frames are 64 bytes, or 65 bytes, which need three beats each.
+In the line-rate scenarios every port sends back-to-back frames of one size with 12-byte gaps, 8 ms at one kept frame in 16 and then a burst of kept frames. The steady phase loads the monitor to half its line rate and the capture port to about 7 %, so the outputs never limit the input path, and every frame is stamped, parsed and looked up. The outputs carry at most one port's worth of minimum frames, so the copy engine and the merge see the full eight-port rate only in the burst. Its length (200 frames per port of 64 bytes, 120 of 65) keeps the monitor queue and the buffer below the admission thresholds of 1,816 entries and 2,104 cells while the monitor drains them. Frames are 64 bytes, or 65 bytes, which need three beats each.
 
 The bar on the merge follows from one decision per five core cycles. Eight heads that fall due together leave within the decision under way and eight more, 45 core cycles or 67 counts. The header take must fall within the release delay's allowance from the last FCS byte through the lookup (512.0 + 35.3 + 94.1 + 701.2 ns). A stamp may lag the timebase at the SFD by up to two counts, so the stamps of all kept frames, set against their SFD times, must spread over less than three counts. A descriptor must be written 10 core cycles before its frame falls due.
 
