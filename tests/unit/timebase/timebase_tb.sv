@@ -132,7 +132,9 @@ module timebase_tb;
                 if (have_count && count[31:0] - last_count > 32'd2) begin
                     errors++; $display("%t consumer stepped by %0d", $time, count[31:0] - last_count);
                 end
-                if (lag > 32'd5) begin
+                // four core_clk edges (two synchronizer flops, the voted stage and the
+                // output) and one count in flight: at most 7 counts
+                if (lag > 32'd7) begin
                     errors++; $display("%t consumer lags by %0d", $time, lag);
                 end
                 count_checks++;
