@@ -291,3 +291,8 @@ resource, or states that their order is free.
        as late. The register is for tests with traffic stopped.
    * - DOMAIN_RESET and a clock monitor holding the same receive domain
      - The domain stays in reset while either holds it.
+   * - A frame's lookup and an sram_clk reset
+     - A frame whose lookup is outstanding when the reset starts, or whose header
+       is taken before the core has seen the reset end, takes ERROR_ACTION and
+       is counted in LOOKUP_COUNTER 3 and FLAGS[3]. No header waits for the end
+       of the reset, so the reset alone causes no ingress FIFO overflow drop.

@@ -1869,18 +1869,30 @@ other side keeps running. The table gives what a reset of one domain alone does.
        completed, so no entry is left half written.
      - Table contents, sweep position and timer, and queue pointers are kept.
        Every outstanding lookup gets ERROR_ACTION and is counted as lost (lookup
-       event 3, FLAGS[3]). Headers wait in the ingress FIFOs. A lost table read
-       sets TABLE_COMMAND bit 1. A lost table write is not flagged, so the host
-       reads entries back after an sram_clk reset.
+       event 3, FLAGS[3]), and so does every header taken until the core has
+       seen the reset end. A lost table read sets TABLE_COMMAND bit 1. A lost
+       table write is not flagged, so the host reads entries back after an
+       sram_clk reset.
 
 No port accepts a transfer while the logic behind it is in reset. The tap and
 egress receive sides ignore their pins while their domain is in reset. During a
 core_clk reset the ingress ports, the lookup unit and the egress ports take
 nothing from the core side. During an sram_clk reset the lookup unit takes no
-header or host access and the SRAM sees no new command. During a tx_clk reset
-the transmitter keeps TX_EN low after the cut. The SPI target is reset by the
-power-up reset only and leaves spi_miso undriven while it lasts. A transfer
-offered in the first cycle after a reset ends is accepted normally.
+host access and passes no request to the engine, and the SRAM sees no new
+command. During a tx_clk reset the transmitter keeps TX_EN low after the cut.
+The SPI target is reset by the power-up reset only and leaves spi_miso undriven
+while it lasts. A transfer offered in the first cycle after a reset ends is
+accepted normally.
+
+The lookup unit's core_clk side stays out of reset during an sram_clk reset. It
+keeps taking headers and gives each one ERROR_ACTION itself, without a request,
+because headers left waiting would overflow the ingress start rings. A ring
+admits 14 frames, 9.4 us of 64-byte frames at line rate, and two to four of them
+normally wait for their lookup and copy. A reset that the host sets and clears
+through DOMAIN_RESET lasts at least one SPI write of 7 bytes (5.6 us) plus the
+gap between the two writes, and the oldest waiting frame is released about
+0.9 us after the core sees the reset end, so a gap of 1 to 2 us would already
+fill a ring.
 
 Budgets
 -------

@@ -525,19 +525,48 @@ void sram_reset(Bench& bench) {
         if (released_ps && !first_access)
             first_access = time;
     };
+
+    // headers taken while sram_rst is asserted, sampled at falling core_clk edges; the
+    // ports' own takes are counted from 1 us into the reset, well past its crossing
+    uint64_t asserted_ps = 0;
+    int takes = 0;
+    uint32_t ports_taken = 0;
+    bool last_clock = false;
+    bench.watcher = [&, probe]() {
+        bool clock = bench.probe("TOP.tap_top.core_clk") != 0;
+        if (last_clock && !clock && bench.probe(probe) == 7) {
+            if (!asserted_ps)
+                asserted_ps = bench.now();
+            uint32_t take = bench.probe("TOP.tap_top.header_take");
+            takes += __builtin_popcount(take);
+            if (bench.now() > asserted_ps + 1 * us)
+                ports_taken |= take;
+        }
+        last_clock = clock;
+    };
+
     for (int pulse = 0; pulse < 3; pulse++) {
         int window = bench.error_verdict_window(bench.now() - 20 * us, UINT64_MAX);
+        asserted_ps = 0;
+        takes = 0;
+        ports_taken = 0;
         bench.write(reg::domain_reset, {1u << Domain::sram});
         bench.run_for(2 * us);
         bench.write(reg::domain_reset, {0});
         bench.wait_for([&] { return bench.probe(probe) == 0; }, 5 * us);
         if (!released_ps)
             released_ps = bench.now();
+        // the clearing write alone takes 5.6 us of SPI, so the reset is held longer than the 2 us between writes
+        note("reset %d held %.2f us, %d headers taken during it, ports %02X from 1 us on", pulse,
+             (bench.now() - asserted_ps) * 1e-6, takes, ports_taken);
+        if (ports_taken != 0xFF)
+            fail(bench, "headers waited during sram_clk reset %d (ports taken from 1 us on: %02X)", pulse, ports_taken);
         bench.close_window(window, bench.now() + 3 * us);
         bench.run_for(30 * us);
     }
     settle(bench);
     bench.sram.on_access = nullptr;
+    bench.watcher = nullptr;
 
     Allow allow;
     allow.lookup_errors = true;

@@ -308,9 +308,12 @@ module lookup_client (
 
             // request issue: choose, take the header or the host access, then write the
             // second word, push the list and step the ring, the tag and the pointer
-            wire       open = issue_state == ISSUE_IDLE && !occupied[LIST_DEPTH - 1] && !queue_full &&
-                              sram_ready && !sram_down;
-            wire       pick_host = open && host_valid && !host_busy;
+            // while the engine is in reset a header is still taken, but pushed without a
+            // request, so that it completes as lost and the ingress rings keep draining; such
+            // an entry needs the down flag until its pop, so the epoch waits for an idle issue
+            wire       open = issue_state == ISSUE_IDLE && !occupied[LIST_DEPTH - 1] && sram_ready &&
+                              (sram_down ? sram_in_reset : !queue_full);
+            wire       pick_host = open && !sram_down && host_valid && !host_busy;
             // the header's H0 write must not meet the ticket write of a completion; the
             // header must be valid in the cycle of the choice, when its words are captured
             wire       pick_header = open && !pick_host && candidate_valid && header_valid[candidate_port] &&
@@ -321,6 +324,7 @@ module lookup_client (
             // port's header state never reaches the take of another
             wire       took = taking && (!grant_host || host_valid);
             wire       second = issue_state == ISSUE_SECOND;
+            wire       issued = second && !sram_down && !queue_full;
             wire [EW-1:0] pushed = {grant_host, grant_port};
 
             // completion: answer or lost lookup, read, wait, decide, then pop and write the
@@ -365,10 +369,11 @@ module lookup_client (
             end
 
             always @* begin
-                request_pointer_d[c*8 +: 8] = {gray4(write_pointer + {3'd0, second}), write_pointer + {3'd0, second}};
+                request_pointer_d[c*8 +: 8] = {gray4(write_pointer + {3'd0, issued}), write_pointer + {3'd0, issued}};
                 answer_pointer_d[c*11 +: 11] = {gray4(read_pointer_next[6:3]), read_pointer_next};
-                tag_d[c*8 +: 8] = tag + {7'd0, second};
-                epoch_d[c*2 +: 2] = !sram_in_reset && !occupied[0] && done_state == DONE_IDLE ? sram_epoch : epoch_seen;
+                tag_d[c*8 +: 8] = tag + {7'd0, issued};
+                epoch_d[c*2 +: 2] = !sram_in_reset && !occupied[0] && done_state == DONE_IDLE && issue_state == ISSUE_IDLE ?
+                                    sram_epoch : epoch_seen;
 
                 issue_d[c*9 +: 9] = {issue_state, grant_host, grant_port, rotation};
                 if (pick_host || pick_header)

@@ -209,6 +209,12 @@ module flow_lookup_tb;
                 take_count = take_count + 1;
             end
 
+    // takes while the engine is in reset
+    integer reset_takes = 0;
+    always @(posedge core_clk)
+        for (t_i = 0; t_i < 8; t_i = t_i + 1)
+            if (header_take[t_i] && sram_rst[0]) reset_takes = reset_takes + 1;
+
     // takes and tickets
     integer tickets = 0;
     integer lost_tickets = 0;
@@ -808,6 +814,57 @@ module flow_lookup_tb;
         if (lost_tickets == 0) fail("no lookup was outstanding at the short reset");
         if (event_count[3] - count_before[3] != lost_tickets) fail("lost count at the short reset");
         pass("sram_reset");
+
+        // headers offered only once a 5 us reset is seen by the core: every one is taken
+        // during the reset and comes back lost, and none waits for its end
+        for (i = 0; i < 9; i = i + 1) count_before[i] = event_count[i];
+        lost_tickets = 0;
+        header_enable = 8'h00;
+        for (n = 0; n < 10; n = n + 1)
+            for (p = 0; p < 8; p = p + 1)
+                push_header(p, b0[n % 5], b1[n % 5], fp[n % 5], 1'b1);
+        @(negedge core_clk) sram_request = 1'b1;
+        while (!dut.client.copy[0].sram_down) @(posedge core_clk);
+        reset_takes = 0;
+        header_enable = 8'hFF;
+        wait_core(425);
+        n = 0;
+        for (p = 0; p < 8; p = p + 1)
+            if (header_read[p] < header_write[p]) n = n + 1;
+        @(negedge core_clk) sram_request = 1'b0;
+        wait_tickets;
+        $display("long sram_clk reset: %0d headers taken during it, %0d lost, %0d ports still waiting at its end",
+                 reset_takes, lost_tickets, n);
+        if (n != 0 || reset_takes != 80) fail("headers left waiting during the reset");
+        if (lost_tickets != 80) fail("headers taken during the reset did not all come back lost");
+        if (event_count[3] - count_before[3] != lost_tickets) fail("lost count at the long reset");
+        // a header taken before the core has seen the end of the reset is still lost
+        while (dut.client.copy[0].sram_down) @(posedge core_clk);
+        for (p = 0; p < 8; p = p + 1) push_header(p, b0[p % 5], b1[p % 5], fp[p % 5], 1'b0);
+        wait_tickets;
+
+        // one header offered a cycle later each time around the end of a reset, so that
+        // some take is under way when the core sees the end; it completes either way
+        for (k = 0; k < 16; k = k + 1) begin
+            header_enable = 8'h00;
+            push_header(k % 8, b0[k % 5], b1[k % 5], fp[k % 5], 1'b1);
+            @(negedge core_clk) sram_request = 1'b1;
+            while (!dut.client.copy[0].sram_down) @(posedge core_clk);
+            wait_core(20);
+            @(negedge core_clk) sram_request = 1'b0;
+            wait_core(k);
+            header_enable = 8'hFF;
+            wait_tickets;
+            guard = 0;
+            while (dut.client.copy[0].sram_down && guard < 1000) begin
+                @(posedge core_clk);
+                guard = guard + 1;
+            end
+            if (guard == 1000) fail("lookup still down after a reset");
+        end
+        for (p = 0; p < 8; p = p + 1) push_header(p, b0[p % 5], b1[p % 5], fp[p % 5], 1'b0);
+        wait_tickets;
+        pass("sram_reset_intake");
 
         // core_clk reset with lookups outstanding, twice: the first time headers wait at
         // the ports, the second time a host read also waits across the reset

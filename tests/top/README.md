@@ -14,7 +14,7 @@ The testbench runs `tap_top` in Verilator with the behavioural clock module `sim
 | `make -C tests/top coverage` | The smoke and full sets with Verilator line coverage, against 90 % of the rtl/ points |
 | `make -C tests/top gate` | power_up and short_frames on the synthesized netlist |
 
-`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. The list holds reset_sram and key_ecc_unused. An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
+`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. The list holds key_ecc_unused. An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
 
 A single simulation takes `--smoke`, `--full` (every scenario, the rate scenarios too) or `--run a,b,c`, with `--seed N`. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
 
@@ -40,6 +40,8 @@ When a frame's SFD goes out on a tap port, the model classifies it (FCS error, R
 | sram_clk reset | none | frames from 20 us before the reset request until 3 us after the reset ends may take ERROR_ACTION |
 | congestion scenarios | mirrored and truncated frames | none |
 | late discard scenario | every frame | none |
+
+reset_sram sets DOMAIN_RESET bit 11, waits 2 us and clears it, three times 30 us apart, while every port carries 64-byte frames at line rate. The clearing write is itself 5.6 us of SPI, so each reset is held about 7.6 us, within about one frame of what a start ring of 14 frames could wait out if headers waited. From 1 us into each reset until its end, every port must have a header taken, and no port may count an overflow drop.
 
 The capture port is also checked against the monitor port: frames that leave on both must leave in the same order. After each scenario the harness reads the counters of the register map and compares them with the model: per-port good, FCS, length and RX_ER counts, lookups and misses, frames sent on each egress port, and no uncorrectable word in any unit. Runts of 1 to 4 bytes cannot carry an FCS, so the split of those between the FCS and length counters is left open, while their sum is checked.
 
