@@ -166,8 +166,11 @@ shared buffer's cell RAM is masked by a vote and not counted. A flip in an
 ingress port's key record is corrected when the byte enters a frame's key, and it
 adds one to the port's ECC_CORRECTED without changing the verdict. Two flips in
 one such byte drop the frame, which adds one to the port's ECC_UNCORRECTABLE and
-one to its counter 5, as an uncorrectable header does. A key record word that no
-key uses is never read into a key and never counted.
+one to its counter 5, as an uncorrectable header does. A flip in a key record
+word that no key uses changes no verdict. It adds one to ECC_CORRECTED, or two
+flips in the word add one to ECC_UNCORRECTABLE, when the sweep finds the word or
+when a later frame's key byte replaces it, whichever comes first. Each damaged
+word is counted once.
 
 Egress ports
 ------------

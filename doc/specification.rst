@@ -155,7 +155,8 @@ tile one LSR net; the image then packed to 74,465 logic cells (89 %). After
 the area passes, the unit boundary stages and the key record sweep it packs to
 73,528 (87.9 %), and every module's share after the passes is in
 ``runs/2026-12-23-area.md`` and ``make area``; the table above keeps the
-out-of-context figures of the earlier runs.
+out-of-context figures of the earlier runs. Counting the key record words that a
+parser write replaces adds 405 logic cells, from 73,488 to 73,893 (88.3 %).
 
 Conventions
 -----------
@@ -826,7 +827,12 @@ result is taken. A corrected word, found by the sweep or by the readout, waits i
 one write-back register and takes the write port in the next cycle without a
 parser write. A parser write to the word cancels the sweep result if it comes
 between the read and the decode, the read's own cycle included, and cancels the
-waiting write-back if it comes later. The results are handled as follows.
+waiting write-back if it comes later. The write port also reads the word that
+each parser write replaces (read-before-write on the DP16KD), and that word is
+decoded two cycles later. A damaged word that the parser replaces before the
+readout or the sweep has taken it is counted at that write, because a later frame
+can rewrite a word of its bank long before the sweep returns to it. The results
+are handled as follows.
 
 .. list-table::
    :header-rows: 1
@@ -845,6 +851,11 @@ waiting write-back if it comes later. The results are handled as follows.
      - left in place
    * - Poison word, sweep
      - left in place, not counted
+   * - Single or double error, replaced by a parser write
+     - counted in ECC_CORRECTED or ECC_UNCORRECTABLE, unless a write-back of
+       the word is waiting, which means the word was counted when found
+   * - Poison word, replaced by a parser write
+     - not counted
 
 The poison word is code 0 with check bits 0, 2 and 3 inverted (0x0D00), a
 syndrome of 13 with odd parity that names no bit of the (13,8) code. A word found
@@ -855,13 +866,20 @@ once more as a new damaged word. A frame is in reception from its first byte
 until three cycles after its last, and it is accepted within two cycles of its
 last byte. A double error in its bank is left for the readout, which drops the
 frame for it if the frame's key uses the byte, or, if not, for the sweep after
-the banks change, so no damaged byte is counted both as a word and as a header
-drop. Between frames the bank waiting for the next frame holds only bytes that
-the next frame rewrites or leaves unread, so the sweep counts its errors at
-once. A second correction of one key that finds the write-back register still
-waiting is counted but not written back, so the sweep may count that word once
-more before the next frame in its bank rewrites it. A sweep result that finds
-the register taken is read again.
+the banks change or for the parser write that replaces it first, so no damaged
+byte is counted both as a word and as a header drop. Between frames the bank
+waiting for the next frame holds only bytes that the next frame rewrites or
+leaves unread, so the sweep counts its errors at once.
+
+A word is counted only by the finder that takes the write-back register, and a
+count at a parser write takes the event of its cycle. A sweep result that finds
+either taken is read again. A readout correction that finds either taken still
+corrects the byte in the key, but it is neither counted nor written back, and the
+sweep or the parser write that replaces the word counts it. Every damaged word
+is therefore counted once. The exception is a double error in a key byte that
+finds the write-back register taken, which takes two damaged bytes in one key:
+the frame is dropped and counted, the word stays damaged, and the sweep or the
+parser write that replaces it counts it once more.
 
 The readout never meets a parser write to its own word, and the sweep drops what
 it read in that case, so the memory carries the ``no_rw_check`` attribute and
@@ -871,7 +889,9 @@ drop flag are ``tmr_reg`` instances of ``ingress_key`` and add to the port's
 VOTER_ERRORS. The corrected word waiting for its write-back is held once, because
 a flip there reaches the record as a single error. The read address reaches the
 decoder through plain registers, so a flip there misplaces a write-back only
-together with a correction in the same two cycles. Short
+together with a correction in the same two cycles. The replaced word and its
+flag are plain registers as well, because a flip there can only miscount one
+word. Short
 sums, steps and compares of the ingress port, the byte count's step among them,
 are written as gates (``ingress_add``), which costs fewer logic cells than a
 short carry chain. The FIFO write address and the free space stay on carry
@@ -1509,6 +1529,8 @@ An uncorrectable word is handled where it is read.
        ingress header
    * - Key record word in a sweep
      - counted once and rewritten as the poison word
+   * - Key record word replaced by a parser write before a read took it
+     - counted once at the write
    * - Frame data in the ingress FIFO, the buffer or the egress FIFO
      - frame sent with an inverted FCS
    * - Flow entry in a lookup
@@ -1551,9 +1573,10 @@ by the scrub, until the scrub writes it back. An uncorrectable word is counted
 on every user read and by the scrub as described under Memories and scrubbing.
 In the egress FIFO, which is not
 scrubbed, a word is checked only when the transmitter reads it. In an ingress
-port's key record the read that finds a corrected word writes it back, readout
-or sweep, so a damaged word is counted once, and an uncorrectable word is counted
-once, by the sweep or as its frame's header drop. A flipped copy
+port's key record a damaged word is counted once, by the readout or the sweep
+that writes it back or by the parser write that replaces it, and an
+uncorrectable key byte as its frame's header drop, with the one exception given
+under Ingress port. A flipped copy
 of a triplicated register disagrees for one cycle and adds one to VOTER_ERRORS.
 Voters directly behind a synchronizer are not counted, because skew between the
 copies makes them disagree for a cycle in normal operation. A flip in a copy of

@@ -311,12 +311,42 @@ module ingress_key (
     wire [6:0]  ram_write_address = store ? store_address : pending_address_q[6:0];
     wire [12:0] ram_write_code = store ? store_code : pending_code;
 
+    // the write port reads the word that it replaces
+    reg [12:0] replaced_code;
+
     always @(posedge clk) begin
         store <= key_write;
         store_address <= {write_bank, key_address};
         store_code <= key_code;
         if (store || write_back) key_mem[ram_write_address] <= ram_write_code;
+        replaced_code <= key_mem[ram_write_address];
     end
+
+    // A damaged word that a parser write replaces before the sweep or the readout has
+    // taken it is counted at that write, because a later frame can rewrite a word long
+    // before the sweep comes back to it. A word whose write-back is still waiting was
+    // counted when it was found, and POISON was counted before it was written.
+    reg         replacing;
+    reg         replaced;
+    reg  [12:0] replaced_held;
+    wire        replaced_single;
+    wire        replaced_double;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [12:0] replaced_fixed;
+    wire [7:0]  replaced_byte;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        replacing <= store && !(pending_q[0] && pending_address_q[6:0] == store_address);
+        replaced <= replacing;
+        replaced_held <= replaced_code;
+    end
+
+    secded_dec #(.K(8)) replaced_decode (.code(replaced_held), .corrected(replaced_fixed), .data(replaced_byte),
+                                         .single(replaced_single), .double(replaced_double));
+
+    wire lost_single = replaced && replaced_single;
+    wire lost_double = replaced && replaced_double && replaced_held != POISON;
 
     // readout with absent fields forced to zero, two cycles after the read
     wire [5:0] k = position_q[5:0];
@@ -381,8 +411,9 @@ module ingress_key (
     // waits drops the write-back. A single error is counted and written back. A double
     // error is counted once and rewritten as POISON, which later sweeps pass over. In the
     // bank of a frame in reception a double error is left alone: the readout drops the
-    // frame for it if the key uses the byte, and the sweep counts it after the readout if
-    // not, so a damaged byte is never counted by both.
+    // frame for it if the key uses the byte, and if not the sweep counts it after the
+    // readout, or the parser write that replaces it does, so a damaged byte is never
+    // counted by both.
 
     // only copy 0 of the event pulses leaves the unit
     /* verilator lint_off UNUSEDSIGNAL */
@@ -410,9 +441,14 @@ module ingress_key (
             wire found = stage[1] && !hit;
             wire sweep_single = found && record_single;
             wire sweep_double = found && record_double && !record_filling[1] && record_held != POISON;
-            wire readout_fix = checked && (record_single || record_double);
-            // a result that finds the write-back taken is read again
-            wire retry = (sweep_single || sweep_double) && !free;
+            // A word is counted only by the finder that takes the write-back, and a replaced
+            // word's count takes the event in its cycle. A sweep result that finds either
+            // taken is read again, and a readout correction is left for the sweep or the
+            // parser write that replaces it.
+            wire sweep_taken = (sweep_single || sweep_double) && free && !lost_single && !lost_double;
+            wire readout_single = checked && record_single && free && !lost_single;
+            wire readout_double = checked && record_double && free;
+            wire retry = (sweep_single || sweep_double) && !sweep_taken;
 
             always @* begin
                 sweep_stage_d[s*2 +: 2] = {stage[0] && !hit, issue && !hit};
@@ -420,12 +456,13 @@ module ingress_key (
 
                 pending_d[s] = pending && !writing && !(store && store_address == pending_address);
                 pending_address_d[s*7 +: 7] = pending_address;
-                if ((readout_fix || sweep_single || sweep_double) && free) begin
+                if (readout_single || readout_double || sweep_taken) begin
                     pending_d[s] = 1'b1;
                     pending_address_d[s*7 +: 7] = record_address[13:7];
                 end
 
-                events_d[s*2 +: 2] = {sweep_double && free, (checked && record_single) || (sweep_single && free)};
+                events_d[s*2 +: 2] = {(sweep_double && sweep_taken) || lost_double,
+                                      readout_single || (sweep_single && sweep_taken) || lost_single};
                 poisoned_d[s] = !accept[s] && (poisoned_q[s] || (checked && record_double));
             end
         end

@@ -906,7 +906,8 @@ module ingress_tb;
                 if (poisoned_words != key_doubles) fail($sformatf("%0d poisoned H1 words written", poisoned_words));
             end else if (scenario == "sweep") begin
                 if (uncorrectable_count != 0) fail("uncorrectable words after single flips");
-                if (corrected_count > filling_flips) fail("more corrected words than flips");
+                if (corrected_count != filling_flips)
+                    fail($sformatf("%0d corrected words counted, %0d flipped", corrected_count, filling_flips));
                 if (key_cancels < 3) fail($sformatf("only %0d write-backs met a parser write", key_cancels));
                 $display("sweep: %0d flips, %0d corrected, %0d write-backs, %0d cancelled by a parser write",
                          filling_flips, corrected_count, key_write_backs, key_cancels);

@@ -14,7 +14,7 @@ The testbench runs `tap_top` in Verilator with the behavioural clock module `sim
 | `make -C tests/top coverage` | The smoke and full sets with Verilator line coverage, against 90 % of the rtl/ points |
 | `make -C tests/top gate` | power_up and short_frames on the synthesized netlist |
 
-`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. The list holds key_ecc_unused. An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
+`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. The list is empty at present. An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
 
 A single simulation takes `--smoke`, `--full` (every scenario, the rate scenarios too) or `--run a,b,c`, with `--seed N`. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
 
@@ -82,7 +82,7 @@ Register flips run one at a time during traffic, each followed by a read of the 
 | admission_allowance | full | the stage times of admission_worst against the release delay's allowances |
 | reset_upset_rx, reset_upset_erx, reset_upset_tx, reset_upset_sram, reset_upset_core | full | every flop of every copy of the domain's reset synchronizers flipped once during traffic |
 | reset_upset_power | full | bit 10 of each copy of the power-up counter cleared during traffic |
-| key_ecc_single, key_ecc_double, key_ecc_unused, key_scrub | full | single and double bit errors in the key record words of a frame between their write and the readout, flips in words that the frame's key does not use, which the sweep counts once each, and flips in idle words in a quiet spell |
+| key_ecc_single, key_ecc_double, key_ecc_unused, key_scrub | full | single and double bit errors in the key record words of a frame between their write and the readout, flips in words that the frame's key does not use, which the sweep or a later frame's write counts once each, and flips in idle words in a quiet spell |
 | model_flush_decision to model_clamp_release | model | the eight counterexamples of the Murphi models, one scenario each (`doc/models.rst`) |
 | line_rate_64, line_rate_65 | rates | eight ports at line rate with minimum frames, every stage keeping up |
 | output_rate | rates | both outputs at line rate while backlogged, with 64 and 1,536-byte frames |
@@ -162,11 +162,11 @@ Each scenario sends mixed traffic on all eight ports, with 200-byte target frame
 |---|---|---|---|
 | key_ecc_single | three on each of ports 0, 3, 4 and 7 | one bit (data or check) of one key byte that the key uses, or of two such bytes in the second target of a port | outputs as the model, ECC_CORRECTED of the port up by the number of flipped words, ECC_UNCORRECTABLE unchanged, FLAGS[1] clear |
 | key_ecc_double | two on each of ports 1 and 6 | two bits of one key byte that the key uses | the target never leaves and takes no lookup, one header drop and one ECC_UNCORRECTABLE of its port, every other frame as the model, FLAGS[1] set |
-| key_ecc_unused | three IPv4 frames on each of ports 2 and 5 | one bit of one unused position and two bits of another, from the VLAN bytes of an untagged frame, byte 17, the IPv6 address bytes and positions 54 to 63 | outputs and every count as if nothing was flipped, FLAGS[1] clear |
+| key_ecc_unused | three IPv4 frames on each of ports 2 and 5 | one bit of one unused position and two bits of another, from the VLAN bytes of an untagged frame, byte 17, the IPv6 address bytes and positions 54 to 63 | outputs as the model, ECC_CORRECTED and ECC_UNCORRECTABLE of the port each up by exactly one per target, no header drop, FLAGS[1] set |
 
-A target of key_ecc_double is marked before its SFD, and the model gives it the header drop verdict: no lookup, no output, one header drop and one uncorrectable word of its port. The counter comparison adds these to the expected counts, so the header drops and ECC_UNCORRECTABLE of every port must match exactly, and the output checker fails the run if the frame leaves. The drop is expected to be counted as for an uncorrectable ingress header word (tap port counter 5), with the frame still counted as good and released from the FIFO. In all three scenarios ECC_CORRECTED of every unit must equal the number of flipped words that the readout uses, which is zero outside key_ecc_single.
+A target of key_ecc_double is marked before its SFD, and the model gives it the header drop verdict: no lookup, no output, one header drop and one uncorrectable word of its port. The counter comparison adds these to the expected counts, so the header drops and ECC_UNCORRECTABLE of every port must match exactly, and the output checker fails the run if the frame leaves. The drop is expected to be counted as for an uncorrectable ingress header word (tap port counter 5), with the frame still counted as good and released from the FIFO. In key_ecc_single and key_ecc_double ECC_CORRECTED of every unit must equal the number of flipped words that the readout uses, which is zero in key_ecc_double.
 
-Positions 54 to 56 are addressed by the readout after key byte 53 without being hashed, and positions 57 to 63 are never addressed, so a flip there must not be counted either. The flipped words stay in the record until a later frame writes them, and words that no frame writes stay damaged, which is why key_ecc_unused runs last in its simulation.
+Positions 54 to 56 are addressed by the readout after key byte 53 without being hashed, and positions 57 to 63 are never addressed, so a flip there changes no verdict. Every damaged word of key_ecc_unused is counted once, by the sweep or by the parser write of a later frame that replaces it, whichever comes first, so each target adds exactly one corrected and one uncorrectable word of its port. Words that the sweep rewrites as the poison word stay so until a frame writes them, which is why key_ecc_unused runs last in its simulation.
 
 Without a key record fault site each scenario fails at its start and flips the words through the `key_mem` probe instead, bit b of the codeword becoming bit b mod 8 of the byte, so that the other checks still run.
 
@@ -181,6 +181,8 @@ Against the RTL without check bits in the key record, `build/tb/tb_top --seed 8 
 | key_ecc_unused | 18 bits flipped in 12 unused positions of six frames. No output or count changed, so only the missing fault site failed the scenario | pass, no count on ports 2 and 5 |
 
 The key_ecc_unused result also shows that the positions taken as unused carry nothing into the hashes, because a flipped key byte changes the verdict as in key_ecc_single. Every check was seen to fail. The corrected count, header drop, uncorrectable count and flag checks fail in the first run above. `TB_NEGATE=injected,key_ecc_unused` inverted the placement check of all three scenarios and every check of key_ecc_unused with its counter expectation, and each was reported.
+
+With the key record sweep in place, key_ecc_unused failed on seed 8 because port 5 counted 2 uncorrectable words of 3. The sweep read the double flip in word 38 of bank 0 24 ns after the flip, while target frame 120 was still filling that bank, and left it as the specification's rule for that bank requires. The next frame written into bank 0, an IPv6 frame, replaced the word 3.7 us after the flip, before the sweep came back to it, so the error was lost without a count. Since the write port reads the word that it replaces and counts a damaged word that no read has taken, seeds 1 to 9 pass with 3 corrected and 3 uncorrectable words on each of ports 2 and 5, and word 38 of seed 8 is counted two cycles after the write that replaced it.
 
 ## Rates
 
