@@ -17,7 +17,7 @@ make ci
 testbench, synthesizes the whole design with `synth_ecp5`, checks the netlist for
 voters and RAM check bits, checks the pins against the device database and the
 user guide's pin table against the LPF, runs the floorplan's demand check, the
-hold check and the flash image check on bad inputs, and packs the design for the
+hold check, the setup report and the flash image check on bad inputs, and packs the design for the
 device with `nextpnr-ecp5 --pack-only`. Each check is also run once on a bad
 input and must reject it. `.ci/run` installs any missing tool and calls this
 command.
@@ -26,12 +26,13 @@ Full-size runs are outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make full` | synthesis, place and route on four seeds, hold and placement checks, gate-level smoke test, coverage, four-state reset run, rates, bitstreams |
+| `make full` | synthesis, place and route on four seeds, hold check, setup report and placement check, gate-level smoke test, coverage, four-state reset run, rates, bitstreams |
 | `make gate` | the smoke scenarios power_up and short_frames on the synthesized netlist |
 | `make coverage` | the smoke and full sets with Verilator line coverage, against 90 % |
 | `make fourstate` | the whole image in Icarus through the power-up reset, no unknown control output |
 | `make rates` | full-length rate scenarios: line rate on eight ports, backlogged outputs, latency, a silent tap port |
-| `make pnr` | placement on the committed seed 23 and seeds 26, 25 and 31 (`SEEDS`), then routing of the placed design (`pnr/run.sh`: router1 without timing drive unless `ROUTER` or `ROUTE_TIMING=1` say otherwise, the unit regions and copy stripes of `pnr/floorplan.py` with `FLOORPLAN=1`) |
+| `make pnr` | placement on the committed seed 23 and seeds 26, 25 and 31 (`SEEDS`), then routing of the placed design (`pnr/run.sh`: static placer and router1 with timing drive unless `PLACER`, `ROUTER` or `ROUTE_TIMING=0` say otherwise, the unit regions and copy stripes of `pnr/floorplan.py` with `FLOORPLAN=1`, the overlapping unit boxes of `pnr/bounds.py` with `BOUNDS=1`) |
+| `make setup-slack RUN=...` | setup slack of every endpoint of one routed run, failing endpoints grouped by unit (`scripts/setup_slack.py`) |
 | `make area` | logic cells, flip-flops and EBRs of every module, from a synthesis without flattening |
 | `make floorplan-unit` | the register bus placed alone in its region with its stripes, and the placement check on it and on a placement without them |
 | `make holdcheck REPORT=...` | the hold check of one routed report with the allowance of the Makefile |
@@ -56,63 +57,61 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit 4ad40f9 unless a run record says
-otherwise. `.ci/run` passed on d9acde0, whose RTL is that of 4ad40f9, from a
-clean clone with an empty HOME in 6 min 19 s: lint, 8 unit suites, synthesis (73,528 logic cells after packing, 87.9 %
-of the device, 47,218 flip-flops, 153 EBRs, 14 global buffers), the netlist
+The figures below come from commit HEADCOMMIT unless a run record says
+otherwise. `.ci/run` passed on it from a clean clone with an empty HOME in
+CITIME: lint, 8 unit suites, synthesis (73,773 logic cells after packing, 88.2 %
+of the device, 52,483 flip-flops, 153 EBRs, 14 global buffers), the netlist
 check (533 triplicated registers, 3,746 voted bits, 19 ECC RAMs, 8 key records
 of 13 bits) and its rejection of a netlist without keep attributes and of one
 with 8-bit key records, the pin check, the user guide's pin table, the
 floorplan's stop on an oversized demand, the hold check's rejection of a run
 without an allowance, of a short path and of a path between two PLL outputs,
-the flash image check's rejection of three bad images, the pack, the planted
-faults and the top-level smoke and model sets.
+the setup report's rejection of a wrong fmax, a cut report and a wrong LPF, the
+flash image check's rejection of three bad images, the pack, the planted faults
+and the top-level smoke and model sets.
 
 Every unit is built at full size and passes its unit tests. The top-level
 testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
 model, the SPI host and a synchronizer model that resolves changing bits late at
 random, and checks both outputs against the reference model frame by frame.
-With the RTL of 4ad40f9, `make -C tests/top full` ran every set but the rates:
-142 scenarios, of which 139 passed and the three listed known failures failed (reset_sram, admission_allowance, key_ecc_unused; known issues, items 11 to 13). The four-state reset run passes.
+With the RTL of 6dce814, `make -C tests/top full` passed 156 checks and failed none: 67 scenario runs in eight simulations, the harness self-test and the host hash tests. The known-failure list is empty. The rate set passed 7 of 7 on 6dce814 (uncongested latency at most 45.38 us,
+SRAM 64.45 % with the budget's other terms). The four-state reset run passes on 6dce814.
 
 The area passes and unit boundaries are recorded in `runs/2026-12-23-area.md`:
 the packed image went from 74,465 logic cells (89.0 %) at 9ed4755 to 71,004
-(84.9 %) at af3c098, and the key record sweep, the bus turnaround and the
-uncorrectable-word memory then brought it to 73,528 (87.9 %). The aim of about
-75 % is not reached.
+(84.9 %) at af3c098, and the protection and boundary work since then brought
+it back to 73,773 (88.2 %). The aim of about 75 % is not reached.
 
-Timing is not met. The netlist of af3c098 was placed on the committed seed 23
-and on seeds 26, 25 and 31 (`runs/2026-12-23-pnr-eighth.md`). The placer's
-estimates are core_clk 46.6 to 49.1 MHz against 85, sram_clk 77.6 to 133.3
-against 150 and tx_clk 96.5 to 104.5 against 125, with three to five tap
-clocks short of 125 MHz on each seed. Routing had not finished after about
-two hours (33,873 to 81,181 of 308,344 arcs left) when the work landed, so no
-seed of this netlist has a routed timing report, hold check or bitstream. The best routed core_clk over
-every netlist so far is 58.16 MHz (`runs/2026-12-22-pnr-fifth.md`). The
-floorplan of unit regions stops at its demand check, because the tap, buffer,
-merge, register bus and lookup regions are 87 to 98 % full against the 75 %
-bar.
+Timing is not met. The best routed result is seed 23 of af3c098
+(`runs/2026-12-23-pnr-eighth.md`): core_clk 66.48 MHz against 85, sram_clk
+174.89 against 150, tx_clk 113.93 against 125, seven of eight tap clocks and
+both egress receive clocks above 125 MHz, hold passed with the assumed
+allowance. The fixes that followed from its failing endpoints are in
+`runs/2026-12-23-pnr-ninth.md`; their netlist (65a5e82) had not finished routing on
+seeds 23 and 26 when this landed, after almost four hours, and the netlist with
+the staged beats did not leave placement. The copies are not kept apart,
+because nextpnr's region constraints do not legalise at this fill.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Eight tap ports, lookup, shared buffer, ordered merge, two egress ports, register bus, timebase at full size | built, unit tests pass | `make unit` |
-| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | 139 of 142 pass on 4ad40f9; reset_sram, admission_allowance and key_ecc_unused fail | `make -C tests/top full`; known issues, items 11, 12 and 13 |
+| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 156 of 156 on 6dce814, no known failure | `make -C tests/top full` |
 | Model counterexamples as executable tests | met, 8 scenarios pass | set `model`, `doc/models.rst` |
 | Triplicated control state with a voter per copy, kept through synthesis | met for every `tmr_reg`; the start rings and the copy engine's cell RAMs are voted copies the netlist check does not count | `make netcheck`, `make netcheck-bad`; known issues, item 6 |
 | SECDED on every RAM word | met; the key record holds (13,8) codewords, and the netlist check requires 13 bits in every port | `make netcheck`, `make netcheck-bad`, set top_keyecc |
 | Scrubbing of every RAM | not met for the egress FIFOs, the lookup request queue, the descriptor templates, the start rings and the cell RAMs | known issues, item 7 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Interface timing budgets | written for every interface; every margin positive by design except the monitor and capture receive clocks on GR_PCLK pins; several figures assumed | specification, Interface timing; known issues, item 14 |
-| Packs for LFE5U-85F-8BG381C | met, 87.9 % of the logic cells | `make pack` |
-| Every clock meets timing on the committed seed and one other, hold too | not met | known issues, items 1 and 2 |
+| Packs for LFE5U-85F-8BG381C | met, 88.2 % of the logic cells | `make pack` |
+| Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only | known issues, items 1 and 2 |
 | Copies kept apart in placement | not met for the whole image; the register bus alone, placed in its region with its stripes, has no shared slice | `make floorplan-unit`; known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error, not rerun on the current rules | `make model`, `runs/model-2026-12-21.md`; known issues, item 17 |
 | Planted faults caught by the checks | 6 rows, 4 run and caught, 2 equivalent | `tests/planted.tsv`, `make planted` |
-| Review findings 9, 12 and 13 at top level | 9 and 13 met; 12 fails, 1 of 11 scenarios | sets top_findings2, top_upsets; known issues, item 11 |
+| Review findings 9, 12 and 13 at top level | met | sets top_findings2, top_upsets; known issues, item 11 |
 | Closure plan findings C1 to C4 | C1 shown (the demand check stops the run); C2 to C4 open | `doc/design_review.rst` |
 | Four-state reset run of the whole image | met | `make fourstate` |
 | Gate-level smoke, 90 % line coverage | not run on the current RTL | known issues, item 15 |
-| Rates | met, 7 of 7 on the RTL of 4ad40f9 (uncongested latency at most 45.05 us, SRAM 64.45 % with the budget's other terms) | `make rates`, `tests/top/README.md` |
+| Rates | met, 7 of 7 on 6dce814 (uncongested latency at most 45.38 us, SRAM 64.45 % with the budget's other terms) | `make rates`, `tests/top/README.md` |
 | Flash image of the primary and golden images | laid out and checked on two routed images of the sixth record; no golden image of the current RTL; not loaded into a device | `make flashcheck-bad`, specification, Configuration flash; known issues, item 16 |
 
 Unit sizes out of context are in `runs/2026-12-21-units.md`, and every module's
@@ -120,54 +119,66 @@ share of the image in `make area`.
 
 ## Known issues
 
-1. Timing is not met. The placer's estimates for af3c098 (84.9 % full) are no
-   better than those of 9bba8a6 (core_clk 46.6 to 49.1 against 45.3 to 45.5
-   MHz), although every signal between units now leaves a register and enters
-   one (`runs/2026-12-23-pnr-eighth.md`); no seed of it finished routing before
-   this landing. Without regions the placer still spreads each unit across
-   the device, so a boundary hop is a single route of 50 to 100 tiles, and
-   routing is 85 to 95 % of every worst path. The attempts so far, each
-   recorded with cause and fix (reset copies kept apart,
-   `runs/2026-12-22-placement-resets.md`; power-up counters moved off tx_clk,
-   `runs/2026-12-23-pnr-seventh.md`; area passes and boundary stages,
-   `runs/2026-12-23-area.md`), have not closed core_clk; the floorplan, which
-   needs the fill near 75 %, is the next one.
+1. Timing is not met. The best routed result is the eighth record's seed 23
+   (RTL of af3c098, 84.9 % full): core_clk 66.48 MHz against 85, tx_clk 113.93
+   against 125 and tap port 4's rx_clk 119.30 against 125, while sram_clk
+   (174.89), the other seven tap clocks and both egress receive clocks meet
+   their targets (`runs/2026-12-23-pnr-eighth.md`). Its other three seeds did
+   not finish routing. `scripts/setup_slack.py` lists 1,487 failing core_clk
+   endpoints on it: the ingress readers' beat assembly (1,176), the merge's
+   paths from the core timebase (206), the timebase copy itself (43) and the
+   buffer's copy engine (45). The fixes for each (a voted stage before the
+   timebase conversion, `now` and the beats staged across their boundaries,
+   the dual-clock RAM's error flags a cycle later) are in the ninth record
+   (`runs/2026-12-23-pnr-ninth.md`), whose runs had not finished routing when
+   this landed, so they are not yet shown to work. The attempts on core_clk so
+   far, each recorded with cause and fix: reset copies kept apart (seventh
+   record, 57.31 MHz), area passes and boundary stages (eighth, 66.48 MHz),
+   and the endpoint-by-endpoint fixes of the ninth. Routing at 88 % takes 3.7
+   hours or more per seed with router1, and router2 did not converge within
+   its first iterations, so each attempt costs most of a working day.
 2. The hold check's allowance is the primary clock skew of the ECP5 and
    ECP5-5G Family Data Sheet plus the PLL output phase error, but neither
    figure was found in a stored source, so 0.30 ns and 0.50 ns are assumed. On
-   the routed seeds 23 and 26 of the sixth record it passed 93,433 endpoints
-   (0.107 ns worst slack on one clock) and fails above 0.407 ns of skew; 1,747
-   crossing endpoints are not checked. The eighth record has no routed seed to
-   check. nextpnr leaves global clock routing out of its arrival times.
+   the eighth record's routed seed 23 it passed 95,781 endpoints (worst slack
+   0.042 ns at the I/O registers, 0.107 ns in the fabric); 1,741 crossing
+   endpoints are not checked. nextpnr leaves global clock routing out of its
+   arrival times.
 3. Copies are not kept apart in the placed image. The floorplan stops before
    placement because the tap regions are 90 to 98 % full, the merge 92 %, the
    register bus 89 %, the buffer 88 % and the lookup 87 % against the 75 %
    bar, and carry chains span more columns than their copy's stripe. With the
    bar raised to 92 % on the netlist of 9ed4755, two seeds stayed in the static
-   placer's strict legalisation for 90 minutes until they were stopped. Without regions the
-   placement check, which now covers every cell of every copy (52,287 cells,
-   2,142 of them distributed RAM), finds 5,596 and 5,468 shared slices on seeds
-   23 and 26. The register bus alone legalises in its region with one-column
+   placer's strict legalisation for 90 minutes until they were stopped. Overlapping unit
+   boxes only 15 to 51 % full (`pnr/bounds.py`) kept the static placer in
+   strict legalisation for over an hour as well, and the heap placer gave up
+   on them at once, so nextpnr's region constraints at this fill, not the
+   region sizes alone, stop the floorplan (ninth record). Without regions the
+   placement check, which covers every cell of every copy (52,287 cells,
+   2,142 of them distributed RAM), finds 5,596 shared slices on the eighth
+   record's routed seed 23. The register bus alone legalises in its region with one-column
    stripes (86.4 MHz estimated at 85) and has no shared slice.
-4. The image packs to 73,528 logic cells, 87.9 % of the device, against the
-   requirements' 49,700 LUTs and the closure plan's 75 %. The area passes took
-   3,461 cells out (`runs/2026-12-23-area.md`); the boundary stages added 1,936
-   flip-flops, the key record sweep about 2,300 cells, and the memory of
-   counted uncorrectable words 205. The shared buffer (15,195 by `make area`
-   against 6,000), the eight ingress ports (3,800 each against 3,000), the
-   lookup (7,761 against 5,500) and the merge (5,663 against 4,000) are the
-   largest gaps. Ideas measured but not taken: one receiving stage for the
-   static configuration (588 flip-flops), a 72-bit egress FIFO read port (about
-   180 LUTs a port), beats offered to the egress in two halves (144 LUTs and
-   288 flip-flops a port), a shared header bus to the lookup (160 to 650), the
-   outstanding-lookup list held as data with check bits (about 250), and a
-   chained mismatch tree in `tmr_reg` (about 0.25 LUT a voted bit).
-5. Unit boundaries are incomplete. Headers to the lookup, host access between
-   the register bus and the lookup, the egress beats and `now` are not staged.
-   The 8 x 288 beat data words and the ticket codes are held stable by the
-   sender while their valid crosses two stages, but nextpnr still times them as
-   single-cycle paths. The flush leaves the buffer as copy 0 only. The edge
-   stages are not fault injection sites.
+4. The image packs to 73,773 logic cells, 88.2 % of the device, and 52,483
+   flip-flops, against the requirements' 49,700 LUTs and the closure plan's
+   75 %. The area passes took 3,461 cells out (`runs/2026-12-23-area.md`); the
+   boundary stages then added 1,936 flip-flops and the staged beats and `now`
+   about 5,100 more, the key record sweep and the count of overwritten key words
+   about 2,700 cells, and the memory of counted uncorrectable words 205. The
+   shared buffer (15,195 by `make area` against 6,000), the eight ingress
+   ports (3,800 each against 3,000), the lookup (7,761 against 5,500) and the
+   merge (5,663 against 4,000) are the largest gaps. Ideas measured but not
+   taken: one receiving stage for the static configuration (588 flip-flops), a
+   72-bit egress FIFO read port (about 180 LUTs a port), beats offered to the
+   egress in two halves (144 LUTs and 288 flip-flops a port), a shared header
+   bus to the lookup (160 to 650), the outstanding-lookup list held as data
+   with check bits (about 250), and a chained mismatch tree in `tmr_reg`
+   (about 0.25 LUT a voted bit).
+5. Unit boundaries are incomplete. Headers to the lookup, the ticket codes,
+   host access between the register bus and the lookup and the egress beats
+   are not staged: their words are held stable by the sender while their valid
+   crosses two stages, but nextpnr still times them as single-cycle paths. The
+   flush leaves the buffer as copy 0 only. The edge stages are not fault
+   injection sites.
 6. The start rings and the copy engine's per-copy cell RAMs are voted copies in
    distributed RAM. Their flips are masked but not swept or counted in
    VOTER_ERRORS, and the netlist check does not count their copies; the
@@ -187,25 +198,28 @@ share of the image in `make area`.
    user writes one of the two, and a remembered word is counted once more after
    each corrected word that the scrub writes back in that RAM. The ecc_buffer
    scenario's expected count assumes at most one pass over each damaged word,
-   which holds on the seeds run. In the key record, a second byte of one key
-   found correctable while a write-back waits is counted but not written back,
-   so a later sweep may count it again.
+   which holds on the seeds run. In the key record, a double error in a key
+   byte that finds the write-back slot busy drops its frame and is counted once
+   more later; that needs two damaged bytes in one key.
 10. The egress ECC count crossing can step by two in one cycle, so two bits of
     its gray count change together.
-11. Review finding 12: admission_allowance fails. A descriptor is written up to
-    6,303.0 ns after its frame's last byte, 30.9 ns beyond the testbench's bar
-    of 6,272.1 ns, and 18,599.5 ns after its SFD, 18,717.2 ns with the merge's
-    10 cycles against the release delay of 18,696 ns; the bench's bars predate
-    the boundary stages, whose two cycles into the merge it does not count. No
-    frame went late in 16 rounds of admission_worst. Findings 15 and 16 have
-    unit tests only.
-12. key_ecc_unused fails: port 5 counted 2 uncorrectable words of 3 double
-    flips in key record words that no key reads (seed 8); not traced.
-13. reset_sram fails: a 2 us sram_clk reset under line-rate 64-byte traffic
-    overflowed port 1's ingress FIFO once (one frame dropped) in the full sets
-    of af3c098 and 4ad40f9, where the model predicts no drop; the 14-frame start
-    ring is not enough to ride out the reset. It had passed with the voted
-    resets of ffe2ddd, which moved the traffic. reset_upset_erx failed on seed 5 with the RTL before and after the
+11. Review finding 12: admission_allowance passes against the release delay
+    derived from the RTL as built (RELEASE_DELAY 2,373 counts, 18.984 us). Its
+    copy allowance holds one beat slot lost to the free list per frame, a bound
+    measured in admission_worst (at most one in 512 frames on four seeds) and
+    not proven, and its lookup allowance counts a host write, a scrub
+    write-back and their bus turnarounds ahead of the lookups, which no
+    scenario produces. Findings 15 and 16 have unit tests only.
+12. Key record counts: a parser write now counts every damaged word it
+    replaces, which fixed key_ecc_unused (a double flip set aside by the sweep
+    during reception and then rewritten by a later frame was never counted);
+    the scenario passes on seeds 1 to 10.
+13. An sram_clk reset now gives every header taken during it ERROR_ACTION
+    (by default quarantine), because a reset set and cleared over SPI lasts
+    about 7.7 us and waiting headers overflowed a start ring
+    (`runs/2026-12-23-reset-sram.md`). A long sram_clk reset therefore sends
+    every frame to the capture port, which can congest it at line rate; no
+    scenario covers that. reset_upset_erx failed on seed 5 with the RTL before and after the
     egress area pass (it passes on its set's seed); it looks like a race in the
     bench's reset-flip check and is not traced.
 14. Interface timing (specification, Interface timing): the monitor and capture
