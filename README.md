@@ -57,9 +57,9 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit HEADCOMMIT unless a run record says
+The figures below come from commit 84a280c unless a run record says
 otherwise. `.ci/run` passed on it from a clean clone with an empty HOME in
-CITIME: lint, 8 unit suites, synthesis (73,773 logic cells after packing, 88.2 %
+7 min 44 s: lint, 8 unit suites, synthesis (73,773 logic cells after packing, 88.2 %
 of the device, 52,483 flip-flops, 153 EBRs, 14 global buffers), the netlist
 check (533 triplicated registers, 3,746 voted bits, 19 ECC RAMs, 8 key records
 of 13 bits) and its rejection of a netlist without keep attributes and of one
