@@ -16,6 +16,9 @@ if [ -n "${FLOORPLAN:-}" ]; then floorplan="--pre-place $root/pnr/floorplan.py";
 # BOUNDS=1 holds each unit inside an overlapping bounding box instead (pnr/bounds.py);
 # PLACER names another placer than the static one
 if [ -n "${BOUNDS:-}" ]; then floorplan="--pre-place $root/pnr/bounds.py"; fi
+# The flip-flops of small reset sets are bound first (pnr/anchor.py), without which the
+# legaliser can stall at this fill; ANCHOR=0 leaves them to the placer
+if [ "${ANCHOR:-1}" != 0 ]; then floorplan="--pre-place $root/pnr/anchor.py $floorplan"; fi
 device="--85k --package CABGA381 --speed 8"
 
 start=$(date +%s)

@@ -361,10 +361,10 @@ module ingress_reader #(
     assign header_valid = header_state_q[2:0] == H_PRESENT && !rst_voted;
     assign header_code = header_words;
 
-    // beat assembly; every slot is cleared when its beat moves on or is flushed, so a copy
-    // finds it clear, and a pad word leaves its slot so, because the codeword of zero is
-    // all zeros. Words read ahead and then discarded may stay, because the next frame's
-    // first beat is four real words that overwrite every slot.
+    // beat assembly; a pad word is written as zero, the codeword of zero, and each beat
+    // writes all four slots in turn, so no slot is cleared. A clear of its own on each
+    // slot would leave 72 flip-flops with no logic on one reset net, which the placer
+    // can only put in tiles of their own.
     reg [287:0] assembly;
     reg         assembly_bad;
     reg [287:0] out_code;
@@ -372,15 +372,29 @@ module ingress_reader #(
     wire        arriving_pad = tag[5:4] == TAG_PAD;
     wire        arriving_bad = !arriving_pad && read_uncorrectable;
     wire        flushing = flush && data_state_q[1:0] == D_COPY;
+    wire [71:0] arriving_word;
+
+    zero_gate #(.W(72)) pad_zero (.zero(arriving_pad), .d(read_code), .q(arriving_word));
 
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : slot
             always @(posedge clk)
-                if (word_arrival && !arriving_pad && assembled_q[1:0] == s) assembly[72*s +: 72] <= read_code;
-                else if (transfer || flushing || rst_voted) assembly[72*s +: 72] <= 72'd0;
+                if (word_arrival && assembled_q[1:0] == s) assembly[72*s +: 72] <= arriving_word;
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    // every slot is written between two transfers
+    reg [3:0] slots_written;
+    always @(posedge clk) begin
+        if (transfer && !rst_voted && slots_written != 4'hf) begin
+            $fatal(1, "ingress_reader: a beat moved on with slots %b written", slots_written);
+        end
+        if (transfer || flushing || rst_voted) slots_written <= 4'd0;
+        if (word_arrival) slots_written[assembled_q[1:0]] <= 1'b1;
+    end
+`endif
 
     always @(posedge clk) begin
         if (priming_start || (entering_copy && !primed_q[0])) assembly_bad <= 1'b0;

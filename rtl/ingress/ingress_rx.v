@@ -395,11 +395,14 @@ module ingress_rx #(
 
     // word assembly; the first byte of a word clears the others, so bytes above the last
     // one of a frame stay zero, and the first byte of a frame always lands in lane 0.
-    // Lanes 1 to 7 share one clear net, so that it stays on the flip-flops' reset input
-    // rather than being folded into logic as a small reset net.
+    // Lanes 1 to 7 load a gated byte rather than take a clear, because a clear would put
+    // their flip-flops, which have no logic before them, on a reset net of their own.
     reg  [63:0] assembly;
     wire [2:0]  lane = count_q[2:0];
     wire        word_clear = take0 && lane == 3'd0;
+    wire [7:0]  upper_byte;
+
+    zero_gate #(.W(8)) upper_zero (.zero(word_clear), .d(rx_byte), .q(upper_byte));
 
     always @(posedge clk)
         if (word_clear) assembly[7:0] <= rx_byte;
@@ -408,8 +411,7 @@ module ingress_rx #(
     generate
         for (b = 1; b < 8; b = b + 1) begin : lanes
             always @(posedge clk)
-                if (word_clear) assembly[b*8 +: 8] <= 8'd0;
-                else if (take0 && lane == b) assembly[b*8 +: 8] <= rx_byte;
+                if (word_clear || (take0 && lane == b)) assembly[b*8 +: 8] <= upper_byte;
         end
     endgenerate
 
