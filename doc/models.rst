@@ -2,16 +2,18 @@ Protocol models
 ===============
 
 The release rule of the ordered merge and the ownership of buffer cells are
-checked in two Murphi models before the merge and allocator RTL is written.
-The message model (``model/release.m``) takes each unit's action as one atomic
-step and lets the units interleave in every order. The pipeline model
-(``model/pipeline.m``) steps the copy engine, free list, merge and readers
-together, one core cycle per step, with the stalls and register stages that
-the specification states. Both are run by ``make model`` in ``model/``, outside CI. The
-target builds each model with rumur (one verifier thread), compiles the
-generated C with ``cc -O2 -mcx16 -lpthread`` into ``build/model/``, and runs
-it with a limit of 300 s. It fails when rumur or cc is missing, when a model
-reports an error, and when a model runs past the limit.
+checked in two Murphi models. They were written before the merge and allocator
+RTL, and they now follow the rules of the RTL as built, the buffer rebuild
+included. The message model (``model/release.m``) takes each unit's action as
+one atomic step and lets the units interleave in every order. The pipeline
+model (``model/pipeline.m``) steps the copy engine, free list, merge and
+readers together, one core cycle per step, with the decision phases, read
+latencies, stalls and register stages of the RTL, scaled as described below.
+Both are run by ``make model`` in ``model/``, outside CI. The target builds
+each model with rumur (one verifier thread), compiles the generated C with
+``cc -O2 -mcx16 -lpthread`` into ``build/model/``, and runs it with a limit of
+300 s. It fails when rumur or cc is missing, when a model reports an error,
+and when a model runs past the limit.
 
 Scaling
 -------
@@ -29,7 +31,7 @@ comparison.
 
 The real merge drains a frame within microseconds of its release delay, while
 the stamp range takes 34 s to turn. The models hold the timebase while a frame
-in the merge path (copy, merge queue, head load or head register) has reached
+in the merge path (copy, merge queue or head register) has reached
 the oldest modelled age, which keeps every stored age exact.
 
 ==========================================  ==============  ===============  ==============
@@ -47,8 +49,8 @@ Quarantine count modulus                    2^13            16               16
 In the design a frame in the merge path is never much older than
 RELEASE_DELAY, far below the clamp distance. In the message model the oldest
 age equals the clamp distance. The pipeline model needs a frame to age past
-the release delay plus the two cycles between C0 and C2, and a released frame
-younger than the clamp distance, so it uses 4-bit stamps.
+the release delay plus the two cycles between CHOOSE and VERDICT, and a
+released frame younger than the clamp distance, so it uses 4-bit stamps.
 
 Message model
 -------------
@@ -67,10 +69,10 @@ step, linking each new cell from the previous one, and writes the descriptor
 into the port's merge queue. The merge releases the eligible head with the
 largest age, ties to port 0, marks it discard when its age exceeds
 ``now - last_released``, and writes it to the monitor queue and, for a kept
-quarantined frame, to the capture queue in the same step. The clamp acts at
-every tick. The monitor reader frees mirrored cells and the cells of discarded
-frames, and returns the capture reservation of a discarded quarantined frame
-when it takes the descriptor. Both readers pass quarantined cells, and the
+quarantined frame, to the capture queue in the same step. A discarded
+quarantined frame returns its capture reservation in that step. The clamp acts
+at every tick. The monitor reader frees mirrored cells and the cells of
+discarded frames, one cell per step. Both readers pass quarantined cells, and the
 reader that passes cell number i frees it when the other reader's count is
 already above i.
 
@@ -102,10 +104,9 @@ Pipeline model
 --------------
 
 The model is one rule, the core cycle, whose inputs are a header arriving at
-one idle port, a timebase step of 0 or 1, and the reader that the egress lets
-use the buffer read port (none, monitor or capture). Every register is read at
-the start of the cycle and written at its end. A flush is a second rule that
-may replace any cycle.
+one idle port, a timebase step of 0 or 1, the reader that the egress lets use
+the buffer read port (none, monitor or capture), and a flush. Every register
+is read at the start of the cycle and written at its end.
 
 The copy engine serves one beat of one busy port per cycle in rotation. A beat
 that starts a cell pops the head of the prefetch queue, or stalls the whole
@@ -116,28 +117,53 @@ comes at the earliest in the next cycle. The descriptor is written into the
 merge queue in the cycle of the frame's last beat, and the stamp is the
 timebase at the header.
 
-The free list is a FIFO RAM with a registered read and a prefetch queue of two
-entries. A read is issued when the RAM holds a pointer that was not written in
-the same cycle and the prefetch queue plus the read in flight hold fewer than
-two, and its pointer enters the prefetch queue at the end of the next cycle.
-At most one push and one pop are made per cycle, and ``free_count`` counts
-the pointers in the RAM, in flight and in the prefetch queue.
+The free list holds its cells in three places, as in the RTL. After reset and
+after every rebuild a counter holds all cells, and it hands them out one per
+cycle straight into the prefetch queue. Pushed pointers go to the tail of a
+FIFO RAM, which is read only once the counter has handed out every cell. A RAM
+read is issued when the RAM holds a pointer that was not written in the same
+cycle and the prefetch queue plus the read in flight hold fewer than two, and
+its pointer enters the prefetch queue at the end of the next cycle. At most
+one push and one pop are made per cycle. ``free_count`` counts the cells in
+the counter, the RAM, the read in flight and the prefetch queue, so it is the
+full cell count at once after a rebuild.
 
-The merge queues share one registered read port. In C2 it reloads the selected
-port when that port's queue is not empty. In any other cycle it fills the
-lowest port whose head register is empty, whose queue is not empty and that
-has no load in flight. A word read in one cycle is in the head register at the
-end of the next, so a reload issued in C2 is in place for the next C0. C0
-latches the eligibility and age of every head, C1 selects from the latched
-ages, and C2 makes the late test from the head's stamp and ``last_released``,
-writes the output queues, pops the head and updates ``last_released``. The
-clamp acts at the end of every cycle.
+The merge runs the RTL's five phases in turn: CHOOSE, RELOAD, VERDICT,
+RELEASE and RELOADED (C0 to C4 of the specification). CHOOSE takes the oldest
+head in range, ties to port 0, and holds it to RELEASE. VERDICT finds the
+chosen head due when its age is at least the release delay, and late when its
+stamp is older than ``last_released``.
+RELEASE pops a due head, updates ``last_released`` for a kept one, and sends
+the release on. The merge queues share one read port with one request per
+cycle. In CHOOSE it reloads the chosen port when that port's queue holds a
+word, and in any other cycle it fills the lowest port whose head register is
+empty, whose queue is not empty and that has no read in flight. A request is
+read in the next cycle and lands in the head register three cycles after the
+read, and the queue's read pointer steps then. A reload whose head is not
+released is dropped in RELEASE. The clamp acts at the end of every cycle.
+
+A release and the merge's pop reach the buffer one cycle after RELEASE,
+through one register that stands for the RTL's two boundary stages and its
+release register. Only then are the output queues written and the monitor,
+capture and merge queue reservations returned. A late quarantined frame
+returns its capture reservation there, as ``release_unreserve_capture`` does
+in the RTL. The merge queue reservation is held from admission until that
+pop, so it covers the head register and the reads in flight.
 
 A reader takes a descriptor from its output queue in a cycle when it is idle.
 It reads one beat per cycle in which it holds the read port, reads the link
 word of a cell with the cell's first beat, and frees the cell after its second
-beat. The monitor and capture readers keep their quarantine counts as in the
-message model.
+beat. A discard walk takes one cell per grant, reading its link word and
+freeing it in the same grant. The monitor and capture readers keep their
+quarantine counts as in the message model.
+
+A flush starts a rebuild in the cycle that it is raised. The buffer holds its
+registers clear for 2 cycles, where the RTL takes 16: copy contexts,
+reservations, output queues, free list, both readers and their quarantine
+counts. It drops a release that reaches it in that time. The merge sees the
+flush one cycle later and for as many cycles, and in each of them clears its
+queues, heads, reads in flight and decision, while its phase runs on. The
+model asserts that no descriptor reaches the merge during its flush.
 
 ==================================  ========================================
 Size                                Value
@@ -146,17 +172,20 @@ Ports                               2
 Cells                               3
 Frame sizes                         port 0 two cells, port 1 one cell
 Beats per cell                      2
-Merge queue entries per port        1, plus the head register
+Merge queue entries per port        2, the head register included
 Monitor queue entries               2
 Capture queue entries               1
 Prefetch queue entries              2
 Cell reserve, queue reserve         1, 1
-Decision period                     4 cycles (C0 to C3)
+Decision period                     5 cycles (CHOOSE to RELOADED)
+Merge queue read to head register   4 cycles from the request
+Rebuild                             2 cycles, the merge 1 cycle later
+Release to the output queues        1 cycle
 ==================================  ========================================
 
 The model also asserts that the copy engine never stalls two cycles in a row,
-and that a descriptor written into an empty merge path is evaluated by a C0 at
-most 6 cycles after the cycle of its write.
+and that a descriptor written into an empty merge path has its head valid at a
+CHOOSE at most 10 cycles after the cycle of its write.
 
 Checks
 ------
@@ -167,7 +196,10 @@ Both models check the same properties.
   frame. A pop must find the cell free, a push must come from the frame that
   holds the cell, and a reader may read only cells of its own frame (a frame
   is named by its first cell). ``free_count`` must equal the free cells, and
-  the reserved cells must never exceed ``free_count``.
+  the reserved cells must never exceed ``free_count``. In the pipeline model
+  every free cell must also sit exactly once in the counter, the RAM, the read
+  in flight or the prefetch queue, and no held cell anywhere in them, so a
+  cell that the free list hands out twice fails at once.
 * No leak. Whenever no frame is anywhere in the buffer, every cell is free,
   every reservation is zero and the two quarantine counts are equal. The
   liveness property ``traffic drains`` requires that such an idle state stays
@@ -177,29 +209,35 @@ Both models check the same properties.
 * Capture order. The cells of kept quarantined frames are passed by both
   readers in one order. The leading reader's cells are queued in a checker
   list, and the lagging reader must pass them in that order.
-* On-time frames. A frame that is first evaluated at C0 with an age at most
-  the release delay is never discarded, unless it is released older than the
-  clamp distance. In the message model the merge sees a descriptor as soon as
-  it is written, so the age is taken at the write.
+* On-time frames. A frame whose head is first seen at a CHOOSE with an age at
+  most the release delay is never discarded, unless it is released older
+  than the clamp distance. In the message model the merge sees a descriptor as
+  soon as it is written, so the age is taken at the write.
 
 Results
 -------
 
-The figures are from the ``make model`` run kept in the model run record.
-Both models found no error, and the whole target took 4 min 29 s
-with compilation.
+The figures are from the ``make model`` run kept in the model run record
+(``runs/model-2026-12-23.md``). Both models found no error, and the whole
+target took 5 min 50 s with compilation on a shared machine under load. The
+pipeline model is within 67 s of its limit there.
 
 ==============  ==========  ===============  ========  ===========
 Model           States      Rules fired      Time      Result
 ==============  ==========  ===============  ========  ===========
-release.m       888,116     12,083,101       137 s     no error
-pipeline.m      198,011     3,936,214        86 s      no error
+release.m       928,757     12,643,322       90 s      no error
+pipeline.m      436,010     8,270,963        233 s     no error
 ==============  ==========  ===============  ========  ===========
 
 The bounds of the pipeline model are tight. With the stall bound at 0 cycles
-the model fails at the first pop after reset, because the prefetch queue
-starts empty, and with the visibility bound at 5 cycles it fails on a
-descriptor written in C2.
+the model fails once the counter is used up, when a cell freed into the RAM
+is admitted in the next cycle and its first beat meets the RAM read in
+flight. With the visibility bound at 9 cycles it fails on a lone descriptor
+written in a CHOOSE, whose head lands during the next CHOOSE, too late for
+it, and waits for the one after. With a rebuild of 1
+cycle it fails on a release made in the merge's last cycle before its flush,
+which reaches the buffer after the rebuild (release without a monitor
+reservation).
 
 In the message model the counts need a modulus of at least twice the cell
 count. With 4 cells a modulus of 8 passes and a modulus of 7 fails.
@@ -208,59 +246,63 @@ Decisions
 ---------
 
 The specification's rules for the merge, the allocator and the readers leave
-the points below open. The models fix them as follows, and the RTL must follow
+the points below open. The models fix them as follows, and the RTL follows
 them.
 
-1. The late test compares the two stamps and needs no timebase. The selected
+1. The late test compares the two stamps and needs no timebase. The chosen
    frame is late when ``(last_released - stamp) mod 2^32`` is at least 1 and
-   below 2^31. An age latched at C0 must never be compared with a distance
-   taken from ``now`` at C2.
+   below 2^31. The RTL also takes a distance of exactly 2^31 as late, which
+   the clamp never lets occur. An age latched at CHOOSE must never be
+   compared with a distance taken from ``now`` at VERDICT.
 2. The clamp acts on the value written in the same cycle. The next
-   ``last_released`` is the selected stamp when C2 keeps a frame, else the
+   ``last_released`` is the chosen stamp when RELEASE keeps a frame, else the
    current value, and it is then set to ``now - 2^30`` if it is more than
    2^30 behind ``now``. A release is never overwritten by the clamp.
-3. The release delay covers the time from a frame's SFD until its descriptor
-   is evaluated by a C0, not only until it is written. With two ports the
-   model gives at most 6 core cycles from the write to that C0. With eight
-   ports the fill of an empty head can also wait behind the fills of the
-   other seven ports and one read for each release in the meantime. Counting
-   those reads bounds the time at 16 core cycles (188 ns), and the same count
-   gives 8 for two ports, so the bound is not tight. The merge unit testbench
-   must measure it.
+3. The release delay covers the time from a frame's SFD until its head is seen
+   by a CHOOSE, not only until its descriptor is written. With two ports the
+   model gives at most 10 core cycles from the write to that CHOOSE, the
+   figure of the specification's release-delay table. With eight ports the
+   fill of an empty head can also wait behind the fills of the other ports,
+   which the model does not cover, and the merge unit testbench measures it.
 4. An empty head register is filled through the merge queue read port in any
-   cycle that the C2 reload does not use, lowest port first. The read is
-   registered, and the word is in the head register at the end of the next
-   cycle. There is no bypass from the descriptor write to a head register.
+   cycle that the CHOOSE reload does not use, lowest port first, and only
+   when no read for that port is in flight. There is no bypass from the
+   descriptor write to a head register.
 5. The monitor reader walks a discarded frame through the shared buffer read
-   port like any other frame, one beat per grant, with the egress write
-   suppressed. Cell pushes then stay at one per cycle.
+   port, one cell per grant, reading the link word and freeing the cell in the
+   same grant, with the egress write suppressed. Cell pushes then stay at one
+   per cycle.
 6. A buffer rebuild, besides the actions already specified, cancels the
-   merge decision in progress (the next cycle is a C0 and the selection is
-   dropped), drops a merge queue read in flight and clears every head
-   register, aborts both readers (the egress drops a frame that it has only
-   partly received), clears both quarantine counts, and empties the prefetch
-   queue and the free list read in flight. ``free_count`` counts only the
-   pointers refilled so far, and admission treats every frame as a
-   congestion drop until the refill has pushed all 2,560 pointers. The refill
-   holds the push port for 2,560 cycles, longer than a frame takes from
-   admission to its first freed cell at the default release delay, so a
-   reader push could otherwise meet it. The model's refill of 3 cycles is too short to show that meeting.
+   merge decision in progress (the chosen head and the verdict are cleared,
+   and the phase runs on), drops the merge queue reads in flight and clears
+   every head register, aborts both readers (the egress drops a frame that it
+   has only partly received), clears both quarantine counts, and empties the
+   prefetch queue and the free list read in flight. The free list then hands
+   out every cell from its counter before it reads its RAM, and ``free_count``
+   is the full cell count at once, so admission resumes when the rebuild
+   ends. The rebuild must outlast the merge's view of the flush, which comes
+   later, plus the way back of the merge's last release, so that no release
+   or pop of a frame from before the flush reaches the rebuilt buffer.
 7. The quarantine counts are 13 bits. The other reader has passed cell number
-   i when ``(other - i) mod 2^13`` is from 1 to 2^12. The modulus must be at
-   least twice the 2,560 cells, so 12 bits would not do.
+   i when ``(other - i) mod 2^13`` is from 1 to 2^12 - 1. The models take 1
+   to half the modulus, which no count difference reaches with 2,560 cells,
+   so the two rules agree. The modulus must be at least twice the 2,560
+   cells, so 12 bits would not do.
 8. A reader reads a cell's link word with the cell's first beat, before it
-   frees the cell. Freed cells can be popped again at once, so a later read
-   could return the next frame's link.
+   frees the cell, because a freed cell can be handed out again and
+   relinked. A discard walk reads the link word in the grant that frees the
+   cell, and the RAM is read before a pushed pointer can leave the free list
+   again.
 9. Each counter (``free_count``, ``reserved_cells``, queue occupancies and
    reservations) takes all increments and decrements of a cycle in one update.
 10. Admission is decided from the registered counters at least one cycle
     before the frame's first beat. With a registered free list read and a
-    prefetch queue of two entries, a pop then stalls the copy engine for at
-    most one cycle, as the specification states. A stalled cycle does not
-    advance the port rotation.
-11. The monitor reader returns the capture reservation of a discarded
-    quarantined frame when it takes the descriptor from the monitor queue.
-    Cells of discarded frames are not counted in either quarantine count.
+    prefetch queue of two entries, a pop then stalls the model's copy engine
+    for at most one cycle, and a stalled cycle does not advance the port
+    rotation. The RTL instead lets the port lose its beat slot.
+11. The merge returns the capture reservation of a late quarantined frame
+    when it releases the frame as a discard. Cells of discarded frames are not
+    counted in either quarantine count.
 12. The two readers share the buffer read port, so they never pass a
     quarantined cell in the same cycle. The rule that the capture reader frees
     a cell passed by both in one cycle is kept but is never used.
@@ -293,7 +335,16 @@ No.  Case                                      Failed check                     
 Case 4 fails first on the checker invariant that ties the count difference
 to the list of cells that one reader is ahead. With that check removed, the
 same stimulus makes the capture reader free a cell that the monitor reader
-then reads. The test case files give the stimulus and outcome at the design's
+then reads.
+
+These cases were found with an earlier pipeline model, which refilled the
+free list RAM after a flush, cleared everything in the flush step, and ran a
+four-phase decision (C0 latch, C1 select, C2 release) with a one-cycle head
+load. Its C1 is the RTL's CHOOSE and its C2 is VERDICT with RELEASE. The
+present model follows the RTL, and in it the reverts of cases 1 to 6 and 8
+fail again. Case 2 now fails on a head load from an emptied merge queue, and
+case 4 without its checker on the idle check. Case 7 has no revert in the
+present model, which latches no age. The test case files give the stimulus and outcome at the design's
 sizes, and the top-level testbench implements them.
 
 Executable tests
@@ -305,8 +356,8 @@ its test case file, and the eight make up the set ``model`` of
 run by ``python3 tests/top/run_tests.py model``, one simulation of seed 7 that
 took 260 s, of which the power-up took 135 s.
 
-The RTL's merge decision runs CHOOSE, RELOAD, VERDICT, RELEASE and RELOADED, so
-the models' C1 is CHOOSE and their C2 is VERDICT with RELEASE. Where a case
+The RTL's merge decision runs CHOOSE, RELOAD, VERDICT, RELEASE and RELOADED,
+as the pipeline model now does. Where a case
 needs one particular cycle, the testbench follows the design through probes of
 internal signals (``tb/probes.vlt``) and acts after a core clock edge. A RAM
 word is damaged through the RAM hook in the cycle of its read and repaired in
@@ -406,18 +457,63 @@ Left out
 Neither model contains data beats, ECC, the voters, the lookup, the egress
 FIFOs or any clock crossing. The pipeline model steps the timebase at most
 once per core cycle, where the design steps it 1.47 times per cycle on
-average, so a decision sees at most two steps between C0 and C2 in the model
-and up to three in the design. The order and ownership results do not depend
-on that rate, because the message model allows any interleaving of steps, but
-the cycle counts of decision 3 are core cycles and must be converted at the
-real rate.
+average, so a decision sees at most two steps between CHOOSE and VERDICT in
+the model and up to three in the design. The order and ownership results do
+not depend on that rate, because the message model allows any interleaving of
+steps, but the cycle counts of decision 3 are core cycles and must be
+converted at the real rate.
 
-The pipeline model was cut down to stay within 300 s. With 4 cells and one
-frame size per port it explored 1,037,860 states in about 335 s, and its
-liveness check had not finished at 600 s. With 3 cells and both frame sizes on
-both ports it explored 577,428 states in 221 s before the liveness check. With
-3 cells and one frame size per port it finishes in 86 s. It has no header
-older than its admission cycle, so late frames come only from copy times and
-timebase steps, and its refill after a flush takes 3 cycles instead of 2,560. The message model holds the
-timebase at zero and the counts rebased, as described under Scaling, and
-leaves out the flush.
+The pipeline model keeps the RTL's rules but not all of its latencies. The
+table lists where it differs from the RTL and why the results still hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - RTL
+     - Pipeline model
+     - Reason
+   * - Rebuild of 16 cycles, merge flush 2 cycles later, release back to the
+       buffer's release register in 3 more
+     - Rebuild of 2 cycles, merge flush 1 cycle later, release back in 1
+     - Scaled. The rebuild must exceed the merge's lag plus the way back, 4
+       cycles in the RTL, and the model fails at 1 cycle against its 2.
+   * - Descriptor 3 cycles after the last beat, then 2 boundary stages
+     - Written in the cycle of the last beat
+     - Pure delay in a FIFO path, counted in the release-delay table. The
+       copy engine sends no descriptor in a rebuild, and one sent before it
+       reaches the merge a cycle before the merge's flush, which clears it.
+   * - The reader fetches its next output queue entry while it walks a frame
+     - An entry is taken only by an idle reader
+     - The entry is only held, and a rebuild clears it. It frees one more
+       queue slot early, which admission sees sooner.
+   * - Beat slots in a fixed rotation of 8 cycles per port, a port without
+       two prefetched cells loses its slot
+     - Work-conserving rotation, the engine stalls for an empty prefetch
+       queue
+     - Timing only. The specification's release-delay table counts one lost
+       slot per frame.
+   * - Front register and prefetch queue of 4, RAM read latency 3, a push
+       written to the RAM one cycle after it, ``available`` counting a
+       returned cell one cycle after the push
+     - Prefetch queue of 2, RAM read latency 1, a push counted at once
+     - Scaled to 3 cells. A pushed pointer reaches the prefetch queue no
+       earlier in the RTL than in the model, so the margin of decision 8 only
+       grows.
+   * - Admission stages 5 cycles deep, a decision every 2 cycles
+     - Admission in the cycle of the header
+     - Each RTL decision sees the counters after the previous commit, as the
+       model's does.
+   * - Range flags from the check of the previous cycle
+     - Range taken at CHOOSE
+     - The model's ages stay below half the stamp range, so every valid head
+       is in range in both.
+
+The pipeline model was cut down to stay within 300 s. Earlier versions with 4
+cells and one frame size per port ran past 335 s, and with 3 cells and both
+frame sizes on both ports explored 577,428 states in 221 s before the liveness
+check. It has no header older than its admission cycle, so late frames come
+only from copy times and timebase steps. Its counter hands out 3 cells after a
+rebuild instead of 2,560, so the RAM is read again after three pops. The
+message model holds the timebase at zero and the counts rebased, as described
+under Scaling, and leaves out the flush.

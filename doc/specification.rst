@@ -1554,7 +1554,10 @@ output queue pointers, the free list and the readers' pass counts and link reads
 are cleared through their synchronous resets, which the rebuild holds for its 16
 cycles. The free list then hands out cells 0 to 2,559 from a counter before it
 takes any pointer from its RAM, so a rebuild needs no RAM writes and admission
-resumes as soon as it ends. Every frame held in the buffer is lost.
+resumes as soon as it ends. Every frame held in the buffer is lost. The merge
+sees the flush 2 cycles after the buffer, and a release or pop that it makes
+before then reaches the buffer's release and pop registers 3 cycles later, so
+the rebuild must last at least 4 cycles for the buffer to drop them.
 
 A damaged merge queue word is dropped by the merge and counted there, and the
 drop (queue_error) starts the rebuild, because dropping the word alone would leak

@@ -2,12 +2,16 @@ const
   PORTS: 2;
   CELLS: 3;
   MAX_SIZE: 2;
-  MERGE_DEPTH: 1;
+  MERGE_DEPTH: 2;
   MONITOR_DEPTH: 2;
   CAPTURE_DEPTH: 1;
   CELL_RESERVE: 1;
   QUEUE_RESERVE: 1;
   PREFETCH: 2;
+
+  -- rebuild: cycles that the buffer holds its registers clear, and the
+  -- merge's flush and the merge's releases each cross one register stage
+  REBUILD: 2;
 
   -- stamps scaled down from 2^32: half range, clamp at a quarter
   STAMPS: 16;
@@ -19,7 +23,7 @@ const
   COUNTS: 16;
 
   -- checker bounds in core cycles
-  SEEN_BOUND: 6;
+  SEEN_BOUND: 10;
   STALL_BOUND: 1;
 
 type
@@ -30,10 +34,11 @@ type
   size_t: 1..MAX_SIZE;
   beat_t: 0..1;
   count_t: 0..COUNTS-1;
-  phase_t: 0..3;
+  phase_t: 0..4;
+  flight_t: 0..4;
   kind_t: enum {MIRROR, QUARANTINE};
   grant_t: enum {NOBODY, MONITOR, CAPTURE};
-  holder_t: enum {FREE, FRAME, REFILL};
+  holder_t: enum {FREE, FRAME};
   output_t: enum {TO_MONITOR, TO_CAPTURE};
 
   -- Stamps are held as their age, the difference from the timebase, because
@@ -78,13 +83,16 @@ type
   state_t: record
     last_released: age_t;
 
-    -- allocator
+    -- allocator: counter, pointer RAM, read in flight and prefetch queue
     free_count: 0..CELLS;
     reserved_cells: 0..CELLS;
+    fresh: array [cell_t] of boolean;
+    ram: array [0..CELLS-1] of cell_t;
     ram_count: 0..CELLS;
     read_pending: boolean;
+    read_cell: cell_t;
+    prefetch: array [0..PREFETCH-1] of cell_t;
     prefetch_count: 0..PREFETCH;
-    refill: 0..CELLS;
     link: array [cell_t] of cell_t;
 
     -- copy engine
@@ -96,15 +104,22 @@ type
     merge_count: array [port_t] of 0..MERGE_DEPTH;
     merge_reserved: array [port_t] of 0..MERGE_DEPTH;
     head: array [port_t] of desc_t;
-    load: desc_t;
-    load_port: port_t;
+    flight: array [port_t] of flight_t;
 
-    -- merge decision
+    -- merge decision: CHOOSE, RELOAD, VERDICT, RELEASE, RELOADED
     phase: phase_t;
-    eligible: array [port_t] of boolean;
-    latched_age: array [port_t] of age_t;
-    selected: boolean;
-    selected_port: port_t;
+    chosen: boolean;
+    chosen_port: port_t;
+    due: boolean;
+    late: boolean;
+
+    -- a release and the merge's pop, on their way to the output queues
+    release: desc_t;
+    release_port: port_t;
+
+    -- rebuild cycles left in the buffer, and the flush as the merge sees it
+    rebuild: 0..REBUILD;
+    merge_flushing: boolean;
 
     -- output queues and readers
     monitor_queue: array [0..MONITOR_DEPTH-1] of desc_t;
@@ -130,9 +145,9 @@ type
 var
   s: state_t;
 
-function eligible_age(age: age_t): boolean;
+function due_age(age: age_t): boolean;
 begin
-  return age < HALF & age >= RELEASE_DELAY;
+  return (age + STAMPS - RELEASE_DELAY) % STAMPS < HALF;
 end;
 
 -- The late test compares the two stamps directly, (last - stamp) mod range
@@ -166,7 +181,7 @@ begin
     end;
     if s.head[p].valid & s.head[p].age >= MAX_AGE then return true; end;
   end;
-  return s.load.valid & s.load.age >= MAX_AGE;
+  return false;
 end;
 
 function free_cells(): 0..CELLS;
@@ -179,12 +194,37 @@ begin
   return total;
 end;
 
+function fresh_cells(): 0..CELLS;
+var total: 0..CELLS;
+begin
+  total := 0;
+  for c: cell_t do
+    if s.fresh[c] then total := total + 1; end;
+  end;
+  return total;
+end;
+
+-- places in the free list that hold the cell
+function listed(cell: cell_t): 0..CELLS+PREFETCH+2;
+var total: 0..CELLS+PREFETCH+2;
+begin
+  total := (s.fresh[cell] ? 1 : 0) + (s.read_pending & s.read_cell = cell ? 1 : 0);
+  for i: 0..CELLS-1 do
+    if i < s.ram_count & s.ram[i] = cell then total := total + 1; end;
+  end;
+  for i: 0..PREFETCH-1 do
+    if i < s.prefetch_count & s.prefetch[i] = cell then total := total + 1; end;
+  end;
+  return total;
+end;
+
 function idle(): boolean;
 begin
   return forall p: port_t do
       !s.copy[p].busy & s.merge_count[p] = 0 & !s.head[p].valid
     end
-    & !s.load.valid & s.refill = 0
+    & (forall p: port_t do s.flight[p] = 0 end) & !s.release.valid
+    & s.rebuild = 0 & !s.merge_flushing
     & s.monitor_count = 0 & s.capture_count = 0
     & !s.monitor_reader.busy & !s.capture_reader.busy;
 end;
@@ -207,7 +247,7 @@ begin
   copy.busy := false;
 end;
 
--- push port of the free list, one push a cycle
+-- push port of the free list, one push a cycle, written at the RAM's tail
 procedure push(cell: cell_t; frame: cell_t; var pushes: 0..2);
 begin
   assert s.owner[cell].holder = FRAME & s.owner[cell].frame = frame
@@ -217,6 +257,29 @@ begin
   undefine s.link[cell];
   pushes := pushes + 1;
   assert pushes <= 1 "two pushes in one cycle";
+  assert s.ram_count < CELLS "pointer RAM overflow";
+  s.ram[s.ram_count] := cell;
+  s.ram_count := s.ram_count + 1;
+end;
+
+-- after reset and after a rebuild the counter holds every cell, and the RAM,
+-- the read in flight and the prefetch queue are empty
+procedure restart_free_list();
+begin
+  s.free_count := CELLS;
+  s.reserved_cells := 0;
+  for c: cell_t do
+    s.fresh[c] := true;
+    s.owner[c].holder := FREE;
+    undefine s.owner[c].frame;
+    undefine s.link[c];
+  end;
+  undefine s.ram;
+  s.ram_count := 0;
+  s.read_pending := false;
+  undefine s.read_cell;
+  undefine s.prefetch;
+  s.prefetch_count := 0;
 end;
 
 procedure quarantine_cell(cell: cell_t; frame: cell_t; own: count_t; other: count_t;
@@ -234,6 +297,51 @@ begin
     s.ahead[s.ahead_count] := cell;
     s.ahead_count := s.ahead_count + 1;
   end;
+end;
+
+-- buffer side of a rebuild: copy contexts, reservations, output queues, free
+-- list and readers
+procedure clear_buffer();
+begin
+  for p: port_t do
+    clear_copy(s.copy[p]);
+    s.merge_reserved[p] := 0;
+  end;
+  s.turn := 0;
+  for i: 0..MONITOR_DEPTH-1 do clear_desc(s.monitor_queue[i]); end;
+  s.monitor_count := 0;
+  s.monitor_reserved := 0;
+  for i: 0..CAPTURE_DEPTH-1 do clear_desc(s.capture_queue[i]); end;
+  s.capture_count := 0;
+  s.capture_reserved := 0;
+
+  restart_free_list();
+  s.stall := 0;
+
+  -- the egress drops a partly passed frame
+  clear_reader(s.monitor_reader);
+  clear_reader(s.capture_reader);
+  s.monitor_passed := 0;
+  s.capture_passed := 0;
+  undefine s.ahead;
+  s.ahead_count := 0;
+end;
+
+-- merge side: queues, heads, reads in flight and the decision; the phase
+-- runs on, and a RELEASE that follows finds nothing due
+procedure clear_merge();
+begin
+  for p: port_t do
+    for i: 0..MERGE_DEPTH-1 do clear_desc(s.merge_queue[p][i]); end;
+    s.merge_count[p] := 0;
+    clear_desc(s.head[p]);
+    s.flight[p] := 0;
+    s.unseen[p] := 0;
+  end;
+  s.chosen := false;
+  undefine s.chosen_port;
+  undefine s.late;
+  if s.phase = 3 then s.due := false; else undefine s.due; end;
 end;
 
 -- The counts are read only through their difference, so the lagging count
@@ -255,53 +363,27 @@ startstate
 begin
   undefine s;
   s.last_released := CLAMP;
-
-  s.free_count := CELLS;
-  s.reserved_cells := 0;
-  s.ram_count := CELLS;
-  s.read_pending := false;
-  s.prefetch_count := 0;
-  s.refill := 0;
-  for c: cell_t do
-    s.owner[c].holder := FREE;
-  end;
-
-  for p: port_t do
-    clear_copy(s.copy[p]);
-    for i: 0..MERGE_DEPTH-1 do clear_desc(s.merge_queue[p][i]); end;
-    s.merge_count[p] := 0;
-    s.merge_reserved[p] := 0;
-    clear_desc(s.head[p]);
-    s.unseen[p] := 0;
-  end;
-  s.turn := 0;
-  clear_desc(s.load);
-
   s.phase := 0;
-  s.selected := false;
-
-  for i: 0..MONITOR_DEPTH-1 do clear_desc(s.monitor_queue[i]); end;
-  s.monitor_count := 0;
-  s.monitor_reserved := 0;
-  for i: 0..CAPTURE_DEPTH-1 do clear_desc(s.capture_queue[i]); end;
-  s.capture_count := 0;
-  s.capture_reserved := 0;
-  clear_reader(s.monitor_reader);
-  clear_reader(s.capture_reader);
-  s.monitor_passed := 0;
-  s.capture_passed := 0;
-
+  s.chosen := false;
+  clear_buffer();
+  clear_merge();
+  clear_desc(s.release);
+  s.rebuild := 0;
+  s.merge_flushing := false;
   for o: output_t do s.output_age[o] := MAX_AGE; end;
-  s.ahead_count := 0;
-  s.stall := 0;
 end;
 
 -- one core cycle
 
+-- A flush starts a rebuild in the cycle that it is raised, after an
+-- uncorrectable error in the link RAM, the free list or a queue. The inputs of
+-- the buffer are not read while it rebuilds.
 ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
-        tick: boolean; grant: grant_t do
+        tick: boolean; grant: grant_t; flush: boolean do
   rule "core cycle"
     (arrives | (arrival_port = 0 & kind = MIRROR))
+    & (!flush | s.rebuild = 0)
+    & (!(flush | s.rebuild > 0) | (!arrives & grant = NOBODY))
     & size = (arrival_port = 0 ? MAX_SIZE : 1)
     & (!arrives | !s.copy[arrival_port].busy)
     & (!tick | !merge_path_full())
@@ -323,12 +405,16 @@ ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
     written_port: port_t;
     issue: boolean;
     issue_port: port_t;
-    best: age_t;
+    oldest: boolean;
+    oldest_port: port_t;
     head: desc_t;
-    late: boolean;
     passes: 0..2;
+    buffer_held: boolean;
+    merge_held: boolean;
   begin
     old := s;
+    buffer_held := flush | old.rebuild > 0;
+    merge_held := old.merge_flushing;
     pops := 0;
     pushes := 0;
     passes := 0;
@@ -343,17 +429,14 @@ ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
       end;
     end;
     s.stall := 0;
-    if serving then
+    if serving & !buffer_held then
       if old.copy[serve].beat = 0 then
         if old.prefetch_count = 0 then
           assert old.stall < STALL_BOUND "copy engine stalls longer than the stated bound";
           s.stall := old.stall + 1;
         else
-          found := false;
-          for c: cell_t do
-            if !found & old.owner[c].holder = FREE then cell := c; found := true; end;
-          end;
-          assert found "prefetch holds a cell that is not free";
+          cell := old.prefetch[0];
+          assert old.owner[cell].holder = FREE "pop of a cell that is not free";
           assert old.reserved_cells > 0 "pop without a reserved cell";
           pops := 1;
           if old.copy[serve].taken = 0 then
@@ -381,18 +464,18 @@ ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
       end;
     end;
 
-    -- admission, held while the refill runs
-    if arrives & old.refill = 0 then
+    -- admission
+    if arrives & !buffer_held then
       avail := old.free_count - old.reserved_cells;
       if kind = QUARANTINE then
         admit := avail >= size
           & old.monitor_count + old.monitor_reserved < MONITOR_DEPTH
           & old.capture_count + old.capture_reserved < CAPTURE_DEPTH
-          & old.merge_count[arrival_port] + old.merge_reserved[arrival_port] < MERGE_DEPTH;
+          & old.merge_reserved[arrival_port] < MERGE_DEPTH;
       else
         admit := avail >= size + CELL_RESERVE
           & old.monitor_count + old.monitor_reserved < MONITOR_DEPTH - QUEUE_RESERVE
-          & old.merge_count[arrival_port] + old.merge_reserved[arrival_port] < MERGE_DEPTH;
+          & old.merge_reserved[arrival_port] < MERGE_DEPTH;
       end;
       if admit then
         s.copy[arrival_port].busy := true;
@@ -408,45 +491,67 @@ ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
       end;
     end;
 
-    -- merge queue read port: reload in C2, else fill an empty head
-    if old.load.valid then
-      assert !old.head[old.load_port].valid "head loaded over a valid head";
-      s.head[old.load_port] := old.load;
-      clear_desc(s.load);
-      undefine s.load_port;
+    -- merge queue reads: a word lands four cycles after its request, and the
+    -- read pointer steps then
+    for p: port_t do
+      if merge_held then
+        -- reads in flight are dropped
+      elsif old.flight[p] = 4 then
+        assert !old.head[p].valid "head loaded over a valid head";
+        assert old.merge_count[p] > 0 "head load from an empty merge queue";
+        s.head[p] := old.merge_queue[p][0];
+        for i: 0..MERGE_DEPTH-1 do
+          if i + 1 < old.merge_count[p] then
+            s.merge_queue[p][i] := old.merge_queue[p][i+1];
+          else
+            clear_desc(s.merge_queue[p][i]);
+          end;
+        end;
+        s.merge_count[p] := old.merge_count[p] - 1;
+        s.flight[p] := 0;
+      elsif old.flight[p] = 3 & old.phase = 3 & old.chosen & old.chosen_port = p & !old.due then
+        -- the reload of a head that stays is dropped in RELEASE
+        s.flight[p] := 0;
+      elsif old.flight[p] > 0 then
+        s.flight[p] := old.flight[p] + 1;
+      end;
     end;
+
+    -- one request a cycle: in CHOOSE the reload of the oldest head when its
+    -- queue holds a word, else the fill of the lowest empty head
     issue := false;
-    if old.phase = 2 & old.selected & old.merge_count[old.selected_port] > 0 then
+    oldest := false;
+    for p: port_t do
+      if old.head[p].valid & old.head[p].age < HALF
+         & (!oldest | old.head[p].age > old.head[oldest_port].age) then
+        oldest := true;
+        oldest_port := p;
+      end;
+    end;
+    if merge_held then
+      issue := false;
+    elsif old.phase = 0 & oldest & old.merge_count[oldest_port] > 0 then
       issue := true;
-      issue_port := old.selected_port;
+      issue_port := oldest_port;
     else
       for p: port_t do
-        if !issue & !old.head[p].valid & old.merge_count[p] > 0
-           & !(old.load.valid & old.load_port = p) then
+        if !issue & !old.head[p].valid & old.merge_count[p] > 0 & old.flight[p] = 0 then
           issue := true;
           issue_port := p;
         end;
       end;
     end;
     if issue then
-      s.load := old.merge_queue[issue_port][0];
-      s.load_port := issue_port;
-      for i: 0..MERGE_DEPTH-1 do
-        if i + 1 < old.merge_count[issue_port] then
-          s.merge_queue[issue_port][i] := old.merge_queue[issue_port][i+1];
-        else
-          clear_desc(s.merge_queue[issue_port][i]);
-        end;
-      end;
-      s.merge_count[issue_port] := old.merge_count[issue_port] - 1;
+      s.flight[issue_port] := 1;
     end;
 
     -- descriptor write into the merge queue
     if written then
+      assert !merge_held "descriptor reaches the merge during its flush";
       assert s.merge_count[written_port] < MERGE_DEPTH "merge queue overflow";
       assert old.merge_reserved[written_port] > 0 "descriptor without a merge queue reservation";
       if !old.head[written_port].valid & old.merge_count[written_port] = 0
-         & !(old.load.valid & old.load_port = written_port) then
+         & old.flight[written_port] = 0 then
         s.unseen[written_port] := 1;
       end;
       s.merge_queue[written_port][s.merge_count[written_port]].valid := true;
@@ -456,73 +561,91 @@ ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
       s.merge_queue[written_port][s.merge_count[written_port]].kind := old.copy[written_port].kind;
       s.merge_queue[written_port][s.merge_count[written_port]].discard := false;
       s.merge_count[written_port] := s.merge_count[written_port] + 1;
-      s.merge_reserved[written_port] := s.merge_reserved[written_port] - 1;
       clear_copy(s.copy[written_port]);
     end;
 
+    -- a release reaches the output queues, and the merge's pop the
+    -- reservations, one cycle after RELEASE; the buffer drops it while it rebuilds
+    if old.release.valid & !buffer_held then
+      head := old.release;
+      assert s.monitor_count < MONITOR_DEPTH "monitor queue overflow";
+      assert old.monitor_reserved > 0 "release without a monitor reservation";
+      s.monitor_queue[s.monitor_count] := head;
+      s.monitor_count := s.monitor_count + 1;
+      s.monitor_reserved := s.monitor_reserved - 1;
+      if head.kind = QUARANTINE & head.discard then
+        assert old.capture_reserved > 0 "discard returns a capture reservation never taken";
+        s.capture_reserved := s.capture_reserved - 1;
+      end;
+      if head.kind = QUARANTINE & !head.discard then
+        assert s.capture_count < CAPTURE_DEPTH "capture queue overflow";
+        assert old.capture_reserved > 0 "release without a capture reservation";
+        s.capture_queue[s.capture_count] := head;
+        s.capture_count := s.capture_count + 1;
+        s.capture_reserved := s.capture_reserved - 1;
+      end;
+      assert old.merge_reserved[old.release_port] > 0 "release without a merge queue reservation";
+      s.merge_reserved[old.release_port] := s.merge_reserved[old.release_port] - 1;
+    end;
+    clear_desc(s.release);
+    undefine s.release_port;
+
     -- merge decision
-    if old.phase = 0 then
+    if merge_held then
+      -- the phase runs on, and the decision is cleared at the end of the cycle
+    elsif old.phase = 0 then
+      s.chosen := oldest;
+      if oldest then s.chosen_port := oldest_port; else undefine s.chosen_port; end;
       for p: port_t do
-        s.eligible[p] := old.head[p].valid & eligible_age(old.head[p].age);
-        if s.eligible[p] then s.latched_age[p] := old.head[p].age; else undefine s.latched_age[p]; end;
         if old.unseen[p] > 0 & old.head[p].valid then s.unseen[p] := 0; end;
         if old.head[p].valid & isundefined(old.head[p].on_time) then
           s.head[p].on_time := old.head[p].age <= RELEASE_DELAY;
         end;
       end;
-    elsif old.phase = 1 then
-      s.selected := false;
-      for p: port_t do
-        if old.eligible[p] & (!s.selected | old.latched_age[p] > best) then
-          s.selected := true;
-          s.selected_port := p;
-          best := old.latched_age[p];
-        end;
-      end;
-      undefine s.eligible;
-      undefine s.latched_age;
     elsif old.phase = 2 then
-      if old.selected then
-        head := old.head[old.selected_port];
-        assert head.valid "selected head is empty";
-        late := stamp_older(old.head[old.selected_port].age, old.last_released);
-        if late then
+      s.due := false;
+      if old.chosen then
+        assert old.head[old.chosen_port].valid "chosen head is empty";
+        s.due := due_age(old.head[old.chosen_port].age);
+      end;
+      if s.due then
+        s.late := stamp_older(old.head[old.chosen_port].age, old.last_released);
+      end;
+    elsif old.phase = 3 then
+      if old.due then
+        head := old.head[old.chosen_port];
+        assert head.valid "chosen head is empty";
+        if old.late then
           assert !head.on_time | head.age > CLAMP "on-time frame discarded as late";
         else
           s.last_released := head.age;
         end;
 
-        head.discard := late;
+        head.discard := old.late;
         undefine head.age;
         undefine head.on_time;
-        assert s.monitor_count < MONITOR_DEPTH "monitor queue overflow";
-        assert old.monitor_reserved > 0 "release without a monitor reservation";
-        s.monitor_queue[s.monitor_count] := head;
-        s.monitor_count := s.monitor_count + 1;
-        s.monitor_reserved := s.monitor_reserved - 1;
-        if !late then
-          assert old.head[old.selected_port].age <= old.output_age[TO_MONITOR]
+        s.release := head;
+        s.release_port := old.chosen_port;
+        if !old.late then
+          assert old.head[old.chosen_port].age <= old.output_age[TO_MONITOR]
             "monitor output out of stamp order";
-          s.output_age[TO_MONITOR] := old.head[old.selected_port].age;
+          s.output_age[TO_MONITOR] := old.head[old.chosen_port].age;
         end;
-        if !late & head.kind = QUARANTINE then
-          assert s.capture_count < CAPTURE_DEPTH "capture queue overflow";
-          assert old.capture_reserved > 0 "release without a capture reservation";
-          s.capture_queue[s.capture_count] := head;
-          s.capture_count := s.capture_count + 1;
-          s.capture_reserved := s.capture_reserved - 1;
-          assert old.head[old.selected_port].age <= old.output_age[TO_CAPTURE]
+        if !old.late & head.kind = QUARANTINE then
+          assert old.head[old.chosen_port].age <= old.output_age[TO_CAPTURE]
             "capture output out of stamp order";
-          s.output_age[TO_CAPTURE] := old.head[old.selected_port].age;
+          s.output_age[TO_CAPTURE] := old.head[old.chosen_port].age;
         end;
-        clear_desc(s.head[old.selected_port]);
+        clear_desc(s.head[old.chosen_port]);
       end;
-      s.selected := false;
-      undefine s.selected_port;
+      undefine s.due;
+      undefine s.late;
+      s.chosen := false;
+      undefine s.chosen_port;
     end;
-    s.phase := (old.phase + 1) % 4;
+    s.phase := (old.phase + 1) % 5;
 
-    -- The clamp acts on the value that C2 writes, so that a release in the
+    -- The clamp acts on the value that RELEASE writes, so that a release in the
     -- same cycle is never overwritten by an older bound.
     if s.last_released > CLAMP then
       s.last_released := CLAMP;
@@ -530,14 +653,16 @@ ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
 
     -- unseen descriptors
     for p: port_t do
-      if old.unseen[p] > 0 & s.unseen[p] > 0 then
+      if !merge_held & old.unseen[p] > 0 & s.unseen[p] > 0 then
         assert old.unseen[p] < SEEN_BOUND "descriptor not seen by the merge within the bound";
         s.unseen[p] := old.unseen[p] + 1;
       end;
     end;
 
     -- monitor reader
-    if !old.monitor_reader.busy then
+    if buffer_held then
+      -- readers stopped
+    elsif !old.monitor_reader.busy then
       if old.monitor_count > 0 then
         head := old.monitor_queue[0];
         for i: 0..MONITOR_DEPTH-1 do
@@ -545,10 +670,6 @@ ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
           else clear_desc(s.monitor_queue[i]); end;
         end;
         s.monitor_count := s.monitor_count - 1;
-        if head.discard & head.kind = QUARANTINE then
-          assert old.capture_reserved > 0 "discard returns a capture reservation never taken";
-          s.capture_reserved := s.capture_reserved - 1;
-        end;
         s.monitor_reader.busy := true;
         s.monitor_reader.first := head.first;
         s.monitor_reader.cell := head.first;
@@ -561,11 +682,20 @@ ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
       cell := old.monitor_reader.cell;
       assert old.owner[cell].holder = FRAME & old.owner[cell].frame = old.monitor_reader.first
         "monitor reader reads a cell of another frame";
-      if old.monitor_reader.beat = 0 then
+      if old.monitor_reader.discard then
+        -- a discard walk reads the link word and frees the cell in one grant
+        push(cell, old.monitor_reader.first, pushes);
+        if old.monitor_reader.left = 1 then
+          clear_reader(s.monitor_reader);
+        else
+          s.monitor_reader.cell := old.link[cell];
+          s.monitor_reader.left := old.monitor_reader.left - 1;
+        end;
+      elsif old.monitor_reader.beat = 0 then
         if old.monitor_reader.left > 1 then s.monitor_reader.next := old.link[cell]; end;
         s.monitor_reader.beat := 1;
       else
-        if old.monitor_reader.kind = MIRROR | old.monitor_reader.discard then
+        if old.monitor_reader.kind = MIRROR then
           push(cell, old.monitor_reader.first, pushes);
         else
           passes := passes + 1;
@@ -584,7 +714,9 @@ ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
     end;
 
     -- capture reader
-    if !old.capture_reader.busy then
+    if buffer_held then
+      -- readers stopped
+    elsif !old.capture_reader.busy then
       if old.capture_count > 0 then
         head := old.capture_queue[0];
         for i: 0..CAPTURE_DEPTH-1 do
@@ -624,33 +756,56 @@ ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
     assert passes <= 1 "both readers pass a quarantine cell in one cycle";
     rebase_counts();
 
-    -- refill after a flush owns the push port
-    if old.refill > 0 then
+    -- prefetch queue: the pop leaves its head, a read in flight lands at its tail
+    if pops = 1 then
+      for i: 0..PREFETCH-1 do
+        if i + 1 < old.prefetch_count then s.prefetch[i] := old.prefetch[i+1]; else undefine s.prefetch[i]; end;
+      end;
+    end;
+    s.prefetch_count := old.prefetch_count - pops;
+    if old.read_pending then
+      s.prefetch[s.prefetch_count] := old.read_cell;
+      s.prefetch_count := s.prefetch_count + 1;
+    end;
+    s.read_pending := false;
+    undefine s.read_cell;
+
+    -- prefetch: the counter's cells enter the queue directly, and only when the
+    -- counter has handed out every cell is the RAM read
+    if !buffer_held & old.prefetch_count + (old.read_pending ? 1 : 0) < PREFETCH then
       found := false;
       for c: cell_t do
-        if !found & old.owner[c].holder = REFILL then cell := c; found := true; end;
+        if !found & old.fresh[c] then cell := c; found := true; end;
       end;
-      assert found "refill runs out of cells";
-      assert pushes = 0 "reader push during the refill";
-      s.owner[cell].holder := FREE;
-      pushes := 1;
-      s.refill := old.refill - 1;
-    end;
-
-    -- free list and prefetch
-    s.ram_count := old.ram_count + pushes;
-    s.prefetch_count := old.prefetch_count - pops;
-    if old.read_pending then s.prefetch_count := s.prefetch_count + 1; end;
-    s.read_pending := false;
-    if old.ram_count > 0 & old.prefetch_count + (old.read_pending ? 1 : 0) < PREFETCH then
-      s.read_pending := true;
-      s.ram_count := s.ram_count - 1;
+      if found then
+        s.fresh[cell] := false;
+        s.prefetch[s.prefetch_count] := cell;
+        s.prefetch_count := s.prefetch_count + 1;
+      elsif old.ram_count > 0 then
+        s.read_pending := true;
+        s.read_cell := s.ram[0];
+        for i: 0..CELLS-1 do
+          if i + 1 < s.ram_count then s.ram[i] := s.ram[i+1]; else undefine s.ram[i]; end;
+        end;
+        s.ram_count := s.ram_count - 1;
+      end;
     end;
     s.free_count := old.free_count + pushes - pops;
     s.reserved_cells := s.reserved_cells - pops;
 
     -- an idle engine never reads its rotation point, so it is held at port 0
     if forall p: port_t do !s.copy[p].busy end then s.turn := 0; end;
+
+    -- rebuild: the buffer's registers are held clear, and the merge follows
+    -- one cycle later
+    if buffer_held then clear_buffer(); end;
+    if merge_held then clear_merge(); end;
+    s.merge_flushing := buffer_held;
+    if flush then
+      s.rebuild := REBUILD - 1;
+    elsif old.rebuild > 0 then
+      s.rebuild := old.rebuild - 1;
+    end;
 
     -- timebase
     if tick then
@@ -662,7 +817,6 @@ ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
         end;
         if s.head[p].valid then s.head[p].age := older(s.head[p].age); end;
       end;
-      if s.load.valid then s.load.age := older(s.load.age); end;
       for o: output_t do
         if s.output_age[o] < MAX_AGE then s.output_age[o] := s.output_age[o] + 1; end;
       end;
@@ -670,65 +824,17 @@ ruleset arrives: boolean; arrival_port: port_t; kind: kind_t; size: size_t;
   end;
 end;
 
--- An uncorrectable error in the link RAM, the free list or a queue.
-rule "flush"
-  true
-==>
-begin
-  -- copy contexts, queues, heads and reservations
-  for p: port_t do
-    clear_copy(s.copy[p]);
-    for i: 0..MERGE_DEPTH-1 do clear_desc(s.merge_queue[p][i]); end;
-    s.merge_count[p] := 0;
-    s.merge_reserved[p] := 0;
-    clear_desc(s.head[p]);
-    s.unseen[p] := 0;
-  end;
-  for i: 0..MONITOR_DEPTH-1 do clear_desc(s.monitor_queue[i]); end;
-  s.monitor_count := 0;
-  s.monitor_reserved := 0;
-  for i: 0..CAPTURE_DEPTH-1 do clear_desc(s.capture_queue[i]); end;
-  s.capture_count := 0;
-  s.capture_reserved := 0;
-
-  s.reserved_cells := 0;
-
-  -- free list, prefetch included, restarts from an empty refill
-  s.free_count := 0;
-  s.ram_count := 0;
-  s.read_pending := false;
-  s.prefetch_count := 0;
-  s.refill := CELLS;
-  for c: cell_t do
-    s.owner[c].holder := REFILL;
-    undefine s.owner[c].frame;
-    undefine s.link[c];
-  end;
-  s.stall := 0;
-
-  -- abort both readers, the egress drops a partly passed frame
-  clear_reader(s.monitor_reader);
-  clear_reader(s.capture_reader);
-  s.monitor_passed := 0;
-  s.capture_passed := 0;
-  undefine s.ahead;
-  s.ahead_count := 0;
-
-  -- cancel the decision in progress and the head load in flight
-  clear_desc(s.load);
-  undefine s.load_port;
-  s.phase := 0;
-  s.selected := false;
-  undefine s.selected_port;
-  undefine s.eligible;
-  undefine s.latched_age;
-end;
-
 -- checks
 
 invariant "free count matches the free list"
   s.free_count = s.ram_count + (s.read_pending ? 1 : 0) + s.prefetch_count
+    + fresh_cells()
   & s.free_count = free_cells();
+
+invariant "free list holds every free cell once and no other"
+  forall c: cell_t do
+    listed(c) = (s.owner[c].holder = FREE ? 1 : 0)
+  end;
 
 invariant "reserved cells are in the free list"
   s.reserved_cells <= s.free_count;

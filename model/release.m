@@ -414,6 +414,10 @@ begin
 
   if late then
     assert !on_time "on-time frame discarded as late";
+    if head.kind = QUARANTINE then
+      assert capture_reserved > 0 "discard returns a capture reservation never taken";
+      capture_reserved := capture_reserved - 1;
+    end;
   else
     last_released := released_stamp;
     assert oldest <= output_age[MONITOR] "monitor output out of stamp order";
@@ -442,11 +446,6 @@ begin
     if i + 1 < monitor_count then monitor_queue[i] := monitor_queue[i+1]; else undefine monitor_queue[i]; end;
   end;
   monitor_count := monitor_count - 1;
-
-  if head.discard & head.kind = QUARANTINE then
-    assert capture_reserved > 0 "discard returns a capture reservation never taken";
-    capture_reserved := capture_reserved - 1;
-  end;
 
   monitor_reader.busy := true;
   monitor_reader.first := head.first;

@@ -105,7 +105,7 @@ because nextpnr's region constraints do not legalise at this fill.
 | Packs for LFE5U-85F-8BG381C | met, 88.2 % of the logic cells | `make pack` |
 | Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only | known issues, items 1 and 2 |
 | Copies kept apart in placement | not met for the whole image; the register bus alone, placed in its region with its stripes, has no shared slice | `make floorplan-unit`; known issues, item 3 |
-| Murphi models of ordering and cell ownership | met, no error, not rerun on the current rules | `make model`, `runs/model-2026-12-21.md`; known issues, item 17 |
+| Murphi models of ordering and cell ownership | met, no error, on the RTL's rules with the rebuild | `make model`, `runs/model-2026-12-23.md`; known issues, item 17 |
 | Planted faults caught by the checks | 6 rows, 4 run and caught, 2 equivalent | `tests/planted.tsv`, `make planted` |
 | Review findings 9, 12 and 13 at top level | met | sets top_findings2, top_upsets; known issues, item 11 |
 | Closure plan findings C1 to C4 | C1 shown (the demand check stops the run); C2 to C4 open | `doc/design_review.rst` |
@@ -240,10 +240,13 @@ share of the image in `make area`.
     run. The flash layout was checked with the compressed bitstreams of the
     sixth record's seeds 23 and 26 standing in for the primary and golden
     images.
-17. After a buffer rebuild the free list hands out cells 0 to 2,559 from a
-    counter and reports 2,560 free at once, where the model's rebuild decision
-    refills the RAM and counts only refilled cells; the model has not been rerun
-    with this rule.
+17. The pipeline model follows the RTL's rebuild (the free list counter, 2,560
+    cells free at once, the merge's flush 2 cycles later) at scaled sizes, and
+    finds it safe. It leaves out the descriptor's 5 cycles to the merge, the
+    reader's next-entry register, the copy engine's fixed beat slots and the
+    free list's longer RAM latency, which `doc/models.rst` argues but no run
+    shows. No top-level scenario checks that the rebuild outlasts the merge's
+    lag and the way back of its last release (4 of the 16 cycles).
 18. The top-level bench's synchronizer model lets any bit that changed since the
     last edge resolve late, so it also makes values a real synchronizer cannot
     (the core's timebase steps back one count in about 7 % of core cycles). The
