@@ -168,26 +168,56 @@ module DP16KD (
         end else begin : dual
             wire [3:0] bytes_a = WIDTH == 18 ? {2'b00, ADA[1:0]} : 4'b0001;
             wire [3:0] bytes_b = WIDTH == 18 ? {2'b00, ADB[1:0]} : 4'b0001;
-            wire [WIDTH-1:0] written_a = merge_bytes(memory[address_a], DIA[WIDTH-1:0], bytes_a);
-            wire [WIDTH-1:0] written_b = merge_bytes(memory[address_b], DIB[WIDTH-1:0], bytes_b);
 
+            // Both ports write the array with blocking assignments. With a nonblocking write
+            // from each port, Verilator drops the pending write of one port when the other
+            // port's clock edge comes a delta later in the same time step, and the word keeps
+            // its old value. A read in the time step of a write to the same word by the other
+            // port returns the word that the write replaced, as it would with nonblocking writes.
+            realtime        written_at_a, written_at_b;
+            reg [13-LOW:0]  written_address_a, written_address_b;
+            reg [WIDTH-1:0] replaced_a, replaced_b;
+            reg [WIDTH-1:0] stored_a, stored_b;
+            reg [WIDTH-1:0] update_a, update_b;
+
+            initial begin
+                written_at_a = -1.0;
+                written_at_b = -1.0;
+            end
+
+            /* verilator lint_off BLKSEQ */
             always @(posedge CLKA or posedge RSTA)
                 if (RSTA && RESETMODE == "ASYNC") DOA <= 18'd0;
                 else if (enable_a) begin
+                    stored_a = written_at_b == $realtime && written_address_b == address_a ? replaced_b : memory[address_a];
+                    update_a = merge_bytes(memory[address_a], DIA[WIDTH-1:0], bytes_a);
                     if (RSTA) DOA <= 18'd0;
-                    else if (!WEA || WRITEMODE_A == "READBEFOREWRITE") DOA <= 18'(memory[address_a]);
-                    else if (WRITEMODE_A == "WRITETHROUGH") DOA <= 18'(written_a);
-                    if (WEA) memory[address_a] <= written_a;
+                    else if (!WEA || WRITEMODE_A == "READBEFOREWRITE") DOA <= 18'(stored_a);
+                    else if (WRITEMODE_A == "WRITETHROUGH") DOA <= 18'(update_a);
+                    if (WEA) begin
+                        replaced_a = memory[address_a];
+                        written_address_a = address_a;
+                        written_at_a = $realtime;
+                        memory[address_a] = update_a;
+                    end
                 end
 
             always @(posedge CLKB or posedge RSTB)
                 if (RSTB && RESETMODE == "ASYNC") DOB <= 18'd0;
                 else if (enable_b) begin
+                    stored_b = written_at_a == $realtime && written_address_a == address_b ? replaced_a : memory[address_b];
+                    update_b = merge_bytes(memory[address_b], DIB[WIDTH-1:0], bytes_b);
                     if (RSTB) DOB <= 18'd0;
-                    else if (!WEB || WRITEMODE_B == "READBEFOREWRITE") DOB <= 18'(memory[address_b]);
-                    else if (WRITEMODE_B == "WRITETHROUGH") DOB <= 18'(written_b);
-                    if (WEB) memory[address_b] <= written_b;
+                    else if (!WEB || WRITEMODE_B == "READBEFOREWRITE") DOB <= 18'(stored_b);
+                    else if (WRITEMODE_B == "WRITETHROUGH") DOB <= 18'(update_b);
+                    if (WEB) begin
+                        replaced_b = memory[address_b];
+                        written_address_b = address_b;
+                        written_at_b = $realtime;
+                        memory[address_b] = update_b;
+                    end
                 end
+            /* verilator lint_on BLKSEQ */
         end
     endgenerate
 

@@ -110,7 +110,7 @@ because nextpnr's region constraints do not legalise at this fill.
 | Review findings 9, 12 and 13 at top level | met | sets top_findings2, top_upsets; known issues, item 11 |
 | Closure plan findings C1 to C4 | C1 shown (the demand check stops the run); C2 to C4 open | `doc/design_review.rst` |
 | Four-state reset run of the whole image | met | `make fourstate` |
-| Gate-level smoke, 90 % line coverage | not run on the current RTL | known issues, item 15 |
+| Gate-level smoke, 90 % line coverage | smoke passes on the netlist of ab1caf2 (power_up and short_frames on seed 1, and errors, drift_extremes and crossing on seed 2); coverage not run on the current RTL | `make gate`, `runs/2026-12-23-gate-smoke.md`; known issues, item 15 |
 | Rates | met, 7 of 7 on 6dce814 (uncongested latency at most 45.38 us, SRAM 64.45 % with the budget's other terms) | `make rates`, `tests/top/README.md` |
 | Flash image of the primary and golden images | laid out and checked on two routed images of the sixth record; no golden image of the current RTL; not loaded into a device | `make flashcheck-bad`, specification, Configuration flash; known issues, item 16 |
 
@@ -230,11 +230,12 @@ share of the image in `make area`.
     board traces and the PHYs in RGMII-ID mode. nextpnr checks none of the pad
     side and ignores INPUT_SETUP, CLOCK_TO_OUT and MAXDELAY, so the LPF carries
     no I/O timing lines.
-15. Line coverage (97.52 %) and the gate-level smoke were last run on the RTL of
-    1a6177d; on the netlist of 9ed4755 and of the interface timing change, the
-    gate-level short_frames fails on one frame (port 2, one data word read as
-    zero), not traced. The netlist run uses the project's own models of the
-    block RAM and PLL.
+15. Line coverage (97.52 %) was last run on the RTL of 1a6177d. The gate-level
+    smoke passes on the netlist of ab1caf2 (`runs/2026-12-23-gate-smoke.md`).
+    Its earlier loss of one frame on port 2, with one data word read as zero,
+    came from the block RAM model, which dropped a write when the other port's
+    clock rose in the same picosecond. The netlist run uses the project's own
+    models of the block RAM and PLL.
 16. The golden image has not been placed and routed since the fifth record, no
     bitstream has been loaded into a device, and the fallback has not been
     run. The flash layout was checked with the compressed bitstreams of the

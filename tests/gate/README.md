@@ -30,6 +30,17 @@ any other setting stops the run at time zero. The installed library declares
 DP16KD as an empty black box, and Verilator keeps the first definition of a
 module, so the models are read ahead of it.
 
+Both ports of a block RAM at width 9 or 18 write the array with blocking
+assignments, as `ecc_ram_2c` does in the RTL. With a nonblocking write from each
+port, Verilator dropped the pending write of one port whenever the other port's
+clock rose a delta later in the same picosecond. In the netlist run a tap clock
+edge sometimes meets a core_clk edge from the PLL model. The ingress FIFO word
+written at that edge then kept its power-up zero, which is a valid codeword, so
+short_frames lost one frame of port 2 with word 3 read as zero. A read in the time
+step of a write to the same word by the other port returns the word that the
+write replaced, as it did with nonblocking writes. At width 36 only port A
+writes, so that write stays nonblocking.
+
 The PLL model starts each output burst on an input edge and follows the measured
 input period, as `sim/clocks_sim.v` does. CLKOP trails the input by 0.25 ns and
 CLKOS by 0.55 ns, so no two clocks share an edge.
@@ -58,5 +69,4 @@ The run uses zero-delay cells, so it checks the function of the mapped netlist
 and says nothing about timing. power_up must give its verdict within an hour of
 wall time and the whole run within four hours, or the target fails. The model is
 built for two threads (`GATE_THREADS`), because on one thread power_up comes
-close to that hour. Verilator reports MULTIDRIVEN for the block RAMs whose two
-ports both write, which is how the cell works.
+close to that hour.
