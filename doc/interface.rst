@@ -106,7 +106,8 @@ Address        Name                 Access  Reset        Meaning
 0x005          TIMEBASE_LOAD        WO                   loads the timebase with the written value (test),
                                                          reads as zero
 0x010          RELEASE_DELAY        RW      2373         merge release delay in 8 ns counts, 16 to 2^30 - 1,
-                                                         with the default derived in the specification
+                                                         with the default derived in the specification. A
+                                                         value outside is clamped.
 0x011          CELL_RESERVE         RW      456          [11:0] cells kept free for quarantined frames
 0x012          QUEUE_RESERVE        RW      232          [11:0] monitor queue entries kept for quarantined
                                                          frames. 2,048 or more admits no mirrored or

@@ -175,6 +175,13 @@ module register_bus #(parameter GOLDEN = 0) (
     always @(posedge core_clk)
         length <= below ? 11'd64 : above ? 11'd1536 : write_data[10:0];
 
+    // the release delay is held within 16 to 2^30 - 1 the same way
+    wire delay_below = ~|write_data[31:4];
+    wire delay_above = |write_data[31:30];
+    reg [31:0] delay;
+    always @(posedge core_clk)
+        delay <= delay_below ? 32'd16 : delay_above ? 32'h3fff_ffff : write_data;
+
     genvar c, j;
     generate
         for (c = 0; c < 3; c = c + 1) begin : copy
@@ -206,6 +213,7 @@ module register_bus #(parameter GOLDEN = 0) (
             reg  [12:0] write;
             reg  [11:0] trunc_next;
             reg  [11:0] trunc_write;
+            reg         delay_write;
             for (j = 0; j < 13; j = j + 1) begin : target
                 localparam [15:0] AT = TARGET[16*j +: 16];
                 always @(posedge core_clk)
@@ -216,11 +224,12 @@ module register_bus #(parameter GOLDEN = 0) (
                 if (!block[TRUNC_LENGTH[6:4]]) trunc_next <= 12'd0;
                 else trunc_next <= low;
                 trunc_write <= trunc_next;
+                delay_write <= write[SELECT_RELEASE_DELAY];
             end
 
             // configuration
             assign domain_reset_d[13*c +: 13] = write[SELECT_DOMAIN_RESET] ? write_data[12:0] : domain_reset_q[13*c +: 13];
-            assign release_delay_d[32*c +: 32] = write[SELECT_RELEASE_DELAY] ? write_data : release_delay_q[32*c +: 32];
+            assign release_delay_d[32*c +: 32] = delay_write ? delay : release_delay_q[32*c +: 32];
             assign cell_reserve_d[12*c +: 12] = write[SELECT_CELL_RESERVE] ? write_data[11:0] : cell_reserve_q[12*c +: 12];
             assign queue_reserve_d[12*c +: 12] = write[SELECT_QUEUE_RESERVE] ? write_data[11:0] : queue_reserve_q[12*c +: 12];
             assign default_action_d[4*c +: 4] = write[SELECT_DEFAULT_ACTION] ? write_data[3:0] : default_action_q[4*c +: 4];

@@ -432,8 +432,17 @@ module regbus_tb;
         foreach (speeds[s]) begin
             half_period = speeds[s];
 
+            // release delay, held within 16 to 2^30 - 1
+            written = '{0, 15, 16, 17, 'h3FFF_FFFF, 'h4000_0000, 'hFFFF_FFFF, 'h8000_0010, 2373, 100 + s, 0, 0};
+            clamped = '{16, 16, 16, 17, 'h3FFF_FFFF, 'h3FFF_FFFF, 'h3FFF_FFFF, 'h3FFF_FFFF, 2373, 100 + s, 0, 0};
+            if (plant) clamped[1] = 15;
+            for (int j = 0; j < 10; j++) begin
+                spi_write1(RELEASE_DELAY, written[j]);
+                expect_read(RELEASE_DELAY, clamped[j]);
+            end
+
             // configuration block in one transaction each way
-            config_values = '{$urandom, $urandom, $urandom, $urandom, $urandom};
+            config_values = '{$urandom_range('h3FFF_FFFF, 16), $urandom, $urandom, $urandom, $urandom};
             spi_write(RELEASE_DELAY, '{config_values[0], config_values[1], config_values[2], config_values[3], config_values[4]});
             expect_block(RELEASE_DELAY, '{config_values[0], config_values[1] & 'hFFF, config_values[2] & 'hFFF,
                                           config_values[3] & 'hF, config_values[4] & 'hF});

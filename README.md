@@ -257,8 +257,6 @@ share of the image in `make area`.
     reset when it returns. The board reference reaches the power-up counters
     through a global buffer of its own; PLL 0's dedicated input route with it
     was seen in a small routed test, not in a routed whole image.
-20. RELEASE_DELAY is stored as written, without the clamp that TRUNC_LENGTH has,
-    although the interface gives its range as 16 to 2^30 - 1.
-21. Planted fault rows 1 and 5 are equivalent: the egress FIFO is built without
+20. Planted fault rows 1 and 5 are equivalent: the egress FIFO is built without
     its scrub window, and the three transmit copies drive the same byte in a
     fault-free run.
