@@ -31,7 +31,7 @@ Full-size runs are outside CI:
 | `make coverage` | the smoke and full sets with Verilator line coverage, against 90 % |
 | `make fourstate` | the whole image in Icarus through the power-up reset, no unknown control output |
 | `make rates` | full-length rate scenarios: line rate on eight ports, backlogged outputs, latency, a silent tap port |
-| `make pnr` | placement on the committed seed 23 and seeds 26, 25 and 31 (`SEEDS`), then routing of the placed design (`pnr/run.sh`: static placer and router1 with timing drive unless `PLACER`, `ROUTER` or `ROUTE_TIMING=0` say otherwise, the unit regions and copy stripes of `pnr/floorplan.py` with `FLOORPLAN=1`, the overlapping unit boxes of `pnr/bounds.py` with `BOUNDS=1`) |
+| `make pnr` | placement on the committed seed 23 and seeds 26, 25 and 31 (`SEEDS`), then routing of the placed design (`pnr/run.sh`: the lone flip-flops of small reset sets bound first by `pnr/anchor.py` unless `ANCHOR=0`, static placer and router1 with timing drive unless `PLACER`, `ROUTER` or `ROUTE_TIMING=0` say otherwise, the unit regions and copy stripes of `pnr/floorplan.py` with `FLOORPLAN=1`, the overlapping unit boxes of `pnr/bounds.py` with `BOUNDS=1`) |
 | `make setup-slack RUN=...` | setup slack of every endpoint of one routed run, failing endpoints grouped by unit (`scripts/setup_slack.py`) |
 | `make area` | logic cells, flip-flops and EBRs of every module, from a synthesis without flattening |
 | `make floorplan-unit` | the register bus placed alone in its region with its stripes, and the placement check on it and on a placement without them |
