@@ -1178,7 +1178,17 @@ the first cycle of each disagreement, so a disagreement that lasts several
 cycles, such as a copy held in reset by an upset in its reset synchronizer,
 counts once in VOTER_ERRORS. Disagreements in core_clk count once per cycle.
 Corrected and uncorrectable word events can come in consecutive cycles and
-cross as 4-bit gray counts.
+cross as 4-bit gray counts. Such a count steps by at most one in a tx_clk
+cycle, so that its gray code never changes in two bits at once. A second event
+in the same cycle is owed and is counted in a later cycle. The owed count is
+triplicated, 2 bits wide, and holds at 3, where a further step would lose an
+event. Two corrected events meet in one cycle only when a header word has a
+corrected RAM word and a corrected entry codeword, which are flagged together
+five cycles after the header read. The first data word, read one cycle after
+the header, adds at most one event in the next cycle, and the following read
+comes at least 16 cycles later, so at most one event is ever owed. An
+uncorrectable entry is counted only when its RAM word was correctable, so the
+uncorrectable count never owes an event.
 
 Short sums of the writer and the transmit MAC's byte and word counters are
 written as gates, so that synthesis maps them to LUTs rather than carry chains.

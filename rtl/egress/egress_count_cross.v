@@ -1,5 +1,5 @@
 module egress_count_cross #(
-    // 1 gives a toggle for events that never come close together, otherwise at least 3
+    // 1 gives a toggle for single events that never come close together, otherwise at least 3
     parameter W = 4
 ) (
     input  wire       source_clk,
@@ -17,17 +17,50 @@ module egress_count_cross #(
     wire [3*W-1:0]     count_q;
     wire [3*W-1:0]     count_d;
     wire [3*(W+1)-1:0] flops;
+    // owed events, unused by a toggle
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0]         owed_q;
+    wire [5:0]         owed_d;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire               count_mismatch;
+    wire               owed_mismatch;
 
     genvar c, i;
     generate
         for (c = 0; c < 3; c = c + 1) begin : source
+            wire [1:0]   step = source_step[c*2 +: 2];
             wire [W-1:0] next;
             (* keep *) reg [W-1:0] gray;
 
             if (W == 1) begin : toggle
-                assign next = count_q[c] ^ (source_step[c*2 +: 2] != 2'd0);
+                assign next = count_q[c] ^ (step != 2'd0);
+                assign owed_d[c*2 +: 2] = 2'd0;
             end else begin : counter
-                assign next = count_q[c*W +: W] + {{(W-2){1'b0}}, source_step[c*2 +: 2]};
+                // The count takes at most one event a cycle, so that its gray code
+                // never changes in two bits at once. A second event in the same
+                // cycle is owed and taken in a later cycle. The owed count holds at
+                // 3, and a step that would take it to 4 loses one event.
+                wire [1:0] owed = owed_q[c*2 +: 2];
+                wire       take = owed != 2'd0 || step != 2'd0;
+                reg  [1:0] owed_next;
+
+                always @*
+                    case ({step, owed})
+                        4'b00_00: owed_next = 2'd0;
+                        4'b00_01: owed_next = 2'd0;
+                        4'b00_10: owed_next = 2'd1;
+                        4'b00_11: owed_next = 2'd2;
+                        4'b01_00: owed_next = 2'd0;
+                        4'b01_01: owed_next = 2'd1;
+                        4'b01_10: owed_next = 2'd2;
+                        4'b01_11: owed_next = 2'd3;
+                        4'b10_00: owed_next = 2'd1;
+                        4'b10_01: owed_next = 2'd2;
+                        default:  owed_next = 2'd3;
+                    endcase
+
+                assign next = count_q[c*W +: W] + {{(W-1){1'b0}}, take};
+                assign owed_d[c*2 +: 2] = owed_next;
             end
 
             always @(posedge source_clk)
@@ -36,9 +69,17 @@ module egress_count_cross #(
             assign count_d[c*W +: W] = next;
             assign flops[c*(W+1) +: W+1] = {source_hold[c], gray};
         end
+
+        if (W == 1) begin : single
+            assign owed_q = 6'd0;
+            assign owed_mismatch = 1'b0;
+        end else begin : owing
+            tmr_reg #(.W(2)) owed_r (.clk(source_clk), .rst(source_rst), .d(owed_d), .q(owed_q), .mismatch(owed_mismatch));
+        end
     endgenerate
 
-    tmr_reg #(.W(W)) count_r (.clk(source_clk), .rst(source_rst), .d(count_d), .q(count_q), .mismatch(source_mismatch));
+    tmr_reg #(.W(W)) count_r (.clk(source_clk), .rst(source_rst), .d(count_d), .q(count_q), .mismatch(count_mismatch));
+    assign source_mismatch = count_mismatch | owed_mismatch;
 
     // target: the count takes one stage more than the hold bit, so a restart
     // of the source count is never seen before its hold
