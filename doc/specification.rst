@@ -192,7 +192,14 @@ keeps each port's stamp, stored length and kinds as a SECDED descriptor template
 in distributed RAM rather than in triplicated registers, which saves about 3,000
 LUTs. The first cell and error bit of a finished frame, on their way into the
 descriptor, and a new cell on its way to the link RAM travel as codewords in
-plain registers. A flip in any of them is corrected by the next decoder.
+plain registers. A flip in any of them is corrected by the next decoder. The
+fault injection flips these registers, and the template RAM, while they hold a
+live value. A single error in the stamp is counted in the port's ECC_CORRECTED
+at the header read, one in the template, the first cell and error bit or the
+assembled descriptor in the shared buffer's at the descriptor decoder, and one
+in a link word at each read of the link RAM as for any RAM word. A double error
+drops the frame at its header, or flushes the buffer as the table of
+uncorrectable words under Memories and scrubbing gives.
 
 The copy engine keeps only each port's state, beat count and flags in
 triplicated registers. Each port's current cell and first cell sit in an 8 x 24

@@ -40,6 +40,11 @@ void flip_ram(const FaultSite& site, int address, int index) {
     ram_fault_flip(address, index);
 }
 
+void flip_code(const FaultSite& site, int address, int index) {
+    svSetScope(static_cast<svScope>(site.scope));
+    code_fault_flip(site.slot, address, index);
+}
+
 }
 
 int tmr_fault_register(int width) {
@@ -61,4 +66,17 @@ int ram_fault_register(int depth, int width) {
     site.unit = tb::unit_of(site.name + ".");
     tb::fault_sites().rams.push_back(site);
     return int(tb::fault_sites().rams.size()) - 1;
+}
+
+int code_fault_register(const char* name, int slot, int depth, int width) {
+    tb::FaultSite site;
+    site.scope = svGetScope();
+    std::string scope = svGetNameFromScope(svGetScope());
+    site.name = scope + "." + name;
+    site.width = width;
+    site.depth = depth;
+    site.slot = slot;
+    site.unit = tb::unit_of(scope + ".");
+    tb::fault_sites().codes.push_back(site);
+    return int(tb::fault_sites().codes.size()) - 1;
 }

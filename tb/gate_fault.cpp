@@ -24,4 +24,9 @@ void flip_ram(const FaultSite& site, int, int) {
     std::abort();
 }
 
+void flip_code(const FaultSite& site, int, int) {
+    std::fprintf(stderr, "no fault hooks in the netlist build, cannot flip %s\n", site.name.c_str());
+    std::abort();
+}
+
 }

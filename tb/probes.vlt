@@ -57,6 +57,9 @@ public_flat_rd -module "buffer_free_list" -var "queued_q"
 public_flat_rd -module "buffer_free_list" -var "front_q"
 public_flat_rd -module "buffer_free_list" -var "push_q"
 public_flat_rd -module "buffer_copy" -var "done_q"
+public_flat_rd -module "buffer_copy" -var "size_q"
+public_flat_rd -module "buffer_copy" -var "finish_q"
+public_flat_rd -module "buffer_copy" -var "link_q"
 public_flat_rd -module "ecc_ram" -var "mem"
 
 // hooks: a damaged prefetched free list word, and held reader handshakes

@@ -2690,6 +2690,284 @@ void ecc_egress(Bench& bench) {
          delta.uncorrectable[11], delta.uncorrectable[12], delta.egress[0][2], delta.egress[1][2]);
 }
 
+// Codewords held in plain registers, flipped while each holds a live value: the
+// stamp of a frame in reception, the descriptor template in the cycle it is
+// written and just after it has landed, the first cell and error bit, the
+// assembled descriptor and a new link word on their way. A single flip must
+// leave the outputs unchanged and be counted as corrected in the unit of the
+// decoder that meets it. A double flip is an uncorrectable header or buffer
+// word and is handled as such.
+enum class CodeKind { stamp, template_pending, templates, late_pending, descriptor_raw, link_pending, kinds };
+
+const char* const code_names[] = {"stamp", "template_pending", "templates", "late_pending", "descriptor_raw",
+                                  "link_pending"};
+
+const FaultSite* code_site(CodeKind kind, int port) {
+    std::string suffix = std::string(".") + code_names[int(kind)];
+    std::string unit = kind == CodeKind::stamp ? ".tap[" + std::to_string(port) + "]." : ".buffer.";
+    for (const FaultSite& site : fault_sites().codes)
+        if (site.name.find(unit) != std::string::npos && site.name.size() > suffix.size() &&
+            site.name.compare(site.name.size() - suffix.size(), suffix.size(), suffix) == 0)
+            return &site;
+    return nullptr;
+}
+
+struct CodeFlip {
+    CodeKind kind = CodeKind::stamp;
+    const FaultSite* site = nullptr;
+    std::vector<int> bits;
+    std::shared_ptr<Sent> frame;  // stamp flips
+    int port = -1;
+    int written = -1;  // templates: port whose entry landed at this edge
+    uint64_t flipped_ps = 0;
+    std::string problem;
+
+    std::string describe() const {
+        std::string text = code_names[int(kind)];
+        if (port >= 0)
+            text += " port " + std::to_string(port);
+        text += " bit";
+        for (int bit : bits)
+            text += " " + std::to_string(bit);
+        return text;
+    }
+};
+
+// the corrected counts that one single flip may add: a header word is counted
+// at its read and may be counted once more by the FIFO scrub before its frame
+// is released, and a link word at each reader's read and once by the scrub
+std::pair<uint32_t, uint32_t> corrected_range(CodeKind kind) {
+    if (kind == CodeKind::stamp)
+        return {1, 2};
+    if (kind == CodeKind::link_pending)
+        return {1, 3};
+    return {1, 1};
+}
+
+void codeword_faults(Bench& bench, bool twin) {
+    current_case = twin ? "faults_codewords_double" : "faults_codewords";
+    Design& d = design(bench);
+    CaseScope scope{bench, d};
+    Checkpoint start = checkpoint(bench);
+    note("%zu codeword sites registered", fault_sites().codes.size());
+
+    const std::string engine = "TOP.tap_top.buffer.copy_engine.";
+    Design probes;
+    Signal size = probes.get(bench, engine + "size_q"), done = probes.get(bench, engine + "done_q");
+    Signal finish = probes.get(bench, engine + "finish_q"), link = probes.get(bench, engine + "link_q");
+    for (const std::string& missing : probes.missing)
+        fail(bench, "no probe %s", missing.c_str());
+
+    // the flip list: every site, ports 2 and 5 only for double stamp flips
+    std::vector<CodeFlip> flips;
+    int rounds = twin ? 1 : 6;
+    for (int r = 0; r < rounds; r++)
+        for (int k = 0; k < int(CodeKind::kinds); k++) {
+            CodeKind kind = CodeKind(k);
+            std::vector<int> ports = {-1};
+            if (kind == CodeKind::stamp)
+                ports = twin ? std::vector<int>{2, 5} : std::vector<int>{2 * r % 8, (2 * r + 1) % 8};
+            for (int port : ports) {
+                CodeFlip flip;
+                flip.kind = kind;
+                flip.site = code_site(kind, std::max(port, 0));
+                flip.port = port;
+                if (!flip.site) {
+                    expect(bench, "site", false, "no codeword fault site %s of port %d", code_names[k], port);
+                    continue;
+                }
+                int width = flip.site->width;
+                int first = int(bench.random() % uint64_t(width));
+                flip.bits.push_back(first);
+                if (twin)
+                    flip.bits.push_back((first + 1 + int(bench.random() % uint64_t(width - 1))) % width);
+                flips.push_back(flip);
+            }
+        }
+    // each flip takes about 90 us with its counter reads, and a double flip in the
+    // buffer up to 300 us with its flush; the traffic must outlast them all
+    uint64_t per_flip = twin ? 350 * us : 120 * us;
+    uint64_t duration = per_flip * flips.size() + 100 * us;
+    Traffic traffic = mixed_traffic();
+    std::array<std::vector<std::shared_ptr<Sent>>, taps> offered;
+    for (int n = 0; n < taps; n++)
+        offered[size_t(n)] = offer(bench, n, int(duration / (8 * us)) + 10, traffic);
+    bench.run_for(5 * us);
+
+    CodeFlip* armed = nullptr;
+    Trace trace;
+    clocked(bench, d, trace, [&] {
+        if (!armed || armed->flipped_ps || !armed->problem.empty())
+            return;
+        CodeFlip& flip = *armed;
+        int address = 0;
+        bool now = false;
+        switch (flip.kind) {
+        case CodeKind::stamp:
+            // the stamp is held from three cycles after the SFD until H0 is written
+            if (!flip.frame->sfd_ps || bench.now() < flip.frame->sfd_ps + 150 * ns)
+                return;
+            if (flip.frame->end_ps) {
+                flip.problem = "the frame ended before the flip";
+                return;
+            }
+            now = true;
+            break;
+        case CodeKind::template_pending:
+            now = size.bit(0) && !size.bit(16);
+            flip.port = int(size.bits(1, 3));
+            break;
+        case CodeKind::templates:
+            if (flip.written >= 0) {
+                now = true;
+                address = flip.port = flip.written;
+            } else if (size.bit(0) && !size.bit(16)) {
+                flip.written = int(size.bits(1, 3));
+            }
+            break;
+        case CodeKind::late_pending:
+            now = done.bit(0);
+            flip.port = int(done.bits(1, 3));
+            break;
+        case CodeKind::descriptor_raw:
+            now = finish.bit(0);
+            flip.port = int(finish.bits(1, 3));
+            break;
+        default:
+            now = link.bit(0);
+            break;
+        }
+        if (!now)
+            return;
+        for (int bit : flip.bits)
+            flip_code(*flip.site, address, bit);
+        bench.flips++;
+        flip.flipped_ps = bench.now();
+        if (twin && flip.kind == CodeKind::stamp) {
+            // H0 is uncorrectable, so the frame takes no lookup and never leaves
+            Sent& frame = *flip.frame;
+            frame.losable = true;
+            bench.expected.lookups--;
+            bench.expected.misses -= frame.verdict.miss;
+            const Outputs& out = frame.alternatives.front();
+            bench.expected.monitor -= out.monitor;
+            bench.expected.capture -= out.capture;
+        }
+    });
+
+    Allow allow;
+    std::array<uint32_t, 15> low{}, high{};
+    std::array<int, int(CodeKind::kinds)> applied{};
+    for (CodeFlip& flip : flips) {
+        int unit = flip.kind == CodeKind::stamp ? flip.port : flip.site->unit;
+        uint16_t counts = uint16_t(reg::ecc_corrected + 2 * unit);
+        auto before = bench.read(counts, 2);
+        Flushed flushed_before = flush_counts(bench);
+        int window = twin && flip.kind != CodeKind::stamp ? bench.loss_window(0xFF, bench.now() - 100 * us, UINT64_MAX)
+                                                           : -1;
+        // the next good frame of the port that has not started, chosen after the reads
+        if (flip.kind == CodeKind::stamp) {
+            for (const auto& frame : offered[size_t(flip.port)])
+                if (!frame->start_ps && !frame->sfd_ps && frame->reason == Reason::good && !frame->losable) {
+                    flip.frame = frame;
+                    break;
+                }
+            if (!flip.frame) {
+                expect(bench, "traffic", false, "no frame left on port %d for %s", flip.port, flip.describe().c_str());
+                continue;
+            }
+        }
+        uint64_t flush_seen = 0;
+        armed = &flip;
+        bench.wait_for([&] { return flip.flipped_ps != 0 || !flip.problem.empty(); }, 100 * us);
+        if (window >= 0) {
+            // a flushed buffer loses every frame it holds; the link word reaches
+            // its decoder only when a reader follows it
+            bench.wait_for([&] { return d.flush.bit(0); }, 100 * us);
+            flush_seen = d.flush.bit(0) ? bench.now() : 0;
+            bench.run_for(5 * us);
+            bench.close_window(window, bench.now());
+        }
+        armed = nullptr;
+        bench.run_for(40 * us);
+        auto after = bench.read(counts, 2);
+        uint32_t corrected = after[0] - before[0], uncorrectable = after[1] - before[1];
+        expect(bench, "flipped", flip.flipped_ps != 0, "%s was never flipped on a live value%s%s",
+               flip.describe().c_str(), flip.problem.empty() ? "" : ": ", flip.problem.c_str());
+        if (!flip.flipped_ps)
+            continue;
+        applied[size_t(flip.kind)]++;
+        if (!twin) {
+            auto [lo, hi] = corrected_range(flip.kind);
+            low[size_t(unit)] += lo;
+            high[size_t(unit)] += hi;
+            expect(bench, "corrected", corrected >= lo && corrected <= hi,
+                   "%s: %u corrected words counted in unit %d, %u to %u expected", flip.describe().c_str(), corrected,
+                   unit, lo, hi);
+            expect(bench, "no_uncorrectable", uncorrectable == 0, "%s: %u uncorrectable words counted in unit %d",
+                   flip.describe().c_str(), uncorrectable, unit);
+            continue;
+        }
+        expect(bench, "none_corrected", corrected == 0, "%s: %u corrected words counted in unit %d",
+               flip.describe().c_str(), corrected, unit);
+        if (flip.kind == CodeKind::stamp) {
+            allow.header_drops[size_t(flip.port)]++;
+            allow.uncorrectable[size_t(flip.port)]++;
+            expect(bench, "header_uncorrectable", uncorrectable == 1,
+                   "%s: %u uncorrectable words counted in unit %d, 1 expected", flip.describe().c_str(), uncorrectable,
+                   unit);
+            continue;
+        }
+        // a damaged link word is counted at each reader's read and once by the scrub
+        uint32_t most = flip.kind == CodeKind::link_pending ? 3 : 1;
+        Flushed flushed_after = flush_counts(bench);
+        uint32_t flags = bench.read(reg::flags);
+        expect(bench, "buffer_uncorrectable", uncorrectable >= 1 && uncorrectable <= most,
+               "%s: %u uncorrectable words counted in the shared buffer, 1 to %u expected", flip.describe().c_str(),
+               uncorrectable, most);
+        expect(bench, "flush_count", flushed_after.flushes - flushed_before.flushes == 1 && flush_seen != 0,
+               "%s: %u buffer flushes counted", flip.describe().c_str(), flushed_after.flushes - flushed_before.flushes);
+        expect(bench, "flush_flag", (flags & 1) != 0, "%s: FLAGS %X, bit 0 (buffer flushed) clear",
+               flip.describe().c_str(), flags);
+        bench.write(reg::flags, {0xF});
+        allow.uncorrectable[9] += uncorrectable;
+        allow.losses = true;
+        note("%s flipped %.3f us, flush %.3f us later, %u uncorrectable words", flip.describe().c_str(),
+             flip.flipped_ps * 1e-6, flush_seen ? (flush_seen - flip.flipped_ps) * 1e-6 : -1.0, uncorrectable);
+    }
+    bench.watcher = nullptr;
+    std::string summary;
+    for (int k = 0; k < int(CodeKind::kinds); k++)
+        summary += std::string(k ? ", " : "") + code_names[k] + " " + std::to_string(applied[size_t(k)]);
+    note("flips applied: %s", summary.c_str());
+
+    settle(bench);
+    for (const CodeFlip& flip : flips)
+        if (twin && flip.kind == CodeKind::stamp && flip.frame)
+            expect(bench, "dropped", flip.frame->monitor_index < 0 && flip.frame->capture_index < 0,
+                   "frame %d with an uncorrectable stamp left on monitor %d and capture %d", flip.frame->id,
+                   flip.frame->monitor_index >= 0, flip.frame->capture_index >= 0);
+    if (negated("counters"))
+        allow.uncorrectable[9] ^= 1;
+    Counters delta = check_counters(bench, start, allow);
+    for (int u = 0; u < 15; u++) {
+        uint32_t got = delta.corrected[size_t(u)];
+        if (twin)
+            expect(bench, "unit_corrected", got == 0, "unit %d counted %u corrected words", u, got);
+        else
+            expect(bench, "unit_corrected", got >= low[size_t(u)] && got <= high[size_t(u)],
+                   "unit %d counted %u corrected words, %u to %u expected", u, got, low[size_t(u)], high[size_t(u)]);
+    }
+    std::string units;
+    for (int u = 0; u < 15; u++)
+        if (delta.corrected[size_t(u)] || delta.uncorrectable[size_t(u)])
+            units += " " + std::to_string(u) + ":" + std::to_string(delta.corrected[size_t(u)]) + "/" +
+                     std::to_string(delta.uncorrectable[size_t(u)]);
+    note("corrected/uncorrectable by unit:%s; monitor %d, capture %d frames", units.c_str(),
+         bench.monitor.matched - start.monitor, bench.capture.matched - start.capture);
+    bench.write(reg::flags, {0xF});
+}
+
 // Eight longest frames whose SFDs fall within one rx_clk period commit in the
 // same cycles and compete for the lookup and the copy engine, at the default
 // release delay. The stage times of every frame go to admission_allowance,
@@ -3527,6 +3805,8 @@ std::vector<Scenario> scenarios() {
         {"table_ecc", false, table_ecc},
         {"idle", false, idle},
         {"faults_every_register", false, [](Bench& bench) { faults(bench, true); }},
+        {"faults_codewords", false, [](Bench& bench) { codeword_faults(bench, false); }},
+        {"faults_codewords_double", false, [](Bench& bench) { codeword_faults(bench, true); }},
         {"model_flush_decision", false, model_flush_decision},
         {"model_flush_head_load", false, model_flush_head_load},
         {"model_flush_reader", false, model_flush_reader},

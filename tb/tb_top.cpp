@@ -77,7 +77,7 @@ int main(int argc, char** argv) {
     Bench bench(options);
 
     if (set == "sites") {
-        for (const auto* group : {&fault_sites().registers, &fault_sites().rams})
+        for (const auto* group : {&fault_sites().registers, &fault_sites().rams, &fault_sites().codes})
             for (const FaultSite& site : *group)
                 std::printf("%2d %5d x %3d %s\n", site.unit, site.depth, site.width, site.name.c_str());
         for (const char* name : {"TOP.tap_top.core_rst", "TOP.tap_top.tx_rst", "TOP.tap_top.sram_rst",

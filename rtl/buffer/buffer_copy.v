@@ -493,4 +493,30 @@ module buffer_copy (
     assign uncorrectable_event = bad_event;
     assign mismatch = |{copy_mismatch, control_mismatch, flushing_mismatch};
 
+`ifdef TMR_FAULT
+    // codeword fault hooks for the testbench, never synthesized
+    import "DPI-C" context function int code_fault_register(input string name, input int slot, input int depth,
+                                                            input int width);
+    export "DPI-C" function code_fault_flip;
+
+    function void code_fault_flip(input int slot, input int address, input int index);
+        case (slot)
+            0: template_pending[index] = ~template_pending[index];
+            1: templates[address[2:0]][index] = ~templates[address[2:0]][index];
+            2: late_pending[index] = ~late_pending[index];
+            3: descriptor_raw[index] = ~descriptor_raw[index];
+            default: link_pending[index] = ~link_pending[index];
+        endcase
+    endfunction
+
+    int code_fault_id [0:4];
+    initial begin
+        code_fault_id[0] = code_fault_register("template_pending", 0, 1, 72);
+        code_fault_id[1] = code_fault_register("templates", 1, 8, 72);
+        code_fault_id[2] = code_fault_register("late_pending", 2, 1, 72);
+        code_fault_id[3] = code_fault_register("descriptor_raw", 3, 1, 72);
+        code_fault_id[4] = code_fault_register("link_pending", 4, 1, 18);
+    end
+`endif
+
 endmodule

@@ -510,6 +510,24 @@ module ingress_rx #(
 
     assign write_code = store_code;
 
+`ifdef TMR_FAULT
+    // codeword fault hook for the testbench, never synthesized; site bits 31:0
+    // are the stamp and 39:32 its check bits
+    import "DPI-C" context function int code_fault_register(input string name, input int slot, input int depth,
+                                                            input int width);
+    export "DPI-C" function code_fault_flip;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    function void code_fault_flip(input int slot, input int address, input int index);
+        if (index < 32) stamp[index] = ~stamp[index];
+        else stamp_check[index - 32] = ~stamp_check[index - 32];
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    int code_fault_id;
+    initial code_fault_id = code_fault_register("stamp", 0, 1, 40);
+`endif
+
     // the address and enable come from votes of the copies' registers
     tmr_vote #(.W(10)) address_vote (.a(store_address[9:0]), .b(store_address[19:10]), .c(store_address[29:20]),
                                      .y(write_address));

@@ -192,7 +192,17 @@ share of the image in `make area`.
 8. The ingress stamp, the shared buffer's descriptor template (stamp, stored
    length, kinds), the descriptor's first cell and error bit and the cell on
    its way to the link RAM are SECDED data in plain registers, corrected where
-   they are used; they are not flipped by the fault injection as queue data.
+   they are used. faults_codewords and faults_codewords_double flip them. Other
+   codewords in plain registers have no fault hook: the ingress FIFO write word
+   and the timebase stage ahead of the stamp capture, the ticket in the copy
+   engine before and after its decoder, the beat on its way to the data RAM,
+   the corrected descriptor and the output queue entry, and the boundary
+   stages. Two registers in the path of those codewords hold their fields
+   without check bits, so one upset there is not masked. The copy engine's
+   corrected ticket (`ticket_fixed`) is read as fields and encoded again into
+   the descriptor template, and the ingress port's timebase conversion
+   (`timebase_partial`, `timebase_binary`) feeds both the stamp and its check
+   bits. Each holds a live value for one cycle per frame.
 9. The scrub of a single-clock ECC RAM remembers one uncorrectable word per
    RAM. A second damaged word in the same RAM is counted on every pass until a
    user writes one of the two, and a remembered word is counted once more after
