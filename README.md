@@ -57,11 +57,11 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit 84a280c unless a run record says
-otherwise. `.ci/run` passed on it from a clean clone with an empty HOME in
-7 min 44 s: lint, 8 unit suites, synthesis (73,773 logic cells after packing, 88.2 %
-of the device, 52,483 flip-flops, 153 EBRs, 14 global buffers), the netlist
-check (533 triplicated registers, 3,746 voted bits, 19 ECC RAMs, 8 key records
+The figures below come from commit 628aaf6 unless a run record or a line
+names another. `.ci/run` passed on it from a clean clone with an empty HOME in
+11 min 16 s: lint, 8 unit suites, synthesis (74,557 logic cells after packing, 89.1 %
+of the device, 52,542 flip-flops, 153 EBRs, 14 global buffers), the netlist
+check (537 triplicated registers, 3,754 voted bits, 19 ECC RAMs, 8 key records
 of 13 bits) and its rejection of a netlist without keep attributes and of one
 with 8-bit key records, the pin check, the user guide's pin table, the
 floorplan's stop on an oversized demand, the hold check's rejection of a run
@@ -74,35 +74,49 @@ Every unit is built at full size and passes its unit tests. The top-level
 testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
 model, the SPI host and a synchronizer model that resolves changing bits late at
 random, and checks both outputs against the reference model frame by frame.
-With the RTL of 6dce814, `make -C tests/top full` passed 156 checks and failed none: 67 scenario runs in eight simulations, the harness self-test and the host hash tests. The known-failure list is empty. The rate set passed 7 of 7 on 6dce814 (uncongested latency at most 45.38 us,
-SRAM 64.45 % with the budget's other terms). The four-state reset run passes on 6dce814.
+On 628aaf6, `make -C tests/top full` passed 158 checks and failed none: 69
+scenario runs in eight simulations (the two codeword fault scenarios among
+them), the harness self-test and the host hash tests, and the unit suites
+passed. The known-failure list is empty. On the RTL of 5fe66d7 the rate set passed
+7 of 7 (uncongested latency at most 45.38 us, SRAM 64.45 % with the budget's
+other terms), the four-state reset run passed and line coverage of the smoke and
+full sets was 96.50 % of rtl/. The gate-level smoke passes on the netlist of
+da99cd5.
 
 The area passes and unit boundaries are recorded in `runs/2026-12-23-area.md`:
 the packed image went from 74,465 logic cells (89.0 %) at 9ed4755 to 71,004
 (84.9 %) at af3c098, and the protection and boundary work since then brought
-it back to 73,773 (88.2 %). The aim of about 75 % is not reached.
+it back to 73,773 (88.2 %) at ab1caf2. The placement fix of the tenth record
+adds 609 more, and the release delay clamp and the count crossing's owed
+events about 175, for 74,557 (89.1 %) at d7c8e1a.
+The aim of about 75 % is not reached.
 
 Timing is not met. The best routed result is seed 23 of af3c098
 (`runs/2026-12-23-pnr-eighth.md`): core_clk 66.48 MHz against 85, sram_clk
 174.89 against 150, tx_clk 113.93 against 125, seven of eight tap clocks and
 both egress receive clocks above 125 MHz, hold passed with the assumed
 allowance. The fixes that followed from its failing endpoints are in
-`runs/2026-12-23-pnr-ninth.md`; their netlist (65a5e82) had not finished routing on
-seeds 23 and 26 when this landed, after almost four hours, and the netlist with
-the staged beats did not leave placement. The copies are not kept apart,
-because nextpnr's region constraints do not legalise at this fill.
+`runs/2026-12-23-pnr-ninth.md`. The netlist with all of them (ab1caf2) did not
+leave the placer's legalisation on eight seeds. The tenth record
+(`runs/2026-12-23-pnr-tenth.md`) found the cause, flip-flops without logic
+before them on reset nets that no paired flip-flop shares, and with its fix and
+`pnr/anchor.py` seeds 23 and 25 and the golden image of 5fe66d7 placed in 15 to
+17 minutes (placer estimates core_clk 59, sram_clk 160, tx_clk 101 and 120
+MHz). Their routing had not finished when this landed, so the ninth record's
+fixes still have no routed figures. The copies are not kept apart, because
+the unit regions are over-full and the unit boxes still stall legalisation.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Eight tap ports, lookup, shared buffer, ordered merge, two egress ports, register bus, timebase at full size | built, unit tests pass | `make unit` |
-| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 156 of 156 on 6dce814, no known failure | `make -C tests/top full` |
+| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 158 of 158 on 628aaf6, no known failure | `make -C tests/top full` |
 | Model counterexamples as executable tests | met, 8 scenarios pass | set `model`, `doc/models.rst` |
 | Triplicated control state with a voter per copy, kept through synthesis | met for every `tmr_reg`; the start rings and the copy engine's cell RAMs are voted copies the netlist check does not count | `make netcheck`, `make netcheck-bad`; known issues, item 6 |
 | SECDED on every RAM word | met; the key record holds (13,8) codewords, and the netlist check requires 13 bits in every port | `make netcheck`, `make netcheck-bad`, set top_keyecc |
 | Scrubbing of every RAM | not met for the egress FIFOs, the lookup request queue, the descriptor templates, the start rings and the cell RAMs | known issues, item 7 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Interface timing budgets | written for every interface; every margin positive by design except the monitor and capture receive clocks on GR_PCLK pins; several figures assumed | specification, Interface timing; known issues, item 14 |
-| Packs for LFE5U-85F-8BG381C | met, 88.2 % of the logic cells | `make pack` |
+| Packs for LFE5U-85F-8BG381C | met, 89.1 % of the logic cells | `make pack` |
 | Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only | known issues, items 1 and 2 |
 | Copies kept apart in placement | not met for the whole image; the register bus alone, placed in its region with its stripes, has no shared slice | `make floorplan-unit`; known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error, on the RTL's rules with the rebuild | `make model`, `runs/model-2026-12-23.md`; known issues, item 17 |
@@ -110,9 +124,9 @@ because nextpnr's region constraints do not legalise at this fill.
 | Review findings 9, 12 and 13 at top level | met | sets top_findings2, top_upsets; known issues, item 11 |
 | Closure plan findings C1 to C4 | C1 shown (the demand check stops the run); C2 to C4 open | `doc/design_review.rst` |
 | Four-state reset run of the whole image | met | `make fourstate` |
-| Gate-level smoke, 90 % line coverage | smoke passes on the netlist of ab1caf2 (power_up and short_frames on seed 1, and errors, drift_extremes and crossing on seed 2); coverage not run on the current RTL | `make gate`, `runs/2026-12-23-gate-smoke.md`; known issues, item 15 |
-| Rates | met, 7 of 7 on 6dce814 (uncongested latency at most 45.38 us, SRAM 64.45 % with the budget's other terms) | `make rates`, `tests/top/README.md` |
-| Flash image of the primary and golden images | laid out and checked on two routed images of the sixth record; no golden image of the current RTL; not loaded into a device | `make flashcheck-bad`, specification, Configuration flash; known issues, item 16 |
+| Gate-level smoke, 90 % line coverage | met: smoke passes on the netlists of ab1caf2 (power_up and short_frames on seed 1, errors, drift_extremes and crossing on seed 2) and da99cd5 (power_up and short_frames); line coverage 96.50 % of rtl/ on 5fe66d7 | `make gate`, `runs/2026-12-23-gate-smoke.md`; known issues, item 15 |
+| Rates | met, 7 of 7 on 5fe66d7 (uncongested latency at most 45.38 us, SRAM 64.45 % with the budget's other terms) | `make rates`, `tests/top/README.md` |
+| Flash image of the primary and golden images | laid out and checked on two routed images of the sixth record; the golden image of 5fe66d7 placed, not routed; not loaded into a device | `make flashcheck-bad`, specification, Configuration flash; known issues, item 16 |
 
 Unit sizes out of context are in `runs/2026-12-21-units.md`, and every module's
 share of the image in `make area`.
@@ -130,13 +144,20 @@ share of the image in `make area`.
    buffer's copy engine (45). The fixes for each (a voted stage before the
    timebase conversion, `now` and the beats staged across their boundaries,
    the dual-clock RAM's error flags a cycle later) are in the ninth record
-   (`runs/2026-12-23-pnr-ninth.md`), whose runs had not finished routing when
-   this landed, so they are not yet shown to work. The attempts on core_clk so
-   far, each recorded with cause and fix: reset copies kept apart (seventh
-   record, 57.31 MHz), area passes and boundary stages (eighth, 66.48 MHz),
-   and the endpoint-by-endpoint fixes of the ninth. Routing at 88 % takes 3.7
-   hours or more per seed with router1, and router2 did not converge within
-   its first iterations, so each attempt costs most of a working day.
+   (`runs/2026-12-23-pnr-ninth.md`). Their netlist only placed after the
+   tenth record's fix (`runs/2026-12-23-pnr-tenth.md`), and its routing on
+   seeds 23 and 25 of 5fe66d7 had 95,913 and 87,779 of about 320,000 arcs
+   left after 3 h 15 min of router1, clearing only 2,500 to 9,000 an hour by
+   then, when this landed, so the fixes are not yet
+   shown to work. Router2 on the same two placements stopped improving at
+   about 44,000 overused wires after six iterations and rose again. The
+   attempts on core_clk so far, each recorded with cause and fix: reset
+   copies kept apart (seventh record, 57.31 MHz), area passes and boundary
+   stages (eighth, 66.48 MHz), and the endpoint-by-endpoint fixes of the
+   ninth with the placement fix of the tenth (placer estimates 58.95 and
+   59.50 MHz, against the eighth's 46.56). At 89 % router1 took more than
+   three hours without converging on the anchored placements, so routing, not
+   placement, is now what keeps this netlist from routed figures.
 2. The hold check's allowance is the primary clock skew of the ECP5 and
    ECP5-5G Family Data Sheet plus the PLL output phase error, but neither
    figure was found in a stored source, so 0.30 ns and 0.50 ns are assumed. On
@@ -152,18 +173,21 @@ share of the image in `make area`.
    placer's strict legalisation for 90 minutes until they were stopped. Overlapping unit
    boxes only 15 to 51 % full (`pnr/bounds.py`) kept the static placer in
    strict legalisation for over an hour as well, and the heap placer gave up
-   on them at once, so nextpnr's region constraints at this fill, not the
-   region sizes alone, stop the floorplan (ninth record). Without regions the
+   on them at once (ninth record). With the anchors of the tenth record the
+   boxes still stayed in legalisation for 37 minutes on seed 23, so nextpnr's
+   region constraints at this fill, not the region sizes alone, stop the
+   floorplan, for a reason not traced. Without regions the
    placement check, which covers every cell of every copy (52,287 cells,
    2,142 of them distributed RAM), finds 5,596 shared slices on the eighth
    record's routed seed 23. The register bus alone legalises in its region with one-column
    stripes (86.4 MHz estimated at 85) and has no shared slice.
-4. The image packs to 73,773 logic cells, 88.2 % of the device, and 52,483
-   flip-flops, against the requirements' 49,700 LUTs and the closure plan's
+4. The image packs to 74,557 logic cells, 89.1 % of the device, and 52,542
+   flip-flops (d7c8e1a), against the requirements' 49,700 LUTs and the closure plan's
    75 %. The area passes took 3,461 cells out (`runs/2026-12-23-area.md`); the
    boundary stages then added 1,936 flip-flops and the staged beats and `now`
    about 5,100 more, the key record sweep and the count of overwritten key words
-   about 2,700 cells, and the memory of counted uncorrectable words 205. The
+   about 2,700 cells, the memory of counted uncorrectable words 205, and the
+   gates that replace the reader's and receiver's clears 609. The
    shared buffer (15,195 by `make area` against 6,000), the eight ingress
    ports (3,800 each against 3,000), the lookup (7,761 against 5,500) and the
    merge (5,663 against 4,000) are the largest gaps. Ideas measured but not
@@ -211,8 +235,12 @@ share of the image in `make area`.
    which holds on the seeds run. In the key record, a double error in a key
    byte that finds the write-back slot busy drops its frame and is counted once
    more later; that needs two damaged bytes in one key.
-10. The egress ECC count crossing can step by two in one cycle, so two bits of
-    its gray count change together.
+10. The egress ECC count crossing now takes one event a cycle and owes the
+    second of a double step, so its gray count changes in one bit at a time.
+    The bound of one owed event is derived from the egress read timing in the
+    specification; no port-level bench makes the double corrected event (a
+    header word with a FIFO and an entry error at once), so it is tested only
+    in the crossing's own bench.
 11. Review finding 12: admission_allowance passes against the release delay
     derived from the RTL as built (RELEASE_DELAY 2,373 counts, 18.984 us). Its
     copy allowance holds one beat slot lost to the free list per frame, a bound
@@ -240,14 +268,17 @@ share of the image in `make area`.
     board traces and the PHYs in RGMII-ID mode. nextpnr checks none of the pad
     side and ignores INPUT_SETUP, CLOCK_TO_OUT and MAXDELAY, so the LPF carries
     no I/O timing lines.
-15. Line coverage (97.52 %) was last run on the RTL of 1a6177d. The gate-level
-    smoke passes on the netlist of ab1caf2 (`runs/2026-12-23-gate-smoke.md`).
+15. Line coverage was 96.50 % of rtl/ on the RTL of 5fe66d7 (smoke and full
+    sets). The gate-level smoke passes on the netlists of ab1caf2
+    (`runs/2026-12-23-gate-smoke.md`) and da99cd5 (power_up and short_frames).
     Its earlier loss of one frame on port 2, with one data word read as zero,
     came from the block RAM model, which dropped a write when the other port's
     clock rose in the same picosecond. The netlist run uses the project's own
     models of the block RAM and PLL.
-16. The golden image has not been placed and routed since the fifth record, no
-    bitstream has been loaded into a device, and the fallback has not been
+16. The golden image of 5fe66d7 placed in 1,023 s with the anchors, and its
+    routing was stopped after about an hour to leave the cores to the primary
+    image; it was last routed in the fifth record. No bitstream has been
+    loaded into a device, and the fallback has not been
     run. The flash layout was checked with the compressed bitstreams of the
     sixth record's seeds 23 and 26 standing in for the primary and golden
     images.

@@ -71,10 +71,34 @@ The eighth record's seed 23 estimated core_clk at 46.56 MHz and routed at 66.48.
 
 ![Placement of seed 23 of 5fe66d7 with the anchors](2026-12-23-pnr-tenth-seed23.png)
 
+## Routing
+
+Router1 with timing drive ran on all four placements of 5fe66d7. Arcs left of
+about 320,000 in router1's queue, with its elapsed routing time:
+
+| Seed | Placement | 1 h | 2 h | 3 h | Last seen |
+|---|---|---|---|---|---|
+| 23 | anchors | 149,710 | 107,096 | 98,262 | 95,913 (11,819 s) |
+| 25 | anchors | 106,992 | 90,208 | 87,752 | 87,779 (11,557 s) |
+| 26 | none | 146,508 | | | 131,660 (5,954 s), stopped |
+| 31 | none | 141,832 | | | 117,013 (5,456 s), stopped |
+
+In their third hour the anchored seeds cleared only about 9,000 and 2,500 arcs,
+against the eighth record's seed 23, which was at 33,873 after two hours and
+finished at 3 h 43 min, so at this fill router1 no longer converges within a
+working session on these placements. The congestion behind it was not mapped.
+Seeds 26 and 31 and the golden image's routing were stopped to leave cores to
+the anchored seeds and to router2. The edited netlist's seed 26 had 64,207 arcs
+left after 2 h 28 min and was stopped as well. Router2 with timing drive and
+eight threads on the anchored placements of seeds 23 and 25 went from 121,565
+overused wires to 43,729 in six iterations on seed 25, then rose again to
+49,314 at the ninth, and seed 23 to 55,337, after about 35 minutes, so it was
+stopped. None of these runs finished before the work landed, so there are no
+routed figures, hold results or placement check of this netlist.
+
 ## Not run or not shown
 
-The routed figures are in the section below where a run finished before the
-work landed. The floorplan's unit regions and stripes (`FLOORPLAN=1`) still stop
+The floorplan's unit regions and stripes (`FLOORPLAN=1`) still stop
 before placement: the tap regions are 93 to 97 % full, the timebase copy 2
 stripe 61 %, and three carry chains span more columns than their stripe.
 The unit boxes (`BOUNDS=1`, raised to a 90 % bar) with the anchors stayed in
