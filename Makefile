@@ -12,7 +12,7 @@ RTL_FILES = $(sort $(wildcard rtl/common/*.v)) $(foreach u,$(UNITS),$(shell cat 
 SYNTH_FILES = $(RTL_FILES) rtl/top/clocks.v
 SIM_MODELS = $(sort $(wildcard sim/ecp5_*.v)) sim/clocks_sim.v
 
-.PHONY: all ci ci-steps lint unit top-test synth area netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad holdcheck-bad floorplan-stop floorplan-unit model full pnr placement golden gate coverage fourstate rates bitstream clean
+.PHONY: all ci ci-steps lanes-bad lint unit top-test synth area netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad holdcheck-bad floorplan-stop floorplan-unit model full pnr placement golden gate coverage fourstate rates bitstream clean
 
 all: ci
 
@@ -21,7 +21,7 @@ all: ci
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=target ci-steps
 
-ci-steps: lint unit synth netcheck netcheck-bad pincheck pincheck-bad holdcheck-bad floorplan-stop pack planted top-test
+ci-steps: lint unit synth netcheck netcheck-bad pincheck pincheck-bad holdcheck-bad floorplan-stop lanes-bad pack planted top-test
 
 $(BUILD)/synth.f: FORCE
 	@mkdir -p $(BUILD)
@@ -258,6 +258,17 @@ floorplan-unit:
 	    --limit 2 > $(BUILD)/floorplan-unit/free.txt; then \
 	    echo "floorplan-unit: FAIL: the check passed a placement without the floorplan"; exit 1; \
 	else tail -1 $(BUILD)/floorplan-unit/free.txt; echo "floorplan-unit: PASS: the check rejected it"; fi
+
+# the data RAM lane binding must stop on a netlist whose data RAM it cannot find
+lanes-bad:
+	@mkdir -p $(BUILD)/lanes-bad
+	yosys -q -p "read_verilog tests/cases/no_data_ram.v; synth_ecp5 -top no_data_ram -json $(BUILD)/lanes-bad/design.json"
+	@if nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/lanes-bad/design.json \
+	    --pre-place pnr/data_lanes.py --no-route > $(BUILD)/lanes-bad/place.txt 2>&1; then \
+	    echo "lanes-bad: FAIL: the lane binding passed a netlist without the data RAM"; exit 1; \
+	elif ! grep -q "data_lanes: expected 16 lanes of 5 blocks" $(BUILD)/lanes-bad/place.txt; then \
+	    tail -5 $(BUILD)/lanes-bad/place.txt; echo "lanes-bad: FAIL: the placement failed for another reason"; exit 1; \
+	else grep "data_lanes:" $(BUILD)/lanes-bad/place.txt; echo "lanes-bad: PASS: the lane binding rejected it"; fi
 
 pack: synth
 	scripts/stage.sh pack $(STAMPS) "$(BUILD)/syn/tap_top.json constr/tap.lpf" \

@@ -66,9 +66,12 @@ tiles = sorted(ff_bels)
 used = set()
 
 
+# every other tile in a checkerboard, because a block of whole tiles of these flip-flops
+# left no room near them for the logic they feed (the register bus's statistics selects
+# were the hottest tiles of the eleventh record's congestion map)
 def free_tiles(centre):
     cx, cy = centre
-    return sorted((tile for tile in tiles if tile not in used),
+    return sorted((tile for tile in tiles if tile not in used and (tile[0] + tile[1]) % 2 == 0),
                   key=lambda tile: (abs(tile[0] - cx) + abs(tile[1] - cy), tile))
 
 

@@ -19,6 +19,8 @@ if [ -n "${BOUNDS:-}" ]; then floorplan="--pre-place $root/pnr/bounds.py"; fi
 # The flip-flops of small reset sets are bound first (pnr/anchor.py), without which the
 # legaliser can stall at this fill; ANCHOR=0 leaves them to the placer
 if [ "${ANCHOR:-1}" != 0 ]; then floorplan="--pre-place $root/pnr/anchor.py $floorplan"; fi
+# the data RAM's blocks are bound by lane (pnr/data_lanes.py); DATA_LANES=0 leaves them to the placer
+if [ "${DATA_LANES:-1}" != 0 ]; then floorplan="--pre-place $root/pnr/data_lanes.py $floorplan"; fi
 device="--85k --package CABGA381 --speed 8"
 
 start=$(date +%s)

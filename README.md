@@ -16,7 +16,7 @@ make ci
 `make ci` lints the RTL, runs the unit tests and the self-checking top-level
 testbench, synthesizes the whole design with `synth_ecp5`, checks the netlist for
 voters and RAM check bits, checks the pins against the device database and the
-user guide's pin table against the LPF, runs the floorplan's demand check, the
+user guide's pin table against the LPF, runs the floorplan's demand check, the data RAM lane binding, the
 hold check, the setup report and the flash image check on bad inputs, and packs the design for the
 device with `nextpnr-ecp5 --pack-only`. Each check is also run once on a bad
 input and must reject it. `.ci/run` installs any missing tool and calls this
@@ -31,7 +31,8 @@ Full-size runs are outside CI:
 | `make coverage` | the smoke and full sets with Verilator line coverage, against 90 % |
 | `make fourstate` | the whole image in Icarus through the power-up reset, no unknown control output |
 | `make rates` | full-length rate scenarios: line rate on eight ports, backlogged outputs, latency, a silent tap port |
-| `make pnr` | placement on the committed seed 23 and seeds 26, 25 and 31 (`SEEDS`), then routing of the placed design (`pnr/run.sh`: the lone flip-flops of small reset sets bound first by `pnr/anchor.py` unless `ANCHOR=0`, static placer and router1 with timing drive unless `PLACER`, `ROUTER` or `ROUTE_TIMING=0` say otherwise, the unit regions and copy stripes of `pnr/floorplan.py` with `FLOORPLAN=1`, the overlapping unit boxes of `pnr/bounds.py` with `BOUNDS=1`) |
+| `make pnr` | placement on the committed seed 23 and seeds 26, 25 and 31 (`SEEDS`), then routing of the placed design (`pnr/run.sh`: the data RAM's blocks bound by lane in rows 46 and 70 by `pnr/data_lanes.py` unless `DATA_LANES=0`, the lone flip-flops of small reset sets bound in a checkerboard of tiles by `pnr/anchor.py` unless `ANCHOR=0`, static placer and router1 with timing drive unless `PLACER`, `ROUTER` or `ROUTE_TIMING=0` say otherwise, the unit regions and copy stripes of `pnr/floorplan.py` with `FLOORPLAN=1`, the overlapping unit boxes of `pnr/bounds.py` with `BOUNDS=1`) |
+| `scripts/congestion_map.py` | where router2's congestion heatmaps of one iteration lie, by unit, wire type and net |
 | `make setup-slack RUN=...` | setup slack of every endpoint of one routed run, failing endpoints grouped by unit (`scripts/setup_slack.py`) |
 | `make area` | logic cells, flip-flops and EBRs of every module, from a synthesis without flattening |
 | `make floorplan-unit` | the register bus placed alone in its region with its stripes, and the placement check on it and on a placement without them |
