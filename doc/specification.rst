@@ -186,23 +186,49 @@ its own voted value, because those compare chains are the merge's timing limit
 at 85 MHz.
 
 Some values that only ride along with a frame are held as data with their check
-bits. The ingress port holds a frame's stamp in a plain register with its share
-of the H0 check bits, as the ingress port section describes. The shared buffer
-keeps each port's stamp, stored length and kinds as a SECDED descriptor template
-in distributed RAM rather than in triplicated registers, which saves about 3,000
-LUTs. The first cell and error bit of a finished frame, on their way into the
-descriptor, and a new cell on its way to the link RAM travel as codewords in
-plain registers. A flip in any of them is corrected by the next decoder. The
-fault injection flips these registers, and the template RAM, while they hold a
-live value. A single error in the stamp is counted in the port's ECC_CORRECTED
-at the header read, one in the template, the first cell and error bit or the
-assembled descriptor in the shared buffer's at the descriptor decoder, and one
-in a link word at each read of the link RAM as for any RAM word. A double error
-drops the frame at its header, or flushes the buffer as the table of
-uncorrectable words under Memories and scrubbing gives.
+bits. No plain register holds a field of such a value without its check bits,
+so a flip in any of them reaches the next decoder as a single error and is
+corrected there. The ingress port takes a frame's stamp as a codeword at the SFD
+and holds it with its share of the H0 check bits, as the ingress port section
+describes. The shared buffer keeps each port's stamp, stored length and kinds as
+a SECDED descriptor template in distributed RAM rather than in triplicated
+registers, which saves about 3,000 LUTs. The ticket waits as its codeword ahead
+of the ticket decoder, and its corrected fields are used in the decoder's cycle.
+The stored length and kinds then wait one cycle in the triplicated stage
+register of the admission pipeline, beside the port and the drop flag, and the
+stamp as a (39,32) codeword of its own. The template is encoded from the voted
+stage register, and the stamp's codeword is added to it, because the check bits
+are linear.
 
-The copy engine keeps only each port's state, beat count and flags in
-triplicated registers. Each port's current cell and first cell sit in an 8 x 24
+The fault injection flips each of these registers while it holds a live value,
+and the template RAM after a write.
+
+==========================================  ==================================  ==================================
+Register                                    Holds                               Single error corrected and counted
+==========================================  ==================================  ==================================
+``stamp_early`` (ingress_rx)                stamp codeword, from the SFD until  H0 read, port's ECC_CORRECTED
+                                            its copy two cycles later
+``stamp``, ``stamp_check`` (ingress_rx)     stamp until H0 is written           H0 read, port's ECC_CORRECTED
+``store_code`` (ingress_rx)                 FIFO write word, header or data     FIFO read, port's ECC_CORRECTED
+``ticket_raw`` (buffer_copy)                ticket ahead of its decoder         ticket decoder, shared buffer's
+``stamp_pending`` (buffer_copy)             stamp behind the ticket decoder     descriptor decoder, shared buffer's
+``template_pending``, ``templates``         descriptor template                 descriptor decoder, shared buffer's
+``late_pending`` (buffer_copy)              first cell and error bit            descriptor decoder, shared buffer's
+``descriptor_raw`` (buffer_copy)            assembled descriptor                descriptor decoder, shared buffer's
+``descriptor_data`` (buffer_copy)           corrected descriptor                merge queue read, the merge's
+``link_pending`` (buffer_copy)              new link word                       link RAM read, shared buffer's
+``beat_data`` (buffer_copy)                 beat on its way to the data RAM     data RAM read, shared buffer's
+``release_entry`` (shared_buffer)           output queue entry                  output queue read, shared buffer's
+==========================================  ==================================  ==================================
+
+A word that reaches a RAM is counted there as any RAM word, at each read and
+once more by the scrub that writes it back. A double error drops the frame at its
+header or at its ticket, sends it with an inverted FCS if it is in frame data, or
+flushes the buffer, as the table of uncorrectable words under Memories and
+scrubbing gives.
+
+Of each port's copy context, the copy engine keeps only the state, beat count
+and flags in triplicated registers. Each port's current cell and first cell sit in an 8 x 24
 distributed RAM per copy (``buffer_cells``). The three RAMs are read through a
 vote, and the entry of the port that the beat scan passes is rewritten with the
 voted value, so every entry is rewritten once in eight cycles. The start rings
@@ -802,12 +828,17 @@ Ingress port
        output wire          ecc_uncorrectable
    );
 
-The stamp is the voted timebase at the SFD. Its binary value and its share of
-the H0 check bits are captured three cycles after the SFD and held in a plain
-register until the H0 word is written. They are added into the H0 codeword after
-the encoder, because the check bits are linear, so the stamp is never encoded
-again and a flip while it is held reaches the FIFO as a single error, which the
-FIFO decoder corrects.
+The stamp is the voted timebase at the SFD. The voted count is converted to
+binary and encoded with its share of the H0 check bits in the same cycle, and the
+codeword is loaded into ``stamp_early`` at the SFD. No register sits inside the
+conversion, because each of its bits would feed several bits of the stamp or of
+its check bits, and one upset there would give a valid codeword of a wrong stamp.
+Two cycles after the SFD the codeword is copied into the register that holds it
+until the H0 word is written. The copy waits for the H0 write of a frame that
+ended in the cycle before the SFD. The check bits are added into the H0 codeword
+after the encoder, because the check bits are linear, so the stamp is never
+encoded again and a flip in either register reaches the FIFO as a single error,
+which the FIFO decoder corrects.
 
 The parser writes the key bytes into the key record (``key_mem`` in
 ``ingress_key``), a 128 x 13 block RAM of two 64-word banks that holds each key

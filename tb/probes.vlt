@@ -60,6 +60,14 @@ public_flat_rd -module "buffer_copy" -var "done_q"
 public_flat_rd -module "buffer_copy" -var "size_q"
 public_flat_rd -module "buffer_copy" -var "finish_q"
 public_flat_rd -module "buffer_copy" -var "link_q"
+public_flat_rd -module "buffer_copy" -var "stage1_q"
+public_flat_rd -module "buffer_copy" -var "stage2_q"
+public_flat_rd -module "buffer_copy" -var "write_q"
+public_flat_rd -module "buffer_copy" -var "descriptor_q"
+public_flat_rd -module "ingress_rx" -var "capture_q"
+public_flat_rd -module "ingress_rx" -var "store_head"
+public_flat_rd -module "ingress_rx" -var "write_enable"
+public_flat_rd -module "ingress_rx" -var "write_code"
 public_flat_rd -module "ecc_ram" -var "mem"
 
 // hooks: a damaged prefetched free list word, and held reader handshakes

@@ -2690,21 +2690,32 @@ void ecc_egress(Bench& bench) {
          delta.uncorrectable[11], delta.uncorrectable[12], delta.egress[0][2], delta.egress[1][2]);
 }
 
-// Codewords held in plain registers, flipped while each holds a live value: the
-// stamp of a frame in reception, the descriptor template in the cycle it is
+// Codewords held in plain registers, flipped while each holds a live value. In
+// a tap port: the stamp codeword taken at the SFD, the stamp waiting for H0 and
+// the FIFO write word as it carries H0. In the shared buffer: the ticket ahead of
+// its decoder, the stamp after it, the descriptor template in the cycle it is
 // written and just after it has landed, the first cell and error bit, the
-// assembled descriptor and a new link word on their way. A single flip must
-// leave the outputs unchanged and be counted as corrected in the unit of the
-// decoder that meets it. A double flip is an uncorrectable header or buffer
-// word and is handled as such.
-enum class CodeKind { stamp, template_pending, templates, late_pending, descriptor_raw, link_pending, kinds };
+// assembled and the corrected descriptor, a new link word, a beat on its way to
+// the data RAM and an output queue entry. A single flip must leave the outputs
+// unchanged and be counted as corrected in the unit of the decoder that meets
+// it. A double flip is an uncorrectable header, ticket or buffer word and is
+// handled as such.
+enum class CodeKind {
+    stamp, stamp_early, store_code, template_pending, templates, late_pending, descriptor_raw, link_pending,
+    ticket_raw, stamp_pending, beat_data, descriptor_data, release_entry, kinds
+};
 
-const char* const code_names[] = {"stamp", "template_pending", "templates", "late_pending", "descriptor_raw",
-                                  "link_pending"};
+const char* const code_names[] = {"stamp", "stamp_early", "store_code", "template_pending", "templates",
+                                  "late_pending", "descriptor_raw", "link_pending", "ticket_raw", "stamp_pending",
+                                  "beat_data", "descriptor_data", "release_entry"};
+
+bool tap_kind(CodeKind kind) {
+    return kind == CodeKind::stamp || kind == CodeKind::stamp_early || kind == CodeKind::store_code;
+}
 
 const FaultSite* code_site(CodeKind kind, int port) {
     std::string suffix = std::string(".") + code_names[int(kind)];
-    std::string unit = kind == CodeKind::stamp ? ".tap[" + std::to_string(port) + "]." : ".buffer.";
+    std::string unit = tap_kind(kind) ? ".tap[" + std::to_string(port) + "]." : ".buffer.";
     for (const FaultSite& site : fault_sites().codes)
         if (site.name.find(unit) != std::string::npos && site.name.size() > suffix.size() &&
             site.name.compare(site.name.size() - suffix.size(), suffix.size(), suffix) == 0)
@@ -2716,9 +2727,12 @@ struct CodeFlip {
     CodeKind kind = CodeKind::stamp;
     const FaultSite* site = nullptr;
     std::vector<int> bits;
-    std::shared_ptr<Sent> frame;  // stamp flips
+    int address = 0;
+    std::shared_ptr<Sent> frame;  // tap port flips
     int port = -1;
     int written = -1;  // templates: port whose entry landed at this edge
+    bool seen = false;  // store_code: H0 is in the encoder stage
+    bool capture = false;  // release_entry: the entry goes to both output queues
     uint64_t flipped_ps = 0;
     std::string problem;
 
@@ -2726,22 +2740,46 @@ struct CodeFlip {
         std::string text = code_names[int(kind)];
         if (port >= 0)
             text += " port " + std::to_string(port);
+        if (kind == CodeKind::beat_data)
+            text += " word " + std::to_string(address);
         text += " bit";
         for (int bit : bits)
             text += " " + std::to_string(bit);
         return text;
     }
+
+    // the unit that counts the flip: the merge for a descriptor on its way to the
+    // merge queue, the port for a tap site, else the shared buffer
+    int unit() const {
+        if (kind == CodeKind::descriptor_data)
+            return 10;
+        return tap_kind(kind) ? port : site->unit;
+    }
 };
 
-// the corrected counts that one single flip may add: a header word is counted
-// at its read and may be counted once more by the FIFO scrub before its frame
-// is released, and a link word at each reader's read and once by the scrub
-std::pair<uint32_t, uint32_t> corrected_range(CodeKind kind) {
-    if (kind == CodeKind::stamp)
+// The corrected counts that one single flip may add. A header word is counted at
+// its read and may be counted once more by the FIFO scrub before its frame is
+// released. A word in a buffer RAM is counted at each reader's read and once by
+// the scrub, which writes it back: a link word is read by up to two readers, a
+// data word by the readers of its frame, a merge queue word at its fill read and
+// again at a reload read of its head, and an output queue entry once in each
+// queue that it enters. The ticket and every part of the descriptor template are
+// counted once, at their decoders in the copy engine.
+std::pair<uint32_t, uint32_t> corrected_range(const CodeFlip& flip) {
+    switch (flip.kind) {
+    case CodeKind::stamp:
+    case CodeKind::stamp_early:
+    case CodeKind::store_code:
         return {1, 2};
-    if (kind == CodeKind::link_pending)
+    case CodeKind::link_pending:
+    case CodeKind::beat_data:
+    case CodeKind::descriptor_data:
         return {1, 3};
-    return {1, 1};
+    case CodeKind::release_entry:
+        return flip.capture ? std::pair<uint32_t, uint32_t>{2, 4} : std::pair<uint32_t, uint32_t>{1, 2};
+    default:
+        return {1, 1};
+    }
 }
 
 void codeword_faults(Bench& bench, bool twin) {
@@ -2751,22 +2789,38 @@ void codeword_faults(Bench& bench, bool twin) {
     Checkpoint start = checkpoint(bench);
     note("%zu codeword sites registered", fault_sites().codes.size());
 
-    const std::string engine = "TOP.tap_top.buffer.copy_engine.";
+    const std::string buffer = "TOP.tap_top.buffer.", engine = buffer + "copy_engine.";
     Design probes;
     Signal size = probes.get(bench, engine + "size_q"), done = probes.get(bench, engine + "done_q");
     Signal finish = probes.get(bench, engine + "finish_q"), link = probes.get(bench, engine + "link_q");
+    Signal stage1 = probes.get(bench, engine + "stage1_q"), stage2 = probes.get(bench, engine + "stage2_q");
+    Signal write = probes.get(bench, engine + "write_q"), descriptor = probes.get(bench, engine + "descriptor_q");
+    Signal release = probes.get(bench, buffer + "release_q");
+    std::array<Signal, taps> capture, store_head, write_enable, write_code;
+    for (int n = 0; n < taps; n++) {
+        const std::string receive = "TOP.tap_top.tap[" + std::to_string(n) + "].port.receive.";
+        capture[size_t(n)] = probes.get(bench, receive + "capture_q");
+        store_head[size_t(n)] = probes.get(bench, receive + "store_head");
+        write_enable[size_t(n)] = probes.get(bench, receive + "write_enable");
+        write_code[size_t(n)] = probes.get(bench, receive + "write_code");
+    }
     for (const std::string& missing : probes.missing)
         fail(bench, "no probe %s", missing.c_str());
 
-    // the flip list: every site, ports 2 and 5 only for double stamp flips
+    // The flip list: every site, two ports a round for each tap site. A data word
+    // with a double error is ecc_buffer's case, so beat_data takes single flips only.
     std::vector<CodeFlip> flips;
     int rounds = twin ? 1 : 6;
     for (int r = 0; r < rounds; r++)
         for (int k = 0; k < int(CodeKind::kinds); k++) {
             CodeKind kind = CodeKind(k);
+            if (twin && kind == CodeKind::beat_data)
+                continue;
             std::vector<int> ports = {-1};
-            if (kind == CodeKind::stamp)
-                ports = twin ? std::vector<int>{2, 5} : std::vector<int>{2 * r % 8, (2 * r + 1) % 8};
+            int offset = kind == CodeKind::stamp ? 0 : kind == CodeKind::stamp_early ? 2 : 4;
+            if (tap_kind(kind))
+                ports = twin ? std::vector<int>{2 + offset / 2, 5 - offset / 2}
+                             : std::vector<int>{(2 * r + offset) % 8, (2 * r + offset + 1) % 8};
             for (int port : ports) {
                 CodeFlip flip;
                 flip.kind = kind;
@@ -2777,6 +2831,7 @@ void codeword_faults(Bench& bench, bool twin) {
                     continue;
                 }
                 int width = flip.site->width;
+                flip.address = int(bench.random() % uint64_t(flip.site->depth));
                 int first = int(bench.random() % uint64_t(width));
                 flip.bits.push_back(first);
                 if (twin)
@@ -2784,10 +2839,13 @@ void codeword_faults(Bench& bench, bool twin) {
                 flips.push_back(flip);
             }
         }
-    // each flip takes about 90 us with its counter reads, and a double flip in the
-    // buffer up to 300 us with its flush; the traffic must outlast them all
-    uint64_t per_flip = twin ? 350 * us : 120 * us;
-    uint64_t duration = per_flip * flips.size() + 100 * us;
+
+    // each flip takes about 90 us with its counter reads, a data word 150 us for a
+    // whole scrub pass, and a double flip in the buffer up to 300 us with its flush;
+    // the traffic must outlast them all
+    uint64_t duration = 100 * us;
+    for (const CodeFlip& flip : flips)
+        duration += twin ? 350 * us : flip.kind == CodeKind::beat_data ? 180 * us : 120 * us;
     Traffic traffic = mixed_traffic();
     std::array<std::vector<std::shared_ptr<Sent>>, taps> offered;
     for (int n = 0; n < taps; n++)
@@ -2795,16 +2853,36 @@ void codeword_faults(Bench& bench, bool twin) {
     bench.run_for(5 * us);
 
     CodeFlip* armed = nullptr;
+    auto apply = [&](CodeFlip& flip) {
+        for (int bit : flip.bits)
+            flip_code(*flip.site, flip.address, bit);
+        bench.flips++;
+        flip.flipped_ps = bench.now();
+        if (twin && flip.kind == CodeKind::ticket_raw) {
+            // the copy engine drops the frame of the ticket, which ended within the window
+            bench.loss_window(1u << flip.port, flip.flipped_ps - 200 * us, flip.flipped_ps);
+        }
+        if (twin && tap_kind(flip.kind)) {
+            // H0 is uncorrectable, so the frame takes no lookup and never leaves
+            Sent& frame = *flip.frame;
+            frame.losable = true;
+            bench.expected.lookups--;
+            bench.expected.misses -= frame.verdict.miss;
+            const Outputs& out = frame.alternatives.front();
+            bench.expected.monitor -= out.monitor;
+            bench.expected.capture -= out.capture;
+        }
+    };
+
     Trace trace;
     clocked(bench, d, trace, [&] {
         if (!armed || armed->flipped_ps || !armed->problem.empty())
             return;
         CodeFlip& flip = *armed;
-        int address = 0;
         bool now = false;
         switch (flip.kind) {
         case CodeKind::stamp:
-            // the stamp is held from three cycles after the SFD until H0 is written
+            // the stamp is held from two cycles after the SFD until H0 is written
             if (!flip.frame->sfd_ps || bench.now() < flip.frame->sfd_ps + 150 * ns)
                 return;
             if (flip.frame->end_ps) {
@@ -2813,6 +2891,9 @@ void codeword_faults(Bench& bench, bool twin) {
             }
             now = true;
             break;
+        case CodeKind::stamp_early:
+        case CodeKind::store_code:
+            return;
         case CodeKind::template_pending:
             now = size.bit(0) && !size.bit(16);
             flip.port = int(size.bits(1, 3));
@@ -2820,7 +2901,7 @@ void codeword_faults(Bench& bench, bool twin) {
         case CodeKind::templates:
             if (flip.written >= 0) {
                 now = true;
-                address = flip.port = flip.written;
+                flip.address = flip.port = flip.written;
             } else if (size.bit(0) && !size.bit(16)) {
                 flip.written = int(size.bits(1, 3));
             }
@@ -2833,40 +2914,75 @@ void codeword_faults(Bench& bench, bool twin) {
             now = finish.bit(0);
             flip.port = int(finish.bits(1, 3));
             break;
-        default:
+        case CodeKind::link_pending:
             now = link.bit(0);
             break;
+        case CodeKind::ticket_raw:
+            now = stage1.bit(0);
+            flip.port = int(stage1.bits(1, 3));
+            break;
+        case CodeKind::stamp_pending:
+            now = stage2.bit(0) && !stage2.bit(4);
+            flip.port = int(stage2.bits(1, 3));
+            break;
+        case CodeKind::beat_data:
+            now = write.bit(0);
+            break;
+        case CodeKind::descriptor_data:
+            now = descriptor.bit(0);
+            flip.port = int(descriptor.bits(1, 3));
+            break;
+        default:
+            now = release.bit(0);
+            flip.capture = release.bit(1);
+            break;
         }
-        if (!now)
-            return;
-        for (int bit : flip.bits)
-            flip_code(*flip.site, address, bit);
-        bench.flips++;
-        flip.flipped_ps = bench.now();
-        if (twin && flip.kind == CodeKind::stamp) {
-            // H0 is uncorrectable, so the frame takes no lookup and never leaves
-            Sent& frame = *flip.frame;
-            frame.losable = true;
-            bench.expected.lookups--;
-            bench.expected.misses -= frame.verdict.miss;
-            const Outputs& out = frame.alternatives.front();
-            bench.expected.monitor -= out.monitor;
-            bench.expected.capture -= out.capture;
-        }
+        if (now)
+            apply(flip);
     });
+
+    // The tap sites in rx_clk: the stamp codeword is flipped in the cycle after the
+    // SFD, before it is copied into the stamp, and the FIFO write word in the cycle
+    // after the H0 stage, when it carries H0 with the stamp to the FIFO.
+    auto core_watcher = bench.watcher;
+    bench.watcher = [&, core_watcher] {
+        core_watcher();
+        if (!armed || armed->flipped_ps || !armed->problem.empty())
+            return;
+        CodeFlip& flip = *armed;
+        size_t n = size_t(std::max(flip.port, 0));
+        if (flip.kind == CodeKind::stamp_early) {
+            if (flip.frame->sfd_ps && capture[n].bit(0))
+                apply(flip);
+        } else if (flip.kind == CodeKind::store_code && flip.frame->end_ps) {
+            if (store_head[n].bit(0)) {
+                flip.seen = true;
+            } else if (flip.seen) {
+                uint64_t length = write_code[n].bits(32, 11);
+                if (!write_enable[n].bit(0))
+                    flip.problem = "no FIFO write after the H0 stage";
+                else if (length != flip.frame->bytes.size())
+                    flip.problem = "H0 of another frame, length " + std::to_string(length);
+                else
+                    apply(flip);
+            }
+        }
+    };
 
     Allow allow;
     std::array<uint32_t, 15> low{}, high{};
     std::array<int, int(CodeKind::kinds)> applied{};
+    std::array<std::pair<uint32_t, uint32_t>, int(CodeKind::kinds)> counted;
+    counted.fill({UINT32_MAX, 0});
     for (CodeFlip& flip : flips) {
-        int unit = flip.kind == CodeKind::stamp ? flip.port : flip.site->unit;
+        int unit = tap_kind(flip.kind) ? flip.port : flip.unit();
         uint16_t counts = uint16_t(reg::ecc_corrected + 2 * unit);
         auto before = bench.read(counts, 2);
         Flushed flushed_before = flush_counts(bench);
-        int window = twin && flip.kind != CodeKind::stamp ? bench.loss_window(0xFF, bench.now() - 100 * us, UINT64_MAX)
-                                                           : -1;
+        bool flushes = twin && !tap_kind(flip.kind) && flip.kind != CodeKind::ticket_raw;
+        int window = flushes ? bench.loss_window(0xFF, bench.now() - 100 * us, UINT64_MAX) : -1;
         // the next good frame of the port that has not started, chosen after the reads
-        if (flip.kind == CodeKind::stamp) {
+        if (tap_kind(flip.kind)) {
             for (const auto& frame : offered[size_t(flip.port)])
                 if (!frame->start_ps && !frame->sfd_ps && frame->reason == Reason::good && !frame->losable) {
                     flip.frame = frame;
@@ -2889,7 +3005,7 @@ void codeword_faults(Bench& bench, bool twin) {
             bench.close_window(window, bench.now());
         }
         armed = nullptr;
-        bench.run_for(40 * us);
+        bench.run_for(flip.kind == CodeKind::beat_data ? 100 * us : 40 * us);
         auto after = bench.read(counts, 2);
         uint32_t corrected = after[0] - before[0], uncorrectable = after[1] - before[1];
         expect(bench, "flipped", flip.flipped_ps != 0, "%s was never flipped on a live value%s%s",
@@ -2897,8 +3013,10 @@ void codeword_faults(Bench& bench, bool twin) {
         if (!flip.flipped_ps)
             continue;
         applied[size_t(flip.kind)]++;
+        auto& range = counted[size_t(flip.kind)];
+        range = {std::min(range.first, twin ? uncorrectable : corrected), std::max(range.second, twin ? uncorrectable : corrected)};
         if (!twin) {
-            auto [lo, hi] = corrected_range(flip.kind);
+            auto [lo, hi] = corrected_range(flip);
             low[size_t(unit)] += lo;
             high[size_t(unit)] += hi;
             expect(bench, "corrected", corrected >= lo && corrected <= hi,
@@ -2910,7 +3028,7 @@ void codeword_faults(Bench& bench, bool twin) {
         }
         expect(bench, "none_corrected", corrected == 0, "%s: %u corrected words counted in unit %d",
                flip.describe().c_str(), corrected, unit);
-        if (flip.kind == CodeKind::stamp) {
+        if (tap_kind(flip.kind)) {
             allow.header_drops[size_t(flip.port)]++;
             allow.uncorrectable[size_t(flip.port)]++;
             expect(bench, "header_uncorrectable", uncorrectable == 1,
@@ -2918,34 +3036,56 @@ void codeword_faults(Bench& bench, bool twin) {
                    unit);
             continue;
         }
-        // a damaged link word is counted at each reader's read and once by the scrub
-        uint32_t most = flip.kind == CodeKind::link_pending ? 3 : 1;
         Flushed flushed_after = flush_counts(bench);
+        if (flip.kind == CodeKind::ticket_raw) {
+            allow.losses = true;
+            allow.uncorrectable[size_t(unit)] += uncorrectable;
+            expect(bench, "ticket_uncorrectable", uncorrectable == 1,
+                   "%s: %u uncorrectable words counted in unit %d, 1 expected", flip.describe().c_str(), uncorrectable,
+                   unit);
+            expect(bench, "no_flush", flushed_after.flushes == flushed_before.flushes, "%s: %u buffer flushes counted",
+                   flip.describe().c_str(), flushed_after.flushes - flushed_before.flushes);
+            note("%s flipped %.3f us, %u uncorrectable words, no flush", flip.describe().c_str(), flip.flipped_ps * 1e-6,
+                 uncorrectable);
+            continue;
+        }
+        // A damaged link word is counted at each reader's read and once by the scrub,
+        // an output queue entry at the read in each queue and by the scrub, and a
+        // merge queue word at its read and by the scrub. A template word is counted
+        // once, at the descriptor decoder.
+        uint32_t most = flip.kind == CodeKind::link_pending || flip.kind == CodeKind::release_entry ? 3
+                        : flip.kind == CodeKind::descriptor_data                                   ? 2
+                                                                                                   : 1;
         uint32_t flags = bench.read(reg::flags);
         expect(bench, "buffer_uncorrectable", uncorrectable >= 1 && uncorrectable <= most,
-               "%s: %u uncorrectable words counted in the shared buffer, 1 to %u expected", flip.describe().c_str(),
-               uncorrectable, most);
+               "%s: %u uncorrectable words counted in unit %d, 1 to %u expected", flip.describe().c_str(),
+               uncorrectable, unit, most);
         expect(bench, "flush_count", flushed_after.flushes - flushed_before.flushes == 1 && flush_seen != 0,
                "%s: %u buffer flushes counted", flip.describe().c_str(), flushed_after.flushes - flushed_before.flushes);
         expect(bench, "flush_flag", (flags & 1) != 0, "%s: FLAGS %X, bit 0 (buffer flushed) clear",
                flip.describe().c_str(), flags);
         bench.write(reg::flags, {0xF});
-        allow.uncorrectable[9] += uncorrectable;
+        allow.uncorrectable[size_t(unit)] += uncorrectable;
         allow.losses = true;
         note("%s flipped %.3f us, flush %.3f us later, %u uncorrectable words", flip.describe().c_str(),
              flip.flipped_ps * 1e-6, flush_seen ? (flush_seen - flip.flipped_ps) * 1e-6 : -1.0, uncorrectable);
     }
     bench.watcher = nullptr;
-    std::string summary;
-    for (int k = 0; k < int(CodeKind::kinds); k++)
+    std::string summary, words;
+    for (int k = 0; k < int(CodeKind::kinds); k++) {
         summary += std::string(k ? ", " : "") + code_names[k] + " " + std::to_string(applied[size_t(k)]);
+        if (applied[size_t(k)])
+            words += std::string(words.empty() ? "" : ", ") + code_names[k] + " " +
+                     std::to_string(counted[size_t(k)].first) + "-" + std::to_string(counted[size_t(k)].second);
+    }
     note("flips applied: %s", summary.c_str());
+    note("%s words counted per flip in its unit: %s", twin ? "uncorrectable" : "corrected", words.c_str());
 
     settle(bench);
     for (const CodeFlip& flip : flips)
-        if (twin && flip.kind == CodeKind::stamp && flip.frame)
+        if (twin && tap_kind(flip.kind) && flip.frame)
             expect(bench, "dropped", flip.frame->monitor_index < 0 && flip.frame->capture_index < 0,
-                   "frame %d with an uncorrectable stamp left on monitor %d and capture %d", flip.frame->id,
+                   "frame %d with an uncorrectable header left on monitor %d and capture %d", flip.frame->id,
                    flip.frame->monitor_index >= 0, flip.frame->capture_index >= 0);
     if (negated("counters"))
         allow.uncorrectable[9] ^= 1;

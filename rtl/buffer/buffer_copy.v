@@ -76,13 +76,13 @@ module buffer_copy (
     wire [23:0]  ticket_scan_q, beat_scan_q;
     wire [8:0]   stage3_port_q;
     wire [11:0]  stage1_q, finish_q;
-    wire [14:0]  stage2_q;
     wire [50:0]  size_q;
     wire [41:0]  stage3_q;
     wire [26:0]  grant_q;
     // registers whose fields reach ports, events or data paths through copy 0 only
     /* verilator lint_off UNUSEDSIGNAL */
     wire [11:0]  done_q;
+    wire [56:0]  stage2_q;
     wire [23:0]  take_q;
     wire [8:0]   ticket_select_q;
     wire [35:0]  beat_select_q;
@@ -100,7 +100,7 @@ module buffer_copy (
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [50:0]  done_d;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [14:0]  stage2_d;
+    reg  [56:0]  stage2_d;
     reg  [50:0]  size_d;
     reg  [41:0]  stage3_d;
     reg  [26:0]  grant_d;
@@ -112,34 +112,41 @@ module buffer_copy (
     wire [71:0]  cells_read;
     wire [8:0]   cells_address;
 
-    // the check bits and the lookup's status bits of a corrected ticket are not used
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg  [71:0]  ticket_fixed;
-    /* verilator lint_on UNUSEDSIGNAL */
     reg  [71:0]  ticket_raw, descriptor_raw, descriptor_data;
     reg  [287:0] beat_data;
 
-    // ticket fields, from the corrected codeword held in stage 2
-    wire [55:0] ticket = ticket_fixed[55:0];
+    // ticket fields, corrected where they are used in stage 1; the lookup's status
+    // bits and the corrected check bits are not used
+    wire        ticket_single, ticket_double;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [71:0] ticket_corrected;
+    wire [63:0] ticket;
+    /* verilator lint_on UNUSEDSIGNAL */
+    secded_dec #(.K(64)) ticket_dec (
+        .code(ticket_raw), .corrected(ticket_corrected), .data(ticket),
+        .single(ticket_single), .double(ticket_double)
+    );
+
     wire [10:0] ticket_length = ticket[42:32];
     wire [1:0]  ticket_kind = ticket[44:43];
     wire [10:0] ticket_trunc = ticket[55:45];
     wire        cut = (ticket_kind == 2'd2) && (ticket_length > ticket_trunc);
     wire [10:0] stored = cut ? ticket_trunc - 11'd4 : ticket_length;
-    wire [5:0]  stored_beats = stored[10:5] + {5'd0, |stored[4:0]};
-    wire [4:0]  stored_cells = stored[10:6] + {4'd0, |stored[5:0]};
-    wire [1:0]  egress_kind = (ticket_kind == 2'd3) ? 2'd3 : cut ? 2'd2 : 2'd1;
-    wire        quarantine = ticket_kind == 2'd3;
+    wire        ticket_drop = ticket_double || (ticket_kind == 2'd0);
 
-    wire [71:0] ticket_fixed_next;
-    wire        ticket_single, ticket_double;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [63:0] ticket_unused;
-    /* verilator lint_on UNUSEDSIGNAL */
-    secded_dec #(.K(64)) ticket_dec (
-        .code(ticket_raw), .corrected(ticket_fixed_next), .data(ticket_unused),
-        .single(ticket_single), .double(ticket_double)
-    );
+    // The sized fields wait in the triplicated stage 2 register, and the stamp as a
+    // codeword of its own, so that no plain register holds a field without its check
+    // bits. The sizes and the template are worked out from copy 0.
+    wire [10:0] stage2_stored = stage2_q[15:5];
+    wire [1:0]  stage2_kind = stage2_q[17:16];
+    wire        stage2_cut = stage2_q[18];
+    wire [5:0]  stored_beats = stage2_stored[10:5] + {5'd0, |stage2_stored[4:0]};
+    wire [4:0]  stored_cells = stage2_stored[10:6] + {4'd0, |stage2_stored[5:0]};
+    wire [1:0]  egress_kind = (stage2_kind == 2'd3) ? 2'd3 : stage2_cut ? 2'd2 : 2'd1;
+
+    wire [38:0] stamp_code;
+    reg  [38:0] stamp_pending;
+    secded_enc #(.K(32)) stamp_enc (.data(ticket[31:0]), .code(stamp_code));
 
     wire [71:0] descriptor_next;
     wire        descriptor_single, descriptor_double;
@@ -158,9 +165,10 @@ module buffer_copy (
             wire [7:0]  beat_scan = beat_scan_q[c*8 +: 8];
             wire        stage1_valid = stage1_q[c*4];
             wire [2:0]  stage1_port = stage1_q[c*4 + 1 +: 3];
-            wire        stage2_valid = stage2_q[c*5];
-            wire [2:0]  stage2_port = stage2_q[c*5 + 1 +: 3];
-            wire        stage2_bad = stage2_q[c*5 + 4];
+            wire        stage2_valid = stage2_q[c*19];
+            wire [2:0]  stage2_port = stage2_q[c*19 + 1 +: 3];
+            wire        stage2_drop = stage2_q[c*19 + 4];
+            wire        stage2_quarantine = stage2_q[c*19 + 16 +: 2] == 2'd3;
             wire        size_valid = size_q[c*17];
             wire [2:0]  size_port = size_q[c*17 + 1 +: 3];
             wire [5:0]  size_beats = size_q[c*17 + 4 +: 6];
@@ -284,8 +292,8 @@ module buffer_copy (
                 beat_select_d[c*12 +: 12] = {4{beat_index}};
                 take_d[c*8 +: 8] = select;
                 stage1_d[c*4 +: 4] = {select_port, select_any};
-                stage2_d[c*5 +: 5] = {ticket_double, stage1_port, stage1_valid && !flush};
-                size_d[c*17 +: 17] = {stage2_bad || (ticket_kind == 2'd0), quarantine, stored_cells, stored_beats, stage2_port,
+                stage2_d[c*19 +: 19] = {cut, ticket_kind, stored, ticket_drop, stage1_port, stage1_valid && !flush};
+                size_d[c*17 +: 17] = {stage2_drop, stage2_quarantine, stored_cells, stored_beats, stage2_port,
                                       stage2_valid && !flush};
                 stage3_d[c*14 +: 14] = {size_beats, size_drop, size_cells, size_quarantine, size_valid && !flush};
                 stage3_port_d[c*3 +: 3] = size_port;
@@ -396,7 +404,7 @@ module buffer_copy (
     tmr_reg #(.W(8), .RESET(8'd1)) beat_scan_r (.clk(clk), .rst(rst), .d(beat_scan_d), .q(beat_scan_q), .mismatch(control_mismatch[1]));
     tmr_reg #(.W(8))  take_r (.clk(clk), .rst(rst), .d(take_d), .q(take_q), .mismatch(control_mismatch[2]));
     tmr_reg #(.W(4))  stage1_r (.clk(clk), .rst(rst), .d(stage1_d), .q(stage1_q), .mismatch(control_mismatch[3]));
-    tmr_reg #(.W(5))  stage2_r (.clk(clk), .rst(rst), .d(stage2_d), .q(stage2_q), .mismatch(control_mismatch[4]));
+    tmr_reg #(.W(19)) stage2_r (.clk(clk), .rst(rst), .d(stage2_d), .q(stage2_q), .mismatch(control_mismatch[4]));
     // the wide data multiplexers take their own copies of the scan and grant as port
     // numbers, the beat one in four copies to share out the fanout
     tmr_reg #(.W(3)) ticket_select_r (.clk(clk), .rst(rst), .d(ticket_select_d), .q(ticket_select_q),
@@ -431,16 +439,21 @@ module buffer_copy (
     endgenerate
 
     // the stamp, stored length and kinds wait in a descriptor template, one
-    // SECDED word per port, written with the first cell and error bit clear
-    wire [71:0] template_code;
+    // SECDED word per port, written with the first cell and error bit clear; the
+    // stamp's codeword is added to that of the other fields, because the check bits
+    // are linear and a (72,64) word whose upper half is zero has the (39,32) check
+    // bits with a zero seventh Hamming bit
+    wire [71:0] fields_code;
     secded_enc #(.K(64)) template_enc (
-        .data({1'b0, stage2_q[3:1], 1'b0, ticket_kind, egress_kind, stored, 12'd0, ticket[31:0]}),
-        .code(template_code)
+        .data({1'b0, stage2_q[3:1], 1'b0, stage2_kind, egress_kind, stage2_stored, 44'd0}),
+        .code(fields_code)
     );
+    wire [71:0] template_code = fields_code ^ {stamp_pending[38], 1'b0, stamp_pending[37:32], 32'd0, stamp_pending[31:0]};
 
     reg [71:0] template_pending;
     (* ram_style = "distributed" *) reg [71:0] templates [0:7];
     always @(posedge clk) begin
+        stamp_pending <= stamp_code;
         template_pending <= template_code;
         if (size_q[0]) templates[size_q[3:1]] <= template_pending;
     end
@@ -470,7 +483,6 @@ module buffer_copy (
         fixed_event <= (stage1_q[0] && ticket_single && !ticket_double) || (finish_q[0] && descriptor_single);
         bad_event <= (stage1_q[0] && ticket_double) || (finish_q[0] && descriptor_double);
         ticket_raw <= ticket_next;
-        ticket_fixed <= ticket_fixed_next;
         beat_data <= beat_next;
         descriptor_raw <= templates[done_q[3:1]] ^ late_pending;
         descriptor_data <= descriptor_next;
@@ -494,7 +506,8 @@ module buffer_copy (
     assign mismatch = |{copy_mismatch, control_mismatch, flushing_mismatch};
 
 `ifdef TMR_FAULT
-    // codeword fault hooks for the testbench, never synthesized
+    // codeword fault hooks for the testbench, never synthesized; the beat site has
+    // one address for each of its four codewords
     import "DPI-C" context function int code_fault_register(input string name, input int slot, input int depth,
                                                             input int width);
     export "DPI-C" function code_fault_flip;
@@ -505,17 +518,25 @@ module buffer_copy (
             1: templates[address[2:0]][index] = ~templates[address[2:0]][index];
             2: late_pending[index] = ~late_pending[index];
             3: descriptor_raw[index] = ~descriptor_raw[index];
-            default: link_pending[index] = ~link_pending[index];
+            4: link_pending[index] = ~link_pending[index];
+            5: ticket_raw[index] = ~ticket_raw[index];
+            6: stamp_pending[index] = ~stamp_pending[index];
+            7: beat_data[address[1:0] * 72 + index] = ~beat_data[address[1:0] * 72 + index];
+            default: descriptor_data[index] = ~descriptor_data[index];
         endcase
     endfunction
 
-    int code_fault_id [0:4];
+    int code_fault_id [0:8];
     initial begin
         code_fault_id[0] = code_fault_register("template_pending", 0, 1, 72);
         code_fault_id[1] = code_fault_register("templates", 1, 8, 72);
         code_fault_id[2] = code_fault_register("late_pending", 2, 1, 72);
         code_fault_id[3] = code_fault_register("descriptor_raw", 3, 1, 72);
         code_fault_id[4] = code_fault_register("link_pending", 4, 1, 18);
+        code_fault_id[5] = code_fault_register("ticket_raw", 5, 1, 72);
+        code_fault_id[6] = code_fault_register("stamp_pending", 6, 1, 39);
+        code_fault_id[7] = code_fault_register("beat_data", 7, 4, 72);
+        code_fault_id[8] = code_fault_register("descriptor_data", 8, 1, 72);
     end
 `endif
 

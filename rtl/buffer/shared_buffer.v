@@ -291,4 +291,20 @@ module shared_buffer (
     assign ecc_corrected = corrected_r;
     assign ecc_uncorrectable = uncorrectable_r;
 
+`ifdef TMR_FAULT
+    // codeword fault hook for the testbench, never synthesized
+    import "DPI-C" context function int code_fault_register(input string name, input int slot, input int depth,
+                                                            input int width);
+    export "DPI-C" function code_fault_flip;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    function void code_fault_flip(input int slot, input int address, input int index);
+        release_entry[index] = ~release_entry[index];
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    int code_fault_id;
+    initial code_fault_id = code_fault_register("release_entry", 0, 1, 36);
+`endif
+
 endmodule

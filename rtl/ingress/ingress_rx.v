@@ -100,8 +100,8 @@ module ingress_rx #(
     wire        key_mismatch;
     wire        key_poisoned;
     wire [7:0]  copy_mismatch;
-    wire [8:0]  capture_q;
-    wire [8:0]  capture_d;
+    wire [5:0]  capture_q;
+    wire [5:0]  capture_d;
     wire [2:0]  captures;
 
     reg  [31:0] fcs;
@@ -169,7 +169,7 @@ module ingress_rx #(
             wire [9:0]    free = pipe[PW-14 +: 10];
             wire [9:0]    limit = limit_q[c*10 +: 10];
             wire [9:0]    pending_start = pending_start_q[c*10 +: 10];
-            wire [2:0]    capture = capture_q[c*3 +: 3];
+            wire [1:0]    capture = capture_q[c*2 +: 2];
 
             // short sums in LUTs
             wire [CW-1:0] committed_next;
@@ -248,8 +248,8 @@ module ingress_rx #(
                     (room || (!word_full_q[c] && !partial_end))
             };
             assign ring_phases[c] = ring_phase;
-            assign capture_d[c*3 +: 3] = {capture[1:0], sfd};
-            assign captures[c] = capture[2];
+            assign capture_d[c*2 +: 2] = {capture[0], sfd};
+            assign captures[c] = capture[1];
 
             assign accept[c] = good;
             assign store[c] = store_last;
@@ -340,7 +340,7 @@ module ingress_rx #(
     tmr_reg #(.W(3)) commit_state_r (.clk(clk), .rst(rst), .d(commit_state_d), .q(commit_state_q), .mismatch(copy_mismatch[5]));
     tmr_reg #(.W(10)) tail_r (.clk(clk), .rst(rst_por), .d(tail_d), .q(tail_q), .mismatch(copy_mismatch[6]));
     tmr_reg #(.W(CW)) committed_r (.clk(clk), .rst(rst_por), .d(committed_d), .q(committed_q), .mismatch(copy_mismatch[7]));
-    ingress_stage #(.W(3)) capture_r (.clk(clk), .en(3'b111), .d(capture_d), .q(capture_q));
+    ingress_stage #(.W(2)) capture_r (.clk(clk), .en(3'b111), .d(capture_d), .q(capture_q));
 
     // the clock monitor only looks for edges, so a flipped divider bit does no harm; the
     // divider clears on the vote of the reset copies, because a clear by one copy alone
@@ -415,26 +415,23 @@ module ingress_rx #(
         end
     endgenerate
 
-    // The timebase is converted to binary over two cycles, first each bit's XOR up to the
-    // top of its byte, then the parities of the bytes above it, and its share of the H0
-    // check bits is worked out a cycle later. Both are captured three cycles after the SFD,
-    // so the stamp is the count at the SFD as before.
+    // The voted timebase is converted to binary and encoded in the same cycle, and the
+    // codeword is taken at the SFD. No register sits inside the conversion, because a
+    // bit there feeds several bits of the stamp or its check bits, and one upset would
+    // then give a valid codeword of a wrong stamp.
     reg  [31:0] timebase_partial;
     reg  [31:0] timebase_binary;
-    reg  [31:0] timebase_held;
-    // only the check bits of the encoder are used
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [38:0] timebase_code;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg  [7:0]  timebase_check;
+    reg  [38:0] stamp_early;
     wire        capture_now;
 
     integer i;
-    always @(posedge clk)
-        for (i = 0; i < 32; i = i + 1) begin
-            timebase_partial[i] <= ^(timebase[8 * (i / 8) +: 8] >> (i % 8));
-            timebase_binary[i] <= timebase_partial[i] ^ ^(parities(timebase_partial) >> (i / 8 + 1));
-        end
+    always @* begin
+        for (i = 0; i < 32; i = i + 1)
+            timebase_partial[i] = ^(timebase[8 * (i / 8) +: 8] >> (i % 8));
+        for (i = 0; i < 32; i = i + 1)
+            timebase_binary[i] = timebase_partial[i] ^ ^(parities(timebase_partial) >> (i / 8 + 1));
+    end
 
     function [3:0] parities;
         input [31:0] partial;
@@ -445,26 +442,25 @@ module ingress_rx #(
         end
     endfunction
 
-    // the (72,64) check bits of a word whose upper half is zero are those of the (39,32)
-    // code with a zero seventh Hamming bit
     secded_enc #(.K(32)) stamp_encode (.data(timebase_binary), .code(timebase_code));
 
-    always @(posedge clk) begin
-        timebase_held <= timebase_binary;
-        timebase_check <= {timebase_code[38], 1'b0, timebase_code[37:32]};
-    end
+    always @(posedge clk)
+        if (start0) stamp_early <= timebase_code;
 
     tmr_vote #(.W(1)) capture_vote (.a(captures[0]), .b(captures[1]), .c(captures[2]), .y(capture_now));
 
     // The stamp rides along into H0 as data with its own check bits, and is never encoded
-    // again, so a flip while it waits is corrected by the FIFO decoder.
+    // again, so a flip while it waits is corrected by the FIFO decoder. It is copied two
+    // cycles after the SFD, after the H0 write of a frame that ended just before. The
+    // (72,64) check bits of a word whose upper half is zero are those of the (39,32) code
+    // with a zero seventh Hamming bit.
     reg [31:0] stamp;
     reg [7:0]  stamp_check;
 
     always @(posedge clk)
         if (capture_now) begin
-            stamp <= timebase_held;
-            stamp_check <= timebase_check;
+            stamp <= stamp_early[31:0];
+            stamp_check <= {stamp_early[38], 1'b0, stamp_early[37:32]};
         end
 
     // H0 waits without the stamp, its length held from the acceptance, and H1 and H2 come
@@ -511,21 +507,29 @@ module ingress_rx #(
     assign write_code = store_code;
 
 `ifdef TMR_FAULT
-    // codeword fault hook for the testbench, never synthesized; site bits 31:0
-    // are the stamp and 39:32 its check bits
+    // codeword fault hooks for the testbench, never synthesized; the stamp site's bits
+    // 31:0 are the stamp and 39:32 its check bits
     import "DPI-C" context function int code_fault_register(input string name, input int slot, input int depth,
                                                             input int width);
     export "DPI-C" function code_fault_flip;
 
     /* verilator lint_off UNUSEDSIGNAL */
     function void code_fault_flip(input int slot, input int address, input int index);
-        if (index < 32) stamp[index] = ~stamp[index];
-        else stamp_check[index - 32] = ~stamp_check[index - 32];
+        case (slot)
+            0: if (index < 32) stamp[index] = ~stamp[index];
+               else stamp_check[index - 32] = ~stamp_check[index - 32];
+            1: stamp_early[index] = ~stamp_early[index];
+            default: store_code[index] = ~store_code[index];
+        endcase
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    int code_fault_id;
-    initial code_fault_id = code_fault_register("stamp", 0, 1, 40);
+    int code_fault_id [0:2];
+    initial begin
+        code_fault_id[0] = code_fault_register("stamp", 0, 1, 40);
+        code_fault_id[1] = code_fault_register("stamp_early", 1, 1, 39);
+        code_fault_id[2] = code_fault_register("store_code", 2, 1, 72);
+    end
 `endif
 
     // the address and enable come from votes of the copies' registers

@@ -214,20 +214,24 @@ share of the image in `make area`.
    the mode cost about 760 cells a port and took tx_clk to about 120 MHz out of
    context. The lookup request queue, the descriptor templates, the start
    rings and the cell RAMs are not scrubbed either.
-8. The ingress stamp, the shared buffer's descriptor template (stamp, stored
-   length, kinds), the descriptor's first cell and error bit and the cell on
-   its way to the link RAM are SECDED data in plain registers, corrected where
-   they are used. faults_codewords and faults_codewords_double flip them. Other
-   codewords in plain registers have no fault hook: the ingress FIFO write word
-   and the timebase stage ahead of the stamp capture, the ticket in the copy
-   engine before and after its decoder, the beat on its way to the data RAM,
-   the corrected descriptor and the output queue entry, and the boundary
-   stages. Two registers in the path of those codewords hold their fields
-   without check bits, so one upset there is not masked. The copy engine's
-   corrected ticket (`ticket_fixed`) is read as fields and encoded again into
-   the descriptor template, and the ingress port's timebase conversion
-   (`timebase_partial`, `timebase_binary`) feeds both the stamp and its check
-   bits. Each holds a live value for one cycle per frame.
+8. Stamps and descriptor fields in plain registers are SECDED data, corrected
+   where they are used, and no register in their path holds a field without its
+   check bits. The ingress port encodes the stamp from the voted timebase in the
+   cycle of the SFD, and the copy engine uses the ticket's corrected fields in
+   its decoder's cycle and holds the stored length and kinds for one cycle in
+   its triplicated stage register. faults_codewords and faults_codewords_double
+   flip every such register: in each tap port the stamp codeword taken at the
+   SFD, the stamp and the FIFO write word, in the copy engine the ticket, the
+   stamp behind the ticket decoder, the descriptor template and its RAM, the
+   first cell and error bit, the assembled and the corrected descriptor, the
+   link word and the beat, and the output queue entry. The beat takes single
+   flips only, because a beat with a double error is a data RAM word with a
+   double error, which ecc_buffer injects. The boundary stages that carry
+   codewords between units have no fault hook, and the codeword registers of
+   the ingress reader, the lookup, the merge and the egress have not been
+   reviewed for this. The copy engine's longest path out of context is now the
+   ticket decoder into the truncation compare, 10.1 ns (99.0 MHz) against
+   8.5 ns before, with no routed figure of the whole image.
 9. The scrub of a single-clock ECC RAM remembers one uncorrectable word per
    RAM. A second damaged word in the same RAM is counted on every pass until a
    user writes one of the two, and a remembered word is counted once more after

@@ -53,22 +53,29 @@ Built with `TMR_FAULT`, every `tmr_reg` and ECC RAM registers itself through DPI
 
 Register flips run one at a time during traffic, each followed by a read of the unit's VOTER_ERRORS, which must have stepped by exactly one. RAM flips run one at a time during traffic with the unit's ECC counts read after each, and none may raise an uncorrectable count. The ingress key records are among the RAM sites. A key word flipped after the parser wrote it and before the readout took it into a key is corrected and counted, while a word that no key uses is rewritten by a later frame or never read, so a flip there is counted only sometimes and is held only to the rules of no uncorrectable count and unchanged outputs. One word of every RAM that the scrubber sweeps in full is then flipped in a quiet spell, and each unit's ECC_CORRECTED must rise by exactly the number of its flipped words. The statistics RAM reads and rewrites a word every cycle, and a flip that lands in the four cycles between a word's read and its rewrite is erased without being counted, so its flip waits until the word has just been rewritten. Without that wait fault_sample failed on seed 1 once the register count changed the random draws. The key records are left out of that step. Their sweep now counts an idle flipped word once, but the step has not been extended to them. The outputs are checked throughout. The table ECC scenario flips one and then two bits of a flow entry in the SRAM model and checks the corrected count and the error verdict.
 
-Codewords that ride along with a frame in plain registers have hooks of their own (`code_fault_register` and `code_fault_flip`), also under `TMR_FAULT`. They are the stamp held in each tap port's receive MAC (`stamp` with its share of the H0 check bits, 40 bits), and in the copy engine the descriptor template in its write register (`template_pending`) and in its RAM of eight words (`templates`), the first cell and error bit (`late_pending`), the assembled descriptor ahead of its decoder (`descriptor_raw`) and the link word on its way to the link RAM (`link_pending`). `--sites` lists them after the RAMs. These registers load every cycle, so faults_codewords and faults_codewords_double flip each one only while it holds a live value, as the table below gives. Every site is flipped, and `tb/probes.vlt` makes the copy engine's `size_q`, `done_q`, `finish_q` and `link_q` readable for the timing.
+Codewords that ride along with a frame in plain registers have hooks of their own (`code_fault_register` and `code_fault_flip`), also under `TMR_FAULT`. In each tap port's receive MAC they are the stamp codeword taken at the SFD (`stamp_early`, 39 bits), the stamp waiting for H0 (`stamp` with its share of the H0 check bits, 40 bits) and the FIFO write word (`store_code`). In the copy engine they are the ticket ahead of its decoder (`ticket_raw`), the stamp codeword behind it (`stamp_pending`), the descriptor template in its write register (`template_pending`) and in its RAM of eight words (`templates`), the first cell and error bit (`late_pending`), the assembled descriptor ahead of its decoder (`descriptor_raw`), the corrected descriptor behind it (`descriptor_data`), the link word on its way to the link RAM (`link_pending`) and the beat on its way to the data RAM (`beat_data`, one address for each of its four codewords). In the shared buffer it is the output queue entry (`release_entry`). `--sites` lists them after the RAMs. The registers hold a live value for a cycle or two, so faults_codewords and faults_codewords_double flip each one only then, as the table below gives. Every site is flipped. `tb/probes.vlt` makes the copy engine's `size_q`, `done_q`, `finish_q`, `link_q`, `stage1_q`, `stage2_q`, `write_q` and `descriptor_q`, the shared buffer's `release_q` and each receive MAC's `capture_q`, `store_head`, `write_enable` and `write_code` readable for the timing. The rx_clk sites are timed from the testbench's watcher, which runs after every evaluation, and the others at core_clk edges.
 
 | Site | Flipped | Single flip counted in ECC_CORRECTED | Double flip |
 |---|---|---|---|
+| stamp_early | in the rx_clk cycle after the SFD of the port's next good frame, before the stamp copies it | as stamp | as stamp |
 | stamp | 150 ns after the SFD of the port's next good frame, before its end | 1 or 2 of the port, at the header read and by a FIFO scrub pass before the frame is released | header dropped, header drop and ECC_UNCORRECTABLE of the port 1 each, the frame never leaves |
+| store_code | in the rx_clk cycle after the H0 stage of the port's next good frame, when it carries H0 to the FIFO, and only if the H0 length is the frame's | as stamp | as stamp |
+| ticket_raw | in the cycle `stage1_q` shows a ticket | exactly 1 of the shared buffer, at the ticket decoder | frame dropped by the copy engine, 1 uncorrectable word of the shared buffer, no flush; frames of the port that ended in the 200 us before the flip may be lost |
+| stamp_pending | in the cycle `stage2_q` shows a ticket that is not dropped | exactly 1 of the shared buffer, at the descriptor decoder | as template_pending |
 | template_pending | in the cycle `size_q` shows a frame that is not dropped | exactly 1 of the shared buffer, at the descriptor decoder | buffer flushed, 1 flush and 1 uncorrectable word of the shared buffer, FLAGS[0] |
 | templates | the port's word, one cycle after that write | as template_pending | as template_pending |
 | late_pending | in the cycle of `done_q` | as template_pending | as template_pending |
 | descriptor_raw | in the cycle of `finish_q` | as template_pending | as template_pending |
+| descriptor_data | in the cycle of `descriptor_q` | 1 to 3 of the merge, at the merge queue read, a reload read of its head and the scrub | buffer flushed after the merge's queue error, 1 flush, 1 or 2 uncorrectable words of the merge |
 | link_pending | in the cycle of `link_q` | 1 to 3 of the shared buffer, at each reader's read and once by the scrub | buffer flushed at the reader's read, 1 flush, 1 to 3 uncorrectable words |
+| beat_data | in the cycle of `write_q`, one of its four codewords | 1 to 3 of the shared buffer, at each reader's read and once by the scrub, read 100 us after the flip for a whole scrub pass | not flipped: a data RAM word with a double error is ecc_buffer's case |
+| release_entry | in the cycle `release_q` shows a release | 1 or 2 of the shared buffer for each output queue that the entry enters, at the reader's read and by the scrub | buffer flushed at the reader's read, 1 flush, 1 to 3 uncorrectable words |
 
-faults_codewords makes six rounds over the buffer sites and two stamp flips a round (ports 0 to 7 in turn), 42 single flips in all at random bits, data and check bits alike, during mixed traffic on every port. The unit's counts are read before each flip and 40 us after it, and at the end every unit's ECC_CORRECTED must lie within the sum of its flips' ranges, with nothing uncorrectable. faults_codewords_double flips two random bits of each site once, the stamp on ports 2 and 5. A buffer flip opens a loss window on every port from 100 us before the flip until 5 us after the flush, because a flush loses every frame that the buffer holds. Outputs and counters are checked against the model as in every scenario.
+faults_codewords makes six rounds over the buffer sites and two flips a round of each tap site (the stamp on ports 0 to 7 in turn, the stamp codeword and the FIFO word two and four ports further on), 96 single flips in all at random bits, data and check bits alike, during mixed traffic on every port. The unit's counts are read before each flip and 40 us after it, 100 us for a beat, and at the end every unit's ECC_CORRECTED must lie within the sum of its flips' ranges, with nothing uncorrectable. faults_codewords_double flips two random bits of each site but the beat once, the stamp on ports 2 and 5 and the other tap sites on ports 3 and 4. A buffer flip that flushes opens a loss window on every port from 100 us before the flip until 5 us after the flush, because a flush loses every frame that the buffer holds. Outputs and counters are checked against the model as in every scenario.
 
-`build/tb/tb_top --seed N --run faults_codewords,faults_codewords_double` passed both scenarios on seeds 1 and 4, with the traffic sized at 120 us a single flip and 350 us a double flip. With traffic sized at 60 and 150 us, the command passed on seeds 4, 9 and 13, and the set top_faults passed 5 of 5 on seed 4, but on seed 1 the traffic ran out before the last link flip, which then failed its flip check. Every stamp flip was counted twice in its port. The second count was not traced to its read, and the bound takes it as a FIFO scrub pass before the frame's release. Each of the 24 template, first cell and descriptor flips was counted once in the shared buffer, and the 6 link flips added 6 to 12 more. In faults_codewords_double both stamp frames were dropped and counted, and every buffer site flushed the buffer once, 0.02 to 0.47 us after the flip for the descriptor sites and about 17 us after it for the link word, when the monitor reader followed it. The link word was counted uncorrectable 2 or 3 times, and every other double flip once.
+`build/tb/tb_top --seed N --run faults_codewords,faults_codewords_double` passed both scenarios on seeds 1 and 4, and the set top_faults passed 5 of 5 on seed 4. The tap sites were each counted twice in their port, as the stamp has been since its hook was added. The second count was not traced to its read, and the bound takes it as a FIFO scrub pass before the frame's release. The ticket, the stamp behind its decoder and every part of the template were counted once in the shared buffer on every flip. A beat was counted once or twice, a link word one to three times, and an output queue entry two to four times. A corrected descriptor was counted once or twice in the merge. In faults_codewords_double every tap frame was dropped and counted, the ticket's frame was dropped with one uncorrectable word and no flush, and every other site flushed the buffer once. The descriptor sites flushed 0.02 to 0.46 us after the flip, the output queue entry 0.07 to 0.08 us after it, the corrected descriptor 7 to 13 us after it, when the merge read it, and the link word about 17 us after it, when the monitor reader followed it. The link word, the corrected descriptor and the output queue entry were counted uncorrectable twice, and every other double flip once.
 
-The checks were seen to fail. In a scratch build whose descriptor decoder passed its input through uncorrected and did not count, faults_codewords failed on seed 4: the template, template RAM and first cell flips each counted 0 in the shared buffer, which counted 6 in all against 30 to 42, and the merge counted 37 corrected words against none, because the merge queue's decoder then met the damaged descriptors. The outputs did not change, so only the counts showed the fault. Before the stamp frame was chosen after the counter reads, the chosen frame had ended by the time of the flip, and the flip check failed on every stamp site, which also failed the header drop checks of faults_codewords_double.
+The checks were seen to fail. In a scratch build whose ticket decoder passed the ticket's fields through uncorrected and did not count, faults_codewords failed on seed 4: the count check failed on the ticket flips, each reported one with 0 corrected words in the shared buffer against 1, and one flip in a stamp bit held port 2's merge queue behind a stamp far ahead, so that its later frames were overtaken on the outputs and 1,090 of them were congestion drops. In an earlier form of the scenario, with the stamp and the five descriptor and link sites only, a scratch build whose descriptor decoder passed its input through uncorrected and did not count failed on seed 4: the template, template RAM and first cell flips each counted 0 in the shared buffer, which counted 6 in all against 30 to 42, and the merge counted 37 corrected words against none, because the merge queue's decoder then met the damaged descriptors. The outputs did not change, so only the counts showed that fault. Before the stamp frame was chosen after the counter reads, the chosen frame had ended by the time of the flip, and the flip check failed on every stamp site, which also failed the header drop checks of faults_codewords_double.
 
 ## Scenarios
 
@@ -92,8 +99,8 @@ The checks were seen to fail. In a scratch build whose descriptor decoder passed
 | table_ecc | full | single and double bit errors in a flow entry |
 | idle | full | 3 ms without traffic, in which no unit counts an error |
 | faults_every_register | full | every triplicated register and 300 RAM words flipped |
-| faults_codewords | full | single bits of the codewords held in plain registers (ingress stamp, descriptor template, first cell and error bit, assembled descriptor, link word) flipped while live, each corrected and counted |
-| faults_codewords_double | full | two bits of one of those codewords, handled as an uncorrectable header or buffer word |
+| faults_codewords | full | single bits of the codewords held in plain registers (in each tap port the stamp codeword, the stamp and the FIFO write word, in the shared buffer the ticket, the stamp behind its decoder, the descriptor template, the first cell and error bit, the assembled and the corrected descriptor, the link word, the beat and the output queue entry) flipped while live, each corrected and counted |
+| faults_codewords_double | full | two bits of each of those codewords but the beat, handled as an uncorrectable header, ticket or buffer word |
 | ecc_header | full | a double-bit error in the H0 word of one frame on ports 2 and 5, between its write and the header read |
 | ecc_buffer | full | a double-bit error in buffer data of a frame cut to 200 bytes and of a truncated frame kept whole |
 | ecc_egress | full | a double-bit error in a monitor egress FIFO word of a mirrored frame and in a capture egress FIFO word of a quarantined one |
