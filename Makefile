@@ -56,8 +56,8 @@ netcheck: synth
 	python3 scripts/netlist_check.py $(BUILD)/syn/hierarchy.json $(BUILD)/syn/memories.json \
 	    $(BUILD)/syn/tap_top.json --report $(BUILD)/syn/netlist_check.txt
 
-# the check must fail on a unit synthesized without the voter cells and keep attributes, and
-# on a key record cut to its eight data bits
+# the check must fail on a unit synthesized without the voter cells and keep attributes, on a
+# key record cut to its eight data bits, and on a start ring with one of its copies removed
 netcheck-bad:
 	@mkdir -p $(BUILD)/netcheck-bad
 	@printf '%s\n' $(sort $(wildcard rtl/common/*.v)) $$(cat rtl/merge/files.f) > $(BUILD)/netcheck-bad/files.f
@@ -78,6 +78,19 @@ netcheck-bad:
 	elif ! grep -q "key_mem: key record is 8 bits wide" $(BUILD)/netcheck-bad/key/result.txt; then \
 	    cat $(BUILD)/netcheck-bad/key/result.txt; echo "netcheck-bad: FAIL: the check failed for another reason"; exit 1; \
 	else head -1 $(BUILD)/netcheck-bad/key/result.txt; echo "netcheck-bad: PASS: the check rejected the narrow key record"; fi
+	@mkdir -p $(BUILD)/netcheck-bad/ring
+	@printf '%s\n' $(sort $(wildcard rtl/common/*.v)) $$(cat rtl/ingress/files.f) > $(BUILD)/netcheck-bad/ring/files.f
+	syn/synth.sh ingress_port $(BUILD)/netcheck-bad/ring $(BUILD)/netcheck-bad/ring/files.f
+	python3 scripts/netlist_check.py $(BUILD)/netcheck-bad/ring/hierarchy.json $(BUILD)/netcheck-bad/ring/memories.json \
+	    $(BUILD)/netcheck-bad/ring/ingress_port.json --top ingress_port
+	python3 scripts/drop_memory.py $(BUILD)/netcheck-bad/ring/memories.json $(BUILD)/netcheck-bad/ring/ingress_port.json \
+	    ingress_port "ring.copy[2].ram" $(BUILD)/netcheck-bad/ring/dropped_memories.json $(BUILD)/netcheck-bad/ring/dropped.json
+	@if python3 scripts/netlist_check.py $(BUILD)/netcheck-bad/ring/hierarchy.json $(BUILD)/netcheck-bad/ring/dropped_memories.json \
+	    $(BUILD)/netcheck-bad/ring/dropped.json --top ingress_port > $(BUILD)/netcheck-bad/ring/result.txt; then \
+	    echo "netcheck-bad: FAIL: the check passed a start ring with a copy missing"; exit 1; \
+	elif ! grep -qF "ring.copy[2].ram: copy missing before RAM mapping" $(BUILD)/netcheck-bad/ring/result.txt; then \
+	    cat $(BUILD)/netcheck-bad/ring/result.txt; echo "netcheck-bad: FAIL: the check failed for another reason"; exit 1; \
+	else head -1 $(BUILD)/netcheck-bad/ring/result.txt; echo "netcheck-bad: PASS: the check rejected the start ring with a copy missing"; fi
 
 # the merge alone through the normal flow, for planted faults in the flow settings
 netcheck-unit:

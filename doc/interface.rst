@@ -162,8 +162,11 @@ Unit 8 counts the flow table besides its on-chip RAMs. Every entry that a
 lookup, a host read or the table sweep reads with a single error adds one to
 its ECC_CORRECTED, and every entry read with a double error one to its
 ECC_UNCORRECTABLE. VOTER_ERRORS counts disagreements between the copies of
-triplicated registers. A flip in a copy of an ingress start ring or of the
-shared buffer's cell RAM is masked by a vote and not counted. A flip in an
+triplicated registers. A flip in one copy of an ingress start ring entry or of
+the shared buffer's cell RAM is masked by a vote and adds one when the sweep
+rewrites the copy, within 0.53 us in a start ring and 94 ns in the cell RAM. A
+cell RAM flip in the core cycle between its entry's read and write is erased
+and adds none. A flip in an
 ingress port's key record is corrected when the byte enters a frame's key, and it
 adds one to the port's ECC_CORRECTED without changing the verdict. Two flips in
 one such byte drop the frame, which adds one to the port's ECC_UNCORRECTABLE and
@@ -250,8 +253,13 @@ resource, or states that their order is free.
    * - A data write and a scrub write-back to the same word of an on-chip RAM
      - The data write wins. A write-back is dropped when its word was written
        after the scrub read it, and it waits while the write port is busy.
-   * - The writer of a dual-clock FIFO and that FIFO's scrub
-     - The scrub visits only committed words, which the writer does not write.
+   * - The writer of a dual-clock FIFO or of the lookup request queue and that
+       RAM's scrub
+     - The scrub visits only committed words (in the request queue, requests not
+       yet fetched), which the writer does not write.
+   * - A request fetch and the request queue scrub's write-back of the same word
+     - A fetch that releases the word before the write-back is confirmed cancels
+       it. A fetch read that meets the write-back decodes to the same request.
    * - The table sweep and a host write to the same entry
      - The host write wins. A sweep write-back pending for that entry is dropped.
        Only the low eight index bits are compared, so a host write to another

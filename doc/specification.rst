@@ -201,7 +201,8 @@ stage register, and the stamp's codeword is added to it, because the check bits
 are linear.
 
 The fault injection flips each of these registers while it holds a live value,
-and the template RAM after a write.
+and the template RAM after a write. The template scrub counts a damaged
+template as well, through the same decoder.
 
 ==========================================  ==================================  ==================================
 Register                                    Holds                               Single error corrected and counted
@@ -232,9 +233,10 @@ and flags in triplicated registers. Each port's current cell and first cell sit 
 distributed RAM per copy (``buffer_cells``). The three RAMs are read through a
 vote, and the entry of the port that the beat scan passes is rewritten with the
 voted value, so every entry is rewritten once in eight cycles. The start rings
-of the ingress ports are triplicated in the same way. These voters have no
-mismatch output, so a flip in a RAM copy is masked but never counted in
-VOTER_ERRORS.
+of the ingress ports hold three copies in distributed RAM as well, each read by
+its own copy of the logic or through a vote. Both are swept, and a copy that
+disagrees is rewritten and counted in VOTER_ERRORS, as Memories and scrubbing
+describes.
 
 Statistics counts, flow keys, the key record, hash and CRC state and data shift
 registers are held once. Flow keys in registers carry no check bits. The key
@@ -275,14 +277,16 @@ merge the flops of two instances that load the same value, such as the reset
 copies of two units or a unit's own copy of another unit's flag.
 A netlist check after synthesis confirms three copies and three voters for
 every ``tmr_reg``, the full check bits of every ``ecc_ram`` and ``ecc_ram_2c``,
-and a key record of 13 bits per word in every ingress port. Each copy of a
-unit's control state is
+a key record of 13 bits per word in every ingress port, and three copies of
+every start ring and cell RAM. Each of those copies must reach the memory step
+of synthesis and map to its own TRELLIS_DPR16X4 cells, as many as its depth,
+width and read ports need. Each copy of a unit's control state is
 constrained to one of three column stripes in the unit's area. A placement check
 on the routed design confirms that every copy lies in its stripe and that no
 slice holds cells of two copies. The netlist check, the stripe constraints and
 the placement check find copies by the register and voter names of
-``tmr_reg``. The RAM copies of the start rings and of the copy engine's cells,
-with their voters, are therefore neither checked nor constrained to stripes.
+``tmr_reg`` and by the instance names of the RAM copies (``copy[c].ram`` in a
+start ring, ``cells[c].ram`` in the copy engine).
 
 Error correction
 ~~~~~~~~~~~~~~~~
@@ -947,7 +951,13 @@ checks is counted once, under the first of RX_ER, length and FCS. An overflow
 drop is a frame that passes all three but finds no room.
 
 The writer keeps each frame's start address in a start ring of 16 entries,
-three copies in distributed RAM, indexed by the frame count. It writes a frame
+three copies in distributed RAM, indexed by the frame count. Each copy has one
+read port for the rx_clk side and three for the reader. The rx_clk port reads
+the sweep entry, the pending start, the limit and the pending start again in a
+cycle of four rx_clk cycles, which a commit can restart at the sweep entry. The
+limit is therefore read at least once in six cycles, and a late limit only
+leaves less room, and the pending start is read within two cycles of the count
+step. It writes a frame
 only while fewer than 14 frames are committed and not yet released, and while a
 longest frame (195 words) fits in the FIFO from the frame's start. The release
 count is synchronized into rx_clk without a reset, like the timebase, so that no
@@ -1336,33 +1346,35 @@ Memories and scrubbing
 ----------------------
 
 Every RAM word is one or more SECDED codewords, except in the start rings and
-the copy engine's cell RAMs, which are triplicated instead. The scrub of each
+the copy engine's cell RAMs, which are triplicated instead and swept as given
+below. The scrub of each
 on-chip RAM reads one word in every cycle in which the read port is idle,
 corrects it, and writes it back only if nothing wrote that word between the read
-and the write-back. The scrub of a dual-clock FIFO visits only words that the
-writer cannot write: in an ingress FIFO the frames whose header has been read
+and the write-back. The scrub of a RAM that crosses clocks visits only words that
+the writer cannot write: in an ingress FIFO the frames whose header has been read
 and that are not yet released, in the lookup answer queue the answers not yet
-read. The scrub period below is the depth divided by the idle read cycles per
-second at full load (65-byte frames for beat counts, 64-byte frames for frame
-counts). At lower load the period is shorter.
+read, in the lookup request queue the requests not yet fetched. The scrub period
+below is the depth divided by the idle read cycles per second at full load
+(65-byte frames for beat counts, 64-byte frames for frame counts). At lower load
+the period is shorter.
 
-An uncorrectable word is left in place. The scrub of a single-clock RAM
-(``ecc_ram``) counts it on the pass that finds it and then remembers its
-address, so that later passes do not count it again until a user writes that
-address. The address is held in the register of the pending write-back, with a
-triplicated flag that marks it as a remembered word, because the two are needed
-at once only when a corrected word is found while a damaged one is remembered.
-The register holds one word, the first damaged word found while it is free, and
-it is cleared by a reset. This leaves three cases in which a damaged word is
-counted again:
+The scrub of a single-clock RAM (``ecc_ram``) and of the descriptor templates
+writes an uncorrectable codeword back marked, under the same rule as a corrected
+one, and counts it once. A marked codeword holds the data as read, every check
+bit inverted from the value that its data gives, and odd overall parity. Its
+syndrome is all ones, which names no bit of the (72,64), (36,29) or (18,12) code,
+so it decodes as uncorrectable, and the decoder passes its check bits through
+unchanged, which is how a later pass knows it and neither counts nor rewrites it.
+One more flip leaves the codeword uncorrectable and no longer marked, so it is
+counted once more and marked again. A user read of an uncorrectable codeword
+returns it marked, with the data bits as read. A damaged word is therefore
+counted once by the scrub, with three exceptions:
 
-* a second damaged word in the same RAM is counted on every pass until a user
-  writes one of the two;
-* a corrected word that the scrub writes back takes the register, so the
-  remembered word is counted once more on the next pass after each such
-  write-back in the same RAM;
 * a user read is reported and counted at every read, so a word that a user
-  reads is counted at each read and once by the scrub.
+  reads is counted at each read and once by the scrub;
+* one more flip of a marked codeword counts it once more;
+* a reset between the scrub read and the write-back drops the write-back, so the
+  next pass counts the word again.
 
 The scrub reads only in cycles without a user read, so one read is never
 counted twice. The scrub of a dual-clock RAM visits only words in use, which
@@ -1405,6 +1417,38 @@ read cycles plus one, 4 x 11.8 / 8 + 1 = 6.9 words for an egress FIFO, so the
 default of 8 holds. A simulation stops on a user read of a word whose write-back
 may be in flight. The egress FIFOs need a window of committed words from the
 transmitter before they can use this scheme, so they are still not scrubbed.
+The handshake is the module ``scrub_handshake``, which the lookup request queue
+uses as well.
+
+The lookup request queue (16 words of distributed RAM, two per request) is
+written in core_clk and read in sram_clk through the engine's shared decoder,
+which takes a request word every other cycle. Its scrub runs in the engine. It
+reads one word at a time, in a request cycle that the fetch leaves free (the
+fetch's kind and data steps, and every request cycle while a fetched request
+waits for its choice), and only from requests that are queued and not yet
+fetched, so it never delays a fetch. The writer writes only at its own write
+pointer, outside those requests, until the fetch releases one. The word is decoded five cycles after its read and
+counted in the lookup unit's ECC counters, as a fetched word is. A corrected word
+is held in one register and handed to ``scrub_handshake``, whose write side
+writes it through the core_clk write port in a cycle without a request write.
+A fetch that releases the word's slot, from the scrub read until the first
+answer, cancels the write-back. A release of another slot does not, because the
+writer can only reuse a released slot. The scrub stays on the word until the
+handshake ends and then reads it again, which finds it clean after a write-back
+and retries one that the write side had to drop. A fetch read that meets the write-back
+sees the word with or without its flipped bit, and both decode to the same
+request. An uncorrectable request word is counted on each pass and left for the
+fetch, which gives the ERROR_ACTION verdict.
+
+The descriptor templates (eight words of distributed RAM, one per port) are
+written at admission and read when a frame's copy is done. Their scrub reads one
+word in a cycle without a template read, when no template write is due in that
+cycle or the two after it, decodes it in the template decoder in the next cycle
+without the late fields, and writes it back in the cycle after that, when the
+write port is known to be free and the word unchanged. The scrub state is
+triplicated. A damaged template is counted in the shared buffer's ECC counters.
+It starts no rebuild. A frame that still uses the template starts one when its
+descriptor is read.
 
 A block RAM returns an undefined word when one port reads the word that the
 other port writes at the same edge. Every user of ``ecc_ram_2c`` must therefore
@@ -1415,6 +1459,44 @@ scrub can never run (the egress FIFOs, whose window is empty) is built without
 the scrub sequencer (``SCRUB`` 0), which saves 268 logic cells and 72 flip-flops
 per egress port. The statistics RAM is built without it too, because its read
 enable never rests and its own update rewrites every word.
+
+The sweep of a voted RAM reads the three copies of one entry, compares them
+bitwise and rewrites each copy that differs from both others with the voted
+value, in a cycle in which the writer does not write. A copy that agrees with
+another is never written by the sweep. Each rewrite adds one to the unit's
+VOTER_ERRORS. A rewrite never lands on an entry that the writer wrote after the
+sweep read it, so live data is never overwritten with an older vote.
+
+In a start ring the sweep reads one entry in every fourth rx_clk cycle through
+the rx_clk read port of each copy (phase 0), and a rewrite takes the write port
+in the next cycle (phase 1). When the writer writes in either of those cycles,
+the rewrite is not made and the sweep reads the same entry again in the next
+cycle. The writer writes once per committed frame, and two commits are at least
+six cycles apart, so the read again and its rewrite meet no write. Each such
+write delays the rest of the pass by one or two cycles. The sweep entry and
+phase and the rewrite flags are ``tmr_reg`` instances on the power-up reset of
+rx_clk. The voted value that waits for its rewrite is held once, because a flip
+there can only reach a copy that already disagrees. A pass over the 16 entries
+takes 64 rx_clk cycles (0.51 us) on an idle port. At line rate a commit comes
+at most once in 66 cycles (the least spacing seen in the unit benches, against
+84 for a 64-byte frame with its preamble and gap), so a pass meets at most one
+write and takes at most 66 cycles (0.53 us), and a flipped entry is rewritten
+within one pass unless the writer rewrites it first. The sweep runs through an
+rx_clk domain reset and is held only by the power-up reset, in which the writer
+writes every cycle.
+
+In the copy engine the beat scan reads one port's entry from every copy in
+each core_clk cycle, and the entry is written a cycle later, with the voted
+value or with the port's next cell. That write is the only one to the entry
+between two reads, so no rewrite needs to be dropped. The compare is registered
+and counted a cycle after the read. A pass over the 8 entries takes 8 core_clk
+cycles (94 ns) at any load. A flip that lands in the cycle between an entry's
+read and its write is erased without being counted. The scan is the copy
+engine's triplicated beat scan, and the write waiting for its cycle is one
+plain register per copy, like the other per-copy pipeline registers.
+
+The distributed RAMs start from zero words, which configuration loads, so the
+copies agree from power-up.
 
 .. list-table::
    :header-rows: 1
@@ -1484,26 +1566,26 @@ enable never rests and its own update rewrites every word.
      - 16 x 72
      - (72,64)
      - 0
-     -
-     - none
+     - 31.7 %
+     - 1.3 us
    * - Descriptor templates, distributed RAM
      - 8 x 72
      - (72,64)
      - 0
-     -
-     - none
+     - 14.0 %
+     - 0.43 us
    * - Start ring, per port, distributed RAM
      - 16 x 10, three copies
      - triplicated
      - 0
-     -
-     - none
+     - 75 %
+     - 0.51 us, 0.53 us at line rate
    * - Copy engine cells, distributed RAM
      - 8 x 24, three copies
      - triplicated
      - 0
-     -
-     - none
+     - every cycle
+     - 0.09 us
    * - Key record, per port (rx_clk)
      - 128 x 13
      - (13,8)
@@ -1527,18 +1609,32 @@ The statistics RAM holds three 32-bit counts per word. One word is read,
 corrected, added to and rewritten every core cycle, so every word is rewritten,
 and scrubbed, every 48 cycles.
 
-The egress FIFOs, the lookup request queue, the descriptor templates, the start
-rings and the copy engine's cell RAMs are not scrubbed. An
-egress FIFO word is checked and corrected only by the read that sends it, within
-about 65 us of its write, because a scrub write-back port would double the
-FIFO's blocks. A lookup request word is read within about 1 us of its write and
-a descriptor template is rewritten with every admitted frame, so both are
-corrected on the read that uses them. Each copy of a start ring entry is read
-only by its own copy of the logic or through a vote, and an entry is rewritten
-every 16 frames. A copy engine cell entry is read through a vote and rewritten
-with the voted value every eight cycles. The requirements ask for background
-scrubbing of every FIFO, so the unscrubbed egress FIFOs and request queue are
-listed among the known issues.
+The request queue's read share is that of the fetch, two words per lookup in the
+75 M request cycles per second. A scrub read takes six cycles to its flags, and
+the scrub waits two more cycles after each move of its pointer or of the fetch
+before it trusts its registered window test, so it gets one of the two free
+request cycles of a fetch at most. The lookup unit bench measures one scrub read
+per fetch at 11.9 M lookups/s (paced_rate) and one in two fetches when fetches
+follow each other back to back (maximum_rate). At full load that is 11.9 M
+words/s, so a full queue of 16 words is passed in 1.3 us. A request waits for at
+most seven fetches ahead of it, so the fetch often reads a word before the scrub
+comes back to it and corrects it then.
+
+The template read share is that of the frames done, one per kept frame, 14.0 % of
+the core cycles with 64-byte frames on eight ports. Every ticket keeps the
+template scrub from reading in three cycles (its stage 1, stage 2 and size
+cycles), 42 % of the cycles at that load, so at least 44 % of the cycles are free
+for it. One read takes two of them, the read and the decode, so the scrub reads at
+least 18.7 M words/s and passes the eight templates in 0.43 us, and in 16 cycles
+(0.19 us) when the buffer is idle. The buffer unit bench measures a pass every 27
+cycles (0.32 us) in its line_rate test.
+
+The egress FIFOs are not scrubbed. An egress FIFO word is checked and corrected
+only by the read that sends it, within about 65 us of its write, because a scrub
+write-back port would double the FIFO's blocks. The start rings and the copy
+engine's cell RAMs are swept instead, as the triplication section describes.
+The requirements ask for background scrubbing of every FIFO, so the unscrubbed
+egress FIFOs are listed among the known issues.
 
 The key record's read share is that of the readout, 57 of the 84 rx_clk cycles
 of a 64-byte frame at line rate. The sweep reads one word in three idle cycles,
@@ -1577,6 +1673,10 @@ An uncorrectable word is handled where it is read.
        ingress header
    * - Key record word in a sweep
      - counted once and rewritten as the poison word
+   * - Word of a single-clock RAM or descriptor template in a scrub
+     - counted once and rewritten marked
+   * - Lookup request word in a scrub
+     - counted on each pass and left for the fetch
    * - Key record word replaced by a parser write before a read took it
      - counted once at the write
    * - Frame data in the ingress FIFO, the buffer or the egress FIFO
@@ -1610,8 +1710,8 @@ the rebuild must last at least 4 cycles for the buffer to drop them.
 A damaged merge queue word is dropped by the merge and counted there, and the
 drop (queue_error) starts the rebuild, because dropping the word alone would leak
 the cells of its frame. A damaged word that the scrub finds in an unused slot
-(a merge queue or lookup ticket slot that no frame holds) is counted once and
-starts no rebuild.
+(a merge queue or lookup ticket slot that no frame holds, or the template of a
+port without a frame in copy) is counted once and starts no rebuild.
 
 Error counters
 --------------
@@ -1630,17 +1730,19 @@ uncorrectable key byte as its frame's header drop, with the one exception given
 under Ingress port. A flipped copy
 of a triplicated register disagrees for one cycle and adds one to VOTER_ERRORS.
 Voters directly behind a synchronizer are not counted, because skew between the
-copies makes them disagree for a cycle in normal operation. A flip in a copy of
-a start ring or of the copy engine's cell RAM is masked by the vote on its read
-and is not counted either.
+copies makes them disagree for a cycle in normal operation. A flip in one copy
+of a start ring or cell RAM entry adds one when the sweep rewrites it, and a
+cell RAM flip between its entry's read and write adds none. A flipped start
+ring entry that its copy's logic reads before the rewrite can also make that
+copy's registers disagree, and those disagreements add as well.
 
 Events from rx_clk, sram_clk, tx_clk and erx_clk reach the counters in core_clk
 through 4-bit gray counts or toggles, a few cycles late. A burst is spread over
 the following cycles and never merged, except the timebase voter pulse, an
-ingress port's rx_clk voter disagreement and an egress port's tx_clk and
-erx_clk voter disagreements, which cross as toggles. Two such pulses closer than
-three core cycles count once, and an egress disagreement that lasts several
-cycles counts once. Flow table entries count in the lookup
+ingress port's rx_clk voter disagreement (start ring rewrites included) and an
+egress port's tx_clk and erx_clk voter disagreements, which cross as toggles.
+Two such pulses closer than three core cycles count once, and an egress
+disagreement that lasts several cycles counts once. Flow table entries count in the lookup
 unit. Every entry that a lookup, a host read or the sweep reads with a single
 error adds to its ECC_CORRECTED, and one with a double error to its
 ECC_UNCORRECTABLE, so an entry with a flipped bit is counted at each lookup
@@ -1800,7 +1902,8 @@ levels sampled in ``tap_top`` are not modelled. Without ``SYNC_MIX``
      - core_clk
      - ingress FIFO words, start ring entries
      - written at the latest with the commit count step, read only after the
-       count shows them
+       count shows them; a sweep rewrite changes only a start ring copy that
+       disagrees with the other two, which the reader's vote masks
      - 16.0 ns beyond the count
    * - rx_clk[n]
      - core_clk
@@ -1832,6 +1935,18 @@ levels sampled in ``tap_top`` are not modelled. Without ``SYNC_MIX``
      - answer read pointer
      - gray count
      - bit skew 6.67 ns
+   * - sram_clk
+     - core_clk
+     - request queue write-back: request toggles and sram_clk reset, three copies,
+       decision, corrected word and its address
+     - toggles and reset through two flops per copy, the rest held while the
+       toggles cross
+     - held values 11.76 ns beyond the toggle
+   * - core_clk
+     - sram_clk
+     - request queue write-back: answer toggles, write side voter disagreement
+     - toggles through two flops per copy
+     - single bits
    * - core_clk
      - tx_clk
      - egress FIFO words, beat counts of the last four frames

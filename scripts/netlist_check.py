@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Checks a synthesized netlist for the triplicated registers, their voters and the RAM check bits,
-the key record of every ingress port included.
+the key record of every ingress port included, and for the three copies of every voted RAM held in
+distributed RAM.
 
 Inputs are written by the synthesis script: the elaborated hierarchy before flattening,
 the memories just before they are mapped to block RAM, and the final netlist.
 """
 import argparse
+import collections
 import json
 import re
 import sys
@@ -32,6 +34,12 @@ def param(cell, name, default, modules=None):
     if value is None:
         return default
     return to_int(value)
+
+
+# voted RAMs held in distributed RAM: the module of one copy, the unit that holds the three,
+# and what the report calls them
+VOTED_RAMS = {"ingress_ring_copy": ("ingress_port", "start ring"), "buffer_cells": ("buffer_copy", "cell RAM")}
+COPY_PATH = re.compile(r"^(.*?)(?:\.copy)?\[([012])\]\.ram$")
 
 
 def hamming_bits(k):
@@ -72,7 +80,15 @@ def main():
     if args.top not in hier["modules"]:
         fail(f"top {args.top} not in {args.hierarchy}")
     registers, rams, ports, key_records = [], [], [], []
+    voted, holders = {}, []
     for path, name, cell in walk(hier, args.top):
+        if name in VOTED_RAMS:
+            match = COPY_PATH.match(path)
+            if match is None:
+                fail(f"{path}: copy of a voted RAM not named like copy[c].ram")
+            voted.setdefault(match.group(1), {})[int(match.group(2))] = path
+        elif name in (holder for holder, _ in VOTED_RAMS.values()):
+            holders.append((path, name))
         if name == "tmr_reg":
             registers.append((path, param(cell, "W", 1, hier["modules"])))
         elif name in ("ecc_ram", "ecc_ram_2c"):
@@ -134,12 +150,13 @@ def main():
             checked_bits += 1
 
     memories = json.load(open(args.memories))
-    widths, memory_widths = {}, {}
+    widths, memory_widths, memory_cells = {}, {}, {}
     for module in memories["modules"].values():
         for name, cell in module["cells"].items():
             if cell["type"].startswith("$mem"):
                 widths[name.rsplit(".mem", 1)[0]] = param(cell, "WIDTH", 0)
                 memory_widths[name] = param(cell, "WIDTH", 0)
+                memory_cells[name] = cell
     for path, width in rams:
         found = widths.get(path)
         if found is None:
@@ -156,13 +173,56 @@ def main():
         elif found != width:
             problems.append(f"{name}: key record is {found} bits wide, {width} with check bits")
 
+    # three copies of every voted distributed RAM, each kept to the memory step and mapped
+    # to its own distributed RAM cells
+    kinds = {holder: kind for holder, kind in VOTED_RAMS.values()}
+    for path, holder in holders:
+        if not any(group.startswith(path + ".") for group in voted):
+            problems.append(f"{path}: no {kinds[holder]} copies found")
+    lut_rams = collections.Counter()
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_DPR16X4" and ".mem" in name:
+            lut_rams[name.rsplit(".mem", 1)[0]] += 1
+    voted_lines, voted_copies, voted_cells = [], 0, 0
+    for group, copies in sorted(voted.items()):
+        shapes = set()
+        for c in range(3):
+            path = copies.get(c)
+            if path is None:
+                problems.append(f"{group}[{c}]: copy missing in the hierarchy")
+                continue
+            memory = memory_cells.get(path + ".mem")
+            if memory is None:
+                problems.append(f"{path}: copy missing before RAM mapping")
+                continue
+            width = param(memory, "WIDTH", 0)
+            depth = param(memory, "SIZE", 0)
+            ports = param(memory, "RD_PORTS", 0)
+            shapes.add((depth, width, ports))
+            needed = -(-width // 4) * -(-depth // 16) * ports
+            if lut_rams[path] != needed:
+                problems.append(f"{path}: {lut_rams[path]} TRELLIS_DPR16X4 cells, {needed} for {depth} x {width} "
+                                f"with {ports} read ports")
+                continue
+            voted_copies += 1
+            voted_cells += needed
+        if len(shapes) > 1:
+            problems.append(f"{group}: copies differ in shape {sorted(shapes)}")
+        if len(shapes) == 1:
+            depth, width, ports = shapes.pop()
+            voted_lines.append(f"voted RAM {group}: 3 copies of {depth} x {width}, {ports} read "
+                               f"port{'s' if ports != 1 else ''}, {lut_rams[copies.get(0, '')]} TRELLIS_DPR16X4 each")
+
     blocks = sum(1 for cell in cells.values() if cell["type"] in ("DP16KD", "PDPW16KD"))
     summary = (f"{len(registers)} triplicated registers, {checked_bits} voted bits, "
                f"{constant_bits} constant bits, {len(rams)} ECC RAMs, {len(key_records)} key records, "
+               f"{len(voted)} voted distributed RAMs in {voted_copies} copies ({voted_cells} TRELLIS_DPR16X4), "
                f"{blocks} block RAMs")
     if args.report:
         with open(args.report, "w") as f:
             f.write(summary + "\n")
+            for line in voted_lines:
+                f.write(line + "\n")
             for p in problems:
                 f.write(p + "\n")
     if problems:

@@ -70,6 +70,11 @@ public_flat_rd -module "ingress_rx" -var "write_enable"
 public_flat_rd -module "ingress_rx" -var "write_code"
 public_flat_rd -module "ecc_ram" -var "mem"
 
+// voted copies in distributed RAM and the cell scan, read by faults_ram_copies
+public_flat_rd -module "ingress_ring_copy" -var "mem"
+public_flat_rd -module "buffer_cells" -var "mem"
+public_flat_rd -module "buffer_copy" -var "cells_address"
+
 // hooks: a damaged prefetched free list word, and held reader handshakes
 public_flat_rw -module "buffer_free_list" -var "slots"
 public_flat_rd -module "tap_top" -var "egress_valid"

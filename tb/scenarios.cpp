@@ -15,6 +15,7 @@
 #include <functional>
 #include <map>
 #include <optional>
+#include <regex>
 #include <set>
 
 namespace tb {
@@ -1206,6 +1207,93 @@ void flip_stats_word(Bench& bench, const FaultSite& site, int address, int bit) 
         fail(bench, "the statistics RAM never read word %d in 2 us", address);
     bench.run_for(72 * ns);
     flip_ram(site, address, bit);
+}
+
+// Voted copies in distributed RAM. After traffic, one copy of one entry of every start
+// ring and of the copy engine's cell RAM is flipped while the ports are quiet. Each sweep
+// must rewrite its entry, and each unit's VOTER_ERRORS must rise by exactly one over
+// many passes. The cell flip waits until the scan has passed its entry, because a flip
+// between the read and the rewrite of an entry is erased without a count.
+void ram_copy_faults(Bench& bench) {
+    struct Copies {
+        const FaultSite* site[3] = {nullptr, nullptr, nullptr};
+        Signal mem[3];
+        int width = 0;
+    };
+    const std::regex ring(R"(^(.*\.ring)\.copy\[(\d)\]\.ram$)"), cells(R"(^(.*\.cells)\[(\d)\]\.ram$)");
+    std::map<std::string, Copies> rams;
+    Design probes;
+    for (const FaultSite& site : fault_sites().rams) {
+        std::smatch match;
+        if (std::regex_match(site.name, match, ring) || std::regex_match(site.name, match, cells)) {
+            Copies& copies = rams[match[1]];
+            int copy = std::stoi(match[2]);
+            copies.site[copy] = &site;
+            copies.mem[copy] = probes.get(bench, site.name + ".mem");
+            copies.width = site.width;
+        }
+    }
+    if (rams.size() != taps + 1 || !probes.missing.empty()) {
+        fail(bench, "%zu voted RAMs found, %d expected, %zu probes missing", rams.size(), taps + 1, probes.missing.size());
+        return;
+    }
+    Signal scan = probes.get(bench, "TOP.tap_top.buffer.copy_engine.cells_address");
+    if (!scan.data) {
+        fail(bench, "no probe of the copy engine's cell address");
+        return;
+    }
+
+    Traffic traffic = mixed_traffic();
+    for (int n = 0; n < taps; n++)
+        offer(bench, n, 40, traffic);
+    settle(bench);
+    bench.run_for(20 * us);
+
+    Counters before = bench.counters();
+    std::array<uint32_t, 15> expected{};
+    struct Flip {
+        const Copies* copies;
+        int copy, entry, bit;
+    };
+    std::vector<Flip> flips;
+    for (const auto& [name, copies] : rams) {
+        for (const FaultSite* site : copies.site)
+            if (!site) {
+                fail(bench, "%s: a copy has no fault hook", name.c_str());
+                return;
+            }
+        Flip flip{&copies, int(bench.random() % 3), int(bench.random() % uint64_t(copies.site[0]->depth)),
+                  int(bench.random() % uint64_t(copies.width))};
+        if (name.find(".cells") != std::string::npos) {
+            uint64_t limit = bench.now() + 1 * us;
+            while (int(scan.bits(0, 3)) != flip.entry && bench.now() < limit)
+                bench.run_for(2 * ns);
+            bench.run_for(30 * ns);
+        }
+        flip_ram(*copies.site[flip.copy], flip.entry, flip.bit);
+        bench.flips++;
+        expected[size_t(copies.site[0]->unit)]++;
+        flips.push_back(flip);
+        note("%s copy %d entry %d bit %d flipped", name.c_str(), flip.copy, flip.entry, flip.bit);
+    }
+
+    // a ring pass is 64 rx_clk cycles and a cell pass 8 core cycles, so this is many passes
+    bench.run_for(20 * us);
+    Counters delta = bench.counters() - before;
+    for (int u = 0; u < 15; u++)
+        if (delta.voter[size_t(u)] != expected[size_t(u)])
+            fail(bench, "unit %d: %u voted RAM entries flipped, VOTER_ERRORS rose by %u", u, expected[size_t(u)],
+                 delta.voter[size_t(u)]);
+    for (const Flip& flip : flips) {
+        const Copies& copies = *flip.copies;
+        uint64_t words[3];
+        for (int c = 0; c < 3; c++)
+            words[c] = copies.mem[c].bits(0, copies.width, size_t(flip.entry));
+        if (words[0] != words[1] || words[1] != words[2])
+            fail(bench, "%s entry %d not rewritten: copies %llX %llX %llX", copies.site[0]->name.c_str(), flip.entry,
+                 (unsigned long long)words[0], (unsigned long long)words[1], (unsigned long long)words[2]);
+    }
+    note("%zu voted RAM entries flipped, each rewritten and counted once", flips.size());
 }
 
 // merge phases, in the order of the one-hot register
@@ -2763,13 +2851,16 @@ struct CodeFlip {
 // the scrub, which writes it back: a link word is read by up to two readers, a
 // data word by the readers of its frame, a merge queue word at its fill read and
 // again at a reload read of its head, and an output queue entry once in each
-// queue that it enters. The ticket and every part of the descriptor template are
-// counted once, at their decoders in the copy engine.
+// queue that it enters. The ticket is counted once at its decoder in the copy
+// engine, and a template word at its frame's descriptor read and once by the
+// template scrub.
 std::pair<uint32_t, uint32_t> corrected_range(const CodeFlip& flip) {
     switch (flip.kind) {
     case CodeKind::stamp:
     case CodeKind::stamp_early:
     case CodeKind::store_code:
+    case CodeKind::template_pending:
+    case CodeKind::templates:
         return {1, 2};
     case CodeKind::link_pending:
     case CodeKind::beat_data:
@@ -3051,10 +3142,14 @@ void codeword_faults(Bench& bench, bool twin) {
         }
         // A damaged link word is counted at each reader's read and once by the scrub,
         // an output queue entry at the read in each queue and by the scrub, and a
-        // merge queue word at its read and by the scrub. A template word is counted
-        // once, at the descriptor decoder.
-        uint32_t most = flip.kind == CodeKind::link_pending || flip.kind == CodeKind::release_entry ? 3
-                        : flip.kind == CodeKind::descriptor_data                                   ? 2
+        // merge queue word at its read and by the scrub, an entry of both queues in
+        // each. A template word, and the stamp that is added to it, is counted at its
+        // descriptor read and once by the template scrub.
+        bool template_word = flip.kind == CodeKind::template_pending || flip.kind == CodeKind::templates ||
+                             flip.kind == CodeKind::stamp_pending;
+        uint32_t most = flip.kind == CodeKind::release_entry && flip.capture                       ? 4
+                        : flip.kind == CodeKind::link_pending || flip.kind == CodeKind::release_entry ? 3
+                        : flip.kind == CodeKind::descriptor_data || template_word                  ? 2
                                                                                                    : 1;
         uint32_t flags = bench.read(reg::flags);
         expect(bench, "buffer_uncorrectable", uncorrectable >= 1 && uncorrectable <= most,
@@ -3947,6 +4042,7 @@ std::vector<Scenario> scenarios() {
         {"faults_every_register", false, [](Bench& bench) { faults(bench, true); }},
         {"faults_codewords", false, [](Bench& bench) { codeword_faults(bench, false); }},
         {"faults_codewords_double", false, [](Bench& bench) { codeword_faults(bench, true); }},
+        {"faults_ram_copies", false, ram_copy_faults},
         {"model_flush_decision", false, model_flush_decision},
         {"model_flush_head_load", false, model_flush_head_load},
         {"model_flush_reader", false, model_flush_reader},

@@ -8,6 +8,10 @@ module buffer_cells (
 
     (* ram_style = "distributed" *) reg [23:0] mem [0:7];
 
+    // configuration loads the LUT RAM with zero words, and simulation starts from the same
+    integer i;
+    initial for (i = 0; i < 8; i = i + 1) mem[i] = 24'd0;
+
     always @(posedge clk) mem[write_address] <= write_data;
     assign read_data = mem[read_address];
 

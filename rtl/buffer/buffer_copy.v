@@ -153,7 +153,7 @@ module buffer_copy (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0] descriptor_unused;
     /* verilator lint_on UNUSEDSIGNAL */
-    secded_dec #(.K(64)) descriptor_dec (
+    secded_dec #(.K(64), .MARK(1)) descriptor_dec (
         .code(descriptor_raw), .corrected(descriptor_next), .data(descriptor_unused),
         .single(descriptor_single), .double(descriptor_double)
     );
@@ -383,6 +383,13 @@ module buffer_copy (
         end
     endgenerate
 
+    // A copy that differs from the others is counted once as a voter error, since the
+    // rewrite lands before the entry's next read. The compare is registered to keep it
+    // off the read path.
+    reg cells_disagree;
+    always @(posedge clk)
+        cells_disagree <= |((cells_stored[23:0] ^ cells_stored[47:24]) | (cells_stored[47:24] ^ cells_stored[71:48]));
+
     wire [7:0] copy_mismatch;
     genvar n;
     generate
@@ -450,12 +457,24 @@ module buffer_copy (
     );
     wire [71:0] template_code = fields_code ^ {stamp_pending[38], 1'b0, stamp_pending[37:32], 32'd0, stamp_pending[31:0]};
 
+    // template scrub, per copy: write-back, decode, address
+    wire [14:0] template_scrub_q;
+    reg  [14:0] template_scrub_d;
+    wire        template_scrub_mismatch;
+
+    // a scrub write-back takes the write port two cycles after its read, which is
+    // kept free of template writes
+    wire       template_scrub_write = template_scrub_q[4];
+    wire [2:0] template_scrub_address = template_scrub_q[2:0];
     reg [71:0] template_pending;
     (* ram_style = "distributed" *) reg [71:0] templates [0:7];
+    integer word;
+    initial for (word = 0; word < 8; word = word + 1) templates[word] = 72'd0;
     always @(posedge clk) begin
         stamp_pending <= stamp_code;
         template_pending <= template_code;
-        if (size_q[0]) templates[size_q[3:1]] <= template_pending;
+        if (size_q[0] || template_scrub_write)
+            templates[size_q[0] ? size_q[3:1] : template_scrub_address] <= size_q[0] ? template_pending : descriptor_data;
     end
 
     // the check bits are linear, so the late fields are added by XOR with their own
@@ -477,17 +496,45 @@ module buffer_copy (
         link_pending <= link_next;
     end
 
+    // a port's template is read when its frame is done, and the scrub's word in the
+    // other cycles, without the late fields
+    wire [2:0] template_read_address = done_q[0] ? done_q[3:1] : template_scrub_address;
+    wire template_decode = template_scrub_q[3];
+    wire template_marked = descriptor_double && descriptor_raw[71:64] == descriptor_next[71:64];
+
     // each register is read only in the cycle after a valid stage, so all load every cycle
     reg template_bad, fixed_event, bad_event;
     always @(posedge clk) begin
-        fixed_event <= (stage1_q[0] && ticket_single && !ticket_double) || (finish_q[0] && descriptor_single);
-        bad_event <= (stage1_q[0] && ticket_double) || (finish_q[0] && descriptor_double);
+        fixed_event <= (stage1_q[0] && ticket_single && !ticket_double) || ((finish_q[0] || template_decode) && descriptor_single);
+        bad_event <= (stage1_q[0] && ticket_double) || (finish_q[0] && descriptor_double) ||
+                     (template_decode && descriptor_double && !template_marked);
         ticket_raw <= ticket_next;
         beat_data <= beat_next;
-        descriptor_raw <= templates[done_q[3:1]] ^ late_pending;
+        descriptor_raw <= templates[template_read_address] ^ (done_q[0] ? late_pending : 72'd0);
         descriptor_data <= descriptor_next;
         template_bad <= finish_q[0] && descriptor_double;
     end
+
+    // template scrub, one word at a time: read in a cycle without a frame done, when no
+    // template write is due in that cycle or the next two, decoded in the next cycle
+    // and written back in the one after; an uncorrectable word is written back marked,
+    // so later passes count it no more
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : template_copy
+            wire [2:0] address = template_scrub_q[c*5 +: 3];
+            wire       decoding = template_scrub_q[c*5 + 3];
+            wire       writing = template_scrub_q[c*5 + 4];
+            wire       reading = !decoding && !writing && !done_q[c*4] && !stage1_q[c*4] && !stage2_q[c*19] && !size_q[c*17];
+            wire       found = decoding && (descriptor_single || (descriptor_double && !template_marked));
+            always @* begin
+                template_scrub_d[c*5 +: 3] = (decoding && !found) || writing ? address + 3'd1 : address;
+                template_scrub_d[c*5 + 3] = reading;
+                template_scrub_d[c*5 + 4] = found;
+            end
+        end
+    endgenerate
+    tmr_reg #(.W(5)) template_scrub_r (.clk(clk), .rst(rst), .d(template_scrub_d), .q(template_scrub_q),
+                                       .mismatch(template_scrub_mismatch));
 
     assign descriptor_valid = descriptor_q[0];
     assign descriptor_port = descriptor_q[3:1];
@@ -503,7 +550,7 @@ module buffer_copy (
     assign template_error = template_bad;
     assign corrected_event = fixed_event;
     assign uncorrectable_event = bad_event;
-    assign mismatch = |{copy_mismatch, control_mismatch, flushing_mismatch};
+    assign mismatch = |{copy_mismatch, control_mismatch, flushing_mismatch, template_scrub_mismatch, cells_disagree};
 
 `ifdef TMR_FAULT
     // codeword fault hooks for the testbench, never synthesized; the beat site has

@@ -42,19 +42,16 @@ module ecc_ram #(
     localparam S = OUTPUT_REGISTER ? 2 : 1;
     localparam T = S + 1;
 
-    // scrub state, voted: address, reads in flight, write-back pending, and a
-    // damaged word already counted, whose address shares the pending register
+    // scrub state, voted: address, reads in flight and write-back pending
     wire [3*AW-1:0] scrub_address_q;
     wire [3*T-1:0]  scrub_stage_q;
     wire [3-1:0]    pending_q;
     wire [3*AW-1:0] pending_address_q;
-    wire [3-1:0]    known_q;
     reg  [3*AW-1:0] scrub_address_d;
     reg  [3*T-1:0]  scrub_stage_d;
     reg  [3-1:0]    pending_d;
     reg  [3*AW-1:0] pending_address_d;
-    reg  [3-1:0]    known_d;
-    wire [6:0]      copy_mismatch;
+    wire [5:0]      copy_mismatch;
 
     // the write as it reaches the block RAM, per copy for the scrub's hit tests
     wire [2:0]      port_write;
@@ -163,38 +160,38 @@ module ecc_ram #(
         end
     endgenerate
 
-    // decode
+    // decode; an uncorrectable codeword comes out marked, and a marked one passes unchanged
     wire [W-1:0]  fixed;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [NC*K-1:0] unused_data;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [NC-1:0] single, double;
+    wire [NC-1:0] single, double, marked;
     genvar g;
     generate
         for (g = 0; g < NC; g = g + 1) begin : code
-            secded_dec #(.K(K)) dec (
+            secded_dec #(.K(K), .MARK(1)) dec (
                 .code(ram_word[g*N +: N]), .corrected(fixed[g*N +: N]), .data(unused_data[g*K +: K]),
                 .single(single[g]), .double(double[g])
             );
+            assign marked[g] = double[g] && ram_word[g*N + K +: M + 1] == fixed[g*N + K +: M + 1];
         end
     endgenerate
 
-    reg decoded_single, decoded_double;
-
-    // the sweep does not count the known damaged word again; a user read still does
-    wire [AW-1:0] decode_address;
-    wire          known_decode = known_q[0] && (decode_address == pending_address_q[0 +: AW]);
+    // The scrub writes back a word with a single error corrected or a new uncorrectable
+    // codeword marked, and counts it; a marked codeword was counted when it was marked.
+    // A user read counts every uncorrectable codeword.
+    wire fresh = |(double & ~marked);
+    reg  decoded_repair;
 
     always @(posedge clk) begin
         user_stage <= user_next;
         read_valid <= user_decode;
         read_code <= fixed;
         read_uncorrectable <= |double;
-        corrected_event <= (user_decode || scrub_stage_q[S-1]) && (|single) && !(|double);
-        uncorrectable_event <= (user_decode || (scrub_stage_q[S-1] && !known_decode)) && (|double);
-        decoded_single <= (|single) && !(|double);
-        decoded_double <= |double;
-        if (scrub_stage_q[T-1] && decoded_single) pending_code <= read_code;
+        corrected_event <= (user_decode && (|single) && !(|double)) || (scrub_stage_q[S-1] && (|single) && !fresh);
+        uncorrectable_event <= (user_decode && (|double)) || (scrub_stage_q[S-1] && fresh);
+        decoded_repair <= (|single) || fresh;
+        if (scrub_stage_q[T-1] && decoded_repair) pending_code <= read_code;
     end
 
     // scrub control, one copy of next-state logic per voter
@@ -204,7 +201,6 @@ module ecc_ram #(
             wire [AW-1:0] address = scrub_address_q[c*AW +: AW];
             wire [T-1:0]  stage = scrub_stage_q[c*T +: T];
             wire          pending = pending_q[c];
-            wire          known = known_q[c];
             wire [AW-1:0] pending_address = pending_address_q[c*AW +: AW];
             wire          user_write = port_write[c];
             wire [AW-1:0] user_address = port_write_address[c*AW +: AW];
@@ -228,16 +224,9 @@ module ecc_ram #(
                 end
             end
             wire hit_pending = user_write && (user_address == pending_address);
-            wire found = stage[T-1] && decoded_single && !hit_in_flight[T-1];
-
-            // the first damaged word found while the register is free is remembered
-            // until a user writes it or a write-back needs the register
-            wire remember = stage[T-1] && decoded_double && !hit_in_flight[T-1] && !pending && !known;
+            wire found = stage[T-1] && decoded_repair && !hit_in_flight[T-1];
 
             always @(posedge clk) address_in_flight <= address_in_flight_next;
-            if (c == 0) begin : decode
-                assign decode_address = address_in_flight[(S-1)*AW +: AW];
-            end
 
             always @* begin
                 scrub_address_d[c*AW +: AW] = address;
@@ -245,12 +234,11 @@ module ecc_ram #(
                 scrub_stage_d[c*T +: T] = stage_next;
                 pending_d[c] = pending;
                 pending_address_d[c*AW +: AW] = pending_address;
-                known_d[c] = known;
                 if (writing || hit_pending) pending_d[c] = 1'b0;
-                if (found) pending_d[c] = 1'b1;
-                if (found || remember) pending_address_d[c*AW +: AW] = address_in_flight[(T-1)*AW +: AW];
-                if (hit_pending || found) known_d[c] = 1'b0;
-                if (remember) known_d[c] = 1'b1;
+                if (found) begin
+                    pending_d[c] = 1'b1;
+                    pending_address_d[c*AW +: AW] = address_in_flight[(T-1)*AW +: AW];
+                end
             end
         end
     endgenerate
@@ -259,7 +247,6 @@ module ecc_ram #(
     tmr_reg #(.W(T))  scrub_stage_r (.clk(clk), .rst(rst), .d(scrub_stage_d), .q(scrub_stage_q), .mismatch(copy_mismatch[1]));
     tmr_reg #(.W(1))  pending_r (.clk(clk), .rst(rst), .d(pending_d), .q(pending_q), .mismatch(copy_mismatch[2]));
     tmr_reg #(.W(AW)) pending_address_r (.clk(clk), .rst(rst), .d(pending_address_d), .q(pending_address_q), .mismatch(copy_mismatch[3]));
-    tmr_reg #(.W(1))  known_r (.clk(clk), .rst(rst), .d(known_d), .q(known_q), .mismatch(copy_mismatch[6]));
     assign mismatch = |copy_mismatch;
 
 `ifdef TMR_FAULT

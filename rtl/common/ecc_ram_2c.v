@@ -205,43 +205,25 @@ module ecc_ram_2c #(
             tmr_reg #(.W(AW)) pending_address_r (.clk(read_clk), .rst(read_rst), .d(pending_address_d), .q(pending_address_q), .mismatch(copy_mismatch[3]));
             assign mismatch = |copy_mismatch;
         end else if (SCRUB != 0) begin : crossing
-            // The read side finds a single error in an idle read cycle and holds the
-            // corrected word and its address. A first request toggle asks the write side
-            // to watch that address for writes. Once that is answered, a second toggle
-            // carries the decision, and the write side writes the word in its next cycle
-            // if that cycle is idle and nothing wrote the word since the watch began.
-            // A write before the watch began needs a release of the word, which would
-            // have moved the window's low end before the first answer, so a move of the
-            // low end in that time cancels the write-back. Held values cross unsynchronized
-            // because they are stable while the write side uses them.
+            // The read side finds a single error in an idle read cycle and hands the
+            // corrected word and its address to scrub_handshake, which writes it back
+            // through the write port if nothing wrote the word in between.
             localparam T = SW + 1;
             localparam [T-1:0] START = 1;
-            localparam [1:0] SWEEP = 2'd0;
-            localparam [1:0] ARM = 2'd1;
-            localparam [1:0] FINISH = 2'd2;
             localparam [AW-1:0] LEAD = GUARD;
 
-            // read side: address, reads in flight, {cancel, confirm, request, phase},
-            // held address and the user's last read
+            // read side: address, reads in flight and the user's last read
             wire [3*AW-1:0] scrub_address_q;
             wire [3*T-1:0]  scrub_stage_q;
-            wire [3*5-1:0]  hand_q;
-            wire [3*AW-1:0] pending_address_q;
             wire [3*AW-1:0] last_read_q;
             reg  [3*AW-1:0] scrub_address_d;
             reg  [3*T-1:0]  scrub_stage_d;
-            reg  [3*5-1:0]  hand_d;
-            reg  [3*AW-1:0] pending_address_d;
             reg  [3*AW-1:0] last_read_d;
-            wire [2:0]      reply_seen;
-            wire [5:0]      copy_mismatch;
+            wire [3:0]      copy_mismatch;
 
-            // write side: {hit, armed, reply}
-            wire [3*3-1:0]  watch_q;
-            reg  [3*3-1:0]  watch_d;
-            wire [2:0]      request_seen;
-            wire [2:0]      write_rst;
-            wire            watch_mismatch;
+            wire [2:0]      sweeping, found, allowed;
+            wire [3*AW-1:0] found_address, held_address;
+            wire            deciding;
 
             wire [AW-1:0] window = scrub_high - scrub_low;
             reg           decoded_single;
@@ -251,105 +233,60 @@ module ecc_ram_2c #(
             always @(posedge read_clk) begin
                 decoded_single <= (|single) && !(|double);
                 low_seen <= scrub_low;
-                if (hand_q[1:0] == SWEEP && scrub_stage_q[T-1] && decoded_single && !low_moved) pending_code <= read_code;
+                if (sweeping[0] && scrub_stage_q[T-1] && decoded_single && !low_moved) pending_code <= read_code;
             end
 
             assign scrub_write = 1'b0;
             assign scrub_decode = scrub_stage_q[SW-1];
             assign port_address = read_enable ? read_address : scrub_address_q[0 +: AW];
-            assign back_address = pending_address_q[0 +: AW];
 
             genvar c;
             for (c = 0; c < 3; c = c + 1) begin : copy
                 wire [AW-1:0] address = scrub_address_q[c*AW +: AW];
                 wire [T-1:0]  stage = scrub_stage_q[c*T +: T];
-                wire [1:0]    phase = hand_q[c*5 +: 2];
-                wire          request = hand_q[c*5 + 2];
-                wire          confirm = hand_q[c*5 + 3];
-                wire          cancel = hand_q[c*5 + 4];
-                wire [AW-1:0] pending_address = pending_address_q[c*AW +: AW];
                 wire [AW-1:0] last_read = last_read_q[c*AW +: AW];
-                wire          answered = reply_seen[c] == request;
                 wire [AW-1:0] offset = address - scrub_low;
                 wire          in_window = offset < window;
-                wire          sweeping = phase == SWEEP;
-                wire          reading = !read_enable && sweeping && answered && in_window;
-                wire          found = sweeping && stage[T-1] && decoded_single && !low_moved;
-                wire [AW-1:0] lead = pending_address - last_read;
-                wire          safe = !cancel && !low_moved && lead >= LEAD;
+                wire          reading = !read_enable && sweeping[c] && in_window;
+                wire [AW-1:0] lead = held_address[c*AW +: AW] - last_read;
                 reg  [T*AW-1:0] address_in_flight;
 
                 if (c == 0) begin : port
                     assign scrub_read = reading;
                 end
 
+                assign found[c] = stage[T-1] && decoded_single;
+                assign found_address[c*AW +: AW] = address_in_flight[(T-1)*AW +: AW];
+                assign allowed[c] = lead >= LEAD;
+
                 always @(posedge read_clk) address_in_flight <= (address_in_flight << AW) | {{(T-1)*AW{1'b0}}, address};
 
                 always @* begin
                     scrub_address_d[c*AW +: AW] = address;
-                    if (reading || (!in_window && sweeping))
+                    if (reading || (!in_window && sweeping[c]))
                         scrub_address_d[c*AW +: AW] = in_window ? ((address == DEPTH - 1) ? {AW{1'b0}} : address + 1'b1) : scrub_low;
                     scrub_stage_d[c*T +: T] = (low_moved ? {T{1'b0}} : stage << 1) | (reading ? START : {T{1'b0}});
-                    hand_d[c*5 +: 5] = {cancel, confirm, request, phase};
-                    pending_address_d[c*AW +: AW] = pending_address;
                     last_read_d[c*AW +: AW] = read_enable ? read_address : last_read;
-                    case (phase)
-                        SWEEP:
-                            if (found) begin
-                                hand_d[c*5 +: 5] = {1'b0, 1'b0, !request, ARM};
-                                pending_address_d[c*AW +: AW] = address_in_flight[(T-1)*AW +: AW];
-                            end
-                        ARM:
-                            if (answered) hand_d[c*5 +: 5] = {1'b0, safe, !request, FINISH};
-                            else if (low_moved) hand_d[c*5 + 4] = 1'b1;
-                        default:
-                            if (answered) hand_d[c*5 +: 2] = SWEEP;
-                    endcase
-                end
-
-                // write side; the phase, decision and address are held while a request is
-                // pending and while the watch is armed
-                wire          reply = watch_q[c*3];
-                wire          armed = watch_q[c*3 + 1];
-                wire          hit = watch_q[c*3 + 2];
-                wire          message = request_seen[c] != reply;
-                wire          touch = write_enable && write_address == pending_address;
-
-                always @* begin
-                    watch_d[c*3 +: 3] = {hit || (armed && touch), armed, reply};
-                    if (message) watch_d[c*3 +: 3] = {touch, phase == ARM, !reply};
-                end
-
-                if (c == 0) begin : write_port
-                    assign back_write = message && phase == FINISH && confirm && armed && !hit && !write_enable;
                 end
             end
 
+            scrub_handshake #(.AW(AW)) handshake (
+                .read_clk(read_clk), .read_rst(read_rst),
+                .found(found), .found_address(found_address), .moved({3{low_moved}}), .allowed(allowed),
+                .sweeping(sweeping), .held_address(held_address), .deciding(deciding), .mismatch(copy_mismatch[2]),
+                .write_clk(write_clk), .write_enable(write_enable), .write_address(write_address),
+                .back_write(back_write), .back_address(back_address)
+            );
+
             tmr_reg #(.W(AW)) scrub_address_r (.clk(read_clk), .rst(read_rst), .d(scrub_address_d), .q(scrub_address_q), .mismatch(copy_mismatch[0]));
             tmr_reg #(.W(T))  scrub_stage_r (.clk(read_clk), .rst(read_rst), .d(scrub_stage_d), .q(scrub_stage_q), .mismatch(copy_mismatch[1]));
-            tmr_reg #(.W(5))  hand_r (.clk(read_clk), .rst(read_rst), .d(hand_d), .q(hand_q), .mismatch(copy_mismatch[2]));
-            tmr_reg #(.W(AW)) pending_address_r (.clk(read_clk), .rst(read_rst), .d(pending_address_d), .q(pending_address_q), .mismatch(copy_mismatch[3]));
-            tmr_reg #(.W(AW)) last_read_r (.clk(read_clk), .rst(read_rst), .d(last_read_d), .q(last_read_q), .mismatch(copy_mismatch[4]));
-            tmr_sync #(.W(1)) reply_sync (.clk(read_clk), .rst(read_rst), .d({watch_q[6], watch_q[3], watch_q[0]}), .q(reply_seen));
-
-            // the write side has no reset of its own and follows the read side's
-            tmr_sync #(.W(1)) reset_sync (.clk(write_clk), .rst(3'b000), .d(read_rst), .q(write_rst));
-            tmr_sync #(.W(1)) request_sync (.clk(write_clk), .rst(write_rst), .d({hand_q[12], hand_q[7], hand_q[2]}), .q(request_seen));
-            tmr_reg #(.W(3))  watch_r (.clk(write_clk), .rst(write_rst), .d(watch_d), .q(watch_q), .mismatch(watch_mismatch));
-
-            // a write side disagreement crosses as a toggle
-            wire write_rst_voted = (write_rst[0] & write_rst[1]) | (write_rst[0] & write_rst[2]) | (write_rst[1] & write_rst[2]);
-            reg                 disagree_toggle;
-            (* keep *) reg [2:0] disagree_sync;
-            always @(posedge write_clk) disagree_toggle <= write_rst_voted ? 1'b0 : disagree_toggle ^ watch_mismatch;
-            always @(posedge read_clk) disagree_sync <= read_rst_voted ? 3'b000 : {disagree_sync[1:0], disagree_toggle};
-            assign copy_mismatch[5] = disagree_sync[2] ^ disagree_sync[1];
+            tmr_reg #(.W(AW)) last_read_r (.clk(read_clk), .rst(read_rst), .d(last_read_d), .q(last_read_q), .mismatch(copy_mismatch[3]));
             assign mismatch = |copy_mismatch;
 
 `ifndef SYNTHESIS
             // the block RAM returns an undefined word to a read that meets the write-back
             always @(posedge read_clk)
-                if (read_enable && read_address == back_address && hand_q[1:0] == FINISH && hand_q[3]) begin
+                if (read_enable && read_address == back_address && deciding) begin
                     $display("ecc_ram_2c: %m reads word %0d while its write-back may be in flight", read_address);
                     $fatal(1, "ecc_ram_2c read during write-back");
                 end

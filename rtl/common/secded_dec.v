@@ -1,7 +1,12 @@
 module secded_dec #(
     parameter K = 64,
     parameter M = (K <= 4) ? 3 : (K <= 11) ? 4 : (K <= 26) ? 5 : (K <= 57) ? 6 : (K <= 120) ? 7 : 8,
-    parameter N = K + M + 1
+    parameter N = K + M + 1,
+    // 1: an uncorrectable word comes out marked, as its data with every check bit
+    // inverted from its true value and odd parity, so a later decode knows it by its
+    // check bits passing through unchanged; needs a code whose syndromes do not all
+    // name a bit (not K = 4, 11, 26, 57 or 120)
+    parameter MARK = 0
 ) (
     input  wire [N-1:0] code,
     output wire [N-1:0] corrected,
@@ -55,7 +60,6 @@ module secded_dec #(
     endgenerate
     assign flip[N-1] = parity && (syndrome == {M{1'b0}});
 
-    assign corrected = code ^ flip;
     assign data = corrected[K-1:0];
 
     // With the default M every syndrome from 0 to K+M names one bit of the
@@ -74,5 +78,18 @@ module secded_dec #(
 
     assign single = covered;
     assign double = (syndrome != {M{1'b0}}) && !covered;
+
+    // the mark's syndrome names no bit, and one more flip leaves the word uncorrectable
+    // and no longer marked
+    localparam [M-1:0] ALL = {M{1'b1}};
+    localparam [0:0] EVEN = M % 2 == 0;
+    generate
+        if (MARK) begin : mark
+            assign corrected = double ? {parity ^ code[N-1] ^ (^syndrome) ^ EVEN, stored_check ^ syndrome ^ ALL, stored_data}
+                                      : code ^ flip;
+        end else begin : plain
+            assign corrected = code ^ flip;
+        end
+    endgenerate
 
 endmodule

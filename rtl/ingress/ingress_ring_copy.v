@@ -13,6 +13,10 @@ module ingress_ring_copy #(
 
     (* ram_style = "distributed" *) reg [DW-1:0] mem [0:(1 << AW) - 1];
 
+    // configuration loads the LUT RAM with zero words, and simulation starts from the same
+    integer i;
+    initial for (i = 0; i < (1 << AW); i = i + 1) mem[i] = {DW{1'b0}};
+
     always @(posedge write_clk)
         if (write_enable) mem[write_address] <= write_data;
 

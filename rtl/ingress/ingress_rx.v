@@ -69,20 +69,35 @@ module ingress_rx #(
     reg  [3*CW-1:0] committed_d;
     wire [3*CW-1:0] release_sync;
 
-    // per copy: ring phase, the end checks, free space, count step, held counts, next ring
-    // entry, write address and enable over two cycles, and the frame checks
-    localparam PW = 39 + RING_AW + 3*CW;
+    // per copy: the end checks, free space, count step, held counts, next ring entry, write
+    // address and enable over two cycles, and the frame checks
+    localparam PW = 38 + RING_AW + 3*CW;
     wire [3*PW-1:0]      pipe_d;
     wire [3*PW-1:0]      pipe_q;
     wire [29:0]          limit_q;
     wire [29:0]          pending_start_q;
-    wire [2:0]           ring_phases;
+    wire [2:0]           limit_loads;
+    wire [2:0]           pending_loads;
 
-    reg  [2:0]           ring_write;
     reg  [3*RING_AW-1:0] ring_address;
     reg  [3*RING_AW-1:0] ring_read;
     wire [29:0]          store_address;
     wire [2:0]           store;
+
+    // start ring sweep: per copy the entry and the read phase, and the ring copies to rewrite;
+    // each copy takes its own rewrite flag, and copy 0 all three for the count
+    localparam SW = RING_AW + 2;
+    wire [3*SW-1:0]      sweep_q;
+    wire [3*SW-1:0]      sweep_d;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [8:0]           repair_q;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [8:0]           repair_d;
+    reg  [2:0]           ring_enable;
+    reg  [29:0]          ring_data;
+    wire [2:0]           ring_differs;
+    wire [9:0]           ring_voted;
+    reg  [9:0]           ring_held;
 
     // per-copy decisions that the data path and the key unit follow
     wire        start0;
@@ -93,13 +108,14 @@ module ingress_rx #(
     wire        ending0;
     wire        error0;
     wire        length_ok0;
+    wire        rewrite0;
 
     wire [17:0] bucket0;
     wire [17:0] bucket1;
     wire [59:0] fingerprint;
     wire        key_mismatch;
     wire        key_poisoned;
-    wire [7:0]  copy_mismatch;
+    wire [9:0]  copy_mismatch;
     wire [5:0]  capture_q;
     wire [5:0]  capture_d;
     wire [2:0]  captures;
@@ -162,11 +178,10 @@ module ingress_rx #(
             wire [CW-1:0] committed_held = pipe[25 + RING_AW +: CW];
             wire [CW-1:0] released_held = pipe[25 + RING_AW + CW +: CW];
             wire [CW-1:0] committed_step = pipe[25 + RING_AW + 2*CW +: CW];
-            wire          ring_phase = pipe[PW-1];
-            wire          short_end = pipe[PW-2];
-            wire          long_end = pipe[PW-3];
-            wire          partial_end = pipe[PW-4];
-            wire [9:0]    free = pipe[PW-14 +: 10];
+            wire          short_end = pipe[PW-1];
+            wire          long_end = pipe[PW-2];
+            wire          partial_end = pipe[PW-3];
+            wire [9:0]    free = pipe[PW-13 +: 10];
             wire [9:0]    limit = limit_q[c*10 +: 10];
             wire [9:0]    pending_start = pending_start_q[c*10 +: 10];
             wire [1:0]    capture = capture_q[c*2 +: 2];
@@ -221,7 +236,6 @@ module ingress_rx #(
             wire       live = committed != released || pending;
 
             assign pipe_d[c*PW +: PW] = {
-                !rst_por[c] && !ring_phase,
                 short_next,
                 long_next,
                 partial_next,
@@ -247,7 +261,29 @@ module ingress_rx #(
                 ends && !error && !short_end && !long_end && !overflow_q[c] && ring_ok &&
                     (room || (!word_full_q[c] && !partial_end))
             };
-            assign ring_phases[c] = ring_phase;
+
+            // the power-up reset writes the start of frame 0 from the tail, which is zero
+            // from its second cycle on
+            wire ring_write = rst_por[c] || (!reset && commit_state == COMMIT_RING);
+            wire rewrite = repair_q[c*3 + c] && !ring_write;
+
+            // The read port of each ring copy reads the sweep entry in phase 0, the pending
+            // start in phases 1 and 3 and the limit in phase 2. The entry steps after phase 3,
+            // so a rewrite found in phase 0 lands in phase 1 at the same entry. A write by the
+            // writer in either cycle sends the sweep back to phase 0 of the same entry, since
+            // the held vote may be stale; writes are many cycles apart, so the read again in
+            // the next cycle and its rewrite meet no write.
+            wire [SW-1:0]      sweep = sweep_q[c*SW +: SW];
+            wire [1:0]         ring_phase = sweep[1:0];
+            wire [RING_AW-1:0] sweep_entry = sweep[SW-1:2];
+            wire [SW-1:0]      sweep_next;
+
+            ingress_add #(.W(SW), .CONSTANT(1)) sweep_add (.a(sweep), .b({SW{1'b0}}), .carry(1'b1), .sum(sweep_next));
+
+            assign sweep_d[c*SW +: SW] = {sweep_next[SW-1:2], ring_write && !ring_phase[1] ? 2'b00 : sweep_next[1:0]};
+            assign limit_loads[c] = ring_phase == 2'd2;
+            assign pending_loads[c] = ring_phase[0];
+
             assign capture_d[c*2 +: 2] = {capture[0], sfd};
             assign captures[c] = capture[1];
 
@@ -270,6 +306,7 @@ module ingress_rx #(
                 assign ending0 = !rst_voted && ending;
                 assign error0 = error;
                 assign length_ok0 = !long && !(count[10:7] == 4'd0 && !(count[6] && count[5:4] != 2'b00));
+                assign rewrite0 = |repair_q[2:0] && !ring_write;
             end
 
             always @* begin
@@ -315,22 +352,27 @@ module ingress_rx #(
                 // cycles later
                 committed_d[c*CW +: CW] = (!reset && commit_state == COMMIT_RING) ? committed_step : committed;
 
-                // the power-up reset writes the start of frame 0 from the tail, which is zero
-                // from its second cycle on
-                ring_write[c] = rst_por[c] || (!reset && commit_state == COMMIT_RING);
-                ring_address[c*RING_AW +: RING_AW] = rst_por[c] ? {RING_AW{1'b0}} : ring_next;
-                ring_read[c*RING_AW +: RING_AW] = ring_phase ? committed_binary[RING_AW-1:0] : released_binary[RING_AW-1:0];
+                ring_read[c*RING_AW +: RING_AW] = ring_phase == 2'd0 ? sweep_entry :
+                                                  ring_phase[0] ? committed_binary[RING_AW-1:0] :
+                                                  released_binary[RING_AW-1:0];
+
+                // a disagreement is rewritten in the next cycle unless the writer writes
+                repair_d[c*3 +: 3] = ring_phase == 2'd0 && !ring_write ? ring_differs : 3'b000;
+                ring_enable[c] = ring_write || rewrite;
+                ring_address[c*RING_AW +: RING_AW] = rewrite ? sweep_entry : rst_por[c] ? {RING_AW{1'b0}} : ring_next;
+                ring_data[c*10 +: 10] = rewrite ? ring_held : tail_q[c*10 +: 10];
             end
         end
     endgenerate
 
-    // The ring is read in alternate cycles for the limit and the pending start, and each
-    // is held until its next read. A late limit only leaves less room, and the tail moves
-    // at least nine cycles before the first word of the next frame. The pending start is
-    // read within two cycles of the count step, long before the next acceptance.
+    // The ring is read for the limit at least once in six cycles and for the pending start
+    // at least once in three, and each is held until its next read. A late limit only leaves
+    // less room, and the tail moves at least nine cycles before the first word of the next
+    // frame. The pending start is read within two cycles of the count step, long before the
+    // next acceptance.
     ingress_stage #(.W(PW)) pipe_r (.clk(clk), .en(3'b111), .d(pipe_d), .q(pipe_q));
-    ingress_stage #(.W(10)) limit_r (.clk(clk), .en(~ring_phases), .d(ring_read_data), .q(limit_q));
-    ingress_stage #(.W(10)) pending_start_r (.clk(clk), .en(ring_phases), .d(ring_read_data), .q(pending_start_q));
+    ingress_stage #(.W(10)) limit_r (.clk(clk), .en(limit_loads), .d(ring_read_data), .q(limit_q));
+    ingress_stage #(.W(10)) pending_start_r (.clk(clk), .en(pending_loads), .d(ring_read_data), .q(pending_start_q));
 
     tmr_reg #(.W(2), .RESET(MAC_WAIT)) mac_state_r (.clk(clk), .rst(rst_por), .d(mac_state_d), .q(mac_state_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(11)) count_r (.clk(clk), .rst(rst), .d(count_d), .q(count_q), .mismatch(copy_mismatch[1]));
@@ -341,6 +383,24 @@ module ingress_rx #(
     tmr_reg #(.W(10)) tail_r (.clk(clk), .rst(rst_por), .d(tail_d), .q(tail_q), .mismatch(copy_mismatch[6]));
     tmr_reg #(.W(CW)) committed_r (.clk(clk), .rst(rst_por), .d(committed_d), .q(committed_q), .mismatch(copy_mismatch[7]));
     ingress_stage #(.W(2)) capture_r (.clk(clk), .en(3'b111), .d(capture_d), .q(capture_q));
+    tmr_reg #(.W(SW)) sweep_r (.clk(clk), .rst(rst_por), .d(sweep_d), .q(sweep_q), .mismatch(copy_mismatch[8]));
+    tmr_reg #(.W(3)) repair_r (.clk(clk), .rst(rst_por), .d(repair_d), .q(repair_q), .mismatch(copy_mismatch[9]));
+
+    // The three reads of the sweep entry are compared pairwise and voted once, and a copy
+    // that differs from both others takes the held vote, so a rewrite never writes a copy
+    // that agrees with another. Each rewrite counts once as a voter disagreement.
+    wire [9:0] ring_copy0 = ring_read_data[9:0];
+    wire [9:0] ring_copy1 = ring_read_data[19:10];
+    wire [9:0] ring_copy2 = ring_read_data[29:20];
+    wire       differ01 = ring_copy0 != ring_copy1;
+    wire       differ02 = ring_copy0 != ring_copy2;
+    wire       differ12 = ring_copy1 != ring_copy2;
+
+    assign ring_differs = {differ02 && differ12, differ01 && differ12, differ01 && differ02};
+    assign ring_voted = (ring_copy0 & ring_copy1) | (ring_copy0 & ring_copy2) | (ring_copy1 & ring_copy2);
+
+    always @(posedge clk)
+        ring_held <= ring_voted;
 
     // the clock monitor only looks for edges, so a flipped divider bit does no harm; the
     // divider clears on the vote of the reset copies, because a clear by one copy alone
@@ -350,9 +410,9 @@ module ingress_rx #(
         if (rst_por_voted) toggle <= 4'd0;
         else toggle <= toggle + 4'd1;
 
-    assign ring_write_enable = ring_write;
+    assign ring_write_enable = ring_enable;
     assign ring_write_address = ring_address;
-    assign ring_write_data = tail_q;
+    assign ring_write_data = ring_data;
     assign ring_read_address = ring_read;
     assign commit_gray = committed_q;
     assign rx_toggle = toggle[3];
@@ -381,7 +441,7 @@ module ingress_rx #(
         frame_events[1] <= outcome[4] && !outcome[3] && !outcome[2];
         frame_events[2] <= outcome[4] && outcome[3];
         frame_events[3] <= outcome[4] && !outcome[3] && outcome[2] && outcome[1] && !outcome[0];
-        mismatch <= (|copy_mismatch) || key_mismatch;
+        mismatch <= (|copy_mismatch) || key_mismatch || rewrite0;
     end
 
     // frame check sequence, compared a cycle behind the bytes in time for the checks

@@ -49,6 +49,10 @@ module flow_lookup #(
     wire [7:0]   request_read_address;
     wire [71:0]  request_write_code, request_read_code;
     wire [11:0]  request_write_pointer, request_read_pointer;
+    wire [2:0]   request_scrub_sweeping, request_scrub_found, request_scrub_moved;
+    wire [11:0]  request_scrub_address;
+    wire [71:0]  request_scrub_code;
+    wire         request_scrub_mismatch;
 
     wire         answer_write_enable, answer_read_enable;
     wire [5:0]   answer_write_address, answer_read_address;
@@ -98,9 +102,17 @@ module flow_lookup #(
         .mismatch(client_mismatch)
     );
 
+    // sram_clk reset copies, one flop per copy beside the engine
+    wire [2:0] engine_rst_por, engine_rst;
+    reset_copy engine_reset_por (.clk(sram_clk), .rst_in(sram_rst_por), .rst(engine_rst_por));
+    reset_copy engine_reset (.clk(sram_clk), .rst_in(sram_rst), .rst(engine_rst));
+
     lookup_request_ram requests (
         .write_clk(core_clk), .write_enable(request_write_enable), .write_address(request_write_address),
-        .write_code(request_write_code), .read_address(request_read_address), .read_code(request_read_code)
+        .write_code(request_write_code), .read_address(request_read_address), .read_code(request_read_code),
+        .read_clk(sram_clk), .read_rst(engine_rst), .scrub_found(request_scrub_found),
+        .scrub_address(request_scrub_address), .scrub_moved(request_scrub_moved), .scrub_code(request_scrub_code),
+        .scrub_sweeping(request_scrub_sweeping), .scrub_mismatch(request_scrub_mismatch)
     );
 
     ecc_ram_2c #(.K(29), .AW(6), .OUTPUT_REGISTER(1)) answers (
@@ -113,15 +125,13 @@ module flow_lookup #(
         .corrected_event(answer_corrected), .uncorrectable_event(answer_uncorrectable), .mismatch(answer_mismatch)
     );
 
-    // sram_clk reset copies, one flop per copy beside the engine
-    wire [2:0] engine_rst_por, engine_rst;
-    reset_copy engine_reset_por (.clk(sram_clk), .rst_in(sram_rst_por), .rst(engine_rst_por));
-    reset_copy engine_reset (.clk(sram_clk), .rst_in(sram_rst), .rst(engine_rst));
-
     lookup_engine #(.READ_LATENCY(READ_LATENCY), .SWEEP_PERIOD(SWEEP_PERIOD)) engine (
         .sram_clk(sram_clk), .sram_rst_por(engine_rst_por), .sram_rst(engine_rst),
         .request_write_pointer(request_write_pointer), .request_read_pointer(request_read_pointer),
         .request_read_address(request_read_address), .request_read_code(request_read_code),
+        .request_scrub_sweeping(request_scrub_sweeping),
+        .request_scrub_found(request_scrub_found), .request_scrub_address(request_scrub_address),
+        .request_scrub_moved(request_scrub_moved), .request_scrub_code(request_scrub_code),
         .answer_write_enable(answer_write_enable), .answer_write_address(answer_write_address),
         .answer_write_code(answer_write_code), .answer_write_pointer(answer_write_pointer),
         .answer_read_pointer(answer_read_pointer),
@@ -143,7 +153,7 @@ module flow_lookup #(
     reg       engine_voter;
     reg [5:0] engine_counted;
     always @(posedge sram_clk) begin
-        engine_voter <= engine_mismatch;
+        engine_voter <= engine_mismatch || request_scrub_mismatch;
         engine_counted <= engine_events;
     end
 

@@ -11,6 +11,12 @@ module lookup_engine #(
     output wire [11:0]  request_read_pointer,
     output wire [7:0]   request_read_address,
     input  wire [71:0]  request_read_code,
+    // request queue scrub, per copy, and the corrected word for its write-back
+    input  wire [2:0]   request_scrub_sweeping,
+    output wire [2:0]   request_scrub_found,
+    output wire [11:0]  request_scrub_address,
+    output wire [2:0]   request_scrub_moved,
+    output reg  [71:0]  request_scrub_code,
 
     // answer queue, write side
     output wire         answer_write_enable,
@@ -117,6 +123,8 @@ module lookup_engine #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [17:0]       scrub_state_q;         // next hits, answer room, host hit, cancel, state
     wire [5:0]        release_q;             // a request's last marker reaches the return: slot
+    wire [59:0]       queue_scrub_q;         // request queue scrub: moved before, requests queued, same slot, moved,
+                                             // inside, cancel, reads in flight, half, pointer
     reg  [23:0]       fetch_pointer_d;
     reg  [41:0]       answer_pointer_d;
     reg  [8:0]        status_d;
@@ -142,6 +150,7 @@ module lookup_engine #(
     reg  [20:0]       outcome_d;
     reg  [17:0]       scrub_state_d;
     reg  [5:0]        release_d;
+    reg  [59:0]       queue_scrub_d;
 
     wire [11:0] request_write_synced;
     wire [11:0] answer_read_synced;
@@ -190,6 +199,7 @@ module lookup_engine #(
     wire [1:0]  result_kind;
     wire        event_writeback, event_scrub_uncorrectable, event_sweep, event_overrun;
     wire        table_read;
+    wire        queue_capture, queue_flags;
 
     genvar c;
     generate
@@ -344,6 +354,55 @@ module lookup_engine #(
             // the enable enters the sum as its carry, so the chain needs no multiplexer
             wire [6:0]  answer_pointer_next = answer_pointer + {6'd0, answer_valid};
 
+            // request queue scrub: one word in flight, read in a request cycle that the fetch
+            // leaves free (its kind and data steps, or while a fetched request waits), and
+            // only from requests queued and not yet fetched, which the writer cannot write
+            wire [3:0] queue_pointer = queue_scrub_q[c*20 +: 4];
+            wire       queue_half = queue_scrub_q[c*20 + 4];
+            wire [5:0] queue_stage = queue_scrub_q[c*20 + 5 +: 6];
+            wire       queue_cancel = queue_scrub_q[c*20 + 11];
+            wire       queue_inside = queue_scrub_q[c*20 + 12];
+            wire       queue_moved = queue_scrub_q[c*20 + 13];
+            wire       queue_same = queue_scrub_q[c*20 + 14];
+            wire [3:0] queue_size = queue_scrub_q[c*20 + 15 +: 4];
+            wire       queue_settled = !queue_moved && !queue_scrub_q[c*20 + 19];
+            wire [3:0] queue_offset = queue_pointer - read_pointer;
+            wire       queue_idle = queue_stage == 6'd0;
+            // a fetched request that is not ready keeps waiting through the next cycle
+            wire       slot_next = word != TABLE_WORD &&
+                                   (fetch_state == FETCH_KIND - 3'd1 || fetch_state == FETCH_DATA - 3'd1 ||
+                                    (fetch_state == FETCH_IDLE && next_valid && !ready_request &&
+                                     !(TABLE_WORD == 1'b1 && request_ok)));
+            // the window test is registered after the queue size, so it is used only when
+            // neither the pointer nor the low end moved in the two cycles before; the high
+            // end only grows, which keeps a late size safe
+            wire       queue_in_window = queue_inside && queue_settled;
+            wire       queue_issue = request_scrub_sweeping[c] && queue_idle && queue_in_window && slot_next && !rst;
+            // A fetch that releases the word's slot cancels its write-back. The pointer
+            // stays on a word that is being written back, so the slot compare can be
+            // registered, and the word is read once more when the write-back is done.
+            wire       queue_released = data_step && queue_same;
+            wire       queue_found = queue_stage[5] && decoded_single && !queue_cancel;
+
+            assign request_scrub_found[c] = queue_found;
+            assign request_scrub_address[c*4 +: 4] = {queue_pointer[2:0], queue_half};
+            assign request_scrub_moved[c] = queue_released;
+
+            wire       queue_jump = queue_idle && !queue_inside && queue_settled;
+            always @* begin
+                queue_scrub_d[c*20 +: 5] = {queue_half, queue_pointer};
+                if (queue_stage[5] && !queue_found)
+                    queue_scrub_d[c*20 +: 5] = queue_half ? {1'b0, queue_pointer + 4'd1} : {1'b1, queue_pointer};
+                else if (queue_jump) queue_scrub_d[c*20 +: 5] = {1'b0, read_pointer};
+                queue_scrub_d[c*20 + 5 +: 6] = {queue_stage[4:0], queue_issue};
+                queue_scrub_d[c*20 + 11] = !queue_issue && (queue_cancel || queue_released);
+                queue_scrub_d[c*20 + 12] = queue_offset < queue_size;
+                queue_scrub_d[c*20 + 13] = queue_stage[5] || queue_jump || data_step;
+                queue_scrub_d[c*20 + 14] = read_pointer == queue_pointer;
+                queue_scrub_d[c*20 + 15 +: 4] = binary4(request_write_synced[c*4 +: 4]) - read_pointer;
+                queue_scrub_d[c*20 + 19] = queue_moved;
+            end
+
             // lookup verdict over the four entries
             wire found_before = !first && found;
             wire match_result = &match_part && action_result != 4'd0 && !decoded_double;
@@ -354,7 +413,8 @@ module lookup_engine #(
             always @* begin
                 fetch_pointer_d[c*8 +: 8] = data_step ? {gray4(read_pointer_step), read_pointer_step} : {read_gray, read_pointer};
                 // the low word is read in the cycle after the first step, the high word otherwise
-                fetch_address_d[c*4 +: 4] = {read_address_next, fetch_state != FETCH_HIGH};
+                fetch_address_d[c*4 +: 4] = queue_issue ? {queue_pointer[2:0], queue_half} :
+                                            {read_address_next, fetch_state != FETCH_HIGH};
                 answer_pointer_d[c*14 +: 14] = {gray7(answer_pointer_next), answer_pointer_next};
                 status_d[c*3 +: 3] = {rst, rst && !in_reset ? {epoch[0], !epoch[1]} : epoch};
                 // the table is ready once the last clear writes have left the pins
@@ -457,6 +517,8 @@ module lookup_engine #(
                 assign event_sweep = sweep_done;
                 assign event_overrun = tick && sweep_active && !sweep_done;
                 assign table_read = lookup_entry || host_capture || scrub_result;
+                assign queue_capture = queue_stage[4];
+                assign queue_flags = queue_stage[5];
             end
         end
     endgenerate
@@ -565,6 +627,7 @@ module lookup_engine #(
         bad_result <= bad3;
 
         if (host_capture) host_read_code <= code_result;
+        if (queue_capture) request_scrub_code <= decoded;
         if (scrub_capture) scrub_code <= code_result;
 
         answer_data <= {13'd0, result_error, result_lookup && !result_found, result_action,
@@ -587,15 +650,15 @@ module lookup_engine #(
     wire sram_rst_por_voted = (sram_rst_por[0] & sram_rst_por[1]) | (sram_rst_por[0] & sram_rst_por[2]) | (sram_rst_por[1] & sram_rst_por[2]);
 
     // a table word's flags stand in its compare cycle and a request word's in its flag
-    // step, so the two never meet
+    // step or the queue scrub's, so none of them meet
     always @(posedge sram_clk)
         events <= sram_rst_por_voted ? 6'd0 : {
-            (fetch_flag_step || table_read) && decoded_double,
-            (fetch_flag_step || table_read) && decoded_single && !decoded_double,
+            (fetch_flag_step || table_read || queue_flags) && decoded_double,
+            (fetch_flag_step || table_read || queue_flags) && decoded_single && !decoded_double,
             event_overrun, event_sweep, event_scrub_uncorrectable, event_writeback
         };
 
-    wire [23:0] copy_mismatch;
+    wire [24:0] copy_mismatch;
     tmr_reg #(.W(8)) fetch_pointer_r (.clk(sram_clk), .rst(sram_rst_por), .d(fetch_pointer_d), .q(fetch_pointer_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(14)) answer_pointer_r (.clk(sram_clk), .rst(sram_rst_por), .d(answer_pointer_d), .q(answer_pointer_q), .mismatch(copy_mismatch[1]));
     tmr_reg #(.W(3), .RESET(3'b100)) status_r (.clk(sram_clk), .rst(sram_rst_por), .d(status_d), .q(status_q), .mismatch(copy_mismatch[2]));
@@ -649,8 +712,9 @@ module lookup_engine #(
     tmr_reg #(.W(7)) outcome_r (.clk(sram_clk), .rst(sram_rst), .d(outcome_d), .q(outcome_q), .mismatch(copy_mismatch[19]));
     tmr_reg #(.W(2)) release_r (.clk(sram_clk), .rst(sram_rst), .d(release_d), .q(release_q), .mismatch(copy_mismatch[18]));
     tmr_reg #(.W(6)) scrub_state_r (.clk(sram_clk), .rst(sram_rst), .d(scrub_state_d), .q(scrub_state_q), .mismatch(copy_mismatch[14]));
+    tmr_reg #(.W(20)) queue_scrub_r (.clk(sram_clk), .rst(sram_rst), .d(queue_scrub_d), .q(queue_scrub_q), .mismatch(copy_mismatch[24]));
     // each register's disagreement is held a cycle before the unit's or
-    reg [26+STAGES-1:0] mismatch_held;
+    reg [27+STAGES-1:0] mismatch_held;
     always @(posedge sram_clk) mismatch_held <= {scrub_mismatch, marker_mismatch, copy_mismatch};
     assign mismatch = |mismatch_held;
 

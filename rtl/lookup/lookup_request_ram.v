@@ -4,19 +4,47 @@ module lookup_request_ram (
     input  wire [3:0]  write_address,
     input  wire [71:0] write_code,
     input  wire [7:0]  read_address,
-    output wire [71:0] read_code
+    output wire [71:0] read_code,
+
+    // scrub write-back, found on the read side in sram_clk
+    input  wire        read_clk,
+    input  wire [2:0]  read_rst,
+    input  wire [2:0]  scrub_found,
+    input  wire [11:0] scrub_address,
+    input  wire [2:0]  scrub_moved,
+    input  wire [71:0] scrub_code,
+    output wire [2:0]  scrub_sweeping,
+    output wire        scrub_mismatch
 );
 
     // distributed RAM written in core_clk and read without a clock in sram_clk once
-    // the write pointer has crossed; a word is read within about a microsecond of
-    // being written, so it is corrected on the read and not scrubbed
+    // the write pointer has crossed
     (* ram_style = "distributed" *) reg [35:0] mem_low [0:15];
     (* ram_style = "distributed" *) reg [35:0] mem_high [0:15];
 
+    // the engine's scrub hands over a corrected word of a request that is queued and
+    // not yet fetched; it is written back in a cycle without a request write
+    wire       back_write;
+    wire [3:0] back_address;
+    // the engine keeps the word's address itself while the handshake runs
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        deciding;
+    wire [11:0] held_address;
+    /* verilator lint_on UNUSEDSIGNAL */
+    scrub_handshake #(.AW(4)) handshake (
+        .read_clk(read_clk), .read_rst(read_rst),
+        .found(scrub_found), .found_address(scrub_address), .moved(scrub_moved), .allowed(3'b111),
+        .sweeping(scrub_sweeping), .held_address(held_address), .deciding(deciding), .mismatch(scrub_mismatch),
+        .write_clk(write_clk), .write_enable(write_enable), .write_address(write_address),
+        .back_write(back_write), .back_address(back_address)
+    );
+
+    wire [3:0]  port_address = write_enable ? write_address : back_address;
+    wire [71:0] port_code = write_enable ? write_code : scrub_code;
     always @(posedge write_clk)
-        if (write_enable) begin
-            mem_low[write_address] <= write_code[35:0];
-            mem_high[write_address] <= write_code[71:36];
+        if (write_enable || back_write) begin
+            mem_low[port_address] <= port_code[35:0];
+            mem_high[port_address] <= port_code[71:36];
         end
 
     // each half is read with the address from its own voter

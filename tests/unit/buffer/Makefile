@@ -2,7 +2,7 @@ ROOT := $(shell git rev-parse --show-toplevel)
 BUILD ?= $(ROOT)/build
 OUT := $(BUILD)/unit/buffer
 JOBS ?= 2
-TESTS := kinds truncate reserve_queue reserve_cells late quarantine line_rate line_rate_65 flush scrub
+TESTS := kinds truncate reserve_queue reserve_cells late quarantine line_rate line_rate_65 flush scrub template_scrub
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/buffer/files.f)) $(wildcard $(ROOT)/rtl/common/*.v)
 
 .PHONY: test mutants

@@ -414,6 +414,7 @@ module buffer_tb;
 
     int event_count[16];
     int voter_errors = 0, uncorrectable_events = 0, corrected_events = 0;
+    int voter_expected = 0;
     always @(posedge clk) begin
         if (rst[0]) foreach (event_count[i]) event_count[i] = 0;
         else begin
@@ -457,6 +458,7 @@ module buffer_tb;
         pops = 0;
         pushes = 0;
         voter_errors = 0;
+        voter_expected = 0;
         uncorrectable_events = 0;
         corrected_events = 0;
         cfg_cell_reserve = {3{CELL_RESERVE}};
@@ -500,7 +502,8 @@ module buffer_tb;
         if (dut.reserve.capture_q[11:0] != 0) fail($sformatf("capture total %0d", dut.reserve.capture_q[11:0]));
         if (dut.reserve.merge_q[63:0] != 0) fail("merge reservations left");
         foreach (owned[i]) if (owned[i]) begin fail($sformatf("cell %0d still owned", i)); break; end
-        if (voter_errors != 0) fail("voter disagreement");
+        if (voter_errors != voter_expected)
+            fail($sformatf("%0d voter disagreements, %0d expected", voter_errors, voter_expected));
     endtask
 
     task automatic finish(string name);
@@ -673,13 +676,25 @@ module buffer_tb;
         finish("quarantine");
     endtask
 
+    // template scrub reads, one per decode cycle
+    int template_reads = 0;
+    always @(posedge clk) if (dut.copy_engine.template_scrub_q[3]) template_reads++;
+
     // back-to-back minimum frames on all eight ports, one every 57 core cycles (672 ns)
     task automatic test_line_rate(int length, string name);
+        int reads, span;
+        longint start;
         reset_dut();
+        reads = template_reads;
+        start = cycle;
         for (int n = 0; n < 300; n++) begin
             for (int p = 0; p < 8; p++) void'(add_frame(p, length, (n + p) % 8 == 0 ? 3 : 1));
             repeat (57) @(posedge clk);
         end
+        reads = template_reads - reads;
+        span = int'(cycle - start);
+        $display("%s: %0d template scrub reads in %0d cycles, a pass of 8 words every %0d cycles", name, reads, span,
+                 8 * span / reads);
         wait_quiet(100000);
         for (int p = 0; p < 8; p++) begin
             if (event_count[p] != 0) fail($sformatf("port %0d congestion", p));
@@ -742,6 +757,26 @@ module buffer_tb;
     // single errors in words that the traffic never writes are corrected by the scrubs,
     // which write back through the read ports; the data word is flipped just ahead of
     // the data scrub while both readers are busy, and must be repaired before they finish
+    // One copy of a port's cell entry, flipped the given number of cycles after the scan
+    // reads that entry. The rewrite lands a cycle after the read, so a flip one cycle after
+    // it is erased, and a later one is read and counted at the next pass.
+    task automatic cells_flip(int copy, int port, int index, int delay);
+        do @(negedge clk); while (dut.copy_engine.cells_address[2:0] != port[2:0]);
+        repeat (delay) @(negedge clk);
+        case (copy)
+            0: dut.copy_engine.cells[0].ram.mem[port][index] = !dut.copy_engine.cells[0].ram.mem[port][index];
+            1: dut.copy_engine.cells[1].ram.mem[port][index] = !dut.copy_engine.cells[1].ram.mem[port][index];
+            default: dut.copy_engine.cells[2].ram.mem[port][index] = !dut.copy_engine.cells[2].ram.mem[port][index];
+        endcase
+    endtask
+
+    function automatic bit cells_agree();
+        for (int p = 0; p < 8; p++)
+            if (dut.copy_engine.cells[0].ram.mem[p] != dut.copy_engine.cells[1].ram.mem[p] ||
+                dut.copy_engine.cells[1].ram.mem[p] != dut.copy_engine.cells[2].ram.mem[p]) return 0;
+        return 1;
+    endfunction
+
     task automatic test_scrub();
         logic [287:0] data_word;
         logic [17:0]  link_word, list_word;
@@ -750,6 +785,12 @@ module buffer_tb;
         bit data_fixed = 0;
         reset_dut();
         for (int n = 0; n < 600; n++) void'(add_frame(n % 8, 64 + $urandom_range(64), n % 2 == 0 ? 3 : 1));
+        // cell entries flipped while the frames are copied, each counted once
+        for (int n = 0; n < 24; n++) begin
+            repeat ($urandom_range(40, 200)) @(posedge clk);
+            cells_flip(n % 3, $urandom_range(7), $urandom_range(23), $urandom_range(2, 7));
+            voter_expected++;
+        end
         // once every frame is copied nothing writes the data RAM, while the readers still
         // have most of the frames to send
         wait_tickets(20000);
@@ -782,8 +823,127 @@ module buffer_tb;
         if (corrected_events == 0) fail("no corrected event");
         if (uncorrectable_events != 0 || event_count[9] != 0) fail("uncorrectable event or flush");
         if (sent[0] != 600 || sent[1] != 300) fail($sformatf("sent %0d monitor, %0d capture", sent[0], sent[1]));
+        if (!cells_agree()) fail("cell copies differ after the traffic");
+
+        // idle: each copy counted once and rewritten, and a flip in the cycle between the
+        // read and the rewrite erased without a count
+        for (int c = 0; c < 3; c++) begin
+            int counted = voter_errors;
+            cells_flip(c, 2 * c + 1, 5 * c + 3, 3);
+            repeat (12) @(posedge clk);
+            if (!cells_agree()) fail($sformatf("cell entry of port %0d copy %0d not rewritten", 2 * c + 1, c));
+            if (voter_errors - counted != 1)
+                fail($sformatf("flip of the cell entry of port %0d copy %0d counted %0d times", 2 * c + 1, c,
+                               voter_errors - counted));
+            voter_expected++;
+        end
+        cells_flip(1, 4, 7, 1);
+        repeat (12) @(posedge clk);
+        if (!cells_agree()) fail("cell entry flipped before its rewrite not erased");
         check_empty();
         finish("scrub");
+    endtask
+
+    // a template of {parity, check, data} marked as the descriptor decoder marks an
+    // uncorrectable one: its data, every check bit inverted and odd parity
+    function automatic logic [71:0] marked_template(input logic [71:0] word);
+        logic [71:0] code = secded(word[63:0], 64);
+        logic [70:0] body = {~code[70:64], word[63:0]};
+        return {~(^body), body};
+    endfunction
+
+    bit flip_on_admission = 0;
+    int admission_flips = 0;
+    int corrected_before = 0;
+    always @(negedge clk)
+        if (flip_on_admission && dut.copy_engine.stage1_q[0]) begin
+            dut.copy_engine.templates[dut.copy_engine.stage1_q[3:1]] =
+                dut.copy_engine.templates[dut.copy_engine.stage1_q[3:1]] ^ (72'd1 << $urandom_range(71));
+            admission_flips++;
+        end
+
+    function automatic bit template_clean(int port);
+        logic [71:0] word = dut.copy_engine.templates[port];
+        return word == secded(word[63:0], 64);
+    endfunction
+
+    // The template scrub: a single error in an idle port's template is written back
+    // and counted once, a double error is counted once and rewritten marked without a
+    // rebuild, one more flip of the mark counts once more, and the port's next frame
+    // replaces it. Flips of templates during traffic leave every descriptor intact.
+    task automatic test_template_scrub();
+        logic [71:0] single_word, double_word, damaged;
+        int flips = 0;
+        reset_dut();
+        for (int p = 0; p < 8; p++) void'(add_frame(p, 64 + 8 * p, p % 2 == 0 ? 1 : 3));
+        wait_quiet(5000);
+        if (corrected_events != 0 || uncorrectable_events != 0) fail("ECC events before any flip");
+
+        single_word = dut.copy_engine.templates[3];
+        dut.copy_engine.templates[3] = single_word ^ (72'd1 << 17);
+        repeat (2000) @(posedge clk);
+        if (dut.copy_engine.templates[3] != single_word) fail("single error not written back");
+        if (corrected_events != 1) fail($sformatf("%0d corrected events for one single error", corrected_events));
+
+        double_word = dut.copy_engine.templates[5];
+        damaged = double_word ^ (72'd1 << 2) ^ (72'd1 << 40);
+        dut.copy_engine.templates[5] = damaged;
+        repeat (2000) @(posedge clk);
+        if (uncorrectable_events != 1) fail($sformatf("%0d uncorrectable events for one double error", uncorrectable_events));
+        if (dut.copy_engine.templates[5] != marked_template(damaged)) fail("double error not rewritten marked");
+        if (event_count[9] != 0) fail("a rebuild for a template that no frame uses");
+        dut.copy_engine.templates[5] = dut.copy_engine.templates[5] ^ (72'd1 << 66);
+        repeat (2000) @(posedge clk);
+        if (uncorrectable_events != 2) fail($sformatf("%0d uncorrectable events after a flip of the mark", uncorrectable_events));
+        if (dut.copy_engine.templates[5] != marked_template(damaged)) fail("flipped mark not rewritten marked");
+        if (corrected_events != 1) fail("corrected count moved");
+        $display("template_scrub: single error repaired and counted once; double error and one more flip of its mark counted %0d times",
+                 uncorrectable_events);
+
+        void'(add_frame(5, 200, 1));
+        wait_quiet(5000);
+        if (!template_clean(5)) fail("port 5 template not replaced by its next frame");
+        if (uncorrectable_events != 2 || event_count[9] != 0) fail("uncorrectable event or rebuild from the new frame");
+
+        // traffic with a single flip in a random template every 97 cycles
+        fork
+            for (int n = 0; n < 1200; n++) begin
+                void'(add_frame($urandom_range(7), $urandom_range(64, 300), random_kind(), 64 + $urandom_range(200)));
+                if (n % 16 == 15) repeat (200) @(posedge clk);
+            end
+            for (int n = 0; n < 150; n++) begin
+                int port = $urandom_range(7);
+                repeat (97) @(posedge clk);
+                dut.copy_engine.templates[port] = dut.copy_engine.templates[port] ^ (72'd1 << $urandom_range(71));
+                flips++;
+            end
+        join
+        wait_quiet(400000);
+        repeat (200) @(posedge clk);
+        for (int p = 0; p < 8; p++) if (!template_clean(p)) fail($sformatf("port %0d template left damaged", p));
+        $display("template_scrub: %0d flips during traffic, %0d corrected events", flips, corrected_events - 1);
+        if (corrected_events - 1 < flips || corrected_events - 1 > 2 * flips)
+            fail($sformatf("%0d corrected events for %0d flips", corrected_events - 1, flips));
+        if (uncorrectable_events != 2 || event_count[9] != 0) fail("uncorrectable event or rebuild during traffic");
+
+        // a flip in a port's template in the cycle its next ticket enters admission, two
+        // cycles before the new template replaces it; the scrub reads no template while
+        // a write to it may be due, so none of these is counted or written back
+        corrected_before = corrected_events;
+        flip_on_admission = 1;
+        for (int n = 0; n < 1500; n++) begin
+            void'(add_frame($urandom_range(7), $urandom_range(64, 200), random_kind(), 64 + $urandom_range(200)));
+            if (n % 16 == 15) repeat (100) @(posedge clk);
+        end
+        wait_quiet(400000);
+        flip_on_admission = 0;
+        $display("template_scrub: %0d flips at admission, %0d corrected events", admission_flips,
+                 corrected_events - corrected_before);
+        if (admission_flips < 1000) fail("too few flips at admission");
+        if (corrected_events != corrected_before) fail("a template about to be replaced was scrubbed");
+        for (int p = 0; p < 8; p++) if (!template_clean(p)) fail($sformatf("port %0d template left damaged", p));
+        check_empty();
+        finish("template_scrub");
     endtask
 
     initial begin
@@ -800,6 +960,7 @@ module buffer_tb;
             "line_rate_65": test_line_rate(65, "line_rate_65");
             "flush": test_flush();
             "scrub": test_scrub();
+            "template_scrub": test_template_scrub();
             default: begin $display("FAIL unknown test %s", name); errors = 1; end
         endcase
         if (errors != 0) $fatal(1);

@@ -1,7 +1,7 @@
 ROOT := $(shell git rev-parse --show-toplevel)
 BUILD ?= $(ROOT)/build
 OUT := $(BUILD)/unit/common
-RAM := $(addprefix $(ROOT)/rtl/common/,secded_enc.v secded_dec.v tmr_reg.v tmr_vote.v tmr_sync.v sync_late.v)
+RAM := $(addprefix $(ROOT)/rtl/common/,secded_enc.v secded_dec.v tmr_reg.v tmr_vote.v tmr_sync.v sync_late.v scrub_handshake.v)
 RAM_TESTS := scrub written_between neighbour
 CROSSING_TESTS := scrub written_between watch wrapped upset guard
 RECOUNT_TESTS := once user_read two single_between upset reset

@@ -212,13 +212,13 @@ module ecc_ram_2c_tb;
                 flip(6'd20, trial + 3);
                 guard = 0;
                 @(negedge write_clk);
-                while (!dut.crossing.watch_q[1] && guard < 400) begin
+                while (!dut.crossing.handshake.watch_q[1] && guard < 400) begin
                     @(negedge write_clk);
                     guard = guard + 1;
                 end
                 if (guard == 400) fail("the write side never watched the damaged word");
                 repeat (delay) @(negedge write_clk);
-                if (dut.crossing.watch_q[1]) landed = landed + 1;
+                if (dut.crossing.handshake.watch_q[1]) landed = landed + 1;
                 write_enable = 1'b1;
                 write_address = 6'd20;
                 write_data = {$random, $random};
@@ -261,7 +261,7 @@ module ecc_ram_2c_tb;
                 @(negedge write_clk);
                 write_enable = 1'b0;
                 #0.1 expected[16] = write_code;
-                if (!dut.crossing.watch_q[1]) landed = landed + 1;
+                if (!dut.crossing.handshake.watch_q[1]) landed = landed + 1;
                 @(posedge read_clk);
                 #0.5 scrub_high = 6'd17;
                 read_cycles(40);
@@ -279,16 +279,16 @@ module ecc_ram_2c_tb;
             // the read side, and a flip in the read side's handshake state is too
             guard = 0;
             @(negedge write_clk);
-            dut.crossing.watch_r.r1 = dut.crossing.watch_r.r1 ^ 3'b010;
+            dut.crossing.handshake.watch_r.r1 = dut.crossing.handshake.watch_r.r1 ^ 3'b010;
             for (i = 0; i < 10; i = i + 1) begin
                 @(posedge read_clk);
                 if (mismatch) guard = guard + 1;
             end
             if (guard != 1) fail("a write side upset was not reported exactly once");
-            if (dut.crossing.watch_r.r1 !== dut.crossing.watch_r.r0) fail("the write side copy was not repaired");
+            if (dut.crossing.handshake.watch_r.r1 !== dut.crossing.handshake.watch_r.r0) fail("the write side copy was not repaired");
             guard = 0;
             @(negedge read_clk);
-            dut.crossing.hand_r.r2 = dut.crossing.hand_r.r2 ^ 5'b00100;
+            dut.crossing.handshake.hand_r.r2 = dut.crossing.handshake.hand_r.r2 ^ 5'b00100;
             for (i = 0; i < 10; i = i + 1) begin
                 @(posedge read_clk);
                 if (mismatch) guard = guard + 1;

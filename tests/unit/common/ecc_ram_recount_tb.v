@@ -33,6 +33,24 @@ module ecc_ram_recount_tb;
     wire          read_uncorrectable;
     wire          corrected_event, uncorrectable_event, mismatch;
 
+    // the code as the specification describes it: data bit i at the i-th position that
+    // is not a power of two, Hamming bit j the XOR of the data bits whose position has
+    // bit j set, then the overall parity
+    function [N-1:0] encode_only(input [K-1:0] data);
+        integer i, position;
+        reg [M-1:0] hamming;
+        begin
+            hamming = {M{1'b0}};
+            position = 3;
+            for (i = 0; i < K; i = i + 1) begin
+                while ((position & (position - 1)) == 0) position = position + 1;
+                if (data[i]) hamming = hamming ^ position[M-1:0];
+                position = position + 1;
+            end
+            encode_only = {(^data) ^ (^hamming), hamming, data};
+        end
+    endfunction
+
     genvar g;
     generate
         for (g = 0; g < NC; g = g + 1) begin : encode
@@ -114,12 +132,28 @@ module ecc_ram_recount_tb;
         dut.mem[address][index] = ~dut.mem[address][index];
     endtask
 
+    reg [W-1:0] damaged_word, second_damaged;
     task damage(input [AW-1:0] address);
         begin
             flip(address, 3);
             flip(address, N - 2);
+            if (address == first_word) damaged_word = dut.mem[address];
+            if (address == second_word) second_damaged = dut.mem[address];
         end
     endtask
+
+    // a damaged first codeword as the scrub rewrites it: its data, every check bit
+    // inverted from its true value and odd parity
+    function [W-1:0] marked(input [W-1:0] word);
+        reg [N-1:0] code;
+        begin
+            code = encode_only(word[K-1:0]);
+            code[N-2:K] = ~code[N-2:K];
+            code[N-1] = ~(^code[N-2:0]);
+            marked = word;
+            marked[N-1:0] = code;
+        end
+    endfunction
 
     // sweeps with the read port idle, then a held user read of a clean word, so
     // that the scrub issues no read and every result in flight is counted
@@ -175,15 +209,23 @@ module ecc_ram_recount_tb;
             sweeps(6);
             if (first_visits < 6) fail("the scrub did not pass the damaged word six times");
             expect_counts(0, 1, "six sweeps over a double error");
-            if (dut.mem[first_word] === expected[first_word]) fail("a double error was written back");
+            if (dut.mem[first_word] !== marked(damaged_word)) fail("a double error was not rewritten marked");
+
+            // one more flip of the mark is a new damaged word, counted once and marked again
+            flip(first_word, 6);
+            damaged_word[6] = ~damaged_word[6];
+            sweeps(3);
+            expect_counts(0, 2, "one more flip of the mark");
+            if (dut.mem[first_word] !== marked(damaged_word)) fail("the flipped mark was not rewritten marked");
+            clear_counts;
 
             // a user write makes the word new; a later double error there counts again
             write_word(first_word);
             sweeps(2);
-            expect_counts(0, 1, "rewritten");
+            expect_counts(0, 0, "rewritten");
             damage(first_word);
             sweeps(4);
-            expect_counts(0, 2, "damaged again after the rewrite");
+            expect_counts(0, 1, "damaged again after the rewrite");
 
             // a single error is counted once and repaired
             write_word(first_word);
@@ -222,46 +264,44 @@ module ecc_ram_recount_tb;
         end
 
         if (test == "two") begin
-            // With two damaged words only the first one that the scrub finds is remembered;
-            // the other is counted on every pass until a user writes one of them.
+            // two damaged words in one RAM are each counted once and marked
             damage(first_word);
             damage(second_word);
             sweeps(5);
-            $display("  first word scrubbed at %0d, second at %0d", first_seen, second_seen);
-            if (first_seen < second_seen) expect_counts(0, 1 + second_visits, "two double errors, five sweeps");
-            else expect_counts(0, 1 + first_visits, "two double errors, five sweeps");
+            expect_counts(0, 2, "two double errors, five sweeps");
+            if (first_visits < 5 || second_visits < 5) fail("the scrub did not pass both words five times");
+            if (dut.mem[first_word] !== marked(damaged_word) || dut.mem[second_word] !== marked(second_damaged))
+                fail("a double error was not rewritten marked");
 
-            // the remembered word is rewritten, so the other one takes its place
+            // a user rewrite of one leaves the other marked and uncounted
             clear_counts;
-            if (first_seen < second_seen) write_word(first_word);
-            else write_word(second_word);
+            write_word(first_word);
             sweeps(4);
-            expect_counts(0, 1, "one left after the rewrite");
+            expect_counts(0, 0, "one left after the rewrite");
         end
 
         if (test == "single_between") begin
-            // a write-back needs the address register, so the remembered word is counted
-            // once more after each corrected word in the same RAM
+            // a corrected word between passes over a marked one leaves the mark alone
             damage(first_word);
             sweeps(2);
             flip(second_word, 7);
             sweeps(4);
-            expect_counts(1, 2, "single error after a remembered double");
+            expect_counts(1, 1, "single error after a marked double");
             if (dut.mem[second_word] !== expected[second_word]) fail("the single error was not repaired");
             sweeps(3);
-            expect_counts(1, 2, "three more sweeps");
+            expect_counts(1, 1, "three more sweeps");
         end
 
         if (test == "upset") begin
-            // a flipped copy of the remembered state is outvoted and repaired
+            // flipped copies of the scrub state are outvoted and repaired
             damage(first_word);
             sweeps(2);
             @(negedge clk);
-            dut.known_r.r1[0] = ~dut.known_r.r1[0];
+            dut.pending_r.r1[0] = ~dut.pending_r.r1[0];
             @(negedge clk);
             dut.pending_address_r.r0[1] = ~dut.pending_address_r.r0[1];
             @(negedge clk);
-            dut.known_r.r0[0] = ~dut.known_r.r0[0];
+            dut.scrub_address_r.r2[0] = ~dut.scrub_address_r.r2[0];
             sweeps(4);
             if (mismatches != 3) begin
                 $display("  %0d cycles of disagreement", mismatches);
@@ -271,7 +311,7 @@ module ecc_ram_recount_tb;
         end
 
         if (test == "reset") begin
-            // a reset forgets the word, so the next sweep counts it again
+            // the mark is held in the word, so a reset between passes does not count it again
             damage(first_word);
             sweeps(2);
             @(negedge clk);
@@ -280,7 +320,7 @@ module ecc_ram_recount_tb;
             @(negedge clk);
             rst = 3'b000;
             sweeps(3);
-            expect_counts(0, 2, "reset between sweeps");
+            expect_counts(0, 1, "reset between sweeps");
         end
 
         cycles(4);

@@ -36,10 +36,10 @@ open(sys.argv[2], "w").write(text.replace(os.environ["FRAGMENT"], os.environ["RE
         echo "CAUGHT recount mutant $number by $test: $(grep -m1 -E "^(  error|FAIL)" "$out/run_$number.log")"
     fi
 done <<'TABLE'
-(user_decode || (scrub_stage_q[S-1] && !known_decode)) && (|double);@(user_decode || scrub_stage_q[S-1]) && (|double);@once@TICKET_RAM
-if (hit_pending || found) known_d[c] = 1'b0;@if (found) known_d[c] = 1'b0;@once@DATA_RAM
-!hit_in_flight[T-1] && !pending && !known;@!hit_in_flight[T-1] && !pending;@two@LIST_RAM
-if (hit_pending || found) known_d[c] = 1'b0;@if (hit_pending) known_d[c] = 1'b0;@single_between@DIRECT_RAM
-.q(known_q), .mismatch(copy_mismatch[6]));@.q(known_q), .mismatch());@upset@TICKET_RAM
+uncorrectable_event <= (user_decode && (|double)) || (scrub_stage_q[S-1] && fresh);@uncorrectable_event <= (user_decode && (|double)) || (scrub_stage_q[S-1] && (|double));@once@TICKET_RAM
+decoded_repair <= (|single) || fresh;@decoded_repair <= (|single);@once@DATA_RAM
+assign marked[g] = double[g] && ram_word[g*N + K +: M + 1] == fixed[g*N + K +: M + 1];@assign marked[g] = 1'b0;@two@LIST_RAM
+uncorrectable_event <= (user_decode && (|double)) || (scrub_stage_q[S-1] && fresh);@uncorrectable_event <= (user_decode && fresh) || (scrub_stage_q[S-1] && fresh);@user_read@DIRECT_RAM
+.q(pending_address_q), .mismatch(copy_mismatch[3]));@.q(pending_address_q), .mismatch());@upset@TICKET_RAM
 TABLE
 exit $status

@@ -665,6 +665,66 @@ module ingress_tb;
                 end
         end
 
+    // Start ring rewrites. A rewrite must find no write by the writer to its entry since
+    // the sweep read that found the disagreement, a write in the cycle of the read included.
+    realtime ring_read_time [0:15];
+    realtime ring_write_time [0:15];
+    integer  ring_rewrites = 0, ring_cancels = 0, ring_flips = 0;
+
+    initial for (k = 0; k < 16; k = k + 1) begin
+        ring_read_time[k] = -1.0;
+        ring_write_time[k] = -1.0;
+    end
+
+    task automatic ring_rewrite_check(input integer copy, input [3:0] entry);
+        if (ring_write_time[entry] >= ring_read_time[entry])
+            fail($sformatf("ring copy %0d entry %0d rewritten over the write at %0t, read at %0t", copy, entry,
+                           ring_write_time[entry], ring_read_time[entry]));
+    endtask
+
+    always @(negedge rx_clk) begin
+        if (dut.receive.copy[0].ring_write) ring_write_time[dut.ring_write_address[3:0]] = $realtime;
+        if (dut.receive.copy[0].ring_phase == 2'd0) begin
+            ring_read_time[dut.receive.copy[0].sweep_entry] = $realtime;
+            if (|dut.receive.ring_differs && dut.receive.copy[0].ring_write) ring_cancels = ring_cancels + 1;
+        end
+        if (|dut.receive.repair_q[2:0] && dut.receive.copy[0].ring_write) ring_cancels = ring_cancels + 1;
+        if (dut.receive.rewrite0) ring_rewrites = ring_rewrites + 1;
+        if (dut.receive.copy[0].rewrite) ring_rewrite_check(0, dut.receive.copy[0].sweep_entry);
+        if (dut.receive.copy[1].rewrite) ring_rewrite_check(1, dut.receive.copy[1].sweep_entry);
+        if (dut.receive.copy[2].rewrite) ring_rewrite_check(2, dut.receive.copy[2].sweep_entry);
+    end
+
+    function automatic [3:0] committed_entry;
+        reg [4:0] gray;
+        gray = dut.receive.committed_q[4:0];
+        committed_entry = {^gray[4:3], ^gray[4:2], ^gray[4:1], ^gray[4:0]};
+    endfunction
+
+    task automatic ring_flip(input integer copy, input [3:0] entry, input integer index);
+        case (copy)
+            0: dut.ring.copy[0].ram.mem[entry][index] = !dut.ring.copy[0].ram.mem[entry][index];
+            1: dut.ring.copy[1].ram.mem[entry][index] = !dut.ring.copy[1].ram.mem[entry][index];
+            default: dut.ring.copy[2].ram.mem[entry][index] = !dut.ring.copy[2].ram.mem[entry][index];
+        endcase
+        ring_flips = ring_flips + 1;
+    endtask
+
+    function automatic bit ring_copies_agree(input [3:0] entry);
+        ring_copies_agree = dut.ring.copy[0].ram.mem[entry] == dut.ring.copy[1].ram.mem[entry] &&
+                            dut.ring.copy[1].ram.mem[entry] == dut.ring.copy[2].ram.mem[entry];
+    endfunction
+
+    // In the sweep scenario each frame start flips the ring entry that the frame's commit
+    // will write, which nothing reads before then. The sweep rewrites it, or the commit
+    // overwrites it first, or a commit in the sweep's read or rewrite cycle sends the sweep
+    // back to read the entry again.
+    always @(posedge rx_clk)
+        if (scenario == "sweep" && dut.receive.start0) begin
+            #100;
+            ring_flip(ring_flips % 3, committed_entry() + 4'd1, ring_flips % 10);
+        end
+
     // idle words and the new triplicated registers, in the long gap of the scrub scenario
     integer scrub_voter_flips = 0;
 
@@ -770,7 +830,46 @@ module ingress_tb;
                     fail($sformatf("flip of key register %0d copy %0d counted %0d times", r, copy, voter_count - voters));
             end
         end
-        $display("scrub: idle words and %0d register flips done at %0t", scrub_voter_flips, $time);
+
+        // a start ring entry away from the live ones, flipped in each copy in turn, is rewritten
+        // within a pass of 64 cycles and counted once
+        for (copy = 0; copy < 3; copy = copy + 1) begin
+            reg [3:0] entry;
+            voters = voter_count;
+            entry = committed_entry() + 4'd4 + copy[3:0];
+            ring_flip(copy, entry, 3 * copy + 1);
+            wait_rx(70);
+            if (!ring_copies_agree(entry)) fail($sformatf("ring entry %0d copy %0d not rewritten", entry, copy));
+            wait_rx(300);
+            if (voter_count - voters != 1)
+                fail($sformatf("flip of ring entry %0d copy %0d counted %0d times", entry, copy, voter_count - voters));
+        end
+
+        // one flip in each copy of the ring sweep's registers
+        for (copy = 0; copy < 3; copy = copy + 1) begin
+            for (int r = 0; r < 2; r = r + 1) begin
+                voters = voter_count;
+                case ({r[0], copy[1:0]})
+                    3'b000: dut.receive.sweep_r.r0[copy + 1] = !dut.receive.sweep_r.r0[copy + 1];
+                    3'b001: dut.receive.sweep_r.r1[copy + 1] = !dut.receive.sweep_r.r1[copy + 1];
+                    3'b010: dut.receive.sweep_r.r2[copy + 1] = !dut.receive.sweep_r.r2[copy + 1];
+                    3'b100: dut.receive.repair_r.r0[0] = !dut.receive.repair_r.r0[0];
+                    3'b101: dut.receive.repair_r.r1[1] = !dut.receive.repair_r.r1[1];
+                    default: dut.receive.repair_r.r2[2] = !dut.receive.repair_r.r2[2];
+                endcase
+                scrub_voter_flips = scrub_voter_flips + 1;
+                wait_rx(2);
+                if (dut.receive.sweep_r.r0 != dut.receive.sweep_r.r1 || dut.receive.sweep_r.r1 != dut.receive.sweep_r.r2 ||
+                    dut.receive.repair_r.r0 != dut.receive.repair_r.r1 || dut.receive.repair_r.r1 != dut.receive.repair_r.r2)
+                    fail($sformatf("ring sweep register %0d copy %0d not repaired", r, copy));
+                wait_rx(300);
+                if (voter_count - voters != 1)
+                    fail($sformatf("flip of ring sweep register %0d copy %0d counted %0d times", r, copy,
+                                   voter_count - voters));
+            end
+        end
+        $display("scrub: idle words, %0d register flips and %0d ring flips done at %0t", scrub_voter_flips, ring_flips,
+                 $time);
     endtask
 
     initial begin
@@ -876,7 +975,11 @@ module ingress_tb;
             end
             if (event_count[6] != event_count[0]) fail($sformatf("%0d commits, %0d releases", event_count[0], event_count[6]));
             if (event_count[5] != drops) fail($sformatf("%0d header drops, expected %0d", event_count[5], drops));
-            if (voter_count != scrub_voter_flips) fail($sformatf("%0d voter errors, %0d flips", voter_count, scrub_voter_flips));
+            if (voter_count != scrub_voter_flips + ring_rewrites)
+                fail($sformatf("%0d voter errors, %0d register flips and %0d ring rewrites", voter_count,
+                               scrub_voter_flips, ring_rewrites));
+            for (n = 0; n < 16; n = n + 1)
+                if (!ring_copies_agree(n[3:0])) fail($sformatf("ring copies differ at entry %0d", n));
             if (toggles < 10) fail("rx_toggle not running");
             if (scenario == "reset") begin
                 if (event_count[0] < matched) fail("fewer commits than frames read");
@@ -911,8 +1014,12 @@ module ingress_tb;
                 if (key_cancels < 3) fail($sformatf("only %0d write-backs met a parser write", key_cancels));
                 $display("sweep: %0d flips, %0d corrected, %0d write-backs, %0d cancelled by a parser write",
                          filling_flips, corrected_count, key_write_backs, key_cancels);
+                if (ring_rewrites < 20 || ring_cancels < 1)
+                    fail($sformatf("%0d ring rewrites and %0d restarted by a commit", ring_rewrites, ring_cancels));
+                $display("sweep: %0d ring flips, %0d rewritten, %0d rewrites restarted by a commit", ring_flips,
+                         ring_rewrites, ring_cancels);
             end else if (scenario == "scrub") begin
-                if (scrub_voter_flips != 18) fail("register flips did not run");
+                if (scrub_voter_flips != 24 || ring_rewrites != 3) fail("register and ring flips did not run");
                 if (uncorrectable_count != 2 || corrected_count != 1) fail("ECC counts of the scrub scenario");
             end else if (uncorrectable_count != 0 || corrected_count != 0) fail("ECC events without damage");
             if (scenario == "rate") begin

@@ -375,6 +375,52 @@ module flow_lookup_tb;
         random_bucket = $random & 18'h3FFFF;
     endfunction
 
+    // request queue: fill level, the fetch's slot and the scrub's write-backs
+    wire [3:0] queued_requests = dut.client.request_pointer_q[3:0] - dut.engine.fetch_pointer_q[3:0];
+    wire [2:0] read_slot = dut.engine.fetch_pointer_q[2:0];
+    integer back_writes = 0;
+    integer cancels_seen = 0;
+    integer request_corrected = 0;
+    reg     finish_seen = 1'b0;
+    always @(posedge core_clk)
+        if (dut.requests.back_write) back_writes = back_writes + 1;
+    // request words corrected by a fetch or by the scrub, and write-backs given up because
+    // the fetch released the word
+    always @(posedge sram_clk) begin
+        if ((dut.engine.fetch_flag_step || dut.engine.queue_flags) && dut.engine.decoded_single)
+            request_corrected = request_corrected + 1;
+        if (dut.engine.queue_flags && dut.engine.decoded_single && !dut.engine.request_scrub_found[0])
+            cancels_seen = cancels_seen + 1;
+        if (dut.requests.handshake.hand_q[1:0] == 2'd2 && !dut.requests.handshake.hand_q[3] && !finish_seen)
+            cancels_seen = cancels_seen + 1;
+        finish_seen = dut.requests.handshake.hand_q[1:0] == 2'd2;
+    end
+
+    // request queue scrub reads and request fetches
+    integer queue_reads = 0;
+    integer fetches = 0;
+    always @(posedge sram_clk) begin
+        if (dut.engine.copy[0].queue_issue) queue_reads = queue_reads + 1;
+        if (dut.engine.fetch_data_step) fetches = fetches + 1;
+    end
+
+    // no answer room, so the engine keeps a fetched request waiting
+    task hold_answers;
+        input hold;
+        begin
+            @(negedge sram_clk);
+            if (hold) begin
+                force dut.engine.used_r.r0 = 4'hF;
+                force dut.engine.used_r.r1 = 4'hF;
+                force dut.engine.used_r.r2 = 4'hF;
+            end else begin
+                release dut.engine.used_r.r0;
+                release dut.engine.used_r.r1;
+                release dut.engine.used_r.r2;
+            end
+        end
+    endtask
+
     // scrub state, read through the hierarchy
     wire [18:0] scrub_entry = dut.engine.scrub_q[18:0];
     wire [1:0]  scrub_state = dut.engine.scrub_state_q[1:0];
@@ -680,6 +726,70 @@ module flow_lookup_tb;
         wait_tickets;
         pass("ticket_backpressure");
 
+        // request queue scrub: with no answer room the engine fetches one request and
+        // waits, and the scrub sweeps the requests queued behind it; a single flip there
+        // is written back and counted once, and the fetch then reads the word clean
+        k = request_corrected;
+        n = back_writes;
+        hold_answers(1'b1);
+        header_enable = 8'h00;
+        for (p = 0; p < 8; p = p + 1) push_header(p, b0[p % 5], b1[p % 5], fp[p % 5], 1'b0);
+        header_enable = 8'hFF;
+        guard = 0;
+        while (queued_requests < 6 && guard < 10000) begin
+            @(posedge core_clk);
+            guard = guard + 1;
+        end
+        if (queued_requests < 6) fail("requests did not queue behind the waiting one");
+        entry = {read_slot + 3'd3, 1'b1};
+        word = {dut.requests.mem_high[entry[3:0]], dut.requests.mem_low[entry[3:0]]};
+        dut.requests.mem_high[entry[3:0]][9] = !dut.requests.mem_high[entry[3:0]][9];
+        for (i = 0; i < 600; i = i + 1) @(posedge sram_clk);
+        if ({dut.requests.mem_high[entry[3:0]], dut.requests.mem_low[entry[3:0]]} !== word)
+            fail("flipped request word not written back");
+        if (back_writes - n != 1) fail("not exactly one request write-back");
+        for (i = 0; i < 600; i = i + 1) @(posedge sram_clk);
+        hold_answers(1'b0);
+        wait_tickets;
+        wait_core(20);
+        $display("request scrub: %0d request words corrected, %0d write-backs", request_corrected - k, back_writes - n);
+        if (request_corrected - k != 1) fail("the flipped request word was not counted exactly once");
+
+        // a flip in the oldest queued request, and the engine resumed 0 to 23 cycles after
+        // the scrub reads it, so that the fetch releases the word before, during or after
+        // the write-back; every ticket must still be right
+        k = request_corrected;
+        n = back_writes;
+        seen = cancels_seen;
+        for (j = 0; j < 24 && phase_errors == 0; j = j + 1) begin
+            hold_answers(1'b1);
+            header_enable = 8'h00;
+            for (p = 0; p < 8; p = p + 1) push_header(p, b0[(p + j) % 5], b1[(p + j) % 5], fp[(p + j) % 5], 1'b0);
+            header_enable = 8'hFF;
+            guard = 0;
+            while (queued_requests < 6 && guard < 10000) begin
+                @(posedge core_clk);
+                guard = guard + 1;
+            end
+            entry = {read_slot, j[0]};
+            dut.requests.mem_low[entry[3:0]][j % 36] = !dut.requests.mem_low[entry[3:0]][j % 36];
+            guard = 0;
+            while (!(dut.engine.copy[0].queue_issue && dut.engine.request_scrub_address[3:0] == entry[3:0]) && guard < 2000) begin
+                @(posedge sram_clk);
+                guard = guard + 1;
+            end
+            if (guard >= 2000) fail("the scrub did not read the flipped word");
+            for (i = 0; i < j; i = i + 1) @(posedge sram_clk);
+            hold_answers(1'b0);
+            wait_tickets;
+        end
+        wait_core(20);
+        $display("request scrub against the fetch: 24 flips, %0d request words corrected, %0d write-backs, %0d cancelled",
+                 request_corrected - k, back_writes - n, cancels_seen - seen);
+        if (request_corrected - k < 24 || request_corrected - k > 48) fail("corrected count of the flipped requests");
+        if (back_writes == n || cancels_seen == seen) fail("the trials did not both write back and cancel");
+        pass("request_scrub");
+
         // lookups at the maximum rate
         for (i = 0; i < 9; i = i + 1) count_before[i] = event_count[i];
         header_enable = 8'h00;
@@ -689,6 +799,8 @@ module flow_lookup_tb;
                 else push_header(p, random_bucket(0), random_bucket(0), random_fingerprint(0), 1'b0);
         @(negedge core_clk);
         lookups_before = tickets;
+        k = queue_reads;
+        n = fetches;
         busy_before = sram.busy;
         edges_before = sram.edges;
         time_before = $time / 1000;
@@ -698,6 +810,7 @@ module flow_lookup_tb;
         load = (sram.busy - busy_before) * 100.0 / (sram.edges - edges_before);
         $display("maximum rate: %0d lookups in %0d ns, %0.2f M lookups/s, SRAM busy %0.1f %%",
                  tickets - lookups_before, $time / 1000 - time_before, rate, load);
+        $display("maximum rate: %0d request queue scrub reads in %0d fetches", queue_reads - k, fetches - n);
         if (rate < 11.9) fail("maximum lookup rate below 11.9 M/s");
         // back-to-back lookups leave no SRAM cycle idle, which the 70 % load bar assumes
         if (load < 95.0) fail("SRAM idle between lookups at the maximum rate");
@@ -705,6 +818,8 @@ module flow_lookup_tb;
 
         // lookups paced at 11.9 M/s with the scrub sweeping and host writes
         lookups_before = tickets;
+        k = queue_reads;
+        j = fetches;
         busy_before = sram.busy;
         edges_before = sram.edges;
         reads_before = sram.reads;
@@ -722,6 +837,7 @@ module flow_lookup_tb;
         $display("paced: %0.2f M lookups/s over %0d sram_clk cycles: SRAM busy %0.1f %%, lookup words %0.1f %%, other reads %0d, writes %0d",
                  rate, sram.edges - edges_before, load, (tickets - lookups_before) * 800.0 / (sram.edges - edges_before),
                  sram.reads - reads_before - (tickets - lookups_before) * 8, sram.writes - writes_before);
+        $display("paced: %0d request queue scrub reads in %0d fetches", queue_reads - k, fetches - j);
         pass("paced_rate");
 
         // host reads and writes between lookups at full rate: each host access must see

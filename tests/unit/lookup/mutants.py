@@ -77,6 +77,12 @@ MUTANTS = [
     ("no_turnaround", "lookup_engine.v",
      "wire [1:0] turning = !word ? {",
      "wire [1:0] turning = 1'b0 ? {", "bus_turnaround"),
+    ("request_no_write_back", "lookup_request_ram.v",
+     "wire [71:0] port_code = write_enable ? write_code : scrub_code;",
+     "wire [71:0] port_code = write_code;", "request_scrub"),
+    ("request_recount", "lookup_engine.v",
+     "wire       queue_issue = request_scrub_sweeping[c] && queue_idle",
+     "wire       queue_issue = queue_idle", "request_scrub"),
 ]
 
 

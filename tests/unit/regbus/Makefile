@@ -3,7 +3,7 @@ BUILD ?= $(ROOT)/build
 OUT := $(BUILD)/unit/regbus
 TESTS := reset registers cut counters flags table mdio examples upset restart
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/regbus/files.f)) \
-       $(addprefix $(ROOT)/rtl/common/,ecc_ram_2c.v secded_enc.v secded_dec.v tmr_reg.v tmr_sync.v sync_late.v tmr_vote.v)
+       $(addprefix $(ROOT)/rtl/common/,ecc_ram_2c.v scrub_handshake.v secded_enc.v secded_dec.v tmr_reg.v tmr_sync.v sync_late.v tmr_vote.v)
 RUN = $(OUT)/Vregbus_tb +examples=$(ROOT)/tests/cases/spi_examples.txt
 
 .PHONY: test plant lint

@@ -77,6 +77,8 @@ faults_codewords makes six rounds over the buffer sites and two flips a round of
 
 The checks were seen to fail. In a scratch build whose ticket decoder passed the ticket's fields through uncorrected and did not count, faults_codewords failed on seed 4: the count check failed on the ticket flips, each reported one with 0 corrected words in the shared buffer against 1, and one flip in a stamp bit held port 2's merge queue behind a stamp far ahead, so that its later frames were overtaken on the outputs and 1,090 of them were congestion drops. In an earlier form of the scenario, with the stamp and the five descriptor and link sites only, a scratch build whose descriptor decoder passed its input through uncorrected and did not count failed on seed 4: the template, template RAM and first cell flips each counted 0 in the shared buffer, which counted 6 in all against 30 to 42, and the merge counted 37 corrected words against none, because the merge queue's decoder then met the damaged descriptors. The outputs did not change, so only the counts showed that fault. Before the stamp frame was chosen after the counter reads, the chosen frame had ended by the time of the flip, and the flip check failed on every stamp site, which also failed the header drop checks of faults_codewords_double.
 
+The start rings and the copy engine's cell RAMs hold voted copies in distributed RAM, registered as RAM sites like the ECC RAMs. faults_ram_copies first sends 40 mixed frames on every port and drains them, then flips one bit of one copy of one entry in every start ring and in the cell RAM while the ports are quiet, and runs for 20 us, many sweep passes. Each tap port's and the shared buffer's VOTER_ERRORS must have risen by exactly one, every other unit's by none, and the three copies of every flipped entry must agree again (`mem` of `ingress_ring_copy` and `buffer_cells` is readable through `tb/probes.vlt`). The cell flip waits until the copy engine's scan (`cells_address`) has passed its entry, because a flip in the cycle between an entry's read and its write is erased without a count. `build/tb/tb_top --seed N --run faults_ram_copies` passed on seeds 1, 4 and 9. In a scratch copy whose start rings never took the rewrite into their write ports and whose cell RAMs rewrote each copy with its own value, it failed on seed 4: the tap ports counted 1,058 to 1,102 and the shared buffer 6,062 in place of one each, and no flipped entry was rewritten.
+
 ## Scenarios
 
 | Scenario | Set | Shows |
@@ -101,6 +103,7 @@ The checks were seen to fail. In a scratch build whose ticket decoder passed the
 | faults_every_register | full | every triplicated register and 300 RAM words flipped |
 | faults_codewords | full | single bits of the codewords held in plain registers (in each tap port the stamp codeword, the stamp and the FIFO write word, in the shared buffer the ticket, the stamp behind its decoder, the descriptor template, the first cell and error bit, the assembled and the corrected descriptor, the link word, the beat and the output queue entry) flipped while live, each corrected and counted |
 | faults_codewords_double | full | two bits of each of those codewords but the beat, handled as an uncorrectable header, ticket or buffer word |
+| faults_ram_copies | full | one copy of one entry of every start ring and of the cell RAM flipped in a quiet spell, each rewritten and counted once |
 | ecc_header | full | a double-bit error in the H0 word of one frame on ports 2 and 5, between its write and the header read |
 | ecc_buffer | full | a double-bit error in buffer data of a frame cut to 200 bytes and of a truncated frame kept whole |
 | ecc_egress | full | a double-bit error in a monitor egress FIFO word of a mirrored frame and in a capture egress FIFO word of a quarantined one |
