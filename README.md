@@ -15,7 +15,7 @@ make ci
 
 `make ci` lints the RTL, runs the unit tests and the self-checking top-level
 testbench, synthesizes the whole design with `synth_ecp5`, checks the netlist for
-voters and RAM check bits, checks the pins against the device database and the
+voters, RAM check bits and the three copies of every voted distributed RAM, checks the pins against the device database and the
 user guide's pin table against the LPF, runs the floorplan's demand check, the data RAM lane binding, the
 hold check, the setup report and the flash image check on bad inputs, and packs the design for the
 device with `nextpnr-ecp5 --pack-only`. Each check is also run once on a bad
@@ -58,76 +58,80 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit 628aaf6 unless a run record or a line
-names another. `.ci/run` passed on it from a clean clone with an empty HOME in
-11 min 16 s: lint, 8 unit suites, synthesis (74,557 logic cells after packing, 89.1 %
-of the device, 52,542 flip-flops, 153 EBRs, 14 global buffers), the netlist
-check (537 triplicated registers, 3,754 voted bits, 19 ECC RAMs, 8 key records
-of 13 bits) and its rejection of a netlist without keep attributes and of one
-with 8-bit key records, the pin check, the user guide's pin table, the
-floorplan's stop on an oversized demand, the hold check's rejection of a run
-without an allowance, of a short path and of a path between two PLL outputs,
-the setup report's rejection of a wrong fmax, a cut report and a wrong LPF, the
-flash image check's rejection of three bad images, the pack, the planted faults
-and the top-level smoke and model sets.
+The figures below come from the integrated RTL landed with the eleventh place
+and route record, unless a run record or a line names another. `.ci/run`
+passed on the landing commit from a clean clone with an empty HOME: lint, 8 unit suites,
+synthesis (77,150 logic cells after packing, 92.2 % of the device, 52,488
+flip-flops, 153 EBRs, 14 global buffers), the netlist check (551 triplicated
+registers, 3,870 voted bits, 19 ECC RAMs, 8 key records of 13 bits, 9 voted
+distributed RAMs in 27 copies) and its rejection of a netlist without keep
+attributes, of one with 8-bit key records and of a start ring with a copy
+missing, the pin check, the user guide's pin table, the floorplan's stop on an
+oversized demand, the data RAM lane binding's stop on a netlist without the
+data RAM, the hold check's rejection of a run without an allowance, of a short
+path and of a path between two PLL outputs, the setup report's rejection of a
+wrong fmax, a cut report and a wrong LPF, the flash image check's rejection of
+three bad images, the pack, the planted faults and the top-level smoke and
+model sets.
 
 Every unit is built at full size and passes its unit tests. The top-level
 testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
 model, the SPI host and a synchronizer model that resolves changing bits late at
 random, and checks both outputs against the reference model frame by frame.
-On 628aaf6, `make -C tests/top full` passed 158 checks and failed none: 69
-scenario runs in eight simulations (the two codeword fault scenarios among
-them), the harness self-test and the host hash tests, and the unit suites
-passed. The known-failure list is empty. On the RTL of 5fe66d7 the rate set passed
-7 of 7 (uncongested latency at most 45.38 us, SRAM 64.45 % with the budget's
-other terms), the four-state reset run passed and line coverage of the smoke and
-full sets was 96.50 % of rtl/. The gate-level smoke passes on the netlist of
-da99cd5.
+On the landed RTL `make -C tests/top full` passed 159 checks and failed none
+(70 scenario runs in eight simulations, faults_ram_copies and the codeword
+fault scenarios among them, the harness self-test and the host hash tests), and
+the unit suites and the four-state reset run passed. The known-failure list is empty. The
+full-size run of the eleventh record (`make -j6 full` from a clean checkout of
+be14249, RTL of 31cd35b) passed the rate set 7 of 7, the gate-level smoke
+(power_up and short_frames), the four-state run and line coverage of 95.78 %
+of rtl/ (smoke and full sets), but no seed finished routing, so it did not
+complete.
 
 The area passes and unit boundaries are recorded in `runs/2026-12-23-area.md`:
 the packed image went from 74,465 logic cells (89.0 %) at 9ed4755 to 71,004
-(84.9 %) at af3c098, and the protection and boundary work since then brought
-it back to 73,773 (88.2 %) at ab1caf2. The placement fix of the tenth record
-adds 609 more, and the release delay clamp and the count crossing's owed
-events about 175, for 74,557 (89.1 %) at d7c8e1a.
-The aim of about 75 % is not reached.
+(84.9 %) at af3c098, and the protection, boundary and placement work since then
+brought it to 74,557 (89.1 %) at d7c8e1a. The codeword changes of
+`runs/2026-12-23-codewords.md` took 86 cells and 511 flip-flops out, the
+scrubs of the lookup request queue and descriptor templates with the marked
+write-back added about 430 cells, and the sweep of the voted distributed RAMs
+about 2,300, for 77,150 (92.2 %). The aim of about 75 % is not reached.
 
 Timing is not met. The best routed result is seed 23 of af3c098
 (`runs/2026-12-23-pnr-eighth.md`): core_clk 66.48 MHz against 85, sram_clk
 174.89 against 150, tx_clk 113.93 against 125, seven of eight tap clocks and
 both egress receive clocks above 125 MHz, hold passed with the assumed
-allowance. The fixes that followed from its failing endpoints are in
-`runs/2026-12-23-pnr-ninth.md`. The netlist with all of them (ab1caf2) did not
-leave the placer's legalisation on eight seeds. The tenth record
-(`runs/2026-12-23-pnr-tenth.md`) found the cause, flip-flops without logic
-before them on reset nets that no paired flip-flop shares, and with its fix and
-`pnr/anchor.py` seeds 23 and 25 and the golden image of 5fe66d7 placed in 15 to
-17 minutes (placer estimates core_clk 59, sram_clk 160, tx_clk 101 and 120
-MHz). Their routing had not finished when this landed, so the ninth record's
-fixes still have no routed figures. The copies are not kept apart, because
-the unit regions are over-full and the unit boxes still stall legalisation.
+allowance. The fixes that followed from its failing endpoints
+(`runs/2026-12-23-pnr-ninth.md`) placed after the tenth record's fix, and the
+eleventh record (`runs/2026-12-24-pnr-eleventh.md`) mapped the routing
+congestion that kept them from routing: binding the data RAM's blocks by lane
+and spreading the anchors made router1 three times as fast, but on the netlist
+of 31cd35b no seed finished, with 20,509 to 34,007 arcs of about 322,500 left
+after 2.8 hours of router1. The RTL landed with it, 3 % fuller, has not been
+placed. The copies are not kept apart, because the unit regions are over-full
+and the unit boxes still stall legalisation.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Eight tap ports, lookup, shared buffer, ordered merge, two egress ports, register bus, timebase at full size | built, unit tests pass | `make unit` |
-| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 158 of 158 on 628aaf6, no known failure | `make -C tests/top full` |
+| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 159 of 159 on the landed RTL, no known failure | `make -C tests/top full` |
 | Model counterexamples as executable tests | met, 8 scenarios pass | set `model`, `doc/models.rst` |
-| Triplicated control state with a voter per copy, kept through synthesis | met for every `tmr_reg`; the start rings and the copy engine's cell RAMs are voted copies the netlist check does not count | `make netcheck`, `make netcheck-bad`; known issues, item 6 |
+| Triplicated control state with a voter per copy, kept through synthesis | met for every `tmr_reg` and for the three copies of every start ring and cell RAM, which the netlist check counts | `make netcheck`, `make netcheck-bad`; known issues, item 6 |
 | SECDED on every RAM word | met; the key record holds (13,8) codewords, and the netlist check requires 13 bits in every port | `make netcheck`, `make netcheck-bad`, set top_keyecc |
-| Scrubbing of every RAM | not met for the egress FIFOs, the lookup request queue, the descriptor templates, the start rings and the cell RAMs | known issues, item 7 |
+| Scrubbing of every RAM | not met for the egress FIFOs; the lookup request queue and the descriptor templates are scrubbed, and the start rings and cell RAMs are swept as voted copies | known issues, items 6, 7 and 9 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Interface timing budgets | written for every interface; every margin positive by design except the monitor and capture receive clocks on GR_PCLK pins; several figures assumed | specification, Interface timing; known issues, item 14 |
-| Packs for LFE5U-85F-8BG381C | met, 89.1 % of the logic cells | `make pack` |
-| Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only | known issues, items 1 and 2 |
+| Packs for LFE5U-85F-8BG381C | met, 92.2 % of the logic cells | `make pack` |
+| Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only; routing does not converge at this fill | known issues, items 1 and 2 |
 | Copies kept apart in placement | not met for the whole image; the register bus alone, placed in its region with its stripes, has no shared slice | `make floorplan-unit`; known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error, on the RTL's rules with the rebuild | `make model`, `runs/model-2026-12-23.md`; known issues, item 17 |
 | Planted faults caught by the checks | 6 rows, 4 run and caught, 2 equivalent | `tests/planted.tsv`, `make planted` |
 | Review findings 9, 12 and 13 at top level | met | sets top_findings2, top_upsets; known issues, item 11 |
 | Closure plan findings C1 to C4 | C1 shown (the demand check stops the run); C2 to C4 open | `doc/design_review.rst` |
-| Four-state reset run of the whole image | met | `make fourstate` |
-| Gate-level smoke, 90 % line coverage | met: smoke passes on the netlists of ab1caf2 (power_up and short_frames on seed 1, errors, drift_extremes and crossing on seed 2) and da99cd5 (power_up and short_frames); line coverage 96.50 % of rtl/ on 5fe66d7 | `make gate`, `runs/2026-12-23-gate-smoke.md`; known issues, item 15 |
-| Rates | met, 7 of 7 on 5fe66d7 (uncongested latency at most 45.38 us, SRAM 64.45 % with the budget's other terms) | `make rates`, `tests/top/README.md` |
-| Flash image of the primary and golden images | laid out and checked on two routed images of the sixth record; the golden image of 5fe66d7 placed, not routed; not loaded into a device | `make flashcheck-bad`, specification, Configuration flash; known issues, item 16 |
+| Four-state reset run of the whole image | met on the landed RTL | `make fourstate` |
+| Gate-level smoke, 90 % line coverage | met on be14249 (RTL of 31cd35b): smoke passes (power_up and short_frames) on its netlist and line coverage is 95.78 % of rtl/; not run on the landed RTL | `make gate`, `runs/2026-12-23-gate-smoke.md`; known issues, item 15 |
+| Rates | met, 7 of 7 on be14249 (RTL of 31cd35b; uncongested latency at most 45.38 us); not run on the landed RTL | `make rates`, `tests/top/README.md` |
+| Flash image of the primary and golden images | laid out and checked on two routed images of the sixth record; the golden image of be14249 placed, not routed; not loaded into a device | `make flashcheck-bad`, specification, Configuration flash; known issues, item 16 |
 
 Unit sizes out of context are in `runs/2026-12-21-units.md`, and every module's
 share of the image in `make area`.
@@ -138,27 +142,29 @@ share of the image in `make area`.
    (RTL of af3c098, 84.9 % full): core_clk 66.48 MHz against 85, tx_clk 113.93
    against 125 and tap port 4's rx_clk 119.30 against 125, while sram_clk
    (174.89), the other seven tap clocks and both egress receive clocks meet
-   their targets (`runs/2026-12-23-pnr-eighth.md`). Its other three seeds did
-   not finish routing. `scripts/setup_slack.py` lists 1,487 failing core_clk
-   endpoints on it: the ingress readers' beat assembly (1,176), the merge's
-   paths from the core timebase (206), the timebase copy itself (43) and the
-   buffer's copy engine (45). The fixes for each (a voted stage before the
-   timebase conversion, `now` and the beats staged across their boundaries,
-   the dual-clock RAM's error flags a cycle later) are in the ninth record
-   (`runs/2026-12-23-pnr-ninth.md`). Their netlist only placed after the
-   tenth record's fix (`runs/2026-12-23-pnr-tenth.md`), and its routing on
-   seeds 23 and 25 of 5fe66d7 had 95,913 and 87,779 of about 320,000 arcs
-   left after 3 h 15 min of router1, clearing only 2,500 to 9,000 an hour by
-   then, when this landed, so the fixes are not yet
-   shown to work. Router2 on the same two placements stopped improving at
-   about 44,000 overused wires after six iterations and rose again. The
-   attempts on core_clk so far, each recorded with cause and fix: reset
-   copies kept apart (seventh record, 57.31 MHz), area passes and boundary
-   stages (eighth, 66.48 MHz), and the endpoint-by-endpoint fixes of the
-   ninth with the placement fix of the tenth (placer estimates 58.95 and
-   59.50 MHz, against the eighth's 46.56). At 89 % router1 took more than
-   three hours without converging on the anchored placements, so routing, not
-   placement, is now what keeps this netlist from routed figures.
+   their targets (`runs/2026-12-23-pnr-eighth.md`). The ninth record's fixes of
+   its 1,487 failing core_clk endpoints (the ingress readers' beat assembly, the
+   merge's paths from the core timebase, the timebase copy and the copy engine)
+   have no routed figures. Their netlist placed only after the tenth record's
+   fix, and router1 did not finish on it. The eleventh record
+   (`runs/2026-12-24-pnr-eleventh.md`) mapped the congestion with router2's
+   heatmaps, bound the data RAM by lane and spread the anchors, which made
+   router1 three times as fast, but on the netlist of 31cd35b no seed finished:
+   20,509 to 34,007 arcs were left after 2.8 hours, and the residual overuse lies in
+   the centre, 37 % in buffer tiles and 15 % in the register bus's. Moving the
+   register bus's anchors away from the buffer or spreading them further was
+   slower, and the heap placer stops on the bound blocks. The attempts on
+   core_clk so far, each recorded with cause and fix: reset copies kept apart
+   (seventh record, 57.31 MHz), area passes and boundary stages (eighth, 66.48
+   MHz), and the endpoint fixes of the ninth with the placement fixes of the
+   tenth and eleventh (placer estimates 56.4 to 63.3 MHz on four seeds, against
+   the eighth's 46.56). Routing at 89 % fill, not placement, is what keeps this
+   netlist from routed figures, and the landed RTL is at 92.2 % and was not
+   placed. Its new paths have only out-of-context figures: the copy engine's
+   ticket decoder into the truncation compare, 10.1 ns (99.0 MHz against
+   117.7 before), the lookup's request queue scrub (sram_clk 188.86 to 180.12
+   MHz, core_clk 129.00 to 120.16 MHz, `make -C tests/unit/lookup ooc`), and
+   none for the start ring sweep's compare and rewrite on rx_clk.
 2. The hold check's allowance is the primary clock skew of the ECP5 and
    ECP5-5G Family Data Sheet plus the PLL output phase error, but neither
    figure was found in a stored source, so 0.30 ns and 0.50 ns are assumed. On
@@ -182,9 +188,12 @@ share of the image in `make area`.
    2,142 of them distributed RAM), finds 5,596 shared slices on the eighth
    record's routed seed 23. The register bus alone legalises in its region with one-column
    stripes (86.4 MHz estimated at 85) and has no shared slice.
-4. The image packs to 74,557 logic cells, 89.1 % of the device, and 52,542
-   flip-flops (d7c8e1a), against the requirements' 49,700 LUTs and the closure plan's
-   75 %. The area passes took 3,461 cells out (`runs/2026-12-23-area.md`); the
+4. The landed image packs to 77,150 logic cells, 92.2 % of the device, and
+   52,488 flip-flops, against the requirements' 49,700 LUTs and the closure
+   plan's 75 %. The sweep of the start rings and cell RAMs (item 6) added about
+   2,300 cells (1,354 in a synthesis without flattening, the rest not traced),
+   the request queue and template scrubs with the marked write-back about 430,
+   and the codeword changes of item 8 took 86 cells and 511 flip-flops out. The area passes took 3,461 cells out (`runs/2026-12-23-area.md`); the
    boundary stages then added 1,936 flip-flops and the staged beats and `now`
    about 5,100 more, the key record sweep and the count of overwritten key words
    about 2,700 cells, the memory of counted uncorrectable words 205, and the
@@ -205,15 +214,41 @@ share of the image in `make area`.
    flush leaves the buffer as copy 0 only. The edge stages are not fault
    injection sites.
 6. The start rings and the copy engine's per-copy cell RAMs are voted copies in
-   distributed RAM. Their flips are masked but not swept or counted in
-   VOTER_ERRORS, and the netlist check does not count their copies; the
-   floorplan and the placement check do see them.
+   distributed RAM. Both are now swept: a copy that disagrees with the other
+   two is rewritten with the vote and counted once in its unit's VOTER_ERRORS
+   (specification, Memories and scrubbing), and the netlist check counts the
+   three copies of each (9 voted RAMs, 27 copies, 306 TRELLIS_DPR16X4) and
+   rejects a start ring with a copy removed. faults_ram_copies passed on seeds
+   1, 4 and 9, and failed with the write-back disabled in a scratch copy. What
+   remains: a cell RAM flip in the core cycle between its entry's read and
+   write is erased without a count; a flipped start ring entry that its
+   copy's logic reads before the rewrite can add further counts from that
+   copy's registers, which no scenario bounds; and the ring sweep's rx_clk
+   paths (read port, compare, rewrite into the write port) have not been
+   placed and routed. The sweeps cost 2,305 LUT4 and 273 flip-flops in
+   `make synth` (65,275 to 67,580 and 52,578 to 52,851) and no distributed RAM
+   (still 513 TRELLIS_DPR16X4), because the ring sweep takes one cycle in four
+   of the read port that the writer already has. Synthesized without
+   flattening, the ingress receive side grows by 156 to 191 cells and 34
+   flip-flops a port and the copy engine by 41 cells and one flip-flop, 1,354
+   cells in all (76,707 to 78,061). The other 951 LUT4 of the flattened figure
+   were not traced. abc9 maps the flattened image as a whole, and unrelated
+   one-gate changes to the copy engine synthesized alone (a flip-flop or a gate
+   on its mismatch output) moved its LUT4 count by 239 and 51 of 4,466.
 7. The egress FIFOs are not scrubbed: `ecc_ram_2c` has a write-port write-back
    mode for dual-clock FIFOs, tested in its unit bench, but the transmitter
    gives the FIFO no window of committed words yet, and with a stand-in window
    the mode cost about 760 cells a port and took tx_clk to about 120 MHz out of
-   context. The lookup request queue, the descriptor templates, the start
-   rings and the cell RAMs are not scrubbed either.
+   context. The start rings and the cell RAMs are swept (item 6). The lookup request queue and the descriptor templates
+   are scrubbed by the specification's rule, and the request queue's corrected
+   word goes back to core_clk through `scrub_handshake`, the handshake of
+   `ecc_ram_2c`'s write-port mode. Their unit benches (request_scrub,
+   template_scrub) show a flipped word written back and counted once. No
+   top-level scenario checks a request word that the scrub reaches before its
+   fetch. In 24 request_scrub trials the fetch released the flipped word during
+   2 write-backs, which were cancelled, but the bench does not make the writer
+   rewrite a released word inside the handshake; that case is covered only by
+   the handshake's crossing tests in tests/unit/common.
 8. Stamps and descriptor fields in plain registers are SECDED data, corrected
    where they are used, and no register in their path holds a field without its
    check bits. The ingress port encodes the stamp from the voted timebase in the
@@ -232,14 +267,16 @@ share of the image in `make area`.
    reviewed for this. The copy engine's longest path out of context is now the
    ticket decoder into the truncation compare, 10.1 ns (99.0 MHz) against
    8.5 ns before, with no routed figure of the whole image.
-9. The scrub of a single-clock ECC RAM remembers one uncorrectable word per
-   RAM. A second damaged word in the same RAM is counted on every pass until a
-   user writes one of the two, and a remembered word is counted once more after
-   each corrected word that the scrub writes back in that RAM. The ecc_buffer
-   scenario's expected count assumes at most one pass over each damaged word,
-   which holds on the seeds run. In the key record, a double error in a key
-   byte that finds the write-back slot busy drops its frame and is counted once
-   more later; that needs two damaged bytes in one key.
+9. The scrub of a single-clock ECC RAM and of the descriptor templates writes
+   an uncorrectable codeword back marked and counts it once, so two damaged
+   words in one RAM are counted once each (recount bench in tests/unit/common).
+   A damaged word is still counted again at every user read, once more after
+   one more flip of its mark, and once more when a reset falls between its
+   scrub read and the write-back. The lookup request queue, like the other
+   dual-clock RAMs, counts a damaged word on each pass until it is fetched. In
+   the key record, a double error in a key byte that finds the write-back slot
+   busy drops its frame and is counted once more later; that needs two damaged
+   bytes in one key.
 10. The egress ECC count crossing now takes one event a cycle and owes the
     second of a double step, so its gray count changes in one bit at a time.
     The bound of one owed event is derived from the egress read timing in the
@@ -273,20 +310,17 @@ share of the image in `make area`.
     board traces and the PHYs in RGMII-ID mode. nextpnr checks none of the pad
     side and ignores INPUT_SETUP, CLOCK_TO_OUT and MAXDELAY, so the LPF carries
     no I/O timing lines.
-15. Line coverage was 96.50 % of rtl/ on the RTL of 5fe66d7 (smoke and full
-    sets). The gate-level smoke passes on the netlists of ab1caf2
-    (`runs/2026-12-23-gate-smoke.md`) and da99cd5 (power_up and short_frames).
-    Its earlier loss of one frame on port 2, with one data word read as zero,
-    came from the block RAM model, which dropped a write when the other port's
-    clock rose in the same picosecond. The netlist run uses the project's own
-    models of the block RAM and PLL.
-16. The golden image of 5fe66d7 placed in 1,023 s with the anchors, and its
-    routing was stopped after about an hour to leave the cores to the primary
-    image; it was last routed in the fifth record. No bitstream has been
-    loaded into a device, and the fallback has not been
-    run. The flash layout was checked with the compressed bitstreams of the
-    sixth record's seeds 23 and 26 standing in for the primary and golden
-    images.
+15. Line coverage was 95.78 % of rtl/ (smoke and full sets) and the
+    gate-level smoke passed (power_up and short_frames) on be14249, whose RTL
+    is that of 31cd35b, in the eleventh record's full-size run. Neither was run
+    on the landed RTL, which adds the sweeps, scrubs and codeword changes. The
+    netlist run uses the project's own models of the block RAM and PLL.
+16. The golden image of be14249 placed in 954 s and did not finish routing
+    (44,510 arcs left after 2.8 hours); it was last routed in the fifth
+    record. No bitstream has been loaded into a device, and the fallback has
+    not been run. The flash layout was checked with the compressed bitstreams
+    of the sixth record's seeds 23 and 26 standing in for the primary and
+    golden images.
 17. The pipeline model follows the RTL's rebuild (the free list counter, 2,560
     cells free at once, the merge's flush 2 cycles later) at scaled sizes, and
     finds it safe. It leaves out the descriptor's 5 cycles to the merge, the
