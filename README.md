@@ -58,9 +58,9 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from the integrated RTL landed with the eleventh place
-and route record, unless a run record or a line names another. `.ci/run`
-passed on the landing commit from a clean clone with an empty HOME: lint, 8 unit suites,
+The figures below come from commit ae0b481, whose RTL and tests later commits
+leave unchanged, unless a run record or a line names another. `.ci/run` passed
+on b99a2d9 from a clean clone with an empty HOME in 7 min 47 s: lint, 8 unit suites,
 synthesis (77,150 logic cells after packing, 92.2 % of the device, 52,488
 flip-flops, 153 EBRs, 14 global buffers), the netlist check (551 triplicated
 registers, 3,870 voted bits, 19 ECC RAMs, 8 key records of 13 bits, 9 voted
@@ -107,8 +107,9 @@ eleventh record (`runs/2026-12-24-pnr-eleventh.md`) mapped the routing
 congestion that kept them from routing: binding the data RAM's blocks by lane
 and spreading the anchors made router1 three times as fast, but on the netlist
 of 31cd35b no seed finished, with 20,509 to 34,007 arcs of about 322,500 left
-after 2.8 hours of router1. The RTL landed with it, 3 % fuller, has not been
-placed. The copies are not kept apart, because the unit regions are over-full
+after 2.8 hours of router1. The RTL landed with it, 3 % fuller, placed on two
+seeds with every tap clock short of 125 MHz in the placer's estimate (known
+issues, item 1). The copies are not kept apart, because the unit regions are over-full
 and the unit boxes still stall legalisation.
 
 | Requirement | State | Evidence |
@@ -159,12 +160,17 @@ share of the image in `make area`.
    MHz), and the endpoint fixes of the ninth with the placement fixes of the
    tenth and eleventh (placer estimates 56.4 to 63.3 MHz on four seeds, against
    the eighth's 46.56). Routing at 89 % fill, not placement, is what keeps this
-   netlist from routed figures, and the landed RTL is at 92.2 % and was not
-   placed. Its new paths have only out-of-context figures: the copy engine's
+   netlist from routed figures. The landed RTL (92.2 %) placed on seeds 23
+   and 26 in 777 and 786 s, with placer estimates of core_clk 60.91 and 55.60
+   MHz, sram_clk 146.52 and 137.76, tx_clk 110.77 and 105.06, and all eight
+   tap clocks short of 125 MHz (lowest 96.35 and 74.53), against one or two
+   short on be14249. ingress_rx alone out of context, with the ring sweep,
+   gives 150.38 MHz against the 166 MHz aim (`scripts/ooc.sh`), so the tap
+   clocks' loss comes from the whole-image placement; its paths were not
+   traced. Its new paths have only out-of-context figures: the copy engine's
    ticket decoder into the truncation compare, 10.1 ns (99.0 MHz against
-   117.7 before), the lookup's request queue scrub (sram_clk 188.86 to 180.12
-   MHz, core_clk 129.00 to 120.16 MHz, `make -C tests/unit/lookup ooc`), and
-   none for the start ring sweep's compare and rewrite on rx_clk.
+   117.7 before) and the lookup's request queue scrub (sram_clk 188.86 to
+   180.12 MHz, core_clk 129.00 to 120.16 MHz, `make -C tests/unit/lookup ooc`).
 2. The hold check's allowance is the primary clock skew of the ECP5 and
    ECP5-5G Family Data Sheet plus the PLL output phase error, but neither
    figure was found in a stored source, so 0.30 ns and 0.50 ns are assumed. On

@@ -97,6 +97,23 @@ centre of the device, still led by the data RAM's multiplexer selects (234 and
 
 ![Placement of seed 23 of be14249](2026-12-24-pnr-eleventh-seed23.png)
 
+## The landed RTL
+
+The RTL landed with this record adds the start ring sweep, the request queue
+and template scrubs and the codeword changes (77,150 logic cells, 92.2 %). It
+placed on seeds 23 and 26 in 777 and 786 s with the committed flow:
+
+| Clock (MHz, placer estimate) | 23 | 26 | be14249, 23 |
+|---|---|---|---|
+| core_clk | 60.91 | 55.60 | 57.02 |
+| sram_clk | 146.52 | 137.76 | 156.64 |
+| tx_clk | 110.77 | 105.06 | 106.11 |
+| tap rx_clk short of 125 | 8 of 8, lowest 96.35 | 8 of 8, lowest 74.53 | 2 of 8, lowest 120.55 |
+
+ingress_rx alone out of context (`scripts/ooc.sh`, 166 MHz asked) gives 150.38
+MHz, against 152.46 before the sweep, so the loss of the tap clocks comes from
+the whole-image placement. Its paths were not traced.
+
 ## Tried and not taken
 
 | Change, seed 23 | Result |
