@@ -229,9 +229,12 @@ share of the image in `make area`.
    remains: a cell RAM flip in the core cycle between its entry's read and
    write is erased without a count; a flipped start ring entry that its
    copy's logic reads before the rewrite can add further counts from that
-   copy's registers, which no scenario bounds; and the ring sweep's rx_clk
+   copy's registers, which no scenario bounds; the ring's pass time at line
+   rate (0.53 us) assumes commits at least 66 cycles apart, the least spacing
+   seen in the unit benches, not a derived bound; and the ring sweep's rx_clk
    paths (read port, compare, rewrite into the write port) have not been
-   placed and routed. The sweeps cost 2,305 LUT4 and 273 flip-flops in
+   routed, while the placer's estimates of the whole image with them put every
+   tap clock short (item 1). The sweeps cost 2,305 LUT4 and 273 flip-flops in
    `make synth` (65,275 to 67,580 and 52,578 to 52,851) and no distributed RAM
    (still 513 TRELLIS_DPR16X4), because the ring sweep takes one cycle in four
    of the read port that the writer already has. Synthesized without
@@ -272,7 +275,9 @@ share of the image in `make area`.
    the ingress reader, the lookup, the merge and the egress have not been
    reviewed for this. The copy engine's longest path out of context is now the
    ticket decoder into the truncation compare, 10.1 ns (99.0 MHz) against
-   8.5 ns before, with no routed figure of the whole image.
+   8.5 ns before, with no routed figure of the whole image. A single flip at a
+   tap site is counted twice in its port; the second count was not traced to
+   its read, and faults_codewords allows it as a FIFO scrub pass.
 9. The scrub of a single-clock ECC RAM and of the descriptor templates writes
    an uncorrectable codeword back marked and counts it once, so two damaged
    words in one RAM are counted once each (recount bench in tests/unit/common).
@@ -282,7 +287,9 @@ share of the image in `make area`.
    dual-clock RAMs, counts a damaged word on each pass until it is fetched. In
    the key record, a double error in a key byte that finds the write-back slot
    busy drops its frame and is counted once more later; that needs two damaged
-   bytes in one key.
+   bytes in one key. A marked word is any word with an all-ones syndrome and
+   odd parity, so a triple error of exactly that pattern would be taken as a
+   word already counted.
 10. The egress ECC count crossing now takes one event a cycle and owes the
     second of a double step, so its gray count changes in one bit at a time.
     The bound of one owed event is derived from the egress read timing in the
