@@ -106,8 +106,8 @@ allowance. The fixes that followed from its failing endpoints
 eleventh record (`runs/2026-12-24-pnr-eleventh.md`) mapped the routing
 congestion that kept them from routing: binding the data RAM's blocks by lane
 and spreading the anchors made router1 three times as fast, but on the netlist
-of 31cd35b no seed finished, with 20,509 to 34,007 arcs of about 322,500 left
-after 2.8 hours of router1. The RTL landed with it, 3 % fuller, placed on two
+of 31cd35b no seed finished, with 14,458 to 26,872 arcs of about 322,500 left
+after 3.8 hours of router1. The RTL landed with it, 3 % fuller, placed on two
 seeds with every tap clock short of 125 MHz in the placer's estimate (known
 issues, item 1). The copies are not kept apart, because the unit regions are over-full
 and the unit boxes still stall legalisation.
@@ -151,7 +151,7 @@ share of the image in `make area`.
    (`runs/2026-12-24-pnr-eleventh.md`) mapped the congestion with router2's
    heatmaps, bound the data RAM by lane and spread the anchors, which made
    router1 three times as fast, but on the netlist of 31cd35b no seed finished:
-   20,509 to 34,007 arcs were left after 2.8 hours, and the residual overuse lies in
+   14,458 to 26,872 arcs were left after 3.8 hours, and the residual overuse lies in
    the centre, 37 % in buffer tiles and 15 % in the register bus's. Moving the
    register bus's anchors away from the buffer or spreading them further was
    slower, and the heap placer stops on the bound blocks. The attempts on
@@ -329,7 +329,7 @@ share of the image in `make area`.
     on the landed RTL, which adds the sweeps, scrubs and codeword changes. The
     netlist run uses the project's own models of the block RAM and PLL.
 16. The golden image of be14249 placed in 954 s and did not finish routing
-    (44,510 arcs left after 2.8 hours); it was last routed in the fifth
+    (37,510 arcs left after 3.8 hours); it was last routed in the fifth
     record. No bitstream has been loaded into a device, and the fallback has
     not been run. The flash layout was checked with the compressed bitstreams
     of the sixth record's seeds 23 and 26 standing in for the primary and

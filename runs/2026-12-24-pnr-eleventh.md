@@ -74,19 +74,20 @@ rate set (7 of 7) passed. Placement took 811 to 958 s. Placer estimates:
 
 Router1 with timing drive, arcs left of about 322,500, by routing time:
 
-| Seed | 0.5 h | 1 h | 2 h | 2.8 h, when the work landed |
-|---|---|---|---|---|
-| 23 | 64,124 | 46,357 | 37,813 | 30,666 |
-| 26 | 64,359 | 45,735 | 35,375 | 26,172 |
-| 25 | 50,660 | 26,650 | 24,230 | 20,509 |
-| 31 | 73,469 | 47,305 | 39,934 | 34,007 |
-| golden, 23 | 70,754 | 51,356 | 45,763 | 44,510 |
+| Seed | 0.5 h | 1 h | 2 h | 2.8 h | 3.8 h, when the work landed |
+|---|---|---|---|---|---|
+| 23 | 64,124 | 46,357 | 37,813 | 30,666 | 25,691 |
+| 26 | 64,359 | 45,735 | 35,375 | 26,172 | 25,258 |
+| 25 | 50,660 | 26,650 | 24,230 | 20,509 | 14,458 |
+| 31 | 73,469 | 47,305 | 39,934 | 34,007 | 26,872 |
+| golden, 23 | 70,754 | 51,356 | 45,763 | 44,510 | 37,510 |
 
 Router1 cleared the first 270,000 to 295,000 arcs in about an hour, three
 times as fast as on the tenth record's placements (149,710 and 106,992 left
 after an hour there), and then nearly stopped: between the first and the
 second hour the seeds cleared 2,400 to 10,400 arcs, and the golden image's
-5,600. At that rate seed 25 needed several more hours. Router2 on the
+5,600, and in the next 1.8 hours 5,800 to 12,100. At that rate seed 25
+needed several more hours. Router2 on the
 same placement of seed 23 shows why. Its overuse fell to 31,063 wires at the
 eighth iteration and rose again after it, and at the eighth iteration 37 % of
 the overuse lay in buffer tiles and 15 % in the register bus tiles in the
@@ -101,7 +102,10 @@ centre of the device, still led by the data RAM's multiplexer selects (234 and
 
 The RTL landed with this record adds the start ring sweep, the request queue
 and template scrubs and the codeword changes (77,150 logic cells, 92.2 %). It
-placed on seeds 23 and 26 in 777 and 786 s with the committed flow:
+placed on seeds 23 and 26 in 777 and 786 s with the committed flow, and
+router1 then had 52,310 and 60,671 arcs left of about 330,900 after 2,690 s,
+against 60,437 and 57,952 for be14249 at about 2,000 s and 50,606 and 49,869
+at about 2,600 s, so the 3 % more cells routed a little behind:
 
 | Clock (MHz, placer estimate) | 23 | 26 | be14249, 23 |
 |---|---|---|---|
