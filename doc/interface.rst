@@ -74,7 +74,9 @@ Byte        Content
 4..         read: data words of 4 bytes, big-endian, on spi_miso
 ==========  ====================================================================
 
-Further words in the same transaction go to or come from consecutive addresses.
+A transaction with any other command byte is ignored until spi_cs_n rises.
+Further words in the same transaction go to or come from consecutive addresses,
+and the address wraps from 0xFFFF to 0x0000.
 A read of a register is sampled at the rising SCK edge that ends the byte or word
 before it.
 A write takes effect when the last bit of its word is received. A transaction
@@ -97,7 +99,9 @@ Address        Name                 Access  Reset        Meaning
 0x001          STATUS               RO                   [0] flow table cleared and ready, [1] both PLLs locked,
                                                          [2] synth_lock, [3] 10 MHz present,
                                                          [13:4] clock present: taps 0-7, monitor and capture receive,
-                                                         [15:14] link up: monitor, capture
+                                                         [15:14] link up: monitor, capture, which
+                                                         keep their last value while that receive
+                                                         clock is missing
 0x002          FLAGS                RW1C    0            [0] buffer flushed, [1] uncorrectable error seen,
                                                          [2] voter disagreement seen, [3] lookup lost to an SRAM reset
 0x003          DOMAIN_RESET         RW      0            holds a domain in reset while set: [7:0] rx_clk[n],
@@ -121,7 +125,9 @@ Address        Name                 Access  Reset        Meaning
 0x031          TABLE_DATA_LOW       RW      0            entry data [31:0], the entry read after a read
 0x032          TABLE_DATA_HIGH      RW      0            entry data [63:32], action in [31:28], as LOW
 0x033          TABLE_COMMAND        WO/RO   0            write 1: write entry, 2: read entry, other values
-                                                         are ignored. read: [0] busy, [1] last read
+                                                         are ignored. read: [0] busy, a host command in
+                                                         progress (the power-up clear alone leaves it
+                                                         clear), [1] last read
                                                          uncorrectable or lost to an sram_clk reset
 0x040          MDIO_COMMAND         RW      0            [4:0] PHY, [9:5] register, [10] read,
                                                          [31:16] write data. A write starts the cycle.
@@ -154,6 +160,11 @@ k    Tap port counter
 7    reserved
 8    congestion drops
 ===  =================================================
+
+A tap frame starts at an SFD that follows only preamble bytes (0x55), however
+many, and ends when RX_DV falls. RX_ER counts only on the bytes from the
+destination MAC through the FCS. RX_DV without an SFD, and RX_ER with RX_DV low
+(false carrier), make no frame and are counted nowhere.
 
 Unit numbers ``u``: 0-7 tap ports, 8 flow lookup, 9 shared buffer, 10 merge,
 11 monitor egress, 12 capture egress, 13 register bus, 14 timebase.
@@ -215,10 +226,12 @@ byte times after it. The PHY turns the error byte into an error symbol, so the
 recorder sees a damaged frame. The cut frame is not resent and is not counted as
 sent. TXC keeps running through the reset. A reset between frames changes
 nothing on the pins except that the next frame starts at least 12 byte times
-after the reset ends.
+after the reset ends. A frame is on the wire from its first preamble byte, so a
+reset in that byte time sends the error byte alone and the frame is cut.
 
 Egress event 0 counts frames whose last byte has left. Frames received from the
-monitor and capture PHYs are counted (egress event 3) and discarded. link_up
+monitor and capture PHYs are counted (egress event 3) whatever their FCS and
+length, and discarded. link_up
 follows RXD[0] of the in-band status sent between frames, taken when both
 nibbles agree.
 

@@ -656,7 +656,7 @@ like any other, and is then written to the monitor queue as kind 0 (discard). It
 leaves on neither port. The monitor reader walks its cells and frees them, and
 returns its monitor reservation and, for a quarantined frame, its capture
 reservation. A late frame leaves ``last_released`` unchanged and is counted
-(merge event 1).
+by merge event 1 only.
 
 Stamp clamp
 ~~~~~~~~~~~
@@ -1135,7 +1135,7 @@ Ordered merge
        output wire [35:0]   release_code,
        output wire          release_capture,
        output wire          release_unreserve_capture,
-       output wire [3:0]    events,          // 0 released, 1 late discard, 2 clamp applied, 3 reserved
+       output wire [3:0]    events,          // 0 kept frames released, 1 late discard, 2 clamp applied, 3 reserved
        output wire          voter_error,
        output wire          ecc_corrected,
        output wire          ecc_uncorrectable
@@ -1649,7 +1649,8 @@ the true dual-port mode, at most 18 bits wide per port, so the 36-bit answer
 queue takes two blocks. The buffer's RAMs already use the 1,024 x 18 shape.
 
 The lookup unit starts a sweep of all 524,288 flow entries every 150,000,000
-sram_clk cycles (1.000 s). A sweep reads each entry in SRAM slots that no request
+sram_clk cycles (1.000 s). The first sweep starts when the power-up clear ends.
+A sweep reads each entry in SRAM slots that no request
 is waiting for and writes a corrected entry back unless the host wrote it in
 between. A slot counts as free only when no lookup is near, so at full lookup
 load the sweep gets about 5.9 % of the cycles, not all of the 35.7 % that are
@@ -2029,13 +2030,13 @@ other side keeps running. The table gives what a reset of one domain alone does.
      - Kept, and what the rest of the design sees
    * - rx_clk[n]
      - Receive MAC, parser and key unit. The frame in reception is discarded and
-       the writer rewinds to its last commit. After the reset the MAC ignores the
+       counted nowhere, and the writer rewinds to its last commit. After the reset the MAC ignores the
        rest of a frame in progress and starts at the next preamble.
      - Commit count, start ring and committed frames are kept, and the core
        copies them as usual. The merge does not wait for the port.
    * - erx_clk[n]
      - Link capture and frame detection. link_up reads 0 until the next in-band
-       status.
+       status. A frame in progress when the reset ends may or may not be counted.
      - The received-frame count is kept. Transmission is not affected.
    * - core_clk
      - Buffer, merge, readers, lookup client, ingress read side and egress write
@@ -2055,7 +2056,8 @@ other side keeps running. The table gives what a reset of one domain alone does.
        and admission applies its thresholds.
    * - sram_clk
      - Lookup engine and ZBT controller. A word pair already started is
-       completed, so no entry is left half written.
+       completed, so no entry is left half written. A reset during the power-up
+       clear pauses it, and the clear resumes where it stopped.
      - Table contents, sweep position and timer, and queue pointers are kept.
        Every outstanding lookup gets ERROR_ACTION and is counted as lost (lookup
        event 3, FLAGS[3]), and so does every header taken until the core has
