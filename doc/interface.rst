@@ -101,7 +101,8 @@ Address        Name                 Access  Reset        Meaning
                                                          [13:4] clock present: taps 0-7, monitor and capture receive,
                                                          [15:14] link up: monitor, capture, which
                                                          keep their last value while that receive
-                                                         clock is missing
+                                                         clock is missing, except that the power-up
+                                                         reset clears them
 0x002          FLAGS                RW1C    0            [0] buffer flushed, [1] uncorrectable error seen,
                                                          [2] voter disagreement seen, [3] lookup lost to an SRAM reset
 0x003          DOMAIN_RESET         RW      0            holds a domain in reset while set: [7:0] rx_clk[n],

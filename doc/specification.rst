@@ -742,29 +742,35 @@ Unit interfaces
 
 Every module is synthesized flat under ``tap_top``. Clocks are named
 ``rx_clk``, ``core_clk``, ``tx_clk``, ``sram_clk`` and ``erx_clk``. Each domain
-has two triplicated synchronous resets from ``reset_sync``: ``*_rst_por[2:0]``
-asserted only by the power-up reset, and ``*_rst[2:0]`` asserted by the power-up
-reset or by that domain's own reset request. Crossing pointers and anything else
-that survives a domain reset use ``*_rst_por``. All other state uses ``*_rst``.
-Both resets are sampled synchronously by the logic. Logic that is held once,
-and the copy 0 signals and handshakes that steer it, take the majority of the
-three copies of the reset, so an upset in one copy's synchronizer or
-``reset_copy`` flop never reaches them.
+has two triplicated resets from ``reset_sync``: ``*_rst_por[2:0]`` asserted only
+by the power-up reset, and ``*_rst[2:0]`` asserted by the power-up reset or by
+that domain's own reset request. Crossing pointers and anything else that
+survives a domain reset use ``*_rst_por``. All other state uses ``*_rst``.
+Both resets are sampled synchronously by the logic, with one exception. A tap
+port's rx_clk or an egress port's erx_clk can be stopped through a whole
+power-up reset, so the state of those domains that core_clk reads is cleared by
+``*_rst_por`` asynchronously. This is the commit count and tail of
+``ingress_rx``, the event counts of ``ingress_events``, and the link flag, hold
+flag and event counts of the egress receive side. ``*_rst_por`` asserts at once
+and is released on the domain's own clock, so these flops leave reset with the
+rest of their domain. Logic that is held once, and the copy 0 signals and
+handshakes that steer it, take the majority of the three copies of the reset, so
+an upset in one copy's synchronizer or ``reset_copy`` flop never reaches them.
 
 In core_clk and tx_clk every unit takes its resets through its own
 ``reset_copy`` in ``tap_top``, one flop per copy placed beside the unit, so no
-reset net spans the device. Every unit of those domains therefore enters and
-leaves reset one cycle after the synchronizer, all of them in the same cycle.
-These flops have no asynchronous set. They start at 1 on configuration, and the
-synchronizer holds the domain reset through every power-up reset. ``rst`` of
-``reset_sync`` is the ``domain_reset`` flop itself, which holds through the
-power-up chain, so the reset copies across the device are fed from a flop with
-no gate in front of them.
+reset net spans the device. Every unit of those domains therefore enters a
+domain reset and leaves every reset one cycle after the synchronizer, all of
+them in the same cycle. These flops start at 1 on configuration, and the
+domain's ``*_rst_por`` sets them asynchronously, so a unit whose clock stopped
+during a power-up reset is in reset from the first edge when the clock returns.
+``rst`` of ``reset_sync`` is the ``domain_reset`` flop itself, which holds
+through the power-up chain, so the reset copies across the device are fed from a
+flop with no gate in front of them.
 
 sram_clk has one unit, the flow lookup, which holds both sram_clk resets in a
-``reset_copy`` of its own beside the lookup engine. Its sram_clk logic enters and
-leaves reset one cycle after the synchronizer, like every other unit behind a
-``reset_copy``.
+``reset_copy`` of its own beside the lookup engine. Its sram_clk logic takes its
+resets like every other unit behind a ``reset_copy``.
 
 Timebase distribution
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,9 @@
 module tmr_reg #(
     parameter W = 1,
-    parameter [W-1:0] RESET = {W{1'b0}}
+    parameter [W-1:0] RESET = {W{1'b0}},
+    // 1: rst acts at once, for state that another clock reads while this one
+    // may be stopped; rst must then be released on clk
+    parameter ASYNC_RESET = 0
 ) (
     input  wire         clk,
     input  wire [2:0]   rst,
@@ -15,9 +18,23 @@ module tmr_reg #(
 
     // keep on the flops too, so that two instances that load the same value are
     // not merged into one set of copies
-    (* keep *) always @(posedge clk) r0 <= rst[0] ? RESET : d[0*W +: W];
-    (* keep *) always @(posedge clk) r1 <= rst[1] ? RESET : d[1*W +: W];
-    (* keep *) always @(posedge clk) r2 <= rst[2] ? RESET : d[2*W +: W];
+    generate
+        if (ASYNC_RESET != 0) begin : async_reset
+            (* keep *) always @(posedge clk or posedge rst[0])
+                if (rst[0]) r0 <= RESET;
+                else r0 <= d[0*W +: W];
+            (* keep *) always @(posedge clk or posedge rst[1])
+                if (rst[1]) r1 <= RESET;
+                else r1 <= d[1*W +: W];
+            (* keep *) always @(posedge clk or posedge rst[2])
+                if (rst[2]) r2 <= RESET;
+                else r2 <= d[2*W +: W];
+        end else begin : sync_reset
+            (* keep *) always @(posedge clk) r0 <= rst[0] ? RESET : d[0*W +: W];
+            (* keep *) always @(posedge clk) r1 <= rst[1] ? RESET : d[1*W +: W];
+            (* keep *) always @(posedge clk) r2 <= rst[2] ? RESET : d[2*W +: W];
+        end
+    endgenerate
 
     tmr_vote #(.W(W)) v0 (.a(r0), .b(r1), .c(r2), .y(q[0*W +: W]));
     tmr_vote #(.W(W)) v1 (.a(r0), .b(r1), .c(r2), .y(q[1*W +: W]));

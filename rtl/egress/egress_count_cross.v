@@ -3,6 +3,7 @@ module egress_count_cross #(
     parameter W = 4
 ) (
     input  wire       source_clk,
+    input  wire [2:0] source_rst_por,
     input  wire [2:0] source_rst,
     input  wire [5:0] source_step,
     input  wire [2:0] source_hold,
@@ -63,8 +64,10 @@ module egress_count_cross #(
                 assign owed_d[c*2 +: 2] = owed_next;
             end
 
-            always @(posedge source_clk)
-                gray <= source_rst[c] ? {W{1'b0}} : next ^ (next >> 1);
+            // the target may leave its power-up reset while source_clk is stopped
+            always @(posedge source_clk or posedge source_rst_por[c])
+                if (source_rst_por[c]) gray <= {W{1'b0}};
+                else gray <= source_rst[c] ? {W{1'b0}} : next ^ (next >> 1);
 
             assign count_d[c*W +: W] = next;
             assign flops[c*(W+1) +: W+1] = {source_hold[c], gray};

@@ -107,30 +107,32 @@ module egress_fabric (
     // events can come in bursts and cross as counts. Voter errors cross as toggles
     // of the first cycle of each disagreement, which are at least two cycles apart,
     // so a disagreement that lasts several cycles (a copy held in reset by an upset
-    // in its reset synchronizer) is counted once.
+    // in its reset synchronizer) is counted once. The erx_clk counts clear at once
+    // on the power-up reset, because erx_clk may be stopped through all of it, while
+    // tx_clk runs through its last 1,024 cycles.
     egress_count_cross #(.W(1)) sent_count (
-        .source_clk(tx_clk), .source_rst(tx_rst_por),
+        .source_clk(tx_clk), .source_rst_por(3'b000), .source_rst(tx_rst_por),
         .source_step({1'b0, frame_sent[2], 1'b0, frame_sent[1], 1'b0, frame_sent[0]}), .source_hold(3'b000),
         .target_clk(core_clk), .target_rst(core_rst_por), .target_pulse(pulse[0]),
         .source_mismatch(source_mismatch[0]), .target_mismatch(target_mismatch[0])
     );
 
     egress_count_cross #(.W(1)) cut_count (
-        .source_clk(tx_clk), .source_rst(tx_rst_por),
+        .source_clk(tx_clk), .source_rst_por(3'b000), .source_rst(tx_rst_por),
         .source_step({1'b0, frame_cut[2], 1'b0, frame_cut[1], 1'b0, frame_cut[0]}), .source_hold(3'b000),
         .target_clk(core_clk), .target_rst(core_rst_por), .target_pulse(pulse[1]),
         .source_mismatch(source_mismatch[1]), .target_mismatch(target_mismatch[1])
     );
 
     egress_count_cross #(.W(1)) inverted_count (
-        .source_clk(tx_clk), .source_rst(tx_rst_por),
+        .source_clk(tx_clk), .source_rst_por(3'b000), .source_rst(tx_rst_por),
         .source_step({1'b0, frame_inverted[2], 1'b0, frame_inverted[1], 1'b0, frame_inverted[0]}), .source_hold(3'b000),
         .target_clk(core_clk), .target_rst(core_rst_por), .target_pulse(pulse[2]),
         .source_mismatch(source_mismatch[2]), .target_mismatch(target_mismatch[2])
     );
 
     egress_count_cross #(.W(1)) received_count (
-        .source_clk(erx_clk), .source_rst(erx_rst),
+        .source_clk(erx_clk), .source_rst_por(erx_rst_por), .source_rst(erx_rst),
         .source_step({1'b0, frame_received[2], 1'b0, frame_received[1], 1'b0, frame_received[0]}),
         .source_hold(receive_hold),
         .target_clk(core_clk), .target_rst(core_rst_por), .target_pulse(pulse[3]),
@@ -138,25 +140,29 @@ module egress_fabric (
     );
 
     egress_count_cross #(.W(4)) corrected_count (
-        .source_clk(tx_clk), .source_rst(tx_rst_por), .source_step({3{corrected_step}}), .source_hold(3'b000),
+        .source_clk(tx_clk), .source_rst_por(3'b000), .source_rst(tx_rst_por),
+        .source_step({3{corrected_step}}), .source_hold(3'b000),
         .target_clk(core_clk), .target_rst(core_rst_por), .target_pulse(pulse[4]),
         .source_mismatch(source_mismatch[4]), .target_mismatch(target_mismatch[4])
     );
 
     egress_count_cross #(.W(4)) uncorrectable_count (
-        .source_clk(tx_clk), .source_rst(tx_rst_por), .source_step({3{uncorrectable_step}}), .source_hold(3'b000),
+        .source_clk(tx_clk), .source_rst_por(3'b000), .source_rst(tx_rst_por),
+        .source_step({3{uncorrectable_step}}), .source_hold(3'b000),
         .target_clk(core_clk), .target_rst(core_rst_por), .target_pulse(pulse[5]),
         .source_mismatch(source_mismatch[5]), .target_mismatch(target_mismatch[5])
     );
 
     egress_count_cross #(.W(1)) tx_voter_count (
-        .source_clk(tx_clk), .source_rst(tx_rst_por), .source_step({3{1'b0, tx_voter_step}}), .source_hold(3'b000),
+        .source_clk(tx_clk), .source_rst_por(3'b000), .source_rst(tx_rst_por),
+        .source_step({3{1'b0, tx_voter_step}}), .source_hold(3'b000),
         .target_clk(core_clk), .target_rst(core_rst_por), .target_pulse(pulse[6]),
         .source_mismatch(source_mismatch[6]), .target_mismatch(target_mismatch[6])
     );
 
     egress_count_cross #(.W(1)) erx_voter_count (
-        .source_clk(erx_clk), .source_rst(erx_rst), .source_step({3{1'b0, erx_voter_step}}),
+        .source_clk(erx_clk), .source_rst_por(erx_rst_por), .source_rst(erx_rst),
+        .source_step({3{1'b0, erx_voter_step}}),
         .source_hold(receive_hold),
         .target_clk(core_clk), .target_rst(core_rst_por), .target_pulse(pulse[7]),
         .source_mismatch(source_mismatch[7]), .target_mismatch(target_mismatch[7])

@@ -16,7 +16,9 @@ module egress_port (
     output wire [3:0]    rgmii_txd,
     output wire          rgmii_tx_ctl,
     input  wire          erx_clk,
+    /* verilator lint_off SYNCASYNCNET */
     input  wire [2:0]    erx_rst_por,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire [2:0]    erx_rst,
     input  wire [3:0]    rgmii_rxd,
     input  wire          rgmii_rx_ctl,

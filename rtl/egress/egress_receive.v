@@ -51,10 +51,16 @@ module egress_receive (
             assign divider_d[c*4 +: 4] = next_divider;
             assign frame_start[c] = ctl_rise && !dv_last;
 
-            always @(posedge erx_clk) begin
-                link_flop <= !erx_rst[c] && next_link;
-                hold_flop <= erx_rst[c] || stretch != 2'd0;
-            end
+            // the core reads these two while erx_clk may be stopped, so the power-up
+            // reset drops the link and holds the counts at once
+            always @(posedge erx_clk or posedge erx_rst_por[c])
+                if (erx_rst_por[c]) begin
+                    link_flop <= 1'b0;
+                    hold_flop <= 1'b1;
+                end else begin
+                    link_flop <= !erx_rst[c] && next_link;
+                    hold_flop <= erx_rst[c] || stretch != 2'd0;
+                end
             assign link[c] = link_flop;
             assign hold[c] = hold_flop;
 

@@ -41,7 +41,9 @@ module ingress_events #(
     sync_late #(.W(4*N)) count_mix (.clk(core_clk), .d(rx_count), .meta(meta_count), .late(count_late));
     sync_late #(.W(1)) toggle_mix (.clk(core_clk), .d(rx_toggle), .meta(meta_toggle), .late(toggle_late));
 
-    always @(posedge rx_clk)
+    // the rx_clk side clears at once, because the core may leave its power-up reset
+    // while rx_clk is stopped
+    always @(posedge rx_clk or posedge rx_rst_por)
         if (rx_rst_por) rx_toggle <= 1'b0;
         else rx_toggle <= rx_toggle ^ rx_flag;
 
@@ -65,7 +67,7 @@ module ingress_events #(
     genvar k;
     generate
         for (k = 0; k < N; k = k + 1) begin : kind
-            always @(posedge rx_clk)
+            always @(posedge rx_clk or posedge rx_rst_por)
                 if (rx_rst_por) rx_count[4*k +: 4] <= 4'd0;
                 else if (rx_strobe[k]) rx_count[4*k +: 4] <= gray_step(rx_count[4*k +: 4]);
 

@@ -142,7 +142,11 @@ module ingress_port #(parameter [2:0] PORT = 0) (
     always @(posedge rx_clk)
         rx_disagree <= rx_mismatch;
 
-    wire rx_rst_por_voted = (rx_rst_por[0] & rx_rst_por[1]) | (rx_rst_por[0] & rx_rst_por[2]) | (rx_rst_por[1] & rx_rst_por[2]);
+    // The event counts clear asynchronously on this vote. It is one mapped LUT, whose
+    // output does not move when one copy changes alone, so an upset in one copy's
+    // synchronizer cannot clear them.
+    wire rx_rst_por_voted;
+    tmr_vote #(.W(1)) rx_reset_vote (.a(rx_rst_por[0]), .b(rx_rst_por[1]), .c(rx_rst_por[2]), .y(rx_rst_por_voted));
     wire core_rst_por_voted = (core_rst_por[0] & core_rst_por[1]) | (core_rst_por[0] & core_rst_por[2]) | (core_rst_por[1] & core_rst_por[2]);
 
     ingress_events #(.N(6)) event_cross (

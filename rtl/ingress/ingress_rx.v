@@ -262,8 +262,7 @@ module ingress_rx #(
                     (room || (!word_full_q[c] && !partial_end))
             };
 
-            // the power-up reset writes the start of frame 0 from the tail, which is zero
-            // from its second cycle on
+            // the power-up reset writes the start of frame 0 from the tail, which it holds at zero
             wire ring_write = rst_por[c] || (!reset && commit_state == COMMIT_RING);
             wire rewrite = repair_q[c*3 + c] && !ring_write;
 
@@ -380,8 +379,12 @@ module ingress_rx #(
     tmr_reg #(.W(1)) overflow_r (.clk(clk), .rst(rst), .d(overflow_d), .q(overflow_q), .mismatch(copy_mismatch[3]));
     tmr_reg #(.W(1)) word_full_r (.clk(clk), .rst(rst), .d(word_full_d), .q(word_full_q), .mismatch(copy_mismatch[4]));
     tmr_reg #(.W(3)) commit_state_r (.clk(clk), .rst(rst), .d(commit_state_d), .q(commit_state_q), .mismatch(copy_mismatch[5]));
-    tmr_reg #(.W(10)) tail_r (.clk(clk), .rst(rst_por), .d(tail_d), .q(tail_q), .mismatch(copy_mismatch[6]));
-    tmr_reg #(.W(CW)) committed_r (.clk(clk), .rst(rst_por), .d(committed_d), .q(committed_q), .mismatch(copy_mismatch[7]));
+    // The core reads the commit count and the starts written from the tail, and its
+    // power-up reset may end while rx_clk is stopped, so the power-up reset clears
+    // these two at once rather than on the next rx_clk edge.
+    tmr_reg #(.W(10), .ASYNC_RESET(1)) tail_r (.clk(clk), .rst(rst_por), .d(tail_d), .q(tail_q), .mismatch(copy_mismatch[6]));
+    tmr_reg #(.W(CW), .ASYNC_RESET(1)) committed_r (.clk(clk), .rst(rst_por), .d(committed_d), .q(committed_q),
+                                                   .mismatch(copy_mismatch[7]));
     ingress_stage #(.W(2)) capture_r (.clk(clk), .en(3'b111), .d(capture_d), .q(capture_q));
     tmr_reg #(.W(SW)) sweep_r (.clk(clk), .rst(rst_por), .d(sweep_d), .q(sweep_q), .mismatch(copy_mismatch[8]));
     tmr_reg #(.W(3)) repair_r (.clk(clk), .rst(rst_por), .d(repair_d), .q(repair_q), .mismatch(copy_mismatch[9]));

@@ -104,8 +104,8 @@ module flow_lookup #(
 
     // sram_clk reset copies, one flop per copy beside the engine
     wire [2:0] engine_rst_por, engine_rst;
-    reset_copy engine_reset_por (.clk(sram_clk), .rst_in(sram_rst_por), .rst(engine_rst_por));
-    reset_copy engine_reset (.clk(sram_clk), .rst_in(sram_rst), .rst(engine_rst));
+    reset_copy engine_reset_por (.clk(sram_clk), .por(sram_rst_por), .rst_in(sram_rst_por), .rst(engine_rst_por));
+    reset_copy engine_reset (.clk(sram_clk), .por(sram_rst_por), .rst_in(sram_rst), .rst(engine_rst));
 
     lookup_request_ram requests (
         .write_clk(core_clk), .write_enable(request_write_enable), .write_address(request_write_address),

@@ -98,7 +98,7 @@ module tap_top #(
     wire        timebase_voter_error_tx;
 
     wire [2:0] timebase_rst_por;
-    reset_copy timebase_reset (.clk(tx_clk), .rst_in(tx_rst_por), .rst(timebase_rst_por));
+    reset_copy timebase_reset (.clk(tx_clk), .por(tx_rst_por), .rst_in(tx_rst_por), .rst(timebase_rst_por));
 
     timebase timebase (
         .tx_clk(tx_clk), .tx_rst_por(timebase_rst_por), .timebase_gray(timebase_gray),
@@ -108,7 +108,7 @@ module tap_top #(
     );
 
     wire [2:0] core_timebase_rst_por;
-    reset_copy core_timebase_reset (.clk(core_clk), .rst_in(core_rst_por), .rst(core_timebase_rst_por));
+    reset_copy core_timebase_reset (.clk(core_clk), .por(core_rst_por), .rst_in(core_rst_por), .rst(core_timebase_rst_por));
     timebase_sync core_timebase (.clk(core_clk), .rst_por(core_timebase_rst_por), .timebase_gray(timebase_gray), .count(now));
 
     // now to the merge and the register bus, two stages each, per copy
@@ -146,14 +146,18 @@ module tap_top #(
 
     generate
         for (n = 0; n < 8; n = n + 1) begin : tap
-            wire [2:0] rx_rst_por, rx_rst, port_rst_por, port_rst;
+            // the power-up reset clears the crossing counts asynchronously and the rest on rx_clk
+            /* verilator lint_off SYNCASYNCNET */
+            wire [2:0] rx_rst_por;
+            /* verilator lint_on SYNCASYNCNET */
+            wire [2:0] rx_rst, port_rst_por, port_rst;
 
             reset_sync rx_reset (
                 .clk(tap_rxc[n]), .por(por), .request({request[2][n], request[1][n], request[0][n]}),
                 .rst_por(rx_rst_por), .rst(rx_rst)
             );
-            reset_copy port_reset_por (.clk(core_clk), .rst_in(core_rst_por), .rst(port_rst_por));
-            reset_copy port_reset (.clk(core_clk), .rst_in(core_rst), .rst(port_rst));
+            reset_copy port_reset_por (.clk(core_clk), .por(core_rst_por), .rst_in(core_rst_por), .rst(port_rst_por));
+            reset_copy port_reset (.clk(core_clk), .por(core_rst_por), .rst_in(core_rst), .rst(port_rst));
 
             ingress_port #(.PORT(n)) port (
                 .rx_clk(tap_rxc[n]), .rx_rst_por(rx_rst_por), .rx_rst(rx_rst),
@@ -287,8 +291,8 @@ module tap_top #(
 
     wire       lookup_voter_error, lookup_ecc_corrected, lookup_ecc_uncorrectable;
     wire [2:0] lookup_rst_por, lookup_rst;
-    reset_copy lookup_reset_por (.clk(core_clk), .rst_in(core_rst_por), .rst(lookup_rst_por));
-    reset_copy lookup_reset (.clk(core_clk), .rst_in(core_rst), .rst(lookup_rst));
+    reset_copy lookup_reset_por (.clk(core_clk), .por(core_rst_por), .rst_in(core_rst_por), .rst(lookup_rst_por));
+    reset_copy lookup_reset (.clk(core_clk), .por(core_rst_por), .rst_in(core_rst), .rst(lookup_rst));
 
     flow_lookup lookup (
         .core_clk(core_clk), .core_rst_por(lookup_rst_por), .core_rst(lookup_rst),
@@ -368,8 +372,8 @@ module tap_top #(
     boundary_vote #(.W(32), .VOTED(1)) edge_merge_cfg (.clk(core_clk), .d(merge_cfg_cross), .q(merge_release_delay));
 
     wire [2:0] buffer_rst, merge_rst;
-    reset_copy buffer_reset (.clk(core_clk), .rst_in(core_rst), .rst(buffer_rst));
-    reset_copy merge_reset (.clk(core_clk), .rst_in(core_rst), .rst(merge_rst));
+    reset_copy buffer_reset (.clk(core_clk), .por(core_rst_por), .rst_in(core_rst), .rst(buffer_rst));
+    reset_copy merge_reset (.clk(core_clk), .por(core_rst_por), .rst_in(core_rst), .rst(merge_rst));
 
     shared_buffer buffer (
         .core_clk(core_clk), .core_rst(buffer_rst),
@@ -441,10 +445,10 @@ module tap_top #(
                 .request({request[2][8 + n], request[1][8 + n], request[0][8 + n]}),
                 .rst_por(erx_rst_por), .rst(erx_rst)
             );
-            reset_copy port_reset_por (.clk(core_clk), .rst_in(core_rst_por), .rst(port_rst_por));
-            reset_copy port_reset (.clk(core_clk), .rst_in(core_rst), .rst(port_rst));
-            reset_copy port_tx_reset_por (.clk(tx_clk), .rst_in(tx_rst_por), .rst(port_tx_rst_por));
-            reset_copy port_tx_reset (.clk(tx_clk), .rst_in(tx_rst), .rst(port_tx_rst));
+            reset_copy port_reset_por (.clk(core_clk), .por(core_rst_por), .rst_in(core_rst_por), .rst(port_rst_por));
+            reset_copy port_reset (.clk(core_clk), .por(core_rst_por), .rst_in(core_rst), .rst(port_rst));
+            reset_copy port_tx_reset_por (.clk(tx_clk), .por(tx_rst_por), .rst_in(tx_rst_por), .rst(port_tx_rst_por));
+            reset_copy port_tx_reset (.clk(tx_clk), .por(tx_rst_por), .rst_in(tx_rst), .rst(port_tx_rst));
 
             egress_port port (
                 .core_clk(core_clk), .core_rst_por(port_rst_por), .core_rst(port_rst),
@@ -501,7 +505,7 @@ module tap_top #(
     wire spi_miso_out, spi_miso_oe, mdio_out, mdio_oe;
 
     wire [2:0] registers_rst_por;
-    reset_copy registers_reset (.clk(core_clk), .rst_in(core_rst_por), .rst(registers_rst_por));
+    reset_copy registers_reset (.clk(core_clk), .por(core_rst_por), .rst_in(core_rst_por), .rst(registers_rst_por));
 
     register_bus #(.GOLDEN(GOLDEN)) registers (
         .core_clk(core_clk), .core_rst_por(registers_rst_por),
@@ -560,7 +564,12 @@ module tap_top #(
     // board outputs
     reg [1:0] phy_reset_q;
     reg [3:0] led_q;
-    always @(posedge tx_clk) phy_reset_q <= {2{~tx_rst_por_voted}};
+    // the PHY reset asserts at once, because tx_clk may stop while the PLLs are unlocked
+    wire phy_reset;
+    tmr_vote #(.W(1)) phy_reset_vote (.a(tx_rst_por[0]), .b(tx_rst_por[1]), .c(tx_rst_por[2]), .y(phy_reset));
+    always @(posedge tx_clk or posedge phy_reset)
+        if (phy_reset) phy_reset_q <= 2'b00;
+        else phy_reset_q <= 2'b11;
     always @(posedge core_clk) led_q <= {~&clock_ok_sync[17:10], |link_up_seen, table_ready_seen, locked_sync[1]};
     assign phy_reset_n = phy_reset_q;
     assign led = led_q;

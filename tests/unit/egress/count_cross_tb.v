@@ -16,7 +16,7 @@ module count_cross_tb;
     always #5.882 target_clk = ~target_clk;
 
     egress_count_cross #(.W(W)) dut (
-        .source_clk(source_clk), .source_rst(source_rst), .source_step({3{step}}), .source_hold(3'b000),
+        .source_clk(source_clk), .source_rst_por(3'b000), .source_rst(source_rst), .source_step({3{step}}), .source_hold(3'b000),
         .target_clk(target_clk), .target_rst(target_rst), .target_pulse(target_pulse),
         .source_mismatch(source_mismatch), .target_mismatch(target_mismatch)
     );

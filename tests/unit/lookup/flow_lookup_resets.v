@@ -41,8 +41,8 @@ module flow_lookup_resets (
     reset_sync sram_reset (.clk(sram_clk), .por(por), .request(sram_request), .rst_por(sram_rst_por), .rst(sram_rst));
 
     wire [2:0] lookup_rst_por, lookup_rst;
-    reset_copy lookup_reset_por (.clk(core_clk), .rst_in(core_rst_por), .rst(lookup_rst_por));
-    reset_copy lookup_reset (.clk(core_clk), .rst_in(core_rst), .rst(lookup_rst));
+    reset_copy lookup_reset_por (.clk(core_clk), .por(core_rst_por), .rst_in(core_rst_por), .rst(lookup_rst_por));
+    reset_copy lookup_reset (.clk(core_clk), .por(core_rst_por), .rst_in(core_rst), .rst(lookup_rst));
 
     flow_lookup lookup (
         .core_clk(core_clk), .core_rst_por(lookup_rst_por), .core_rst(lookup_rst),

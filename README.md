@@ -345,11 +345,9 @@ share of the image in `make area`.
     last edge resolve late, so it also makes values a real synchronizer cannot
     (the core's timebase steps back one count in about 7 % of core cycles). The
     design is checked against this superset.
-19. reset_copy takes no asynchronous power-up set: if a clock stops while the
-    PLLs are unlocked, the units behind its reset copies run one cycle outside
-    reset when it returns. The board reference reaches the power-up counters
-    through a global buffer of its own; PLL 0's dedicated input route with it
-    was seen in a small routed test, not in a routed whole image.
+19. The board reference reaches the power-up counters through a global buffer
+    of its own; PLL 0's dedicated input route with it was seen in a small
+    routed test, not in a routed whole image.
 20. Planted fault rows 1 and 5 are equivalent: the egress FIFO is built without
     its scrub window, and the three transmit copies drive the same byte in a
     fault-free run.
