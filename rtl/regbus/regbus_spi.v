@@ -17,9 +17,10 @@ module regbus_spi (
 );
 
     // pins, sampled in core_clk. MOSI carries data only, so one plain synchronizer takes it.
+    // The pins synchronizer takes no reset, so it shows the pins as the reset ends.
     wire [5:0] pins_q;
-    tmr_sync #(.W(2), .RESET(2'b10)) pins (
-        .clk(clk), .rst(rst), .d({3{spi_cs_n, spi_sck}}), .q(pins_q)
+    tmr_sync #(.W(2)) pins (
+        .clk(clk), .rst(3'b000), .d({3{spi_cs_n, spi_sck}}), .q(pins_q)
     );
     wire rst_voted = (rst[0] & rst[1]) | (rst[0] & rst[2]) | (rst[1] & rst[2]);
     reg [1:0] mosi_sync;
@@ -33,6 +34,10 @@ module regbus_spi (
     wire [2:0]  reading_q, reading_d;
     wire [2:0]  ignoring_q, ignoring_d;
     wire [47:0] address_q, address_d;
+
+    // A transaction counts only once CS_N has been seen high out of reset, so one that
+    // began during the reset is ignored, MISO included, until CS_N rises.
+    wire [2:0]  armed_q, armed_d;
 
     // the edge and stage flops are rebuilt every cycle from voted state, so each copy
     // keeps its own without a voter and an upset lasts one cycle in one copy
@@ -57,10 +62,11 @@ module regbus_spi (
             wire [5:0]  position = position_q[6*c +: 6];
             wire        reading = reading_q[c];
             wire        ignoring = ignoring_q[c];
+            wire        armed = armed_q[c];
             wire [15:0] word_address = address_q[16*c +: 16];
             wire [7:0]  byte_in = {shift[6:0], mosi};
 
-            wire rising = sck && !sck_seen[c] && !cs_n;
+            wire rising = sck && !sck_seen[c] && !cs_n && armed;
             wire word_end = position[4:0] == 5'd31 && !ignoring;
             wire data = position[5] && !ignoring;
 
@@ -85,6 +91,7 @@ module regbus_spi (
                                           {position[5] | &position[4:0], step_bits};
             assign reading_d[c] = command_end ? byte_in[0] : reading;
             assign ignoring_d[c] = cs_n ? 1'b0 : command_end ? byte_in[7:1] != 7'h01 : ignoring;
+            assign armed_d[c] = armed || cs_n;
 
             // both address bytes are in the shift register when the second ends, and the
             // address steps in the cycle after each word's sample point
@@ -116,11 +123,12 @@ module regbus_spi (
         end
     end
 
-    wire [3:0] copy_mismatch;
+    wire [4:0] copy_mismatch;
     tmr_reg #(.W(6))  position_r (.clk(clk), .rst(rst), .d(position_d), .q(position_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(1))  reading_r  (.clk(clk), .rst(rst), .d(reading_d),  .q(reading_q),  .mismatch(copy_mismatch[1]));
     tmr_reg #(.W(1))  ignoring_r (.clk(clk), .rst(rst), .d(ignoring_d), .q(ignoring_q), .mismatch(copy_mismatch[2]));
     tmr_reg #(.W(16)) address_r  (.clk(clk), .rst(rst), .d(address_d),  .q(address_q),  .mismatch(copy_mismatch[3]));
+    tmr_reg #(.W(1))  armed_r    (.clk(clk), .rst(rst), .d(armed_d),    .q(armed_q),    .mismatch(copy_mismatch[4]));
     assign mismatch = |copy_mismatch;
 
     assign address = address_q;
@@ -128,6 +136,6 @@ module regbus_spi (
     assign write_next = write_start;
     assign write_data = shift;
     assign spi_miso = shift[31] && reading_q[0] && position_q[5] && !ignoring_q[0];
-    assign spi_miso_oe = !pins_q[1];
+    assign spi_miso_oe = !pins_q[1] && armed_q[0];
 
 endmodule
