@@ -2046,14 +2046,16 @@ other side keeps running. The table gives what a reset of one domain alone does.
      - The received-frame count is kept. Transmission is not affected.
    * - core_clk
      - Buffer, merge, readers, lookup client, ingress read side and egress write
-       side. Every buffered frame and every committed frame not yet copied is
-       discarded. The free list, queues and reservations return to their reset
-       values, and ``last_released`` is loaded with ``now - 2^30``.
+       side. Every buffered frame is discarded, and so is every frame that the
+       core had seen committed when the reset began and had not yet copied. The
+       free list, queues and reservations return to their reset values, and
+       ``last_released`` is loaded with ``now - 2^30``.
      - The register bus (configuration, counters, flags, DOMAIN_RESET), the
        crossing pointers, the core's timebase copy and the frames already in the
        egress FIFOs are kept. The ingress FIFOs keep filling and may overflow
-       (counted). Answers to lookups issued before the reset are discarded by
-       their tags.
+       (counted), and the frames committed during the reset are looked up and
+       copied after it. Answers to lookups issued before the reset are discarded
+       by their tags.
    * - tx_clk
      - Transmit MACs. A frame on the wire is cut as the interface specification
        states, and it is released and never resent.

@@ -80,8 +80,9 @@ module ingress_reader #(
     wire [2:0]  primed_q;
     reg  [2:0]  primed_d;
 
-    // per copy: the turn flags, the tags, the held ring reads and the release count in gray
-    localparam PW = 29 + CW;
+    // per copy: the reset of the cycle before, the turn flags, the tags, the held ring reads
+    // and the release count in gray
+    localparam PW = 30 + CW;
     wire [3*PW-1:0]      pipe_d;
     wire [3*PW-1:0]      pipe_q;
     reg  [9*RING_AW-1:0] ring_read;
@@ -147,6 +148,7 @@ module ingress_reader #(
             wire [1:0]    tag1 = pipe[3 +: 2];
             wire [1:0]    tag2 = pipe[5 +: 2];
             wire [1:0]    tag3 = pipe[7 +: 2];
+            wire          was_reset = pipe[PW-1];
 
             wire released_at_top = released == top;
             wire released_at_taken = released == taken;
@@ -206,11 +208,13 @@ module ingress_reader #(
 
             // one release per cycle: a copied frame, a dropped header, or the skip after a reset
             wire drop_ready = header_state == H_DROP && released_at_taken && data_state == D_IDLE;
-            wire release_now = !released_at_top && (data_state == D_RELEASE || drop_ready || skipping);
+            wire release_now = (!released_at_top && (data_state == D_RELEASE || drop_ready)) ||
+                               (skipping && !released_at_taken);
 
             // the scrub window and the header address take the ring a cycle late; the
             // header engine waits a cycle in H_IDLE after every change of the taken count
             assign pipe_d[c*PW +: PW] = {
+                reset,
                 rst_por[c] ? {CW{1'b0}} : released ^ (released >> 1),
                 ring_data[c*30 + 20 +: 10],
                 low,
@@ -246,13 +250,16 @@ module ingress_reader #(
 
                 released_d[c*CW +: CW] = release_now ? released_next : released;
 
-                // a header drop or a skip releases a frame whose header was never taken
+                // a header drop releases a frame whose header was never taken
                 taken_d[c*CW +: CW] = taken;
                 if (release_now && released_at_taken) taken_d[c*CW +: CW] = taken_next;
                 else if (!reset && header_state == H_PRESENT && header_take) taken_d[c*CW +: CW] = taken_next;
 
-                // a core reset skips to the last commit seen, one frame at a time
-                skipping_d[c] = reset || (skipping && !released_at_top);
+                // A core reset takes every frame committed in its first cycle and skips
+                // them one at a time. Frames committed later stay in the FIFO and are read
+                // after the reset.
+                if (reset && !was_reset) taken_d[c*CW +: CW] = top;
+                skipping_d[c] = reset || (skipping && !released_at_taken);
 
                 header_state_d[c*3 +: 3] = header_state;
                 header_bad_d[c] = header_state != H_IDLE && (header_bad_q[c] || (header_arrival && read_uncorrectable));
