@@ -277,6 +277,7 @@ module lookup_client (
             // lookups outstanding at an sram_clk reset are answered here as lost; the flag
             // is registered, which is safe because it only falls with the list empty
             wire         sram_down = down_q[c];
+            wire         drained = !occupied[0] && done_state == DONE_IDLE && issue_state == ISSUE_IDLE;
 
             // the request queue holds eight requests, as many as the list; it is full when
             // the write pointer is 8 ahead of the crossed read pointer, which in gray code
@@ -372,8 +373,7 @@ module lookup_client (
                 request_pointer_d[c*8 +: 8] = {gray4(write_pointer + {3'd0, issued}), write_pointer + {3'd0, issued}};
                 answer_pointer_d[c*11 +: 11] = {gray4(read_pointer_next[6:3]), read_pointer_next};
                 tag_d[c*8 +: 8] = tag + {7'd0, issued};
-                epoch_d[c*2 +: 2] = !sram_in_reset && !occupied[0] && done_state == DONE_IDLE && issue_state == ISSUE_IDLE ?
-                                    sram_epoch : epoch_seen;
+                epoch_d[c*2 +: 2] = !sram_in_reset && drained ? sram_epoch : epoch_seen;
 
                 issue_d[c*9 +: 9] = {issue_state, grant_host, grant_port, rotation};
                 if (pick_host || pick_header)
@@ -400,7 +400,10 @@ module lookup_client (
                     done_d[c*9 + 7 +: 2] = DONE_IDLE;
                 apply_d[c*6 +: 6] = deciding ? {apply, apply && !done_host, apply && done_host, done_port} : 6'd0;
                 busy_d[c] = (second && grant_host) || (host_busy && !apply_host);
-                down_d[c] = sram_in_reset || sram_epoch != epoch_seen;
+                // The engine's reset bit and epoch step cross separately and may be seen a
+                // cycle apart, so the epoch alone cannot tell that the list has drained. The
+                // flag therefore holds until every entry taken under it has completed.
+                down_d[c] = sram_in_reset || sram_epoch != epoch_seen || (sram_down && !drained);
 
                 held_d[c*8 +: 8] = (held & ~taken) | (refill_arrives ? 8'd1 << refill_arriving : 8'd0);
                 refill_d[c*RW +: RW] = {refill[0 +: RW - 4], picked_port, picked};
