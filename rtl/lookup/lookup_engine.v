@@ -512,7 +512,9 @@ module lookup_engine #(
                 assign result_action = action_next;
                 assign result_kind = outcome_q[1:0];
                 assign result_lookup = lookup_entry;
-                assign event_writeback = pick_write_back;
+                // a write-back counts when its pair issues, because a reset between the
+                // choice and the issue drops the op
+                assign event_writeback = issue_op && op_kind == OP_SWRITE;
                 assign event_scrub_uncorrectable = scrub_result && decoded_double;
                 assign event_sweep = sweep_done;
                 assign event_overrun = tick && sweep_active && !sweep_done;
