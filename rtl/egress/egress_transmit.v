@@ -206,7 +206,8 @@ module egress_transmit (
                                        !next_valid && data_flight == {RL{1'b0}};
             wire          start = header == READY && next_valid;
             wire          data_end = state == DATA && at_end;
-            wire          frame_done = (data_end && !cut) || (state == FCS && count == 4'd3);
+            // a reset in the last byte time sends the error byte there, so the frame is cut
+            wire          frame_done = !tx_rst[c] && ((data_end && !cut) || (state == FCS && count == 4'd3));
             wire          step = data_end || (tx_rst[c] && sending);
 
             reg  [2:0]    next_release;
