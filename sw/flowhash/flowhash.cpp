@@ -98,7 +98,8 @@ Key parse_key(const uint8_t* frame, size_t length) {
         key.bytes[16] = uint8_t(protocol);
         copy_bytes(key, 30, frame, length, l3 + 12, 4);
         copy_bytes(key, 46, frame, length, l3 + 16, 4);
-        if (has_ports(protocol) && fragment == 0)
+        // a header shorter than five words gives no ports, as in the image
+        if (has_ports(protocol) && fragment == 0 && ihl >= 5)
             copy_bytes(key, 50, frame, length, l3 + 4 * size_t(ihl), 4);
     } else if (type == 0x86DD) {
         int protocol = l3 + 6 < length ? frame[l3 + 6] : 0;
