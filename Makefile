@@ -12,7 +12,7 @@ RTL_FILES = $(sort $(wildcard rtl/common/*.v)) $(foreach u,$(UNITS),$(shell cat 
 SYNTH_FILES = $(RTL_FILES) rtl/top/clocks.v
 SIM_MODELS = $(sort $(wildcard sim/ecp5_*.v)) sim/clocks_sim.v
 
-.PHONY: all ci ci-steps lanes-bad lint unit top-test synth area netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad holdcheck-bad floorplan-stop floorplan-unit model full pnr placement golden gate coverage fourstate rates bitstream clean
+.PHONY: all ci ci-steps lanes-bad lint unit top-test synth area netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad holdcheck-bad floorplan-stop floorplan-unit model full pnr pnr-seeds placement crossings crossings-bad pnr-bad golden gate coverage fourstate rates bitstream clean
 
 all: ci
 
@@ -175,7 +175,7 @@ holdcheck-bad:
 SETUP_TEST := $(BUILD)/setup-slack
 
 .PHONY: setup-slack setup-slack-bad
-ci-steps: setup-slack-bad
+ci-steps: setup-slack-bad crossings-bad pnr-bad
 
 # a routed run named by RUN, e.g. RUN=build/pnr/seed23
 setup-slack:
@@ -292,28 +292,124 @@ pack: synth
 model:
 	$(MAKE) --no-print-directory -C model model BUILD=$(BUILD)
 
-# full-size runs, outside CI
-full: synth netcheck pincheck pnr placement gate coverage fourstate rates bitstream
+# full-size runs, outside CI; the checks after routing run even when a seed
+# misses, so that every figure is kept, and the target fails at the end
+full: synth netcheck pincheck
+	@status=0; $(MAKE) --no-print-directory pnr || status=1; \
+	$(MAKE) --no-print-directory -k placement crossings gate coverage fourstate rates bitstream || status=1; \
+	exit $$status
+
+# Each seed places and routes on its own; a seed whose clock misses exits
+# non-zero after writing its reports. The summary fails unless the committed
+# seed and one other meet every clock, hold too, with all four reported.
+PNR_NETLIST ?= $(BUILD)/syn/tap_top.json
+PNR_LPF ?= constr/tap.lpf
+PNR_DIR ?= $(BUILD)/pnr
+PNR_HOLD ?= $(HOLD_ALLOWANCE)
 
 pnr: synth
-	@set -e; for s in $(SEEDS); do \
-	    scripts/stage.sh pnr-$$s $(STAMPS) "$(BUILD)/syn/tap_top.json constr/tap.lpf pnr/run.sh" \
-	        pnr/run.sh $(BUILD)/syn/tap_top.json $(BUILD)/pnr/seed$$s $$s & \
-	done; wait
-	python3 pnr/summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) > $(BUILD)/pnr/summary.txt
-	cat $(BUILD)/pnr/summary.txt
+	@$(MAKE) --no-print-directory pnr-seeds
 
-# every seed is checked and drawn before the target fails
-placement: pnr
+pnr-seeds:
+	@mkdir -p $(PNR_DIR); pids=""; \
+	for s in $(SEEDS); do \
+	    LPF=$(PNR_LPF) scripts/stage.sh pnr-$$s $(STAMPS) "$(PNR_NETLIST) $(PNR_LPF) pnr/run.sh" \
+	        pnr/run.sh $(PNR_NETLIST) $(PNR_DIR)/seed$$s $$s & \
+	    pids="$$pids $$s:$$!"; \
+	done; \
+	runs=""; for entry in $$pids; do \
+	    seed=$${entry%%:*}; code=0; wait $${entry#*:} || code=$$?; \
+	    echo "seed $$seed: pnr/run.sh exit $$code"; runs="$$runs $(PNR_DIR)/seed$$seed:$$code"; \
+	    python3 scripts/hold_check.py $(PNR_DIR)/seed$$seed/report.json $(PNR_HOLD) \
+	        > $(PNR_DIR)/seed$$seed/hold.txt 2>&1 || true; \
+	    tail -1 $(PNR_DIR)/seed$$seed/hold.txt; \
+	done; \
+	status=0; python3 pnr/summary.py --committed $(SEED) $$runs > $(PNR_DIR)/summary.txt || status=$$?; \
+	cat $(PNR_DIR)/summary.txt; exit $$status
+
+# The release summary must pass four seeds of the setup stand-in, and fail them
+# once the committed seed's clock is out of reach.
+PNR_TEST := $(BUILD)/pnr-bad
+
+pnr-bad:
+	@rm -rf $(PNR_TEST); mkdir -p $(PNR_TEST)
+	yosys -q -p "synth_ecp5 -top sta_standin -json $(PNR_TEST)/standin.json" tests/cases/sta_standin.v
+	sed 's/"clk_a" 125 MHZ/"clk_a" 900 MHZ/' tests/cases/sta_standin.lpf > $(PNR_TEST)/fast.lpf
+	@DATA_LANES=0 ANCHOR=0 $(MAKE) --no-print-directory pnr-seeds PNR_NETLIST=$(PNR_TEST)/standin.json \
+	    PNR_LPF=tests/cases/sta_standin.lpf PNR_DIR=$(PNR_TEST)/good PNR_HOLD="--skew $(HOLD_SKEW)" \
+	    STAMPS=$(PNR_TEST)/stamps > $(PNR_TEST)/good.txt 2>&1 \
+	    || { cat $(PNR_TEST)/good.txt; echo "pnr-bad: FAIL: the summary failed four good seeds"; exit 1; }
+	@tail -1 $(PNR_TEST)/good.txt
+	@if DATA_LANES=0 ANCHOR=0 $(MAKE) --no-print-directory pnr-seeds PNR_NETLIST=$(PNR_TEST)/standin.json \
+	    PNR_LPF=$(PNR_TEST)/fast.lpf PNR_DIR=$(PNR_TEST)/fast PNR_HOLD="--skew $(HOLD_SKEW)" \
+	    STAMPS=$(PNR_TEST)/stamps SEEDS="23 26 25 31" > $(PNR_TEST)/fast.txt 2>&1; then \
+	    echo "pnr-bad: FAIL: the summary passed seeds whose clock misses"; exit 1; \
+	elif ! grep -q "seed 23: pnr/run.sh exit 1" $(PNR_TEST)/fast.txt || \
+	    ! grep -q "summary: FAIL: .*the committed seed 23 is not met" $(PNR_TEST)/fast.txt; then \
+	    cat $(PNR_TEST)/fast.txt; echo "pnr-bad: FAIL: the flow failed for another reason"; exit 1; \
+	else grep -E "FAIL at|summary: FAIL" $(PNR_TEST)/fast.txt | sort -u | tail -3; \
+	    echo "pnr-bad: PASS: nextpnr and the summary rejected the missed clock"; fi
+
+# Setup report, placement check and drawing of every routed seed, all drawn
+# before the target fails. Setup must be met on the committed seed and one other.
+placement:
+	@status=0; met=""; for s in $(SEEDS); do \
+	    run=$(BUILD)/pnr/seed$$s; code=0; \
+	    python3 scripts/setup_slack.py $$run/routed.json $$run/report.json $$run/route.lpf --require-met \
+	        > $$run/setup_slack.txt 2>&1 || code=$$?; \
+	    head -20 $$run/setup_slack.txt; \
+	    case $$code in 0) met="$$met $$s";; 3) tail -1 $$run/setup_slack.txt;; *) tail -1 $$run/setup_slack.txt; status=1;; esac; \
+	    regions=$$run/regions.json; \
+	    python3 scripts/placement_check.py $$run/routed.json $$([ -f $$regions ] && echo --regions $$regions) || status=1; \
+	    python3 scripts/placement_png.py $$run/placement.json $$run/placement.png $$([ -f $$regions ] && echo --regions $$regions) || status=1; \
+	done; \
+	echo "placement: setup met on seeds:$${met:- none}"; \
+	case " $$met " in *" $(SEED) "*) ;; *) echo "placement: FAIL: setup not met on the committed seed $(SEED)"; status=1;; esac; \
+	[ $$(echo $$met | wc -w) -ge 2 ] || { echo "placement: FAIL: setup met on no seed besides $(SEED)"; status=1; }; \
+	exit $$status
+
+# routed delays of every listed clock crossing on every seed, each seed checked
+# before the target fails
+crossings:
 	@status=0; for s in $(SEEDS); do \
-	    python3 scripts/hold_check.py $(BUILD)/pnr/seed$$s/report.json $(HOLD_ALLOWANCE) || status=1; \
-	    python3 scripts/setup_slack.py $(BUILD)/pnr/seed$$s/routed.json $(BUILD)/pnr/seed$$s/report.json \
-	        $(BUILD)/pnr/seed$$s/route.lpf > $(BUILD)/pnr/seed$$s/setup_slack.txt || status=1; \
-	    head -20 $(BUILD)/pnr/seed$$s/setup_slack.txt; \
-	    regions=$(BUILD)/pnr/seed$$s/regions.json; \
-	    python3 scripts/placement_check.py $(BUILD)/pnr/seed$$s/routed.json $$([ -f $$regions ] && echo --regions $$regions) || status=1; \
-	    python3 scripts/placement_png.py $(BUILD)/pnr/seed$$s/placement.json $(BUILD)/pnr/seed$$s/placement.png $$([ -f $$regions ] && echo --regions $$regions) || status=1; \
+	    run=$(BUILD)/pnr/seed$$s; \
+	    python3 scripts/crossing_check.py $$run/routed.json $$run/report.json pnr/crossings.tsv > $$run/crossings.txt 2>&1 || status=1; \
+	    echo "seed $$s: $$(tail -1 $$run/crossings.txt)"; \
 	done; exit $$status
+
+# The crossing check must pass its routed stand-in, and fail it with a chain of
+# buffers on one count bit and one data bit, and with a crossing renamed in its
+# table, so that the row finds nothing and the crossing is listed in no row.
+CROSSING_TEST := $(BUILD)/crossings-bad
+
+crossings-bad:
+	@mkdir -p $(CROSSING_TEST)
+	@for variant in good bad; do \
+	    defines=$$([ $$variant = bad ] && echo -DCROSSING_BAD); \
+	    yosys -q -p "read_verilog $$defines tests/cases/crossing_standin.v; synth_ecp5 -top crossing_standin \
+	        -json $(CROSSING_TEST)/$$variant.json" || exit 1; \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(CROSSING_TEST)/$$variant.json \
+	        --lpf tests/cases/crossing_standin.lpf --write $(CROSSING_TEST)/$$variant-routed.json \
+	        --report $(CROSSING_TEST)/$$variant-report.json --detailed-timing-report -q -l $(CROSSING_TEST)/$$variant.log || exit 1; \
+	done
+	@python3 scripts/crossing_check.py $(CROSSING_TEST)/good-routed.json $(CROSSING_TEST)/good-report.json \
+	    tests/cases/crossing_standin.tsv > $(CROSSING_TEST)/good.txt \
+	    || { cat $(CROSSING_TEST)/good.txt; echo "crossings-bad: FAIL: the check failed the stand-in"; exit 1; }
+	@tail -1 $(CROSSING_TEST)/good.txt
+	sed 's/toggle_sync_/toggle_lost_/' tests/cases/crossing_standin.tsv > $(CROSSING_TEST)/renamed.tsv
+	@for case in "bad|tests/cases/crossing_standin.tsv|count: .* against 8.000 ns" \
+	    "bad|tests/cases/crossing_standin.tsv|word: .* against 11.760 ns" \
+	    "good|$(CROSSING_TEST)/renamed.tsv|toggle: no endpoint found" \
+	    "good|$(CROSSING_TEST)/renamed.tsv|from clk_a to clk_b are in no row"; do \
+	    variant=$${case%%|*}; rest=$${case#*|}; table=$${rest%%|*}; reason=$${rest#*|}; \
+	    if python3 scripts/crossing_check.py $(CROSSING_TEST)/$$variant-routed.json $(CROSSING_TEST)/$$variant-report.json \
+	        $$table > $(CROSSING_TEST)/result.txt; then \
+	        echo "crossings-bad: FAIL: the check passed the $$variant stand-in with $$(basename $$table)"; exit 1; \
+	    elif ! grep -q "$$reason" $(CROSSING_TEST)/result.txt; then \
+	        cat $(CROSSING_TEST)/result.txt; echo "crossings-bad: FAIL: the check failed for another reason than '$$reason'"; exit 1; \
+	    else grep "$$reason" $(CROSSING_TEST)/result.txt | head -1; \
+	        echo "crossings-bad: PASS: the check rejected the $$variant stand-in with $$(basename $$table)"; fi; \
+	done
 
 gate: synth
 	$(MAKE) --no-print-directory -C tests/top gate BUILD=$(BUILD)

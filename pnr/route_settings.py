@@ -15,6 +15,11 @@ settings = modules[0]["settings"]
 for key in ("router", "timing_driven"):
     if key not in settings:
         sys.exit(f"route_settings: no {key} setting in {path}")
+# the routing stage takes these from the placed design, and no release run may
+# pass a missed clock
+passing = [key for key in ("timing/allowFail", "timing/ignoreRelClk") if int(settings.get(key, "0").strip() or "0", 2)]
+if passing:
+    sys.exit(f"route_settings: {path} was placed with {', '.join(passing)}")
 settings["router"] = router
 settings["timing_driven"] = format(int(timing), "032b")
 json.dump(design, open(path, "w"))

@@ -1,10 +1,19 @@
 #!/bin/sh
 # usage: pnr/run.sh NETLIST OUTDIR SEED
-# PLACE_OPTIONS and ROUTE_OPTIONS add nextpnr options to either stage
+# PLACE_OPTIONS and ROUTE_OPTIONS add nextpnr options to either stage, LPF names another LPF
 set -eu
 netlist=$1; out=$2; seed=$3
 root=${ROOT:-$(git rev-parse --show-toplevel)}
+lpf=${LPF:-$root/constr/tap.lpf}
 mkdir -p "$out"
+
+# A run that may pass a missed clock is no sign-off run. The placed design keeps
+# allowFail in its settings, so a routing stage would inherit it from placement.
+case "${PLACE_OPTIONS:-} ${ROUTE_OPTIONS:-}" in
+*allow-fail*|*allow-unconstrained*|*ignore-rel-clk*)
+    echo "seed $seed: options that pass a missed clock are not taken: ${PLACE_OPTIONS:-} ${ROUTE_OPTIONS:-}" | tee "$out/status.txt"
+    exit 2;;
+esac
 export PLACEMENT_DUMP="$out/placement.json"
 export FLOORPLAN_REGIONS="$out/regions.json" FLOORPLAN_REPORT="$out/floorplan.txt"
 rm -f "$FLOORPLAN_REGIONS" "$FLOORPLAN_REPORT"
@@ -23,10 +32,11 @@ if [ "${ANCHOR:-1}" != 0 ]; then floorplan="--pre-place $root/pnr/anchor.py $flo
 if [ "${DATA_LANES:-1}" != 0 ]; then floorplan="--pre-place $root/pnr/data_lanes.py $floorplan"; fi
 device="--85k --package CABGA381 --speed 8"
 
+rm -f "$out/placed.json" "$out/routed.json" "$out/report.json" "$out/pnr.log" "$out/tap_top.config"
 start=$(date +%s)
 status=0
-nextpnr-ecp5 $device --json "$netlist" --lpf "$root/constr/tap.lpf" --seed "$seed" \
-    --placer "${PLACER:-static}" $floorplan --timing-allow-fail ${PLACE_OPTIONS:-} \
+nextpnr-ecp5 $device --json "$netlist" --lpf "$lpf" --seed "$seed" \
+    --placer "${PLACER:-static}" $floorplan ${PLACE_OPTIONS:-} \
     --no-route --write "$out/placed.json" -l "$out/place.log" > "$out/place.out" 2>&1 || status=$?
 echo "seed $seed: placement exit $status after $(( $(date +%s) - start )) s" | tee "$out/status.txt"
 [ $status = 0 ] || exit $status
@@ -34,14 +44,15 @@ echo "seed $seed: placement exit $status after $(( $(date +%s) - start )) s" | t
 # The routing stage takes the router and its timing drive from the placed
 # design, not from its own options. Reported runs route with timing drive, which
 # at this fill also finished sooner than router1 without it.
-# Timing failures are left to pnr/summary.py, so that a failing run still writes
-# its report.
 python3 "$root/pnr/route_settings.py" "$out/placed.json" "${ROUTER:-router1}" "${ROUTE_TIMING:-1}"
 # The clocks of the placed design are the global-buffer nets, which the LPF's
 # FREQUENCY PORT lines do not reach; pnr/route_lpf.py adds them by name.
-python3 "$root/pnr/route_lpf.py" "$root/constr/tap.lpf" "$out/place.log" "$out/route.lpf"
+python3 "$root/pnr/route_lpf.py" "$lpf" "$out/place.log" "$out/route.lpf"
+
+# nextpnr exits 1 when a clock misses its target, after it has written the
+# routed design, the report and the configuration, so the figures are kept.
 start=$(date +%s)
-nextpnr-ecp5 $device --json "$out/placed.json" --lpf "$out/route.lpf" --no-pack --no-place --timing-allow-fail ${ROUTE_OPTIONS:-} \
+nextpnr-ecp5 $device --json "$out/placed.json" --lpf "$out/route.lpf" --no-pack --no-place ${ROUTE_OPTIONS:-} \
     --pre-route "$root/pnr/dump_placement.py" --post-route "$root/pnr/dump_placement.py" \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
     --textcfg "$out/tap_top.config" -l "$out/pnr.log" > "$out/stdout.txt" 2>&1 || status=$?

@@ -669,6 +669,7 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="clock to list, as the report names it or short")
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels that name a unit")
     parser.add_argument("--worst", type=int, default=10, help="worst endpoints listed per clock")
+    parser.add_argument("--require-met", action="store_true", help="exit 3 when an endpoint has negative slack")
     args = parser.parse_args()
     started = time.time()
 
@@ -797,6 +798,10 @@ def main():
         fail(f"{len(mismatches)} clocks differ from nextpnr's fmax")
     print(f"setup_slack: done in {time.time() - started:.0f} s, {len(clock_nets)} clocks within "
           f"{100 * TOLERANCE:.0f} % of nextpnr's fmax")
+    short = [clock_label(clock) for clock in clock_nets if any(path[0] < 0 for path in timed.get(clock, []))]
+    if args.require_met and short:
+        print(f"setup_slack: NOT MET: negative slack on {', '.join(short)}")
+        sys.exit(3)
 
 
 if __name__ == "__main__":
