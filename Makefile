@@ -354,7 +354,7 @@ pnr-bad:
 # before the target fails. Setup must be met on the committed seed and one other.
 placement:
 	@status=0; met=""; for s in $(SEEDS); do \
-	    run=$(BUILD)/pnr/seed$$s; code=0; \
+	    run=$(PNR_DIR)/seed$$s; code=0; \
 	    python3 scripts/setup_slack.py $$run/routed.json $$run/report.json $$run/route.lpf --require-met \
 	        > $$run/setup_slack.txt 2>&1 || code=$$?; \
 	    head -20 $$run/setup_slack.txt; \
@@ -372,7 +372,7 @@ placement:
 # before the target fails
 crossings:
 	@status=0; for s in $(SEEDS); do \
-	    run=$(BUILD)/pnr/seed$$s; \
+	    run=$(PNR_DIR)/seed$$s; \
 	    python3 scripts/crossing_check.py $$run/routed.json $$run/report.json pnr/crossings.tsv > $$run/crossings.txt 2>&1 || status=1; \
 	    echo "seed $$s: $$(tail -1 $$run/crossings.txt)"; \
 	done; exit $$status

@@ -26,13 +26,14 @@ Full-size runs are outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make full` | synthesis, place and route on four seeds, hold check, setup report and placement check, gate-level smoke test, coverage, four-state reset run, rates, bitstreams |
+| `make full` | synthesis, place and route on four seeds with the sign-off summary, setup report and placement check, routed crossing check, gate-level smoke test, coverage, four-state reset run, rates, bitstreams; every step after routing runs even when a seed misses, and the target then fails |
 | `make gate` | the smoke scenarios power_up and short_frames on the synthesized netlist |
 | `make coverage` | the smoke and full sets with Verilator line coverage, against 90 % |
 | `make fourstate` | the whole image in Icarus through the power-up reset, no unknown control output |
 | `make rates` | full-length rate scenarios: line rate on eight ports, backlogged outputs, latency, a silent tap port |
-| `make pnr` | placement on the committed seed 23 and seeds 26, 25 and 31 (`SEEDS`), then routing of the placed design (`pnr/run.sh`: the data RAM's blocks bound by lane in rows 46 and 70 by `pnr/data_lanes.py` unless `DATA_LANES=0`, the lone flip-flops of small reset sets bound in a checkerboard of tiles by `pnr/anchor.py` unless `ANCHOR=0`, static placer and router1 with timing drive unless `PLACER`, `ROUTER` or `ROUTE_TIMING=0` say otherwise, the unit regions and copy stripes of `pnr/floorplan.py` with `FLOORPLAN=1`, the overlapping unit boxes of `pnr/bounds.py` with `BOUNDS=1`) |
+| `make pnr` | placement on the committed seed 23 and seeds 26, 25 and 31 (`SEEDS`), then routing of the placed design, without an option that lets a clock miss, then the hold check of each seed and `pnr/summary.py`, which fails unless seed 23 and one other meet every clock, hold too, with all four reported (`pnr/run.sh`: the data RAM's blocks bound by lane in rows 46 and 70 by `pnr/data_lanes.py` unless `DATA_LANES=0`, the lone flip-flops of small reset sets bound in a checkerboard of tiles by `pnr/anchor.py` unless `ANCHOR=0`, static placer and router1 with timing drive unless `PLACER`, `ROUTER` or `ROUTE_TIMING=0` say otherwise, the unit regions and copy stripes of `pnr/floorplan.py` with `FLOORPLAN=1`, the overlapping unit boxes of `pnr/bounds.py` with `BOUNDS=1`) |
 | `scripts/congestion_map.py` | where router2's congestion heatmaps of one iteration lie, by unit, wire type and net |
+| `make crossings` | routed delays of the clock crossings of every seed against the bounds of the specification's Clock crossings table, listed in `pnr/crossings.tsv` (`scripts/crossing_check.py`); fails on a bound exceeded, a row that finds no endpoint, or a crossing endpoint in no row |
 | `make setup-slack RUN=...` | setup slack of every endpoint of one routed run, failing endpoints grouped by unit (`scripts/setup_slack.py`) |
 | `make area` | logic cells, flip-flops and EBRs of every module, from a synthesis without flattening |
 | `make floorplan-unit` | the register bus placed alone in its region with its stripes, and the placement check on it and on a placement without them |
@@ -123,7 +124,8 @@ and the unit boxes still stall legalisation.
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Interface timing budgets | written for every interface; every margin positive by design except the monitor and capture receive clocks on GR_PCLK pins; several figures assumed | specification, Interface timing; known issues, item 14 |
 | Packs for LFE5U-85F-8BG381C | met, 92.2 % of the logic cells | `make pack` |
-| Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only; routing does not converge at this fill | known issues, items 1 and 2 |
+| Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only; routing does not converge at this fill; `make pnr` fails until it is met, and its summary's failure was shown on a routed stand-in | `make pnr`, `make pnr-bad`; known issues, items 1 and 2 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | not met: not yet run on a routed whole image, because no seed of the landed RTL has finished routing; the check fails a routed stand-in with a buffer chain on one count bit and one data bit, and a table row that finds nothing | `make crossings`, `make crossings-bad`, `pnr/crossings.tsv` |
 | Copies kept apart in placement | not met for the whole image; the register bus alone, placed in its region with its stripes, has no shared slice | `make floorplan-unit`; known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error, on the RTL's rules with the rebuild | `make model`, `runs/model-2026-12-23.md`; known issues, item 17 |
 | Planted faults caught by the checks | 6 rows, 4 run and caught, 2 equivalent | `tests/planted.tsv`, `make planted` |
