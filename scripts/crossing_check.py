@@ -9,7 +9,10 @@ clock, or from a pin, is a crossing endpoint. Every crossing endpoint must
 belong to a row of the table, and every row must find its endpoints.
 
 Row kinds:
-  skew    bits of one count copy: latest minus earliest arrival within a group
+  skew    bits of one count copy: latest minus earliest arrival within a group,
+          the group taken from the register bit name (name[index]) or else the
+          cell name; a group pattern ending in " /N" divides its last captured
+          number by N, for copies held in one vector
   beyond  data: its latest arrival minus the earliest arrival of its qualifier
           row's endpoints with the same pairing key
   delay   latest arrival
@@ -28,7 +31,6 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import setup_slack  # noqa: E402
 
-AGREEMENT = 0.01
 KINDS = ("skew", "beyond", "delay", "single", "none")
 FIELDS = ("name", "kind", "bound", "launch", "capture", "endpoint", "group", "pair", "qualifier")
 
@@ -54,7 +56,9 @@ class Row:
             self.launch = re.compile(values["launch"])
             self.capture = re.compile(values["capture"])
             self.endpoint = re.compile(values["endpoint"])
-            self.group = re.compile(values["group"]) if values["group"] != "-" else None
+            pattern, _, divisor = values["group"].partition(" /")
+            self.group = re.compile(pattern) if pattern != "-" else None
+            self.divisor = int(divisor) if divisor else None
             self.pair = re.compile(values["pair"]) if values["pair"] != "-" else None
         except (re.error, ValueError) as error:
             fail(f"{where}: {error}")
@@ -131,11 +135,39 @@ def label(clock):
     return "<async>" if clock == setup_slack.ASYNC[0] else setup_slack.clock_label(clock)
 
 
-def key_of(pattern, cell):
-    match = pattern.search(cell)
+def key_of(pattern, name, divisor=None):
+    match = pattern.search(name)
     if match is None:
         return None
-    return "/".join(group or "" for group in match.groups()) if match.groups() else match.group(0)
+    groups = [group or "" for group in match.groups()]
+    if divisor:
+        # the last group is a bit index, and the key names its copy
+        if not groups or not groups[-1].isdigit():
+            return None
+        groups[-1] = f"copy {int(groups[-1]) // divisor}"
+    return "/".join(groups) if groups else match.group(0)
+
+
+def register_bits(path):
+    """Register bit name (name[index]) of every flip-flop cell, from the
+    names of the net on its Q output, because the cell names of a flattened
+    netlist do not carry the bit index."""
+    data = setup_slack.load_json(path, "routed design")
+    top = next(iter(data["modules"].values()))
+    aliases = collections.defaultdict(list)
+    for name, net in top["netnames"].items():
+        bits = net["bits"]
+        if len(bits) == 1 and isinstance(bits[0], int):
+            aliases[bits[0]].append(name)
+    found = {}
+    for cell_name, cell in top["cells"].items():
+        q = cell["connections"].get("Q", []) if cell["type"] == "TRELLIS_FF" else []
+        prefix = re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", cell_name)
+        if len(q) == 1 and isinstance(q[0], int):
+            named = [name for name in aliases[q[0]] if re.fullmatch(re.escape(prefix) + r"\[\d+\]", name)]
+            if named:
+                found[cell_name] = named[0]
+    return found
 
 
 def main():
@@ -159,16 +191,38 @@ def main():
     setup_slack.calibrate(report, design, timing)
     edges, starts, endpoints, route_delay, _ = setup_slack.build_graph(design, timing, routes)
     arrival = propagate(edges, starts)
+    bits = register_bits(args.routed)
 
-    # the graph must agree with nextpnr's own arrivals before its figures are used
+    # The crossing figures must be nextpnr's own arrivals. Same-clock arrivals
+    # are only printed, because the graph is pessimistic at some LUT inputs.
     latest = {pin: {launch: (times[0], None, 0) for launch, times in values.items()} for pin, values in arrival.items()}
     for line in setup_slack.compare_with_report(report, route_delay, latest):
         print(f"against nextpnr: {line}")
-        match = re.match(r"(\d+) .*, (\d+) differ", line)
-        if match is None:
-            fail(f"comparison with nextpnr not understood: {line}")
-        if int(match.group(2)) > AGREEMENT * int(match.group(1)):
-            fail(f"more than {100 * AGREEMENT:.0f} % of the graph's figures differ from nextpnr's: {line}")
+    reported = collections.defaultdict(list)
+    try:
+        for net in report["detailed_net_timings"]:
+            for entry in net["endpoints"]:
+                reported[(entry["cell"], entry["port"])].append((net["event"], round(entry["delay"][1] * 1000)))
+    except (KeyError, TypeError, IndexError) as error:
+        fail(f"detailed net timing entry of the report not understood ({error})")
+    # the report names one launch clock per net, so only pins reached from one are compared
+    compared, differing = 0, []
+    for pin, capture, _ in endpoints:
+        if len(arrival.get(pin, {})) != 1:
+            continue
+        for launch, (late, _) in arrival[pin].items():
+            if launch[0] == capture[0] or setup_slack.ASYNC in (launch, capture):
+                continue
+            theirs = [delay for event, delay in reported.get(pin, []) if event == f"{launch[1]} {launch[0]}"]
+            if theirs:
+                compared += 1
+                if abs(max(theirs) - late) > 1:
+                    differing.append(f"{pin[0]}.{pin[1]} {late / 1000:.3f} ns here, {max(theirs) / 1000:.3f} ns by nextpnr")
+    print(f"against nextpnr: {compared} crossing endpoint arrivals, {len(differing)} differ by more than 1 ps")
+    if compared == 0:
+        fail("no crossing endpoint arrival of the report could be compared with the graph")
+    if differing:
+        fail(f"crossing arrivals differ from nextpnr's, e.g. {differing[0]}")
 
     # every endpoint arrival, crossing or not, so that data rows can take RAM write inputs
     unlisted = collections.Counter()
@@ -198,8 +252,10 @@ def main():
         groups = collections.defaultdict(list)
         ungrouped = []
         for pin, late, early in row.arrivals:
-            pattern = row.group if row.kind == "skew" else row.pair
-            key = key_of(pattern, pin[0]) if pattern else "all"
+            if row.kind == "skew":
+                key = key_of(row.group, bits.get(pin[0], pin[0]), row.divisor)
+            else:
+                key = key_of(row.pair, pin[0]) if row.pair else "all"
             if key is None:
                 ungrouped.append(pin[0])
             else:
