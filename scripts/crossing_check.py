@@ -148,19 +148,17 @@ def key_of(pattern, name, divisor=None):
     return "/".join(groups) if groups else match.group(0)
 
 
-def register_bits(path):
+def register_bits(design):
     """Register bit name (name[index]) of every flip-flop cell, from the
     names of the net on its Q output, because the cell names of a flattened
     netlist do not carry the bit index."""
-    data = setup_slack.load_json(path, "routed design")
-    top = next(iter(data["modules"].values()))
     aliases = collections.defaultdict(list)
-    for name, net in top["netnames"].items():
+    for name, net in design.netnames.items():
         bits = net["bits"]
         if len(bits) == 1 and isinstance(bits[0], int):
             aliases[bits[0]].append(name)
     found = {}
-    for cell_name, cell in top["cells"].items():
+    for cell_name, cell in design.cells.items():
         q = cell["connections"].get("Q", []) if cell["type"] == "TRELLIS_FF" else []
         prefix = re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", cell_name)
         if len(q) == 1 and isinstance(q[0], int):
@@ -191,7 +189,7 @@ def main():
     setup_slack.calibrate(report, design, timing)
     edges, starts, endpoints, route_delay, _ = setup_slack.build_graph(design, timing, routes)
     arrival = propagate(edges, starts)
-    bits = register_bits(args.routed)
+    bits = register_bits(design)
 
     # The crossing figures must be nextpnr's own arrivals. Same-clock arrivals
     # are only printed, because the graph is pessimistic at some LUT inputs.

@@ -211,6 +211,7 @@ class Design:
         except (KeyError, StopIteration, AttributeError, TypeError):
             fail(f"{path} is not a nextpnr --write netlist")
         self.settings = top.get("settings", {})
+        self.netnames = netnames
         self.creator = data.get("creator", "")
 
         self.location = {}
