@@ -241,7 +241,6 @@ def main():
     print(f"crossing_check: {args.routed}, {len(rows)} rows, {crossing_count} crossing endpoint arrivals")
     print(f"{'row':28s} {'kind':6s} {'endpoints':>9s} {'groups':>6s} {'figure ns':>9s} {'bound ns':>8s}  worst")
     problems = []
-    figures = {}
     for row in rows:
         if not row.arrivals:
             problems.append(f"{row.name}: no endpoint found for this crossing ({row.where})")
@@ -260,7 +259,6 @@ def main():
                 groups[key].append((pin, late, early))
         if ungrouped:
             problems.append(f"{row.name}: {len(ungrouped)} endpoints outside any group, e.g. {ungrouped[0]}")
-        figures[row.name] = groups
         results = []
         if row.kind == "skew":
             for key, items in groups.items():
