@@ -1,5 +1,6 @@
 #include "flowhash.h"
 
+#include <algorithm>
 #include <cstdio>
 #include <cstring>
 #include <fstream>
@@ -110,6 +111,27 @@ static void worked_example(const char* path) {
     check(back.data == code.data && back.check == code.check, "SRAM words reassemble");
 }
 
+// the example frame with IHL 0 to 4: the key is the example's with no ports
+static void short_header(const char* path) {
+    auto fields = read_fields(path);
+    std::vector<uint8_t> frame = hex_bytes(fields, "frame");
+    std::vector<uint8_t> expected_key = hex_bytes(fields, "key");
+    if (frame.size() < 23 || expected_key.size() != key_bytes || (frame[18] & 0xF) != 5) {
+        check(false, "example frame is a tagged IPv4 frame with IHL 5");
+        return;
+    }
+    std::fill(expected_key.begin() + 50, expected_key.begin() + 54, uint8_t(0));
+    for (int ihl = 0; ihl < 5; ihl++) {
+        std::vector<uint8_t> short_frame = frame;
+        short_frame[18] = uint8_t((frame[18] & 0xF0) | ihl);
+        Key key = parse_key(short_frame.data(), short_frame.size());
+        char what[80];
+        std::snprintf(what, sizeof what, "IHL %d gives no ports (key bytes 50-53 %02x %02x %02x %02x)", ihl,
+                      key.bytes[50], key.bytes[51], key.bytes[52], key.bytes[53]);
+        check(std::equal(expected_key.begin(), expected_key.end(), key.bytes.begin()), what);
+    }
+}
+
 static void secded_trials(int data_bits, std::mt19937_64& random) {
     int width = data_bits + hamming_bits(data_bits) + 1;
     bool ok = true;
@@ -137,6 +159,7 @@ int main(int argc, char** argv) {
 
     check_values();
     worked_example(example);
+    short_header(example);
 
     // data bit 0 sits at position 3, so it feeds hamming bits 0 and 1
     Code unit = secded_encode(1);
