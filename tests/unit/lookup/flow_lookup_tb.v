@@ -982,6 +982,74 @@ module flow_lookup_tb;
         wait_tickets;
         pass("sram_reset_intake");
 
+        // The engine's epoch step and in-reset bit change at one sram_clk edge but may
+        // resolve in different core cycles. Each round makes the in-reset bit cross one
+        // cycle after the epoch at the start of the reset, with the list empty, and
+        // offers one header from 8 cycles before to 15 cycles after the reset request
+        // falls. Whether it is taken as lost or looked up, its ticket must come back
+        // within 1,000 core cycles and step lookup event 0 or 3 once.
+        for (i = 0; i < 9; i = i + 1) count_before[i] = event_count[i];
+        seen = 0;
+        for (k = 0; k < 24; k = k + 1) begin
+            header_enable = 8'h00;
+            push_header(k % 8, b0[k % 5], b1[k % 5], fp[k % 5], 1'b1);
+            n = event_count[0] + event_count[3];
+            j = dut.client.status_synced[1:0];
+            @(negedge core_clk) sram_request = 1'b1;
+            wait (dut.sram_reset_status[2] && dut.sram_reset_status[5] && dut.sram_reset_status[8]);
+            force dut.client.status_sync.late0 = 4'b0100;
+            force dut.client.status_sync.late1 = 4'b0100;
+            force dut.client.status_sync.late2 = 4'b0100;
+            @(posedge core_clk) #1;
+            release dut.client.status_sync.late0;
+            release dut.client.status_sync.late1;
+            release dut.client.status_sync.late2;
+            @(posedge core_clk) #1;
+            if (dut.client.status_synced[2] !== 1'b0 || dut.client.status_synced[1:0] === j[1:0])
+                fail("the epoch did not cross ahead of the in-reset bit");
+            while (!dut.client.copy[0].sram_down) @(posedge core_clk);
+            wait_core(12);
+            if (k < 8) begin
+                wait_core(8 - k);
+                header_enable = 8'hFF;
+                wait_core(k);
+                @(negedge core_clk) sram_request = 1'b0;
+            end else begin
+                wait_core(8);
+                @(negedge core_clk) sram_request = 1'b0;
+                wait_core(k - 8);
+                header_enable = 8'hFF;
+            end
+            guard = 0;
+            while (expect_read[k % 8] < header_write[k % 8] && guard < 1000) begin
+                @(posedge core_clk);
+                guard = guard + 1;
+            end
+            if (guard == 1000) begin
+                $display("  round %0d: header %0s, no ticket 1000 cycles later, lookup events 0 and 3 +%0d",
+                         k, header_read[k % 8] < header_write[k % 8] ? "not taken" : "taken",
+                         event_count[0] + event_count[3] - n);
+                fail("header taken at the end of an sram_clk reset never answered");
+                // a core_clk reset clears the waiting entry so that the later tests run
+                @(negedge core_clk) core_request = 1'b1;
+                wait_core(4);
+                @(negedge core_clk) core_request = 1'b0;
+                while (core_rst[0]) @(posedge core_clk);
+            end else if (event_count[0] + event_count[3] - n != 1) begin
+                fail("lookup events 0 and 3 did not step once for the header");
+            end else begin
+                seen = seen + 1;
+            end
+            wait_core(40);
+        end
+        $display("sram_clk reset, epoch crossing first: %0d of 24 headers answered, %0d lost",
+                 seen, event_count[3] - count_before[3]);
+        if (event_count[3] == count_before[3] || event_count[0] == count_before[0])
+            fail("the rounds did not reach both lost and looked-up headers");
+        for (p = 0; p < 8; p = p + 1) push_header(p, b0[p % 5], b1[p % 5], fp[p % 5], 1'b0);
+        wait_tickets;
+        pass("sram_reset_epoch_first");
+
         // core_clk reset with lookups outstanding, twice: the first time headers wait at
         // the ports, the second time a host read also waits across the reset
         for (i = 0; i < 9; i = i + 1) count_before[i] = event_count[i];
