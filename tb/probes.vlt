@@ -105,6 +105,9 @@ public_flat_rd -module "reset_sync" -var "rst"
 public_flat_rd -module "reset_sync" -var "rst_por"
 public_flat_rw -module "power_on_reset" -var "count"
 
+// sram_clk status as the lookup client sees it, which labels the header edge trials
+public_flat_rd -module "lookup_client" -var "status_synced"
+
 // key record words, read to find the bank a frame fills and written only where
 // no fault hook is registered
 public_flat_rw -module "ingress_key" -var "key_mem"

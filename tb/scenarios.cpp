@@ -807,6 +807,512 @@ void table_ecc(Bench& bench) {
     bench.write(reg::flags, {0xF});
 }
 
+// sram_clk and tx_clk reset edges
+
+std::shared_ptr<Sent> launch(Bench& bench, int port, const Flow& flow, int length, uint64_t open_ps,
+                             const char* note);
+
+// Each trial holds the flow lookup in reset, sends one frame of an installed
+// mirrored flow and clears the reset so that the release lands near the frame's
+// header take. The planned offset of the take from the release steps across the
+// boundary between headers taken as lost and headers looked up, and the centre
+// follows the outcomes seen. Every frame must be looked up or take ERROR_ACTION
+// with LOOKUP_COUNTER 0 or 3 stepping once, and leave within 50 us of its SFD.
+void sram_reset_header_edge(Bench& bench) {
+    Checkpoint start = checkpoint(bench);
+    const Flow& flow = catalogue.mirror[0];
+    const int port = 1;
+    const std::string reset = reset_probe(Domain::sram);
+    const char* const take_probe = "TOP.tap_top.header_take";
+    const char* const status_probe = "TOP.tap_top.lookup.client.status_synced";
+    if (!bench.have_probe(reset) || !bench.have_probe(take_probe)) {
+        fail(bench, "no probe of the sram_clk reset or the header take, the edge cannot be timed");
+        return;
+    }
+    if (bench.config.error_action != flowhash::action_quarantine) {
+        Config config = bench.config;
+        config.error_action = flowhash::action_quarantine;
+        bench.set_config(config);
+    }
+
+    // the lookup client's view of the engine status steers nothing; it only
+    // tells which trials had the epoch step cross ahead of the in-reset bit
+    bool status_probed = bench.have_probe(status_probe);
+    uint64_t take_ps = 0, release_ps = 0;
+    bool asserted = false, epoch_first = false;
+    uint32_t last_status = status_probed ? bench.probe(status_probe) & 0xF : 0;
+    bench.watcher = [&]() {
+        uint32_t state = bench.probe(reset);
+        asserted |= state == 7;
+        if (asserted && state == 0 && !release_ps)
+            release_ps = bench.now();
+        if (!take_ps && ((bench.probe(take_probe) >> port) & 1))
+            take_ps = bench.now();
+        if (status_probed) {
+            uint32_t status = bench.probe(status_probe) & 0xF;
+            if (!(status & 4) && (status & 3) != (last_status & 3))
+                epoch_first = true;
+            last_status = status;
+        }
+    };
+    auto length = [&] { return 64 + int(bench.random() % 137); };
+    auto signed_ns = [](uint64_t a, uint64_t b) { return (double(a) - double(b)) * 1e-3; };
+
+    // header take after the frame's last byte, with no reset
+    take_ps = 0;
+    auto calibration = launch(bench, port, flow, length(), bench.now() + 1 * us, "calibration");
+    bench.wait_for([&] { return take_ps != 0 && calibration->end_ps != 0; }, 20 * us);
+    double take_after_end = signed_ns(take_ps, calibration->end_ps);
+    bench.wait_for([&] { return calibration->monitor_index >= 0; }, 60 * us);
+
+    // release after the start of the clearing write
+    bench.write(reg::domain_reset, {1u << Domain::sram});
+    bench.run_for(1 * us);
+    release_ps = 0;
+    uint64_t spi_start = bench.now();
+    bench.write(reg::domain_reset, {0});
+    bench.wait_for([&] { return release_ps != 0; }, 5 * us);
+    double release_after_start = signed_ns(release_ps, spi_start);
+    note("header taken %.1f ns after the last byte, reset released %.1f ns after the clearing write starts",
+         take_after_end, release_after_start);
+    if (!take_ps || !release_ps) {
+        fail(bench, "calibration: no header take or no reset release seen");
+        bench.watcher = nullptr;
+        return;
+    }
+    bench.run_for(5 * us);
+
+    // the boundary is followed apart for trials whose epoch step crossed first,
+    // because the release then reaches the issue logic by another path
+    struct Boundary {
+        double centre = 25.0, lost_max = -1e9, found_min = 1e9;
+        int lost = 0, found = 0, steps = 0;
+    };
+    std::array<Boundary, 2> boundary;
+    int window = bench.error_verdict_window(bench.now(), UINT64_MAX);
+    const int trials = 160;
+    int lost_trials = 0, found_trials = 0, ordered = 0, near = 0, held = 0;
+    for (int trial = 0; trial < trials && !bench.stopped && !held; trial++) {
+        auto before = bench.read(reg::lookup_counter, 4);
+        take_ps = release_ps = 0;
+        asserted = epoch_first = false;
+        bench.write(reg::domain_reset, {1u << Domain::sram});
+        bench.run_for(500 * ns);
+        bool epoch_ahead = epoch_first;
+
+        // offsets cycle through -12 to +12 ns around the centre in 1 ns steps
+        Boundary& edge = boundary[epoch_ahead];
+        double offset = edge.centre + double((edge.steps++ * 7) % 25 - 12);
+        int bytes = length();
+        uint64_t gate = bench.now() + 6 * us;
+        double take_planned = double(gate) * 1e-3 + (bytes + 8) * 8.0 + take_after_end;
+        uint64_t clear_ps = uint64_t((take_planned - offset - release_after_start) * 1e3);
+        bench.at(clear_ps, [&bench] { bench.write_async(reg::domain_reset, {0}); });
+        auto frame = launch(bench, port, flow, bytes, gate, "sram_clk reset edge");
+        bench.wait_for([&] { return take_ps != 0 && release_ps != 0; }, 20 * us);
+        double taken = signed_ns(take_ps, release_ps);
+
+        bool left = bench.wait_for([&] { return frame->sfd_ps && frame->monitor_index >= 0; },
+                                   frame->sfd_ps + 50 * us - std::min(bench.now(), frame->sfd_ps + 50 * us));
+        bench.run_for(2 * us);
+        auto after = bench.read(reg::lookup_counter, 4);
+        uint32_t done = after[0] - before[0], lost = after[3] - before[3];
+        uint32_t misses = after[1] - before[1], errors = after[2] - before[2];
+        bool error_action = frame->capture_index >= 0;
+        ordered += epoch_ahead;
+        if (lost && !done) {
+            lost_trials++;
+            edge.lost++;
+            edge.lost_max = std::max(edge.lost_max, taken);
+        } else if (done && !lost) {
+            found_trials++;
+            edge.found++;
+            edge.found_min = std::min(edge.found_min, taken);
+        }
+        if (bench.options.verbose)
+            note("trial %d: %d bytes, header taken %+.1f ns from the release (planned %+.1f), epoch first %d, "
+                 "lookup events 0/3 +%u/+%u, %s",
+                 trial, bytes, taken, offset, epoch_ahead, done, lost, left ? "left" : "held");
+
+        if (!left || done + lost != 1 || misses || errors || (lost && !error_action) || (done && error_action)) {
+            held++;
+            auto counts = bench.read(uint16_t(reg::port_counter + 16 * port), 7);
+            fail(bench,
+                 "trial %d: frame %d of %d bytes %s within 50 us of its SFD; header taken %+.1f ns from the "
+                 "sram_clk reset release, epoch stepped ahead of the in-reset bit: %s; LOOKUP_COUNTER 0-3 "
+                 "+%u +%u +%u +%u; port %d committed %u released %u; ERROR_ACTION output %s",
+                 trial, frame->id, bytes, left ? "left" : "did not leave", taken,
+                 status_probed ? (epoch_ahead ? "yes" : "no") : "not probed", done, misses, errors, lost, port,
+                 counts[0], counts[6], error_action ? "yes" : "no");
+        }
+        if (edge.lost && edge.found)
+            edge.centre = (edge.lost_max + edge.found_min) / 2;
+        else if (edge.lost)
+            edge.centre = edge.lost_max + 6;
+        else if (edge.found)
+            edge.centre = edge.found_min - 6;
+        near += std::fabs(taken - edge.centre) < 9.0;
+    }
+    bench.tap[size_t(port)]->gate = nullptr;
+    bench.close_window(window, bench.now() + 3 * us);
+    note("%d trials lost and %d looked up, boundary at %+.1f ns from the release (%+.1f ns with the epoch stepped "
+         "ahead of the in-reset bit), %d trials within 9 ns of it, %d with the epoch ahead%s",
+         lost_trials, found_trials, boundary[0].centre, boundary[1].centre, near, ordered,
+         status_probed ? "" : " (not probed)");
+    if (!held && (!lost_trials || !found_trials))
+        fail(bench, "the sweep did not reach the boundary: %d lost and %d looked up", lost_trials, found_trials);
+
+    // later frames of the port, with no reset, each looked up and within the bound
+    auto before = bench.read(reg::lookup_counter, 4);
+    int late = 0;
+    for (int i = 0; i < 3; i++) {
+        auto frame = launch(bench, port, flow, length(), bench.now() + 1 * us, "after the reset edges");
+        bench.wait_for([&] { return frame->sfd_ps != 0; }, 10 * us);
+        if (!bench.wait_for([&] { return frame->monitor_index >= 0; }, 50 * us))
+            late++;
+        bench.run_for(5 * us);
+    }
+    bench.tap[size_t(port)]->gate = nullptr;
+    auto after = bench.read(reg::lookup_counter, 4);
+    if (late || after[0] - before[0] != 3 || after[3] != before[3])
+        fail(bench, "3 later frames: %d did not leave within 50 us, LOOKUP_COUNTER 0 +%u and 3 +%u", late,
+             after[0] - before[0], after[3] - before[3]);
+
+    settle(bench);
+    bench.watcher = nullptr;
+    Allow allow;
+    allow.lookup_errors = true;
+    allow.losses = true;
+    check_counters(bench, start, allow);
+    bench.write(reg::flags, {0xF});
+}
+
+// Each trial flips one bit in each of 90 consecutive entries ahead of the idle
+// sweep and sets DOMAIN_RESET bit 11 near the read of the middle one, stepping
+// the reset across one entry period. LOOKUP_COUNTER 5 must rise by exactly the
+// number of writes of the flipped words that reached the SRAM.
+void sram_reset_sweep_writeback(Bench& bench) {
+    const std::string reset = reset_probe(Domain::sram);
+    if (!bench.have_probe(reset)) {
+        fail(bench, "no probe of the sram_clk reset");
+        return;
+    }
+    std::vector<std::pair<uint64_t, uint32_t>> reads;
+    std::map<uint32_t, int> writes;
+    bench.sram.on_access = [&](bool write, uint32_t address, uint64_t, uint64_t time) {
+        if (write)
+            writes[address]++;
+        else
+            reads.push_back({time, address >> 1});
+    };
+    uint64_t asserted_ps = 0;
+    bool armed = false;
+    bench.watcher = [&]() {
+        if (armed && !asserted_ps && bench.probe(reset) == 7)
+            asserted_ps = bench.now();
+    };
+
+    // the sweep's place and pace over a quiet microsecond
+    struct Pace {
+        bool ok = false;
+        uint32_t entry = 0;
+        uint64_t time = 0;
+        double per_entry_ps = 0;
+    };
+    auto pace = [&]() {
+        Pace out;
+        reads.clear();
+        bench.run_for(2 * us);
+        if (reads.size() < 8)
+            return out;
+        const auto& first = reads[reads.size() / 2];
+        const auto& last = reads.back();
+        if (last.second <= first.second)
+            return out;
+        out.ok = true;
+        out.entry = last.second;
+        out.time = last.first;
+        out.per_entry_ps = double(last.first - first.first) / double(last.second - first.second);
+        return out;
+    };
+
+    Pace now = pace();
+    if (!now.ok) {
+        fail(bench, "no table sweep running after the power-up clear (%zu reads in 2 us)", reads.size());
+        bench.sram.on_access = nullptr;
+        bench.watcher = nullptr;
+        return;
+    }
+    note("sweep at entry %05X, %.1f ns an entry", now.entry, now.per_entry_ps * 1e-3);
+
+    // reset assertion after the start of the setting write
+    armed = true;
+    asserted_ps = 0;
+    uint64_t spi_start = bench.now();
+    bench.write(reg::domain_reset, {1u << Domain::sram});
+    bench.wait_for([&] { return asserted_ps != 0; }, 5 * us);
+    double assert_after_start = (double(asserted_ps) - double(spi_start)) * 1e-3;
+    armed = false;
+    bench.write(reg::domain_reset, {0});
+    bench.run_for(2 * us);
+    if (!asserted_ps) {
+        fail(bench, "the sram_clk reset never asserted");
+        bench.sram.on_access = nullptr;
+        bench.watcher = nullptr;
+        return;
+    }
+
+    const int entries = 90, middle = 45;
+    int trials = 0, uneven = 0;
+    uint32_t counted = 0, written = 0;
+    double step_ns = 0;
+    for (int trial = 0; !bench.stopped; trial++) {
+        uint32_t before = bench.read(uint16_t(reg::lookup_counter + 5));
+        now = pace();
+        if (!now.ok) {
+            fail(bench, "trial %d: the table sweep stopped", trial);
+            break;
+        }
+        double period_ns = now.per_entry_ps * 1e-3;
+        int steps = std::max(8, int(std::ceil(period_ns)) + 2);
+        if (trial >= steps)
+            break;
+        step_ns = period_ns / (steps - 2);
+
+        // entries that the sweep reaches about 10 us after the write starts
+        uint32_t first = now.entry + uint32_t((assert_after_start * 1e3 + 4 * us) / now.per_entry_ps);
+        std::vector<uint32_t> flipped;
+        for (int i = 0; i < entries; i++) {
+            uint32_t address = flowhash::sram_address((first + uint32_t(i)) & ((1u << 19) - 1),
+                                                      int(bench.random() % 2));
+            bench.sram.memory[address] ^= uint64_t(1) << (bench.random() % 36);
+            flipped.push_back(address);
+            writes.erase(address);
+        }
+
+        // the reset lands 8 to 10 ns before the middle entry's read, moved by the step
+        double read_ns = double(now.time) * 1e-3 + double(first + middle - now.entry) * period_ns;
+        double target_ns = read_ns - 9.0 - (trial - 1) * step_ns;
+        uint64_t start_ps = uint64_t((target_ns - assert_after_start) * 1e3);
+        if (start_ps <= bench.now() + 300 * ns) {
+            fail(bench, "trial %d: the setting write would start in the past", trial);
+            break;
+        }
+        armed = true;
+        asserted_ps = 0;
+        reads.clear();
+        bench.at(start_ps, [&bench] {
+            bench.write_async(reg::domain_reset, {1u << Domain::sram},
+                              [&bench](uint64_t) { bench.write_async(reg::domain_reset, {0}); });
+        });
+        bool passed = bench.wait_for(
+            [&] {
+                return asserted_ps && !bench.spi.busy() && !reads.empty() &&
+                       reads.back().second >= first + uint32_t(entries) + 4;
+            },
+            40 * us);
+        armed = false;
+        bench.run_for(2 * us);
+        uint32_t after = bench.read(uint16_t(reg::lookup_counter + 5));
+
+        // the last read of a flipped entry before the reset, for the report
+        double phase_ns = -1;
+        int last_read = -1;
+        for (const auto& [time, entry] : reads)
+            if (time < asserted_ps && entry >= first && entry < first + uint32_t(entries)) {
+                phase_ns = (double(asserted_ps) - double(time)) * 1e-3;
+                last_read = int(entry - first);
+            }
+        uint32_t reached = 0, twice = 0;
+        for (uint32_t address : flipped) {
+            auto it = writes.find(address);
+            if (it != writes.end()) {
+                reached += uint32_t(it->second);
+                twice += it->second > 1;
+            }
+        }
+        trials++;
+        counted += after - before;
+        written += reached;
+        if (bench.options.verbose)
+            note("trial %d: reset %.1f ns after the read of flipped entry %d, %u write-backs, LOOKUP_COUNTER 5 +%u",
+                 trial, phase_ns, last_read, reached, after - before);
+        if (!passed)
+            fail(bench, "trial %d: the sweep did not pass the flipped entries within 40 us", trial);
+        if (after - before != reached) {
+            uneven++;
+            fail(bench,
+                 "trial %d: LOOKUP_COUNTER 5 rose by %u for %u write-backs of %d flipped entries (%u entries "
+                 "written more than once), reset asserted %.1f ns after the read of flipped entry %d",
+                 trial, after - before, reached, entries, twice, phase_ns, last_read);
+        }
+    }
+    note("%d trials, reset stepped by %.2f ns, %u write-backs reached the SRAM, LOOKUP_COUNTER 5 rose by %u, "
+         "%d trials miscounted",
+         trials, step_ns, written, counted, uneven);
+    bench.sram.on_access = nullptr;
+    bench.watcher = nullptr;
+    bench.write(reg::flags, {0xF});
+}
+
+// Each trial sends a lone mirrored frame of 120 to 400 bytes to the monitor port
+// and sets DOMAIN_RESET bit 10 so that the transmitter meets it near the frame's
+// last byte, stepping over the last six byte times in 2 ns steps. EGRESS_COUNTER
+// 0 must rise by one exactly when every byte left without TX_ER.
+void tx_reset_last_byte(Bench& bench) {
+    Checkpoint start = checkpoint(bench);
+    const Flow& flow = catalogue.mirror[1];
+    const int port = 0;
+    const std::string reset = reset_probe(Domain::tx);
+    if (!bench.have_probe(reset)) {
+        fail(bench, "no probe of the tx_clk reset");
+        return;
+    }
+
+    // the write waits before its last SCK edge, which is released once the frame
+    // has started on the monitor pins, so that the reset lands at a chosen byte
+    uint64_t asserted_ps = 0, started_ps = 0, target_ps = 0;
+    bool armed = false, watching = false;
+    double release_to_reset_ns = 0;
+    bench.watcher = [&]() {
+        if (armed && !asserted_ps && bench.probe(reset) == 7)
+            asserted_ps = bench.now();
+        if (watching && !started_ps && (bench.top->mon_tx_ctl & 1)) {
+            started_ps = bench.now();
+            if (target_ps)
+                bench.spi.release_last(uint64_t(std::max(double(started_ps),
+                                                         double(started_ps + target_ps) - release_to_reset_ns * 1e3)));
+        }
+    };
+    Observed last;
+    bool seen = false;
+    auto chained = bench.monitor_sink.on_frame;
+    bench.monitor_sink.on_frame = [&, chained](const Observed& frame) {
+        last = frame;
+        seen = true;
+        chained(frame);
+    };
+    auto length = [&] { return 120 + int(bench.random() % 281); };
+    auto held_reset = [&bench]() {
+        bench.spi.hold_last = true;
+        bench.write_async(reg::domain_reset, {1u << Domain::tx}, [&bench](uint64_t) {
+            bench.spi.hold_last = false;
+            bench.write_async(reg::domain_reset, {0});
+        });
+    };
+
+    // reset after the release of the last SCK edge
+    armed = true;
+    asserted_ps = 0;
+    held_reset();
+    bench.wait_for([&] { return bench.spi.holding(); }, 10 * us);
+    uint64_t released_ps = bench.now() + 100 * ns;
+    bench.spi.release_last(released_ps);
+    bench.wait_for([&] { return asserted_ps != 0 && !bench.spi.busy(); }, 20 * us);
+    armed = false;
+    release_to_reset_ns = (double(asserted_ps) - double(released_ps)) * 1e-3;
+    bench.run_for(5 * us);
+    note("tx_clk reset %.1f ns after the last SCK edge of its write is released", release_to_reset_ns);
+    if (!asserted_ps) {
+        fail(bench, "calibration: no tx_clk reset seen");
+        bench.spi.hold_last = false;
+        bench.watcher = nullptr;
+        bench.monitor_sink.on_frame = chained;
+        return;
+    }
+
+    // byte positions counted back from the last FCS byte, -1 being the byte time after it;
+    // the probe's lead on the TX_ER byte and its error against the aim are learned
+    int reached_last = 0, complete = 0, cut = 0, miscounted = 0;
+    double lead_bytes = 0, correction_ns = 0;
+    int lead_count = 0, correction_count = 0;
+    const int positions = 6, fractions = 4, trials = positions * fractions * 2;
+    for (int trial = 0; trial < trials && !bench.stopped; trial++) {
+        int back = trial < positions * fractions ? positions - 2 - trial / fractions : 0;
+        double fraction = 2.0 * (trial % fractions);
+        if (trial >= positions * fractions && reached_last)
+            break;
+        uint32_t before = bench.read(reg::egress_counter);
+        int bytes = length();
+        uint64_t from = bench.now();
+        int window = bench.loss_window(1u << port, from, UINT64_MAX);
+        size_t monitor_cut = bench.monitor.allow_cut(from, UINT64_MAX);
+        size_t capture_cut = bench.capture.allow_cut(from, UINT64_MAX);
+        seen = false;
+        armed = true;
+        asserted_ps = started_ps = 0;
+        held_reset();
+        auto frame = launch(bench, port, flow, bytes, bench.now() + 1 * us, "tx_clk reset at the last byte");
+        bench.wait_for([&] { return bench.spi.holding(); }, 10 * us);
+
+        // the preamble starts with TX_EN; the last byte is byte 7 + bytes of the frame on the wire
+        double aim = back + lead_bytes;
+        double offset_ns = 8.0 * (7 + bytes - aim) + fraction + correction_ns;
+        target_ps = uint64_t(offset_ns * 1e3);
+        watching = true;
+        bench.wait_for([&] { return started_ps != 0; }, 60 * us);
+        watching = false;
+        target_ps = 0;
+        if (!started_ps) {
+            fail(bench, "trial %d: the frame never started on the monitor pins", trial);
+            bench.spi.release_last(bench.now());
+        }
+        bench.wait_for([&] { return seen && asserted_ps && !bench.spi.busy(); }, 20 * us);
+        armed = false;
+        bench.run_for(3 * us);
+        uint32_t after = bench.read(reg::egress_counter);
+        bench.close_window(window, bench.now());
+        bench.monitor.close_cut(monitor_cut, bench.now());
+        bench.capture.close_cut(capture_cut, bench.now());
+
+        bool whole = seen && !last.tx_error && last.preamble_ok && last.bytes == frame->bytes;
+        // the byte time that carried TX_ER, counted back from the last byte
+        int error_back = seen && last.tx_error ? bytes - int(last.bytes.size()) : -99;
+        double reset_back = started_ps && asserted_ps
+                                ? (double(started_ps) * 1e-3 + 8.0 * (7 + bytes) - double(asserted_ps) * 1e-3) / 8.0
+                                : 0;
+        if (seen && last.tx_error) {
+            cut++;
+            lead_bytes += (reset_back - error_back - lead_bytes) / ++lead_count;
+        }
+        if (started_ps && asserted_ps) {
+            double sample = correction_ns + 8.0 * (reset_back - aim) + fraction;
+            correction_ns += (sample - correction_ns) / std::min(++correction_count, 8);
+        }
+        complete += whole;
+        reached_last += error_back == 0;
+        if (bench.options.verbose)
+            note("trial %d: %d bytes, aimed %d byte times back, reset %.2f byte times before the last byte, %s, "
+                 "EGRESS_COUNTER 0 +%u",
+                 trial, bytes, back, reset_back,
+                 whole ? "frame whole" : !seen ? "no frame" : ("TX_ER " + std::to_string(error_back) + " back").c_str(),
+                 after - before);
+        if (after - before != (whole ? 1u : 0u)) {
+            miscounted++;
+            fail(bench,
+                 "trial %d: frame of %d bytes %s (TX_ER %d byte times before the end, %zu bytes after the SFD "
+                 "on the pins), EGRESS_COUNTER 0 rose by %u",
+                 trial, bytes, whole ? "left whole" : "was cut", error_back, seen ? last.bytes.size() : 0,
+                 after - before);
+        }
+        bench.run_for(2 * us);
+    }
+    note("%d frames whole, %d cut, %d cut in the last byte time, %d miscounted", complete, cut, reached_last,
+         miscounted);
+    if (!reached_last)
+        fail(bench, "no trial reached the transmitter in the frame's last byte time");
+
+    bench.spi.hold_last = false;
+    bench.tap[size_t(port)]->gate = nullptr;
+    settle(bench);
+    bench.watcher = nullptr;
+    bench.monitor_sink.on_frame = chained;
+    Allow allow;
+    allow.losses = true;
+    allow.cut_frames = true;
+    check_counters(bench, start, allow);
+}
+
 void flip_stats_word(Bench& bench, const FaultSite& site, int address, int bit);
 
 // RAMs whose every word the scrubber sweeps in idle cycles, so one flip in a
@@ -4038,6 +4544,9 @@ std::vector<Scenario> scenarios() {
         {"runts_all_ports", false, [](Bench& bench) { runts(bench, true); }},
         {"entry_move", false, entry_move},
         {"table_ecc", false, table_ecc},
+        {"reset_sram_header_edge", false, sram_reset_header_edge},
+        {"reset_sram_sweep_writeback", false, sram_reset_sweep_writeback},
+        {"reset_tx_last_byte", false, tx_reset_last_byte},
         {"idle", false, idle},
         {"faults_every_register", false, [](Bench& bench) { faults(bench, true); }},
         {"faults_codewords", false, [](Bench& bench) { codeword_faults(bench, false); }},

@@ -46,6 +46,7 @@ void SpiMaster::event(uint64_t now_ps, bool miso) {
         active = true;
         bit = 0;
         received.assign(current.mosi.size(), 0);
+        released = false;
         cs_n = false;
         mosi = out_bit(0);
         next = now_ps + half;
@@ -69,6 +70,11 @@ void SpiMaster::event(uint64_t now_ps, bool miso) {
         return;
     }
     if (!sck) {
+        if (hold_last && !released && bit + 1 == bits) {
+            waiting = true;
+            next = UINT64_MAX;
+            return;
+        }
         sck = true;
         if (miso)
             received[bit / 8] |= uint8_t(0x80 >> (bit % 8));
@@ -79,6 +85,14 @@ void SpiMaster::event(uint64_t now_ps, bool miso) {
             mosi = out_bit(bit);
     }
     next = now_ps + half;
+}
+
+void SpiMaster::release_last(uint64_t at_ps) {
+    released = true;
+    if (waiting) {
+        waiting = false;
+        next = at_ps;
+    }
 }
 
 void SpiTarget::load_next_word(int bit_index) {

@@ -38,10 +38,17 @@ public:
     uint64_t gap_ps = 200000;
     uint64_t transactions = 0;
 
+    // with hold_last set, a transaction stops before its last rising SCK edge
+    // until release_last, so that the write lands at a chosen time
+    bool hold_last = false;
+    bool holding() const { return waiting; }
+    void release_last(uint64_t at_ps);
+
 private:
     std::deque<Transaction> queue;
     Transaction current;
     bool active = false;
+    bool waiting = false, released = false;
     size_t bit = 0;
     Bytes received;
     uint64_t next = UINT64_MAX;

@@ -16,7 +16,7 @@
 using namespace tb;
 
 static void usage() {
-    std::printf("usage: tb_top [--seed N] [--smoke | --full | --run a,b,c] [--list] [--no-drift] [--spi-mhz F]\n");
+    std::printf("usage: tb_top [--seed N] [--smoke | --full | --run a,b,c] [--list] [--no-drift] [--verbose] [--spi-mhz F]\n");
 }
 
 int main(int argc, char** argv) {
@@ -38,6 +38,8 @@ int main(int argc, char** argv) {
             set = "named";
         } else if (arg == "--no-drift") {
             options.drift = false;
+        } else if (arg == "--verbose") {
+            options.verbose = true;
         } else if (arg == "--spi-mhz" && i + 1 < argc) {
             options.spi_mhz = std::atof(argv[++i]);
         } else if (arg == "--list") {

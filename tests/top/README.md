@@ -14,7 +14,7 @@ The testbench runs `tap_top` in Verilator with the behavioural clock module `sim
 | `make -C tests/top coverage` | The smoke and full sets with Verilator line coverage, against 90 % of the rtl/ points |
 | `make -C tests/top gate` | power_up and short_frames on the synthesized netlist |
 
-`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. The list is empty at present. An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
+`tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. Scenarios that fail against the current RTL are listed there until the RTL is mended. An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
 
 A single simulation takes `--smoke`, `--full` (every scenario, the rate scenarios too) or `--run a,b,c`, with `--seed N`. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
 
@@ -99,6 +99,7 @@ The start rings and the copy engine's cell RAMs hold voted copies in distributed
 | runts_one_port, runts_all_ports | full | 1 to 4 byte runts at line rate beside 64-byte frames, latency under 50 us |
 | entry_move | full | a resident entry moved to its other bucket while its flow carries traffic |
 | table_ecc | full | single and double bit errors in a flow entry |
+| reset_sram_header_edge, reset_sram_sweep_writeback, reset_tx_last_byte | full | an sram_clk reset ending at a lone frame's header take, an sram_clk reset at a sweep write-back, and a tx_clk reset at a frame's last byte (see Reset edges) |
 | idle | full | 3 ms without traffic, in which no unit counts an error |
 | faults_every_register | full | every triplicated register and 300 RAM words flipped |
 | faults_codewords | full | single bits of the codewords held in plain registers (in each tap port the stamp codeword, the stamp and the FIFO write word, in the shared buffer the ticket, the stamp behind its decoder, the descriptor template, the first cell and error bit, the assembled and the corrected descriptor, the link word, the beat and the output queue entry) flipped while live, each corrected and counted |
@@ -212,6 +213,32 @@ Against the RTL without check bits in the key record, `build/tb/tb_top --seed 8 
 The key_ecc_unused result also shows that the positions taken as unused carry nothing into the hashes, because a flipped key byte changes the verdict as in key_ecc_single. Every check was seen to fail. The corrected count, header drop, uncorrectable count and flag checks fail in the first run above. `TB_NEGATE=injected,key_ecc_unused` inverted the placement check of all three scenarios and every check of key_ecc_unused with its counter expectation, and each was reported.
 
 With the key record sweep in place, key_ecc_unused failed on seed 8 because port 5 counted 2 uncorrectable words of 3. The sweep read the double flip in word 38 of bank 0 24 ns after the flip, while target frame 120 was still filling that bank, and left it as the specification's rule for that bank requires. The next frame written into bank 0, an IPv6 frame, replaced the word 3.7 us after the flip, before the sweep came back to it, so the error was lost without a count. Since the write port reads the word that it replaces and counts a damaged word that no read has taken, seeds 1 to 9 pass with 3 corrected and 3 uncorrectable words on each of ports 2 and 5, and word 38 of seed 8 is counted two cycles after the write that replaced it.
+
+## Reset edges
+
+Three scenarios place the edge of a domain reset on one event in an otherwise quiet design and step the edge across that event from trial to trial. Each runs in a simulation of its own, the sweep scenario directly after power_up so that the table sweep started by the clear is still running. The edges are timed with the `sram_rst`, `tx_rst` and `header_take` probes of `tap_top`, the SRAM model's accesses and the monitor pins. Each reset is held for its clearing write, 5.6 us of SPI at 10 MHz.
+
+| Scenario | Trial | Checks |
+|---|---|---|
+| reset_sram_header_edge | DOMAIN_RESET bit 11 set, one frame of 64 to 200 bytes of an installed mirrored flow on port 1, and the reset cleared so that the header take falls -12 to +12 ns around the boundary between headers taken as lost and headers looked up, in 1 ns steps. 160 trials, then three frames with no reset | each frame leaves within 50 us of its SFD, and LOOKUP_COUNTER 0 or 3 rises by exactly one, 3 exactly when the frame also leaves on the capture port (ERROR_ACTION 3). The later frames are looked up and leave within 50 us. Trials must reach both outcomes |
+| reset_sram_sweep_writeback | one bit flipped in each of 90 consecutive entries ahead of the idle sweep, and DOMAIN_RESET bit 11 set to land 9 ns before the middle entry's read, moved by 1 ns a trial over one entry period | LOOKUP_COUNTER 5 rises by the number of writes of the flipped words that the SRAM model saw |
+| reset_tx_last_byte | a lone mirrored frame of 120 to 400 bytes on port 0, and DOMAIN_RESET bit 10 landing from 4 byte times before the frame's last byte to 1 after it, in 2 ns steps, 24 trials and up to 24 more aimed at the last byte | EGRESS_COUNTER 0 rises by one exactly when every byte of the frame left without TX_ER. At least one trial must show TX_ER in the last byte time |
+
+The engine status bits that change at one sram_clk edge may resolve in different core cycles under `SYNC_MIX`. reset_sram_header_edge labels each trial by whether the epoch step crossed ahead of the in-reset bit, read from the lookup client's `status_synced`, and follows the boundary separately for the two orders. Without that probe every trial takes the first order's boundary. The latency from the clearing write to the release and from the last byte to the header take are measured at the start, and the centre of the sweep moves to the midpoint between the latest lost take and the earliest looked-up one.
+
+In reset_tx_last_byte the setting write stops before its last SCK edge (`SpiMaster::hold_last`) until TX_EN of the frame is seen on the monitor pins, and is then released so that the reset lands at the chosen byte. SPI mode 0 sets no lower bound on the SCK rate. The time from the released edge to `tx_rst` is measured first. Each trial then corrects the aim by where `tx_rst` landed, and each cut frame by how many byte times the TX_ER byte trails `tx_rst`.
+
+### Results
+
+Against the current RTL `build/tb/tb_top --seed N --run NAME` with the seeds of tests.list failed all three, and each is listed in `tests/top/known_failures.txt`.
+
+| Scenario | Seed | Result |
+|---|---|---|
+| reset_sram_header_edge | 10 | fails at trial 12 of 160: a frame of 172 bytes whose header was taken 29.7 ns after the reset release, in a trial whose epoch step crossed first, was committed and never released (port 1 committed 14, released 13), with no step of LOOKUP_COUNTER 0 to 3, and did not leave within 50 us. Each of the three later frames then waited, with LOOKUP_COUNTER 0 at +3, and the last never left |
+| reset_sram_sweep_writeback | 9 | fails in 10 of 109 trials, each with the reset 63.3 ns after the read of one flipped entry: LOOKUP_COUNTER 5 rose by 90 for 89 write-backs, 9,810 counted for 9,800 written in all |
+| reset_tx_last_byte | 13 | fails in 2 of 24 trials, the two with TX_ER in the last byte time (frames of 283 and 271 bytes): EGRESS_COUNTER 0 rose by 1 for each. The reset reached `tx_rst` 3 byte times before the byte that carried TX_ER in every cut frame |
+
+With the lookup client holding its lost flag until the list is empty, the write-back counted at its issue and the sent, cut and inverted counts of the transmitter excluded in a reset cycle, in a scratch build, the same commands passed all three: 160 trials of reset_sram_header_edge with 43 lost and 117 looked up, 9,800 write-backs counted for 9,800 written, and 2 frames cut in their last byte time and counted as not sent. A simulation takes 2 to 3 minutes, of which power_up is about 100 s.
 
 ## Rates
 
