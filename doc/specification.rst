@@ -1937,6 +1937,11 @@ levels sampled in ``tap_top`` are not modelled. Without ``SYNC_MIX``
      - answers, request read pointer, table events, reset status
      - dual-clock RAM and gray pointers, 4-bit gray event counts
      - bit skew 6.67 ns
+   * - sram_clk
+     - core_clk
+     - host read result and its error bit
+     - held while the answer write pointer crosses
+     - 23.52 ns beyond the pointer
    * - core_clk
      - sram_clk
      - answer read pointer
@@ -2002,7 +2007,7 @@ levels sampled in ``tap_top`` are not modelled. Without ``SYNC_MIX``
      - none
    * - pins
      - core_clk, tx_clk
-     - SPI, synth_lock, PLL lock, 10 MHz reference
+     - SPI, MDIO input, synth_lock, PLL lock, 10 MHz reference
      - two flops
      - none
 
