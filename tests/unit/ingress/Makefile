@@ -4,17 +4,25 @@ OUT := $(BUILD)/unit/ingress
 HERE := $(ROOT)/tests/unit/ingress
 
 SCENARIOS := frames overflow drain reset rate coincide key sweep scrub
+# Scenarios that fail against the current RTL. They run and are reported with
+# their errors, but do not fail the target. power_stopped: the receive side keeps
+# its commit count and event counts through a power-up reset taken while rx_clk
+# is stopped, and the reader offers stale headers.
+PENDING := power_stopped
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/ingress/files.f)) $(wildcard $(ROOT)/rtl/common/*.v)
 SIM := $(ROOT)/sim/ecp5_iddrx1f.v $(ROOT)/sim/ecp5_delayg.v
 BENCH := $(OUT)/obj/Vingress_tb
 
 .PHONY: test reference lint break fourstate ooc
 
-test: reference $(BENCH) $(addprefix $(OUT)/,$(addsuffix .meta,$(SCENARIOS)))
-	@status=0; for s in $(SCENARIOS); do \
+test: reference $(BENCH) $(addprefix $(OUT)/,$(addsuffix .meta,$(SCENARIOS) $(PENDING)))
+	@status=0; for s in $(SCENARIOS) $(PENDING); do \
+	    pending=$$(echo " $(PENDING) " | grep -c " $$s "); \
 	    timeout 300 $(BENCH) +scenario=$$s +vectors=$(OUT)/$$s > $(OUT)/$$s.log 2>&1; \
-	    grep -E "^(rate|$$s):" $(OUT)/$$s.log; \
+	    grep -E "^(rate|power|$$s):" $(OUT)/$$s.log; \
 	    if grep -qx "PASS $$s" $(OUT)/$$s.log; then echo "PASS $$s"; \
+	        if [ $$pending = 1 ]; then echo "$$s is listed in PENDING but passed"; fi; \
+	    elif [ $$pending = 1 ]; then echo "KNOWN FAIL $$s, see $(OUT)/$$s.log"; grep -m5 ERROR $(OUT)/$$s.log; \
 	    else echo "FAIL $$s, see $(OUT)/$$s.log"; grep -m5 ERROR $(OUT)/$$s.log; status=1; fi; \
 	done; exit $$status
 

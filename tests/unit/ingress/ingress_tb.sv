@@ -7,7 +7,7 @@ module ingress_tb;
     localparam [2:0] PORT = 3'd5;
 
     localparam EXPECT_COMMIT = 0, EXPECT_FCS = 1, EXPECT_LENGTH = 2, EXPECT_RX_ER = 3;
-    localparam ACTION_RX_RESET = 1, ACTION_CORE_RESET = 2, ACTION_RX_RESET_BEFORE = 3;
+    localparam ACTION_RX_RESET = 1, ACTION_CORE_RESET = 2, ACTION_RX_RESET_BEFORE = 3, ACTION_POWER_STOPPED = 4;
 
     // vectors
     reg [7:0]  frame_bytes [0:MAX_BYTES-1];
@@ -35,6 +35,7 @@ module ingress_tb;
     // clocks: rx_clk and core_clk wander independently within +-100 ppm
     reg rx_clk = 1'b0;
     reg core_clk = 1'b0;
+    bit rx_halt = 1'b0;
     reg tx_clk = 1'b0;
     integer rx_ppm = 0, core_ppm = 0;
     integer rx_fraction = 0, core_fraction = 0;
@@ -56,6 +57,7 @@ module ingress_tb;
         #(1000 + $urandom % 8000);
         forever begin
             integer extra;
+            wait (!rx_halt);
             rx_fraction = rx_fraction - rx_ppm * 8;
             extra = rx_fraction / 1000;
             rx_fraction = rx_fraction - extra * 1000;
@@ -262,6 +264,7 @@ module ingress_tb;
         action_at = field(n, 9) & 16'hFFFF;
         action_length = field(n, 9) >>> 16;
 
+        if (action == ACTION_POWER_STOPPED) power_up_stopped();
         for (j = 0; j < gap; j = j + 1) put_byte(8'hDD, 1'b0, 1'b0);
 
         if (action == ACTION_RX_RESET_BEFORE) begin
@@ -314,6 +317,9 @@ module ingress_tb;
         end
         sent = n + 1;
     endtask
+
+    bit     power_quiet = 1'b0;
+    integer stale_headers = 0;
 
     // the consumer plays flow lookup and shared buffer
     integer next_expected = 0;
@@ -455,6 +461,22 @@ module ingress_tb;
                 continue;
             end
 
+            // nothing was received since the power-up reset, so whatever is offered is stale
+            if (power_quiet) begin
+                if (header_valid) begin
+                    stale_headers = stale_headers + 1;
+                    fail($sformatf("header offered after the power-up reset with no frame received: length %0d H1 %016x",
+                                   header_data[0][42:32], header_data[1]));
+                    header_take = 1'b1;
+                end
+                if (copy_ready) begin
+                    copy_valid = 1'b1;
+                    copy_beats = 6'd0;
+                end
+                beat_ready = 1'b1;
+                continue;
+            end
+
             // while the rate is measured the header engine is left idle behind the one frame
             if (header_valid && (hold == 0 || hold_open) && ($urandom % 100) < take_percent &&
                 !(measure && measure_headers > 0)) begin
@@ -492,6 +514,52 @@ module ingress_tb;
             end
         end
     end
+
+    // A power-up reset while rx_clk is stopped, as when a tap link is down and the
+    // PLLs lose lock. It asserts at once in both domains. The core side leaves it on
+    // its own edges, and the receive side only on the third rx_clk edge after the
+    // clock returns. No frame is sent from the stop until the checks below are done.
+    task automatic power_up_stopped;
+        integer start_count [0:7];
+        integer wait_cycles;
+        wait_cycles = 0;
+        while (wait_cycles < 8000 && (copy_frame_queue.size() > 0 || copying || header_valid ||
+                                      event_count[6] != event_count[0])) begin
+            @(posedge core_clk);
+            wait_cycles = wait_cycles + 1;
+        end
+        repeat (200) @(posedge core_clk);
+        for (int e = 0; e < 8; e = e + 1) start_count[e] = event_count[e];
+
+        @(negedge rx_clk);
+        rx_halt = 1'b1;
+        #2_000_000;
+        rx_rst_por = 3'b111;
+        rx_rst = 3'b111;
+        core_rst_por = 3'b111;
+        core_rst = 3'b111;
+        power_quiet = 1'b1;
+        #8_200_000;
+        @(posedge core_clk);
+        #300;
+        core_rst_por = 3'b000;
+        core_rst = 3'b000;
+        #20_000_000;
+        $display("power: %0d headers offered with rx_clk stopped after the power-up reset", stale_headers);
+
+        rx_halt = 1'b0;
+        repeat (3) @(posedge rx_clk);
+        #300;
+        rx_rst_por = 3'b000;
+        rx_rst = 3'b000;
+        #20_000_000;
+        $display("power: %0d headers offered in all, 20 us after rx_clk returned", stale_headers);
+        for (int e = 0; e < 8; e = e + 1)
+            if (event_count[e] != start_count[e])
+                fail($sformatf("event %0d counted %0d times across the power-up reset, no frame sent", e,
+                               event_count[e] - start_count[e]));
+        power_quiet = 1'b0;
+    endtask
 
     // stored word damage while the headers are held
     function automatic integer frame_address(input integer n);

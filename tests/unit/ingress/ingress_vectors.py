@@ -6,7 +6,7 @@ import sys
 FIELDS = 10
 EXPECT_COMMIT, EXPECT_FCS, EXPECT_LENGTH, EXPECT_RX_ER = 0, 1, 2, 3
 MAYBE = 0x100
-ACTION_NONE, ACTION_RX_RESET, ACTION_CORE_RESET, ACTION_RX_RESET_BEFORE = 0, 1, 2, 3
+ACTION_NONE, ACTION_RX_RESET, ACTION_CORE_RESET, ACTION_RX_RESET_BEFORE, ACTION_POWER_STOPPED = 0, 1, 2, 3, 4
 
 
 def crc_reflected(data, width, polynomial):
@@ -329,6 +329,18 @@ def scenario_rate(builder, vectors):
         vectors.add(builder.frame())
 
 
+def scenario_power_stopped(builder, vectors):
+    # the frames scenario, then a power-up reset with rx_clk stopped before the next frame,
+    # leaving a commit count that is not a multiple of the 32 that the gray count holds
+    scenario_frames(builder, vectors)
+    committed = sum(1 for record in vectors.records if record[2] & 0xFF == EXPECT_COMMIT)
+    if committed % 32 == 0:
+        vectors.add(builder.frame(64))
+    vectors.add(builder.frame(), gap=40, action=ACTION_POWER_STOPPED)
+    for _ in range(30):
+        vectors.add(builder.frame(), gap=builder.random.choice([12, 12, 40]))
+
+
 SCENARIOS = {
     "frames": (scenario_frames, 1),
     "overflow": (scenario_overflow, 2),
@@ -339,6 +351,7 @@ SCENARIOS = {
     "key": (scenario_key, 7),
     "sweep": (scenario_sweep, 8),
     "scrub": (scenario_scrub, 9),
+    "power_stopped": (scenario_power_stopped, 10),
 }
 
 
