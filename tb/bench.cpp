@@ -39,6 +39,8 @@ Bench::Bench(const Options& options)
       spi(uint64_t(500000.0 / options.spi_mhz)),
       sram(random) {
     context->randSeed(int(options.seed));
+    if (options.random_state)
+        context->randReset(2);
     // a $stop fails the scenario under way instead of aborting the run
     context->fatalOnError(false);
     top.reset(new Vtap_top(context.get(), "TOP"));

@@ -44,6 +44,7 @@ struct Options {
     double spi_mhz = 10.0;
     int flip_verdict_of = -1;  // checker check: frame id whose expected verdict is changed
     bool verbose = false;
+    bool random_state = false;  // every flop and RAM starts at a random value
 };
 
 // every counter of the register map, in one snapshot

@@ -120,3 +120,7 @@ public_flat_rd -module "tap_top" -var "beat_valid_seen"
 public_flat_rd -module "tap_top" -var "beat_ready"
 public_flat_rd -module "tap_top" -var "beat_last"
 public_flat_rd -module "ingress_port" -var "commit_gray"
+
+// loss of PLL lock, written by the power-up scenarios
+public_flat_rw -module "clocks" -var "locked"
+public_flat_rw -module "clocks" -var "edges"

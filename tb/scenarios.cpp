@@ -4121,6 +4121,468 @@ void reset_upsets(Bench& bench, const char* name, const std::string& domain) {
     }
 }
 
+// power-up resets with receive clocks stopped, and core_clk reset boundaries
+
+const char* const core_por_probe = "TOP.tap_top.core_reset.rst_por";
+
+// The clock model holds locked low while its edge count is below LOCK_CYCLES,
+// so lock is dropped by clearing both, and it returns 100 reference cycles
+// after the count is last cleared.
+struct PllLock {
+    Design d;
+    Signal locked, edges, count;
+    bool found = false;
+
+    explicit PllLock(Bench& bench) {
+        locked = d.get(bench, "TOP.tap_top.clocks.locked");
+        edges = d.get(bench, "TOP.tap_top.clocks.edges");
+        count = d.get(bench, "TOP.tap_top.power_on_reset.copy[0].count");
+        if (!bench.have_probe(core_por_probe))
+            d.missing.push_back(core_por_probe);
+        for (const std::string& name : d.missing)
+            fail(bench, "no probe %s", name.c_str());
+        found = d.missing.empty();
+    }
+
+    // The reset asserts at once, so up to two SRAM writes in flight (the table
+    // clear runs back to back) lose their data phase. They are excused here,
+    // because the clear that follows rewrites every word.
+    void drop(Bench& bench, uint64_t hold_ps) {
+        uint64_t until = bench.now() + hold_ps;
+        uint64_t partial = bench.sram.partial_drive;
+        size_t messages = bench.sram.messages.size();
+        locked.set(0, 1, 0);
+        edges.set(0, 32, 0);
+        while (bench.now() < until && !bench.stopped) {
+            bench.run_for(200 * ns);
+            edges.set(0, 32, 0);
+        }
+        uint64_t cut = bench.sram.partial_drive - partial;
+        if (cut && cut <= 2) {
+            bench.sram.partial_drive = partial;
+            bench.sram.messages.resize(std::min(messages, bench.sram.messages.size()));
+            note("lock dropped at %.3f us, %llu SRAM writes in flight cut", (until - hold_ps) * 1e-6,
+                 (unsigned long long)cut);
+        }
+    }
+
+    // the time at which the core_clk domain left the power-up reset, 0 if it did not
+    uint64_t released(Bench& bench, uint64_t timeout_ps) {
+        if (!bench.wait_for([&] { return locked.bit(0); }, timeout_ps))
+            return 0;
+        bool done = bench.wait_for([&] { return count.bit(10) && bench.probe(core_por_probe) == 0; }, timeout_ps);
+        return done ? bench.now() : 0;
+    }
+};
+
+// a power-up reset clears the configuration and the table, so the host starts again
+void forget_host_state(Bench& bench) {
+    bench.config = Config();
+    bench.image = TableImage();
+    bench.host_table = flowhash::FlowTable();
+    for (auto* group : {&catalogue.drop, &catalogue.mirror, &catalogue.quarantine, &catalogue.truncate,
+                        &catalogue.unknown})
+        group->clear();
+}
+
+bool wait_table_ready(Bench& bench) {
+    bool ready = bench.wait_for(
+        [&] {
+            bench.run_for(400 * us);
+            return (bench.read(reg::status) & 1) != 0;
+        },
+        20000 * us);
+    if (!ready)
+        fail(bench, "STATUS never showed the table ready after the power-up reset");
+    return ready;
+}
+
+// Nothing has been received since the power-up reset: every tap port counter,
+// the lookups and the egress frame counts read zero, and no frame has left.
+void expect_unused(Bench& bench, const char* when, uint64_t monitor_frames, uint64_t capture_frames, bool links_down) {
+    Counters now = bench.counters();
+    for (int n = 0; n < taps; n++) {
+        std::string counts;
+        bool any = false;
+        for (uint32_t count : now.port[size_t(n)]) {
+            any |= count != 0;
+            counts += " " + std::to_string(count);
+        }
+        if (any)
+            fail(bench, "%s: port %d counters 0 to 8 read%s, all zero expected", when, n, counts.c_str());
+    }
+    if (now.lookup[0] || now.lookup[1])
+        fail(bench, "%s: %u lookups and %u misses counted", when, now.lookup[0], now.lookup[1]);
+    for (int s = 0; s < 2; s++)
+        if (now.egress[size_t(s)][0] || now.egress[size_t(s)][3])
+            fail(bench, "%s: EGRESS_COUNTER %d reads %u and EGRESS_COUNTER %d reads %u, zero expected", when, 8 * s,
+                 now.egress[size_t(s)][0], 8 * s + 3, now.egress[size_t(s)][3]);
+    uint64_t monitor = bench.monitor_sink.frames - monitor_frames, capture = bench.capture_sink.frames - capture_frames;
+    if (monitor || capture)
+        fail(bench, "%s: %llu frames left the monitor port and %llu the capture port", when,
+             (unsigned long long)monitor, (unsigned long long)capture);
+    uint32_t status = bench.read(reg::status);
+    if (links_down && (status >> 14) & 3)
+        fail(bench, "%s: STATUS %08X, link up [15:14] with no in-band status received", when, status);
+    note("%s: STATUS %08X, port 0 counter 0 %u, monitor %llu and capture %llu frames", when, status, now.port[0][0],
+         (unsigned long long)monitor, (unsigned long long)capture);
+}
+
+void short_traffic_check(Bench& bench) {
+    Checkpoint start = checkpoint(bench);
+    Traffic traffic = mixed_traffic();
+    for (int n = 0; n < taps; n++)
+        offer(bench, n, 20, traffic);
+    settle(bench);
+    check_counters(bench, start, Allow());
+    note("after the receive clocks started: monitor %d, capture %d frames", bench.monitor.matched - start.monitor,
+         bench.capture.matched - start.capture);
+}
+
+// Every tap and egress receive clock is held low from time zero, so the
+// receive domains see the power-up reset without a clock edge.
+void power_up_clocks_stopped(Bench& bench) {
+    for (auto& source : bench.tap)
+        source->clock.stop();
+    for (auto& source : bench.egress_rx)
+        source->clock.stop();
+    PllLock pll(bench);
+    if (!pll.found) {
+        bench.fatal = true;
+        return;
+    }
+
+    // The transmit pins start from the random state until the reset reaches them.
+    // The PHYs are held in reset meanwhile, so the outputs are checked from its end.
+    size_t monitor_cut = bench.monitor.allow_cut(0, UINT64_MAX), capture_cut = bench.capture.allow_cut(0, UINT64_MAX);
+    uint64_t released = pll.released(bench, 100 * us);
+    if (!released) {
+        fail(bench, "the power-up reset did not end");
+        bench.fatal = true;
+        return;
+    }
+    bench.monitor.close_cut(monitor_cut, released);
+    bench.capture.close_cut(capture_cut, released);
+    uint64_t monitor_frames = bench.monitor_sink.frames, capture_frames = bench.capture_sink.frames;
+    note("power-up reset ended at %.2f us, every receive clock stopped", released * 1e-6);
+
+    bench.run_until(released + 40 * us);
+    expect_unused(bench, "40 us after the power-up reset", monitor_frames, capture_frames, true);
+    uint32_t status = bench.read(reg::status);
+    if ((status >> 4) & 0x3FF)
+        fail(bench, "STATUS %08X, a stopped receive clock shown present in [13:4]", status);
+    if (!wait_table_ready(bench)) {
+        bench.fatal = true;
+        return;
+    }
+    bench.run_for(100 * us);
+    expect_unused(bench, "after the table clear", monitor_frames, capture_frames, true);
+
+    for (auto& source : bench.tap)
+        source->clock.resume(bench.now());
+    for (auto& source : bench.egress_rx)
+        source->clock.resume(bench.now());
+    bench.run_for(50 * us);
+    expect_unused(bench, "50 us after the receive clocks started", monitor_frames, capture_frames, false);
+
+    power_up(bench);
+    if (!bench.fatal)
+        short_traffic_check(bench);
+}
+
+// In service: port 2 commits six frames and the egress PHYs send three each,
+// then their clocks stop, the PLLs lose lock and lock again, and the clocks
+// return only after the power-up reset.
+void relock_stopped_clocks(Bench& bench) {
+    PllLock pll(bench);
+    if (!pll.found)
+        return;
+    const int port = 2;
+    Checkpoint start = checkpoint(bench);
+    Traffic traffic = mixed_traffic();
+    traffic.flows = catalogue.kept();
+    traffic.stall = 0.0;
+    offer(bench, port, 6, traffic);
+    for (auto& source : bench.egress_rx)
+        for (int i = 0; i < 3; i++) {
+            WireFrame wire;
+            wire.frame = std::make_shared<Sent>();
+            wire.frame->bytes = raw_frame(64, next_serial(), bench.random);
+            source->send(wire);
+        }
+    settle(bench);
+    Counters delta = check_counters(bench, start, Allow());
+    if (delta.egress[0][3] != 3 || delta.egress[1][3] != 3)
+        fail(bench, "3 frames from each egress PHY, EGRESS_COUNTER 3 and 11 rose by %u and %u", delta.egress[0][3],
+             delta.egress[1][3]);
+
+    bench.tap[size_t(port)]->clock.stop();
+    for (auto& source : bench.egress_rx)
+        source->clock.stop();
+    bench.run_for(5 * us);
+    uint64_t monitor_frames = bench.monitor_sink.frames, capture_frames = bench.capture_sink.frames;
+    uint64_t dropped = bench.now();
+    pll.drop(bench, 2 * us);
+    uint64_t released = pll.released(bench, 20 * us);
+    forget_host_state(bench);
+    if (!released) {
+        fail(bench, "the power-up reset did not end after lock returned");
+        bench.fatal = true;
+        return;
+    }
+    note("lock dropped at %.2f us, power-up reset ended at %.2f us with port %d and the egress receive clocks stopped",
+         dropped * 1e-6, released * 1e-6, port);
+
+    bench.run_until(released + 30 * us);
+    expect_unused(bench, "30 us after the power-up reset", monitor_frames, capture_frames, true);
+    if (!wait_table_ready(bench)) {
+        bench.fatal = true;
+        return;
+    }
+    bench.run_for(100 * us);
+    expect_unused(bench, "after the table clear", monitor_frames, capture_frames, true);
+
+    bench.tap[size_t(port)]->clock.resume(bench.now());
+    for (auto& source : bench.egress_rx)
+        source->clock.resume(bench.now());
+    bench.run_for(50 * us);
+    expect_unused(bench, "50 us after the clocks returned", monitor_frames, capture_frames, false);
+
+    power_up(bench);
+    if (!bench.fatal)
+        short_traffic_check(bench);
+}
+
+// SPI writes whose spi_cs_n falls during a power-up reset, bits clocked before and
+// after its end. The target must ignore each one until spi_cs_n rises, so every
+// TRUNC_LENGTH keeps its reset value of 128.
+void relock_spi_write(Bench& bench) {
+    PllLock pll(bench);
+    if (!pll.found)
+        return;
+    const Bytes write = {0x02, 0x00, 0x21, 0x00, 0x00, 0x03, 0x33};
+    struct Trial {
+        int bits;
+        uint64_t period, last_before, after;  // bits in the reset, then the first edge after its end
+    };
+    std::vector<Trial> trials;
+    for (int bits = 1; bits <= 15; bits++)
+        trials.push_back({bits, 500 * ns, 1 * us, 1 * us});
+    trials.push_back({1, 100 * ns, 200 * ns, 100 * ns});
+
+    Vtap_top& top = *bench.top;
+    int taken = 0;
+    for (const Trial& trial : trials) {
+        pll.drop(bench, 1 * us);
+        if (!bench.wait_for([&] { return pll.locked.bit(0); }, 5 * us)) {
+            fail(bench, "lock did not return");
+            break;
+        }
+
+        // the counter gives the time left to the release, one reference cycle a count
+        uint64_t first_before = trial.last_before + uint64_t(trial.bits - 1) * trial.period;
+        uint32_t wanted = 1024 - uint32_t((first_before + 2 * us) / (8 * ns));
+        bench.wait_for([&] { return pll.count.bits(0, 11) >= wanted; }, 20 * us);
+        uint64_t end = bench.now() + (1024 - pll.count.bits(0, 11)) * 8 * ns + 40 * ns;
+
+        uint64_t first_edge = end - first_before;
+        bench.at(first_edge - trial.period / 2, [&top] {
+            top.spi_cs_n = 0;
+            top.spi_mosi = 0;
+        });
+        std::vector<uint64_t> edges;
+        for (int i = 0; i < trial.bits; i++)
+            edges.push_back(first_edge + uint64_t(i) * trial.period);
+        for (int i = 0; i < 8 * int(write.size()); i++)
+            edges.push_back(end + trial.after + uint64_t(i) * 100 * ns);
+        for (size_t i = 0; i < edges.size(); i++) {
+            bool level = i >= size_t(trial.bits) && ((write[(i - size_t(trial.bits)) / 8] >> (7 - (i - size_t(trial.bits)) % 8)) & 1);
+            uint64_t half = i < size_t(trial.bits) ? trial.period / 2 : 50 * ns;
+            bench.at(edges[i] - half / 2, [&top, level] { top.spi_mosi = level; });
+            bench.at(edges[i], [&top] { top.spi_sck = 1; });
+            bench.at(edges[i] + half, [&top] { top.spi_sck = 0; });
+        }
+        uint64_t finish = edges.back() + 100 * ns;
+        bench.at(finish, [&top] {
+            top.spi_cs_n = 1;
+            top.spi_mosi = 0;
+        });
+
+        uint64_t released = pll.released(bench, 20 * us);
+        bench.run_until(finish + 1 * us);
+        auto lengths = bench.read(reg::trunc_length, 12);
+        double last_in = (double(released) - double(edges[size_t(trial.bits) - 1])) * 1e-6;
+        double first_out = (double(edges[size_t(trial.bits)]) - double(released)) * 1e-6;
+        if (!released || last_in <= 0.0 || first_out <= 0.0) {
+            fail(bench, "trial of %d bits missed its timing: last edge %.3f us before the reset's end, next %.3f us "
+                 "after it", trial.bits, last_in, first_out);
+            continue;
+        }
+        bool kept = std::all_of(lengths.begin(), lengths.end(), [](uint32_t length) { return length == 128; });
+        taken += !kept;
+        if (!kept)
+            fail(bench, "write with %d bits clocked in the power-up reset (last %.2f us before its end) was taken: "
+                 "TRUNC_LENGTH1 reads 0x%X, 0x80 expected", trial.bits, last_in, lengths[1]);
+        note("%2d bits, last %.2f us before the reset's end, next %.2f us after: TRUNC_LENGTH1 0x%X", trial.bits,
+             last_in, first_out, lengths[1]);
+    }
+    note("%d of %zu writes begun in the power-up reset were taken", taken, trials.size());
+
+    forget_host_state(bench);
+    power_up(bench);
+}
+
+// a frame of a flow of its own, which takes DEFAULT_ACTION
+std::shared_ptr<Sent> lone_frame(Bench& bench, int port, int gap = 12) {
+    Flow flow = random_flow(bench.random);
+    while (flow.min_length() > 64)
+        flow = random_flow(bench.random);
+    return bench.send(port, build_frame(flow, 64, next_serial(), bench.random), gap);
+}
+
+// Line-rate 64-byte frames on every port through a core_clk reset of 20.8 us.
+// Frames that committed before the reset began may be discarded with the
+// buffer. A frame that commits during the reset stays in its FIFO and is
+// looked up and forwarded after it, unless it finds no room there (an overflow
+// drop) or meets congestion, both counted. The burst of about 640 frames is
+// well within what the buffer admits, so no congestion is expected.
+void reset_core_commits(Bench& bench) {
+    std::string probe = reset_probe(Domain::core);
+    if (!bench.have_probe(probe)) {
+        fail(bench, "no probe %s", probe.c_str());
+        return;
+    }
+    if (bench.config.default_action != flowhash::action_mirror) {
+        Config config = bench.config;
+        config.default_action = flowhash::action_mirror;
+        bench.set_config(config);
+    }
+    Checkpoint start = checkpoint(bench);
+    const int per_port = 80;
+    std::vector<std::shared_ptr<Sent>> frames;
+    for (int i = 0; i < per_port; i++)
+        for (int n = 0; n < taps; n++)
+            frames.push_back(lone_frame(bench, n));
+    for (auto& frame : frames)
+        frame->losable = true;
+
+    uint64_t asserted = 0, released = 0;
+    bench.watcher = [&] {
+        uint32_t value = bench.probe(probe);
+        if (value && !asserted)
+            asserted = bench.now();
+        if (asserted && !value && !released)
+            released = bench.now();
+    };
+    bench.run_for(8 * us);
+    bench.write(reg::domain_reset, {1u << Domain::core});
+    bench.run_for(20800 * ns - 5600 * ns);
+    bench.write(reg::domain_reset, {0});
+    bench.wait_for([&] { return released != 0; }, 5 * us);
+    bench.watcher = nullptr;
+    settle(bench);
+    if (!asserted || !released) {
+        fail(bench, "core_clk reset not seen at %s", probe.c_str());
+        return;
+    }
+
+    Allow allow;
+    allow.losses = true;
+    allow.loose_ports = 0xFF;
+    Counters delta = check_counters(bench, start, allow);
+    note("core_clk reset from %.3f to %.3f us (%.2f us)", asserted * 1e-6, released * 1e-6,
+         (released - asserted) * 1e-6);
+    uint64_t committed_after = asserted + 500 * ns, committed_before = asserted - 1 * us;
+    for (int n = 0; n < taps; n++) {
+        int sent = 0, inside = 0, left = 0, lost_before = 0, lost_near = 0, lost_after = 0, inside_left = 0;
+        for (const auto& frame : frames) {
+            if (frame->port != n)
+                continue;
+            sent++;
+            bool gone = frame->monitor_index < 0;
+            bool during = frame->end_ps >= asserted && frame->end_ps < released;
+            inside += during;
+            inside_left += during && !gone;
+            left += !gone;
+            if (!gone)
+                continue;
+            if (frame->end_ps < committed_before)
+                lost_before++;
+            else if (frame->end_ps < committed_after)
+                lost_near++;
+            else
+                lost_after++;
+        }
+        const auto& count = delta.port[size_t(n)];
+        note("port %d: %d sent, %d ended in the reset and %d of those left; committed %u, overflow %u, released %u, "
+             "congestion %u; lost %d before, %d at and %d after its start",
+             n, sent, inside, inside_left, count[0], count[4], count[6], count[8], lost_before, lost_near, lost_after);
+        if (count[0] + count[4] != uint32_t(sent))
+            fail(bench, "port %d: %u committed and %u overflow drops for %d good frames", n, count[0], count[4], sent);
+        if (count[1] || count[2] || count[3] || count[5])
+            fail(bench, "port %d: %u FCS, %u length, %u RX_ER and %u header drops counted, none expected", n,
+                 count[1], count[2], count[3], count[5]);
+        if (uint32_t(lost_after) < count[4] || uint32_t(lost_after) > count[4] + count[8])
+            fail(bench, "port %d: %d frames that ended 0.5 us or more after the core_clk reset began never left, "
+                 "with %u overflow drops and %u congestion drops counted", n, lost_after, count[4], count[8]);
+        if (count[6] > count[0] || count[6] < uint32_t(left))
+            fail(bench, "port %d released %u frames from its FIFO, with %u committed and %d forwarded", n, count[6],
+                 count[0], left);
+    }
+}
+
+// One frame a trial, whose last byte comes 1 to 5 us before the end of a
+// core_clk reset. It commits during the reset and must leave after it.
+void reset_core_single(Bench& bench) {
+    std::string probe = reset_probe(Domain::core);
+    if (!bench.have_probe(probe)) {
+        fail(bench, "no probe %s", probe.c_str());
+        return;
+    }
+    Checkpoint start = checkpoint(bench);
+    struct Trial {
+        std::shared_ptr<Sent> frame;
+        uint64_t asserted = 0, released = 0;
+    };
+    std::vector<Trial> trials(5);
+    uint64_t clear_ps = (8 * 7 * 2 + 1) * bench.spi.half;
+    for (size_t k = 0; k < trials.size(); k++) {
+        Trial& trial = trials[k];
+        int port = int(3 * k) % taps;
+        uint64_t lead = uint64_t(k + 1) * us;
+        bench.write(reg::domain_reset, {1u << Domain::core});
+        bench.wait_for([&] { return bench.probe(probe) != 0; }, 2 * us);
+        trial.asserted = bench.now();
+        bench.run_for(2 * us);
+
+        uint64_t cleared = 0;
+        uint64_t clear_start = bench.now();
+        bench.write_async(reg::domain_reset, {0}, [&cleared](uint64_t end) { cleared = end; });
+        bench.at(clear_start + clear_ps - lead - 600 * ns, [&bench, &trial, port] { trial.frame = lone_frame(bench, port); });
+        bench.wait_for([&] { return cleared && bench.probe(probe) == 0; }, 20 * us);
+        trial.released = bench.now();
+        bench.run_for(30 * us);
+    }
+    settle(bench);
+
+    for (const Trial& trial : trials) {
+        if (!trial.frame || !trial.frame->end_ps) {
+            fail(bench, "a trial frame was not sent");
+            continue;
+        }
+        double lead = (double(trial.released) - double(trial.frame->end_ps)) * 1e-6;
+        double into = (double(trial.frame->end_ps) - double(trial.asserted)) * 1e-6;
+        note("frame %d on port %d: last byte %.2f us into the core_clk reset and %.2f us before its end, %s",
+             trial.frame->id, trial.frame->port, into, lead, trial.frame->monitor_index >= 0 ? "left" : "never left");
+        if (trial.frame->monitor_index < 0)
+            fail(bench, "frame %d on port %d, last byte %.2f us before the end of the core_clk reset, was not forwarded",
+                 trial.frame->id, trial.frame->port, lead);
+    }
+    Allow allow;
+    allow.loose_ports = 0xFF;
+    check_counters(bench, start, allow);
+}
+
 // key record ECC
 
 std::vector<Flow> key_flows;
@@ -4580,6 +5042,14 @@ std::vector<Scenario> scenarios() {
         if (n != 3)
             list.push_back({"reset_rx" + std::to_string(n), false, [n](Bench& bench) { domain_reset(bench, n); }});
     for (const Scenario& scenario : rate_scenarios())
+        list.push_back(scenario);
+    for (const Scenario& scenario : std::vector<Scenario>{
+             {"power_up_clocks_stopped", false, power_up_clocks_stopped},
+             {"relock_stopped_clocks", false, relock_stopped_clocks},
+             {"relock_spi_write", false, relock_spi_write},
+             {"reset_core_commits", false, reset_core_commits},
+             {"reset_core_single", false, reset_core_single},
+         })
         list.push_back(scenario);
     return list;
 }

@@ -36,6 +36,8 @@ int main(int argc, char** argv) {
             while (std::getline(list, name, ','))
                 names.push_back(name);
             set = "named";
+        } else if (arg == "--random-state") {
+            options.random_state = true;
         } else if (arg == "--no-drift") {
             options.drift = false;
         } else if (arg == "--verbose") {
@@ -58,9 +60,11 @@ int main(int argc, char** argv) {
         }
     }
 
+    // a scenario named power_up_* takes the place of power_up, so it runs only first and by name
+    auto replaces_power_up = [](const std::string& name) { return name.rfind("power_up_", 0) == 0; };
     std::vector<Scenario> selected;
     for (const Scenario& scenario : scenarios())
-        if (set == "full" || (set == "smoke" && scenario.smoke))
+        if ((set == "full" && !replaces_power_up(scenario.name)) || (set == "smoke" && scenario.smoke))
             selected.push_back(scenario);
     for (const std::string& name : names) {
         bool found = false;
@@ -71,8 +75,14 @@ int main(int argc, char** argv) {
             return 2;
         }
     }
-    if (set != "sites" && (selected.empty() || selected.front().name != "power_up"))
+    if (set != "sites" && (selected.empty() || (selected.front().name != "power_up" &&
+                                                !replaces_power_up(selected.front().name))))
         selected.insert(selected.begin(), scenarios().front());
+    for (size_t i = 1; i < selected.size(); i++)
+        if (replaces_power_up(selected[i].name)) {
+            std::printf("%s must be the first scenario of its simulation\n", selected[i].name.c_str());
+            return 2;
+        }
 
     Verilated::commandArgs(argc, argv);
     std::printf("seed %llu, %zu scenarios\n", (unsigned long long)options.seed, selected.size());

@@ -47,10 +47,13 @@ def planned(command):
     words = command.split()
     listing = subprocess.run([words[0], "--list"], cwd=ROOT, capture_output=True, text=True)
     known = [line.split() for line in listing.stdout.splitlines() if line.strip()]
+    # a power_up_* scenario runs in place of power_up, and only when named first
     if "--run" in words:
-        names = ["power_up"] + words[words.index("--run") + 1].split(",")
+        names = words[words.index("--run") + 1].split(",")
+        if not names[0].startswith("power_up_"):
+            names.insert(0, "power_up")
     elif "--full" in words:
-        names = [entry[0] for entry in known]
+        names = [entry[0] for entry in known if not entry[0].startswith("power_up_")]
     else:
         names = [entry[0] for entry in known if len(entry) > 1 and entry[1] == "smoke"]
     return list(dict.fromkeys(names))

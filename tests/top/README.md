@@ -9,14 +9,14 @@ The testbench runs `tap_top` in Verilator with the behavioural clock module `sim
 | `make -C tests/top build` | Verilates the design and builds `build/tb/tb_top` and `build/tb/selftest` |
 | `make -C tests/top lint` | Lints the simulation models alone and with the design under `-Wall`, and fails on any warning in the testbench C++ |
 | `make -C tests/top smoke` | The CI set: host hash tests, harness self-test, the smoke scenarios in one simulation and the model set in another |
-| `make -C tests/top full` | The smoke and model sets and every other scenario, in five more simulations run two at a time |
+| `make -C tests/top full` | The smoke and model sets and every other scenario, in nine more simulations run two at a time |
 | `make -C tests/top rates` | The rate set outside CI, in two simulations side by side (see Rates) |
 | `make -C tests/top coverage` | The smoke and full sets with Verilator line coverage, against 90 % of the rtl/ points |
 | `make -C tests/top gate` | power_up and short_frames on the synthesized netlist |
 
 `tests/top/tests.list` holds the commands of the sets and `tests/top/run_tests.py` runs them. Each command ends with a `N passed, N failed` line, and the runner prints the sum in the same form. A scenario that the simulation was asked for and never reported, a crash and a time-out all count as failures. Logs go to `build/tb/logs/`. A scenario listed in `tests/top/known_failures.txt` with its reason runs and is reported but does not fail the set. Scenarios that fail against the current RTL are listed there until the RTL is mended. An assertion in the design stops the simulation: the scenario under way fails with the time of the stop, and every later scenario of that simulation fails as not run.
 
-A single simulation takes `--smoke`, `--full` (every scenario, the rate scenarios too) or `--run a,b,c`, with `--seed N`. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
+A single simulation takes `--smoke`, `--full` (every scenario, the rate scenarios too) or `--run a,b,c`, with `--seed N`. A scenario named `power_up_*` runs in place of power_up and only first in its simulation, by name, so `--full` leaves it out. `--random-state` starts every flop and RAM of the design at a random value instead of zero. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
 
 The model is about 50 MB of generated C++. Its one-time code is compiled at `-O0` and the rest at `-O1`, which builds in about five minutes on two cores and runs as fast as `-O2`. The power-up clear of the flow table takes 7.3 ms of simulated time, about two minutes, so every simulation runs its scenarios one after another after a single power-up.
 
@@ -36,6 +36,7 @@ When a frame's SFD goes out on a tap port, the model classifies it (FCS error, R
 |---|---|---|
 | rx_clk[n] reset | port n frames on the wire while the port is in reset | port n counters |
 | core_clk reset | frames whose SFD lies up to 60 us before the reset and until 2 us after it ends | port counters |
+| core_clk reset, reset_core_commits | frames whose last byte came before 0.5 us into the reset, and after that only as many as the port counts overflow and congestion drops | none |
 | tx_clk reset | as for core_clk | frames cut on the wire during the reset |
 | sram_clk reset | none | frames from 20 us before the reset request until 3 us after the reset ends may take ERROR_ACTION |
 | congestion scenarios | mirrored and truncated frames | none |
@@ -118,6 +119,33 @@ The start rings and the copy engine's cell RAMs hold voted copies in distributed
 | output_rate | rates | both outputs at line rate while backlogged, with 64 and 1,536-byte frames |
 | latency | rates | latency distribution of uncongested frames against 50 us |
 | silent_port | rates | a tap clock stopping mid-frame is flagged and holds nothing back |
+| power_up_clocks_stopped | full | every receive clock held low from time zero with a random initial state, nothing counted or sent until the clocks start, then traffic as usual |
+| relock_stopped_clocks | full | a loss of PLL lock while port 2 and both egress receive clocks are stopped after traffic, with the same checks |
+| relock_spi_write | full | SPI writes begun during a power-up reset with 1 to 15 bits before its end are ignored |
+| reset_core_commits | full | a core_clk reset of 20.8 us under line-rate minimum frames on every port, every frame of a flow of its own |
+| reset_core_single | full | single frames ending 1 to 5 us before the end of a core_clk reset are forwarded |
+
+## Reset boundaries
+
+These scenarios check rules of the specification's Resets section at the edges of a reset, each in a simulation of its own (tests.list rows top_power_stopped, top_relock, top_relock_spi and top_core_commits). All five fail against the current RTL and are listed in `tests/top/known_failures.txt`.
+
+A power-up reset clears every count and crossing pointer, whether or not the domain's clock runs. power_up_clocks_stopped holds every tap and egress receive clock low from time zero, with `--random-state` so that the receive domains start from arbitrary counts as they would after an earlier run. Forty microseconds after the reset ends and again after the table clear, every tap port counter, lookups, misses and EGRESS_COUNTER 0, 3, 8 and 11 must read zero, STATUS[15:14] must be 0 and STATUS[13:4] must show every receive clock missing, and no frame may leave either output. The clocks then start, the same counts must still read zero 50 us later, power_up runs its usual checks, and 20 frames a port must pass the normal checks. The transmit pins start from the random state until the reset reaches them, so malformed output before the reset ends is ignored; the PHYs are held in reset then.
+
+relock_stopped_clocks runs the same sequence in service. Port 2 sends six frames and each egress PHY three, then their clocks stop, the PLL lock drops for 2 us and returns, and the clocks start again only after the table clear. The clock model's `locked` and edge count are written through `tb/probes.vlt`, which gives the power-up reset that a loss of lock gives, 1,024 reset_clk cycles after lock returns. The harness forgets the configuration, table and catalogue, and power_up installs them again before the closing traffic. The reset asserts at once, so the one or two SRAM writes of the table clear in flight at the drop lose their data phase, and these are excused because the clear that follows rewrites every word.
+
+relock_spi_write drops lock 16 times. Each time spi_cs_n falls during the reset and 1 to 15 zero bits are clocked, SCK rising every 500 ns with the last edge 1 us before the core_clk domain leaves the reset, and 1 us after it the 56 bits of a write of 0x333 to TRUNC_LENGTH1 follow at 10 MHz. The sixteenth trial has one bit 0.2 us before the end and the write from 0.1 us after it. The power-up counter gives the time to the end of the reset, and a trial whose edges do not fall on the intended sides of the measured end fails. A transaction starts with spi_cs_n falling, so every TRUNC_LENGTH must still read its reset value of 128.
+
+reset_core_commits offers 80 minimum frames back to back on every port, each of a flow of its own and so mirrored by DEFAULT_ACTION, and sets DOMAIN_RESET bit 12 for 20.8 us in the middle. The core_clk reset discards the buffer and every committed frame not yet copied, while the ingress FIFOs keep filling and count their overflow drops. A frame whose last byte came before 0.5 us into the reset (the end of a reset is taken from `core_rst`) may be lost. Of the later frames, each port may lose at least its overflow drops and at most its overflow and congestion drops. Per port, counter 0 and counter 4 must add up to the good frames sent, counter 6 must lie between the frames forwarded and counter 0, and the error and header drop counters must stay at zero. About 640 frames fit in the buffer, so no congestion drop is expected. reset_core_single sends one frame in each of five core_clk resets, its last byte 1 to 5 us before the reset ends, and each must be forwarded.
+
+| Scenario | Current RTL (seed) | Failure |
+|---|---|---|
+| power_up_clocks_stopped | seed 13 | 40 us after the reset port 0 counters read 2 15 14 4 2 22 22 0 0, 34 lookups after the clear, 1,520-byte frames of one repeated word on both outputs |
+| relock_stopped_clocks | seed 14 | port 2 counter 0 reads 1 at 30 us, 6 lookups after the clear and 32 after the clock returned, EGRESS_COUNTER 3 and 11 read 1, STATUS[15:14] 3 |
+| relock_spi_write | seed 15 | TRUNC_LENGTH1 reads 0x333 in all 16 trials |
+| reset_core_commits | seed 16 | every port: 29 frames that ended in the reset never left, no overflow drop counted, counters 0 and 6 at 80 |
+| reset_core_single | seed 16 | none of the five frames, ending 1.02 to 5.02 us before the end, left |
+
+The ingress unit testbench has the receive side of the first rule as its scenario power_stopped, listed as pending in `tests/unit/ingress/Makefile`: after the frames of the frames scenario it stops rx_clk, asserts the power-up reset in both domains, releases the core side on its own edges and the receive side three rx_clk edges after the clock returns 20 us later. No header may be offered and no event counted from the stop until 20 us after the clock returned. The current RTL offers 12 headers with the clock stopped and 32 in all.
 
 ## Review findings
 
