@@ -4145,24 +4145,23 @@ struct PllLock {
     }
 
     // The reset asserts at once, so up to two SRAM writes in flight (the table
-    // clear runs back to back) lose their data phase. They are excused here,
-    // because the clear that follows rewrites every word.
+    // clear runs back to back) lose their data phase, which the SRAM model sees
+    // when sram_clk runs again after the reset. They are excused, because the
+    // clear that follows rewrites every word.
+    uint64_t partial = 0;
+    size_t messages = 0;
+    bool dropped = false;
+
     void drop(Bench& bench, uint64_t hold_ps) {
         uint64_t until = bench.now() + hold_ps;
-        uint64_t partial = bench.sram.partial_drive;
-        size_t messages = bench.sram.messages.size();
+        partial = bench.sram.partial_drive;
+        messages = bench.sram.messages.size();
+        dropped = true;
         locked.set(0, 1, 0);
         edges.set(0, 32, 0);
         while (bench.now() < until && !bench.stopped) {
             bench.run_for(200 * ns);
             edges.set(0, 32, 0);
-        }
-        uint64_t cut = bench.sram.partial_drive - partial;
-        if (cut && cut <= 2) {
-            bench.sram.partial_drive = partial;
-            bench.sram.messages.resize(std::min(messages, bench.sram.messages.size()));
-            note("lock dropped at %.3f us, %llu SRAM writes in flight cut", (until - hold_ps) * 1e-6,
-                 (unsigned long long)cut);
         }
     }
 
@@ -4171,7 +4170,20 @@ struct PllLock {
         if (!bench.wait_for([&] { return locked.bit(0); }, timeout_ps))
             return 0;
         bool done = bench.wait_for([&] { return count.bit(10) && bench.probe(core_por_probe) == 0; }, timeout_ps);
-        return done ? bench.now() : 0;
+        if (!done)
+            return 0;
+        uint64_t end = bench.now();
+        if (dropped) {
+            dropped = false;
+            bench.run_for(1 * us);
+            uint64_t cut = bench.sram.partial_drive - partial;
+            if (cut && cut <= 2) {
+                bench.sram.partial_drive = partial;
+                bench.sram.messages.resize(std::min(messages, bench.sram.messages.size()));
+                note("%llu SRAM writes in flight when lock dropped lost their data phase", (unsigned long long)cut);
+            }
+        }
+        return end;
     }
 };
 
