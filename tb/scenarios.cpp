@@ -4456,8 +4456,10 @@ std::shared_ptr<Sent> lone_frame(Bench& bench, int port, int gap = 12) {
 // Frames that committed before the reset began may be discarded with the
 // buffer. A frame that commits during the reset stays in its FIFO and is
 // looked up and forwarded after it, unless it finds no room there (an overflow
-// drop) or meets congestion, both counted. The burst of about 640 frames is
-// well within what the buffer admits, so no congestion is expected.
+// drop) or meets congestion, both counted, or is late at the merge. The burst of
+// about 640 frames is well within what the buffer admits, so no congestion is
+// expected. RELEASE_DELAY is raised to 64 us, so that every frame held in a FIFO
+// through the reset reaches the merge before it is due and none is late.
 void reset_core_commits(Bench& bench) {
     std::string probe = reset_probe(Domain::core);
     if (!bench.have_probe(probe)) {
@@ -4469,6 +4471,7 @@ void reset_core_commits(Bench& bench) {
         config.default_action = flowhash::action_mirror;
         bench.set_config(config);
     }
+    set_release_delay(bench, 8000);
     Checkpoint start = checkpoint(bench);
     const int per_port = 80;
     std::vector<std::shared_ptr<Sent>> frames;
@@ -4502,8 +4505,12 @@ void reset_core_commits(Bench& bench) {
     allow.losses = true;
     allow.loose_ports = 0xFF;
     Counters delta = check_counters(bench, start, allow);
-    note("core_clk reset from %.3f to %.3f us (%.2f us)", asserted * 1e-6, released * 1e-6,
-         (released - asserted) * 1e-6);
+    set_release_delay(bench, release::default_delay);
+    uint32_t late = delta.merge[1];
+    note("core_clk reset from %.3f to %.3f us (%.2f us), %u late frames", asserted * 1e-6, released * 1e-6,
+         (released - asserted) * 1e-6, late);
+    std::vector<std::string> excess;
+    uint32_t excess_frames = 0;
     uint64_t committed_after = asserted + 500 * ns, committed_before = asserted - 1 * us;
     for (int n = 0; n < taps; n++) {
         int sent = 0, inside = 0, left = 0, lost_before = 0, lost_near = 0, lost_after = 0, inside_left = 0;
@@ -4534,13 +4541,24 @@ void reset_core_commits(Bench& bench) {
         if (count[1] || count[2] || count[3] || count[5])
             fail(bench, "port %d: %u FCS, %u length, %u RX_ER and %u header drops counted, none expected", n,
                  count[1], count[2], count[3], count[5]);
-        if (uint32_t(lost_after) < count[4] || uint32_t(lost_after) > count[4] + count[8])
-            fail(bench, "port %d: %d frames that ended 0.5 us or more after the core_clk reset began never left, "
-                 "with %u overflow drops and %u congestion drops counted", n, lost_after, count[4], count[8]);
+        char text[200];
+        std::snprintf(text, sizeof text, "port %d: %d frames that ended 0.5 us or more after the core_clk reset began "
+                      "never left, with %u overflow drops and %u congestion drops counted", n, lost_after, count[4],
+                      count[8]);
+        if (uint32_t(lost_after) < count[4])
+            fail(bench, "%s", text);
+        if (uint32_t(lost_after) > count[4] + count[8]) {
+            excess_frames += uint32_t(lost_after) - count[4] - count[8];
+            excess.push_back(text);
+        }
         if (count[6] > count[0] || count[6] < uint32_t(left))
             fail(bench, "port %d released %u frames from its FIFO, with %u committed and %d forwarded", n, count[6],
                  count[0], left);
     }
+    // late frames are counted over all ports, so they cover the excess of all ports together
+    if (excess_frames > late)
+        for (const std::string& text : excess)
+            fail(bench, "%s, and %u late frames over all ports", text.c_str(), late);
 }
 
 // One frame a trial, whose last byte comes 1 to 5 us before the end of a

@@ -36,7 +36,7 @@ When a frame's SFD goes out on a tap port, the model classifies it (FCS error, R
 |---|---|---|
 | rx_clk[n] reset | port n frames on the wire while the port is in reset | port n counters |
 | core_clk reset | frames whose SFD lies up to 60 us before the reset and until 2 us after it ends | port counters |
-| core_clk reset, reset_core_commits | frames whose last byte came before 0.5 us into the reset, and after that only as many as the port counts overflow and congestion drops | none |
+| core_clk reset, reset_core_commits | frames whose last byte came before 0.5 us into the reset, and after that only as many as the port counts overflow and congestion drops, with late frames over all ports | none |
 | tx_clk reset | as for core_clk | frames cut on the wire during the reset |
 | sram_clk reset | none | frames from 20 us before the reset request until 3 us after the reset ends may take ERROR_ACTION |
 | congestion scenarios | mirrored and truncated frames | none |
@@ -135,7 +135,7 @@ relock_stopped_clocks runs the same sequence in service. Port 2 sends six frames
 
 relock_spi_write drops lock 16 times. Each time spi_cs_n falls during the reset and 1 to 15 zero bits are clocked, SCK rising every 500 ns with the last edge 1 us before the core_clk domain leaves the reset, and 1 us after it the 56 bits of a write of 0x333 to TRUNC_LENGTH1 follow at 10 MHz. The sixteenth trial has one bit 0.2 us before the end and the write from 0.1 us after it. The power-up counter gives the time to the end of the reset, and a trial whose edges do not fall on the intended sides of the measured end fails. A transaction starts with spi_cs_n falling, so every TRUNC_LENGTH must still read its reset value of 128.
 
-reset_core_commits offers 80 minimum frames back to back on every port, each of a flow of its own and so mirrored by DEFAULT_ACTION, and sets DOMAIN_RESET bit 12 for 20.8 us in the middle. The core_clk reset discards the buffer and every committed frame not yet copied, while the ingress FIFOs keep filling and count their overflow drops. A frame whose last byte came before 0.5 us into the reset (the end of a reset is taken from `core_rst`) may be lost. Of the later frames, each port may lose at least its overflow drops and at most its overflow and congestion drops. Per port, counter 0 and counter 4 must add up to the good frames sent, counter 6 must lie between the frames forwarded and counter 0, and the error and header drop counters must stay at zero. About 640 frames fit in the buffer, so no congestion drop is expected. reset_core_single sends one frame in each of five core_clk resets, its last byte 1 to 5 us before the reset ends, and each must be forwarded.
+reset_core_commits offers 80 minimum frames back to back on every port, each of a flow of its own and so mirrored by DEFAULT_ACTION, and sets DOMAIN_RESET bit 12 for 20.8 us in the middle. RELEASE_DELAY is raised to 8,000 counts (64 us) for the scenario, so that a frame held in its FIFO through the reset still reaches the merge before it is due. The core_clk reset discards the buffer and every committed frame not yet copied, while the ingress FIFOs keep filling and count their overflow drops. A frame whose last byte came before 0.5 us into the reset (the end of a reset is taken from `core_rst`) may be lost. Of the later frames, each port must lose at least its overflow drops and may lose at most its overflow and congestion drops, and late frames (merge counter 1, counted over all ports) may cover any excess of all ports together. Per port, counter 0 and counter 4 must add up to the good frames sent, counter 6 must lie between the frames forwarded and counter 0, and the error and header drop counters must stay at zero. About 640 frames fit in the buffer, so no congestion drop is expected. reset_core_single sends one frame in each of five core_clk resets, its last byte 1 to 5 us before the reset ends, and each must be forwarded.
 
 | Scenario | Current RTL (seed) | Failure |
 |---|---|---|
