@@ -129,13 +129,13 @@ The start rings and the copy engine's cell RAMs hold voted copies in distributed
 
 These scenarios check rules of the specification's Resets section at the edges of a reset, each in a simulation of its own (tests.list rows top_power_stopped, top_relock, top_relock_spi and top_core_commits). All five fail against the current RTL and are listed in `tests/top/known_failures.txt`.
 
-A power-up reset clears every count and crossing pointer, whether or not the domain's clock runs. power_up_clocks_stopped holds every tap and egress receive clock low from time zero, with `--random-state` so that the receive domains start from arbitrary counts as they would after an earlier run. A variant of the scenario with the clocks left running, built for the purpose and not kept, passed against the current RTL on seeds 13 and 22. Forty microseconds after the reset ends and again after the table clear, every tap port counter, lookups, misses and EGRESS_COUNTER 0, 3, 8 and 11 must read zero, STATUS[15:14] must be 0 and STATUS[13:4] must show every receive clock missing, and no frame may leave either output. The clocks then start, the same counts must still read zero 50 us later, power_up runs its usual checks, and 20 frames a port must pass the normal checks. The transmit pins start from the random state until the reset reaches them, so malformed output before the reset ends is ignored; the PHYs are held in reset then.
+A power-up reset clears every count and crossing pointer, whether or not the domain's clock runs. power_up_clocks_stopped holds every tap and egress receive clock low from time zero, with `--random-state` so that the receive domains start from arbitrary counts as they would after an earlier run. A variant of the scenario with the clocks left running, built for the purpose and not kept, passed against the current RTL on seeds 13 and 22. Forty microseconds after the reset ends and again after the table clear, every tap port counter, lookups, misses and EGRESS_COUNTER 0, 3, 8 and 11 must read zero, STATUS[15:14] must be 0 and STATUS[13:4] must show every receive clock missing, and no frame may leave either output. The clocks then start, the same counts must still read zero 50 us later, power_up runs its usual checks, and 20 frames a port must pass the normal checks. The transmit pins start from the random state until the reset reaches them, and output before the reset ends is ignored, because the PHYs are held in reset then.
 
 relock_stopped_clocks runs the same sequence in service. Port 2 sends six frames and each egress PHY three, then their clocks stop, the PLL lock drops for 2 us and returns, and the clocks start again only after the table clear. The clock model's `locked` and edge count are written through `tb/probes.vlt`, which gives the power-up reset that a loss of lock gives, 1,024 reset_clk cycles after lock returns. The harness forgets the configuration, table and catalogue, and power_up installs them again before the closing traffic. A variant with no clock stopped, built the same way, passed against the current RTL on seed 14. The reset asserts at once, so the one or two SRAM writes of the table clear in flight at the drop lose their data phase, which the SRAM model reports when sram_clk runs again after the reset. Up to two such writes a drop are excused, because the clear that follows rewrites every word.
 
 relock_spi_write drops lock 16 times. Each time spi_cs_n falls during the reset and 1 to 15 zero bits are clocked, SCK rising every 500 ns with the last edge 1 us before the core_clk domain leaves the reset, and 1 us after it the 56 bits of a write of 0x333 to TRUNC_LENGTH1 follow at 10 MHz. The sixteenth trial has one bit 0.2 us before the end and the write from 0.1 us after it. The power-up counter gives the time to the end of the reset, and a trial whose edges do not fall on the intended sides of the measured end fails. A transaction starts with spi_cs_n falling, so every TRUNC_LENGTH must still read its reset value of 128.
 
-reset_core_commits offers 80 minimum frames back to back on every port, each of a flow of its own and so mirrored by DEFAULT_ACTION, and sets DOMAIN_RESET bit 12 for 20.8 us in the middle. RELEASE_DELAY is raised to 8,000 counts (64 us) for the scenario, so that a frame held in its FIFO through the reset still reaches the merge before it is due. The core_clk reset discards the buffer and every committed frame not yet copied, while the ingress FIFOs keep filling and count their overflow drops. A frame whose last byte came before 0.5 us into the reset (the end of a reset is taken from `core_rst`) may be lost. Of the later frames, each port must lose at least its overflow drops and may lose at most its overflow and congestion drops, and late frames (merge counter 1, counted over all ports) may cover any excess of all ports together. Per port, counter 0 and counter 4 must add up to the good frames sent, counter 6 must lie between the frames forwarded and counter 0, and the error and header drop counters must stay at zero. About 640 frames fit in the buffer, so no congestion drop is expected. reset_core_single sends one frame in each of five core_clk resets, its last byte 1 to 5 us before the reset ends, and each must be forwarded.
+reset_core_commits offers 80 minimum frames back to back on every port, each of a flow of its own and so mirrored by DEFAULT_ACTION, and sets DOMAIN_RESET bit 12 for 20.8 us in the middle. RELEASE_DELAY is raised to 8,000 counts (64 us) for the scenario, so that a frame held in its FIFO through the reset still reaches the merge before it is due. The core_clk reset discards the buffer and every committed frame not yet copied, while the ingress FIFOs keep filling and count their overflow drops. A frame whose last byte came before 0.5 us into the reset (the reset's start and end are taken from `core_rst`) may be lost. Of the later frames, each port must lose at least its overflow drops and may lose at most its overflow and congestion drops, and late frames (merge counter 1, counted over all ports) may cover any excess of all ports together. Per port, counter 0 and counter 4 must add up to the good frames sent, counter 6 must lie between the frames forwarded and counter 0, and the error and header drop counters must stay at zero. About 640 frames fit in the buffer, so no congestion drop is expected. reset_core_single sends one frame in each of five core_clk resets, its last byte 1 to 5 us before the reset ends, and each must be forwarded.
 
 | Scenario | Current RTL (seed) | Failure |
 |---|---|---|
