@@ -4384,41 +4384,59 @@ void relock_spi_write(Bench& bench) {
 
     Vtap_top& top = *bench.top;
     int taken = 0;
+    uint64_t lock_delay = 0;  // from the end of a drop to the return of lock, measured
     for (const Trial& trial : trials) {
+        // The release comes 1,024 reference cycles (8.19 us) after lock returns. A
+        // trial whose SPI begins less than 2 us into that span is timed from the
+        // counter after lock; a longer one begins while the PLLs are unlocked and
+        // is timed from the lock delay of the trials before it.
+        uint64_t first_before = trial.last_before + uint64_t(trial.bits - 1) * trial.period;
+        bool early = first_before + 2 * us > 1024 * 8 * ns;
+        std::vector<uint64_t> edges;
+        auto schedule = [&](uint64_t end) {
+            uint64_t first_edge = end - first_before;
+            bench.at(first_edge - trial.period / 2, [&top] {
+                top.spi_cs_n = 0;
+                top.spi_mosi = 0;
+            });
+            for (int i = 0; i < trial.bits; i++)
+                edges.push_back(first_edge + uint64_t(i) * trial.period);
+            for (int i = 0; i < 8 * int(write.size()); i++)
+                edges.push_back(end + trial.after + uint64_t(i) * 100 * ns);
+            for (size_t i = 0; i < edges.size(); i++) {
+                bool level = i >= size_t(trial.bits) && ((write[(i - size_t(trial.bits)) / 8] >> (7 - (i - size_t(trial.bits)) % 8)) & 1);
+                uint64_t half = i < size_t(trial.bits) ? trial.period / 2 : 50 * ns;
+                bench.at(edges[i] - half / 2, [&top, level] { top.spi_mosi = level; });
+                bench.at(edges[i], [&top] { top.spi_sck = 1; });
+                bench.at(edges[i] + half, [&top] { top.spi_sck = 0; });
+            }
+            bench.at(edges.back() + 100 * ns, [&top] {
+                top.spi_cs_n = 1;
+                top.spi_mosi = 0;
+            });
+        };
+        if (early) {
+            if (!lock_delay) {
+                fail(bench, "trial of %d bits has no measured lock delay", trial.bits);
+                break;
+            }
+            schedule(bench.now() + 1 * us + lock_delay + 1024 * 8 * ns + 40 * ns);
+        }
         pll.drop(bench, 1 * us);
+        uint64_t drop_end = bench.now();
         if (!bench.wait_for([&] { return pll.locked.bit(0); }, 5 * us)) {
             fail(bench, "lock did not return");
             break;
         }
+        lock_delay = bench.now() - drop_end;
 
         // the counter gives the time left to the release, one reference cycle a count
-        uint64_t first_before = trial.last_before + uint64_t(trial.bits - 1) * trial.period;
-        uint32_t wanted = 1024 - uint32_t((first_before + 2 * us) / (8 * ns));
-        bench.wait_for([&] { return pll.count.bits(0, 11) >= wanted; }, 20 * us);
-        uint64_t end = bench.now() + (1024 - pll.count.bits(0, 11)) * 8 * ns + 40 * ns;
-
-        uint64_t first_edge = end - first_before;
-        bench.at(first_edge - trial.period / 2, [&top] {
-            top.spi_cs_n = 0;
-            top.spi_mosi = 0;
-        });
-        std::vector<uint64_t> edges;
-        for (int i = 0; i < trial.bits; i++)
-            edges.push_back(first_edge + uint64_t(i) * trial.period);
-        for (int i = 0; i < 8 * int(write.size()); i++)
-            edges.push_back(end + trial.after + uint64_t(i) * 100 * ns);
-        for (size_t i = 0; i < edges.size(); i++) {
-            bool level = i >= size_t(trial.bits) && ((write[(i - size_t(trial.bits)) / 8] >> (7 - (i - size_t(trial.bits)) % 8)) & 1);
-            uint64_t half = i < size_t(trial.bits) ? trial.period / 2 : 50 * ns;
-            bench.at(edges[i] - half / 2, [&top, level] { top.spi_mosi = level; });
-            bench.at(edges[i], [&top] { top.spi_sck = 1; });
-            bench.at(edges[i] + half, [&top] { top.spi_sck = 0; });
+        if (!early) {
+            uint32_t wanted = 1024 - uint32_t((first_before + 2 * us) / (8 * ns));
+            bench.wait_for([&] { return pll.count.bits(0, 11) >= wanted; }, 20 * us);
+            schedule(bench.now() + (1024 - pll.count.bits(0, 11)) * 8 * ns + 40 * ns);
         }
         uint64_t finish = edges.back() + 100 * ns;
-        bench.at(finish, [&top] {
-            top.spi_cs_n = 1;
-            top.spi_mosi = 0;
-        });
 
         uint64_t released = pll.released(bench, 20 * us);
         bench.run_until(finish + 1 * us);

@@ -21,7 +21,7 @@ MODEL_OPT := -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOB
 # The TMR_FAULT hooks flip register bits with blocking assignments from a DPI
 # export, next to the registers' nonblocking updates. Verilator reports that
 # as BLKANDNBLK, and the flip is still applied between clock edges.
-VERILATOR_FLAGS := --cc --exe --build -j 2 --timing --top-module tap_top --pins-inout-enables \
+VERILATOR_FLAGS := --cc --exe --build -j 2 --timing --top-module tap_top --pins-inout-enables --x-initial-edge \
 	-DTMR_FAULT -DSYNC_MIX -Wno-BLKANDNBLK -Wno-fatal -O3 -I$(ROOT)/rtl/common \
 	-CFLAGS "$(CXXFLAGS)" -LDFLAGS -pthread $(MODEL_OPT)
 

@@ -3,12 +3,10 @@ BUILD ?= $(ROOT)/build
 OUT := $(BUILD)/unit/ingress
 HERE := $(ROOT)/tests/unit/ingress
 
-SCENARIOS := frames overflow drain reset rate coincide key sweep scrub
-# Scenarios that fail against the current RTL. They run and are reported with
-# their errors, but do not fail the target. power_stopped: the receive side keeps
-# its commit count and event counts through a power-up reset taken while rx_clk
-# is stopped, and the reader offers stale headers.
-PENDING := power_stopped
+SCENARIOS := frames overflow drain reset rate coincide key sweep scrub power_stopped
+# scenarios that fail against the current RTL, each with its reason; they run
+# and are reported but do not fail the target
+PENDING :=
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/ingress/files.f)) $(wildcard $(ROOT)/rtl/common/*.v)
 SIM := $(ROOT)/sim/ecp5_iddrx1f.v $(ROOT)/sim/ecp5_delayg.v
 BENCH := $(OUT)/obj/Vingress_tb

@@ -264,8 +264,9 @@ module ingress_tb;
         action_at = field(n, 9) & 16'hFFFF;
         action_length = field(n, 9) >>> 16;
 
-        if (action == ACTION_POWER_STOPPED) power_up_stopped();
+        // the gap first, so that the previous frame has ended before the reset
         for (j = 0; j < gap; j = j + 1) put_byte(8'hDD, 1'b0, 1'b0);
+        if (action == ACTION_POWER_STOPPED) power_up_stopped();
 
         if (action == ACTION_RX_RESET_BEFORE) begin
             // the reset ends so that the first preamble byte is the first thing the MAC sees
@@ -523,6 +524,7 @@ module ingress_tb;
         integer start_count [0:7];
         integer wait_cycles;
         wait_cycles = 0;
+        repeat (200) @(posedge core_clk);
         while (wait_cycles < 8000 && (copy_frame_queue.size() > 0 || copying || header_valid ||
                                       event_count[6] != event_count[0])) begin
             @(posedge core_clk);

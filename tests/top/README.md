@@ -18,7 +18,7 @@ The testbench runs `tap_top` in Verilator with the behavioural clock module `sim
 
 A single simulation takes `--smoke`, `--full` (every scenario, the rate scenarios too) or `--run a,b,c`, with `--seed N`. A scenario named `power_up_*` runs in place of power_up and only first in its simulation, by name, so `--full` leaves it out. `--random-state` starts every flop and RAM of the design at a random value instead of zero. `--list` names the scenarios, `--sites` lists the fault injection sites with their units, and `--dump FILE` writes every frame sent, for tracing a corrupted word back to its source.
 
-The model is about 50 MB of generated C++. Its one-time code is compiled at `-O0` and the rest at `-O1`, which builds in about five minutes on two cores and runs as fast as `-O2`. The power-up clear of the flow table takes 7.3 ms of simulated time, about two minutes, so every simulation runs its scenarios one after another after a single power-up.
+The model is built with `--x-initial-edge`, so that a flop whose asynchronous reset is high from time zero is cleared, as the level clears it in the device. Without it, `--random-state` leaves such a flop at its random value until the reset rises again. The model is about 50 MB of generated C++. Its one-time code is compiled at `-O0` and the rest at `-O1`, which builds in about five minutes on two cores and runs as fast as `-O2`. The power-up clear of the flow table takes 7.3 ms of simulated time, about two minutes, so every simulation runs its scenarios one after another after a single power-up.
 
 ## Stimulus
 
