@@ -125,7 +125,7 @@ and the unit boxes still stall legalisation.
 | Interface timing budgets | written for every interface; every margin positive by design except the monitor and capture receive clocks on GR_PCLK pins; several figures assumed | specification, Interface timing; known issues, item 14 |
 | Packs for LFE5U-85F-8BG381C | met, 92.2 % of the logic cells | `make pack` |
 | Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only; routing does not converge at this fill; `make pnr` fails until it is met, and its summary's failure was shown on a routed stand-in | `make pnr`, `make pnr-bad`; known issues, items 1 and 2 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | not met: not yet run on a routed whole image, because no seed of the landed RTL has finished routing; the MDIO data input, sampled in core_clk, is not in the specification's Clock crossings table, so the check will fail on it until the table names it; the check fails a routed stand-in with a buffer chain on one count bit and one data bit, and a table row that finds nothing | `make crossings`, `make crossings-bad`, `pnr/crossings.tsv` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | not met: not yet run on a routed whole image, because no seed of the landed RTL has finished routing; the check fails a routed stand-in with a buffer chain on one count bit and one data bit, and a table row that finds nothing | `make crossings`, `make crossings-bad`, `pnr/crossings.tsv` |
 | Copies kept apart in placement | not met for the whole image; the register bus alone, placed in its region with its stripes, has no shared slice | `make floorplan-unit`; known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error, on the RTL's rules with the rebuild | `make model`, `runs/model-2026-12-23.md`; known issues, item 17 |
 | Planted faults caught by the checks | 6 rows, 4 run and caught, 2 equivalent | `tests/planted.tsv`, `make planted` |
