@@ -78,6 +78,8 @@ module ingress_rx #(
     wire [29:0]          pending_start_q;
     wire [2:0]           limit_loads;
     wire [2:0]           pending_loads;
+    wire [2:0]           sweep_loads;
+    wire [29:0]          sweep_read_q;
 
     reg  [3*RING_AW-1:0] ring_address;
     reg  [3*RING_AW-1:0] ring_read;
@@ -267,11 +269,12 @@ module ingress_rx #(
             wire rewrite = repair_q[c*3 + c] && !ring_write;
 
             // The read port of each ring copy reads the sweep entry in phase 0, the pending
-            // start in phases 1 and 3 and the limit in phase 2. The entry steps after phase 3,
-            // so a rewrite found in phase 0 lands in phase 1 at the same entry. A write by the
-            // writer in either cycle sends the sweep back to phase 0 of the same entry, since
-            // the held vote may be stale; writes are many cycles apart, so the read again in
-            // the next cycle and its rewrite meet no write.
+            // start in phases 1 and 3 and the limit in phase 2. The sweep read is held per copy
+            // and compared in phase 1, and a rewrite lands in phase 2 at the same entry, since
+            // the entry steps after phase 3. A write by the writer in any of these three cycles
+            // sends the sweep back to phase 0 of the same entry, since the held reads may be
+            // stale; writes are many cycles apart, so the read again and its rewrite meet no
+            // write.
             wire [SW-1:0]      sweep = sweep_q[c*SW +: SW];
             wire [1:0]         ring_phase = sweep[1:0];
             wire [RING_AW-1:0] sweep_entry = sweep[SW-1:2];
@@ -279,9 +282,10 @@ module ingress_rx #(
 
             ingress_add #(.W(SW), .CONSTANT(1)) sweep_add (.a(sweep), .b({SW{1'b0}}), .carry(1'b1), .sum(sweep_next));
 
-            assign sweep_d[c*SW +: SW] = {sweep_next[SW-1:2], ring_write && !ring_phase[1] ? 2'b00 : sweep_next[1:0]};
+            assign sweep_d[c*SW +: SW] = {sweep_next[SW-1:2], ring_write && ring_phase != 2'd3 ? 2'b00 : sweep_next[1:0]};
             assign limit_loads[c] = ring_phase == 2'd2;
             assign pending_loads[c] = ring_phase[0];
+            assign sweep_loads[c] = ring_phase == 2'd0;
 
             assign capture_d[c*2 +: 2] = {capture[0], sfd};
             assign captures[c] = capture[1];
@@ -351,12 +355,15 @@ module ingress_rx #(
                 // cycles later
                 committed_d[c*CW +: CW] = (!reset && commit_state == COMMIT_RING) ? committed_step : committed;
 
+                // the held counts keep the vote and gray decode off the read port; a late
+                // limit only leaves less room, and the pending start is next used at the
+                // next acceptance, long after a step
                 ring_read[c*RING_AW +: RING_AW] = ring_phase == 2'd0 ? sweep_entry :
-                                                  ring_phase[0] ? committed_binary[RING_AW-1:0] :
-                                                  released_binary[RING_AW-1:0];
+                                                  ring_phase[0] ? committed_held[RING_AW-1:0] :
+                                                  released_held[RING_AW-1:0];
 
                 // a disagreement is rewritten in the next cycle unless the writer writes
-                repair_d[c*3 +: 3] = ring_phase == 2'd0 && !ring_write ? ring_differs : 3'b000;
+                repair_d[c*3 +: 3] = ring_phase == 2'd1 && !ring_write ? ring_differs : 3'b000;
                 ring_enable[c] = ring_write || rewrite;
                 ring_address[c*RING_AW +: RING_AW] = rewrite ? sweep_entry : rst_por[c] ? {RING_AW{1'b0}} : ring_next;
                 ring_data[c*10 +: 10] = rewrite ? ring_held : tail_q[c*10 +: 10];
@@ -372,6 +379,7 @@ module ingress_rx #(
     ingress_stage #(.W(PW)) pipe_r (.clk(clk), .en(3'b111), .d(pipe_d), .q(pipe_q));
     ingress_stage #(.W(10)) limit_r (.clk(clk), .en(limit_loads), .d(ring_read_data), .q(limit_q));
     ingress_stage #(.W(10)) pending_start_r (.clk(clk), .en(pending_loads), .d(ring_read_data), .q(pending_start_q));
+    ingress_stage #(.W(10)) sweep_read_r (.clk(clk), .en(sweep_loads), .d(ring_read_data), .q(sweep_read_q));
 
     tmr_reg #(.W(2), .RESET(MAC_WAIT)) mac_state_r (.clk(clk), .rst(rst_por), .d(mac_state_d), .q(mac_state_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(11)) count_r (.clk(clk), .rst(rst), .d(count_d), .q(count_q), .mismatch(copy_mismatch[1]));
@@ -389,12 +397,12 @@ module ingress_rx #(
     tmr_reg #(.W(SW)) sweep_r (.clk(clk), .rst(rst_por), .d(sweep_d), .q(sweep_q), .mismatch(copy_mismatch[8]));
     tmr_reg #(.W(3)) repair_r (.clk(clk), .rst(rst_por), .d(repair_d), .q(repair_q), .mismatch(copy_mismatch[9]));
 
-    // The three reads of the sweep entry are compared pairwise and voted once, and a copy
-    // that differs from both others takes the held vote, so a rewrite never writes a copy
-    // that agrees with another. Each rewrite counts once as a voter disagreement.
-    wire [9:0] ring_copy0 = ring_read_data[9:0];
-    wire [9:0] ring_copy1 = ring_read_data[19:10];
-    wire [9:0] ring_copy2 = ring_read_data[29:20];
+    // The three held reads of the sweep entry are compared pairwise and voted once, and a
+    // copy that differs from both others takes the held vote, so a rewrite never writes a
+    // copy that agrees with another. Each rewrite counts once as a voter disagreement.
+    wire [9:0] ring_copy0 = sweep_read_q[9:0];
+    wire [9:0] ring_copy1 = sweep_read_q[19:10];
+    wire [9:0] ring_copy2 = sweep_read_q[29:20];
     wire       differ01 = ring_copy0 != ring_copy1;
     wire       differ02 = ring_copy0 != ring_copy2;
     wire       differ12 = ring_copy1 != ring_copy2;
