@@ -17,7 +17,7 @@ make ci
 testbench, synthesizes the whole design with `synth_ecp5`, checks the netlist for
 voters, RAM check bits and the three copies of every voted distributed RAM, checks the pins against the device database and the
 user guide's pin table against the LPF, runs the floorplan's demand check, the data RAM lane binding, the
-hold check, the setup report and the flash image check on bad inputs, and packs the design for the
+hold check, the setup report, the place-and-route summary, the routed crossing check and the flash image check on bad inputs, and packs the design for the
 device with `nextpnr-ecp5 --pack-only`. Each check is also run once on a bad
 input and must reject it. `.ci/run` installs any missing tool and calls this
 command.
@@ -59,35 +59,41 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit ae0b481, whose RTL and tests later commits
-leave unchanged, unless a run record or a line names another. `.ci/run` passed
-on b99a2d9 from a clean clone with an empty HOME in 7 min 47 s: lint, 8 unit suites,
-synthesis (77,150 logic cells after packing, 92.2 % of the device, 52,488
-flip-flops, 153 EBRs, 14 global buffers), the netlist check (551 triplicated
-registers, 3,870 voted bits, 19 ECC RAMs, 8 key records of 13 bits, 9 voted
-distributed RAMs in 27 copies) and its rejection of a netlist without keep
-attributes, of one with 8-bit key records and of a start ring with a copy
-missing, the pin check, the user guide's pin table, the floorplan's stop on an
-oversized demand, the data RAM lane binding's stop on a netlist without the
-data RAM, the hold check's rejection of a run without an allowance, of a short
-path and of a path between two PLL outputs, the setup report's rejection of a
-wrong fmax, a cut report and a wrong LPF, the flash image check's rejection of
-three bad images, the pack, the planted faults and the top-level smoke and
-model sets.
+The figures below come from commit 1aab890 unless a run record or a line names
+another. `.ci/run` passed on 1aab890 from a clean clone with an empty HOME in
+7 min 11 s: lint, 8 unit suites, synthesis (77,019 logic cells after packing,
+92.1 % of the device, 52,759 flip-flops, 153 EBRs, 14 global buffers), the
+netlist check (552 triplicated registers, 3,871 voted bits, 19 ECC RAMs, 8 key
+records of 13 bits, 9 voted distributed RAMs in 27 copies) and its rejection of
+a netlist without keep attributes, of one with 8-bit key records and of a start
+ring with a copy missing, the pin check, the user guide's pin table, the
+floorplan's stop on an oversized demand, the data RAM lane binding's stop on a
+netlist without the data RAM, the hold check's rejection of a run without an
+allowance, of a short path and of a path between two PLL outputs, the setup
+report's rejection of a wrong fmax, a cut report and a wrong LPF, the
+place-and-route summary's failure on a stand-in that misses its clock, the
+routed crossing check's rejection of a stand-in with a slow count bit and a
+slow data bit and of a table row that finds nothing, the flash image check's
+rejection of three bad images, the pack, the planted faults and the top-level
+smoke and model sets.
 
 Every unit is built at full size and passes its unit tests. The top-level
 testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
 model, the SPI host and a synchronizer model that resolves changing bits late at
 random, and checks both outputs against the reference model frame by frame.
-On the landed RTL `make -C tests/top full` passed 159 checks and failed none
-(70 scenario runs in eight simulations, faults_ram_copies and the codeword
-fault scenarios among them, the harness self-test and the host hash tests), and
-the unit suites and the four-state reset run passed. The known-failure list is empty. The
-full-size run of the eleventh record (`make -j6 full` from a clean checkout of
-be14249, RTL of 31cd35b) passed the rate set 7 of 7, the gate-level smoke
-(power_up and short_frames), the four-state run and line coverage of 95.78 %
-of rtl/ (smoke and full sets), but no seed finished routing, so it did not
-complete.
+On 1aab890 `make -C tests/top full` passed 178 checks and failed none (84
+scenario runs in 15 simulations, the harness self-test and the host hash
+tests), among them the reset boundary scenarios: a power-up reset with every
+receive clock stopped from time zero and with the simulator's random initial
+state, a loss of PLL lock with stopped receive clocks, an SPI write begun
+during the power-up reset, frames committed during a core_clk reset, a header
+taken as an sram_clk reset ends, a sweep write-back cut by an sram_clk reset
+and a tx_clk reset in a frame's last byte time. Each failed on the RTL of
+2bf4463. The known-failure list is empty. The twelfth record's full-size run
+of 1aab890 (`runs/2026-12-25-pnr-twelfth.md`) passed the rate set 7 of 7
+(uncongested latency at most 45.38 us), the gate-level smoke (power_up and
+short_frames) the four-state run and line coverage of 96.06 % of rtl/ (smoke and full sets; 93.61 % with the smoke set alone), but no seed finished
+routing, so it has no routed figures.
 
 The area passes and unit boundaries are recorded in `runs/2026-12-23-area.md`:
 the packed image went from 74,465 logic cells (89.0 %) at 9ed4755 to 71,004
@@ -96,7 +102,8 @@ brought it to 74,557 (89.1 %) at d7c8e1a. The codeword changes of
 `runs/2026-12-23-codewords.md` took 86 cells and 511 flip-flops out, the
 scrubs of the lookup request queue and descriptor templates with the marked
 write-back added about 430 cells, and the sweep of the voted distributed RAMs
-about 2,300, for 77,150 (92.2 %). The aim of about 75 % is not reached.
+about 2,300, for 77,150 (92.2 %). The reset mends and the held sweep reads
+brought it to 77,019 (92.1 %) at 1aab890. The aim of about 75 % is not reached.
 
 Timing is not met. The best routed result is seed 23 of af3c098
 (`runs/2026-12-23-pnr-eighth.md`): core_clk 66.48 MHz against 85, sram_clk
@@ -108,32 +115,35 @@ eleventh record (`runs/2026-12-24-pnr-eleventh.md`) mapped the routing
 congestion that kept them from routing: binding the data RAM's blocks by lane
 and spreading the anchors made router1 three times as fast, but on the netlist
 of 31cd35b no seed finished, with 14,458 to 26,872 arcs of about 322,500 left
-after 3.8 hours of router1. The RTL landed with it, 3 % fuller, placed on two
-seeds with every tap clock short of 125 MHz in the placer's estimate (known
-issues, item 1). The copies are not kept apart, because the unit regions are over-full
+after 3.8 hours of router1. The twelfth record's layout run of 1aab890, the
+first without `--timing-allow-fail`, placed on four seeds with placer estimates
+of core_clk 56.2 to 58.9 MHz, sram_clk 132.1 to 139.0, tx_clk 92.7 to 106.5
+and one of eight tap clocks at 125 MHz or above, and did not finish routing
+(46,013 to 58,629 of about 331,000 arcs left after two hours of router1). `make pnr` and `make full` therefore fail, as they must until
+every clock is met. The copies are not kept apart, because the unit regions are over-full
 and the unit boxes still stall legalisation.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Eight tap ports, lookup, shared buffer, ordered merge, two egress ports, register bus, timebase at full size | built, unit tests pass | `make unit` |
-| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 159 of 159 on the landed RTL, no known failure | `make -C tests/top full` |
+| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 178 of 178 on 1aab890, no known failure | `make -C tests/top full` |
 | Model counterexamples as executable tests | met, 8 scenarios pass | set `model`, `doc/models.rst` |
 | Triplicated control state with a voter per copy, kept through synthesis | met for every `tmr_reg` and for the three copies of every start ring and cell RAM, which the netlist check counts | `make netcheck`, `make netcheck-bad`; known issues, item 6 |
 | SECDED on every RAM word | met; the key record holds (13,8) codewords, and the netlist check requires 13 bits in every port | `make netcheck`, `make netcheck-bad`, set top_keyecc |
 | Scrubbing of every RAM | not met for the egress FIFOs; the lookup request queue and the descriptor templates are scrubbed, and the start rings and cell RAMs are swept as voted copies | known issues, items 6, 7 and 9 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Interface timing budgets | written for every interface; every margin positive by design except the monitor and capture receive clocks on GR_PCLK pins; several figures assumed | specification, Interface timing; known issues, item 14 |
-| Packs for LFE5U-85F-8BG381C | met, 92.2 % of the logic cells | `make pack` |
-| Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only; routing does not converge at this fill; `make pnr` fails until it is met, and its summary's failure was shown on a routed stand-in | `make pnr`, `make pnr-bad`; known issues, items 1 and 2 |
+| Packs for LFE5U-85F-8BG381C | met, 92.1 % of the logic cells | `make pack` |
+| Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only; routing does not converge at this fill (twelfth record: no seed of 1aab890 routed); `make pnr` fails until it is met, and its summary's failure was shown on a routed stand-in | `make pnr`, `make pnr-bad`; known issues, items 1 and 2 |
 | Every clock crossing listed, synchronized and bounded in the routed delays | not met: not yet run on a routed whole image, because no seed of the landed RTL has finished routing; the check fails a routed stand-in with a buffer chain on one count bit and one data bit, and a table row that finds nothing | `make crossings`, `make crossings-bad`, `pnr/crossings.tsv` |
 | Copies kept apart in placement | not met for the whole image; the register bus alone, placed in its region with its stripes, has no shared slice | `make floorplan-unit`; known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error, on the RTL's rules with the rebuild | `make model`, `runs/model-2026-12-23.md`; known issues, item 17 |
 | Planted faults caught by the checks | 6 rows, 4 run and caught, 2 equivalent | `tests/planted.tsv`, `make planted` |
 | Review findings 9, 12 and 13 at top level | met | sets top_findings2, top_upsets; known issues, item 11 |
 | Closure plan findings C1 to C4 | C1 shown (the demand check stops the run); C2 to C4 open | `doc/design_review.rst` |
-| Four-state reset run of the whole image | met on the landed RTL | `make fourstate` |
-| Gate-level smoke, 90 % line coverage | met on be14249 (RTL of 31cd35b): smoke passes (power_up and short_frames) on its netlist and line coverage is 95.78 % of rtl/; not run on the landed RTL | `make gate`, `runs/2026-12-23-gate-smoke.md`; known issues, item 15 |
-| Rates | met, 7 of 7 on be14249 (RTL of 31cd35b; uncongested latency at most 45.38 us); not run on the landed RTL | `make rates`, `tests/top/README.md` |
+| Four-state reset run of the whole image | met on 1aab890 | `make fourstate` |
+| Gate-level smoke, 90 % line coverage | met on 1aab890: smoke passes (power_up and short_frames) on its synthesized netlist, and line coverage is 96.06 % of rtl/ | `make gate`, `make coverage`, `runs/2026-12-25-pnr-twelfth.md` |
+| Rates | met, 7 of 7 on 1aab890 (uncongested latency at most 45.38 us) | `make rates`, `tests/top/README.md` |
 | Flash image of the primary and golden images | laid out and checked on two routed images of the sixth record; the golden image of be14249 placed, not routed; not loaded into a device | `make flashcheck-bad`, specification, Configuration flash; known issues, item 16 |
 
 Unit sizes out of context are in `runs/2026-12-21-units.md`, and every module's
@@ -162,14 +172,22 @@ share of the image in `make area`.
    MHz), and the endpoint fixes of the ninth with the placement fixes of the
    tenth and eleventh (placer estimates 56.4 to 63.3 MHz on four seeds, against
    the eighth's 46.56). Routing at 89 % fill, not placement, is what keeps this
-   netlist from routed figures. The landed RTL (92.2 %) placed on seeds 23
-   and 26 in 777 and 786 s, with placer estimates of core_clk 60.91 and 55.60
-   MHz, sram_clk 146.52 and 137.76, tx_clk 110.77 and 105.06, and all eight
-   tap clocks short of 125 MHz (lowest 96.35 and 74.53), against one or two
-   short on be14249. ingress_rx alone out of context, with the ring sweep,
-   gives 150.38 MHz against the 166 MHz aim (`scripts/ooc.sh`), so the tap
-   clocks' loss comes from the whole-image placement; its paths were not
-   traced. Its new paths have only out-of-context figures: the copy engine's
+   netlist from routed figures. The RTL of 2bf4463 (92.2 %) placed on seeds
+   23 and 26 with every tap clock short of 125 MHz (lowest 96.35 and 74.53).
+   `scripts/placed_paths.py` traced that loss to the start ring sweep's
+   compare and the stamp encode (`runs/2026-12-25-lanes.md`). ingress_rx out
+   of context has no ring, which is why it gave 150.38 MHz; ingress_port
+   routed out of context went from 110.00 to 147.12 MHz once the sweep's reads
+   were held a cycle. The twelfth record (`runs/2026-12-25-pnr-twelfth.md`)
+   placed 1aab890 on four seeds with core_clk 56.18 to 58.85 MHz, sram_clk
+   132.12 to 138.97, tx_clk 92.70 to 106.45 and the lowest tap clock 93.07 to
+   103.85 MHz, one tap of eight at or above 125 on each seed, and router1 had
+   46,013 to 58,629 arcs left after two hours, clearing 2,000 to 7,000 in
+   each later half hour. Binding a
+   read select register beside each data RAM lane took the worst nets out of
+   the congestion map without lowering its total, and router1 was no faster,
+   so it was not taken. The codeword and scrub changes of ae0b481 have only
+   out-of-context figures: the copy engine's
    ticket decoder into the truncation compare, 10.1 ns (99.0 MHz against
    117.7 before) and the lookup's request queue scrub (sram_clk 188.86 to
    180.12 MHz, core_clk 129.00 to 120.16 MHz, `make -C tests/unit/lookup ooc`).
@@ -325,11 +343,9 @@ share of the image in `make area`.
     board traces and the PHYs in RGMII-ID mode. nextpnr checks none of the pad
     side and ignores INPUT_SETUP, CLOCK_TO_OUT and MAXDELAY, so the LPF carries
     no I/O timing lines.
-15. Line coverage was 95.78 % of rtl/ (smoke and full sets) and the
-    gate-level smoke passed (power_up and short_frames) on be14249, whose RTL
-    is that of 31cd35b, in the eleventh record's full-size run. Neither was run
-    on the landed RTL, which adds the sweeps, scrubs and codeword changes. The
-    netlist run uses the project's own models of the block RAM and PLL.
+15. The gate-level smoke runs power_up and short_frames only, on the
+    project's own models of the block RAM and PLL. Line coverage leaves 45 of
+    1,143 lines of rtl/ unrun on 1aab890, listed per file by `make coverage`.
 16. The golden image of be14249 placed in 954 s and did not finish routing
     (37,510 arcs left after 3.8 hours); it was last routed in the fifth
     record. No bitstream has been loaded into a device, and the fallback has
@@ -353,3 +369,38 @@ share of the image in `make area`.
 20. Planted fault rows 1 and 5 are equivalent: the egress FIFO is built without
     its scrub window, and the three transmit copies drive the same byte in a
     fault-free run.
+21. The power-up reset now clears the receive domains' crossing counts, the
+    egress receive link and frame counts and every `reset_copy` at once, so a
+    domain whose clock is stopped is cleared without an edge (987 flip-flops
+    with an asynchronous clear or set). Their release is synchronized, but
+    the recovery and removal of those clears were not looked at in any timing
+    report. The ingress event counts clear on a vote of the three reset copies
+    mapped to one LUT, which rests on the LUT not glitching when one input
+    changes. The top-level model needs `--x-initial-edge` for a reset that is
+    high from time zero (tests/top/README.md), and only top_power_stopped runs
+    with a random initial state.
+22. The reset boundary scenarios fix choices that the specification leaves
+    open: reset_core_commits allows losing a frame whose last byte came before
+    0.5 us into the core_clk reset and raises RELEASE_DELAY to 64 us so that
+    frames held through the reset are not late; the relock scenarios excuse up
+    to two SRAM writes per loss of lock, cut by the power-up reset and rewritten
+    by the clear that follows; the DOMAIN_RESET pulses of the sram_clk and
+    tx_clk edge scenarios last about 5.8 us, the shortest that two SPI writes
+    allow. reset_sram_header_edge reaches the lost-flag case through the
+    synchronizer model's random draws (about one trial in four on seed 10), and
+    the lookup unit test sram_reset_epoch_first reaches it in every run.
+23. A lookup answer that arrives uncorrectable is applied to the head of the
+    lookup client's outstanding list whatever its tag. This was found while
+    the lost flag was mended and is not changed or tested.
+24. The routed crossing check (`make crossings`) has been run on routed
+    stand-ins and on two units routed out of context, not on a routed whole
+    image. It uses nextpnr's single timing corner for both the earliest and
+    the latest arrival and leaves out clock skew, the block RAM's own
+    write-to-read time, the order of a data write and its count step, the
+    absence of logic between the two flops of a single-bit synchronizer, and
+    crossings through cells that nextpnr does not time (PLL lock, the pin-side
+    I/O registers). The host read result's bound, 23.52 ns, is the
+    specification's general rule of two core_clk periods. Counts that share one
+    register are measured as one skew group, which is stricter than the rule.
+    A seed that fails `make pnr` is routed again on the next run, because only
+    runs that met are kept.
