@@ -92,7 +92,7 @@ and a tx_clk reset in a frame's last byte time. Each failed on the RTL of
 2bf4463. The known-failure list is empty. The twelfth record's full-size run
 of 1aab890 (`runs/2026-12-25-pnr-twelfth.md`) passed the rate set 7 of 7
 (uncongested latency at most 45.38 us), the gate-level smoke (power_up and
-short_frames) the four-state run and line coverage of 96.06 % of rtl/ (smoke and full sets; 93.61 % with the smoke set alone), but no seed finished
+short_frames), the four-state run and line coverage of 96.06 % of rtl/ (smoke and full sets; 93.61 % with the smoke set alone), but no seed finished
 routing, so it has no routed figures.
 
 The area passes and unit boundaries are recorded in `runs/2026-12-23-area.md`:
