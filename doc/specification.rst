@@ -1049,6 +1049,15 @@ ticket slot of an entry is its port's completion pointer when the entry reaches
 the head. The request queue holds the eight requests as 16 words of distributed
 RAM.
 
+An answer word that reads back uncorrectable is applied to the head of the list
+whatever its tag, because the tag cannot be read and dropping the word would
+leave the head waiting for an answer that never comes. The head gets
+ERROR_ACTION and counts as a lookup error (event 2), and the word is counted in
+ECC_UNCORRECTABLE. If the word is a stale answer from before a core_clk reset and
+a lookup taken after the reset is at the head, that lookup gets ERROR_ACTION, its
+own answer no longer matches the head tag and is discarded as stale (event 4),
+and the lookups behind it complete normally.
+
 Shared buffer
 ~~~~~~~~~~~~~
 
@@ -2064,7 +2073,9 @@ other side keeps running. The table gives what a reset of one domain alone does.
        egress FIFOs are kept. The ingress FIFOs keep filling and may overflow
        (counted), and the frames committed during the reset are looked up and
        copied after it. Answers to lookups issued before the reset are discarded
-       by their tags.
+       by their tags, except one that reads back uncorrectable while a lookup is
+       outstanding, which completes the head of the list as described under Flow
+       lookup.
    * - tx_clk
      - Transmit MACs. A frame on the wire is cut as the interface specification
        states, and it is released and never resent.

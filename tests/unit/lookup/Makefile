@@ -10,7 +10,8 @@ TESTS := table_clear slots_and_host_write actions_and_miss uncorrectable_entry d
          header_errors \
          lookup_against_host_write scrub_correction \
          scrub_against_host_write sweep_period ticket_backpressure request_scrub maximum_rate paced_rate host_mix take_rotation \
-         sram_reset sram_reset_intake sram_reset_epoch_first core_reset bus_ownership bus_turnaround
+         sram_reset sram_reset_intake sram_reset_epoch_first core_reset answer_uncorrectable answer_uncorrectable_stale \
+         bus_ownership bus_turnaround
 
 .PHONY: test lint ooc ooc-resets ooc-seeds ooc-resets-seeds mutants clean
 

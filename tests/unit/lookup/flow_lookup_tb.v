@@ -270,6 +270,63 @@ module flow_lookup_tb;
         if (ecc_uncorrectable === 1'b1) uncorrectable_count = uncorrectable_count + 1;
     end
 
+    // answer queue words damaged on their way to the client
+    reg        answer_flip_armed = 1'b0;
+    reg        answer_flip_any = 1'b0;
+    reg  [7:0] answer_flip_tag = 8'd0;
+    reg        answer_flip_due = 1'b0;
+    reg  [5:0] answer_flip_address;
+    reg  [7:0] answer_flipped_tag;
+    integer    answer_bad_reads = 0;
+
+    // A write is seen half a cycle ahead of its edge and the word is flipped half a
+    // cycle after it. Tag bit 0 and action bit 2 are flipped, so that the word is
+    // uncorrectable and its tag reads as another lookup's.
+    always @(negedge sram_clk) begin
+        if (answer_flip_due) begin
+            dut.answers.mem[answer_flip_address][0] = !dut.answers.mem[answer_flip_address][0];
+            dut.answers.mem[answer_flip_address][12] = !dut.answers.mem[answer_flip_address][12];
+            answer_flip_due = 1'b0;
+        end
+        if (answer_flip_armed && dut.answer_write_enable &&
+            (answer_flip_any || dut.answer_write_code[7:0] == answer_flip_tag)) begin
+            answer_flip_address = dut.answer_write_address;
+            answer_flipped_tag = dut.answer_write_code[7:0];
+            answer_flip_armed = 1'b0;
+            answer_flip_due = 1'b1;
+        end
+    end
+
+    always @(negedge core_clk)
+        if (dut.answers.read_valid && dut.answers.read_uncorrectable) answer_bad_reads = answer_bad_reads + 1;
+
+    // tickets within a bound; a list left waiting is cleared by a core_clk reset, so
+    // that the tests after it still run
+    task wait_answered;
+        input [8*96-1:0] text;
+        integer guard, p;
+        reg busy;
+        begin
+            guard = 0;
+            busy = 1'b1;
+            while (busy && guard < 2000) begin
+                @(posedge core_clk);
+                guard = guard + 1;
+                busy = 1'b0;
+                for (p = 0; p < 8; p = p + 1)
+                    if (expect_read[p] < header_write[p] && header_enable[p]) busy = 1'b1;
+            end
+            if (busy) begin
+                fail(text);
+                @(negedge core_clk) core_request = 1'b1;
+                wait_core(4);
+                @(negedge core_clk) core_request = 1'b0;
+                while (core_rst[0]) @(posedge core_clk);
+                wait_tickets;
+            end
+        end
+    endtask
+
     // host writes of one entry, logged by the cycle in which they were accepted
     integer    log_count = 0;
     reg        log_writes = 1'b0;
@@ -1087,6 +1144,96 @@ module flow_lookup_tb;
         for (p = 0; p < 8; p = p + 1) push_header(p, b0[p % 5], b1[p % 5], fp[p % 5], 1'b0);
         wait_tickets;
         pass("core_reset");
+
+        // an uncorrectable answer completes the head of the list with the error verdict,
+        // whatever its tag reads, and the lookups behind it take their own answers
+        for (i = 0; i < 9; i = i + 1) count_before[i] = event_count[i];
+        n = uncorrectable_count;
+        k = answer_bad_reads;
+        header_enable = 8'h00;
+        push_header(2, b0[1], b1[1], fp[1], 1'b0);
+        want = expect_queue[2 * QUEUE + (header_write[2] - 1) % QUEUE];
+        expect_queue[2 * QUEUE + (header_write[2] - 1) % QUEUE] = {6'd0, 1'b0, 1'b1, 11'd0, 2'd3, want[42:0]};
+        push_header(2, b0[0], b1[0], fp[0], 1'b0);
+        push_header(5, b0[4], b1[4], fp[4], 1'b0);
+        push_header(5, b0[1], b1[1], fp[1], 1'b0);
+        answer_flip_tag = dut.client.tag_q[7:0];
+        answer_flip_any = 1'b0;
+        answer_flip_armed = 1'b1;
+        j = header_read[2];
+        header_enable = 8'h04;
+        while (header_read[2] == j) @(posedge core_clk);
+        header_enable = 8'hFF;
+        wait_answered("lookups after an uncorrectable answer never answered");
+        wait_core(40);
+        $display("uncorrectable answer: tag %0d, %0d uncorrectable reads, ECC_UNCORRECTABLE +%0d, lookup events 0 +%0d, 2 +%0d, 3 +%0d, 4 +%0d",
+                 answer_flipped_tag, answer_bad_reads - k, uncorrectable_count - n,
+                 event_count[0] - count_before[0], event_count[2] - count_before[2],
+                 event_count[3] - count_before[3], event_count[4] - count_before[4]);
+        if (answer_flip_armed || answer_flipped_tag != answer_flip_tag) fail("the first lookup's answer was not flipped");
+        if (answer_bad_reads - k != 1 || uncorrectable_count == n) fail("uncorrectable answer not read and counted once");
+        if (event_count[0] - count_before[0] != 4 || event_count[2] - count_before[2] != 1 ||
+            event_count[3] != count_before[3] || event_count[4] != count_before[4])
+            fail("lookup events after an uncorrectable answer");
+        answer_flip_armed = 1'b0;
+        pass("answer_uncorrectable");
+
+        // An answer from before a core_clk reset that reads back uncorrectable, while a
+        // lookup taken after the reset is at the head: the head takes the error verdict,
+        // its own answer then misses the head tag and is discarded, and the lookup behind
+        // it completes normally. The stale requests wait in the engine until the new
+        // lookups are in the list.
+        for (i = 0; i < 9; i = i + 1) count_before[i] = event_count[i];
+        k = answer_bad_reads;
+        j = dut.client.tag_q[7:0];
+        hold_answers(1'b1);
+        header_enable = 8'h00;
+        for (p = 0; p < 4; p = p + 1) push_header(p, b0[p], b1[p], fp[p], 1'b0);
+        header_enable = 8'h0F;
+        guard = 0;
+        while (dut.client.list_q[3] !== 1'b1 && guard < 1000) begin
+            @(posedge core_clk);
+            guard = guard + 1;
+        end
+        if (guard == 1000) fail("four lookups not outstanding before the reset");
+        @(negedge core_clk) core_request = 1'b1;
+        wait_core(4);
+        @(negedge core_clk) core_request = 1'b0;
+        while (core_rst[0]) @(posedge core_clk);
+        header_enable = 8'h00;
+        push_header(4, b0[1], b1[1], fp[1], 1'b0);
+        want = expect_queue[4 * QUEUE + (header_write[4] - 1) % QUEUE];
+        expect_queue[4 * QUEUE + (header_write[4] - 1) % QUEUE] = {6'd0, 1'b0, 1'b1, 11'd0, 2'd3, want[42:0]};
+        push_header(5, b0[4], b1[4], fp[4], 1'b0);
+        i = header_read[4];
+        header_enable = 8'h10;
+        while (header_read[4] == i) @(posedge core_clk);
+        header_enable = 8'hFF;
+        guard = 0;
+        while (dut.client.list_q[1] !== 1'b1 && guard < 1000) begin
+            @(posedge core_clk);
+            guard = guard + 1;
+        end
+        if (guard == 1000) fail("two lookups not outstanding after the reset");
+        answer_flip_any = 1'b1;
+        answer_flip_armed = 1'b1;
+        hold_answers(1'b0);
+        wait_answered("lookups after an uncorrectable stale answer never answered");
+        for (p = 0; p < 8; p = p + 1) push_header(p, b0[p % 5], b1[p % 5], fp[p % 5], 1'b0);
+        wait_answered("lookups after an uncorrectable stale answer never answered");
+        wait_core(40);
+        $display("uncorrectable stale answer: tag %0d (stale %0d to %0d, new from %0d), %0d uncorrectable reads, lookup events 0 +%0d, 2 +%0d, 3 +%0d, 4 +%0d",
+                 answer_flipped_tag, j[7:0], j[7:0] + 8'd3, j[7:0] + 8'd4, answer_bad_reads - k,
+                 event_count[0] - count_before[0], event_count[2] - count_before[2],
+                 event_count[3] - count_before[3], event_count[4] - count_before[4]);
+        if (answer_flip_armed || answer_flipped_tag != j[7:0]) fail("the oldest stale answer was not flipped");
+        if (answer_bad_reads - k != 1) fail("uncorrectable stale answer not read once");
+        if (event_count[0] - count_before[0] != 10 || event_count[2] - count_before[2] != 1 ||
+            event_count[3] != count_before[3] || event_count[4] - count_before[4] != 4)
+            fail("lookup events after an uncorrectable stale answer");
+        answer_flip_armed = 1'b0;
+        answer_flip_any = 1'b0;
+        pass("answer_uncorrectable_stale");
 
         // the bus was never driven from both sides
         $display("SRAM model: %0d reads, %0d writes, contention %0d, undriven writes %0d, idle drives %0d, unknown pins %0d, turnarounds without an idle cycle %0d",

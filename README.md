@@ -390,8 +390,13 @@ share of the image in `make area`.
     synchronizer model's random draws (about one trial in four on seed 10), and
     the lookup unit test sram_reset_epoch_first reaches it in every run.
 23. A lookup answer that arrives uncorrectable is applied to the head of the
-    lookup client's outstanding list whatever its tag. This was found while
-    the lost flag was mended and is not changed or tested.
+    lookup client's outstanding list whatever its tag, with ERROR_ACTION. The
+    specification (Flow lookup) now states this, and the lookup unit tests
+    answer_uncorrectable and answer_uncorrectable_stale (a stale answer from
+    before a core_clk reset) cover it. Both fail on a copy of the client that
+    drops such an answer by its tag (`mutants.py`). No top-level scenario
+    damages an answer, and neither a host access at the head of the list nor
+    an uncorrectable answer read with the list empty is tested.
 24. The routed crossing check (`make crossings`) has been run on routed
     stand-ins and on two units routed out of context, not on a routed whole
     image. It uses nextpnr's single timing corner for both the earliest and
