@@ -265,8 +265,7 @@ defined (synthesis). Simulation uses the behavioural majority function.
 ``tmr_reg`` reports ``mismatch`` when the parities of its three copies differ.
 Any single upset changes one parity, so it is always reported, while copies that
 differ in an even number of bits are not. The parity compare takes about a third
-fewer LUTs than a bitwise one (75,731 logic cells packed against 77,019 at
-0763803). A unit ORs the mismatches of its registers into one voter error pulse
+fewer LUTs than a bitwise one. A unit ORs the mismatches of its registers into one voter error pulse
 per cycle. Voters
 directly behind a synchronizer (``tmr_sync``) have no mismatch output.
 
