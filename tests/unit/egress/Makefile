@@ -3,8 +3,8 @@ BUILD ?= $(ROOT)/build
 OUT := $(BUILD)/unit/egress
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/egress/files.f)) $(wildcard $(ROOT)/rtl/common/*.v) \
        $(ROOT)/sim/ecp5_oddrx1f.v $(ROOT)/sim/ecp5_iddrx1f.v $(ROOT)/sim/ecp5_delayg.v
-TESTS := frames linerate txreset corereset rxstatus
-FAULTS := frames:silent linerate:dropbeat txreset:noreset corereset:noreset rxstatus:nostatus
+TESTS := frames linerate txreset corereset rxstatus short
+FAULTS := frames:silent linerate:dropbeat txreset:noreset corereset:noreset rxstatus:nostatus short:padlength
 
 .PHONY: test selftest
 

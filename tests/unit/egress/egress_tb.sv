@@ -12,7 +12,7 @@ class Frame;
     int           kept = 0;
 
     function bit expect_error();
-        return info_error || error_beat >= 0 || double_word >= 0 || kept > 0;
+        return info_error || error_beat >= 0 || double_word >= 0 || kept > 0 || (kind != 2 && stored.size() < 64);
     endfunction
 
     function int beats();
@@ -180,6 +180,7 @@ module egress_tb;
         integer     w, k;
         begin
             length = f.stored.size();
+            if (fault == "padlength" && length < 60) length = length + 1'b1;
             first_cell = f.id;
             kind = f.kind;
             for (w = 0; w < 4; w++) begin
@@ -255,6 +256,9 @@ module egress_tb;
             want[8 * f.double_word] ^= 8'h20;
             if (8 * f.double_word + 5 < want.size()) want[8 * f.double_word + 5] ^= 8'h01;
         end
+        // a short frame leaves padded with zeros, to 60 bytes ahead of a new FCS, or to 64
+        // bytes with its FCS inverted
+        while (want.size() < (f.kind == 2 ? 60 : 64)) want.push_back(8'd0);
         if (f.kind == 2) begin
             fcs = crc32(want);
             for (i = 0; i < 4; i++) want.push_back(fcs[8*i +: 8]);
@@ -431,6 +435,34 @@ module egress_tb;
         $display("frames: %0d good, corrected %0d, uncorrectable %0d", frames_good, corrected_count, uncorrectable_count);
     endtask
 
+    task automatic test_short();
+        Frame f;
+        int i, sent, cut, inverted;
+        int lengths[$] = '{6, 7, 20, 31, 32, 33, 45, 59, 60, 61, 63, 64};
+        int cut_lengths[$] = '{2, 3, 17, 31, 32, 33, 58, 59, 60, 61};
+        sent = 0; cut = 0; inverted = 0;
+        stall_percent = 20;
+        foreach (lengths[i]) begin
+            f = make_frame(lengths[i], 1 + 2 * (i % 2));
+            queue_and_send(f);
+            sent++;
+            if (lengths[i] < 64) inverted++;
+        end
+        foreach (cut_lengths[i]) begin
+            f = make_frame(cut_lengths[i], 2);
+            queue_and_send(f);
+            sent++;
+            cut++;
+        end
+        f = make_frame(40, 2); f.error_beat = 0; queue_and_send(f);
+        sent++; cut++; inverted++;
+        wait_drained(50e6);
+        if (event_count[0] != sent) fail($sformatf("%0d frames sent, expected %0d", event_count[0], sent));
+        if (event_count[1] != cut) fail($sformatf("%0d frames cut, expected %0d", event_count[1], cut));
+        if (event_count[2] != inverted) fail($sformatf("%0d FCS inverted, expected %0d", event_count[2], inverted));
+        $display("short: %0d frames, %0d good", frames_seen, frames_good);
+    endtask
+
     task automatic test_linerate();
         Frame f;
         int i, length, kind;
@@ -595,6 +627,7 @@ module egress_tb;
             "txreset":   test_txreset();
             "corereset": test_corereset();
             "rxstatus":  test_rxstatus();
+            "short":     test_short();
             default:     fail({"unknown test ", test});
         endcase
         if (voter_count != 0) fail($sformatf("%0d voter errors", voter_count));
