@@ -1258,6 +1258,8 @@ uncorrectable count never owes an event.
 
 Short sums of the writer and the transmit MAC's byte and word counters are
 written as gates, so that synthesis maps them to LUTs rather than carry chains.
+The writer's occupancy, a difference of two 10-bit registers, is smaller on a
+carry chain.
 The transmit MAC's read position steps on carry chains, because the fetch
 decision ahead of it leaves no time for a ripple through LUTs at tx_clk.
 

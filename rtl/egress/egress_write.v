@@ -143,9 +143,11 @@ module egress_write (
             assign frames = add(commit, ~applied, 1'b1);
             assign frame_end = add(frame_start, {3'd0, beats, 1'b1}, 1'b0);
             assign boundary_end = add(boundary, {3'd0, applied_beats, 1'b1}, 1'b0);
-            assign occupancy = add(frame_start, ~boundary, 1'b1);
             /* verilator lint_on WIDTHTRUNC */
             /* verilator lint_on WIDTHEXPAND */
+
+            // a difference of two full registers is smaller on a carry chain
+            assign occupancy = frame_start - boundary;
 
             // space is judged only while the port is idle, once the last commit is
             // counted; at most three frames may wait
