@@ -43,8 +43,8 @@ module egress_transmit (
     wire [3*PW-1:0] position_d;
 
     // frame state {at_end, has_words, has_stored, data_flight, header_flight, next_valid,
-    // header, error, cut, word_byte, words_left, stored_left, remaining, count, state}
-    localparam FW = 57;
+    // header, error, cut, word_byte, words_left, pad, remaining, count, state}
+    localparam FW = 52;
     wire [3*FW-1:0] frame_q;
     wire [3*FW-1:0] frame_d;
 
@@ -118,7 +118,8 @@ module egress_transmit (
     reg  [10:0] check_length;
     reg         check_cut;
     reg         check_error;
-    reg  [10:0] param_length;
+    reg         param_stored;
+    reg  [5:0]  param_pad;
     reg  [10:0] param_last;
     reg  [6:0]  param_words;
     reg  [6:0]  param_words_less;
@@ -156,18 +157,18 @@ module egress_transmit (
             wire [2:0]    state = frame_q[c*FW +: 3];
             wire [3:0]    count = frame_q[c*FW + 3 +: 4];
             wire [10:0]   remaining = frame_q[c*FW + 7 +: 11];
-            wire [10:0]   stored_left = frame_q[c*FW + 18 +: 11];
-            wire [6:0]    words_left = frame_q[c*FW + 29 +: 7];
-            wire [3:0]    word_byte = frame_q[c*FW + 36 +: 4];
-            wire          cut = frame_q[c*FW + 40];
-            wire          error = frame_q[c*FW + 41];
-            wire [2:0]    header = frame_q[c*FW + 42 +: 3];
-            wire          next_valid = frame_q[c*FW + 45];
-            wire [RL-1:0] header_flight = frame_q[c*FW + 46 +: RL];
-            wire [RL-1:0] data_flight = frame_q[c*FW + 46 + RL +: RL];
-            wire          has_stored = frame_q[c*FW + 46 + 2*RL];
-            wire          has_words = frame_q[c*FW + 47 + 2*RL];
-            wire          at_end = frame_q[c*FW + 48 + 2*RL];
+            wire [5:0]    pad = frame_q[c*FW + 18 +: 6];
+            wire [6:0]    words_left = frame_q[c*FW + 24 +: 7];
+            wire [3:0]    word_byte = frame_q[c*FW + 31 +: 4];
+            wire          cut = frame_q[c*FW + 35];
+            wire          error = frame_q[c*FW + 36];
+            wire [2:0]    header = frame_q[c*FW + 37 +: 3];
+            wire          next_valid = frame_q[c*FW + 40];
+            wire [RL-1:0] header_flight = frame_q[c*FW + 41 +: RL];
+            wire [RL-1:0] data_flight = frame_q[c*FW + 41 + RL +: RL];
+            wire          has_stored = frame_q[c*FW + 41 + 2*RL];
+            wire          has_words = frame_q[c*FW + 42 + 2*RL];
+            wire          at_end = frame_q[c*FW + 43 + 2*RL];
 
             wire [2:0]    gray = committed_gray[c*3 +: 3];
             wire          available = committed_q[c*3 +: 3] != release_count;
@@ -176,7 +177,7 @@ module egress_transmit (
             // short sums, each taking the low bits of add()
             wire [8:0]    frame_end, fetch_step;
             wire [3:0]    count_step, byte_step;
-            wire [10:0]   remaining_less, stored_less;
+            wire [10:0]   remaining_less;
             wire [6:0]    words_less;
             wire [2:0]    release_step;
             /* verilator lint_off WIDTHEXPAND */
@@ -185,7 +186,6 @@ module egress_transmit (
             assign byte_step = add(word_byte, 4'd0, 1'b1);
             assign release_step = add(release_count, 3'd0, 1'b1);
             assign remaining_less = add(remaining, 11'h7ff, 1'b0);
-            assign stored_less = add(stored_left, 11'h7ff, 1'b0);
             assign words_less = add(words_left, 7'h7f, 1'b0);
             /* verilator lint_on WIDTHTRUNC */
             /* verilator lint_on WIDTHEXPAND */
@@ -214,7 +214,8 @@ module egress_transmit (
             reg  [8:0]    next_frame_start, next_fetch_address;
             reg  [2:0]    next_state;
             reg  [3:0]    next_count, next_word_byte;
-            reg  [10:0]   next_remaining, next_stored_left;
+            reg  [10:0]   next_remaining;
+            reg  [5:0]    next_pad;
             reg  [6:0]    next_words_left;
             reg           next_cut, next_error, next_valid_d, next_has_stored, next_has_words, next_at_end;
             reg  [2:0]    next_header;
@@ -235,7 +236,7 @@ module egress_transmit (
                 next_state = state;
                 next_count = count_step;
                 next_remaining = remaining;
-                next_stored_left = stored_left;
+                next_pad = pad;
                 next_words_left = words_left;
                 next_word_byte = word_byte;
                 next_cut = cut;
@@ -265,8 +266,8 @@ module egress_transmit (
                     next_cut = param_cut;
                     next_error = param_error || error;
                     next_remaining = param_last;
-                    next_stored_left = param_length;
-                    next_has_stored = param_length != 11'd0;
+                    next_pad = param_pad;
+                    next_has_stored = param_stored;
                     // only the header and at most the first data word have been fetched
                     next_words_left = words_left[0] ? param_words : param_words_less;
                     next_has_words = param_more || words_left[0];
@@ -292,10 +293,8 @@ module egress_transmit (
                     DATA: begin
                         next_remaining = remaining_less;
                         next_at_end = remaining == 11'd1;
-                        if (stored[c]) begin
-                            next_stored_left = stored_less;
-                            next_has_stored = stored_left != 11'd1;
-                        end
+                        // the stored bytes run out where the bytes left equal the pad bytes
+                        if (stored[c]) next_has_stored = remaining != {5'd0, pad};
                         next_word_byte = byte_step;
                         if (stored[c] && parity_bad) next_error = 1'b1;
                         next_count = 4'd0;
@@ -332,7 +331,7 @@ module egress_transmit (
             assign span_d[c*6 +: 6] = available ? entry_at(ring[c*24 +: 24], release_count[1:0]) : beats;
             assign frame_d[c*FW +: FW] = {next_at_end, next_has_words, next_has_stored, data_flight[RL-2:0], issue_data, header_flight[RL-2:0], issue_header,
                                           next_valid_d, next_header, next_error, next_cut, next_word_byte,
-                                          next_words_left, next_stored_left, next_remaining, next_count, next_state};
+                                          next_words_left, next_pad, next_remaining, next_count, next_state};
 
             assign frame_sent[c] = frame_done;
             assign frame_cut[c] = frame_done && cut;
@@ -384,7 +383,7 @@ module egress_transmit (
     wire [10:0] length_last = check_length - 1'b1;
 
     wire [2:0]  state0 = frame_q[2:0];
-    wire [2:0]  header0 = frame_q[42 +: 3];
+    wire [2:0]  header0 = frame_q[37 +: 3];
 
     integer k;
     always @(posedge tx_clk) begin
@@ -404,7 +403,8 @@ module egress_transmit (
             check_error <= bad || head_flag;
         end
         if (header0 == CHECKED) begin
-            param_length <= check_length;
+            param_stored <= check_length != 11'd0;
+            param_pad <= short ? (check_cut ? 6'd60 : 6'd0) - check_length[5:0] : 6'd0;
             param_last <= short ? (check_cut ? 11'd59 : 11'd63) : length_last;
             param_words <= check_length[10:4] + {6'd0, check_length[3:0] != 4'd0};
             param_words_less <= check_length[10:4] - {6'd0, check_length[3:0] == 4'd0};
