@@ -1232,10 +1232,11 @@ correct them as the transmit MAC reads them.
      -
 
 The frame parameters are worked out once from the decoded header and loaded
-into all three copies of the frame state before the frame starts. The read
-position and frame start of the transmit MAC are 9 bits wide, the FIFO's
-address width, because frames are found by the release count and the beat
-counts, never by comparing addresses. The writer keeps 10-bit frame start and
+into all three copies of the frame state before the frame starts. The frame
+start of the transmit MAC is 9 bits wide, the FIFO's address width, because
+frames are found by the release count and the beat counts, never by comparing
+addresses. Its read position is a 7-bit word offset from the frame start, and
+the read address is their sum, formed once from the first copy. The writer keeps 10-bit frame start and
 boundary values for its occupancy check.
 
 Frame events (sent, cut, inverted, received) cross into core_clk as toggles.
@@ -1260,7 +1261,7 @@ Short sums of the writer and the transmit MAC's byte and word counters are
 written as gates, so that synthesis maps them to LUTs rather than carry chains.
 The writer's occupancy, a difference of two 10-bit registers, is smaller on a
 carry chain.
-The transmit MAC's read position steps on carry chains, because the fetch
+The transmit MAC's frame start steps on a carry chain, because the release
 decision ahead of it leaves no time for a ripple through LUTs at tx_clk.
 
 Timebase

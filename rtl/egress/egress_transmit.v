@@ -37,8 +37,9 @@ module egress_transmit (
     // output register and decoder
     localparam RL = 4;
 
-    // position {fetch_address, frame_start, release}, kept over a tx_clk reset
-    localparam PW = 21;
+    // position {fetch_offset, frame_start, release}, kept over a tx_clk reset; a frame
+    // takes at most 127 words, so the offset of the next read fits in 7 bits
+    localparam PW = 19;
     wire [3*PW-1:0] position_q;
     wire [3*PW-1:0] position_d;
 
@@ -152,7 +153,7 @@ module egress_transmit (
         for (c = 0; c < 3; c = c + 1) begin : copy
             wire [2:0]    release_count = position_q[c*PW +: 3];
             wire [8:0]    frame_start = position_q[c*PW + 3 +: 9];
-            wire [8:0]    fetch_address = position_q[c*PW + 12 +: 9];
+            wire [6:0]    fetch_offset = position_q[c*PW + 12 +: 7];
 
             wire [2:0]    state = frame_q[c*FW +: 3];
             wire [3:0]    count = frame_q[c*FW + 3 +: 4];
@@ -175,7 +176,8 @@ module egress_transmit (
             wire [5:0]    beats = span_q[c*6 +: 6];
 
             // short sums, each taking the low bits of add()
-            wire [8:0]    frame_end, fetch_step;
+            wire [8:0]    frame_end;
+            wire [6:0]    fetch_step;
             wire [3:0]    count_step, byte_step;
             wire [10:0]   remaining_less;
             wire [6:0]    words_less;
@@ -185,15 +187,15 @@ module egress_transmit (
             assign count_step = add(count, 4'd0, 1'b1);
             assign byte_step = add(word_byte, 4'd0, 1'b1);
             assign release_step = add(release_count, 3'd0, 1'b1);
+            assign fetch_step = add(fetch_offset, 7'd0, 1'b1);
             assign remaining_less = add(remaining, 11'h7ff, 1'b0);
             assign words_less = add(words_left, 7'h7f, 1'b0);
             /* verilator lint_on WIDTHTRUNC */
             /* verilator lint_on WIDTHEXPAND */
 
-            // the read position steps on carry chains, because the fetch decision
-            // ahead of them leaves no time for a ripple through LUTs at tx_clk
+            // the frame start steps on a carry chain, because the release decision
+            // ahead of it leaves no time for a ripple through LUTs at tx_clk
             assign frame_end = frame_start + {2'd0, beats, 1'b1};
-            assign fetch_step = fetch_address + 1'b1;
 
             wire          sending = state == PREAMBLE || state == DATA;
             wire          between = state == IDLE || state == GAP;
@@ -211,7 +213,8 @@ module egress_transmit (
             wire          step = data_end || (tx_rst[c] && sending);
 
             reg  [2:0]    next_release;
-            reg  [8:0]    next_frame_start, next_fetch_address;
+            reg  [8:0]    next_frame_start;
+            reg  [6:0]    next_fetch_offset;
             reg  [2:0]    next_state;
             reg  [3:0]    next_count, next_word_byte;
             reg  [10:0]   next_remaining;
@@ -232,7 +235,7 @@ module egress_transmit (
             always @* begin
                 next_release = release_count;
                 next_frame_start = frame_start;
-                next_fetch_address = fetch_address;
+                next_fetch_offset = fetch_offset;
                 next_state = state;
                 next_count = count_step;
                 next_remaining = remaining;
@@ -248,7 +251,7 @@ module egress_transmit (
                 next_at_end = at_end;
 
                 // fetch
-                if (issue[c]) next_fetch_address = fetch_step;
+                if (issue[c]) next_fetch_offset = fetch_step;
                 if (issue_header) begin
                     next_header = WAIT;
                     next_words_left = 7'd1;
@@ -316,17 +319,17 @@ module egress_transmit (
                 if (step) begin
                     next_release = release_step;
                     next_frame_start = frame_end;
-                    next_fetch_address = frame_end;
+                    next_fetch_offset = 7'd0;
                     next_header = NONE;
                     next_valid_d = 1'b0;
                     next_words_left = 7'd0;
                     next_has_words = 1'b0;
                 end
                 if (frame_done) next_error = 1'b0;
-                if (tx_rst[c]) next_fetch_address = next_frame_start;
+                if (tx_rst[c]) next_fetch_offset = 7'd0;
             end
 
-            assign position_d[c*PW +: PW] = {next_fetch_address, next_frame_start, next_release};
+            assign position_d[c*PW +: PW] = {next_fetch_offset, next_frame_start, next_release};
             assign committed_d[c*3 +: 3] = {gray[2], ^gray[2:1], ^gray[2:0]};
             assign span_d[c*6 +: 6] = available ? entry_at(ring[c*24 +: 24], release_count[1:0]) : beats;
             assign frame_d[c*FW +: FW] = {next_at_end, next_has_words, next_has_stored, data_flight[RL-2:0], issue_data, header_flight[RL-2:0], issue_header,
@@ -361,7 +364,7 @@ module egress_transmit (
     // read requests leave from a register so that the memory address is a flop
     always @(posedge tx_clk) begin
         read_enable <= issue[0] && !tx_rst_voted;
-        read_address <= position_q[12 +: 9];
+        read_address <= position_q[3 +: 9] + {2'd0, position_q[12 +: 7]};
     end
 
     // header word: the output queue entry codeword in bits [35:0], the frame error in bit 36
