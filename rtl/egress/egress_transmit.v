@@ -95,16 +95,16 @@ module egress_transmit (
         end
     endfunction
 
-    function [31:0] crc_byte;
-        input [31:0] crc;
-        input [7:0]  data;
+    // what a byte entering the low end of the FCS adds to it after eight shifts
+    function [31:0] crc_table;
+        input [7:0] data;
         integer i;
         reg [31:0] value;
         begin
-            value = crc ^ {24'd0, data};
+            value = {24'd0, data};
             for (i = 0; i < 8; i = i + 1)
                 value = value[0] ? (value >> 1) ^ 32'hedb88320 : value >> 1;
-            crc_byte = value;
+            crc_table = value;
         end
     endfunction
 
@@ -388,6 +388,10 @@ module egress_transmit (
     wire [2:0]  state0 = frame_q[2:0];
     wire [2:0]  header0 = frame_q[37 +: 3];
 
+    // the low byte of the FCS enters its table only while data is sent, so the same
+    // step shifts the FCS out
+    wire [7:0] crc_in = (crc[7:0] ^ (stored[0] ? stored_raw : 8'd0)) & {8{state0 == DATA}};
+
     integer k;
     always @(posedge tx_clk) begin
         header_corrected <= capture[0] && !read_uncorrectable && entry_single;
@@ -434,12 +438,8 @@ module egress_transmit (
 
         // the new FCS is data like the frame bytes, and an upset in it makes
         // the frame arrive with a bad FCS
-        case (state0)
-            PREAMBLE: crc <= 32'hffffffff;
-            DATA: crc <= crc_byte(crc, stored[0] ? stored_raw : 8'd0);
-            FCS: crc <= crc >> 8;
-            default: crc <= crc;
-        endcase
+        if (state0 == PREAMBLE) crc <= 32'hffffffff;
+        else if (state0 == DATA || state0 == FCS) crc <= (crc >> 8) ^ crc_table(crc_in);
     end
 
     // pins: a reset in mid-frame sends one cycle of TX_ER before TX_EN falls
