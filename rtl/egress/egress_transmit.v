@@ -44,7 +44,7 @@ module egress_transmit (
     wire [3*PW-1:0] position_d;
 
     // frame state {at_end, has_words, has_stored, data_flight, header_flight, next_valid,
-    // header, error, cut, word_byte, words_left, pad, remaining, count, state}
+    // header, error, cut, word_byte, word_limit, pad, remaining, count, state}
     localparam FW = 52;
     wire [3*FW-1:0] frame_q;
     wire [3*FW-1:0] frame_d;
@@ -122,8 +122,7 @@ module egress_transmit (
     reg         param_stored;
     reg  [5:0]  param_pad;
     reg  [10:0] param_last;
-    reg  [6:0]  param_words;
-    reg  [6:0]  param_words_less;
+    reg  [6:0]  param_limit;
     reg         param_more;
     reg         param_cut;
     reg         param_error;
@@ -159,7 +158,7 @@ module egress_transmit (
             wire [3:0]    count = frame_q[c*FW + 3 +: 4];
             wire [10:0]   remaining = frame_q[c*FW + 7 +: 11];
             wire [5:0]    pad = frame_q[c*FW + 18 +: 6];
-            wire [6:0]    words_left = frame_q[c*FW + 24 +: 7];
+            wire [6:0]    word_limit = frame_q[c*FW + 24 +: 7];
             wire [3:0]    word_byte = frame_q[c*FW + 31 +: 4];
             wire          cut = frame_q[c*FW + 35];
             wire          error = frame_q[c*FW + 36];
@@ -180,7 +179,6 @@ module egress_transmit (
             wire [6:0]    fetch_step;
             wire [3:0]    count_step, byte_step;
             wire [10:0]   remaining_less;
-            wire [6:0]    words_less;
             wire [2:0]    release_step;
             /* verilator lint_off WIDTHEXPAND */
             /* verilator lint_off WIDTHTRUNC */
@@ -189,7 +187,6 @@ module egress_transmit (
             assign release_step = add(release_count, 3'd0, 1'b1);
             assign fetch_step = add(fetch_offset, 7'd0, 1'b1);
             assign remaining_less = add(remaining, 11'h7ff, 1'b0);
-            assign words_less = add(words_left, 7'h7f, 1'b0);
             /* verilator lint_on WIDTHTRUNC */
             /* verilator lint_on WIDTHEXPAND */
 
@@ -219,7 +216,7 @@ module egress_transmit (
             reg  [3:0]    next_count, next_word_byte;
             reg  [10:0]   next_remaining;
             reg  [5:0]    next_pad;
-            reg  [6:0]    next_words_left;
+            reg  [6:0]    next_word_limit;
             reg           next_cut, next_error, next_valid_d, next_has_stored, next_has_words, next_at_end;
             reg  [2:0]    next_header;
             (* keep *) reg [2:0] release_flop;
@@ -240,7 +237,7 @@ module egress_transmit (
                 next_count = count_step;
                 next_remaining = remaining;
                 next_pad = pad;
-                next_words_left = words_left;
+                next_word_limit = word_limit;
                 next_word_byte = word_byte;
                 next_cut = cut;
                 next_error = error;
@@ -254,13 +251,12 @@ module egress_transmit (
                 if (issue[c]) next_fetch_offset = fetch_step;
                 if (issue_header) begin
                     next_header = WAIT;
-                    next_words_left = 7'd1;
                     next_has_words = 1'b1;
                 end
-                if (issue_data) begin
-                    next_words_left = words_less;
-                    next_has_words = words_left != 7'd1;
-                end
+                // The word limit is the offset past the frame's last word, loaded with the
+                // frame parameters. The first data word is fetched before them and is the
+                // last one fetched until then.
+                if (issue_data) next_has_words = header == READY && fetch_step != word_limit;
                 if (capture[c]) next_header = CAPTURED;
                 if (header == CAPTURED) next_header = CHECKED;
                 if (header == CHECKED) next_header = DECODED;
@@ -272,8 +268,8 @@ module egress_transmit (
                     next_pad = param_pad;
                     next_has_stored = param_stored;
                     // only the header and at most the first data word have been fetched
-                    next_words_left = words_left[0] ? param_words : param_words_less;
-                    next_has_words = param_more || words_left[0];
+                    next_word_limit = param_limit;
+                    next_has_words = param_more || fetch_offset[0];
                     next_at_end = 1'b0;
                 end
                 if (data_return[c]) begin
@@ -322,7 +318,6 @@ module egress_transmit (
                     next_fetch_offset = 7'd0;
                     next_header = NONE;
                     next_valid_d = 1'b0;
-                    next_words_left = 7'd0;
                     next_has_words = 1'b0;
                 end
                 if (frame_done) next_error = 1'b0;
@@ -334,7 +329,7 @@ module egress_transmit (
             assign span_d[c*6 +: 6] = available ? entry_at(ring[c*24 +: 24], release_count[1:0]) : beats;
             assign frame_d[c*FW +: FW] = {next_at_end, next_has_words, next_has_stored, data_flight[RL-2:0], issue_data, header_flight[RL-2:0], issue_header,
                                           next_valid_d, next_header, next_error, next_cut, next_word_byte,
-                                          next_words_left, next_pad, next_remaining, next_count, next_state};
+                                          next_word_limit, next_pad, next_remaining, next_count, next_state};
 
             assign frame_sent[c] = frame_done;
             assign frame_cut[c] = frame_done && cut;
@@ -413,8 +408,7 @@ module egress_transmit (
             param_stored <= check_length != 11'd0;
             param_pad <= short ? (check_cut ? 6'd60 : 6'd0) - check_length[5:0] : 6'd0;
             param_last <= short ? (check_cut ? 11'd59 : 11'd63) : length_last;
-            param_words <= check_length[10:4] + {6'd0, check_length[3:0] != 4'd0};
-            param_words_less <= check_length[10:4] - {6'd0, check_length[3:0] == 4'd0};
+            param_limit <= check_length[10:4] + (check_length[3:0] != 4'd0 ? 7'd2 : 7'd1);
             param_more <= check_length > 11'd16;
             param_cut <= check_cut;
             param_error <= check_error || (short && !check_cut);
