@@ -123,7 +123,8 @@ module egress_write (
 
             wire [2:0]  gray = released_gray[c*3 +: 3];
             wire [2:0]  released = {gray[2], ^gray[2:1], ^gray[2:0]};
-            wire [5:0]  applied_beats = entry_at(entries, applied[1:0]);
+            wire        apply = applied != released;
+            wire [5:0]  applied_beats = entry_at(entries, applied[1:0]) & {6{apply}};
 
             // short sums, each taking the low bits of add()
             /* verilator lint_off WIDTHEXPAND */
@@ -142,7 +143,7 @@ module egress_write (
             assign applied_step = add(applied, 3'd0, 1'b1);
             assign frames = add(commit, ~applied, 1'b1);
             assign frame_end = add(frame_start, {3'd0, beats, 1'b1}, 1'b0);
-            assign boundary_end = add(boundary, {3'd0, applied_beats, 1'b1}, 1'b0);
+            assign boundary_end = add(boundary, {3'd0, applied_beats, apply}, 1'b0);
             /* verilator lint_on WIDTHTRUNC */
             /* verilator lint_on WIDTHEXPAND */
 
@@ -221,13 +222,10 @@ module egress_write (
                     endcase
                 end
 
-                // return the space of frames that the transmitter released
-                next_applied = applied;
-                next_boundary = boundary;
-                if (applied != released) begin
-                    next_applied = applied_step;
-                    next_boundary = boundary_end;
-                end
+                // return the space of frames that the transmitter released; the
+                // boundary steps by nothing while no release is due
+                next_applied = apply ? applied_step : applied;
+                next_boundary = boundary_end;
             end
 
             assign control_d[c*CW +: CW] = {next_full, accept[c] ? {beat_error, beat_last, beat_first} : {took_error, took_last, took_first},
