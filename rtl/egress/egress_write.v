@@ -126,18 +126,24 @@ module egress_write (
             wire        apply = applied != released;
             wire [5:0]  applied_beats = entry_at(entries, applied[1:0]) & {6{apply}};
 
+            // the slot steps with each word written, so a beat placed while the high
+            // half of the last one is written starts on the slot after it; a first
+            // beat starts on the word after the header
+            wire        writing = port == LOW_HALF || port == HIGH_HALF;
+            wire        restart = took && took_first;
+            wire [8:0]  slot_base = restart ? frame_start[8:0] : slot;
+
             // short sums, each taking the low bits of add()
             /* verilator lint_off WIDTHEXPAND */
             /* verilator lint_off WIDTHTRUNC */
-            wire [8:0]  slot_step, first_slot;
+            wire [8:0]  slot_step;
             wire [5:0]  beats_step;
             wire [2:0]  commit_step, applied_step;
             /* verilator lint_off UNUSEDSIGNAL */
             wire [2:0]  frames;
             /* verilator lint_on UNUSEDSIGNAL */
             wire [9:0]  frame_end, boundary_end, occupancy;
-            assign slot_step = add(slot, 9'd0, 1'b1);
-            assign first_slot = add(frame_start[8:0], 9'd0, 1'b1);
+            assign slot_step = add(slot_base, 9'd0, restart || writing);
             assign beats_step = add(beats, 6'd0, 1'b1);
             assign commit_step = add(commit, 3'd0, 1'b1);
             assign applied_step = add(applied, 3'd0, 1'b1);
@@ -154,11 +160,6 @@ module egress_write (
             // counted; at most three frames may wait
             wire        idle = port == IDLE && !took && !closing;
             wire        space_ok = idle && at_most(occupancy, MAX_OCCUPANCY) && !frames[2];
-
-            // the slot steps with each word written, so a beat placed while the high
-            // half of the last one is written starts on the slot after it
-            wire        writing = port == LOW_HALF || port == HIGH_HALF;
-            wire [8:0]  slot_next = writing ? slot_step : slot;
 
             reg  [1:0]  next_port;
             reg         next_in_frame, next_closing, next_error, next_full;
@@ -184,7 +185,7 @@ module egress_write (
                 next_beats = beats;
                 next_error = error;
                 next_full = full;
-                next_slot = slot_next;
+                next_slot = slot_step;
                 next_commit = commit;
                 next_frame_start = frame_start;
                 next_entries = entries;
@@ -198,7 +199,6 @@ module egress_write (
                     next_full = !took_first && beats == MAX_BEATS - 1'b1;
                     next_error = (error && !took_first) || took_error;
                     next_closing = took_last;
-                    next_slot = took_first ? first_slot : slot_next;
                     next_port = LOW_HALF;
                 end else if (took && in_frame) begin
                     // a beat past the longest frame is dropped and marks the frame
