@@ -186,7 +186,8 @@ module egress_transmit (
             assign byte_step = add(word_byte, 4'd0, 1'b1);
             assign release_step = add(release_count, 3'd0, 1'b1);
             assign fetch_step = add(fetch_offset, 7'd0, 1'b1);
-            assign remaining_less = add(remaining, 11'h7ff, 1'b0);
+            // the bytes left step down only while data is sent, so the sum is their next value
+            assign remaining_less = add(remaining, {11{state == DATA}}, 1'b0);
             /* verilator lint_on WIDTHTRUNC */
             /* verilator lint_on WIDTHEXPAND */
 
@@ -235,7 +236,7 @@ module egress_transmit (
                 next_fetch_offset = fetch_offset;
                 next_state = state;
                 next_count = count_step;
-                next_remaining = remaining;
+                next_remaining = remaining_less;
                 next_pad = pad;
                 next_word_limit = word_limit;
                 next_word_byte = word_byte;
@@ -290,7 +291,6 @@ module egress_transmit (
                         if (count == 4'd7) next_state = DATA;
                     end
                     DATA: begin
-                        next_remaining = remaining_less;
                         next_at_end = remaining == 11'd1;
                         // the stored bytes run out where the bytes left equal the pad bytes
                         if (stored[c]) next_has_stored = remaining != {5'd0, pad};
