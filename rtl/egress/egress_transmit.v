@@ -146,6 +146,7 @@ module egress_transmit (
     wire [2:0] stored;
     wire [5:0] beats0;
     wire [7:0] out_byte;
+    wire [7:0] crc_in;
 
     genvar c;
     generate
@@ -341,9 +342,12 @@ module egress_transmit (
 
             if (c == 0) begin : port
                 assign beats0 = beats;
-                assign out_byte = state == PREAMBLE ? (count == 4'd7 ? 8'hd5 : 8'h55) :
-                                  state == DATA ? (stored[0] ? stored_raw : 8'd0) ^ {8{error && !cut && remaining < 11'd4}} :
-                                  state == FCS ? crc[7:0] ^ {8{!error}} : 8'd0;
+
+                // a data byte is the FCS table input undone, and an FCS byte is the low
+                // byte of the FCS, whose table input is zero
+                wire flip = state == DATA ? error && !cut && remaining < 11'd4 : !error;
+                assign out_byte = state == PREAMBLE ? {count == 4'd7, 7'h55} :
+                                  state == DATA || state == FCS ? crc_in ^ crc[7:0] ^ {8{flip}} : 8'd0;
             end
         end
     endgenerate
@@ -385,7 +389,7 @@ module egress_transmit (
 
     // the low byte of the FCS enters its table only while data is sent, so the same
     // step shifts the FCS out
-    wire [7:0] crc_in = (crc[7:0] ^ (stored[0] ? stored_raw : 8'd0)) & {8{state0 == DATA}};
+    assign crc_in = (crc[7:0] ^ (stored[0] ? stored_raw : 8'd0)) & {8{state0 == DATA}};
 
     integer k;
     always @(posedge tx_clk) begin
