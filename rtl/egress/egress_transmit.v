@@ -382,7 +382,7 @@ module egress_transmit (
     wire        mismatched = head_length == 11'd0 || head_beats != {1'b0, frame_beats};
     wire        bad = head_bad || head_kind == 2'd0 || mismatched;
     wire        short = check_length < (check_cut ? 11'd60 : 11'd64);
-    wire [10:0] length_last = check_length - 1'b1;
+    wire [10:0] length_last = add(check_length, 11'h7ff, 1'b0);
 
     wire [2:0]  state0 = frame_q[2:0];
     wire [2:0]  header0 = frame_q[37 +: 3];
