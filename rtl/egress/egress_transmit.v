@@ -44,8 +44,9 @@ module egress_transmit (
     wire [3*PW-1:0] position_d;
 
     // frame state {at_end, has_words, has_stored, data_flight, header_flight, next_valid,
-    // header, error, cut, word_byte, word_limit, pad, remaining, count, state}
-    localparam FW = 52;
+    // header, error, cut, word_limit, pad, remaining, count, state}; the count is the
+    // byte of the word in the data bytes
+    localparam FW = 48;
     wire [3*FW-1:0] frame_q;
     wire [3*FW-1:0] frame_d;
 
@@ -160,16 +161,15 @@ module egress_transmit (
             wire [10:0]   remaining = frame_q[c*FW + 7 +: 11];
             wire [5:0]    pad = frame_q[c*FW + 18 +: 6];
             wire [6:0]    word_limit = frame_q[c*FW + 24 +: 7];
-            wire [3:0]    word_byte = frame_q[c*FW + 31 +: 4];
-            wire          cut = frame_q[c*FW + 35];
-            wire          error = frame_q[c*FW + 36];
-            wire [2:0]    header = frame_q[c*FW + 37 +: 3];
-            wire          next_valid = frame_q[c*FW + 40];
-            wire [RL-1:0] header_flight = frame_q[c*FW + 41 +: RL];
-            wire [RL-1:0] data_flight = frame_q[c*FW + 41 + RL +: RL];
-            wire          has_stored = frame_q[c*FW + 41 + 2*RL];
-            wire          has_words = frame_q[c*FW + 42 + 2*RL];
-            wire          at_end = frame_q[c*FW + 43 + 2*RL];
+            wire          cut = frame_q[c*FW + 31];
+            wire          error = frame_q[c*FW + 32];
+            wire [2:0]    header = frame_q[c*FW + 33 +: 3];
+            wire          next_valid = frame_q[c*FW + 36];
+            wire [RL-1:0] header_flight = frame_q[c*FW + 37 +: RL];
+            wire [RL-1:0] data_flight = frame_q[c*FW + 37 + RL +: RL];
+            wire          has_stored = frame_q[c*FW + 37 + 2*RL];
+            wire          has_words = frame_q[c*FW + 38 + 2*RL];
+            wire          at_end = frame_q[c*FW + 39 + 2*RL];
 
             wire [2:0]    gray = committed_gray[c*3 +: 3];
             wire          available = committed_q[c*3 +: 3] != release_count;
@@ -178,13 +178,12 @@ module egress_transmit (
             // short sums, each taking the low bits of add()
             wire [8:0]    frame_end;
             wire [6:0]    fetch_step;
-            wire [3:0]    count_step, byte_step;
+            wire [3:0]    count_step;
             wire [10:0]   remaining_less;
             wire [2:0]    release_step;
             /* verilator lint_off WIDTHEXPAND */
             /* verilator lint_off WIDTHTRUNC */
             assign count_step = add(count, 4'd0, 1'b1);
-            assign byte_step = add(word_byte, 4'd0, 1'b1);
             assign release_step = add(release_count, 3'd0, 1'b1);
             assign fetch_step = add(fetch_offset, 7'd0, 1'b1);
             // the bytes left step down only while data is sent, so the sum is their next value
@@ -215,7 +214,7 @@ module egress_transmit (
             reg  [8:0]    next_frame_start;
             reg  [6:0]    next_fetch_offset;
             reg  [2:0]    next_state;
-            reg  [3:0]    next_count, next_word_byte;
+            reg  [3:0]    next_count;
             reg  [10:0]   next_remaining;
             reg  [5:0]    next_pad;
             reg  [6:0]    next_word_limit;
@@ -228,7 +227,7 @@ module egress_transmit (
             assign data_return[c] = data_flight[RL-1];
             assign capture[c] = header == WAIT && header_return[c];
             assign load_word[c] = next_valid && ((state == PREAMBLE && count == 4'd7) ||
-                                                 (state == DATA && word_byte == 4'd15));
+                                                 (state == DATA && count == 4'd15));
             assign stored[c] = has_stored;
 
             always @* begin
@@ -240,7 +239,6 @@ module egress_transmit (
                 next_remaining = remaining_less;
                 next_pad = pad;
                 next_word_limit = word_limit;
-                next_word_byte = word_byte;
                 next_cut = cut;
                 next_error = error;
                 next_header = header;
@@ -287,18 +285,20 @@ module egress_transmit (
                             next_state = PREAMBLE;
                             next_count = 4'd0;
                         end
-                    PREAMBLE: begin
-                        next_word_byte = 4'd0;
-                        if (count == 4'd7) next_state = DATA;
-                    end
+                    PREAMBLE:
+                        if (count == 4'd7) begin
+                            next_state = DATA;
+                            next_count = 4'd0;
+                        end
                     DATA: begin
                         next_at_end = remaining == 11'd1;
                         // the stored bytes run out where the bytes left equal the pad bytes
                         if (stored[c]) next_has_stored = remaining != {5'd0, pad};
-                        next_word_byte = byte_step;
                         if (stored[c] && parity_bad) next_error = 1'b1;
-                        next_count = 4'd0;
-                        if (data_end) next_state = cut ? FCS : GAP;
+                        if (data_end) begin
+                            next_state = cut ? FCS : GAP;
+                            next_count = 4'd0;
+                        end
                     end
                     FCS:
                         if (count == 4'd3) begin
@@ -329,7 +329,7 @@ module egress_transmit (
             assign committed_d[c*3 +: 3] = {gray[2], ^gray[2:1], ^gray[2:0]};
             assign span_d[c*6 +: 6] = available ? entry_at(ring[c*24 +: 24], release_count[1:0]) : beats;
             assign frame_d[c*FW +: FW] = {next_at_end, next_has_words, next_has_stored, data_flight[RL-2:0], issue_data, header_flight[RL-2:0], issue_header,
-                                          next_valid_d, next_header, next_error, next_cut, next_word_byte,
+                                          next_valid_d, next_header, next_error, next_cut,
                                           next_word_limit, next_pad, next_remaining, next_count, next_state};
 
             assign frame_sent[c] = frame_done;
@@ -385,7 +385,7 @@ module egress_transmit (
     wire [10:0] length_last = add(check_length, 11'h7ff, 1'b0);
 
     wire [2:0]  state0 = frame_q[2:0];
-    wire [2:0]  header0 = frame_q[37 +: 3];
+    wire [2:0]  header0 = frame_q[33 +: 3];
 
     // the low byte of the FCS enters its table only while data is sent, so the same
     // step shifts the FCS out
