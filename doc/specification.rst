@@ -1259,8 +1259,8 @@ uncorrectable count never owes an event.
 
 Short sums of the writer and the transmit MAC's byte and word counters are
 written as gates, so that synthesis maps them to LUTs rather than carry chains.
-The writer's occupancy, a difference of two 10-bit registers, is smaller on a
-carry chain.
+The writer's occupancy and boundary step, 10-bit sums of two registers, are
+smaller on carry chains.
 The transmit MAC's frame start steps on a carry chain, because the release
 decision ahead of it leaves no time for a ripple through LUTs at tx_clk.
 

@@ -149,11 +149,12 @@ module egress_write (
             assign applied_step = add(applied, 3'd0, 1'b1);
             assign frames = add(commit, ~applied, 1'b1);
             assign frame_end = add(frame_start, {3'd0, beats, 1'b1}, 1'b0);
-            assign boundary_end = add(boundary, {3'd0, applied_beats, apply}, 1'b0);
             /* verilator lint_on WIDTHTRUNC */
             /* verilator lint_on WIDTHEXPAND */
 
-            // a difference of two full registers is smaller on a carry chain
+            // the boundary step and the occupancy are smaller on carry chains, and the
+            // chain keeps the release test off a ripple through the boundary
+            assign boundary_end = boundary + {3'd0, applied_beats, apply};
             assign occupancy = frame_start - boundary;
 
             // space is judged only while the port is idle, once the last commit is
