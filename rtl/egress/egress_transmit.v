@@ -44,7 +44,7 @@ module egress_transmit (
     wire [3*PW-1:0] position_d;
 
     // frame state {at_end, has_words, has_stored, data_flight, header_flight, next_valid,
-    // header, error, cut, word_limit, pad, remaining, count, state}; the count is the
+    // header, error, cut, last_word, pad, remaining, count, state}; the count is the
     // byte of the word in the data bytes
     localparam FW = 48;
     wire [3*FW-1:0] frame_q;
@@ -123,7 +123,7 @@ module egress_transmit (
     reg         param_stored;
     reg  [5:0]  param_pad;
     reg  [10:0] param_last;
-    reg  [6:0]  param_limit;
+    reg  [6:0]  param_last_word;
     reg         param_more;
     reg         param_cut;
     reg         param_error;
@@ -160,7 +160,7 @@ module egress_transmit (
             wire [3:0]    count = frame_q[c*FW + 3 +: 4];
             wire [10:0]   remaining = frame_q[c*FW + 7 +: 11];
             wire [5:0]    pad = frame_q[c*FW + 18 +: 6];
-            wire [6:0]    word_limit = frame_q[c*FW + 24 +: 7];
+            wire [6:0]    last_word = frame_q[c*FW + 24 +: 7];
             wire          cut = frame_q[c*FW + 31];
             wire          error = frame_q[c*FW + 32];
             wire [2:0]    header = frame_q[c*FW + 33 +: 3];
@@ -217,7 +217,7 @@ module egress_transmit (
             reg  [3:0]    next_count;
             reg  [10:0]   next_remaining;
             reg  [5:0]    next_pad;
-            reg  [6:0]    next_word_limit;
+            reg  [6:0]    next_last_word;
             reg           next_cut, next_error, next_valid_d, next_has_stored, next_has_words, next_at_end;
             reg  [2:0]    next_header;
             (* keep *) reg [2:0] release_flop;
@@ -238,7 +238,7 @@ module egress_transmit (
                 next_count = count_step;
                 next_remaining = remaining_less;
                 next_pad = pad;
-                next_word_limit = word_limit;
+                next_last_word = last_word;
                 next_cut = cut;
                 next_error = error;
                 next_header = header;
@@ -253,10 +253,9 @@ module egress_transmit (
                     next_header = WAIT;
                     next_has_words = 1'b1;
                 end
-                // The word limit is the offset past the frame's last word, loaded with the
-                // frame parameters. The first data word is fetched before them and is the
-                // last one fetched until then.
-                if (issue_data) next_has_words = header == READY && fetch_step != word_limit;
+                // The last word's offset is loaded with the frame parameters. The first
+                // data word is fetched before them and is the last one fetched until then.
+                if (issue_data) next_has_words = header == READY && fetch_offset != last_word;
                 if (capture[c]) next_header = CAPTURED;
                 if (header == CAPTURED) next_header = CHECKED;
                 if (header == CHECKED) next_header = DECODED;
@@ -268,7 +267,7 @@ module egress_transmit (
                     next_pad = param_pad;
                     next_has_stored = param_stored;
                     // only the header and at most the first data word have been fetched
-                    next_word_limit = param_limit;
+                    next_last_word = param_last_word;
                     next_has_words = param_more || fetch_offset[0];
                     next_at_end = 1'b0;
                 end
@@ -330,7 +329,7 @@ module egress_transmit (
             assign span_d[c*6 +: 6] = available ? entry_at(ring[c*24 +: 24], release_count[1:0]) : beats;
             assign frame_d[c*FW +: FW] = {next_at_end, next_has_words, next_has_stored, data_flight[RL-2:0], issue_data, header_flight[RL-2:0], issue_header,
                                           next_valid_d, next_header, next_error, next_cut,
-                                          next_word_limit, next_pad, next_remaining, next_count, next_state};
+                                          next_last_word, next_pad, next_remaining, next_count, next_state};
 
             assign frame_sent[c] = frame_done;
             assign frame_cut[c] = frame_done && cut;
@@ -412,7 +411,7 @@ module egress_transmit (
             param_stored <= check_length != 11'd0;
             param_pad <= short ? (check_cut ? 6'd60 : 6'd0) - check_length[5:0] : 6'd0;
             param_last <= short ? (check_cut ? 11'd59 : 11'd63) : length_last;
-            param_limit <= check_length[10:4] + (check_length[3:0] != 4'd0 ? 7'd2 : 7'd1);
+            param_last_word <= check_length[10:4] + {6'd0, check_length[3:0] != 4'd0};
             param_more <= check_length > 11'd16;
             param_cut <= check_cut;
             param_error <= check_error || (short && !check_cut);
