@@ -1219,9 +1219,9 @@ correct them as the transmit MAC reads them.
        committed frames
      - beat, high word, output queue entry
    * - Transmit MAC
-     - read position, frame start, release count, commit count, transmit
-       state, byte and word counters, header stage, frame flags, beat count of
-       the head frame
+     - read offset, frame start, release count, commit count, transmit
+       state and its count, bytes left, pad bytes, last word offset, header
+       stage, frame flags, beat count of the head frame
      - header fields and the frame parameters derived from them, frame bytes
        with one parity bit per byte, new FCS
    * - Receive side
