@@ -128,7 +128,7 @@ module egress_write (
 
             // the slot steps with each word written, so a beat placed while the high
             // half of the last one is written starts on the slot after it; a first
-            // beat starts on the word after the header
+            // beat starts on the word after the header and restarts the beat count
             wire        writing = port == LOW_HALF || port == HIGH_HALF;
             wire        restart = took && took_first;
             wire [8:0]  slot_base = restart ? frame_start[8:0] : slot;
@@ -144,7 +144,7 @@ module egress_write (
             /* verilator lint_on UNUSEDSIGNAL */
             wire [9:0]  frame_end, boundary_end, occupancy;
             assign slot_step = add(slot_base, 9'd0, restart || writing);
-            assign beats_step = add(beats, 6'd0, 1'b1);
+            assign beats_step = add(beats & {6{!restart}}, 6'd0, place[c]);
             assign commit_step = add(commit, 3'd0, 1'b1);
             assign applied_step = add(applied, 3'd0, 1'b1);
             assign frames = add(commit, ~applied, 1'b1);
@@ -183,7 +183,7 @@ module egress_write (
                 next_port = port == LOW_HALF ? HIGH_HALF : IDLE;
                 next_in_frame = in_frame;
                 next_closing = closing;
-                next_beats = beats;
+                next_beats = beats_step;
                 next_error = error;
                 next_full = full;
                 next_slot = slot_step;
@@ -196,7 +196,6 @@ module egress_write (
                 // place the beat taken in the last cycle
                 if (place[c]) begin
                     next_in_frame = 1'b1;
-                    next_beats = took_first ? 6'd1 : beats_step;
                     next_full = !took_first && beats == MAX_BEATS - 1'b1;
                     next_error = (error && !took_first) || took_error;
                     next_closing = took_last;
