@@ -174,11 +174,15 @@ module ingress_reader #(
             wire [7:0]    words_next;
 
             // short sums in LUTs
-            ingress_add #(.W(10)) next_address_add (.a(data_address), .b(10'd0), .carry(1'b1), .sum(next_address));
-            ingress_add #(.W(10)) first_address_add (.a(low), .b(10'd3), .carry(1'b0), .sum(first_address));
-            ingress_add #(.W(CW)) released_add (.a(released), .b({CW{1'b0}}), .carry(1'b1), .sum(released_next));
-            ingress_add #(.W(CW)) taken_add (.a(taken), .b({CW{1'b0}}), .carry(1'b1), .sum(taken_next));
-            ingress_add #(.W(8)) words_add (.a(words_left), .b(8'hFF), .carry(1'b0), .sum(words_next));
+            ingress_add #(.W(10), .CONSTANT(1)) next_address_add (.a(data_address), .b(10'd0), .carry(1'b1),
+                                                                  .sum(next_address));
+            ingress_add #(.W(10), .CONSTANT(1), .B(10'd3)) first_address_add (.a(low), .b(10'd3), .carry(1'b0),
+                                                                               .sum(first_address));
+            ingress_add #(.W(CW), .CONSTANT(1)) released_add (.a(released), .b({CW{1'b0}}), .carry(1'b1),
+                                                              .sum(released_next));
+            ingress_add #(.W(CW), .CONSTANT(1)) taken_add (.a(taken), .b({CW{1'b0}}), .carry(1'b1), .sum(taken_next));
+            ingress_add #(.W(8), .CONSTANT(1), .B(8'hFF)) words_add (.a(words_left), .b(8'hFF), .carry(1'b0),
+                                                                     .sum(words_next));
             wire       in_flight = tag1[1] || tag2[1] || tag3[1];
             // words asked for and not yet moved out of assembly, now and in the next cycle
             wire [3:0] pending = {1'b0, assembled} + {3'd0, tag1[1]} + {3'd0, tag2[1]} + {3'd0, tag3[1]};
