@@ -116,6 +116,22 @@ module ingress_reader #(
         end
     endfunction
 
+    // beats - 2 + quads for quads of 0 to 2, in gates
+    function [5:0] beats_minus;
+        input [5:0] beats;
+        input [1:0] quads;
+        reg   [6:1] borrow;
+        integer i;
+        begin
+            beats_minus[0] = beats[0] ^ (quads == 2'd1);
+            borrow[1] = quads == 2'd0 || (quads == 2'd1 && !beats[0]);
+            for (i = 1; i < 6; i = i + 1) begin
+                beats_minus[i] = beats[i] ^ borrow[i];
+                borrow[i+1] = !beats[i] && borrow[i];
+            end
+        end
+    endfunction
+
     tmr_sync #(.W(CW)) commit_sync_r (.clk(clk), .rst(rst_por), .d(commit_gray), .q(commit_sync));
 
     wire rst_voted = (rst[0] & rst[1]) | (rst[0] & rst[2]) | (rst[1] & rst[2]);
@@ -195,6 +211,12 @@ module ingress_reader #(
             // frame or truncation is shorter than 64 bytes; one of no beats discards the
             // words read ahead and drains the reads in flight.
             wire primed = primed_q[c];
+            // A command loads four words a beat less the words already read ahead,
+            // which are at most eight, so only the low four bits of the count take part.
+            wire [3:0] ahead_left = !primed ? 4'd8 : data_turn ? words_next[3:0] : words_left[3:0];
+            wire [7:0] command_words = copy_beats == 6'd0 ? 8'd0 :
+                                       {beats_minus(copy_beats, ahead_left[3:2]), ahead_left[1:0]};
+
             wire reading = data_state == D_COPY || (data_state == D_IDLE && primed);
             wire prime = !reset && data_state == D_IDLE && !primed && !skipping && !released_at_taken && !copy_valid;
             wire priming = data_state == D_IDLE && primed && !copy_valid;
@@ -206,6 +228,11 @@ module ingress_reader #(
             wire move = reading && assembled == 3'd4 && (!out_valid || taken_now);
             wire beat_taken = out_valid && taken_now;
             wire accept_copy = !reset && data_state == D_IDLE && copy_valid && !skipping && !released_at_taken;
+`ifndef SYNTHESIS
+            always @(posedge clk)
+                if (accept_copy && primed && (data_turn ? words_next : words_left) > 8'd8)
+                    $fatal(1, "ingress_reader: copy %0d counts more than eight words to read ahead", c);
+`endif
             wire draining = flush && data_state == D_COPY;
             // a copy asks for its first word a cycle after it starts
             wire copy_stays = data_state == D_COPY && !(beat_taken && out_last_q[c]) && !draining;
@@ -289,15 +316,14 @@ module ingress_reader #(
                 case (data_state)
                     D_IDLE:
                         if (accept_copy && primed) begin
-                            words_left_d[c*8 +: 8] = copy_beats == 6'd0 ? 8'd0 :
-                                                     {copy_beats, 2'b00} + words_left_d[c*8 +: 8] - 8'd8;
+                            words_left_d[c*8 +: 8] = command_words;
                             if (copy_beats == 6'd0) begin
                                 assembled_d[c*3 +: 3] = 3'd0;
                                 out_valid_d[c] = 1'b0;
                             end
                             data_state_d[c*2 +: 2] = copy_beats == 6'd0 ? D_DRAIN : D_COPY;
                         end else if (accept_copy) begin
-                            words_left_d[c*8 +: 8] = {copy_beats, 2'b00};
+                            words_left_d[c*8 +: 8] = command_words;
                             data_address_d[c*10 +: 10] = first_address;
                             real_d[c] = 1'b1;
                             assembled_d[c*3 +: 3] = 3'd0;
