@@ -200,8 +200,7 @@ module ingress_reader #(
             ingress_add #(.W(8), .CONSTANT(1), .B(8'hFF)) words_add (.a(words_left), .b(8'hFF), .carry(1'b0),
                                                                      .sum(words_next));
             wire       in_flight = tag1[1] || tag2[1] || tag3[1];
-            // words asked for and not yet moved out of assembly, now and in the next cycle
-            wire [3:0] pending = {1'b0, assembled} + {3'd0, tag1[1]} + {3'd0, tag2[1]} + {3'd0, tag3[1]};
+            // words asked for and not yet moved out of assembly in the next cycle
             wire [3:0] pending_next = {1'b0, assembled_d[c*3 +: 3]} + {3'd0, data_turn} + {3'd0, tag1[1]} +
                                       {3'd0, tag2[1]};
 
@@ -276,7 +275,7 @@ module ingress_reader #(
 
             always @* begin
                 ring_read[c*3*RING_AW +: RING_AW] = released[RING_AW-1:0];
-                ring_read[c*3*RING_AW + RING_AW +: RING_AW] = released[RING_AW-1:0] + 1'b1;
+                ring_read[c*3*RING_AW + RING_AW +: RING_AW] = released_next[RING_AW-1:0];
                 ring_read[c*3*RING_AW + 2*RING_AW +: RING_AW] = taken[RING_AW-1:0];
 
                 released_d[c*CW +: CW] = release_now ? released_next : released;
@@ -311,8 +310,9 @@ module ingress_reader #(
                 real_d[c] = data_turn && real_word ? next_address != frame_end : real_word;
                 assembled_d[c*3 +: 3] = move ? {2'd0, arrival} : assembled + {2'd0, arrival};
                 out_valid_d[c] = move || (out_valid && !taken_now);
-                // the beat is the last when nothing is left to ask for beyond it
-                out_last_d[c] = move ? data_state == D_COPY && words_left == 8'd0 && pending == 4'd4 : out_last_q[c];
+                // the beat is the last when nothing is left to ask for beyond it; a move
+                // takes a full assembly, so no word may be in flight
+                out_last_d[c] = move ? data_state == D_COPY && words_left == 8'd0 && !in_flight : out_last_q[c];
                 case (data_state)
                     D_IDLE:
                         if (accept_copy && primed) begin
