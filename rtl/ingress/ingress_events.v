@@ -36,10 +36,17 @@ module ingress_events #(
         end
     endfunction
 
+    // the late samples are simulation only, so a synthesis that keeps the hierarchy
+    // sees the constant
     wire [4*N-1:0] count_late;
     wire           toggle_late;
+`ifdef SYNC_MIX
     sync_late #(.W(4*N)) count_mix (.clk(core_clk), .d(rx_count), .meta(meta_count), .late(count_late));
     sync_late #(.W(1)) toggle_mix (.clk(core_clk), .d(rx_toggle), .meta(meta_toggle), .late(toggle_late));
+`else
+    assign count_late = {4*N{1'b0}};
+    assign toggle_late = 1'b0;
+`endif
 
     // the rx_clk side clears at once, because the core may leave its power-up reset
     // while rx_clk is stopped
@@ -71,11 +78,11 @@ module ingress_events #(
                 if (rx_rst_por) rx_count[4*k +: 4] <= 4'd0;
                 else if (rx_strobe[k]) rx_count[4*k +: 4] <= gray_step(rx_count[4*k +: 4]);
 
-            assign step[k] = seen_count[4*k +: 4] != gray_to_binary(synced_count[4*k +: 4]) && !core_hold[k];
+            assign step[k] = seen_count[4*k +: 4] != synced_count[4*k +: 4] && !core_hold[k];
 
             always @(posedge core_clk) begin
                 if (core_rst_por) seen_count[4*k +: 4] <= 4'd0;
-                else seen_count[4*k +: 4] <= seen_count[4*k +: 4] + {3'd0, step[k]};
+                else if (step[k]) seen_count[4*k +: 4] <= gray_step(seen_count[4*k +: 4]);
                 core_pulse[k] <= !core_rst_por && step[k];
             end
         end
