@@ -1,7 +1,9 @@
 module ingress_port #(parameter [2:0] PORT = 0) (
     // rx_clk side
     input  wire          rx_clk,
+    /* verilator lint_off SYNCASYNCNET */
     input  wire [2:0]    rx_rst_por,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire [2:0]    rx_rst,
     input  wire [3:0]    rgmii_rxd,
     input  wire          rgmii_rx_ctl,
