@@ -229,7 +229,7 @@ module ingress_reader #(
             wire accept_copy = !reset && data_state == D_IDLE && copy_valid && !skipping && !released_at_taken;
 `ifndef SYNTHESIS
             always @(posedge clk)
-                if (accept_copy && primed && (data_turn ? words_next : words_left) > 8'd8)
+                if (!reset && data_state == D_IDLE && primed && words_left > 8'd8)
                     $fatal(1, "ingress_reader: copy %0d counts more than eight words to read ahead", c);
 `endif
             wire draining = flush && data_state == D_COPY;
