@@ -44,10 +44,10 @@ module flow_lookup #(
     output reg           ecc_uncorrectable
 );
 
-    wire         request_write_enable;
+    wire         request_write_enable, request_write_first, request_write_host;
     wire [3:0]   request_write_address;
     wire [7:0]   request_read_address;
-    wire [71:0]  request_write_code, request_read_code;
+    wire [71:0]  request_header_code, request_host_code, request_second_code, request_read_code;
     wire [11:0]  request_write_pointer, request_read_pointer;
     wire [2:0]   request_scrub_sweeping, request_scrub_found, request_scrub_moved;
     wire [11:0]  request_scrub_address;
@@ -89,8 +89,10 @@ module flow_lookup #(
         .host_valid(host_valid), .host_write(host_write), .host_index(host_index), .host_data(host_data),
         .host_ready(host_ready), .host_done(host_done), .host_read_data(host_read_data),
         .host_read_error(host_read_error), .table_ready(table_ready),
-        .request_write_enable(request_write_enable), .request_write_address(request_write_address),
-        .request_write_code(request_write_code), .request_write_pointer(request_write_pointer),
+        .request_write_enable(request_write_enable), .request_write_first(request_write_first),
+        .request_write_host(request_write_host), .request_write_address(request_write_address),
+        .request_header_code(request_header_code), .request_host_code(request_host_code),
+        .request_second_code(request_second_code), .request_write_pointer(request_write_pointer),
         .request_read_pointer(request_read_pointer),
         .answer_read_enable(answer_read_enable), .answer_read_address(answer_read_address),
         .answer_read_code(answer_read_code), .answer_read_uncorrectable(answer_read_uncorrectable),
@@ -108,8 +110,10 @@ module flow_lookup #(
     reset_copy engine_reset (.clk(sram_clk), .por(sram_rst_por), .rst_in(sram_rst), .rst(engine_rst));
 
     lookup_request_ram requests (
-        .write_clk(core_clk), .write_enable(request_write_enable), .write_address(request_write_address),
-        .write_code(request_write_code), .read_address(request_read_address), .read_code(request_read_code),
+        .write_clk(core_clk), .write_enable(request_write_enable), .write_first(request_write_first),
+        .write_host(request_write_host), .write_address(request_write_address),
+        .write_header_code(request_header_code), .write_host_code(request_host_code),
+        .write_second_code(request_second_code), .read_address(request_read_address), .read_code(request_read_code),
         .read_clk(sram_clk), .read_rst(engine_rst), .scrub_found(request_scrub_found),
         .scrub_address(request_scrub_address), .scrub_moved(request_scrub_moved), .scrub_code(request_scrub_code),
         .scrub_sweeping(request_scrub_sweeping), .scrub_mismatch(request_scrub_mismatch)

@@ -33,8 +33,12 @@ module lookup_client (
 
     // request queue, write side
     output wire          request_write_enable,
+    output wire          request_write_first,
+    output wire          request_write_host,
     output wire [3:0]    request_write_address,
-    output wire [71:0]   request_write_code,
+    output wire [71:0]   request_header_code,
+    output wire [71:0]   request_host_code,
+    output wire [71:0]   request_second_code,
     output wire [11:0]   request_write_pointer,
     input  wire [11:0]   request_read_pointer,
 
@@ -528,8 +532,12 @@ module lookup_client (
     // the words of a take are written whether or not it goes through, because the slot
     // is only committed when the pointer moves in the second cycle
     assign request_write_enable = take_step || second_step;
+    assign request_write_first = take_step;
+    assign request_write_host = take_host;
     assign request_write_address = request_address;
-    assign request_write_code = second_step ? second_word : take_host ? host_code : chosen_h1;
+    assign request_header_code = chosen_h1;
+    assign request_host_code = host_code;
+    assign request_second_code = second_word;
     assign request_write_pointer = {request_pointer_q[16 + 4 +: 4], request_pointer_q[8 + 4 +: 4], request_pointer_q[4 +: 4]};
     // the engine only needs the read pointer in eights for its space check
     assign answer_read_pointer = {answer_pointer_q[22 + 7 +: 4], answer_pointer_q[11 + 7 +: 4], answer_pointer_q[7 +: 4]};

@@ -1,8 +1,12 @@
 module lookup_request_ram (
     input  wire        write_clk,
     input  wire        write_enable,
+    input  wire        write_first,
+    input  wire        write_host,
     input  wire [3:0]  write_address,
-    input  wire [71:0] write_code,
+    input  wire [71:0] write_header_code,
+    input  wire [71:0] write_host_code,
+    input  wire [71:0] write_second_code,
     input  wire [7:0]  read_address,
     output wire [71:0] read_code,
 
@@ -39,8 +43,26 @@ module lookup_request_ram (
         .back_write(back_write), .back_address(back_address)
     );
 
+    // the first word of a take (header or host), its second word, or the write-back
     wire [3:0]  port_address = write_enable ? write_address : back_address;
+`ifdef ECP5_PRIMS
+    // two LUTs and a PFUMX per bit, where synthesis without wide LUTs takes three
+    wire [71:0] port_code;
+    genvar i;
+    generate
+        for (i = 0; i < 72; i = i + 1) begin : bits
+            wire first_word, other_word;
+            LUT4 #(.INIT(16'hCACA)) first (.A(write_header_code[i]), .B(write_host_code[i]), .C(write_host), .D(1'b0),
+                                           .Z(first_word));
+            LUT4 #(.INIT(16'hCACA)) other (.A(scrub_code[i]), .B(write_second_code[i]), .C(write_enable), .D(1'b0),
+                                           .Z(other_word));
+            PFUMX word (.ALUT(first_word), .BLUT(other_word), .C0(write_first), .Z(port_code[i]));
+        end
+    endgenerate
+`else
+    wire [71:0] write_code = write_first ? (write_host ? write_host_code : write_header_code) : write_second_code;
     wire [71:0] port_code = write_enable ? write_code : scrub_code;
+`endif
     always @(posedge write_clk)
         if (write_enable || back_write) begin
             mem_low[port_address] <= port_code[35:0];
