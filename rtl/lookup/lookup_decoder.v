@@ -35,7 +35,8 @@ module lookup_decoder (
     end
 
     // flip mask, in the bit order of secded_dec; the overall parity is registered with
-    // the syndrome, so each mask bit is a function of eight registered bits
+    // the syndrome, and each mask bit joins a decode of the low four syndrome bits with
+    // one of the high three and the parity
     function integer position;
         input integer index;
         integer b;
@@ -46,33 +47,32 @@ module lookup_decoder (
         end
     endfunction
 
+    wire [15:0] low_named = 16'd1 << syndrome[3:0];
+    wire [7:0]  high_named = parity ? 8'd1 << syndrome[6:4] : 8'd0;
     wire [71:0] flip;
     genvar i;
     generate
         for (i = 0; i < 64; i = i + 1) begin : data_flip
             localparam integer PI = position(i);
-            localparam [6:0] P = PI[6:0];
-            assign flip[i] = parity && syndrome == P;
+            assign flip[i] = high_named[PI / 16] && low_named[PI % 16];
         end
         for (i = 0; i < 7; i = i + 1) begin : check_flip
-            assign flip[64 + i] = parity && syndrome == 7'd1 << i;
+            assign flip[64 + i] = high_named[(1 << i) / 16] && low_named[(1 << i) % 16];
         end
     endgenerate
-    assign flip[71] = parity && syndrome == 7'd0;
+    assign flip[71] = high_named[0] && low_named[0];
 
     // the corrected word leaves a register, so that its wide fanout starts at a flop; the
-    // error flags follow a cycle later and are taken from the flip mask, because a range
-    // check of the syndrome maps to a carry chain that is too slow here, and every
-    // syndrome that is corrected names exactly one bit, so a single error is a nonzero
-    // flip mask and a double one a nonzero syndrome that flips nothing
-    reg [71:0] flip3;
-    reg        syndrome_set;
+    // error flags follow a cycle later. Every syndrome below 72 names exactly one bit, so
+    // with odd parity it is a single error, and any other nonzero syndrome a double one.
+    // The range test is written out in gates, because a compare maps to a carry chain.
+    reg named, syndrome_set;
     always @(posedge clk) begin
         corrected <= code2 ^ flip;
-        flip3 <= flip;
+        named <= parity && !(syndrome[6] && |syndrome[5:3]);
         syndrome_set <= |syndrome;
-        single <= |flip3;
-        double <= syndrome_set && !(|flip3);
+        single <= named;
+        double <= syndrome_set && !named;
     end
 
 endmodule
