@@ -519,11 +519,14 @@ module lookup_client (
     end
 
     // request words: w0 at even addresses, w1 with tag and kind at odd ones
-    wire [71:0]  host_code, index_code, tag_code;
+    wire [71:0]  host_code;
+    wire [7:0]   index_check, tag_check;
+    wire [1:0]   take_kind = take_host ? (host_write ? 2'd2 : 2'd1) : 2'd0;
     secded_enc #(.K(64)) host_encode (.data(host_data), .code(host_code));
-    secded_enc #(.K(64)) index_encode (.data({45'd0, host_index}), .code(index_code));
-    secded_enc #(.K(64)) tag_encode (.data({22'd0, take_host ? (host_write ? 2'd2 : 2'd1) : 2'd0, take_tag, 32'd0}),
-                                     .code(tag_code));
+    lookup_check_bits #(.LOW(0), .WIDTH(19)) index_encode (.data(host_index), .check(index_check));
+    lookup_check_bits #(.LOW(32), .WIDTH(10)) tag_encode (.data({take_kind, take_tag}), .check(tag_check));
+    wire [71:0]  index_code = {index_check, 45'd0, host_index};
+    wire [71:0]  tag_code = {tag_check, 22'd0, take_kind, take_tag, 32'd0};
 
     always @(posedge core_clk)
         if (take_step)
@@ -543,8 +546,10 @@ module lookup_client (
     assign answer_read_pointer = {answer_pointer_q[22 + 7 +: 4], answer_pointer_q[11 + 7 +: 4], answer_pointer_q[7 +: 4]};
 
     // the ticket is H0 with port bits swapped for the verdict, applied to the codeword directly
-    wire [71:0] delta_code;
-    secded_enc #(.K(64)) delta_encode (.data({6'd0, decided_fields, 43'd0} ^ {18'd0, apply_port, 43'd0}), .code(delta_code));
+    wire [14:0] delta = decided_fields ^ {12'd0, apply_port};
+    wire [7:0]  delta_check;
+    lookup_check_bits #(.LOW(43), .WIDTH(15)) delta_encode (.data(delta), .check(delta_check));
+    wire [71:0] delta_code = {delta_check, 6'd0, delta, 43'd0};
 
     // H0 is written one cycle after the take, in the cycle of the second request word;
     // a header is not chosen when that cycle would carry a ticket write

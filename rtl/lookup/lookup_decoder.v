@@ -9,13 +9,11 @@ module lookup_decoder (
     // split over three cycles to reach sram_clk: because the code is linear, the check
     // bits of the data are those of its four quarters xored, and code ^ encode(data) is a
     // word of zero data whose check bits are the syndrome and the overall parity
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [4*72-1:0] quarter_code;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [31:0] quarter_code;
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : quarter
-            secded_enc #(.K(64)) encode (.data({48'd0, code[16*k +: 16]} << (16*k)), .code(quarter_code[72*k +: 72]));
+            lookup_check_bits #(.LOW(16*k), .WIDTH(16)) encode (.data(code[16*k +: 16]), .check(quarter_code[8*k +: 8]));
         end
     endgenerate
 
@@ -26,8 +24,7 @@ module lookup_decoder (
 
     always @(posedge clk) begin
         code1 <= code;
-        quarter_check <= {quarter_code[3*72 + 64 +: 8], quarter_code[2*72 + 64 +: 8],
-                          quarter_code[72 + 64 +: 8], quarter_code[64 +: 8]};
+        quarter_check <= quarter_code;
         code2 <= code1;
         syndrome <= code1[70:64] ^ quarter_check[0 +: 7] ^ quarter_check[8 +: 7] ^
                     quarter_check[16 +: 7] ^ quarter_check[24 +: 7];
