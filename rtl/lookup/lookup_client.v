@@ -164,15 +164,12 @@ module lookup_client (
     // ticket length and kind of an action; an action of 0 cannot come from an entry, only
     // from a register, and is taken as quarantine
     function [12:0] verdict_of;
-        input [3:0] action;
-        reg [3:0] offset;
-        begin
-            offset = action - 4'd4;
-            verdict_of = action == 4'd1 ? 13'd0 :
-                         action == 4'd2 ? 13'd1 :
-                         action == 4'd0 || action == 4'd3 ? 13'd3 :
-                         {cfg_trunc_length[11*offset +: 11], 2'd2};
-        end
+        input [3:0]  action;
+        input [10:0] length;
+        verdict_of = action == 4'd1 ? 13'd0 :
+                     action == 4'd2 ? 13'd1 :
+                     action == 4'd0 || action == 4'd3 ? 13'd3 :
+                     {length, 2'd2};
     endfunction
 
     wire core_rst_voted = (core_rst[0] & core_rst[1]) | (core_rst[0] & core_rst[2]) | (core_rst[1] & core_rst[2]);
@@ -184,8 +181,31 @@ module lookup_client (
     wire [3:0] answer_action = answer_read_code[13:10];
     reg        verdict_turn;
     reg [12:0] default_verdict, error_verdict;
-    wire [12:0] action_verdict = verdict_of(decide_or_apply ? answer_action :
-                                            verdict_turn ? cfg_error_action[3:0] : cfg_default_action[3:0]);
+    wire [3:0]  selected_action = decide_or_apply ? answer_action :
+                                  verdict_turn ? cfg_error_action[3:0] : cfg_default_action[3:0];
+    wire [10:0] action_length;
+`ifdef ECP5_PRIMS
+    // an eight-way select for actions 8 to 15 and a four-way one for 4 to 7, from LUT
+    // pairs and the slice multiplexers; synthesis without wide LUTs takes a third more
+    wire [10:0] upper_length, lower_length;
+    lookup_select #(.W(11)) upper_select (.d(cfg_trunc_length[44 +: 88]), .s(selected_action[2:0]), .y(upper_length));
+    genvar b;
+    generate
+        for (b = 0; b < 11; b = b + 1) begin : lower_select
+            wire [1:0] pair;
+            LUT4 #(.INIT(16'hCACA)) pair0 (.A(cfg_trunc_length[b]), .B(cfg_trunc_length[11 + b]),
+                                           .C(selected_action[0]), .D(1'b0), .Z(pair[0]));
+            LUT4 #(.INIT(16'hCACA)) pair1 (.A(cfg_trunc_length[22 + b]), .B(cfg_trunc_length[33 + b]),
+                                           .C(selected_action[0]), .D(1'b0), .Z(pair[1]));
+            PFUMX quad (.ALUT(pair[1]), .BLUT(pair[0]), .C0(selected_action[1]), .Z(lower_length[b]));
+        end
+    endgenerate
+    assign action_length = selected_action[3] ? upper_length : lower_length;
+`else
+    wire [3:0]  length_offset = selected_action - 4'd4;
+    assign action_length = cfg_trunc_length[11*length_offset +: 11];
+`endif
+    wire [12:0] action_verdict = verdict_of(selected_action, action_length);
     always @(posedge core_clk) begin
         verdict_turn <= !core_rst_voted && !verdict_turn;
         if (!decide_or_apply && verdict_turn) error_verdict <= action_verdict;
