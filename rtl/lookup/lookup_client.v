@@ -118,7 +118,7 @@ module lookup_client (
     endfunction
 
     // triplicated state
-    wire [23:0]  request_pointer_q;   // write pointer, its gray code
+    wire [11:0]  request_gray_q;      // gray code of the write pointer
     wire [32:0]  answer_pointer_q;    // read pointer, the gray code of its eights
     wire [23:0]  tag_q;
     wire [5:0]   epoch_q;
@@ -134,7 +134,7 @@ module lookup_client (
     wire [17:0]  apply_q;             // pop, lookup, host, port
     wire [2:0]   busy_q;
     wire [2:0]   down_q;
-    reg  [23:0]  request_pointer_d;
+    reg  [11:0]  request_gray_d;
     reg  [32:0]  answer_pointer_d;
     reg  [23:0]  tag_d;
     reg  [5:0]   epoch_d;
@@ -150,6 +150,12 @@ module lookup_client (
     reg  [17:0]  apply_d;
     reg  [2:0]   busy_d;
     reg  [2:0]   down_d;
+
+    // the tag steps with every request, so its low bits are the request queue's write
+    // pointer, of which the slot takes three
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [11:0] request_pointer_q = {tag_q[16 +: 4], tag_q[8 +: 4], tag_q[0 +: 4]};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [11:0] request_read_synced;
     wire [20:0] answer_write_synced;
@@ -265,8 +271,7 @@ module lookup_client (
     genvar c, p;
     generate
         for (c = 0; c < 3; c = c + 1) begin : copy
-            wire [3:0]   write_pointer = request_pointer_q[c*8 +: 4];
-            wire [3:0]   write_gray = request_pointer_q[c*8 + 4 +: 4];
+            wire [3:0]   write_gray = request_gray_q[c*4 +: 4];
             wire [6:0]   read_pointer = answer_pointer_q[c*11 +: 7];
             wire [7:0]   tag = tag_q[c*8 +: 8];
             wire [1:0]   epoch_seen = epoch_q[c*2 +: 2];
@@ -350,6 +355,7 @@ module lookup_client (
             wire       took = taking && (!grant_host || host_valid);
             wire       second = issue_state == ISSUE_SECOND;
             wire       issued = second && !sram_down && !queue_full;
+            wire [7:0] tag_next = tag + {7'd0, issued};
             wire [EW-1:0] pushed = {grant_host, grant_port};
 
             // completion: answer or lost lookup, read, wait, decide, then pop and write the
@@ -394,9 +400,9 @@ module lookup_client (
             end
 
             always @* begin
-                request_pointer_d[c*8 +: 8] = {gray4(write_pointer + {3'd0, issued}), write_pointer + {3'd0, issued}};
                 answer_pointer_d[c*11 +: 11] = {gray4(read_pointer_next[6:3]), read_pointer_next};
-                tag_d[c*8 +: 8] = tag + {7'd0, issued};
+                tag_d[c*8 +: 8] = tag_next;
+                request_gray_d[c*4 +: 4] = gray4(tag_next[3:0]);
                 epoch_d[c*2 +: 2] = !sram_in_reset && drained ? sram_epoch : epoch_seen;
 
                 issue_d[c*9 +: 9] = {issue_state, grant_host, grant_port, rotation};
@@ -457,7 +463,7 @@ module lookup_client (
                 assign take_slot = {grant_port, ring_tail[grant_port][1:0]};
                 assign take_tag = tag;
                 assign second_step = second;
-                assign request_address = {write_pointer[2:0], second};
+                assign request_address = {request_pointer_q[2:0], second};
                 assign refill_load = refill_arrives;
                 assign refill_port = refill_arriving;
                 assign apply_step = apply_lookup;
@@ -561,7 +567,7 @@ module lookup_client (
     assign request_header_code = chosen_h1;
     assign request_host_code = host_code;
     assign request_second_code = second_word;
-    assign request_write_pointer = {request_pointer_q[16 + 4 +: 4], request_pointer_q[8 + 4 +: 4], request_pointer_q[4 +: 4]};
+    assign request_write_pointer = request_gray_q;
     // the engine only needs the read pointer in eights for its space check
     assign answer_read_pointer = {answer_pointer_q[22 + 7 +: 4], answer_pointer_q[11 + 7 +: 4], answer_pointer_q[7 +: 4]};
 
@@ -614,7 +620,7 @@ module lookup_client (
     endgenerate
 
     wire [16:0] copy_mismatch;
-    tmr_reg #(.W(8)) request_pointer_r (.clk(core_clk), .rst(core_rst_por), .d(request_pointer_d), .q(request_pointer_q), .mismatch(copy_mismatch[0]));
+    tmr_reg #(.W(4)) request_gray_r (.clk(core_clk), .rst(core_rst_por), .d(request_gray_d), .q(request_gray_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(11)) answer_pointer_r (.clk(core_clk), .rst(core_rst_por), .d(answer_pointer_d), .q(answer_pointer_q), .mismatch(copy_mismatch[1]));
     tmr_reg #(.W(8)) tag_r (.clk(core_clk), .rst(core_rst_por), .d(tag_d), .q(tag_q), .mismatch(copy_mismatch[2]));
     tmr_reg #(.W(2)) epoch_r (.clk(core_clk), .rst(core_rst_por), .d(epoch_d), .q(epoch_q), .mismatch(copy_mismatch[3]));
