@@ -126,6 +126,7 @@ module lookup_client (
     wire [3*LW-1:0] list_q;           // entries from the head, occupancy
     wire [215:0] ring_q;              // per port: tail, done, first
     wire [23:0]  held_q;
+    wire [23:0]  pending_q;           // per port: ticket read on its way to the head
     wire [14:0]  pick_q;              // answer waiting, refill chosen a cycle ahead: port, valid
     wire [23:0]  head_tag_q;
     wire [20:0]  seen_q;              // crossed answer write pointer in binary
@@ -142,6 +143,7 @@ module lookup_client (
     reg  [3*LW-1:0] list_d;
     reg  [215:0] ring_d;
     reg  [23:0]  held_d;
+    reg  [23:0]  pending_d;
     reg  [14:0]  pick_d;
     reg  [23:0]  head_tag_d;
     reg  [20:0]  seen_d;
@@ -314,7 +316,7 @@ module lookup_client (
             wire         queue_full = write_gray == (request_read_synced[c*4 +: 4] ^ 4'b1100);
             wire [6:0]   answer_pointer = seen_q[c*7 +: 7];
 
-            wire [7:0] in_flight, ring_done_equal;
+            wire [7:0] ring_done_equal;
             integer q;
             wire [2:0] ring_done [0:7];
             wire [2:0] ring_tail [0:7];
@@ -326,14 +328,6 @@ module lookup_client (
                 assign ring_tail[p] = rings[9*p + 6 +: 3];
                 assign ring_done_next[p] = ring_done[p] + {2'd0, apply_lookup && applied_port == p};
                 assign ring_done_equal[p] = ring_first[p] == ring_done[p];
-                reg busy;
-                integer r;
-                always @* begin
-                    busy = 1'b0;
-                    for (r = 0; r < RAM_LATENCY; r = r + 1)
-                        if (refill[4*r] && refill[4*r + 1 +: 3] == p) busy = 1'b1;
-                end
-                assign in_flight[p] = busy;
             end
 
             // request issue: choose, take the header or the host access, then write the
@@ -377,9 +371,12 @@ module lookup_client (
 
             // ticket heads, the port chosen a cycle ahead; a slot is written before the
             // ring shows it complete, so a refill reads back the new ticket
-            wire [7:0] candidates = ~held & ~ring_done_equal & ~in_flight & ~(picked ? 8'd1 << picked_port : 8'd0);
+            wire [7:0] pending = pending_q[c*8 +: 8];
+            wire [7:0] picking = picked ? 8'd1 << picked_port : 8'd0;
+            wire [7:0] candidates = ~held & ~ring_done_equal & ~pending & ~picking;
             wire       refill_arrives = refill[RW - 4];
             wire [2:0] refill_arriving = refill[RW - 3 +: 3];
+            wire [7:0] arriving = refill_arrives ? 8'd1 << refill_arriving : 8'd0;
             wire [7:0] taken = ticket_take & held;
 
             // list from the head: a pop shifts it by one, a push lands behind the last entry
@@ -435,7 +432,10 @@ module lookup_client (
                 // flag therefore holds until every entry taken under it has completed.
                 down_d[c] = sram_in_reset || sram_epoch != epoch_seen || (sram_down && !drained);
 
-                held_d[c*8 +: 8] = (held & ~taken) | (refill_arrives ? 8'd1 << refill_arriving : 8'd0);
+                held_d[c*8 +: 8] = (held & ~taken) | arriving;
+                // a port is pending from its pick until its ticket arrives, which is the
+                // same as its being in one of the read stages
+                pending_d[c*8 +: 8] = (pending & ~arriving) | picking;
                 refill_d[c*RW +: RW] = {refill[0 +: RW - 4], picked_port, picked};
                 // a start is never followed by another in the next cycle, so the flag may
                 // lag a pop by a cycle
@@ -619,7 +619,7 @@ module lookup_client (
         end
     endgenerate
 
-    wire [16:0] copy_mismatch;
+    wire [17:0] copy_mismatch;
     tmr_reg #(.W(4)) request_gray_r (.clk(core_clk), .rst(core_rst_por), .d(request_gray_d), .q(request_gray_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(11)) answer_pointer_r (.clk(core_clk), .rst(core_rst_por), .d(answer_pointer_d), .q(answer_pointer_q), .mismatch(copy_mismatch[1]));
     tmr_reg #(.W(8)) tag_r (.clk(core_clk), .rst(core_rst_por), .d(tag_d), .q(tag_q), .mismatch(copy_mismatch[2]));
@@ -636,9 +636,10 @@ module lookup_client (
     tmr_reg #(.W(6)) apply_r (.clk(core_clk), .rst(core_rst), .d(apply_d), .q(apply_q), .mismatch(copy_mismatch[13]));
     tmr_reg #(.W(1)) busy_r (.clk(core_clk), .rst(core_rst), .d(busy_d), .q(busy_q), .mismatch(copy_mismatch[14]));
     tmr_reg #(.W(1)) down_r (.clk(core_clk), .rst(core_rst_por), .d(down_d), .q(down_q), .mismatch(copy_mismatch[16]));
+    tmr_reg #(.W(8)) pending_r (.clk(core_clk), .rst(core_rst), .d(pending_d), .q(pending_q), .mismatch(copy_mismatch[17]));
     assign copy_mismatch[15] = ticket_mismatch;
     // each register's disagreement is held a cycle before the unit's or
-    reg [16:0] mismatch_held;
+    reg [17:0] mismatch_held;
     always @(posedge core_clk) mismatch_held <= copy_mismatch;
     assign mismatch = |mismatch_held;
 
