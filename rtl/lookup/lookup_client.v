@@ -460,7 +460,19 @@ module lookup_client (
                 assign take_step = taking;
                 assign take_host = taking && grant_host;
                 assign take_header = took && !grant_host;
-                assign take_slot = {grant_port, ring_tail[grant_port][1:0]};
+                // slot bits of every port's pointers, for the slice selects below
+                wire [15:0] first_slots, done_slots, tail_slots;
+                for (p = 0; p < 8; p = p + 1) begin : slots
+                    assign first_slots[2*p +: 2] = ring_first[p][1:0];
+                    assign done_slots[2*p +: 2] = ring_done[p][1:0];
+                    assign tail_slots[2*p +: 2] = ring_tail[p][1:0];
+                end
+                wire [1:0] take_tail, apply_done, picked_first, behind_done, head_done;
+                lookup_select #(.W(2)) take_select (.d(tail_slots), .s(grant_port), .y(take_tail));
+                lookup_select #(.W(2)) apply_select (.d(done_slots), .s(applied_port), .y(apply_done));
+                lookup_select #(.W(2)) picked_select (.d(first_slots), .s(picked_port), .y(picked_first));
+
+                assign take_slot = {grant_port, take_tail};
                 assign take_tag = tag;
                 assign second_step = second;
                 assign request_address = {request_pointer_q[2:0], second};
@@ -468,7 +480,7 @@ module lookup_client (
                 assign refill_port = refill_arriving;
                 assign apply_step = apply_lookup;
                 assign apply_port = applied_port;
-                assign apply_slot = {applied_port, ring_done[applied_port][1:0]};
+                assign apply_slot = {applied_port, apply_done};
                 assign decide_step = deciding;
                 assign decide_or_apply = done_state[1];
                 assign decide_fields = {miss_bit, error_bit, verdict};
@@ -498,10 +510,11 @@ module lookup_client (
                 // which is known from the list alone, so the pop only selects
                 wire [2:0] head_port = entries[0 +: 3];
                 wire [2:0] behind_port = entries[EW +: 3];
-                wire [1:0] behind_slot = ring_done[behind_port][1:0] +
-                                         {1'b0, !entries[EW-1] && head_port == behind_port};
-                assign ticket_read_address = picked ? {picked_port, ring_first[picked_port][1:0]} :
-                                             pop ? {behind_port, behind_slot} : {head_port, ring_done[head_port][1:0]};
+                lookup_select #(.W(2)) behind_select (.d(done_slots), .s(behind_port), .y(behind_done));
+                lookup_select #(.W(2)) head_select (.d(done_slots), .s(head_port), .y(head_done));
+                wire [1:0] behind_slot = behind_done + {1'b0, !entries[EW-1] && head_port == behind_port};
+                assign ticket_read_address = picked ? {picked_port, picked_first} :
+                                             pop ? {behind_port, behind_slot} : {head_port, head_done};
                 assign answer_read_enable = pop_start;
                 assign answer_read_address = read_pointer[5:0];
                 assign answer_scrub_low = read_pointer[5:0];
