@@ -73,6 +73,7 @@ module ingress_key (
     reg       write_ports4, write_ports6;
     reg [3:0] write_l4;
     reg       write_bank;
+    reg       write_ethertype;
 
     wire [5:0]  layer_next;
 
@@ -212,12 +213,9 @@ module ingress_key (
         write_ports6 <= protocol_ok;
         write_l4 <= l4;
         write_bank <= bank;
+        write_ethertype <= at_ethertype;
     end
 
-    wire [15:0] write_type = {write_previous, write_byte};
-    wire        write_tpid = write_type == 16'h8100 || write_type == 16'h88A8;
-    wire        write_ethertype = !write_typed && write_early && write_at == {{1'b0, write_tags} + 3'd3, 2'b01} &&
-                                  !(write_tpid && write_tags != 2'd2);
     // the first layer 3 byte carries the second type byte in from the previous cycle
     wire        write_second = write_typed && write_near && write_layer == 6'd0;
     wire [1:0]  lane = write_layer[1:0];
