@@ -1909,8 +1909,8 @@ core's copy of the timebase can then step back one count, so the design is
 checked against a superset of the mixes that it can meet. The lookup event
 counts, the reset synchronizers, the timebase voter toggle and the status
 levels sampled in ``tap_top`` are not modelled. Without ``SYNC_MIX``
-``sync_late`` is a constant zero, and the ingress event counts are built
-without it.
+``sync_late`` is a constant zero, and the ingress event counts and the
+ingress timebase synchronizer are built without it.
 
 .. list-table::
    :header-rows: 1

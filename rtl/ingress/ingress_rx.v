@@ -136,8 +136,15 @@ module ingress_rx #(
         end
     endfunction
 
+    // The late-sampling model is instantiated only where simulation asks for it. Its output
+    // is zero otherwise, and a synthesis that keeps the hierarchy would still map the XOR
+    // with it as 96 LUTs.
+`ifdef SYNC_MIX
     wire [95:0] timebase_late;
     sync_late #(.W(96)) timebase_mix (.clk(clk), .d(timebase_gray), .meta(timebase_meta), .late(timebase_late));
+`else
+    wire [95:0] timebase_late = 96'd0;
+`endif
 
     always @(posedge clk) begin
         timebase_meta <= timebase_gray ^ timebase_late;
