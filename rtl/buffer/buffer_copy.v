@@ -254,30 +254,24 @@ module buffer_copy (
             wire       take_any = |take;
             wire [2:0] take_port = {|grant[7:4], |{grant[7:6], grant[3:2]}, |{grant[7], grant[5], grant[3], grant[1]}};
 
-            reg  [5:0]  granted_beats;
-            reg         granted_half, granted_started, granted_error, granted_end, granted_bad;
             reg  [CW-1:0] x;
             reg  [2:0]  state;
             reg  [5:0]  beats;
             integer p;
 
-            always @* begin
-                granted_beats = 6'd0;
-                granted_half = 1'b0;
-                granted_started = 1'b0;
-                granted_error = 1'b0;
-                granted_end = 1'b0;
-                granted_bad = 1'b0;
-                for (p = 0; p < 8; p = p + 1)
-                    if (grant[p]) begin
-                        granted_beats = granted_beats | beats_all[p*6 +: 6];
-                        granted_half = granted_half | half[p];
-                        granted_started = granted_started | started[p];
-                        granted_error = granted_error | error[p];
-                        granted_end = granted_end | beat_last[p];
-                        granted_bad = granted_bad | beat_uncorrectable[p];
-                    end
+            // the granted port's fields, picked by its number; every use of them is
+            // qualified by the grant, except the half bit of the write request
+            wire [87:0] port_fields;
+            wire [5:0]  granted_beats;
+            wire        granted_end, granted_bad, granted_error, granted_started, granted_picked_half;
+            for (v = 0; v < 8; v = v + 1) begin : fields
+                assign port_fields[v*11 +: 11] = {beat_uncorrectable[v], beat_last[v], error[v], started[v], half[v],
+                                                  beats_all[v*6 +: 6]};
             end
+            buffer_mux8 #(.W(11)) granted_mux (.data(port_fields), .select(beat_select_q[c*12 + 9 +: 3]),
+                                               .y({granted_bad, granted_end, granted_error, granted_started,
+                                                   granted_picked_half, granted_beats}));
+            wire       granted_half = granted && granted_picked_half;
 
             wire       granted_last = granted_beats == 6'd1;
             wire       beat_wrong = granted_bad || (granted_end != granted_last);
