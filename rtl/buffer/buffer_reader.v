@@ -143,6 +143,9 @@ module buffer_reader #(
             wire        linked = !advance || next_valid || link_arrival;
             wire        last = beats == 6'd1;
             wire        more = beats > 6'd2;
+            // a discard step passes a cell, a read a beat; the count is not used
+            // once the walk has ended
+            wire [5:0]  beats_step = beats - {4'd0, discard, !discard};
             wire        take = (stored != 3'd0) && egress_ready;
             wire [3:0]  last_flags = flags[7:4];
             wire        last_out = last_flags[out_read];
@@ -228,7 +231,7 @@ module buffer_reader #(
                     at_cell_n = current;
                     advance_n = more;
                     next_valid_n = 1'b0;
-                    beats_n = more ? beats - 6'd2 : 6'd0;
+                    beats_n = beats_step;
                     if (!more) mode_n = IDLE;
                 end
 
@@ -239,7 +242,7 @@ module buffer_reader #(
                     advance_n = half && !last;
                     if (advance) next_valid_n = 1'b0;
                     opening_n = 1'b0;
-                    beats_n = beats - 6'd1;
+                    beats_n = beats_step;
                     tag_n = {parity, last, opening, 1'b1};
                     if (last) mode_n = IDLE;
                 end
