@@ -238,8 +238,8 @@ module buffer_reader #(
                 // one beat per step
                 if (walk_beat) begin
                     at_cell_n = current;
-                    half_n = !half && !last;
-                    advance_n = half && !last;
+                    half_n = !half;
+                    advance_n = half;
                     if (advance) next_valid_n = 1'b0;
                     opening_n = 1'b0;
                     beats_n = beats_step;
