@@ -457,7 +457,8 @@ module buffer_copy (
     wire        template_scrub_mismatch;
 
     // a scrub write-back takes the write port two cycles after its read, which is
-    // kept free of template writes
+    // kept free of template writes; the pending word takes the decoded scrub word in
+    // the cycle after that read, since no sized ticket is then in stage 2
     wire       template_scrub_write = template_scrub_q[4];
     wire [2:0] template_scrub_address = template_scrub_q[2:0];
     reg [71:0] template_pending;
@@ -466,9 +467,9 @@ module buffer_copy (
     initial for (word = 0; word < 8; word = word + 1) templates[word] = 72'd0;
     always @(posedge clk) begin
         stamp_pending <= stamp_code;
-        template_pending <= template_code;
+        template_pending <= stage2_q[0] ? template_code : descriptor_next;
         if (size_q[0] || template_scrub_write)
-            templates[size_q[0] ? size_q[3:1] : template_scrub_address] <= size_q[0] ? template_pending : descriptor_data;
+            templates[size_q[0] ? size_q[3:1] : template_scrub_address] <= template_pending;
     end
 
     // the check bits are linear, so the late fields are added by XOR with their own

@@ -57,7 +57,7 @@ buffer_reserve.v@available_r (.clk(clk), .rst(clear),@available_r (.clk(clk), .r
 buffer_copy.v@beat_scan_d[c*8 +: 8] = {beat_scan[6:0], beat_scan[7]};@beat_scan_d[c*8 +: 8] = even ? beat_scan : {beat_scan[6:0], beat_scan[7]};@line_rate_65
 buffer_copy.v@if (beat_wrong) x[11] = 1'b1;@if (beat_wrong) x[11] = 1'b0;@kinds
 common/ecc_ram.v@if (scrub_write) mem[port_address] <= pending_code;@if (1'b0) mem[port_address] <= pending_code;@scrub
-buffer_copy.v@size_q[0] ? template_pending : descriptor_data;@template_pending;@template_scrub
+buffer_copy.v@stage2_q[0] ? template_code : descriptor_next;@template_code;@template_scrub
 buffer_copy.v@(template_decode && descriptor_double && !template_marked);@(template_decode && descriptor_double);@template_scrub
 buffer_copy.v@!stage1_q[c*4] && !stage2_q[c*5] && @!stage1_q[c*4] && @template_scrub
 EOF
