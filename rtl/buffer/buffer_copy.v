@@ -64,7 +64,9 @@ module buffer_copy (
     wire       flushing_mismatch;
     tmr_reg #(.W(1)) flushing_r (.clk(clk), .rst(rst), .d(flush_next), .q(flushing), .mismatch(flushing_mismatch));
 
-    localparam [2:0] IDLE = 3'd0, ADMIT = 3'd1, COMMAND = 3'd2, COPY = 3'd3, DONE = 3'd4;
+    // state codes chosen for the next-state logic: bit 0 is set in every state but
+    // IDLE, bit 2 once the copy has started
+    localparam [2:0] IDLE = 3'd0, ADMIT = 3'd1, COMMAND = 3'd3, COPY = 3'd7, DONE = 3'd5;
 
     // copy context: [2:0] state, [8:3] beats to go, [9] second beat of the cell,
     // [10] first cell taken, [11] error; the cells are in buffer_cells
