@@ -106,8 +106,13 @@ module shared_buffer (
     wire        monitor_queue_error, capture_queue_error, free_list_error, template_error;
 
     wire [2:0]  monitor_beat_read, capture_beat_read, monitor_link_read, capture_link_read;
-    wire [38:0] monitor_beat_address, capture_beat_address, monitor_passed, capture_passed;
-    wire [35:0] monitor_link_address, capture_link_address, monitor_free_cell, capture_free_cell;
+    wire [38:0] monitor_passed, capture_passed;
+    wire [35:0] monitor_link_address, capture_link_address;
+    // the requests take their cell from the link address, the beat address only for its half bit
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [38:0] monitor_beat_address, capture_beat_address;
+    wire [35:0] monitor_free_cell, capture_free_cell;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [2:0]  monitor_free, capture_free, monitor_advanced, capture_advanced;
     wire        monitor_sent, capture_sent, monitor_discarded, capture_discarded;
 
@@ -122,19 +127,23 @@ module shared_buffer (
         for (c = 0; c < 3; c = c + 1) begin : copy
             wire [4:0] timer = flush_q[c*5 +: 5];
 
+            // A reader reads, follows a link and frees a cell only in its own slot, and
+            // always at the cell it walks, so one multiplexer on the slot serves the
+            // three requests. Its output is not used in a cycle without a request.
+            wire [11:0] walk_cell = phase_q[c] ? capture_link_address[c*12 +: 12] : monitor_link_address[c*12 +: 12];
+            wire        walk_half = phase_q[c] ? capture_beat_address[c*13] : monitor_beat_address[c*13];
+
             assign flushing[c] = timer != 5'd0;
             assign flush_next[c] = flush_d[c*5 +: 5] != 5'd0;
             assign push[c] = monitor_free[c] || capture_free[c];
-            assign push_cell[c*12 +: 12] = monitor_free[c] ? monitor_free_cell[c*12 +: 12] : capture_free_cell[c*12 +: 12];
+            assign push_cell[c*12 +: 12] = walk_cell;
 
             // hold the rebuild long enough for every RAM read and merge step in flight to finish
             always @* begin
                 flush_d[c*5 +: 5] = flush_start ? 5'd16 : flushing[c] ? timer - 5'd1 : 5'd0;
                 release_d[c*3 +: 3] = flushing[c] ? 3'b000 : {release_unreserve_capture, release_capture, release_valid};
-                beat_request_d[c*14 +: 14] = {monitor_beat_read[c] ? monitor_beat_address[c*13 +: 13] : capture_beat_address[c*13 +: 13],
-                                              monitor_beat_read[c] || capture_beat_read[c]};
-                link_request_d[c*13 +: 13] = {monitor_link_read[c] ? monitor_link_address[c*12 +: 12] : capture_link_address[c*12 +: 12],
-                                              monitor_link_read[c] || capture_link_read[c]};
+                beat_request_d[c*14 +: 14] = {walk_cell, walk_half, monitor_beat_read[c] || capture_beat_read[c]};
+                link_request_d[c*13 +: 13] = {walk_cell, monitor_link_read[c] || capture_link_read[c]};
             end
         end
     endgenerate
