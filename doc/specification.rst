@@ -1112,8 +1112,9 @@ Shared buffer
 flushed, 10 discard frame freed, 11 frame sent to monitor, 12 frame sent to
 capture, 13-15 reserved. The discard kind is never sent, only walked and freed.
 
-The copy engine takes a port's ticket and beat through 8:1 multiplexers selected
-by 3-bit port numbers (``buffer_mux8``). When ``ECP5_PRIMS`` is defined they are
+The copy engine takes a port's ticket and beat, and the context fields of the
+granted port, through 8:1 multiplexers selected by 3-bit port numbers
+(``buffer_mux8``). When ``ECP5_PRIMS`` is defined they are
 built from LUT4, PFUMX and L6MUX21 cells, because synthesis runs without wide
 LUTs and would spend five LUTs per bit on them.
 
