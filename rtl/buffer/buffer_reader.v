@@ -24,10 +24,10 @@ module buffer_reader #(
     input  wire [11:0]   link_cell,
     input  wire          link_uncorrectable,
 
-    // quarantine cells passed by this reader and by the other one, and a pass
-    // in the previous cycle
+    // quarantine cells passed by this reader, the capture reader's count less the
+    // monitor reader's, and a pass in the previous cycle
     output wire [38:0]   passed,
-    input  wire [38:0]   other_passed,
+    input  wire [38:0]   capture_lead,
     output wire [2:0]    advanced,
     input  wire [2:0]    other_advanced,
 
@@ -111,7 +111,6 @@ module buffer_reader #(
             wire        parity = walk_q[c*WW + 38];
             wire [1:0]  ahead = ahead_q[c*AW +: 2];
             wire [12:0] count_passed = passed_q[c*13 +: 13];
-            wire [12:0] count_other = other_passed[c*13 +: 13];
             wire [TW*DELAY-1:0] tags = tag_q[c*TW*DELAY +: TW*DELAY];
             wire [2:0]  arrival = tags[TW*(DELAY-1) +: 3];
             wire [DELAY-1:0] link_tags = link_tag_q[c*DELAY +: DELAY];
@@ -160,7 +159,7 @@ module buffer_reader #(
             // the read slots alternate between the readers, so the two never pass a
             // cell in the same cycle, and the count comparison for a pass is made in
             // the cycle before it, for both outcomes of the other reader's slot
-            wire [12:0] lead = count_other - count_passed;
+            wire [12:0] lead = capture_lead[c*13 +: 13];
             wire [1:0]  trail = trail_q[c*2 +: 2];
             wire        trailing = other_advanced[c] ? trail[1] : trail[0];
 
@@ -259,8 +258,14 @@ module buffer_reader #(
                                       next_cell_n, at_cell_n, mode_n};
                 ahead_d[c*AW +: AW] = ahead_n;
                 passed_d[c*13 +: 13] = count_passed + {12'd0, pass && quarantine};
-                // lead + 1 is above zero unless lead is negative or the largest positive value
-                trail_d[c*2 +: 2] = {!lead[12] && !(&lead[11:0]), (lead != 13'd0) && !lead[12]};
+                // the other reader's lead, plus one for its pass, is above zero unless
+                // it is negative or the largest positive value; the capture reader's
+                // lead is the given one negated
+                if (CAPTURE)
+                    trail_d[c*2 +: 2] = {(lead == 13'd0) || (lead[12] && (lead[11:1] != 11'd0)),
+                                         lead[12] && (lead[11:0] != 12'd0)};
+                else
+                    trail_d[c*2 +: 2] = {!lead[12] && !(&lead[11:0]), (lead != 13'd0) && !lead[12]};
                 advanced_d[c] = pass && quarantine;
                 tag_d[c*TW*DELAY +: TW*DELAY] = {tags[0 +: TW*(DELAY-1)], tag_n};
                 link_tag_d[c*DELAY +: DELAY] = {link_tags[0 +: DELAY-1], link_read_c[c]};

@@ -106,7 +106,7 @@ module shared_buffer (
     wire        monitor_queue_error, capture_queue_error, free_list_error, template_error;
 
     wire [2:0]  monitor_beat_read, capture_beat_read, monitor_link_read, capture_link_read;
-    wire [38:0] monitor_passed, capture_passed;
+    wire [38:0] monitor_passed, capture_passed, capture_lead;
     wire [35:0] monitor_link_address, capture_link_address;
     // the requests take their cell from the link address, the beat address only for its half bit
     /* verilator lint_off UNUSEDSIGNAL */
@@ -137,6 +137,7 @@ module shared_buffer (
             assign flush_next[c] = flush_d[c*5 +: 5] != 5'd0;
             assign push[c] = monitor_free[c] || capture_free[c];
             assign push_cell[c*12 +: 12] = walk_cell;
+            assign capture_lead[c*13 +: 13] = capture_passed[c*13 +: 13] - monitor_passed[c*13 +: 13];
 
             // hold the rebuild long enough for every RAM read and merge step in flight to finish
             always @* begin
@@ -249,7 +250,7 @@ module shared_buffer (
         .beat_code(data_read_code), .beat_uncorrectable(data_uncorrectable),
         .link_read(monitor_link_read), .link_address(monitor_link_address),
         .link_cell(link_read_code[11:0]), .link_uncorrectable(link_uncorrectable),
-        .passed(monitor_passed), .other_passed(capture_passed),
+        .passed(monitor_passed), .capture_lead(capture_lead),
         .advanced(monitor_advanced), .other_advanced(capture_advanced),
         .free(monitor_free), .free_cell(monitor_free_cell),
         .egress_valid(egress_valid[0]), .egress_beat(egress_beat[287:0]), .egress_info(egress_info[35:0]),
@@ -266,7 +267,7 @@ module shared_buffer (
         .beat_code(data_read_code), .beat_uncorrectable(data_uncorrectable),
         .link_read(capture_link_read), .link_address(capture_link_address),
         .link_cell(link_read_code[11:0]), .link_uncorrectable(link_uncorrectable),
-        .passed(capture_passed), .other_passed(monitor_passed),
+        .passed(capture_passed), .capture_lead(capture_lead),
         .advanced(capture_advanced), .other_advanced(monitor_advanced),
         .free(capture_free), .free_cell(capture_free_cell),
         .egress_valid(egress_valid[1]), .egress_beat(egress_beat[575:288]), .egress_info(egress_info[71:36]),

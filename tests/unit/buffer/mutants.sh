@@ -49,6 +49,7 @@ open(path, "w").write(text.replace(os.environ["FRAGMENT"], os.environ["REPLACEME
     rm -rf "$dir/obj"
 done <<'EOF'
 buffer_reader.v@free_c[c] = pass && (!quarantine || trailing);@free_c[c] = pass;@quarantine
+buffer_reader.v@if (CAPTURE)@if (1'b0)@quarantine
 buffer_copy.v@!queue_reserve[11] && (monitor_reserved[12:11] == 2'b00);@!monitor[11];@reserve_queue
 buffer_copy.v@{8'd0, stage3_cells} + {1'b0, cell_reserve}@{8'd0, stage3_cells}@reserve_cells
 buffer_copy.v@ticket_trunc - 11'd4@ticket_trunc@truncate
@@ -59,6 +60,6 @@ buffer_copy.v@if (beat_wrong) x[11] = 1'b1;@if (beat_wrong) x[11] = 1'b0;@kinds
 common/ecc_ram.v@if (scrub_write) mem[port_address] <= pending_code;@if (1'b0) mem[port_address] <= pending_code;@scrub
 buffer_copy.v@stage2_q[0] ? template_code : descriptor_next;@template_code;@template_scrub
 buffer_copy.v@(template_decode && descriptor_double && !template_marked);@(template_decode && descriptor_double);@template_scrub
-buffer_copy.v@!stage1_q[c*4] && !stage2_q[c*5] && @!stage1_q[c*4] && @template_scrub
+buffer_copy.v@!stage1_q[c*4] && !stage2_q[c*19] && @!stage1_q[c*4] && @template_scrub
 EOF
 exit $status
