@@ -151,12 +151,12 @@ above. By the measured figures the image needs about 70,100 logic cells, 84 % of
 the device, against the requirements' estimate of 49,700 LUTs. Synthesis of the
 whole image folds the synchronous clears of reset nets that drive fewer than 32
 flip-flops into logic, because nextpnr gives the eight flip-flops of a logic
-tile one LSR net; the image then packed to 74,465 logic cells (89 %). After
-the area passes, the unit boundary stages and the key record sweep it packs to
-73,528 (87.9 %), and every module's share after the passes is in
-``runs/2026-12-23-area.md`` and ``make area``; the table above keeps the
-out-of-context figures of the earlier runs. Counting the key record words that a
-parser write replaces adds 405 logic cells, from 73,488 to 73,893 (88.3 %).
+tile one LSR net; the image then packed to 74,465 logic cells (89 %). With the
+unit boundary stages, the key record sweep, the sweep of the voted distributed
+RAMs and the area passes it packs to 73,711 (88.1 %) at 34a70e7. Every
+module's share is in ``make area`` and in the area records of ``runs/``
+(``runs/2026-12-23-area.md``, ``runs/2026-12-26-area-third.md``); the table
+above keeps the out-of-context figures of the earlier runs.
 
 Conventions
 -----------
