@@ -59,11 +59,13 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit 1aab890 unless a run record or a line names
-another. `.ci/run` passed on 1aab890 from a clean clone with an empty HOME in
-7 min 11 s: lint, 8 unit suites, synthesis (77,019 logic cells after packing,
-92.1 % of the device, 52,759 flip-flops, 153 EBRs, 14 global buffers), the
-netlist check (552 triplicated registers, 3,871 voted bits, 19 ECC RAMs, 8 key
+The figures below come from commit 34a70e7 unless a run record or a line names
+another; later commits change documents only. `.ci/run` passed on c4f6c1c (the
+same tree with one paragraph of the specification) from a clean clone with an
+empty HOME in 13 min 54 s, on a machine that ran four layout seeds and the
+coverage run alongside: lint, 8 unit suites, synthesis (73,711 logic cells
+after packing, 88.1 % of the device, 52,635 flip-flops, 153 EBRs, 14 global
+buffers), the netlist check (553 triplicated registers, 3,853 voted bits, 19 ECC RAMs, 8 key
 records of 13 bits, 9 voted distributed RAMs in 27 copies) and its rejection of
 a netlist without keep attributes, of one with 8-bit key records and of a start
 ring with a copy missing, the pin check, the user guide's pin table, the
@@ -81,19 +83,19 @@ Every unit is built at full size and passes its unit tests. The top-level
 testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
 model, the SPI host and a synchronizer model that resolves changing bits late at
 random, and checks both outputs against the reference model frame by frame.
-On 1aab890 `make -C tests/top full` passed 178 checks and failed none (84
+On 34a70e7 `make -C tests/top full` passed 178 checks and failed none (84
 scenario runs in 15 simulations, the harness self-test and the host hash
 tests), among them the reset boundary scenarios: a power-up reset with every
 receive clock stopped from time zero and with the simulator's random initial
 state, a loss of PLL lock with stopped receive clocks, an SPI write begun
 during the power-up reset, frames committed during a core_clk reset, a header
 taken as an sram_clk reset ends, a sweep write-back cut by an sram_clk reset
-and a tx_clk reset in a frame's last byte time. Each failed on the RTL of
-2bf4463. The known-failure list is empty. The twelfth record's full-size run
-of 1aab890 (`runs/2026-12-25-pnr-twelfth.md`) passed the rate set 7 of 7
-(uncongested latency at most 45.38 us), the gate-level smoke (power_up and
-short_frames), the four-state run and line coverage of 96.06 % of rtl/ (smoke and full sets; 93.61 % with the smoke set alone), but no seed finished
-routing, so it has no routed figures.
+and a tx_clk reset in a frame's last byte time. The known-failure list is
+empty. On the same commit the rate set passed 7 of 7 (uncongested latency at
+most 45.38 us), the gate-level smoke (power_up and short_frames) and the
+four-state run passed, and line coverage was 95.59 % of rtl/ (smoke and full
+sets; 93.20 % with the smoke set alone). No seed of it has finished routing,
+so it has no routed figures (`runs/2026-12-26-area-third.md`).
 
 The area passes and unit boundaries are recorded in `runs/2026-12-23-area.md`:
 the packed image went from 74,465 logic cells (89.0 %) at 9ed4755 to 71,004
@@ -103,7 +105,12 @@ brought it to 74,557 (89.1 %) at d7c8e1a. The codeword changes of
 scrubs of the lookup request queue and descriptor templates with the marked
 write-back added about 430 cells, and the sweep of the voted distributed RAMs
 about 2,300, for 77,150 (92.2 %). The reset mends and the held sweep reads
-brought it to 77,019 (92.1 %) at 1aab890. The aim of about 75 % is not reached.
+brought it to 77,019 (92.1 %) at 1aab890. The third area pass
+(`runs/2026-12-26-area-third.md`) found that no synthesis setting saves more
+than 0.5 %, compared the three copies of every voted register by their parities
+instead of bit by bit (-1,288 cells), and took 2,020 more out of the ingress
+port, the shared buffer, the flow lookup and the egress port, for 73,711
+(88.1 %) at 34a70e7. The aim of about 75 % is not reached.
 
 Timing is not met. The best routed result is seed 23 of af3c098
 (`runs/2026-12-23-pnr-eighth.md`): core_clk 66.48 MHz against 85, sram_clk
@@ -119,31 +126,35 @@ after 3.8 hours of router1. The twelfth record's layout run of 1aab890, the
 first without `--timing-allow-fail`, placed on four seeds with placer estimates
 of core_clk 56.2 to 58.9 MHz, sram_clk 132.1 to 139.0, tx_clk 92.7 to 106.5
 and one of eight tap clocks at 125 MHz or above, and did not finish routing
-(46,013 to 58,629 of about 331,000 arcs left after two hours of router1). `make pnr` and `make full` therefore fail, as they must until
-every clock is met. The copies are not kept apart, because the unit regions are over-full
+(46,013 to 58,629 of about 331,000 arcs left after two hours of router1).
+The layout run of the third area pass's netlist (34a70e7, 88.1 %) placed with
+core_clk at 53.1 to 57.1 MHz, sram_clk at 145.5 to 164.8, tx_clk at 93.6 to
+112.6 and one to three tap clocks at 125 MHz or above, and had 38,299 to 46,498
+arcs left after two hours of router1 when this landed. `make pnr` and `make full`
+therefore fail, as they must until every clock is met. The copies are not kept apart, because the unit regions are over-full
 and the unit boxes still stall legalisation.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Eight tap ports, lookup, shared buffer, ordered merge, two egress ports, register bus, timebase at full size | built, unit tests pass | `make unit` |
-| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 178 of 178 on 1aab890, no known failure | `make -C tests/top full` |
+| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 178 of 178 on 34a70e7, no known failure | `make -C tests/top full` |
 | Model counterexamples as executable tests | met, 8 scenarios pass | set `model`, `doc/models.rst` |
 | Triplicated control state with a voter per copy, kept through synthesis | met for every `tmr_reg` and for the three copies of every start ring and cell RAM, which the netlist check counts | `make netcheck`, `make netcheck-bad`; known issues, item 6 |
 | SECDED on every RAM word | met; the key record holds (13,8) codewords, and the netlist check requires 13 bits in every port | `make netcheck`, `make netcheck-bad`, set top_keyecc |
 | Scrubbing of every RAM | not met for the egress FIFOs; the lookup request queue and the descriptor templates are scrubbed, and the start rings and cell RAMs are swept as voted copies | known issues, items 6, 7 and 9 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Interface timing budgets | written for every interface; every margin positive by design except the monitor and capture receive clocks on GR_PCLK pins; several figures assumed | specification, Interface timing; known issues, item 14 |
-| Packs for LFE5U-85F-8BG381C | met, 92.1 % of the logic cells | `make pack` |
-| Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only; routing does not converge at this fill (twelfth record: no seed of 1aab890 routed); `make pnr` fails until it is met, and its summary's failure was shown on a routed stand-in | `make pnr`, `make pnr-bad`; known issues, items 1 and 2 |
+| Packs for LFE5U-85F-8BG381C | met, 88.1 % of the logic cells | `make pack` |
+| Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only; routing does not converge at this fill (no seed of 1aab890 or 34a70e7 routed); `make pnr` fails until it is met, and its summary's failure was shown on a routed stand-in | `make pnr`, `make pnr-bad`; known issues, items 1 and 2 |
 | Every clock crossing listed, synchronized and bounded in the routed delays | not met: not yet run on a routed whole image, because no seed of the landed RTL has finished routing; the check fails a routed stand-in with a buffer chain on one count bit and one data bit, and a table row that finds nothing | `make crossings`, `make crossings-bad`, `pnr/crossings.tsv` |
 | Copies kept apart in placement | not met for the whole image; the register bus alone, placed in its region with its stripes, has no shared slice | `make floorplan-unit`; known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error, on the RTL's rules with the rebuild | `make model`, `runs/model-2026-12-23.md`; known issues, item 17 |
 | Planted faults caught by the checks | 6 rows, 4 run and caught, 2 equivalent | `tests/planted.tsv`, `make planted` |
 | Review findings 9, 12 and 13 at top level | met | sets top_findings2, top_upsets; known issues, item 11 |
 | Closure plan findings C1 to C4 | C1 shown (the demand check stops the run); C2 to C4 open | `doc/design_review.rst` |
-| Four-state reset run of the whole image | met on 1aab890 | `make fourstate` |
-| Gate-level smoke, 90 % line coverage | met on 1aab890: smoke passes (power_up and short_frames) on its synthesized netlist, and line coverage is 96.06 % of rtl/ | `make gate`, `make coverage`, `runs/2026-12-25-pnr-twelfth.md` |
-| Rates | met, 7 of 7 on 1aab890 (uncongested latency at most 45.38 us) | `make rates`, `tests/top/README.md` |
+| Four-state reset run of the whole image | met on 34a70e7 | `make fourstate` |
+| Gate-level smoke, 90 % line coverage | met on 34a70e7: smoke passes (power_up and short_frames) on its synthesized netlist, and line coverage is 95.59 % of rtl/ | `make gate`, `make coverage`, `runs/2026-12-26-area-third.md` |
+| Rates | met, 7 of 7 on 34a70e7 (uncongested latency at most 45.38 us) | `make rates`, `tests/top/README.md` |
 | Flash image of the primary and golden images | laid out and checked on two routed images of the sixth record; the golden image of be14249 placed, not routed; not loaded into a device | `make flashcheck-bad`, specification, Configuration flash; known issues, item 16 |
 
 Unit sizes out of context are in `runs/2026-12-21-units.md`, and every module's
@@ -191,6 +202,12 @@ share of the image in `make area`.
    ticket decoder into the truncation compare, 10.1 ns (99.0 MHz against
    117.7 before) and the lookup's request queue scrub (sram_clk 188.86 to
    180.12 MHz, core_clk 129.00 to 120.16 MHz, `make -C tests/unit/lookup ooc`).
+   The third area pass's netlist (34a70e7, 88.1 %) placed with estimates
+   close to the twelfth's but for sram_clk (145.45 to 164.77 MHz), and its
+   router1 was not much faster (38,299 to 46,498 arcs left after two hours,
+   `runs/2026-12-26-area-third.md`). Its worst placed core_clk path is the
+   header take from the lookup client to the ingress readers, which crosses
+   the device without a stage (item 5).
 2. The hold check's allowance is the primary clock skew of the ECP5 and
    ECP5-5G Family Data Sheet plus the PLL output phase error, but neither
    figure was found in a stored source, so 0.30 ns and 0.50 ns are assumed. On
@@ -214,9 +231,12 @@ share of the image in `make area`.
    2,142 of them distributed RAM), finds 5,596 shared slices on the eighth
    record's routed seed 23. The register bus alone legalises in its region with one-column
    stripes (86.4 MHz estimated at 85) and has no shared slice.
-4. The landed image packs to 77,150 logic cells, 92.2 % of the device, and
-   52,488 flip-flops, against the requirements' 49,700 LUTs and the closure
-   plan's 75 %. The sweep of the start rings and cell RAMs (item 6) added about
+4. The landed image packs to 73,711 logic cells, 88.1 % of the device, and
+   52,635 flip-flops, against the requirements' 49,700 LUTs and the closure
+   plan's 75 %. The third area pass (`runs/2026-12-26-area-third.md`) took
+   3,308 cells out of 77,019: the parity compare of `tmr_reg` 1,288, the rest
+   in the ingress port, the shared buffer, the flow lookup and the egress port.
+   Wide LUTs and area-first mapping save at most 0.5 %. Before that pass: The sweep of the start rings and cell RAMs (item 6) added about
    2,300 cells (1,354 in a synthesis without flattening, the rest not traced),
    the request queue and template scrubs with the marked write-back about 430,
    and the codeword changes of item 8 took 86 cells and 511 flip-flops out. The area passes took 3,461 cells out (`runs/2026-12-23-area.md`); the
@@ -224,15 +244,18 @@ share of the image in `make area`.
    about 5,100 more, the key record sweep and the count of overwritten key words
    about 2,700 cells, the memory of counted uncorrectable words 205, and the
    gates that replace the reader's and receiver's clears 609. The
-   shared buffer (15,195 by `make area` against 6,000), the eight ingress
-   ports (3,800 each against 3,000), the lookup (7,761 against 5,500) and the
-   merge (5,663 against 4,000) are the largest gaps. Ideas measured but not
+   shared buffer (15,385 by `make area` against 6,000), the eight ingress
+   ports (about 4,115 each against 3,000), the lookup (7,436 against 5,500) and the
+   merge (5,579 against 4,000) are the largest gaps. Ideas measured but not
    taken: one receiving stage for the static configuration (588 flip-flops), a
    72-bit egress FIFO read port (about 180 LUTs a port), beats offered to the
    egress in two halves (144 LUTs and 288 flip-flops a port), a shared header
    bus to the lookup (160 to 650), the outstanding-lookup list held as data
-   with check bits (about 250), and a chained mismatch tree in `tmr_reg`
-   (about 0.25 LUT a voted bit).
+   with check bits (about 250), the data RAM's depth select done by the block
+   RAMs' output reset and an OR (about 305, not simulated), 2,048 x 9 data
+   blocks for a 3:1 select (about 288 for 16 more EBRs), and the lookup's sweep
+   timer as an LFSR (about 80, which the sweep_period unit test reads as a
+   binary count).
 5. Unit boundaries are incomplete. Headers to the lookup, the ticket codes,
    host access between the register bus and the lookup and the egress beats
    are not staged: their words are held stable by the sender while their valid
@@ -344,8 +367,8 @@ share of the image in `make area`.
     side and ignores INPUT_SETUP, CLOCK_TO_OUT and MAXDELAY, so the LPF carries
     no I/O timing lines.
 15. The gate-level smoke runs power_up and short_frames only, on the
-    project's own models of the block RAM and PLL. Line coverage leaves 45 of
-    1,143 lines of rtl/ unrun on 1aab890, listed per file by `make coverage`.
+    project's own models of the block RAM and PLL. Line coverage leaves 50 of
+    1,133 lines of rtl/ unrun on 34a70e7, listed per file by `make coverage`.
 16. The golden image of be14249 placed in 954 s and did not finish routing
     (37,510 arcs left after 3.8 hours); it was last routed in the fifth
     record. No bitstream has been loaded into a device, and the fallback has
@@ -409,3 +432,18 @@ share of the image in `make area`.
     register are measured as one skew group, which is stricter than the rule.
     A seed that fails `make pnr` is routed again on the next run, because only
     runs that met are kept.
+25. The voter mismatch flag of `tmr_reg` compares the parities of the three
+    copies, so a register whose copies differ in an even number of bits is not
+    counted in VOTER_ERRORS. A single upset always is. A flip in a reset copy
+    holds one copy of a domain in reset and can leave every register of a unit
+    differing in an even number of bits for that cycle; the reset_upset
+    scenarios report VOTER_ERRORS without checking it.
+26. The third area pass rests on a few invariants that simulation checks and
+    no proof covers: the ingress reader reads at most eight words ahead (an
+    assertion on the voted count stops a simulation that breaks it), an egress
+    frame is at most 127 FIFO words (the writer stops at 49 beats), and the
+    copy engine's and readers' fields are not read in states that cannot
+    occur. The lookup's slice selects and decoder, built from LUT4 and PFUMX
+    cells only under `ECP5_PRIMS`, are simulated only in the gate-level smoke;
+    their equality with the behavioural code was shown with Yosys on the
+    project's own models of the two cells, not the vendor library.
