@@ -141,7 +141,8 @@ Address        Name                 Access  Reset        Meaning
                                                          0 to 3
 0x200+2u       ECC_CORRECTED        RO      0            corrected words in unit u
 0x201+2u       ECC_UNCORRECTABLE    RO      0            uncorrectable words in unit u
-0x240+u        VOTER_ERRORS         RO      0            cycles with a voter disagreement in unit u
+0x240+u        VOTER_ERRORS         RO      0            cycles with a voter parity disagreement in
+                                                         unit u
 =============  ===================  ======  ===========  ================================================
 
 Counters are 32 bits and wrap. They are cleared by the power-up reset only. The
@@ -173,8 +174,9 @@ Unit numbers ``u``: 0-7 tap ports, 8 flow lookup, 9 shared buffer, 10 merge,
 Unit 8 counts the flow table besides its on-chip RAMs. Every entry that a
 lookup, a host read or the table sweep reads with a single error adds one to
 its ECC_CORRECTED, and every entry read with a double error one to its
-ECC_UNCORRECTABLE. VOTER_ERRORS counts disagreements between the copies of
-triplicated registers. A flip in one copy of an ingress start ring entry or of
+ECC_UNCORRECTABLE. VOTER_ERRORS counts the cycles in which the copies of a
+triplicated register differ in parity. A single upset always makes them differ,
+while copies that differ in an even number of bits are not counted. A flip in one copy of an ingress start ring entry or of
 the shared buffer's cell RAM is masked by a vote and adds one when the sweep
 rewrites the copy, within 0.53 us in a start ring and 94 ns in the cell RAM. A
 cell RAM flip in the core cycle between its entry's read and write is erased
