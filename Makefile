@@ -12,7 +12,7 @@ RTL_FILES = $(sort $(wildcard rtl/common/*.v)) $(foreach u,$(UNITS),$(shell cat 
 SYNTH_FILES = $(RTL_FILES) rtl/top/clocks.v
 SIM_MODELS = $(sort $(wildcard sim/ecp5_*.v)) sim/clocks_sim.v
 
-.PHONY: all ci ci-steps lanes-bad lint unit top-test synth area netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad holdcheck-bad floorplan-stop floorplan-unit model full pnr pnr-seeds placement crossings crossings-bad pnr-bad golden gate coverage fourstate rates bitstream clean
+.PHONY: all ci ci-steps lanes-bad clockcheck-bad lint unit top-test synth area netcheck netcheck-bad netcheck-unit planted pack pincheck pincheck-bad holdcheck-bad floorplan-stop floorplan-unit model full pnr pnr-seeds placement crossings crossings-bad pnr-bad golden gate coverage fourstate rates bitstream clean
 
 all: ci
 
@@ -21,7 +21,7 @@ all: ci
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=target ci-steps
 
-ci-steps: lint unit synth netcheck netcheck-bad pincheck pincheck-bad holdcheck-bad floorplan-stop lanes-bad pack planted top-test
+ci-steps: lint unit synth netcheck netcheck-bad pincheck pincheck-bad holdcheck-bad floorplan-stop lanes-bad clockcheck-bad pack planted top-test
 
 $(BUILD)/synth.f: FORCE
 	@mkdir -p $(BUILD)
@@ -283,6 +283,34 @@ lanes-bad:
 	    tail -5 $(BUILD)/lanes-bad/place.txt; echo "lanes-bad: FAIL: the placement failed for another reason"; exit 1; \
 	else grep "data_lanes:" $(BUILD)/lanes-bad/place.txt; echo "lanes-bad: PASS: the lane binding rejected it"; fi
 
+# nextpnr leaves the clocks beyond its eighth block RAM clock unrouted; the check
+# must fail such a routing and pass the one that pnr/clock_overflow.py completes
+CLOCK_TEST := $(BUILD)/clockcheck-bad
+DEVICE_ARGS := --85k --package CABGA381 --speed 8
+
+clockcheck-bad:
+	@rm -rf $(CLOCK_TEST); mkdir -p $(CLOCK_TEST)
+	yosys -q -p "synth_ecp5 -top clock_standin -json $(CLOCK_TEST)/design.json" tests/cases/clock_standin.v
+	nextpnr-ecp5 $(DEVICE_ARGS) --json $(CLOCK_TEST)/design.json --lpf-allow-unconstrained --seed 1 \
+	    --no-route --write $(CLOCK_TEST)/placed.json -q -l $(CLOCK_TEST)/place.log
+	cp $(CLOCK_TEST)/placed.json $(CLOCK_TEST)/plain.json
+	nextpnr-ecp5 $(DEVICE_ARGS) --json $(CLOCK_TEST)/plain.json --lpf-allow-unconstrained --no-pack --no-place \
+	    --write $(CLOCK_TEST)/plain_routed.json -q -l $(CLOCK_TEST)/plain.log
+	@if python3 pnr/clock_check.py $(CLOCK_TEST)/plain_routed.json > $(CLOCK_TEST)/plain.txt; then \
+	    echo "clockcheck-bad: FAIL: the check passed clocks that nextpnr left unrouted"; exit 1; \
+	elif ! grep -q "on global lines none" $(CLOCK_TEST)/plain.txt; then \
+	    cat $(CLOCK_TEST)/plain.txt; echo "clockcheck-bad: FAIL: the check failed for another reason"; exit 1; \
+	else grep -c "on global lines none" $(CLOCK_TEST)/plain.txt | sed 's/^/clockcheck-bad: unrouted clocks found: /'; fi
+	cp $(CLOCK_TEST)/placed.json $(CLOCK_TEST)/ordered.json
+	python3 pnr/clock_order.py $(CLOCK_TEST)/ordered.json $(CLOCK_TEST)/plan.json > $(CLOCK_TEST)/order.txt
+	CLOCK_PLAN=$(CLOCK_TEST)/plan.json nextpnr-ecp5 $(DEVICE_ARGS) --json $(CLOCK_TEST)/ordered.json \
+	    --lpf-allow-unconstrained --no-pack --no-place --pre-route pnr/clock_overflow.py \
+	    --write $(CLOCK_TEST)/ordered_routed.json -q -l $(CLOCK_TEST)/ordered.log
+	@python3 pnr/clock_check.py $(CLOCK_TEST)/ordered_routed.json $(CLOCK_TEST)/plan.json > $(CLOCK_TEST)/ordered.txt \
+	    || { cat $(CLOCK_TEST)/ordered.txt; echo "clockcheck-bad: FAIL: the completed routing was rejected"; exit 1; }
+	@tail -1 $(CLOCK_TEST)/ordered.txt
+	@echo "clockcheck-bad: PASS: unrouted clocks rejected, the completed routing accepted"
+
 pack: synth
 	scripts/stage.sh pack $(STAMPS) "$(BUILD)/syn/tap_top.json constr/tap.lpf" \
 	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/syn/tap_top.json \
@@ -359,6 +387,8 @@ placement:
 	        > $$run/setup_slack.txt 2>&1 || code=$$?; \
 	    head -20 $$run/setup_slack.txt; \
 	    case $$code in 0) met="$$met $$s";; 3) tail -1 $$run/setup_slack.txt;; *) tail -1 $$run/setup_slack.txt; status=1;; esac; \
+	    python3 pnr/clock_check.py $$run/routed.json $$run/clock_plan.json > $$run/clock_check.txt \
+	        || { grep -v ": .* wires, line" $$run/clock_check.txt; status=1; }; tail -1 $$run/clock_check.txt; \
 	    regions=$$run/regions.json; \
 	    python3 scripts/placement_check.py $$run/routed.json $$([ -f $$regions ] && echo --regions $$regions) || status=1; \
 	    python3 scripts/placement_png.py $$run/placement.json $$run/placement.png $$([ -f $$regions ] && echo --regions $$regions) || status=1; \

@@ -1807,6 +1807,19 @@ dedicated input. The SPI clock is sampled in core_clk and the 10 MHz reference
 in tx_clk, so neither is a clock domain. A new domain needs this count checked
 first.
 
+Eleven of the clocks have block RAM loads (core_clk, sram_clk, tx_clk and the
+eight rx_clk). nextpnr routes a clock with any load other than a slice or I/O
+logic clock pin only on global lines 0 to 7, and a block RAM clock counts as
+such a load, so it leaves three of them unrouted. The block RAM's clock
+multiplexer takes every line, so the layout flow routes them itself.
+``pnr/clock_order.py`` orders the global buffers so that nextpnr gives lines 0
+to 7 to the eight largest of these clocks (core_clk, tx_clk, sram_clk and five
+rx_clk) and lines 8 to 10 to the erx_clk and reset_clk nets, and
+``pnr/clock_overflow.py`` routes the other three rx_clk onto lines 13 to 15
+before the router starts. ``pnr/clock_check.py`` fails a routed design in which
+a clock is on no line, on two lines, on another line than planned or on general
+routing wires.
+
 The clocks come from one module, replaced in simulation by a behavioural model
 with the same ports.
 

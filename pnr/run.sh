@@ -32,7 +32,8 @@ if [ "${ANCHOR:-1}" != 0 ]; then floorplan="--pre-place $root/pnr/anchor.py $flo
 if [ "${DATA_LANES:-1}" != 0 ]; then floorplan="--pre-place $root/pnr/data_lanes.py $floorplan"; fi
 device="--85k --package CABGA381 --speed 8"
 
-rm -f "$out/placed.json" "$out/routed.json" "$out/report.json" "$out/pnr.log" "$out/tap_top.config"
+rm -f "$out/placed.json" "$out/routed.json" "$out/report.json" "$out/pnr.log" "$out/tap_top.config" \
+    "$out/clock_plan.json" "$out/clock_order.txt"
 start=$(date +%s)
 status=0
 nextpnr-ecp5 $device --json "$netlist" --lpf "$lpf" --seed "$seed" \
@@ -45,6 +46,10 @@ echo "seed $seed: placement exit $status after $(( $(date +%s) - start )) s" | t
 # design, not from its own options. Reported runs route with timing drive, which
 # at this fill also finished sooner than router1 without it.
 python3 "$root/pnr/route_settings.py" "$out/placed.json" "${ROUTER:-router1}" "${ROUTE_TIMING:-1}"
+# nextpnr leaves a block RAM clock beyond its eighth global line unrouted, so the
+# buffers are ordered for it and the rest are routed onto the spare lines first
+python3 "$root/pnr/clock_order.py" "$out/placed.json" "$out/clock_plan.json" > "$out/clock_order.txt"
+export CLOCK_PLAN="$out/clock_plan.json"
 # The clocks of the placed design are the global-buffer nets, which the LPF's
 # FREQUENCY PORT lines do not reach; pnr/route_lpf.py adds them by name.
 python3 "$root/pnr/route_lpf.py" "$lpf" "$out/place.log" "$out/route.lpf"
@@ -53,7 +58,8 @@ python3 "$root/pnr/route_lpf.py" "$lpf" "$out/place.log" "$out/route.lpf"
 # routed design, the report and the configuration, so the figures are kept.
 start=$(date +%s)
 nextpnr-ecp5 $device --json "$out/placed.json" --lpf "$out/route.lpf" --no-pack --no-place ${ROUTE_OPTIONS:-} \
-    --pre-route "$root/pnr/dump_placement.py" --post-route "$root/pnr/dump_placement.py" \
+    --pre-route "$root/pnr/clock_overflow.py" --pre-route "$root/pnr/dump_placement.py" \
+    --post-route "$root/pnr/dump_placement.py" \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
     --textcfg "$out/tap_top.config" -l "$out/pnr.log" > "$out/stdout.txt" 2>&1 || status=$?
 echo "seed $seed: routing exit $status after $(( $(date +%s) - start )) s" | tee -a "$out/status.txt"

@@ -17,7 +17,7 @@ make ci
 testbench, synthesizes the whole design with `synth_ecp5`, checks the netlist for
 voters, RAM check bits and the three copies of every voted distributed RAM, checks the pins against the device database and the
 user guide's pin table against the LPF, runs the floorplan's demand check, the data RAM lane binding, the
-hold check, the setup report, the place-and-route summary, the routed crossing check and the flash image check on bad inputs, and packs the design for the
+clock line check (`make clockcheck-bad`: a stand-in with twelve block RAM clocks routed with and without `pnr/clock_overflow.py`), the hold check, the setup report, the place-and-route summary, the routed crossing check and the flash image check on bad inputs, and packs the design for the
 device with `nextpnr-ecp5 --pack-only`. Each check is also run once on a bad
 input and must reject it. `.ci/run` installs any missing tool and calls this
 command.
@@ -31,8 +31,9 @@ Full-size runs are outside CI:
 | `make coverage` | the smoke and full sets with Verilator line coverage, against 90 % |
 | `make fourstate` | the whole image in Icarus through the power-up reset, no unknown control output |
 | `make rates` | full-length rate scenarios: line rate on eight ports, backlogged outputs, latency, a silent tap port |
-| `make pnr` | placement on the committed seed 23 and seeds 26, 25 and 31 (`SEEDS`), then routing of the placed design, without an option that lets a clock miss, then the hold check of each seed and `pnr/summary.py`, which fails unless seed 23 and one other meet every clock, hold too, with all four reported (`pnr/run.sh`: the data RAM's blocks bound by lane in rows 46 and 70 by `pnr/data_lanes.py` unless `DATA_LANES=0`, the lone flip-flops of small reset sets bound in a checkerboard of tiles by `pnr/anchor.py` unless `ANCHOR=0`, static placer and router1 with timing drive unless `PLACER`, `ROUTER` or `ROUTE_TIMING=0` say otherwise, the unit regions and copy stripes of `pnr/floorplan.py` with `FLOORPLAN=1`, the overlapping unit boxes of `pnr/bounds.py` with `BOUNDS=1`) |
+| `make pnr` | placement on the committed seed 23 and seeds 26, 25 and 31 (`SEEDS`), then routing of the placed design, without an option that lets a clock miss, then the hold check of each seed and `pnr/summary.py`, which fails unless seed 23 and one other meet every clock, hold too, with all four reported (`pnr/run.sh`: the data RAM's blocks bound by lane in rows 46 and 70 by `pnr/data_lanes.py` unless `DATA_LANES=0`, the lone flip-flops of small reset sets bound in a checkerboard of tiles by `pnr/anchor.py` unless `ANCHOR=0`, the global buffers ordered by `pnr/clock_order.py` and the clocks beyond nextpnr's eighth block RAM clock routed onto spare global lines by `pnr/clock_overflow.py` before the router, static placer and router1 with timing drive unless `PLACER`, `ROUTER` or `ROUTE_TIMING=0` say otherwise, the unit regions and copy stripes of `pnr/floorplan.py` with `FLOORPLAN=1`, the overlapping unit boxes of `pnr/bounds.py` with `BOUNDS=1`) |
 | `scripts/congestion_map.py` | where router2's congestion heatmaps of one iteration lie, by unit, wire type and net |
+| `pnr/clock_check.py` | every clock of a routed seed on one global line, the planned one, with no general routing wire (run by `make placement` on each seed) |
 | `make crossings` | routed delays of the clock crossings of every seed against the bounds of the specification's Clock crossings table, listed in `pnr/crossings.tsv` (`scripts/crossing_check.py`); fails on a bound exceeded, a row that finds no endpoint, or a crossing endpoint in no row |
 | `make setup-slack RUN=...` | setup slack of every endpoint of one routed run, failing endpoints grouped by unit (`scripts/setup_slack.py`) |
 | `make area` | logic cells, flip-flops and EBRs of every module, from a synthesis without flattening |
@@ -447,3 +448,15 @@ share of the image in `make area`.
     cells only under `ECP5_PRIMS`, are simulated only in the gate-level smoke;
     their equality with the behavioural code was shown with Yosys on the
     project's own models of the two cells, not the vendor library.
+27. Every layout run before the clock line check left clocks with block RAM
+    loads without a global line and unrouted, because nextpnr routes such a
+    clock only on lines 0 to 7 and takes the buffers in the reverse order of
+    their names. On the placement of 34a70e7 (seed 23) these were core_clk,
+    sram_clk and the rx_clk of tap ports 0 and 1 (its log lists ten routed
+    globals of fourteen), and a stand-in routed the same way leaves such a
+    clock with its source wire only. The routed figures of the earlier records
+    therefore rest on clocks that were not connected, and their bitstreams
+    would not run. The eighth record's logs are not kept, so which of its
+    clocks were affected was not checked. `pnr/clock_order.py` and
+    `pnr/clock_overflow.py` now route all fourteen, and `pnr/clock_check.py`
+    has been run on stand-ins only: no full-size seed has routed with them yet.
