@@ -53,6 +53,14 @@ export CLOCK_PLAN="$out/clock_plan.json"
 # The clocks of the placed design are the global-buffer nets, which the LPF's
 # FREQUENCY PORT lines do not reach; pnr/route_lpf.py adds them by name.
 python3 "$root/pnr/route_lpf.py" "$lpf" "$out/place.log" "$out/route.lpf"
+# the clocks alone route in under a minute, so a plan that does not route stops the seed here
+python3 "$root/pnr/clocks_only.py" "$out/placed.json" "$out/clocks_only.json" > /dev/null
+nextpnr-ecp5 $device --json "$out/clocks_only.json" --lpf "$out/route.lpf" --no-pack --no-place \
+    --pre-route "$root/pnr/clock_overflow.py" --write "$out/clocks_routed.json" -l "$out/clocks.log" \
+    > "$out/clocks.out" 2>&1 || { echo "seed $seed: the clocks alone did not route" | tee -a "$out/status.txt"; exit 2; }
+python3 "$root/pnr/clock_check.py" "$out/clocks_routed.json" "$CLOCK_PLAN" > "$out/clock_check_placed.txt" \
+    || { tail -3 "$out/clock_check_placed.txt"; echo "seed $seed: clock check failed before routing" | tee -a "$out/status.txt"; exit 2; }
+rm -f "$out/clocks_only.json" "$out/clocks_routed.json"
 
 # nextpnr exits 1 when a clock misses its target, after it has written the
 # routed design, the report and the configuration, so the figures are kept.

@@ -458,5 +458,7 @@ share of the image in `make area`.
     therefore rest on clocks that were not connected, and their bitstreams
     would not run. The eighth record's logs are not kept, so which of its
     clocks were affected was not checked. `pnr/clock_order.py` and
-    `pnr/clock_overflow.py` now route all fourteen, and `pnr/clock_check.py`
-    has been run on stand-ins only: no full-size seed has routed with them yet.
+    `pnr/clock_overflow.py` now route all fourteen. `pnr/clock_check.py`
+    passed them on the placement of 34a70e7 routed with its clock nets alone
+    (`runs/2026-12-26-clock-lines.md`); no full-size seed has finished
+    routing with them yet.

@@ -77,10 +77,29 @@ Info:     routing clock net $glbnet$core_clk using global 0
   ... eleven lines, every clock as planned
 ```
 
-That routing was stopped after its first minutes, so the full-size check has
-not yet run on a routed seed. On the stand-in, `make clockcheck-bad` routes the
-same placement both ways: without the two scripts the check fails on four
-clocks on no line, with them it passes twelve clocks, each on its planned line
-and without a general routing wire. Router1 counts no arcs of global nets, so
-the change does not alter its work (323,019 arcs either way on 34a70e7); its
-effect is on the image, not on routing time.
+Router1 counts no arcs of global nets, so the change does not alter its work
+(323,019 arcs either way on 34a70e7); its effect is on the image, not on
+routing time.
+
+## Check at full size
+
+`pnr/clocks_only.py` keeps only the buffers' nets of a placed design, so the
+clocks route in about 40 s. On the placement of 34a70e7, seed 23:
+
+| Routing | clock_check |
+|---|---|
+| nextpnr alone, buffers as placed | FAIL: core_clk, sram_core_clk, tap_rxc[0], tap_rxc[1] on no line |
+| ordered, overflow routed | PASS: 14 clocks, each on its planned line, no general routing wire |
+
+```
+clock_check: $glbnet$core_clk: 55610 wires, line [0], 0 general routing wires
+clock_check: $glbnet$tap_rxc[5]$TRELLIS_IO_IN: 2572 wires, line [15], 0 general routing wires
+clock_check: $glbnet$tx_clk: 5170 wires, line [1], 0 general routing wires
+clock_check: PASS: 14 clocks on global lines only
+```
+
+`pnr/run.sh` now routes the clocks alone this way after placement and stops
+the seed when they do not route or the check fails, and `make placement` runs
+the check again on each routed seed. On the stand-in, `make clockcheck-bad`
+routes one placement both ways: the check fails four clocks on no line without
+the two scripts and passes twelve with them.
