@@ -117,7 +117,9 @@ Timing is not met. The best routed result is seed 23 of af3c098
 (`runs/2026-12-23-pnr-eighth.md`): core_clk 66.48 MHz against 85, sram_clk
 174.89 against 150, tx_clk 113.93 against 125, seven of eight tap clocks and
 both egress receive clocks above 125 MHz, hold passed with the assumed
-allowance. The fixes that followed from its failing endpoints
+allowance. nextpnr leaves clocks beyond its eighth block RAM clock unrouted, and
+no record before `runs/2026-12-26-clock-lines.md` routed them, so those figures
+are of the data paths only (known issue 27). The fixes that followed from its failing endpoints
 (`runs/2026-12-23-pnr-ninth.md`) placed after the tenth record's fix, and the
 eleventh record (`runs/2026-12-24-pnr-eleventh.md`) mapped the routing
 congestion that kept them from routing: binding the data RAM's blocks by lane
