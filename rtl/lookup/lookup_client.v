@@ -74,6 +74,11 @@ module lookup_client (
     // the head entry is the port's done pointer and is not held in the list
     localparam EW = 4;
     localparam LW = 8 * EW + 8;
+    // A take reaches the reader through two boundary stages, and the reader's state
+    // register drops header_valid a cycle later, which returns with no stage, so the
+    // valid seen here first shows a take this many cycles after it.
+    localparam HEADER_ROUND_TRIP = 3;
+    localparam XW = 8 * (HEADER_ROUND_TRIP - 1);
 
 
     function [3:0] gray4;
@@ -135,6 +140,7 @@ module lookup_client (
     wire [17:0]  apply_q;             // pop, lookup, host, port
     wire [2:0]   busy_q;
     wire [2:0]   down_q;
+    wire [3*XW-1:0] crossing_q;       // per cycle since the take: header taken, per port
     reg  [11:0]  request_gray_d;
     reg  [32:0]  answer_pointer_d;
     reg  [23:0]  tag_d;
@@ -152,6 +158,7 @@ module lookup_client (
     reg  [17:0]  apply_d;
     reg  [2:0]   busy_d;
     reg  [2:0]   down_d;
+    reg  [3*XW-1:0] crossing_d;
 
     // the tag steps with every request, so its low bits are the request queue's write
     // pointer, of which the slot takes three
@@ -301,6 +308,7 @@ module lookup_client (
             wire         apply_host = apply_q[c*6 + 3];
             wire [2:0]   applied_port = apply_q[c*6 +: 3];
             wire         host_busy = busy_q[c];
+            wire [XW-1:0] crossing = crossing_q[c*XW +: XW];
 
             wire         sram_ready = status_synced[c*4 + 3];
             wire         sram_in_reset = status_synced[c*4 + 2];
@@ -432,6 +440,8 @@ module lookup_client (
                 // flag therefore holds until every entry taken under it has completed.
                 down_d[c] = sram_in_reset || sram_epoch != epoch_seen || (sram_down && !drained);
 
+                crossing_d[c*XW +: XW] = (crossing << 8) | {{XW-8{1'b0}}, took && !grant_host ? 8'd1 << grant_port : 8'd0};
+
                 held_d[c*8 +: 8] = (held & ~taken) | arriving;
                 // a port is pending from its pick until its ticket arrives, which is the
                 // same as its being in one of the read stages
@@ -497,7 +507,17 @@ module lookup_client (
                 for (p = 0; p < 8; p = p + 1) begin : port_credit
                     assign credit[p] = ring_tail[p] - ring_first[p] != 3'd4;
                 end
-                assign eligible = header_valid & credit & ~(issue_state == ISSUE_IDLE ? 8'd0 : 8'd1 << grant_port);
+
+                // ports whose take has not yet come back as a lowered header_valid
+                reg [7:0] crossing_ports;
+                integer x;
+                always @* begin
+                    crossing_ports = 8'd0;
+                    for (x = 0; x < HEADER_ROUND_TRIP - 1; x = x + 1)
+                        crossing_ports = crossing_ports | crossing[8*x +: 8];
+                end
+                assign eligible = header_valid & credit & ~crossing_ports &
+                                  ~(issue_state == ISSUE_IDLE ? 8'd0 : 8'd1 << grant_port);
                 assign candidate_start = rotation;
 
                 // quiet from the first cycle of a reset, before the state has been cleared
@@ -632,7 +652,7 @@ module lookup_client (
         end
     endgenerate
 
-    wire [17:0] copy_mismatch;
+    wire [18:0] copy_mismatch;
     tmr_reg #(.W(4)) request_gray_r (.clk(core_clk), .rst(core_rst_por), .d(request_gray_d), .q(request_gray_q), .mismatch(copy_mismatch[0]));
     tmr_reg #(.W(11)) answer_pointer_r (.clk(core_clk), .rst(core_rst_por), .d(answer_pointer_d), .q(answer_pointer_q), .mismatch(copy_mismatch[1]));
     tmr_reg #(.W(8)) tag_r (.clk(core_clk), .rst(core_rst_por), .d(tag_d), .q(tag_q), .mismatch(copy_mismatch[2]));
@@ -650,9 +670,10 @@ module lookup_client (
     tmr_reg #(.W(1)) busy_r (.clk(core_clk), .rst(core_rst), .d(busy_d), .q(busy_q), .mismatch(copy_mismatch[14]));
     tmr_reg #(.W(1)) down_r (.clk(core_clk), .rst(core_rst_por), .d(down_d), .q(down_q), .mismatch(copy_mismatch[16]));
     tmr_reg #(.W(8)) pending_r (.clk(core_clk), .rst(core_rst), .d(pending_d), .q(pending_q), .mismatch(copy_mismatch[17]));
+    tmr_reg #(.W(XW)) crossing_r (.clk(core_clk), .rst(core_rst), .d(crossing_d), .q(crossing_q), .mismatch(copy_mismatch[18]));
     assign copy_mismatch[15] = ticket_mismatch;
     // each register's disagreement is held a cycle before the unit's or
-    reg [17:0] mismatch_held;
+    reg [18:0] mismatch_held;
     always @(posedge core_clk) mismatch_held <= copy_mismatch;
     assign mismatch = |mismatch_held;
 

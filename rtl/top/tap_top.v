@@ -119,7 +119,7 @@ module tap_top #(
     boundary_stage #(.W(96)) edge_registers_now (.clk(core_clk), .d(now_registers_cross), .q(now_registers));
 
     // ingress ports
-    wire [7:0]    header_valid, header_take;
+    wire [7:0]    header_valid, header_take, header_take_cross, header_take_seen;
     wire [1727:0] header_code;
     wire [7:0]    copy_valid, copy_ready;
     wire [47:0]   copy_beats;
@@ -164,7 +164,7 @@ module tap_top #(
                 .rgmii_rxd(tap_rxd[4*n +: 4]), .rgmii_rx_ctl(tap_rx_ctl[n]),
                 .timebase_gray(timebase_gray), .rx_toggle(rx_toggle[n]),
                 .core_clk(core_clk), .core_rst_por(port_rst_por), .core_rst(port_rst),
-                .header_valid(header_valid[n]), .header_code(header_code[216*n +: 216]), .header_take(header_take[n]),
+                .header_valid(header_valid[n]), .header_code(header_code[216*n +: 216]), .header_take(header_take_seen[n]),
                 .copy_valid(to_tap[9*n + 7]), .copy_beats(to_tap[9*n + 1 +: 6]), .copy_ready(copy_ready[n]),
                 .beat_valid(beat_valid[n]), .beat_code(beat_code_send[288*n +: 288]), .beat_last(beat_last_send[n]),
                 .beat_uncorrectable(beat_uncorrectable_send[n]), .beat_ready(to_tap[9*n]),
@@ -223,22 +223,30 @@ module tap_top #(
     boundary_stage #(.W(11)) edge_buffer_tap7 (.clk(core_clk), .d({to_tap_send[63 +: 9], to_buffer_cross[14 +: 2]}),
                                                .q({to_tap_cross[63 +: 9], to_buffer[14 +: 2]}));
 
-    boundary_stage #(.W(22)) edge_tap0_port (.clk(core_clk), .d({to_tap_cross[0 +: 9], to_buffer_send[0 +: 2], port_events_send[0 +: 11]}),
-                                             .q({to_tap[0 +: 9], to_buffer_cross[0 +: 2], port_events_cross[0 +: 11]}));
-    boundary_stage #(.W(22)) edge_tap1_port (.clk(core_clk), .d({to_tap_cross[9 +: 9], to_buffer_send[2 +: 2], port_events_send[11 +: 11]}),
-                                             .q({to_tap[9 +: 9], to_buffer_cross[2 +: 2], port_events_cross[11 +: 11]}));
-    boundary_stage #(.W(22)) edge_tap2_port (.clk(core_clk), .d({to_tap_cross[18 +: 9], to_buffer_send[4 +: 2], port_events_send[22 +: 11]}),
-                                             .q({to_tap[18 +: 9], to_buffer_cross[4 +: 2], port_events_cross[22 +: 11]}));
-    boundary_stage #(.W(22)) edge_tap3_port (.clk(core_clk), .d({to_tap_cross[27 +: 9], to_buffer_send[6 +: 2], port_events_send[33 +: 11]}),
-                                             .q({to_tap[27 +: 9], to_buffer_cross[6 +: 2], port_events_cross[33 +: 11]}));
-    boundary_stage #(.W(22)) edge_tap4_port (.clk(core_clk), .d({to_tap_cross[36 +: 9], to_buffer_send[8 +: 2], port_events_send[44 +: 11]}),
-                                             .q({to_tap[36 +: 9], to_buffer_cross[8 +: 2], port_events_cross[44 +: 11]}));
-    boundary_stage #(.W(22)) edge_tap5_port (.clk(core_clk), .d({to_tap_cross[45 +: 9], to_buffer_send[10 +: 2], port_events_send[55 +: 11]}),
-                                             .q({to_tap[45 +: 9], to_buffer_cross[10 +: 2], port_events_cross[55 +: 11]}));
-    boundary_stage #(.W(22)) edge_tap6_port (.clk(core_clk), .d({to_tap_cross[54 +: 9], to_buffer_send[12 +: 2], port_events_send[66 +: 11]}),
-                                             .q({to_tap[54 +: 9], to_buffer_cross[12 +: 2], port_events_cross[66 +: 11]}));
-    boundary_stage #(.W(22)) edge_tap7_port (.clk(core_clk), .d({to_tap_cross[63 +: 9], to_buffer_send[14 +: 2], port_events_send[77 +: 11]}),
-                                             .q({to_tap[63 +: 9], to_buffer_cross[14 +: 2], port_events_cross[77 +: 11]}));
+    boundary_stage #(.W(23)) edge_tap0_port (.clk(core_clk),
+        .d({header_take_cross[0], to_tap_cross[0 +: 9], to_buffer_send[0 +: 2], port_events_send[0 +: 11]}),
+        .q({header_take_seen[0], to_tap[0 +: 9], to_buffer_cross[0 +: 2], port_events_cross[0 +: 11]}));
+    boundary_stage #(.W(23)) edge_tap1_port (.clk(core_clk),
+        .d({header_take_cross[1], to_tap_cross[9 +: 9], to_buffer_send[2 +: 2], port_events_send[11 +: 11]}),
+        .q({header_take_seen[1], to_tap[9 +: 9], to_buffer_cross[2 +: 2], port_events_cross[11 +: 11]}));
+    boundary_stage #(.W(23)) edge_tap2_port (.clk(core_clk),
+        .d({header_take_cross[2], to_tap_cross[18 +: 9], to_buffer_send[4 +: 2], port_events_send[22 +: 11]}),
+        .q({header_take_seen[2], to_tap[18 +: 9], to_buffer_cross[4 +: 2], port_events_cross[22 +: 11]}));
+    boundary_stage #(.W(23)) edge_tap3_port (.clk(core_clk),
+        .d({header_take_cross[3], to_tap_cross[27 +: 9], to_buffer_send[6 +: 2], port_events_send[33 +: 11]}),
+        .q({header_take_seen[3], to_tap[27 +: 9], to_buffer_cross[6 +: 2], port_events_cross[33 +: 11]}));
+    boundary_stage #(.W(23)) edge_tap4_port (.clk(core_clk),
+        .d({header_take_cross[4], to_tap_cross[36 +: 9], to_buffer_send[8 +: 2], port_events_send[44 +: 11]}),
+        .q({header_take_seen[4], to_tap[36 +: 9], to_buffer_cross[8 +: 2], port_events_cross[44 +: 11]}));
+    boundary_stage #(.W(23)) edge_tap5_port (.clk(core_clk),
+        .d({header_take_cross[5], to_tap_cross[45 +: 9], to_buffer_send[10 +: 2], port_events_send[55 +: 11]}),
+        .q({header_take_seen[5], to_tap[45 +: 9], to_buffer_cross[10 +: 2], port_events_cross[55 +: 11]}));
+    boundary_stage #(.W(23)) edge_tap6_port (.clk(core_clk),
+        .d({header_take_cross[6], to_tap_cross[54 +: 9], to_buffer_send[12 +: 2], port_events_send[66 +: 11]}),
+        .q({header_take_seen[6], to_tap[54 +: 9], to_buffer_cross[12 +: 2], port_events_cross[66 +: 11]}));
+    boundary_stage #(.W(23)) edge_tap7_port (.clk(core_clk),
+        .d({header_take_cross[7], to_tap_cross[63 +: 9], to_buffer_send[14 +: 2], port_events_send[77 +: 11]}),
+        .q({header_take_seen[7], to_tap[63 +: 9], to_buffer_cross[14 +: 2], port_events_cross[77 +: 11]}));
 
     boundary_stage #(.W(11)) edge_registers_tap0 (.clk(core_clk), .d(port_events_cross[0 +: 11]), .q(port_events[0 +: 11]));
     boundary_stage #(.W(11)) edge_registers_tap1 (.clk(core_clk), .d(port_events_cross[11 +: 11]), .q(port_events[11 +: 11]));
@@ -270,6 +278,15 @@ module tap_top #(
                                                  .q({ticket_valid_cross, ticket_take_seen}));
     boundary_stage #(.W(16)) edge_buffer_ticket (.clk(core_clk), .d({ticket_valid_cross, ticket_take}),
                                                  .q({ticket_valid_seen, ticket_take_cross}));
+
+    // header takes cross two stages, the second in each port's own stage; header_valid
+    // comes back from the reader's state register with none, and the lookup keeps a port
+    // out of its choice until the valid that follows the take has arrived
+    // A take still in the stages when a core_clk reset begins reaches its port inside
+    // the reset, which lasts at least four cycles past the power-up reset's release and
+    // microseconds when the host requests it. A reader also leaves reset offering no
+    // header for several cycles, so the take is lost with the lookup state that made it.
+    boundary_stage #(.W(8)) edge_lookup_take (.clk(core_clk), .d(header_take), .q(header_take_cross));
 
     // configuration crosses per copy and is voted in the receiving unit
     wire [419:0] lookup_cfg_cross, lookup_cfg;
@@ -536,7 +553,8 @@ module tap_top #(
     // The boundary stages rely on the buffer's turns: a port is offered a ticket once
     // in 16 cycles and granted a beat once in 8, a command follows the previous one by
     // at least 6 cycles, and nothing is copied or described within 2 cycles of a flush.
-    // Each consequence is checked where the two sides meet, outside a core reset.
+    // The lookup chooses no header of a port whose take is still on its way. Each
+    // consequence is checked where the two sides meet, outside a core reset.
     reg [2:0] quiet_history;
     wire      core_rst_voted = (core_rst[0] & core_rst[1]) | (core_rst[0] & core_rst[2]) | (core_rst[1] & core_rst[2]);
     wire      quiet = quiet_history == 3'b000 && !core_rst_voted;
@@ -552,6 +570,8 @@ module tap_top #(
                 $fatal(1, "tap_top: the buffer took a beat of port %0d, which held none that was not taken", k);
             if (quiet && ticket_take[k] && (ticket_take_cross[k] || ticket_take_seen[k] || !ticket_valid[k]))
                 $fatal(1, "tap_top: the buffer took a ticket of port %0d, which held none that was not taken", k);
+            if (quiet && header_take_seen[k] && !header_valid[k])
+                $fatal(1, "tap_top: a header take reached port %0d, which offered no header", k);
         end
         if (quiet && descriptor_seen[75] && flush_merge)
             $fatal(1, "tap_top: a descriptor reached the merge during its flush");

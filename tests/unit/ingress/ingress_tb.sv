@@ -134,6 +134,10 @@ module ingress_tb;
     wire         header_valid;
     wire [215:0] header_code;
     reg          header_take = 1'b0;
+    // the lookup's take crosses two boundary stages to the port, and the lookup
+    // takes no header of the port until the lowered header_valid can be seen
+    reg  [1:0]   take_stages = 2'b00;
+    wire         take_crossing = header_take || take_stages != 2'b00;
     reg          copy_valid = 1'b0;
     reg  [5:0]   copy_beats = 6'd0;
     wire         copy_ready;
@@ -440,7 +444,8 @@ module ingress_tb;
             @(posedge core_clk);
             #100;
             core_cycle = core_cycle + 1;
-            header_take = 1'b0;
+            header_take = take_stages[1];
+            take_stages = {take_stages[0], 1'b0};
             copy_valid = 1'b0;
             flush = 1'b0;
             if (core_rst[0]) begin
@@ -479,11 +484,11 @@ module ingress_tb;
             end
 
             // while the rate is measured the header engine is left idle behind the one frame
-            if (header_valid && (hold == 0 || hold_open) && ($urandom % 100) < take_percent &&
+            if (header_valid && !take_crossing && (hold == 0 || hold_open) && ($urandom % 100) < take_percent &&
                 !(measure && measure_headers > 0)) begin
                 if (measure) measure_headers = measure_headers + 1;
                 check_header();
-                header_take = 1'b1;
+                take_stages[0] = 1'b1;
             end
 
             // short random gaps, and now and then a long stall

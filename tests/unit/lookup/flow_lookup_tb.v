@@ -215,6 +215,15 @@ module flow_lookup_tb;
         for (t_i = 0; t_i < 8; t_i = t_i + 1)
             if (header_take[t_i] && sram_rst[0]) reset_takes = reset_takes + 1;
 
+    // the take crosses two boundary stages to the reader, which lowers header_valid
+    // in the cycle after it arrives
+    reg [7:0] take_cross = 8'd0;
+    reg [7:0] take_seen = 8'd0;
+    always @(posedge core_clk) begin
+        take_cross <= header_take;
+        take_seen <= take_cross;
+    end
+
     // takes and tickets
     integer tickets = 0;
     integer lost_tickets = 0;
@@ -223,8 +232,11 @@ module flow_lookup_tb;
     always @(posedge core_clk) begin
         for (p_i = 0; p_i < 8; p_i = p_i + 1) begin
             if (header_take[p_i]) begin
-                if (!header_valid[p_i]) fail("header taken while not valid");
+                if (take_cross[p_i] || take_seen[p_i]) fail("header taken while its last take was crossing");
                 take_time[p_i * QUEUE + header_read[p_i] % QUEUE] = $time / 1000;
+            end
+            if (take_seen[p_i]) begin
+                if (!header_valid[p_i]) fail("header taken while not valid");
                 header_read[p_i] = header_read[p_i] + 1;
             end
             if (core_rst[0]) begin
