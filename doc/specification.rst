@@ -629,10 +629,11 @@ choice of the merge at most 18,722.0 ns after its SFD. Those runs have no host
 write, scrub write-back or bus turnaround ahead of the lookups.
 
 Every control signal between two core_clk units crosses two registers, one in
-each unit's region, so the ticket, the copy command, a beat's valid and take and
-the descriptor each take 2 cycles more than inside one unit. A beat's words and
-its last and uncorrectable flags cross through two registers beside its valid,
-so the buffer sees the reader's output pair as it was two cycles before. These
+each unit's region, so the ticket, the header take, the copy command, a beat's
+valid and take and the descriptor each take 2 cycles more than inside one unit.
+A beat's words and its last and uncorrectable flags cross through two registers
+beside its valid, so the buffer sees the reader's output pair as it was two
+cycles before. These
 stages take no enable and no clear, because the reader holds its output
 register until it sees the take. The ingress reader
 hides the crossings of the copy. It reads the first two beats of its oldest
@@ -643,6 +644,17 @@ free list is short. The command cannot leave
 before the lookup has answered, which takes far longer than the eight reads, and
 for the longest frame the port's previous frame was copied well before (it
 committed at least 12.4 us earlier), so the beat is always offered in time.
+
+A header's valid and words are not staged. They leave the reader's registers
+and reach the lookup client's choice directly. The header take's two stages
+change no term of the table above, because the lookup's request words are
+written in the client's own take cycle, and the reader's read-ahead, which
+starts when the take arrives, still ends long before the lookup answers. The
+take's stages have no clear. A take in the stages when a core_clk reset begins
+reaches its port inside the reset, which lasts at least four core_clk edges
+after the power-up reset is released and one SPI write when the host requests
+it, and a reader offers no header for several cycles after its reset, so such a
+take is lost with the lookup state that issued it.
 
 RELEASE_DELAY is valid from 16 to 2^30 - 1 counts. At 2^30 and above every frame
 reads as late against the clamp below, and at 2^31 and above no head is ever
@@ -974,11 +986,15 @@ clear sits between the synchronizer flops. Its flops hold the release count two
 rx_clk cycles after the clock starts, well inside the power-up reset.
 
 The header engine and the data engine walk the same committed frames. The header
-engine may run ahead. Once ``header_valid`` is asserted it stays asserted until
-the cycle of ``header_take`` or a core_clk reset of the port. The lookup client
-relies on this. It tests ``header_valid`` when it chooses a header and takes the
-header in the next cycle without testing it again, so that the state of one port
-never reaches the take of another in one cycle. ``copy_valid`` applies to the
+engine may run ahead. Once ``header_valid`` is asserted it stays asserted, with
+the header words unchanged, until the cycle in which the port sees
+``header_take`` or a core_clk reset of the port. The take reaches the port
+through two boundary stages, two cycles after the lookup client's take, and
+``header_valid`` falls in the cycle after that. It returns to the lookup without
+a stage. The lookup client relies on this. It tests ``header_valid`` when it
+chooses a header and takes the header in the next cycle without testing it
+again, so that the state of one port never reaches the take of another in one
+cycle. ``copy_valid`` applies to the
 oldest frame whose header was taken and whose data was not yet copied. A frame
 is released, and its FIFO space returned, when its data command completes.
 
@@ -1047,6 +1063,17 @@ whether it is a host access. A port's lookups complete in list order, so the
 ticket slot of an entry is its port's completion pointer when the entry reaches
 the head. The request queue holds the eight requests as 16 words of distributed
 RAM.
+
+The client chooses a header in three cycles. It registers the ports that are
+eligible, picks one of them in round-robin order from the port after the last
+one chosen, and then tests that port's ``header_valid`` once more before the
+take. A port is eligible when its ``header_valid`` is asserted, it has fewer
+than four headers taken whose tickets the buffer has not yet taken, no take of
+it is in progress, and its last take has come back. The take crosses two stages
+to the reader, whose state register lowers ``header_valid`` a cycle later, so the
+client first sees the take in ``header_valid`` 3 cycles after it
+(``HEADER_ROUND_TRIP``). Until then a triplicated mask keeps the port out of the
+choice.
 
 An answer word that reads back uncorrectable is applied to the head of the list
 whatever its tag, because the tag cannot be read and dropping the word would

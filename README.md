@@ -259,10 +259,11 @@ share of the image in `make area`.
    blocks for a 3:1 select (about 288 for 16 more EBRs), and the lookup's sweep
    timer as an LFSR (about 80, which the sweep_period unit test reads as a
    binary count).
-5. Unit boundaries are incomplete. Headers to the lookup, the ticket codes,
-   host access between the register bus and the lookup and the egress beats
-   are not staged: their words are held stable by the sender while their valid
-   crosses two stages, but nextpnr still times them as single-cycle paths. The
+5. Unit boundaries are incomplete. The header valid and words to the lookup
+   (the take crosses two stages), the ticket codes, host access between the
+   register bus and the lookup and the egress beats are not staged: their words
+   are held stable by the sender while their handshake crosses, but nextpnr
+   still times them as single-cycle paths. The
    flush leaves the buffer as copy 0 only. The edge stages are not fault
    injection sites.
 6. The start rings and the copy engine's per-copy cell RAMs are voted copies in
