@@ -1073,7 +1073,11 @@ it is in progress, and its last take has come back. The take crosses two stages
 to the reader, whose state register lowers ``header_valid`` a cycle later, so the
 client first sees the take in ``header_valid`` 3 cycles after it
 (``HEADER_ROUND_TRIP``). Until then a triplicated mask keeps the port out of the
-choice.
+choice. At this round trip the test at the pick alone already stops a second
+take of one header, because a choice made from a stale ``header_valid`` reaches
+its test after the valid has fallen, so the mask only keeps such choices from
+costing a cycle. It becomes necessary once the round trip is longer, for
+instance with stages on ``header_valid``.
 
 An answer word that reads back uncorrectable is applied to the head of the list
 whatever its tag, because the tag cannot be read and dropping the word would

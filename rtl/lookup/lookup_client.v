@@ -508,7 +508,9 @@ module lookup_client (
                     assign credit[p] = ring_tail[p] - ring_first[p] != 3'd4;
                 end
 
-                // ports whose take has not yet come back as a lowered header_valid
+                // ports whose take has not yet come back as a lowered header_valid; at this
+                // round trip the test at the pick alone stops a second take, and the mask keeps
+                // a stale choice from costing a cycle and covers a longer round trip
                 reg [7:0] crossing_ports;
                 integer x;
                 always @* begin
