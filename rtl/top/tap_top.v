@@ -279,13 +279,13 @@ module tap_top #(
     boundary_stage #(.W(16)) edge_buffer_ticket (.clk(core_clk), .d({ticket_valid_cross, ticket_take}),
                                                  .q({ticket_valid_seen, ticket_take_cross}));
 
-    // header takes cross two stages, the second in each port's own stage; header_valid
-    // comes back from the reader's state register with none, and the lookup keeps a port
-    // out of its choice until the valid that follows the take has arrived
-    // A take still in the stages when a core_clk reset begins reaches its port inside
-    // the reset, which lasts at least four cycles past the power-up reset's release and
-    // microseconds when the host requests it. A reader also leaves reset offering no
-    // header for several cycles, so the take is lost with the lookup state that made it.
+    // header takes, the second stage in each port's edge_tapN_port
+    // header_valid returns from the reader's state register with no stage, so the lookup
+    // keeps a port out of its choice until the lowered valid can have arrived. A take
+    // still in the stages when a core_clk reset begins reaches its port inside the reset,
+    // which lasts at least four cycles past the power-up reset's release and microseconds
+    // when the host requests it, and a reader leaves reset offering no header for several
+    // cycles, so the take is lost with the lookup state that made it.
     boundary_stage #(.W(8)) edge_lookup_take (.clk(core_clk), .d(header_take), .q(header_take_cross));
 
     // configuration crosses per copy and is voted in the receiving unit

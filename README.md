@@ -61,7 +61,9 @@ redone when the content of its inputs changes.
 ## Status
 
 The figures below come from commit 34a70e7 unless a run record or a line names
-another; later commits change documents only. `.ci/run` passed on c4f6c1c (the
+another; later commits change documents only, except the header take's
+boundary stages, whose figures are in `runs/2026-12-26-header-take.md`.
+`.ci/run` passed on c4f6c1c (the
 same tree with one paragraph of the specification) from a clean clone with an
 empty HOME in 13 min 54 s, on a machine that ran four layout seeds and the
 coverage run alongside: lint, 8 unit suites, synthesis (73,711 logic cells
