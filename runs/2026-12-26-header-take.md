@@ -64,7 +64,8 @@ The lookup unit out of context (`make -C tests/unit/lookup ooc`, one seed) went
 from 7,388 to 7,489 logic cells and from 5,377 to 5,426 flip-flops, with
 routed core_clk 119.62 to 123.43 MHz and sram_clk 178.06 to 181.42 MHz. The
 take's stages lie outside the unit, so these figures time only the mask, and
-one seed's change of a few MHz is within the spread seen between seeds. The
+a change of a few MHz on one seed is smaller than the spread over three seeds
+in `runs/2026-12-21-units.md` (core_clk 120.6 to 134.2 MHz). The
 ingress port's RTL is unchanged, and its out-of-context figures were not run.
 
 ## Tests
