@@ -23,7 +23,7 @@ public_flat_rd -module "ordered_merge" -var "phase_q"
 public_flat_rd -module "ordered_merge" -var "port_q"
 public_flat_rd -module "ordered_merge" -var "valid_q"
 public_flat_rd -module "ordered_merge" -var "status_q"
-public_flat_rd -module "ordered_merge" -var "stamp_q"
+public_flat_rd -module "ordered_merge" -var "head_stamp"
 public_flat_rd -module "ordered_merge" -var "request_q"
 public_flat_rd -module "ordered_merge" -var "flight_q"
 public_flat_rd -module "ordered_merge" -var "arrival_q"

@@ -1609,7 +1609,7 @@ struct Design {
         port = get(bench, merge + "port_q");
         valid = get(bench, merge + "valid_q");
         status = get(bench, merge + "status_q");
-        stamp = get(bench, merge + "stamp_q");
+        stamp = get(bench, merge + "head_stamp");
         request = get(bench, merge + "request_q");
         flight = get(bench, merge + "flight_q");
         arrival = get(bench, merge + "arrival_q");

@@ -53,8 +53,8 @@ module ordered_merge (
     wire [14:0]  phase_q;          wire [14:0]  phase_d;
     wire [23:0]  valid_q;          wire [23:0]  valid_d;
     wire [23:0]  status_q;         wire [23:0]  status_d;
-    wire [767:0] stamp_q;          wire [767:0] stamp_d;
     wire [83:0]  order_q;          wire [83:0]  order_d;
+    wire [95:0]  chosen_q;         wire [95:0]  chosen_d;
     wire [167:0] read_pointer_q;   wire [167:0] read_pointer_d;
     wire [167:0] write_pointer_q;  wire [167:0] write_pointer_d;
     wire [23:0]  port_q;           wire [23:0]  port_d;
@@ -84,7 +84,6 @@ module ordered_merge (
     // voted state read by the shared path
     wire [7:0]   valid0 = valid_q[7:0];
     wire [7:0]   status0 = status_q[7:0];
-    wire [255:0] stamp0 = stamp_q[255:0];
     wire [27:0]  order0 = order_q[27:0];
     wire [55:0]  read_pointer0 = read_pointer_q[55:0];
     wire [55:0]  write_pointer0 = write_pointer_q[55:0];
@@ -99,6 +98,7 @@ module ordered_merge (
     wire [3:0]   arrival2 = arrival_q[11:8];
     wire [3:0]   verdict0 = verdict_q[3:0];
     wire [31:0]  last_released0 = last_released_q[31:0];
+    wire [31:0]  chosen_stamp = chosen_q[31:0];
 
     // Decisions, wide compares and increments are made once, from the voted state
     // and from voted inputs. Each copy takes their results or holds its own voted
@@ -109,6 +109,7 @@ module ordered_merge (
     wire [31:0] time_now;
     tmr_vote #(.W(32)) now_vote (.a(now[31:0]), .b(now[63:32]), .c(now[95:64]), .y(time_now));
     wire [31:0] delay = cfg_release_delay[31:0];
+    wire        core_rst_voted = (core_rst[0] & core_rst[1]) | (core_rst[0] & core_rst[2]) | (core_rst[1] & core_rst[2]);
 
     // decision phases, one-hot: RELOAD, VERDICT, RELEASE, RELOADED, CHOOSE
     wire in_reload = phase_q[0];
@@ -133,10 +134,29 @@ module ordered_merge (
     /* verilator lint_on UNUSEDSIGNAL */
     wire        load_in_range = !load_age[31];
 
+    // Head stamps are descriptor data, held as two (22,16) codewords each and
+    // corrected in front of every compare.
+    wire [43:0]  load_stamp_code;
+    secded_enc #(.K(16)) stamp_low_encoder (.data(load_stamp[15:0]), .code(load_stamp_code[21:0]));
+    secded_enc #(.K(16)) stamp_high_encoder (.data(load_stamp[31:16]), .code(load_stamp_code[43:22]));
+
+    reg  [351:0] head_code;
+    wire [255:0] head_stamp;
+    genvar p, q;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : head
+            always @(posedge core_clk)
+                if (core_rst_voted) head_code[p*44 +: 44] <= 44'd0;
+                else if (loaded[p]) head_code[p*44 +: 44] <= load_stamp_code;
+
+            merge_stamp_decoder low_decoder (.code(head_code[p*44 +: 22]), .data(head_stamp[p*32 +: 16]));
+            merge_stamp_decoder high_decoder (.code(head_code[p*44 + 22 +: 22]), .data(head_stamp[p*32 + 16 +: 16]));
+        end
+    endgenerate
+
     // one compare per head: with the landing stamp when a word lands, else with now
     wire [31:0] operand = arrival1[3] ? load_stamp : time_now;
     wire [7:0]  later;
-    genvar p, q;
     generate
         for (p = 0; p < 8; p = p + 1) begin : compare
             // tie: a word lands for a lower port, one LUT from the voters
@@ -149,7 +169,7 @@ module ordered_merge (
                                                           .d(arrival0[3]), .z(tie));
             end
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [32:0] difference = {stamp0[p*32 +: 32], tie} - {operand, 1'b1};
+            wire [32:0] difference = {head_stamp[p*32 +: 32], tie} - {operand, 1'b1};
             /* verilator lint_on UNUSEDSIGNAL */
             // landing: the loaded head goes before head p; otherwise head p is out of range
             assign later[p] = !difference[32];
@@ -231,27 +251,29 @@ module ordered_merge (
     secded_dec #(.K(29)) entry_decoder (.code(chosen_entry), .corrected(checked_entry), .data(checked_data),
                                         .single(entry_single), .double(entry_double));
 
-    // VERDICT: release and late test of the chosen head. Its stamp is selected by four
-    // pair terms and an OR in mapped LUTs, so that the selection stays two levels deep
-    // in front of the compares.
+    // Stamp of the chosen head, taken in RELOAD by four pair terms and an OR in mapped
+    // LUTs. Its voted copy feeds the tests in VERDICT and the last released stamp in
+    // RELEASE, which keeps the decoders off those compares. The chosen head is not
+    // reloaded before its release, so the copy stays equal to its stamp until then.
     wire [127:0] stamp_pairs;
-    wire [31:0]  chosen_stamp;
+    wire [31:0]  selected_stamp;
     genvar b;
     generate
         for (b = 0; b < 32; b = b + 1) begin : stamp_bit
             // spread the port register loads over its three voters
             wire [7:0] select = (b < 11) ? port0 : (b < 22) ? port1 : port2;
             for (p = 0; p < 4; p = p + 1) begin : pair_term
-                merge_lut #(.INIT(16'hF888)) term (.a(select[2*p]), .b(stamp0[2*p*32 + b]),
-                                                   .c(select[2*p+1]), .d(stamp0[(2*p+1)*32 + b]),
+                merge_lut #(.INIT(16'hF888)) term (.a(select[2*p]), .b(head_stamp[2*p*32 + b]),
+                                                   .c(select[2*p+1]), .d(head_stamp[(2*p+1)*32 + b]),
                                                    .z(stamp_pairs[p*32 + b]));
             end
             merge_lut #(.INIT(16'hFFFE)) merge (.a(stamp_pairs[b]), .b(stamp_pairs[32 + b]),
                                                 .c(stamp_pairs[64 + b]), .d(stamp_pairs[96 + b]),
-                                                .z(chosen_stamp[b]));
+                                                .z(selected_stamp[b]));
         end
     endgenerate
 
+    // VERDICT: release and late test of the chosen head
     // The cutoff is taken from a wider difference, so that synthesis does not merge the
     // two subtractions into one three-operand sum with an extra LUT level in front.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -281,7 +303,6 @@ module ordered_merge (
     wire [31:0] clamp_stamp = {time_now[31:30] - 2'd1, time_now[29:0]};
     // the low bits are compared beside the subtraction rather than tested after it
     wire        clamp = last_age[31] || (last_age[30] && time_now[29:0] != last_released0[29:0]);
-    wire        core_rst_voted = (core_rst[0] & core_rst[1]) | (core_rst[0] & core_rst[2]) | (core_rst[1] & core_rst[2]);
     wire [31:0] released_value = (kept && !core_rst_voted) ? chosen_stamp : clamp_stamp;
     wire        clamp_event = clamp && !clamped_q[0] && !kept;
 
@@ -317,7 +338,6 @@ module ordered_merge (
             for (p = 0; p < 8; p = p + 1) begin : head
                 assign valid_d[c*8 + p] = !flush && (loaded[p] || (valid_q[c*8 + p] && !popped[p]));
                 assign status_d[c*8 + p] = status_take[p] ? status_value[p] : status_q[c*8 + p];
-                assign stamp_d[c*256 + p*32 +: 32] = loaded[p] ? load_stamp : stamp_q[c*256 + p*32 +: 32];
                 // pointer bits: flush ? 0 : step ? value : own, one LUT each
                 for (b = 0; b < 7; b = b + 1) begin : pointer_bit
                     merge_lut #(.INIT(16'h5140)) read_step (.a(flush), .b(stepped[p]), .c(read_value[b]),
@@ -336,6 +356,7 @@ module ordered_merge (
 
             // last released stamp; the reset goes through here and loads the timebase minus 2^30
             assign last_released_d[c*32 +: 32] = take_released ? released_value : last_released_q[c*32 +: 32];
+            assign chosen_d[c*32 +: 32] = in_reload ? selected_stamp : chosen_q[c*32 +: 32];
             assign clamped_d[c] = kept ? 1'b0 : clamp ? 1'b1 : clamped_q[c];
         end
     endgenerate
@@ -345,7 +366,7 @@ module ordered_merge (
     tmr_reg #(.W(5), .RESET(5'b00001)) phase_r (.clk(core_clk), .rst(core_rst), .d(phase_d), .q(phase_q), .mismatch(mismatch[0]));
     tmr_reg #(.W(8))   valid_r (.clk(core_clk), .rst(core_rst), .d(valid_d), .q(valid_q), .mismatch(mismatch[1]));
     tmr_reg #(.W(8))   status_r (.clk(core_clk), .rst(core_rst), .d(status_d), .q(status_q), .mismatch(mismatch[2]));
-    tmr_reg #(.W(256)) stamp_r (.clk(core_clk), .rst(core_rst), .d(stamp_d), .q(stamp_q), .mismatch(mismatch[3]));
+    tmr_reg #(.W(32))  chosen_r (.clk(core_clk), .rst(core_rst), .d(chosen_d), .q(chosen_q), .mismatch(mismatch[3]));
     tmr_reg #(.W(28))  order_r (.clk(core_clk), .rst(core_rst), .d(order_d), .q(order_q), .mismatch(mismatch[4]));
     tmr_reg #(.W(56))  read_pointer_r (.clk(core_clk), .rst(core_rst), .d(read_pointer_d), .q(read_pointer_q), .mismatch(mismatch[5]));
     tmr_reg #(.W(56))  write_pointer_r (.clk(core_clk), .rst(core_rst), .d(write_pointer_d), .q(write_pointer_q), .mismatch(mismatch[6]));
@@ -399,6 +420,14 @@ module ordered_merge (
     assign voter_error = voter_error_r;
 
 `ifndef SYNTHESIS
+    // the copy of the chosen stamp must equal the chosen head's stamp while it is read
+    always @(posedge core_clk) begin
+        if (!core_rst_voted && !flush && (in_verdict || in_release) && |choice0 && chosen_stamp != selected_stamp) begin
+            $display("ordered_merge: chosen stamp %08x differs from the head's %08x", chosen_stamp, selected_stamp);
+            $fatal(1, "merge chosen stamp");
+        end
+    end
+
     // The shared buffer reserves entries, so a write never finds 128 descriptors of
     // its port outstanding. The 7-bit pointers also need fewer than 128 words between
     // the read and write pointers, which holds while an empty head is filled within

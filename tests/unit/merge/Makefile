@@ -24,5 +24,5 @@ $(OUT)/obj/merge_tb: merge_tb.v $(RTL)
 # each planted fault must make its test fail; about 40 s of build per fault
 mutants:
 	python3 mutants.py --out $(OUT)/mutants --rtl $(ROOT)/rtl/merge/ordered_merge.v \
-	    --other $(ROOT)/rtl/merge/merge_lut.v --common $(ROOT)/rtl/common --verilator "$(VERILATOR)" \
+	    --other $(ROOT)/rtl/merge/merge_lut.v $(ROOT)/rtl/merge/merge_stamp_decoder.v --common $(ROOT)/rtl/common --verilator "$(VERILATOR)" \
 	    --testbench merge_tb.v

@@ -38,15 +38,18 @@ module merge_tb;
     // Hamming position that is not a power of two
     reg [63:0] mask64 [0:6];
     reg [28:0] mask29 [0:5];
+    reg [15:0] mask16 [0:4];
     initial begin : masks
         integer i, j, position;
         for (j = 0; j < 7; j = j + 1) mask64[j] = 64'd0;
         for (j = 0; j < 6; j = j + 1) mask29[j] = 29'd0;
+        for (j = 0; j < 5; j = j + 1) mask16[j] = 16'd0;
         position = 3;
         for (i = 0; i < 64; i = i + 1) begin
             while ((position & (position - 1)) == 0) position = position + 1;
             for (j = 0; j < 7; j = j + 1) if (position & (1 << j)) mask64[j][i] = 1'b1;
             for (j = 0; j < 6; j = j + 1) if (i < 29 && (position & (1 << j))) mask29[j][i] = 1'b1;
+            for (j = 0; j < 5; j = j + 1) if (i < 16 && (position & (1 << j))) mask16[j][i] = 1'b1;
             position = position + 1;
         end
     end
@@ -68,6 +71,16 @@ module merge_tb;
             hamming = {^(data & mask29[5]), ^(data & mask29[4]), ^(data & mask29[3]),
                        ^(data & mask29[2]), ^(data & mask29[1]), ^(data & mask29[0])};
             encode29 = {(^data) ^ (^hamming), hamming, data};
+        end
+    endfunction
+
+    function [21:0] encode16;
+        input [15:0] data;
+        reg [4:0] hamming;
+        begin
+            hamming = {^(data & mask16[4]), ^(data & mask16[3]), ^(data & mask16[2]),
+                       ^(data & mask16[1]), ^(data & mask16[0])};
+            encode16 = {(^data) ^ (^hamming), hamming, data};
         end
     endfunction
 
@@ -740,18 +753,18 @@ module merge_tb;
                     burst = burst - 1;
                 end
                 if (upsets && cycle % 3 == 0) begin
-                    choice = ($random & 32'h7fff_ffff) % 15;
+                    choice = ($random & 32'h7fff_ffff) % 16;
                     copy_index = ($random & 32'h7fff_ffff) % 3;
                     bit_index = $random & 32'h7fff_ffff;
                     flips = flips + 1;
-                    // +double flips a high stamp bit in two copies at once, which voting cannot mask
+                    // +double flips two high stamp bits of one head codeword, which its check bits cannot correct
                     if (double_upsets) begin
-                        flip_register(0, copy_index, (bit_index % 8) * 32 + 20 + bit_index % 12);
+                        flip_head_code((bit_index % 8) * 44 + 22 + 4 + bit_index % 12, 1'b0);
                         choice = 0;
-                        copy_index = (copy_index + 1) % 3;
-                        bit_index = (bit_index % 8) * 32 + 20 + bit_index % 12;
+                        bit_index = (bit_index % 8) * 44 + 22 + 4 + (bit_index + 1) % 12;
                     end
-                    flip_register(choice, copy_index, bit_index);
+                    if (choice == 0) flip_head_code(bit_index % 352, !double_upsets);
+                    else flip_register(choice % 15, copy_index, bit_index);
                 end
                 if (upsets && cycle % 200 == 100)
                     dut.queue_ram.mem[cycle % 1024][cycle % 72] = ~dut.queue_ram.mem[cycle % 1024][cycle % 72];
@@ -773,6 +786,21 @@ module merge_tb;
             else if (copy_index == 1) dut.register.r1[index % width] = ~dut.register.r1[index % width]; \
             else dut.register.r2[index % width] = ~dut.register.r2[index % width]; \
         end
+    // flips one bit of a head stamp codeword; with clean set, only a codeword without
+    // an error is flipped, because a head keeps its flipped bits until it is reloaded
+    task flip_head_code;
+        input integer index;
+        input         clean;
+        integer       base;
+        begin
+            if (!double_upsets) @(posedge clk);
+            #2;
+            base = index - index % 22;
+            if (!clean || dut.head_code[base +: 22] == encode16(dut.head_code[base +: 16]))
+                dut.head_code[index] = ~dut.head_code[index];
+        end
+    endtask
+
     task flip_register;
         input integer which;
         input integer copy_index;
@@ -781,7 +809,7 @@ module merge_tb;
             if (!double_upsets) @(posedge clk);
             #2;
             case (which)
-                0:  `FLIP(stamp_r, 256)
+                0:  `FLIP(chosen_r, 32)
                 1:  `FLIP(valid_r, 8)
                 2:  `FLIP(read_pointer_r, 56)
                 3:  `FLIP(write_pointer_r, 56)
