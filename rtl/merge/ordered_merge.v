@@ -155,7 +155,7 @@ module ordered_merge (
     endgenerate
 
     // one compare per head: with the landing stamp when a word lands, else with now
-    wire [31:0] operand = arrival1[3] ? load_stamp : time_now;
+    wire [31:0] operand = arrival0[3] ? load_stamp : time_now;
     wire [7:0]  later;
     generate
         for (p = 0; p < 8; p = p + 1) begin : compare
@@ -313,7 +313,9 @@ module ordered_merge (
     // the read pointer steps when a taken word lands
     wire [7:0]  stepped = landing_step;
     wire [7:0]  status_take = {8{flush || !landing}} | popped | landing_onehot;
-    wire [7:0]  status_value = ~({8{flush}} | popped) & ((loaded & {8{load_in_range}}) | (valid0 & ~later));
+    wire [7:0]  status_keep = ~({8{flush}} | popped);
+    wire [7:0]  status_load = status_keep & loaded & {8{load_in_range}};
+    wire [7:0]  status_range = status_take & status_keep & valid0;
     wire        port_take = flush || in_choose;
     wire [7:0]  port_value = flush ? 8'd0 : oldest;
     wire [27:0] order_value;
@@ -337,7 +339,10 @@ module ordered_merge (
             // heads
             for (p = 0; p < 8; p = p + 1) begin : head
                 assign valid_d[c*8 + p] = !flush && (loaded[p] || (valid_q[c*8 + p] && !popped[p]));
-                assign status_d[c*8 + p] = status_take[p] ? status_value[p] : status_q[c*8 + p];
+                // status bit: take ? load | (range & !later) : own, with the compare in the last LUT only
+                wire status_early = status_take[p] ? status_load[p] : status_q[c*8 + p];
+                merge_lut #(.INIT(16'hAEAE)) status_bit (.a(status_early), .b(status_range[p]), .c(later[p]), .d(1'b0),
+                                                         .z(status_d[c*8 + p]));
                 // pointer bits: flush ? 0 : step ? value : own, one LUT each
                 for (b = 0; b < 7; b = b + 1) begin : pointer_bit
                     merge_lut #(.INIT(16'h5140)) read_step (.a(flush), .b(stepped[p]), .c(read_value[b]),

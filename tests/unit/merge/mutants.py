@@ -11,7 +11,7 @@ import sys
 MUTANTS = [
     ("equal_stamps", "", "merge_lut #(.INIT({BELOW, 8'd0})) tie_bit", "merge_lut #(.INIT(16'd0)) tie_bit"),
     ("silent_port", "", "assign oldest[p] = status0[p] && &beaten;", "assign oldest[p] = status0[p] && &beaten && &valid0;"),
-    ("out_of_range", "", "| (valid0 & ~later))", "| valid0)"),
+    ("out_of_range", "", ".c(later[p]), .d(1'b0),", ".c(1'b0), .d(1'b0),"),
     ("delay", "", ".b(due_difference[31])", ".b(1'b0)"),
     ("late", "", ".b(late_difference[31])", ".b(1'b0)"),
     ("wrap", "", "wire        clamp = last_age[31] || (last_age[30] && time_now[29:0] != last_released0[29:0]);",
