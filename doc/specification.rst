@@ -200,7 +200,21 @@ stamp as a (39,32) codeword of its own. The template is encoded from the voted
 stage register, and the stamp's codeword is added to it, because the check bits
 are linear.
 
-The fault injection flips each of these registers while it holds a live value,
+The ordered merge holds each head's stamp as two (22,16) codewords
+(``head_code``) rather than in a triplicated register. Every compare reads the
+stamps through ``merge_stamp_decoder``, which gives the flips of
+``secded_dec`` from mapped LUTs four levels deep, so the range and order
+compares stay within one core cycle. In C1 the chosen head's corrected stamp is
+copied into the triplicated register ``chosen_r``, and the release and late
+tests in C2 and the update of ``last_released`` in C3 read that copy. The
+chosen head is not reloaded before C4, so the copy equals the head's stamp in
+those cycles, and the merge unit testbench asserts it. A flipped bit stays in
+a head codeword until the head is loaded again. It is corrected at every
+compare but not counted, because the decoders' error flags are not used. The
+merge unit testbench flips single bits of ``head_code`` during random traffic.
+
+The top-level fault injection flips each of these registers except
+``head_code`` while it holds a live value,
 and the template RAM after a write. The template scrub counts a damaged
 template as well, through the same decoder.
 
@@ -220,6 +234,8 @@ Register                                    Holds                               
 ``link_pending`` (buffer_copy)              new link word                       link RAM read, shared buffer's
 ``beat_data`` (buffer_copy)                 beat on its way to the data RAM     data RAM read, shared buffer's
 ``release_entry`` (shared_buffer)           output queue entry                  output queue read, shared buffer's
+``head_code`` (ordered_merge)               head stamps, from a word's landing  every compare, not counted
+                                            until its head is loaded again
 ==========================================  ==================================  ==================================
 
 A word that reaches a RAM is counted there as any RAM word, at each read and
@@ -303,6 +319,7 @@ Code       K     M     Width
 =========  ====  ====  ======
 (72,64)    64    7     72
 (36,29)    29    6     36
+(22,16)    16    5     22
 (18,12)    12    5     18
 (13,8)     8     4     13
 =========  ====  ====  ======

@@ -1,0 +1,67 @@
+# Area pass on the ordered merge, 2026-12-26
+
+At 0ffa9c2 the merge took 5,579 cells by `make area` against the requirements'
+4,000, and the image packed to 73,711 logic cells. Its largest share was the
+triplicated register of the eight head stamps (256 bits): 768 flip-flops, 768
+voters, 273 LUTs of parity compare and 768 LUTs of per-copy load multiplexers.
+The head stamps are a descriptor's fields on their way out of the merge queues,
+which the architecture classes as queue data, so they are now held as two
+(22,16) codewords per head (`head_code`) and corrected in front of every
+compare. The stamp of the chosen head is copied in C1 into a triplicated 32-bit
+register (`chosen_r`), which the release and late tests and the update of
+`last_released` read.
+
+## Timing of the compare loop
+
+The range and order compares run from the head stamps through a 33-bit carry
+chain into the voted status and order bits in one cycle. Each variant was
+placed and routed out of context with `scripts/ooc.sh ordered_merge` at 85 MHz,
+and the landed variants on seeds 2 and 3 as well.
+
+| Variant | Logic cells | FFs | core_clk, MHz | Limiting path |
+|---|---|---|---|---|
+| 0ffa9c2 | 5,425 | 2,027 | 110.86, 110.69, 114.52 | pointer step |
+| one (39,32) code per head, `secded_dec` | 4,357 | 1,571 | 93.66 | stamp select into the release test |
+| same, chosen stamp copied in C1 | 4,580 | | 105.22 | decoder (5 LUTs) into the order bits |
+| two (22,16) codes per head, `secded_dec` | 4,623 | | 104.71 | same |
+| same, syndrome and parity as kept wires | 4,868 | | 105.95, 104.77, 105.15 | pointer step; abc still mapped 6 levels |
+| same, `merge_stamp_decoder` of mapped LUTs (5b39601) | 4,749 | 1,707 | 106.51, 107.41, 108.70 | decoder into the status bits |
+| compare in the last LUT of the status bits (d0350f0) | 4,771 | 1,707 | 109.13, 111.53, 109.55 | decoder into the order bits, request choice |
+
+The (22,16) code keeps every syndrome bit within 11 inputs, so a corrected bit
+is four LUTs deep: the syndrome in two levels, the parity in three, the match
+of the low four syndrome bits in the third and the flip in the fourth. The
+decoder gives the same data as `secded_dec` for every single and double error
+of 3,000 random words (an Icarus comparison outside the repository's targets).
+
+```
+Info: Max frequency for clock 'core_clk': 109.13 MHz (PASS at 85.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source head[1].low_decoder.check[0].first[1].lut.sum.b_TRELLIS_FF_Q.Q
+Info:                          Sink order_r.r0_TRELLIS_FF_Q_7.DI
+```
+
+## Whole image
+
+| | 0ffa9c2 | d0350f0 | Change |
+|---|---|---|---|
+| Packed logic cells (TRELLIS_COMB) | 73,711 | 72,999 | -712 |
+| Packed flip-flops | 52,635 | 52,315 | -320 |
+| TRELLIS_RAMW | not recorded | 513 | the merge's 9 unchanged out of context |
+| `make area`, image | 74,496 | 73,816 | -680 |
+| `make area`, ordered_merge | 5,579 | 4,899 | -680 |
+
+By `make area` the merge's own logic went from 2,056 to 1,390 cells (389
+flip-flops, 352 of them the head codewords), and the 16 decoders take 52 cells
+each.
+
+## Not done or not met
+
+The out-of-context clock is about 2 MHz lower than before on the mean of three
+seeds (110.1 against 112.0 MHz) and stays below the 113 MHz margin on two of
+them. A flipped bit in a head codeword is corrected at every compare but not
+counted, and it stays until the head is loaded again, so two upsets in one
+half of a waiting head are not corrected. The top-level fault injection does
+not flip `head_code`. Only the merge unit testbench does, one bit at a time
+and only in a codeword that holds no error. Its double-upset row now flips two
+stamp bits of one codeword and fails by time-out, because the head never comes
+into range.
