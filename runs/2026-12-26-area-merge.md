@@ -65,3 +65,20 @@ not flip `head_code`. Only the merge unit testbench does, one bit at a time
 and only in a codeword that holds no error. Its double-upset row now flips two
 stamp bits of one codeword and fails by time-out, because the head never comes
 into range.
+
+## Checks
+
+| Check | Result |
+|---|---|
+| `make -C tests/unit/merge test`, after each commit | 17 of 17 pass |
+| `make -C tests/unit/merge mutants` | 16 of 16 caught; rows 10 and 11 by time-out |
+| chosen stamp assertion, copy taken in RELEASE instead of RELOAD (edited copy, not kept) | fires in equal_stamps |
+| `make lint` | PASS |
+| `make unit` | PASS |
+| `make netcheck` | PASS: 553 triplicated registers, 3,629 voted bits |
+| `make -C tests/top smoke` | 113 passed, 0 failed |
+| `make -C tests/top full` | not finished when this record was written |
+| `make model` | not run; the release rule and the decisions are unchanged |
+
+The synthesis for `make netcheck` ran on d0350f0 with the assertion in place and
+gave the same cell counts as the one that was packed (64,063 LUT4, 2,143 CCU2C).
