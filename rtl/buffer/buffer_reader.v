@@ -67,7 +67,7 @@ module buffer_reader #(
     wire [2:0]            advanced_q, flushing;
     wire [3*TW*DELAY-1:0] tag_q;
     wire [3*DELAY-1:0]    link_tag_q;
-    wire [20:0]           out_q;
+    wire [23:0]           out_q;
     wire [35:0]           flag_q;
     reg  [3*WW-1:0]       walk_d;
     reg  [3*AW-1:0]       ahead_d;
@@ -76,10 +76,11 @@ module buffer_reader #(
     reg  [2:0]            advanced_d;
     reg  [3*TW*DELAY-1:0] tag_d;
     reg  [3*DELAY-1:0]    link_tag_d;
-    reg  [20:0]           out_d;
+    reg  [23:0]           out_d;
     reg  [35:0]           flag_d;
 
     reg  [2:0]  queue_read_c, beat_read_c, link_read_c, free_c;
+    wire [2:0]  offer;
     reg  [38:0] beat_address_c;
     reg  [35:0] link_address_c, free_cell_c;
     // events and the data registers follow copy 0
@@ -89,7 +90,6 @@ module buffer_reader #(
 
     // entry codewords of the frame being read and of the one before it
     (* ram_style = "logic" *) reg [35:0] entry [0:1];
-    (* ram_style = "distributed" *) reg [323:0] beats_out [0:3];
 
     wire [10:0] entry_length = entry_code[22:12];
     wire [1:0]  entry_kind = entry_code[24:23];
@@ -115,9 +115,10 @@ module buffer_reader #(
             wire [2:0]  arrival = tags[TW*(DELAY-1) +: 3];
             wire [DELAY-1:0] link_tags = link_tag_q[c*DELAY +: DELAY];
             wire        link_arrival = link_tags[DELAY-1] && !link_uncorrectable;
-            wire [2:0]  stored = out_q[c*7 +: 3];
-            wire [1:0]  out_read = out_q[c*7 + 3 +: 2];
-            wire [1:0]  out_write = out_q[c*7 + 5 +: 2];
+            wire [2:0]  stored = out_q[c*8 +: 3];
+            wire [1:0]  out_read = out_q[c*8 + 3 +: 2];
+            wire [1:0]  out_write = out_q[c*8 + 5 +: 2];
+            wire        landed = out_q[c*8 + 7];
             wire [11:0] flags = flag_q[c*12 +: 12];
 
             // reads in flight, and whether the previous frame still has some
@@ -145,7 +146,10 @@ module buffer_reader #(
             // a discard step passes a cell, a read a beat; the count is not used
             // once the walk has ended
             wire [5:0]  beats_step = beats - {4'd0, discard, !discard};
-            wire        take = (stored != 3'd0) && egress_ready;
+            // a beat is offered from the second cycle after its arrival, once the
+            // block RAM has read it
+            assign offer[c] = stored[2] || stored[1] || (stored[0] && !landed);
+            wire        take = offer[c] && egress_ready;
             wire [3:0]  last_flags = flags[7:4];
             wire        last_out = last_flags[out_read];
 
@@ -271,7 +275,7 @@ module buffer_reader #(
                 link_tag_d[c*DELAY +: DELAY] = {link_tags[0 +: DELAY-1], link_read_c[c]};
 
                 // beats waiting for the egress
-                out_d[c*7 +: 7] = {out_write + {1'b0, arrival[0]}, out_read + {1'b0, take},
+                out_d[c*8 +: 8] = {arrival[0], out_write + {1'b0, arrival[0]}, out_read + {1'b0, take},
                                    stored + {2'd0, arrival[0]} - {2'd0, take}};
                 first_n = flags[3:0];
                 last_n = flags[7:4];
@@ -297,7 +301,7 @@ module buffer_reader #(
     tmr_reg #(.W(1))        flushing_r (.clk(clk), .rst(rst), .d(flush_next), .q(flushing), .mismatch(copy_mismatch[9]));
     tmr_reg #(.W(TW*DELAY)) tag_r (.clk(clk), .rst(rst), .d(tag_d), .q(tag_q), .mismatch(copy_mismatch[3]));
     tmr_reg #(.W(DELAY))    link_tag_r (.clk(clk), .rst(clear), .d(link_tag_d), .q(link_tag_q), .mismatch(copy_mismatch[4]));
-    tmr_reg #(.W(7))        out_r (.clk(clk), .rst(rst), .d(out_d), .q(out_q), .mismatch(copy_mismatch[5]));
+    tmr_reg #(.W(8))        out_r (.clk(clk), .rst(rst), .d(out_d), .q(out_q), .mismatch(copy_mismatch[5]));
     tmr_reg #(.W(12))       flag_r (.clk(clk), .rst(rst), .d(flag_d), .q(flag_q), .mismatch(copy_mismatch[6]));
 
     // frame data, held as codewords
@@ -306,15 +310,35 @@ module buffer_reader #(
     wire arrival_parity = tag_q[TW*(DELAY-1) + 3];
     always @(posedge clk) begin
         if (ahead_q[1:0] == FETCH && entry_valid && !flushing[0]) entry[!parity0] <= entry_code;
-        if (arrival_valid) beats_out[out_q[6:5]] <= {entry[arrival_parity], beat_code};
     end
 
-    wire [323:0] head = beats_out[out_q[4:3]];
+    // beats waiting for the egress, in block RAM read at the next head in every cycle
+    // so that the head leaves from the block's output register. A slot read in the
+    // cycle it is written returns an unknown word. That happens only when the written
+    // beat becomes the head, which is not offered until the read that follows.
+    (* ram_style = "block", no_rw_check *) reg [323:0] beats_out [0:3];
+    reg  [323:0] head;
     wire [3:0]   first_flags = flag_q[3:0];
     wire [3:0]   last_flags = flag_q[7:4];
     wire [3:0]   error_flags = flag_q[11:8];
+    wire [1:0]   head_next = out_q[4:3] + {1'b0, offer[0] && egress_ready};
+    always @(posedge clk) begin
+        if (arrival_valid) beats_out[out_q[6:5]] <= {entry[arrival_parity], beat_code};
+        head <= beats_out[head_next];
+    end
 
-    assign egress_valid = out_q[2:0] != 3'd0;
+`ifndef SYNTHESIS
+    reg collided;
+    always @(posedge clk) begin
+        collided <= arrival_valid && head_next == out_q[6:5];
+        if (collided && egress_valid) begin
+            $display("buffer_reader: %m offers slot %0d in the cycle after its write", out_q[4:3]);
+            $fatal(1, "buffer_reader head read during write");
+        end
+    end
+`endif
+
+    assign egress_valid = offer[0];
     assign egress_beat = head[287:0];
     assign egress_info = head[323:288];
     assign egress_first = first_flags[out_q[4:3]];
