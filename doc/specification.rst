@@ -1182,6 +1182,22 @@ The 80 data blocks span the width of the device, so the data RAM also sets
 register and the beat through a plain one, and a beat reaches the RAM one cycle
 after it leaves the copy engine. No port of the buffer sees the extra cycle.
 
+Each reader holds up to four beats for its egress port in a 4 x 324 block RAM
+of nine 512 x 36 blocks. A word is a beat codeword with its output queue entry
+codeword, and both go to the egress unchanged. The RAM is read at the next head
+in every cycle, so the beat and the entry leave the buffer from the block's
+registered read port. A beat is written at the end of the cycle in which its
+data RAM read returns and is offered from the second cycle after that. A slot
+read in the cycle in which it is written returns an unknown word. That happens only when the written beat
+becomes the head, and a triplicated flag holds back its offer until the next
+read, so the RAM is built without a bypass (``no_rw_check``). The simulation
+stops if a slot is offered after such a read. A slot is free for the next read
+request seven cycles after the request that took it, when the egress takes the
+beat as soon as it is offered. A reader requests at most every second cycle, in
+its own read slots, so four slots cover eight cycles and it still reads at that
+rate, which is also the fastest at which the egress writer takes beats. The
+first, last and error flags of the four slots stay in triplicated registers.
+
 Ordered merge
 ~~~~~~~~~~~~~
 
@@ -1620,6 +1636,12 @@ copies agree from power-up.
      - 4
      - 6.3 %
      - none
+   * - Reader beats, each of two
+     - 4 x 324
+     - (36,29) and 4 x (72,64)
+     - 9
+     - every cycle
+     - none
    * - Lookup tickets
      - 32 x 72
      - (72,64)
@@ -1703,8 +1725,11 @@ The egress FIFOs are not scrubbed. An egress FIFO word is checked and corrected
 only by the read that sends it, within about 65 us of its write, because a scrub
 write-back port would double the FIFO's blocks. The start rings and the copy
 engine's cell RAMs are swept instead, as the triplication section describes.
-The requirements ask for background scrubbing of every FIFO, so the unscrubbed
-egress FIFOs are listed among the known issues.
+The readers' beat RAMs are not scrubbed either. A word waits in one only until
+the egress port takes its beat, and the egress FIFO's decoders check and correct
+it after that. The requirements ask for background scrubbing of every FIFO, so
+the unscrubbed egress FIFOs and reader beat RAMs are listed among the known
+issues.
 
 The key record's read share is that of the readout, 57 of the 84 rx_clk cycles
 of a 64-byte frame at line rate. The sweep reads one word in three idle cycles,
@@ -1713,7 +1738,7 @@ about 14 frames (9.6 us) at line rate with 64-byte frames, where it gets 27 idle
 cycles per frame.
 
 The EBR counts follow from the 512 x 36, 1,024 x 18 and 2,048 x 9 block shapes
-and come to 153 blocks. A RAM whose scrub writes back from the read side (the
+and come to 171 blocks. A RAM whose scrub writes back from the read side (the
 ingress FIFOs, the lookup answer queue and the RAMs of the shared buffer) needs
 the true dual-port mode, at most 18 bits wide per port, so the 36-bit answer
 queue takes two blocks. The buffer's RAMs already use the 1,024 x 18 shape.
@@ -2270,15 +2295,16 @@ Part                                                       ns
 =========================================================  ==========
 Release delay, 2,373 counts                                18,984.0
 Timebase lag, merge and release crossing, 13 core cycles   152.9
-Frame ahead into the egress FIFO, 102 core cycles          1,200.0
+Frame ahead into the egress FIFO, 103 core cycles          1,211.8
 Egress commit crossing and transmit start, 8 tx cycles     64.0
 Frame ahead with preamble and gap, 1,556 bytes             12,448.0
 Own preamble and frame, 1,544 bytes                        12,352.0
-Total                                                      45,200.9
+Total                                                      45,212.7
 =========================================================  ==========
 
 The total is 45.2 us against the 50 us bound, a margin of 4.8 us. The release
 crosses 2 boundary stages from the merge into the buffer's output queues. The
+103 cycles include one for the read of the buffer reader's beat RAM. The
 frame's own copy into the egress FIFO overlaps the transmission ahead. The later
 802.1Q tag adds 4 bytes to both frames, 64 ns in all.
 
@@ -2340,7 +2366,7 @@ Resource                    Used     Device   Share
 ==========================  =======  =======  =======
 LUTs, estimate              49,700   83,640   59 %
 Logic cells, packed         74,465   83,640   89 %
-EBRs                        153      208      74 %
+EBRs                        171      208      82 %
 PLLs                        2        4        50 %
 Primary clocks              14       16       88 %
 I/O pins                    147      205      72 %

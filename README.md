@@ -146,7 +146,7 @@ and the unit boxes still stall legalisation.
 | Model counterexamples as executable tests | met, 8 scenarios pass | set `model`, `doc/models.rst` |
 | Triplicated control state with a voter per copy, kept through synthesis | met for every `tmr_reg` and for the three copies of every start ring and cell RAM, which the netlist check counts | `make netcheck`, `make netcheck-bad`; known issues, item 6 |
 | SECDED on every RAM word | met; the key record holds (13,8) codewords, and the netlist check requires 13 bits in every port | `make netcheck`, `make netcheck-bad`, set top_keyecc |
-| Scrubbing of every RAM | not met for the egress FIFOs; the lookup request queue and the descriptor templates are scrubbed, and the start rings and cell RAMs are swept as voted copies | known issues, items 6, 7 and 9 |
+| Scrubbing of every RAM | not met for the egress FIFOs and the buffer readers' beat RAMs; the lookup request queue and the descriptor templates are scrubbed, and the start rings and cell RAMs are swept as voted copies | known issues, items 6, 7 and 9 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Interface timing budgets | written for every interface; every margin positive by design except the monitor and capture receive clocks on GR_PCLK pins; several figures assumed | specification, Interface timing; known issues, item 14 |
 | Packs for LFE5U-85F-8BG381C | met, 88.1 % of the logic cells | `make pack` |
@@ -265,9 +265,11 @@ share of the image in `make area`.
    (the take crosses two stages), the ticket codes, host access between the
    register bus and the lookup and the egress beats are not staged: their words
    are held stable by the sender while their handshake crosses, but nextpnr
-   still times them as single-cycle paths. The
-   flush leaves the buffer as copy 0 only. The edge stages are not fault
-   injection sites.
+   still times them as single-cycle paths. The egress beats leave the buffer
+   from the output of each reader's block RAM, so that path starts at a
+   register, but it crosses to the egress writer in one cycle. The flush
+   leaves the buffer as copy 0 only. The edge stages are not fault injection
+   sites.
 6. The start rings and the copy engine's per-copy cell RAMs are voted copies in
    distributed RAM. Both are now swept: a copy that disagrees with the other
    two is rewritten with the vote and counted once in its unit's VOTER_ERRORS
@@ -293,8 +295,10 @@ share of the image in `make area`.
    were not traced. abc9 maps the flattened image as a whole, and unrelated
    one-gate changes to the copy engine synthesized alone (a flip-flop or a gate
    on its mismatch output) moved its LUT4 count by 239 and 51 of 4,466.
-7. The egress FIFOs are not scrubbed: `ecc_ram_2c` has a write-port write-back
-   mode for dual-clock FIFOs, tested in its unit bench, but the transmitter
+7. The egress FIFOs and the buffer readers' four-beat RAMs are not scrubbed. A
+   reader's beat waits only until the egress takes it, and the egress FIFO's
+   decoders correct it after that. For the egress FIFOs, `ecc_ram_2c` has a
+   write-port write-back mode for dual-clock FIFOs, tested in its unit bench, but the transmitter
    gives the FIFO no window of committed words yet, and with a stand-in window
    the mode cost about 760 cells a port and took tx_clk to about 120 MHz out of
    context. The start rings and the cell RAMs are swept (item 6). The lookup request queue and the descriptor templates
