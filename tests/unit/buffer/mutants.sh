@@ -55,7 +55,7 @@ buffer_copy.v@{8'd0, stage3_cells} + {1'b0, cell_reserve}@{8'd0, stage3_cells}@r
 buffer_copy.v@ticket_trunc - 11'd4@ticket_trunc@truncate
 buffer_reader.v@!CAPTURE && (entry_kind == 2'd0), entry_beats@1'b0, entry_beats@late
 buffer_reader.v@(stored[0] && !landed)@stored[0]@line_rate
-buffer_reader.v@{1'b0, offer[0] && egress_ready}@2'd0@kinds
+buffer_reader.v@{1'b0, offer[0] && egress_ready}@2'd0@late
 buffer_reserve.v@available_r (.clk(clk), .rst(clear),@available_r (.clk(clk), .rst(rst),@flush
 buffer_copy.v@beat_scan_d[c*8 +: 8] = {beat_scan[6:0], beat_scan[7]};@beat_scan_d[c*8 +: 8] = even ? beat_scan : {beat_scan[6:0], beat_scan[7]};@line_rate_65
 buffer_copy.v@if (beat_wrong) x[11] = 1'b1;@if (beat_wrong) x[11] = 1'b0;@kinds
