@@ -328,10 +328,13 @@ module buffer_reader #(
     end
 
 `ifndef SYNTHESIS
-    reg collided;
+    // armed by the first reset, because the flops start at random values
+    reg armed, collided;
+    initial armed = 1'b0;
     always @(posedge clk) begin
+        if (rst[0]) armed <= 1'b1;
         collided <= arrival_valid && head_next == out_q[6:5];
-        if (collided && egress_valid) begin
+        if (armed && !rst[0] && collided && egress_valid) begin
             $display("buffer_reader: %m offers slot %0d in the cycle after its write", out_q[4:3]);
             $fatal(1, "buffer_reader head read during write");
         end
