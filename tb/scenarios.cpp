@@ -3358,8 +3358,8 @@ struct CodeFlip {
 // data word by the readers of its frame, a merge queue word at its fill read and
 // again at a reload read of its head, and an output queue entry once in each
 // queue that it enters. The ticket is counted once at its decoder in the copy
-// engine, and a template word at its frame's descriptor read and once by the
-// template scrub.
+// engine, and a template word, and the stamp that is added to it, at its frame's
+// descriptor read and once by the template scrub.
 std::pair<uint32_t, uint32_t> corrected_range(const CodeFlip& flip) {
     switch (flip.kind) {
     case CodeKind::stamp:
@@ -3367,6 +3367,7 @@ std::pair<uint32_t, uint32_t> corrected_range(const CodeFlip& flip) {
     case CodeKind::store_code:
     case CodeKind::template_pending:
     case CodeKind::templates:
+    case CodeKind::stamp_pending:
         return {1, 2};
     case CodeKind::link_pending:
     case CodeKind::beat_data:
