@@ -990,7 +990,10 @@ drop is a frame that passes all three but finds no room.
 
 The writer keeps each frame's start address in a start ring of 16 entries,
 three copies in distributed RAM, indexed by the frame count. Each copy has one
-read port for the rx_clk side and three for the reader. The rx_clk port reads
+read port for the rx_clk side and three for the reader. The reader's port for
+the end of the oldest frame reads only the low eight bits of the entry, because
+a committed frame spans at most 195 words, so the low eight bits of its data
+address first equal those of its end at the end itself. The rx_clk port reads
 the sweep entry, the pending start, the limit and the pending start again in a
 cycle of four rx_clk cycles, which a commit can restart at the sweep entry. The
 limit is therefore read at least once in six cycles, and a late limit only

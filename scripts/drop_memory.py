@@ -16,17 +16,22 @@ def main():
     parser.add_argument("netlist_out")
     args = parser.parse_args()
 
+    # the copy's memories: mem, and any mem_* that holds part of its word
     name = args.path + ".mem"
+
+    def part(cell):
+        return cell == name or cell.startswith(name + "_")
+
     memories = json.load(open(args.memories))
     dropped = 0
     for module in memories["modules"].values():
-        if name in module["cells"]:
-            del module["cells"][name]
+        for cell in [cell for cell in module["cells"] if part(cell)]:
+            del module["cells"][cell]
             dropped += 1
     netlist = json.load(open(args.netlist))
     cells = netlist["modules"][args.top]["cells"]
     lut_rams = [cell for cell, body in cells.items()
-                if cell.startswith(name + ".") and body["type"] == "TRELLIS_DPR16X4"]
+                if body["type"] == "TRELLIS_DPR16X4" and part(cell.rsplit(".", 2)[0])]
     for cell in lut_rams:
         del cells[cell]
     if not dropped or not lut_rams:

@@ -191,27 +191,30 @@ def main():
             if path is None:
                 problems.append(f"{group}[{c}]: copy missing in the hierarchy")
                 continue
-            memory = memory_cells.get(path + ".mem")
-            if memory is None:
+            # a copy may split its word into memories with different read ports (mem, mem_high)
+            parts = sorted(name for name in memory_cells
+                           if name == path + ".mem" or name.startswith(path + ".mem_"))
+            if path + ".mem" not in parts:
                 problems.append(f"{path}: copy missing before RAM mapping")
                 continue
-            width = param(memory, "WIDTH", 0)
-            depth = param(memory, "SIZE", 0)
-            ports = param(memory, "RD_PORTS", 0)
-            shapes.add((depth, width, ports))
-            needed = -(-width // 4) * -(-depth // 16) * ports
+            shape = tuple((name[len(path) + 1:], param(memory_cells[name], "SIZE", 0),
+                           param(memory_cells[name], "WIDTH", 0), param(memory_cells[name], "RD_PORTS", 0))
+                          for name in parts)
+            shapes.add(shape)
+            needed = sum(-(-width // 4) * -(-depth // 16) * ports for _, depth, width, ports in shape)
             if lut_rams[path] != needed:
-                problems.append(f"{path}: {lut_rams[path]} TRELLIS_DPR16X4 cells, {needed} for {depth} x {width} "
-                                f"with {ports} read ports")
+                described = ", ".join(f"{depth} x {width} with {ports} read ports" for _, depth, width, ports in shape)
+                problems.append(f"{path}: {lut_rams[path]} TRELLIS_DPR16X4 cells, {needed} for {described}")
                 continue
             voted_copies += 1
             voted_cells += needed
         if len(shapes) > 1:
             problems.append(f"{group}: copies differ in shape {sorted(shapes)}")
         if len(shapes) == 1:
-            depth, width, ports = shapes.pop()
-            voted_lines.append(f"voted RAM {group}: 3 copies of {depth} x {width}, {ports} read "
-                               f"port{'s' if ports != 1 else ''}, {lut_rams[copies.get(0, '')]} TRELLIS_DPR16X4 each")
+            described = " and ".join(f"{depth} x {width}, {ports} read port{'s' if ports != 1 else ''}"
+                                     for _, depth, width, ports in shapes.pop())
+            voted_lines.append(f"voted RAM {group}: 3 copies of {described}, "
+                               f"{lut_rams[copies.get(0, '')]} TRELLIS_DPR16X4 each")
 
     blocks = sum(1 for cell in cells.values() if cell["type"] in ("DP16KD", "PDPW16KD"))
     summary = (f"{len(registers)} triplicated registers, {checked_bits} voted bits, "

@@ -1724,19 +1724,33 @@ void ram_copy_faults(Bench& bench) {
     struct Copies {
         const FaultSite* site[3] = {nullptr, nullptr, nullptr};
         Signal mem[3];
+        Signal high[3];
         int width = 0;
+        int low_width = 0;
+
+        uint64_t word(int copy, size_t entry) const {
+            uint64_t low = mem[copy].bits(0, low_width, entry);
+            return low_width < width ? low | high[copy].bits(0, width - low_width, entry) << low_width : low;
+        }
     };
     const std::regex ring(R"(^(.*\.ring)\.copy\[(\d)\]\.ram$)"), cells(R"(^(.*\.cells)\[(\d)\]\.ram$)");
     std::map<std::string, Copies> rams;
     Design probes;
     for (const FaultSite& site : fault_sites().rams) {
         std::smatch match;
-        if (std::regex_match(site.name, match, ring) || std::regex_match(site.name, match, cells)) {
+        bool start_ring = std::regex_match(site.name, match, ring);
+        if (start_ring || std::regex_match(site.name, match, cells)) {
             Copies& copies = rams[match[1]];
             int copy = std::stoi(match[2]);
             copies.site[copy] = &site;
             copies.mem[copy] = probes.get(bench, site.name + ".mem");
             copies.width = site.width;
+            copies.low_width = site.width;
+            // a start ring copy keeps bits 9:8 of each start in mem_high
+            if (start_ring) {
+                copies.high[copy] = probes.get(bench, site.name + ".mem_high");
+                copies.low_width = 8;
+            }
         }
     }
     if (rams.size() != taps + 1 || !probes.missing.empty()) {
@@ -1794,7 +1808,7 @@ void ram_copy_faults(Bench& bench) {
         const Copies& copies = *flip.copies;
         uint64_t words[3];
         for (int c = 0; c < 3; c++)
-            words[c] = copies.mem[c].bits(0, copies.width, size_t(flip.entry));
+            words[c] = copies.word(c, size_t(flip.entry));
         if (words[0] != words[1] || words[1] != words[2])
             fail(bench, "%s entry %d not rewritten: copies %llX %llX %llX", copies.site[0]->name.c_str(), flip.entry,
                  (unsigned long long)words[0], (unsigned long long)words[1], (unsigned long long)words[2]);

@@ -57,7 +57,7 @@ module ingress_port #(parameter [2:0] PORT = 0) (
     wire [3*RING_AW-1:0] ring_rx_address;
     wire [29:0]          ring_rx_data;
     wire [9*RING_AW-1:0] ring_core_address;
-    wire [89:0]          ring_core_data;
+    wire [83:0]          ring_core_data;
     wire [3*CW-1:0]      commit_gray;
     wire [3*CW-1:0]      release_gray;
     wire [3:0]           frame_events;
@@ -76,21 +76,22 @@ module ingress_port #(parameter [2:0] PORT = 0) (
         .rx_toggle(rx_toggle), .mismatch(rx_mismatch)
     );
 
-    // frame start ring; per copy, port 0 serves the writer and ports 1 to 3 the reader
+    // frame start ring; per copy, port 0 serves the writer and ports 1 to 3 the reader,
+    // whose last port reads the low eight bits only
     wire [12*RING_AW-1:0] ring_read_address;
-    wire [119:0]          ring_read_data;
+    wire [113:0]          ring_read_data;
 
     genvar c;
     generate
         for (c = 0; c < 3; c = c + 1) begin : ring_ports
             assign ring_read_address[c*4*RING_AW +: 4*RING_AW] =
                 {ring_core_address[c*3*RING_AW +: 3*RING_AW], ring_rx_address[c*RING_AW +: RING_AW]};
-            assign ring_rx_data[c*10 +: 10] = ring_read_data[c*40 +: 10];
-            assign ring_core_data[c*30 +: 30] = ring_read_data[c*40 + 10 +: 30];
+            assign ring_rx_data[c*10 +: 10] = ring_read_data[c*38 +: 10];
+            assign ring_core_data[c*28 +: 28] = ring_read_data[c*38 + 10 +: 28];
         end
     endgenerate
 
-    ingress_ring #(.AW(RING_AW), .DW(10), .NR(4)) ring (
+    ingress_ring #(.AW(RING_AW), .DW(10), .NR(4), .NW(8)) ring (
         .write_clk(rx_clk), .write_enable(ring_write_enable), .write_address(ring_write_address),
         .write_data(ring_write_data), .read_address(ring_read_address), .read_data(ring_read_data)
     );

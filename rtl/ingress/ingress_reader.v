@@ -8,9 +8,10 @@ module ingress_reader #(
 
     input  wire [3*CW-1:0]      commit_gray,
     output wire [3*CW-1:0]      release_gray,
-    // per copy: the oldest frame's start, its end and the start of the next header
+    // per copy: the oldest frame's start, the start of the next header and the low bits
+    // of the oldest frame's end
     output wire [9*RING_AW-1:0] ring_address,
-    input  wire [89:0]          ring_data,
+    input  wire [83:0]          ring_data,
 
     output wire                 read_enable,
     output wire [9:0]           read_address,
@@ -152,8 +153,10 @@ module ingress_reader #(
             wire          out_valid = out_valid_q[c];
 
             // this copy's ring entries at this copy's counts
-            wire [9:0] low = ring_data[c*30 +: 10];
-            wire [9:0] frame_end = ring_data[c*30 + 10 +: 10];
+            wire [9:0] low = ring_data[c*28 +: 10];
+            // A committed frame spans at most 195 words, so the low eight bits of the
+            // address first match those of the end at the end itself.
+            wire [7:0] frame_end = ring_data[c*28 + 20 +: 8];
 
             // pipeline registers of this copy; the data turn flags are worked out a cycle
             // ahead from the next state, so that the read enable does not wait for them
@@ -246,7 +249,7 @@ module ingress_reader #(
             assign pipe_d[c*PW +: PW] = {
                 reset,
                 rst_por[c] ? {CW{1'b0}} : released ^ (released >> 1),
-                ring_data[c*30 + 20 +: 10],
+                ring_data[c*28 + 10 +: 10],
                 low,
                 reset ? TAG_NONE : tag2,
                 reset ? TAG_NONE : tag1,
@@ -275,8 +278,8 @@ module ingress_reader #(
 
             always @* begin
                 ring_read[c*3*RING_AW +: RING_AW] = released[RING_AW-1:0];
-                ring_read[c*3*RING_AW + RING_AW +: RING_AW] = released_next[RING_AW-1:0];
-                ring_read[c*3*RING_AW + 2*RING_AW +: RING_AW] = taken[RING_AW-1:0];
+                ring_read[c*3*RING_AW + RING_AW +: RING_AW] = taken[RING_AW-1:0];
+                ring_read[c*3*RING_AW + 2*RING_AW +: RING_AW] = released_next[RING_AW-1:0];
 
                 released_d[c*CW +: CW] = release_now ? released_next : released;
 
@@ -307,7 +310,7 @@ module ingress_reader #(
                 data_state_d[c*2 +: 2] = data_state;
                 words_left_d[c*8 +: 8] = data_turn ? words_next : words_left;
                 data_address_d[c*10 +: 10] = data_turn && real_word ? next_address : data_address;
-                real_d[c] = data_turn && real_word ? next_address != frame_end : real_word;
+                real_d[c] = data_turn && real_word ? next_address[7:0] != frame_end : real_word;
                 assembled_d[c*3 +: 3] = move ? {2'd0, arrival} : assembled + {2'd0, arrival};
                 out_valid_d[c] = move || (out_valid && !taken_now);
                 // the beat is the last when nothing is left to ask for beyond it; a move

@@ -271,6 +271,15 @@ module ingress_rx #(
                     (room || (!word_full_q[c] && !partial_end))
             };
 
+`ifndef SYNTHESIS
+            // the reader compares only the low eight bits of a frame's end
+            wire [9:0] frame_span = frame_end - tail;
+
+            always @(posedge clk)
+                if (good && frame_span > 10'd195)
+                    $fatal(1, "ingress_rx: copy %0d accepts a frame of %0d words", c, frame_span);
+`endif
+
             // the power-up reset writes the start of frame 0 from the tail, which it holds at zero
             wire ring_write = rst_por[c] || (!reset && commit_state == COMMIT_RING);
             wire rewrite = repair_q[c*3 + c] && !ring_write;

@@ -777,17 +777,27 @@ module ingress_tb;
     endfunction
 
     task automatic ring_flip(input integer copy, input [3:0] entry, input integer index);
-        case (copy)
-            0: dut.ring.copy[0].ram.mem[entry][index] = !dut.ring.copy[0].ram.mem[entry][index];
-            1: dut.ring.copy[1].ram.mem[entry][index] = !dut.ring.copy[1].ram.mem[entry][index];
-            default: dut.ring.copy[2].ram.mem[entry][index] = !dut.ring.copy[2].ram.mem[entry][index];
-        endcase
+        // bits 9:8 of a start sit in mem_high
+        if (index < 8)
+            case (copy)
+                0: dut.ring.copy[0].ram.mem[entry][index] = !dut.ring.copy[0].ram.mem[entry][index];
+                1: dut.ring.copy[1].ram.mem[entry][index] = !dut.ring.copy[1].ram.mem[entry][index];
+                default: dut.ring.copy[2].ram.mem[entry][index] = !dut.ring.copy[2].ram.mem[entry][index];
+            endcase
+        else
+            case (copy)
+                0: dut.ring.copy[0].ram.mem_high[entry][index - 8] = !dut.ring.copy[0].ram.mem_high[entry][index - 8];
+                1: dut.ring.copy[1].ram.mem_high[entry][index - 8] = !dut.ring.copy[1].ram.mem_high[entry][index - 8];
+                default: dut.ring.copy[2].ram.mem_high[entry][index - 8] = !dut.ring.copy[2].ram.mem_high[entry][index - 8];
+            endcase
         ring_flips = ring_flips + 1;
     endtask
 
     function automatic bit ring_copies_agree(input [3:0] entry);
         ring_copies_agree = dut.ring.copy[0].ram.mem[entry] == dut.ring.copy[1].ram.mem[entry] &&
-                            dut.ring.copy[1].ram.mem[entry] == dut.ring.copy[2].ram.mem[entry];
+                            dut.ring.copy[1].ram.mem[entry] == dut.ring.copy[2].ram.mem[entry] &&
+                            dut.ring.copy[0].ram.mem_high[entry] == dut.ring.copy[1].ram.mem_high[entry] &&
+                            dut.ring.copy[1].ram.mem_high[entry] == dut.ring.copy[2].ram.mem_high[entry];
     endfunction
 
     // In the sweep scenario each frame start flips the ring entry that the frame's commit
