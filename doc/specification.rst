@@ -1017,6 +1017,10 @@ again, so that the state of one port never reaches the take of another in one
 cycle. ``copy_valid`` applies to the
 oldest frame whose header was taken and whose data was not yet copied. A frame
 is released, and its FIFO space returned, when its data command completes.
+Words that a command asks for beyond the end of its frame are not read from the
+FIFO and are returned as zero, the codeword of zero. The reader asserts
+``read_zero`` of the FIFO a cycle before such a word arrives, and the FIFO
+clears its output register behind the decoder.
 
 Flow lookup
 ~~~~~~~~~~~

@@ -31,6 +31,8 @@ module ecc_ram_2c #(
     input  wire [2:0]    read_rst,
     input  wire          read_enable,
     input  wire [AW-1:0] read_address,
+    // read_code is zero, the codeword of zero, in the next cycle
+    input  wire          read_zero,
     output reg           read_valid,
     output reg  [W-1:0]  read_code,
     output reg           read_uncorrectable,
@@ -125,7 +127,7 @@ module ecc_ram_2c #(
     always @(posedge read_clk) begin
         user_stage1 <= read_enable && !read_rst_voted;
         read_valid <= user_decode;
-        read_code <= fixed;
+        read_code <= read_zero ? {W{1'b0}} : fixed;
         read_uncorrectable <= |double;
         event_decode <= user_decode || scrub_decode;
         event_single <= |single;

@@ -60,7 +60,7 @@ module egress_fabric (
     // gives the fifo no window of committed words, so it carries no scrub sequencer.
     ecc_ram_2c #(.K(64), .NC(2), .AW(9), .WRITE_BACK(0), .OUTPUT_REGISTER(1), .SCRUB(0)) fifo (
         .write_clk(core_clk), .write_enable(write_enable), .write_address(write_address), .write_code(write_code),
-        .read_clk(tx_clk), .read_rst(tx_rst), .read_enable(read_enable), .read_address(read_address),
+        .read_clk(tx_clk), .read_rst(tx_rst), .read_enable(read_enable), .read_address(read_address), .read_zero(1'b0),
         .read_valid(read_valid_unused), .read_code(read_code), .read_uncorrectable(read_uncorrectable),
         .scrub_low(9'd0), .scrub_high(9'd0),
         .corrected_event(ram_corrected), .uncorrectable_event(ram_uncorrectable), .mismatch(ram_mismatch)

@@ -99,6 +99,7 @@ module ingress_port #(parameter [2:0] PORT = 0) (
     // FIFO
     wire        read_enable;
     wire [9:0]  read_address;
+    wire        read_zero;
     wire        read_valid;
     wire [71:0] read_code;
     wire        read_uncorrectable;
@@ -112,7 +113,7 @@ module ingress_port #(parameter [2:0] PORT = 0) (
     ecc_ram_2c #(.K(64), .NC(1), .AW(10), .OUTPUT_REGISTER(1)) fifo (
         .write_clk(rx_clk), .write_enable(write_enable), .write_address(write_address), .write_code(write_code),
         .read_clk(core_clk), .read_rst(core_rst), .read_enable(read_enable), .read_address(read_address),
-        .read_valid(read_valid), .read_code(read_code), .read_uncorrectable(read_uncorrectable),
+        .read_zero(read_zero), .read_valid(read_valid), .read_code(read_code), .read_uncorrectable(read_uncorrectable),
         .scrub_low(scrub_low), .scrub_high(scrub_high),
         .corrected_event(fifo_corrected), .uncorrectable_event(fifo_uncorrectable), .mismatch(fifo_mismatch)
     );
@@ -127,7 +128,7 @@ module ingress_port #(parameter [2:0] PORT = 0) (
         .clk(core_clk), .rst_por(core_rst_por), .rst(core_rst),
         .commit_gray(commit_gray), .release_gray(release_gray),
         .ring_address(ring_core_address), .ring_data(ring_core_data),
-        .read_enable(read_enable), .read_address(read_address), .read_code(read_code),
+        .read_enable(read_enable), .read_address(read_address), .read_zero(read_zero), .read_code(read_code),
         .read_uncorrectable(read_uncorrectable), .scrub_low(scrub_low), .scrub_high(scrub_high),
         .header_valid(header_valid), .header_code(header_code), .header_take(header_take),
         .copy_valid(copy_valid), .copy_beats(copy_beats), .copy_ready(copy_ready),

@@ -15,6 +15,7 @@ module ingress_reader #(
 
     output wire                 read_enable,
     output wire [9:0]           read_address,
+    output wire                 read_zero,
     input  wire [71:0]          read_code,
     input  wire                 read_uncorrectable,
     output wire [9:0]           scrub_low,
@@ -404,7 +405,8 @@ module ingress_reader #(
     // beat assembly; a pad word is written as zero, the codeword of zero, and each beat
     // writes all four slots in turn, so no slot is cleared. A clear of its own on each
     // slot would leave 72 flip-flops with no logic on one reset net, which the placer
-    // can only put in tiles of their own.
+    // can only put in tiles of their own, so the FIFO clears its output register instead,
+    // behind the decoder, in the cycle in which the pad arrives.
     reg [287:0] assembly;
     reg         assembly_bad;
     reg [287:0] out_code;
@@ -412,9 +414,11 @@ module ingress_reader #(
     wire        arriving_pad = tag[5:4] == TAG_PAD;
     wire        arriving_bad = !arriving_pad && read_uncorrectable;
     wire        flushing = flush && data_state_q[1:0] == D_COPY;
-    wire [71:0] arriving_word;
+    wire [71:0] arriving_word = read_code;
 
-    zero_gate #(.W(72)) pad_zero (.zero(arriving_pad), .d(read_code), .q(arriving_word));
+    // a tag moves from the second stage to the third in every cycle, so a pad word
+    // arrives in the cycle after its tag is seen in the second stage
+    assign read_zero = tag[3:2] == TAG_PAD;
 
     genvar s;
     generate
@@ -425,9 +429,11 @@ module ingress_reader #(
     endgenerate
 
 `ifndef SYNTHESIS
-    // every slot is written between two transfers
+    // every slot is written between two transfers, and a pad arrives as zero
     reg [3:0] slots_written;
     always @(posedge clk) begin
+        if (word_arrival && arriving_pad && read_code != 72'd0)
+            $fatal(1, "ingress_reader: a pad word arrived as %h", read_code);
         if (transfer && !rst_voted && slots_written != 4'hf) begin
             $fatal(1, "ingress_reader: a beat moved on with slots %b written", slots_written);
         end

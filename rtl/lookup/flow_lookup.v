@@ -123,7 +123,7 @@ module flow_lookup #(
         .write_clk(sram_clk), .write_enable(answer_write_enable), .write_address(answer_write_address),
         .write_code(answer_write_code),
         .read_clk(core_clk), .read_rst(core_rst), .read_enable(answer_read_enable),
-        .read_address(answer_read_address), .read_valid(answer_read_valid), .read_code(answer_read_code),
+        .read_address(answer_read_address), .read_zero(1'b0), .read_valid(answer_read_valid), .read_code(answer_read_code),
         .read_uncorrectable(answer_read_uncorrectable),
         .scrub_low(answer_scrub_low), .scrub_high(answer_scrub_high),
         .corrected_event(answer_corrected), .uncorrectable_event(answer_uncorrectable), .mismatch(answer_mismatch)

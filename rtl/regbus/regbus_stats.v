@@ -213,7 +213,7 @@ module regbus_stats (
 
     ecc_ram_2c #(.K(96), .AW(6), .DEPTH(WORDS), .WRITE_BACK(0), .OUTPUT_REGISTER(1), .SCRUB(0)) ram (
         .write_clk(clk), .write_enable(1'b1), .write_address(write_slot), .write_code(write_code),
-        .read_clk(clk), .read_rst(rst | zeroing_q), .read_enable(1'b1), .read_address(read_slot),
+        .read_clk(clk), .read_rst(rst | zeroing_q), .read_enable(1'b1), .read_address(read_slot), .read_zero(1'b0),
         .read_valid(read_valid), .read_code(read_code), .read_uncorrectable(read_uncorrectable),
         .scrub_low(6'd0), .scrub_high(6'd0),
         .corrected_event(corrected_event), .uncorrectable_event(uncorrectable_event),

@@ -36,7 +36,7 @@ module ecc_ram_2c_tb;
 
     ecc_ram_2c #(.K(64), .AW(AW), .WRITE_BACK(WRITE_BACK), .OUTPUT_REGISTER(1)) dut (
         .write_clk(write_clk), .write_enable(write_enable), .write_address(write_address), .write_code(write_code),
-        .read_clk(read_clk), .read_rst(read_rst), .read_enable(read_enable), .read_address(read_address),
+        .read_clk(read_clk), .read_rst(read_rst), .read_enable(read_enable), .read_address(read_address), .read_zero(1'b0),
         .read_valid(read_valid), .read_code(read_code), .read_uncorrectable(read_uncorrectable),
         .scrub_low(scrub_low), .scrub_high(scrub_high),
         .corrected_event(corrected_event), .uncorrectable_event(uncorrectable_event), .mismatch(mismatch)
@@ -54,7 +54,7 @@ module ecc_ram_2c_tb;
 
     ecc_ram_2c #(.K(64), .AW(AW), .WRITE_BACK(0), .OUTPUT_REGISTER(1), .SCRUB(0)) same (
         .write_clk(write_clk), .write_enable(same_write), .write_address(same_write_address), .write_code(write_code),
-        .read_clk(write_clk), .read_rst(3'b000), .read_enable(same_read), .read_address(same_read_address),
+        .read_clk(write_clk), .read_rst(3'b000), .read_enable(same_read), .read_address(same_read_address), .read_zero(1'b0),
         .read_valid(same_valid), .read_code(same_code), .read_uncorrectable(same_uncorrectable),
         .scrub_low({AW{1'b0}}), .scrub_high({AW{1'b0}}),
         .corrected_event(same_corrected), .uncorrectable_event(same_failed), .mismatch(same_mismatch)
