@@ -142,7 +142,7 @@ def main():
     # the worst path into each register, by register name without its bit
     groups = {}
     for time, sink, port, source in ends:
-        group = re.sub(r"(\.r[012])?_TRELLIS_FF_Q.*|\$.*|\.mem\..*", "", sink)
+        group = re.sub(r"(\.r[012])?_TRELLIS_FF_Q.*|\$.*|\.mem(_\w+)?\..*", "", sink)
         if group not in groups:
             groups[group] = (time, trace(source)[0][0])
     print("worst path into each register:")

@@ -72,6 +72,7 @@ public_flat_rd -module "ecc_ram" -var "mem"
 
 // voted copies in distributed RAM and the cell scan, read by faults_ram_copies
 public_flat_rd -module "ingress_ring_copy" -var "mem"
+public_flat_rd -module "ingress_ring_copy" -var "mem_high"
 public_flat_rd -module "buffer_cells" -var "mem"
 public_flat_rd -module "buffer_copy" -var "cells_address"
 
