@@ -429,10 +429,14 @@ module ingress_reader #(
     endgenerate
 
 `ifndef SYNTHESIS
-    // every slot is written between two transfers, and a pad arrives as zero
+    // every slot is written between two transfers, and a pad arrives as zero once a
+    // reset has set up the read stages
     reg [3:0] slots_written;
+    reg       reset_seen;
+    initial reset_seen = 1'b0;
     always @(posedge clk) begin
-        if (word_arrival && arriving_pad && read_code != 72'd0)
+        if (rst_voted) reset_seen <= 1'b1;
+        if (reset_seen && !rst_voted && word_arrival && arriving_pad && read_code != 72'd0)
             $fatal(1, "ingress_reader: a pad word arrived as %h", read_code);
         if (transfer && !rst_voted && slots_written != 4'hf) begin
             $fatal(1, "ingress_reader: a beat moved on with slots %b written", slots_written);

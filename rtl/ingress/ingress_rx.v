@@ -272,12 +272,17 @@ module ingress_rx #(
             };
 
 `ifndef SYNTHESIS
-            // the reader compares only the low eight bits of a frame's end
+            // the reader compares only the low eight bits of a frame's end; the check
+            // starts after the first reset, which sets up the count and the tail
             wire [9:0] frame_span = frame_end - tail;
+            reg        reset_seen;
+            initial reset_seen = 1'b0;
 
-            always @(posedge clk)
-                if (good && frame_span > 10'd195)
+            always @(posedge clk) begin
+                if (rst_voted) reset_seen <= 1'b1;
+                if (reset_seen && !rst_voted && good && frame_span > 10'd195)
                     $fatal(1, "ingress_rx: copy %0d accepts a frame of %0d words", c, frame_span);
+            end
 `endif
 
             // the power-up reset writes the start of frame 0 from the tail, which it holds at zero
