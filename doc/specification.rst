@@ -1100,8 +1100,8 @@ client first sees the take in ``header_valid`` 3 cycles after it
 choice. At this round trip the test at the pick alone already stops a second
 take of one header, because a choice made from a stale ``header_valid`` reaches
 its test after the valid has fallen, so the mask only keeps such choices from
-costing a cycle. It becomes necessary once the round trip is longer, for
-instance with stages on ``header_valid``.
+costing a cycle. Without the mask a second take would need a round trip of 5
+cycles or more, which two stages on ``header_valid`` would give.
 
 An answer word that reads back uncorrectable is applied to the head of the list
 whatever its tag, because the tag cannot be read and dropping the word would

@@ -33,18 +33,28 @@ ends long before the lookup answers. RELEASE_DELAY stays at 2,373 counts.
 The client tests `header_valid` once more at the pick, two cycles after the
 cycle whose `eligible` it chose from. At a round trip of 3 that test alone
 already stops a second take of one header, so the mask is not needed for
-correctness here. The lookup unit tests were run in scratch copies:
+correctness here. The test reads `header_valid` at least 4 cycles after the
+take when the choice was made from the first cycle that the issue state no
+longer excludes, so without the mask a round trip of 5 would take a header
+twice. The lookup unit tests were run in scratch copies:
 
 | Copy | Result |
 |---|---|
 | as landed | 25 of 25 pass, 0 choices of a port whose `header_valid` had fallen |
-| mask removed from `eligible` | 25 of 25 pass, 1,341 such choices, each losing a choice cycle |
+| mask removed from `eligible` | 25 of 25 pass, 1,341 such choices, each failing its test at the pick |
 | bench with two stages on `header_valid`, `HEADER_ROUND_TRIP` 5, mask removed | fails, 579 headers taken while not valid, 1,175 errors |
 | same, with the mask | 25 of 25 pass |
 
-The maximum and paced lookup rates of the unit bench are the same in all of
-them and before the change (18.68 M lookups/s, 11.86 M lookups/s), because the
-SRAM limits both.
+The assertion in `tap_top` was seen to fail on a copy of the whole image with
+two stages added on `header_valid` into the lookup and the mask removed:
+`build/tb/tb_top --seed 1 --smoke` stopped 1.7 us into short_frames with
+"a header take reached port 0, which offered no header". The same copy with
+the mask kept (`HEADER_ROUND_TRIP` still 3) ran past short_frames and errors
+until it was stopped, as the 5-cycle reach of the test at the pick predicts.
+
+The maximum and paced lookup rates of the unit bench are the same as landed,
+with the mask removed and before the change (18.68 M lookups/s and 11.86 M
+lookups/s), because the SRAM limits both.
 
 ## Figures
 
@@ -75,16 +85,23 @@ ingress port's 10 scenarios among them). `make -C tests/top full`, which runs
 the smoke and model sets too, passed 178 of 178 in 71.5 min on the model of the
 first commit of this change; the later commits change comments only.
 
-admission_worst and admission_allowance alone, before and after the change:
+admission_worst and admission_allowance alone, after the change, with the
+figures of the RTL before it in the last column:
 
 | Seed | Lookup at most | Admission | Copy at most | Frames losing a beat slot | At a choice of the merge | Before |
 |---|---|---|---|---|---|---|
 | 5 | 811.8 ns | 270.6 ns | 4,600.0 ns | 9 | 18,667.9 ns | the same |
 | 21 | 823.5 ns | 270.6 ns | 4,588.2 ns | 9 | 18,705.5 ns | the same |
+| 22 | 823.5 ns | 270.6 ns | 4,611.8 ns | 12 | 18,714.0 ns | the same |
+| 31 | 823.5 ns | 270.6 ns | 4,588.2 ns | 9 | 18,670.9 ns | the same |
 
 The allowances are 937.3 ns for the lookup, 270.6 ns for the admission and
 4,635.3 ns for the copy, and the bar at a choice of the merge is 18,968.0 ns
 (RELEASE_DELAY 2,373 less the timebase uncertainty). Inside the full set's
 top_findings2 (seed 5, after the ECC scenarios) the lookup took at most
 823.5 ns, the copy at most 4,600.0 ns, 21 frames lost a beat slot and a
-descriptor reached a choice of the merge at most 18,719.5 ns after its SFD.
+descriptor reached a choice of the merge at most 18,719.5 ns after its SFD,
+the same figures as the simulation of the RTL before the change.
+
+`make netcheck` passes with 554 triplicated registers and 3,869 voted bits
+(553 and 3,853 before), the mask being the new register.
