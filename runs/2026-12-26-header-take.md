@@ -50,7 +50,8 @@ two stages added on `header_valid` into the lookup and the mask removed:
 `build/tb/tb_top --seed 1 --smoke` stopped 1.7 us into short_frames with
 "a header take reached port 0, which offered no header". The same copy with
 the mask kept (`HEADER_ROUND_TRIP` still 3) ran past short_frames and errors
-until it was stopped, as the 5-cycle reach of the test at the pick predicts.
+until it was stopped, because the mask and the test at the pick together cover
+a round trip of up to 5 cycles.
 
 The maximum and paced lookup rates of the unit bench are the same as landed,
 with the mask removed and before the change (18.68 M lookups/s and 11.86 M
