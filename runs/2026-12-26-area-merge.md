@@ -77,8 +77,8 @@ into range.
 | `make unit` | PASS |
 | `make netcheck` | PASS: 553 triplicated registers, 3,629 voted bits |
 | `make -C tests/top smoke` | 113 passed, 0 failed |
-| `make -C tests/top full` | not finished when this record was written |
-| `make model` | not run; the release rule and the decisions are unchanged |
+| `make -C tests/top full` | 12 of 19 groups passed, with no failure, when this record was written (top_faults 6 of 6, top_upsets 2 of 2); the other seven still running |
+| `make model` | not run: rumur is not installed here; the release rule and the decisions are unchanged |
 
 The synthesis for `make netcheck` ran on d0350f0 with the assertion in place and
 gave the same cell counts as the one that was packed (64,063 LUT4, 2,143 CCU2C).
