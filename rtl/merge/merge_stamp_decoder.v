@@ -1,12 +1,17 @@
 module merge_stamp_decoder (
     input  wire [21:0] code,
-    output wire [15:0] data
+    output wire [15:0] data,
+    output wire        single,
+    /* verilator lint_off SYMRSVDWORD */
+    output wire        double
+    /* verilator lint_on SYMRSVDWORD */
 );
 
     // Corrects a (22,16) codeword laid out as secded_enc places it, with the same
     // flips as secded_dec. It is built from mapped LUTs so that every data bit is
     // four LUTs deep: syndrome in two, parity in three, the match of the low four
-    // syndrome bits in the third and the flip in the fourth.
+    // syndrome bits in the third and the flip in the fourth. The error flags are
+    // those of secded_dec and only load the syndrome and parity nets.
 
     // Hamming position of data bit i
     function integer position;
@@ -119,5 +124,14 @@ module merge_stamp_decoder (
                                               .z(data[i]));
         end
     endgenerate
+
+    // error flags, one level behind the parity; odd parity with a syndrome past 21 names no bit
+    wire beyond, nonzero;
+    merge_lut #(.INIT(16'hF800)) past_last (.a(syndrome[1]), .b(syndrome[2]), .c(syndrome[3]), .d(syndrome[4]),
+                                           .z(beyond));
+    merge_lut #(.INIT(16'hFFFE)) low_nonzero (.a(syndrome[0]), .b(syndrome[1]), .c(syndrome[2]), .d(syndrome[3]),
+                                             .z(nonzero));
+    merge_lut #(.INIT(16'h2222)) single_flag (.a(parity), .b(beyond), .c(1'b0), .d(1'b0), .z(single));
+    merge_lut #(.INIT(16'hDDD8)) double_flag (.a(parity), .b(beyond), .c(nonzero), .d(syndrome[4]), .z(double));
 
 endmodule

@@ -11,7 +11,7 @@ module ordered_merge (
     input  wire [2:0]    descriptor_port,
     input  wire [71:0]   descriptor_code,
     output wire [7:0]    merge_pop,
-    output wire          queue_error,     // a head read was uncorrectable and dropped
+    output wire          queue_error,     // uncorrectable head read (dropped) or head stamp
     output wire          release_valid,
     output wire [35:0]   release_code,
     output wire          release_capture,
@@ -65,7 +65,7 @@ module ordered_merge (
     wire [23:0]  request_q;
     wire [23:0]  flight_q;
     wire [11:0]  arrival_q;
-    wire [11:0]  verdict_q;
+    wire [17:0]  verdict_q;
     wire [2:0]   clamp_event_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -96,7 +96,7 @@ module ordered_merge (
     wire [3:0]   arrival0 = arrival_q[3:0];
     wire [3:0]   arrival1 = arrival_q[7:4];
     wire [3:0]   arrival2 = arrival_q[11:8];
-    wire [3:0]   verdict0 = verdict_q[3:0];
+    wire [5:0]   verdict0 = verdict_q[5:0];
     wire [31:0]  last_released0 = last_released_q[31:0];
     wire [31:0]  chosen_stamp = chosen_q[31:0];
 
@@ -142,6 +142,7 @@ module ordered_merge (
 
     reg  [351:0] head_code;
     wire [255:0] head_stamp;
+    wire [7:0]   chosen_single, live_double;
     genvar p, q;
     generate
         for (p = 0; p < 8; p = p + 1) begin : head
@@ -149,8 +150,15 @@ module ordered_merge (
                 if (core_rst_voted) head_code[p*44 +: 44] <= 44'd0;
                 else if (loaded[p]) head_code[p*44 +: 44] <= load_stamp_code;
 
-            merge_stamp_decoder low_decoder (.code(head_code[p*44 +: 22]), .data(head_stamp[p*32 +: 16]));
-            merge_stamp_decoder high_decoder (.code(head_code[p*44 + 22 +: 22]), .data(head_stamp[p*32 + 16 +: 16]));
+            wire [1:0] single, double;
+            merge_stamp_decoder low_decoder (.code(head_code[p*44 +: 22]), .data(head_stamp[p*32 +: 16]),
+                                             .single(single[0]), .double(double[0]));
+            merge_stamp_decoder high_decoder (.code(head_code[p*44 + 22 +: 22]), .data(head_stamp[p*32 + 16 +: 16]),
+                                              .single(single[1]), .double(double[1]));
+            merge_lut #(.INIT(16'hE0E0)) single_select (.a(single[0]), .b(single[1]), .c(choice0[p]), .d(1'b0),
+                                                        .z(chosen_single[p]));
+            merge_lut #(.INIT(16'hE0E0)) double_select (.a(double[0]), .b(double[1]), .c(valid0[p]), .d(1'b0),
+                                                        .z(live_double[p]));
         end
     endgenerate
 
@@ -282,15 +290,36 @@ module ordered_merge (
     wire [31:0] late_difference = chosen_stamp - last_released0;
     wire [31:0] last_age = time_now - last_released0;
     /* verilator lint_on UNUSEDSIGNAL */
+    // Stamp errors are taken from the head codewords, which hold still from the copy
+    // into chosen_r until RELEASE. A corrected stamp of the chosen head is counted as
+    // its frame leaves. An uncorrectable stamp in any head holds the release back and
+    // raises queue_error, because the order bits and ranges of every head may already
+    // rest on it. The flags are ORed in mapped LUTs, four heads at a time, because
+    // abc otherwise chains them seven LUTs deep behind the decoders' parity.
+    wire [1:0]  single_group, double_group;
+    generate
+        for (p = 0; p < 2; p = p + 1) begin : flag_group
+            merge_lut #(.INIT(16'hFFFE)) single_any (.a(chosen_single[4*p]), .b(chosen_single[4*p + 1]),
+                                                     .c(chosen_single[4*p + 2]), .d(chosen_single[4*p + 3]),
+                                                     .z(single_group[p]));
+            merge_lut #(.INIT(16'hFFFE)) double_any (.a(live_double[4*p]), .b(live_double[4*p + 1]),
+                                                     .c(live_double[4*p + 2]), .d(live_double[4*p + 3]),
+                                                     .z(double_group[p]));
+        end
+    endgenerate
     wire        verdict_gate = in_verdict && !flush;
     wire        due_gate = verdict_gate && |choice0 && !delay[31];
+    wire        stamp_single = due_gate && |single_group;
+    wire        stamp_double = verdict_gate && |double_group;
     wire        due, late;
-    merge_lut #(.INIT(16'h2222)) due_bit (.a(due_gate), .b(due_difference[31]), .c(1'b0), .d(1'b0), .z(due));
+    merge_lut #(.INIT(16'h0002)) due_bit (.a(due_gate), .b(due_difference[31]), .c(double_group[0]),
+                                          .d(double_group[1]), .z(due));
     merge_lut #(.INIT(16'h8888)) late_bit (.a(verdict_gate), .b(late_difference[31]), .c(1'b0), .d(1'b0), .z(late));
-    wire [3:0]  verdict_next = {due, late, due_gate ? checked_data[24:23] : 2'd0};
+    wire [5:0]  verdict_next = {stamp_single, stamp_double, due, late, due_gate ? checked_data[24:23] : 2'd0};
 
     // RELEASE
     wire        releasing = verdict0[3] && !flush;
+    wire        stamp_error = verdict0[4] && !flush;
     wire        kept = releasing && !verdict0[2];
     wire [7:0]  popped = releasing ? choice0 : 8'd0;
 
@@ -379,7 +408,7 @@ module ordered_merge (
     tmr_reg #(.W(8))   request_r (.clk(core_clk), .rst(core_rst), .d({3{request_next}}), .q(request_q), .mismatch(mismatch[8]));
     tmr_reg #(.W(8))   flight_r (.clk(core_clk), .rst(core_rst), .d({3{flight_next}}), .q(flight_q), .mismatch(mismatch[9]));
     tmr_reg #(.W(4))   arrival_r (.clk(core_clk), .rst(core_rst), .d({3{arrival_next}}), .q(arrival_q), .mismatch(mismatch[10]));
-    tmr_reg #(.W(4))   verdict_r (.clk(core_clk), .rst(core_rst), .d({3{verdict_next}}), .q(verdict_q), .mismatch(mismatch[11]));
+    tmr_reg #(.W(6))   verdict_r (.clk(core_clk), .rst(core_rst), .d({3{verdict_next}}), .q(verdict_q), .mismatch(mismatch[11]));
     tmr_reg #(.W(32))  last_released_r (.clk(core_clk), .rst(3'b000), .d(last_released_d), .q(last_released_q), .mismatch(mismatch[12]));
     tmr_reg #(.W(1), .RESET(1'b1)) clamped_r (.clk(core_clk), .rst(core_rst), .d(clamped_d), .q(clamped_q), .mismatch(mismatch[13]));
     tmr_reg #(.W(1))   clamp_event_r (.clk(core_clk), .rst(core_rst), .d({3{clamp_event}}), .q(clamp_event_q), .mismatch(mismatch[14]));
@@ -408,21 +437,39 @@ module ordered_merge (
     wire       quarantine = verdict0[1:0] == 2'd3;
     wire [7:0] dropped = ram_read_uncorrectable ? landing_onehot : 8'd0;
     assign merge_pop = flush ? 8'd0 : popped | dropped;
-    assign queue_error = |dropped;
+    assign queue_error = |dropped || stamp_error;
     assign release_valid = releasing;
     assign release_code = chosen_entry ^ ({36{verdict0[2]}} & discard_patch);
     assign release_capture = kept && quarantine;
     assign release_unreserve_capture = releasing && verdict0[2] && quarantine;
     assign events = {1'b0, clamp_event_q[0], releasing && verdict0[2], kept};
 
-    // reads that are not taken report no error, because their words are read again later
+    // reads that are not taken report no error, because their words are read again later;
+    // a corrected head stamp is counted once, as its frame leaves
     wire read_taken = !ram_read_valid || landing;
-    assign ecc_corrected = ram_corrected && read_taken;
-    assign ecc_uncorrectable = ram_uncorrectable && read_taken;
+    assign ecc_corrected = (ram_corrected && read_taken) || (releasing && verdict0[5]);
+    assign ecc_uncorrectable = (ram_uncorrectable && read_taken) || stamp_error;
 
     reg voter_error_r;
     always @(posedge core_clk) voter_error_r <= |mismatch;
     assign voter_error = voter_error_r;
+
+`ifdef TMR_FAULT
+    // codeword fault hook for the testbench, never synthesized; one address for each
+    // of the 16 head codewords
+    import "DPI-C" context function int code_fault_register(input string name, input int slot, input int depth,
+                                                            input int width);
+    export "DPI-C" function code_fault_flip;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    function void code_fault_flip(input int slot, input int address, input int index);
+        head_code[address[3:0] * 22 + index] = ~head_code[address[3:0] * 22 + index];
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    int code_fault_id;
+    initial code_fault_id = code_fault_register("head_code", 0, 16, 22);
+`endif
 
 `ifndef SYNTHESIS
     // the copy of the chosen stamp must equal the chosen head's stamp while it is read

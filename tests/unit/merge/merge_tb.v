@@ -148,6 +148,8 @@ module merge_tb;
     reg        faults_allowed = 1'b0;
     reg        contract = 1'b1;
     reg        double_upsets = 1'b0;
+    reg        stamp_errors_expected = 1'b0;
+    integer    stamp_errors = 0;
     reg        entry_faults = 1'b0;
     reg        corrupt_next = 1'b0;
     reg        full_seen = 1'b0;
@@ -278,8 +280,14 @@ module merge_tb;
                     end
                 end
             end
-            // the buffer rebuilds on exactly the dropped words
-            if (queue_error !== dropped_now) fail("queue_error does not match the dropped words");
+            // the buffer rebuilds on exactly the dropped words and the uncorrectable head
+            // stamps, which only stamp_ecc places where it expects them
+            if (queue_error && !dropped_now && ecc_uncorrectable) begin
+                stamp_errors = stamp_errors + 1;
+                if (!stamp_errors_expected) fail("queue error for an uncorrectable head stamp");
+            end else if (queue_error !== dropped_now) begin
+                fail("queue_error does not match the dropped words");
+            end
             // visibility: cycles from a write into an empty merge path to the first choice
             // that has the new head among its candidates
             for (p = 0; p < 8; p = p + 1)
@@ -726,6 +734,60 @@ module merge_tb;
         end
     endtask
 
+    // Head stamp codewords of waiting heads: one flipped bit is corrected and counted
+    // once as its frame leaves, however often the head is chosen before, and two
+    // flipped bits in one codeword drop the frame with a queue error.
+    task test_stamp_ecc;
+        integer chosen;
+        begin
+            start(32'h3800_0000, 32'd600);
+            faults_allowed = 1'b1;
+            write_descriptor(3'd2, time_now - 32'd10, 2'd1, 1'b0);
+            write_descriptor(3'd2, time_now - 32'd9, 2'd3, 1'b0);
+            wait (dut.valid_q[2]);
+            flip_head_code(2 * 44 + 22 + 7, 1'b1);
+            chosen = 0;
+            while (head[2] == 0) begin
+                @(negedge clk);
+                if (dut.phase_q[0] && dut.port_q[2]) chosen = chosen + 1;
+            end
+            drain(3000);
+            $display("stamp_ecc: flipped head chosen in %0d decisions, %0d corrected words counted", chosen,
+                     corrected_count);
+            if (kept_count != 2 || drop_count != 0) fail("stamp_ecc: expected two releases after a single flip");
+            if (corrected_count != 1 || uncorrectable_count != 0)
+                fail("stamp_ecc: a corrected head stamp not counted exactly once");
+
+            // two flips in one codeword of a waiting head: no release, one queue error, and
+            // the flush comes back five cycles later as the buffer's rebuild sends it
+            stamp_errors_expected = 1'b1;
+            write_descriptor(3'd4, time_now - 32'd10, 2'd3, 1'b0);
+            write_descriptor(3'd4, time_now - 32'd8, 2'd1, 1'b0);
+            wait (dut.valid_q[4]);
+            flip_head_code(4 * 44 + 4, 1'b1);
+            flip_head_code(4 * 44 + 9, 1'b0);
+            chosen = 0;
+            while (!queue_error && chosen < 100) begin
+                @(posedge clk);
+                #1 chosen = chosen + 1;
+            end
+            if (!queue_error) fail("stamp_ecc: no queue error for an uncorrectable head stamp");
+            idle(4);
+            flush = 1'b1;
+            idle(16);
+            flush = 1'b0;
+            idle(8);
+            if (stamp_errors != 1 || uncorrectable_count != 1 || corrected_count != 1)
+                fail("stamp_ecc: an uncorrectable head stamp not reported exactly once before the flush");
+            if (kept_count != 2) fail("stamp_ecc: a frame released beside an uncorrectable head stamp");
+            stamp_errors_expected = 1'b0;
+            write_descriptor(3'd4, time_now - 32'd10, 2'd1, 1'b0);
+            drain(3000);
+            if (kept_count != 3) fail("stamp_ecc: no release after the flush");
+            faults_allowed = 1'b0;
+        end
+    endtask
+
     // random traffic; with upsets, single bits of triplicated registers and RAM words are flipped as it runs
     task test_random;
         input upsets;
@@ -933,6 +995,7 @@ module merge_tb;
             "quarantine":   test_quarantine;
             "flush":        test_flush;
             "ecc":          test_ecc;
+            "stamp_ecc":    test_stamp_ecc;
             "random":       test_random(1'b0);
             "upsets":       test_random(1'b1);
             "cadence":      test_cadence;

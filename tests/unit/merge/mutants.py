@@ -7,7 +7,8 @@ import shlex
 import subprocess
 import sys
 
-# test, plusargs, text to replace (must occur exactly once), replacement
+# test, plusargs, text to replace (must occur exactly once), replacement, and
+# optionally the text that the first error must hold
 MUTANTS = [
     ("equal_stamps", "", "merge_lut #(.INIT({BELOW, 8'd0})) tie_bit", "merge_lut #(.INIT(16'd0)) tie_bit"),
     ("silent_port", "", "assign oldest[p] = status0[p] && &beaten;", "assign oldest[p] = status0[p] && &beaten && &valid0;"),
@@ -23,14 +24,18 @@ MUTANTS = [
     ("ecc", "", "wire [7:0]  loaded = ram_read_uncorrectable ? 8'd0 : landing_onehot;",
      "wire [7:0]  loaded = landing_onehot;"),
     ("random", "", "landing_onehot[p] ? later[q] : !later[p];", "landing_onehot[p] ? later[q] : later[p];"),
-    # no RTL fault: two copies of one stamp bit flipped together must be seen at the outputs
-    ("upsets", "+double", None, None),
+    # no RTL fault: two flipped bits in one head stamp codeword must raise a queue error
+    ("upsets", "+double", None, None, "queue error for an uncorrectable head stamp"),
     ("cadence", "", "wire       reload_due = |(oldest & nonempty);", "wire       reload_due = 1'b0;"),
     ("full_queue", "", "assign nonempty[p] = write_pointer0[p*7 +: 7] != read_pointer0[p*7 +: 7];",
      "assign nonempty[p] = write_pointer0[p*7 +: 6] != read_pointer0[p*7 +: 6];"),
     ("entry_upset", "", "due_gate ? checked_data[24:23] : 2'd0", "due_gate ? chosen_entry[24:23] : 2'd0"),
     ("visibility", "", "(in_choose && reload_due) ? oldest : fill_next;",
      "(in_choose && reload_due) ? oldest : in_release ? fill_next : 8'd0;"),
+    ("stamp_ecc", "", "assign ecc_corrected = (ram_corrected && read_taken) || (releasing && verdict0[5]);",
+     "assign ecc_corrected = (ram_corrected && read_taken) || (in_reload && |chosen_single);"),
+    ("stamp_ecc", "", "merge_lut #(.INIT(16'h0002)) due_bit", "merge_lut #(.INIT(16'h2222)) due_bit"),
+    ("stamp_ecc", "", "assign queue_error = |dropped || stamp_error;", "assign queue_error = |dropped;"),
 ]
 
 
@@ -48,7 +53,7 @@ def main():
     testbench = os.path.abspath(args.testbench)
     common = [os.path.abspath(f) for f in args.other] + sorted(glob.glob(os.path.join(args.common, "*.v")))
     survivors = 0
-    for number, (test, plusargs, old, new) in enumerate(MUTANTS):
+    for number, (test, plusargs, old, new, *wanted) in enumerate(MUTANTS):
         folder = os.path.join(args.out, str(number))
         os.makedirs(folder, exist_ok=True)
         text = source
@@ -76,11 +81,14 @@ def main():
             output = "time-out"
         with open(os.path.join(folder, "run.log"), "w") as f:
             f.write(output)
+        first = next((line for line in output.splitlines() if "ERROR" in line or "FAIL" in line), output[-200:])
         if f"PASS {test}" in output.split("\n") or f"PASS {test}\n" in output:
             print(f"FAIL mutant {number}: test {test} passed with the fault planted")
             survivors += 1
+        elif wanted and wanted[0] not in first:
+            print(f"FAIL mutant {number}: test {test} failed for another reason: {first.strip()}")
+            survivors += 1
         else:
-            first = next((line for line in output.splitlines() if "ERROR" in line or "FAIL" in line), output[-200:])
             print(f"PASS mutant {number} caught by {test}: {first.strip()}")
     sys.exit(1 if survivors else 0)
 
