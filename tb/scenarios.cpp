@@ -3304,18 +3304,18 @@ void ecc_egress(Bench& bench) {
 // its decoder, the stamp after it, the descriptor template in the cycle it is
 // written and just after it has landed, the first cell and error bit, the
 // assembled and the corrected descriptor, a new link word, a beat on its way to
-// the data RAM and an output queue entry. A single flip must leave the outputs
-// unchanged and be counted as corrected in the unit of the decoder that meets
-// it. A double flip is an uncorrectable header, ticket or buffer word and is
+// the data RAM and an output queue entry. In the merge: a head stamp codeword of
+// a waiting head. A single flip must leave the outputs unchanged and be counted
+// as corrected in the unit of the decoder that meets it. A double flip is an uncorrectable header, ticket or buffer word and is
 // handled as such.
 enum class CodeKind {
     stamp, stamp_early, store_code, template_pending, templates, late_pending, descriptor_raw, link_pending,
-    ticket_raw, stamp_pending, beat_data, descriptor_data, release_entry, kinds
+    ticket_raw, stamp_pending, beat_data, descriptor_data, release_entry, head_code, kinds
 };
 
 const char* const code_names[] = {"stamp", "stamp_early", "store_code", "template_pending", "templates",
                                   "late_pending", "descriptor_raw", "link_pending", "ticket_raw", "stamp_pending",
-                                  "beat_data", "descriptor_data", "release_entry"};
+                                  "beat_data", "descriptor_data", "release_entry", "head_code"};
 
 bool tap_kind(CodeKind kind) {
     return kind == CodeKind::stamp || kind == CodeKind::stamp_early || kind == CodeKind::store_code;
@@ -3323,7 +3323,9 @@ bool tap_kind(CodeKind kind) {
 
 const FaultSite* code_site(CodeKind kind, int port) {
     std::string suffix = std::string(".") + code_names[int(kind)];
-    std::string unit = tap_kind(kind) ? ".tap[" + std::to_string(port) + "]." : ".buffer.";
+    std::string unit = tap_kind(kind)               ? ".tap[" + std::to_string(port) + "]."
+                       : kind == CodeKind::head_code ? ".merge."
+                                                     : ".buffer.";
     for (const FaultSite& site : fault_sites().codes)
         if (site.name.find(unit) != std::string::npos && site.name.size() > suffix.size() &&
             site.name.compare(site.name.size() - suffix.size(), suffix.size(), suffix) == 0)
@@ -3350,6 +3352,8 @@ struct CodeFlip {
             text += " port " + std::to_string(port);
         if (kind == CodeKind::beat_data)
             text += " word " + std::to_string(address);
+        if (kind == CodeKind::head_code)
+            text += std::string(address % 2 ? " high" : " low") + " codeword";
         text += " bit";
         for (int bit : bits)
             text += " " + std::to_string(bit);
@@ -3373,7 +3377,8 @@ struct CodeFlip {
 // again at a reload read of its head, and an output queue entry once in each
 // queue that it enters. The ticket is counted once at its decoder in the copy
 // engine, and a template word, and the stamp that is added to it, at its frame's
-// descriptor read and once by the template scrub.
+// descriptor read and once by the template scrub. A head stamp of the merge is
+// counted once, as its frame leaves the merge.
 std::pair<uint32_t, uint32_t> corrected_range(const CodeFlip& flip) {
     switch (flip.kind) {
     case CodeKind::stamp:
@@ -3408,6 +3413,8 @@ void codeword_faults(Bench& bench, bool twin) {
     Signal stage1 = probes.get(bench, engine + "stage1_q"), stage2 = probes.get(bench, engine + "stage2_q");
     Signal write = probes.get(bench, engine + "write_q"), descriptor = probes.get(bench, engine + "descriptor_q");
     Signal release = probes.get(bench, buffer + "release_q");
+    Signal merge_valid = probes.get(bench, "TOP.tap_top.merge.valid_q");
+    Signal merge_port = probes.get(bench, "TOP.tap_top.merge.port_q");
     std::array<Signal, taps> capture, store_head, write_enable, write_code;
     for (int n = 0; n < taps; n++) {
         const std::string receive = "TOP.tap_top.tap[" + std::to_string(n) + "].port.receive.";
@@ -3544,6 +3551,13 @@ void codeword_faults(Bench& bench, bool twin) {
             now = descriptor.bit(0);
             flip.port = int(descriptor.bits(1, 3));
             break;
+        case CodeKind::head_code: {
+            // a waiting head other than the chosen one, so that its next choice takes the flip
+            int head = int(flip.address / 2);
+            now = merge_valid.bit(size_t(head)) && !merge_port.bit(size_t(head));
+            flip.port = head;
+            break;
+        }
         default:
             now = release.bit(0);
             flip.capture = release.bit(1);
@@ -3668,6 +3682,8 @@ void codeword_faults(Bench& bench, bool twin) {
         // descriptor read and once by the template scrub.
         bool template_word = flip.kind == CodeKind::template_pending || flip.kind == CodeKind::templates ||
                              flip.kind == CodeKind::stamp_pending;
+        // A head stamp raises the merge's queue error at its next decision, and the
+        // flush reaches the merge before the one after.
         uint32_t most = flip.kind == CodeKind::release_entry && flip.capture                       ? 4
                         : flip.kind == CodeKind::link_pending || flip.kind == CodeKind::release_entry ? 3
                         : flip.kind == CodeKind::descriptor_data || template_word                  ? 2

@@ -54,7 +54,7 @@ Built with `TMR_FAULT`, every `tmr_reg` and ECC RAM registers itself through DPI
 
 Register flips run one at a time during traffic, each followed by a read of the unit's VOTER_ERRORS, which must have stepped by exactly one. RAM flips run one at a time during traffic with the unit's ECC counts read after each, and none may raise an uncorrectable count. The ingress key records are among the RAM sites. A key word flipped after the parser wrote it and before the readout took it into a key is corrected and counted, while a word that no key uses is rewritten by a later frame or never read, so a flip there is counted only sometimes and is held only to the rules of no uncorrectable count and unchanged outputs. One word of every RAM that the scrubber sweeps in full is then flipped in a quiet spell, and each unit's ECC_CORRECTED must rise by exactly the number of its flipped words. The statistics RAM reads and rewrites a word every cycle, and a flip that lands in the four cycles between a word's read and its rewrite is erased without being counted, so its flip waits until the word has just been rewritten. Without that wait fault_sample failed on seed 1 once the register count changed the random draws. The key records are left out of that step. Their sweep now counts an idle flipped word once, but the step has not been extended to them. The outputs are checked throughout. The table ECC scenario flips one and then two bits of a flow entry in the SRAM model and checks the corrected count and the error verdict.
 
-Codewords that ride along with a frame in plain registers have hooks of their own (`code_fault_register` and `code_fault_flip`), also under `TMR_FAULT`. In each tap port's receive MAC they are the stamp codeword taken at the SFD (`stamp_early`, 39 bits), the stamp waiting for H0 (`stamp` with its share of the H0 check bits, 40 bits) and the FIFO write word (`store_code`). In the copy engine they are the ticket ahead of its decoder (`ticket_raw`), the stamp codeword behind it (`stamp_pending`), the descriptor template in its write register (`template_pending`) and in its RAM of eight words (`templates`), the first cell and error bit (`late_pending`), the assembled descriptor ahead of its decoder (`descriptor_raw`), the corrected descriptor behind it (`descriptor_data`), the link word on its way to the link RAM (`link_pending`) and the beat on its way to the data RAM (`beat_data`, one address for each of its four codewords). In the shared buffer it is the output queue entry (`release_entry`). `--sites` lists them after the RAMs. The registers hold a live value for a cycle or two, so faults_codewords and faults_codewords_double flip each one only then, as the table below gives. Every site is flipped. `tb/probes.vlt` makes the copy engine's `size_q`, `done_q`, `finish_q`, `link_q`, `stage1_q`, `stage2_q`, `write_q` and `descriptor_q`, the shared buffer's `release_q` and each receive MAC's `capture_q`, `store_head`, `write_enable` and `write_code` readable for the timing. The rx_clk sites are timed from the testbench's watcher, which runs after every evaluation, and the others at core_clk edges.
+Codewords that ride along with a frame in plain registers have hooks of their own (`code_fault_register` and `code_fault_flip`), also under `TMR_FAULT`. In each tap port's receive MAC they are the stamp codeword taken at the SFD (`stamp_early`, 39 bits), the stamp waiting for H0 (`stamp` with its share of the H0 check bits, 40 bits) and the FIFO write word (`store_code`). In the copy engine they are the ticket ahead of its decoder (`ticket_raw`), the stamp codeword behind it (`stamp_pending`), the descriptor template in its write register (`template_pending`) and in its RAM of eight words (`templates`), the first cell and error bit (`late_pending`), the assembled descriptor ahead of its decoder (`descriptor_raw`), the corrected descriptor behind it (`descriptor_data`), the link word on its way to the link RAM (`link_pending`) and the beat on its way to the data RAM (`beat_data`, one address for each of its four codewords). In the shared buffer it is the output queue entry (`release_entry`), and in the merge the head stamp codewords (`head_code`, one address for each of the 16 codewords of the eight heads). `--sites` lists them after the RAMs. The registers hold a live value for a cycle or two, so faults_codewords and faults_codewords_double flip each one only then, as the table below gives. Every site is flipped. A head stamp is flipped in a head that holds a frame and is not the chosen one, read from the merge's `valid_q` and `port_q`, so that its next decision meets the flip. `tb/probes.vlt` makes the copy engine's `size_q`, `done_q`, `finish_q`, `link_q`, `stage1_q`, `stage2_q`, `write_q` and `descriptor_q`, the shared buffer's `release_q` and each receive MAC's `capture_q`, `store_head`, `write_enable` and `write_code` readable for the timing. The rx_clk sites are timed from the testbench's watcher, which runs after every evaluation, and the others at core_clk edges.
 
 | Site | Flipped | Single flip counted in ECC_CORRECTED | Double flip |
 |---|---|---|---|
@@ -71,8 +71,9 @@ Codewords that ride along with a frame in plain registers have hooks of their ow
 | link_pending | in the cycle of `link_q` | 1 to 3 of the shared buffer, at each reader's read and once by the scrub | buffer flushed at the reader's read, 1 flush, 1 to 3 uncorrectable words |
 | beat_data | in the cycle of `write_q`, one of its four codewords | 1 to 3 of the shared buffer, at each reader's read and once by the scrub, read 100 us after the flip for a whole scrub pass | not flipped: a data RAM word with a double error is ecc_buffer's case |
 | release_entry | in the cycle `release_q` shows a release | 1 or 2 of the shared buffer for each output queue that the entry enters, at the reader's read and by the scrub | buffer flushed at the reader's read, 1 flush, 1 to 3 uncorrectable words |
+| head_code | at a core_clk edge at which the head holds a frame and is not chosen, one of its two codewords | exactly 1 of the merge, in the decision that releases the frame | buffer flushed after the merge's queue error at the next decision, 1 flush, 1 uncorrectable word of the merge |
 
-faults_codewords makes six rounds over the buffer sites and two flips a round of each tap site (the stamp on ports 0 to 7 in turn, the stamp codeword and the FIFO word two and four ports further on), 96 single flips in all at random bits, data and check bits alike, during mixed traffic on every port. The unit's counts are read before each flip and 40 us after it, 100 us for a beat, and at the end every unit's ECC_CORRECTED must lie within the sum of its flips' ranges, with nothing uncorrectable. faults_codewords_double flips two random bits of each site but the beat once, the stamp on ports 2 and 5 and the other tap sites on ports 3 and 4. A buffer flip that flushes opens a loss window on every port from 100 us before the flip until 5 us after the flush, because a flush loses every frame that the buffer holds. Outputs and counters are checked against the model as in every scenario.
+faults_codewords makes six rounds over the buffer and merge sites and two flips a round of each tap site (the stamp on ports 0 to 7 in turn, the stamp codeword and the FIFO word two and four ports further on), 96 single flips in all at random bits, data and check bits alike, during mixed traffic on every port. The unit's counts are read before each flip and 40 us after it, 100 us for a beat, and at the end every unit's ECC_CORRECTED must lie within the sum of its flips' ranges, with nothing uncorrectable. faults_codewords_double flips two random bits of each site but the beat once, the stamp on ports 2 and 5 and the other tap sites on ports 3 and 4. A buffer flip that flushes opens a loss window on every port from 100 us before the flip until 5 us after the flush, because a flush loses every frame that the buffer holds. Outputs and counters are checked against the model as in every scenario.
 
 `build/tb/tb_top --seed N --run faults_codewords,faults_codewords_double` passed both scenarios on seeds 1 and 4, and the set top_faults passed 5 of 5 on seed 4. The tap sites were each counted twice in their port, as the stamp has been since its hook was added. The second count was not traced to its read, and the bound takes it as a FIFO scrub pass before the frame's release. The ticket, the stamp behind its decoder and every part of the template were counted once in the shared buffer on every flip. A beat was counted once or twice, a link word one to three times, and an output queue entry two to four times. A corrected descriptor was counted once or twice in the merge. In faults_codewords_double every tap frame was dropped and counted, the ticket's frame was dropped with one uncorrectable word and no flush, and every other site flushed the buffer once. The descriptor sites flushed 0.02 to 0.46 us after the flip, the output queue entry 0.07 to 0.08 us after it, the corrected descriptor 7 to 13 us after it, when the merge read it, and the link word about 17 us after it, when the monitor reader followed it. The link word, the corrected descriptor and the output queue entry were counted uncorrectable twice, and every other double flip once.
 
@@ -103,8 +104,8 @@ The start rings and the copy engine's cell RAMs hold voted copies in distributed
 | reset_sram_header_edge, reset_sram_sweep_writeback, reset_tx_last_byte | full | an sram_clk reset ending at a lone frame's header take, an sram_clk reset at a sweep write-back, and a tx_clk reset at a frame's last byte (see Reset edges) |
 | idle | full | 3 ms without traffic, in which no unit counts an error |
 | faults_every_register | full | every triplicated register and 300 RAM words flipped |
-| faults_codewords | full | single bits of the codewords held in plain registers (in each tap port the stamp codeword, the stamp and the FIFO write word, in the shared buffer the ticket, the stamp behind its decoder, the descriptor template, the first cell and error bit, the assembled and the corrected descriptor, the link word, the beat and the output queue entry) flipped while live, each corrected and counted |
-| faults_codewords_double | full | two bits of each of those codewords but the beat, handled as an uncorrectable header, ticket or buffer word |
+| faults_codewords | full | single bits of the codewords held in plain registers (in each tap port the stamp codeword, the stamp and the FIFO write word, in the shared buffer the ticket, the stamp behind its decoder, the descriptor template, the first cell and error bit, the assembled and the corrected descriptor, the link word, the beat and the output queue entry, in the merge the head stamp) flipped while live, each corrected and counted |
+| faults_codewords_double | full | two bits of each of those codewords but the beat, handled as an uncorrectable header, ticket, buffer word or head stamp |
 | faults_ram_copies | full | one copy of one entry of every start ring and of the cell RAM flipped in a quiet spell, each rewritten and counted once |
 | ecc_header | full | a double-bit error in the H0 word of one frame on ports 2 and 5, between its write and the header read |
 | ecc_buffer | full | a double-bit error in buffer data of a frame cut to 200 bytes and of a truncated frame kept whole |
