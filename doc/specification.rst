@@ -210,12 +210,22 @@ tests in C2 and the update of ``last_released`` in C3 read that copy. The
 chosen head is not reloaded before C4, so the copy equals the head's stamp in
 those cycles, and the merge unit testbench asserts it. A flipped bit stays in
 a head codeword until the head is loaded again. It is corrected at every
-compare but not counted, because the decoders' error flags are not used. The
-merge unit testbench flips single bits of ``head_code`` during random traffic.
+compare and counted once in the merge's ECC_CORRECTED, in the C3 that releases
+or discards the head's frame, from the decoders' flags taken in C2. The count is
+tied to the release rather than to the copy in C1, because a head is chosen in
+every decision while it is the oldest in range, many times while it waits for
+RELEASE_DELAY. When a head that holds a frame has an uncorrectable stamp
+codeword in C2, the decision releases nothing and, in C3, the merge counts one
+word in ECC_UNCORRECTABLE and raises ``queue_error``, so the buffer is flushed
+and rebuilt as for an uncorrectable merge queue word. Any head is checked, not
+only the chosen one, because the order bits of every head may rest on the wrong
+stamp, and a head ordered by it can leave no head the oldest and stop the
+merge. The head is not popped, because the rebuild clears it. The flush reaches
+the merge five cycles after ``queue_error``, in time to hold off the next C3, so
+the error is counted once.
 
-The top-level fault injection flips each of these registers except
-``head_code`` while it holds a live value,
-and the template RAM after a write. The template scrub counts a damaged
+The top-level fault injection flips each of these registers while it holds a
+live value, and the template RAM after a write. The template scrub counts a damaged
 template as well, through the same decoder.
 
 ==========================================  ==================================  ==================================
@@ -234,7 +244,7 @@ Register                                    Holds                               
 ``link_pending`` (buffer_copy)              new link word                       link RAM read, shared buffer's
 ``beat_data`` (buffer_copy)                 beat on its way to the data RAM     data RAM read, shared buffer's
 ``release_entry`` (shared_buffer)           output queue entry                  output queue read, shared buffer's
-``head_code`` (ordered_merge)               head stamps, from a word's landing  every compare, not counted
+``head_code`` (ordered_merge)               head stamps, from a word's landing  its frame's release, the merge's
                                             until its head is loaded again
 ==========================================  ==================================  ==================================
 
@@ -1220,7 +1230,7 @@ Ordered merge
        input  wire [2:0]    descriptor_port,
        input  wire [71:0]   descriptor_code,
        output wire [7:0]    merge_pop,
-       output wire          queue_error,     // a head read was uncorrectable and dropped
+       output wire          queue_error,     // uncorrectable head read (dropped) or head stamp
        output wire          release_valid,
        output wire [35:0]   release_code,
        output wire          release_capture,
@@ -1793,7 +1803,7 @@ An uncorrectable word is handled where it is read.
    * - Lookup ticket
      - frame dropped
    * - Link RAM, free list and its prefetch queue, output queue, descriptor
-       template or merge queue
+       template, merge queue or merge head stamp
      - buffer flushed and rebuilt, counted (buffer event 9) and flagged
        (FLAGS[0])
 
@@ -1812,7 +1822,8 @@ the rebuild must last at least 4 cycles for the buffer to drop them.
 
 A damaged merge queue word is dropped by the merge and counted there, and the
 drop (queue_error) starts the rebuild, because dropping the word alone would leak
-the cells of its frame. A damaged word that the scrub finds in an unused slot
+the cells of its frame. An uncorrectable head stamp raises queue_error without a
+drop, as Triplicated state describes. A damaged word that the scrub finds in an unused slot
 (a merge queue or lookup ticket slot that no frame holds, or the template of a
 port without a frame in copy) is counted once and starts no rebuild.
 
