@@ -284,7 +284,14 @@ module merge_tb;
             // stamps, which only stamp_ecc places where it expects them
             if (queue_error && !dropped_now && ecc_uncorrectable) begin
                 stamp_errors = stamp_errors + 1;
-                if (!stamp_errors_expected) fail("queue error for an uncorrectable head stamp");
+                if (!stamp_errors_expected) begin
+                    fail("queue error for an uncorrectable head stamp");
+                    // no rebuild follows here, so +double ends at its first one
+                    if (double_upsets) begin
+                        $display("FAIL upsets: %0d errors", errors);
+                        $finish;
+                    end
+                end
             end else if (queue_error !== dropped_now) begin
                 fail("queue_error does not match the dropped words");
             end
@@ -758,8 +765,8 @@ module merge_tb;
             if (corrected_count != 1 || uncorrectable_count != 0)
                 fail("stamp_ecc: a corrected head stamp not counted exactly once");
 
-            // two flips in one codeword of a waiting head: no release, one queue error, and
-            // the flush comes back five cycles later as the buffer's rebuild sends it
+            // two flips in one codeword of a waiting head: no release while it falls due,
+            // a queue error at every decision, and then the flush
             stamp_errors_expected = 1'b1;
             write_descriptor(3'd4, time_now - 32'd10, 2'd3, 1'b0);
             write_descriptor(3'd4, time_now - 32'd8, 2'd1, 1'b0);
@@ -772,13 +779,14 @@ module merge_tb;
                 #1 chosen = chosen + 1;
             end
             if (!queue_error) fail("stamp_ecc: no queue error for an uncorrectable head stamp");
-            idle(4);
+            idle(800);
             flush = 1'b1;
             idle(16);
             flush = 1'b0;
             idle(8);
-            if (stamp_errors != 1 || uncorrectable_count != 1 || corrected_count != 1)
-                fail("stamp_ecc: an uncorrectable head stamp not reported exactly once before the flush");
+            $display("stamp_ecc: %0d queue errors for the uncorrectable stamp", stamp_errors);
+            if (stamp_errors < 150 || uncorrectable_count != stamp_errors || corrected_count != 1)
+                fail("stamp_ecc: an uncorrectable head stamp not reported at every decision");
             if (kept_count != 2) fail("stamp_ecc: a frame released beside an uncorrectable head stamp");
             stamp_errors_expected = 1'b0;
             write_descriptor(3'd4, time_now - 32'd10, 2'd1, 1'b0);
