@@ -82,3 +82,45 @@ into range.
 
 The synthesis for `make netcheck` ran on d0350f0 with the assertion in place and
 gave the same cell counts as the one that was packed (64,063 LUT4, 2,143 CCU2C).
+
+## Head stamp errors
+
+The decoders now give the single and double flags of `secded_dec` from four
+more LUTs each on the syndrome and parity nets, and every data bit stays four
+LUTs deep. A head is chosen in every decision while it is the oldest in range
+(80 times for one frame in the unit test stamp_ecc, at a delay of 600 counts), so
+counting at the copy into `chosen_r` would count a flipped bit many times.
+The chosen head's single flags and the double flags of every head that holds a
+frame are therefore taken into the verdict register in C2. A corrected stamp is
+counted in C3 only when its frame is released, and an uncorrectable one holds
+back that release and raises `queue_error` and ECC_UNCORRECTABLE, so the buffer
+rebuilds as for an uncorrectable merge queue word. Every head is checked, not
+only the chosen one, because in the unit testbench's +double run, before this
+change, the merge released nothing after about 10 us while seven heads were in
+range. abc chained the flag ORs seven LUTs deep behind the parity (106.62 MHz,
+decoder into `verdict_r`), so they are mapped LUTs over four heads at a time.
+
+| | be0be43 | head stamp errors | Change |
+|---|---|---|---|
+| Out of context, logic cells | 4,771 | 4,864 | +93 |
+| Out of context, FFs | 1,707 | 1,713 | +6 |
+| core_clk, MHz, default seed and seeds 1 to 4 | 109.13, 111.35, 111.53, 109.55, 109.65 | 111.57, 111.38, 108.96, 107.58, 110.30 | mean 110.24 to 109.96 |
+| Packed logic cells (TRELLIS_COMB) | 71,411 | 71,473 | +62 |
+| Packed flip-flops | 52,386 | 52,392 | +6 |
+
+Seeds 2 and 3 were limited by the request choice (`order_r` and
+`read_pointer_r` into `request_r`), seed 4 by the queue RAM's pending address
+into `voter_error_r` and the default seed by the decoder into the order bits,
+so no seed was limited by the new flags. The change of the mean is within the
+spread of the seeds.
+
+| Check | Result |
+|---|---|
+| `make -C tests/unit/merge test` | 19 of 19 pass (17 tests, the overflow assertion and the decoder), stamp_ecc again alone after its last change, and the decoder matches `secded_dec` on 136,200 words; it gave 1,884 differences with the LUT that marks syndromes past 21 changed (edited copy, not kept) |
+| `build/tb/tb_top --seed N --run faults_codewords,faults_codewords_double`, N = 1 and 4 | pass; `head_code` counted 1 corrected word on each of 6 flips, and the double flip flushed 0.071 and 0.082 us after it with 1 uncorrectable word |
+| same, seed 4, scratch copy with both decoder flags tied low (not kept) | faults_codewords fails: each `head_code` flip 0 corrected words against 1, the merge 9 against 12 to 24 |
+| `make -C tests/unit/merge mutants` | 18 of 19 caught; row 11 (+double) now by the queue error at 875 ns; row 17 (release not held back) survived, because stamp_ecc flushed five cycles after the error, before the head fell due |
+| rows 16, 17 and 18 again by hand, after stamp_ecc was changed to wait 800 cycles before the flush | all three caught; the full set was not run again |
+| `make lint`, `make unit`, `make netcheck` | PASS; netcheck 554 triplicated registers, 3,649 voted bits |
+| `make -C tests/top smoke` | 113 passed, 0 failed |
+| `make area`, `make -C tests/top full` | not run |

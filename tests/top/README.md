@@ -75,7 +75,7 @@ Codewords that ride along with a frame in plain registers have hooks of their ow
 
 faults_codewords makes six rounds over the buffer and merge sites and two flips a round of each tap site (the stamp on ports 0 to 7 in turn, the stamp codeword and the FIFO word two and four ports further on), 96 single flips in all at random bits, data and check bits alike, during mixed traffic on every port. The unit's counts are read before each flip and 40 us after it, 100 us for a beat, and at the end every unit's ECC_CORRECTED must lie within the sum of its flips' ranges, with nothing uncorrectable. faults_codewords_double flips two random bits of each site but the beat once, the stamp on ports 2 and 5 and the other tap sites on ports 3 and 4. A buffer flip that flushes opens a loss window on every port from 100 us before the flip until 5 us after the flush, because a flush loses every frame that the buffer holds. Outputs and counters are checked against the model as in every scenario.
 
-`build/tb/tb_top --seed N --run faults_codewords,faults_codewords_double` passed both scenarios on seeds 1 and 4, and the set top_faults passed 5 of 5 on seed 4. The tap sites were each counted twice in their port, as the stamp has been since its hook was added. The second count was not traced to its read, and the bound takes it as a FIFO scrub pass before the frame's release. The ticket, the stamp behind its decoder and every part of the template were counted once in the shared buffer on every flip. A beat was counted once or twice, a link word one to three times, and an output queue entry two to four times. A corrected descriptor was counted once or twice in the merge. In faults_codewords_double every tap frame was dropped and counted, the ticket's frame was dropped with one uncorrectable word and no flush, and every other site flushed the buffer once. The descriptor sites flushed 0.02 to 0.46 us after the flip, the output queue entry 0.07 to 0.08 us after it, the corrected descriptor 7 to 13 us after it, when the merge read it, and the link word about 17 us after it, when the monitor reader followed it. The link word, the corrected descriptor and the output queue entry were counted uncorrectable twice, and every other double flip once.
+`build/tb/tb_top --seed N --run faults_codewords,faults_codewords_double` passed both scenarios on seeds 1 and 4, and the set top_faults passed 5 of 5 on seed 4. The tap sites were each counted twice in their port, as the stamp has been since its hook was added. The second count was not traced to its read, and the bound takes it as a FIFO scrub pass before the frame's release. The ticket, the stamp behind its decoder and every part of the template were counted once in the shared buffer on every flip. A beat was counted once or twice, a link word one to three times, and an output queue entry two to four times. A corrected descriptor was counted once or twice in the merge. In faults_codewords_double every tap frame was dropped and counted, the ticket's frame was dropped with one uncorrectable word and no flush, and every other site flushed the buffer once. The descriptor sites flushed 0.02 to 0.46 us after the flip, the output queue entry 0.07 to 0.08 us after it, the corrected descriptor 7 to 13 us after it, when the merge read it, and the link word about 17 us after it, when the monitor reader followed it. The link word, the corrected descriptor and the output queue entry were counted uncorrectable twice, and every other double flip once. With the merge head stamps added, both scenarios passed again on seeds 1 and 4. Each of the six single `head_code` flips was counted once in the merge, and the double flip flushed the buffer 0.07 to 0.08 us after the flip with one uncorrectable word of the merge. In a scratch build whose stamp decoders tied both flags low, faults_codewords failed on seed 4: every `head_code` flip counted 0 corrected words in the merge against 1, and the merge counted 9 in all against 12 to 24, while no output check failed.
 
 The checks were seen to fail. In a scratch build whose ticket decoder passed the ticket's fields through uncorrected and did not count, faults_codewords failed on seed 4: the count check failed on the ticket flips, each reported one with 0 corrected words in the shared buffer against 1, and one flip in a stamp bit held port 2's merge queue behind a stamp far ahead, so that its later frames were overtaken on the outputs and 1,090 of them were congestion drops. In an earlier form of the scenario, with the stamp and the five descriptor and link sites only, a scratch build whose descriptor decoder passed its input through uncorrected and did not count failed on seed 4: the template, template RAM and first cell flips each counted 0 in the shared buffer, which counted 6 in all against 30 to 42, and the merge counted 37 corrected words against none, because the merge queue's decoder then met the damaged descriptors. The outputs did not change, so only the counts showed that fault. Before the stamp frame was chosen after the counter reads, the chosen frame had ended by the time of the flip, and the flip check failed on every stamp site, which also failed the header drop checks of faults_codewords_double.
 
