@@ -236,9 +236,13 @@ share of the image in `make area`.
    2,142 of them distributed RAM), finds 5,596 shared slices on the eighth
    record's routed seed 23. The register bus alone legalises in its region with one-column
    stripes (86.4 MHz estimated at 85) and has no shared slice.
-4. The landed image packs to 73,711 logic cells, 88.1 % of the device, and
-   52,635 flip-flops, against the requirements' 49,700 LUTs and the closure
-   plan's 75 %. The third area pass (`runs/2026-12-26-area-third.md`) took
+4. The landed image packs to 71,411 logic cells, 85.4 % of the device, and
+   52,386 flip-flops, against the requirements' 49,700 LUTs and the closure
+   plan's 75 %. The fourth pass (`runs/2026-12-26-area-fourth.md`) took 2,300
+   out of 73,711: the merge's head stamps held as codewords (712), the buffer
+   readers' beats in block RAM (943, for 18 more EBRs), the start ring's
+   end-of-frame port narrowed and the ingress pad words cleared in the FIFO's
+   output register (795), against 41 more for the header take's stages. The third area pass (`runs/2026-12-26-area-third.md`) took
    3,308 cells out of 77,019: the parity compare of `tmr_reg` 1,288, the rest
    in the ingress port, the shared buffer, the flow lookup and the egress port.
    Wide LUTs and area-first mapping save at most 0.5 %. Before that pass: The sweep of the start rings and cell RAMs (item 6) added about
@@ -249,9 +253,9 @@ share of the image in `make area`.
    about 5,100 more, the key record sweep and the count of overwritten key words
    about 2,700 cells, the memory of counted uncorrectable words 205, and the
    gates that replace the reader's and receiver's clears 609. The
-   shared buffer (15,385 by `make area` against 6,000), the eight ingress
-   ports (about 4,115 each against 3,000), the lookup (7,436 against 5,500) and the
-   merge (5,579 against 4,000) are the largest gaps. Ideas measured but not
+   shared buffer (14,745 by `make area` against 6,000), the eight ingress
+   ports (about 4,000 each against 3,000), the lookup (7,436 against 5,500) and the
+   merge (4,899 against 4,000) are the largest gaps. Ideas measured but not
    taken: one receiving stage for the static configuration (588 flip-flops), a
    72-bit egress FIFO read port (about 180 LUTs a port), beats offered to the
    egress in two halves (144 LUTs and 288 flip-flops a port), a shared header
@@ -471,3 +475,29 @@ share of the image in `make area`.
     passed them on the placement of 34a70e7 routed with its clock nets alone
     (`runs/2026-12-26-clock-lines.md`); no full-size seed has finished
     routing with them yet.
+28. The start ring keeps one distributed RAM per read port in each copy, and
+    the sweep reads only the rx_clk port's. An upset in the storage of one of
+    the reader's three ports is masked by the vote of the three copies but is
+    not found or rewritten until its entry is written again by a later frame.
+    The fault hook flips every port of a copy at once, so no scenario shows it.
+29. The merge's head stamps are (22,16) codewords corrected in front of every
+    compare (`runs/2026-12-26-area-merge.md`). A corrected stamp is counted
+    once, at the release of its frame; one in a head whose frame is lost to a
+    flush is never counted. A double error in any head that holds a frame is
+    found at the next decision, up to five cycles later, and raises the merge's
+    queue error, so the buffer is rebuilt; compares in between use the wrong
+    stamp, and the single count relies on the flush reaching the merge before
+    the next release. The top-level injection flips only heads that are not
+    chosen. The merge out of context reaches 107.6 to 111.6 MHz on five
+    seeds, short of the 113 MHz aim.
+30. Changes of this pass that rest on simulation only: the start ring's
+    end-of-frame compare takes the low eight address bits because a frame
+    spans at most 195 words, and pad words reach the ingress FIFO's output as
+    zeros, each checked by an assertion after the first reset; a buffer
+    reader's block RAM slot is never offered in the cycle after its write (an
+    assertion stops a run that breaks it). faults_codewords now allows a flip
+    of the copy engine's stamp register (`stamp_pending`) to be counted once
+    or twice, as it already allowed for the template word that the stamp joins;
+    after the readers' one-cycle shift one flip on seed 4 counted twice, and the
+    second count was not traced. `egress_ready` now also steers the address of
+    each reader's nine beat blocks, a path not yet timed on a routed image.
