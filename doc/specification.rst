@@ -153,9 +153,10 @@ whole image folds the synchronous clears of reset nets that drive fewer than 32
 flip-flops into logic, because nextpnr gives the eight flip-flops of a logic
 tile one LSR net; the image then packed to 74,465 logic cells (89 %). With the
 unit boundary stages, the key record sweep, the sweep of the voted distributed
-RAMs and the area passes it packs to 73,711 (88.1 %) at 34a70e7. Every
+RAMs and the area passes it packs to 71,473 (85.5 %) at af761c8. Every
 module's share is in ``make area`` and in the area records of ``runs/``
-(``runs/2026-12-23-area.md``, ``runs/2026-12-26-area-third.md``); the table
+(``runs/2026-12-23-area.md``, ``runs/2026-12-26-area-third.md``,
+``runs/2026-12-26-area-fourth.md``); the table
 above keeps the out-of-context figures of the earlier runs.
 
 Conventions

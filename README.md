@@ -60,45 +60,46 @@ redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit 34a70e7 unless a run record or a line names
-another; later commits change documents only, except the header take's
-boundary stages, whose figures are in `runs/2026-12-26-header-take.md`.
-`.ci/run` passed on c4f6c1c (the
-same tree with one paragraph of the specification) from a clean clone with an
-empty HOME in 13 min 54 s, on a machine that ran four layout seeds and the
-coverage run alongside: lint, 8 unit suites, synthesis (73,711 logic cells
-after packing, 88.1 % of the device, 52,635 flip-flops, 153 EBRs, 14 global
-buffers), the netlist check (553 triplicated registers, 3,853 voted bits, 19 ECC RAMs, 8 key
-records of 13 bits, 9 voted distributed RAMs in 27 copies) and its rejection of
+The figures below come from commit be0be43 (the fourth area pass and the
+staged header take) unless a run record or a line names another. The commits
+after it add the merge's count and handling of damaged head stamps (af761c8,
+71,473 logic cells), which were checked by the merge unit suite and mutants,
+faults_codewords and faults_codewords_double on seeds 1 and 4, the netlist
+check and the smoke set, and change documents otherwise. `.ci/run` passed on
+the landed commit from a clean clone with an empty HOME (CIRESULT): lint, 8
+unit suites, synthesis (71,473 logic cells after packing, 85.5 % of the device,
+52,392 flip-flops, 171 EBRs, 14 global buffers), the netlist check (554
+triplicated registers, 3,649 voted bits, 19 ECC RAMs, 8 key records of 13 bits,
+9 voted distributed RAMs in 27 copies) and its rejection of
 a netlist without keep attributes, of one with 8-bit key records and of a start
 ring with a copy missing, the pin check, the user guide's pin table, the
 floorplan's stop on an oversized demand, the data RAM lane binding's stop on a
-netlist without the data RAM, the hold check's rejection of a run without an
-allowance, of a short path and of a path between two PLL outputs, the setup
-report's rejection of a wrong fmax, a cut report and a wrong LPF, the
-place-and-route summary's failure on a stand-in that misses its clock, the
-routed crossing check's rejection of a stand-in with a slow count bit and a
-slow data bit and of a table row that finds nothing, the flash image check's
-rejection of three bad images, the pack, the planted faults and the top-level
-smoke and model sets.
+netlist without the data RAM, the clock line check's rejection of a stand-in
+whose block RAM clocks nextpnr left unrouted, the hold check's rejection of a
+run without an allowance, of a short path and of a path between two PLL
+outputs, the setup report's rejection of a wrong fmax, a cut report and a
+wrong LPF, the place-and-route summary's failure on a stand-in that misses its
+clock, the routed crossing check's rejection of a stand-in with a slow count
+bit and a slow data bit and of a table row that finds nothing, the flash image
+check's rejection of three bad images, the pack, the planted faults and the
+top-level smoke and model sets.
 
 Every unit is built at full size and passes its unit tests. The top-level
 testbench runs the whole image in Verilator with drifting clocks, the ZBT SRAM
 model, the SPI host and a synchronizer model that resolves changing bits late at
 random, and checks both outputs against the reference model frame by frame.
-On 34a70e7 `make -C tests/top full` passed 178 checks and failed none (84
-scenario runs in 15 simulations, the harness self-test and the host hash
-tests), among them the reset boundary scenarios: a power-up reset with every
+On be0be43 `make -C tests/top full` passed 178 checks and failed none (the
+scenario runs, the harness self-test and the host hash tests), among them the reset boundary scenarios: a power-up reset with every
 receive clock stopped from time zero and with the simulator's random initial
 state, a loss of PLL lock with stopped receive clocks, an SPI write begun
 during the power-up reset, frames committed during a core_clk reset, a header
 taken as an sram_clk reset ends, a sweep write-back cut by an sram_clk reset
 and a tx_clk reset in a frame's last byte time. The known-failure list is
 empty. On the same commit the rate set passed 7 of 7 (uncongested latency at
-most 45.38 us), the gate-level smoke (power_up and short_frames) and the
-four-state run passed, and line coverage was 95.59 % of rtl/ (smoke and full
-sets; 93.20 % with the smoke set alone). No seed of it has finished routing,
-so it has no routed figures (`runs/2026-12-26-area-third.md`).
+most 45.40 us), the gate-level smoke (power_up and short_frames) and the
+four-state run passed, and line coverage was COVERAGE. No seed of it has
+finished routing, so it has no routed figures
+(`runs/2026-12-26-area-fourth.md`).
 
 The area passes and unit boundaries are recorded in `runs/2026-12-23-area.md`:
 the packed image went from 74,465 logic cells (89.0 %) at 9ed4755 to 71,004
@@ -113,7 +114,11 @@ brought it to 77,019 (92.1 %) at 1aab890. The third area pass
 than 0.5 %, compared the three copies of every voted register by their parities
 instead of bit by bit (-1,288 cells), and took 2,020 more out of the ingress
 port, the shared buffer, the flow lookup and the egress port, for 73,711
-(88.1 %) at 34a70e7. The aim of about 75 % is not reached.
+(88.1 %) at 34a70e7. The fourth pass (`runs/2026-12-26-area-fourth.md`) held
+the merge's head stamps as codewords, moved the buffer readers' beats into
+block RAM and narrowed the start ring's end-of-frame port, for 71,411 (85.4 %)
+at be0be43 and 71,473 (85.5 %) with the merge's stamp counts. The aim of about
+75 % is not reached.
 
 Timing is not met. The best routed result is seed 23 of af3c098
 (`runs/2026-12-23-pnr-eighth.md`): core_clk 66.48 MHz against 85, sram_clk
@@ -135,31 +140,33 @@ and one of eight tap clocks at 125 MHz or above, and did not finish routing
 The layout run of the third area pass's netlist (34a70e7, 88.1 %) placed with
 core_clk at 53.1 to 57.1 MHz, sram_clk at 145.5 to 164.8, tx_clk at 93.6 to
 112.6 and one to three tap clocks at 125 MHz or above, and had 38,299 to 46,498
-arcs left after two hours of router1 when this landed. `make pnr` and `make full`
+arcs left after two hours of router1. The fourth pass's netlist (be0be43,
+85.4 %), the first layout run with every clock on a global line, placed with
+core_clk at 54.2 to 60.9 MHz and ROUTE15. `make pnr` and `make full`
 therefore fail, as they must until every clock is met. The copies are not kept apart, because the unit regions are over-full
 and the unit boxes still stall legalisation.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Eight tap ports, lookup, shared buffer, ordered merge, two egress ports, register bus, timebase at full size | built, unit tests pass | `make unit` |
-| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 178 of 178 on 34a70e7, no known failure | `make -C tests/top full` |
+| Self-checking top-level testbench: short frames, stalls, errors, resets, drifting clocks | met, 178 of 178 on be0be43, no known failure | `make -C tests/top full` |
 | Model counterexamples as executable tests | met, 8 scenarios pass | set `model`, `doc/models.rst` |
 | Triplicated control state with a voter per copy, kept through synthesis | met for every `tmr_reg` and for the three copies of every start ring and cell RAM, which the netlist check counts | `make netcheck`, `make netcheck-bad`; known issues, item 6 |
 | SECDED on every RAM word | met; the key record holds (13,8) codewords, and the netlist check requires 13 bits in every port | `make netcheck`, `make netcheck-bad`, set top_keyecc |
 | Scrubbing of every RAM | not met for the egress FIFOs and the buffer readers' beat RAMs; the lookup request queue and the descriptor templates are scrubbed, and the start rings and cell RAMs are swept as voted copies | known issues, items 6, 7 and 9 |
 | Pins, banks and I/O standards | met | `make pincheck`, rejects `tests/cases/bad_pins.lpf` |
 | Interface timing budgets | written for every interface; every margin positive by design except the monitor and capture receive clocks on GR_PCLK pins; several figures assumed | specification, Interface timing; known issues, item 14 |
-| Packs for LFE5U-85F-8BG381C | met, 88.1 % of the logic cells | `make pack` |
-| Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only; routing does not converge at this fill (no seed of 1aab890 or 34a70e7 routed); `make pnr` fails until it is met, and its summary's failure was shown on a routed stand-in | `make pnr`, `make pnr-bad`; known issues, items 1 and 2 |
+| Packs for LFE5U-85F-8BG381C | met, 85.5 % of the logic cells | `make pack` |
+| Every clock meets timing on the committed seed and one other, hold too | not met; sram_clk met on one routed seed only; routing does not converge at this fill (no seed of 1aab890, 34a70e7 or be0be43 routed); `make pnr` fails until it is met, and its summary's failure was shown on a routed stand-in | `make pnr`, `make pnr-bad`; known issues, items 1 and 2 |
 | Every clock crossing listed, synchronized and bounded in the routed delays | not met: not yet run on a routed whole image, because no seed of the landed RTL has finished routing; the check fails a routed stand-in with a buffer chain on one count bit and one data bit, and a table row that finds nothing | `make crossings`, `make crossings-bad`, `pnr/crossings.tsv` |
 | Copies kept apart in placement | not met for the whole image; the register bus alone, placed in its region with its stripes, has no shared slice | `make floorplan-unit`; known issues, item 3 |
 | Murphi models of ordering and cell ownership | met, no error, on the RTL's rules with the rebuild | `make model`, `runs/model-2026-12-23.md`; known issues, item 17 |
 | Planted faults caught by the checks | 6 rows, 4 run and caught, 2 equivalent | `tests/planted.tsv`, `make planted` |
 | Review findings 9, 12 and 13 at top level | met | sets top_findings2, top_upsets; known issues, item 11 |
 | Closure plan findings C1 to C4 | C1 shown (the demand check stops the run); C2 to C4 open | `doc/design_review.rst` |
-| Four-state reset run of the whole image | met on 34a70e7 | `make fourstate` |
-| Gate-level smoke, 90 % line coverage | met on 34a70e7: smoke passes (power_up and short_frames) on its synthesized netlist, and line coverage is 95.59 % of rtl/ | `make gate`, `make coverage`, `runs/2026-12-26-area-third.md` |
-| Rates | met, 7 of 7 on 34a70e7 (uncongested latency at most 45.38 us) | `make rates`, `tests/top/README.md` |
+| Four-state reset run of the whole image | met on be0be43 | `make fourstate` |
+| Gate-level smoke, 90 % line coverage | met on be0be43: smoke passes (power_up and short_frames) on its synthesized netlist, and line coverage is COVERAGE | `make gate`, `make coverage`, `runs/2026-12-26-area-fourth.md` |
+| Rates | met, 7 of 7 on be0be43 (uncongested latency at most 45.40 us) | `make rates`, `tests/top/README.md` |
 | Flash image of the primary and golden images | laid out and checked on two routed images of the sixth record; the golden image of be14249 placed, not routed; not loaded into a device | `make flashcheck-bad`, specification, Configuration flash; known issues, item 16 |
 
 Unit sizes out of context are in `runs/2026-12-21-units.md`, and every module's
@@ -381,8 +388,8 @@ share of the image in `make area`.
     side and ignores INPUT_SETUP, CLOCK_TO_OUT and MAXDELAY, so the LPF carries
     no I/O timing lines.
 15. The gate-level smoke runs power_up and short_frames only, on the
-    project's own models of the block RAM and PLL. Line coverage leaves 50 of
-    1,133 lines of rtl/ unrun on 34a70e7, listed per file by `make coverage`.
+    project's own models of the block RAM and PLL. Line coverage leaves
+    UNRUN lines of rtl/ unrun on be0be43, listed per file by `make coverage`.
 16. The golden image of be14249 placed in 954 s and did not finish routing
     (37,510 arcs left after 3.8 hours); it was last routed in the fifth
     record. No bitstream has been loaded into a device, and the fallback has

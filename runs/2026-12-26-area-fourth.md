@@ -40,4 +40,66 @@ before, short of its 113 MHz aim. The buffer has no out-of-context target.
 
 ## Layout run
 
-LAYOUT
+`make pnr-seeds` on the netlist of be0be43 (static placer, data RAM lanes
+bound, anchors, router1 with timing drive), seeds side by side with the full
+top-level set, the rate set, the gate-level build and coverage running on the
+same machine. It is the first layout run with the clock ordering and overflow
+routing of `runs/2026-12-26-clock-lines.md`: on every seed the clocks alone
+routed before the full routing and `pnr/clock_check.py` passed all fourteen,
+each on its planned line.
+
+| Seed | Placement | core_clk (85) | sram_clk (150) | tx_clk (125) | tap rx_clk (125) | taps met |
+|---|---|---|---|---|---|---|
+| 23 | 1,389 s | 54.21 | 145.45 | 84.01 | 96.46 to 132.22 | 2 |
+| 26 | 1,307 s | 60.87 | 134.32 | 99.56 | 98.82 to 137.38 | 1 |
+| 25 | 1,297 s | 56.16 | 142.88 | 104.74 | 105.27 to 142.23 | 2 |
+| 31 | 1,765 s | 60.61 | 158.00 | 106.06 | 83.40 to 123.78 | 0 |
+
+These are the placer's estimates in MHz; the third pass's netlist gave core_clk
+53.1 to 57.1 on the same seeds. The header take no longer leads the placed
+core_clk paths of seed 23 (`scripts/placed_paths.py`):
+
+```
+21.32 ns  tap[6].port.fifo.pending_code  from tap[6].port.fifo.held.ram_held_TRELLIS_FF_Q_13
+17.05 ns  tap[1].port.reader.out_code  from tap[1].port.reader.assembled_r.r0_TRELLIS_FF_Q_2
+16.78 ns  lookup.client.issue_r  from tap[6].port_reset.copy[2].rst_q_TRELLIS_FF_Q
+16.31 ns  buffer.copy_engine.stage2_r  from buffer.copy_engine.ticket_raw_TRELLIS_FF_Q_37
+```
+
+The worst runs from the ingress FIFO's read register through its decoder and
+scrub compare into the pending word's enable, with the port's cells drawn over
+28 columns (X111 to X83). Next come the readers' beat assembly and, in the
+lookup client, the header valid that returns from the reader without a stage
+(known issue 5).
+
+Router1, arcs left of about 314,200 (the progress line nearest each time):
+
+| Seed | 30 min | 1 h | 1.5 h | ARCSHEAD |
+|---|---|---|---|---|
+| 23 | 115,514 | 79,214 | 63,100 | ARCS23 |
+| 26 | 101,755 | 64,008 | 53,588 | ARCS26 |
+| 25 | 82,458 | 49,962 | 40,891 | ARCS25 |
+| 31 | 136,908 | 94,659 | 76,324 | ARCS31 |
+
+Against the third pass's netlist (seed 23 to 31: 46,809 to 65,181 arcs after an
+hour) router1 is no faster at 85.4 % than at 88.1 %, and no seed had finished
+when this landed, so there are no routed figures. The fill of the eighth
+record's routed netlist (84.9 %) is reached, but its routing took 3 h 43 min on
+one seed of four, so fill alone does not decide it.
+
+![seed 25 placement, be0be43](2026-12-26-area-fourth-seed25.png)
+
+## Checks on be0be43
+
+| Stage | Result |
+|---|---|
+| `make lint`, `make unit` | pass |
+| `make -C tests/top full` | 178 passed, 0 failed, no known failure |
+| `make rates` | 7 of 7; uncongested latency median 22.55 us, maximum 45.40 us |
+| `make gate` | power_up and short_frames pass on the synthesized netlist |
+| `make fourstate` | PASS, 20 control outputs and enables known for 5.0 us after the reset |
+| `make coverage` | COVERAGE |
+
+The merge's stamp counts (af761c8 and after) were checked by the merge unit
+suite (19 of 19) and its mutants, faults_codewords and faults_codewords_double
+on seeds 1 and 4, `make netcheck` and the smoke set, not by the full set.
