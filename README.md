@@ -66,7 +66,7 @@ after it add the merge's count and handling of damaged head stamps (af761c8,
 71,473 logic cells), which were checked by the merge unit suite and mutants,
 faults_codewords and faults_codewords_double on seeds 1 and 4, the netlist
 check and the smoke set, and change documents otherwise. `.ci/run` passed on
-the landed commit from a clean clone with an empty HOME (CIRESULT): lint, 8
+the landed commit from a clean clone with an empty HOME (100fea5, whose tree differs from the landed one in documents only, in 17 min 7 s, with four layout seeds and the coverage run alongside): lint, 8
 unit suites, synthesis (71,473 logic cells after packing, 85.5 % of the device,
 52,392 flip-flops, 171 EBRs, 14 global buffers), the netlist check (554
 triplicated registers, 3,649 voted bits, 19 ECC RAMs, 8 key records of 13 bits,
@@ -97,7 +97,9 @@ taken as an sram_clk reset ends, a sweep write-back cut by an sram_clk reset
 and a tx_clk reset in a frame's last byte time. The known-failure list is
 empty. On the same commit the rate set passed 7 of 7 (uncongested latency at
 most 45.40 us), the gate-level smoke (power_up and short_frames) and the
-four-state run passed, and line coverage was COVERAGE. No seed of it has
+four-state run passed, and line coverage was 92.61 % of rtl/ with the smoke set alone
+(1,091 of 1,178 lines; the run with the full set had not finished when this
+landed). No seed of it has
 finished routing, so it has no routed figures
 (`runs/2026-12-26-area-fourth.md`).
 
@@ -142,7 +144,8 @@ core_clk at 53.1 to 57.1 MHz, sram_clk at 145.5 to 164.8, tx_clk at 93.6 to
 112.6 and one to three tap clocks at 125 MHz or above, and had 38,299 to 46,498
 arcs left after two hours of router1. The fourth pass's netlist (be0be43,
 85.4 %), the first layout run with every clock on a global line, placed with
-core_clk at 54.2 to 60.9 MHz and ROUTE15. `make pnr` and `make full`
+core_clk at 54.2 to 60.9 MHz, and router1 had 24,160 to 54,361 of
+about 314,200 arcs left after 2.5 hours, when this landed. `make pnr` and `make full`
 therefore fail, as they must until every clock is met. The copies are not kept apart, because the unit regions are over-full
 and the unit boxes still stall legalisation.
 
@@ -165,7 +168,7 @@ and the unit boxes still stall legalisation.
 | Review findings 9, 12 and 13 at top level | met | sets top_findings2, top_upsets; known issues, item 11 |
 | Closure plan findings C1 to C4 | C1 shown (the demand check stops the run); C2 to C4 open | `doc/design_review.rst` |
 | Four-state reset run of the whole image | met on be0be43 | `make fourstate` |
-| Gate-level smoke, 90 % line coverage | met on be0be43: smoke passes (power_up and short_frames) on its synthesized netlist, and line coverage is COVERAGE | `make gate`, `make coverage`, `runs/2026-12-26-area-fourth.md` |
+| Gate-level smoke, 90 % line coverage | met on be0be43: smoke passes (power_up and short_frames) on its synthesized netlist, and line coverage is 92.61 % of rtl/ with the smoke set alone (the full-set coverage run did not finish) | `make gate`, `make coverage`, `runs/2026-12-26-area-fourth.md` |
 | Rates | met, 7 of 7 on be0be43 (uncongested latency at most 45.40 us) | `make rates`, `tests/top/README.md` |
 | Flash image of the primary and golden images | laid out and checked on two routed images of the sixth record; the golden image of be14249 placed, not routed; not loaded into a device | `make flashcheck-bad`, specification, Configuration flash; known issues, item 16 |
 
@@ -219,7 +222,12 @@ share of the image in `make area`.
    router1 was not much faster (38,299 to 46,498 arcs left after two hours,
    `runs/2026-12-26-area-third.md`). Its worst placed core_clk path is the
    header take from the lookup client to the ingress readers, which crosses
-   the device without a stage (item 5).
+   the device without a stage (item 5). The fourth pass's netlist (be0be43,
+   85.4 %, header take staged, every clock on a global line) placed with
+   core_clk at 54.2 to 60.9 MHz, and router1 was no faster than at 88.1 %
+   (`runs/2026-12-26-area-fourth.md`); its worst placed core_clk path is the
+   ingress FIFO's decoder into its pending word, with the port's cells drawn
+   over 28 columns.
 2. The hold check's allowance is the primary clock skew of the ECP5 and
    ECP5-5G Family Data Sheet plus the PLL output phase error, but neither
    figure was found in a stored source, so 0.30 ns and 0.50 ns are assumed. On
@@ -389,7 +397,8 @@ share of the image in `make area`.
     no I/O timing lines.
 15. The gate-level smoke runs power_up and short_frames only, on the
     project's own models of the block RAM and PLL. Line coverage leaves
-    UNRUN lines of rtl/ unrun on be0be43, listed per file by `make coverage`.
+    87 of 1,178 lines of rtl/ unrun on be0be43 with the smoke set (the
+    full-set run did not finish), listed per file by `make coverage`.
 16. The golden image of be14249 placed in 954 s and did not finish routing
     (37,510 arcs left after 3.8 hours); it was last routed in the fifth
     record. No bitstream has been loaded into a device, and the fallback has

@@ -74,15 +74,17 @@ lookup client, the header valid that returns from the reader without a stage
 
 Router1, arcs left of about 314,200 (the progress line nearest each time):
 
-| Seed | 30 min | 1 h | 1.5 h | ARCSHEAD |
+| Seed | 30 min | 1 h | 1.5 h | 2.5 h |
 |---|---|---|---|---|
-| 23 | 115,514 | 79,214 | 63,100 | ARCS23 |
-| 26 | 101,755 | 64,008 | 53,588 | ARCS26 |
-| 25 | 82,458 | 49,962 | 40,891 | ARCS25 |
-| 31 | 136,908 | 94,659 | 76,324 | ARCS31 |
+| 23 | 115,514 | 79,214 | 63,100 | 45,968 |
+| 26 | 101,755 | 64,008 | 53,588 | 40,746 |
+| 25 | 82,458 | 49,962 | 40,891 | 24,389 |
+| 31 | 136,908 | 94,659 | 76,324 | 54,361 |
 
-Against the third pass's netlist (seed 23 to 31: 46,809 to 65,181 arcs after an
-hour) router1 is no faster at 85.4 % than at 88.1 %, and no seed had finished
+Against the third pass's netlist (46,809 to 65,181 arcs after an hour, 38,299
+to 46,498 after two) router1 is no faster at 85.4 % than at 88.1 %. Seed 25
+cleared about 8,000 arcs between 2 h and 2.3 h and then about 450 in the next
+ten minutes, and no seed had finished
 when this landed, so there are no routed figures. The fill of the eighth
 record's routed netlist (84.9 %) is reached, but its routing took 3 h 43 min on
 one seed of four, so fill alone does not decide it.
@@ -98,7 +100,7 @@ one seed of four, so fill alone does not decide it.
 | `make rates` | 7 of 7; uncongested latency median 22.55 us, maximum 45.40 us |
 | `make gate` | power_up and short_frames pass on the synthesized netlist |
 | `make fourstate` | PASS, 20 control outputs and enables known for 5.0 us after the reset |
-| `make coverage` | COVERAGE |
+| `make coverage` | smoke set 92.61 % of rtl/ lines (1,091 of 1,178); the full set under coverage had run 3 of its groups when this landed |
 
 The merge's stamp counts (af761c8 and after) were checked by the merge unit
 suite (19 of 19) and its mutants, faults_codewords and faults_codewords_double
